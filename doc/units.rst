@@ -1,0 +1,254 @@
+Unit boundaries
+===============
+
+The units meet at the signals below. Names are as in the RTL. Every signal is
+on ``clk_core`` unless stated. A pulse is high for one cycle. Parameters and
+types are in ``tlsrx_pkg``.
+
+Flow pipeline
+-------------
+
+The flow pipeline is ``tlsrx_front_end`` (S0, S1), ``tlsrx_header_search``
+(S2), ``tlsrx_candidate_tracker`` (S3) and ``tlsrx_resume_marker`` (S4 to
+S6). A beat accepted at S0 advances one stage every cycle and is never held
+after S0. Ingress is throttled by credit against the 8-entry egress buffer.
+
+Front end, tracker and resume marker own the context and candidate memories
+(``tlsrx_sram_256x64`` twice, ``tlsrx_sram_256x128`` five times), the live
+context and slot registers of the flow at S3, write-back and bypass, the
+context sweep after reset, and the application of check results and firmware
+requests. The signals between these three are theirs to choose.
+
+Header search
+-------------
+
+``tlsrx_header_search`` is one stage. Its outputs are registered and line up
+with the beat at S3. Positions are byte offsets from lane 0 of the beat at S2:
+-4 to -1 are the last bytes of the flow's earlier beats. A header at position
+*p* is reported in the beat that holds its fifth byte, and only there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``s2_valid``
+     - in
+     - A beat is at S2
+   * - ``s2_data[127:0]``, ``s2_bytes[4:0]``
+     - in
+     - The beat's bytes
+   * - ``s2_first``
+     - in
+     - First beat of a run of this flow. ``s2_straddle_in`` replaces the
+       unit's own straddle register
+   * - ``s2_loss``
+     - in
+     - The beat follows a hole. The straddle is taken as empty
+   * - ``s2_tls13``
+     - in
+     - Header rule of TLS 1.3 (else TLS 1.2)
+   * - ``s2_straddle_in[11:0]``
+     - in
+     - The flow's straddle from its context
+   * - ``s3_match[19:0]``
+     - out
+     - Bit *p* + 4: a header candidate starts at *p* and its fifth byte is in
+       this beat
+   * - ``s3_complete[19:0]``
+     - out
+     - Bit *p* + 4: the fifth byte of position *p* is in this beat
+   * - ``s3_length[19:0][15:0]``
+     - out
+     - Raw length field of the header at *p*, where ``s3_complete`` is set
+   * - ``s3_type[19:0][7:0]``
+     - out
+     - Content type byte at *p*, where ``s3_complete`` is set
+   * - ``s3_straddle[11:0]``
+     - out
+     - Straddle after this beat. The next beat of the same run uses it
+
+Straddle: bits 3:0 are partial header matches starting 4, 3, 2 and 1 bytes
+before the flow's next byte (type and version bytes seen so far agree with the
+rule), bits 11:4 the flow's last byte. A header whose fifth byte is in the
+beat at position *q* of a short earlier beat is carried by these bits across
+as many beats as needed.
+
+Tag checker
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``chk_start``
+     - in
+     - Pulse at S3: start a check on the record whose header's fifth byte is
+       in this beat. Only while ``chk_ready``
+   * - ``chk_flow[7:0]``, ``chk_slot[3:0]``
+     - in
+     - Flow and slot of the chain
+   * - ``chk_hdr_pos[31:0]``
+     - in
+     - TCP position of the checked header
+   * - ``chk_type[7:0]``, ``chk_length[15:0]``
+     - in
+     - Its content type and length field
+   * - ``chk_tls13``
+     - in
+     - Version of the flow
+   * - ``chk_base_seq[63:0]``
+     - in
+     - *Q*, the sequence at the last known boundary
+   * - ``chk_lost_bytes[31:0]``
+     - in
+     - *A* - *N*
+   * - ``chk_last_len[14:0]``
+     - in
+     - *L*, never 0
+   * - ``chk_count[7:0]``
+     - in
+     - *k*, records from the anchor to the checked record
+   * - ``chk_retry[1:0]``
+     - in
+     - *r*, checks done on the chain
+   * - ``chk_anchor[31:0]``
+     - in
+     - *A*, for the exhaustion event
+   * - ``chk_ready``
+     - out
+     - A check may start: idle, last result taken, event entry reserved
+   * - ``chk_busy``, ``chk_owner[7:0]``
+     - out
+     - A check or its result holds the checker, for flow ``chk_owner``
+   * - ``chk_cancel``
+     - in
+     - Pulse: abandon the check of ``chk_owner`` (new loss or firmware
+       write). No result follows
+   * - ``chk_refused``
+     - in
+     - Pulse: another flow's confirmed chain found the checker busy
+   * - ``tap_valid``, ``tap_flow[7:0]``, ``tap_seq[31:0]``,
+       ``tap_bytes[4:0]``, ``tap_data[127:0]``
+     - in
+     - Every beat at S4. The beat of ``chk_start`` is on the tap one cycle
+       later
+   * - ``res_valid``
+     - out
+     - A result is held until ``res_take``
+   * - ``res_match``, ``res_flow[7:0]``, ``res_slot[3:0]``,
+       ``res_seq[63:0]``, ``res_count[7:0]``, ``res_retry[1:0]``
+     - out
+     - Match, chain, sequence of the checked record, and the check's
+       ``chk_count`` and ``chk_retry``
+   * - ``res_take``
+     - in
+     - Pulse: the result was applied or dropped
+   * - ``key_req``, ``key_flow[7:0]``
+     - out
+     - Read the flow's key, IV and hash subkey
+   * - ``key_valid``, ``key_data[255:0]``, ``iv_data[127:0]``,
+       ``hash_data[127:0]``
+     - in
+     - Pulse with the words
+   * - ``aes_start``, ``aes_key[255:0]``, ``aes_key_256``,
+       ``aes_block[127:0]``
+     - out
+     - Encrypt one block
+   * - ``aes_busy``, ``aes_done``, ``aes_result[127:0]``
+     - in
+     - Engine state, pulse at the end, and the result (stable until the
+       next start)
+   * - ``evt_room``
+     - in
+     - An event entry can be reserved
+   * - ``evt_reserve``, ``evt_release``
+     - out
+     - Pulses: take an entry, give it back unused
+   * - ``evt_post``, ``evt_word[127:0]``
+     - out
+     - Pulse: post an event into the reserved entry
+
+AES engine
+----------
+
+``tlsrx_aes_engine`` encrypts one block with AES-128 or AES-256, one column a
+cycle, with the round keys computed on the fly. Its registers are behind its
+own clock gate, open from ``start`` to ``done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``start``
+     - in
+     - Pulse, ignored while ``busy``
+   * - ``key[255:0]``, ``key_256``
+     - in
+     - Key, byte 0 at bits 7:0; AES-128 uses bits 127:0. Read at ``start``
+   * - ``block_in[127:0]``
+     - in
+     - Plaintext block, read at ``start``
+   * - ``busy``, ``done``
+     - out
+     - Running; pulse when ``block_out`` is ready
+   * - ``block_out[127:0]``
+     - out
+     - Ciphertext, stable until the next ``start``
+   * - ``scan_en``
+     - in
+     - Test enable of the clock gate
+
+Key store
+---------
+
+``tlsrx_key_store`` holds the key (two 256x128), IV and hash subkey
+memories. A ``key_req`` gives ``key_valid`` two cycles later with all three
+words. Firmware commands use the memories in cycles that the checker leaves
+free, the checker having priority.
+
+Configuration
+-------------
+
+``tlsrx_cfg_regs`` runs on ``clk_cfg``. Requests to the ``clk_core`` domain
+stay asserted until acknowledged. Toward the flow pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (pipeline)
+     - Meaning
+   * - ``fw_valid``, ``fw_ready``
+     - in, out
+     - Request handshake on ``clk_core``
+   * - ``fw_op[1:0]``
+     - in
+     - 0 context read, 1 context write, 2 resume command
+   * - ``fw_flow[7:0]``
+     - in
+     - Flow
+   * - ``fw_wdata[127:0]``
+     - in
+     - Context word; for a resume, the position in 31:0 and the sequence in
+       95:32
+   * - ``fw_done``, ``fw_error``, ``fw_rdata[127:0]``
+     - out
+     - Pulse at completion, error flag, context word read
+   * - ``core_ready``
+     - out
+     - The ``clk_core`` domain is out of reset and swept
+   * - ``resume_valid``, ``resume_flow[7:0]``
+     - out
+     - Pulse: set the flow's pending resume event
+
+``tlsrx_event_queue`` keeps the 256 pending bits, the 4-entry queue and the
+reservation, and drives ``evt_valid`` and ``evt_data``.
+
+``tlsrx_clock_divider`` makes ``clk_cfg`` with ``tlsrx_clock_gate`` from
+``clk_core`` and drives ``cfg_phase``.

@@ -1,0 +1,64 @@
+package tlsrx_pkg;
+
+  // sizing
+  parameter int SLOTS = 8;
+  parameter int SLOT_BITS = 80;
+  parameter int CONFIRM_DEPTH = 2;
+  parameter int HYPOTHESES = 8;
+  parameter int MAX_CHECKS = 4;
+  parameter int CHECK_TIMEOUT = 4096;
+  parameter int FLOWS = 256;
+  parameter int EGRESS_DEPTH = 8;
+  parameter int EVENT_DEPTH = 4;
+
+  // flow states
+  typedef enum logic [1:0] {
+    STATE_OFF    = 2'd0,
+    STATE_TRACK  = 2'd1,
+    STATE_SEARCH = 2'd2,
+    STATE_CHECK  = 2'd3
+  } flow_state_t;
+
+  // flow context word
+  typedef struct packed {
+    logic        pending_len;
+    logic [14:0] rec_len;
+    logic [11:0] straddle;
+    logic        skip;
+    logic        tls13;
+    flow_state_t state;
+    logic [63:0] rec_seq;
+    logic [31:0] next_hdr;
+  } context_t;
+
+  // candidate slot
+  typedef struct packed {
+    logic [3:0]  reserved;
+    logic [1:0]  retries;
+    logic [7:0]  count;
+    logic [31:0] anchor;
+    logic [31:0] next_pos;
+    logic        held;
+    logic        valid;
+  } slot_t;
+
+  // firmware requests to the front end
+  typedef enum logic [1:0] {
+    FW_CONTEXT_READ  = 2'd0,
+    FW_CONTEXT_WRITE = 2'd1,
+    FW_RESUME        = 2'd2
+  } fw_op_t;
+
+  // command targets
+  parameter logic [2:0] TARGET_CONTEXT = 3'd0;
+  parameter logic [2:0] TARGET_KEY_LOW = 3'd1;
+  parameter logic [2:0] TARGET_KEY_HIGH = 3'd2;
+  parameter logic [2:0] TARGET_IV = 3'd3;
+  parameter logic [2:0] TARGET_HASH = 3'd4;
+  parameter logic [2:0] TARGET_RESUME = 3'd5;
+
+  // event types
+  parameter logic [3:0] EVENT_RESUMED = 4'd1;
+  parameter logic [3:0] EVENT_EXHAUSTED = 4'd2;
+
+endpackage
