@@ -191,8 +191,9 @@ The record fields describe the beat as follows.
 
 * In ``TRACK``, lane 0's record is known. ``out_rec_offset`` counts from its
   header, ``out_decrypt`` is high and ``out_rec_seq`` is its sequence number.
-* A record header that starts in the beat sets ``out_split`` and
-  ``out_split_lane``. The record's bytes run from that lane to the header's
+* A header at a known boundary (in ``TRACK``, or the resume point) that starts
+  in the beat sets ``out_split`` and ``out_split_lane``. Headers found while
+  searching do not. The record's bytes run from that lane to the header's
   offset plus 5 plus its length. Because the smallest AES-GCM record and its
   header take 22 bytes, at most one header starts in a beat.
 * After a loss that reaches past the flow's next header, and until the
