@@ -1,0 +1,331 @@
+Cymophane-TLSRX specification
+=============================
+
+The slice ``tlsrx`` is one of four identical receive resynchronizers of the
+storage DPU, one per 100G port. It sits between the TCP offload and the
+AES-GCM decryption pipeline. In normal operation it passes every 128-bit beat
+through unchanged and marks each byte with its TLS record, whether the record
+is to be decrypted, and the record's 64-bit sequence number. When the TCP
+offload reports lost segments on a flow, the framing of that flow is unknown.
+The slice then stops marking the flow for decryption, searches the following
+bytes for TLS 1.2 and 1.3 AES-GCM record headers, confirms a boundary by
+chaining headers through their lengths and by checking one record's GCM tag
+against eight sequence-number hypotheses, and resumes decryption at the next
+record boundary. The downstream pipeline is told by a marker on the resumed
+record, and firmware by an event.
+
+The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7. It
+holds 11 SRAM macros and about 50,000 standard cells, and runs at 1.06 GHz.
+The behaviour at the ports, the registers, the memory words and the events are
+in the interface document (Interface). The signals between units are in Unit
+boundaries.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk_core``
+     - 943 ps (1.06 GHz)
+   * - ``clk_cfg``
+     - 1,886 ps, divided from ``clk_core`` in the block
+   * - Scan shift
+     - 10 ns, 16 balanced chains
+   * - Timing corner
+     - SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - Uncertainty
+     - 30 ps setup, 10 ps hold
+   * - Port budgets
+     - ingress and egress 380 ps, event port and ``cfg_phase`` 500 ps,
+       AXI4-Lite 940 ps, resets and test inputs 380 ps, all 4.0 ns in shift
+   * - Insertion delay
+     - 350 ps (``clk_cfg`` 420 ps)
+   * - Skew
+     - 80 ps
+   * - SLVT share
+     - at most 28% of instances
+   * - Outline
+     - 1.6:1 rectangle, 48% utilization
+   * - Power grid
+     - at most 35% of M7 tracks and 20% of M6 tracks
+   * - Static IR drop
+     - 3% per rail
+   * - Pass-through
+     - at most 9 cycles, ingress to egress port register
+   * - Throughput
+     - one beat a cycle in and out (136 Gb/s) for segments of 64 bytes or more
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Flow front end
+     - ``tlsrx_front_end``
+     - Ingress port register, context and candidate memory read, bypass
+       and write-back, loss detection, context sweep, firmware requests
+   * - Header search
+     - ``tlsrx_header_search``
+     - Header candidates at all 16 offsets of each beat and across beats
+   * - Candidate tracker
+     - ``tlsrx_candidate_tracker``
+     - Live context and ``SLOTS`` slots of the flow at S3, one-cycle loop,
+       record boundaries, check dispatch and result application
+   * - Tag checker
+     - ``tlsrx_tag_checker``
+     - Record realignment, GHASH at one multiply a cycle, 8 hypotheses
+   * - AES engine
+     - ``tlsrx_aes_engine``
+     - AES-128/256 tag masks on a 32-bit datapath, clock gated when idle
+   * - Key store
+     - ``tlsrx_key_store``
+     - Key, IV and hash subkey memories
+   * - Resume marker
+     - ``tlsrx_resume_marker``
+     - Record fields, resume marker, checker tap, egress buffer and port
+       register
+   * - Configuration
+     - ``tlsrx_cfg_regs``, ``tlsrx_event_queue``
+     - AXI4-Lite registers on ``clk_cfg``, memory commands, event queue
+   * - Clocking
+     - ``tlsrx_clock_divider``, ``tlsrx_clock_gate``
+     - ``clk_cfg`` divider and ``cfg_phase``, clock gate wrapper
+
+``SLOTS`` sets most of the area. It may lie between 4 and 12, and is chosen
+after the first synthesis to bring the instance count nearest 50,000. The
+throughput does not depend on it. The candidate memory holds 80 bits a slot,
+so it needs ceil(80 x ``SLOTS`` / 128) macros, five at 8 slots.
+
+The AES engine follows the 32-bit datapath with clock gating of "Low-Power
+Implementation of a High-Throughput Multi-core AES Encryption Architecture"
+(Section I and Section II-A) and the on-chip key expansion of "Design and
+Implementation of Low Power AES Based Crypto-Processor" (Proposed
+Crypto-Processor Design).
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - Ingress port register. The flow index addresses the context and
+       candidate memories when the flow changes
+   * - S1
+     - Memory read data (218 ps clock to output in the macro model), merged
+       with any write-back of the same flow still in flight
+   * - S2
+     - Header search over the beat and the flow's straddle state
+   * - S3
+     - Slot update (one-cycle loop) and the record boundary of a tracked flow
+   * - S4
+     - Record fields and resume marker. The tag checker taps the beat here
+   * - S5
+     - Egress staging
+   * - S6
+     - Egress port register, head of the 8-entry egress buffer
+
+A beat accepted at edge *n* is in the egress port register at edge *n* + 6,
+inside the limit of 9. Beats are held only at S0. Ingress is throttled by
+credit, so that the beats in S0 to S5 and the egress buffer never exceed its
+8 entries. Six beats in flight and one or two waiting in the buffer keep one
+beat a cycle flowing while ``out_ready`` is high.
+
+The context and candidate memories are single-port. A change of flow needs one
+read at S0 and, later, one write-back of the previous flow. With segments of
+64 bytes (4 beats) each memory has 4 cycles for one read and one write-back,
+so ``in_ready`` stays high. Shorter segments may take ``in_ready`` low for the
+write-back cycles.
+
+Because the smallest AES-GCM record and its header take 22 bytes, the next
+header of a chain always lies in a later beat, so each slot advances at most
+once a beat. The slot registers of the flow at S3 are updated in a one-cycle
+loop, which lets a short record put the next header in the flow's very next
+beat.
+
+Memories
+--------
+
+All macros are the kit's ``fakeram_256x128`` (16.72 x 84.0 um) and
+``fakeram_256x64`` (16.72 x 42.0 um), single-port, on ``clk_core``, each behind
+a wrapper. Their timing and power views are typical-only, so every figure that
+rests on them is an estimate, and sign-off derates them by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Word
+     - Read by
+     - Written by
+   * - Candidate list
+     - 5 x 256x128
+     - 8 slots of 80 bits
+     - Front end
+     - Front end (write-back)
+   * - Flow context
+     - 2 x 256x64
+     - Next header, record sequence, state, straddle, record length
+     - Front end
+     - Front end only
+   * - Key
+     - 2 x 256x128
+     - AES-128 or AES-256 key
+     - Key store, for the checker
+     - Firmware
+   * - IV
+     - 1 x 256x128
+     - IV or salt, version, key size
+     - Key store
+     - Firmware
+   * - Hash subkey
+     - 1 x 256x128
+     - *H*
+     - Key store
+     - Firmware
+
+For IR analysis each 256x128 counts 2.0 mW and each 256x64 1.2 mW, 12.4 mW
+in all. The word maps are in the interface document (Context and candidate
+words).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Insertion delay
+     - Skew
+   * - ``clk_core``
+     - Port, southwest corner
+     - 943 ps
+     - 350 ps
+     - 80 ps
+   * - ``clk_cfg``
+     - ``clk_core`` through the divider's clock gate
+     - 1,886 ps
+     - 420 ps
+     - 80 ps
+   * - ``clk_shift``
+     - Port ``clk_core`` in shift mode
+     - 10 ns
+     -
+     -
+
+The divider is a clock gate on ``clk_core`` whose enable register toggles every
+cycle. ``clk_cfg`` is a generated clock on the gate's output. Paths between
+``clk_core`` and ``clk_cfg`` are synchronous and timed as one clock and its
+half-rate copy: there is no asynchronous crossing and no synchronizer. A
+``clk_core`` signal read in the ``clk_cfg`` domain is held for two cycles or
+until acknowledged, so that a ``clk_cfg`` edge sees it.
+
+While both resets are low the enable register is held at 1, so ``clk_cfg`` runs
+at the ``clk_core`` rate and every ``clk_cfg`` register takes its reset.
+``cfg_phase`` is held low meanwhile, so the chip's AXI master never sees two
+phase marks closer than 1,886 ps. The reset rules at the ports are in the
+interface document (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Case analysis
+   * - ``func``
+     - ``constraints/tlsrx_func.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``constraints/tlsrx_shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1; the divider's gate is open, so both
+       domains run on ``clk_shift``
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, wider than tall. Utilization counts the
+final layout's standard cells (taps included, fill and decap aside) and the
+macros over the core, with a target of 48%.
+
+The macros take 9 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 14,045 um2. About
+6,000 um2 of cells after synthesis grows by 8 to 24% to routing, and the SRAM
+inputs need hold buffers, so about 7,900 um2 of routed cells is planned. At
+48% that asks for a core of about 45,800 um2, 271 x 169 um at 1.6:1. The
+first full pass measures the routed area, and the outline frozen with the RTL
+is derived from it.
+
+The macros form one wall along the north edge, west to east: the two context
+macros stacked in one 84-um column, the five candidate macros, then the key,
+IV and hash subkey macros. Alternate columns are mirrored (R0 and MY), so that
+each pair faces one shared pin channel of about 15 um. The wall is
+10 x 16.72 + 5 x 15 = 242 um wide and 84 um tall, inside the 271-um core.
+Each group lies directly north of the logic that it feeds. The logic band
+below the wall, 85 um tall, holds the data flow from west to east: front end
+and header search, tracker under the candidate macros, tag checker and AES
+engine under the key macros, resume marker and egress at the east. The
+configuration registers and the event queue sit at the east end. The GHASH
+multiplier is placed at lower density to spread its XOR trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``in_*``
+   * - East
+     - ``out_*``
+   * - North
+     - ``axi_*``, ``evt_*``, ``cfg_phase``, on M5 to M7 between macro columns
+   * - South
+     - ``rst_*`` at the west end, ``scan_*``, ``test_mode``
+   * - Southwest corner
+     - ``clk_core``
+
+Power grid
+----------
+
+M1 and M2 carry the row rails. Straps run on M5 (vertical), M6 (horizontal)
+and M7 (vertical). The supply is fed on M7, which carries the block's supply
+pins. The grid takes at most 35% of M7 tracks and 20% of M6 tracks. M5 straps
+cross the macros to reach their M4 supply pins. M8 and M9 and their vias are
+removed from the kit at build time (``kit/``), and no shape lies on them.
+
+Clock tree and scan
+-------------------
+
+The tree is built from the southwest pin with a buffered trunk on M5 and M6
+under a non-default rule, balanced over the band's registers. The SRAM clock
+pins hang on the register tree, not on a separate macro tree. Clock gates
+(AES engine, tag checker and the ``clk_cfg`` divider) are ICG cells behind
+``tlsrx_clock_gate``, with their test enable on ``scan_en`` (``test_mode`` for
+the divider).
+
+Every flip-flop is a scan flip-flop, stitched by location into 16 chains whose
+lengths differ by at most one, from ``scan_in[i]`` to ``scan_out[i]`` on the
+south edge. In shift mode the whole design runs on one clock at 100 MHz.
+
+Verification
+------------
+
+The reference model (``model/tlsrx_model.py``) follows this specification and
+writes the bench's stimulus and the truth of each stream into
+``tests/cases``. The self-checking top-level bench (``tb/tlsrx_tb.sv``) is
+written from the interface document. Its workload run of 64-byte segments
+prints ``FIGURE beats_per_cycle`` (egress beats over cycles, from the first
+egress beat to the last) and ``FIGURE latency_cycles`` (the largest
+pass-through seen), and gives the activity for power. The per-flow
+resynchronization protocol and the context pipeline are model-checked in
+Murphi (``protocol/``, see Protocol models).
