@@ -71,9 +71,17 @@ with the beat at S3. Positions are byte offsets from lane 0 of the beat at S2:
 
 Straddle: bits 3:0 are partial header matches starting 4, 3, 2 and 1 bytes
 before the flow's next byte (type and version bytes seen so far agree with the
-rule), bits 11:4 the flow's last byte. A header whose fifth byte is in the
-beat at position *q* of a short earlier beat is carried by these bits across
-as many beats as needed.
+rule), bits 11:4 the flow's last byte. Bit *i* of 3:0 is the start *i* + 1
+bytes before. A header whose fifth byte is in the beat at position *q* of a
+short earlier beat is carried by these bits across as many beats as needed.
+The straddle register holds through cycles without a beat.
+
+A header that starts at lane 12 or later is reported in a later beat, at a
+negative position, so bits 19:16 of every output are always 0. The straddle
+keeps no type byte for starts 2 to 4 bytes before the beat: ``s3_type`` gives
+0x17 at positions -4 to -2 and the flow's last byte at -1. This is exact for
+TLS 1.3. A TLS 1.2 record of another type checked from such a position fails
+its tag check, so it delays a resume but never causes a wrong one.
 
 Tag checker
 -----------

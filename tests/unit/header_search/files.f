@@ -1,0 +1,2 @@
+rtl/tlsrx_header_search.sv
+tests/unit/header_search/tb_header_search.sv
