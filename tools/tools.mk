@@ -1,0 +1,23 @@
+# commands of the synthesis, layout, simulation and equivalence tools
+
+THREADS ?= 2
+
+# synthesis: gatesyn runs tools/synth.tcl, with the words after it in $argv
+SYNTH ?= gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# place and route: laypnr takes OpenROAD's command line and Tcl
+PNR ?= laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# four-state simulation: poppy sim -f FILES.f --top TOP --seed N
+SIM ?= poppy
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+# equivalence: eqcheck --config JOB.yaml
+EQUIV ?= eqcheck
+EQUIV_RUN = $(EQUIV) --config
+
+# open tools for what the four don't do (pictures, DEF to image, kit checks)
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
