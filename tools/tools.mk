@@ -18,6 +18,3 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
 
-# open tools for what the four don't do (pictures, DEF to image, kit checks)
-OPENROAD ?= openroad
-OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
