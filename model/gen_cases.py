@@ -1,0 +1,669 @@
+#!/usr/bin/env python3
+"""Generates every folder in tests/cases/ (the files there are its output).
+
+Rerun from the repository root with ``python3 model/gen_cases.py``, or
+``python3 model/gen_cases.py CASE...`` for some cases. The output is the same
+on every run. Each folder is checked with the reference model once written.
+"""
+
+import os
+import random
+import sys
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tlsrx_model as model  # noqa: E402
+from cryptography.hazmat.primitives.ciphers.aead import AESGCM  # noqa: E402
+
+CASES_DIR = os.path.join(model.ROOT, "tests", "cases")
+MASK32 = model.MASK32
+MASK64 = model.MASK64
+
+
+def xor_bytes(a, b):
+    return (int.from_bytes(a, "little") ^ int.from_bytes(b, "little")).to_bytes(len(a), "little")
+
+
+@dataclass
+class Record:
+    position: int
+    seq: int
+    content_type: int
+    length: int
+    data: bytes = b""
+
+    @property
+    def end(self):
+        return self.position + 5 + self.length
+
+
+@dataclass
+class Segment:
+    start: int
+    end: int
+    dropped: bool = False
+
+
+class FlowPlan:
+    """One flow's TLS stream, its segments and its holes."""
+
+    def __init__(self, flow, tls13, key_bytes, rng, position, seq, *, wrong_seq=0, keys=True,
+                 programmed=True):
+        self.flow = flow
+        self.tls13 = tls13
+        self.rng = rng
+        self.key = rng.randbytes(key_bytes)
+        self.iv = rng.randbytes(12) if tls13 else rng.randbytes(4)
+        self.nonce_base = rng.getrandbits(64)
+        self.start = position
+        self.first_seq = seq
+        self.wrong_seq = wrong_seq
+        self.keys = keys
+        self.programmed = programmed
+        self.records = []
+        self.plants = {}
+        self.cuts = set()
+        self.holes = []
+        self.segments = None
+        self.data = bytearray()
+        self.first_len = None
+
+    @property
+    def end(self):
+        return self.start + len(self.data)
+
+    def header_bytes(self, content_type, length):
+        return bytes([content_type, 3, 3, length >> 8, length & 0xFF])
+
+    def imitation(self, length, content_type=None):
+        if content_type is None:
+            content_type = 0x17 if self.tls13 else self.rng.choice((0x14, 0x15, 0x16, 0x17))
+        return self.header_bytes(content_type, length)
+
+    def add(self, length, content_type=None, plants=()):
+        """Append a sealed record. plants are (body offset, bytes) placed in the ciphertext."""
+        if content_type is None:
+            content_type = 0x17
+        seq = self.first_seq + len(self.records)
+        header = self.header_bytes(content_type, length)
+        sealed_length = length - 16 if self.tls13 else length - 24
+        if self.tls13:
+            nonce = model.tls13_nonce(self.iv, seq)
+            aad = header
+            prefix = b""
+        else:
+            prefix = ((self.nonce_base + seq) & MASK64).to_bytes(8, "big")
+            nonce = self.iv + prefix
+            aad = seq.to_bytes(8, "big") + header[:3] + sealed_length.to_bytes(2, "big")
+        body = bytearray(prefix + self.rng.randbytes(sealed_length))
+        for offset, value in plants:
+            if offset < len(prefix) or offset + len(value) > len(body):
+                raise ValueError(f"flow {self.flow}: plant at {offset} outside the ciphertext")
+            body[offset:offset + len(value)] = value
+            self.plants[self.end + 5 + offset] = value
+        cipher = AESGCM(self.key)
+        stream = cipher.encrypt(nonce, bytes(sealed_length), aad)[:sealed_length]
+        plain = xor_bytes(bytes(body[len(prefix):]), stream)
+        sealed = cipher.encrypt(nonce, plain, aad)
+        if sealed[:sealed_length] != bytes(body[len(prefix):]):
+            raise AssertionError("ciphertext placement failed")
+        record = Record(self.end, seq, content_type, length, header + prefix + sealed)
+        self.records.append(record)
+        self.data += record.data
+        if self.first_len is None:
+            self.first_len = 5 + length
+        return record
+
+    def add_many(self, lengths, **options):
+        return [self.add(length, **options) for length in lengths]
+
+    def cut(self, *positions):
+        self.cuts.update(positions)
+
+    def hole(self, start, end):
+        self.holes.append((start, end))
+        self.cut(start, end)
+
+    def split_header(self, record, inner, short=False):
+        """Cut a segment end after `inner` bytes of a header, optionally in a short last beat."""
+        point = record.position + inner
+        self.cut(point)
+        if short:
+            self.cut(point - (16 * 2 + inner))
+
+    def build_segments(self, size):
+        points = sorted(p for p in self.cuts if self.start < p < self.end)
+        segments = []
+        position = self.start
+        for limit in points + [self.end]:
+            while position < limit:
+                end = min(position + size(), limit)
+                segments.append(Segment(position, end))
+                position = end
+        for segment in segments:
+            segment.dropped = any(a <= segment.start and segment.end <= b for a, b in self.holes)
+        self.segments = segments
+        self.cursor = 0
+
+    def framing(self):
+        return {r.position: r.seq for r in self.records}
+
+    def record_at(self, position):
+        for record in self.records:
+            if record.position <= position < record.end:
+                return record
+        return None
+
+    def context_word(self):
+        value = (self.start & MASK32) | ((self.first_seq + self.wrong_seq) & MASK64) << 32
+        value |= model.TRACK << 96 | int(self.tls13) << 98 | self.first_len << 112
+        return value
+
+
+class Schedule:
+    def __init__(self, plans):
+        self.plans = {plan.flow: plan for plan in plans}
+        self.beats = []
+        self.loss = {plan.flow: False for plan in plans}
+
+    def next_segment(self, plan):
+        while plan.cursor < len(plan.segments) and plan.segments[plan.cursor].dropped:
+            plan.cursor += 1
+            self.loss[plan.flow] = True
+        if plan.cursor < len(plan.segments):
+            return plan.segments[plan.cursor]
+        return None
+
+    def emit(self, plan, gap, beat_gap):
+        segment = self.next_segment(plan)
+        plan.cursor += 1
+        position = segment.start
+        first = True
+        while position < segment.end:
+            count = min(16, segment.end - position)
+            offset = position - plan.start
+            data = bytes(plan.data[offset:offset + count])
+            wait = gap if first else beat_gap
+            last = position + count == segment.end
+            word = model.pack_beat(wait, first and self.loss[plan.flow], last, plan.flow, count,
+                                   position, data)
+            self.beats.append(word)
+            position += count
+            first = False
+        self.loss[plan.flow] = False
+
+    def run(self, flows, until=None, gap=0, beat_gap=0, rng=None):
+        """Round robin (or random order) over segments until each flow reaches its mark."""
+        until = until or {}
+        while True:
+            ready = []
+            for flow in flows:
+                plan = self.plans[flow]
+                segment = self.next_segment(plan)
+                if segment is not None and segment.start < until.get(flow, plan.end):
+                    ready.append(plan)
+            if not ready:
+                return
+            if rng is not None:
+                plan = rng.choice(ready)
+                self.emit(plan, gap() if callable(gap) else gap, beat_gap)
+                continue
+            for plan in ready:
+                self.emit(plan, gap() if callable(gap) else gap, beat_gap)
+
+    def count(self):
+        return len(self.beats)
+
+
+class Program:
+    def __init__(self):
+        self.words = []
+        self.staged = [None] * 4
+        self.resume = [None] * 3
+
+    def step(self, op, address, value):
+        self.words.append(op << 48 | address << 32 | (value & MASK32))
+
+    def write(self, address, value, error=False):
+        self.step(model.OP_WRITE_ERROR if error else model.OP_WRITE, address, value)
+
+    def stage(self, value):
+        for index in range(4):
+            word = (value >> (32 * index)) & MASK32
+            if self.staged[index] != word:
+                self.write(model.REG_DATA[index], word)
+                self.staged[index] = word
+
+    def command(self, flow, target, write=True, error=False):
+        self.write(model.REG_CMD, flow | target << 8 | int(write) << 16, error)
+
+    def memory_word(self, flow, target, value):
+        self.stage(value)
+        self.command(flow, target)
+
+    def read_context(self, flow, words):
+        self.command(flow, model.TARGET_CONTEXT, write=False)
+        self.staged = [None] * 4
+        for index, word in words:
+            self.step(model.OP_READ, model.REG_DATA[index], word)
+
+    def resume_command(self, flow, position, seq, error=False):
+        for index, (address, value) in enumerate(((model.REG_RESUME_POS, position & MASK32),
+                                                  (model.REG_RESUME_SEQ_LO, seq & MASK32),
+                                                  (model.REG_RESUME_SEQ_HI, seq >> 32))):
+            if self.resume[index] != value:
+                self.write(address, value)
+                self.resume[index] = value
+        self.command(flow, model.TARGET_RESUME, error=error)
+
+    def flow(self, plan):
+        if plan.keys:
+            key_256 = len(plan.key) == 32
+            self.memory_word(plan.flow, model.TARGET_KEY_LOW, int.from_bytes(plan.key[:16], "little"))
+            if key_256:
+                self.memory_word(plan.flow, model.TARGET_KEY_HIGH, int.from_bytes(plan.key[16:], "little"))
+            iv = int.from_bytes(plan.iv, "little") | int(plan.tls13) << 96 | int(key_256) << 97
+            self.memory_word(plan.flow, model.TARGET_IV, iv)
+            hash_subkey = model.aes_block(plan.key, bytes(16))
+            self.memory_word(plan.flow, model.TARGET_HASH, int.from_bytes(hash_subkey, "little"))
+        if plan.programmed:
+            self.memory_word(plan.flow, model.TARGET_CONTEXT, plan.context_word())
+
+    def opening(self, plans):
+        self.step(model.OP_READ, model.REG_ID, model.ID_VALUE)
+        for plan in plans:
+            self.flow(plan)
+
+    def wait(self, cycles):
+        self.step(model.OP_WAIT, 0, cycles)
+
+    def barrier(self, index):
+        self.step(model.OP_BARRIER, 0, index)
+
+    def end(self):
+        self.step(model.OP_END, 0, 0)
+
+
+# case output
+
+def cross_check(case, plans, lines):
+    """Hold the model's EXACT and DARK beats to the stream as it was built."""
+    errors = []
+    for beat, line in zip(case.beats, lines):
+        plan = plans.get(beat.flow)
+        if plan is None or line.cls == model.FREE:
+            continue
+        if line.cls == model.DARK and not plan.programmed:
+            continue
+        offset = 0 if beat.flow not in case.seq_shift else case.seq_shift[beat.flow](beat.index)
+        record = plan.record_at(beat.position)
+        inside = [r for r in plan.records if beat.position <= r.position < beat.end]
+        if line.hdr_in_beat:
+            if not inside or inside[0].position != beat.position + line.hdr_lane:
+                errors.append(f"beat {beat.index}: split off the built header")
+            elif line.hdr_seq != (inside[0].seq + offset) & MASK64:
+                errors.append(f"beat {beat.index}: split sequence {line.hdr_seq} off the built one")
+        elif inside and line.cls == model.EXACT and (line.lane0_known or line.resume):
+            errors.append(f"beat {beat.index}: built header missed")
+        if line.lane0_known:
+            if record is None or beat.position - record.position != line.lane0_offset:
+                errors.append(f"beat {beat.index}: lane 0 offset off the built record")
+            elif line.lane0_seq != (record.seq + offset) & MASK64:
+                errors.append(f"beat {beat.index}: lane 0 sequence off the built record")
+        elif line.lane0_offset and (record is None or beat.position - record.position != line.lane0_offset):
+            errors.append(f"beat {beat.index}: damaged offset off the built record")
+    return errors
+
+
+def write_case(name, plans, schedule, program, seq_shift=None):
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    for plan in plans:
+        unplanned = scan_unplanned(plan)
+        if unplanned:
+            print(f"{name}: flow {plan.flow} has unplanned header patterns at {unplanned[:4]}")
+    case = model.Case(name, program.words, schedule.beats)
+    case.seq_shift = seq_shift or {}
+    framing = {plan.flow: plan.framing() for plan in plans}
+    lines, deadlines, events, errors = model.evaluate(case, framing)
+    if lines is not None:
+        errors += cross_check(case, {plan.flow: plan for plan in plans}, lines)
+    if errors:
+        for error in errors[:30]:
+            print(f"{name}: {error}")
+        raise SystemExit(f"{name}: {len(errors)} errors")
+    comment = "generated by model/gen_cases.py, do not edit"
+    model.write_mem(os.path.join(folder, "count.mem"), model.WIDTH_COUNT, [len(schedule.beats)], comment)
+    model.write_mem(os.path.join(folder, "program.mem"), model.WIDTH_PROGRAM, program.words, comment)
+    model.write_mem(os.path.join(folder, "beats.mem"), model.WIDTH_BEAT, schedule.beats, comment)
+    model.write_mem(os.path.join(folder, "truth.mem"), model.WIDTH_TRUTH, [line.pack() for line in lines], comment)
+    model.write_mem(os.path.join(folder, "deadline.mem"), model.WIDTH_DEADLINE,
+                    model.deadline_words(deadlines), comment)
+    model.write_mem(os.path.join(folder, "events.mem"), model.WIDTH_EVENT, model.event_words(events), comment)
+    checked, errors = model.check_folder(folder)
+    if errors:
+        for error in errors[:30]:
+            print(f"{name}: {error}")
+        raise SystemExit(f"{name}: the written folder fails its check")
+    summary(name, case, lines, deadlines, events)
+
+
+def scan_unplanned(plan):
+    planned = {r.position for r in plan.records} | set(plan.plants)
+    found = []
+    for position in range(len(plan.data) - 4):
+        if model.header_candidate(plan.tls13, plan.data[position:position + 5]):
+            if plan.start + position not in planned:
+                found.append(plan.start + position)
+    return found
+
+
+def summary(name, case, lines, deadlines, events):
+    classes = [sum(1 for line in lines if line.cls == c) for c in (model.EXACT, model.FREE, model.DARK)]
+    cycles = case.beats[-1].time if case.beats else 0
+    print(f"{name}: {len(case.beats)} beats, at least {cycles} cycles, "
+          f"EXACT {classes[0]} FREE {classes[1]} DARK {classes[2]}, "
+          f"{len(deadlines)} losses, {len(events)} event lines")
+    for flow, loss, limit in deadlines:
+        text = "exhaustion" if limit == MASK32 else f"resume by beat {limit}"
+        print(f"  flow {flow}: loss at beat {loss}, {text}")
+    for kind, flow, anchor, low, high in events:
+        print(f"  event type {kind} flow {flow} anchor {anchor:#x}: {low} to {high}")
+    if os.environ.get("TLSRX_CHECKS"):
+        for check in case.checks:
+            print("  check", check)
+
+
+# cases
+
+def lengths(rng, low, high, count):
+    return [rng.randint(low, high) for _ in range(count)]
+
+
+def case_workload():
+    rng = random.Random(101)
+    plans = []
+    for index in range(64):
+        tls13 = index % 2 == 0
+        flow = (index * 4 + 1) & 0xFF
+        position = rng.getrandbits(32) if index % 8 else (1 << 32) - rng.randint(1000, 4000)
+        seq = rng.choice((0, 1, rng.getrandbits(20), (1 << 32) - 3, rng.getrandbits(63)))
+        plan = FlowPlan(flow, tls13, 16 if index % 3 else 32, rng, position, seq, keys=False)
+        minimum = 17 if tls13 else 24
+        while len(plan.data) < 78 * 64:
+            plan.add(rng.choice((minimum, minimum + 3, 100, 300, 700, 1200, 2000)),
+                     content_type=0x17 if tls13 else rng.choice((0x17, 0x17, 0x17, 0x15)))
+        plan.build_segments(lambda: 64)
+        plan.segments = plan.segments[:78]
+        plans.append(plan)
+    schedule = Schedule(plans)
+    schedule.run([p.flow for p in plans])
+    program = Program()
+    program.opening(plans)
+    program.end()
+    return plans, schedule, program
+
+
+def case_shorts():
+    rng = random.Random(202)
+    plans = []
+    for index in range(7):
+        tls13 = index % 2 == 1
+        programmed = index != 6
+        plan = FlowPlan(16 + index * 37, tls13, 16, rng, rng.getrandbits(32), rng.getrandbits(40),
+                        keys=False, programmed=programmed)
+        minimum = 17 if tls13 else 24
+        while len(plan.data) < 6000:
+            plan.add(rng.choice((minimum, 40, 90, 200, 450, 900)))
+        plans.append(plan)
+    # one loss inside a record and one ending on the next header
+    inside = plans[0].records[20]
+    plans[0].hole(inside.position + 30, inside.end - 7)
+    edge = plans[1].records[25]
+    plans[1].hole(edge.position + 12, edge.end)
+    for plan in plans:
+        plan.build_segments(lambda: rng.randint(1, 63))
+    schedule = Schedule(plans)
+    schedule.run([p.flow for p in plans], gap=lambda: rng.choice((0, 0, 0, 0, 1, 3)), rng=rng)
+    program = Program()
+    program.opening(plans)
+    program.end()
+    return plans, schedule, program
+
+
+def case_events():
+    rng = random.Random(303)
+    plans = []
+    for index in range(8):
+        tls13 = index % 2 == 0
+        plan = FlowPlan(100 + index, tls13, 16, rng, rng.getrandbits(32), rng.getrandbits(32), keys=False)
+        plan.add_many(lengths(rng, 250, 350, 24))
+        plans.append(plan)
+    # flows 0, 5 and 6 lose twice: flow 0 posts twice, the other two merge
+    for index, plan in enumerate(plans):
+        picks = (4 + 2 * index, 22) if index in (0, 5, 6) else (4 + 2 * index,)
+        for pick in picks:
+            record = plan.records[pick]
+            plan.hole(record.position + 40, record.position + 150)
+        plan.build_segments(lambda: rng.randint(64, 160))
+    schedule = Schedule(plans)
+    schedule.run([p.flow for p in plans])
+    program = Program()
+    program.opening(plans)
+    program.end()
+    return plans, schedule, program
+
+
+def case_nomatch():
+    rng = random.Random(404)
+    lost = FlowPlan(7, True, 16, rng, 0xFFFF_F000, 0x1_0000_0000 - 2, wrong_seq=1000)
+    lost.add_many(lengths(rng, 180, 220, 60))
+    other = FlowPlan(200, False, 32, rng, rng.getrandbits(32), 77)
+    other.add_many(lengths(rng, 300, 600, 40))
+    hole = lost.records[6]
+    lost.hole(hole.position + 50, lost.records[9].position + 20)
+    anchor = lost.records[10]
+    pause = lost.records[34]
+    lost.cut(pause.position + 60)
+    lost.build_segments(lambda: 220)
+    other.build_segments(lambda: rng.randint(100, 400))
+    plans = [lost, other]
+    schedule = Schedule(plans)
+    schedule.run([7, 200], until={7: hole.position + 50, 200: other.records[6].position})
+    schedule.run([7], until={7: pause.position + 60}, beat_gap=40)
+    schedule.run([200], until={200: other.records[8].position})
+    program = Program()
+    program.opening(plans)
+    barrier = schedule.count()
+    program.barrier(barrier)
+    program.wait(2000)
+    known_seq = lost.first_seq + lost.wrong_seq + 7
+    search_word = search_context(lost, pause.position + 60, known_seq)
+    program.read_context(7, [(i, (search_word >> (32 * i)) & MASK32) for i in range(4)])
+    program.resume_command(7, anchor.position + 1, anchor.seq, error=True)
+    program.resume_command(7, anchor.position, anchor.seq)
+    schedule.run([7, 200])
+    program.end()
+    return plans, schedule, program, {7: lambda index: lost.wrong_seq if index < barrier else 0}
+
+
+def search_context(plan, stop, known_seq):
+    """Context word of a flow in SEARCH once its chain is used up, as the interface maps it."""
+    tail = plan.data[stop - plan.start - 4:stop - plan.start]
+    matches = 0
+    for back in range(1, 5):
+        if model.partial_match(plan.tls13, tail[-back:]):
+            matches |= 1 << (back - 1)
+    boundary = plan.records[7].position
+    length = plan.records[6].end - plan.records[6].position
+    value = (boundary & MASK32) | (known_seq & MASK64) << 32 | model.SEARCH << 96
+    value |= int(plan.tls13) << 98 | matches << 100 | tail[-1] << 104 | length << 112
+    return value
+
+
+def chain_plants(plan, offset, count):
+    """Imitation records of 64 bytes, one after the other, from a body offset."""
+    return [(offset + 64 * i, plan.imitation(59)) for i in range(count)]
+
+
+def single_plants(plan, rng, length, count):
+    plants = []
+    low = 8 if not plan.tls13 else 0
+    for slot in range(count):
+        offset = low + (length - 40 - low) * slot // count + rng.randint(0, 10)
+        plants.append((offset, plan.imitation(rng.randint(24, 2000))))
+    return plants
+
+
+def recovery_case(tls13, seed):
+    """Loss recovery over the record sizes of the hypothesis window rule."""
+    rng = random.Random(seed)
+    size = 0 if tls13 else 8
+    base = 1 if tls13 else 17
+
+    def plan_for(flow, key_bytes, seq):
+        return FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), seq)
+
+    def kind():
+        return 0x17 if tls13 or rng.random() < 0.8 else rng.choice((0x14, 0x15, 0x16))
+
+    # small records: a loss over many records, a loss inside a record, one ending
+    # on the next header, and a loss while the flow's record is under check
+    small = plan_for(base, 16, rng.getrandbits(62))
+    for _ in range(200):
+        small.add(rng.randint(90, 110) + size, content_type=kind())
+    r = small.records
+    small.hole(r[10].position + 40, r[40].position + 30)
+    small.hole(r[80].position + 20, r[80].position + 60)
+    small.hole(r[100].position + 50, r[101].position)
+    small.hole(r[130].position + 40, r[133].position + 10)
+    small.hole(r[136].position + 30, r[137].position + 20)
+
+    # 1 KB records: a loss past N over shorter records, so the estimate is low
+    # (TLS 1.3) or over longer ones, so it is high (TLS 1.2)
+    kilo = plan_for(base + 1, 32, (1 << 32) - 8)
+    if tls13:
+        kilo.add_many([rng.randint(1000, 1050) for _ in range(3)])
+        kilo.add_many([rng.randint(95, 110) for _ in range(12)])
+    else:
+        kilo.add_many([rng.randint(490, 510) for _ in range(3)])
+        kilo.add_many([rng.randint(1490, 1510) for _ in range(4)])
+    for _ in range(18):
+        length = rng.randint(1000, 1050)
+        kilo.add(length, content_type=kind(), plants=single_plants(kilo, rng, length, 3))
+    r = kilo.records
+    kilo.hole(r[2].position + 200, r[15 if tls13 else 7].position + 300)
+    kilo.cut(*(position + 2 for position in list(kilo.plants)[::5]))
+
+    # 4 KB records, 46,000 bytes lost
+    four = plan_for(base + 2, 16, rng.getrandbits(40))
+    four.add(4096 + size)
+    four.add_many([4096 + size] * 11)
+    four.add_many([1024, 1024, 4096 + size] + [1024] * 12)
+    r = four.records
+    four.hole(r[0].position + 1000, r[0].position + 47000)
+
+    # 16 KB records, with a chain of imitation 64-byte records after the hole
+    large = plan_for(base + 3, 32, rng.getrandbits(20))
+    full = 16384 + (17 if tls13 else 24)
+    large.add_many([full] * 3)
+    large.add(full, plants=chain_plants(large, 8200, 20))
+    large.add_many([1024, 1024, full] + [1024] * 16)
+    r = large.records
+    large.hole(r[0].position + 800, r[3].position + 8000)
+    large.cut(*(position + 3 for position in list(large.plants)[::4]))
+
+    # headers split at each inner position, in TRACK and while searching
+    split = plan_for(base + 4, 16, 0)
+    split.add_many([rng.randint(280, 320) for _ in range(45)])
+    r = split.records
+    for record, inner, short in ((r[3], 1, False), (r[5], 2, True), (r[7], 3, False), (r[9], 4, True),
+                                 (r[20], 1, True), (r[22], 2, False), (r[24], 3, True),
+                                 (r[26], 4, False)):
+        split.split_header(record, inner, short)
+    for record in (r[11], r[28]):
+        split.cut(record.position + 1, record.position + 3)
+    split.hole(r[15].position + 100, r[18].position + 40)
+
+    # one flow alone, whose estimate needs the last window (TLS 1.3) or the first
+    alone = plan_for(base + 5, 32 if tls13 else 16, rng.getrandbits(63))
+    alone.add_many([rng.randint(1000, 1040) for _ in range(3)])
+    alone.add_many([rng.randint(95, 110) for _ in range(17 if tls13 else 4)])
+    alone.add_many([rng.randint(95, 110) for _ in range(70)])
+    r = alone.records
+    alone.hole(r[2].position + 100, r[19 if tls13 else 6].position + 30)
+
+    plans = [small, kilo, four, large, split, alone]
+    for plan in plans:
+        plan.build_segments(lambda: rng.randint(64, 600))
+    schedule = Schedule(plans)
+    schedule.run([small.flow, kilo.flow, four.flow, large.flow, split.flow],
+                 until={small.flow: small.holes[0][0], kilo.flow: kilo.holes[0][0],
+                        four.flow: four.holes[0][0], large.flow: large.holes[0][0],
+                        split.flow: split.records[14].position})
+    schedule.run([small.flow, kilo.flow, split.flow],
+                 until={small.flow: small.records[75].position, split.flow: split.records[15].position},
+                 beat_gap=6)
+    schedule.run([four.flow, split.flow, small.flow], until={small.flow: small.records[125].position},
+                 beat_gap=2)
+    schedule.run([large.flow, small.flow], beat_gap=2)
+    schedule.run([alone.flow], beat_gap=20)
+    program = Program()
+    program.opening(plans)
+    program.end()
+    return plans, schedule, program
+
+
+def case_timeout():
+    rng = random.Random(606)
+    checked = FlowPlan(40, True, 32, rng, rng.getrandbits(32), 500)
+    checked.add_many([rng.randint(1000, 1040) for _ in range(8)])
+    checked.add(4096)
+    checked.add_many([rng.randint(190, 210) for _ in range(40)])
+    waiting = FlowPlan(41, True, 16, rng, rng.getrandbits(32), 9)
+    waiting.add_many([rng.randint(95, 110) for _ in range(120)])
+    other = FlowPlan(42, False, 32, rng, rng.getrandbits(32), 1 << 33)
+    other.add_many([rng.randint(190, 220) for _ in range(80)])
+    r = checked.records
+    checked.hole(r[3].position + 300, r[5].position + 100)
+    stop = r[8].position + 2000
+    checked.cut(stop)
+    waiting.hole(waiting.records[20].position + 30, waiting.records[24].position + 50)
+    other.hole(other.records[14].position + 60, other.records[17].position + 10)
+    for plan in (checked, waiting, other):
+        plan.build_segments(lambda: rng.randint(64, 300))
+    plans = [checked, waiting, other]
+    schedule = Schedule(plans)
+    schedule.run([40, 41, 42], until={40: stop, 41: waiting.records[20].position,
+                                      42: other.records[14].position})
+    schedule.run([41, 42], until={41: waiting.records[90].position, 42: other.records[60].position},
+                 beat_gap=30)
+    schedule.run([40, 41, 42], beat_gap=8)
+    program = Program()
+    program.opening(plans)
+    program.end()
+    return plans, schedule, program
+
+
+def main(argv):
+    builders = {
+        "workload": case_workload,
+        "shorts": case_shorts,
+        "events": case_events,
+        "nomatch": case_nomatch,
+        "timeout": case_timeout,
+        "recovery13": lambda: recovery_case(True, 1313),
+        "recovery12": lambda: recovery_case(False, 1212),
+    }
+    names = argv[1:] or list(builders)
+    for name in names:
+        built = builders[name]()
+        plans, schedule, program = built[:3]
+        shift = built[3] if len(built) > 3 else None
+        write_case(name, plans, schedule, program, shift)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,1175 @@
+#!/usr/bin/env python3
+"""Beat-level reference model of the tlsrx slice.
+
+Run as ``python3 model/tlsrx_model.py CASE_DIR`` to check a generated case
+folder against the model. The generator imports it to compute the truth,
+deadlines and events of every case.
+"""
+
+import os
+import re
+import sys
+from collections import Counter
+from dataclasses import dataclass, field
+
+from cryptography.exceptions import InvalidTag
+from cryptography.hazmat.primitives.ciphers import Cipher, algorithms, modes
+from cryptography.hazmat.primitives.ciphers.aead import AESGCM
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGE = os.path.join(ROOT, "rtl", "tlsrx_pkg.sv")
+
+MASK32 = (1 << 32) - 1
+MASK64 = (1 << 64) - 1
+
+EXACT, FREE, DARK = 0, 1, 2
+OFF, TRACK, SEARCH = 0, 1, 2
+
+ID_VALUE = 0x544C5301
+
+# register map
+REG_ID = 0x0000
+REG_STATUS = 0x0004
+REG_DATA = (0x0010, 0x0014, 0x0018, 0x001C)
+REG_CMD = 0x0020
+REG_CMD_STATUS = 0x0024
+REG_RESUME_POS = 0x0030
+REG_RESUME_SEQ_LO = 0x0034
+REG_RESUME_SEQ_HI = 0x0038
+REGISTERS = (REG_ID, REG_STATUS) + REG_DATA + (
+    REG_CMD, REG_CMD_STATUS, REG_RESUME_POS, REG_RESUME_SEQ_LO, REG_RESUME_SEQ_HI)
+
+TARGET_CONTEXT = 0
+TARGET_KEY_LOW = 1
+TARGET_KEY_HIGH = 2
+TARGET_IV = 3
+TARGET_HASH = 4
+TARGET_RESUME = 5
+
+OP_END, OP_WRITE, OP_WRITE_ERROR, OP_READ, OP_WAIT, OP_BARRIER = 0, 1, 2, 3, 4, 5
+
+# Checks are modelled with three result latencies after the checked record's
+# last beat. The longest is twice the GHASH finish and eight AES-256 blocks,
+# the shortest lies under one AES block plus GHASH, so a run of the design
+# falls inside the spread.
+RESULT_LATENCIES = (150, 600, 1200)
+RESUME_MARGIN = 16
+
+# file widths in hex digits
+WIDTH_PROGRAM = 13
+WIDTH_BEAT = 46
+WIDTH_TRUTH = 38
+WIDTH_DEADLINE = 19
+WIDTH_EVENT = 15
+WIDTH_COUNT = 8
+
+
+class CaseError(Exception):
+    pass
+
+
+def package_parameters(path=PACKAGE):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*parameter\s+int\s+(\w+)\s*=\s*(\d+)\s*;", line)
+            if found:
+                values[found.group(1)] = int(found.group(2))
+    for name in ("SLOTS", "CONFIRM_DEPTH", "HYPOTHESES", "MAX_CHECKS",
+                 "CHECK_TIMEOUT", "EVENT_DEPTH", "FLOWS"):
+        if name not in values:
+            raise CaseError(f"parameter {name} missing from {path}")
+    return values
+
+
+def wrap_before_or_at(a, b):
+    """True when TCP position a lies at or before b (modulo 2^32)."""
+    return ((b - a) & MASK32) < (1 << 31)
+
+
+# record rules and crypto
+
+def header_candidate(tls13, header):
+    content_type, major, minor = header[0], header[1], header[2]
+    length = (header[3] << 8) | header[4]
+    if major != 3 or minor != 3:
+        return False
+    if tls13:
+        return content_type == 0x17 and 17 <= length <= 16640
+    return 0x14 <= content_type <= 0x17 and 24 <= length <= 18432
+
+
+def partial_match(tls13, prefix):
+    for index, value in enumerate(prefix[:3]):
+        if index == 0:
+            good = value == 0x17 if tls13 else 0x14 <= value <= 0x17
+        else:
+            good = value == 3
+        if not good:
+            return False
+    return True
+
+
+def aes_block(key, block):
+    encryptor = Cipher(algorithms.AES(key), modes.ECB()).encryptor()
+    return encryptor.update(block) + encryptor.finalize()
+
+
+def tls13_nonce(iv, sequence):
+    padded = bytes(4) + sequence.to_bytes(8, "big")
+    return bytes(a ^ b for a, b in zip(iv, padded))
+
+
+def record_crypto(tls13, iv_word, sequence, record):
+    """Nonce, AAD and sealed bytes of a record under a sequence number."""
+    header = bytes(record[:5])
+    body = bytes(record[5:])
+    if tls13:
+        return tls13_nonce(iv_word[:12], sequence), header, body
+    length = (header[3] << 8) | header[4]
+    aad = sequence.to_bytes(8, "big") + header[:3] + (length - 24).to_bytes(2, "big")
+    return iv_word[:4] + body[:8], aad, body[8:]
+
+
+def record_opens(keys, tls13, sequence, record):
+    if not keys.usable:
+        return False
+    if not tls13 and len(record) < 5 + 24:
+        return False
+    nonce, aad, sealed = record_crypto(tls13, keys.iv, sequence, record)
+    try:
+        AESGCM(keys.key).decrypt(nonce, sealed, aad)
+    except InvalidTag:
+        return False
+    return True
+
+
+# case files
+
+@dataclass
+class Beat:
+    index: int
+    gap: int
+    loss: bool
+    last: bool
+    flow: int
+    count: int
+    seq: int
+    data: bytes
+    position: int = 0
+    time: int = 0
+
+    @property
+    def end(self):
+        return self.position + self.count
+
+
+def pack_beat(gap, loss, last, flow, count, seq, data):
+    value = gap << 175 | int(loss) << 174 | int(last) << 173 | flow << 165
+    value |= count << 160 | (seq & MASK32) << 128
+    value |= int.from_bytes(bytes(data).ljust(16, b"\0"), "little")
+    return value
+
+
+def unpack_beat(index, value):
+    if value >> 183:
+        raise CaseError(f"beat {index}: pad bit set")
+    count = (value >> 160) & 0x1F
+    if not 1 <= count <= 16:
+        raise CaseError(f"beat {index}: byte count {count}")
+    raw = (value & ((1 << 128) - 1)).to_bytes(16, "little")
+    if any(raw[count:]):
+        raise CaseError(f"beat {index}: bytes above the count are not 0")
+    return Beat(index=index, gap=(value >> 175) & 0xFF, loss=bool((value >> 174) & 1),
+                last=bool((value >> 173) & 1), flow=(value >> 165) & 0xFF,
+                count=count, seq=(value >> 128) & MASK32, data=raw[:count])
+
+
+@dataclass
+class TruthLine:
+    lane0_known: int = 0
+    lane0_offset: int = 0
+    lane0_seq: int = 0
+    hdr_in_beat: int = 0
+    hdr_lane: int = 0
+    hdr_seq: int = 0
+    cls: int = EXACT
+    resume: int = 0
+
+    def pack(self):
+        value = self.lane0_known << 151 | self.lane0_offset << 136
+        value |= self.lane0_seq << 72 | self.hdr_in_beat << 71 | self.hdr_lane << 67
+        value |= self.hdr_seq << 3 | self.cls << 1 | self.resume
+        return value
+
+    @staticmethod
+    def unpack(value):
+        return TruthLine(lane0_known=(value >> 151) & 1, lane0_offset=(value >> 136) & 0x7FFF,
+                         lane0_seq=(value >> 72) & MASK64, hdr_in_beat=(value >> 71) & 1,
+                         hdr_lane=(value >> 67) & 0xF, hdr_seq=(value >> 3) & MASK64,
+                         cls=(value >> 1) & 3, resume=value & 1)
+
+
+def read_mem(path, width):
+    words = []
+    body = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if text.startswith("//"):
+                if body:
+                    raise CaseError(f"{path}:{number}: comment after the first word")
+                continue
+            body = True
+            if not re.fullmatch(r"[0-9a-fA-F]+", text) or len(text) != width:
+                raise CaseError(f"{path}:{number}: not a {width}-digit hex word")
+            words.append(int(text, 16))
+    return words
+
+
+def write_mem(path, width, words, comment):
+    with open(path, "w") as handle:
+        handle.write(f"// {comment}\n")
+        for word in words:
+            handle.write(f"{word:0{width}x}\n")
+
+
+# program
+
+@dataclass
+class FlowKeys:
+    key_low: bytes = bytes(16)
+    key_high: bytes = bytes(16)
+    iv: bytes = bytes(16)
+    hash_subkey: bytes = bytes(16)
+    tls13_iv: bool = False
+    key_256: bool = False
+    written: set = field(default_factory=set)
+
+    @property
+    def key(self):
+        return self.key_low + self.key_high if self.key_256 else self.key_low
+
+    @property
+    def usable(self):
+        needed = {TARGET_KEY_LOW, TARGET_IV, TARGET_HASH}
+        if self.key_256:
+            needed.add(TARGET_KEY_HIGH)
+        if not needed <= self.written:
+            return False
+        return aes_block(self.key, bytes(16)) == self.hash_subkey
+
+
+def word_bytes(words):
+    return b"".join(w.to_bytes(4, "little") for w in words)
+
+
+@dataclass
+class Command:
+    barrier: int
+    op: int
+    flow: int
+    target: int
+    write: bool
+    data: tuple
+    line: int
+
+
+@dataclass
+class Read:
+    barrier: int
+    address: int
+    value: int
+    line: int
+
+
+def parse_program(words, beat_count):
+    """Replay the register writes. Returns the commands, reads and waits."""
+    data = [0, 0, 0, 0]
+    resume = [0, 0, 0]
+    commands = []
+    reads = []
+    waits = Counter()
+    released = 0
+    ended = False
+    for line, word in enumerate(words, 1):
+        op = word >> 48
+        address = (word >> 32) & 0xFFFF
+        value = word & MASK32
+        if ended:
+            raise CaseError(f"program line {line}: step after op 0")
+        if op == OP_END:
+            ended = True
+        elif op in (OP_WRITE, OP_WRITE_ERROR):
+            if address in REG_DATA:
+                data[REG_DATA.index(address)] = value
+            elif address == REG_RESUME_POS:
+                resume[0] = value
+            elif address == REG_RESUME_SEQ_LO:
+                resume[1] = value
+            elif address == REG_RESUME_SEQ_HI:
+                resume[2] = value
+            elif address == REG_CMD:
+                flow = value & 0xFF
+                target = (value >> 8) & 7
+                write = bool((value >> 16) & 1)
+                payload = tuple(resume) if target == TARGET_RESUME else tuple(data)
+                commands.append(Command(released, op, flow, target, write, payload, line))
+            elif address not in REGISTERS and op == OP_WRITE:
+                raise CaseError(f"program line {line}: write to unlisted address {address:#x}")
+        elif op == OP_READ:
+            reads.append(Read(released, address, value, line))
+        elif op == OP_WAIT:
+            waits[released] += value
+        elif op == OP_BARRIER:
+            if value < released or value > beat_count:
+                raise CaseError(f"program line {line}: barrier {value} out of order")
+            released = value
+        else:
+            raise CaseError(f"program line {line}: unknown op {op}")
+    if not ended:
+        raise CaseError("program has no op 0")
+    return commands, reads, waits
+
+
+# model state
+
+@dataclass
+class Slot:
+    anchor: int
+    next_pos: int
+    count: int = 0
+    retries: int = 0
+    held: bool = False
+    headers: list = field(default_factory=list)
+    lengths: list = field(default_factory=list)
+
+
+@dataclass
+class Output:
+    lane0_known: int = 0
+    lane0_offset: int = 0
+    lane0_seq: int = 0
+    split: int = 0
+    split_lane: int = 0
+    split_seq: int = 0
+    resume: int = 0
+    hint_offset: int = 0
+    damaged: bool = False
+    off: bool = False
+
+    def line(self):
+        line = TruthLine(cls=EXACT, lane0_known=self.lane0_known, resume=self.resume)
+        if self.lane0_known:
+            line.lane0_offset = self.lane0_offset
+            line.lane0_seq = self.lane0_seq
+        else:
+            line.lane0_offset = self.hint_offset
+        if self.split:
+            line.hdr_in_beat = 1
+            line.hdr_lane = self.split_lane
+            line.hdr_seq = self.split_seq
+        if self.off or (self.damaged and not self.split):
+            line.cls = DARK
+        return line
+
+
+@dataclass
+class Episode:
+    flow: int
+    losses: list
+    positions: list
+    kind: str
+    resume_beat: int = None
+    resume_pos: int = None
+    resume_kind: str = None
+    exhausted: list = field(default_factory=list)
+
+
+class FlowState:
+    def __init__(self, flow):
+        self.flow = flow
+        self.state = OFF
+        self.tls13 = False
+        self.next_hdr = 0
+        self.next_seq = 0
+        self.last_len = 0
+        self.pending = False
+        self.rec_start = None
+        self.rec_seq = 0
+        self.rec_known = False
+        self.damaged = False
+        self.header = bytearray()
+        self.resume_pending = False
+        self.resume_kind = None
+        self.known_hdr = 0
+        self.known_seq = 0
+        self.known_len = 0
+        self.search_start = 0
+        self.stream = bytearray()
+        self.slots = []
+        self.matched = None
+        self.last_byte = 0
+        self.tail = bytearray()
+        self.position = None
+        self.last_time = 0
+        self.episode = None
+
+    def boundary(self):
+        if self.pending:
+            return self.rec_start, self.rec_seq
+        return self.next_hdr, self.next_seq
+
+
+@dataclass
+class Check:
+    flow: int
+    slot: Slot
+    position: int
+    total: int
+    count: int
+    window: list
+    result_time: int = None
+
+
+class Simulation:
+    """One run of the model with a fixed check latency and slot priority."""
+
+    def __init__(self, case, latency, newest_first):
+        self.case = case
+        self.params = case.params
+        self.latency = latency
+        self.newest_first = newest_first
+        self.flows = {}
+        self.check = None
+        self.refusals = []
+        self.outputs = []
+        self.episodes = []
+        self.events = Counter()
+        self.queue = []
+        self.reserved = 0
+        self.pending_events = []
+        self.events_low = case.events_low
+        self.context_reads = {}
+        self.outcomes = {}
+
+    def flow_state(self, flow):
+        if flow not in self.flows:
+            self.flows[flow] = FlowState(flow)
+        return self.flows[flow]
+
+    # event queue
+
+    def room(self):
+        if not self.events_low:
+            return True
+        return len(self.queue) + self.reserved < self.params["EVENT_DEPTH"]
+
+    def post_resume(self, flow):
+        if not self.events_low:
+            self.events[(1, flow, 0)] += 1
+        elif flow in self.pending_events:
+            return
+        elif self.room():
+            self.queue.append((1, flow, 0))
+        else:
+            self.pending_events.append(flow)
+
+    def post_exhausted(self, flow, anchor):
+        if self.events_low:
+            self.reserved -= 1
+            self.queue.append((2, flow, anchor & MASK32))
+        else:
+            self.events[(2, flow, anchor & MASK32)] += 1
+
+    def release_reservation(self):
+        if not self.events_low:
+            return
+        self.reserved -= 1
+        while self.pending_events and self.room():
+            self.queue.append((1, self.pending_events.pop(0), 0))
+
+    def drain_events(self):
+        for entry in self.queue:
+            self.events[entry] += 1
+        for flow in self.pending_events:
+            self.events[(1, flow, 0)] += 1
+        self.queue = []
+        self.pending_events = []
+
+    # firmware commands
+
+    def apply_command(self, command):
+        flow = self.flow_state(command.flow)
+        if command.target == TARGET_CONTEXT and command.write:
+            self.write_context(flow, command.data)
+            return True
+        if command.target == TARGET_CONTEXT:
+            self.context_reads[command.line] = self.context_word(flow)
+            return True
+        if command.target in (TARGET_KEY_LOW, TARGET_KEY_HIGH, TARGET_IV, TARGET_HASH):
+            return True
+        if command.target == TARGET_RESUME and command.write:
+            return self.resume_command(flow, command.data)
+        return False
+
+    def write_context(self, flow, words):
+        if self.check is not None and self.check.flow == flow.flow:
+            self.abandon_check()
+        value = int.from_bytes(word_bytes(words), "little")
+        state = (value >> 96) & 3
+        flow.tls13 = bool((value >> 98) & 1)
+        flow.slots = []
+        flow.matched = None
+        if state == OFF:
+            flow.state = OFF
+            return
+        if state != TRACK or (value >> 99) & 1 or (value >> 127) & 1:
+            raise CaseError(f"flow {flow.flow}: only plain TRACK or OFF context writes are modelled")
+        self.enter_track(flow, self.case.unwrap_position(flow.flow, value & MASK32),
+                         (value >> 32) & MASK64, (value >> 112) & 0x7FFF, None)
+        flow.resume_pending = False
+
+    def resume_command(self, flow, words):
+        position, low, high = words
+        sequence = high << 32 | low
+        if flow.state != SEARCH:
+            return False
+        for slot in flow.slots:
+            if slot.held and (slot.anchor & MASK32) == position:
+                if flow.position is not None and slot.next_pos < flow.position:
+                    raise CaseError(f"flow {flow.flow}: resume command after its header started")
+                # the chain's next header lies count + 1 records after the anchor
+                self.enter_track(flow, slot.next_pos, (sequence + slot.count + 1) & MASK64,
+                                 slot.lengths[-1], "firmware")
+                return True
+        return False
+
+    def context_word(self, flow):
+        if flow.state == TRACK:
+            position, sequence = flow.boundary()
+            value = (position & MASK32) | sequence << 32 | TRACK << 96
+            value |= int(flow.tls13) << 98 | int(flow.damaged) << 99
+            value |= flow.last_byte << 104 | flow.last_len << 112 | int(flow.pending) << 127
+            return value
+        if flow.state == SEARCH:
+            matches = 0
+            for back in range(1, 5):
+                if len(flow.tail) >= back and partial_match(flow.tls13, flow.tail[-back:]):
+                    matches |= 1 << (back - 1)
+            checking = self.check is not None and self.check.flow == flow.flow
+            value = (flow.known_hdr & MASK32) | flow.known_seq << 32 | (3 if checking else SEARCH) << 96
+            value |= int(flow.tls13) << 98 | matches << 100 | flow.last_byte << 104
+            value |= flow.known_len << 112
+            return value
+        return 0
+
+    # tag checker
+
+    def abandon_check(self):
+        if self.check is not None:
+            self.check = None
+            self.release_reservation()
+
+    def advance_checker(self, time):
+        check = self.check
+        if check is None:
+            return
+        if check.result_time is not None:
+            if check.result_time <= time:
+                self.apply_result(time)
+            return
+        owner = self.flows[check.flow]
+        refused = [t for t in self.refusals if t > owner.last_time]
+        if refused and max(owner.last_time + self.params["CHECK_TIMEOUT"], refused[0]) <= time:
+            self.abandon_check()
+
+    def apply_result(self, time):
+        check = self.check
+        self.check = None
+        flow = self.flows[check.flow]
+        slot = check.slot
+        if slot not in flow.slots or flow.state != SEARCH:
+            self.release_reservation()
+            return
+        start = check.position - flow.search_start
+        record = flow.stream[start:start + check.total]
+        keys = self.case.keys(flow.flow)
+        match = next((s for s in check.window if record_opens(keys, flow.tls13, s, record)), None)
+        if match is not None:
+            self.release_reservation()
+            flow.matched = (slot, match, check.count, time + RESUME_MARGIN)
+            return
+        slot.retries += 1
+        if slot.retries < self.params["MAX_CHECKS"]:
+            self.release_reservation()
+            return
+        slot.held = True
+        self.post_exhausted(flow.flow, slot.anchor)
+        flow.episode.exhausted.append(slot.anchor)
+
+    def window(self, flow, slot):
+        if flow.known_len == 0:
+            raise CaseError(f"flow {flow.flow}: last record length is 0")
+        lost = (slot.anchor - flow.known_hdr) & MASK32
+        estimate = flow.known_seq + lost // flow.known_len + slot.count
+        starts = (estimate - 3, estimate + 5, estimate - 11, estimate + 13)
+        first = max(starts[slot.retries], flow.known_seq)
+        return [(first + i) & MASK64 for i in range(self.params["HYPOTHESES"])]
+
+    # flow states
+
+    def enter_track(self, flow, position, sequence, length, kind):
+        flow.state = TRACK
+        flow.next_hdr = position
+        flow.next_seq = sequence
+        flow.last_len = length
+        flow.pending = False
+        flow.rec_start = None
+        flow.rec_known = False
+        flow.damaged = False
+        flow.resume_pending = True
+        flow.resume_kind = kind
+        flow.slots = []
+        flow.matched = None
+
+    def open_episode(self, flow, beat, kind):
+        if flow.episode is None:
+            flow.episode = Episode(flow.flow, [beat.index], [beat.position], kind)
+            self.episodes.append(flow.episode)
+            return
+        flow.episode.losses.append(beat.index)
+        flow.episode.positions.append(beat.position)
+        if kind == "search":
+            flow.episode.kind = "search"
+
+    def loss(self, flow, beat):
+        if self.check is not None and self.check.flow == flow.flow:
+            self.abandon_check()
+        if flow.state == OFF:
+            return
+        flow.tail = bytearray()
+        if flow.state == TRACK:
+            position, sequence = flow.boundary()
+            if beat.position <= position:
+                if not flow.resume_pending:
+                    flow.resume_kind = "short"
+                flow.damaged = flow.rec_start is not None
+                flow.rec_known = False
+                flow.resume_pending = True
+                self.open_episode(flow, beat, "short")
+                return
+            flow.known_hdr = position
+            flow.known_seq = sequence
+            flow.known_len = flow.last_len
+        self.open_episode(flow, beat, "search")
+        flow.state = SEARCH
+        flow.search_start = beat.position
+        flow.stream = bytearray()
+        flow.slots = []
+        flow.matched = None
+
+    def track_beat(self, flow, beat, output):
+        start, end = beat.position, beat.end
+        header_lane = None
+        if not flow.pending and start <= flow.next_hdr < end:
+            header_lane = flow.next_hdr - start
+        if flow.rec_start is not None and header_lane != 0:
+            if flow.rec_known:
+                output.lane0_known = 1
+                output.lane0_offset = start - flow.rec_start
+                output.lane0_seq = flow.rec_seq
+            elif flow.damaged:
+                output.damaged = True
+                output.hint_offset = start - flow.rec_start
+        if header_lane is not None:
+            output.split = 1
+            output.split_lane = header_lane
+            output.split_seq = flow.next_seq
+            if header_lane == 0:
+                output.lane0_known = 1
+                output.lane0_seq = flow.next_seq
+            if flow.resume_pending:
+                output.resume = 1
+                self.resumed(flow, beat)
+            flow.rec_start = flow.next_hdr
+            flow.rec_seq = flow.next_seq
+            flow.rec_known = True
+            flow.damaged = False
+            flow.pending = True
+            flow.header = bytearray()
+        if flow.pending:
+            first = max(start, flow.rec_start + len(flow.header))
+            for position in range(first, min(end, flow.rec_start + 5)):
+                flow.header.append(beat.data[position - start])
+            if len(flow.header) == 5:
+                total = 5 + ((flow.header[3] << 8) | flow.header[4])
+                flow.next_hdr = flow.rec_start + total
+                flow.next_seq = (flow.rec_seq + 1) & MASK64
+                flow.last_len = total
+                flow.pending = False
+
+    def resumed(self, flow, beat):
+        flow.resume_pending = False
+        self.post_resume(flow.flow)
+        if flow.episode is not None:
+            flow.episode.resume_beat = beat.index
+            flow.episode.resume_pos = flow.next_hdr
+            flow.episode.resume_kind = flow.resume_kind
+            flow.episode = None
+
+    def search_beat(self, flow, beat):
+        start, end = beat.position, beat.end
+        flow.stream += beat.data
+        candidates = {}
+        for position in range(max(start - 4, flow.search_start), end - 4):
+            offset = position - flow.search_start
+            header = flow.stream[offset:offset + 5]
+            if header_candidate(flow.tls13, header):
+                candidates[position] = 5 + ((header[3] << 8) | header[4])
+
+        # chains
+        predicted = set()
+        advanced = []
+        for slot in list(flow.slots):
+            if not start <= slot.next_pos + 4 < end:
+                continue
+            predicted.add(slot.next_pos)
+            if slot.next_pos not in candidates:
+                flow.slots.remove(slot)
+                continue
+            confirmed = slot.count + 1 >= self.params["CONFIRM_DEPTH"]
+            slot.headers.append(slot.next_pos)
+            slot.lengths.append(candidates[slot.next_pos])
+            slot.count = min(slot.count + 1, 255)
+            slot.next_pos += candidates[slot.next_pos]
+            if confirmed and not slot.held:
+                advanced.append(slot)
+
+        # new anchors
+        for position in sorted(candidates):
+            if position in predicted:
+                continue
+            if len(flow.slots) >= self.params["SLOTS"]:
+                self.case.note(f"flow {flow.flow}: candidate at {position & MASK32:#x} dropped, slots full")
+                continue
+            slot = Slot(anchor=position, next_pos=position + candidates[position])
+            slot.headers.append(position)
+            slot.lengths.append(candidates[position])
+            flow.slots.append(slot)
+        self.case.slot_peak[flow.flow] = max(self.case.slot_peak[flow.flow], len(flow.slots))
+
+        # checks
+        if flow.matched is not None:
+            return
+        advanced.sort(key=lambda slot: slot.anchor, reverse=self.newest_first)
+        for slot in advanced:
+            if self.check is not None or not self.room():
+                if self.check is None or self.check.flow != flow.flow:
+                    self.refusals.append(beat.time)
+                continue
+            if self.events_low:
+                self.reserved += 1
+            self.check = Check(flow.flow, slot, slot.headers[-1], slot.lengths[-1],
+                               slot.count, self.window(flow, slot))
+            self.case.checks.append((self.latency, self.newest_first, flow.flow, beat.index,
+                                     slot.headers[-1] & MASK32, slot.retries))
+
+    def matched_resume(self, flow, beat):
+        slot, sequence, count, ready = flow.matched
+        if beat.time < ready or not beat.position <= slot.next_pos < beat.end:
+            return
+        following = (sequence + 1 + slot.count - count) & MASK64
+        self.enter_track(flow, slot.next_pos, following, slot.lengths[-1], "check")
+
+    def run(self):
+        commands = list(self.case.commands)
+        for beat in self.case.beats:
+            while commands and commands[0].barrier <= beat.index:
+                self.advance_checker(beat.time)
+                command = commands.pop(0)
+                self.outcomes[command.line] = self.apply_command(command)
+            self.advance_checker(beat.time)
+            flow = self.flow_state(beat.flow)
+            output = Output(off=flow.state == OFF)
+            if beat.loss:
+                self.loss(flow, beat)
+            if flow.state == SEARCH and flow.matched is not None:
+                self.matched_resume(flow, beat)
+            if flow.state == TRACK:
+                self.track_beat(flow, beat, output)
+            elif flow.state == SEARCH:
+                self.search_beat(flow, beat)
+            flow.position = beat.end
+            flow.last_time = beat.time
+            flow.last_byte = beat.data[-1]
+            flow.tail = (flow.tail + beat.data)[-4:]
+            check = self.check
+            if check is not None and check.flow == flow.flow and check.result_time is None:
+                if beat.end >= check.position + check.total:
+                    check.result_time = beat.time + self.latency
+            self.outputs.append(output)
+        for command in commands:
+            self.outcomes[command.line] = self.apply_command(command)
+        self.drain_events()
+
+
+class Case:
+    """Program and beats of one case, as the testbench sees them."""
+
+    def __init__(self, name, program_words, beat_words):
+        self.name = name
+        self.params = package_parameters()
+        self.events_low = name == "events"
+        self.beats = [unpack_beat(i, w) for i, w in enumerate(beat_words)]
+        self.commands, self.reads, self.waits = parse_program(program_words, len(self.beats))
+        self.notes = []
+        self.checks = []
+        self.slot_peak = Counter()
+        self.flow_keys = {}
+        self.first_position = {}
+        self.streams = {}
+        self.check_stream()
+        self.collect_keys()
+
+    def note(self, text):
+        if text not in self.notes:
+            self.notes.append(text)
+
+    def check_stream(self):
+        previous = {}
+        time = 0
+        for beat in self.beats:
+            before = self.beats[beat.index - 1] if beat.index else None
+            if before is not None and before.flow != beat.flow and not before.last:
+                raise CaseError(f"beat {beat.index}: flow changes inside a segment")
+            time += self.waits.get(beat.index, 0) + beat.gap + 1
+            beat.time = time
+            last = previous.get(beat.flow)
+            if last is None:
+                if beat.loss:
+                    raise CaseError(f"beat {beat.index}: first beat of flow {beat.flow} has in_loss")
+                beat.position = beat.seq
+                self.first_position[beat.flow] = beat.seq
+            else:
+                step = (beat.seq - (last.end & MASK32)) & MASK32
+                if beat.loss and (step == 0 or step >= 1 << 31 or not last.last):
+                    raise CaseError(f"beat {beat.index}: in_loss without a hole after a segment end")
+                if step and not beat.loss:
+                    raise CaseError(f"beat {beat.index}: sequence gap without in_loss")
+                beat.position = last.end + step
+            previous[beat.flow] = beat
+            self.streams.setdefault(beat.flow, {})
+            for i, value in enumerate(beat.data):
+                self.streams[beat.flow][beat.position + i] = value
+
+    def unwrap_position(self, flow, value):
+        first = self.first_position.get(flow)
+        if first is None:
+            return value
+        step = (value - first) & MASK32
+        return first + step if step < 1 << 31 else first + step - (1 << 32)
+
+    def collect_keys(self):
+        self.flow_tls13 = {}
+        for command in self.commands:
+            if command.barrier != 0 or not command.write:
+                continue
+            keys = self.flow_keys.setdefault(command.flow, FlowKeys())
+            raw = word_bytes(command.data)
+            value = int.from_bytes(raw, "little")
+            if command.target == TARGET_CONTEXT:
+                self.flow_tls13[command.flow] = bool((value >> 98) & 1)
+                continue
+            if command.target == TARGET_KEY_LOW:
+                keys.key_low = raw
+            elif command.target == TARGET_KEY_HIGH:
+                keys.key_high = raw
+            elif command.target == TARGET_IV:
+                keys.iv = raw
+                keys.tls13_iv = bool((value >> 96) & 1)
+                keys.key_256 = bool((value >> 97) & 1)
+            elif command.target == TARGET_HASH:
+                keys.hash_subkey = raw
+            else:
+                continue
+            keys.written.add(command.target)
+        for flow, keys in self.flow_keys.items():
+            if TARGET_IV in keys.written and keys.tls13_iv != self.flow_tls13.get(flow, keys.tls13_iv):
+                raise CaseError(f"flow {flow}: version differs between IV and context words")
+
+    def keys(self, flow):
+        return self.flow_keys.get(flow, FlowKeys())
+
+    def stream_bytes(self, flow, position, count):
+        values = self.streams.get(flow, {})
+        if any(position + i not in values for i in range(count)):
+            return None
+        return bytes(values[position + i] for i in range(count))
+
+
+# truth, deadlines and events
+
+def free_line(beat, headers, loss_position):
+    line = TruthLine(cls=FREE)
+    start, end = beat.position, beat.end
+    known = [p for p in headers if loss_position <= p <= start]
+    if known:
+        header = max(known)
+        line.lane0_known = 1
+        line.lane0_offset = start - header
+        line.lane0_seq = headers[header]
+    inside = [p for p in headers if start <= p < end]
+    if inside:
+        line.hdr_in_beat = 1
+        line.hdr_lane = inside[0] - start
+        line.hdr_seq = headers[inside[0]]
+    return line
+
+
+def free_rule_errors(line, output):
+    errors = []
+    if output.lane0_known and (not line.lane0_known or output.lane0_offset != line.lane0_offset
+                               or output.lane0_seq != line.lane0_seq):
+        errors.append("lane 0 decrypted against the truth")
+    if output.split and (not line.hdr_in_beat or output.split_lane != line.hdr_lane
+                         or output.split_seq != line.hdr_seq):
+        errors.append("record split against the truth")
+    return errors
+
+
+def claimed_header_errors(case, flow, headers):
+    """Claimed headers of a recovery window must be real records that open."""
+    errors = []
+    tls13 = case.flow_tls13.get(flow, False)
+    keys = case.keys(flow)
+    ordered = sorted(headers)
+    for index, position in enumerate(ordered):
+        name = f"flow {flow}: claimed header at {position & MASK32:#x}"
+        header = case.stream_bytes(flow, position, 5)
+        if header is None or not header_candidate(tls13, header):
+            errors.append(f"{name} is no header")
+            continue
+        total = 5 + ((header[3] << 8) | header[4])
+        if index + 1 < len(ordered):
+            following = ordered[index + 1]
+            if following != position + total and case.stream_bytes(flow, position, following - position):
+                errors.append(f"{name} does not chain to the next one")
+            elif following == position + total and headers[following] != (headers[position] + 1) & MASK64:
+                errors.append(f"{name}: the next sequence does not count on")
+        record = case.stream_bytes(flow, position, total)
+        if record is not None and not record_opens(keys, tls13, headers[position], record):
+            errors.append(f"{name} fails its tag under sequence {headers[position]}")
+    return errors
+
+
+def next_header_beat(case, run, flow, resume_beat):
+    for beat in case.beats[resume_beat + 1:]:
+        if beat.flow == flow and run.outputs[beat.index].split:
+            return beat.index
+    return None
+
+
+def check_reads(case, runs):
+    errors = []
+    for read in case.reads:
+        expected = None
+        if read.address == REG_ID:
+            expected = ID_VALUE
+        elif read.address in REG_DATA:
+            source = [c for c in case.commands if c.line < read.line and c.target == TARGET_CONTEXT]
+            if source and not source[-1].write:
+                words = {run.context_reads.get(source[-1].line) for run in runs}
+                if len(words) != 1:
+                    errors.append(f"program line {read.line}: context read depends on timing")
+                    continue
+                expected = (words.pop() >> (32 * REG_DATA.index(read.address))) & MASK32
+        if expected is None:
+            errors.append(f"program line {read.line}: the model has no value for {read.address:#x}")
+        elif expected != read.value:
+            errors.append(f"program line {read.line}: read of {read.address:#x} gives "
+                          f"{expected:#010x}, the program expects {read.value:#010x}")
+    return errors
+
+
+def evaluate(case, framing):
+    """Truth lines, deadlines and events of a case.
+
+    framing maps a flow to {header position: sequence} and is used only in
+    recovery windows, where the stream's true records are not fixed by the
+    interface. Every claimed header there is checked against the bytes and
+    its tag.
+    """
+    runs = []
+    for latency in RESULT_LATENCIES:
+        for newest_first in (False, True):
+            run = Simulation(case, latency, newest_first)
+            run.run()
+            runs.append(run)
+    errors = []
+
+    for command in case.commands:
+        outcomes = {run.outcomes.get(command.line) for run in runs}
+        if len(outcomes) != 1:
+            errors.append(f"program line {command.line}: command outcome depends on timing")
+        elif outcomes.pop() != (command.op == OP_WRITE):
+            errors.append(f"program line {command.line}: op {command.op} disagrees with the model")
+    errors += check_reads(case, runs)
+    case.runs = runs
+
+    shapes = [[(e.flow, tuple(e.losses), e.kind) for e in run.episodes] for run in runs]
+    if any(shape != shapes[0] for shape in shapes):
+        return None, None, None, errors + ["loss episodes differ between runs"]
+
+    # windows
+    deadlines = []
+    windows = []
+    for number, episode in enumerate(runs[0].episodes):
+        flow = episode.flow
+        per_run = [run.episodes[number] for run in runs]
+        first = episode.losses[0]
+        kinds = {e.resume_kind for e in per_run}
+        if episode.kind == "short":
+            resume_beats = {e.resume_beat for e in per_run}
+            if len(resume_beats) != 1 or None in resume_beats:
+                errors.append(f"flow {flow}: loss at beat {first} has no fixed resume")
+                continue
+            limit = resume_beats.pop()
+        elif kinds == {"check"}:
+            limit = 0
+            for run, run_episode in zip(runs, per_run):
+                following = next_header_beat(case, run, flow, run_episode.resume_beat)
+                if following is None:
+                    errors.append(f"flow {flow}: stream ends before the deadline of beat {first}")
+                    following = run_episode.resume_beat
+                limit = max(limit, following)
+            windows.append((flow, first, limit, FREE, episode))
+        elif kinds <= {"firmware", None} and all(e.exhausted for e in per_run):
+            resume_beats = {e.resume_beat for e in per_run}
+            if len(resume_beats) != 1:
+                errors.append(f"flow {flow}: firmware resume differs between runs")
+            ending = resume_beats.pop()
+            windows.append((flow, first, len(case.beats) if ending is None else ending - 1, DARK, episode))
+            limit = MASK32
+        else:
+            errors.append(f"flow {flow}: loss at beat {first} resumes in some runs only ({kinds})")
+            continue
+        for loss in episode.losses:
+            deadlines.append((flow, loss, limit))
+
+    # per-beat truth
+    lines = []
+    for beat in case.beats:
+        outputs = [run.outputs[beat.index] for run in runs]
+        window = next((w for w in windows if w[0] == beat.flow and w[1] <= beat.index <= w[2]), None)
+        if window is not None and window[3] == FREE:
+            episode = window[4]
+            positions = [p for loss, p in zip(episode.losses, episode.positions) if loss <= beat.index]
+            line = free_line(beat, framing.get(beat.flow, {}), positions[-1])
+            for output in outputs:
+                for error in free_rule_errors(line, output):
+                    errors.append(f"beat {beat.index}: {error}")
+        else:
+            line = outputs[0].line()
+            if any(output.line() != line for output in outputs[1:]):
+                errors.append(f"beat {beat.index}: record fields differ between runs")
+            if window is not None:
+                line.cls = DARK
+        lines.append(line)
+
+    # claimed headers of the recovery windows
+    for flow, first, last, cls, episode in windows:
+        if cls != FREE:
+            continue
+        inside = [b for b in case.beats if b.flow == flow and first <= b.index <= last]
+        headers = {p: s for p, s in framing.get(flow, {}).items()
+                   if any(b.position <= p < b.end for b in inside)}
+        errors += claimed_header_errors(case, flow, headers)
+
+    # events
+    keys = set()
+    for run in runs:
+        keys |= set(run.events)
+    events = []
+    for key in sorted(keys):
+        counts = [run.events.get(key, 0) for run in runs]
+        events.append(key + (min(counts), max(counts)))
+    return lines, deadlines, events, errors
+
+
+# case folders
+
+def deadline_words(deadlines):
+    words = [1 << 72 | flow << 64 | loss << 32 | limit for flow, loss, limit in deadlines]
+    return words + [0]
+
+
+def event_words(events):
+    words = [t << 56 | flow << 48 | anchor << 16 | low << 8 | high
+             for t, flow, anchor, low, high in events]
+    return words + [0]
+
+
+def framing_from_truth(case, truth):
+    framing = {}
+    for beat, line in zip(case.beats, truth):
+        if line.hdr_in_beat:
+            framing.setdefault(beat.flow, {})[beat.position + line.hdr_lane] = line.hdr_seq
+    return framing
+
+
+def check_folder(folder):
+    name = os.path.basename(os.path.normpath(folder))
+    errors = []
+    count = read_mem(os.path.join(folder, "count.mem"), WIDTH_COUNT)
+    program = read_mem(os.path.join(folder, "program.mem"), WIDTH_PROGRAM)
+    beats = read_mem(os.path.join(folder, "beats.mem"), WIDTH_BEAT)
+    truth_words = read_mem(os.path.join(folder, "truth.mem"), WIDTH_TRUTH)
+    deadline_file = read_mem(os.path.join(folder, "deadline.mem"), WIDTH_DEADLINE)
+    event_file = read_mem(os.path.join(folder, "events.mem"), WIDTH_EVENT)
+    if len(count) != 1 or count[0] != len(beats):
+        errors.append(f"count.mem does not hold the {len(beats)} beats")
+    if len(truth_words) != len(beats):
+        errors.append(f"truth.mem has {len(truth_words)} lines for {len(beats)} beats")
+    case = Case(name, program, beats)
+    truth = [TruthLine.unpack(w) for w in truth_words]
+    for index, line in enumerate(truth):
+        if line.cls == 3:
+            errors.append(f"truth line {index}: class 3")
+    lines, deadlines, events, model_errors = evaluate(case, framing_from_truth(case, truth))
+    errors += model_errors
+    if lines is not None:
+        for index, (ours, theirs) in enumerate(zip(lines, truth)):
+            if ours.pack() != theirs.pack():
+                errors.append(f"truth line {index} differs from the model: {theirs} against {ours}")
+                if len(errors) > 40:
+                    break
+        if deadline_words(deadlines) != deadline_file:
+            errors.append("deadline.mem differs from the model")
+        if event_words(events) != event_file:
+            errors.append("events.mem differs from the model")
+    return case, errors
+
+
+def main(argv):
+    if len(argv) != 2:
+        print("usage: tlsrx_model.py CASE_DIR", file=sys.stderr)
+        return 2
+    try:
+        case, errors = check_folder(argv[1])
+    except (CaseError, OSError) as error:
+        print(f"FAIL {argv[1]}: {error}")
+        return 1
+    for note in case.notes:
+        print(f"note: {note}")
+    for error in errors:
+        print(f"error: {error}")
+    if errors:
+        print(f"FAIL {argv[1]}: {len(errors)} errors")
+        return 1
+    print(f"PASS {argv[1]}: {len(case.beats)} beats")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
