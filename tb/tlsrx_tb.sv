@@ -1,0 +1,1384 @@
+module tlsrx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tlsrx_pkg::*;
+
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_PROGRAM = 4096;
+  localparam int MAX_LOSSES = 1024;
+  localparam int MAX_EVENTS = 1024;
+
+  // classes of a beat's record fields
+  localparam int CLASS_EXACT = 0;
+  localparam int CLASS_FREE = 1;
+  localparam int CLASS_DARK = 2;
+  localparam int CLASS_OFF = 3;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_DATA0 = 16'h0010;
+  localparam logic [15:0] REG_CMD = 16'h0020;
+  localparam logic [15:0] REG_CMD_STATUS = 16'h0024;
+  localparam logic [15:0] REG_RESUME_POS = 16'h0030;
+  localparam logic [15:0] REG_RESUME_SEQ_LO = 16'h0034;
+  localparam logic [15:0] REG_RESUME_SEQ_HI = 16'h0038;
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_cfg_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [127:0] in_data = '0;
+  logic [4:0]   in_bytes = '0;
+  logic [7:0]   in_flow = '0;
+  logic [31:0]  in_seq = '0;
+  logic         in_loss = 1'b0;
+  logic         in_last = 1'b0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [127:0] out_data;
+  logic [4:0]   out_bytes;
+  logic [7:0]   out_flow;
+  logic         out_last;
+  logic [14:0]  out_rec_offset;
+  logic         out_decrypt;
+  logic         out_split;
+  logic [3:0]   out_split_lane;
+  logic         out_split_decrypt;
+  logic [63:0]  out_rec_seq;
+  logic         out_resume;
+  logic         evt_valid;
+  logic         evt_ready = 1'b0;
+  logic [127:0] evt_data;
+  logic         cfg_phase;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  tlsrx dut (.*);
+
+  // run settings
+  string test_name = "";
+  string case_dir = "";
+  int unsigned seed = 1;
+  real period_ns = 0.943;
+  realtime high_time;
+  realtime low_time;
+  realtime drive_delay;
+  int out_ready_mode = 0;
+  int evt_ready_mode = 0;
+  bit evt_ready_hold = 1'b0;
+  bit full_rate_expected = 1'b0;
+  bit print_figures = 1'b0;
+  longint cycle_limit = 400000;
+
+  // beats and their truth
+  int beat_count = 0;
+  logic [183:0] beat_word [MAX_BEATS];
+  logic [151:0] truth_word [MAX_BEATS];
+  byte          t_class [MAX_BEATS];
+  bit           t_known [MAX_BEATS];
+  logic [14:0]  t_offset [MAX_BEATS];
+  logic [63:0]  t_seq [MAX_BEATS];
+  bit           t_header [MAX_BEATS];
+  logic [3:0]   t_lane [MAX_BEATS];
+  logic [63:0]  t_header_seq [MAX_BEATS];
+  bit           t_resume [MAX_BEATS];
+  longint       accept_edge [MAX_BEATS];
+  bit           beat_lost [MAX_BEATS];
+  bit           beat_done [MAX_BEATS];
+  bit           resumed_at [MAX_BEATS];
+  bit           window_resumed [256];
+
+  // program, deadlines and events of a case
+  int program_count = 0;
+  logic [51:0] program_word [MAX_PROGRAM];
+  int deadline_count = 0;
+  logic [75:0] deadline_word [MAX_LOSSES];
+  int expected_event_count = 0;
+  logic [59:0] expected_event_word [MAX_EVENTS];
+
+  // events seen
+  int event_count = 0;
+  logic [3:0] event_type [MAX_EVENTS];
+  logic [7:0] event_flow [MAX_EVENTS];
+  logic [31:0] event_anchor [MAX_EVENTS];
+  longint event_edge [MAX_EVENTS];
+
+  // clock
+  longint cycle = 0;
+
+  initial begin
+    int period_ps;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) period_ns = 0.943;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_time = (period_ps / 2) * 1ps;
+    low_time = (period_ps - period_ps / 2) * 1ps;
+    drive_delay = (period_ps / 4) * 1ps;
+    forever begin
+      #(low_time) clk_core = 1'b1;
+      #(high_time) clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // inputs change only after a rising edge; outputs are read at the falling edge
+  task automatic next_drive();
+    @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  task automatic next_sample();
+    @(negedge clk_core);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) next_drive();
+  endtask
+
+  // failures
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 50) $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    if (errors == 50) $display("BENCH FAIL further failures not printed");
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note at cycle %0d: %s", cycle, message);
+  endfunction
+
+  // beat fields
+  function automatic logic [127:0] beat_data(input int index);
+    return beat_word[index][127:0];
+  endfunction
+
+  function automatic logic [31:0] beat_seq(input int index);
+    return beat_word[index][159:128];
+  endfunction
+
+  function automatic logic [4:0] beat_bytes(input int index);
+    return beat_word[index][164:160];
+  endfunction
+
+  function automatic logic [7:0] beat_flow(input int index);
+    return beat_word[index][172:165];
+  endfunction
+
+  function automatic logic beat_last(input int index);
+    return beat_word[index][173];
+  endfunction
+
+  function automatic logic beat_loss(input int index);
+    return beat_word[index][174];
+  endfunction
+
+  function automatic logic [7:0] beat_gap(input int index);
+    return beat_word[index][182:175];
+  endfunction
+
+  function automatic logic [183:0] make_beat(input logic [7:0] gap, input logic loss, input logic last,
+                                             input logic [7:0] flow, input logic [4:0] bytes,
+                                             input logic [31:0] seq, input logic [127:0] data);
+    return {1'b0, gap, loss, last, flow, bytes, seq, data};
+  endfunction
+
+  function automatic void clear_truth(input int index, input int kind);
+    t_class[index] = byte'(kind);
+    t_known[index] = 1'b0;
+    t_offset[index] = '0;
+    t_seq[index] = '0;
+    t_header[index] = 1'b0;
+    t_lane[index] = '0;
+    t_header_seq[index] = '0;
+    t_resume[index] = 1'b0;
+  endfunction
+
+  // reset and clock-domain state seen by the monitor
+  bit core_low_prev = 1'b1;
+  bit core_low_prev2 = 1'b1;
+  bit cfg_low_prev = 1'b1;
+  bit cfg_low_prev2 = 1'b1;
+  bit cfg_low_prev3 = 1'b1;
+  bit sweep_active = 1'b0;
+  longint core_release_edge = 0;
+  longint sweep_end_edge = -100;
+  longint core_reset_edge = -100;
+  bit core_ready_seen = 1'b0;
+  int core_resets = 0;
+  int sweeps_seen = 0;
+  bit reset_acted = 1'b0;
+  int initial_reset_edges = 0;
+  bit cfg_phase_prev = 1'b0;
+  longint last_cfg_edge = -1;
+  bit in_ready_early = 1'b0;
+
+  // egress scoreboard
+  int expected_queue [$];
+  bit head_presented = 1'b0;
+  longint head_present_edge = 0;
+  longint previous_pop_edge = -100;
+  bit out_hold = 1'b0;
+  logic [228:0] out_hold_word;
+  int egress_beats = 0;
+  longint first_pop_edge = -1;
+  longint last_pop_edge = -1;
+  longint max_latency = 0;
+  longint last_progress_edge = 0;
+  int sent_count = 0;
+  int lost_count = 0;
+  bit full_rate_window = 1'b0;
+
+  // axi state seen by the monitor
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int ar_count = 0;
+  int r_count = 0;
+  bit b_hold = 1'b0;
+  logic [1:0] b_hold_resp;
+  bit r_hold = 1'b0;
+  logic [33:0] r_hold_word;
+  logic [40:0] axi_out_prev;
+  bit axi_out_prev_valid = 1'b0;
+
+  // events
+  bit evt_hold = 1'b0;
+  logic [127:0] evt_hold_data;
+
+  function automatic logic [228:0] egress_word();
+    return {out_data, out_bytes, out_flow, out_last, out_rec_offset, out_decrypt, out_split, out_split_lane,
+            out_split_decrypt, out_rec_seq, out_resume};
+  endfunction
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata};
+  endfunction
+
+  // record fields against the truth of the beat
+  function automatic void check_exact(input int index, input string where, input bit resume_expected);
+    logic [63:0] expected_seq;
+    expected_seq = t_header[index] ? t_header_seq[index] : (t_known[index] ? t_seq[index] : 64'd0);
+    if (out_decrypt != t_known[index]) fail($sformatf("%s: out_decrypt %0d, expected %0d", where, out_decrypt, t_known[index]));
+    if (t_known[index] ? out_rec_offset != t_offset[index] : (out_rec_offset != 0 && out_rec_offset != t_offset[index])) begin
+      fail($sformatf("%s: out_rec_offset %0d, expected %0d", where, out_rec_offset, t_offset[index]));
+    end
+    if (out_split != t_header[index] || out_split_decrypt != t_header[index] || out_split_lane != t_lane[index]) begin
+      fail($sformatf("%s: out_split %0d out_split_decrypt %0d lane %0d, expected a header %0d at lane %0d", where, out_split,
+                     out_split_decrypt, out_split_lane, t_header[index], t_lane[index]));
+    end
+    if (out_rec_seq != expected_seq) fail($sformatf("%s: out_rec_seq %0d, expected %0d", where, out_rec_seq, expected_seq));
+    if (out_resume != resume_expected) fail($sformatf("%s: out_resume %0d, expected %0d", where, out_resume, resume_expected));
+  endfunction
+
+  function automatic void check_record(input int index);
+    string where;
+    logic match_decrypt;
+    logic [7:0] flow;
+    flow = beat_flow(index);
+    where = $sformatf("beat %0d flow %0d", index, flow);
+    if (beat_loss(index)) window_resumed[flow] = 1'b0;
+
+    // rules of every beat
+    if (!out_split && out_split_lane != 4'd0) fail($sformatf("%s: out_split_lane %0d without out_split", where, out_split_lane));
+    if (out_split_decrypt && !out_split) fail($sformatf("%s: out_split_decrypt without out_split", where));
+    if (out_resume && !(out_split && out_split_decrypt)) fail($sformatf("%s: out_resume without out_split and out_split_decrypt", where));
+    match_decrypt = out_split ? out_split_decrypt : out_decrypt;
+    if (!match_decrypt && out_rec_seq != 64'd0) fail($sformatf("%s: out_rec_seq %0h with its decrypt flag low", where, out_rec_seq));
+    if (out_resume) begin
+      resumed_at[index] = 1'b1;
+      if (!t_header[index] || out_split_lane != t_lane[index]) begin
+        fail($sformatf("%s: out_resume at lane %0d, where no record header starts", where, out_split_lane));
+      end else if (out_rec_seq != t_header_seq[index]) begin
+        fail($sformatf("%s: out_resume with sequence %0d, the record's is %0d", where, out_rec_seq, t_header_seq[index]));
+      end
+    end
+
+    case (t_class[index])
+      CLASS_EXACT: check_exact(index, where, t_resume[index]);
+      CLASS_FREE: begin
+        if (window_resumed[flow]) begin
+          check_exact(index, {where, " after its resume"}, 1'b0);
+        end else begin
+          if (out_decrypt) begin
+            if (!t_known[index]) fail($sformatf("%s: out_decrypt high where lane 0's record is not known", where));
+            else if (out_rec_offset != t_offset[index]) fail($sformatf("%s: out_rec_offset %0d, the true offset is %0d", where, out_rec_offset, t_offset[index]));
+          end else if (out_rec_offset != 0) begin
+            fail($sformatf("%s: out_rec_offset %0d with out_decrypt low", where, out_rec_offset));
+          end
+          if (out_split && (!t_header[index] || out_split_lane != t_lane[index])) begin
+            fail($sformatf("%s: out_split at lane %0d, where no record header starts", where, out_split_lane));
+          end
+          if (out_split_decrypt && out_rec_seq != t_header_seq[index]) begin
+            fail($sformatf("%s: out_rec_seq %0d at the header, the true sequence is %0d", where, out_rec_seq, t_header_seq[index]));
+          end
+          if (!out_split && out_decrypt && out_rec_seq != t_seq[index]) begin
+            fail($sformatf("%s: out_rec_seq %0d, the true sequence is %0d", where, out_rec_seq, t_seq[index]));
+          end
+          if (out_resume) window_resumed[flow] = 1'b1;
+        end
+      end
+      CLASS_DARK: begin
+        if (out_decrypt || out_split || out_split_decrypt || out_resume) begin
+          fail($sformatf("%s: record marked (decrypt %0d split %0d split_decrypt %0d resume %0d) where none may be", where,
+                         out_decrypt, out_split, out_split_decrypt, out_resume));
+        end
+        if (out_rec_seq != 64'd0) fail($sformatf("%s: out_rec_seq %0h where no record is decrypted", where, out_rec_seq));
+        if (out_rec_offset != 0 && out_rec_offset != t_offset[index]) fail($sformatf("%s: out_rec_offset %0d, expected 0 or %0d", where, out_rec_offset, t_offset[index]));
+      end
+      default: begin
+        if (out_rec_offset != 0 || out_decrypt || out_split || out_split_lane != 0 || out_split_decrypt || out_rec_seq != 0 || out_resume) begin
+          fail($sformatf("%s: record fields not 0 for a flow in OFF", where));
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void check_known(input string name, input logic value);
+    if ($isunknown(value)) fail($sformatf("%s is unknown", name));
+  endfunction
+
+  // every falling edge: the values that the coming rising edge samples
+  always @(negedge clk_core) begin
+    longint coming;
+    bit core_low_now;
+    bit cfg_low_now;
+    bit cfg_edge;
+    bit out_fire;
+    bit in_fire;
+    bit evt_fire;
+    bit core_held;
+    coming = cycle + 1;
+    core_low_now = !rst_core_n;
+    cfg_low_now = !rst_cfg_n;
+
+    // a reset may act one cycle after the edge that first samples it
+    core_held = core_low_prev && core_low_prev2;
+    cfg_edge = (cfg_phase === 1'b1);
+    out_fire = (out_valid === 1'b1) && out_ready;
+    in_fire = in_valid && (in_ready === 1'b1);
+    evt_fire = (evt_valid === 1'b1) && evt_ready;
+
+    // no unknown control output once reset has acted
+    if (reset_acted) begin
+      check_known("in_ready", in_ready);
+      check_known("out_valid", out_valid);
+      check_known("evt_valid", evt_valid);
+      check_known("cfg_phase", cfg_phase);
+      check_known("axi_awready", axi_awready);
+      check_known("axi_wready", axi_wready);
+      check_known("axi_arready", axi_arready);
+      check_known("axi_bvalid", axi_bvalid);
+      check_known("axi_rvalid", axi_rvalid);
+      if (out_valid === 1'b1 && $isunknown(egress_word())) fail("egress fields unknown while out_valid");
+      if (evt_valid === 1'b1 && $isunknown(evt_data)) fail("evt_data unknown while evt_valid");
+      if (axi_bvalid === 1'b1 && $isunknown(axi_bresp)) fail("axi_bresp unknown while axi_bvalid");
+      if (axi_rvalid === 1'b1 && $isunknown({axi_rdata, axi_rresp})) fail("axi_rdata or axi_rresp unknown while axi_rvalid");
+    end
+
+    // clk_core domain in reset or sweeping
+    if (sweep_active && in_ready === 1'b1) begin
+      longint length;
+      length = cycle - core_release_edge;
+      sweep_active = 1'b0;
+      sweep_end_edge = cycle;
+      sweeps_seen++;
+      core_ready_seen = 1'b1;
+      note($sformatf("sweep ended %0d cycles after the reset release", length));
+      if (length < 255) fail($sformatf("in_ready high %0d cycles after the reset release, too early for a 256-flow sweep", length));
+      if (length > 264) fail($sformatf("in_ready high only %0d cycles after the reset release", length));
+    end
+    if (reset_acted && (core_held || sweep_active)) begin
+      if (in_ready !== 1'b0) fail("in_ready high while the clk_core domain is in reset or sweeping");
+      if (out_valid !== 1'b0) fail("out_valid high while the clk_core domain is in reset or sweeping");
+      if (evt_valid !== 1'b0) fail("evt_valid high while the clk_core domain is in reset or sweeping");
+      if (cfg_edge && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+        fail("AXI ready high at a clk_cfg edge while the clk_core domain is in reset or sweeping");
+      end
+    end
+    if (reset_acted && !core_low_prev && !sweep_active && in_ready !== in_ready_early) begin
+      fail("in_ready changed with the inputs of the same cycle");
+    end
+
+    // cfg_phase
+    if (reset_acted) begin
+      if (cfg_low_prev && cfg_low_prev2 && cfg_phase !== 1'b0) fail("cfg_phase high while rst_cfg_n is low");
+      if (!cfg_low_prev && !cfg_low_prev2 && !cfg_low_prev3 && cfg_phase === cfg_phase_prev) fail("cfg_phase does not alternate");
+    end
+
+    // axi outputs change only after clk_cfg edges
+    if (reset_acted && axi_out_prev_valid && !cfg_phase_prev && !cfg_low_now && !cfg_low_prev && !cfg_low_prev2 && !cfg_low_prev3) begin
+      logic [40:0] now;
+      bit ready_exempt;
+      now = axi_outputs();
+      ready_exempt = core_low_now || core_low_prev || core_low_prev2 || (cycle - core_reset_edge) < 4 || (cycle - sweep_end_edge) < 3 || sweep_active;
+      if (now[37:0] !== axi_out_prev[37:0]) fail("AXI response outputs changed after a clk_core edge that is not a clk_cfg edge");
+      if (!ready_exempt && now[40:38] !== axi_out_prev[40:38]) fail("AXI ready outputs changed after a clk_core edge that is not a clk_cfg edge");
+    end
+
+    // axi outputs low once a clk_cfg edge has surely seen rst_cfg_n low
+    if (reset_acted && cfg_low_prev && cfg_low_prev2 && cfg_low_prev3) begin
+      if ({axi_bvalid, axi_rvalid} !== 2'b00) fail("axi_bvalid or axi_rvalid high while rst_cfg_n is low");
+      if (cfg_low_now && {axi_awready, axi_wready, axi_arready} !== 3'b000) fail("AXI ready outputs high while rst_cfg_n is low");
+    end
+
+    // axi response rules at clk_cfg edges
+    if (reset_acted && !cfg_low_prev) begin
+      if (b_hold && (axi_bvalid !== 1'b1 || axi_bresp !== b_hold_resp)) fail("axi_bvalid dropped or axi_bresp changed before axi_bready");
+      if (r_hold && (axi_rvalid !== 1'b1 || {axi_rdata, axi_rresp} !== r_hold_word)) fail("axi_rvalid dropped or read data changed before axi_rready");
+      if (cfg_edge) begin
+        if (axi_awvalid && axi_awready === 1'b1) aw_count++;
+        if (axi_wvalid && axi_wready === 1'b1) w_count++;
+        if (axi_arvalid && axi_arready === 1'b1) ar_count++;
+        if (axi_bvalid === 1'b1) begin
+          if (b_count >= aw_count || b_count >= w_count) fail("axi_bvalid with no write outstanding");
+          if (axi_bready) begin
+            b_count++;
+            b_hold = 1'b0;
+          end else begin
+            b_hold = 1'b1;
+            b_hold_resp = axi_bresp;
+          end
+        end
+        if (axi_rvalid === 1'b1) begin
+          if (r_count >= ar_count) fail("axi_rvalid with no read outstanding");
+          if (axi_rready) begin
+            r_count++;
+            r_hold = 1'b0;
+          end else begin
+            r_hold = 1'b1;
+            r_hold_word = {axi_rdata, axi_rresp};
+          end
+        end
+      end
+    end
+
+    // egress
+    if (out_valid === 1'b1 && !core_held) begin
+      if (expected_queue.size() == 0) begin
+        fail("out_valid with no beat outstanding");
+      end else begin
+        int index;
+        index = expected_queue[0];
+        if (out_hold && egress_word() !== out_hold_word) fail($sformatf("beat %0d: egress fields changed while out_ready was low", index));
+        if (!head_presented) begin
+          longint latency;
+          head_presented = 1'b1;
+          head_present_edge = cycle;
+          latency = cycle - accept_edge[index];
+          if (latency > max_latency) max_latency = latency;
+          if (latency < 6) fail($sformatf("beat %0d presented %0d cycles after it was taken", index, latency));
+          if (previous_pop_edge < accept_edge[index] + 6 && latency != 6) begin
+            fail($sformatf("beat %0d presented %0d cycles after it was taken, with the egress buffer empty", index, latency));
+          end
+        end
+        if (out_data !== beat_data(index) || out_bytes !== beat_bytes(index) || out_flow !== beat_flow(index) || out_last !== beat_last(index)) begin
+          fail($sformatf("beat %0d: egress data %h bytes %0d flow %0d last %0d, expected %h %0d %0d %0d", index, out_data, out_bytes,
+                         out_flow, out_last, beat_data(index), beat_bytes(index), beat_flow(index), beat_last(index)));
+        end
+        if (out_fire) begin
+          check_record(index);
+          void'(expected_queue.pop_front());
+          beat_done[index] = 1'b1;
+          head_presented = 1'b0;
+          previous_pop_edge = coming;
+          if (first_pop_edge < 0) first_pop_edge = coming;
+          last_pop_edge = coming;
+          last_progress_edge = coming;
+          egress_beats++;
+        end
+      end
+    end
+    out_hold = (out_valid === 1'b1) && !out_ready && !core_low_now;
+    out_hold_word = egress_word();
+    if (out_valid !== 1'b1 && head_presented && !core_low_prev) fail("out_valid dropped before out_ready");
+
+    // full rate with long segments and no backpressure
+    if (full_rate_window && in_valid && !core_low_now && !core_low_prev && !core_low_prev2 && !sweep_active && in_ready !== 1'b1) begin
+      fail("in_ready low with segments of 64 bytes or more and out_ready high");
+    end
+
+    // ingress
+    if (in_fire) begin
+      int index;
+      index = sent_count;
+      accept_edge[index] = coming;
+      if (core_low_now) begin
+        beat_lost[index] = 1'b1;
+        lost_count++;
+      end else begin
+        expected_queue.push_back(index);
+      end
+      sent_count++;
+      last_progress_edge = coming;
+    end
+
+    // events
+    if (evt_valid === 1'b1 && !core_held) begin
+      if (evt_hold && evt_data !== evt_hold_data) fail("evt_data changed while evt_ready was low");
+      if (evt_fire) begin
+        if (event_count < MAX_EVENTS) begin
+          event_type[event_count] = evt_data[3:0];
+          event_flow[event_count] = evt_data[15:8];
+          event_anchor[event_count] = evt_data[63:32];
+          event_edge[event_count] = coming;
+          event_count++;
+        end
+        note($sformatf("event type %0d flow %0d anchor %0d", evt_data[3:0], evt_data[15:8], evt_data[63:32]));
+        if (evt_data[3:0] != EVENT_RESUMED && evt_data[3:0] != EVENT_EXHAUSTED) fail($sformatf("event of unknown type %0d", evt_data[3:0]));
+        if (evt_data[127:64] != 64'd0 || evt_data[7:4] != 4'd0 || evt_data[31:16] != 16'd0) fail($sformatf("event word %h has bits set outside its fields", evt_data));
+        if (evt_data[3:0] == EVENT_RESUMED && evt_data[63:32] != 32'd0) fail($sformatf("type 1 event word %h has an anchor", evt_data));
+      end
+    end
+    if (evt_hold && evt_valid !== 1'b1 && !core_held) fail("evt_valid dropped before evt_ready");
+    evt_hold = (evt_valid === 1'b1) && !evt_ready && !core_low_now;
+    evt_hold_data = evt_data;
+
+    // reset bookkeeping for the coming edge
+    if (core_low_now) begin
+      if (!core_low_prev) begin
+        core_resets++;
+        core_reset_edge = coming;
+      end
+      if (core_low_prev) begin
+        expected_queue.delete();
+        head_presented = 1'b0;
+        previous_pop_edge = -100;
+      end
+      sweep_active = 1'b0;
+      core_ready_seen = 1'b0;
+      evt_hold = 1'b0;
+    end else if (core_low_prev) begin
+      sweep_active = 1'b1;
+      core_release_edge = coming;
+    end
+    if (cfg_low_now) begin
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      b_hold = 1'b0;
+      r_hold = 1'b0;
+    end
+    if (cfg_edge && !cfg_low_now) last_cfg_edge = coming;
+    if (!reset_acted) begin
+      if (core_low_now && cfg_low_now) initial_reset_edges++;
+      else initial_reset_edges = 0;
+      if (initial_reset_edges >= 4) reset_acted = 1'b1;
+    end
+    core_low_prev2 = core_low_prev;
+    core_low_prev = core_low_now;
+    cfg_low_prev3 = cfg_low_prev2;
+    cfg_low_prev2 = cfg_low_prev;
+    cfg_low_prev = cfg_low_now;
+    cfg_phase_prev = cfg_edge;
+    axi_out_prev = axi_outputs();
+    axi_out_prev_valid = 1'b1;
+  end
+
+  // in_ready before the inputs of a cycle change
+  always @(posedge clk_core) begin
+    #(drive_delay / 2);
+    in_ready_early = in_ready;
+  end
+
+  // ingress driver
+  int traffic_limit = 0;
+  int driver_index = 0;
+  bit driver_stop = 1'b0;
+
+  task automatic ingress_driver();
+    bit fired;
+    forever begin
+      in_valid = 1'b0;
+      while (driver_stop || driver_index >= traffic_limit || driver_index >= beat_count) next_drive();
+      if (beat_gap(driver_index) != 0) begin
+        wait_cycles(beat_gap(driver_index));
+      end
+      in_data = beat_data(driver_index);
+      in_bytes = beat_bytes(driver_index);
+      in_flow = beat_flow(driver_index);
+      in_seq = beat_seq(driver_index);
+      in_loss = beat_loss(driver_index);
+      in_last = beat_last(driver_index);
+      in_valid = 1'b1;
+      do begin
+        next_sample();
+        fired = in_valid && (in_ready === 1'b1);
+        next_drive();
+      end while (!fired);
+      driver_index++;
+    end
+  endtask
+
+  // egress and event ready
+  task automatic ready_driver();
+    forever begin
+      case (out_ready_mode)
+        0: out_ready = 1'b1;
+        default: out_ready = ($urandom_range(0, 99) < 60);
+      endcase
+      if (evt_ready_hold) evt_ready = 1'b0;
+      else if (evt_ready_mode == 0) evt_ready = 1'b1;
+      else evt_ready = ($urandom_range(0, 99) < 50);
+      next_drive();
+    end
+  endtask
+
+  // axi master, in phase with clk_cfg
+  bit taken_in_reset = 1'b0;
+
+  task automatic cfg_sample(output bit aborted);
+    aborted = 1'b0;
+    forever begin
+      next_sample();
+      if (!rst_cfg_n) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (cfg_phase === 1'b1) return;
+    end
+  endtask
+
+  task automatic cfg_align();
+    bit aborted;
+    cfg_sample(aborted);
+    next_drive();
+  endtask
+
+  task automatic axi_write_request(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                   output bit aborted, input bit reset_at_handshake = 1'b0);
+    int aw_wait;
+    int w_wait;
+    bit aw_done;
+    bit w_done;
+    bit aw_fire;
+    bit w_fire;
+    int waited;
+    aw_wait = $urandom_range(0, 2);
+    w_wait = $urandom_range(0, 2);
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    aborted = 1'b0;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    while (!(aw_done && w_done)) begin
+      axi_awvalid = !aw_done && aw_wait == 0;
+      axi_wvalid = !w_done && w_wait == 0;
+      cfg_sample(aborted);
+      aw_fire = axi_awvalid && (axi_awready === 1'b1);
+      w_fire = axi_wvalid && (axi_wready === 1'b1);
+      if (reset_at_handshake && !aborted && (aw_done || aw_fire) && (w_done || w_fire)) begin
+        // a ready may fall with the reset itself, and the command then waits for the sweep
+        rst_core_n = 1'b0;
+        reset_at_handshake = 1'b0;
+        fork
+          begin
+            wait_cycles(4);
+            rst_core_n = 1'b1;
+          end
+        join_none
+        #1ps;
+        aw_fire = axi_awvalid && (axi_awready === 1'b1);
+        w_fire = axi_wvalid && (axi_wready === 1'b1);
+        taken_in_reset = (aw_done || aw_fire) && (w_done || w_fire);
+      end
+      next_drive();
+      if (aborted) break;
+      if (aw_fire) aw_done = 1'b1;
+      if (w_fire) w_done = 1'b1;
+      if (aw_wait > 0) aw_wait--;
+      if (w_wait > 0) w_wait--;
+      waited++;
+      if (waited == 4000) fail($sformatf("AXI write to %h not accepted", address));
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+  endtask
+
+  task automatic axi_write_response(output logic [1:0] response, output bit aborted, input int hold_ready = -1);
+    int ready_wait;
+    bit fire;
+    int waited;
+    ready_wait = (hold_ready >= 0) ? hold_ready : $urandom_range(0, 2);
+    waited = 0;
+    response = 2'bxx;
+    aborted = 1'b0;
+    forever begin
+      axi_bready = (ready_wait == 0);
+      cfg_sample(aborted);
+      fire = (axi_bvalid === 1'b1) && axi_bready;
+      if (fire) response = axi_bresp;
+      next_drive();
+      if (aborted || fire) break;
+      if (hold_ready < 0 || axi_bvalid === 1'b1) begin
+        if (ready_wait > 0) ready_wait--;
+      end
+      waited++;
+      if (waited == 4000) begin
+        fail("AXI write response missing");
+        aborted = 1'b1;
+        break;
+      end
+    end
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read_request(input logic [15:0] address, output bit aborted);
+    int ar_wait;
+    bit fire;
+    int waited;
+    ar_wait = $urandom_range(0, 2);
+    waited = 0;
+    aborted = 1'b0;
+    axi_araddr = address;
+    forever begin
+      axi_arvalid = (ar_wait == 0);
+      cfg_sample(aborted);
+      fire = axi_arvalid && (axi_arready === 1'b1);
+      next_drive();
+      if (aborted || fire) break;
+      if (ar_wait > 0) ar_wait--;
+      waited++;
+      if (waited == 4000) fail($sformatf("AXI read of %h not accepted", address));
+    end
+    axi_arvalid = 1'b0;
+  endtask
+
+  task automatic axi_read_response(output logic [31:0] data, output logic [1:0] response, output bit aborted,
+                                   input int hold_ready = -1);
+    int ready_wait;
+    bit fire;
+    int waited;
+    ready_wait = (hold_ready >= 0) ? hold_ready : $urandom_range(0, 2);
+    waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    aborted = 1'b0;
+    forever begin
+      axi_rready = (ready_wait == 0);
+      cfg_sample(aborted);
+      fire = (axi_rvalid === 1'b1) && axi_rready;
+      if (fire) begin
+        data = axi_rdata;
+        response = axi_rresp;
+      end
+      next_drive();
+      if (aborted || fire) break;
+      if (hold_ready < 0 || axi_rvalid === 1'b1) begin
+        if (ready_wait > 0) ready_wait--;
+      end
+      waited++;
+      if (waited == 4000) begin
+        fail("AXI read response missing");
+        aborted = 1'b1;
+        break;
+      end
+    end
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    bit aborted;
+    logic [1:0] response;
+    axi_write_request(address, data, 4'hF, aborted);
+    if (!aborted) axi_write_response(response, aborted);
+    if (aborted) fail($sformatf("AXI write to %h cut off", address));
+    else if (response !== expected) fail($sformatf("AXI write to %h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    bit aborted;
+    logic [1:0] response;
+    axi_read_request(address, aborted);
+    if (!aborted) axi_read_response(data, response, aborted);
+    if (aborted) fail($sformatf("AXI read of %h cut off", address));
+    else if (response !== expected) fail($sformatf("AXI read of %h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic axi_read_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // memory commands
+  task automatic command(input logic [7:0] flow, input logic [2:0] target, input bit write, input logic [127:0] word,
+                         input logic [1:0] expected = RESP_OKAY);
+    if (write && target != TARGET_RESUME) begin
+      for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), word[32 * i +: 32]);
+    end
+    axi_write(REG_CMD, {15'd0, write, 5'd0, target, flow}, expected);
+  endtask
+
+  task automatic read_word(input logic [7:0] flow, input logic [2:0] target, output logic [127:0] word);
+    command(flow, target, 1'b0, '0);
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] data;
+      axi_read(REG_DATA0 + 16'(4 * i), data);
+      word[32 * i +: 32] = data;
+    end
+  endtask
+
+  // resets
+  task automatic hold_reset(input bit core, input bit cfg, input int length);
+    if (core) rst_core_n = 1'b0;
+    if (cfg) rst_cfg_n = 1'b0;
+    wait_cycles(length);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // release so that the first edge sampling the reset high is (parity 1) or is not (parity 0) a clk_cfg edge
+  task automatic phased_reset(input bit core, input bit cfg, input int length, input int parity);
+    while (((cycle + length + 1 - last_cfg_edge) % 2) != (parity ? 0 : 1)) next_drive();
+    note($sformatf("reset core %0d cfg %0d for %0d cycles, released %s a clk_cfg edge", core, cfg, length, parity ? "on" : "off"));
+    hold_reset(core, cfg, length);
+  endtask
+
+  task automatic wait_core_ready();
+    longint start;
+    start = cycle;
+    while (!core_ready_seen) begin
+      next_drive();
+      if (cycle - start > 2000) begin
+        fail("the clk_core domain never became ready");
+        return;
+      end
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit;
+    #1;
+    forever begin
+      next_drive();
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (expected_queue.size() != 0 && cycle - last_progress_edge > 5000) begin
+        fail("watchdog: beats outstanding and no egress for 5000 cycles");
+        finish_run();
+      end
+    end
+  end
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    note($sformatf("%0d beats taken, %0d out, %0d lost at resets, %0d events, %0d core resets, %0d sweeps",
+                   sent_count, egress_beats, lost_count, event_count, core_resets, sweeps_seen));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", errors);
+    $finish;
+  endfunction
+
+  // case files
+  function automatic string case_file(input string name);
+    return {case_dir, "/", name};
+  endfunction
+
+  task automatic load_case();
+    logic [31:0] count_word [1];
+    count_word[0] = 32'hFFFFFFFF;
+    $readmemh(case_file("count.mem"), count_word);
+    if (count_word[0] === 32'hFFFFFFFF || $isunknown(count_word[0])) begin
+      fail($sformatf("no beat count in %s", case_file("count.mem")));
+      finish_run();
+    end
+    beat_count = int'(count_word[0]);
+    if (beat_count <= 0 || beat_count > MAX_BEATS) begin
+      fail($sformatf("beat count %0d out of range", beat_count));
+      finish_run();
+    end
+    for (int i = 0; i < beat_count; i++) begin
+      beat_word[i] = {184{1'b1}};
+      truth_word[i] = {152{1'b1}};
+    end
+    $readmemh(case_file("beats.mem"), beat_word, 0, beat_count - 1);
+    $readmemh(case_file("truth.mem"), truth_word, 0, beat_count - 1);
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_word[i][183] !== 1'b0 || $isunknown(beat_word[i])) begin
+        fail($sformatf("beats.mem has no beat %0d", i));
+        finish_run();
+      end
+      if (truth_word[i] === {152{1'b1}} || $isunknown(truth_word[i]) || truth_word[i][2:1] == 2'd3) begin
+        fail($sformatf("truth.mem has no line %0d", i));
+        finish_run();
+      end
+      decode_truth(i);
+    end
+
+    for (int i = 0; i < MAX_PROGRAM; i++) program_word[i] = {52{1'b1}};
+    $readmemh(case_file("program.mem"), program_word);
+    program_count = 0;
+    while (program_count < MAX_PROGRAM && program_word[program_count] !== {52{1'b1}} && program_word[program_count][51:48] != 4'd0) begin
+      program_count++;
+    end
+    if (program_count == MAX_PROGRAM || program_word[program_count] === {52{1'b1}}) begin
+      fail("program.mem missing or without its closing op 0");
+      finish_run();
+    end
+
+    for (int i = 0; i < MAX_LOSSES; i++) deadline_word[i] = {76{1'b1}};
+    $readmemh(case_file("deadline.mem"), deadline_word);
+    deadline_count = 0;
+    while (deadline_count < MAX_LOSSES && deadline_word[deadline_count][75:72] == 4'd1) deadline_count++;
+    if (deadline_count == MAX_LOSSES || deadline_word[deadline_count] !== 76'd0) begin
+      fail("deadline.mem missing or without its closing line");
+      finish_run();
+    end
+
+    for (int i = 0; i < MAX_EVENTS; i++) expected_event_word[i] = {60{1'b1}};
+    $readmemh(case_file("events.mem"), expected_event_word);
+    expected_event_count = 0;
+    while (expected_event_count < MAX_EVENTS && expected_event_word[expected_event_count] !== {60{1'b1}} &&
+           expected_event_word[expected_event_count][59:56] != 4'd0) begin
+      expected_event_count++;
+    end
+    if (expected_event_count == MAX_EVENTS || expected_event_word[expected_event_count] !== 60'd0) begin
+      fail("events.mem missing or without its closing line");
+      finish_run();
+    end
+    note($sformatf("case %s: %0d beats, %0d program steps, %0d losses, %0d event kinds", case_dir, beat_count,
+                   program_count, deadline_count, expected_event_count));
+  endtask
+
+  function automatic void decode_truth(input int index);
+    logic [151:0] word;
+    word = truth_word[index];
+    t_known[index] = word[151];
+    t_offset[index] = word[150:136];
+    t_seq[index] = word[135:72];
+    t_header[index] = word[71];
+    t_lane[index] = word[70:67];
+    t_header_seq[index] = word[66:3];
+    t_class[index] = byte'(word[2:1]);
+    t_resume[index] = word[0];
+  endfunction
+
+  // program lines
+  int barrier_index = 0;
+
+  task automatic run_program();
+    for (int line = 0; line < program_count; line++) begin
+      logic [3:0] op;
+      logic [15:0] address;
+      logic [31:0] data;
+      {op, address, data} = program_word[line];
+      case (op)
+        4'd1: axi_write(address, data, RESP_OKAY);
+        4'd2: axi_write(address, data, RESP_SLVERR);
+        4'd3: axi_read_check(address, data);
+        4'd4: wait_cycles(data);
+        4'd5: begin
+          traffic_limit = int'(data);
+          while (egress_beats < traffic_limit && !finished) next_drive();
+        end
+        default: fail($sformatf("program line %0d has unknown op %0d", line, op));
+      endcase
+    end
+  endtask
+
+  // end of a run: every beat out, events drained
+  task automatic drain();
+    longint quiet_since;
+    traffic_limit = beat_count;
+    while ((sent_count < beat_count || expected_queue.size() != 0) && !finished) next_drive();
+    evt_ready_hold = 1'b0;
+    quiet_since = cycle;
+    while (cycle - quiet_since < 3000) begin
+      next_drive();
+      if (evt_valid === 1'b1) quiet_since = cycle;
+    end
+  endtask
+
+  // bench-made traffic of flows in OFF
+  task automatic make_plain_traffic(input int beats, input int flows);
+    logic [31:0] next_seq [256];
+    int index;
+    for (int f = 0; f < 256; f++) next_seq[f] = $urandom;
+    index = 0;
+    while (index < beats && index < MAX_BEATS - 8) begin
+      int flow;
+      int full;
+      int tail;
+      int total;
+      flow = $urandom_range(0, flows - 1);
+      full = $urandom_range(4, 6);
+      tail = $urandom_range(0, 16);
+      total = full + (tail != 0 ? 1 : 0);
+      for (int k = 0; k < total; k++) begin
+        logic [127:0] data;
+        int bytes;
+        bytes = (k < full) ? 16 : tail;
+        for (int b = 0; b < 16; b++) data[8 * b +: 8] = (b < bytes) ? 8'($urandom) : 8'd0;
+        beat_word[index] = make_beat(8'd0, 1'b0, k == total - 1, 8'(flow), 5'(bytes), next_seq[flow], data);
+        clear_truth(index, CLASS_OFF);
+        next_seq[flow] += 32'(bytes);
+        index++;
+      end
+    end
+    beat_count = index;
+  endtask
+
+  // runs
+  task automatic first_reset();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    wait_cycles($urandom_range(4, 8));
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    wait_core_ready();
+    axi_read_check(REG_ID, 32'h544C5301);
+    axi_read_check(REG_STATUS, 32'h00000001, 32'h00FF0003);
+  endtask
+
+  task automatic check_slots();
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (status[11:8] < 4 || status[11:8] > 12) fail($sformatf("STATUS gives %0d slots", status[11:8]));
+  endtask
+
+  task automatic run_case();
+    load_case();
+    first_reset();
+    check_slots();
+    if (full_rate_expected) full_rate_window = 1'b1;
+    run_program();
+    drain();
+    full_rate_window = 1'b0;
+    check_deadlines();
+    check_events();
+    check_status_idle();
+    if (print_figures) report_figures();
+  endtask
+
+  task automatic check_status_idle();
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0) fail($sformatf("STATUS %h at the end: not ready or a command busy", status));
+    if (status[23:16] !== 8'd0) fail($sformatf("STATUS %h at the end: events left in the queue", status));
+  endtask
+
+  function automatic void report_figures();
+    real rate;
+    if (egress_beats < 2 || last_pop_edge <= first_pop_edge) begin
+      fail("too few egress beats for the figures");
+      return;
+    end
+    rate = real'(egress_beats) / real'(last_pop_edge - first_pop_edge + 1);
+    $display("FIGURE beats_per_cycle %0.4f", rate);
+    $display("FIGURE latency_cycles %0d", max_latency);
+  endfunction
+
+  // every loss must resume by its deadline, or end in an exhaustion event
+  function automatic void check_deadlines();
+    for (int d = 0; d < deadline_count; d++) begin
+      logic [7:0] flow;
+      int loss_index;
+      logic [31:0] limit;
+      int found;
+      flow = deadline_word[d][71:64];
+      loss_index = int'(deadline_word[d][63:32]);
+      limit = deadline_word[d][31:0];
+      if (loss_index >= beat_count || !beat_loss(loss_index) || beat_flow(loss_index) != flow) begin
+        fail($sformatf("deadline line %0d names beat %0d, not a loss of flow %0d", d, loss_index, flow));
+        continue;
+      end
+      if (limit == 32'hFFFFFFFF) begin
+        int exhausted;
+        exhausted = 0;
+        for (int e = 0; e < event_count; e++) if (event_type[e] == EVENT_EXHAUSTED && event_flow[e] == flow) exhausted++;
+        if (exhausted == 0) fail($sformatf("loss at beat %0d of flow %0d ends in no exhaustion event", loss_index, flow));
+        continue;
+      end
+      found = -1;
+      for (int i = loss_index; i <= int'(limit) && i < beat_count; i++) begin
+        if (beat_flow(i) == flow && resumed_at[i]) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) fail($sformatf("loss at beat %0d of flow %0d: no resume by beat %0d", loss_index, flow, limit));
+      else note($sformatf("loss at beat %0d of flow %0d resumed at beat %0d, deadline %0d", loss_index, flow, found, limit));
+    end
+  endfunction
+
+  // events as a multiset with a count range per kind
+  function automatic void check_events();
+    bit used [MAX_EVENTS];
+    for (int e = 0; e < event_count; e++) used[e] = 1'b0;
+    for (int x = 0; x < expected_event_count; x++) begin
+      logic [3:0] kind;
+      logic [7:0] flow;
+      logic [31:0] anchor;
+      int least;
+      int most;
+      int seen;
+      kind = expected_event_word[x][59:56];
+      flow = expected_event_word[x][55:48];
+      anchor = expected_event_word[x][47:16];
+      least = int'(expected_event_word[x][15:8]);
+      most = int'(expected_event_word[x][7:0]);
+      seen = 0;
+      for (int e = 0; e < event_count; e++) begin
+        if (!used[e] && event_type[e] == kind && event_flow[e] == flow && event_anchor[e] == anchor) begin
+          used[e] = 1'b1;
+          seen++;
+        end
+      end
+      if (seen < least || seen > most) begin
+        fail($sformatf("%0d events of type %0d flow %0d anchor %0d, expected %0d to %0d", seen, kind, flow, anchor, least, most));
+      end
+    end
+    for (int e = 0; e < event_count; e++) begin
+      if (!used[e]) fail($sformatf("unexpected event type %0d flow %0d anchor %0d", event_type[e], event_flow[e], event_anchor[e]));
+    end
+  endfunction
+
+  // resets run
+  task automatic reset_background(input bit core, input bit cfg, input int parity);
+    fork
+      phased_reset(core, cfg, 4, parity);
+    join_none
+    while (!((core && rst_core_n === 1'b0) || (cfg && rst_cfg_n === 1'b0))) next_drive();
+  endtask
+
+  // a write and a read presented in the first cycle after a reset, or held through it
+  task automatic first_access(input logic [15:0] address, input logic [31:0] data, input bit after_cfg_reset);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit first;
+    bit aborted;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    longint start;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    first = 1'b1;
+    start = cycle;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_araddr = REG_ID;
+    while (!(aw_done && w_done && ar_done)) begin
+      bit aw_fire;
+      bit w_fire;
+      bit ar_fire;
+      axi_awvalid = !aw_done;
+      axi_wvalid = !w_done;
+      axi_arvalid = !ar_done;
+      cfg_sample(aborted);
+      if (aborted) begin
+        fail("clk_cfg reset during the first access");
+        break;
+      end
+      if (first && after_cfg_reset && core_ready_seen && {axi_awready, axi_wready, axi_arready} !== 3'b111) begin
+        fail($sformatf("AXI ready outputs %b at the first clk_cfg edge after rst_cfg_n rose", {axi_awready, axi_wready, axi_arready}));
+      end
+      first = 1'b0;
+      aw_fire = axi_awvalid && axi_awready === 1'b1;
+      w_fire = axi_wvalid && axi_wready === 1'b1;
+      ar_fire = axi_arvalid && axi_arready === 1'b1;
+      next_drive();
+      if (aw_fire) aw_done = 1'b1;
+      if (w_fire) w_done = 1'b1;
+      if (ar_fire) ar_done = 1'b1;
+      if (cycle - start > 3000) begin
+        fail("first access after a reset not accepted");
+        break;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    if (!after_cfg_reset && sweep_end_edge > 0 && cycle - sweep_end_edge > 12) begin
+      fail($sformatf("an access waiting through a clk_core reset was taken %0d cycles after the sweep", cycle - sweep_end_edge));
+    end
+    axi_write_response(response, aborted);
+    if (response !== RESP_OKAY) fail($sformatf("first write after a reset answered %0d", response));
+    axi_read_response(read_data, response, aborted);
+    if (response !== RESP_OKAY || read_data !== 32'h544C5301) fail($sformatf("first read after a reset answered %0d with %h", response, read_data));
+  endtask
+
+  task automatic reset_case(input bit core, input bit cfg, input int parity, input int length = 4);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    value = $urandom;
+    if (cfg) begin
+      bit aborted;
+      // a read left waiting on rready is cleared by rst_cfg_n
+      axi_read_request(REG_ID, aborted);
+      while (axi_rvalid !== 1'b1) next_drive();
+      phased_reset(core, cfg, length, parity);
+      next_drive();
+      if (axi_rvalid !== 1'b0) fail("axi_rvalid survived rst_cfg_n");
+      if (core) begin
+        // the clk_core domain is sweeping: the access waits
+        first_access(REG_DATA0 + 16'd4, value, 1'b0);
+      end else begin
+        first_access(REG_DATA0 + 16'd4, value, 1'b1);
+      end
+    end else begin
+      reset_background(core, cfg, parity);
+      first_access(REG_DATA0 + 16'd4, value, 1'b0);
+    end
+    axi_read(REG_DATA0 + 16'd4, read_data);
+    if (read_data !== value) fail($sformatf("DATA1 reads %h, written %h", read_data, value));
+    wait_core_ready();
+    wait_cycles($urandom_range(20, 60));
+  endtask
+
+  // a response waiting on its ready survives a clk_core reset
+  task automatic response_through_core_reset(input bit write, input int parity);
+    bit aborted;
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    value = $urandom;
+    if (write) begin
+      axi_write_request(REG_DATA0 + 16'd8, value, 4'hF, aborted);
+      while (axi_bvalid !== 1'b1) next_drive();
+    end else begin
+      axi_read_request(REG_DATA0 + 16'd4, aborted);
+      while (axi_rvalid !== 1'b1) next_drive();
+    end
+    phased_reset(1'b1, 1'b0, 4, parity);
+    wait_cycles(20);
+    if (write) begin
+      if (axi_bvalid !== 1'b1) fail("axi_bvalid lost in a clk_core reset");
+      axi_write_response(response, aborted);
+      if (response !== RESP_OKAY) fail($sformatf("write response %0d after a clk_core reset", response));
+    end else begin
+      if (axi_rvalid !== 1'b1) fail("axi_rvalid lost in a clk_core reset");
+      axi_read_response(read_data, response, aborted);
+      if (response !== RESP_OKAY) fail($sformatf("read response %0d after a clk_core reset", response));
+    end
+    wait_core_ready();
+    if (write) axi_read_check(REG_DATA0 + 16'd8, value);
+  endtask
+
+  // a memory command cut off by rst_core_n a given number of edges after the edge that takes it
+  task automatic command_cut_off(input logic [2:0] target, input int delay);
+    bit aborted;
+    bit answered_before;
+    logic [1:0] response;
+    logic [31:0] command_status;
+    for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), (target == TARGET_CONTEXT) ? 32'd0 : $urandom);
+    taken_in_reset = 1'b0;
+    axi_write_request(REG_CMD, {15'd0, 1'b1, 5'd0, target, 8'd200}, 4'hF, aborted, delay == 0);
+    if (delay == 0) begin
+      answered_before = 1'b0;
+      while (rst_core_n !== 1'b1) next_drive();
+      if (!taken_in_reset) note("the AXI ready outputs fell with rst_core_n, so the command waited for the sweep");
+    end else begin
+      wait_cycles(delay - 1);
+      answered_before = (axi_bvalid === 1'b1);
+      hold_reset(1'b1, 1'b0, 4);
+    end
+    axi_write_response(response, aborted);
+    note($sformatf("command to target %0d with rst_core_n low %0d edges after it was taken: response %0d", target, delay, response));
+    if (delay == 0 && taken_in_reset && response !== RESP_SLVERR) fail($sformatf("command taken on the edge that sampled rst_core_n low answered %0d, not SLVERR", response));
+    if (answered_before && response !== RESP_OKAY) fail("command answered before the reset changed its response");
+    if (delay == 0 && !taken_in_reset && response !== RESP_OKAY) fail($sformatf("command taken after the sweep answered %0d", response));
+    if (response !== RESP_OKAY && response !== RESP_SLVERR) fail($sformatf("command answered %0d", response));
+    wait_core_ready();
+    axi_read(REG_CMD_STATUS, command_status);
+    if (command_status[0] !== 1'b0) fail("CMD_STATUS busy after the command answered");
+    if (command_status[1] !== (response == RESP_SLVERR)) fail($sformatf("CMD_STATUS error %0d after response %0d", command_status[1], response));
+  endtask
+
+  task automatic run_resets();
+    make_plain_traffic(14000, 8);
+    cycle_limit = 60000;
+    first_reset();
+    traffic_limit = beat_count;
+    full_rate_window = 1'b1;
+    wait_cycles(50);
+    for (int parity = 0; parity < 2; parity++) begin
+      reset_case(1'b1, 1'b0, parity);
+      reset_case(1'b0, 1'b1, parity);
+      reset_case(1'b1, 1'b1, parity);
+    end
+    reset_case(1'b0, 1'b1, 0, 7);
+    for (int parity = 0; parity < 2; parity++) begin
+      response_through_core_reset(1'b0, parity);
+      response_through_core_reset(1'b1, parity);
+    end
+    for (int delay = 0; delay <= 4; delay++) begin
+      command_cut_off(TARGET_KEY_LOW, delay);
+      command_cut_off(TARGET_CONTEXT, delay);
+    end
+    driver_stop = 1'b1;
+    wait_cycles(40);
+    full_rate_window = 1'b0;
+    while (expected_queue.size() != 0) next_drive();
+    check_status_idle();
+  endtask
+
+  initial begin : main
+    int seed_value;
+    if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("case=%s", case_dir)) case_dir = {"tests/cases/", test_name};
+    case (test_name)
+      "workload": begin
+        full_rate_expected = 1'b1;
+        print_figures = 1'b1;
+      end
+      "shorts": out_ready_mode = 1;
+      "events": evt_ready_hold = 1'b1;
+      default: ;
+    endcase
+    fork
+      ingress_driver();
+      ready_driver();
+    join_none
+    next_drive();
+    case (test_name)
+      "": fail("no +test given");
+      "resets": run_resets();
+      default: run_case();
+    endcase
+    finish_run();
+  end
+
+endmodule
