@@ -347,6 +347,7 @@ def write_case(name, plans, schedule, program, seq_shift=None):
             print(f"{name}: {error}")
         raise SystemExit(f"{name}: the written folder fails its check")
     summary(name, case, lines, deadlines, events)
+    return case
 
 
 def scan_unplanned(plan):
@@ -412,7 +413,7 @@ def case_shorts():
         tls13 = index % 2 == 1
         programmed = index != 6
         plan = FlowPlan(16 + index * 37, tls13, 16, rng, rng.getrandbits(32), rng.getrandbits(40),
-                        keys=False, programmed=programmed)
+                        programmed=programmed)
         minimum = 17 if tls13 else 24
         while len(plan.data) < 6000:
             plan.add(rng.choice((minimum, 40, 90, 200, 450, 900)))
@@ -437,7 +438,7 @@ def case_events():
     plans = []
     for index in range(8):
         tls13 = index % 2 == 0
-        plan = FlowPlan(100 + index, tls13, 16, rng, rng.getrandbits(32), rng.getrandbits(32), keys=False)
+        plan = FlowPlan(100 + index, tls13, 16, rng, rng.getrandbits(32), rng.getrandbits(32))
         plan.add_many(lengths(rng, 250, 350, 24))
         plans.append(plan)
     # flows 0, 5 and 6 lose twice: flow 0 posts twice, the other two merge
@@ -594,9 +595,35 @@ def recovery_case(tls13, seed):
     r = alone.records
     alone.hole(r[2].position + 100, r[19 if tls13 else 6].position + 30)
 
+    # window edges: the lost records are sized so that the first header after
+    # the hole lies a set distance from the estimate, the last one beyond every window
+    edges = []
+    edge_rng = random.Random(seed + 1)
+    for number, distance in enumerate((20, -11, 4, 21) if tls13 else (-3, 13, -4, -12)):
+        plan = FlowPlan(base + 6 + number, tls13, 32 if number % 2 else 16, edge_rng,
+                        edge_rng.getrandbits(32), edge_rng.getrandbits(48))
+        if distance > 0:
+            plan.add(1024)
+            count = next(m for m in range(1, 200) if m - (105 * m) // 1029 == distance)
+            plan.add_many([100] * count)
+        else:
+            plan.add(100)
+            plan.add(105 * (1 - distance) + 10 - 5)
+            count = 1
+        lost = plan.records[1:]
+        estimate = sum(5 + r.length for r in lost) // (5 + plan.records[0].length)
+        if len(lost) - estimate != distance:
+            raise AssertionError(f"window edge {distance} not met")
+        plan.add_many([100] * 45)
+        plan.hole(plan.records[0].position + 30, plan.records[count].position + 10)
+        edges.append(plan)
+
     plans = [small, kilo, four, large, split, alone]
     for plan in plans:
         plan.build_segments(lambda: rng.randint(64, 600))
+    for plan in edges:
+        plan.build_segments(lambda: edge_rng.randint(64, 600))
+    plans += edges
     schedule = Schedule(plans)
     schedule.run([small.flow, kilo.flow, four.flow, large.flow, split.flow],
                  until={small.flow: small.holes[0][0], kilo.flow: kilo.holes[0][0],
@@ -609,6 +636,7 @@ def recovery_case(tls13, seed):
                  beat_gap=2)
     schedule.run([large.flow, small.flow], beat_gap=2)
     schedule.run([alone.flow], beat_gap=20)
+    schedule.run([plan.flow for plan in edges], beat_gap=20)
     program = Program()
     program.opening(plans)
     program.end()
@@ -637,13 +665,13 @@ def case_timeout():
     schedule = Schedule(plans)
     schedule.run([40, 41, 42], until={40: stop, 41: waiting.records[20].position,
                                       42: other.records[14].position})
-    schedule.run([41, 42], until={41: waiting.records[90].position, 42: other.records[60].position},
+    schedule.run([41, 42], until={41: waiting.records[60].position, 42: other.records[40].position},
                  beat_gap=30)
     schedule.run([40, 41, 42], beat_gap=8)
     program = Program()
     program.opening(plans)
     program.end()
-    return plans, schedule, program
+    return plans, schedule, program, None, lambda case: all(run.timeouts for run in case.runs)
 
 
 def main(argv):
@@ -661,7 +689,9 @@ def main(argv):
         built = builders[name]()
         plans, schedule, program = built[:3]
         shift = built[3] if len(built) > 3 else None
-        write_case(name, plans, schedule, program, shift)
+        case = write_case(name, plans, schedule, program, shift)
+        if len(built) > 4 and not built[4](case):
+            raise SystemExit(f"{name}: the case misses its purpose")
     return 0
 
 

@@ -82,11 +82,6 @@ def package_parameters(path=PACKAGE):
     return values
 
 
-def wrap_before_or_at(a, b):
-    """True when TCP position a lies at or before b (modulo 2^32)."""
-    return ((b - a) & MASK32) < (1 << 31)
-
-
 # record rules and crypto
 
 def header_candidate(tls13, header):
@@ -452,6 +447,7 @@ class Simulation:
         self.events_low = case.events_low
         self.context_reads = {}
         self.outcomes = {}
+        self.timeouts = 0
 
     def flow_state(self, flow):
         if flow not in self.flows:
@@ -582,6 +578,7 @@ class Simulation:
         owner = self.flows[check.flow]
         refused = [t for t in self.refusals if t > owner.last_time]
         if refused and max(owner.last_time + self.params["CHECK_TIMEOUT"], refused[0]) <= time:
+            self.timeouts += 1
             self.abandon_check()
 
     def apply_result(self, time):

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model: known answers, the committed cases, and
+damaged copies of them that the case check must reject.
+
+Run with ``python3 tests/model/test_model.py`` (or pytest). Scratch copies go
+to build/model/selftest.
+"""
+
+import os
+import shutil
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import tlsrx_model as model  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+SCRATCH = os.path.join(ROOT, "build", "model", "selftest")
+
+
+def case_folders():
+    names = sorted(n for n in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, n, "count.mem")))
+    if not names:
+        raise AssertionError("no case folders")
+    return names
+
+
+def lines_of(path):
+    with open(path) as handle:
+        return handle.read().splitlines()
+
+
+def save_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def damaged_copy(name, file_name, change):
+    """Copy a case, let change() edit one file's words, and return the check's errors."""
+    folder = os.path.join(SCRATCH, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(os.path.join(CASES, name), folder)
+    path = os.path.join(folder, file_name)
+    lines = lines_of(path)
+    header = [line for line in lines if line.startswith("//")]
+    words = [line for line in lines if not line.startswith("//")]
+    save_lines(path, header + change(words))
+    try:
+        _, errors = model.check_folder(folder)
+    except model.CaseError as error:
+        errors = [str(error)]
+    return errors
+
+
+def edit_word(words, index, function, width):
+    words = list(words)
+    words[index] = f"{function(int(words[index], 16)):0{width}x}"
+    return words
+
+
+def truth_index(name, predicate):
+    words = [w for w in lines_of(os.path.join(CASES, name, "truth.mem")) if not w.startswith("//")]
+    for index, word in enumerate(words):
+        if predicate(model.TruthLine.unpack(int(word, 16))):
+            return index
+    raise AssertionError(f"{name}: no truth line of the kind asked")
+
+
+# known answers
+
+def test_gcm_known_answer():
+    # AES-GCM test case 2 of the GCM specification (zero key, IV and block)
+    key = bytes(16)
+    assert model.aes_block(key, bytes(16)).hex() == "66e94bd4ef8a2c3b884cfa59ca342b2e"
+    sealed = model.AESGCM(key).encrypt(bytes(12), bytes(16), b"")
+    assert sealed.hex() == "0388dace60b6a392f328c2b971b2fe78" + "ab6e47d42cec13bdf53a67b21257bddf"
+
+
+def test_header_rule():
+    def header(kind, length):
+        return bytes([kind, 3, 3, length >> 8, length & 0xFF])
+    assert model.header_candidate(True, header(0x17, 17))
+    assert model.header_candidate(True, header(0x17, 16640))
+    assert not model.header_candidate(True, header(0x17, 16))
+    assert not model.header_candidate(True, header(0x17, 16641))
+    assert not model.header_candidate(True, header(0x16, 100))
+    assert model.header_candidate(False, header(0x14, 24))
+    assert model.header_candidate(False, header(0x17, 18432))
+    assert not model.header_candidate(False, header(0x13, 100))
+    assert not model.header_candidate(False, header(0x17, 23))
+    assert not model.header_candidate(False, bytes([0x17, 3, 1, 0, 100]))
+
+
+def test_record_round_trip():
+    key = bytes(range(32))
+    iv = bytes(range(12))
+    keys = model.FlowKeys(key_low=key[:16], key_high=key[16:], iv=iv + bytes(4),
+                          hash_subkey=model.aes_block(key, bytes(16)), key_256=True,
+                          written={1, 2, 3, 4})
+    header = bytes([0x17, 3, 3, 0, 40])
+    nonce, aad, _ = model.record_crypto(True, keys.iv, 77, header + bytes(40))
+    sealed = model.AESGCM(key).encrypt(nonce, bytes(24), aad)
+    record = header + sealed
+    assert model.record_opens(keys, True, 77, record)
+    assert not model.record_opens(keys, True, 78, record)
+    keys.hash_subkey = bytes(16)
+    assert not model.record_opens(keys, True, 77, record)
+
+
+# committed cases
+
+def test_committed_cases_pass():
+    for name in case_folders():
+        _, errors = model.check_folder(os.path.join(CASES, name))
+        assert not errors, f"{name}: {errors[:3]}"
+
+
+# damaged copies
+
+def test_rejects_exact_class_change():
+    index = truth_index("shorts", lambda line: line.cls == model.EXACT and line.lane0_known)
+    errors = damaged_copy("shorts", "truth.mem",
+                          lambda w: edit_word(w, index, lambda v: v ^ (3 << 1), model.WIDTH_TRUTH))
+    assert errors
+
+
+def test_rejects_wrong_header_sequence():
+    index = truth_index("timeout", lambda line: line.cls == model.FREE and line.hdr_in_beat)
+    errors = damaged_copy("timeout", "truth.mem",
+                          lambda w: edit_word(w, index, lambda v: v ^ (1 << 3), model.WIDTH_TRUTH))
+    assert any("tag" in error or "differs" in error for error in errors), errors
+
+
+def test_rejects_damaged_ciphertext():
+    index = truth_index("timeout", lambda line: line.cls == model.FREE and line.lane0_known
+                        and line.lane0_offset > 40 and not line.hdr_in_beat)
+    errors = damaged_copy("timeout", "beats.mem",
+                          lambda w: edit_word(w, index, lambda v: v ^ (0x5A << 64), model.WIDTH_BEAT))
+    assert errors
+
+
+def test_rejects_late_deadline():
+    errors = damaged_copy("recovery13", "deadline.mem",
+                          lambda w: edit_word(w, 0, lambda v: v + 1, model.WIDTH_DEADLINE))
+    assert any("deadline" in error for error in errors), errors
+
+
+def test_rejects_event_count():
+    errors = damaged_copy("events", "events.mem",
+                          lambda w: edit_word(w, 0, lambda v: v + 1, model.WIDTH_EVENT))
+    assert any("events" in error for error in errors), errors
+
+
+def test_rejects_wrong_context_read():
+    def change(words):
+        index = next(i for i, w in enumerate(words) if int(w, 16) >> 48 == model.OP_READ
+                     and (int(w, 16) >> 32) & 0xFFFF == model.REG_DATA[3])
+        return edit_word(words, index, lambda v: v ^ 1 << 4, model.WIDTH_PROGRAM)
+    errors = damaged_copy("nomatch", "program.mem", change)
+    assert any("read" in error for error in errors), errors
+
+
+def test_rejects_wrong_response():
+    def change(words):
+        index = next(i for i, w in enumerate(words) if int(w, 16) >> 48 == model.OP_WRITE_ERROR)
+        return edit_word(words, index, lambda v: v ^ (3 << 48), model.WIDTH_PROGRAM)
+    errors = damaged_copy("nomatch", "program.mem", change)
+    assert any("disagrees" in error for error in errors), errors
+
+
+def test_rejects_missing_loss_flag():
+    def change(words):
+        index = next(i for i, w in enumerate(words) if (int(w, 16) >> 174) & 1)
+        return edit_word(words, index, lambda v: v & ~(1 << 174), model.WIDTH_BEAT)
+    errors = damaged_copy("shorts", "beats.mem", change)
+    assert any("without in_loss" in error for error in errors), errors
+
+
+def test_rejects_short_line():
+    errors = damaged_copy("events", "beats.mem", lambda w: [w[0][1:]] + w[1:])
+    assert any("hex word" in error for error in errors), errors
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    passed = failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:  # a crash is a failure too
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
