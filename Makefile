@@ -1,0 +1,156 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all kit synth model test signoff FORCE
+
+.DEFAULT_GOAL := all
+BUILD := build
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# the design's RTL, in the order that design.json gives
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json names no RTL files)
+endif
+
+# a stage's inputs by content: the stamp is rewritten only when a hash or a setting changes, so that
+# make redoes the stage for a change of content and not of date
+define inputs_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "settings: $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# a command with its output in a log, whose end is shown if it fails
+define logged
+	@echo "$(1)"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+endef
+
+# kit: the seven-layer technology LEF and run-time copies of the platform's layer settings
+
+KIT := $(BUILD)/kit
+TECH_LEF := $(KIT)/asap7_tech_m7.lef
+KIT_FILES := $(TECH_LEF) $(KIT)/setRC.tcl $(KIT)/make_tracks.tcl $(KIT)/asap7.lyt
+CELL_LEFS := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
+
+$(KIT)/inputs.sha256: FORCE
+	$(call inputs_stamp,kit/setup.tcl $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/setRC.tcl \
+	  $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/KLayout/asap7.lyt $(CELL_LEFS) $(MACRO_LEFS),$(CURDIR))
+
+$(KIT_FILES) &: $(KIT)/inputs.sha256
+	$(call logged,$(KIT)/setup.log,KIT_DIR=$(KIT) $(OPENROAD_RUN) kit/setup.tcl)
+
+kit: $(KIT_FILES)
+
+# liberty by corner, every Vt with LVT first; the memories have one typical view for all corners
+
+NLDM := $(ASAP7)/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SLOW := $(call corner_libs,SS)
+LIBS_TYPICAL := $(call corner_libs,TT)
+LIBS_FAST := $(call corner_libs,FF)
+MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
+
+# synthesis at the slow corner: the netlist and the constraints that the layout reads
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tlsrx.v
+FUNC_SDC := constraints/tlsrx_func.sdc
+SHIFT_SDC := constraints/tlsrx_shift.sdc
+SYNTH_SDC := $(SYNTH_DIR)/tlsrx_func.sdc
+SYNTH_SHIFT_SDC := $(SYNTH_DIR)/tlsrx_shift.sdc
+SLVT_LIMIT := 28
+
+# leakage price of the SLVT twins, which holds their share of instances down
+SYNTH_LEAK_PRICE := 0.04
+
+$(SYNTH_DIR)/inputs.sha256: $(TECH_LEF) FORCE
+	$(call inputs_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
+	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_LEAK_PRICE))
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(call logged,$(SYNTH_DIR)/synth.log,SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
+	  SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+	cp $(SHIFT_SDC) $(SYNTH_SHIFT_SDC)
+	tclsh scripts/cell_report.tcl $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/reports/units.txt
+
+synth: $(SYNTH_NETLIST)
+
+# protocol models, outside CI
+model:
+	bash protocol/run_models.sh
+
+# layout stages; flow/layout.mk names LAYOUT_PLACED_DEF and LAYOUT_PLACED_NETLIST (placed and stitched, the
+# end of the flow in CI), LAYOUT_FINAL_DEF and LAYOUT_GDS, and the target check-floorplan
+-include flow/layout.mk
+
+# tests of every landing; each step prints one verdict line, which .ci/run counts
+TEST_DIR := $(BUILD)/test
+TESTS := bench synth
+
+define verdict
+	@mkdir -p $(TEST_DIR)
+	@echo "test $(1): running"
+	@if $(2) > $(TEST_DIR)/$(1).log 2>&1; then \
+	  echo "test $(1): passed"; \
+	else \
+	  tail -n 40 $(TEST_DIR)/$(1).log; echo "test $(1): failed, see $(TEST_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: print-tests $(addprefix test-,bench synth layout early equivalence floorplan)
+print-tests:
+	@echo $(TESTS)
+
+BENCH_CHECKS := lock,design,bench
+test-bench:
+	$(call verdict,bench,signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
+
+test-synth:
+	$(call verdict,synth,$(MAKE) --no-print-directory synth)
+
+ifdef LAYOUT_PLACED_DEF
+TESTS += layout early equivalence floorplan
+EQUIV_DIR := $(BUILD)/equiv
+
+test-layout: test-synth
+	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
+
+test-early: test-layout
+	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF))
+
+test-equivalence: test-layout
+	$(call verdict,equivalence,EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
+	  $(EQUIV_CHECK) $(LAYOUT_PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages)
+
+test-floorplan: test-layout
+	$(call verdict,floorplan,$(MAKE) --no-print-directory check-floorplan)
+endif
+
+test: $(addprefix test-,$(TESTS))
+
+# every result from the committed files
+all: kit synth $(LAYOUT_GDS)
+
+# full sign-off, outside CI: the command, then the project's own checks of what it does not measure
+.PHONY: signoff-run signoff-slvt
+signoff: signoff-run signoff-slvt
+
+signoff-run: all
+	signoff run signoff/tlsrx.toml -j $(THREADS)
+
+signoff-slvt: all
+	tclsh scripts/cell_report.tcl $(LAYOUT_FINAL_DEF) $(SLVT_LIMIT)
