@@ -14,7 +14,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 SIM ?= poppy
 SIM_RUN = $(SIM) sim --threads $(THREADS)
 
-# equivalence: eqcheck --config JOB.yaml
+# equivalence: eqcheck --config JOB.yaml; tools/equiv.sh writes the reference and the job, and runs it
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
-
+EQUIV_CHECK = bash tools/equiv.sh

@@ -1,0 +1,75 @@
+#!/bin/bash
+# Usage: tools/equiv.sh NETLIST WORK_FOLDER [STAGES_FOLDER]
+# Proves a netlist of the layout equal to the RTL in functional mode, with eqcheck against gatesyn's reference.
+# The environment gives EQUIV_FILES (the RTL), EQUIV_LIBS (Liberty) and THREADS.
+set -euo pipefail
+
+netlist=$1
+work=$2
+stages=${3:-}
+
+# eqcheck refuses paths through links and inputs in its own folder
+mkdir -p "$work/in"
+work=$(realpath "$work")
+rm -f "$work"/in/* "$work"/report.json "$work"/eqcheck.log
+
+libs=()
+for lib in $EQUIV_LIBS; do
+  libs+=(--lib "$lib")
+done
+
+# reference without the scan outputs, which only the stitched netlist drives
+gatesyn ref --top tlsrx "${libs[@]}" --ignore-assertions --remove-port scan_out \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIV_FILES
+
+# the netlist without scan_out and without taps and fill, which have no function
+python3 - "$netlist" "$work/in/net.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header = re.search(r"module\s+tlsrx\s*\((.*?)\);", text, re.S)
+if not header:
+    sys.exit("equiv: no module tlsrx in " + sys.argv[1])
+ports = [p.strip() for p in header.group(1).split(",")]
+if "scan_out" not in ports:
+    sys.exit("equiv: tlsrx has no port scan_out")
+ports.remove("scan_out")
+text = text[:header.start(1)] + ",\n  ".join(ports) + text[header.end(1):]
+text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
+if count != 1:
+    sys.exit("equiv: scan_out is declared %d times" % count)
+text = re.sub(r"\n\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);", "", text)
+open(sys.argv[2], "w").write(text)
+EOF
+
+hints=""
+if [ -n "$stages" ]; then
+  cp -r "$stages" "$work/in/stages"
+  hints="hints: ['in/stages']"
+fi
+
+lib_list=$(printf "'%s', " $EQUIV_LIBS)
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'tlsrx'
+verilog_design2_top: 'tlsrx'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core']
+control_rule: off
+constants: {scan_en: 0}
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: ${THREADS:-2}
+budget_wall_s: ${EQUIV_WALL_S:-1800}
+$hints
+EOF
+
+# only exit 0 is a proof; 2 is no answer
+cd "$work"
+eqcheck --config job.yaml
