@@ -10,6 +10,7 @@
     "rtl/tlsrx_header_search.sv",
     "rtl/tlsrx_candidate_tracker.sv",
     "rtl/tlsrx_resume_marker.sv",
+    "rtl/tlsrx_gf128_multiplier.sv",
     "rtl/tlsrx_tag_checker.sv",
     "rtl/tlsrx_aes_sbox.sv",
     "rtl/tlsrx_aes_engine.sv",
