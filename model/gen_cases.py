@@ -365,7 +365,10 @@ def summary(name, case, lines, deadlines, events):
     cycles = case.beats[-1].time if case.beats else 0
     print(f"{name}: {len(case.beats)} beats, at least {cycles} cycles, "
           f"EXACT {classes[0]} FREE {classes[1]} DARK {classes[2]}, "
-          f"{len(deadlines)} losses, {len(events)} event lines")
+          f"{len(deadlines)} losses, {len(events)} event lines, "
+          f"at most {max(case.slot_peak.values(), default=0)} slots of a flow in use")
+    for note in case.notes:
+        print(f"  note: {note}")
     for flow, loss, limit in deadlines:
         text = "exhaustion" if limit == MASK32 else f"resume by beat {limit}"
         print(f"  flow {flow}: loss at beat {loss}, {text}")

@@ -49,9 +49,9 @@ TARGET_RESUME = 5
 OP_END, OP_WRITE, OP_WRITE_ERROR, OP_READ, OP_WAIT, OP_BARRIER = 0, 1, 2, 3, 4, 5
 
 # Checks are modelled with three result latencies after the checked record's
-# last beat. The longest is twice the GHASH finish and eight AES-256 blocks,
-# the shortest lies under one AES block plus GHASH, so a run of the design
-# falls inside the spread.
+# last beat. The longest is twice the GHASH finish and eight AES-256 blocks, the
+# shortest about one AES block and the GHASH finish. The truth holds for a
+# design anywhere in that spread.
 RESULT_LATENCIES = (150, 600, 1200)
 RESUME_MARGIN = 16
 
