@@ -275,9 +275,10 @@ The sequence below is the normal recovery of one flow.
    if the checker is free, else the slot keeps chaining and tries at its next
    header.
 5. The check tests 8 sequence hypotheses. A match with hypothesis *s* sets the
-   flow to ``TRACK``, with *N* at the slot's next predicted header and the
-   sequence there equal to *s* plus the records that the slot counted after
-   the checked one. That header is the resume point.
+   flow to ``TRACK``, with *N* at the slot's next predicted header when the
+   result is applied, and the sequence there equal to *s* plus the number of
+   records from the checked record to that header (1 when it is the header
+   right after the checked record). That header is the resume point.
 6. No match moves that slot's window and retries at a later record of the
    same chain, up to 4 checks a chain. A chain whose checks are used up is
    held: it keeps chaining but is not checked again, and an event reports its
@@ -463,7 +464,11 @@ dropped.
 A resume command (target 5) names a flow, a TCP position *P* and a sequence
 *S*. If one of the flow's held chains has anchor *P*, the flow enters
 ``TRACK`` with *N* at that chain's next predicted header and the sequence
-*S* plus the chain's count. Otherwise it answers SLVERR and changes nothing.
+*S* plus the number of records from the anchor to that header (the chain's
+count plus one). Otherwise it answers SLVERR and changes nothing.
+
+A context read returns the flow's current context word, taken from the
+pipeline's copy when the flow is held there.
 
 Events
 ------
@@ -482,7 +487,8 @@ Events
    * - 127:64
      - 0
 
-The event queue holds 4 events and posts them in order. A resume sets a
+The event queue holds 4 events and posts them in order. Every resume (after
+a tag check, after a loss that ended before *N*, or by a resume command) sets a
 pending bit of the flow, and a pending bit becomes a type 1 event when the
 queue has room. Several resumes of one flow before its event is posted give
 one event. The checker reserves an entry before it starts a check, so a type

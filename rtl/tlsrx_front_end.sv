@@ -75,4 +75,557 @@ module tlsrx_front_end
   output logic [127:0]           fw_rdata
 );
 
+  localparam logic [2:0] REQUEST_WRITE = 3'b001;
+  localparam logic [2:0] REQUEST_RESUME = 3'b010;
+  localparam logic [2:0] REQUEST_MISS = 3'b100;
+  localparam logic [2:0] REQUEST_MATCH = 3'b101;
+  localparam int CANDIDATE_BITS = SLOTS * SLOT_BITS;
+  localparam int CANDIDATE_MACROS = (CANDIDATE_BITS + 127) / 128;
+  localparam int BUFFER_DEPTH = 3;
+  localparam int PIPELINE_CREDIT = EGRESS_DEPTH - 1;
+
+  typedef struct packed {
+    slot_t [SLOTS-1:0] slots;
+    context_t          state_word;
+  } flow_word_t;
+
+  typedef enum logic [2:0] {
+    REQUEST_IDLE,
+    REQUEST_PENDING,
+    REQUEST_LIVE,
+    REQUEST_FETCH,
+    REQUEST_APPLY
+  } request_state_t;
+
+  // ingress and S0
+  logic               in_ready_q;
+  logic               accept;
+  logic               accept_first;
+  logic               last_valid;
+  logic [7:0]         last_flow;
+  logic               s0_valid;
+  logic               s0_first;
+  logic               s0_loss;
+  logic               s0_last;
+  logic [7:0]         s0_flow;
+  logic [31:0]        s0_seq;
+  logic [4:0]         s0_bytes;
+  logic [127:0]       s0_data;
+
+  assign in_ready = in_ready_q;
+  assign accept = in_valid && in_ready_q;
+  assign accept_first = !last_valid || in_flow != last_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+      s0_first <= 1'b0;
+      last_valid <= 1'b0;
+      last_flow <= '0;
+    end else begin
+      s0_valid <= accept;
+      if (accept) begin
+        s0_first <= accept_first;
+        last_valid <= 1'b1;
+        last_flow <= in_flow;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      s0_loss <= in_loss;
+      s0_last <= in_last;
+      s0_flow <= in_flow;
+      s0_seq <= in_seq;
+      s0_bytes <= in_bytes;
+      s0_data <= in_data;
+    end
+  end
+
+  // S1
+  logic               s1_valid;
+  logic               s1_first;
+  logic               s1_loss;
+  logic               s1_last;
+  logic [7:0]         s1_flow;
+  logic [31:0]        s1_seq;
+  logic [4:0]         s1_bytes;
+  logic [127:0]       s1_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_first <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+      s1_first <= s0_valid && s0_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_loss <= s0_loss;
+      s1_last <= s0_last;
+      s1_flow <= s0_flow;
+      s1_seq <= s0_seq;
+      s1_bytes <= s0_bytes;
+      s1_data <= s0_data;
+    end
+  end
+
+  // S2 and the tracker's S3, shadowed for scheduling
+  logic               s2_valid_q;
+  logic               s2_first_q;
+  logic               s3_valid;
+  logic               s3_first;
+  logic [7:0]         s3_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid_q <= 1'b0;
+      s2_first_q <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_first <= 1'b0;
+    end else begin
+      s2_valid_q <= s1_valid;
+      s2_first_q <= s1_valid && s1_first;
+      s3_valid <= s2_valid_q;
+      s3_first <= s2_valid_q && s2_first_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_loss <= s1_loss;
+      s2_last <= s1_last;
+      s2_flow <= s1_flow;
+      s2_seq <= s1_seq;
+      s2_bytes <= s1_bytes;
+      s2_data <= s1_data;
+    end
+    if (s2_valid_q) begin
+      s3_flow <= s2_flow;
+    end
+  end
+
+  assign s2_valid = s2_valid_q;
+  assign s2_first = s2_first_q;
+
+  // context sweep
+  logic               sweeping;
+  logic [7:0]         sweep_address;
+  logic               core_ready_q;
+  logic               core_ready_next;
+
+  assign core_ready_next = core_ready_q || (sweeping && sweep_address == 8'hff);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      sweep_address <= '0;
+      core_ready_q <= 1'b0;
+    end else begin
+      if (sweeping) begin
+        sweep_address <= sweep_address + 8'd1;
+        if (sweep_address == 8'hff) begin
+          sweeping <= 1'b0;
+        end
+      end
+      core_ready_q <= core_ready_next;
+    end
+  end
+
+  assign core_ready = core_ready_q;
+
+  // request register
+  request_state_t     request_state;
+  logic               request_result;
+  logic [2:0]         request_op;
+  logic [7:0]         request_flow;
+  logic [3:0]         request_slot;
+  logic [63:0]        request_seq;
+  logic [127:0]       request_word;
+  logic               result_block;
+  logic               pick_result;
+  logic               pick_firmware;
+
+  assign pick_result = request_state == REQUEST_IDLE && res_valid && !result_block && core_ready_q;
+  assign fw_ready = request_state == REQUEST_IDLE && !pick_result && core_ready_q;
+  assign pick_firmware = fw_valid && fw_ready;
+
+  // write-back buffer
+  logic [1:0]                        buffer_count;
+  logic [BUFFER_DEPTH-1:0][7:0]      buffer_flow;
+  flow_word_t [BUFFER_DEPTH-1:0]     buffer_word;
+  logic                              buffer_empty;
+
+  assign buffer_empty = buffer_count == 2'd0;
+
+  // memory schedule
+  flow_word_t         live_word;
+  flow_word_t         memory_word;
+  flow_word_t         applied_word;
+  logic               applied_change;
+  logic               read_pipe;
+  logic               evict;
+  logic               evict_direct;
+  logic               evict_push;
+  logic               apply_write;
+  logic               apply_direct;
+  logic               apply_push;
+  logic               drain;
+  logic               fetch;
+  logic               request_in_flight;
+  logic [3:0]         firsts_ahead;
+  logic [3:0]         buffer_count_next;
+  logic               issue_live;
+  logic               next_live_valid;
+  logic [7:0]         next_live_flow;
+
+  assign live_word.state_word = live_context;
+  assign live_word.slots = live_slots;
+
+  assign read_pipe = s0_valid && s0_first;
+  assign evict = s3_valid && s3_first && live_valid;
+  assign apply_write = request_state == REQUEST_APPLY && applied_change;
+  assign evict_direct = evict && !read_pipe && buffer_empty;
+  assign evict_push = evict && !evict_direct;
+  assign apply_direct = apply_write && !read_pipe && !evict_direct && buffer_empty;
+  assign apply_push = apply_write && !apply_direct;
+  assign drain = !buffer_empty && !read_pipe;
+
+  always_comb begin
+    request_in_flight = (live_valid && live_flow == request_flow)
+                        || (s3_valid && s3_first && s3_flow == request_flow)
+                        || (s2_valid_q && s2_first_q && s2_flow == request_flow)
+                        || (s1_valid && s1_first && s1_flow == request_flow);
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (2'(entry) < buffer_count && buffer_flow[entry] == request_flow) begin
+        request_in_flight = 1'b1;
+      end
+    end
+  end
+
+  // Each first beat in S0 to S3 may push its evicted flow into the buffer,
+  // so those, the beat that may be accepted next and a memory request must
+  // all fit.
+  assign firsts_ahead = 4'(read_pipe) + 4'(s1_valid && s1_first) + 4'(s2_valid_q && s2_first_q);
+  assign buffer_count_next = 4'(buffer_count) + 4'(evict_push || apply_push) - 4'(drain);
+
+  assign next_live_valid = live_valid || s3_valid;
+  assign next_live_flow = s3_valid ? s3_flow : live_flow;
+  assign issue_live = request_state == REQUEST_PENDING && next_live_valid && next_live_flow == request_flow
+                      && !(s2_valid_q && (s2_first_q || s2_loss));
+
+  // A fetch leaves its own eviction slot free: no first beat may reach S3
+  // while it is applied.
+  assign fetch = request_state == REQUEST_PENDING && !issue_live && !request_in_flight
+                 && !read_pipe && !evict_direct && !apply_direct && !drain
+                 && !(s1_valid && s1_first)
+                 && buffer_count_next + firsts_ahead + 4'(in_ready_q) <= 4'(BUFFER_DEPTH - 2);
+
+  // memories
+  logic               memory_enable;
+  logic               memory_write;
+  logic [7:0]         memory_address;
+  flow_word_t         memory_data;
+  logic [CANDIDATE_MACROS*128-1:0] candidate_write;
+  logic [CANDIDATE_MACROS*128-1:0] candidate_read;
+
+  always_comb begin
+    memory_enable = sweeping || read_pipe || evict_direct || apply_direct || drain || fetch;
+    memory_write = sweeping || evict_direct || apply_direct || drain;
+    if (sweeping) begin
+      memory_address = sweep_address;
+      memory_data = '0;
+    end else if (read_pipe) begin
+      memory_address = s0_flow;
+      memory_data = buffer_word[0];
+    end else if (evict_direct) begin
+      memory_address = live_flow;
+      memory_data = live_word;
+    end else if (apply_direct) begin
+      memory_address = request_flow;
+      memory_data = applied_word;
+    end else if (drain) begin
+      memory_address = buffer_flow[0];
+      memory_data = buffer_word[0];
+    end else begin
+      memory_address = request_flow;
+      memory_data = buffer_word[0];
+    end
+  end
+
+  assign candidate_write = (CANDIDATE_MACROS*128)'(memory_data.slots);
+
+  for (genvar macro = 0; macro < 2; macro++) begin : context_memory
+    tlsrx_sram_256x64 u_memory (
+      .clk        (clk),
+      .enable     (memory_enable),
+      .write      (memory_write),
+      .address    (memory_address),
+      .write_data (memory_data.state_word[64*macro +: 64]),
+      .read_data  (memory_word.state_word[64*macro +: 64])
+    );
+  end
+
+  for (genvar macro = 0; macro < CANDIDATE_MACROS; macro++) begin : candidate_memory
+    tlsrx_sram_256x128 u_memory (
+      .clk        (clk),
+      .enable     (memory_enable),
+      .write      (memory_write),
+      .address    (memory_address),
+      .write_data (candidate_write[128*macro +: 128]),
+      .read_data  (candidate_read[128*macro +: 128])
+    );
+  end
+
+  assign memory_word.slots = candidate_read[CANDIDATE_BITS-1:0];
+
+  // buffer
+  flow_word_t         push_word;
+  logic [7:0]         push_flow;
+  logic [1:0]         push_index;
+
+  assign push_word = evict_push ? live_word : applied_word;
+  assign push_flow = evict_push ? live_flow : request_flow;
+  assign push_index = buffer_count - 2'(drain);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+    end else begin
+      buffer_count <= buffer_count_next[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (drain && entry < BUFFER_DEPTH - 1) begin
+        buffer_flow[entry] <= buffer_flow[entry + 1];
+        buffer_word[entry] <= buffer_word[entry + 1];
+      end
+      if ((evict_push || apply_push) && push_index == 2'(entry)) begin
+        buffer_flow[entry] <= push_flow;
+        buffer_word[entry] <= push_word;
+      end
+    end
+  end
+
+  // S1 merge: the live registers, a fetched word being applied, the
+  // youngest buffer entry, then the memory
+  flow_word_t         merged_word;
+  flow_word_t         pending_word;
+  logic               run_tls13;
+  logic               live_at_s2;
+  flow_word_t         s2_word;
+
+  always_comb begin
+    merged_word = memory_word;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (2'(entry) < buffer_count && buffer_flow[entry] == s1_flow) begin
+        merged_word = buffer_word[entry];
+      end
+    end
+    if (apply_write && request_flow == s1_flow) begin
+      merged_word = applied_word;
+    end
+    if (live_valid && live_flow == s1_flow) begin
+      merged_word = live_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_first) begin
+      pending_word <= merged_word;
+    end else if (request_state == REQUEST_FETCH) begin
+      pending_word <= memory_word;
+    end
+  end
+
+  // S2: the live registers hold the newest state of a flow that has just
+  // left S3
+  assign live_at_s2 = live_valid && live_flow == s2_flow;
+  assign s2_word = live_at_s2 ? live_word : pending_word;
+  assign s2_context = s2_word.state_word;
+  assign s2_slots = s2_word.slots;
+  assign s2_straddle_in = s2_word.state_word.straddle;
+  assign s2_tls13 = s2_first_q ? s2_word.state_word.tls13 : run_tls13;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid_q) begin
+      run_tls13 <= s2_tls13;
+    end
+  end
+
+  // request applied to a fetched word
+  slot_t              request_chain;
+  logic               chain_found;
+  logic [SLOTS-1:0]   chain_pick;
+  logic               applied_track;
+  logic               applied_miss;
+  logic               applied_rewrite;
+  logic               applied_error;
+
+  always_comb begin
+    chain_found = 1'b0;
+    chain_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (request_op == REQUEST_RESUME) begin
+        if (pending_word.slots[slot].valid && pending_word.slots[slot].held
+            && pending_word.slots[slot].anchor == request_word[31:0]) begin
+          chain_found = 1'b1;
+          chain_pick = '0;
+          chain_pick[slot] = 1'b1;
+        end
+      end else if (request_slot == 4'(slot) && pending_word.slots[slot].valid) begin
+        chain_found = 1'b1;
+        chain_pick[slot] = 1'b1;
+      end
+    end
+    request_chain = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (chain_pick[slot]) begin
+        request_chain = pending_word.slots[slot];
+      end
+    end
+  end
+
+  always_comb begin
+    applied_track = 1'b0;
+    applied_miss = 1'b0;
+    applied_rewrite = 1'b0;
+    applied_error = 1'b0;
+    case (request_op)
+      REQUEST_WRITE: applied_rewrite = 1'b1;
+      REQUEST_RESUME: begin
+        applied_track = chain_found && pending_word.state_word.state == STATE_SEARCH;
+        applied_rewrite = applied_track;
+        applied_error = !applied_track;
+      end
+      REQUEST_MATCH: applied_track = check_alive && chain_found && pending_word.state_word.state == STATE_SEARCH;
+      REQUEST_MISS: applied_miss = check_alive && chain_found;
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    applied_word = pending_word;
+    if (request_op == REQUEST_WRITE) begin
+      applied_word.state_word = request_word;
+      applied_word.slots = '0;
+    end
+    if (applied_track) begin
+      applied_word.state_word.next_hdr = request_chain.next_pos;
+      applied_word.state_word.rec_seq = request_seq + 64'(request_chain.count);
+      applied_word.state_word.state = STATE_TRACK;
+      applied_word.state_word.skip = 1'b1;
+      applied_word.state_word.pending_len = 1'b0;
+      applied_word.state_word.straddle[3:0] = '0;
+      applied_word.slots = '0;
+    end
+    if (applied_miss) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (chain_pick[slot]) begin
+          if (request_chain.retries == 2'(MAX_CHECKS - 1)) begin
+            applied_word.slots[slot].held = 1'b1;
+          end else begin
+            applied_word.slots[slot].retries = request_chain.retries + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign applied_change = applied_rewrite || applied_track || applied_miss;
+  assign rewrite_valid = request_state == REQUEST_APPLY && applied_rewrite;
+  assign rewrite_flow = request_flow;
+
+  // request sequencing
+  logic               request_finish;
+  logic               request_failed;
+  context_t           read_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_state <= REQUEST_IDLE;
+      result_block <= 1'b0;
+    end else begin
+      result_block <= res_take;
+      case (request_state)
+        REQUEST_IDLE: begin
+          if (pick_result || pick_firmware) begin
+            request_state <= REQUEST_PENDING;
+          end
+        end
+        REQUEST_PENDING: begin
+          if (issue_live) begin
+            request_state <= REQUEST_LIVE;
+          end else if (fetch) begin
+            request_state <= REQUEST_FETCH;
+          end
+        end
+        REQUEST_FETCH: request_state <= REQUEST_APPLY;
+        default: request_state <= REQUEST_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_result) begin
+      request_result <= 1'b1;
+      request_op <= res_match ? REQUEST_MATCH : REQUEST_MISS;
+      request_flow <= res_flow;
+      request_slot <= res_slot;
+      request_seq <= res_seq + 64'd1 - 64'(res_count);
+    end else if (pick_firmware) begin
+      request_result <= 1'b0;
+      request_op <= {1'b0, fw_op};
+      request_flow <= fw_flow;
+      request_seq <= fw_wdata[95:32] + 64'd1;
+      request_word <= fw_wdata;
+    end
+  end
+
+  assign req_issue = issue_live;
+  assign req_op = request_op;
+  assign req_slot = request_slot;
+  assign req_seq = request_seq;
+  assign req_word = request_word;
+
+  assign request_finish = (request_state == REQUEST_LIVE && req_done) || request_state == REQUEST_APPLY;
+  assign request_failed = request_state == REQUEST_LIVE ? req_error : applied_error;
+
+  always_comb begin
+    read_word = request_state == REQUEST_LIVE ? live_context : pending_word.state_word;
+    if (read_word.state == STATE_SEARCH && chk_busy && chk_owner == request_flow) begin
+      read_word.state = STATE_CHECK;
+    end
+  end
+
+  assign fw_done = request_finish && !request_result;
+  assign fw_error = request_failed;
+  assign fw_rdata = read_word;
+  assign res_take = request_finish && request_result && res_valid;
+
+  // ingress credit
+  logic [3:0]         occupancy;
+  logic [3:0]         occupancy_next;
+  logic               firsts_fit;
+
+  assign occupancy_next = occupancy + 4'(accept) - 4'(egress_take);
+  assign firsts_fit = buffer_count_next + firsts_ahead + 4'(accept && accept_first)
+                      + 4'(fetch || request_state == REQUEST_FETCH) < 4'(BUFFER_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+      in_ready_q <= 1'b0;
+    end else begin
+      occupancy <= occupancy_next;
+      in_ready_q <= core_ready_next && occupancy_next <= 4'(PIPELINE_CREDIT) && firsts_fit;
+    end
+  end
+
 endmodule

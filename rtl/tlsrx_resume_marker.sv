@@ -46,4 +46,146 @@ module tlsrx_resume_marker
   output logic                   egress_take
 );
 
+  typedef struct packed {
+    logic [127:0] data;
+    logic [4:0]   bytes;
+    logic [7:0]   flow;
+    logic         last;
+    logic [14:0]  rec_offset;
+    logic         decrypt;
+    logic         split;
+    logic [3:0]   split_lane;
+    logic         split_decrypt;
+    logic [63:0]  rec_seq;
+    logic         resume;
+  } egress_t;
+
+  // S4
+  logic               s4_valid;
+  logic [127:0]       s4_data;
+  logic [4:0]         s4_bytes;
+  logic [7:0]         s4_flow;
+  logic [31:0]        s4_seq;
+  logic               s4_last;
+  logic               s4_track;
+  logic               s4_skip;
+  logic               s4_split;
+  logic [15:0]        s4_distance;
+  logic [14:0]        s4_rec_len;
+  logic [63:0]        s4_rec_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= mark_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_valid) begin
+      s4_data <= mark_data;
+      s4_bytes <= mark_bytes;
+      s4_flow <= mark_flow;
+      s4_seq <= mark_seq;
+      s4_last <= mark_last;
+      s4_track <= mark_track;
+      s4_skip <= mark_skip;
+      s4_split <= mark_split;
+      s4_distance <= mark_distance;
+      s4_rec_len <= mark_rec_len;
+      s4_rec_seq <= mark_rec_seq;
+    end
+  end
+
+  assign tap_valid = s4_valid;
+  assign tap_flow = s4_flow;
+  assign tap_seq = s4_seq;
+  assign tap_bytes = s4_bytes;
+  assign tap_data = s4_data;
+
+  // record fields of lane 0 and of a header in the beat
+  logic               lane0_in_next;
+  logic               at_boundary;
+  logic [14:0]        lane0_offset;
+  logic [63:0]        lane0_seq;
+  egress_t            marked;
+
+  // A distance of 0 or less means that lane 0 belongs to the record whose
+  // header starts at the boundary, at most 4 bytes back.
+  assign lane0_in_next = s4_distance[15] || s4_distance == 16'd0;
+  assign at_boundary = s4_distance == 16'd0;
+  assign lane0_offset = lane0_in_next ? 15'(-s4_distance) : s4_rec_len - s4_distance[14:0];
+  assign lane0_seq = lane0_in_next ? s4_rec_seq : s4_rec_seq - 64'd1;
+
+  always_comb begin
+    marked.data = s4_data;
+    marked.bytes = s4_bytes;
+    marked.flow = s4_flow;
+    marked.last = s4_last;
+    marked.decrypt = s4_track && (at_boundary || !s4_skip);
+    marked.split = s4_track && s4_split;
+    marked.split_lane = marked.split ? s4_distance[3:0] : 4'd0;
+    marked.split_decrypt = marked.split;
+    marked.resume = marked.split && s4_skip;
+    marked.rec_offset = marked.decrypt ? lane0_offset : 15'd0;
+    if (marked.split) begin
+      marked.rec_seq = s4_rec_seq;
+    end else if (marked.decrypt) begin
+      marked.rec_seq = lane0_seq;
+    end else begin
+      marked.rec_seq = 64'd0;
+    end
+  end
+
+  // S5
+  logic               s5_valid;
+  egress_t            s5_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      s5_beat <= marked;
+    end
+  end
+
+  assign resume_valid = s5_valid && s5_beat.resume;
+  assign resume_flow = s5_beat.flow;
+
+  // S6 and the egress buffer
+  egress_t            head;
+
+  tlsrx_egress_buffer #(
+    .WIDTH ($bits(egress_t)),
+    .DEPTH (EGRESS_DEPTH)
+  ) u_egress_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (s5_valid),
+    .push_data  (s5_beat),
+    .head_valid (out_valid),
+    .head_data  (head),
+    .head_ready (out_ready)
+  );
+
+  assign out_data = head.data;
+  assign out_bytes = head.bytes;
+  assign out_flow = head.flow;
+  assign out_last = head.last;
+  assign out_rec_offset = head.rec_offset;
+  assign out_decrypt = head.decrypt;
+  assign out_split = head.split;
+  assign out_split_lane = head.split_lane;
+  assign out_split_decrypt = head.split_decrypt;
+  assign out_rec_seq = head.rec_seq;
+  assign out_resume = head.resume;
+  assign egress_take = out_valid && out_ready;
+
 endmodule

@@ -78,7 +78,8 @@ module tlsrx_tag_checker
     PHASE_POWER   = 4'd7,
     PHASE_HASH    = 4'd8,
     PHASE_MASK    = 4'd9,
-    PHASE_COMPARE = 4'd10
+    PHASE_COMPARE = 4'd10,
+    PHASE_DECIDE  = 4'd11
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -502,8 +503,15 @@ module tlsrx_tag_checker
   // hypotheses
   logic [2:0] hypothesis;
   logic       match;
+  logic       matched;
 
   assign match = (reflect(acc0) ^ aes_result ^ tag) == 128'd0;
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == PHASE_COMPARE) begin
+      matched <= match;
+    end
+  end
 
   // window estimate
   logic [32:0] quotient;
@@ -542,7 +550,7 @@ module tlsrx_tag_checker
       record_seq <= chk_base_seq;
     end else if (window_step == 2'd1) begin
       record_seq <= record_seq + 64'(quotient);
-    end else if ((phase == PHASE_COMPARE) && !finish) begin
+    end else if ((phase == PHASE_DECIDE) && !finish) begin
       record_seq <= record_seq + 64'd1;
     end
   end
@@ -613,7 +621,7 @@ module tlsrx_tag_checker
         mask_ready <= 1'b0;
       end else if (aes_done && aes_own) begin
         mask_ready <= 1'b1;
-      end else if ((phase == PHASE_COMPARE) && tls13) begin
+      end else if ((phase == PHASE_DECIDE) && tls13) begin
         mask_ready <= 1'b0;
       end
     end
@@ -683,7 +691,7 @@ module tlsrx_tag_checker
     end
   end
 
-  assign finish = (phase == PHASE_COMPARE) && (match || (hypothesis == 3'(HYPOTHESES - 1))) && !abandon;
+  assign finish = (phase == PHASE_DECIDE) && (matched || (hypothesis == 3'(HYPOTHESES - 1))) && !abandon;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -770,6 +778,9 @@ module tlsrx_tag_checker
             end
           end
           PHASE_COMPARE: begin
+            phase <= PHASE_DECIDE;
+          end
+          PHASE_DECIDE: begin
             hypothesis <= hypothesis + 3'd1;
             phase <= PHASE_HASH;
           end
@@ -828,36 +839,44 @@ module tlsrx_tag_checker
 
   // owner, result and event entry
   logic exhausted;
+  logic post;
+  logic release_entry;
 
-  assign exhausted = finish && !match && (retry == 2'(MAX_CHECKS - 1));
+  assign exhausted = finish && !matched && (retry == 2'(MAX_CHECKS - 1));
 
+  // The entry is given up at once, and the event queue is told a cycle
+  // later, to keep the cancel input off the queue's counter path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner <= 8'd0;
       result_valid <= 1'b0;
       result_match <= 1'b0;
       reserved <= 1'b0;
+      post <= 1'b0;
+      release_entry <= 1'b0;
     end else begin
       if (start) begin
         owner <= chk_flow;
       end
       if (finish) begin
         result_valid <= 1'b1;
-        result_match <= match;
+        result_match <= matched;
       end else if (res_take) begin
         result_valid <= 1'b0;
       end
       if (evt_reserve) begin
         reserved <= 1'b1;
-      end else if (evt_post || evt_release) begin
+      end else if (abandon || finish) begin
         reserved <= 1'b0;
       end
+      post <= exhausted;
+      release_entry <= abandon || (finish && !exhausted);
     end
   end
 
   assign evt_reserve = !running && !reserved && evt_room;
-  assign evt_post = exhausted;
-  assign evt_release = abandon || (finish && !exhausted);
+  assign evt_post = post;
+  assign evt_release = release_entry;
   assign evt_word = {64'd0, anchor, 16'd0, owner, 4'd0, EVENT_EXHAUSTED};
 
   assign res_valid = result_valid;

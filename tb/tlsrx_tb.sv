@@ -606,6 +606,24 @@ module tlsrx_tb;
     axi_out_prev_valid = 1'b1;
   end
 
+  // port trace between two cycles, for debugging a run
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  initial begin
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = trace_from + 100;
+  end
+
+  always @(negedge clk_core) begin
+    if (trace_from >= 0 && cycle >= trace_from && cycle <= trace_to) begin
+      $display("trace %0d rst %b%b phase %b in %b%b out %b%b evt %b%b aw %b%b w %b%b b %b%b%0d ar %b%b r %b%b%0d", cycle,
+               rst_core_n, rst_cfg_n, cfg_phase, in_valid, in_ready, out_valid, out_ready, evt_valid, evt_ready,
+               axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready, axi_bresp, axi_arvalid,
+               axi_arready, axi_rvalid, axi_rready, axi_rresp);
+    end
+  end
+
   // in_ready before the inputs of a cycle change
   always @(posedge clk_core) begin
     #(drive_delay / 2);
@@ -1057,10 +1075,10 @@ module tlsrx_tb;
   endtask
 
   // runs
-  task automatic first_reset();
+  task automatic first_reset(input int length = 0);
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
-    wait_cycles($urandom_range(4, 8));
+    wait_cycles(length > 0 ? length : $urandom_range(4, 8));
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     wait_core_ready();
@@ -1353,6 +1371,307 @@ module tlsrx_tb;
     check_status_idle();
   endtask
 
+  // streams of tracked records made by the bench
+  localparam int STREAMS = 4;
+  localparam int STREAM_BYTES = 16384;
+  localparam int STREAM_RECORDS = 1024;
+  localparam int MODE_OFF = 0;
+  localparam int MODE_TRACK = 1;
+  localparam int MODE_DAMAGED = 2;
+  localparam int MODE_SEARCH = 3;
+
+  logic [7:0]  stream_byte [STREAMS][STREAM_BYTES];
+  int          record_start [STREAMS][STREAM_RECORDS];
+  int          record_count [STREAMS];
+  logic [7:0]  stream_flow [STREAMS];
+  logic [31:0] stream_base [STREAMS];
+  logic [63:0] stream_first_seq [STREAMS];
+  bit          stream_tls13 [STREAMS];
+  int          stream_mode [STREAMS];
+  int          stream_resume_record [STREAMS];
+
+  // records of random length, the last one ending the stream
+  function automatic void build_stream(input int slot, input logic [7:0] flow, input bit tls13, input int records,
+                                       input int shortest, input int longest);
+    int offset;
+    offset = 0;
+    stream_flow[slot] = flow;
+    stream_tls13[slot] = tls13;
+    stream_base[slot] = $urandom;
+    stream_first_seq[slot] = {32'($urandom_range(0, 3)), 32'($urandom)};
+    stream_mode[slot] = MODE_OFF;
+    for (int r = 0; r < records; r++) begin
+      int length;
+      length = $urandom_range(shortest, longest);
+      record_start[slot][r] = offset;
+      stream_byte[slot][offset] = 8'h17;
+      stream_byte[slot][offset + 1] = 8'h03;
+      stream_byte[slot][offset + 2] = 8'h03;
+      stream_byte[slot][offset + 3] = 8'(length >> 8);
+      stream_byte[slot][offset + 4] = 8'(length);
+      for (int b = 5; b < length + 5; b++) stream_byte[slot][offset + b] = 8'($urandom);
+      offset += length + 5;
+    end
+    record_start[slot][records] = offset;
+    record_count[slot] = records;
+  endfunction
+
+  function automatic int record_of(input int slot, input int offset);
+    int r;
+    r = 0;
+    while (r + 1 <= record_count[slot] && record_start[slot][r + 1] <= offset) r++;
+    return r;
+  endfunction
+
+  function automatic void stream_truth(input int slot, input int index, input int offset, input int bytes);
+    int r;
+    int h;
+    r = record_of(slot, offset);
+    h = record_of(slot, offset + bytes - 1);
+    if (h == r && record_start[slot][r] != offset) h = -1;
+    else if (h != r) h = r + 1;
+    else h = r;
+    case (stream_mode[slot])
+      MODE_OFF: clear_truth(index, CLASS_OFF);
+      MODE_SEARCH: clear_truth(index, CLASS_DARK);
+      default: begin
+        clear_truth(index, CLASS_EXACT);
+        t_known[index] = 1'b1;
+        t_offset[index] = 15'(offset - record_start[slot][r]);
+        t_seq[index] = stream_first_seq[slot] + 64'(r);
+        if (h >= 0) begin
+          t_header[index] = 1'b1;
+          t_lane[index] = 4'(record_start[slot][h] - offset);
+          t_header_seq[index] = stream_first_seq[slot] + 64'(h);
+        end
+        if (stream_mode[slot] == MODE_DAMAGED) begin
+          int resume;
+          resume = stream_resume_record[slot];
+          if (record_start[slot][resume] >= offset + bytes) begin
+            t_class[index] = byte'(CLASS_DARK);
+            t_known[index] = 1'b0;
+            t_header[index] = 1'b0;
+            t_lane[index] = '0;
+          end else begin
+            t_known[index] = (h == r);
+            t_resume[index] = 1'b1;
+            stream_mode[slot] = MODE_TRACK;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // one segment of a stream, beats of 16 bytes and a shorter last one
+  function automatic int emit_segment(input int slot, input int from, input int to, input bit loss, input int gap_first = 0,
+                                      input int gap_rest = 0);
+    int position;
+    int first_index;
+    first_index = beat_count;
+    position = from;
+    while (position < to) begin
+      int bytes;
+      logic [127:0] data;
+      bytes = (to - position < 16) ? to - position : 16;
+      data = '0;
+      for (int b = 0; b < bytes; b++) data[8 * b +: 8] = stream_byte[slot][position + b];
+      beat_word[beat_count] = make_beat(8'(position == from ? gap_first : gap_rest), loss && position == from,
+                                        position + bytes == to, stream_flow[slot], 5'(bytes),
+                                        stream_base[slot] + 32'(position), data);
+      stream_truth(slot, beat_count, position, bytes);
+      beat_count++;
+      position += bytes;
+    end
+    return first_index;
+  endfunction
+
+  // segments of random length from one offset to another
+  function automatic void emit_range(input int slot, input int from, input int to, input int shortest = 40,
+                                     input int longest = 140);
+    int position;
+    position = from;
+    while (position < to) begin
+      int length;
+      length = $urandom_range(shortest, longest);
+      if (position + length > to) length = to - position;
+      void'(emit_segment(slot, position, position + length, 1'b0));
+      position += length;
+    end
+  endfunction
+
+  function automatic int beat_with(input int slot, input int first_index, input int offset);
+    for (int i = first_index; i < beat_count; i++) begin
+      int start;
+      start = int'(beat_seq(i) - stream_base[slot]);
+      if (beat_flow(i) == stream_flow[slot] && start <= offset && offset < start + int'(beat_bytes(i))) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_event(input logic [3:0] kind, input logic [7:0] flow, input logic [31:0] anchor,
+                                       input int least, input int most);
+    expected_event_word[expected_event_count] = {kind, flow, anchor, 8'(least), 8'(most)};
+    expected_event_count++;
+  endfunction
+
+  function automatic void expect_resume(input logic [7:0] flow, input int loss_index, input logic [31:0] limit);
+    deadline_word[deadline_count] = {4'd1, flow, 32'(loss_index), limit};
+    deadline_count++;
+  endfunction
+
+  function automatic logic [127:0] track_word(input int slot, input int record);
+    logic [127:0] word;
+    word = '0;
+    word[31:0] = stream_base[slot] + 32'(record_start[slot][record]);
+    word[95:32] = stream_first_seq[slot] + 64'(record);
+    word[97:96] = STATE_TRACK;
+    word[98] = stream_tls13[slot];
+    word[126:112] = 15'(record > 0 ? record_start[slot][record] - record_start[slot][record - 1] : 100);
+    return word;
+  endfunction
+
+  task automatic program_keys(input int slot);
+    command(stream_flow[slot], TARGET_KEY_LOW, 1'b1, {$urandom, $urandom, $urandom, $urandom});
+    command(stream_flow[slot], TARGET_KEY_HIGH, 1'b1, {$urandom, $urandom, $urandom, $urandom});
+    command(stream_flow[slot], TARGET_IV, 1'b1, {30'd0, 1'b0, stream_tls13[slot], $urandom, $urandom, $urandom});
+    command(stream_flow[slot], TARGET_HASH, 1'b1, {$urandom, $urandom, $urandom, $urandom});
+  endtask
+
+  task automatic release_beats(input int index);
+    traffic_limit = index;
+    while (egress_beats < index && !finished) next_drive();
+  endtask
+
+  // a context word read back against the fields that the state defines
+  task automatic check_context(input int slot, input string what, input logic [1:0] state, input int record,
+                               input bit last_byte);
+    logic [127:0] word;
+    logic [127:0] expected;
+    read_word(stream_flow[slot], TARGET_CONTEXT, word);
+    expected = track_word(slot, record);
+    if (word[31:0] !== expected[31:0] || word[95:32] !== expected[95:32] || word[98] !== expected[98] ||
+        word[126:112] !== expected[126:112] || word[99] !== 1'b0 || word[127] !== 1'b0) begin
+      fail($sformatf("%s: context word %h, expected next_hdr %h rec_seq %0d rec_len %0d", what, word, expected[31:0],
+                     expected[95:32], expected[126:112]));
+    end
+    if (state == STATE_SEARCH ? (word[97:96] != STATE_SEARCH && word[97:96] != STATE_CHECK) : word[97:96] != state) begin
+      fail($sformatf("%s: context state %0d", what, word[97:96]));
+    end
+    if (last_byte && word[111:104] !== stream_byte[slot][record_start[slot][record] - 1]) begin
+      fail($sformatf("%s: straddle holds %h, the flow's last byte is %h", what, word[111:104], stream_byte[slot][record_start[slot][record] - 1]));
+    end
+  endtask
+
+  task automatic run_review();
+    int fw_first;
+    int fw_track;
+    int fw_off;
+    int search_start;
+    int loss_index;
+    int mark;
+    logic [31:0] status;
+    cycle_limit = 120000;
+    beat_count = 0;
+    deadline_count = 0;
+    expected_event_count = 0;
+
+    // DR-01: a joint reset of the minimum length, released on one edge, from power-up
+    first_reset(4);
+    check_slots();
+
+    // DR-03: firmware writes to a flow whose context is held in the pipeline
+    build_stream(0, 8'd3, 1'b1, 40, 24, 90);
+    emit_range(0, 0, record_start[0][12]);
+    fw_first = beat_count;
+    stream_mode[0] = MODE_TRACK;
+    emit_range(0, record_start[0][12], record_start[0][30]);
+    fw_track = beat_count;
+    stream_mode[0] = MODE_OFF;
+    emit_range(0, record_start[0][30], record_start[0][36]);
+    fw_off = beat_count;
+
+    // DR-08: a loss inside a record resumes at the known header; DR-07: a loss past it searches and keeps N
+    build_stream(1, 8'd5, 1'b0, 160, 24, 70);
+    stream_mode[1] = MODE_TRACK;
+    emit_range(1, 0, record_start[1][10]);
+    void'(emit_segment(1, record_start[1][10], record_start[1][10] + 8, 1'b0));
+    stream_mode[1] = MODE_DAMAGED;
+    stream_resume_record[1] = 11;
+    loss_index = emit_segment(1, record_start[1][10] + 20, record_start[1][12] + 3, 1'b1);
+    expect_resume(8'd5, loss_index, 32'(beat_with(1, loss_index, record_start[1][11])));
+    expect_event(EVENT_RESUMED, 8'd5, 32'd0, 1, 1);
+    emit_range(1, record_start[1][12] + 3, record_start[1][16] + 7);
+    mark = beat_count;
+    stream_mode[1] = MODE_SEARCH;
+    search_start = record_start[1][19] + 13;
+    loss_index = emit_segment(1, search_start, search_start + 40, 1'b1);
+    expect_resume(8'd5, loss_index, 32'hFFFFFFFF);
+    expect_event(EVENT_EXHAUSTED, 8'd5, stream_base[1] + 32'(record_start[1][20]), 1, 1);
+    for (int position = search_start + 40; position < record_start[1][150]; position += 48) begin
+      void'(emit_segment(1, position, position + 48, 1'b0, 60, 60));
+    end
+
+    // DR-04: headers split after each of their first four bytes across segments, another flow between
+    build_stream(2, 8'd9, 1'b1, 60, 17, 60);
+    build_stream(3, 8'd11, 1'b1, 200, 40, 60);
+    stream_mode[2] = MODE_TRACK;
+    begin
+      int position;
+      int other;
+      position = 0;
+      other = 0;
+      for (int k = 1; k <= 4; k++) begin
+        int cut;
+        cut = record_start[2][6 * k] + k;
+        emit_range(2, position, cut, 17, 67);
+        void'(emit_segment(3, other, other + 35, 1'b0));
+        other += 35;
+        position = cut;
+      end
+      // short last beats of one to three bytes
+      for (int k = 1; k <= 3; k++) begin
+        void'(emit_segment(2, position, position + 16 * k + k, 1'b0));
+        void'(emit_segment(3, other, other + 20, 1'b0));
+        other += 20;
+        position += 16 * k + k;
+      end
+      emit_range(2, position, record_start[2][50], 17, 67);
+      mark = beat_count;
+      emit_range(3, other, other + 6000);
+    end
+
+    // firmware write to the live flow, read back live, then OFF
+    release_beats(fw_first);
+    command(8'd3, TARGET_CONTEXT, 1'b1, track_word(0, 12));
+    release_beats(fw_track);
+    check_context(0, "flow held in the pipeline after tracking", STATE_TRACK, 30, 1'b1);
+    command(8'd3, TARGET_CONTEXT, 1'b1, 128'd0);
+
+    // tracked flow with its keys, losses inside and past the next header
+    program_keys(1);
+    command(8'd5, TARGET_CONTEXT, 1'b1, track_word(1, 0));
+    release_beats(search_start == 0 ? 0 : beat_with(1, fw_off, search_start));
+    check_context(1, "search after a loss past the next header", STATE_SEARCH, 17, 1'b0);
+
+    // split headers
+    command(8'd9, TARGET_CONTEXT, 1'b1, track_word(2, 0));
+    release_beats(mark);
+
+    // DR-02 and DR-01 in traffic: a command cut off, accesses after a clk_core reset and after both
+    full_rate_window = 1'b0;
+    traffic_limit = beat_count;
+    wait_cycles(200);
+    command_cut_off(TARGET_KEY_LOW, 0);
+    reset_case(1'b1, 1'b0, 1);
+    reset_case(1'b1, 1'b1, 0);
+    axi_read(REG_STATUS, status);
+
+    drain();
+    check_deadlines();
+    check_events();
+    check_status_idle();
+  endtask
+
   initial begin : main
     int seed_value;
     if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
@@ -1376,6 +1695,7 @@ module tlsrx_tb;
     case (test_name)
       "": fail("no +test given");
       "resets": run_resets();
+      "review": run_review();
       default: run_case();
     endcase
     finish_run();

@@ -232,6 +232,10 @@ def build_cases(rng):
     add("timeout_v12", False, 32, 1000, action=2, action_at=12, interleave=0.3)
     add("late_beat_v13", True, 16, 1000, action=3, action_at=30)
     add("late_beat_v12", False, 16, 1000, action=3, action_at=12, interleave=0.3)
+
+    # reset while streaming and while the engine runs
+    add("reset_stream", False, 32, 1000, action=4, action_at=15)
+    add("reset_mask", True, 16, 100, action=4, action_at=120, position=6)
     return cases
 
 

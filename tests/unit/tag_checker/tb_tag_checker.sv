@@ -117,8 +117,8 @@ module tb;
   logic key_pipe = 1'b0;
 
   always @(posedge clk) begin
-    key_pipe <= key_req;
-    key_valid <= key_pipe;
+    key_pipe <= key_req && rst_n;
+    key_valid <= key_pipe && rst_n;
     if (key_req && (key_flow != 8'(case_flow))) begin
       fail($sformatf("key_req for flow %0d", key_flow));
     end
@@ -145,7 +145,10 @@ module tb;
 
   always @(posedge clk) begin
     aes_done <= 1'b0;
-    if (aes_start) begin
+    if (!rst_n) begin
+      aes_busy <= 1'b0;
+      aes_left <= 0;
+    end else if (aes_start) begin
       if (aes_busy) begin
         fail("aes_start while the engine is busy");
       end
@@ -212,6 +215,8 @@ module tb;
           fail($sformatf("event word %h", evt_word));
         end
       end
+    end else begin
+      held_entries <= 0;
     end
   end
 
@@ -341,15 +346,29 @@ module tb;
     end
   endtask
 
+  // reset of the minimum length in the middle of a check
+  task automatic reset_checker();
+    idle_inputs();
+    rst_n <= 1'b0;
+    repeat (4) tick();
+    rst_n <= 1'b1;
+    tick();
+    if (chk_busy || res_valid || key_req || evt_post || evt_release || aes_start) begin
+      fail("outputs active after the reset");
+    end
+  endtask
+
   // one check: returns when the checker is free again
   task automatic run_case(input int action);
     int start_cycle;
     int index;
     int last_beat_cycle;
     int expected_posts;
+    int released_before;
     bit abandoned;
     string label;
     expected_posts = posted + ((case_match == 0) && (case_retry == 3) ? 1 : 0);
+    released_before = released;
     abandoned = 0;
     start_cycle = -1;
     last_beat_cycle = 0;
@@ -381,13 +400,13 @@ module tb;
           if (!chk_busy) begin
             fail("abandoned before the time-out");
           end
-          if (!evt_release) begin
-            fail("no release at the time-out");
-          end
           tick();
           idle_inputs();
           if (chk_busy) begin
             fail("busy after the time-out");
+          end
+          if (!evt_release) begin
+            fail("no release after the time-out");
           end
           abandoned = 1;
           break;
@@ -404,12 +423,24 @@ module tb;
         chk_cancel <= 1'b1;
         abandoned = 1;
       end
+      if ((action == 4) && (start_cycle >= 0) && (cycle - start_cycle == case_action_at)) begin
+        reset_checker();
+        abandoned = 1;
+        break;
+      end
       tick();
       index++;
     end
     idle_inputs();
 
-    // cancel after the record
+    // reset or cancel after the record
+    if ((action == 4) && !abandoned) begin
+      while (cycle - start_cycle < case_action_at) begin
+        tick();
+      end
+      reset_checker();
+      abandoned = 1;
+    end
     if ((action == 1) && !abandoned) begin
       while (cycle - start_cycle < case_action_at) begin
         if (res_valid) begin
@@ -433,6 +464,9 @@ module tb;
           fail("busy after the cancel");
         end
         tick();
+      end
+      if ((action != 4) && (released != released_before + 1)) begin
+        fail("the event entry was not released");
       end
       checks++;
       $display("case %-18s abandoned as planned", case_name);
@@ -502,7 +536,7 @@ module tb;
 
     while (read_case()) begin
       run_case(case_action);
-      if ((case_action == 1) || (case_action == 2)) begin
+      if ((case_action == 1) || (case_action == 2) || (case_action == 4)) begin
         run_case(0);
       end
     end
