@@ -1,0 +1,43 @@
+# layout: floorplan, grid, scan, placement; one database a stage
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_ENV = LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SYNTH_SDC) \
+  LAYOUT_TECH_LEF=$(TECH_LEF) LAYOUT_RC=$(KIT)/setRC.tcl LAYOUT_CELL_LEFS="$(CELL_LEFS)" \
+  LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" LAYOUT_SLOW_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" LAYOUT_THREADS=$(THREADS)
+
+# a stage redoes when its script or its sections of the settings change
+layout_settings = $(shell awk -v want=" $(1) " '/^\# [a-z]+$$/ {keep = index(want, " " $$2 " ") > 0} keep' flow/settings.tcl | sha256sum | cut -c1-16)
+
+# stage name, script, settings sections, further inputs
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha256: FORCE
+	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl $(4),$$(call layout_settings,inputs timing $(3)))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256 $(5)
+	$$(call logged,$(LAYOUT_DIR)/$(1).log,$$(LAYOUT_ENV) $$(PNR_RUN) flow/$(2).tcl)
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,floorplan pins scan,$(SYNTH_NETLIST) $(SYNTH_SDC) $(KIT_FILES),$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_pdn,pdn,grid,,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,scan,,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_place,place,placement,,$(LAYOUT_DIR)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,scan,,$(LAYOUT_DIR)/4_place.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,placement reports,,$(LAYOUT_DIR)/5_scan_stitch.odb))
+
+$(LAYOUT_DIR)/6_detail_place.def: $(LAYOUT_DIR)/6_detail_place.odb
+
+# picture of the placed layout
+$(LAYOUT_DIR)/6_detail_place.png: $(LAYOUT_DIR)/6_detail_place.def flow/picture.tcl
+	$(call logged,$(LAYOUT_DIR)/picture.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/picture.tcl)
+
+# the placed design and the settings against the floorplan and scan targets
+.PHONY: layout layout-place check-floorplan
+check-floorplan: $(LAYOUT_DIR)/6_detail_place.odb
+	$(call logged,$(LAYOUT_DIR)/check_floorplan.log,$(LAYOUT_ENV) LAYOUT_CHECK_STAGE=6_detail_place \
+	  $(PNR_RUN) scripts/check_floorplan.tcl)
+	@grep -E '^(PASS|FAIL)|check_floorplan' $(LAYOUT_DIR)/check_floorplan.log
+
+layout-place: $(LAYOUT_DIR)/4_place.odb
+
+layout: $(LAYOUT_DIR)/6_detail_place.png check-floorplan

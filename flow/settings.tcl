@@ -1,0 +1,85 @@
+# inputs
+set design tlsrx
+set build_dir $::env(LAYOUT_BUILD)
+set netlist_file $::env(LAYOUT_NETLIST)
+set sdc_file $::env(LAYOUT_SDC)
+set tech_lef $::env(LAYOUT_TECH_LEF)
+set rc_file $::env(LAYOUT_RC)
+set cell_lefs $::env(LAYOUT_CELL_LEFS)
+set macro_lefs $::env(LAYOUT_MACRO_LEFS)
+set slow_libs $::env(LAYOUT_SLOW_LIBS)
+set threads $::env(LAYOUT_THREADS)
+
+# timing
+set clock_wire_layer M5
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+# The first placement of the scan netlist holds 11,490 um2 of cells and taps. With 8% more for the
+# clock tree and hold buffers and 14,045 um2 of macros, 48% asks for a core of about 55,300 um2.
+# The die is 1.6:1, and the core's edges lie on the 32 nm strap grid, the 0.27 um rows and the
+# 0.054 um sites.
+set die_area {0 0 308.992 193.12}
+set core_area {5.184 4.32 304.128 190.08}
+set site asap7sc7p5t
+set utilization_target 48.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# macro wall from west to east: group, master, name pattern, count, macros stacked in one column
+set wall_groups {
+  context   fakeram_256x64  {.*}                 2 2
+  candidate fakeram_256x128 {front_end}          5 1
+  key       fakeram_256x128 {key_store\W.*key}   2 1
+  iv        fakeram_256x128 {key_store\W.*iv}    1 1
+  hash      fakeram_256x128 {key_store\W.*hash}  1 1
+}
+set channel_width 15.0
+set macro_halo 1.0
+set channel_mouth_depth 10.0
+
+# pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set clock_port clk_core
+set clock_pin_location {6.0 0.0}
+set reset_span {8 16}
+set scan_pin_step 1.0
+set north_pin_group key
+
+# grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 6.48 offset 2.0}
+set m7_strap {width 0.544 spacing 0.288 pitch 6.4 offset 2.4}
+set macro_grid_halo 0.2
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set m6_m7_cut_pitch {0.08 0.08}
+set track_share_limit {M6 20.0 M7 35.0}
+
+# scan
+set scan_chains 16
+set scan_chain_columns 8
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band_height 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_enable_group 32
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
+
+# placement
+set place_density 0.60
+# registers of the GHASH multiplier; their combinational fan-in is the multiplier
+set multiplier_pattern {tag_checker\W.*mult}
+set multiplier_padding 1
+
+# reports
+set setup_milestone -47.0
+set worst_path_count 20
+set routing_adjustment 0.25
+
+# picture
+set image_resolution 0.26
