@@ -180,6 +180,42 @@ Tag checker
      - out
      - Pulse: post an event into the reserved entry
 
+The checker takes the record's payload from the first beat of ``chk_owner``
+on the tap after ``chk_start``, starting at the lane after the header's fifth
+byte, and from the flow's following beats in order until ``chk_length`` bytes
+have passed. Beats of other flows, and the flow's bytes after the record, are
+ignored. The last 16 bytes are the tag, and the 8 bytes that open a TLS 1.2
+payload are its explicit nonce.
+
+``key_req`` is raised one cycle after ``chk_start`` to load the hash subkey,
+and again before every AES start. ``aes_start`` is high in the cycle of
+``key_valid``, and ``aes_key``, ``aes_key_256`` and ``aes_block`` are valid in
+that cycle only, built from the key store's words. A request is made only
+while ``aes_busy`` is low and no other request is pending, which relies on
+``aes_busy`` being high from the cycle after ``start`` until ``done``.
+
+A TLS 1.2 check ends within about 100 cycles of the record's last byte. A
+TLS 1.3 check runs one AES block per hypothesis tested and ends within about
+600 cycles (AES-256, no match). The result has ``res_seq`` equal to the
+matching hypothesis. With ``res_match`` low, ``res_seq`` is the last
+hypothesis tested and carries no meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - ``chk_cancel`` while a result is held
+     - Ignored. The front end drops the result with ``res_take``
+   * - Time-out
+     - Counted from the first ``chk_refused`` after the last beat of
+       ``chk_owner`` on the tap. The check is abandoned in the 4,096th cycle
+       after that pulse unless a beat of the flow arrives in it or earlier
+   * - End of a check
+     - ``evt_post`` (no match at ``chk_retry`` 3) or ``evt_release`` follows
+       one cycle later. ``evt_reserve`` for the next check can be high in the
+       same cycle as ``evt_release``
+
 AES engine
 ----------
 

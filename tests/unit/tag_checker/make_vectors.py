@@ -215,6 +215,7 @@ def build_cases(rng):
     for retry in range(4):
         add("miss{}_v13".format(retry), True, 16, 64, retry=retry, position=8 + retry)
         add("miss{}_v12".format(retry), False, 32, 64, retry=retry, position=-1 - retry)
+    add("miss_v13_longest", True, 32, 16383, retry=3, position=9)
 
     # short and single-byte beats, interleaved flows, positions near the wrap
     add("short_v13_big", True, 32, 16640, beats="short", interleave=0.1)
