@@ -495,6 +495,12 @@ module tlsrx_tag_checker
     end
   end
 
+  // Blocks from the third on are multiplied by opb, which holds H squared
+  // only from five cycles after the start. The key store's fixed two-cycle
+  // answer guarantees it, since a full beat can complete the third block no
+  // earlier.
+  assert property (@(posedge clk) disable iff (!rst_n) (ghash_emit && (ghash_count >= 11'd2)) |-> key_squared);
+
   // power of H
   logic [3:0] power_bit;
   logic       power_started;

@@ -119,7 +119,7 @@ module tb;
   always @(posedge clk) begin
     key_pipe <= key_req && rst_n;
     key_valid <= key_pipe && rst_n;
-    if (key_req && (key_flow != 8'(case_flow))) begin
+    if (rst_n && key_req && (key_flow != 8'(case_flow))) begin
       fail($sformatf("key_req for flow %0d", key_flow));
     end
     if (key_pipe) begin
