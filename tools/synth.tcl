@@ -40,6 +40,9 @@ foreach clock {clk_core clk_cfg} {
   if {[llength [get_clocks -quiet $clock]] != 1} { error "the constraints make no clock $clock" }
 }
 
+# port budgets count from the registers' clock edge, as sign-off takes them from the mean arrival
+set_clock_latency 0 [all_clocks]
+
 # instantiated clock gates stay, also one that is always open
 set clock_gates [get_cells -hierarchical u_icg]
 if {![llength $clock_gates]} { error "no clock gate found" }
