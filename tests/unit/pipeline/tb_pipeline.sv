@@ -1,0 +1,1226 @@
+module tb;
+  import tlsrx_pkg::*;
+
+  localparam int FLOWS_USED = 8;
+  localparam int OFF_FLOW = 7;
+
+  // modes of the flow model at the egress port
+  localparam int MODE_OFF = 0;
+  localparam int MODE_EXACT = 1;
+  localparam int MODE_DARK = 2;
+  localparam int MODE_SEARCH = 3;
+  localparam int MODE_ANY = 4;
+
+  logic clk;
+  logic rst_n;
+
+  initial clk = 1'b0;
+  always #5 clk = ~clk;
+
+  // ports of the pipeline
+  logic               in_valid;
+  logic               in_ready;
+  logic [127:0]       in_data;
+  logic [4:0]         in_bytes;
+  logic [7:0]         in_flow;
+  logic [31:0]        in_seq;
+  logic               in_loss;
+  logic               in_last;
+  logic               core_ready;
+  logic               out_valid;
+  logic               out_ready;
+  logic [127:0]       out_data;
+  logic [4:0]         out_bytes;
+  logic [7:0]         out_flow;
+  logic               out_last;
+  logic [14:0]        out_rec_offset;
+  logic               out_decrypt;
+  logic               out_split;
+  logic [3:0]         out_split_lane;
+  logic               out_split_decrypt;
+  logic [63:0]        out_rec_seq;
+  logic               out_resume;
+  logic               resume_valid;
+  logic [7:0]         resume_flow;
+  logic               fw_valid;
+  logic               fw_ready;
+  logic [1:0]         fw_op;
+  logic [7:0]         fw_flow;
+  logic [127:0]       fw_wdata;
+  logic               fw_done;
+  logic               fw_error;
+  logic [127:0]       fw_rdata;
+
+  // between the units
+  logic               s2_valid;
+  logic [127:0]       s2_data;
+  logic [4:0]         s2_bytes;
+  logic               s2_first;
+  logic               s2_loss;
+  logic               s2_tls13;
+  logic [11:0]        s2_straddle_in;
+  logic [7:0]         s2_flow;
+  logic [31:0]        s2_seq;
+  logic               s2_last;
+  context_t           s2_context;
+  slot_t [SLOTS-1:0]  s2_slots;
+  logic [19:0]        s3_match;
+  logic [19:0]        s3_complete;
+  logic [19:0][15:0]  s3_length;
+  logic [19:0][7:0]   s3_type;
+  logic [11:0]        s3_straddle;
+  logic               live_valid;
+  logic [7:0]         live_flow;
+  context_t           live_context;
+  slot_t [SLOTS-1:0]  live_slots;
+  logic               req_issue;
+  logic [2:0]         req_op;
+  logic [3:0]         req_slot;
+  logic [63:0]        req_seq;
+  logic [127:0]       req_word;
+  logic               req_done;
+  logic               req_error;
+  logic               check_alive;
+  logic               rewrite_valid;
+  logic [7:0]         rewrite_flow;
+  logic               egress_take;
+  logic               mark_valid;
+  logic [127:0]       mark_data;
+  logic [4:0]         mark_bytes;
+  logic [7:0]         mark_flow;
+  logic [31:0]        mark_seq;
+  logic               mark_last;
+  logic               mark_track;
+  logic               mark_skip;
+  logic               mark_split;
+  logic [15:0]        mark_distance;
+  logic [14:0]        mark_rec_len;
+  logic [63:0]        mark_rec_seq;
+
+  // tag checker stand-in
+  logic               chk_start;
+  logic [7:0]         chk_flow;
+  logic [3:0]         chk_slot;
+  logic [31:0]        chk_hdr_pos;
+  logic [7:0]         chk_type;
+  logic [15:0]        chk_length;
+  logic               chk_tls13;
+  logic [63:0]        chk_base_seq;
+  logic [31:0]        chk_lost_bytes;
+  logic [14:0]        chk_last_len;
+  logic [7:0]         chk_count;
+  logic [1:0]         chk_retry;
+  logic [31:0]        chk_anchor;
+  logic               chk_ready;
+  logic               chk_busy;
+  logic [7:0]         chk_owner;
+  logic               chk_cancel;
+  logic               chk_refused;
+  logic               tap_valid;
+  logic [7:0]         tap_flow;
+  logic [31:0]        tap_seq;
+  logic [4:0]         tap_bytes;
+  logic [127:0]       tap_data;
+  logic               res_valid;
+  logic               res_match;
+  logic [7:0]         res_flow;
+  logic [3:0]         res_slot;
+  logic [63:0]        res_seq;
+  logic [7:0]         res_count;
+  logic [1:0]         res_retry;
+  logic               res_take;
+
+  tlsrx_front_end dut_front_end (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_bytes       (in_bytes),
+    .in_flow        (in_flow),
+    .in_seq         (in_seq),
+    .in_loss        (in_loss),
+    .in_last        (in_last),
+    .core_ready     (core_ready),
+    .s2_valid       (s2_valid),
+    .s2_data        (s2_data),
+    .s2_bytes       (s2_bytes),
+    .s2_first       (s2_first),
+    .s2_loss        (s2_loss),
+    .s2_tls13       (s2_tls13),
+    .s2_straddle_in (s2_straddle_in),
+    .s2_flow        (s2_flow),
+    .s2_seq         (s2_seq),
+    .s2_last        (s2_last),
+    .s2_context     (s2_context),
+    .s2_slots       (s2_slots),
+    .live_valid     (live_valid),
+    .live_flow      (live_flow),
+    .live_context   (live_context),
+    .live_slots     (live_slots),
+    .req_issue      (req_issue),
+    .req_op         (req_op),
+    .req_slot       (req_slot),
+    .req_seq        (req_seq),
+    .req_word       (req_word),
+    .req_done       (req_done),
+    .req_error      (req_error),
+    .check_alive    (check_alive),
+    .rewrite_valid  (rewrite_valid),
+    .rewrite_flow   (rewrite_flow),
+    .egress_take    (egress_take),
+    .chk_busy       (chk_busy),
+    .chk_owner      (chk_owner),
+    .res_valid      (res_valid),
+    .res_match      (res_match),
+    .res_flow       (res_flow),
+    .res_slot       (res_slot),
+    .res_seq        (res_seq),
+    .res_count      (res_count),
+    .res_retry      (res_retry),
+    .res_take       (res_take),
+    .fw_valid       (fw_valid),
+    .fw_ready       (fw_ready),
+    .fw_op          (fw_op),
+    .fw_flow        (fw_flow),
+    .fw_wdata       (fw_wdata),
+    .fw_done        (fw_done),
+    .fw_error       (fw_error),
+    .fw_rdata       (fw_rdata)
+  );
+
+  tlsrx_header_search dut_header_search (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s2_valid       (s2_valid),
+    .s2_data        (s2_data),
+    .s2_bytes       (s2_bytes),
+    .s2_first       (s2_first),
+    .s2_loss        (s2_loss),
+    .s2_tls13       (s2_tls13),
+    .s2_straddle_in (s2_straddle_in),
+    .s3_match       (s3_match),
+    .s3_complete    (s3_complete),
+    .s3_length      (s3_length),
+    .s3_type        (s3_type),
+    .s3_straddle    (s3_straddle)
+  );
+
+  tlsrx_candidate_tracker dut_tracker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s2_valid       (s2_valid),
+    .s2_data        (s2_data),
+    .s2_bytes       (s2_bytes),
+    .s2_first       (s2_first),
+    .s2_loss        (s2_loss),
+    .s2_flow        (s2_flow),
+    .s2_seq         (s2_seq),
+    .s2_last        (s2_last),
+    .s2_context     (s2_context),
+    .s2_slots       (s2_slots),
+    .s3_match       (s3_match),
+    .s3_complete    (s3_complete),
+    .s3_length      (s3_length),
+    .s3_type        (s3_type),
+    .s3_straddle    (s3_straddle),
+    .live_valid     (live_valid),
+    .live_flow      (live_flow),
+    .live_context   (live_context),
+    .live_slots     (live_slots),
+    .req_issue      (req_issue),
+    .req_op         (req_op),
+    .req_slot       (req_slot),
+    .req_seq        (req_seq),
+    .req_word       (req_word),
+    .req_done       (req_done),
+    .req_error      (req_error),
+    .check_alive    (check_alive),
+    .rewrite_valid  (rewrite_valid),
+    .rewrite_flow   (rewrite_flow),
+    .chk_start      (chk_start),
+    .chk_flow       (chk_flow),
+    .chk_slot       (chk_slot),
+    .chk_hdr_pos    (chk_hdr_pos),
+    .chk_type       (chk_type),
+    .chk_length     (chk_length),
+    .chk_tls13      (chk_tls13),
+    .chk_base_seq   (chk_base_seq),
+    .chk_lost_bytes (chk_lost_bytes),
+    .chk_last_len   (chk_last_len),
+    .chk_count      (chk_count),
+    .chk_retry      (chk_retry),
+    .chk_anchor     (chk_anchor),
+    .chk_ready      (chk_ready),
+    .chk_busy       (chk_busy),
+    .chk_owner      (chk_owner),
+    .chk_cancel     (chk_cancel),
+    .chk_refused    (chk_refused),
+    .mark_valid     (mark_valid),
+    .mark_data      (mark_data),
+    .mark_bytes     (mark_bytes),
+    .mark_flow      (mark_flow),
+    .mark_seq       (mark_seq),
+    .mark_last      (mark_last),
+    .mark_track     (mark_track),
+    .mark_skip      (mark_skip),
+    .mark_split     (mark_split),
+    .mark_distance  (mark_distance),
+    .mark_rec_len   (mark_rec_len),
+    .mark_rec_seq   (mark_rec_seq)
+  );
+
+  tlsrx_resume_marker dut_marker (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .mark_valid        (mark_valid),
+    .mark_data         (mark_data),
+    .mark_bytes        (mark_bytes),
+    .mark_flow         (mark_flow),
+    .mark_seq          (mark_seq),
+    .mark_last         (mark_last),
+    .mark_track        (mark_track),
+    .mark_skip         (mark_skip),
+    .mark_split        (mark_split),
+    .mark_distance     (mark_distance),
+    .mark_rec_len      (mark_rec_len),
+    .mark_rec_seq      (mark_rec_seq),
+    .tap_valid         (tap_valid),
+    .tap_flow          (tap_flow),
+    .tap_seq           (tap_seq),
+    .tap_bytes         (tap_bytes),
+    .tap_data          (tap_data),
+    .resume_valid      (resume_valid),
+    .resume_flow       (resume_flow),
+    .out_valid         (out_valid),
+    .out_ready         (out_ready),
+    .out_data          (out_data),
+    .out_bytes         (out_bytes),
+    .out_flow          (out_flow),
+    .out_last          (out_last),
+    .out_rec_offset    (out_rec_offset),
+    .out_decrypt       (out_decrypt),
+    .out_split         (out_split),
+    .out_split_lane    (out_split_lane),
+    .out_split_decrypt (out_split_decrypt),
+    .out_rec_seq       (out_rec_seq),
+    .out_resume        (out_resume),
+    .egress_take       (egress_take)
+  );
+
+  int errors;
+  longint cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endfunction
+
+  // streams of records, one per flow, lost parts included
+  logic [7:0]  stream [FLOWS_USED][$];
+  int          header [FLOWS_USED][$];
+  logic [31:0] isn [FLOWS_USED];
+  logic [63:0] base_seq [FLOWS_USED];
+  bit          version13 [FLOWS_USED];
+  logic [7:0]  flow_id [FLOWS_USED];
+  int          cursor [FLOWS_USED];
+
+  function automatic int flow_index(input logic [7:0] id);
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      if (flow_id[f] == id) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick_length(input bit tls13);
+    int minimum;
+    int maximum;
+    int draw;
+    minimum = tls13 ? 17 : 24;
+    maximum = tls13 ? 16640 : 18432;
+    draw = $urandom_range(99);
+    if (draw < 40) begin
+      return $urandom_range(80, minimum);
+    end else if (draw < 70) begin
+      return $urandom_range(400, 100);
+    end else if (draw < 88) begin
+      return $urandom_range(1500, 900);
+    end else if (draw < 97) begin
+      return $urandom_range(4300, 3900);
+    end
+    return $urandom_range(maximum, maximum - 1500);
+  endfunction
+
+  // header-like bytes inside a payload, chained through their lengths
+  function automatic void imitate(input int f, input int start, input int length);
+    int position;
+    int fake;
+    position = start + $urandom_range(length / 2);
+    while (position + 5 + 24 <= start + length) begin
+      if ($urandom_range(1) == 1) begin
+        fake = 59;
+      end else begin
+        fake = $urandom_range(200, 24);
+      end
+      stream[f][position] = version13[f] ? 8'h17 : 8'(8'h14 + $urandom_range(3));
+      stream[f][position + 1] = 8'h03;
+      stream[f][position + 2] = 8'h03;
+      stream[f][position + 3] = 8'(fake >> 8);
+      stream[f][position + 4] = 8'(fake);
+      position = position + 5 + fake;
+      if ($urandom_range(99) < 15) begin
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void build_stream(input int f, input int total);
+    int length;
+    int start;
+    stream[f].delete();
+    header[f].delete();
+    while (stream[f].size() < total) begin
+      length = pick_length(version13[f]);
+      start = stream[f].size();
+      header[f].push_back(start);
+      stream[f].push_back(version13[f] ? 8'h17 : ($urandom_range(9) == 0 ? 8'h15 : 8'h17));
+      stream[f].push_back(8'h03);
+      stream[f].push_back(8'h03);
+      stream[f].push_back(8'(length >> 8));
+      stream[f].push_back(8'(length));
+      for (int i = 0; i < length; i++) begin
+        stream[f].push_back(8'($urandom));
+      end
+      if (length >= 40 && $urandom_range(99) < 60) begin
+        imitate(f, start + 5, length);
+      end
+    end
+  endfunction
+
+  // last header at or before an offset, -1 before the first
+  function automatic int record_at(input int f, input int offset);
+    int low;
+    int high;
+    int middle;
+    int found;
+    low = 0;
+    high = header[f].size() - 1;
+    found = -1;
+    while (low <= high) begin
+      middle = (low + high) / 2;
+      if (header[f][middle] <= offset) begin
+        found = middle;
+        low = middle + 1;
+      end else begin
+        high = middle - 1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic bit is_header(input int f, input int offset);
+    int index;
+    index = record_at(f, offset);
+    return index >= 0 && header[f][index] == offset;
+  endfunction
+
+  // the header whose fifth byte has not been received
+  function automatic int next_boundary(input int f, input int received);
+    int index;
+    index = record_at(f, received);
+    if (index < 0) begin
+      return 0;
+    end
+    if (header[f][index] + 4 >= received) begin
+      return header[f][index];
+    end
+    if (index + 1 < header[f].size()) begin
+      return header[f][index + 1];
+    end
+    return stream[f].size();
+  endfunction
+
+  // beats accepted and not yet seen at the egress port
+  typedef struct packed {
+    logic [7:0]   index;
+    logic [31:0]  offset;
+    logic [4:0]   bytes;
+    logic [127:0] data;
+    logic         last;
+    logic         loss;
+    logic [63:0]  accepted;
+  } beat_t;
+
+  beat_t  expected [$];
+  beat_t  driving;
+  bit     accepted_flag;
+  bit     check_ready_high;
+  bit     check_latency;
+  int     mode [FLOWS_USED];
+  int     dark_target [FLOWS_USED];
+  int     previous_end [FLOWS_USED];
+  longint cutover [FLOWS_USED];
+  int     out_resumes [FLOWS_USED];
+  int     event_resumes [FLOWS_USED];
+  int     losses_before_boundary;
+  int     losses_past_boundary;
+  int     egress_beats;
+
+  always @(posedge clk) begin
+    if (rst_n && in_valid && in_ready) begin
+      driving.accepted = cycle;
+      expected.push_back(driving);
+      accepted_flag = 1'b1;
+    end
+    if (rst_n && check_ready_high && !in_ready) begin
+      fail("in_ready low with long segments and no backpressure");
+    end
+    if (resume_valid) begin
+      event_resumes[flow_index(resume_flow)]++;
+    end
+  end
+
+  // egress stability
+  logic         held_valid;
+  logic [255:0] held_fields;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (held_valid && !out_valid) begin
+        fail("out_valid dropped before out_ready");
+      end
+      if (held_valid && out_valid && held_fields != {out_data, out_bytes, out_flow, out_last, out_rec_offset,
+                                                     out_decrypt, out_split, out_split_lane,
+                                                     out_split_decrypt, out_rec_seq, out_resume}) begin
+        fail("egress fields changed while stalled");
+      end
+      held_valid <= out_valid && !out_ready;
+      held_fields <= {out_data, out_bytes, out_flow, out_last, out_rec_offset, out_decrypt, out_split,
+                      out_split_lane, out_split_decrypt, out_rec_seq, out_resume};
+    end else begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  function automatic void expect_fields(input string what, input logic [14:0] offset, input bit decrypt,
+                                        input bit split, input logic [3:0] lane, input bit split_decrypt,
+                                        input logic [63:0] rec_seq, input bit resume);
+    if (out_rec_offset !== offset || out_decrypt !== decrypt || out_split !== split
+        || out_split_lane !== lane || out_split_decrypt !== split_decrypt || out_rec_seq !== rec_seq
+        || out_resume !== resume) begin
+      fail($sformatf("%s flow %0d: offset %0d decrypt %b split %b lane %0d split_decrypt %b seq %0d resume %b, expected %0d %b %b %0d %b %0d %b",
+                     what, out_flow, out_rec_offset, out_decrypt, out_split, out_split_lane, out_split_decrypt,
+                     out_rec_seq, out_resume, offset, decrypt, split, lane, split_decrypt, rec_seq, resume));
+    end
+  endfunction
+
+  function automatic void check_beat(input beat_t beat);
+    int f;
+    int start;
+    int bytes;
+    int index;
+    int split_index;
+    int lane;
+    int boundary;
+    f = beat.index;
+    start = beat.offset;
+    bytes = beat.bytes;
+
+    if (beat.loss && (mode[f] == MODE_EXACT || mode[f] == MODE_DARK)) begin
+      boundary = next_boundary(f, previous_end[f]);
+      if (start <= boundary) begin
+        mode[f] = MODE_DARK;
+        dark_target[f] = boundary;
+        losses_before_boundary++;
+      end else begin
+        mode[f] = MODE_SEARCH;
+        losses_past_boundary++;
+      end
+    end
+    if (mode[f] == MODE_ANY && beat.accepted > cutover[f]) begin
+      mode[f] = MODE_OFF;
+    end
+
+    case (mode[f])
+      MODE_OFF: expect_fields("off", 15'd0, 1'b0, 1'b0, 4'd0, 1'b0, 64'd0, 1'b0);
+      MODE_EXACT: begin
+        index = record_at(f, start);
+        split_index = -1;
+        if (header[f][index] == start) begin
+          split_index = index;
+        end else if (index + 1 < header[f].size() && header[f][index + 1] < start + bytes) begin
+          split_index = index + 1;
+        end
+        if (split_index >= 0) begin
+          expect_fields("tracked", 15'(start - header[f][index]), 1'b1, 1'b1, 4'(header[f][split_index] - start),
+                        1'b1, base_seq[f] + 64'(split_index), 1'b0);
+        end else begin
+          expect_fields("tracked", 15'(start - header[f][index]), 1'b1, 1'b0, 4'd0, 1'b0,
+                        base_seq[f] + 64'(index), 1'b0);
+        end
+      end
+      MODE_DARK: begin
+        boundary = dark_target[f];
+        if (boundary >= start && boundary < start + bytes) begin
+          index = record_at(f, boundary);
+          expect_fields("resume at boundary", 15'd0, boundary == start, 1'b1, 4'(boundary - start), 1'b1,
+                        base_seq[f] + 64'(index), 1'b1);
+          mode[f] = MODE_EXACT;
+        end else begin
+          expect_fields("damaged record", 15'd0, 1'b0, 1'b0, 4'd0, 1'b0, 64'd0, 1'b0);
+        end
+      end
+      MODE_SEARCH: begin
+        if (out_resume) begin
+          lane = out_split_lane;
+          if (!is_header(f, start + lane)) begin
+            fail($sformatf("flow %0d resumed at offset %0d, not a record header", f, start + lane));
+          end else begin
+            index = record_at(f, start + lane);
+            expect_fields("resume after search", 15'd0, lane == 0, 1'b1, 4'(lane), 1'b1,
+                          base_seq[f] + 64'(index), 1'b1);
+          end
+          mode[f] = MODE_EXACT;
+        end else begin
+          expect_fields("searching", 15'd0, 1'b0, 1'b0, 4'd0, 1'b0, 64'd0, 1'b0);
+        end
+      end
+      default: ;
+    endcase
+    if (out_resume) begin
+      out_resumes[f]++;
+    end
+    previous_end[f] = start + bytes;
+  endfunction
+
+  always @(posedge clk) begin
+    beat_t beat;
+    if (rst_n && out_valid && out_ready) begin
+      egress_beats++;
+      if (expected.size() == 0) begin
+        fail("egress beat that was never accepted");
+      end else begin
+        beat = expected.pop_front();
+        if (out_data !== beat.data || out_bytes !== beat.bytes || out_flow !== flow_id[beat.index]
+            || out_last !== beat.last) begin
+          fail($sformatf("egress beat differs from ingress beat (flow %0d offset %0d)", beat.index, beat.offset));
+        end
+        if (check_latency && cycle - beat.accepted != 64'd7) begin
+          fail($sformatf("pass-through took %0d cycles", cycle - beat.accepted - 1));
+        end
+        check_beat(beat);
+      end
+    end
+  end
+
+  // tag checker stand-in: a chain's record matches when it is a true header
+  int          checker_state;
+  int          checker_timer;
+  int          checker_delay_min;
+  int          checker_delay_max;
+  bit          force_miss [FLOWS_USED];
+  bit          exhausted [FLOWS_USED];
+  logic [31:0] exhausted_anchor [FLOWS_USED];
+  logic [7:0]  checker_flow;
+  logic [3:0]  checker_slot;
+  logic        checker_match;
+  logic [63:0] checker_seq;
+  logic [7:0]  checker_count;
+  logic [1:0]  checker_retry;
+  logic [31:0] checker_anchor;
+  int          checks_started;
+  int          checks_refused;
+  int          checks_cancelled;
+  int          checks_matched;
+
+  assign chk_ready = rst_n && checker_state == 0;
+  assign chk_busy = checker_state != 0;
+  assign chk_owner = checker_flow;
+  assign res_valid = checker_state == 2;
+  assign res_match = checker_match;
+  assign res_flow = checker_flow;
+  assign res_slot = checker_slot;
+  assign res_seq = checker_seq;
+  assign res_count = checker_count;
+  assign res_retry = checker_retry;
+
+  function automatic bit candidate_at(input int f, input int offset, input logic [15:0] length);
+    logic [7:0] kind;
+    if (offset < 0 || offset + 5 > stream[f].size()) begin
+      return 1'b0;
+    end
+    kind = stream[f][offset];
+    if (version13[f] ? kind != 8'h17 : (kind < 8'h14 || kind > 8'h17)) begin
+      return 1'b0;
+    end
+    return stream[f][offset + 1] == 8'h03 && stream[f][offset + 2] == 8'h03
+           && {stream[f][offset + 3], stream[f][offset + 4]} == length;
+  endfunction
+
+  always @(posedge clk) begin
+    int f;
+    int offset;
+    int index;
+    if (!rst_n) begin
+      checker_state <= 0;
+    end else begin
+      if (chk_refused) begin
+        checks_refused++;
+      end
+      case (checker_state)
+        0: begin
+          if (chk_start) begin
+            checks_started++;
+            f = flow_index(chk_flow);
+            offset = int'(chk_hdr_pos - isn[f]);
+            if (!candidate_at(f, offset, chk_length)) begin
+              fail($sformatf("check of flow %0d at offset %0d is not a header candidate", f, offset));
+            end
+            if (chk_count < 8'(CONFIRM_DEPTH) || chk_last_len == 15'd0 || chk_tls13 !== version13[f]) begin
+              fail("check fields out of range");
+            end
+            index = record_at(f, offset);
+            checker_flow <= chk_flow;
+            checker_slot <= chk_slot;
+            checker_count <= chk_count;
+            checker_retry <= chk_retry;
+            checker_match <= is_header(f, offset) && !force_miss[f];
+            checker_seq <= base_seq[f] + 64'(index);
+            checker_anchor <= chk_anchor;
+            checker_timer <= $urandom_range(checker_delay_max, checker_delay_min);
+            checker_state <= 1;
+          end
+        end
+        1: begin
+          if (chk_cancel) begin
+            checks_cancelled++;
+            checker_state <= 0;
+          end else if (checker_timer == 0) begin
+            checker_state <= 2;
+          end else begin
+            checker_timer <= checker_timer - 1;
+          end
+        end
+        default: begin
+          if (res_take) begin
+            if (checker_match) begin
+              checks_matched++;
+            end else if (checker_retry == 2'd3) begin
+              f = flow_index(checker_flow);
+              exhausted[f] = 1'b1;
+              exhausted_anchor[f] = checker_anchor;
+            end
+            checker_state <= 0;
+          end else if (chk_cancel) begin
+            checks_cancelled++;
+            checker_state <= 0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // firmware requests
+  bit           fw_done_seen;
+  logic         fw_error_seen;
+  logic [127:0] fw_rdata_seen;
+  bit           fw_accepted;
+
+  always @(posedge clk) begin
+    if (fw_valid && fw_ready) begin
+      fw_accepted = 1'b1;
+    end
+    if (fw_done) begin
+      fw_done_seen = 1'b1;
+      fw_error_seen = fw_error;
+      fw_rdata_seen = fw_rdata;
+    end
+  end
+
+  task automatic firmware(input logic [1:0] op, input int f, input logic [127:0] word,
+                          output logic [127:0] rdata, output logic error);
+    while (fw_valid) begin
+      @(negedge clk);
+    end
+    fw_valid = 1'b1;
+    fw_op = op;
+    fw_flow = flow_id[f];
+    fw_wdata = word;
+    fw_accepted = 1'b0;
+    fw_done_seen = 1'b0;
+    do begin
+      @(negedge clk);
+    end while (!fw_accepted);
+    fw_valid = 1'b0;
+    while (!fw_done_seen) begin
+      @(negedge clk);
+    end
+    rdata = fw_rdata_seen;
+    error = fw_error_seen;
+  endtask
+
+  // coverage of the scheduling paths
+  int results_live;
+  int results_memory;
+  int firmware_live;
+  int firmware_memory;
+  int overrides_at_s2;
+  int buffer_merges;
+  int buffer_pushes;
+  int misses_applied;
+  int resumes_refused;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut_front_end.request_state == 3'd2 && req_done) begin
+        if (dut_front_end.request_result) begin
+          results_live++;
+        end else begin
+          firmware_live++;
+        end
+      end
+      if (dut_front_end.request_state == 3'd4) begin
+        if (dut_front_end.request_result) begin
+          results_memory++;
+        end else begin
+          firmware_memory++;
+        end
+      end
+      if (s2_valid && s2_first && dut_front_end.live_at_s2) begin
+        overrides_at_s2++;
+      end
+      if (dut_front_end.s1_valid && dut_front_end.s1_first) begin
+        for (int entry = 0; entry < 3; entry++) begin
+          if (entry < dut_front_end.buffer_count && dut_front_end.buffer_flow[entry] == dut_front_end.s1_flow) begin
+            buffer_merges++;
+            break;
+          end
+        end
+      end
+      if (dut_front_end.evict_push || dut_front_end.apply_push) begin
+        buffer_pushes++;
+      end
+      if (dut_tracker.apply_miss) begin
+        misses_applied++;
+      end
+    end
+  end
+
+  // ingress driver
+  task automatic send_beat(input int f, input int offset, input int bytes, input bit loss, input bit last,
+                           input int gap);
+    for (int i = 0; i < gap; i++) begin
+      in_valid = 1'b0;
+      @(negedge clk);
+    end
+    in_valid = 1'b1;
+    in_flow = flow_id[f];
+    in_seq = isn[f] + 32'(offset);
+    in_bytes = 5'(bytes);
+    in_loss = loss;
+    in_last = last;
+    for (int lane = 0; lane < 16; lane++) begin
+      in_data[8*lane +: 8] = lane < bytes ? stream[f][offset + lane] : 8'($urandom);
+    end
+    driving.index = 8'(f);
+    driving.offset = 32'(offset);
+    driving.bytes = 5'(bytes);
+    driving.data = in_data;
+    driving.last = last;
+    driving.loss = loss;
+    accepted_flag = 1'b0;
+    do begin
+      @(negedge clk);
+    end while (!accepted_flag);
+    in_valid = 1'b0;
+  endtask
+
+  task automatic send_segment(input int f, input int size, input bit loss, input bit short_beats,
+                              input int gap_percent);
+    int offset;
+    int remaining;
+    int bytes;
+    int gap;
+    bit first;
+    offset = cursor[f];
+    remaining = size;
+    first = 1'b1;
+    while (remaining > 0) begin
+      bytes = remaining < 16 ? remaining : 16;
+      if (short_beats && $urandom_range(99) < 15) begin
+        bytes = $urandom_range(bytes, 1);
+      end
+      gap = (gap_percent > 0 && $urandom_range(99) < gap_percent) ? $urandom_range(3, 1) : 0;
+      send_beat(f, offset, bytes, loss && first, remaining == bytes, gap);
+      offset += bytes;
+      remaining -= bytes;
+      first = 1'b0;
+    end
+    cursor[f] = offset;
+  endtask
+
+  // Segment sizes: 0 long (64 to 1448), 1 short (1 to 63 and some long),
+  // 2 mixed. A loss skips up to hole_max bytes before the segment.
+  task automatic traffic(input int beats, input logic [FLOWS_USED-1:0] flows, input int sizes,
+                         input bit short_beats, input int gap_percent, input int loss_percent,
+                         input int hole_max);
+    int target;
+    int f;
+    int size;
+    int left;
+    int hole;
+    bit loss;
+    int tries;
+    target = egress_beats + expected.size() + beats;
+    while (egress_beats + expected.size() < target) begin
+      tries = 0;
+      do begin
+        f = $urandom_range(FLOWS_USED - 1);
+        tries++;
+      end while ((!flows[f] || stream[f].size() - cursor[f] < 2000) && tries < 100);
+      if (tries >= 100) begin
+        break;
+      end
+      case (sizes)
+        0: size = $urandom_range(1448, 64);
+        1: size = $urandom_range(99) < 80 ? $urandom_range(63, 1) : $urandom_range(300, 64);
+        default: size = $urandom_range(99) < 30 ? $urandom_range(63, 1) : $urandom_range(1448, 64);
+      endcase
+      loss = 1'b0;
+      if (loss_percent > 0 && $urandom_range(99) < loss_percent) begin
+        hole = $urandom_range(hole_max, 1);
+        left = stream[f].size() - cursor[f];
+        if (hole + size + 2000 < left) begin
+          cursor[f] += hole;
+          loss = 1'b1;
+        end
+      end
+      send_segment(f, size, loss, short_beats, gap_percent);
+    end
+  endtask
+
+  task automatic drain();
+    while (expected.size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  // egress readiness
+  int ready_percent;
+
+  always @(negedge clk) begin
+    out_ready = $urandom_range(99) < ready_percent;
+  end
+
+  function automatic logic [127:0] track_word(input int f, input int boundary_index, input bit skip);
+    context_t word;
+    word = '0;
+    word.next_hdr = isn[f] + 32'(header[f][boundary_index]);
+    word.rec_seq = base_seq[f] + 64'(boundary_index);
+    word.state = STATE_TRACK;
+    word.tls13 = version13[f];
+    word.skip = skip;
+    word.rec_len = boundary_index > 0 ? 15'(header[f][boundary_index] - header[f][boundary_index - 1]) : 15'd1000;
+    return word;
+  endfunction
+
+  task automatic wait_exhausted(input int f, input int limit);
+    int sent;
+    sent = 0;
+    while (!(exhausted[f] && is_header(f, int'(exhausted_anchor[f] - isn[f]))) && sent < limit) begin
+      send_segment(f, $urandom_range(600, 64), 1'b0, 1'b0, 0);
+      sent++;
+    end
+    if (!exhausted[f]) begin
+      fail($sformatf("flow %0d: no chain was exhausted", f));
+    end
+  endtask
+
+  task automatic lose_inside_record(input int f);
+    int boundary;
+    while (next_boundary(f, cursor[f]) - cursor[f] < 40) begin
+      send_segment(f, 64, 1'b0, 1'b0, 0);
+    end
+    boundary = next_boundary(f, cursor[f]);
+    cursor[f] += (boundary - cursor[f]) / 2;
+    send_segment(f, 100, 1'b1, 1'b0, 0);
+  endtask
+
+  task automatic lose_past_boundary(input int f);
+    int boundary;
+    boundary = next_boundary(f, cursor[f]);
+    cursor[f] = boundary + 7;
+    send_segment(f, 200, 1'b1, 1'b0, 0);
+  endtask
+
+  // resume command on a held chain, then traffic until the flow resumes
+  task automatic resume_command(input int f, input bit quiet);
+    logic [127:0] rdata;
+    logic         error;
+    int           anchor;
+    int           index;
+    anchor = int'(exhausted_anchor[f] - isn[f]);
+    index = record_at(f, anchor);
+    if (quiet) begin
+      for (int other = 0; other < 6; other++) begin
+        if (other != f) begin
+          send_segment(other, 128, 1'b0, 1'b0, 0);
+        end
+      end
+      drain();
+    end
+    firmware(FW_RESUME, f, {32'd0, base_seq[f] + 64'(index) + 64'd1, exhausted_anchor[f] + 32'd1}, rdata, error);
+    if (!error) begin
+      fail("resume command on an unknown anchor was accepted");
+    end
+    firmware(FW_RESUME, f, {32'd0, base_seq[f] + 64'(index), exhausted_anchor[f]}, rdata, error);
+    if (error) begin
+      fail($sformatf("resume command on the held chain of flow %0d failed", f));
+    end
+    force_miss[f] = 1'b0;
+    exhausted[f] = 1'b0;
+    for (int i = 0; i < 30 && mode[f] != MODE_EXACT; i++) begin
+      send_segment(f, $urandom_range(1448, 64), 1'b0, 1'b0, 0);
+      drain();
+    end
+    if (mode[f] != MODE_EXACT) begin
+      fail($sformatf("flow %0d did not resume after the resume command", f));
+    end
+  endtask
+
+  initial begin
+    logic [127:0] rdata;
+    logic         error;
+    int           boundary_index;
+    int           waited;
+
+    errors = 0;
+    cycle = 0;
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_bytes = '0;
+    in_flow = '0;
+    in_seq = '0;
+    in_loss = 1'b0;
+    in_last = 1'b0;
+    fw_valid = 1'b0;
+    fw_op = '0;
+    fw_flow = '0;
+    fw_wdata = '0;
+    ready_percent = 100;
+    checker_delay_min = 5;
+    checker_delay_max = 300;
+    check_ready_high = 1'b0;
+    check_latency = 1'b0;
+
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      flow_id[f] = 8'(f * 37 + 11);
+      version13[f] = f % 2 == 0;
+      isn[f] = $urandom;
+      base_seq[f] = {$urandom, $urandom};
+      cursor[f] = 0;
+      previous_end[f] = 0;
+      mode[f] = f == OFF_FLOW ? MODE_OFF : MODE_EXACT;
+      force_miss[f] = 1'b0;
+      exhausted[f] = 1'b0;
+      build_stream(f, 250000);
+    end
+    isn[1] = 32'hffff_f800;
+    base_seq[3] = 64'h0000_0000_ffff_fff0;
+
+    // reset and sweep
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    waited = 0;
+    while (!core_ready) begin
+      if (in_ready || out_valid || fw_ready) begin
+        fail("port open during the context sweep");
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (!in_ready) begin
+      fail("in_ready low in the first cycle after the sweep");
+    end
+    $display("sweep took %0d cycles", waited);
+
+    // program the tracked flows
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      if (f != OFF_FLOW) begin
+        firmware(FW_CONTEXT_WRITE, f, track_word(f, 0, 1'b0), rdata, error);
+      end
+    end
+    firmware(FW_CONTEXT_READ, 4, '0, rdata, error);
+    if (rdata !== track_word(4, 0, 1'b0) || error) begin
+      fail("context word read back differs");
+    end
+
+    // long segments at full rate
+    check_ready_high = 1'b1;
+    check_latency = 1'b1;
+    traffic(3000, 8'b1011_1111, 0, 1'b0, 0, 0, 0);
+    check_ready_high = 1'b0;
+    drain();
+    check_latency = 1'b0;
+    $display("long segments done at cycle %0d", cycle);
+
+    // short segments, short beats, gaps and backpressure
+    ready_percent = 60;
+    traffic(4000, 8'b1111_1111, 1, 1'b1, 10, 0, 0);
+    ready_percent = 90;
+    traffic(2000, 8'b1111_1111, 2, 1'b1, 5, 0, 0);
+    drain();
+    $display("short segments done at cycle %0d", cycle);
+
+    // a refused check, and results for flows out of the pipeline
+    checker_delay_min = 1500;
+    checker_delay_max = 1600;
+    lose_inside_record(5);
+    lose_past_boundary(0);
+    lose_past_boundary(1);
+    traffic(1500, 8'b0000_0011, 2, 1'b0, 0, 0, 0);
+    traffic(3000, 8'b0011_1100, 2, 1'b0, 0, 0, 0);
+
+    // losses inside records and past the boundary, with header imitations
+    ready_percent = 85;
+    checker_delay_min = 5;
+    checker_delay_max = 1500;
+    traffic(12000, 8'b0111_1111, 2, 1'b0, 3, 6, 3000);
+    ready_percent = 100;
+    checker_delay_max = 300;
+    for (int round = 0; round < 150; round++) begin
+      bit searching;
+      searching = 1'b0;
+      for (int f = 0; f < FLOWS_USED; f++) begin
+        if (mode[f] == MODE_SEARCH || mode[f] == MODE_DARK) begin
+          searching = 1'b1;
+        end
+      end
+      if (!searching) begin
+        break;
+      end
+      traffic(300, 8'b0111_1111, 2, 1'b0, 0, 0, 0);
+      drain();
+    end
+    drain();
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      if (mode[f] == MODE_SEARCH || mode[f] == MODE_DARK) begin
+        fail($sformatf("flow %0d never resumed", f));
+      end
+    end
+    $display("loss recovery done at cycle %0d", cycle);
+
+    // chains used up, then firmware resume commands, flow out of and in the pipeline
+    force_miss[2] = 1'b1;
+    lose_past_boundary(2);
+    wait_exhausted(2, 400);
+    drain();
+    resume_command(2, 1'b1);
+    force_miss[4] = 1'b1;
+    lose_past_boundary(4);
+    wait_exhausted(4, 400);
+    drain();
+    resume_command(4, 1'b0);
+    $display("resume commands done at cycle %0d", cycle);
+
+    // firmware context write to the live flow
+    force_miss[3] = 1'b1;
+    lose_past_boundary(3);
+    send_segment(3, 600, 1'b0, 1'b0, 0);
+    drain();
+    boundary_index = record_at(3, cursor[3]) + 1;
+    firmware(FW_CONTEXT_WRITE, 3, track_word(3, boundary_index, 1'b0), rdata, error);
+    mode[3] = MODE_EXACT;
+    force_miss[3] = 1'b0;
+    traffic(1500, 8'b0011_1111, 2, 1'b0, 0, 0, 0);
+    drain();
+
+    // firmware write turning a flow off under traffic
+    fork
+      traffic(1500, 8'b0011_1111, 2, 1'b0, 0, 0, 0);
+      begin
+        repeat (300) @(negedge clk);
+        mode[5] = MODE_ANY;
+        cutover[5] = 64'hffff_ffff_ffff_ffff;
+        firmware(FW_CONTEXT_WRITE, 5, '0, rdata, error);
+        cutover[5] = cycle;
+      end
+    join
+    drain();
+    $display("firmware writes done at cycle %0d", cycle);
+
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      if (out_resumes[f] != event_resumes[f]) begin
+        fail($sformatf("flow %0d: %0d resumes at the egress port, %0d resume events", f, out_resumes[f],
+                       event_resumes[f]));
+      end
+    end
+    $display("losses before the boundary %0d, past it %0d", losses_before_boundary, losses_past_boundary);
+    $display("checks started %0d, refused %0d, cancelled %0d, matched %0d, misses applied %0d",
+             checks_started, checks_refused, checks_cancelled, checks_matched, misses_applied);
+    $display("results applied live %0d, in memory %0d; firmware live %0d, in memory %0d",
+             results_live, results_memory, firmware_live, firmware_memory);
+    $display("state taken from the live registers at S2 %0d, from the write-back buffer %0d, buffer pushes %0d",
+             overrides_at_s2, buffer_merges, buffer_pushes);
+    if (losses_before_boundary == 0 || losses_past_boundary == 0 || checks_refused == 0 || results_live == 0
+        || results_memory == 0 || firmware_live == 0 || firmware_memory == 0 || overrides_at_s2 == 0
+        || buffer_merges == 0 || misses_applied == 0) begin
+      fail("a scheduling path was not exercised");
+    end
+    if (errors != 0) begin
+      $fatal(1, "FAIL pipeline, %0d errors", errors);
+    end
+    $display("PASS pipeline, %0d beats", egress_beats);
+    $finish;
+  end
+
+  // trace of one flow
+  int trace_flow;
+
+  initial begin
+    if (!$value$plusargs("trace=%d", trace_flow)) begin
+      trace_flow = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace_flow >= 0) begin
+      if (in_valid && in_ready && in_flow == flow_id[trace_flow]) begin
+        $display("%0d in  offset %0d bytes %0d loss %b", cycle, in_seq - isn[trace_flow], in_bytes, in_loss);
+      end
+      if (chk_start && chk_flow == flow_id[trace_flow]) begin
+        $display("%0d chk slot %0d hdr %0d true %b count %0d retry %0d anchor %0d", cycle, chk_slot,
+                 chk_hdr_pos - isn[trace_flow], is_header(trace_flow, int'(chk_hdr_pos - isn[trace_flow])),
+                 chk_count, chk_retry, chk_anchor - isn[trace_flow]);
+      end
+      if (chk_refused && dut_tracker.s3_flow == flow_id[trace_flow]) begin
+        $display("%0d refused", cycle);
+      end
+      if (res_take && res_flow == flow_id[trace_flow]) begin
+        $display("%0d result match %b seq %0d alive %b", cycle, res_match, res_seq - base_seq[trace_flow], check_alive);
+      end
+      if (out_valid && out_ready && out_flow == flow_id[trace_flow] && (out_resume || out_split)) begin
+        $display("%0d out split lane %0d resume %b seq %0d", cycle, out_split_lane, out_resume, out_rec_seq - base_seq[trace_flow]);
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    #50ms;
+    $fatal(1, "FAIL pipeline: watchdog");
+  end
+
+
+endmodule
