@@ -11,6 +11,8 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+check_constraints $build_dir/6_detail_place_constraints.rpt 0
+check_supplies
 
 save_stage 6_detail_place
 write_def $build_dir/6_detail_place.def

@@ -33,10 +33,11 @@ $(LAYOUT_DIR)/6_detail_place.png: $(LAYOUT_DIR)/6_detail_place.def flow/picture.
 
 # the placed design and the settings against the floorplan and scan targets
 .PHONY: layout layout-place check-floorplan
-check-floorplan: $(LAYOUT_DIR)/6_detail_place.odb
-	$(call logged,$(LAYOUT_DIR)/check_floorplan.log,$(LAYOUT_ENV) LAYOUT_CHECK_STAGE=6_detail_place \
-	  $(PNR_RUN) scripts/check_floorplan.tcl)
-	@grep -E '^(PASS|FAIL)|check_floorplan' $(LAYOUT_DIR)/check_floorplan.log
+CHECK_STAGE ?= 6_detail_place
+check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	@status=0; $(LAYOUT_ENV) LAYOUT_CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|  )|check_floorplan|Error' $(LAYOUT_DIR)/check_floorplan.log || true; exit $$status
 
 layout-place: $(LAYOUT_DIR)/4_place.odb
 

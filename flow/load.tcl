@@ -31,3 +31,45 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# every supply pin on its net, and a grid without loose shapes
+proc check_supplies {args} {
+  global_connect
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+  }
+  if {$loose > 0} {
+    utl::error FLW 10 "$loose supply pins on no net"
+  }
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net {*}$args]} {
+      utl::error FLW 11 "the $net grid has loose shapes"
+    }
+  }
+}
+
+# constraints that leave an endpoint untimed; scan inputs may wait for their chains
+proc check_constraints {report scan_inputs_open} {
+  check_setup -verbose > $report
+  set stream [open $report]
+  set faults {}
+  foreach line [split [read $stream] \n] {
+    if {$line eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+      continue
+    }
+    if {$scan_inputs_open && [string match */SI [string trim $line]]} {
+      continue
+    }
+    lappend faults [string trim $line]
+  }
+  close $stream
+  if {[llength $faults] > 0} {
+    utl::error FLW 12 "[llength $faults] faults in the constraints, such as [lrange $faults 0 2]; see $report"
+  }
+}

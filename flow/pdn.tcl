@@ -36,6 +36,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+check_supplies -floorplanning
 
 # share of routing tracks taken by the grid
 set block [ord::get_db_block]

@@ -38,6 +38,8 @@ set_placement_padding -instances [get_cells [lmap inst $multiplier_insts {$inst 
 
 global_placement -timing_driven -density $place_density
 
+check_constraints $build_dir/4_place_constraints.rpt 1
+check_supplies -floorplanning
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -285,7 +285,7 @@ foreach iterm $other_loads {
   }
   $iterm connect [dict get $trunk_nets $best]
 }
-global_connect
+check_supplies -floorplanning
 utl::info FLW 54 "$flop_count scan flip-flops in $scan_chains chains of $short_length to [expr {$short_length + ($long_chains > 0)}];\
  $scan_enable_port drives $scan_chains trunk and $leaf_count leaf buffers, and [llength $other_loads] other loads,\
  in place of [llength $enable_buffers] buffers"
