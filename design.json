@@ -9,6 +9,7 @@
     "rtl/tlsrx_front_end.sv",
     "rtl/tlsrx_header_search.sv",
     "rtl/tlsrx_candidate_tracker.sv",
+    "rtl/tlsrx_egress_buffer.sv",
     "rtl/tlsrx_resume_marker.sv",
     "rtl/tlsrx_gf128_multiplier.sv",
     "rtl/tlsrx_tag_checker.sv",
