@@ -93,8 +93,7 @@ synth: $(SYNTH_NETLIST)
 model:
 	bash protocol/run_models.sh
 
-# layout stages; flow/layout.mk names LAYOUT_PLACED_DEF and LAYOUT_PLACED_NETLIST (placed and stitched, the
-# end of the flow in CI), LAYOUT_FINAL_DEF and LAYOUT_GDS, and the target check-floorplan
+# layout stages, each saving a database in LAYOUT_DIR; CI runs them through the placed and stitched design
 -include flow/layout.mk
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts
@@ -122,9 +121,16 @@ test-bench:
 test-synth:
 	$(call verdict,synth,$(MAKE) --no-print-directory synth)
 
-ifdef LAYOUT_PLACED_DEF
+ifneq ($(wildcard flow/layout.mk),)
 TESTS += layout early equivalence floorplan
 EQUIV_DIR := $(BUILD)/equiv
+LAYOUT_PLACED_ODB ?= $(LAYOUT_DIR)/6_detail_place.odb
+LAYOUT_PLACED_DEF ?= $(LAYOUT_DIR)/6_detail_place.def
+LAYOUT_PLACED_NETLIST := $(EQUIV_DIR)/placed.v
+
+$(LAYOUT_PLACED_NETLIST): $(LAYOUT_PLACED_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call logged,$(EQUIV_DIR)/write_netlist.log,LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(PNR_RUN) scripts/write_netlist.tcl)
 
 test-layout: test-synth
 	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
@@ -137,7 +143,7 @@ test-equivalence: test-layout
 	  $(EQUIV_CHECK) $(LAYOUT_PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages)
 
 test-floorplan: test-layout
-	$(call verdict,floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(call verdict,floorplan,$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(basename $(notdir $(LAYOUT_PLACED_ODB))))
 endif
 
 test: $(addprefix test-,$(TESTS))
