@@ -11,7 +11,7 @@ stages=${3:-}
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$work/in"
 work=$(realpath "$work")
-rm -f "$work"/in/* "$work"/report.json "$work"/eqcheck.log
+rm -rf "$work"/in/* "$work"/report.json "$work"/eqcheck.log "$work"/eqcheck.work.*
 
 libs=()
 for lib in $EQUIV_LIBS; do
@@ -49,6 +49,14 @@ if [ -n "$stages" ]; then
   hints="hints: ['in/stages']"
 fi
 
+# an x of the RTL (a read past an end, a written x) may take any value in the netlist
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equiv: the RTL leaves values open, so its x may be any value:"
+  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/ref.findings"
+fi
+
 lib_list=$(printf "'%s', " $EQUIV_LIBS)
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -58,9 +66,11 @@ verilog_design1_top: 'tlsrx'
 verilog_design2_top: 'tlsrx'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_core']
+reset: {rst_core_n: 0, rst_cfg_n: 0}
+reset_cycles: 4
 control_rule: off
 constants: {scan_en: 0}
 report_json: 'report.json'

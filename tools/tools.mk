@@ -5,10 +5,12 @@ THREADS ?= 2
 # synthesis: gatesyn runs tools/synth.tcl, with the words after it in $argv
 SYNTH ?= gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_VERSION = $(SYNTH) --version
 
 # place and route: laypnr takes OpenROAD's command line and Tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_VERSION = $(PNR) --version
 
 # four-state simulation: poppy sim -f FILES.f --top TOP --seed N
 SIM ?= poppy
