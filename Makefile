@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all kit synth model test signoff FORCE
+FORCE:
 
 .DEFAULT_GOAL := all
 BUILD := build
@@ -42,7 +43,7 @@ MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
 
 $(KIT)/inputs.sha256: FORCE
 	$(call inputs_stamp,kit/setup.tcl $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/setRC.tcl \
-	  $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/KLayout/asap7.lyt $(CELL_LEFS) $(MACRO_LEFS),$(CURDIR))
+	  $(ASAP7)/openRoad/make_tracks.tcl $(ASAP7)/KLayout/asap7.lyt $(CELL_LEFS) $(MACRO_LEFS),$(CURDIR) $$($(OPENROAD) -version))
 
 $(KIT_FILES) &: $(KIT)/inputs.sha256
 	$(call logged,$(KIT)/setup.log,KIT_DIR=$(KIT) $(OPENROAD_RUN) kit/setup.tcl)
@@ -76,7 +77,7 @@ SYNTH_LEAK_PRICE := 0.04
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_LEF) FORCE
 	$(call inputs_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
-	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_LEAK_PRICE))
+	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_LEAK_PRICE) $$($(SYNTH_VERSION)))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -149,7 +150,7 @@ endif
 test: $(addprefix test-,$(TESTS))
 
 # every result from the committed files
-all: kit synth $(LAYOUT_GDS)
+all: kit synth $(if $(LAYOUT_DIR),layout)
 
 # full sign-off, outside CI: the command, then the project's own checks of what it does not measure
 .PHONY: signoff-run signoff-slvt
