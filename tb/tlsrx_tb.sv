@@ -92,7 +92,6 @@ module tlsrx_tb;
   int out_ready_mode = 0;
   int evt_ready_mode = 0;
   bit evt_ready_hold = 1'b0;
-  bit full_rate_expected = 1'b0;
   bit print_figures = 1'b0;
   longint cycle_limit = 400000;
 
@@ -165,12 +164,20 @@ module tlsrx_tb;
 
   // failures
   int errors = 0;
+  int printed = 0;
+  int print_limit = 40;
   bit finished = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 50) $display("BENCH FAIL at cycle %0d: %s", cycle, message);
-    if (errors == 50) $display("BENCH FAIL further failures not printed");
+    if (printed < print_limit) $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    else if (printed == print_limit) $display("BENCH FAIL further failures of this phase not printed");
+    printed++;
+  endfunction
+
+  // the end-of-run checks print even after many failures in traffic
+  function automatic void more_prints();
+    printed = 0;
   endfunction
 
   function automatic void note(input string message);
@@ -930,6 +937,8 @@ module tlsrx_tb;
     return {case_dir, "/", name};
   endfunction
 
+  int shortest_segment = 0;
+
   task automatic load_case();
     logic [31:0] count_word [1];
     count_word[0] = 32'hFFFFFFFF;
@@ -992,8 +1001,22 @@ module tlsrx_tb;
       fail("events.mem missing or without its closing line");
       finish_run();
     end
-    note($sformatf("case %s: %0d beats, %0d program steps, %0d losses, %0d event kinds", case_dir, beat_count,
-                   program_count, deadline_count, expected_event_count));
+    shortest_segment = 1 << 30;
+    begin
+      int open_bytes [256];
+      for (int f = 0; f < 256; f++) open_bytes[f] = 0;
+      for (int i = 0; i < beat_count; i++) begin
+        int flow;
+        flow = int'(beat_flow(i));
+        open_bytes[flow] = open_bytes[flow] + int'(beat_bytes(i));
+        if (beat_last(i)) begin
+          if (open_bytes[flow] < shortest_segment) shortest_segment = open_bytes[flow];
+          open_bytes[flow] = 0;
+        end
+      end
+    end
+    note($sformatf("case %s: %0d beats, %0d program steps, %0d losses, %0d event kinds, shortest segment %0d bytes", case_dir,
+                   beat_count, program_count, deadline_count, expected_event_count, shortest_segment));
   endtask
 
   function automatic void decode_truth(input int index);
@@ -1096,7 +1119,8 @@ module tlsrx_tb;
     load_case();
     first_reset();
     check_slots();
-    if (full_rate_expected) full_rate_window = 1'b1;
+    // in_ready stays high with segments of 64 bytes or more and no backpressure
+    if (shortest_segment >= 64 && out_ready_mode == 0) full_rate_window = 1'b1;
     run_program();
     drain();
     full_rate_window = 1'b0;
@@ -1126,6 +1150,7 @@ module tlsrx_tb;
 
   // every loss must resume by its deadline, or end in an exhaustion event
   function automatic void check_deadlines();
+    more_prints();
     for (int d = 0; d < deadline_count; d++) begin
       logic [7:0] flow;
       int loss_index;
@@ -1152,7 +1177,18 @@ module tlsrx_tb;
           break;
         end
       end
-      if (found < 0) fail($sformatf("loss at beat %0d of flow %0d: no resume by beat %0d", loss_index, flow, limit));
+      if (found < 0) begin
+        int late;
+        late = -1;
+        for (int i = int'(limit) + 1; i < beat_count; i++) begin
+          if (beat_flow(i) == flow && resumed_at[i]) begin
+            late = i;
+            break;
+          end
+        end
+        fail($sformatf("loss at beat %0d of flow %0d: no resume by beat %0d (%s)", loss_index, flow, limit,
+                       late < 0 ? "none later" : $sformatf("resumed at beat %0d", late)));
+      end
       else note($sformatf("loss at beat %0d of flow %0d resumed at beat %0d, deadline %0d", loss_index, flow, found, limit));
     end
   endfunction
@@ -1275,7 +1311,9 @@ module tlsrx_tb;
         first_access(REG_DATA0 + 16'd4, value, 1'b1);
       end
     end else begin
+      // the access waits from the second reset edge on, when the reset has surely acted
       reset_background(core, cfg, parity);
+      wait_cycles(2);
       first_access(REG_DATA0 + 16'd4, value, 1'b0);
     end
     axi_read(REG_DATA0 + 16'd4, read_data);
@@ -1569,6 +1607,7 @@ module tlsrx_tb;
     int search_start;
     int loss_index;
     int mark;
+    int split_end;
     logic [31:0] status;
     cycle_limit = 120000;
     beat_count = 0;
@@ -1601,10 +1640,10 @@ module tlsrx_tb;
     expect_resume(8'd5, loss_index, 32'(beat_with(1, loss_index, record_start[1][11])));
     expect_event(EVENT_RESUMED, 8'd5, 32'd0, 1, 1);
     emit_range(1, record_start[1][12] + 3, record_start[1][16] + 7);
-    mark = beat_count;
     stream_mode[1] = MODE_SEARCH;
     search_start = record_start[1][19] + 13;
     loss_index = emit_segment(1, search_start, search_start + 40, 1'b1);
+    mark = loss_index + 3;
     expect_resume(8'd5, loss_index, 32'hFFFFFFFF);
     expect_event(EVENT_EXHAUSTED, 8'd5, stream_base[1] + 32'(record_start[1][20]), 1, 1);
     for (int position = search_start + 40; position < record_start[1][150]; position += 48) begin
@@ -1636,7 +1675,7 @@ module tlsrx_tb;
         position += 16 * k + k;
       end
       emit_range(2, position, record_start[2][50], 17, 67);
-      mark = beat_count;
+      split_end = beat_count;
       emit_range(3, other, other + 6000);
     end
 
@@ -1650,12 +1689,12 @@ module tlsrx_tb;
     // tracked flow with its keys, losses inside and past the next header
     program_keys(1);
     command(8'd5, TARGET_CONTEXT, 1'b1, track_word(1, 0));
-    release_beats(search_start == 0 ? 0 : beat_with(1, fw_off, search_start));
+    release_beats(mark);
     check_context(1, "search after a loss past the next header", STATE_SEARCH, 17, 1'b0);
 
     // split headers
     command(8'd9, TARGET_CONTEXT, 1'b1, track_word(2, 0));
-    release_beats(mark);
+    release_beats(split_end);
 
     // DR-02 and DR-01 in traffic: a command cut off, accesses after a clk_core reset and after both
     full_rate_window = 1'b0;
@@ -1680,7 +1719,6 @@ module tlsrx_tb;
     if (!$value$plusargs("case=%s", case_dir)) case_dir = {"tests/cases/", test_name};
     case (test_name)
       "workload": begin
-        full_rate_expected = 1'b1;
         print_figures = 1'b1;
       end
       "shorts": out_ready_mode = 1;
