@@ -835,10 +835,11 @@ module tlsrx_tb;
     axi_rready = 1'b0;
   endtask
 
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = RESP_OKAY,
+                           input logic [3:0] strobe = 4'hF);
     bit aborted;
     logic [1:0] response;
-    axi_write_request(address, data, 4'hF, aborted);
+    axi_write_request(address, data, strobe, aborted);
     if (!aborted) axi_write_response(response, aborted);
     if (aborted) fail($sformatf("AXI write to %h cut off", address));
     else if (response !== expected) fail($sformatf("AXI write to %h answered %0d, expected %0d", address, response, expected));
@@ -912,10 +913,12 @@ module tlsrx_tb;
     forever begin
       next_drive();
       if (cycle > cycle_limit) begin
+        more_prints();
         fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
         finish_run();
       end
       if (expected_queue.size() != 0 && cycle - last_progress_edge > 5000) begin
+        more_prints();
         fail("watchdog: beats outstanding and no egress for 5000 cycles");
         finish_run();
       end
@@ -1386,7 +1389,7 @@ module tlsrx_tb;
     cycle_limit = 60000;
     first_reset();
     traffic_limit = beat_count;
-    full_rate_window = 1'b1;
+    full_rate_window = (out_ready_mode == 0);
     wait_cycles(50);
     for (int parity = 0; parity < 2; parity++) begin
       reset_case(1'b1, 1'b0, parity);
@@ -1600,6 +1603,31 @@ module tlsrx_tb;
     end
   endtask
 
+  // register map rules: unknown addresses, partial strobes, unknown targets, a resume with no held chain
+  task automatic check_register_rules();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] command_status;
+    value = $urandom;
+    axi_write(REG_DATA0 + 16'd8, value);
+    axi_write(REG_DATA0 + 16'd8, ~value, RESP_SLVERR, 4'h3);
+    axi_read_check(REG_DATA0 + 16'd8, value);
+    axi_read(16'h0040, data, RESP_SLVERR);
+    if (data !== 32'd0) fail($sformatf("unlisted register reads %h", data));
+    axi_write(16'h0040, value, RESP_SLVERR);
+    axi_read(16'h0002, data, RESP_SLVERR);
+    axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, 3'd6, 8'd3}, RESP_SLVERR);
+    axi_read(REG_CMD_STATUS, command_status);
+    if (command_status[1:0] !== 2'b10) fail($sformatf("CMD_STATUS %h after a command to an unknown target", command_status));
+    axi_write(REG_RESUME_POS, $urandom);
+    axi_write(REG_RESUME_SEQ_LO, $urandom);
+    axi_write(REG_RESUME_SEQ_HI, 32'd0);
+    axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_RESUME, 8'd3}, RESP_SLVERR);
+    command(8'd3, TARGET_CONTEXT, 1'b1, 128'd0);
+    axi_read(REG_CMD_STATUS, command_status);
+    if (command_status[1:0] !== 2'b00) fail($sformatf("CMD_STATUS %h after a command that answered OKAY", command_status));
+  endtask
+
   task automatic run_review();
     int fw_first;
     int fw_track;
@@ -1617,6 +1645,7 @@ module tlsrx_tb;
     // DR-01: a joint reset of the minimum length, released on one edge, from power-up
     first_reset(4);
     check_slots();
+    check_register_rules();
 
     // DR-03: firmware writes to a flow whose context is held in the pipeline
     build_stream(0, 8'd3, 1'b1, 40, 24, 90);
@@ -1725,6 +1754,8 @@ module tlsrx_tb;
       "events": evt_ready_hold = 1'b1;
       default: ;
     endcase
+    if ($test$plusargs("out_ready_random")) out_ready_mode = 1;
+    if ($test$plusargs("evt_ready_random")) evt_ready_mode = 1;
     fork
       ingress_driver();
       ready_driver();
