@@ -82,9 +82,25 @@ module tlsrx_candidate_tracker
   localparam logic [2:0] REQUEST_MATCH = 3'b101;
   localparam int LANES = 16;
 
-  // Positions are kept relative to the beat: "ahead" is a header's first
-  // byte minus (beat sequence - 4), which is also the lane of its fifth
-  // byte, so the slot loop needs no 32-bit compare.
+  // Positions are kept relative to the flow's next beat: "ahead" is a
+  // header's first byte minus (beat sequence - 4), which is also the lane of
+  // its fifth byte, so the slot loop needs no 32-bit compare.
+  typedef struct packed {
+    flow_state_t            state;
+    logic                   tls13;
+    logic                   skip;
+    logic                   pending;
+    logic [11:0]            straddle;
+    logic [14:0]            rec_len;
+    logic [63:0]            rec_seq;
+    logic [31:0]            boundary;
+    logic [SLOTS-1:0]       slot_valid;
+    logic [SLOTS-1:0]       held;
+    logic [SLOTS-1:0][16:0] ahead;
+    logic [SLOTS-1:0][31:0] anchor;
+    logic [SLOTS-1:0][7:0]  count;
+    logic [SLOTS-1:0][1:0]  retries;
+  } flow_t;
 
   // beat at S3
   logic               s3_valid;
@@ -100,44 +116,37 @@ module tlsrx_candidate_tracker
   logic [31:0]        s3_next_base;
   logic [31:0]        s3_gap;
 
-  // flow state loaded with the first beat of a run
-  flow_state_t        load_state;
-  logic               load_tls13;
-  logic               load_skip;
-  logic [14:0]        load_rec_len;
-  logic [63:0]        load_rec_seq;
-  logic [31:0]        load_boundary;
-  logic [SLOTS-1:0]   load_slot_valid;
-  logic [SLOTS-1:0]   load_held;
-  logic [SLOTS-1:0][16:0] load_ahead;
-  logic [SLOTS-1:0][31:0] load_anchor;
-  logic [SLOTS-1:0][7:0]  load_count;
-  logic [SLOTS-1:0][1:0]  load_retries;
-
-  // live flow registers
+  // The live registers hold the state that the beat at S3 starts from. When
+  // a run's first beat enters S3 the flow before it moves to the retired
+  // registers, which the front end writes back in that cycle.
   logic               live_valid_q;
   logic [7:0]         live_flow_q;
   logic [31:0]        live_base;
-  flow_state_t        live_state;
-  logic               live_tls13;
-  logic               live_skip;
-  logic               live_pending;
-  logic [11:0]        live_straddle;
-  logic [14:0]        live_rec_len;
-  logic [63:0]        live_rec_seq;
-  logic [31:0]        live_boundary;
-  logic [SLOTS-1:0]   live_slot_valid;
-  logic [SLOTS-1:0]   live_held;
-  logic [SLOTS-1:0][16:0] live_ahead;
-  logic [SLOTS-1:0][31:0] live_anchor;
-  logic [SLOTS-1:0][7:0]  live_count;
-  logic [SLOTS-1:0][1:0]  live_retries;
+  flow_t              live;
+  logic               retired_valid;
+  logic [7:0]         retired_flow;
+  logic [31:0]        retired_base;
+  flow_t              retired;
+
+  // newest state of a flow that is not ahead of S3
+  logic               view_retired;
+  logic               view_valid;
+  logic [7:0]         view_flow;
+  logic [31:0]        view_base;
+  flow_t              view;
+
+  assign view_retired = s3_valid && s3_first;
+  assign view_valid = view_retired ? retired_valid : live_valid_q;
+  assign view_flow = view_retired ? retired_flow : live_flow_q;
+  assign view_base = view_retired ? retired_base : live_base;
+  assign view = view_retired ? retired : live;
 
   // request prepared one cycle ahead
   logic               apply_valid;
   logic [2:0]         apply_op;
   logic [3:0]         apply_slot;
-  logic               apply_found;
+  logic               apply_track_ok;
+  logic               apply_miss_ok;
   logic [63:0]        apply_seq;
   context_t           apply_word;
   logic [31:0]        apply_boundary;
@@ -147,12 +156,50 @@ module tlsrx_candidate_tracker
   logic [7:0]         check_flow;
   logic [3:0]         check_slot;
 
-  // S2 precompute
+  // S2: a run's first state, from the front end's word or the view
   logic [31:0]        s2_base;
-  logic [31:0]        expected_base;
+  logic               s2_enter;
+  logic               s2_from_view;
+  logic [31:0]        s2_reference;
+  flow_t              load;
 
   assign s2_base = s2_seq - 32'd4;
-  assign expected_base = s3_valid ? s3_next_base : live_base;
+  assign s2_enter = s2_valid && s2_first;
+  assign s2_from_view = view_valid && view_flow == s2_flow;
+
+  always_comb begin
+    if (s2_from_view) begin
+      load = view;
+    end else begin
+      load.state = s2_context.state;
+      load.tls13 = s2_context.tls13;
+      load.skip = s2_context.skip;
+      load.pending = s2_context.pending_len;
+      load.straddle = s2_context.straddle;
+      load.rec_len = s2_context.rec_len;
+      load.rec_seq = s2_context.rec_seq;
+      load.boundary = s2_context.next_hdr - s2_base;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        load.slot_valid[slot] = s2_slots[slot].valid;
+        load.held[slot] = s2_slots[slot].held;
+        load.ahead[slot] = 17'(s2_slots[slot].next_pos - s2_base);
+        load.anchor[slot] = s2_slots[slot].anchor;
+        load.count[slot] = s2_slots[slot].count;
+        load.retries[slot] = s2_slots[slot].retries;
+      end
+    end
+  end
+
+  // the base that the beat's relative positions refer to
+  always_comb begin
+    if (!s2_first) begin
+      s2_reference = s3_valid ? s3_next_base : live_base;
+    end else if (s2_from_view) begin
+      s2_reference = view_base;
+    end else begin
+      s2_reference = s2_base;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,153 +225,73 @@ module tlsrx_candidate_tracker
       s3_base <= s2_base;
       s3_base_high_next <= s2_base[31:4] + 28'd1;
       s3_next_base <= s2_base + 32'(s2_bytes);
-      s3_gap <= expected_base - s2_base;
+      s3_gap <= s2_reference - s2_base;
     end
   end
 
-  // relative form of a run's first state
-  always_ff @(posedge clk) begin
-    if (s2_valid && s2_first) begin
-      load_state <= s2_context.state;
-      load_tls13 <= s2_context.tls13;
-      load_skip <= s2_context.skip;
-      load_rec_len <= s2_context.rec_len;
-      load_rec_seq <= s2_context.rec_seq;
-      load_boundary <= s2_context.next_hdr - s2_base;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        load_slot_valid[slot] <= s2_slots[slot].valid;
-        load_held[slot] <= s2_slots[slot].held;
-        load_ahead[slot] <= 17'(s2_slots[slot].next_pos - s2_base);
-        load_anchor[slot] <= s2_slots[slot].anchor;
-        load_count[slot] <= s2_slots[slot].count;
-        load_retries[slot] <= s2_slots[slot].retries;
-      end
-    end
-  end
-
-  // current state: loaded or live, then the request
-  logic               first;
+  // current state: the live registers and the request
   logic               loss;
   logic               apply_now;
   logic [SLOTS-1:0]   apply_pick;
-  logic               apply_slot_valid;
-  logic               apply_slot_held;
   logic [16:0]        apply_slot_ahead;
   logic [7:0]         apply_slot_count;
   logic               apply_write;
   logic               apply_track;
   logic               apply_miss;
   logic               apply_rewrite;
+  flow_t              cur;
 
-  assign first = s3_valid && s3_first;
   assign loss = s3_valid && s3_loss;
-  assign apply_now = apply_valid && !first;
+  assign apply_now = apply_valid;
 
   always_comb begin
-    apply_slot_valid = 1'b0;
-    apply_slot_held = 1'b0;
     apply_slot_ahead = '0;
     apply_slot_count = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       apply_pick[slot] = apply_slot == 4'(slot);
       if (apply_pick[slot]) begin
-        apply_slot_valid = live_slot_valid[slot];
-        apply_slot_held = live_held[slot];
-        apply_slot_ahead = live_ahead[slot];
-        apply_slot_count = live_count[slot];
+        apply_slot_ahead = live.ahead[slot];
+        apply_slot_count = live.count[slot];
       end
     end
   end
 
-  always_comb begin
-    apply_write = 1'b0;
-    apply_track = 1'b0;
-    apply_miss = 1'b0;
-    if (apply_now) begin
-      case (apply_op)
-        REQUEST_WRITE: apply_write = 1'b1;
-        REQUEST_RESUME: apply_track = apply_found && apply_slot_valid && apply_slot_held
-                                      && live_state == STATE_SEARCH;
-        REQUEST_MATCH: apply_track = check_alive_q && apply_slot_valid && live_state == STATE_SEARCH;
-        REQUEST_MISS: apply_miss = check_alive_q && apply_slot_valid;
-        default: ;
-      endcase
-    end
-  end
-
+  // whether the request applies was settled with the state after the previous beat
+  assign apply_write = apply_now && apply_op == REQUEST_WRITE;
+  assign apply_track = apply_now && apply_track_ok;
+  assign apply_miss = apply_now && apply_miss_ok;
   assign apply_rewrite = apply_write || (apply_track && apply_op == REQUEST_RESUME);
   assign req_done = apply_valid;
   assign req_error = apply_valid && apply_op == REQUEST_RESUME && !apply_track;
 
-  flow_state_t        cur_state;
-  logic               cur_tls13;
-  logic               cur_skip;
-  logic               cur_pending;
-  logic [14:0]        cur_rec_len;
-  logic [63:0]        cur_rec_seq;
-  logic [31:0]        cur_boundary;
-  logic [SLOTS-1:0]   cur_slot_valid;
-  logic [SLOTS-1:0]   cur_held;
-  logic [SLOTS-1:0][16:0] cur_ahead;
-  logic [SLOTS-1:0][31:0] cur_anchor;
-  logic [SLOTS-1:0][7:0]  cur_count;
-  logic [SLOTS-1:0][1:0]  cur_retries;
-
   always_comb begin
-    if (first) begin
-      cur_state = load_state;
-      cur_tls13 = load_tls13;
-      cur_skip = load_skip;
-      cur_pending = live_pending;
-      cur_rec_len = load_rec_len;
-      cur_rec_seq = load_rec_seq;
-      cur_boundary = load_boundary;
-      cur_slot_valid = load_slot_valid;
-      cur_held = load_held;
-      cur_ahead = load_ahead;
-      cur_anchor = load_anchor;
-      cur_count = load_count;
-      cur_retries = load_retries;
-    end else begin
-      cur_state = live_state;
-      cur_tls13 = live_tls13;
-      cur_skip = live_skip;
-      cur_pending = live_pending;
-      cur_rec_len = live_rec_len;
-      cur_rec_seq = live_rec_seq;
-      cur_boundary = live_boundary;
-      cur_slot_valid = live_slot_valid;
-      cur_held = live_held;
-      cur_ahead = live_ahead;
-      cur_anchor = live_anchor;
-      cur_count = live_count;
-      cur_retries = live_retries;
-      if (apply_write) begin
-        cur_state = apply_word.state;
-        cur_tls13 = apply_word.tls13;
-        cur_skip = apply_word.skip;
-        cur_pending = apply_word.pending_len;
-        cur_rec_len = apply_word.rec_len;
-        cur_rec_seq = apply_word.rec_seq;
-        cur_boundary = apply_boundary;
-        cur_slot_valid = '0;
-      end
-      if (apply_track) begin
-        cur_state = STATE_TRACK;
-        cur_skip = 1'b1;
-        cur_pending = 1'b0;
-        cur_rec_seq = apply_seq + 64'(apply_slot_count);
-        cur_boundary = 32'(apply_slot_ahead);
-        cur_slot_valid = '0;
-      end
-      if (apply_miss) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (apply_pick[slot]) begin
-            if (live_retries[slot] == 2'(MAX_CHECKS - 1)) begin
-              cur_held[slot] = 1'b1;
-            end else begin
-              cur_retries[slot] = live_retries[slot] + 2'd1;
-            end
+    cur = live;
+    if (apply_write) begin
+      cur.state = apply_word.state;
+      cur.tls13 = apply_word.tls13;
+      cur.skip = apply_word.skip;
+      cur.pending = apply_word.pending_len;
+      cur.straddle = apply_word.straddle;
+      cur.rec_len = apply_word.rec_len;
+      cur.rec_seq = apply_word.rec_seq;
+      cur.boundary = apply_boundary;
+      cur.slot_valid = '0;
+    end
+    if (apply_track) begin
+      cur.state = STATE_TRACK;
+      cur.skip = 1'b1;
+      cur.pending = 1'b0;
+      cur.rec_seq = apply_seq + 64'(apply_slot_count);
+      cur.boundary = 32'(apply_slot_ahead);
+      cur.slot_valid = '0;
+    end
+    if (apply_miss) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (apply_pick[slot]) begin
+          if (live.retries[slot] == 2'(MAX_CHECKS - 1)) begin
+            cur.held[slot] = 1'b1;
+          end else begin
+            cur.retries[slot] = live.retries[slot] + 2'd1;
           end
         end
       end
@@ -341,12 +308,12 @@ module tlsrx_candidate_tracker
   logic               track;
   logic               search;
 
-  assign loss_track = loss && cur_state == STATE_TRACK;
-  assign boundary = (loss && !first) ? cur_boundary + s3_gap : cur_boundary;
+  assign loss_track = loss && cur.state == STATE_TRACK;
+  assign boundary = loss ? cur.boundary + s3_gap : cur.boundary;
   assign before_boundary = $signed(boundary) < 32'sd4;
-  assign state = (loss_track && before_boundary) ? STATE_SEARCH : cur_state;
-  assign skip = loss_track ? !before_boundary : cur_skip;
-  assign slot_valid = loss ? '0 : cur_slot_valid;
+  assign state = (loss_track && before_boundary) ? STATE_SEARCH : cur.state;
+  assign skip = loss_track ? !before_boundary : cur.skip;
+  assign slot_valid = loss ? '0 : cur.slot_valid;
   assign track = state == STATE_TRACK;
   assign search = state == STATE_SEARCH;
 
@@ -369,11 +336,6 @@ module tlsrx_candidate_tracker
   logic               boundary_started;
   logic [31:0]        distance;
   logic               split;
-  logic [31:0]        next_boundary;
-  logic [63:0]        next_rec_seq;
-  logic [14:0]        next_rec_len;
-  logic               next_skip;
-  logic               next_pending;
   logic [15:0]        boundary_length;
 
   assign boundary_lane = boundary[3:0];
@@ -382,20 +344,6 @@ module tlsrx_candidate_tracker
   assign distance = boundary - 32'd4;
   assign split = track && distance[31:4] == 28'd0 && {1'b0, distance[3:0]} < s3_bytes;
   assign boundary_length = s3_length[boundary_lane];
-
-  always_comb begin
-    if (boundary_fifth) begin
-      next_boundary = {{14{next_ahead[boundary_lane][17]}}, next_ahead[boundary_lane]};
-      next_rec_len = boundary_length[14:0] + 15'd5;
-    end else begin
-      next_boundary = boundary - 32'(s3_bytes);
-      next_rec_len = cur_rec_len;
-    end
-  end
-
-  assign next_rec_seq = cur_rec_seq + 64'(boundary_fifth);
-  assign next_skip = skip && !split;
-  assign next_pending = track && !boundary_fifth && (split || boundary_started);
 
   // candidate slots
   logic [SLOTS-1:0]            slot_here;
@@ -414,11 +362,13 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0][3:0]       take_lane;
   logic [SLOTS-1:0][4:0]       anchor_low;
 
+  // A loss clears the slots, so the slots see the state before the loss;
+  // the allocation takes the state after it at its last gate.
   always_comb begin
     claimed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_here[slot] = search && slot_valid[slot] && cur_ahead[slot][16:4] == 13'd0;
-      slot_lane[slot] = cur_ahead[slot][3:0];
+      slot_here[slot] = cur.state == STATE_SEARCH && slot_valid[slot] && cur.ahead[slot][16:4] == 13'd0;
+      slot_lane[slot] = cur.ahead[slot][3:0];
       slot_hit[slot] = slot_here[slot] && complete[slot_lane[slot]];
       slot_advance[slot] = slot_hit[slot] && match[slot_lane[slot]];
       slot_free[slot] = slot_hit[slot] && !match[slot_lane[slot]];
@@ -428,7 +378,7 @@ module tlsrx_candidate_tracker
         end
       end
     end
-    unclaimed = search ? (match & ~claimed) : '0;
+    unclaimed = match & ~claimed;
   end
 
   // The n-th unclaimed candidate of the beat takes the n-th slot that was
@@ -449,7 +399,7 @@ module tlsrx_candidate_tracker
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         take[slot][lane] = !slot_valid[slot] && unclaimed[lane]
-                           && {1'b0, candidate_rank[lane]} == free_rank[slot];
+                           && {1'b0, candidate_rank[lane]} == free_rank[slot] && search;
       end
       allocate[slot] = |take[slot];
     end
@@ -472,33 +422,35 @@ module tlsrx_candidate_tracker
     end
   end
 
-  logic [SLOTS-1:0]            next_slot_valid;
-  logic [SLOTS-1:0]            next_held;
-  logic [SLOTS-1:0][16:0]      next_ahead_slot;
-  logic [SLOTS-1:0][31:0]      next_anchor;
-  logic [SLOTS-1:0][7:0]       next_count;
-  logic [SLOTS-1:0][1:0]       next_retries;
+  // state after the beat
+  flow_t next;
 
   always_comb begin
+    next = cur;
+    next.state = state;
+    next.skip = track && skip && !split;
+    next.pending = track && !boundary_fifth && (split || boundary_started);
+    next.straddle = s3_straddle;
+    if (boundary_fifth) begin
+      next.boundary = {{14{next_ahead[boundary_lane][17]}}, next_ahead[boundary_lane]};
+      next.rec_len = boundary_length[14:0] + 15'd5;
+    end else begin
+      next.boundary = boundary - 32'(s3_bytes);
+    end
+    next.rec_seq = cur.rec_seq + 64'(boundary_fifth);
     for (int slot = 0; slot < SLOTS; slot++) begin
-      next_slot_valid[slot] = (slot_valid[slot] && !slot_free[slot]) || allocate[slot];
+      next.slot_valid[slot] = (slot_valid[slot] && !slot_free[slot]) || allocate[slot];
       if (allocate[slot]) begin
-        next_held[slot] = 1'b0;
-        next_ahead_slot[slot] = moved_ahead[slot];
-        next_anchor[slot] = {anchor_low[slot][4] ? s3_base_high_next : s3_base[31:4], anchor_low[slot][3:0]};
-        next_count[slot] = '0;
-        next_retries[slot] = '0;
+        next.held[slot] = 1'b0;
+        next.ahead[slot] = moved_ahead[slot];
+        next.anchor[slot] = {anchor_low[slot][4] ? s3_base_high_next : s3_base[31:4], anchor_low[slot][3:0]};
+        next.count[slot] = '0;
+        next.retries[slot] = '0;
+      end else if (slot_advance[slot]) begin
+        next.ahead[slot] = moved_ahead[slot];
+        next.count[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
       end else begin
-        next_held[slot] = cur_held[slot];
-        next_anchor[slot] = cur_anchor[slot];
-        next_retries[slot] = cur_retries[slot];
-        if (slot_advance[slot]) begin
-          next_ahead_slot[slot] = moved_ahead[slot];
-          next_count[slot] = cur_count[slot] + 8'(cur_count[slot] != 8'hff);
-        end else begin
-          next_ahead_slot[slot] = cur_ahead[slot] - 17'(s3_bytes);
-          next_count[slot] = cur_count[slot];
-        end
+        next.ahead[slot] = cur.ahead[slot] - 17'(s3_bytes);
       end
     end
   end
@@ -523,7 +475,7 @@ module tlsrx_candidate_tracker
     chosen_count = '0;
     chosen_retries = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      eligible[slot] = slot_advance[slot] && cur_count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur_held[slot];
+      eligible[slot] = slot_advance[slot] && cur.count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur.held[slot];
     end
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (eligible[slot]) begin
@@ -535,16 +487,17 @@ module tlsrx_candidate_tracker
       if (chosen[slot]) begin
         chosen_slot = 4'(slot);
         chosen_lane = slot_lane[slot];
-        chosen_anchor = cur_anchor[slot];
-        chosen_count = cur_count[slot];
-        chosen_retries = cur_retries[slot];
+        chosen_anchor = cur.anchor[slot];
+        chosen_count = cur.count[slot];
+        chosen_retries = cur.retries[slot];
       end
     end
   end
 
+  // no check starts on a loss beat, so the boundary needs no loss correction here
   assign dispatch = |eligible;
   assign header_low = {1'b0, s3_base[3:0]} + {1'b0, chosen_lane};
-  assign boundary_position = s3_base + boundary;
+  assign boundary_position = s3_base + cur.boundary;
 
   assign chk_start = dispatch && chk_ready;
   assign chk_refused = dispatch && !chk_ready && chk_busy && chk_owner != s3_flow;
@@ -553,10 +506,10 @@ module tlsrx_candidate_tracker
   assign chk_hdr_pos = {header_low[4] ? s3_base_high_next : s3_base[31:4], header_low[3:0]};
   assign chk_type = s3_type[chosen_lane];
   assign chk_length = s3_length[chosen_lane];
-  assign chk_tls13 = cur_tls13;
-  assign chk_base_seq = cur_rec_seq;
+  assign chk_tls13 = cur.tls13;
+  assign chk_base_seq = cur.rec_seq;
   assign chk_lost_bytes = chosen_anchor - boundary_position;
-  assign chk_last_len = cur_rec_len == 15'd0 ? 15'd1 : cur_rec_len;
+  assign chk_last_len = cur.rec_len == 15'd0 ? 15'd1 : cur.rec_len;
   assign chk_count = chosen_count + 8'(chosen_count != 8'hff);
   assign chk_retry = chosen_retries;
   assign chk_anchor = chosen_anchor;
@@ -603,19 +556,41 @@ module tlsrx_candidate_tracker
 
   assign check_alive = check_alive_q;
 
-  // request preparation
+  // request preparation, on the state that the live registers take at this edge
   logic [SLOTS-1:0] resume_hit;
   logic             resume_found;
   logic [3:0]       resume_slot;
+  logic [3:0]       prepare_slot;
+  logic             prepare_found;
+  logic             prepare_valid;
+  logic             prepare_held;
+  logic             prepare_search;
+  logic             prepare_alive;
 
   always_comb begin
     resume_found = 1'b0;
     resume_slot = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      resume_hit[slot] = cur_slot_valid[slot] && cur_held[slot] && cur_anchor[slot] == req_word[31:0];
+      resume_hit[slot] = cur.slot_valid[slot] && cur.held[slot] && cur.anchor[slot] == req_word[31:0];
       if (resume_hit[slot]) begin
         resume_found = 1'b1;
         resume_slot = 4'(slot);
+      end
+    end
+  end
+
+  assign prepare_slot = req_op == REQUEST_RESUME ? resume_slot : req_slot;
+  assign prepare_found = req_op == REQUEST_RESUME ? resume_found : 1'b1;
+  assign prepare_search = (s3_valid ? state : cur.state) == STATE_SEARCH;
+  assign prepare_alive = check_alive_q && !check_lost;
+
+  always_comb begin
+    prepare_valid = 1'b0;
+    prepare_held = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (prepare_slot == 4'(slot)) begin
+        prepare_valid = s3_valid ? slot_valid[slot] && !slot_free[slot] : cur.slot_valid[slot];
+        prepare_held = cur.held[slot];
       end
     end
   end
@@ -633,85 +608,70 @@ module tlsrx_candidate_tracker
       apply_op <= req_op;
       apply_seq <= req_seq;
       apply_word <= req_word;
-      apply_boundary <= req_word[31:0] - expected_base;
-      if (req_op == REQUEST_RESUME) begin
-        apply_slot <= resume_slot;
-        apply_found <= resume_found;
-      end else begin
-        apply_slot <= req_slot;
-        apply_found <= 1'b1;
-      end
+      apply_boundary <= req_word[31:0] - (s3_valid ? s3_next_base : live_base);
+      apply_slot <= prepare_slot;
+      apply_track_ok <= prepare_found && prepare_valid && prepare_search
+                        && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
+      apply_miss_ok <= req_op == REQUEST_MISS && prepare_valid && prepare_alive;
     end
   end
 
-  // live registers
+  // live and retired registers
+  flow_t              post;
+  logic [31:0]        post_base;
+
+  assign post = s3_valid ? next : cur;
+  assign post_base = s3_valid ? s3_next_base : live_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live_valid_q <= 1'b0;
       live_flow_q <= '0;
-    end else if (s3_valid) begin
+      retired_valid <= 1'b0;
+      retired_flow <= '0;
+    end else if (s2_enter) begin
       live_valid_q <= 1'b1;
-      live_flow_q <= s3_flow;
+      live_flow_q <= s2_flow;
+      retired_valid <= live_valid_q;
+      retired_flow <= live_flow_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      live_base <= s3_next_base;
-      live_state <= state;
-      live_tls13 <= cur_tls13;
-      live_skip <= track ? next_skip : 1'b0;
-      live_pending <= next_pending;
-      live_straddle <= s3_straddle;
-      live_rec_len <= next_rec_len;
-      live_rec_seq <= next_rec_seq;
-      live_boundary <= next_boundary;
-      live_slot_valid <= next_slot_valid;
-      live_held <= next_held;
-      live_ahead <= next_ahead_slot;
-      live_anchor <= next_anchor;
-      live_count <= next_count;
-      live_retries <= next_retries;
-    end else if (apply_now) begin
-      live_state <= cur_state;
-      live_tls13 <= cur_tls13;
-      live_skip <= cur_skip;
-      live_pending <= cur_pending;
-      live_rec_len <= cur_rec_len;
-      live_rec_seq <= cur_rec_seq;
-      live_boundary <= cur_boundary;
-      live_slot_valid <= cur_slot_valid;
-      live_held <= cur_held;
-      live_retries <= cur_retries;
-      if (apply_write) begin
-        live_straddle <= apply_word.straddle;
-      end
+    if (s2_enter) begin
+      live <= load;
+      live_base <= s2_from_view ? view_base : s2_base;
+      retired <= post;
+      retired_base <= post_base;
+    end else begin
+      live <= post;
+      live_base <= post_base;
     end
   end
 
-  // live state in the memory word format
+  // view in the memory word format
   always_comb begin
-    live_context.next_hdr = live_base + live_boundary;
-    live_context.rec_seq = live_rec_seq;
-    live_context.state = live_state;
-    live_context.tls13 = live_tls13;
-    live_context.skip = live_skip;
-    live_context.straddle = live_state == STATE_TRACK ? {live_straddle[11:4], 4'd0} : live_straddle;
-    live_context.rec_len = live_rec_len;
-    live_context.pending_len = live_pending;
+    live_context.next_hdr = view_base + view.boundary;
+    live_context.rec_seq = view.rec_seq;
+    live_context.state = view.state;
+    live_context.tls13 = view.tls13;
+    live_context.skip = view.skip;
+    live_context.straddle = view.state == STATE_TRACK ? {view.straddle[11:4], 4'd0} : view.straddle;
+    live_context.rec_len = view.rec_len;
+    live_context.pending_len = view.pending;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      live_slots[slot].valid = live_slot_valid[slot];
-      live_slots[slot].held = live_held[slot];
-      live_slots[slot].next_pos = live_base + 32'(live_ahead[slot]);
-      live_slots[slot].anchor = live_anchor[slot];
-      live_slots[slot].count = live_count[slot];
-      live_slots[slot].retries = live_retries[slot];
+      live_slots[slot].valid = view.slot_valid[slot];
+      live_slots[slot].held = view.held[slot];
+      live_slots[slot].next_pos = view_base + 32'(view.ahead[slot]);
+      live_slots[slot].anchor = view.anchor[slot];
+      live_slots[slot].count = view.count[slot];
+      live_slots[slot].retries = view.retries[slot];
       live_slots[slot].reserved = '0;
     end
   end
 
-  assign live_valid = live_valid_q;
-  assign live_flow = live_flow_q;
+  assign live_valid = view_valid;
+  assign live_flow = view_flow;
 
   // to the resume marker
   assign mark_valid = s3_valid;
@@ -724,7 +684,7 @@ module tlsrx_candidate_tracker
   assign mark_skip = skip;
   assign mark_split = split;
   assign mark_distance = distance[15:0];
-  assign mark_rec_len = cur_rec_len;
-  assign mark_rec_seq = cur_rec_seq;
+  assign mark_rec_len = cur.rec_len;
+  assign mark_rec_seq = cur.rec_seq;
 
 endmodule

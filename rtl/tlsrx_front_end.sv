@@ -419,7 +419,6 @@ module tlsrx_front_end
   flow_word_t         pending_word;
   logic               run_tls13;
   logic               live_at_s2;
-  flow_word_t         s2_word;
 
   always_comb begin
     merged_word = memory_word;
@@ -445,13 +444,12 @@ module tlsrx_front_end
   end
 
   // S2: the live registers hold the newest state of a flow that has just
-  // left S3
+  // left S3; the tracker takes that state itself, the header search here
   assign live_at_s2 = live_valid && live_flow == s2_flow;
-  assign s2_word = live_at_s2 ? live_word : pending_word;
-  assign s2_context = s2_word.state_word;
-  assign s2_slots = s2_word.slots;
-  assign s2_straddle_in = s2_word.state_word.straddle;
-  assign s2_tls13 = s2_first_q ? s2_word.state_word.tls13 : run_tls13;
+  assign s2_context = pending_word.state_word;
+  assign s2_slots = pending_word.slots;
+  assign s2_straddle_in = live_at_s2 ? live_context.straddle : pending_word.state_word.straddle;
+  assign s2_tls13 = !s2_first_q ? run_tls13 : live_at_s2 ? live_context.tls13 : pending_word.state_word.tls13;
 
   always_ff @(posedge clk) begin
     if (s2_valid_q) begin
