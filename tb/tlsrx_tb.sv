@@ -547,6 +547,9 @@ module tlsrx_tb;
       end
       sent_count++;
       last_progress_edge = coming;
+      if (expected_queue.size() > 6 + EGRESS_DEPTH) begin
+        fail($sformatf("%0d beats taken and not yet out, more than six stages and the egress buffer hold", expected_queue.size()));
+      end
     end
 
     // events
@@ -942,6 +945,28 @@ module tlsrx_tb;
 
   int shortest_segment = 0;
 
+  // a case must keep the ingress rules, or its run proves nothing
+  function automatic void check_ingress_rules();
+    logic [31:0] next_seq [256];
+    bit seen [256];
+    int open_flow;
+    for (int f = 0; f < 256; f++) seen[f] = 1'b0;
+    open_flow = -1;
+    for (int i = 0; i < beat_count; i++) begin
+      int flow;
+      int bytes;
+      flow = int'(beat_flow(i));
+      bytes = int'(beat_bytes(i));
+      if (bytes < 1 || bytes > 16) fail($sformatf("case beat %0d has %0d bytes", i, bytes));
+      else if (bytes < 16 && beat_data(i) >> (8 * bytes) != 128'd0) fail($sformatf("case beat %0d has data above its bytes", i));
+      if (open_flow >= 0 && open_flow != flow) fail($sformatf("case beat %0d of flow %0d interleaves a segment of flow %0d", i, flow, open_flow));
+      if (seen[flow] && !beat_loss(i) && beat_seq(i) != next_seq[flow]) fail($sformatf("case beat %0d of flow %0d breaks the TCP order", i, flow));
+      seen[flow] = 1'b1;
+      next_seq[flow] = beat_seq(i) + 32'(bytes);
+      open_flow = beat_last(i) ? -1 : flow;
+    end
+  endfunction
+
   task automatic load_case();
     logic [31:0] count_word [1];
     count_word[0] = 32'hFFFFFFFF;
@@ -1004,6 +1029,7 @@ module tlsrx_tb;
       fail("events.mem missing or without its closing line");
       finish_run();
     end
+    check_ingress_rules();
     shortest_segment = 1 << 30;
     begin
       int open_bytes [256];
@@ -1063,6 +1089,13 @@ module tlsrx_tb;
     longint quiet_since;
     traffic_limit = beat_count;
     while ((sent_count < beat_count || expected_queue.size() != 0) && !finished) next_drive();
+    if (evt_ready_hold) begin
+      logic [31:0] status;
+      axi_read(REG_STATUS, status);
+      note($sformatf("event queue level %0d with evt_ready held low", status[23:16]));
+      if (status[23:16] > EVENT_DEPTH) fail($sformatf("STATUS gives an event queue level of %0d", status[23:16]));
+      if ((status[23:16] != 0) !== (evt_valid === 1'b1)) fail($sformatf("event queue level %0d with evt_valid %b", status[23:16], evt_valid));
+    end
     evt_ready_hold = 1'b0;
     quiet_since = cycle;
     while (cycle - quiet_since < 3000) begin
@@ -1628,6 +1661,37 @@ module tlsrx_tb;
     if (command_status[1:0] !== 2'b00) fail($sformatf("CMD_STATUS %h after a command that answered OKAY", command_status));
   endtask
 
+  // a write issued while a command runs waits for it, and the memory words read back
+  task automatic check_command_order();
+    logic [127:0] word;
+    logic [127:0] back;
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    word = {$urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), word[32 * i +: 32]);
+    fork
+      begin
+        bit aborted;
+        axi_write_request(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_HASH, 8'd7}, 4'hF, aborted);
+        axi_write_request(REG_DATA0, ~word[31:0], 4'hF, aborted);
+      end
+      begin
+        bit aborted;
+        axi_write_response(first_response, aborted);
+        axi_write_response(second_response, aborted);
+      end
+    join
+    if (first_response !== RESP_OKAY || second_response !== RESP_OKAY) fail("command and the write behind it not both OKAY");
+    read_word(8'd7, TARGET_HASH, back);
+    if (back !== word) fail($sformatf("hash subkey reads %h, written %h before a DATA0 write issued during the command", back, word));
+    for (int target = 1; target <= 3; target++) begin
+      word = {$urandom, $urandom, $urandom, $urandom};
+      command(8'd7, 3'(target), 1'b1, word);
+      read_word(8'd7, 3'(target), back);
+      if (target == 3 ? back[97:0] !== word[97:0] : back !== word) fail($sformatf("target %0d word reads %h, written %h", target, back, word));
+    end
+  endtask
+
   task automatic run_review();
     int fw_first;
     int fw_track;
@@ -1646,6 +1710,7 @@ module tlsrx_tb;
     first_reset(4);
     check_slots();
     check_register_rules();
+    check_command_order();
 
     // DR-03: firmware writes to a flow whose context is held in the pipeline
     build_stream(0, 8'd3, 1'b1, 40, 24, 90);
