@@ -367,7 +367,7 @@ module tlsrx_candidate_tracker
   always_comb begin
     claimed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_here[slot] = cur.state == STATE_SEARCH && slot_valid[slot] && cur.ahead[slot][16:4] == 13'd0;
+      slot_here[slot] = s3_valid && cur.state == STATE_SEARCH && slot_valid[slot] && cur.ahead[slot][16:4] == 13'd0;
       slot_lane[slot] = cur.ahead[slot][3:0];
       slot_hit[slot] = slot_here[slot] && complete[slot_lane[slot]];
       slot_advance[slot] = slot_hit[slot] && match[slot_lane[slot]];

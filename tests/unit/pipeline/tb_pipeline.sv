@@ -489,6 +489,19 @@ module tb;
     end
   end
 
+  // control outputs are never unknown out of reset
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({in_ready, core_ready, out_valid, fw_ready, fw_done, res_take, chk_start, chk_cancel,
+                             chk_refused, resume_valid, egress_take, req_issue, req_done})) begin
+      fail($sformatf("control output unknown %b", {in_ready, core_ready, out_valid, fw_ready, fw_done, res_take, chk_start, chk_cancel,
+                             chk_refused, resume_valid, egress_take, req_issue, req_done}));
+    end
+    if (rst_n && out_valid && $isunknown({out_bytes, out_flow, out_last, out_rec_offset, out_decrypt, out_split,
+                                          out_split_lane, out_split_decrypt, out_rec_seq, out_resume})) begin
+      fail("egress fields unknown");
+    end
+  end
+
   // egress stability
   logic         held_valid;
   logic [255:0] held_fields;
@@ -767,6 +780,52 @@ module tb;
     rdata = fw_rdata_seen;
     error = fw_error_seen;
   endtask
+
+  // slot allocation: a new chain never starts at a header that a slot
+  // predicts, and as many chains start as there are free slots and
+  // unpredicted candidates
+  int allocations;
+
+  always @(posedge clk) begin
+    int candidates;
+    int free_slots;
+    int started;
+    if (rst_n && dut_tracker.s3_valid) begin
+      candidates = 0;
+      free_slots = 0;
+      started = 0;
+      for (int lane = 0; lane < 16; lane++) begin
+        bit predicted;
+        predicted = 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (dut_tracker.slot_valid[slot] && dut_tracker.cur.ahead[slot] == 17'(lane)) begin
+            predicted = 1'b1;
+          end
+        end
+        if (dut_tracker.search && s3_match[lane] && !predicted) begin
+          candidates++;
+        end
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (!dut_tracker.slot_valid[slot]) begin
+          free_slots++;
+          if (dut_tracker.next.slot_valid[slot]) begin
+            started++;
+            for (int other = 0; other < SLOTS; other++) begin
+              if (dut_tracker.slot_valid[other]
+                  && dut_tracker.s3_base + 32'(dut_tracker.cur.ahead[other]) == dut_tracker.next.anchor[slot]) begin
+                fail("new chain at a header that a slot predicts");
+              end
+            end
+          end
+        end
+      end
+      if (started != (candidates < free_slots ? candidates : free_slots)) begin
+        fail($sformatf("%0d chains started for %0d candidates and %0d free slots", started, candidates, free_slots));
+      end
+      allocations += started;
+    end
+  end
 
   // coverage of the scheduling paths
   int results_live;
@@ -1097,6 +1156,8 @@ module tb;
     checker_delay_min = 5;
     checker_delay_max = 1500;
     traffic(12000, 8'b0111_1111, 2, 1'b0, 3, 6, 3000);
+    ready_percent = 70;
+    traffic(4000, 8'b0111_1111, 1, 1'b1, 5, 4, 2000);
     ready_percent = 100;
     checker_delay_max = 300;
     for (int round = 0; round < 150; round++) begin
@@ -1139,7 +1200,10 @@ module tb;
     lose_past_boundary(3);
     send_segment(3, 600, 1'b0, 1'b0, 0);
     drain();
-    boundary_index = record_at(3, cursor[3]) + 1;
+    boundary_index = record_at(3, cursor[3]);
+    if (header[3][boundary_index] != cursor[3]) begin
+      boundary_index++;
+    end
     firmware(FW_CONTEXT_WRITE, 3, track_word(3, boundary_index, 1'b0), rdata, error);
     mode[3] = MODE_EXACT;
     force_miss[3] = 1'b0;
