@@ -330,7 +330,7 @@ module tlsrx_tb;
       end
     end
 
-    case (t_class[index])
+    case (int'(t_class[index]))
       CLASS_EXACT: check_exact(index, where, t_resume[index]);
       CLASS_FREE: begin
         if (window_resumed[flow]) begin
@@ -651,7 +651,7 @@ module tlsrx_tb;
       in_valid = 1'b0;
       while (driver_stop || driver_index >= traffic_limit || driver_index >= beat_count) next_drive();
       if (beat_gap(driver_index) != 0) begin
-        wait_cycles(beat_gap(driver_index));
+        wait_cycles(int'(beat_gap(driver_index)));
       end
       in_data = beat_data(driver_index);
       in_bytes = beat_bytes(driver_index);
@@ -891,8 +891,8 @@ module tlsrx_tb;
   endtask
 
   // release so that the first edge sampling the reset high is (parity 1) or is not (parity 0) a clk_cfg edge
-  task automatic phased_reset(input bit core, input bit cfg, input int length, input int parity);
-    while (((cycle + length + 1 - last_cfg_edge) % 2) != (parity ? 0 : 1)) next_drive();
+  task automatic phased_reset(input bit core, input bit cfg, input int length, input bit parity);
+    while (((cycle + longint'(length) + 1 - last_cfg_edge) % 2) != (parity ? 0 : 1)) next_drive();
     note($sformatf("reset core %0d cfg %0d for %0d cycles, released %s a clk_cfg edge", core, cfg, length, parity ? "on" : "off"));
     hold_reset(core, cfg, length);
   endtask
@@ -1093,7 +1093,7 @@ module tlsrx_tb;
       logic [31:0] status;
       axi_read(REG_STATUS, status);
       note($sformatf("event queue level %0d with evt_ready held low", status[23:16]));
-      if (status[23:16] > EVENT_DEPTH) fail($sformatf("STATUS gives an event queue level of %0d", status[23:16]));
+      if (int'(status[23:16]) > EVENT_DEPTH) fail($sformatf("STATUS gives an event queue level of %0d", status[23:16]));
       if ((status[23:16] != 0) !== (evt_valid === 1'b1)) fail($sformatf("event queue level %0d with evt_valid %b", status[23:16], evt_valid));
     end
     evt_ready_hold = 1'b0;
@@ -1262,7 +1262,7 @@ module tlsrx_tb;
   endfunction
 
   // resets run
-  task automatic reset_background(input bit core, input bit cfg, input int parity);
+  task automatic reset_background(input bit core, input bit cfg, input bit parity);
     fork
       phased_reset(core, cfg, 4, parity);
     join_none
@@ -1328,7 +1328,7 @@ module tlsrx_tb;
     if (response !== RESP_OKAY || read_data !== 32'h544C5301) fail($sformatf("first read after a reset answered %0d with %h", response, read_data));
   endtask
 
-  task automatic reset_case(input bit core, input bit cfg, input int parity, input int length = 4);
+  task automatic reset_case(input bit core, input bit cfg, input bit parity, input int length = 4);
     logic [31:0] value;
     logic [31:0] read_data;
     value = $urandom;
@@ -1359,7 +1359,7 @@ module tlsrx_tb;
   endtask
 
   // a response waiting on its ready survives a clk_core reset
-  task automatic response_through_core_reset(input bit write, input int parity);
+  task automatic response_through_core_reset(input bit write, input bit parity);
     bit aborted;
     logic [1:0] response;
     logic [31:0] value;
@@ -1425,14 +1425,14 @@ module tlsrx_tb;
     full_rate_window = (out_ready_mode == 0);
     wait_cycles(50);
     for (int parity = 0; parity < 2; parity++) begin
-      reset_case(1'b1, 1'b0, parity);
-      reset_case(1'b0, 1'b1, parity);
-      reset_case(1'b1, 1'b1, parity);
+      reset_case(1'b1, 1'b0, parity[0]);
+      reset_case(1'b0, 1'b1, parity[0]);
+      reset_case(1'b1, 1'b1, parity[0]);
     end
-    reset_case(1'b0, 1'b1, 0, 7);
+    reset_case(1'b0, 1'b1, 1'b0, 7);
     for (int parity = 0; parity < 2; parity++) begin
-      response_through_core_reset(1'b0, parity);
-      response_through_core_reset(1'b1, parity);
+      response_through_core_reset(1'b0, parity[0]);
+      response_through_core_reset(1'b1, parity[0]);
     end
     for (int delay = 0; delay <= 4; delay++) begin
       command_cut_off(TARGET_KEY_LOW, delay);
@@ -1740,8 +1740,8 @@ module tlsrx_tb;
     mark = loss_index + 3;
     expect_resume(8'd5, loss_index, 32'hFFFFFFFF);
     expect_event(EVENT_EXHAUSTED, 8'd5, stream_base[1] + 32'(record_start[1][20]), 1, 1);
-    for (int position = search_start + 40; position < record_start[1][150]; position += 48) begin
-      void'(emit_segment(1, position, position + 48, 1'b0, 60, 60));
+    for (int position = search_start + 40; position < record_start[1][80]; position += 48) begin
+      void'(emit_segment(1, position, position + 48, 1'b0, 30, 30));
     end
 
     // DR-04: headers split after each of their first four bytes across segments, another flow between
@@ -1795,8 +1795,8 @@ module tlsrx_tb;
     traffic_limit = beat_count;
     wait_cycles(200);
     command_cut_off(TARGET_KEY_LOW, 0);
-    reset_case(1'b1, 1'b0, 1);
-    reset_case(1'b1, 1'b1, 0);
+    reset_case(1'b1, 1'b0, 1'b1);
+    reset_case(1'b1, 1'b1, 1'b0);
     axi_read(REG_STATUS, status);
 
     drain();
@@ -1805,8 +1805,20 @@ module tlsrx_tb;
     check_status_idle();
   endtask
 
+  // every per-beat and per-flow mark starts clear, whatever the simulator fills in
+  function automatic void clear_marks();
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      resumed_at[i] = 1'b0;
+      beat_lost[i] = 1'b0;
+      beat_done[i] = 1'b0;
+      accept_edge[i] = 0;
+    end
+    for (int f = 0; f < 256; f++) window_resumed[f] = 1'b0;
+  endfunction
+
   initial begin : main
     int seed_value;
+    clear_marks();
     if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
