@@ -108,8 +108,6 @@ module tlsrx_tb;
   logic [63:0]  t_header_seq [MAX_BEATS];
   bit           t_resume [MAX_BEATS];
   longint       accept_edge [MAX_BEATS];
-  bit           beat_lost [MAX_BEATS];
-  bit           beat_done [MAX_BEATS];
   bit           resumed_at [MAX_BEATS];
   bit           window_resumed [256];
 
@@ -126,7 +124,6 @@ module tlsrx_tb;
   logic [3:0] event_type [MAX_EVENTS];
   logic [7:0] event_flow [MAX_EVENTS];
   logic [31:0] event_anchor [MAX_EVENTS];
-  longint event_edge [MAX_EVENTS];
 
   // clock
   longint cycle = 0;
@@ -515,7 +512,6 @@ module tlsrx_tb;
         if (out_fire) begin
           check_record(index);
           void'(expected_queue.pop_front());
-          beat_done[index] = 1'b1;
           head_presented = 1'b0;
           previous_pop_edge = coming;
           if (first_pop_edge < 0) first_pop_edge = coming;
@@ -540,7 +536,6 @@ module tlsrx_tb;
       index = sent_count;
       accept_edge[index] = coming;
       if (core_low_now) begin
-        beat_lost[index] = 1'b1;
         lost_count++;
       end else begin
         expected_queue.push_back(index);
@@ -560,7 +555,6 @@ module tlsrx_tb;
           event_type[event_count] = evt_data[3:0];
           event_flow[event_count] = evt_data[15:8];
           event_anchor[event_count] = evt_data[63:32];
-          event_edge[event_count] = coming;
           event_count++;
         end
         note($sformatf("event type %0d flow %0d anchor %0d", evt_data[3:0], evt_data[15:8], evt_data[63:32]));
@@ -1809,8 +1803,6 @@ module tlsrx_tb;
   function automatic void clear_marks();
     for (int i = 0; i < MAX_BEATS; i++) begin
       resumed_at[i] = 1'b0;
-      beat_lost[i] = 1'b0;
-      beat_done[i] = 1'b0;
       accept_edge[i] = 0;
     end
     for (int f = 0; f < 256; f++) window_resumed[f] = 1'b0;
