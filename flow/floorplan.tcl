@@ -18,7 +18,7 @@ foreach {layer x_offset x_pitch y_offset y_pitch} {
 } {
   make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
-# M2 has seven tracks per 0.27 um row, two at the rails' pitch
+# M2 tracks follow the cell rows, seven to a row
 foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
   make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
 }
@@ -61,7 +61,7 @@ foreach {group master pattern count stack} $wall_groups {
 }
 # the west column of each pair is mirrored, so that both face the channel between them; an odd
 # last column is mirrored too and faces the free strip at the east end
-set x [expr {$core_left}]
+set x $core_left
 set column_index 0
 foreach column $columns {
   set orientation [expr {$column_index % 2 == 0 ? "MY" : "R0"}]
@@ -81,7 +81,7 @@ foreach column $columns {
   incr column_index
 }
 set wall_right $x
-set wall_bottom [expr {$core_top - 84.0}]
+set wall_bottom $core_top
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin] / 1000.0)}]

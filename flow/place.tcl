@@ -6,11 +6,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set seed_pins {}
 foreach inst [$block getInsts] {
-  if {[regexp $multiplier_pattern [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-    set data_pin [$inst findITerm D]
-    if {$data_pin ne "NULL"} {
-      lappend seed_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
-    }
+  if {[regexp $multiplier_pattern [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    lappend seed_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
   }
 }
 if {[llength $seed_pins] == 0} {
