@@ -19,6 +19,98 @@ context and slot registers of the flow at S3, write-back and bypass, the
 context sweep after reset, and the application of check results and firmware
 requests. The signals between these three are theirs to choose.
 
+The context and candidate words of a flow form one 768-bit memory word at one
+address (the context in bits 127:0, the slots above). The macros share their
+address and enable and serve one access a cycle, in this order: the sweep
+after ``rst_core_n``, the read for the first beat of a run at S0, the oldest
+entry of the write-back buffer, and a fetch for a request. Every write goes
+through the three-entry write-back buffer, so the writes of a flow stay in
+order. When the first beat of a run reaches S3, the state of the flow that it
+replaces is pushed into the buffer.
+
+The word read at S0 is captured at S1 from the newest copy: the tracker's
+view of the flow that has just left S3, a fetched word being applied, the
+youngest buffer entry of the flow, or the memory. At S2 the tracker takes the
+state of a flow that left S3 in the cycle before from its own registers, and
+the front end does the same for ``s2_straddle_in`` and ``s2_tls13``.
+
+``in_ready`` is a register. It is high when the beats in S0 to S5 and in the
+egress buffer leave room for one more, and when the write-back buffer has room
+for one entry for each first beat in S0 to S3, for a fetch in progress and for
+the next beat. Runs of four beats or more therefore never lower it, and runs
+of one beat are accepted every second cycle.
+
+The tracker keeps positions relative to the flow's next beat: a header's first
+byte minus (the beat's sequence minus 4), which is also the lane of its fifth
+byte. In a beat, the *n*-th candidate that no slot predicts takes the *n*-th
+slot that was free before the beat. A slot freed in a beat is reused from the
+next beat. A check is started for the lowest-numbered confirmed slot, not
+held, whose predicted header is reported in the beat.
+
+Check results and firmware requests are taken one at a time. A request is
+applied to the live registers, before the beat at S3, when its flow is the
+live flow and the next beat at S3 continues that run without a loss. When no
+copy of the flow is in S1 to S3, in the tracker or in the buffer, its word is
+fetched, changed and pushed into the buffer. Otherwise the request waits. A
+result is dropped when its chain's slot was freed, or its flow lost data or
+was rewritten, after the check started; a loss, a context write or a resume
+command also pulses ``chk_cancel`` for the flow under check. A match or a
+resume command sets ``TRACK`` with *N* at the chain's next predicted header,
+``skip`` set so that this header becomes the resume point, and the record
+sequence of that header: *s* + 1 + (``count`` - *k*) for a result, *S* + 1 +
+``count`` for a command. The slots are cleared. A miss raises ``retries``, or
+sets ``held`` after the fourth check. ``resume_valid`` pulses at S5 for every
+beat that carries ``out_resume``.
+
+.. list-table:: Signals between front end and tracker
+   :header-rows: 1
+
+   * - Signal
+     - Dir (tracker)
+     - Meaning
+   * - ``s2_flow``, ``s2_seq``, ``s2_last``
+     - in
+     - The beat at S2, with the header search's inputs
+   * - ``s2_context``, ``s2_slots``
+     - in
+     - The word captured at S1, for the first beat of a run
+   * - ``live_valid``, ``live_flow``, ``live_context``, ``live_slots``
+     - out
+     - The newest state of the flow that is in the tracker or has just
+       left S3, in the memory word's format
+   * - ``req_issue``, ``req_op``, ``req_slot``, ``req_seq``, ``req_word``
+     - in
+     - Pulse: apply a request to the live registers in the next cycle.
+       ``req_op`` 0 context read, 1 context write, 2 resume command, 4 miss,
+       5 match; ``req_seq`` is the sequence before ``count`` is added
+   * - ``req_done``, ``req_error``
+     - out
+     - Pulse: the request was applied; a resume command found no held chain
+   * - ``check_alive``
+     - out
+     - The chain under check still exists and its flow was not rewritten
+   * - ``rewrite_valid``, ``rewrite_flow``
+     - in
+     - Pulse: a fetched word of the flow was rewritten
+
+.. list-table:: Signals between tracker and resume marker
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``mark_valid``, ``mark_data``, ``mark_bytes``, ``mark_flow``,
+       ``mark_seq``, ``mark_last``
+     - The beat at S3
+   * - ``mark_track``, ``mark_skip``
+     - The flow is in ``TRACK``; the record before *N* is not decrypted
+   * - ``mark_split``, ``mark_distance``
+     - The header at *N* starts in the beat; *N* minus the beat's sequence
+   * - ``mark_rec_len``, ``mark_rec_seq``
+     - Length of the record before *N* and sequence of the record at *N*
+
+``egress_take`` from the resume marker counts the beats that leave the egress
+port, for the credit.
+
 Header search
 -------------
 

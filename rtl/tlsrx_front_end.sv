@@ -269,10 +269,8 @@ module tlsrx_front_end
   logic               applied_change;
   logic               read_pipe;
   logic               evict;
-  logic               evict_direct;
   logic               evict_push;
   logic               apply_write;
-  logic               apply_direct;
   logic               apply_push;
   logic               drain;
   logic               fetch;
@@ -289,10 +287,10 @@ module tlsrx_front_end
   assign read_pipe = s0_valid && s0_first;
   assign evict = s3_valid && s3_first && live_valid;
   assign apply_write = request_state == REQUEST_APPLY && applied_change;
-  assign evict_direct = evict && !read_pipe && buffer_empty;
-  assign evict_push = evict && !evict_direct;
-  assign apply_direct = apply_write && !read_pipe && !evict_direct && buffer_empty;
-  assign apply_push = apply_write && !apply_direct;
+  // Every write-back goes through the buffer, which keeps the writes of a
+  // flow in order and gives the memories one write source.
+  assign evict_push = evict;
+  assign apply_push = apply_write;
   assign drain = !buffer_empty && !read_pipe;
 
   always_comb begin
@@ -321,7 +319,7 @@ module tlsrx_front_end
   // A fetch leaves its own eviction slot free: no first beat may reach S3
   // while it is applied.
   assign fetch = request_state == REQUEST_PENDING && !issue_live && !request_in_flight
-                 && !read_pipe && !evict_direct && !apply_direct && !drain
+                 && !read_pipe && !drain
                  && !(s1_valid && s1_first)
                  && buffer_count_next + firsts_ahead + 4'(in_ready_q) <= 4'(BUFFER_DEPTH - 2);
 
@@ -334,26 +332,17 @@ module tlsrx_front_end
   logic [CANDIDATE_MACROS*128-1:0] candidate_read;
 
   always_comb begin
-    memory_enable = sweeping || read_pipe || evict_direct || apply_direct || drain || fetch;
-    memory_write = sweeping || evict_direct || apply_direct || drain;
+    memory_enable = sweeping || read_pipe || drain || fetch;
+    memory_write = sweeping || drain;
+    memory_data = sweeping ? '0 : buffer_word[0];
     if (sweeping) begin
       memory_address = sweep_address;
-      memory_data = '0;
     end else if (read_pipe) begin
       memory_address = s0_flow;
-      memory_data = buffer_word[0];
-    end else if (evict_direct) begin
-      memory_address = live_flow;
-      memory_data = live_word;
-    end else if (apply_direct) begin
-      memory_address = request_flow;
-      memory_data = applied_word;
     end else if (drain) begin
       memory_address = buffer_flow[0];
-      memory_data = buffer_word[0];
     end else begin
       memory_address = request_flow;
-      memory_data = buffer_word[0];
     end
   end
 
