@@ -445,6 +445,11 @@ module tlsrx_tb;
       bit ready_exempt;
       now = axi_outputs();
       ready_exempt = core_low_now || core_low_prev || core_low_prev2 || (cycle - core_reset_edge) < 4 || (cycle - sweep_end_edge) < 3 || sweep_active;
+      // response fields count only while their valid is high
+      if (!now[37]) now[36:35] = 2'b00;
+      if (!now[34]) now[33:0] = '0;
+      if (!axi_out_prev[37]) axi_out_prev[36:35] = 2'b00;
+      if (!axi_out_prev[34]) axi_out_prev[33:0] = '0;
       if (now[37:0] !== axi_out_prev[37:0]) fail("AXI response outputs changed after a clk_core edge that is not a clk_cfg edge");
       if (!ready_exempt && now[40:38] !== axi_out_prev[40:38]) fail("AXI ready outputs changed after a clk_core edge that is not a clk_cfg edge");
     end
