@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_verilog $netlist_file
 link_design $design
-read_sdc $sdc_file
+read_constraints
 set_wire_values
 
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
@@ -81,11 +81,33 @@ foreach column $columns {
   incr column_index
 }
 set wall_right $x
-set wall_bottom $core_top
+
+# every macro inside the core, on the manufacturing grid, clear of the others
+set macros {}
+set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin] / 1000.0)}]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 6 "[$inst getName] leaves the core"
+  }
+  if {$grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0)} {
+    utl::error FLW 7 "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 8 "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+set wall_bottom $core_top
+foreach inst $macros {
+  set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin] / 1000.0)}]
 }
 utl::info FLW 4 [format "macro wall %.2f um wide, %.2f um free at the east end, band %.2f um tall" \
   [expr {$wall_right - $core_left}] [expr {$core_right - $wall_right}] [expr {$wall_bottom - [$core yMin] / 1000.0}]]

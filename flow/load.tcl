@@ -20,10 +20,22 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
-proc load_stage {name} {
-  global build_dir sdc_file
-  read_db $build_dir/$name.odb
+# constraints, stopping on any that matches nothing
+proc read_constraints {} {
+  global sdc_file
+  utl::teeStringBegin
   read_sdc $sdc_file
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .*(?:not found|does nothing|left out).*$} $messages]
+  if {[llength $unmatched] > 0} {
+    utl::error FLW 13 "[llength $unmatched] constraints match nothing in $sdc_file, such as [lindex $unmatched 0]"
+  }
+}
+
+proc load_stage {name} {
+  global build_dir
+  read_db $build_dir/$name.odb
+  read_constraints
   set_wire_values
 }
 
