@@ -85,7 +85,7 @@ set summary [open $build_dir/6_detail_place_summary.rpt w]
 puts $summary [format "core %.1f um2, cells with taps %.1f um2, macros %.1f um2, utilization %.2f%% (target %.0f%%)" \
   $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $utilization_target]
 puts $summary [format "%d instances, %d SLVT (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
-puts $summary [format "setup wns %.1f ps, tns %.1f ps (milestone %.0f ps)" $worst $total $setup_milestone]
+puts $summary [format "setup wns %.1f ps, tns %.1f ps" $worst $total]
 close $summary
 
 # congestion seen by a trial global route

@@ -77,7 +77,6 @@ set multiplier_pattern {tag_checker\W.*mult}
 set multiplier_padding 1
 
 # reports
-set setup_milestone -47.0
 set worst_path_count 20
 set routing_adjustment 0.25
 
