@@ -22,22 +22,21 @@ requests. The signals between these three are theirs to choose.
 The context and candidate words of a flow form one 768-bit memory word at one
 address (the context in bits 127:0, the slots above). The macros share their
 address and enable and serve one access a cycle, in this order: the sweep
-after ``rst_core_n``, the read for the first beat of a run at S0, the oldest
-entry of the write-back buffer, and a fetch for a request. Every write goes
-through the three-entry write-back buffer, so the writes of a flow stay in
-order. When the first beat of a run reaches S3, the state of the flow that it
-replaces is pushed into the buffer.
+after ``rst_core_n``, the read for the first beat of a run at S0, the write of
+a fetched word, the oldest entry of the write-back buffer, and a fetch for a
+request. When the first beat of a run reaches S3, the state of the flow that
+it replaces is pushed into the three-entry write-back buffer, which keeps the
+writes of a flow in order.
 
 The word read at S0 is captured at S1 from the newest copy: the tracker's
-view of the flow that has just left S3, a fetched word being applied, the
-youngest buffer entry of the flow, or the memory. At S2 the tracker takes the
+view of the flow that has just left S3, the youngest buffer entry of the flow,
+or the memory. At S2 the tracker takes the
 state of a flow that left S3 in the cycle before from its own registers, and
 the front end does the same for ``s2_straddle_in`` and ``s2_tls13``.
 
 ``in_ready`` is a register. It is high when the beats in S0 to S5 and in the
 egress buffer leave room for one more, and when the write-back buffer has room
-for one entry for each first beat in S0 to S3, for a fetch in progress and for
-the next beat. Runs of four beats or more therefore never lower it, and runs
+for one entry for each first beat in S0 to S3 and for the next beat. Runs of four beats or more therefore never lower it, and runs
 of one beat are accepted every second cycle.
 
 The tracker keeps positions relative to the flow's next beat: a header's first
@@ -51,7 +50,9 @@ Check results and firmware requests are taken one at a time. A request is
 applied to the live registers, before the beat at S3, when its flow is the
 live flow and the next beat at S3 continues that run without a loss. When no
 copy of the flow is in S1 to S3, in the tracker or in the buffer, its word is
-fetched, changed and pushed into the buffer. Otherwise the request waits. A
+fetched and, in the next cycle, written back changed straight from the memory
+output. A read for S0 in that cycle wins, and the request is fetched again.
+Otherwise the request waits. A
 result is dropped when its chain's slot was freed, or its flow lost data or
 was rewritten, after the check started; a loss, a context write or a resume
 command also pulses ``chk_cancel`` for the flow under check. A match or a

@@ -75,6 +75,7 @@ module tlsrx_front_end
   output logic [127:0]           fw_rdata
 );
 
+  localparam logic [2:0] REQUEST_READ = 3'b000;
   localparam logic [2:0] REQUEST_WRITE = 3'b001;
   localparam logic [2:0] REQUEST_RESUME = 3'b010;
   localparam logic [2:0] REQUEST_MISS = 3'b100;
@@ -93,7 +94,6 @@ module tlsrx_front_end
     REQUEST_IDLE,
     REQUEST_PENDING,
     REQUEST_LIVE,
-    REQUEST_FETCH,
     REQUEST_APPLY
   } request_state_t;
 
@@ -266,12 +266,11 @@ module tlsrx_front_end
   flow_word_t         live_word;
   flow_word_t         memory_word;
   flow_word_t         applied_word;
-  logic               applied_change;
   logic               read_pipe;
   logic               evict;
   logic               evict_push;
   logic               apply_write;
-  logic               apply_push;
+  logic               apply_abort;
   logic               drain;
   logic               fetch;
   logic               request_in_flight;
@@ -286,12 +285,14 @@ module tlsrx_front_end
 
   assign read_pipe = s0_valid && s0_first;
   assign evict = s3_valid && s3_first && live_valid;
-  assign apply_write = request_state == REQUEST_APPLY && applied_change;
+  // a word fetched for any request but a read is written back, changed or not
+  assign apply_write = request_state == REQUEST_APPLY && request_op != REQUEST_READ && !read_pipe;
+  assign apply_abort = request_state == REQUEST_APPLY && request_op != REQUEST_READ && read_pipe;
   // Every write-back goes through the buffer, which keeps the writes of a
-  // flow in order and gives the memories one write source.
+  // flow in order. A fetched word is written back in the next cycle straight
+  // from the memory output, or fetched again if a read takes that cycle.
   assign evict_push = evict;
-  assign apply_push = apply_write;
-  assign drain = !buffer_empty && !read_pipe;
+  assign drain = !buffer_empty && !read_pipe && !apply_write;
 
   always_comb begin
     request_in_flight = (live_valid && live_flow == request_flow)
@@ -309,19 +310,15 @@ module tlsrx_front_end
   // so those, the beat that may be accepted next and a memory request must
   // all fit.
   assign firsts_ahead = 4'(read_pipe) + 4'(s1_valid && s1_first) + 4'(s2_valid_q && s2_first_q);
-  assign buffer_count_next = 4'(buffer_count) + 4'(evict_push || apply_push) - 4'(drain);
+  assign buffer_count_next = 4'(buffer_count) + 4'(evict_push) - 4'(drain);
 
   assign next_live_valid = live_valid || s3_valid;
   assign next_live_flow = s3_valid ? s3_flow : live_flow;
   assign issue_live = request_state == REQUEST_PENDING && next_live_valid && next_live_flow == request_flow
                       && !(s2_valid_q && (s2_first_q || s2_loss));
 
-  // A fetch leaves its own eviction slot free: no first beat may reach S3
-  // while it is applied.
   assign fetch = request_state == REQUEST_PENDING && !issue_live && !request_in_flight
-                 && !read_pipe && !drain
-                 && !(s1_valid && s1_first)
-                 && buffer_count_next + firsts_ahead + 4'(in_ready_q) <= 4'(BUFFER_DEPTH - 2);
+                 && !sweeping && !read_pipe && !drain;
 
   // memories
   logic               memory_enable;
@@ -332,9 +329,15 @@ module tlsrx_front_end
   logic [CANDIDATE_MACROS*128-1:0] candidate_read;
 
   always_comb begin
-    memory_enable = sweeping || read_pipe || drain || fetch;
-    memory_write = sweeping || drain;
-    memory_data = sweeping ? '0 : buffer_word[0];
+    memory_enable = sweeping || read_pipe || drain || fetch || apply_write;
+    memory_write = sweeping || drain || apply_write;
+    if (sweeping) begin
+      memory_data = '0;
+    end else if (apply_write) begin
+      memory_data = applied_word;
+    end else begin
+      memory_data = buffer_word[0];
+    end
     if (sweeping) begin
       memory_address = sweep_address;
     end else if (read_pipe) begin
@@ -377,8 +380,8 @@ module tlsrx_front_end
   logic [7:0]         push_flow;
   logic [1:0]         push_index;
 
-  assign push_word = evict_push ? live_word : applied_word;
-  assign push_flow = evict_push ? live_flow : request_flow;
+  assign push_word = live_word;
+  assign push_flow = live_flow;
   assign push_index = buffer_count - 2'(drain);
 
   always_ff @(posedge clk) begin
@@ -395,15 +398,14 @@ module tlsrx_front_end
         buffer_flow[entry] <= buffer_flow[entry + 1];
         buffer_word[entry] <= buffer_word[entry + 1];
       end
-      if ((evict_push || apply_push) && push_index == 2'(entry)) begin
+      if (evict_push && push_index == 2'(entry)) begin
         buffer_flow[entry] <= push_flow;
         buffer_word[entry] <= push_word;
       end
     end
   end
 
-  // S1 merge: the live registers, a fetched word being applied, the
-  // youngest buffer entry, then the memory
+  // S1 merge: the live registers, the youngest buffer entry, then the memory
   flow_word_t         merged_word;
   flow_word_t         pending_word;
   logic               run_tls13;
@@ -416,9 +418,6 @@ module tlsrx_front_end
         merged_word = buffer_word[entry];
       end
     end
-    if (apply_write && request_flow == s1_flow) begin
-      merged_word = applied_word;
-    end
     if (live_valid && live_flow == s1_flow) begin
       merged_word = live_word;
     end
@@ -427,8 +426,6 @@ module tlsrx_front_end
   always_ff @(posedge clk) begin
     if (s1_valid && s1_first) begin
       pending_word <= merged_word;
-    end else if (request_state == REQUEST_FETCH) begin
-      pending_word <= memory_word;
     end
   end
 
@@ -460,13 +457,13 @@ module tlsrx_front_end
     chain_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (request_op == REQUEST_RESUME) begin
-        if (pending_word.slots[slot].valid && pending_word.slots[slot].held
-            && pending_word.slots[slot].anchor == request_word[31:0]) begin
+        if (memory_word.slots[slot].valid && memory_word.slots[slot].held
+            && memory_word.slots[slot].anchor == request_word[31:0]) begin
           chain_found = 1'b1;
           chain_pick = '0;
           chain_pick[slot] = 1'b1;
         end
-      end else if (request_slot == 4'(slot) && pending_word.slots[slot].valid) begin
+      end else if (request_slot == 4'(slot) && memory_word.slots[slot].valid) begin
         chain_found = 1'b1;
         chain_pick[slot] = 1'b1;
       end
@@ -474,7 +471,7 @@ module tlsrx_front_end
     request_chain = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (chain_pick[slot]) begin
-        request_chain = pending_word.slots[slot];
+        request_chain = memory_word.slots[slot];
       end
     end
   end
@@ -487,18 +484,18 @@ module tlsrx_front_end
     case (request_op)
       REQUEST_WRITE: applied_rewrite = 1'b1;
       REQUEST_RESUME: begin
-        applied_track = chain_found && pending_word.state_word.state == STATE_SEARCH;
+        applied_track = chain_found && memory_word.state_word.state == STATE_SEARCH;
         applied_rewrite = applied_track;
         applied_error = !applied_track;
       end
-      REQUEST_MATCH: applied_track = check_alive && chain_found && pending_word.state_word.state == STATE_SEARCH;
+      REQUEST_MATCH: applied_track = check_alive && chain_found && memory_word.state_word.state == STATE_SEARCH;
       REQUEST_MISS: applied_miss = check_alive && chain_found;
       default: ;
     endcase
   end
 
   always_comb begin
-    applied_word = pending_word;
+    applied_word = memory_word;
     if (request_op == REQUEST_WRITE) begin
       applied_word.state_word = request_word;
       applied_word.slots = '0;
@@ -525,8 +522,7 @@ module tlsrx_front_end
     end
   end
 
-  assign applied_change = applied_rewrite || applied_track || applied_miss;
-  assign rewrite_valid = request_state == REQUEST_APPLY && applied_rewrite;
+  assign rewrite_valid = apply_write && applied_rewrite;
   assign rewrite_flow = request_flow;
 
   // request sequencing
@@ -550,10 +546,10 @@ module tlsrx_front_end
           if (issue_live) begin
             request_state <= REQUEST_LIVE;
           end else if (fetch) begin
-            request_state <= REQUEST_FETCH;
+            request_state <= REQUEST_APPLY;
           end
         end
-        REQUEST_FETCH: request_state <= REQUEST_APPLY;
+        REQUEST_APPLY: request_state <= apply_abort ? REQUEST_PENDING : REQUEST_IDLE;
         default: request_state <= REQUEST_IDLE;
       endcase
     end
@@ -581,11 +577,11 @@ module tlsrx_front_end
   assign req_seq = request_seq;
   assign req_word = request_word;
 
-  assign request_finish = (request_state == REQUEST_LIVE && req_done) || request_state == REQUEST_APPLY;
+  assign request_finish = (request_state == REQUEST_LIVE && req_done) || (request_state == REQUEST_APPLY && !apply_abort);
   assign request_failed = request_state == REQUEST_LIVE ? req_error : applied_error;
 
   always_comb begin
-    read_word = request_state == REQUEST_LIVE ? live_context : pending_word.state_word;
+    read_word = request_state == REQUEST_LIVE ? live_context : memory_word.state_word;
     if (read_word.state == STATE_SEARCH && chk_busy && chk_owner == request_flow) begin
       read_word.state = STATE_CHECK;
     end
@@ -602,8 +598,7 @@ module tlsrx_front_end
   logic               firsts_fit;
 
   assign occupancy_next = occupancy + 4'(accept) - 4'(egress_take);
-  assign firsts_fit = buffer_count_next + firsts_ahead + 4'(accept && accept_first)
-                      + 4'(fetch || request_state == REQUEST_FETCH) < 4'(BUFFER_DEPTH);
+  assign firsts_fit = buffer_count_next + firsts_ahead + 4'(accept && accept_first) < 4'(BUFFER_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

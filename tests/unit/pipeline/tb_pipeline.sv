@@ -469,6 +469,7 @@ module tb;
   int     dark_target [FLOWS_USED];
   int     previous_end [FLOWS_USED];
   longint cutover [FLOWS_USED];
+  int     after_cutover [FLOWS_USED];
   int     out_resumes [FLOWS_USED];
   int     event_resumes [FLOWS_USED];
   int     losses_before_boundary;
@@ -560,7 +561,7 @@ module tb;
       end
     end
     if (mode[f] == MODE_ANY && beat.accepted > cutover[f]) begin
-      mode[f] = MODE_OFF;
+      mode[f] = after_cutover[f];
     end
 
     case (mode[f])
@@ -650,6 +651,7 @@ module tb;
   logic [7:0]  checker_count;
   logic [1:0]  checker_retry;
   logic [31:0] checker_anchor;
+  int          chain_misses [logic [39:0]];
   int          checks_started;
   int          checks_refused;
   int          checks_cancelled;
@@ -709,6 +711,16 @@ module tb;
             checker_match <= is_header(f, offset) && !force_miss[f];
             checker_seq <= base_seq[f] + 64'(index);
             checker_anchor <= chk_anchor;
+            if (chain_misses.exists({chk_flow, chk_anchor})) begin
+              if (chain_misses[{chk_flow, chk_anchor}] >= MAX_CHECKS) begin
+                fail($sformatf("check of flow %0d on a held chain", f));
+              end else if (chk_retry != 2'(chain_misses[{chk_flow, chk_anchor}])) begin
+                fail($sformatf("check of flow %0d with %0d retries after %0d misses", f, chk_retry,
+                               chain_misses[{chk_flow, chk_anchor}]));
+              end
+            end else if (chk_retry != 2'd0) begin
+              fail($sformatf("first check of a chain of flow %0d with %0d retries", f, chk_retry));
+            end
             checker_timer <= $urandom_range(checker_delay_max, checker_delay_min);
             checker_state <= 1;
           end
@@ -727,10 +739,17 @@ module tb;
           if (res_take) begin
             if (checker_match) begin
               checks_matched++;
-            end else if (checker_retry == 2'd3) begin
-              f = flow_index(checker_flow);
-              exhausted[f] = 1'b1;
-              exhausted_anchor[f] = checker_anchor;
+            end else begin
+              if (chain_misses.exists({checker_flow, checker_anchor})) begin
+                chain_misses[{checker_flow, checker_anchor}]++;
+              end else begin
+                chain_misses[{checker_flow, checker_anchor}] = 1;
+              end
+              if (checker_retry == 2'd3) begin
+                f = flow_index(checker_flow);
+                exhausted[f] = 1'b1;
+                exhausted_anchor[f] = checker_anchor;
+              end
             end
             checker_state <= 0;
           end else if (chk_cancel) begin
@@ -827,6 +846,18 @@ module tb;
     end
   end
 
+  // the write-back buffer never overflows
+  int buffer_peak;
+
+  always @(posedge clk) begin
+    if (rst_n && dut_front_end.buffer_count > buffer_peak) begin
+      buffer_peak = dut_front_end.buffer_count;
+    end
+    if (rst_n && dut_front_end.evict_push && dut_front_end.buffer_count == 2'd3 && !dut_front_end.drain) begin
+      fail("write-back buffer overflow");
+    end
+  end
+
   // coverage of the scheduling paths
   int results_live;
   int results_memory;
@@ -836,6 +867,7 @@ module tb;
   int buffer_merges;
   int buffer_pushes;
   int misses_applied;
+  int fetches_repeated;
   int resumes_refused;
 
   always @(posedge clk) begin
@@ -847,7 +879,10 @@ module tb;
           firmware_live++;
         end
       end
-      if (dut_front_end.request_state == 3'd4) begin
+      if (dut_front_end.apply_abort) begin
+        fetches_repeated++;
+      end
+      if (dut_front_end.request_state == 3'd3 && !dut_front_end.apply_abort) begin
         if (dut_front_end.request_result) begin
           results_memory++;
         end else begin
@@ -865,7 +900,7 @@ module tb;
           end
         end
       end
-      if (dut_front_end.evict_push || dut_front_end.apply_push) begin
+      if (dut_front_end.evict_push) begin
         buffer_pushes++;
       end
       if (dut_tracker.apply_miss) begin
@@ -875,6 +910,8 @@ module tb;
   end
 
   // ingress driver
+  int header_splits [4];
+
   task automatic send_beat(input int f, input int offset, input int bytes, input bit loss, input bit last,
                            input int gap);
     for (int i = 0; i < gap; i++) begin
@@ -925,6 +962,11 @@ module tb;
       first = 1'b0;
     end
     cursor[f] = offset;
+    for (int back = 1; back <= 4; back++) begin
+      if (offset - back >= 0 && is_header(f, offset - back)) begin
+        header_splits[back - 1]++;
+      end
+    end
   endtask
 
   // Segment sizes: 0 long (64 to 1448), 1 short (1 to 63 and some long),
@@ -952,6 +994,7 @@ module tb;
       case (sizes)
         0: size = $urandom_range(1448, 64);
         1: size = $urandom_range(99) < 80 ? $urandom_range(63, 1) : $urandom_range(300, 64);
+        3: size = $urandom_range(16, 1);
         default: size = $urandom_range(99) < 30 ? $urandom_range(63, 1) : $urandom_range(1448, 64);
       endcase
       loss = 1'b0;
@@ -966,6 +1009,111 @@ module tb;
       send_segment(f, size, loss, short_beats, gap_percent);
     end
   endtask
+
+  // a segment that ends inside a header, another flow, then the rest
+  task automatic split_header(input int f, input int other, input int back);
+    int boundary;
+    boundary = next_boundary(f, cursor[f] + 8);
+    send_segment(f, boundary + back - cursor[f], 1'b0, 1'b0, 0);
+    send_segment(other, $urandom_range(100, 1), 1'b0, 1'b1, 0);
+    send_segment(f, $urandom_range(200, 1), 1'b0, 1'b1, 0);
+  endtask
+
+  // a context write fetched while the flow's next beat is read at S0
+  task automatic write_during_fetch(input int f);
+    logic [127:0] rdata;
+    logic         error;
+    int           index;
+    for (int other = 0; other < 6; other++) begin
+      if (other != f) begin
+        send_segment(other, 64, 1'b0, 1'b0, 0);
+      end
+    end
+    drain();
+    index = record_at(f, cursor[f]);
+    if (header[f][index] != cursor[f]) begin
+      index++;
+    end
+    base_seq[f] += 64'd1000;
+    mode[f] = MODE_ANY;
+    after_cutover[f] = MODE_EXACT;
+    cutover[f] = 64'hffff_ffff_ffff_ffff;
+    inject_flow = f;
+    inject_state = 1;
+    firmware(FW_CONTEXT_WRITE, f, track_word(f, index, 1'b0), rdata, error);
+    cutover[f] = cycle;
+    while (inject_state != 0) begin
+      @(negedge clk);
+    end
+    drain();
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+    if (mode[f] != MODE_EXACT) begin
+      fail("context write during a fetch never took effect");
+    end
+  endtask
+
+  // jobs that run beside the traffic
+  int background_job;
+
+  initial begin
+    logic [127:0] rdata;
+    logic         error;
+    int           waited;
+    background_job = 0;
+    forever begin
+      @(negedge clk);
+      if (background_job == 1) begin
+        repeat (300) @(negedge clk);
+        mode[5] = MODE_ANY;
+        after_cutover[5] = MODE_OFF;
+        cutover[5] = 64'hffff_ffff_ffff_ffff;
+        firmware(FW_CONTEXT_WRITE, 5, '0, rdata, error);
+        cutover[5] = cycle;
+        background_job = 0;
+      end else if (background_job == 3) begin
+        while (background_job == 3) begin
+          firmware(FW_CONTEXT_READ, $urandom_range(FLOWS_USED - 1), '0, rdata, error);
+        end
+      end else if (background_job == 2) begin
+        repeat (150) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        expected.delete();
+        for (int f = 0; f < FLOWS_USED; f++) begin
+          mode[f] = MODE_OFF;
+        end
+        rst_n = 1'b1;
+        waited = 0;
+        while (!core_ready) begin
+          if (in_ready || out_valid || fw_ready) begin
+            fail("port open during the sweep after a reset in traffic");
+          end
+          @(negedge clk);
+          waited++;
+        end
+        if (waited < 256 || !in_ready) begin
+          fail("sweep after a reset in traffic");
+        end
+        background_job = 0;
+      end
+    end
+  end
+
+  int inject_flow;
+  int inject_state;
+
+  initial begin
+    inject_state = 0;
+    forever begin
+      @(negedge clk);
+      if (inject_state == 1 && dut_front_end.fetch && dut_front_end.request_flow == flow_id[inject_flow]) begin
+        inject_state = 2;
+        send_segment(inject_flow, 200, 1'b0, 1'b0, 0);
+        inject_state = 0;
+      end
+    end
+  end
 
   task automatic drain();
     while (expected.size() > 0) begin
@@ -1140,6 +1288,21 @@ module tb;
     ready_percent = 90;
     traffic(2000, 8'b1111_1111, 2, 1'b1, 5, 0, 0);
     drain();
+    for (int back = 1; back <= 4; back++) begin
+      for (int f = 0; f < 6; f++) begin
+        split_header(f, (f + back) % 6, back);
+      end
+    end
+    drain();
+    ready_percent = 100;
+    background_job = 3;
+    traffic(3000, 8'b1111_1111, 3, 1'b0, 0, 0, 0);
+    background_job = 4;
+    while (fw_valid || dut_front_end.request_state != 3'd0) begin
+      @(negedge clk);
+    end
+    background_job = 0;
+    drain();
     $display("short segments done at cycle %0d", cycle);
 
     // a refused check, and results for flows out of the pipeline
@@ -1211,18 +1374,33 @@ module tb;
     drain();
 
     // firmware write turning a flow off under traffic
-    fork
-      traffic(1500, 8'b0011_1111, 2, 1'b0, 0, 0, 0);
-      begin
-        repeat (300) @(negedge clk);
-        mode[5] = MODE_ANY;
-        cutover[5] = 64'hffff_ffff_ffff_ffff;
-        firmware(FW_CONTEXT_WRITE, 5, '0, rdata, error);
-        cutover[5] = cycle;
-      end
-    join
+    background_job = 1;
+    traffic(1500, 8'b0011_1111, 2, 1'b0, 0, 0, 0);
+    while (background_job != 0) begin
+      @(negedge clk);
+    end
     drain();
+    write_during_fetch(1);
     $display("firmware writes done at cycle %0d", cycle);
+
+    // core reset in mid-traffic: the pipeline empties, the sweep turns every
+    // flow off, and the ports stay closed until it ends
+    ready_percent = 80;
+    background_job = 2;
+    traffic(400, 8'b0011_1111, 2, 1'b0, 0, 0, 0);
+    while (background_job != 0) begin
+      @(negedge clk);
+    end
+    drain();
+    boundary_index = record_at(0, cursor[0]);
+    if (header[0][boundary_index] != cursor[0]) begin
+      boundary_index++;
+    end
+    firmware(FW_CONTEXT_WRITE, 0, track_word(0, boundary_index, 1'b0), rdata, error);
+    mode[0] = MODE_EXACT;
+    traffic(600, 8'b0011_1111, 2, 1'b0, 0, 0, 0);
+    drain();
+    $display("reset in traffic done at cycle %0d", cycle);
 
     for (int f = 0; f < FLOWS_USED; f++) begin
       if (out_resumes[f] != event_resumes[f]) begin
@@ -1231,15 +1409,18 @@ module tb;
       end
     end
     $display("losses before the boundary %0d, past it %0d", losses_before_boundary, losses_past_boundary);
+    $display("segments ending 1 to 4 bytes into a header: %0d %0d %0d %0d, chains started %0d", header_splits[0],
+             header_splits[1], header_splits[2], header_splits[3], allocations);
     $display("checks started %0d, refused %0d, cancelled %0d, matched %0d, misses applied %0d",
              checks_started, checks_refused, checks_cancelled, checks_matched, misses_applied);
-    $display("results applied live %0d, in memory %0d; firmware live %0d, in memory %0d",
-             results_live, results_memory, firmware_live, firmware_memory);
-    $display("state taken from the live registers at S2 %0d, from the write-back buffer %0d, buffer pushes %0d",
-             overrides_at_s2, buffer_merges, buffer_pushes);
+    $display("results applied live %0d, in memory %0d; firmware live %0d, in memory %0d; fetches repeated %0d",
+             results_live, results_memory, firmware_live, firmware_memory, fetches_repeated);
+    $display("state taken from the live registers at S2 %0d, from the write-back buffer %0d, buffer pushes %0d, peak %0d",
+             overrides_at_s2, buffer_merges, buffer_pushes, buffer_peak);
     if (losses_before_boundary == 0 || losses_past_boundary == 0 || checks_refused == 0 || results_live == 0
         || results_memory == 0 || firmware_live == 0 || firmware_memory == 0 || overrides_at_s2 == 0
-        || buffer_merges == 0 || misses_applied == 0) begin
+        || buffer_merges == 0 || misses_applied == 0 || fetches_repeated == 0 || header_splits[0] == 0 || header_splits[1] == 0
+        || header_splits[2] == 0 || header_splits[3] == 0) begin
       fail("a scheduling path was not exercised");
     end
     if (errors != 0) begin
