@@ -950,6 +950,9 @@ module tb;
     offset = cursor[f];
     remaining = size;
     first = 1'b1;
+    if (offset + size > stream[f].size()) begin
+      $fatal(1, "FAIL pipeline: the stream of flow %0d is used up", f);
+    end
     while (remaining > 0) begin
       bytes = remaining < 16 ? remaining : 16;
       if (short_beats && $urandom_range(99) < 15) begin
@@ -1241,7 +1244,7 @@ module tb;
       mode[f] = f == OFF_FLOW ? MODE_OFF : MODE_EXACT;
       force_miss[f] = 1'b0;
       exhausted[f] = 1'b0;
-      build_stream(f, 250000);
+      build_stream(f, 400000);
     end
     isn[1] = 32'hffff_f800;
     base_seq[3] = 64'h0000_0000_ffff_fff0;
