@@ -1,8 +1,8 @@
 # clocks
 create_clock -name clk_core -period 943 [get_ports clk_core]
+set divider_gate [get_pins -hierarchical -filter "full_name =~ *divider*" */GCLK]
 
 # clk_cfg is the output of the divider's clock gate, which passes the high phase of every second clk_core cycle
-set divider_gate [get_pins -hierarchical -filter "full_name =~ *divider*" */GCLK]
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $divider_gate
 
 set_clock_uncertainty -setup 30 [all_clocks]
