@@ -86,37 +86,37 @@ module tlsrx_cfg_regs
   logic [127:0] bridge_result;
 
   tlsrx_cfg_bridge u_bridge (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .core_ready  (core_ready),
-    .request     (request),
-    .target      (cmd_target),
-    .idle        (bridge_idle),
-    .complete    (bridge_complete),
-    .error       (bridge_error),
-    .result      (bridge_result),
-    .fw_valid    (fw_valid),
-    .fw_ready    (fw_ready),
-    .fw_done     (fw_done),
-    .fw_error    (fw_error),
-    .fw_rdata    (fw_rdata),
-    .store_valid (store_valid),
-    .store_ready (store_ready),
-    .store_done  (store_done),
-    .store_rdata (store_rdata)
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .request      (request),
+    .target       (cmd_target),
+    .write        (cmd_write),
+    .flow         (cmd_flow),
+    .word         (cmd_target == TARGET_RESUME ? {32'd0, resume_seq_hi, resume_seq_lo, resume_pos}
+                                               : {data[3], data[2], data[1], data[0]}),
+    .idle         (bridge_idle),
+    .complete     (bridge_complete),
+    .error        (bridge_error),
+    .result       (bridge_result),
+    .fw_valid     (fw_valid),
+    .fw_ready     (fw_ready),
+    .fw_op        (fw_op),
+    .fw_flow      (fw_flow),
+    .fw_wdata     (fw_wdata),
+    .fw_done      (fw_done),
+    .fw_error     (fw_error),
+    .fw_rdata     (fw_rdata),
+    .store_valid  (store_valid),
+    .store_ready  (store_ready),
+    .store_write  (store_write),
+    .store_target (store_target),
+    .store_flow   (store_flow),
+    .store_wdata  (store_wdata),
+    .store_done   (store_done),
+    .store_rdata  (store_rdata)
   );
 
-  // command fields toward the clk_core domain, stable while a command runs
-  assign fw_op = cmd_target == TARGET_RESUME ? FW_RESUME : (cmd_write ? FW_CONTEXT_WRITE : FW_CONTEXT_READ);
-  assign fw_flow = cmd_flow;
-  assign fw_wdata = cmd_target == TARGET_RESUME ? {32'd0, resume_seq_hi, resume_seq_lo, resume_pos}
-                                                : {data[3], data[2], data[1], data[0]};
-  assign store_write = cmd_write;
-  assign store_target = cmd_target;
-  assign store_flow = cmd_flow;
-  assign store_wdata = {data[3], data[2], data[1], data[0]};
-
-  // the clk_core domain can take transfers; rst_core_n is read at the port to close the ready outputs one cycle sooner
+  // rst_core_n is read beside core_ready so that the ready outputs close one clk_cfg cycle sooner
   logic core_up;
 
   assign core_up = rst_core_n && core_ready;
