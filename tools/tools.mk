@@ -16,6 +16,12 @@ PNR_VERSION = $(PNR) --version
 SIM ?= poppy
 SIM_RUN = $(SIM) sim --threads $(THREADS)
 
+# a netlist runs from X with the kit's cell models and without their specify blocks
+SIM_NETLIST = -nospecify
+
+# a random two-state start of the module RANDOM_MODULE, drawn by RANDOM_SEED
+SIM_RANDOM_START = --two-state=random:$(RANDOM_SEED) --two-state-module $(RANDOM_MODULE)
+
 # equivalence: eqcheck --config JOB.yaml; tools/equiv.sh writes the reference and the job, and runs it
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
