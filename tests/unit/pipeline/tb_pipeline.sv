@@ -1018,12 +1018,12 @@ module tb;
     int boundary;
     boundary = next_boundary(f, cursor[f] + 8);
     send_segment(f, boundary + back - cursor[f], 1'b0, 1'b0, 0);
-    send_segment(other, $urandom_range(100, 1), 1'b0, 1'b1, 0);
+    send_segment(other, $urandom_range(1) == 1 ? $urandom_range(16, 1) : $urandom_range(100, 1), 1'b0, 1'b1, 0);
     send_segment(f, $urandom_range(200, 1), 1'b0, 1'b1, 0);
   endtask
 
   // a context write fetched while the flow's next beat is read at S0
-  task automatic write_during_fetch(input int f);
+  task automatic write_during_fetch(input int f, input int other);
     logic [127:0] rdata;
     logic         error;
     int           index;
@@ -1042,6 +1042,7 @@ module tb;
     after_cutover[f] = MODE_EXACT;
     cutover[f] = 64'hffff_ffff_ffff_ffff;
     inject_flow = f;
+    inject_other = other;
     inject_state = 1;
     firmware(FW_CONTEXT_WRITE, f, track_word(f, index, 1'b0), rdata, error);
     cutover[f] = cycle;
@@ -1057,7 +1058,9 @@ module tb;
   endtask
 
   // jobs that run beside the traffic
-  int background_job;
+  int           background_job;
+  int           background_flow;
+  logic [127:0] background_word;
 
   initial begin
     logic [127:0] rdata;
@@ -1073,6 +1076,10 @@ module tb;
         cutover[5] = 64'hffff_ffff_ffff_ffff;
         firmware(FW_CONTEXT_WRITE, 5, '0, rdata, error);
         cutover[5] = cycle;
+        background_job = 0;
+      end else if (background_job == 5) begin
+        firmware(FW_CONTEXT_WRITE, background_flow, background_word, rdata, error);
+        cutover[background_flow] = cycle;
         background_job = 0;
       end else if (background_job == 3) begin
         while (background_job == 3) begin
@@ -1104,6 +1111,94 @@ module tb;
   end
 
   int inject_flow;
+  int inject_other;
+
+  // a context write taken while the live flow is about to be replaced
+  task automatic write_at_eviction(input int f, input int g);
+    logic [127:0] rdata;
+    logic         error;
+    int           index;
+    drain();
+    index = record_at(f, cursor[f] + 64);
+    if (header[f][index] != cursor[f] + 64) begin
+      index++;
+    end
+    base_seq[f] += 64'd1000;
+    mode[f] = MODE_ANY;
+    after_cutover[f] = MODE_EXACT;
+    cutover[f] = 64'hffff_ffff_ffff_ffff;
+    send_segment(f, 64, 1'b0, 1'b0, 0);
+    send_segment(g, 16, 1'b0, 1'b0, 0);
+    @(negedge clk);
+    firmware(FW_CONTEXT_WRITE, f, track_word(f, index, 1'b0), rdata, error);
+    cutover[f] = cycle;
+    drain();
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+    if (mode[f] != MODE_EXACT) begin
+      fail("context write to a flow leaving the pipeline never took effect");
+    end
+  endtask
+
+  // a context write taken while the flow's first beat is at S1
+  task automatic write_into_loading(input int f);
+    logic [127:0] rdata;
+    logic         error;
+    int           index;
+    for (int other = 0; other < 6; other++) begin
+      if (other != f) begin
+        send_segment(other, 64, 1'b0, 1'b0, 0);
+      end
+    end
+    drain();
+    index = record_at(f, cursor[f]);
+    if (header[f][index] != cursor[f]) begin
+      index++;
+    end
+    base_seq[f] += 64'd1000;
+    mode[f] = MODE_ANY;
+    after_cutover[f] = MODE_EXACT;
+    cutover[f] = 64'hffff_ffff_ffff_ffff;
+    send_beat(f, cursor[f], 16, 1'b0, 1'b0, 0);
+    cursor[f] += 16;
+    firmware(FW_CONTEXT_WRITE, f, track_word(f, index, 1'b0), rdata, error);
+    cutover[f] = cycle;
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+    if (mode[f] != MODE_EXACT) begin
+      fail("context write to a loading flow never took effect");
+    end
+  endtask
+
+  // a context write issued while the flow's state waits in the write-back
+  // buffer or the pipeline, under one-beat runs of other flows
+  task automatic write_while_evicted(input int f);
+    int index;
+    send_segment(f, 64, 1'b0, 1'b0, 0);
+    index = record_at(f, cursor[f]);
+    if (header[f][index] != cursor[f]) begin
+      index++;
+    end
+    base_seq[f] += 64'd1000;
+    mode[f] = MODE_ANY;
+    after_cutover[f] = MODE_EXACT;
+    cutover[f] = 64'hffff_ffff_ffff_ffff;
+    background_flow = f;
+    background_word = track_word(f, index, 1'b0);
+    background_job = 5;
+    for (int i = 0; i < 40; i++) begin
+      send_segment(1 + i % 5, $urandom_range(16, 1), 1'b0, 1'b0, 0);
+    end
+    while (background_job != 0) begin
+      @(negedge clk);
+    end
+    drain();
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+    if (mode[f] != MODE_EXACT) begin
+      fail("context write to an evicted flow never took effect");
+    end
+  endtask
   int inject_state;
 
   initial begin
@@ -1112,7 +1207,7 @@ module tb;
       @(negedge clk);
       if (inject_state == 1 && dut_front_end.fetch && dut_front_end.request_flow == flow_id[inject_flow]) begin
         inject_state = 2;
-        send_segment(inject_flow, 200, 1'b0, 1'b0, 0);
+        send_segment(inject_other, 200, 1'b0, 1'b0, 0);
         inject_state = 0;
       end
     end
@@ -1383,7 +1478,11 @@ module tb;
       @(negedge clk);
     end
     drain();
-    write_during_fetch(1);
+    write_during_fetch(1, 1);
+    write_during_fetch(2, 4);
+    write_while_evicted(0);
+    write_into_loading(3);
+    write_at_eviction(4, 5);
     $display("firmware writes done at cycle %0d", cycle);
 
     // core reset in mid-traffic: the pipeline empties, the sweep turns every
