@@ -51,7 +51,7 @@
   "model": "model/tlsrx_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tlsrx_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/tlsrx_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
