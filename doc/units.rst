@@ -341,6 +341,45 @@ own clock gate, open from ``start`` to ``done``.
      - in
      - Test enable of the clock gate
 
+The datapath follows the 32-bit architecture with eight S-boxes and gated
+data registers that "Low-Power Implementation of a High-Throughput Multi-core
+AES Encryption Architecture" reviews in Section I (its reference [3]), with
+one clock gate for the whole engine as in its Section II-A. The round keys are
+expanded on chip while the block is encrypted, as in the key expansion unit of
+"Design and Implementation of Low Power AES Based Crypto-Processor" (Proposed
+Crypto-Processor Design).
+
+The state is held as four 32-bit columns. Each step takes column 0 through
+four S-boxes, MixColumns and the round key word, and enters the result as
+column 3 while the other columns move down by one. Round 0 bypasses the
+S-boxes and MixColumns, and the last round bypasses MixColumns. ShiftRows is
+applied to the whole state, as wiring, when the last column of a round enters,
+so the next round starts from shifted columns and no second copy of the state
+is needed. The key register holds eight words with the word in use first. Each
+step derives the word *Nk* places on (RotWord, SubWord and Rcon, or SubWord
+alone at word 4 of 8 in AES-256) with the other four S-boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key size
+     - Steps
+     - ``done`` for a ``start`` in cycle *n*
+   * - AES-128
+     - 44
+     - Cycle *n* + 45
+   * - AES-256
+     - 60
+     - Cycle *n* + 61
+
+``busy`` is high from the cycle after ``start`` up to the cycle before
+``done``, so a ``start`` in the cycle of ``done`` is taken. The state, key,
+Rcon and step registers run on the engine's clock gate, which is enabled by
+``start`` or ``busy``. ``busy`` and ``done`` run on ``clk``. The S-box is
+computed in GF((2^4)^2) with Y^2 + Y + {c} over GF(2^4) modulo x^4 + x + 1,
+mapped in and out by fixed binary matrices, with the affine transform folded
+into the output matrix.
+
 Key store
 ---------
 
@@ -348,6 +387,56 @@ Key store
 memories. A ``key_req`` gives ``key_valid`` two cycles later with all three
 words. Firmware commands use the memories in cycles that the checker leaves
 free, the checker having priority.
+
+A ``key_req`` in cycle *n* is registered at the end of that cycle, the four
+memories are read at the end of cycle *n* + 1, and ``key_valid`` is high in
+cycle *n* + 2. ``key_data``, ``iv_data`` and ``hash_data`` are the macros'
+read data, valid only in the ``key_valid`` cycle. The memories and the command
+targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Target
+     - Word
+   * - ``u_key_low``
+     - 1
+     - Key bits 127:0
+   * - ``u_key_high``
+     - 2
+     - Key bits 255:128
+   * - ``u_iv``
+     - 3
+     - IV word
+   * - ``u_hash``
+     - 4
+     - Hash subkey
+
+Firmware commands come from the configuration bridge on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (key store)
+     - Meaning
+   * - ``store_valid``, ``store_ready``
+     - in, out
+     - Request handshake. ``store_ready`` is low in a cycle with ``key_req``
+   * - ``store_write``, ``store_target[2:0]``, ``store_flow[7:0]``,
+       ``store_wdata[127:0]``
+     - in
+     - Read (0) or write (1), target 1 to 4, flow and word. Stable until
+       ``store_done``
+   * - ``store_done``, ``store_rdata[127:0]``
+     - out
+     - Pulse, and the word read, valid with the pulse only
+
+A command taken in cycle *n* reads or writes its memory at the end of cycle
+*n* + 1 and raises ``store_done`` in cycle *n* + 2, the same timing as a
+checker read. A checker read that follows a firmware write of the same word
+returns the new word.
 
 Configuration
 -------------
@@ -384,8 +473,86 @@ stay asserted until acknowledged. Toward the flow pipeline:
      - out
      - Pulse: set the flow's pending resume event
 
+Memory commands of targets 0 and 5 go to the flow pipeline and those of
+targets 1 to 4 to the key store. ``tlsrx_cfg_bridge``, inside
+``tlsrx_cfg_regs``, is the only logic of the registers on ``clk_core``. The
+registers raise ``request`` on ``clk_cfg`` and hold it, the bridge raises
+``complete`` on ``clk_core`` and holds it until ``request`` falls, and a new
+command waits until the bridge is idle. Because both levels are held until the
+other side answers, each is seen at an edge of the other clock whatever the
+phase, and no signal crosses as a pulse. The bridge copies the target, flow
+and word when it takes ``request``, drives ``fw_*`` or ``store_*`` from the
+copy, and keeps the word read until the registers take it into ``DATA0`` to
+``DATA3``.
+
+The ``clk_cfg`` registers use ``rst_cfg_n`` as a synchronous reset at
+``clk_cfg`` edges. The input is timed on ``clk_core``. A reset of the minimum
+4 ``clk_core`` cycles is seen at two ``clk_cfg`` edges or more, because the
+divider keeps toggling through a reset of either domain alone and runs at the
+``clk_core`` rate while both are asserted. The ready outputs close on
+``rst_core_n`` low or ``core_ready`` low. Since they are registers, a ready
+output that is high can still take a transfer at the first ``clk_cfg`` edge
+that sees ``rst_core_n`` low. A command written so is cut off and answered
+SLVERR like one outstanding when the reset came.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - Write to ``ID``, ``STATUS`` or ``CMD_STATUS``
+     - SLVERR, nothing changes
+   * - ``CMD`` with target 6 or 7
+     - ``CMD`` is written, SLVERR, ``CMD_STATUS`` error set, no request
+   * - Read during a command
+     - Answered at once. ``STATUS`` and ``CMD_STATUS`` show the command
+       busy
+   * - Read command answered SLVERR
+     - ``DATA0`` to ``DATA3`` keep their values
+   * - ``rst_cfg_n`` during a command
+     - The response is lost. The bridge finishes the copied command, and the
+       next command starts once the bridge is idle
+
+Toward the key store and from the event queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (registers)
+     - Meaning
+   * - ``store_*``
+     - out, in
+     - Firmware commands of targets 1 to 4 (see Key store)
+   * - ``evt_level[2:0]``
+     - in
+     - Events in the queue, for ``STATUS`` bits 23:16
+
 ``tlsrx_event_queue`` keeps the 256 pending bits, the 4-entry queue and the
-reservation, and drives ``evt_valid`` and ``evt_data``.
+reservation, and drives ``evt_valid`` and ``evt_data``. Each cycle the scan
+looks at one group of 32 pending bits and takes the lowest set bit as a type 1
+event if the queue has room beyond the reserved entries. The group pointer
+moves on after an event or past an empty group, so every group is visited in
+turn. Only the type, flow and anchor fields of an event are stored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - ``evt_reserve``
+     - Taken only in a cycle with ``evt_room`` high. It is counted before a
+       type 1 event of the same cycle, which then waits
+   * - ``evt_post`` and a scanned event in one cycle
+     - The posted event is queued and the scan tries again later
+   * - Resume of a flow in the cycle its pending bit is taken
+     - The bit is set again and a second event follows
+   * - ``evt_reserve`` with ``evt_release`` or ``evt_post``
+     - Both counted in the same cycle
 
 ``tlsrx_clock_divider`` makes ``clk_cfg`` with ``tlsrx_clock_gate`` from
-``clk_core`` and drives ``cfg_phase``.
+``clk_core`` and drives ``cfg_phase``. Its enable register toggles every
+cycle and is set while both resets are low. ``cfg_phase`` is a register set
+to ``rst_cfg_n`` and not the enable, so it is high in the cycle whose enable
+is 1, which is the cycle that ends on a ``clk_cfg`` edge, and low from the
+cycle after ``rst_cfg_n`` is sampled low.

@@ -239,6 +239,42 @@ module tb;
     check_counts("release");
     clear_counts();
 
+    // the next check reserves in the cycle the last one releases, and in the cycle it posts
+    evt_ready = 1'b0;
+    resume(8'd30);
+    resume(8'd31);
+    repeat (20) @(negedge clk);
+    evt_reserve = 1'b1;
+    @(negedge clk);
+    evt_reserve = 1'b0;
+    @(negedge clk);
+    evt_reserve = 1'b1;
+    evt_release = 1'b1;
+    @(negedge clk);
+    evt_reserve = 1'b0;
+    evt_release = 1'b0;
+    if (dut.reserved !== 3'd1) begin
+      fail("reserve with release left the count wrong");
+    end
+    word = {64'd0, 32'h0bad_cafe, 16'd0, 8'd30, 4'd0, EVENT_EXHAUSTED};
+    evt_post = 1'b1;
+    evt_word = word;
+    evt_reserve = 1'b1;
+    exhausted_expected.push_back(word);
+    exhausted_posted++;
+    @(negedge clk);
+    evt_post = 1'b0;
+    evt_reserve = 1'b0;
+    if (dut.reserved !== 3'd1 || evt_level !== 3'd3 || evt_room !== 1'b0) begin
+      fail("reserve with post left the count wrong");
+    end
+    evt_release = 1'b1;
+    @(negedge clk);
+    evt_release = 1'b0;
+    drain();
+    check_counts("reserve beside release and post");
+    clear_counts();
+
     // every flow at once: all drain, and the scan moves to the next group after each event
     evt_ready = 1'b0;
     @(negedge clk);
