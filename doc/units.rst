@@ -28,16 +28,17 @@ request. When the first beat of a run reaches S3, the state of the flow that
 it replaces is pushed into the three-entry write-back buffer, which keeps the
 writes of a flow in order.
 
-The word read at S0 is captured at S1 from the newest copy: the tracker's
-view of the flow that has just left S3, the youngest buffer entry of the flow,
-or the memory. At S2 the tracker takes the
-state of a flow that left S3 in the cycle before from its own registers, and
-the front end does the same for ``s2_straddle_in`` and ``s2_tls13``.
+The word read at S0 is captured at S1 from the newest copy: the tracker's view
+of the flow that has just left S3, the youngest buffer entry of the flow, or
+the memory. At S2 the tracker takes the state of a flow that left S3 in the
+cycle before from its own registers, and the front end does the same for
+``s2_straddle_in`` and ``s2_tls13``.
 
 ``in_ready`` is a register. It is high when the beats in S0 to S5 and in the
 egress buffer leave room for one more, and when the write-back buffer has room
-for one entry for each first beat in S0 to S3 and for the next beat. Runs of four beats or more therefore never lower it, and runs
-of one beat are accepted every second cycle.
+for one entry for each first beat in S0 to S3 and for the next beat. Runs of
+four beats or more therefore never lower it, and runs of one beat are accepted
+every second cycle.
 
 The tracker keeps positions relative to the flow's next beat: a header's first
 byte minus (the beat's sequence minus 4), which is also the lane of its fifth
@@ -52,16 +53,15 @@ live flow and the next beat at S3 continues that run without a loss. When no
 copy of the flow is in S1 to S3, in the tracker or in the buffer, its word is
 fetched and, in the next cycle, written back changed straight from the memory
 output. A read for S0 in that cycle wins, and the request is fetched again.
-Otherwise the request waits. A
-result is dropped when its chain's slot was freed, or its flow lost data or
-was rewritten, after the check started; a loss, a context write or a resume
-command also pulses ``chk_cancel`` for the flow under check. A match or a
-resume command sets ``TRACK`` with *N* at the chain's next predicted header,
-``skip`` set so that this header becomes the resume point, and the record
-sequence of that header: *s* + 1 + (``count`` - *k*) for a result, *S* + 1 +
-``count`` for a command. The slots are cleared. A miss raises ``retries``, or
-sets ``held`` after the fourth check. ``resume_valid`` pulses at S5 for every
-beat that carries ``out_resume``.
+Otherwise the request waits. A result is dropped when its chain's slot was
+freed, or its flow lost data or was rewritten, after the check started; a
+loss, a context write or a resume command also pulses ``chk_cancel`` for the
+flow under check. A match or a resume command sets ``TRACK`` with *N* at the
+chain's next predicted header, ``skip`` set so that this header becomes the
+resume point, and the record sequence of that header: *s* + 1 + (``count`` -
+*k*) for a result, *S* + 1 + ``count`` for a command. The slots are cleared. A
+miss raises ``retries``, or sets ``held`` after the fourth check.
+``resume_valid`` pulses at S5 for every beat that carries ``out_resume``.
 
 .. list-table:: Signals between front end and tracker
    :header-rows: 1
