@@ -998,6 +998,7 @@ module tb;
         0: size = $urandom_range(1448, 64);
         1: size = $urandom_range(99) < 80 ? $urandom_range(63, 1) : $urandom_range(300, 64);
         3: size = $urandom_range(16, 1);
+        4: size = 64;
         default: size = $urandom_range(99) < 30 ? $urandom_range(63, 1) : $urandom_range(1448, 64);
       endcase
       loss = 1'b0;
@@ -1375,6 +1376,7 @@ module tb;
     check_ready_high = 1'b1;
     check_latency = 1'b1;
     traffic(3000, 8'b1011_1111, 0, 1'b0, 0, 0, 0);
+    traffic(2000, 8'b1111_1111, 4, 1'b0, 0, 0, 0);
     check_ready_high = 1'b0;
     drain();
     check_latency = 1'b0;
