@@ -474,19 +474,21 @@ stay asserted until acknowledged. Toward the flow pipeline:
      - Pulse: set the flow's pending resume event
 
 Memory commands of targets 0 and 5 go to the flow pipeline and those of
-targets 1 to 4 to the key store. ``tlsrx_cfg_bridge``, inside
-``tlsrx_cfg_regs``, is the only logic of the registers on ``clk_core``. The
-registers raise ``request`` on ``clk_cfg`` and hold it, the bridge raises
-``complete`` on ``clk_core`` and holds it until ``request`` falls, and a new
-command waits until the bridge is idle. Because both levels are held until the
+targets 1 to 4 to the key store, through a small bridge on ``clk_core`` inside
+``tlsrx_cfg_regs``. The registers raise ``request`` on ``clk_cfg`` and hold
+it, the bridge raises ``complete`` on ``clk_core`` and holds it until
+``request`` falls, and a new command waits until the bridge is idle. Because both levels are held until the
 other side answers, each is seen at an edge of the other clock whatever the
 phase, and no signal crosses as a pulse. The bridge copies the target, flow
 and word when it takes ``request``, drives ``fw_*`` or ``store_*`` from the
 copy, and keeps the word read until the registers take it into ``DATA0`` to
 ``DATA3``.
 
-The ``clk_cfg`` registers use ``rst_cfg_n`` as a synchronous reset at
-``clk_cfg`` edges. The input is timed on ``clk_core``. A reset of the minimum
+``tlsrx_cfg_regs`` and ``tlsrx_clock_divider`` take ``rst_core_n`` and
+``rst_cfg_n`` from the ports, not from a registered copy, so that they act at
+the edges that sample the ports. The ``clk_cfg`` registers use ``rst_cfg_n``
+as a synchronous reset at ``clk_cfg`` edges, as a path timed from
+``clk_core``. A reset of the minimum
 4 ``clk_core`` cycles is seen at two ``clk_cfg`` edges or more, because the
 divider keeps toggling through a reset of either domain alone and runs at the
 ``clk_core`` rate while both are asserted. The ready outputs close on
@@ -552,7 +554,10 @@ turn. Only the type, flow and anchor fields of an event are stored.
 
 ``tlsrx_clock_divider`` makes ``clk_cfg`` with ``tlsrx_clock_gate`` from
 ``clk_core`` and drives ``cfg_phase``. Its enable register toggles every
-cycle and is set while both resets are low. ``cfg_phase`` is a register set
-to ``rst_cfg_n`` and not the enable, so it is high in the cycle whose enable
-is 1, which is the cycle that ends on a ``clk_cfg`` edge, and low from the
-cycle after ``rst_cfg_n`` is sampled low.
+cycle and is set while both resets are low. ``cfg_phase`` is a register that
+is high in the cycle whose enable is 1, which is the cycle that ends on a
+``clk_cfg`` edge. It is low from the cycle after ``rst_cfg_n`` is sampled low
+up to the first cycle after it is sampled high again. The ``clk_cfg`` edge that
+ends that first cycle, if it is one, is left unmarked because the ``clk_cfg``
+registers leave their reset only there, so every marked edge finds the ready
+outputs valid.

@@ -81,40 +81,73 @@ module tlsrx_cfg_regs
 
   // clk_core side of the command handshake
   logic         bridge_idle;
+  logic         bridge_waiting;
   logic         bridge_complete;
+  logic         bridge_start;
+  logic         bridge_finish;
   logic         bridge_error;
-  logic [127:0] bridge_result;
+  logic [2:0]   held_target;
+  logic         held_write;
+  logic [7:0]   held_flow;
+  logic [127:0] held_word;
 
-  tlsrx_cfg_bridge u_bridge (
-    .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .request      (request),
-    .target       (cmd_target),
-    .write        (cmd_write),
-    .flow         (cmd_flow),
-    .word         (cmd_target == TARGET_RESUME ? {32'd0, resume_seq_hi, resume_seq_lo, resume_pos}
-                                               : {data[3], data[2], data[1], data[0]}),
-    .idle         (bridge_idle),
-    .complete     (bridge_complete),
-    .error        (bridge_error),
-    .result       (bridge_result),
-    .fw_valid     (fw_valid),
-    .fw_ready     (fw_ready),
-    .fw_op        (fw_op),
-    .fw_flow      (fw_flow),
-    .fw_wdata     (fw_wdata),
-    .fw_done      (fw_done),
-    .fw_error     (fw_error),
-    .fw_rdata     (fw_rdata),
-    .store_valid  (store_valid),
-    .store_ready  (store_ready),
-    .store_write  (store_write),
-    .store_target (store_target),
-    .store_flow   (store_flow),
-    .store_wdata  (store_wdata),
-    .store_done   (store_done),
-    .store_rdata  (store_rdata)
-  );
+  assign bridge_idle = !bridge_waiting && !bridge_complete;
+  assign bridge_start = bridge_idle && request;
+  assign bridge_finish = bridge_waiting && (fw_done || store_done);
+
+  // request and complete form a four-phase handshake, so either side may see the other late
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      bridge_waiting <= 1'b0;
+      bridge_complete <= 1'b0;
+      fw_valid <= 1'b0;
+      store_valid <= 1'b0;
+    end else begin
+      if (bridge_start) begin
+        bridge_waiting <= 1'b1;
+        fw_valid <= cmd_target == TARGET_CONTEXT || cmd_target == TARGET_RESUME;
+        store_valid <= !(cmd_target == TARGET_CONTEXT || cmd_target == TARGET_RESUME);
+      end
+      if (fw_valid && fw_ready) begin
+        fw_valid <= 1'b0;
+      end
+      if (store_valid && store_ready) begin
+        store_valid <= 1'b0;
+      end
+      if (bridge_finish) begin
+        bridge_waiting <= 1'b0;
+        bridge_complete <= 1'b1;
+      end
+      if (bridge_complete && !request) begin
+        bridge_complete <= 1'b0;
+      end
+    end
+  end
+
+  // the command is copied at its start, so that rst_cfg_n alone lets it complete unchanged;
+  // the same word then takes the read result, valid only with its done pulse
+  always_ff @(posedge clk_core) begin
+    if (bridge_start) begin
+      held_target <= cmd_target;
+      held_write <= cmd_write;
+      held_flow <= cmd_flow;
+      held_word <= cmd_target == TARGET_RESUME ? {32'd0, resume_seq_hi, resume_seq_lo, resume_pos}
+                                               : {data[3], data[2], data[1], data[0]};
+    end else if (bridge_finish) begin
+      held_word <= fw_done ? fw_rdata : store_rdata;
+    end
+    if (bridge_finish) begin
+      bridge_error <= fw_done && fw_error;
+    end
+  end
+
+  assign fw_op = held_target == TARGET_RESUME ? FW_RESUME : (held_write ? FW_CONTEXT_WRITE : FW_CONTEXT_READ);
+  assign fw_flow = held_flow;
+  assign fw_wdata = held_word;
+  assign store_write = held_write;
+  assign store_target = held_target;
+  assign store_flow = held_flow;
+  assign store_wdata = held_word;
 
   // rst_core_n is read beside core_ready so that the ready outputs close one clk_cfg cycle sooner
   logic core_up;
@@ -229,7 +262,7 @@ module tlsrx_cfg_regs
         axi_bresp <= bridge_error ? SLVERR : OKAY;
         if (command_read && !bridge_error) begin
           for (int i = 0; i < 4; i++) begin
-            data[i] <= bridge_result[32*i +: 32];
+            data[i] <= held_word[32*i +: 32];
           end
         end
       end

@@ -18,8 +18,13 @@ module tlsrx_clock_divider (
     end
   end
 
+  // the first clk_cfg edge after rst_cfg_n rises is left unmarked, because the clk_cfg
+  // registers leave their reset only at that edge
+  logic cfg_released;
+
   always_ff @(posedge clk_core) begin
-    cfg_phase <= rst_cfg_n && !enable;
+    cfg_released <= rst_cfg_n;
+    cfg_phase <= rst_cfg_n && cfg_released && !enable;
   end
 
   tlsrx_clock_gate u_gate (

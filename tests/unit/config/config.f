@@ -4,7 +4,6 @@ rtl/tlsrx_pkg.sv
 rtl/tlsrx_clock_gate.sv
 rtl/tlsrx_sram_256x128.sv
 rtl/tlsrx_clock_divider.sv
-rtl/tlsrx_cfg_bridge.sv
 rtl/tlsrx_cfg_regs.sv
 rtl/tlsrx_key_store.sv
 rtl/tlsrx_event_queue.sv

@@ -296,12 +296,13 @@ module tb;
   realtime last_core_edge = 0;
   realtime last_cfg_edge = -1;
   logic    phase_before = 1'b0;
-  logic    cfg_n_sampled [2] = '{1'b0, 1'b0};
+  logic    cfg_n_sampled [3] = '{1'b0, 1'b0, 1'b0};
   logic    core_n_sampled [2] = '{1'b0, 1'b0};
   int      phase_checks = 0;
 
   always @(posedge clk_core) begin
     last_core_edge = $realtime;
+    cfg_n_sampled[2] <= cfg_n_sampled[1];
     cfg_n_sampled[1] <= cfg_n_sampled[0];
     cfg_n_sampled[0] <= rst_cfg_n;
     core_n_sampled[1] <= core_n_sampled[0];
@@ -313,16 +314,17 @@ module tb;
   end
 
   // at each negedge: did clk_cfg rise with the last clk_core edge, and did the phase in the
-  // cycle before that edge say so; the resets as sampled at the edge that opened that cycle
+  // cycle before that edge say so; the resets as sampled at the edge that opened that cycle and
+  // the one before it, since the cycle right after rst_cfg_n rises stays unmarked
   always @(negedge clk_core) begin
     automatic logic rose = last_cfg_edge == last_core_edge;
-    if (cycle > 2) begin
+    if (cycle > 3) begin
       phase_checks++;
-      if (cfg_n_sampled[1] === 1'b1 && rose !== phase_before) begin
+      if (cfg_n_sampled[1] === 1'b1 && cfg_n_sampled[2] === 1'b1 && rose !== phase_before) begin
         fail($sformatf("clk_cfg %s with cfg_phase %b in the cycle before", rose ? "rose" : "did not rise", phase_before));
       end
-      if (cfg_n_sampled[1] === 1'b0 && phase_before !== 1'b0) begin
-        fail("cfg_phase high in a cycle after rst_cfg_n was sampled low");
+      if ((cfg_n_sampled[1] === 1'b0 || cfg_n_sampled[2] === 1'b0) && phase_before !== 1'b0) begin
+        fail("cfg_phase high in a cycle after rst_cfg_n was sampled low or in the first cycle after it rose");
       end
       if (cfg_n_sampled[1] === 1'b0 && core_n_sampled[1] === 1'b0 && !rose) begin
         fail("clk_cfg stopped during a joint reset");
@@ -807,6 +809,18 @@ module tb;
     if (kind != 0) begin
       model_cfg_reset();
     end
+    // the first edge that cfg_phase marks after rst_cfg_n alone finds the port open
+    if (kind == 1) begin
+      fork
+        begin
+          do @(negedge clk_core); while (cfg_phase !== 1'b1);
+          checks++;
+          if ({axi_awready, axi_wready, axi_arready} !== 3'b111) begin
+            fail($sformatf("ready outputs %b at the first marked clk_cfg edge after rst_cfg_n", {axi_awready, axi_wready, axi_arready}));
+          end
+        end
+      join_none
+    end
     while (!handshake_seen) begin
       @(posedge clk_cfg);
       if (rst_cfg_n && rst_core_n && core_ready) begin
@@ -841,9 +855,9 @@ module tb;
       begin
         case (step)
           0: wait (u_regs.cmd_busy === 1'b1);
-          1: wait (u_regs.u_bridge.waiting === 1'b1);
+          1: wait (u_regs.bridge_waiting === 1'b1);
           2: wait (fw_ready === 1'b1 || store_done === 1'b1);
-          default: wait (u_regs.u_bridge.complete === 1'b1);
+          default: wait (u_regs.bridge_complete === 1'b1);
         endcase
         @(negedge clk_core);
         rst_core_n = 1'b0;
@@ -869,9 +883,9 @@ module tb;
       command(3'd0, 1'b1, 8'd6, response);
       begin
         case (step)
-          0: wait (u_regs.u_bridge.waiting === 1'b1);
+          0: wait (u_regs.bridge_waiting === 1'b1);
           1: wait (fw_ready === 1'b1);
-          default: wait (u_regs.u_bridge.complete === 1'b1);
+          default: wait (u_regs.bridge_complete === 1'b1);
         endcase
         @(negedge clk_core);
         rst_cfg_n = 1'b0;
