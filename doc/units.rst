@@ -477,25 +477,25 @@ Memory commands of targets 0 and 5 go to the flow pipeline and those of
 targets 1 to 4 to the key store, through a small bridge on ``clk_core`` inside
 ``tlsrx_cfg_regs``. The registers raise ``request`` on ``clk_cfg`` and hold
 it, the bridge raises ``complete`` on ``clk_core`` and holds it until
-``request`` falls, and a new command waits until the bridge is idle. Because both levels are held until the
-other side answers, each is seen at an edge of the other clock whatever the
-phase, and no signal crosses as a pulse. The bridge copies the target, flow
-and word when it takes ``request``, drives ``fw_*`` or ``store_*`` from the
-copy, and keeps the word read until the registers take it into ``DATA0`` to
-``DATA3``.
+``request`` falls, and a new command waits until the bridge is idle. Because
+both levels are held until the other side answers, each is seen at an edge of
+the other clock whatever the phase, and no signal crosses as a pulse. The
+bridge copies the target, flow and word when it takes ``request``, drives
+``fw_*`` or ``store_*`` from the copy, and keeps the word read until the
+registers take it into ``DATA0`` to ``DATA3``.
 
 ``tlsrx_cfg_regs`` and ``tlsrx_clock_divider`` take ``rst_core_n`` and
 ``rst_cfg_n`` from the ports, not from a registered copy, so that they act at
 the edges that sample the ports. The ``clk_cfg`` registers use ``rst_cfg_n``
 as a synchronous reset at ``clk_cfg`` edges, as a path timed from
-``clk_core``. A reset of the minimum
-4 ``clk_core`` cycles is seen at two ``clk_cfg`` edges or more, because the
-divider keeps toggling through a reset of either domain alone and runs at the
-``clk_core`` rate while both are asserted. The ready outputs close on
-``rst_core_n`` low or ``core_ready`` low. Since they are registers, a ready
-output that is high can still take a transfer at the first ``clk_cfg`` edge
-that sees ``rst_core_n`` low. A command written so is cut off and answered
-SLVERR like one outstanding when the reset came.
+``clk_core``. A reset of the minimum 4 ``clk_core`` cycles is seen at two
+``clk_cfg`` edges or more, because the divider keeps toggling through a reset
+of either domain alone and runs at the ``clk_core`` rate while both are
+asserted. The ready outputs close on ``rst_core_n`` low or ``core_ready`` low.
+Since they are registers, a ready output that is high can still take a
+transfer at the first ``clk_cfg`` edge that sees ``rst_core_n`` low. A command
+written so is cut off and answered SLVERR like one outstanding when the reset
+came.
 
 .. list-table::
    :header-rows: 1
