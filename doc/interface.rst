@@ -367,8 +367,9 @@ the second).
      - The header at *N* started but its length is not complete
      - 0
 
-Candidate word (five 256x128 macros). Slot *i* of ``SLOTS`` takes 80 bits at
-``80*i`` of the 640-bit row, macro ``j`` holding bits ``128*j+127:128*j``.
+Candidate word (three 256x128 macros). Slot *i* of the 4 slots takes 80 bits
+at ``80*i`` of the 320-bit row, macro ``j`` holding bits ``128*j+127:128*j``.
+Bits 383:320 of the third macro are written as 0.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ record boundary. The downstream pipeline is told by a marker on the resumed
 record, and firmware by an event.
 
 The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7. It
-holds 11 SRAM macros and about 50,000 standard cells, and runs at 1.06 GHz.
+holds 9 SRAM macros and about 59,000 standard cells, and runs at 1.06 GHz.
 The behaviour at the ports, the registers, the memory words and the events are
 in the interface document (Interface). The signals between units are in Unit
 boundaries.
@@ -101,7 +101,17 @@ Units
 ``SLOTS`` sets most of the area. It may lie between 4 and 12, and is chosen
 after the first synthesis to bring the instance count nearest 50,000. The
 throughput does not depend on it. The candidate memory holds 80 bits a slot,
-so it needs ceil(80 x ``SLOTS`` / 128) macros, five at 8 slots.
+so it needs ceil(80 x ``SLOTS`` / 128) macros.
+
+The first synthesis of the whole design gave 69,332 instances at 8 slots and
+58,744 at 4, so each slot costs about 2,650 instances, and 4 slots come nearest
+50,000. ``SLOTS`` is therefore 4, and the candidate memory is three 256x128
+macros (320 bits a flow) in place of the planned five, for 9 macros in all.
+The instance count stays above the plan because the front end keeps the whole
+context and candidate word of a flow in its live, write-back and pending
+registers, and the resume marker's egress buffer holds 8 beats. With 4 slots
+the loss-recovery cases still resynchronize every flow, and candidates found
+while every slot is busy are dropped, as the interface specifies.
 
 The AES engine follows the 32-bit datapath with clock gating of "Low-Power
 Implementation of a High-Throughput Multi-core AES Encryption Architecture"
@@ -169,8 +179,8 @@ rests on them is an estimate, and sign-off derates them by 10%.
      - Read by
      - Written by
    * - Candidate list
-     - 5 x 256x128
-     - 8 slots of 80 bits
+     - 3 x 256x128
+     - 4 slots of 80 bits
      - Front end
      - Front end (write-back)
    * - Flow context
@@ -194,7 +204,7 @@ rests on them is an estimate, and sign-off derates them by 10%.
      - Key store
      - Firmware
 
-For IR analysis each 256x128 counts 2.0 mW and each 256x64 1.2 mW, 12.4 mW
+For IR analysis each 256x128 counts 2.0 mW and each 256x64 1.2 mW, 16.4 mW
 in all. The word maps are in the interface document (Context and candidate
 words).
 

@@ -1,7 +1,7 @@
 package tlsrx_pkg;
 
   // sizing
-  parameter int SLOTS = 8;
+  parameter int SLOTS = 4;
   parameter int SLOT_BITS = 80;
   parameter int CONFIRM_DEPTH = 2;
   parameter int HYPOTHESES = 8;
