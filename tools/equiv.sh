@@ -1,9 +1,10 @@
 #!/bin/bash
-# Usage: tools/equiv.sh NETLIST WORK_FOLDER [STAGES_FOLDER]
-# Proves a netlist of the layout equal to the RTL in functional mode, with eqcheck against gatesyn's reference.
-# The environment gives EQUIV_FILES (the RTL), EQUIV_LIBS (Liberty) and THREADS.
 set -euo pipefail
 
+if [ $# -lt 2 ] || [ -z "${EQUIV_FILES:-}" ] || [ -z "${EQUIV_LIBS:-}" ]; then
+  echo "usage: EQUIV_FILES='RTL..' EQUIV_LIBS='LIBERTY..' tools/equiv.sh NETLIST WORK_FOLDER [STAGES_FOLDER]" >&2
+  exit 2
+fi
 netlist=$1
 work=$2
 stages=${3:-}
