@@ -123,7 +123,8 @@ Ports
      - out
      - ``clk_core``
      - High in each ``clk_core`` cycle that ends on a ``clk_cfg`` rising
-       edge. Low while ``rst_cfg_n`` is low
+       edge. Low while ``rst_cfg_n`` is low and in the first cycle after it
+       rises
    * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``
      - in, out, in
      - ``clk_cfg``
@@ -403,8 +404,10 @@ Registers
 ---------
 
 Registers are 32 bits at 4-byte addresses. An address not listed reads 0 and
-answers SLVERR. Writes with ``axi_wstrb`` other than 0xF answer SLVERR and
-change nothing.
+answers SLVERR. Writes with ``axi_wstrb`` other than 0xF, and writes to the
+read-only registers, answer SLVERR and change nothing. A write to ``CMD`` with
+target 6 or 7 updates ``CMD``, sets the error bit of ``CMD_STATUS`` and answers
+SLVERR.
 
 .. list-table::
    :header-rows: 1

@@ -64,13 +64,13 @@ module tlsrx
 
   logic clk_cfg;
 
-  // reset input registers
+  // reset input register of the clk_core units; the divider and the
+  // configuration registers take the ports, so that their first cycle after a
+  // reset lines up with the clk_cfg edges that the chip's master sees
   logic core_reset_n;
-  logic cfg_reset_n;
 
   always_ff @(posedge clk_core) begin
     core_reset_n <= rst_core_n;
-    cfg_reset_n <= rst_cfg_n;
   end
 
   // chains are stitched in the layout
@@ -205,8 +205,8 @@ module tlsrx
 
   tlsrx_clock_divider u_clock_divider (
     .clk_core   (clk_core),
-    .rst_core_n (core_reset_n),
-    .rst_cfg_n  (cfg_reset_n),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
     .test_mode  (test_mode),
     .clk_cfg    (clk_cfg),
     .cfg_phase  (cfg_phase)
@@ -495,9 +495,9 @@ module tlsrx
 
   tlsrx_cfg_regs u_cfg_regs (
     .clk_cfg      (clk_cfg),
-    .rst_cfg_n    (cfg_reset_n),
+    .rst_cfg_n    (rst_cfg_n),
     .clk_core     (clk_core),
-    .rst_core_n   (core_reset_n),
+    .rst_core_n   (rst_core_n),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),
