@@ -36,11 +36,13 @@ type
   end;
 
   -- genuine: the checked record is a real one
+  -- orphan: the chain has left its slot since the check started
   checker_r: record
     phase: phase_t;
     owner: flow_t;
     slot: slot_t;
     genuine: boolean;
+    orphan: boolean;
   end;
 
 var
@@ -57,6 +59,7 @@ begin
   undefine checker.owner;
   undefine checker.slot;
   undefine checker.genuine;
+  undefine checker.orphan;
 end;
 
 procedure release_entry();
@@ -84,12 +87,11 @@ end;
 
 -- slots
 
--- freeing the slot under check abandons the check
+-- a check whose slot is freed runs on, and its result is dropped
 procedure free_slot(f: flow_t; s: slot_t);
 begin
   if flows[f].slot[s].checked then
-    cover "a check ends with its slot" true;
-    cancel_check(f);
+    checker.orphan := true;
   end;
   flows[f].slot[s].valid := false;
   undefine flows[f].slot[s].held;
@@ -118,6 +120,7 @@ begin
       checker.owner := f;
       checker.slot := s;
       undefine checker.genuine;
+      checker.orphan := false;
       flows[f].slot[s].checked := true;
     elsif checker.phase != IDLE then
       if checker.owner != f then
@@ -332,17 +335,19 @@ ruleset match: boolean do
     s := checker.slot;
     switch flows[f].state
     case SEARCH:
-      if !flows[f].slot[s].valid | !flows[f].slot[s].checked then
-        error "result for a chain that has left its slot";
-      end;
-      flows[f].slot[s].checked := false;
       release_entry();
-      if match then
+      if checker.orphan then
+        cover "a result for a freed chain is dropped" true;
+      elsif !flows[f].slot[s].valid | !flows[f].slot[s].checked then
+        error "result for a chain that has left its slot";
+      elsif match then
         assert flows[f].slot[s].genuine & flows[f].slot[s].live
           "resume at a position that is not a header ahead of the flow";
+        flows[f].slot[s].checked := false;
         cover "resume by a tag check" true;
         resume(f);
       else
+        flows[f].slot[s].checked := false;
         flows[f].slot[s].retries := flows[f].slot[s].retries + 1;
         if flows[f].slot[s].retries = MAX_CHECKS then
           cover "a chain is held" true;
@@ -397,6 +402,7 @@ ruleset f: flow_t do
           assert flows[f].slot[s].genuine & flows[f].slot[s].live
             "resume command at a position that is not a header ahead of the flow";
           cover "resume by a firmware command" true;
+          cancel_check(f);
           resume(f);
         else
           error "resume command accepted outside SEARCH";
