@@ -289,7 +289,8 @@ A loss whose ``in_seq`` lies at or before *N* keeps ``TRACK``. The rest of the
 record holding the hole goes out undecrypted, and the header at *N* is the
 resume point, with the sequence that the context holds for *N*.
 
-A loss in ``SEARCH`` clears every slot and goes on searching.
+A loss in ``SEARCH`` clears every slot and goes on searching. Every slot is
+cleared when the flow leaves ``SEARCH``, by a resume or a context write.
 
 Hypotheses
 ~~~~~~~~~~
@@ -318,8 +319,9 @@ checked record's last byte has passed and the tag is computed. It is
 abandoned, with no result and no retry counted, when the flow has a new loss,
 when firmware writes the flow's context, or when no beat of the flow has
 arrived for 4,096 cycles while another flow's confirmed chain was refused.
-The abandoned chain stays confirmed and can be checked again at a later
-record.
+A resume command for the flow also abandons its check. The abandoned chain
+stays confirmed and can be checked again at a later record. A result whose
+chain's slot was freed after the check began is dropped.
 
 Context and candidate words
 ---------------------------
@@ -469,7 +471,8 @@ A resume command (target 5) names a flow, a TCP position *P* and a sequence
 *S*. If one of the flow's held chains has anchor *P*, the flow enters
 ``TRACK`` with *N* at that chain's next predicted header and the sequence
 *S* plus the number of records from the anchor to that header (the chain's
-count plus one). Otherwise it answers SLVERR and changes nothing.
+count plus one). Otherwise, and whenever the flow is not in ``SEARCH``, it
+answers SLVERR and changes nothing.
 
 A context read returns the flow's current context word, taken from the
 pipeline's copy when the flow is held there.

@@ -134,7 +134,8 @@ Pipeline
      - Memory read data (218 ps clock to output in the macro model), merged
        with any write-back of the same flow still in flight
    * - S2
-     - Header search over the beat and the flow's straddle state
+     - Header search over the beat and the flow's straddle state. A run whose
+       flow has just left S3 takes its state from the tracker's live copy
    * - S3
      - Slot update (one-cycle loop) and the record boundary of a tracked flow
    * - S4
