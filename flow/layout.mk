@@ -10,7 +10,7 @@ layout_settings = $(shell awk -v want=" $(1) " '/^\# [a-z]+$$/ {keep = index(wan
 
 # stage name, script, settings sections, further inputs
 define layout_stage
-$(LAYOUT_DIR)/$(1).sha256: FORCE
+$(LAYOUT_DIR)/$(1).sha256: FORCE $(4)
 	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl $(4),$$(call layout_settings,inputs timing $(3)))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256 $(5)

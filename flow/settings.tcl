@@ -15,12 +15,12 @@ set clock_wire_layer M5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
-# The first placement of the scan netlist holds 11,490 um2 of cells and taps. With 8% more for the
-# clock tree and hold buffers and 14,045 um2 of macros, 48% asks for a core of about 55,300 um2.
-# The die is 1.6:1, and the core's edges lie on the 32 nm strap grid, the 0.27 um rows and the
-# 0.054 um sites.
-set die_area {0 0 308.992 193.12}
-set core_area {5.184 4.32 304.128 190.08}
+# With 4 slots the placed scan netlist holds 9,622 um2 of cells and taps. With 12% more for the
+# clock tree, hold buffers and routing repair and 11,236 um2 of macros, 48% asks for a core of about
+# 45,900 um2. The die is 1.6:1, and the core's edges lie on the 32 nm strap grid, the 0.27 um rows
+# and the 0.054 um sites, so the core height is a multiple of 4.32 um.
+set die_area {0 0 281.344 175.84}
+set core_area {5.184 4.32 276.48 172.8}
 set site asap7sc7p5t
 set utilization_target 48.0
 set tap_master TAPCELL_ASAP7_75t_R
@@ -31,7 +31,7 @@ set clock_layers M4-M7
 # macro wall from west to east: group, master, name pattern, count, macros stacked in one column
 set wall_groups {
   context   fakeram_256x64  {.*}                 2 2
-  candidate fakeram_256x128 {front_end}          5 1
+  candidate fakeram_256x128 {front_end}          3 1
   key       fakeram_256x128 {key_store\W.*key}   2 1
   iv        fakeram_256x128 {key_store\W.*iv}    1 1
   hash      fakeram_256x128 {key_store\W.*hash}  1 1

@@ -7,6 +7,7 @@ set target_chains 16
 set target_top_layer M7
 set target_track_share {M6 20.0 M7 35.0}
 set target_groups {context candidate key iv hash}
+set target_macros 9
 
 set failures 0
 proc verdict {name ok detail} {
@@ -114,7 +115,7 @@ foreach x [lsort -integer [dict keys $columns]] {
   }
   incr index
 }
-verdict "macro order" [expr {$order eq $target_groups && [llength $macros] == 11}] "[llength $macros] macros, west to east: $order"
+verdict "macro order" [expr {$order eq $target_groups && [llength $macros] == $target_macros}] "[llength $macros] macros, west to east: $order"
 verdict "macro orientation" $orientation_ok "[dict size $columns] columns alternate MY and R0 $detail"
 verdict "macro wall" $north_ok "every column ends at the core's north edge"
 
@@ -204,7 +205,7 @@ proc next_stops {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend stops [list flop $inst]
       }
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend stops {*}[next_stops [$output getNet]]
