@@ -94,8 +94,10 @@ synth: $(SYNTH_NETLIST)
 model:
 	bash protocol/run_models.sh
 
-# layout stages, each saving a database in LAYOUT_DIR; CI runs them through the placed and stitched design
+# layout stages, each saving a database in LAYOUT_DIR; CI runs them through the placed and stitched design,
+# and the back end goes on from there to the final views
 -include flow/layout.mk
+-include flow/backend.mk
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts
 TEST_DIR := $(BUILD)/test
@@ -150,7 +152,7 @@ endif
 test: $(addprefix test-,$(TESTS))
 
 # every result from the committed files
-all: kit synth $(if $(LAYOUT_DIR),layout)
+all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend)
 
 # full sign-off, outside CI: the command, then the project's own checks of what it does not measure
 .PHONY: signoff-run signoff-slvt
