@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tlsrx.v"
-def = "build/layout/final.def"
-gds = "build/layout/tlsrx.gds"
+def = "build/backend/final.def"
+gds = "build/backend/tlsrx.gds"
 
 # seven-layer stack: the kit's technology LEF without M8, M9 and their vias, made by kit/setup.tcl
 [platform]
