@@ -16,4 +16,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend options -display_option [list Layers/[$layer getName] false]
   }
 }
+# fill would cover the rows of a finished layout
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
 save_image -resolution $image_resolution {*}$options $::env(LAYOUT_IMAGE)

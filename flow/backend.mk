@@ -1,0 +1,104 @@
+# back end: clock tree, routing, ECO, the final views and the checks of what sign-off does not measure
+
+BACKEND_DIR := $(BUILD)/backend
+BACKEND_ENV = $(LAYOUT_ENV) BACKEND_BUILD=$(BACKEND_DIR) BACKEND_FAST_LIBS="$(LIBS_FAST) $(MACRO_LIBS)" \
+  BACKEND_SHIFT_SDC=$(SYNTH_SHIFT_SDC) BACKEND_RCX_RULES=$(ASAP7)/rcx_patterns.rules
+BACKEND_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+LAYOUT_FINAL_DEF := $(BACKEND_DIR)/final.def
+LAYOUT_GDS := $(BACKEND_DIR)/tlsrx.gds
+
+# stage name, script, settings, previous database, further environment
+define backend_stage
+$(BACKEND_DIR)/$(1).sha256: FORCE
+	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl flow/settings.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
+
+$(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).sha256 $(4)
+	$$(call logged,$(BACKEND_DIR)/$(1).log,$$(BACKEND_ENV) $(5) $$(PNR_RUN) flow/$(2).tcl)
+endef
+
+$(eval $(call backend_stage,7_cts,cts,cts,$(LAYOUT_DIR)/6_detail_place.odb,))
+$(eval $(call backend_stage,8_global_route,route,global,$(BACKEND_DIR)/7_cts.odb,BACKEND_ROUTE_STEP=global))
+$(eval $(call backend_stage,8_route,route,detailed,$(BACKEND_DIR)/8_global_route.odb,BACKEND_ROUTE_STEP=detailed))
+$(eval $(call backend_stage,9_eco,eco,eco,$(BACKEND_DIR)/8_route.odb,))
+
+# final database, DEF, netlist, parasitics and the constraints as timed
+BACKEND_FINAL := $(addprefix $(BACKEND_DIR)/,final.odb final.def final.v tlsrx.spef tlsrx_func.sdc tlsrx_shift.sdc)
+$(BACKEND_FINAL) &: $(BACKEND_DIR)/9_eco.odb flow/finish.tcl
+	$(call logged,$(BACKEND_DIR)/finish.log,$(BACKEND_ENV) BACKEND_FINAL_SOURCE=9_eco $(PNR_RUN) flow/finish.tcl)
+
+# abstract and timing models, each corner in a session of its own, from constraints without the
+# port drivers
+$(BACKEND_DIR)/views.sdc: $(SYNTH_SDC)
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
+
+$(BACKEND_DIR)/tlsrx.lef: $(BACKEND_DIR)/final.odb flow/views.tcl
+	$(call logged,$(BACKEND_DIR)/views_abstract.log,$(LAYOUT_ENV) BACKEND_BUILD=$(BACKEND_DIR) BACKEND_VIEW=abstract \
+	  $(PNR_RUN) flow/views.tcl)
+
+view_libs_slow := $(LIBS_SLOW) $(MACRO_LIBS)
+view_libs_typical := $(LIBS_TYPICAL) $(MACRO_LIBS)
+view_libs_fast := $(LIBS_FAST) $(MACRO_LIBS)
+BACKEND_VIEWS := $(foreach corner,slow typical fast,$(BACKEND_DIR)/tlsrx_$(corner).lib)
+
+$(BACKEND_VIEWS): $(BACKEND_DIR)/tlsrx_%.lib: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/tlsrx.spef $(BACKEND_DIR)/views.sdc flow/views.tcl
+	$(call logged,$(BACKEND_DIR)/views_$*.log,$(LAYOUT_ENV) BACKEND_BUILD=$(BACKEND_DIR) BACKEND_VIEW=$* \
+	  BACKEND_VIEW_LIBS="$(view_libs_$*)" BACKEND_VIEW_SDC=$(BACKEND_DIR)/views.sdc $(PNR_RUN) flow/views.tcl)
+
+# GDS with the kit's cells; the memories stay black boxes
+$(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) flow/gds.py $(KIT)/asap7.lyt
+	$(call logged,$(BACKEND_DIR)/gds.log,BACKEND_DESIGN=tlsrx BACKEND_DEF=$< BACKEND_GDS=$@ BACKEND_LYT=$(KIT)/asap7.lyt \
+	  BACKEND_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" BACKEND_CELL_GDS="$(CELL_GDS)" $(BACKEND_PYTHON) flow/gds.py)
+
+$(BACKEND_DIR)/tlsrx.png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
+	$(call logged,$(BACKEND_DIR)/picture.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/picture.tcl)
+
+.PHONY: backend backend-global
+backend-global: $(BACKEND_DIR)/8_global_route.odb
+	@head -n 4 $(BACKEND_DIR)/8_global_route.rpt
+	@grep -E 'GRT-9010|GRT-9038.*Overflow:' $(BACKEND_DIR)/8_global_route.log | tail -n 1
+
+backend: $(BACKEND_FINAL) $(LAYOUT_GDS) $(BACKEND_DIR)/tlsrx.lef $(BACKEND_VIEWS) $(BACKEND_DIR)/tlsrx.png
+
+# own checks on the final layout; each prints its verdicts and fails when over its limit or unable to run
+CHECK_ENV = LAYOUT_TECH_LEF=$(TECH_LEF) LAYOUT_CELL_LEFS="$(CELL_LEFS)" LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" \
+  CHECK_DEF=$(LAYOUT_FINAL_DEF) CHECK_SPEF=$(BACKEND_DIR)/tlsrx.spef
+CHECKS_DIR := $(BACKEND_DIR)/checks
+
+define backend_check
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; $(2) > $(CHECKS_DIR)/$(1).log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|N/A|over) ' $(CHECKS_DIR)/$(1).log || tail -n 20 $(CHECKS_DIR)/$(1).log; \
+	  if [ $$status -ne 0 ]; then echo "check $(1) failed, see $(CHECKS_DIR)/$(1).log"; fi; exit $$status
+endef
+
+.PHONY: check-backend check-outline check-grid-tracks check-clock-tree check-clock-slew check-gds-layers check-abstract
+check-backend: check-outline check-grid-tracks check-clock-tree check-clock-slew check-gds-layers check-abstract
+
+check-outline: $(LAYOUT_FINAL_DEF)
+	$(call backend_check,outline,$(CHECK_ENV) $(PNR_RUN) scripts/check_outline.tcl)
+
+check-grid-tracks: $(LAYOUT_FINAL_DEF)
+	$(call backend_check,grid_tracks,$(CHECK_ENV) $(PNR_RUN) scripts/check_grid_tracks.tcl)
+
+check-clock-tree: $(BACKEND_FINAL)
+	$(call backend_check,clock_tree,$(CHECK_ENV) CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(view_libs_slow)" \
+	  $(PNR_RUN) scripts/check_clock_tree.tcl)
+
+# every corner and mode that sign-off times
+check-clock-slew: $(addprefix check-clock-slew-,func-slow func-fast shift-slow shift-fast)
+check-clock-slew-%: $(BACKEND_FINAL)
+	$(call backend_check,clock_slew_$*,$(CHECK_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_SDC=constraints/tlsrx_$(word 1,$(subst -, ,$*)).sdc CHECK_LIBS="$(view_libs_$(word 2,$(subst -, ,$*)))" \
+	  $(PNR_RUN) scripts/check_clock_slew.tcl)
+
+check-gds-layers: $(LAYOUT_GDS)
+	$(call backend_check,gds_layers,$(BACKEND_PYTHON) scripts/check_gds_layers.py $(LAYOUT_GDS) $(KIT)/asap7.lyt)
+
+check-abstract: $(BACKEND_DIR)/tlsrx.lef
+	$(call backend_check,abstract,LAYOUT_TECH_LEF=$(TECH_LEF) CHECK_LEF=$< $(PNR_RUN) scripts/check_abstract.tcl)
+
+signoff: check-backend

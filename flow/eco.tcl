@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] load.tcl]
+set backend_dir $::env(BACKEND_BUILD)
+read_db $backend_dir/8_route.odb
+set_dont_use $dont_use_cells
+
+# timing scenes: both modes at the slow and the fast corner, on extracted wires
+set fast_libs $::env(BACKEND_FAST_LIBS)
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+foreach {mode sdc} [list func $sdc_file shift $::env(BACKEND_SHIFT_SDC)] {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+set_wire_values
+set_extraction_rules_file $::env(BACKEND_RCX_RULES)
+extract_parasitics -for_timing
+report_worst_slack -max
+report_worst_slack -min
+
+# cells as routed
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+set setup_margin 0
+set hold_margin 5
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+# only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires to redo: the nets of changed or moved cells, and those named by the router's last violations
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cells [dict size $touched]
+set channel [open $backend_dir/8_route_drc.rpt r]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  set net [$block findNet [string map {\\ ""} $name]]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+close $channel
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 110 "[llength $changed] cells new or resized, wires of [dict size $touched] nets to route again ($cells from cells, [expr {[dict size $touched] - $cells}] from violations)"
+global_route -end_incremental
+
+# detailed route and fill
+detailed_route -output_drc $backend_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_db $backend_dir/9_eco.odb
