@@ -11,6 +11,8 @@ FORCE:
 BUILD := build
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # the design's RTL, in the order that design.json gives
