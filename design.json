@@ -53,5 +53,11 @@
   "platform": "asap7",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/tlsrx_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low-Power Implementation of a High-Throughput Multi-core AES Encryption Architecture",
+      "Design and Implementation of Low Power AES Based Crypto-Processor"
+    ]
+  }
 }
