@@ -535,7 +535,7 @@ def recovery_case(tls13, seed):
     # small records: a loss over many records, a loss inside a record, one ending
     # on the next header, and a loss while the flow's record is under check
     small = plan_for(base, 16, rng.getrandbits(62))
-    for _ in range(200):
+    for _ in range(240):
         small.add(rng.randint(90, 110) + size, content_type=kind())
     r = small.records
     small.hole(r[10].position + 40, r[40].position + 30)
@@ -617,7 +617,7 @@ def recovery_case(tls13, seed):
         estimate = sum(5 + r.length for r in lost) // (5 + plan.records[0].length)
         if len(lost) - estimate != distance:
             raise AssertionError(f"window edge {distance} not met")
-        plan.add_many([100] * 45)
+        plan.add_many([100] * 120)
         plan.hole(plan.records[0].position + 30, plan.records[count].position + 10)
         edges.append(plan)
 

@@ -6,6 +6,7 @@ folder against the model. The generator imports it to compute the truth,
 deadlines and events of every case.
 """
 
+import bisect
 import os
 import re
 import sys
@@ -51,7 +52,8 @@ OP_END, OP_WRITE, OP_WRITE_ERROR, OP_READ, OP_WAIT, OP_BARRIER = 0, 1, 2, 3, 4, 
 # Checks are modelled with three result latencies after the checked record's
 # last beat. The longest is twice the GHASH finish and eight AES-256 blocks, the
 # shortest about one AES block and the GHASH finish. The truth holds for a
-# design anywhere in that spread.
+# design anywhere in that spread, and the deadlines and exhaustion events for
+# any mix of latencies in it.
 RESULT_LATENCIES = (150, 600, 1200)
 RESUME_MARGIN = 16
 
@@ -103,6 +105,26 @@ def partial_match(tls13, prefix):
         if not good:
             return False
     return True
+
+
+def beat_candidates(tls13, stream, search_start, start, end):
+    """Header candidates whose fifth byte lies in the beat, with their record lengths."""
+    candidates = {}
+    for position in range(max(start - 4, search_start), end - 4):
+        offset = position - search_start
+        header = stream[offset:offset + 5]
+        if header_candidate(tls13, header):
+            candidates[position] = 5 + ((header[3] << 8) | header[4])
+    return candidates
+
+
+def hypotheses(known, anchor, count, retry, size):
+    """Sequence numbers that check `retry` of a chain tests (interface, Hypotheses)."""
+    boundary, sequence, length = known
+    estimate = sequence + ((anchor - boundary) & MASK32) // length + count
+    starts = (estimate - 3, estimate + 5, estimate - 11, estimate + 13)
+    first = max(starts[retry], sequence)
+    return [(first + i) & MASK64 for i in range(size)]
 
 
 def aes_block(key, block):
@@ -379,6 +401,9 @@ class Episode:
     resume_pos: int = None
     resume_kind: str = None
     exhausted: list = field(default_factory=list)
+    search_loss: int = None
+    known: tuple = None
+    matched_anchor: int = None
 
 
 class FlowState:
@@ -608,11 +633,8 @@ class Simulation:
     def window(self, flow, slot):
         if flow.known_len == 0:
             raise CaseError(f"flow {flow.flow}: last record length is 0")
-        lost = (slot.anchor - flow.known_hdr) & MASK32
-        estimate = flow.known_seq + lost // flow.known_len + slot.count
-        starts = (estimate - 3, estimate + 5, estimate - 11, estimate + 13)
-        first = max(starts[slot.retries], flow.known_seq)
-        return [(first + i) & MASK64 for i in range(self.params["HYPOTHESES"])]
+        known = (flow.known_hdr, flow.known_seq, flow.known_len)
+        return hypotheses(known, slot.anchor, slot.count, slot.retries, self.params["HYPOTHESES"])
 
     # flow states
 
@@ -660,6 +682,8 @@ class Simulation:
             flow.known_seq = sequence
             flow.known_len = flow.last_len
         self.open_episode(flow, beat, "search")
+        flow.episode.search_loss = beat.index
+        flow.episode.known = (flow.known_hdr, flow.known_seq, flow.known_len)
         flow.state = SEARCH
         flow.search_start = beat.position
         flow.stream = bytearray()
@@ -718,12 +742,7 @@ class Simulation:
     def search_beat(self, flow, beat):
         start, end = beat.position, beat.end
         flow.stream += beat.data
-        candidates = {}
-        for position in range(max(start - 4, flow.search_start), end - 4):
-            offset = position - flow.search_start
-            header = flow.stream[offset:offset + 5]
-            if header_candidate(flow.tls13, header):
-                candidates[position] = 5 + ((header[3] << 8) | header[4])
+        candidates = beat_candidates(flow.tls13, flow.stream, flow.search_start, start, end)
 
         # chains
         predicted = set()
@@ -777,6 +796,7 @@ class Simulation:
         if beat.time < ready or not beat.position <= slot.next_pos < beat.end:
             return
         following = (sequence + 1 + slot.count - count) & MASK64
+        flow.episode.matched_anchor = slot.anchor
         self.enter_track(flow, slot.next_pos, following, slot.lengths[-1], "check")
 
     def run(self):
@@ -818,8 +838,10 @@ class Case:
         self.name = name
         self.params = package_parameters()
         self.events_low = name == "events"
+        self.backpressure = name == "shorts"
         self.beats = [unpack_beat(i, w) for i, w in enumerate(beat_words)]
         self.commands, self.reads, self.waits = parse_program(program_words, len(self.beats))
+        self.barriers = sorted({w & MASK32 for w in program_words if w >> 48 == OP_BARRIER})
         self.notes = []
         self.checks = []
         self.slot_peak = Counter()
@@ -967,6 +989,388 @@ def next_header_beat(case, run, flow, resume_beat):
     return None
 
 
+# recovery bound
+
+@dataclass
+class Chain:
+    flow: int
+    anchor: int
+    next_pos: int
+    headers: list = field(default_factory=list)
+
+
+@dataclass
+class Regime:
+    flow: int
+    first: int
+    stop: int
+    beats: list
+    chains: list
+    known: tuple = None
+
+
+@dataclass
+class Opportunity:
+    index: int
+    time: int
+    end: int
+    count: int
+    position: int
+    total: int
+    number: int
+
+
+def search_regime(case, flow, first, stop):
+    """Chains of a flow from a loss to its next loss, searched as if no check ended the search."""
+    beats = [b for b in case.beats[first:stop] if b.flow == flow]
+    tls13 = case.flow_tls13.get(flow, False)
+    stream = bytearray()
+    live = []
+    chains = []
+    for beat in beats:
+        stream += beat.data
+        candidates = beat_candidates(tls13, stream, beats[0].position, beat.position, beat.end)
+        predicted = set()
+        for chain in list(live):
+            if not beat.position <= chain.next_pos + 4 < beat.end:
+                continue
+            predicted.add(chain.next_pos)
+            if chain.next_pos not in candidates:
+                live.remove(chain)
+                continue
+            chain.headers.append((chain.next_pos, candidates[chain.next_pos], beat.index))
+            chain.next_pos += candidates[chain.next_pos]
+        for position in sorted(candidates):
+            if position in predicted or len(live) >= case.params["SLOTS"]:
+                continue
+            chain = Chain(flow, position, position + candidates[position],
+                          [(position, candidates[position], beat.index)])
+            live.append(chain)
+            chains.append(chain)
+    return Regime(flow, first, stop, beats, chains)
+
+
+class Unbounded(Exception):
+    pass
+
+
+class RecoveryBound:
+    """Latest resume of a searching flow over every order in which the checker may serve chains.
+
+    A chain is refused only while a check of another chain runs, and such a
+    check ends by the longest result latency after its record's last beat.
+    Chains come from the bytes as if every flow searched from each of its
+    losses up to its own latest resume, and each is checked at most as often
+    as its windows and abandonments allow.
+    """
+
+    # cycles from the refusal that starts the time-out to the abandoned check
+    SLACK = 16
+
+    def __init__(self, case, runs):
+        self.case = case
+        self.params = case.params
+        self.latency = max(RESULT_LATENCIES)
+        self.opened = {}
+        losses = {}
+        known = {}
+        for episode in runs[0].episodes:
+            losses.setdefault(episode.flow, []).extend(episode.losses)
+            if episode.known is not None:
+                for loss in episode.losses:
+                    known[loss] = episode.known
+        rewritten = {c.flow for c in case.commands if c.barrier and c.write and c.target in (TARGET_CONTEXT, TARGET_RESUME)}
+        self.regimes = {}
+        for flow, starts in losses.items():
+            starts.sort()
+            for number, first in enumerate(starts):
+                stop = starts[number + 1] if number + 1 < len(starts) else len(case.beats)
+                regime = search_regime(case, flow, first, stop)
+                regime.known = known.get(first)
+                regime.cut = stop < len(case.beats) or flow in rewritten
+                regime.silences = self.silences(regime)
+                regime.until = stop
+                self.regimes[first] = regime
+
+    def solve(self, episodes):
+        """Resume limits of the searching episodes, each as a beat index or an error.
+
+        A flow searches at most until its latest resume, so the limits found
+        for some flows shorten the searches that the others compete with. The
+        limits are computed again until none changes. Each pass starts from
+        limits that hold, so its own do.
+        """
+        for episode, fixed in episodes:
+            if fixed is not None:
+                for loss in episode.losses:
+                    self.regimes[loss].until = min(self.regimes[loss].until, fixed)
+        found = {}
+        while True:
+            changed = False
+            for episode, fixed in episodes:
+                if fixed is not None:
+                    continue
+                try:
+                    limit = self.resume_limit(episode)
+                except CaseError as error:
+                    limit = error
+                if isinstance(limit, int):
+                    for loss in episode.losses:
+                        if limit < self.regimes[loss].until:
+                            self.regimes[loss].until = limit
+                            changed = True
+                found[id(episode)] = limit
+            if not changed:
+                return found
+
+    def record_end(self, regime, end):
+        """Beat that holds a record's last byte, or None when the regime ends first."""
+        for beat in regime.beats:
+            if beat.end >= end:
+                return beat.index
+        return None
+
+    def first_beat(self, regime, position):
+        for beat in regime.beats:
+            if beat.position <= position < beat.end:
+                return beat.index
+        return None
+
+    def opportunities(self, regime, chain):
+        """Headers at which a confirmed chain asks for a check, up to the latest resume of its flow."""
+        result = []
+        for number, (position, total, index) in enumerate(chain.headers):
+            if number < self.params["CONFIRM_DEPTH"] or index > regime.until:
+                continue
+            result.append(Opportunity(index, self.case.beats[index].time,
+                                      self.record_end(regime, position + total),
+                                      min(number, 255), position, total, number))
+        return result
+
+    def silences(self, regime):
+        """Gaps of a flow in which the time-out may end its check.
+
+        A real gap may outlast its count where ingress stalls, by at most twice
+        without egress backpressure, and without limit with it or where the
+        program runs between traffic.
+        """
+        found = []
+        following = regime.beats[1:] + [None]
+        for before, after in zip(regime.beats, following):
+            if after is None:
+                found.append((before.index, regime.stop))
+                continue
+            barrier = any(before.index < b <= after.index for b in self.case.barriers)
+            gap = after.time - before.time
+            if barrier or self.case.backpressure or gap >= self.params["CHECK_TIMEOUT"] // 2:
+                found.append((before.index, after.index))
+        return found
+
+    def matches(self, regime, chain, opportunity, retry):
+        """The check of this record with this retry finds its sequence number."""
+        if regime.known is None or regime.known[2] == 0:
+            return False
+        key = (regime.first, chain.anchor, opportunity.number, retry)
+        if key not in self.opened:
+            record = self.case.stream_bytes(regime.flow, opportunity.position, opportunity.total)
+            window = hypotheses(regime.known, chain.anchor, opportunity.count, retry,
+                                self.params["HYPOTHESES"])
+            tls13 = self.case.flow_tls13.get(regime.flow, False)
+            keys = self.case.keys(regime.flow)
+            self.opened[key] = record is not None and any(
+                record_opens(keys, tls13, sequence, record) for sequence in window)
+        return self.opened[key]
+
+    def checks(self, regime, chain, opportunities):
+        """Most checks of a chain in one regime: those its windows allow, and the abandoned ones."""
+        limit = self.params["MAX_CHECKS"]
+        complete = [o for o in opportunities if o.end is not None]
+        for retry in range(limit):
+            if complete and all(self.matches(regime, chain, o, retry) for o in complete):
+                limit = retry + 1
+                break
+        low = opportunities[0].index
+        abandoned = sum(1 for s in regime.silences if s[0] >= low and s[1] < regime.stop)
+        return limit + abandoned + int(regime.cut)
+
+    def cover(self, regime, opportunity, own):
+        """Headers [a, b) of the true chain that a check starting at this opportunity can refuse."""
+        indices = [o.index for o in own]
+        first = bisect.bisect_left(indices, opportunity.index)
+        if opportunity.end is not None:
+            limit = self.case.beats[opportunity.end].time + self.latency
+        last = first
+        while last < len(own):
+            header = own[last]
+            if header.index > regime.stop:
+                break
+            if opportunity.end is not None and header.index > opportunity.end and header.time > limit:
+                break
+            quiet = next((s for s in regime.silences
+                          if opportunity.index <= s[0] < header.index < s[1]), None)
+            if quiet is not None:
+                refusal = own[bisect.bisect_right(indices, quiet[0])]
+                if header.time > refusal.time + self.params["CHECK_TIMEOUT"] + self.SLACK:
+                    break
+            last += 1
+        return first, last
+
+    def earliest_end(self, regime, opportunity):
+        """Beat after which a check that starts at this opportunity may have ended."""
+        end = regime.stop if opportunity.end is None else opportunity.end
+        quiet = [s[0] for s in regime.silences if opportunity.index <= s[0] < end]
+        if quiet:
+            return quiet[0]
+        if regime.cut:
+            return opportunity.index
+        return end
+
+    def last_check(self, regime, chain, exhaust):
+        """Latest header of a chain at which its deciding check can start.
+
+        The deciding check is the one that matches, or with `exhaust` the
+        last one a chain may have. CaseError when no header of the case
+        bounds it, or when a matching chain may exhaust instead.
+        """
+        case = self.case
+        flow = regime.flow
+        own = self.opportunities(regime, chain)
+        count = len(own)
+        checks = self.params["MAX_CHECKS"]
+        what = f"flow {flow}: chain at {chain.anchor & MASK32:#x} after the loss at beat {regime.first}"
+
+        # checks of other chains that can refuse this chain's headers
+        caps = []
+        extents = []
+        for other in self.regimes.values():
+            for rival in other.chains:
+                if rival is chain:
+                    continue
+                opportunities = self.opportunities(other, rival)
+                ranges = []
+                for opportunity in opportunities:
+                    first, last = self.cover(other, opportunity, own)
+                    if last > first:
+                        ranges.append((first, last, opportunity.index, self.earliest_end(other, opportunity)))
+                if ranges:
+                    caps.append(self.checks(other, rival, opportunities))
+                    extents.append(ranges)
+
+        # after a miss the chain tries again from its next header past its own check
+        indices = [o.index for o in own]
+
+        def retries_from(j):
+            header = own[j]
+            if header.end is None:
+                return [(count, header.index)]
+            done = case.beats[header.end].time + self.latency
+            earliest = next((k for k in range(j + 1, count) if own[k].index > header.end), count)
+            free = next((k for k in range(earliest, count) if own[k].time > done), count)
+            return [(k, header.end) for k in range(earliest, free + 1)]
+
+        def abandoned_from(j):
+            header = own[j]
+            return [(bisect.bisect_left(indices, quiet[1]), quiet[0]) for quiet in regime.silences
+                    if header.index <= quiet[0] and (header.end is None or quiet[0] < header.end)]
+
+        memo = {}
+
+        # from header `position` with `retry` checks done, `left` checks per
+        # other chain, and no other check starting before beat `after`
+        def latest(position, retry, left, after):
+            key = (position, retry, left, after)
+            if key in memo:
+                return memo[key]
+            if position >= count:
+                raise Unbounded(f"{what} may not be decided within the case")
+            best = -1
+            for number, ranges in enumerate(extents):
+                if left[number] == 0:
+                    continue
+                fewer = left[:number] + (left[number] - 1,) + left[number + 1:]
+                for first, last, start, end in ranges:
+                    if first <= position < last and start > after:
+                        best = max(best, latest(last, retry, fewer, end))
+            for start, end in abandoned_from(position):
+                best = max(best, latest(start, retry, left, end))
+            matched = self.matches(regime, chain, own[position], retry)
+            if exhaust and matched:
+                raise Unbounded(f"{what} may match (check at beat {own[position].index})")
+            if not exhaust and not matched and retry + 1 == checks:
+                raise Unbounded(f"{what} may be used up (check at beat {own[position].index})")
+            if matched or retry + 1 == checks:
+                best = max(best, position)
+            else:
+                for start, end in retries_from(position):
+                    best = max(best, latest(start, retry + 1, left, end))
+            memo[key] = best
+            return best
+
+        try:
+            return own[latest(0, 0, tuple(caps), -1)]
+        except (Unbounded, RecursionError) as error:
+            raise CaseError(str(error)) from None
+
+    def resume_limit(self, episode):
+        """Index of the last beat that may carry the resume of a searching flow."""
+        case = self.case
+        regime = self.regimes[episode.search_loss]
+        chain = next((c for c in regime.chains if c.anchor == episode.matched_anchor), None)
+        if chain is None:
+            raise CaseError(f"flow {regime.flow}: the matched chain is not in the search")
+        checked = self.last_check(regime, chain, False)
+
+        # resume at the first chain header after the result, deadline at the one after
+        ready = case.beats[checked.end].time + self.latency + RESUME_MARGIN
+        starts = [self.first_beat(regime, position) for position, _, _ in chain.headers[checked.number + 1:]]
+        starts = [index for index in starts if index is not None]
+        resume = next((n for n, index in enumerate(starts) if case.beats[index].time >= ready), None)
+        if resume is None or resume + 1 >= len(starts):
+            raise CaseError(f"flow {regime.flow}: stream ends before the recovery bound of beat {episode.losses[0]}")
+        return starts[resume + 1]
+
+    def exhausted_surely(self, episode, anchor):
+        """The chain at `anchor` uses up its checks in every run."""
+        regime = self.regimes[episode.search_loss]
+        chain = next((c for c in regime.chains if c.anchor == anchor), None)
+        if chain is None:
+            return False
+        try:
+            checked = self.last_check(regime, chain, True)
+        except CaseError:
+            return False
+        return checked.end is not None
+
+    def exhaustible(self, deciding):
+        """Chains, by flow and anchor, that may use up their checks, with how often.
+
+        `deciding` holds the (loss, anchor) pairs of the chains that are shown to match.
+        """
+        found = Counter()
+        for regime in self.regimes.values():
+            for chain in regime.chains:
+                if (regime.first, chain.anchor) in deciding:
+                    continue
+                if len(self.opportunities(regime, chain)) >= self.params["MAX_CHECKS"]:
+                    found[(2, regime.flow, chain.anchor & MASK32)] += 1
+        return found
+
+    def earliest_resume(self, regime):
+        """Earliest beat at which a search from this regime may resume."""
+        earliest = None
+        for chain in regime.chains:
+            for opportunity in self.opportunities(regime, chain):
+                if opportunity.end is None:
+                    continue
+                following = [self.first_beat(regime, p) for p, _, index in chain.headers
+                             if index > opportunity.end]
+                following = [index for index in following if index is not None and index > opportunity.end]
+                if following and any(self.matches(regime, chain, opportunity, r)
+                                     for r in range(self.params["MAX_CHECKS"])):
+                    earliest = following[0] if earliest is None else min(earliest, following[0])
+        return earliest
+
+
 def check_reads(case, runs):
     errors = []
     for read in case.reads:
@@ -1021,6 +1425,20 @@ def evaluate(case, framing):
     # windows
     deadlines = []
     windows = []
+    certain = set()
+    searched = []
+    fixed = []
+    for number, episode in enumerate(runs[0].episodes):
+        per_run = [run.episodes[number] for run in runs]
+        kinds = {e.resume_kind for e in per_run}
+        resume_beats = {e.resume_beat for e in per_run}
+        if episode.kind == "short" and len(resume_beats) == 1 and None not in resume_beats:
+            fixed.append((episode, min(resume_beats)))
+        elif episode.kind != "short" and kinds == {"check"}:
+            searched.append((episode, None))
+    bound = RecoveryBound(case, runs)
+    bounds = bound.solve(fixed + searched)
+
     for number, episode in enumerate(runs[0].episodes):
         flow = episode.flow
         per_run = [run.episodes[number] for run in runs]
@@ -1033,18 +1451,26 @@ def evaluate(case, framing):
                 continue
             limit = resume_beats.pop()
         elif kinds == {"check"}:
-            limit = 0
+            if len({e.matched_anchor for e in per_run}) != 1:
+                errors.append(f"flow {flow}: loss at beat {first} resumes on other chains in other runs")
+                continue
+            limit = bounds[id(episode)]
+            if not isinstance(limit, int):
+                errors.append(str(limit))
+                continue
             for run, run_episode in zip(runs, per_run):
                 following = next_header_beat(case, run, flow, run_episode.resume_beat)
-                if following is None:
-                    errors.append(f"flow {flow}: stream ends before the deadline of beat {first}")
-                    following = run_episode.resume_beat
-                limit = max(limit, following)
+                if following is None or following > limit:
+                    errors.append(f"flow {flow}: loss at beat {first} resumes after its bound in a model run")
             windows.append((flow, first, limit, FREE, episode))
         elif kinds <= {"firmware", None} and all(e.exhausted for e in per_run):
             resume_beats = {e.resume_beat for e in per_run}
             if len(resume_beats) != 1:
                 errors.append(f"flow {flow}: firmware resume differs between runs")
+            anchors = set.intersection(*(set(e.exhausted) for e in per_run))
+            certain |= {(2, flow, a & MASK32) for a in anchors if bound.exhausted_surely(episode, a)}
+            if not any(key[1] == flow for key in certain):
+                errors.append(f"flow {flow}: loss at beat {first} may end without an exhaustion event")
             ending = resume_beats.pop()
             windows.append((flow, first, len(case.beats) if ending is None else ending - 1, DARK, episode))
             limit = MASK32
@@ -1053,6 +1479,22 @@ def evaluate(case, framing):
             continue
         for loss in episode.losses:
             deadlines.append((flow, loss, limit))
+
+    # a flow must not resume before a loss that the runs put in the same search, nor lose data
+    # again before the latest resume of its previous loss
+    ends = {}
+    for episode in runs[0].episodes:
+        for loss, following in zip(episode.losses, episode.losses[1:]):
+            earliest = bound.earliest_resume(bound.regimes[loss])
+            if earliest is not None and earliest < following:
+                errors.append(f"flow {episode.flow}: may resume before its loss at beat {following}")
+        if episode.flow in ends and ends[episode.flow] >= episode.losses[0]:
+            errors.append(f"flow {episode.flow}: loss at beat {episode.losses[0]} may come before the "
+                          f"resume of the one before")
+        limit = max((l for f, x, l in deadlines if f == episode.flow and x in episode.losses), default=MASK32)
+        if limit == MASK32 and episode.resume_beat is not None:
+            limit = episode.resume_beat
+        ends[episode.flow] = limit
 
     # per-beat truth
     lines = []
@@ -1083,14 +1525,23 @@ def evaluate(case, framing):
                    if any(b.position <= p < b.end for b in inside)}
         errors += claimed_header_errors(case, flow, headers)
 
-    # events
+    # events; a chain other than the one that decides its flow's search may or may not use up
+    # its checks, by the order in which the checker serves the chains
     keys = set()
     for run in runs:
         keys |= set(run.events)
+    possible = bound.exhaustible({(episode.search_loss, episode.matched_anchor) for episode, _ in searched
+                                  if isinstance(bounds.get(id(episode)), int)})
+    keys |= set(possible)
     events = []
     for key in sorted(keys):
         counts = [run.events.get(key, 0) for run in runs]
-        events.append(key + (min(counts), max(counts)))
+        low, high = min(counts), max(counts)
+        if key[0] == 2:
+            high = max(high, possible[key])
+            if key not in certain:
+                low = 0
+        events.append(key + (low, high))
     return lines, deadlines, events, errors
 
 

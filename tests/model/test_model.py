@@ -7,6 +7,7 @@ to build/model/selftest.
 """
 
 import os
+import random
 import shutil
 import sys
 
@@ -114,6 +115,63 @@ def test_committed_cases_pass():
     for name in case_folders():
         _, errors = model.check_folder(os.path.join(CASES, name))
         assert not errors, f"{name}: {errors[:3]}"
+
+
+# deadlines and events against orders of service that the six runs of the model do not take
+
+class MixedLatency(model.Simulation):
+    """A model run whose checks end after a latency drawn for each check."""
+
+    def __init__(self, case, draw, newest_first):
+        self.draw = draw
+        super().__init__(case, 0, newest_first)
+
+    @property
+    def latency(self):
+        return self.draw(self)
+
+    @latency.setter
+    def latency(self, value):
+        pass
+
+
+def service_order_errors(folder):
+    name = os.path.basename(folder)
+    words = {file: [int(w, 16) for w in lines_of(os.path.join(folder, file)) if not w.startswith("//")]
+             for file in ("program.mem", "beats.mem", "deadline.mem", "events.mem")}
+    case = model.Case(name, words["program.mem"], words["beats.mem"])
+    deadlines = {(w >> 64 & 0xFF, w >> 32 & model.MASK32): w & model.MASK32 for w in words["deadline.mem"] if w}
+    ranges = {(w >> 56, w >> 48 & 0xFF, w >> 16 & model.MASK32): (w >> 8 & 0xFF, w & 0xFF)
+              for w in words["events.mem"] if w}
+
+    # checks that end at one latency per key size, near the design's, or at random ones
+    def by_key(run):
+        return 570 if case.keys(run.check.flow).key_256 else 440
+    draws = [by_key]
+    for seed in range(4):
+        generator = random.Random(seed)
+        draws.append(lambda run, generator=generator: generator.randint(150, 1200))
+
+    errors = []
+    for number, draw in enumerate(draws):
+        run = MixedLatency(case, draw, number % 2 == 1)
+        run.run()
+        for episode in run.episodes:
+            limit = deadlines.get((episode.flow, episode.losses[0]))
+            if episode.resume_kind == "check" and (limit is None or episode.resume_beat > limit):
+                errors.append(f"{name} run {number}: flow {episode.flow} resumes at beat "
+                              f"{episode.resume_beat}, deadline {limit}")
+        for key, seen in run.events.items():
+            low, high = ranges.get(key, (0, 0))
+            if not low <= seen <= high:
+                errors.append(f"{name} run {number}: {seen} events {key}, expected {low} to {high}")
+    return errors
+
+
+def test_deadlines_hold_for_any_service_order():
+    for name in ("recovery13", "recovery12", "timeout"):
+        errors = service_order_errors(os.path.join(CASES, name))
+        assert not errors, errors[:3]
 
 
 # damaged copies
