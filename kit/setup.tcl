@@ -1,7 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set source_lef $platform/lef/asap7_tech_1x_201209.lef
-set dropped {M8 M9 V7 V8}
-set dropped_pattern {\m(M8|M9|V7|V8)\M}
+# M8, M9 and their vias; V9 and the pad layer go too, since they stand on M9 alone, and a cut layer
+# without vias stops the router's checker (DRT-0233) once it reads every layer up to the top
+set dropped {M8 M9 V7 V8 V9 Pad}
+set dropped_pattern {\m(M8|M9|V7|V8|V9|Pad)\M}
 
 proc read_lines {path} {
   set channel [open $path r]
@@ -153,7 +155,7 @@ if {![info exists ::env(KIT_CHECK)]} {
   }
 }
 
-# the cut LEF loads with the cells and memories, with routing layers M1 to M7 below the pad layer
+# the cut LEF loads with the cells and memories, with routing layers M1 to M7 alone
 read_lef $tech_lef
 foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              fakeram_256x128.lef fakeram_256x64.lef} {
@@ -165,7 +167,7 @@ foreach layer [$tech getLayers] {
   if {[$layer getName] in $dropped} { fail "the database has layer [$layer getName]" }
   if {[$layer getType] eq "ROUTING"} { lappend routing [$layer getName] }
 }
-if {[lrange $routing 0 6] ne {M1 M2 M3 M4 M5 M6 M7} || [lsearch -regexp $routing {^M([89]|\d\d)$}] >= 0} {
+if {$routing ne {M1 M2 M3 M4 M5 M6 M7}} {
   fail "routing layers are $routing"
 }
 foreach via [$tech getVias] {
