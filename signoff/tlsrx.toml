@@ -6,7 +6,7 @@ synth = "build/synth/tlsrx.v"
 def = "build/backend/final.def"
 gds = "build/backend/tlsrx.gds"
 
-# seven-layer stack: the kit's technology LEF without M8, M9 and their vias, made by kit/setup.tcl
+# seven-layer stack: the kit's technology LEF without M8, M9, the layers above them and their vias, made by kit/setup.tcl
 [platform]
 lef = [
   "build/kit/asap7_tech_m7.lef",
