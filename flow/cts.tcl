@@ -21,6 +21,36 @@ set_wire_values
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm $clock_port] getNet]
 
+# Every port that switches meets a buffer, as sign-off asks. Inputs that reach anything but one
+# buffer get one beside their pin, kept from later repairs; buffer_ports passes over inputs under
+# case analysis, so it serves only the outputs, and only where one still has none.
+set port_buffer BUFx4_ASAP7_75t_L
+set core [$block getCoreArea]
+set unbuffered_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net eq $clock_net} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    incr unbuffered_outputs
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000) / 1000.0}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000) / 1000.0}]
+  set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name input_buffer -net_name input]
+}
+if {$unbuffered_outputs} {
+  buffer_ports -outputs -buffer_cell $port_buffer
+}
+detailed_placement
+
 # the memories leave the clock net while the tree is built, and join its leaves afterwards
 set memory_pins {}
 foreach iterm [$clock_net getITerms] {
