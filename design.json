@@ -44,7 +44,8 @@
       "+test=events",
       "+test=timeout",
       "+test=resets",
-      "+test=review"
+      "+test=review",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

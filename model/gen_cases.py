@@ -49,7 +49,7 @@ class FlowPlan:
     """One flow's TLS stream, its segments and its holes."""
 
     def __init__(self, flow, tls13, key_bytes, rng, position, seq, *, wrong_seq=0, keys=True,
-                 programmed=True):
+                 programmed=True, zero_hash=False):
         self.flow = flow
         self.tls13 = tls13
         self.rng = rng
@@ -61,6 +61,7 @@ class FlowPlan:
         self.wrong_seq = wrong_seq
         self.keys = keys
         self.programmed = programmed
+        self.zero_hash = zero_hash
         self.records = []
         self.plants = {}
         self.cuts = set()
@@ -210,7 +211,9 @@ class Schedule:
                 self.emit(plan, gap() if callable(gap) else gap, beat_gap)
                 continue
             for plan in ready:
-                self.emit(plan, gap() if callable(gap) else gap, beat_gap)
+                segment = self.next_segment(plan)
+                if segment is not None and segment.start < until.get(plan.flow, plan.end):
+                    self.emit(plan, gap() if callable(gap) else gap, beat_gap)
 
     def count(self):
         return len(self.beats)
@@ -265,7 +268,7 @@ class Program:
                 self.memory_word(plan.flow, model.TARGET_KEY_HIGH, int.from_bytes(plan.key[16:], "little"))
             iv = int.from_bytes(plan.iv, "little") | int(plan.tls13) << 96 | int(key_256) << 97
             self.memory_word(plan.flow, model.TARGET_IV, iv)
-            hash_subkey = model.aes_block(plan.key, bytes(16))
+            hash_subkey = bytes(16) if plan.zero_hash else model.aes_block(plan.key, bytes(16))
             self.memory_word(plan.flow, model.TARGET_HASH, int.from_bytes(hash_subkey, "little"))
         if plan.programmed:
             self.memory_word(plan.flow, model.TARGET_CONTEXT, plan.context_word())
@@ -277,6 +280,12 @@ class Program:
 
     def wait(self, cycles):
         self.step(model.OP_WAIT, 0, cycles)
+
+    def read(self, address, value):
+        self.step(model.OP_READ, address, value)
+
+    def tally(self, flow, kind, count):
+        self.step(model.OP_TALLY, flow << 8 | kind, count)
 
     def barrier(self, index):
         self.step(model.OP_BARRIER, 0, index)
@@ -677,6 +686,127 @@ def case_timeout():
     return plans, schedule, program, None, lambda case: all(run.timeouts for run in case.runs)
 
 
+def freed_slot_plan(flow, rng, zero_hash):
+    """A loss into a record whose ciphertext holds three imitation 64-byte records.
+
+    The imitation chain is checked at its third header and freed when its
+    next position passes, 40 bytes before the true header that follows.
+    """
+    plan = FlowPlan(flow, True, 16, rng, rng.getrandbits(32), rng.getrandbits(40), zero_hash=zero_hash)
+    plan.add_many([145] * 6)
+    holder = plan.add(432, plants=[(200 + 64 * i, plan.imitation(59)) for i in range(3)])
+    plan.hole(plan.records[-2].position + 60, holder.position + 105)
+    return plan
+
+
+def track_context(plan, record):
+    """TRACK context word with N at a record of the plan, written mid-stream."""
+    previous = plan.records[record - 1]
+    value = (plan.records[record].position & MASK32) | (plan.records[record].seq & MASK64) << 32
+    value |= model.TRACK << 96 | int(plan.tls13) << 98
+    value |= plan.data[plan.records[record].position - plan.start - 1] << 104
+    value |= (5 + previous.length) << 112
+    return value
+
+
+def case_protocol():
+    rng = random.Random(707)
+
+    # an imitation chain under check whose slot is freed, with the hash subkey right and zero
+    freed = freed_slot_plan(60, rng, False)
+    freed.add_many([rng.randint(90, 130) for _ in range(40)])
+    zero = freed_slot_plan(61, rng, True)
+    hole_end = zero.holes[0][1]
+    while len(zero.records) < 7 + 30:
+        # each header starts in lanes 0 to 11, so its fifth byte shares a beat with the
+        # record before and a chain is checked at every other header at most
+        choices = [n for n in range(100, 131) if (zero.end + 5 + n - hole_end) % 16 <= 11]
+        zero.add(rng.choice(choices))
+    true_anchor = 7
+    tally_record = true_anchor + 8
+    zero.cut(zero.records[tally_record].position)
+
+    # held chains: one rewritten by firmware before a resume command, one resumed by command
+    rewritten = FlowPlan(62, True, 32, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
+    rewritten.add_many([rng.randint(180, 220) for _ in range(70)])
+    rewritten.hole(rewritten.records[5].position + 50, rewritten.records[8].position + 20)
+    rewrite_at = 40
+    rewritten.cut(rewritten.records[rewrite_at].position)
+    resumed = FlowPlan(63, False, 16, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
+    resumed.add_many([rng.randint(180, 220) for _ in range(70)])
+    resumed.hole(resumed.records[5].position + 50, resumed.records[8].position + 20)
+    pause = resumed.records[40].position + 60
+    resumed.cut(pause)
+
+    # one-beat runs of two tracked flows, A, B, A and with one and two more B runs between, with
+    # headers split across two runs of a flow, a loss past N in A and one inside a record in B
+    first = FlowPlan(64, True, 32, rng, rng.getrandbits(32), rng.getrandbits(40))
+    first.add_many([rng.randint(17, 60) for _ in range(330)])
+    second = FlowPlan(65, False, 16, rng, rng.getrandbits(32), rng.getrandbits(40))
+    second.add_many([rng.randint(24, 60) for _ in range(420)])
+    for number, record in enumerate((10, 20, 30, 40, 250, 260, 270, 280)):
+        first.split_header(first.records[record], number % 4 + 1)
+    for number, record in enumerate((12, 24, 300, 340)):
+        second.split_header(second.records[record], number % 4 + 1)
+    first.hole(first.records[50].position + 7, first.records[53].position + 11)
+    second.hole(second.records[60].position + 9, second.records[60].position + 30)
+
+    for plan in (freed, rewritten, resumed):
+        plan.build_segments(lambda: rng.randint(64, 300))
+    zero.build_segments(lambda: 16 * rng.randint(4, 12))
+    for plan in (first, second):
+        plan.build_segments(lambda: rng.randint(3, 16))
+    plans = [freed, zero, rewritten, resumed, first, second]
+    schedule = Schedule(plans)
+    program = Program()
+    program.opening(plans)
+
+    # tracked traffic up to every hole but the one-beat flows'
+    schedule.run([60, 61, 62, 63], until={60: freed.holes[0][0], 61: zero.holes[0][0],
+                                          62: rewritten.holes[0][0], 63: resumed.holes[0][0]})
+    schedule.run([60], beat_gap=20)
+
+    # the true chain of the zero-subkey flow takes the freed slot at full rate, then the records
+    # come slowly enough for each check to end within the next record
+    paced = zero.records[true_anchor + 1].position
+    tally_at = zero.records[tally_record].position
+    while schedule.next_segment(zero) is not None and schedule.next_segment(zero).start < tally_at:
+        gap = 0 if schedule.next_segment(zero).start < paced else 200
+        schedule.emit(zero, gap, gap)
+    program.barrier(schedule.count())
+    program.wait(3000)
+    program.tally(61, 2, 0)
+    schedule.run([61], gap=200, beat_gap=200)
+
+    # both held flows use up their checks, then firmware acts on their anchors
+    schedule.run([62, 63], until={62: rewritten.records[rewrite_at].position, 63: pause}, beat_gap=40)
+    rewrite_barrier = schedule.count()
+    program.barrier(rewrite_barrier)
+    program.wait(2000)
+    anchor = rewritten.record_at(rewritten.holes[0][1])
+    anchor = rewritten.records[rewritten.records.index(anchor) + 1]
+    program.memory_word(62, model.TARGET_CONTEXT, track_context(rewritten, rewrite_at))
+    program.resume_command(62, anchor.position, anchor.seq, error=True)
+    program.read(model.REG_CMD_STATUS, 2)
+    word = track_context(rewritten, rewrite_at)
+    program.read_context(62, [(i, (word >> (32 * i)) & MASK32) for i in range(4)])
+    anchor = resumed.record_at(resumed.holes[0][1])
+    anchor = resumed.records[resumed.records.index(anchor) + 1]
+    program.resume_command(63, anchor.position, anchor.seq)
+    program.read(model.REG_CMD_STATUS, 0)
+    schedule.run([62, 63], beat_gap=40)
+
+    # one-beat runs
+    schedule.run([64, 65], until={64: first.records[240].position, 65: second.records[200].position})
+    schedule.run([64, 65, 65], until={64: first.records[270].position, 65: second.records[290].position})
+    schedule.run([64, 65, 65, 65])
+    schedule.run([64, 65])
+    program.end()
+    shift = {62: lambda index: rewritten.wrong_seq if index < rewrite_barrier else 0,
+             63: lambda index: resumed.wrong_seq if index < rewrite_barrier else 0}
+    return plans, schedule, program, shift
+
+
 def main(argv):
     builders = {
         "workload": case_workload,
@@ -686,6 +816,7 @@ def main(argv):
         "timeout": case_timeout,
         "recovery13": lambda: recovery_case(True, 1313),
         "recovery12": lambda: recovery_case(False, 1212),
+        "protocol": case_protocol,
     }
     names = argv[1:] or list(builders)
     for name in names:

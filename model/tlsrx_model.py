@@ -47,7 +47,7 @@ TARGET_IV = 3
 TARGET_HASH = 4
 TARGET_RESUME = 5
 
-OP_END, OP_WRITE, OP_WRITE_ERROR, OP_READ, OP_WAIT, OP_BARRIER = 0, 1, 2, 3, 4, 5
+OP_END, OP_WRITE, OP_WRITE_ERROR, OP_READ, OP_WAIT, OP_BARRIER, OP_TALLY = 0, 1, 2, 3, 4, 5, 6
 
 # Checks are modelled with three result latencies after the checked record's
 # last beat. The longest is twice the GHASH finish and eight AES-256 blocks, the
@@ -290,6 +290,17 @@ class Command:
     write: bool
     data: tuple
     line: int
+    wait: int = 0
+
+
+@dataclass
+class Tally:
+    barrier: int
+    kind: int
+    flow: int
+    value: int
+    line: int
+    wait: int = 0
 
 
 @dataclass
@@ -301,11 +312,12 @@ class Read:
 
 
 def parse_program(words, beat_count):
-    """Replay the register writes. Returns the commands, reads and waits."""
+    """Replay the register writes. Returns the commands, reads, waits and event tallies."""
     data = [0, 0, 0, 0]
     resume = [0, 0, 0]
     commands = []
     reads = []
+    tallies = []
     waits = Counter()
     released = 0
     ended = False
@@ -331,13 +343,15 @@ def parse_program(words, beat_count):
                 target = (value >> 8) & 7
                 write = bool((value >> 16) & 1)
                 payload = tuple(resume) if target == TARGET_RESUME else tuple(data)
-                commands.append(Command(released, op, flow, target, write, payload, line))
+                commands.append(Command(released, op, flow, target, write, payload, line, waits[released]))
             elif address not in REGISTERS and op == OP_WRITE:
                 raise CaseError(f"program line {line}: write to unlisted address {address:#x}")
         elif op == OP_READ:
             reads.append(Read(released, address, value, line))
         elif op == OP_WAIT:
             waits[released] += value
+        elif op == OP_TALLY:
+            tallies.append(Tally(released, address & 0xF, address >> 8, value, line, waits[released]))
         elif op == OP_BARRIER:
             if value < released or value > beat_count:
                 raise CaseError(f"program line {line}: barrier {value} out of order")
@@ -346,7 +360,7 @@ def parse_program(words, beat_count):
             raise CaseError(f"program line {line}: unknown op {op}")
     if not ended:
         raise CaseError("program has no op 0")
-    return commands, reads, waits
+    return commands, reads, waits, tallies
 
 
 # model state
@@ -404,6 +418,7 @@ class Episode:
     search_loss: int = None
     known: tuple = None
     matched_anchor: int = None
+    rewritten: int = None
 
 
 class FlowState:
@@ -472,6 +487,7 @@ class Simulation:
         self.events_low = case.events_low
         self.context_reads = {}
         self.outcomes = {}
+        self.tallies = {}
         self.timeouts = 0
 
     def flow_state(self, flow):
@@ -542,6 +558,9 @@ class Simulation:
         flow.tls13 = bool((value >> 98) & 1)
         flow.slots = []
         flow.matched = None
+        if flow.episode is not None:
+            flow.episode.rewritten = self.next_index
+            flow.episode = None
         if state == OFF:
             flow.state = OFF
             return
@@ -799,13 +818,20 @@ class Simulation:
         flow.episode.matched_anchor = slot.anchor
         self.enter_track(flow, slot.next_pos, following, slot.lengths[-1], "check")
 
+    def step(self, step):
+        if isinstance(step, Tally):
+            self.tallies[step.line] = sum(count for (kind, flow, _), count in self.events.items()
+                                          if kind == step.kind and flow == step.flow)
+        else:
+            self.outcomes[step.line] = self.apply_command(step)
+
     def run(self):
-        commands = list(self.case.commands)
+        commands = sorted(self.case.commands + self.case.tallies, key=lambda step: step.line)
         for beat in self.case.beats:
+            self.next_index = beat.index
             while commands and commands[0].barrier <= beat.index:
                 self.advance_checker(beat.time)
-                command = commands.pop(0)
-                self.outcomes[command.line] = self.apply_command(command)
+                self.step(commands.pop(0))
             self.advance_checker(beat.time)
             flow = self.flow_state(beat.flow)
             output = Output(off=flow.state == OFF)
@@ -826,8 +852,9 @@ class Simulation:
                 if beat.end >= check.position + check.total:
                     check.result_time = beat.time + self.latency
             self.outputs.append(output)
+        self.next_index = len(self.case.beats)
         for command in commands:
-            self.outcomes[command.line] = self.apply_command(command)
+            self.step(command)
         self.drain_events()
 
 
@@ -840,7 +867,7 @@ class Case:
         self.events_low = name == "events"
         self.backpressure = name == "shorts"
         self.beats = [unpack_beat(i, w) for i, w in enumerate(beat_words)]
-        self.commands, self.reads, self.waits = parse_program(program_words, len(self.beats))
+        self.commands, self.reads, self.waits, self.tallies = parse_program(program_words, len(self.beats))
         self.barriers = sorted({w & MASK32 for w in program_words if w >> 48 == OP_BARRIER})
         self.notes = []
         self.checks = []
@@ -1329,8 +1356,13 @@ class RecoveryBound:
             raise CaseError(f"flow {regime.flow}: stream ends before the recovery bound of beat {episode.losses[0]}")
         return starts[resume + 1]
 
-    def exhausted_surely(self, episode, anchor):
-        """The chain at `anchor` uses up its checks in every run."""
+    def step_time(self, step):
+        """Count of a program step: the last beat it waits for and the waits before it."""
+        before = self.case.beats[step.barrier - 1].time if step.barrier else 0
+        return before + step.wait
+
+    def exhausted_surely(self, episode, anchor, deadline=None):
+        """The chain at `anchor` uses up its checks in every run, by count `deadline` if one is given."""
         regime = self.regimes[episode.search_loss]
         chain = next((c for c in regime.chains if c.anchor == anchor), None)
         if chain is None:
@@ -1339,7 +1371,32 @@ class RecoveryBound:
             checked = self.last_check(regime, chain, True)
         except CaseError:
             return False
-        return checked.end is not None
+        if checked.end is None:
+            return False
+        return deadline is None or self.case.beats[checked.end].time + self.latency <= deadline
+
+    def exhaustions_possible(self, flow, before):
+        """Chains of a flow that may have used up their checks on records complete before a beat.
+
+        A chain's checks are of distinct records, and the next can start only
+        after the record of the one before has passed.
+        """
+        found = 0
+        for regime in self.regimes.values():
+            if regime.flow != flow:
+                continue
+            for chain in regime.chains:
+                done = 0
+                after = -1
+                for opportunity in self.opportunities(regime, chain):
+                    if opportunity.end is None or opportunity.end >= before:
+                        break
+                    if opportunity.index > after:
+                        done += 1
+                        after = opportunity.end
+                if done >= self.params["MAX_CHECKS"]:
+                    found += 1
+        return found
 
     def exhaustible(self, deciding):
         """Chains, by flow and anchor, that may use up their checks, with how often.
@@ -1377,6 +1434,9 @@ def check_reads(case, runs):
         expected = None
         if read.address == REG_ID:
             expected = ID_VALUE
+        elif read.address == REG_CMD_STATUS:
+            last = [c for c in case.commands if c.line < read.line]
+            expected = 2 if last and last[-1].op == OP_WRITE_ERROR else 0
         elif read.address in REG_DATA:
             source = [c for c in case.commands if c.line < read.line and c.target == TARGET_CONTEXT]
             if source and not source[-1].write:
@@ -1468,10 +1528,14 @@ def evaluate(case, framing):
             if len(resume_beats) != 1:
                 errors.append(f"flow {flow}: firmware resume differs between runs")
             anchors = set.intersection(*(set(e.exhausted) for e in per_run))
-            certain |= {(2, flow, a & MASK32) for a in anchors if bound.exhausted_surely(episode, a)}
+            later = [bound.step_time(c) for c in case.commands if c.flow == flow and c.barrier > first]
+            deadline = min(later) if later else None
+            certain |= {(2, flow, a & MASK32) for a in anchors if bound.exhausted_surely(episode, a, deadline)}
             if not any(key[1] == flow for key in certain):
                 errors.append(f"flow {flow}: loss at beat {first} may end without an exhaustion event")
             ending = resume_beats.pop()
+            if ending is None:
+                ending = episode.rewritten
             windows.append((flow, first, len(case.beats) if ending is None else ending - 1, DARK, episode))
             limit = MASK32
         else:
@@ -1479,6 +1543,21 @@ def evaluate(case, framing):
             continue
         for loss in episode.losses:
             deadlines.append((flow, loss, limit))
+
+    # resume commands that answer OKAY find their chain held in every order, and the event
+    # tallies of the program hold in every order
+    for command in case.commands:
+        if command.target == TARGET_RESUME and command.write and command.op == OP_WRITE:
+            if (2, command.flow, command.data[0]) not in certain:
+                errors.append(f"program line {command.line}: the chain may not be held by the resume command")
+    for tally in case.tallies:
+        counts = {run.tallies.get(tally.line) for run in runs}
+        if counts != {tally.value}:
+            errors.append(f"program line {tally.line}: the model counts {sorted(counts)} events, "
+                          f"the program expects {tally.value}")
+        elif tally.kind != 2 or tally.value or bound.exhaustions_possible(tally.flow, tally.barrier):
+            errors.append(f"program line {tally.line}: only a count of no exhaustion event is modelled, "
+                          f"where no chain of the flow can have used up its checks")
 
     # a flow must not resume before a loss that the runs put in the same search, nor lose data
     # again before the latest resume of its previous loss

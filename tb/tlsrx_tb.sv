@@ -1078,6 +1078,17 @@ module tlsrx_tb;
           traffic_limit = int'(data);
           while (egress_beats < traffic_limit && !finished) next_drive();
         end
+        4'd6: begin
+          int seen;
+          seen = 0;
+          for (int e = 0; e < event_count; e++) begin
+            if (event_type[e] == address[3:0] && event_flow[e] == address[15:8]) seen++;
+          end
+          if (seen != int'(data)) begin
+            fail($sformatf("program line %0d: %0d events of type %0d flow %0d so far, expected %0d", line, seen,
+                           address[3:0], address[15:8], data));
+          end
+        end
         default: fail($sformatf("program line %0d has unknown op %0d", line, op));
       endcase
     end

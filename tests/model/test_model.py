@@ -169,7 +169,7 @@ def service_order_errors(folder):
 
 
 def test_deadlines_hold_for_any_service_order():
-    for name in ("recovery13", "recovery12", "timeout"):
+    for name in ("recovery13", "recovery12", "timeout", "protocol"):
         errors = service_order_errors(os.path.join(CASES, name))
         assert not errors, errors[:3]
 
@@ -233,6 +233,14 @@ def test_rejects_missing_loss_flag():
         return edit_word(words, index, lambda v: v & ~(1 << 174), model.WIDTH_BEAT)
     errors = damaged_copy("shorts", "beats.mem", change)
     assert any("without in_loss" in error for error in errors), errors
+
+
+def test_rejects_early_tally():
+    def change(words):
+        index = next(i for i, w in enumerate(words) if int(w, 16) >> 48 == model.OP_TALLY)
+        return edit_word(words, index, lambda v: v + 1, model.WIDTH_PROGRAM)
+    errors = damaged_copy("protocol", "program.mem", change)
+    assert any("events" in error for error in errors), errors
 
 
 def test_rejects_short_line():
