@@ -41,19 +41,19 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # only new and resized cells move
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # wires to redo: the nets of changed or moved cells, and those named by the router's last violations
