@@ -73,6 +73,7 @@ foreach column $columns {
     set y [expr {$y - $height}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
+    set y [expr {$y - $stack_gap}]
   }
   set x [expr {$x + $width}]
   if {$column_index % 2 == 0} {

@@ -37,6 +37,9 @@ set wall_groups {
   hash      fakeram_256x128 {key_store\W.*hash}  1 1
 }
 set channel_width 15.0
+# stacked macros stand one row apart: the lower macro's first read pin lies 0.048 um above its edge,
+# too close to the M4 obstruction of the macro beneath
+set stack_gap 0.27
 set macro_halo 1.0
 set channel_mouth_depth 10.0
 
