@@ -686,16 +686,48 @@ def case_timeout():
     return plans, schedule, program, None, lambda case: all(run.timeouts for run in case.runs)
 
 
-def freed_slot_plan(flow, rng, zero_hash):
+def holding_plants(plan, first, offsets, holder_length, following):
+    """Imitation headers at body offsets of the record that starts at `first`.
+
+    Each predicts a position inside one of the following records, far enough
+    on to hold its slot while the chains after it are found.
+    """
+    starts = [first + 5 + holder_length]
+    for length in following:
+        starts.append(starts[-1] + 5 + length)
+    plants = []
+    for number, offset in enumerate(offsets):
+        target = starts[6 + 2 * number] + 10
+        plants.append((offset, plan.imitation(target - (first + 5 + offset) - 5)))
+    return plants
+
+
+def freed_slot_plan(flow, rng, zero_hash, singles, following):
     """A loss into a record whose ciphertext holds three imitation 64-byte records.
 
     The imitation chain is checked at its third header and freed when its
-    next position passes, 40 bytes before the true header that follows.
+    next position passes, 40 bytes before the true header that follows. The
+    imitation headers before it hold the lower slots, so the chain and then
+    the true chain take slot `singles`.
     """
     plan = FlowPlan(flow, True, 16, rng, rng.getrandbits(32), rng.getrandbits(40), zero_hash=zero_hash)
     plan.add_many([145] * 6)
-    holder = plan.add(432, plants=[(200 + 64 * i, plan.imitation(59)) for i in range(3)])
+    plants = holding_plants(plan, plan.end, [120 + 20 * n for n in range(singles)], 432, following)
+    holder = plan.add(432, plants=plants + [(200 + 64 * i, plan.imitation(59)) for i in range(3)])
     plan.hole(plan.records[-2].position + 60, holder.position + 105)
+    plan.add_many(following)
+    return plan
+
+
+def held_plan(flow, tls13, key_bytes, rng):
+    """A flow 1,000 records off its base sequence whose true chain takes slot 3 after a loss."""
+    plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
+    plan.add_many([rng.randint(180, 220) for _ in range(8)])
+    holder = rng.randint(180, 220)
+    following = [rng.randint(180, 220) for _ in range(61)]
+    plan.add(holder, plants=holding_plants(plan, plan.end, (40, 60, 80), holder, following))
+    plan.add_many(following)
+    plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
     return plan
 
 
@@ -713,28 +745,28 @@ def case_protocol():
     rng = random.Random(707)
 
     # an imitation chain under check whose slot is freed, with the hash subkey right and zero
-    freed = freed_slot_plan(60, rng, False)
-    freed.add_many([rng.randint(90, 130) for _ in range(40)])
-    zero = freed_slot_plan(61, rng, True)
-    hole_end = zero.holes[0][1]
-    while len(zero.records) < 7 + 30:
-        # each header starts in lanes 0 to 11, so its fifth byte shares a beat with the
-        # record before and a chain is checked at every other header at most
-        choices = [n for n in range(100, 131) if (zero.end + 5 + n - hole_end) % 16 <= 11]
-        zero.add(rng.choice(choices))
+    freed = freed_slot_plan(60, rng, False, 0, [rng.randint(90, 130) for _ in range(40)])
+    others = [freed_slot_plan(66 + n, rng, False, 1 + 2 * n, [rng.randint(90, 130) for _ in range(50)])
+              for n in range(2)]
+
+    # each header after the hole starts in lanes 1 to 11, so its fifth byte shares a beat with
+    # the record before and a chain is checked at every other header at most
+    following = []
+    position = 437 - 105
+    while len(following) < 30:
+        choices = [n for n in range(100, 131) if 1 <= (position + 5 + n) % 16 <= 11]
+        following.append(rng.choice(choices))
+        position += 5 + following[-1]
+    zero = freed_slot_plan(61, rng, True, 2, following)
     true_anchor = 7
     tally_record = true_anchor + 8
     zero.cut(zero.records[tally_record].position)
 
     # held chains: one rewritten by firmware before a resume command, one resumed by command
-    rewritten = FlowPlan(62, True, 32, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
-    rewritten.add_many([rng.randint(180, 220) for _ in range(70)])
-    rewritten.hole(rewritten.records[5].position + 50, rewritten.records[8].position + 20)
+    rewritten = held_plan(62, True, 32, rng)
     rewrite_at = 40
     rewritten.cut(rewritten.records[rewrite_at].position)
-    resumed = FlowPlan(63, False, 16, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
-    resumed.add_many([rng.randint(180, 220) for _ in range(70)])
-    resumed.hole(resumed.records[5].position + 50, resumed.records[8].position + 20)
+    resumed = held_plan(63, False, 16, rng)
     pause = resumed.records[40].position + 60
     resumed.cut(pause)
 
@@ -751,32 +783,41 @@ def case_protocol():
     first.hole(first.records[50].position + 7, first.records[53].position + 11)
     second.hole(second.records[60].position + 9, second.records[60].position + 30)
 
-    for plan in (freed, rewritten, resumed):
+    # a tracked flow that runs between the zero-subkey flow's segments, so that its results
+    # find it out of the pipeline
+    between = FlowPlan(68, False, 16, rng, rng.getrandbits(32), rng.getrandbits(40))
+    between.add_many([rng.randint(100, 300) for _ in range(40)])
+
+    for plan in [freed, rewritten, resumed, between] + others:
         plan.build_segments(lambda: rng.randint(64, 300))
     zero.build_segments(lambda: 16 * rng.randint(4, 12))
     for plan in (first, second):
         plan.build_segments(lambda: rng.randint(3, 16))
-    plans = [freed, zero, rewritten, resumed, first, second]
+    plans = [freed, zero, rewritten, resumed, first, second, between] + others
     schedule = Schedule(plans)
     program = Program()
     program.opening(plans)
 
     # tracked traffic up to every hole but the one-beat flows'
-    schedule.run([60, 61, 62, 63], until={60: freed.holes[0][0], 61: zero.holes[0][0],
-                                          62: rewritten.holes[0][0], 63: resumed.holes[0][0]})
+    schedule.run([60, 61, 62, 63, 66, 67], until={60: freed.holes[0][0], 61: zero.holes[0][0],
+                                                  62: rewritten.holes[0][0], 63: resumed.holes[0][0],
+                                                  66: others[0].holes[0][0], 67: others[1].holes[0][0]})
     schedule.run([60], beat_gap=20)
+    schedule.run([66, 67], beat_gap=20)
 
     # the true chain of the zero-subkey flow takes the freed slot at full rate, then the records
     # come slowly enough for each check to end within the next record
     paced = zero.records[true_anchor + 1].position
     tally_at = zero.records[tally_record].position
     while schedule.next_segment(zero) is not None and schedule.next_segment(zero).start < tally_at:
-        gap = 0 if schedule.next_segment(zero).start < paced else 200
+        gap = 0 if schedule.next_segment(zero).start < paced else 120
         schedule.emit(zero, gap, gap)
+        if gap:
+            schedule.emit(between, gap, gap)
     program.barrier(schedule.count())
     program.wait(3000)
     program.tally(61, 2, 0)
-    schedule.run([61], gap=200, beat_gap=200)
+    schedule.run([61, 68], gap=120, beat_gap=120)
 
     # both held flows use up their checks, then firmware acts on their anchors
     schedule.run([62, 63], until={62: rewritten.records[rewrite_at].position, 63: pause}, beat_gap=40)

@@ -1456,7 +1456,7 @@ module tlsrx_tb;
   endtask
 
   // streams of tracked records made by the bench
-  localparam int STREAMS = 4;
+  localparam int STREAMS = 6;
   localparam int STREAM_BYTES = 16384;
   localparam int STREAM_RECORDS = 1024;
   localparam int MODE_OFF = 0;
@@ -1660,10 +1660,16 @@ module tlsrx_tb;
     axi_write(16'h0040, value, RESP_SLVERR);
     axi_read(16'h0002, data, RESP_SLVERR);
     axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, 3'd6, 8'd3}, RESP_SLVERR);
+    axi_read_check(REG_CMD, {15'd0, 1'b1, 5'd0, 3'd6, 8'd3});
     axi_read(REG_CMD_STATUS, command_status);
     if (command_status[1:0] !== 2'b10) fail($sformatf("CMD_STATUS %h after a command to an unknown target", command_status));
-    axi_write(REG_RESUME_POS, $urandom);
-    axi_write(REG_RESUME_SEQ_LO, $urandom);
+
+    // resume registers read back as written
+    for (int i = 0; i < 3; i++) begin
+      value = $urandom;
+      axi_write(REG_RESUME_POS + 16'(4 * i), value);
+      axi_read_check(REG_RESUME_POS + 16'(4 * i), value);
+    end
     axi_write(REG_RESUME_SEQ_HI, 32'd0);
     axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_RESUME, 8'd3}, RESP_SLVERR);
     command(8'd3, TARGET_CONTEXT, 1'b1, 128'd0);
@@ -1710,6 +1716,8 @@ module tlsrx_tb;
     int loss_index;
     int mark;
     int split_end;
+    int single_first;
+    int single_end;
     logic [31:0] status;
     cycle_limit = 120000;
     beat_count = 0;
@@ -1783,6 +1791,25 @@ module tlsrx_tb;
       emit_range(3, other, other + 6000);
     end
 
+    // one-beat runs of two tracked flows, each a run that reads the memory at S0 and writes
+    // the flow before it back
+    build_stream(4, 8'd21, 1'b1, 320, 17, 60);
+    build_stream(5, 8'd23, 1'b0, 320, 24, 60);
+    stream_mode[4] = MODE_TRACK;
+    stream_mode[5] = MODE_TRACK;
+    single_first = beat_count;
+    begin
+      int position [2];
+      position = '{0, 0};
+      for (int k = 0; k < 2000 && position[k % 2] < record_start[4 + k % 2][300]; k++) begin
+        int length;
+        length = $urandom_range(6, 16);
+        void'(emit_segment(4 + k % 2, position[k % 2], position[k % 2] + length, 1'b0));
+        position[k % 2] += length;
+      end
+    end
+    single_end = beat_count;
+
     // firmware write to the live flow, read back live, then OFF
     release_beats(fw_first);
     command(8'd3, TARGET_CONTEXT, 1'b1, track_word(0, 12));
@@ -1800,8 +1827,31 @@ module tlsrx_tb;
     command(8'd9, TARGET_CONTEXT, 1'b1, track_word(2, 0));
     release_beats(split_end);
 
-    // DR-02 and DR-01 in traffic: a command cut off, accesses after a clk_core reset and after both
+    // A fetched request loses its write-back cycle to a read at S0 and is fetched again; each
+    // context word of an idle flow must still be written and read back whole.
     full_rate_window = 1'b0;
+    command(8'd21, TARGET_CONTEXT, 1'b1, track_word(4, 0));
+    command(8'd23, TARGET_CONTEXT, 1'b1, track_word(5, 0));
+    traffic_limit = single_end;
+    while (driver_index < single_first && !finished) next_drive();
+    for (int i = 0; i < 16; i++) begin
+      logic [127:0] word;
+      logic [127:0] back;
+      word = '0;
+      word[31:0] = $urandom;
+      word[95:32] = {$urandom, $urandom};
+      word[97:96] = STATE_TRACK;
+      word[98] = $urandom_range(0, 1);
+      word[111:104] = $urandom;
+      word[126:112] = 15'($urandom_range(22, 16645));
+      command(8'd13, TARGET_CONTEXT, 1'b1, word);
+      read_word(8'd13, TARGET_CONTEXT, back);
+      if (back !== word) fail($sformatf("idle flow's context reads %h, written %h during one-beat runs", back, word));
+    end
+    if (driver_index >= single_end) note("the one-beat runs ended before the last context read");
+    command(8'd13, TARGET_CONTEXT, 1'b1, 128'd0);
+
+    // DR-02 and DR-01 in traffic: a command cut off, accesses after a clk_core reset and after both
     traffic_limit = beat_count;
     wait_cycles(200);
     command_cut_off(TARGET_KEY_LOW, 0);
