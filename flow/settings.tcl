@@ -37,9 +37,10 @@ set wall_groups {
   hash      fakeram_256x128 {key_store\W.*hash}  1 1
 }
 set channel_width 15.0
-# stacked macros stand one row apart: the lower macro's first read pin lies 0.048 um above its edge,
-# too close to the M4 obstruction of the macro beneath
-set stack_gap 0.27
+# stacked macros stand six M4 tracks apart: the lower macro's first read pin lies 0.048 um above its
+# edge, too close to the M4 obstruction of the macro beneath, and a gap off the 0.048 um grid takes
+# every pin off its track
+set stack_gap 0.288
 set macro_halo 1.0
 set channel_mouth_depth 10.0
 
