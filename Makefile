@@ -165,3 +165,13 @@ signoff-run: all
 
 signoff-slvt: all
 	tclsh scripts/cell_report.tcl $(LAYOUT_FINAL_DEF) $(SLVT_LIMIT)
+
+# four-state reset check on the RTL and both netlists, and scan shift through every chain of the final layout
+.PHONY: signoff-reset signoff-scan
+signoff: signoff-reset signoff-scan
+
+signoff-reset: all
+	bash scripts/check_reset_x.sh --synth $(SYNTH_NETLIST) --final $(BACKEND_DIR)/final.v
+
+signoff-scan: all
+	bash scripts/check_scan_flush.sh $(LAYOUT_FINAL_DEF)
