@@ -174,4 +174,4 @@ signoff-reset: all
 	bash scripts/check_reset_x.sh --synth $(SYNTH_NETLIST) --final $(BACKEND_DIR)/final.v
 
 signoff-scan: all
-	bash scripts/check_scan_flush.sh $(LAYOUT_FINAL_DEF)
+	bash scripts/check_scan_flush.sh $(BACKEND_DIR)/final.v
