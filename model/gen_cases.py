@@ -768,7 +768,7 @@ def case_protocol():
     rewritten.cut(rewritten.records[rewrite_at].position)
     resumed = held_plan(63, False, 16, rng)
     pause = resumed.records[40].position + 60
-    resumed.cut(pause)
+    resumed.cut(pause - 100, pause)
 
     # one-beat runs of two tracked flows, A, B, A and with one and two more B runs between, with
     # headers split across two runs of a flow, a loss past N in A and one inside a record in B
@@ -820,7 +820,9 @@ def case_protocol():
     schedule.run([61, 68], gap=120, beat_gap=120)
 
     # both held flows use up their checks, then firmware acts on their anchors
-    schedule.run([62, 63], until={62: rewritten.records[rewrite_at].position, 63: pause}, beat_gap=40)
+    # flow 63 sends last, so that its resume command meets it in the live registers
+    schedule.run([62, 63], until={62: rewritten.records[rewrite_at].position, 63: pause - 100}, beat_gap=40)
+    schedule.run([63], until={63: pause}, beat_gap=40)
     rewrite_barrier = schedule.count()
     program.barrier(rewrite_barrier)
     program.wait(2000)
