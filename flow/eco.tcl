@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# repair
-set setup_margin 0
+# repair, with 15 ps of setup margin: after the first ECO the router's extraction read -12 ps where
+# sign-off read -3 ps on the same path, so a margin of zero left the slot loop short at sign-off
+set setup_margin 15
 set hold_margin 5
 remove_fillers
 global_route -start_incremental
