@@ -1,0 +1,56 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner in ``func``
+(setup) and at the fast corner (hold); the placed rows use ideal clocks, the
+routed rows extracted wires. Area is the core's utilization by cells, taps and
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01 first synthesis
+     - 6e769b4
+     - synthesis, 8 and 4 slots
+     - -876 ps (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 69,332 / 58,744 instances
+   * - 02 placement, 8 slots
+     - 7f59c2c
+     - detailed placement
+     - -291.5 ps
+     - -236,706 ps
+     - 
+     - 15 tracks (trial)
+     - 
+     - 45.87%
+   * - 03 placement, 4 slots
+     - 4066717
+     - detailed placement
+     - +6.3 ps
+     - 0
+     - 
+     - 
+     - 
+     - 45.66%
+   * - 04 first routed pass
+     - 3483dde
+     - ECO on the routed database
+     - +0.1 ps
+     - 0
+     - +7.1 ps
+     - none
+     - 1
+     - 46.25%
