@@ -348,6 +348,6 @@ The RTL is frozen at commit 08187c3, after the first whole sign-off run found
 no fault in it that needs an RTL change other than the slot loop's last
 picoseconds (see the runs). From there on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and the outline is
-derived from the routed area of that run: 9,714 um2 of cells with taps,
-11,236 um2 of macros, a core of 271.3 x 168.5 um and a die of 281.3 x 175.8 um
+derived from the routed area of that run: 9,883 um2 of cells with taps
+(9,714 without), 11,236 um2 of macros, a core of 271.3 x 168.5 um and a die of 281.3 x 175.8 um
 at 1.6:1, for 46.2% utilization.
