@@ -39,7 +39,7 @@ First review
      - High
      - The front end is the only writer of the context memory and applies
        results and firmware writes to the live registers of a flow in flight
-     - ``recovery13`` (single-flow loss), pipeline model
+     - ``recovery13`` (single-flow loss), ``protocol``, pipeline model
    * - DR-04
      - A header split across a segment end loses its length's high byte in
        ``TRACK``, and every later boundary of the flow is wrong
@@ -87,18 +87,20 @@ First review
      - Medium
      - Karatsuba multiplier over two stages, two accumulators on alternate
        blocks multiplying by *H*\ :sup:`2`
-     - First synthesis count by unit; placed timing at SS
+     - First synthesis count by unit (run 01: 20,000 cells); routed timing of
+       the multiplier at SS met (run 05)
    * - DR-11
      - A core sized from the synthesized area ends above 48% utilization
      - Medium
      - Utilization is defined on the final layout; the frozen outline comes
        from the first routed area
-     - Own utilization check on the routed layout (open until routing)
+     - Own utilization check on the routed layout: 46.2% (run 05)
    * - DR-12
      - Ten columns with a 10-um channel each do not fit the core width
      - Medium
      - Mirrored pairs share one 15-um channel: 242 um of wall
-     - Floorplan run: legal macros, global route at the channel mouths
+     - Floorplan check; routed without overflow or markers (runs 04, 05).
+       With 4 slots the wall has 8 columns and 4 channels
 
 Second review
 -------------
