@@ -194,3 +194,181 @@ both failed in both simulators::
    FAIL aes                  simulator FAIL    0.1 s, verilator FAIL   27.3 s
    FAIL config/event_queue   simulator FAIL    0.1 s, verilator FAIL   14.9 s
    0 passed, 2 failed
+
+Top-level testbench
+-------------------
+
+The top-level testbench (``tb/tlsrx_tb.sv``) runs the ten runs that
+``design.json`` lists. Eight read a case folder that ``model/gen_cases.py``
+generates with the reference model, and ``resets`` and ``review`` make their
+own traffic. The case files and the rules by which the testbench judges them
+are described in the document Test cases.
+
+.. list-table:: Runs in Verilator, as sign-off ran them
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Time
+   * - ``workload``
+     - 64 flows, 64-byte segments, no loss
+     - 0.5 s
+   * - ``recovery13``, ``recovery12``
+     - Loss recovery of TLS 1.3 and TLS 1.2 flows
+     - 1.2 s, 1.5 s
+   * - ``nomatch``, ``timeout``, ``events``, ``shorts``
+     - Exhaustion, check time-out, event queue, short segments
+     - 0.2 s, 0.4 s, 0.1 s, 0.2 s
+   * - ``resets``, ``review``
+     - Resets in traffic, design review cases, register rules
+     - 0.1 s, 0.2 s
+   * - ``protocol``
+     - Counterexamples of the protocol models
+     - 1.9 s
+
+The ten runs took 6.4 s together, against a budget of 40 s.
+
+Recovery deadlines
+~~~~~~~~~~~~~~~~~~
+
+``recovery13`` failed with flow 9 resuming at beat 8540 against a deadline of
+beat 8453. The RTL was traced through the checker's start, refusal and result
+signals. Flow 9's true chain was refused eleven times, by checks of flows 10,
+7, 8 and 7 that each started at a header of a confirmed chain while the
+checker was idle, and its first check matched and resumed it at the first
+chain header after the result. No rule of the interface was broken. AES-128
+checks ended 442 cycles and AES-256 checks 570 cycles after the record.
+
+The deadline was at fault. It was the latest resume of six model runs, each
+with one result latency for every check, and a mix of latencies changes which
+chain the checker serves next. A model run with 440 cycles for AES-128 checks
+and 570 for AES-256 resumed flow 9 at beat 8540, as the RTL did. The model now
+bounds each resume over every order of service, by the argument in Test cases
+(Deadlines): a true chain is refused only while another chain's check runs,
+each check ends at most 1,200 cycles after its record, and each chain is
+checked no more often than its windows allow. Exhaustion events of chains that
+may or may not use up their checks got a range from 0, and the recovery cases
+got more records after their losses so that every bound falls inside them.
+
+.. list-table:: Flow 9 of ``recovery13``
+   :header-rows: 1
+
+   * - Case
+     - Loss
+     - Resume in the RTL
+     - Deadline
+   * - Before
+     - Beat 8144
+     - Beat 8540
+     - Beat 8453 (fail)
+   * - After
+     - Beat 8418
+     - Beat 8623
+     - Beat 10127
+
+The model's self-test now also runs every recovery case with one latency per
+key size and with random latencies for each check, and holds them to the
+committed deadlines and event ranges. On the former ``recovery13`` and
+``recovery12`` it reported flow 9 at beat 8540 and four more late resumes.
+
+Protocol counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``protocol`` carries the three counterexamples of the protocol models. An
+imitation chain under check loses its slot to the true chain in each of the
+four slots, and the results are dropped: three flows resume on the true chain,
+and with a zero hash subkey an event tally finds no exhaustion event after
+three checks of the true chain. Two chains are held. After a context write a
+resume command with the held anchor answers SLVERR, sets the error bit of
+``CMD_STATUS`` and leaves the written context, and a resume command to the
+other flow, still searching, answers OKAY and resumes it. Two tracked flows
+then send one-beat runs in the orders A, B; A, B, B and A, B, B, B with headers
+split across two runs of a flow.
+
+The run was seen to fail on three copies of the RTL, each with one rule
+removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule removed
+     - Reported
+   * - A freed slot ends ``check_alive`` (candidate tracker)
+     - Flow 60 not resumed, an exhaustion event with its true anchor
+   * - Slots cleared by a context write and resume commands only in
+       ``SEARCH`` (both guards, tracker and front end)
+     - The resume command answered OKAY, ``CMD_STATUS`` 0, out_resume on
+       flow 62
+   * - S2 takes a run's first state from the tracker's view
+     - Flow 64's split headers: wrong ``out_split`` and sequence
+
+``shorts`` passed on the third copy.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tlsrx.toml`` was run with ``--only lock,design,bench``,
+``--only coverage`` and ``--only mutants``, each into its own folder, on two
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Final run
+     - Time (final)
+   * - ``lock``, ``design``, ``bench``
+     - Bench fail (``recovery13``)
+     - Pass, 10 runs
+     - 2 min 2 s
+   * - Coverage, lines
+     - 99.70 % (1,312 of 1,316)
+     - 100 % (1,316 of 1,316)
+     - 2 min 6 s
+   * - Coverage, branches
+     - 99.02 % (605 of 611)
+     - 99.84 % (610 of 611)
+     -
+   * - Mutants, all (bar 26 of 30)
+     - 26 of 30
+     - 27 of 30
+     - 13 min 42 s
+   * - Mutants, control (bar 14 of 20)
+     - 14 of 20
+     - 17 of 20
+     -
+
+The branch that stays uncovered is the wait of ``PHASE_FOLD`` in the tag
+checker for a busy multiplier stage. ``PHASE_FOLD`` follows ``PHASE_LOAD_H``,
+which follows ``PHASE_WAIT`` only with the stage idle, and neither launches a
+multiply, so the stage is always idle there. It is not excluded, because an
+exclusion by its text would also remove the covered waits of the other
+phases.
+
+Six mutants survive the final run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``slot_here`` of one slot ignores validity and state
+     - A free slot's stale prediction must land in the beat of a true
+       candidate. The first protocol case caught it by such a coincidence
+   * - ``boundary_started`` bit 10 of ``boundary`` inverted
+     - Acts only when *N* lies 1,024 to 1,027 bytes ahead of a beat, and no
+       run was found in which the wrong pending bit reaches an output
+   * - A resume command on the live path does not count as a rewrite
+     - Only cancels a check of the resumed flow earlier. The result of that
+       check is dropped in ``TRACK`` either way
+   * - A fetch does not wait for the flow's first beat at S1
+     - The pipeline model found this wait never needed (Protocol models,
+       Decisions)
+   * - The write-back buffer does not shift on a drain
+     - Needs two buffer entries and a drain while the second one is the
+       only copy of its flow. ``protocol`` and ``shorts`` reach two entries
+       without it
+   * - ``source`` of one slot and lane inverted
+     - Not found: the slot and lane of the cell are not named in the report,
+       and runs that use every slot pass
