@@ -269,7 +269,7 @@ got more records after their losses so that every bound falls inside them.
 The model's self-test now also runs every recovery case with one latency per
 key size and with random latencies for each check, and holds them to the
 committed deadlines and event ranges. On the former ``recovery13`` and
-``recovery12`` it reported eight late resumes in four flows, flow 9 at beat
+``recovery12`` it reported six late resumes in four flows, flow 9 at beat
 8540 among them.
 
 Protocol counterexamples
