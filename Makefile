@@ -119,7 +119,7 @@ endef
 print-tests:
 	@echo $(TESTS)
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-bench:
 	$(call verdict,bench,signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
 

@@ -13,19 +13,22 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - Made by
+     - File under ``build/backend``
    * - GDS
-     - ``make gds``
+     - ``tlsrx.gds``
    * - LEF abstract
-     - ``make views``
-   * - Liberty timing model, one per corner (SS, TT, FF)
-     - ``make views``
-   * - Final netlist, SPEF per corner
-     - ``make views``
-   * - SDC by mode (``func``, ``shift``)
-     - ``constraints/``
+     - ``tlsrx.lef``
+   * - Liberty timing model, one per corner
+     - ``tlsrx_slow.lib``, ``tlsrx_typical.lib``, ``tlsrx_fast.lib``
+   * - Final netlist, SPEF
+     - ``final.v``, ``tlsrx.spef``
+   * - SDC by mode, as timed
+     - ``tlsrx_func.sdc``, ``tlsrx_shift.sdc`` (sources in ``constraints/``)
    * - Seven-layer kit set-up script
-     - ``kit/``
+     - ``kit/setup.tcl``
+
+``make backend`` (or ``make``) builds them all. ASAP7's extraction rules have
+one model, so one SPEF serves every corner.
 
 Each Liberty model is written in a session with one corner loaded, from the
 constraints without their ``set_driving_cell`` lines, so that the fast model
@@ -70,5 +73,7 @@ Test
 Scan has 16 chains, ``scan_in[i]`` to ``scan_out[i]`` on the south edge,
 shifted at 10 ns with ``test_mode`` and ``scan_en`` high. ``test_mode`` opens
 the ``clk_cfg`` divider's gate, so both clock domains shift on ``clk_core``.
-The chains invert, because the kit's scan flip-flop has only an inverted
-output. The chip's pattern generator must use the block's netlist.
+The kit's scan flip-flop has only an inverted output, so a chain of 620
+flip-flops (chains 0 to 7) passes its data unchanged and a chain of 619
+(chains 8 to 15) inverts it. The chip's pattern generator must use the block's
+netlist.
