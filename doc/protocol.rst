@@ -163,7 +163,9 @@ Counterexamples
        flow has just left S3.
 
 The model of the schedule in Unit boundaries found no counterexample. Each
-rule above is in force there and in the RTL.
+rule above is in force there and in the RTL. The top-level bench's ``protocol``
+run replays each trace on the RTL (flows 60 to 67 of its case), and an RTL copy
+with each rule removed fails that run.
 
 Three conditions of that schedule were never needed for these properties in
 the two-flow model: a fetch's wait for a first beat at S1, a fetch's wait for
