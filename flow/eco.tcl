@@ -38,6 +38,23 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# flip-flops at the end of paths still short take their SLVT twin, whose setup time is about 7 ps
+# less; repair sizes gates but keeps the registers, and the slot loop's last picoseconds lie there
+set db [ord::get_db]
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set twin [$db findMaster [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]]
+  if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+    $inst swapMaster $twin
+  }
+}
+report_worst_slack -max
+
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # only new and resized cells move

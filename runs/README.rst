@@ -54,3 +54,21 @@ macros.
      - none
      - 1
      - 46.25%
+   * - 05 first whole sign-off
+     - d66a598
+     - sign-off, both modes, three corners
+     - -3.0 ps
+     - -3.0 ps
+     - +8.4 ps
+     - none
+     - 0
+     - 46.20%
+   * - 06 second whole sign-off
+     - fbf3112
+     - sign-off, both modes, three corners
+     - -3.4 ps
+     - -3.4 ps
+     - +8.4 ps
+     - none
+     - 0
+     - 46.20%

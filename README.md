@@ -16,17 +16,16 @@ to firmware. It is a flat block on ASAP7 with the stack cut to M1 to M7, at
 
 ## Status
 
-Not signed off. The first whole sign-off (run 05, commit d66a598) passed 26
-checks and failed three: setup slack by 3.0 ps on one path of the candidate
-tracker's one-cycle slot loop, the structure check on 84 event-word bits that
-are 0 by specification (now listed), and the record check, which needs
-`runs/signoff.csv`. Open items stand in `signoff/pending` and `tb/pending`.
-The RTL is frozen at commit 08187c3: from there on an RTL change needs a
-reason from a report, a review finding or a failing test.
+Not signed off. The latest whole sign-off (run 06, commit fbf3112) passed 27
+checks and failed one: setup slack at SS by 3.4 ps on one endpoint of the
+candidate tracker's one-cycle slot loop. The ECO now also gives the end flip-flops of short paths their SLVT twins, which the next whole run must confirm. Open items stand in
+`signoff/pending`; `tb/pending` is empty. The RTL is frozen at commit 08187c3:
+from there on an RTL change needs a reason from a report, a review finding or
+a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` period, setup at SS | 943 ps, slack >= 0 | -3.0 ps on 1 of 20,859 endpoints | 05 |
+| `clk_core` period, setup at SS | 943 ps, slack >= 0 | -3.4 ps on 1 of 20,859 endpoints | 06 |
 | Hold at FF / TT / SS | >= 0 | +8.4 / +17.6 / +29.4 ps | 05 |
 | `clk_cfg` period | 1,886 ps | met (in the setup figure above) | 05 |
 | Scan shift | 10 ns | +5,277 ps setup at SS | 05 |
@@ -44,13 +43,15 @@ reason from a report, a review finding or a failing test.
 | Abstract in a seven-layer database | loads unchanged | loads unchanged (own check) | 05 |
 | Scan chains | 16, balanced | 16 of 619 to 620, flushed on the final netlist | 05 |
 | DRC, LVS, routing | clean | 0 markers, LVS and routing pass | 05 |
-| Coverage, lines and branches | 90% | 99.8%, 99.8% | 05 |
-| Mutants, all and control | 85%, 70% | 90%, 80% | 05 |
+| Coverage, lines and branches | 90% | 100%, 99.8% | 06 |
+| Mutants, all and control | 85%, 70% | 90%, 85% | 06 |
 | Cells | about 50,000 (ceiling 100,000) | 58,536 synthesized with 4 slots | 05 |
 
-Figures of run 05 are from `signoff run` on commit d66a598 (excerpts in
-`runs/05_first_signoff.rst`) and from the project's own checks on the same
-build. Memory timing and power rest on the macros' typical-only views and are
+Figures of runs 05 and 06 are from `signoff run` on commits d66a598 and
+fbf3112 (excerpts in `runs/05_first_signoff.rst` and
+`runs/06_second_signoff.rst`, main figures in `runs/signoff.csv`); the own
+checks' figures are from the build of run 05, whose layout run 06 shares but
+for four resized cells. Memory timing and power rest on the macros' typical-only views and are
 estimates. The design is flat, so there is no hierarchy to time flat.
 
 ## Layout of the repository
