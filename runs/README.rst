@@ -72,3 +72,12 @@ macros.
      - none
      - 0
      - 46.20%
+   * - 07 slack after the flip-flop swap
+     - dfe69f5
+     - sign-off, slack check only
+     - +7.7 ps
+     - 0
+     - +6.0 ps
+     - 
+     - 
+     - 46.20%

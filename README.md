@@ -18,15 +18,18 @@ to firmware. It is a flat block on ASAP7 with the stack cut to M1 to M7, at
 
 Not signed off. The latest whole sign-off (run 06, commit fbf3112) passed 27
 checks and failed one: setup slack at SS by 3.4 ps on one endpoint of the
-candidate tracker's one-cycle slot loop. The ECO now also gives the end flip-flops of short paths their SLVT twins, which the next whole run must confirm. Open items stand in
-`signoff/pending`; `tb/pending` is empty. The RTL is frozen at commit 08187c3:
-from there on an RTL change needs a reason from a report, a review finding or
-a failing test.
+candidate tracker's one-cycle slot loop. The ECO now gives the end flip-flops
+of such paths their SLVT twins, and the slack check alone on that layout
+(run 07, commit dfe69f5) passes: setup +7.7 ps, hold +6.0 ps. A whole run on
+that layout has not been made, so DRC, LVS, routing and the rest stand as of
+run 06. `signoff/pending` and `tb/pending` hold no rows. The RTL is frozen at
+commit 08187c3: from there on an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` period, setup at SS | 943 ps, slack >= 0 | -3.4 ps on 1 of 20,859 endpoints | 06 |
-| Hold at FF / TT / SS | >= 0 | +8.4 / +17.6 / +29.4 ps | 05 |
+| `clk_core` period, setup at SS | 943 ps, slack >= 0 | +7.7 ps (run 06: -3.4 ps on 1 endpoint) | 07 |
+| Hold at FF / TT / SS | >= 0 | +6.0 / +13.3 / +23.4 ps | 07 |
 | `clk_cfg` period | 1,886 ps | met (in the setup figure above) | 05 |
 | Scan shift | 10 ns | +5,277 ps setup at SS | 05 |
 | Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 294.7 / 262.9 ps (own check, latest pin) | 05 |
