@@ -3,20 +3,8 @@ set backend_dir $::env(BACKEND_BUILD)
 read_db $backend_dir/8_route.odb
 set_dont_use $dont_use_cells
 
-# timing scenes: both modes at the slow and the fast corner, on extracted wires
-set fast_libs $::env(BACKEND_FAST_LIBS)
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-foreach {mode sdc} [list func $sdc_file shift $::env(BACKEND_SHIFT_SDC)] {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+# timing scenes, on extracted wires
+read_timing_scenes
 set_wire_values
 set_extraction_rules_file $::env(BACKEND_RCX_RULES)
 extract_parasitics -for_timing

@@ -16,21 +16,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 write_verilog -remove_cells [dict keys $physical] $backend_dir/final.v
 
-# timing scenes: both modes at the slow and the fast corner
-set fast_libs $::env(BACKEND_FAST_LIBS)
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-foreach {mode sdc} [list func $sdc_file shift $::env(BACKEND_SHIFT_SDC)] {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+# timing scenes, and the constraints of each mode as timed
+read_timing_scenes
+foreach mode {func shift} {
   write_sdc -mode $mode $backend_dir/tlsrx_$mode.sdc
 }
-set_mode func
 
 # ASAP7's rules hold one extraction model, which serves every corner
 extract_parasitics -ext_model_file $::env(BACKEND_RCX_RULES)

@@ -32,6 +32,24 @@ proc read_constraints {} {
   }
 }
 
+# timing scenes after the tree: both modes at the slow and the fast corner, clocks propagated
+proc read_timing_scenes {} {
+  global sdc_file slow_libs
+  set fast_libs $::env(BACKEND_FAST_LIBS)
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  foreach {mode sdc} [list func $sdc_file shift $::env(BACKEND_SHIFT_SDC)] {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 proc load_stage {name} {
   global build_dir
   read_db $build_dir/$name.odb

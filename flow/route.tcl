@@ -4,20 +4,8 @@ set step $::env(BACKEND_ROUTE_STEP)
 read_db $backend_dir/[dict get {global 7_cts detailed 8_global_route} $step].odb
 set_dont_use $dont_use_cells
 
-# timing scenes: both modes at the slow and the fast corner, with the tree built
-set fast_libs $::env(BACKEND_FAST_LIBS)
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-foreach {mode sdc} [list func $sdc_file shift $::env(BACKEND_SHIFT_SDC)] {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+# timing scenes, with the tree built
+read_timing_scenes
 set_wire_values
 set_extraction_rules_file $::env(BACKEND_RCX_RULES)
 
