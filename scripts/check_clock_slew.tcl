@@ -4,20 +4,8 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set label "clock slew $mode $corner"
 
-foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
-  if {![file readable $::env($name)]} {
-    puts "FAIL $label: no file $::env($name)"
-    exit 2
-  }
-}
-read_lef $::env(LAYOUT_TECH_LEF)
-foreach lef [concat $::env(LAYOUT_CELL_LEFS) $::env(LAYOUT_MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] load_layout.tcl]
+load_layout $label {CHECK_DEF CHECK_SPEF CHECK_SDC} $::env(CHECK_LIBS)
 
 # the limits are taken as the SDC sets them
 set clock_limits {}

@@ -4,20 +4,8 @@ set limits {
   clk_cfg  {latency 420 skew 80}
 }
 
-foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC} {
-  if {![file readable $::env($name)]} {
-    puts "FAIL clock tree: no file $::env($name)"
-    exit 2
-  }
-}
-read_lef $::env(LAYOUT_TECH_LEF)
-foreach lef [concat $::env(LAYOUT_CELL_LEFS) $::env(LAYOUT_MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] load_layout.tcl]
+load_layout "clock tree" {CHECK_DEF CHECK_SPEF CHECK_SDC} $::env(CHECK_LIBS)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]

@@ -2,16 +2,9 @@
 set track_share_limit {M6 20.0 M7 35.0}
 set supply_nets {VDD VSS}
 
+source [file join [file dirname [info script]] load_layout.tcl]
+load_layout "grid tracks" CHECK_DEF
 set def_file $::env(CHECK_DEF)
-if {![file readable $def_file]} {
-  puts "FAIL grid tracks: no layout $def_file"
-  exit 2
-}
-read_lef $::env(LAYOUT_TECH_LEF)
-foreach lef [concat $::env(LAYOUT_CELL_LEFS) $::env(LAYOUT_MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $def_file
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

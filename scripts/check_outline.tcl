@@ -3,16 +3,9 @@ set target_aspect 1.6
 set aspect_tolerance 0.01
 set utilization_limit 48.0
 
+source [file join [file dirname [info script]] load_layout.tcl]
+load_layout outline CHECK_DEF
 set def_file $::env(CHECK_DEF)
-if {![file readable $def_file]} {
-  puts "FAIL outline: no layout $def_file"
-  exit 2
-}
-read_lef $::env(LAYOUT_TECH_LEF)
-foreach lef [concat $::env(LAYOUT_CELL_LEFS) $::env(LAYOUT_MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $def_file
 
 proc um {value} {
   return [expr {$value / 1000.0}]
