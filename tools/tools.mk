@@ -12,6 +12,9 @@ PNR ?= laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION = $(PNR) --version
 
+# procedures of the layout scripts that call laypnr's own commands
+PNR_HOOKS = tools/layout_hooks.tcl
+
 # four-state simulation: poppy sim -f FILES.f --top TOP --seed N
 SIM ?= poppy
 SIM_RUN = $(SIM) sim --threads $(THREADS)

@@ -1,0 +1,17 @@
+# commands of laypnr's own that the layout scripts reach through these procedures
+
+# the extraction rules that laypnr's estimates after global routing are fitted to
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# a net routed within a range of layers
+proc route_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# the router's own extraction for timing, which the ECO once used, kept for correlation
+proc extract_for_timing {rules} {
+  set_extraction_rules_file $rules
+  extract_parasitics -for_timing
+}
