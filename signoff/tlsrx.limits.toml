@@ -90,3 +90,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# outline at 48% utilization and 1.6:1: 9,883 um2 of routed cells with taps and 11,236 um2 of
+# macros need a core of 43,998 um2, about 276.2 x 172.7 um of die with the present core ring
+[[goal]]
+figure = "die_area_um2"
+max = 47700
