@@ -268,26 +268,47 @@ Floorplan
 
 The outline is a rectangle of 1.6:1, wider than tall. Utilization counts the
 final layout's standard cells (taps included, fill and decap aside) and the
-macros over the core, with a target of 48%.
+macros over the core. Its target is 48%, held to a band of 47.5% to 48.5% on
+the final layout, since an outline sized once at freeze cannot follow every
+square micron that timing repair adds or saves afterwards. The die may not
+exceed 47,700 um2.
 
-The macros take 9 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 14,045 um2. About
-6,000 um2 of cells after synthesis grows by 8 to 24% to routing, and the SRAM
-inputs need hold buffers, so about 7,900 um2 of routed cells is planned. At
-48% that asks for a core of about 45,800 um2, 271 x 169 um at 1.6:1. The
-first full pass measures the routed area, and the outline frozen with the RTL
-is derived from it.
+The outline is derived from the first full pass (run 05), which routed
+9,883 um2 of cells with taps. The macros take 7 x 16.72 x 84.0 +
+2 x 16.72 x 42.0 = 11,236 um2. At 48% the two ask for a core of 43,998 um2.
+The core's edges lie on the 0.27 um rows and the 0.054 um sites. With 612
+rows (165.24 um) and 4,928 sites (266.112 um), the core is 43,972 um2, or
+48.03% for those areas. The core ring is 5.184 um on the west, 4.864 um on the
+east, 4.32 um on the south and 3.04 um on the north, so the die is
+276.16 x 172.60 um (47,665 um2), exactly 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 276.160 x 172.600 um, 47,665 um2
+   * - Core
+     - (5.184, 4.320) to (271.296, 169.560) um, 43,972 um2
+   * - Rows
+     - 612 of 0.27 um, 4,928 sites each
+   * - Utilization band
+     - 47.5% to 48.5% of the core
 
 The macros form one wall along the north edge, west to east: the two context
-macros stacked in one 84-um column, the five candidate macros, then the key,
-IV and hash subkey macros. Alternate columns are mirrored (R0 and MY), so that
-each pair faces one shared pin channel of about 15 um. The wall is
-10 x 16.72 + 5 x 15 = 242 um wide and 84 um tall, inside the 271-um core.
-Each group lies directly north of the logic that it feeds. The logic band
-below the wall, 85 um tall, holds the data flow from west to east: front end
-and header search, tracker under the candidate macros, tag checker and AES
-engine under the key macros, resume marker and egress at the east. The
-configuration registers and the event queue sit at the east end. The GHASH
-multiplier is placed at lower density to spread its XOR trees.
+macros stacked in one 84-um column, the three candidate macros, then the two
+key macros, the IV and the hash subkey macros. Alternate columns are mirrored
+(MY and R0), so that each pair faces one shared pin channel of 15 um. The
+wall is 8 x 16.72 + 4 x 15 = 193.76 um wide and 84 um tall, and leaves a
+strip of 72.35 um free at the east end. Its top lies on the 0.096 um grid
+just below the core's north edge (169.536 um), so that every macro pin stays
+on an M4 track. Each group lies directly north of the logic that it feeds.
+The logic band below the wall, 80.9 um tall, holds the data flow from west to
+east: front end and header search, tracker under the candidate macros, tag
+checker and AES engine under the key macros, resume marker and egress at the
+east. The configuration registers and the event queue sit at the east end.
+The GHASH multiplier is placed at lower density to spread its XOR trees.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +369,4 @@ The RTL is frozen at commit 08187c3, after the first whole sign-off run found
 no fault in it that needs an RTL change other than the slot loop's last
 picoseconds (see the runs). From there on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and the outline is
-derived from the routed area of that run: 9,883 um2 of cells with taps
-(9,714 without), 11,236 um2 of macros, a core of 271.3 x 168.5 um and a die of 281.3 x 175.8 um
-at 1.6:1, for 46.2% utilization.
+derived from the routed area of that run (see Floorplan).

@@ -12,7 +12,7 @@ LAYOUT_GDS := $(BACKEND_DIR)/tlsrx.gds
 # stage name, script, settings, previous database, further environment
 define backend_stage
 $(BACKEND_DIR)/$(1).sha256: FORCE
-	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl flow/settings.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
+	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).sha256 $(4)
 	$$(call logged,$(BACKEND_DIR)/$(1).log,$$(BACKEND_ENV) $(5) $$(PNR_RUN) flow/$(2).tcl)
@@ -25,7 +25,7 @@ $(eval $(call backend_stage,9_eco,eco,eco,$(BACKEND_DIR)/8_route.odb,))
 
 # final database, DEF, netlist, parasitics and the constraints as timed
 BACKEND_FINAL := $(addprefix $(BACKEND_DIR)/,final.odb final.def final.v tlsrx.spef tlsrx_func.sdc tlsrx_shift.sdc)
-$(BACKEND_FINAL) &: $(BACKEND_DIR)/9_eco.odb flow/finish.tcl
+$(BACKEND_FINAL) &: $(BACKEND_DIR)/9_eco.odb flow/finish.tcl flow/load.tcl
 	$(call logged,$(BACKEND_DIR)/finish.log,$(BACKEND_ENV) BACKEND_FINAL_SOURCE=9_eco $(PNR_RUN) flow/finish.tcl)
 
 # abstract and timing models, each corner in a session of its own, from constraints without the
@@ -102,3 +102,16 @@ check-abstract: $(BACKEND_DIR)/tlsrx.lef
 	$(call backend_check,abstract,LAYOUT_TECH_LEF=$(TECH_LEF) CHECK_LEF=$< $(PNR_RUN) scripts/check_abstract.tcl)
 
 signoff: check-backend
+
+# the flow's slack against sign-off's at sign-off's worst endpoints, on the final layout, with the
+# router's extraction as the ECO runs it, with the kit's via resistances, and as the final SPEF; CORRELATE_SIGNOFF is a sign-off run's output folder
+CORRELATE_SIGNOFF ?= build/signoff/tlsrx
+.PHONY: correlate
+correlate: $(BACKEND_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@for extraction in router router_vias spef; do \
+	  $(BACKEND_ENV) CORRELATE_TIMING=$(CORRELATE_SIGNOFF)/timing CORRELATE_DB=$< CORRELATE_EXTRACTION=$$extraction \
+	    $(PNR_RUN) scripts/correlate_timing.tcl > $(CHECKS_DIR)/correlate_$$extraction.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/correlate_$$extraction.log; exit 1; }; \
+	  grep -E '^(SUMMARY|FAIL) ' $(CHECKS_DIR)/correlate_$$extraction.log; \
+	done

@@ -109,7 +109,7 @@ while {[llength $pending]} {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+route_nets_on_layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
 utl::info FLW 101 "[llength $trunk_nets] trunk nets on $clock_trunk_layers under clock_trunk, [llength $leaf_drivers] leaf drivers"
 
 # Each memory is clocked from the net that feeds the leaf driver nearest the mouth of its pin
@@ -177,7 +177,7 @@ foreach iterm $memory_pins {
   }
 
   set channel_net [add_clock_buffer memory_clock_channel_$index $memory_clock_buffer $feed $buffer_x $mouth_y]
-  set_net_routing -layers $memory_clock_layer [get_nets [$channel_net getName]]
+  route_nets_on_layers $memory_clock_layer [get_nets [$channel_net getName]]
   set pin_net [add_clock_buffer memory_clock_$index $memory_clock_buffer $channel_net $buffer_x $pin_y]
   $iterm connect $pin_net
   incr index
@@ -198,7 +198,7 @@ set_propagated_clock [all_clocks]
 
 # Repairs go by global routes. Placement estimates put the memories' clock up to 70 ps later than
 # the routed layout does, and hold repair then pads every memory input for that skew.
-set_extraction_rules_file $::env(BACKEND_RCX_RULES)
+use_extraction_rules $::env(BACKEND_RCX_RULES)
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing

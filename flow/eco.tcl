@@ -6,8 +6,7 @@ set_dont_use $dont_use_cells
 # timing scenes, on extracted wires
 read_timing_scenes
 set_wire_values
-set_extraction_rules_file $::env(BACKEND_RCX_RULES)
-extract_parasitics -for_timing
+extract_for_timing $::env(BACKEND_RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 

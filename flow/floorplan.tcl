@@ -61,11 +61,12 @@ foreach {group master pattern count stack} $wall_groups {
 }
 # the west column of each pair is mirrored, so that both face the channel between them; an odd
 # last column is mirrored too and faces the free strip at the east end
+set wall_top [expr {floor($core_top / $macro_pin_grid + 1e-6) * $macro_pin_grid}]
 set x $core_left
 set column_index 0
 foreach column $columns {
   set orientation [expr {$column_index % 2 == 0 ? "MY" : "R0"}]
-  set y $core_top
+  set y $wall_top
   foreach name $column {
     set inst [$block findInst $name]
     set height [expr {[[$inst getMaster] getHeight] / 1000.0}]

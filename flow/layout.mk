@@ -3,7 +3,7 @@
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_ENV = LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SYNTH_SDC) \
   LAYOUT_TECH_LEF=$(TECH_LEF) LAYOUT_RC=$(KIT)/setRC.tcl LAYOUT_CELL_LEFS="$(CELL_LEFS)" \
-  LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" LAYOUT_SLOW_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" LAYOUT_THREADS=$(THREADS)
+  LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" LAYOUT_SLOW_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" LAYOUT_HOOKS=$(PNR_HOOKS)
 
 # a stage redoes when its script or its sections of the settings change
 layout_settings = $(shell awk -v want=" $(1) " '/^\# [a-z]+$$/ {keep = index(want, " " $$2 " ") > 0} keep' flow/settings.tcl | sha256sum | cut -c1-16)
@@ -11,7 +11,7 @@ layout_settings = $(shell awk -v want=" $(1) " '/^\# [a-z]+$$/ {keep = index(wan
 # stage name, script, settings sections, further inputs
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: FORCE $(4)
-	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl $(4),$$(call layout_settings,inputs timing $(3)))
+	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl $(PNR_HOOKS) $(4),$$(call layout_settings,inputs timing $(3)))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256 $(5)
 	$$(call logged,$(LAYOUT_DIR)/$(1).log,$$(LAYOUT_ENV) $$(PNR_RUN) flow/$(2).tcl)

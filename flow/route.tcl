@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 # timing scenes, with the tree built
 read_timing_scenes
 set_wire_values
-set_extraction_rules_file $::env(BACKEND_RCX_RULES)
+use_extraction_rules $::env(BACKEND_RCX_RULES)
 
 # global route, judged before the detailed route starts
 if {$step eq "global"} {

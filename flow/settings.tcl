@@ -8,19 +8,21 @@ set rc_file $::env(LAYOUT_RC)
 set cell_lefs $::env(LAYOUT_CELL_LEFS)
 set macro_lefs $::env(LAYOUT_MACRO_LEFS)
 set slow_libs $::env(LAYOUT_SLOW_LIBS)
-set threads $::env(LAYOUT_THREADS)
+
+# eight threads in every layout stage, whatever the machine, so that each build repeats exactly
+set threads 8
 
 # timing
 set clock_wire_layer M5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
-# With 4 slots the placed scan netlist holds 9,622 um2 of cells and taps. With 12% more for the
-# clock tree, hold buffers and routing repair and 11,236 um2 of macros, 48% asks for a core of about
-# 45,900 um2. The die is 1.6:1, and the core's edges lie on the 32 nm strap grid, the 0.27 um rows
-# and the 0.054 um sites, so the core height is a multiple of 4.32 um.
-set die_area {0 0 281.344 175.84}
-set core_area {5.184 4.32 276.48 172.8}
+# The first routed pass held 9,883 um2 of cells and taps and 11,236 um2 of macros, so 48% asks for a
+# core of 43,998 um2. Its height is 612 rows (165.24 um) and its width 4,928 sites (266.112 um),
+# which gives 48.03%, and the ring of the first outline makes the die exactly 1.6:1. The core's
+# top edge is off the M4 tracks, so the macro wall hangs from the track grid below it.
+set die_area {0 0 276.16 172.6}
+set core_area {5.184 4.32 271.296 169.56}
 set site asap7sc7p5t
 set utilization_target 48.0
 set tap_master TAPCELL_ASAP7_75t_R
@@ -41,6 +43,7 @@ set channel_width 15.0
 # edge, too close to the M4 obstruction of the macro beneath, and a gap off the 0.048 um grid takes
 # every pin off its track
 set stack_gap 0.288
+set macro_pin_grid 0.096
 set macro_halo 1.0
 set channel_mouth_depth 10.0
 

@@ -75,6 +75,7 @@ verdict utilization [expr {$utilization <= $target_utilization + 0.5}] \
   [format "%.2f%% of %.0f um2 (cells and taps %.0f, macros %.0f), target %.0f%%" $utilization $core_area $cell_area $macro_area $target_utilization]
 
 # macro wall: groups west to east on the north edge, mirrored columns facing shared channels
+set wall_grid [expr {round($macro_pin_grid * 1000)}]
 set columns {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -110,14 +111,14 @@ foreach x [lsort -integer [dict keys $columns]] {
       lappend detail "[$inst getName] [$inst getPlacementStatus]"
     }
   }
-  if {$column_top != [$core yMax]} {
+  if {$column_top > [$core yMax] || [$core yMax] - $column_top >= $wall_grid} {
     set north_ok 0
   }
   incr index
 }
 verdict "macro order" [expr {$order eq $target_groups && [llength $macros] == $target_macros}] "[llength $macros] macros, west to east: $order"
 verdict "macro orientation" $orientation_ok "[dict size $columns] columns alternate MY and R0 $detail"
-verdict "macro wall" $north_ok "every column ends at the core's north edge"
+verdict "macro wall" $north_ok "every column ends within $macro_pin_grid um of the core's north edge"
 
 # keep-outs: no cell inside a macro's halo; soft blockages over every channel
 set halo [expr {int($macro_halo * 1000)}]

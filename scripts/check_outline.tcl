@@ -1,7 +1,6 @@
-# the specification's outline: a 1.6:1 rectangle at 48% utilization
 set target_aspect 1.6
 set aspect_tolerance 0.01
-set utilization_limit 48.0
+set utilization_band {47.5 48.5}
 
 source [file join [file dirname [info script]] load_layout.tcl]
 load_layout outline CHECK_DEF
@@ -48,13 +47,15 @@ if {abs($aspect - $target_aspect) <= $aspect_tolerance} {
   set verdict FAIL
   incr failures
 }
-puts [format "%s aspect: die %.3f x %.3f um, %.3f:1 (target %.1f:1)" $verdict [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
-if {$utilization <= $utilization_limit} {
+puts [format "%s aspect: die %.3f x %.3f um (%.0f um2), %.3f:1 (target %.1f:1)" $verdict [um [$die dx]] [um [$die dy]] \
+  [expr {[um [$die dx]] * [um [$die dy]]}] $aspect $target_aspect]
+lassign $utilization_band utilization_low utilization_high
+if {$utilization >= $utilization_low && $utilization <= $utilization_high} {
   set verdict PASS
 } else {
   set verdict FAIL
   incr failures
 }
-puts [format "%s utilization: %.2f%% of a %.0f um2 core, cells and taps %.0f um2, macros %.0f um2, %d fill and decap cells left out (limit %.0f%%)" \
-  $verdict $utilization $core_area $cell_area $macro_area $fill_count $utilization_limit]
+puts [format "%s utilization: %.2f%% of a %.0f um2 core, cells and taps %.0f um2, macros %.0f um2, %d fill and decap cells left out (band %.1f%% to %.1f%%)" \
+  $verdict $utilization $core_area $cell_area $macro_area $fill_count $utilization_low $utilization_high]
 exit [expr {$failures > 0}]
