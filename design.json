@@ -45,7 +45,9 @@
       "+test=timeout",
       "+test=resets",
       "+test=review",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=tracker",
+      "+test=resumes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -319,9 +319,10 @@ checked record's last byte has passed and the tag is computed. It is
 abandoned, with no result and no retry counted, when the flow has a new loss,
 when firmware writes the flow's context, or when no beat of the flow has
 arrived for 4,096 cycles while another flow's confirmed chain was refused.
-A resume command for the flow also abandons its check. The abandoned chain
-stays confirmed and can be checked again at a later record. A result whose
-chain's slot was freed after the check began is dropped.
+A resume command for the flow that answers OKAY also abandons its check, and a
+command for another flow leaves it running. The abandoned chain stays
+confirmed and can be checked again at a later record. A result whose chain's
+slot was freed after the check began is dropped.
 
 Context and candidate words
 ---------------------------

@@ -63,11 +63,18 @@ without a reset that reaches an output is found this way even where four-state
 simulation resolves its X optimistically.
 
 The RTL run takes the files that ``design.json`` lists and the models in
-``tb/models``. The synthesized netlist (``build/synth/tlsrx.v``) and the final
-netlist (``build/layout/final.v``, or ``final.def`` read with OpenROAD) run from
-X on the PDK's cell models, read from the platform at run time, with timing
-blocks off. Each LVT and SLVT cell is mapped to the RVT model of the same
-function. A netlist that is not built yet is reported as skipped.
+``tb/models``. The synthesized netlist and the final netlist are named with
+``--synth`` and ``--final``, which ``make signoff`` sets to
+``build/synth/tlsrx.v`` and the back end's ``final.v``. Without them the check
+takes ``build/synth/tlsrx.v`` and ``build/layout/final.v``, or ``final.def``
+read with OpenROAD. The netlists run from X on the PDK's cell models, read
+from the platform at run time, with timing blocks off. Each LVT and SLVT cell
+is mapped to the RVT model of the same function. A netlist that is not built
+yet is reported as skipped.
+
+The table gives the run on commit bee8a88 of ``bash scripts/check_reset_x.sh
+--synth build/synth/tlsrx.v --final build/backend/final.v``, on copies of both
+netlists as the flow had last written them. It gave 8 passed, 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -78,35 +85,28 @@ function. A netlist that is not built yet is reported as skipped.
      - Result
    * - RTL
      - X
-     - 0.3 s
-     - Pass, digest ``90406930``
+     - 0.2 s
+     - Pass, digest ``34ef92bb``
    * - RTL, seeds 1 to 3
      - Random
-     - 0.4 s each
+     - 0.1 s each
      - Pass, same digest
    * - Synthesized netlist
      - X
-     - 3.1 s
+     - 1.3 s
      - Pass, same digest
    * - Synthesized netlist, seed 1
      - Random
-     - 42 s
+     - 31 s
      - Pass, same digest
-   * - Placed netlist (``6_detail_place.def``)
+   * - Final netlist
      - X
-     - 3.3 s
+     - 1.2 s
      - Pass, same digest
-   * - Placed netlist, seed 1
+   * - Final netlist, seed 1
      - Random
-     - 60 s
+     - 64 s
      - Pass, same digest
-
-The final netlist has not been written yet. The placed netlist was run in its
-place with ``--final`` to show that the layout's netlists pass. ``design.json``
-does not list ``rtl/tlsrx_cfg_bridge.sv`` yet, which ``tlsrx_cfg_regs``
-instantiates, so the RTL runs above were made with ``--rtl`` on a copy whose
-file list adds it. The check as committed fails to elaborate until the file
-list names it.
 
 The check was seen to fail on a copy of the RTL in which the reset of the event
 queue's ``filled`` register was removed. The run from X failed in the first
@@ -137,11 +137,13 @@ polarity and none unknown, so the X state of every flip-flop is flushed and each
 chain's length is measured rather than assumed. An ``SDFHx*`` flip-flop has only
 the QN output, so a chain may invert. The polarity of each chain is reported.
 
-On the placed netlist of stage 6 (11,688 flip-flops) the check passed in
-2.4 s with 1,542 shifts. Chains 0 to 7 hold 731 flip-flops and invert, chains
-8 to 15 hold 730 and do not invert.
+On commit bee8a88, ``bash scripts/check_scan_flush.sh build/backend/final.v``
+passed on a copy of the back end's final netlist (9,914 flip-flops) in 1.3 s
+with 1,320 shifts. Chains 0 to 9 hold 620 flip-flops and do not invert,
+chains 10 to 15 hold 619 and invert.
 
-The check was seen to fail on two copies of that netlist. With the scan input
+The check was seen to fail on two copies of an earlier placed netlist of stage
+6 (11,688 flip-flops, chains of 730 and 731). With the scan input
 of the 50th flip-flop of chain 5 tied to 0, and with the same pin moved to the
 net that feeds the 41st, it reported::
 
@@ -167,39 +169,41 @@ every run, and names select benches. The script prints one line per bench and
      - Simulator
      - Verilator
    * - ``aes``
-     - Pass, 0.3 s
-     - Pass, 33 s
+     - Pass, 0.2 s
+     - Pass, 21 s
    * - ``config/config``
-     - Pass, 0.4 s
-     - Fail, 38 s, one of 50,518 checks (a write to ``CMD`` answered OKAY)
+     - Pass, 0.1 s, 52,654 checks
+     - Pass, 27 s, 49,707 checks
    * - ``config/event_queue``
      - Pass, 0.1 s
-     - Pass, 10 s
+     - Pass, 9.4 s
    * - ``header_search``
      - Pass, 0.2 s
-     - Pass, 12 s
+     - Pass, 9.6 s
    * - ``pipeline``
-     - Pass, 1.2 s
-     - Fail, 33 s, 2 errors
+     - Pass, 0.6 s, 55,242 beats
+     - Pass, 38 s, 61,034 beats
    * - ``tag_checker``
-     - Pass, 0.8 s
-     - Pass, 25 s
+     - Pass, 0.5 s
+     - Pass, 18 s
 
-That run of the working files took 2 min 33 s and gave 4 passed, 2 failed. The
-``config`` and ``pipeline`` benches and the RTL under them were being changed
-at the time. The script was seen to fail with ``+break_expected``, which the
-``aes`` and ``config/event_queue`` benches take to expect one wrong value, and
-both failed in both simulators::
+The table gives the run of ``bash scripts/run_unit_benches.sh`` on the frozen
+RTL at commit bee8a88, which took 2 min 4 s and gave 6 passed, 0 failed. An
+earlier run had ``config/config`` and ``pipeline`` failing in Verilator while
+those benches and the RTL under them were being changed. Neither fails on the
+frozen RTL, and no bench was changed. The script was seen to fail on the same
+commit with ``+break_expected``, which the ``aes`` and ``config/event_queue``
+benches take to expect one wrong value, and both failed in both simulators::
 
-   FAIL aes                  simulator FAIL    0.1 s, verilator FAIL   27.3 s
-   FAIL config/event_queue   simulator FAIL    0.1 s, verilator FAIL   14.9 s
+   FAIL aes                  simulator FAIL    0.1 s, verilator FAIL   22.1 s
+   FAIL config/event_queue   simulator FAIL    0.1 s, verilator FAIL    8.7 s
    0 passed, 2 failed
 
 Top-level testbench
 -------------------
 
-The top-level testbench (``tb/tlsrx_tb.sv``) runs the ten runs that
-``design.json`` lists. Eight read a case folder that ``model/gen_cases.py``
+The top-level testbench (``tb/tlsrx_tb.sv``) runs the twelve runs that
+``design.json`` lists. Ten read a case folder that ``model/gen_cases.py``
 generates with the reference model, and ``resets`` and ``review`` make their
 own traffic. The case files and the rules by which the testbench judges them
 are described in the document Test cases.
@@ -212,21 +216,33 @@ are described in the document Test cases.
      - Time
    * - ``workload``
      - 64 flows, 64-byte segments, no loss
-     - 0.5 s
+     - 0.33 s
    * - ``recovery13``, ``recovery12``
      - Loss recovery of TLS 1.3 and TLS 1.2 flows
-     - 1.2 s, 1.5 s
+     - 0.97 s, 0.97 s
    * - ``nomatch``, ``timeout``, ``events``, ``shorts``
      - Exhaustion, check time-out, event queue, short segments
-     - 0.2 s, 0.4 s, 0.1 s, 0.2 s
+     - 0.17 s, 0.29 s, 0.09 s, 0.11 s
    * - ``resets``, ``review``
-     - Resets in traffic, design review cases, register rules
-     - 0.1 s, 0.2 s
+     - Resets in traffic, design review cases, register rules, context
+       writes against a run's first beat
+     - 0.07 s, 0.21 s
    * - ``protocol``
      - Counterexamples of the protocol models
-     - 1.9 s
+     - 1.56 s
+   * - ``tracker``
+     - Slot 2 of the candidate tracker, context read with *N* 1,022 bytes
+       past the first byte of the flow's last beat
+     - 0.20 s
+   * - ``resumes``
+     - Resume commands while a check of the same flow or of another flow
+       runs
+     - 0.72 s
 
-The ten runs took 6.4 s together, against a budget of 40 s.
+The times are Verilator's for each run of ``signoff run signoff/tlsrx.toml
+--only lock,design,bench -j 2`` with the files described here on top of commit
+bee8a88, which passed all twelve. They add up to 5.7 s, against a budget of
+40 s.
 
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~
@@ -266,11 +282,13 @@ got more records after their losses so that every bound falls inside them.
      - Beat 8623
      - Beat 10127
 
-The model's self-test now also runs every recovery case with one latency per
-key size and with random latencies for each check, and holds them to the
-committed deadlines and event ranges. On the former ``recovery13`` and
-``recovery12`` it reported six late resumes in four flows, flow 9 at beat
-8540 among them.
+The model's self-test now also runs the cases with searching flows
+(``recovery13``, ``recovery12``, ``timeout``, ``protocol``, ``tracker`` and
+``resumes``) with one latency per key size and with random latencies for each
+check, and holds them to the committed deadlines and event ranges. On the
+former ``recovery13`` and ``recovery12`` it reported six late resumes in four
+flows, flow 9 at beat 8540 among them. With the cases of this revision,
+``python3 tests/model/test_model.py`` gave 15 passed, 0 failed in 18 s.
 
 Protocol counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,37 +326,52 @@ removed:
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/tlsrx.toml`` was run with ``--only lock,design,bench``,
-``--only coverage`` and ``--only mutants``, each into its own folder, on two
-cores.
+``signoff run signoff/tlsrx.toml`` was run with ``--only mutants`` before and
+after the directed runs below, and with ``--only coverage`` and ``--only
+lock,design,bench`` after them, each into its own folder. The run before was
+made on commit 162fd76 with two jobs. The runs after were made with the files
+described here on top of commit bee8a88, whose RTL is the same, with four jobs
+for the mutants and two for the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - First run
-     - Final run
-     - Time (final)
+     - Run
+     - Result
+     - Time
    * - ``lock``, ``design``, ``bench``
-     - Bench fail (``recovery13``)
-     - Pass, 10 runs
-     - 2 min 2 s
+     - After
+     - Pass, 12 runs
+     - 1 min 31 s
    * - Coverage, lines
-     - 99.70 % (1,312 of 1,316)
+     - After
      - 100 % (1,316 of 1,316)
-     - 2 min 6 s
+     - 1 min 41 s
    * - Coverage, branches
-     - 99.02 % (605 of 611)
+     - After
      - 99.84 % (610 of 611)
      -
    * - Mutants, all (bar 26 of 30)
-     - 26 of 30
+     - Before
      - 27 of 30
-     - 13 min 42 s
+     - 11 min 28 s
+   * -
+     - After
+     - 30 of 30
+     - 5 min 41 s
    * - Mutants, control (bar 14 of 20)
-     - 14 of 20
+     - Before
      - 17 of 20
      -
+   * -
+     - After
+     - 19 of 20
+     -
+
+Both mutant runs drew the same mutants. In each, sign-off replaced two of the
+draw over all modules and one in control logic that its proof showed to change
+no output.
 
 The branch that stays uncovered is the wait of ``PHASE_FOLD`` in the tag
 checker for a busy multiplier stage. ``PHASE_FOLD`` follows ``PHASE_LOAD_H``,
@@ -347,29 +380,82 @@ multiply, so the stage is always idle there. It is not excluded, because an
 exclusion by its text would also remove the covered waits of the other
 phases.
 
-Six mutants survive the final run:
+Six mutants survived the run before. Each is one gate on a bit of the
+mutant select vector in the netlist that sign-off writes
+(``mutants/mutated.v``), and the slot, lane or buffer entry that a mutant
+changes was read there from the nets of that gate, since the report names
+only the source line.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 45 25
 
    * - Mutant
-     - Why no run catches it
-   * - ``slot_here`` of one slot ignores validity and state
-     - A free slot's stale prediction must land in the beat of a true
-       candidate. The first protocol case caught it by such a coincidence
-   * - ``boundary_started`` bit 10 of ``boundary`` inverted
-     - Acts only when *N* lies 1,024 to 1,027 bytes ahead of a beat, and no
-       run was found in which the wrong pending bit reaches an output
-   * - A resume command on the live path does not count as a rewrite
-     - Only cancels a check of the resumed flow earlier. The result of that
-       check is dropped in ``TRACK`` either way
-   * - A fetch does not wait for the flow's first beat at S1
-     - The pipeline model found this wait never needed (Protocol models,
-       Decisions)
-   * - The write-back buffer does not shift on a drain
-     - Needs two buffer entries and a drain while the second one is the
-       only copy of its flow. ``protocol`` and ``shorts`` reach two entries
-       without it
-   * - ``source`` of one slot and lane inverted
-     - Not found: the slot and lane of the cell are not named in the report,
-       and runs that use every slot pass
+     - Directed test
+     - After
+   * - ``slot_here`` of slot 2 ignores ``s3_valid``, the state and the
+       slot's validity (tracker, line 370)
+     - ``tracker``, flow 80. Slot 2 is free after a second loss and still
+       predicts the next true header, which must start a new chain
+     - Caught, flow 80 not resumed by beat 490
+   * - Bit 10 of ``boundary`` inverted in ``boundary_started`` (tracker,
+       line 343)
+     - ``tracker``, flow 82. Context read with *N* 1,022 bytes past the
+       first byte of the flow's last beat (the mutant acts at 1,020 to 1,023)
+     - Caught, ``DATA3`` reads ``85e19e01`` (``pending_len`` set), expected
+       ``05e19e01``
+   * - A resume command on the live registers does not count as a rewrite
+       (tracker, line 263)
+     - ``resumes``, flows 90 and 91. The command leaves flow 90's check
+       running, so flow 91's first check is refused until the time-out
+     - Caught, flow 91 resumed at beat 3720, deadline 3443
+   * - A fetch does not wait for a first beat of its flow at S1 (front end,
+       line 301)
+     - ``review``. A context write to ``OFF`` against the release of a run
+       of flow 31, in 24 steps of one cycle
+     - Caught, flow 31 still marked after the write
+   * - The write-back buffer does not shift entry 2 into entry 1 on a drain
+       (front end, line 397)
+     - None. Equivalent, see below
+     - Survives
+   * - ``source`` of slot 2, lane 0 inverted (tracker, line 413)
+     - ``tracker``, flow 81. The true chain can advance only in slot 2
+     - Caught, flow 81 resumed at beat 1277, deadline 816
+
+Each directed test was seen to fail on its mutant in the run after, and every
+run passes without one. ``resumes`` also carries the resume commands that
+arrive while a check runs. In a run of the RTL with a temporary monitor on the
+checker, flow 93's command (applied to its fetched word) and flow 90's command
+(applied to the live registers) each found the checker busy with a check of
+their own flow and cancelled it. Flow 92's command found flow 91's check
+running and left it, and that check's result then resumed flow 91. The
+reference model abandons a check on such a command, as the interface document
+specifies (Check time-out), and its recovery bound no longer lets a check
+refuse the headers of beats behind the barrier of a command that abandons it.
+All earlier case folders were generated again unchanged.
+
+The S1 wait was listed as one of the conditions that the pipeline model never
+needed (Protocol models, Decisions), but that model's condition is a fetch's
+wait for any first beat at S1, which the RTL does not have. The mutant removes
+the RTL's wait for a first beat of the request's own flow. A copy of the
+pipeline model without either wait still found no error (2,247,422 states,
+302 s on one thread), because the model pushes a fetched and changed word into
+the write-back buffer, where S1 finds it. The RTL writes that word straight to
+the memory, after the run's read at S0, and S1 does not see it, so the run
+goes on from the old word and later writes it back over the change.
+``review`` reaches that cycle within its 24 steps.
+
+The buffer mutant changes only entry 1 in a drain while three entries are
+held, and the buffer never holds three. ``in_ready`` is high only while the
+entries and the first beats in S0 to S3 number two or fewer, so a first beat
+taken then makes three at most, and a push only turns a first beat at S3 into
+an entry. These together therefore never exceed three. A third entry needs a
+push without a drain while two are held. A drain is held off only by a read
+for a first beat at S0, which with the first beat at S3 and two entries makes
+four, or by the write of a fetched word, whose fetch needed an empty buffer in
+the cycle before, so that at most one entry is held then. With at most two
+entries, entry 1 after a drain is either past the count or written by a push
+in the same cycle, and the merge at S1, the fetch wait and the memory write
+read only entries below the count. A temporary monitor on the count saw two
+entries in ``shorts`` and ``protocol``, and three in none of these runs,
+``review`` or ``recovery13``.

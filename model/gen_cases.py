@@ -850,6 +850,191 @@ def case_protocol():
     return plans, schedule, program, shift
 
 
+def far_single(plan, position, target):
+    """An imitation header at an absolute position that predicts the next one at `target`."""
+    return plan.imitation(target - position - 5)
+
+
+def record_starts(first, lengths):
+    starts = [first]
+    for length in lengths:
+        starts.append(starts[-1] + 5 + length)
+    return starts
+
+
+def stale_slot_plan(flow, rng):
+    """The true chain takes slot 2 behind two single imitation headers, and a second loss inside
+    its anchor's record clears the slots while slot 2 still predicts the next true header."""
+    plan = FlowPlan(flow, True, 16, rng, rng.getrandbits(32), rng.getrandbits(40))
+    plan.add_many([145] * 6)
+    following = [rng.randint(100, 130) for _ in range(40)]
+    holder = plan.add(432, plants=holding_plants(plan, plan.end, (120, 140), 432, following))
+    plan.hole(plan.records[-2].position + 60, holder.position + 105)
+    anchor = plan.add(following[0])
+    plan.add_many(following[1:])
+    plan.hole(anchor.position + 40, anchor.position + 80)
+    return plan
+
+
+def slot_two_plan(flow, rng):
+    """The true chain takes slot 2, and single imitation headers before and after its anchor hold
+    slots 0, 1 and 3 for about 60 records, so that the chain has no other slot."""
+    plan = FlowPlan(flow, True, 16, rng, rng.getrandbits(32), rng.getrandbits(40))
+    plan.add_many([145] * 6)
+    following = [rng.randint(100, 130) for _ in range(90)]
+    starts = record_starts(plan.end + 5 + 432, following)
+    holder_body = plan.end + 5
+    plants = [(offset, far_single(plan, holder_body + offset, starts[target] + 10))
+              for offset, target in ((120, 60), (140, 62))]
+    holder = plan.add(432, plants=plants)
+    plan.hole(plan.records[-2].position + 60, holder.position + 105)
+    plan.add(following[0], plants=[(40, far_single(plan, starts[0] + 5 + 40, starts[64] + 10))])
+    plan.add_many(following[1:])
+    return plan
+
+
+def case_tracker():
+    rng = random.Random(808)
+
+    # slot 2 of the candidate tracker: a stale prediction after a loss, and a chain that must
+    # advance in slot 2 to resume
+    stale = stale_slot_plan(80, rng)
+    second = slot_two_plan(81, rng)
+
+    # a tracked flow whose last beat before a context read lies 1,022 bytes before N, inside a
+    # record of 1,500 bytes
+    paused = FlowPlan(82, False, 16, rng, rng.getrandbits(32), rng.getrandbits(40), keys=False)
+    paused.add_many([rng.randint(200, 300) for _ in range(10)])
+    paused.add(1500)
+    resume_record = 11
+    paused.add_many([rng.randint(200, 300) for _ in range(10)])
+    boundary = paused.records[resume_record].position
+    paused.cut(boundary - 1022, boundary - 1006)
+    other = FlowPlan(83, True, 16, rng, rng.getrandbits(32), rng.getrandbits(40), keys=False)
+    other.add_many([rng.randint(100, 400) for _ in range(20)])
+
+    for plan in (stale, second, paused, other):
+        plan.build_segments(lambda: rng.randint(64, 300))
+    plans = [stale, second, paused, other]
+    schedule = Schedule(plans)
+    program = Program()
+    program.opening(plans)
+
+    # context read with N 1,022 bytes past the first byte of the flow's last beat
+    schedule.run([82, 83], until={82: boundary - 1006, 83: other.segments[3].start})
+    schedule.emit(other, 0, 0)
+    program.barrier(schedule.count())
+    word = track_context(paused, resume_record)
+
+    # the straddle holds the last byte sent
+    word &= ~(0xFF << 104)
+    word |= paused.data[boundary - 1007 - paused.start] << 104
+    program.read_context(82, [(i, (word >> (32 * i)) & MASK32) for i in range(4)])
+
+    # another flow runs before the second loss of flow 80, so that its slots are read back from
+    # the memory word, where slot 2 still predicts the next true header
+    schedule.run([80, 81], until={80: stale.holes[0][0], 81: second.holes[0][0]})
+    schedule.run([80], until={80: stale.holes[1][0]}, beat_gap=20)
+    schedule.emit(other, 0, 0)
+    schedule.run([80], beat_gap=20)
+    schedule.run([81], beat_gap=20)
+    schedule.run([82, 83])
+    program.end()
+    return plans, schedule, program
+
+
+def held_flow(flow, tls13, key_bytes, rng, following):
+    """A flow 1,000 records off its base sequence whose true chain, anchored at record 9, is held
+    after a loss."""
+    plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
+    plan.add_many([rng.randint(180, 220) for _ in range(9)])
+    plan.add_many([rng.randint(180, 220) for _ in range(following)])
+    plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
+    return plan
+
+
+def held_anchor(plan):
+    anchor = plan.records[9]
+    return anchor.position, anchor.seq
+
+
+def case_resumes():
+    rng = random.Random(909)
+
+    # held chain, then three imitation 64-byte records, the third of which is under check when the
+    # flow pauses inside it and its resume command arrives on the live registers
+    held = held_flow(90, True, 32, rng, 60)
+    imitated = held.add(600, plants=chain_plants(held, 100, 3))
+    held.add_many([rng.randint(180, 220) for _ in range(20)])
+    checked_imitation = imitated.position + 5 + 100 + 128
+    held.cut(imitated.position - 200, checked_imitation + 30)
+
+    # the same with another flow sending between the pause and the command, so that the command
+    # is applied to the fetched word
+    fetched = held_flow(93, True, 16, rng, 60)
+    fetched_imitated = fetched.add(600, plants=chain_plants(fetched, 100, 3))
+    fetched.add_many([rng.randint(180, 220) for _ in range(20)])
+    fetched_checked = fetched_imitated.position + 5 + 100 + 128
+    fetched.cut(fetched_imitated.position - 200, fetched_checked + 30)
+    between = FlowPlan(94, False, 16, rng, rng.getrandbits(32), rng.getrandbits(40), keys=False)
+    between.add_many([rng.randint(100, 400) for _ in range(30)])
+
+    # a searching flow with a confirmed true chain, whose first check comes after that command
+    searching = FlowPlan(91, True, 32, rng, rng.getrandbits(32), rng.getrandbits(40))
+    searching.add_many([rng.randint(180, 220) for _ in range(80)])
+    r = searching.records
+    searching.hole(r[3].position + 50, r[6].position + 30)
+    searching.cut(r[8].position + 50, r[10].position + 20)
+
+    # a second held flow, resumed by command while the searching flow's check runs
+    other = held_flow(92, False, 16, rng, 120)
+    other_pause = other.records[100].position + 60
+    other.cut(other_pause)
+
+    plans = [held, searching, other, fetched, between]
+    for plan in plans:
+        plan.build_segments(lambda: rng.randint(64, 300))
+    schedule = Schedule(plans)
+    program = Program()
+    program.opening(plans)
+
+    schedule.run([90, 91, 92, 93, 94], until={90: held.holes[0][0], 91: searching.holes[0][0],
+                                              92: other.holes[0][0], 93: fetched.holes[0][0],
+                                              94: between.segments[4].start})
+    schedule.run([90], until={90: imitated.position - 200}, beat_gap=20)
+    schedule.run([92], until={92: other_pause}, beat_gap=20)
+    schedule.run([93], until={93: fetched_checked + 30}, beat_gap=20)
+    schedule.emit(between, 0, 0)
+    fetched_barrier = schedule.count()
+    program.barrier(fetched_barrier)
+    program.resume_command(93, *held_anchor(fetched))
+    program.read(model.REG_CMD_STATUS, 0)
+    program.wait(2000)
+
+    schedule.run([91], until={91: r[8].position + 50}, beat_gap=10)
+    schedule.run([90], until={90: checked_imitation + 30}, beat_gap=20)
+
+    first_barrier = schedule.count()
+    program.barrier(first_barrier)
+    program.resume_command(90, *held_anchor(held))
+    program.read(model.REG_CMD_STATUS, 0)
+    program.wait(2000)
+
+    schedule.run([91], until={91: r[10].position + 20}, beat_gap=10)
+    second_barrier = schedule.count()
+    program.barrier(second_barrier)
+    program.resume_command(92, *held_anchor(other))
+    program.read(model.REG_CMD_STATUS, 0)
+
+    schedule.run([91], beat_gap=10)
+    schedule.run([90, 92, 93, 94], beat_gap=10)
+    program.end()
+    shift = {90: lambda index: held.wrong_seq if index < first_barrier else 0,
+             92: lambda index: other.wrong_seq if index < second_barrier else 0,
+             93: lambda index: fetched.wrong_seq if index < fetched_barrier else 0}
+    return plans, schedule, program, shift
+
+
 def main(argv):
     builders = {
         "workload": case_workload,
@@ -860,6 +1045,8 @@ def main(argv):
         "recovery13": lambda: recovery_case(True, 1313),
         "recovery12": lambda: recovery_case(False, 1212),
         "protocol": case_protocol,
+        "tracker": case_tracker,
+        "resumes": case_resumes,
     }
     names = argv[1:] or list(builders)
     for name in names:

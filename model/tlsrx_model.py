@@ -579,6 +579,8 @@ class Simulation:
             if slot.held and (slot.anchor & MASK32) == position:
                 if flow.position is not None and slot.next_pos < flow.position:
                     raise CaseError(f"flow {flow.flow}: resume command after its header started")
+                if self.check is not None and self.check.flow == flow.flow:
+                    self.abandon_check()
                 # the chain's next header lies count + 1 records after the anchor
                 self.enter_track(flow, slot.next_pos, (sequence + slot.count + 1) & MASK64,
                                  slot.lengths[-1], "firmware")
@@ -1107,6 +1109,16 @@ class RecoveryBound:
                 for loss in episode.losses:
                     known[loss] = episode.known
         rewritten = {c.flow for c in case.commands if c.barrier and c.write and c.target in (TARGET_CONTEXT, TARGET_RESUME)}
+
+        # A context write, or a resume command that answers OKAY, abandons the running check of
+        # its flow before any beat behind its barrier enters.
+        self.cancels = {}
+        for command in case.commands:
+            if not command.barrier or not command.write:
+                continue
+            if command.target == TARGET_CONTEXT or (
+                    command.target == TARGET_RESUME and all(run.outcomes.get(command.line) for run in runs)):
+                self.cancels.setdefault(command.flow, []).append(command.barrier)
         self.regimes = {}
         for flow, starts in losses.items():
             starts.sort()
@@ -1226,10 +1238,11 @@ class RecoveryBound:
         first = bisect.bisect_left(indices, opportunity.index)
         if opportunity.end is not None:
             limit = self.case.beats[opportunity.end].time + self.latency
+        cancel = min((b for b in self.cancels.get(regime.flow, []) if b > opportunity.index), default=None)
         last = first
         while last < len(own):
             header = own[last]
-            if header.index > regime.stop:
+            if header.index > regime.stop or (cancel is not None and header.index >= cancel):
                 break
             if opportunity.end is not None and header.index > opportunity.end and header.time > limit:
                 break

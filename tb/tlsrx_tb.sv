@@ -1456,7 +1456,8 @@ module tlsrx_tb;
   endtask
 
   // streams of tracked records made by the bench
-  localparam int STREAMS = 6;
+  localparam int STREAMS = 8;
+  localparam int RACES = 24;
   localparam int STREAM_BYTES = 16384;
   localparam int STREAM_RECORDS = 1024;
   localparam int MODE_OFF = 0;
@@ -1718,6 +1719,8 @@ module tlsrx_tb;
     int split_end;
     int single_first;
     int single_end;
+    int race_split [RACES];
+    int race_done [RACES];
     logic [31:0] status;
     cycle_limit = 120000;
     beat_count = 0;
@@ -1810,6 +1813,24 @@ module tlsrx_tb;
     end
     single_end = beat_count;
 
+    // context writes to OFF racing the first beat of a run
+    // Each run of flow 31 is one record, with a plain flow between so that it starts from the
+    // memory word. The racing run may turn to OFF at any beat, so it is FREE.
+    build_stream(6, 8'd31, 1'b1, 2 * RACES + 4, 33, 43);
+    build_stream(7, 8'd33, 1'b0, 40, 300, 400);
+    for (int k = 0; k < RACES; k++) begin
+      int first;
+      stream_mode[6] = MODE_TRACK;
+      first = emit_segment(6, record_start[6][2 * k + 1], record_start[6][2 * k + 2], 1'b0);
+      for (int i = first; i < beat_count; i++) t_class[i] = byte'(CLASS_FREE);
+      void'(emit_segment(7, 128 * k, 128 * k + 64, 1'b0));
+      race_split[k] = beat_count;
+      stream_mode[6] = MODE_OFF;
+      void'(emit_segment(6, record_start[6][2 * k + 2], record_start[6][2 * k + 3], 1'b0));
+      void'(emit_segment(7, 128 * k + 64, 128 * k + 128, 1'b0));
+      race_done[k] = beat_count;
+    end
+
     // firmware write to the live flow, read back live, then OFF
     release_beats(fw_first);
     command(8'd3, TARGET_CONTEXT, 1'b1, track_word(0, 12));
@@ -1850,6 +1871,23 @@ module tlsrx_tb;
     end
     if (driver_index >= single_end) note("the one-beat runs ended before the last context read");
     command(8'd13, TARGET_CONTEXT, 1'b1, 128'd0);
+
+    // The run is released one cycle later in each race, so that one of them meets the write's
+    // fetch with the run's first beat at S1.
+    release_beats(single_end);
+    command(8'd31, TARGET_CONTEXT, 1'b1, track_word(6, 1));
+    for (int k = 0; k < RACES; k++) begin
+      for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), 32'd0);
+      fork
+        axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_CONTEXT, 8'd31});
+        begin
+          wait_cycles(k);
+          release_beats(race_split[k]);
+        end
+      join
+      release_beats(race_done[k]);
+      command(8'd31, TARGET_CONTEXT, 1'b1, track_word(6, 2 * k + 3));
+    end
 
     // DR-02 and DR-01 in traffic: a command cut off, accesses after a clk_core reset and after both
     traffic_limit = beat_count;

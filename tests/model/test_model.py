@@ -169,7 +169,7 @@ def service_order_errors(folder):
 
 
 def test_deadlines_hold_for_any_service_order():
-    for name in ("recovery13", "recovery12", "timeout", "protocol"):
+    for name in ("recovery13", "recovery12", "timeout", "protocol", "tracker", "resumes"):
         errors = service_order_errors(os.path.join(CASES, name))
         assert not errors, errors[:3]
 
