@@ -11,7 +11,7 @@ proc route_nets_on_layers {layers nets} {
 }
 
 # the router's own extraction for timing, which the ECO once used, kept for correlation
-proc extract_for_timing {rules} {
+proc extract_router_wires {rules} {
   set_extraction_rules_file $rules
   extract_parasitics -for_timing
 }
