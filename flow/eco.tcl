@@ -6,7 +6,7 @@ set_dont_use $dont_use_cells
 # timing scenes, on extracted wires
 read_timing_scenes
 set_wire_values
-extract_for_timing $::env(BACKEND_RCX_RULES)
+extract_router_wires $::env(BACKEND_RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -17,10 +17,11 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# repair, with 15 ps of setup margin: after the first ECO the router's extraction read -12 ps where
-# sign-off read -3 ps on the same path, so a margin of zero left the slot loop short at sign-off
-set setup_margin 15
-set hold_margin 5
+# Margins from the correlation of this extraction with sign-off's over sign-off's 50 worst endpoints
+# of each kind: setup read 2.0 to 13.1 ps worse here (mean 9.4), so it needs no margin; hold read
+# 0.1 to 6.7 ps better (mean 5.3, sigma 2.0), so hold is padded to the mean and three sigma.
+set setup_margin 0
+set hold_margin 12
 remove_fillers
 global_route -start_incremental
 repair_design

@@ -37,11 +37,11 @@ read_timing_scenes
 set_wire_values
 switch $extraction {
   router {
-    extract_for_timing $::env(BACKEND_RCX_RULES)
+    extract_router_wires $::env(BACKEND_RCX_RULES)
   }
   router_vias {
     set_via_resistances
-    extract_for_timing $::env(BACKEND_RCX_RULES)
+    extract_router_wires $::env(BACKEND_RCX_RULES)
   }
   spef {
     extract_parasitics -ext_model_file $::env(BACKEND_RCX_RULES)
