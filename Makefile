@@ -100,6 +100,7 @@ model:
 # and the back end goes on from there to the final views
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts
 TEST_DIR := $(BUILD)/test
@@ -156,12 +157,14 @@ test: $(addprefix test-,$(TESTS))
 # every result from the committed files
 all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend)
 
-# full sign-off, outside CI: the command, then the project's own checks of what it does not measure
+# full sign-off, outside CI: the command, then the project's own checks of what it does not measure;
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-run signoff-slvt
-signoff: signoff-run signoff-slvt
+signoff: signoff-run signoff-slvt compare-views
 
 signoff-run: all
-	signoff run signoff/tlsrx.toml -j $(THREADS)
+	signoff run signoff/tlsrx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-slvt: all
 	tclsh scripts/cell_report.tcl $(LAYOUT_FINAL_DEF) $(SLVT_LIMIT)

@@ -4,7 +4,37 @@ Integration notes
 The chip holds four slices of ``tlsrx``, one per 100G port. Each is a flat
 hard block on ASAP7 with the routing stack cut to M1 to M7, so the chip's own
 M8 and M9 may run over it. Its behaviour at the ports is in the interface
-document.
+document (Interface), and its port budgets and other targets are in the
+specification (Targets).
+
+Every figure in these notes is from the final layout and hand-off views built
+from commit bee8a88, or from one of the block's own checks on that build, which
+is named where the figure is given.
+
+Outline
+-------
+
+The block is a rectangle of 276.160 x 172.600 um (47,665 um2), exactly 1.6:1,
+as the size in the LEF abstract gives it and the specification derives it
+(Floorplan). The core runs from (5.184, 4.320) to (271.296, 169.560) um. The
+SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
+lies in the band south of it, with ingress at the west end and egress at the
+east end.
+
+The abstract obstructs every layer from M1 to M7, and the threshold-voltage
+implant layers, over the whole outline. The chip therefore places no cell and
+routes no wire below M8 over the block, and reaches the block only at its pin
+shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Obstruction layers
+     - Rectangles a layer
+     - Extent (um)
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7
+     - 1
+     - (0.000, 0.000) to (276.160, 172.600)
 
 Hand-off views
 --------------
@@ -28,52 +58,756 @@ Hand-off views
      - ``kit/setup.tcl``
 
 ``make backend`` (or ``make``) builds them all. ASAP7's extraction rules have
-one model, so one SPEF serves every corner.
+one model, so one SPEF serves every corner. Each Liberty model is written in a
+session with one corner loaded, from the constraints without their
+``set_driving_cell`` lines, so that the fast model holds the fast
+clock-to-output delays and no driver of the clock port is counted into the
+arcs. How the slow model compares with the block's own timing is given under
+Timing model.
 
-Each Liberty model is written in a session with one corner loaded, from the
-constraints without their ``set_driving_cell`` lines, so that the fast model
-holds the fast clock-to-output delays and the clock port's driver is not
-counted twice. Views that rest on the SRAM macros' typical-only models are
-estimates there.
+Pins
+----
 
-Clocking
---------
+Every signal pin is one rectangle on the outline. The table lists each port or
+bus by edge with its layers and the span that it takes along the edge, counted
+from the southwest corner (x on the south and north edges, y on the west and
+east edges). The bits of neighbouring buses are interleaved, so spans overlap.
+The pin, supply and obstruction tables are generated from the LEF abstract by
+``scripts/pin_table.py`` (``python3 scripts/pin_table.py
+build/backend/tlsrx.lef``).
 
-``clk_core`` enters at the southwest corner, where the chip's clock spine
-ends. Its insertion delay inside the block is at most 350 ps, and the port
-budgets count from the mean clock arrival at the block's port registers, so
-the chip balances the block's clock pin against its own registers by that
-figure.
+.. list-table::
+   :header-rows: 1
 
-``clk_cfg`` is made inside the block and never leaves it. The chip's AXI4-Lite
-master runs on ``clk_core`` with ``cfg_phase`` as its enable: a transfer
-starts and is sampled only in cycles where ``cfg_phase`` is high, which are
-the cycles ending on a ``clk_cfg`` rising edge. ``cfg_phase`` is low while
-``rst_cfg_n`` is low, so the master then sees no edges.
+   * - Edge
+     - Pins
+     - Direction
+     - Layers
+     - From (um)
+     - To (um)
+   * - West
+     - ``in_last``
+     - input
+     - M4
+     - 23.040
+     - 23.064
+   * - West
+     - ``in_data[127:0]``
+     - input
+     - M4, M6
+     - 23.328
+     - 47.264
+   * - West
+     - ``in_bytes[4:0]``
+     - input
+     - M4, M6
+     - 33.024
+     - 37.464
+   * - West
+     - ``in_seq[31:0]``
+     - input
+     - M4, M6
+     - 34.176
+     - 58.680
+   * - West
+     - ``in_loss``
+     - input
+     - M6
+     - 47.744
+     - 47.776
+   * - West
+     - ``in_flow[7:0]``
+     - input
+     - M4, M6
+     - 51.648
+     - 57.048
+   * - West
+     - ``in_valid``
+     - input
+     - M4
+     - 55.584
+     - 55.608
+   * - West
+     - ``in_ready``
+     - output
+     - M4
+     - 55.680
+     - 55.704
+   * - South
+     - ``clk_core``
+     - input
+     - M5
+     - 6.000
+     - 6.024
+   * - South
+     - ``rst_core_n``
+     - input
+     - M7
+     - 15.872
+     - 15.904
+   * - South
+     - ``rst_cfg_n``
+     - input
+     - M5
+     - 15.936
+     - 15.960
+   * - South
+     - ``scan_in[15:0]``
+     - input
+     - M5
+     - 18.816
+     - 253.656
+   * - South
+     - ``scan_out[15:0]``
+     - output
+     - M5
+     - 22.800
+     - 257.688
+   * - South
+     - ``test_mode``
+     - input
+     - M5
+     - 132.672
+     - 132.696
+   * - South
+     - ``scan_en``
+     - input
+     - M5
+     - 177.504
+     - 177.528
+   * - East
+     - ``out_data[127:0]``
+     - output
+     - M4, M6
+     - 27.552
+     - 86.432
+   * - East
+     - ``out_last``
+     - output
+     - M4
+     - 29.088
+     - 29.112
+   * - East
+     - ``out_bytes[4:0]``
+     - output
+     - M4, M6
+     - 33.280
+     - 40.096
+   * - East
+     - ``out_rec_offset[14:0]``
+     - output
+     - M4, M6
+     - 40.704
+     - 57.912
+   * - East
+     - ``out_split_lane[3:0]``
+     - output
+     - M4, M6
+     - 44.288
+     - 50.808
+   * - East
+     - ``out_decrypt``
+     - output
+     - M4
+     - 46.176
+     - 46.200
+   * - East
+     - ``out_split_decrypt``
+     - output
+     - M4
+     - 49.248
+     - 49.272
+   * - East
+     - ``out_split``
+     - output
+     - M6
+     - 54.144
+     - 54.176
+   * - East
+     - ``out_rec_seq[63:0]``
+     - output
+     - M4, M6
+     - 58.880
+     - 86.136
+   * - East
+     - ``out_valid``
+     - output
+     - M6
+     - 83.072
+     - 83.104
+   * - East
+     - ``out_ready``
+     - input
+     - M4
+     - 83.328
+     - 83.352
+   * - East
+     - ``out_flow[7:0]``
+     - output
+     - M4, M6
+     - 83.616
+     - 86.616
+   * - East
+     - ``out_resume``
+     - output
+     - M6
+     - 86.656
+     - 86.688
+   * - North
+     - ``evt_data[127:0]``
+     - output
+     - M5, M7
+     - 102.144
+     - 128.288
+   * - North
+     - ``evt_ready``
+     - input
+     - M5
+     - 112.416
+     - 112.440
+   * - North
+     - ``evt_valid``
+     - output
+     - M7
+     - 112.640
+     - 112.672
+   * - North
+     - ``axi_rdata[31:0]``
+     - output
+     - M5, M7
+     - 124.032
+     - 150.264
+   * - North
+     - ``axi_wdata[31:0]``
+     - input
+     - M5, M7
+     - 126.528
+     - 151.128
+   * - North
+     - ``axi_rresp[1:0]``
+     - output
+     - M5, M7
+     - 128.160
+     - 150.688
+   * - North
+     - ``axi_araddr[15:0]``
+     - input
+     - M5, M7
+     - 128.384
+     - 129.528
+   * - North
+     - ``axi_rready``
+     - input
+     - M5
+     - 130.848
+     - 130.872
+   * - North
+     - ``axi_arvalid``
+     - input
+     - M5
+     - 130.944
+     - 130.968
+   * - North
+     - ``axi_rvalid``
+     - output
+     - M7
+     - 131.200
+     - 131.232
+   * - North
+     - ``axi_arready``
+     - output
+     - M5
+     - 131.232
+     - 131.256
+   * - North
+     - ``axi_bresp[1:0]``
+     - output
+     - M5
+     - 132.192
+     - 132.504
+   * - North
+     - ``axi_wvalid``
+     - input
+     - M5
+     - 132.288
+     - 132.312
+   * - North
+     - ``axi_bready``
+     - input
+     - M7
+     - 132.352
+     - 132.384
+   * - North
+     - ``axi_wready``
+     - output
+     - M5
+     - 132.384
+     - 132.408
+   * - North
+     - ``axi_bvalid``
+     - output
+     - M7
+     - 132.608
+     - 132.640
+   * - North
+     - ``cfg_phase``
+     - output
+     - M5
+     - 133.248
+     - 133.272
+   * - North
+     - ``axi_wstrb[3:0]``
+     - input
+     - M5, M7
+     - 133.344
+     - 133.536
+   * - North
+     - ``axi_awvalid``
+     - input
+     - M5
+     - 134.592
+     - 134.616
+   * - North
+     - ``axi_awready``
+     - output
+     - M7
+     - 134.656
+     - 134.688
+   * - North
+     - ``axi_awaddr[15:0]``
+     - input
+     - M5, M7
+     - 137.568
+     - 148.536
+
+Bits 7:4, 31:16 and 127:64 of ``evt_data`` are 0 in every event type
+(Interface, Events). They are driven by constants and have no arc in the
+timing model.
+
+Power
+-----
+
+The supply pins are the M7 straps of the block's grid, ``VDD`` and ``VSS`` in
+pairs, running south to north over the core. The chip's M8 straps cross them
+and connect to them through V7 vias wherever they cross, and M9 feeds M8.
+Below M7 the block's grid runs on M5 and M6 straps and the M1 and M2 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - M7
+     - 42
+     - 0.544
+     - 6.400
+     - 8.144 to 271.088
+     - 4.311 to 169.569
+   * - ``VSS``
+     - M7
+     - 42
+     - 0.544
+     - 6.400
+     - 7.312 to 270.256
+     - 4.311 to 169.569
+
+The grid takes at most 35% of M7 tracks and 20% of M6 tracks. The block's own
+static drop is held to 3% per rail. The drop in the chip's M8 and M9 adds to
+it, so the chip's grid above the block has only the rest of the chip's drop
+budget. For the IR analysis each SRAM macro counts 2.0 mW (256x128) or 1.2 mW
+(256x64), 16.4 mW for the nine.
+
+Clock
+-----
+
+``clk_core`` enters on M5 at (6.000, 0.000) um on the south edge, next to the
+southwest corner where the chip's clock spine ends. The block's tree is built
+from that pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Value
+     - Source
+   * - Latest clock pin (``u_key_store.u_hash.u_macro/clk``)
+     - 291.3 ps (limit 350 ps)
+     - Clock tree check, functional constraints
+   * - Skew over 9,914 registers and 9 memories
+     - 35.0 ps, from 256.3 to 291.3 ps (limit 80 ps)
+     - Clock tree check, functional constraints
+   * - Mean register arrival
+     - 244.6 ps (159.0 ps at FF)
+     - Functional constraints
+   * - Mean register arrival, ideal edge at the pin
+     - 225.4 ps (150.2 ps at FF)
+     - Constraints of the views
+   * - Latest sink and earliest register in the slow model
+     - 257.8 ps and 214.1 ps, without derate
+     - ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs
+
+The clock tree check and the functional constraints put the specification's
+driving cell (``BUFx4_ASAP7_75t_L``) on ``clk_core``. It adds about 20 ps to
+every clock arrival at SS (19.2 ps to the mean), which the chip's own driver
+replaces. The other figures have an ideal edge at the pin, as the timing
+model does.
+
+The port budgets count from the mean clock arrival at the block's registers,
+midway between the early and the late arrival, at every corner. The chip's
+registers that face the block must therefore see their clock edge when the
+block's registers see theirs. The chip balances the ``clk_core`` pin as a sink
+with an insertion delay of its own equal to the mean arrival from an ideal edge
+(225.4 ps at SS, 150.2 ps at FF). Any error in that balance comes off every
+port budget alike.
+
+``clk_cfg`` is made inside the block and never leaves it. Its registers' mean
+arrival from an ideal edge at ``clk_core`` is 226.1 ps at SS.
+
+Configuration port
+------------------
+
+The chip's AXI4-Lite master runs on ``clk_core`` with ``cfg_phase`` as its
+enable. A transfer starts and is sampled only in cycles where ``cfg_phase`` is
+high, which are the cycles ending on a ``clk_cfg`` rising edge. The master's
+outputs change at those edges and are sampled at the next one, two ``clk_core``
+cycles later, and the block's ``axi_*`` outputs behave alike. The chip times the
+paths between its master and the ``axi_*`` pins as two-cycle paths on
+``clk_core`` (setup multiplier 2, hold multiplier 1). The timing model relates
+the ``axi_*`` arcs to ``clk_core``, so without that setting the chip would check
+them in one cycle.
+
+``cfg_phase`` itself is a one-cycle ``clk_core`` output with the event port's
+budget. It is low while ``rst_cfg_n`` is low and in the first cycle after it
+rises, so the master sees no phase mark then.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are synchronous to ``clk_core``, active low,
-and registered at the block's edge. Each must stay low for at least 4
-``clk_core`` cycles. After ``rst_core_n`` rises the block sweeps its flow
-contexts for 256 cycles, and ``STATUS.ready`` rises when it is done.
+and enter on the south edge next to the clock pin. The chip drives each from a
+``clk_core`` register, and both have a budget of 380 ps. Each must
+stay low for at least 4 ``clk_core`` cycles, alone or together. What each
+reset clears is given in the interface document (Resets).
 
-Power
------
+After ``rst_core_n`` rises the block writes ``OFF`` to all 256 flow contexts,
+which takes 256 cycles. ``in_ready``, ``out_valid``, ``evt_valid``,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low until the sweep
+ends, and ``STATUS.ready`` then reads 1. ``in_ready`` is high in the first
+``clk_core`` cycle after the sweep.
 
-The supply pins are on M7. The grid uses at most 35% of M7 tracks and 20% of
-M6 tracks, and the block's own static drop is at most 3% per rail, which is
-its share of the chip's drop budget. The SRAM macros count 2.0 mW (256x128)
-and 1.2 mW (256x64) each in that analysis.
-
-Test
+Scan
 ----
 
 Scan has 16 chains, ``scan_in[i]`` to ``scan_out[i]`` on the south edge,
 shifted at 10 ns with ``test_mode`` and ``scan_en`` high. ``test_mode`` opens
 the ``clk_cfg`` divider's gate, so both clock domains shift on ``clk_core``.
-The kit's scan flip-flop has only an inverted output, so a chain of 620
-flip-flops (chains 0 to 7) passes its data unchanged and a chain of 619
-(chains 8 to 15) inverts it. The chip's pattern generator must use the block's
-netlist.
+The kit's scan flip-flop has only an inverted output, so a chain of an even
+number of flip-flops passes its data unchanged and one of an odd number
+inverts it. The scan flush (Verification, Scan flush) on the final netlist of
+this build measured the chains below, 9,914 flip-flops in 1,320 shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Data at ``scan_out``
+   * - 0 to 9
+     - 620
+     - Unchanged
+   * - 10 to 15
+     - 619
+     - Inverted
+
+The chains are stitched by placement, so the chip's pattern generator must use
+the block's final netlist.
+
+Timing model
+------------
+
+The Liberty model relates every arc to the ``clk_core`` pin with an ideal
+edge there. It leaves out the port budgets and the mean-arrival reference of
+the block's constraints, so the chip's own external delays apply to it
+unchanged. ``make compare-views`` times the final layout with its SPEF, the
+constraints that the views were written from and propagated clocks at SS, and
+sets the slow model's arcs beside the block's own figures for a few ports of
+each interface. For an input the block's figure is the data delay from the
+port plus the flip-flop's setup or hold time, less the capture clock's latency,
+as the timing report gives it. For an output it is the arrival at the port.
+The model is read at the slews and loads of that timing. Each cell gives the
+rise and the fall figure, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - Block
+     - Model
+     - Difference
+     - Residual
+   * - ``in_valid``
+     - Setup
+     - 219.1 / 240.8
+     - 189.1 / 210.8
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``in_valid``
+     - Hold
+     - 133.2 / 108.1
+     - 123.2 / 98.0
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``in_data[0]``
+     - Setup
+     - -26.5 / -14.7
+     - -56.5 / -44.7
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``in_data[0]``
+     - Hold
+     - 136.0 / 147.0
+     - 126.0 / 137.0
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``in_flow[7]``
+     - Setup
+     - 100.9 / 104.1
+     - 70.9 / 74.1
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``in_flow[7]``
+     - Hold
+     - 148.1 / 180.5
+     - 138.1 / 170.4
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``in_ready``
+     - Clock to output, late
+     - 582.4 / 571.6
+     - 555.3 / 544.9
+     - -27.1 / -26.7
+     - 0.6 / 0.6
+   * - ``in_ready``
+     - Clock to output, early
+     - 504.5 / 495.2
+     - 531.1 / 521.2
+     - 26.6 / 26.1
+     - 0.0 / 0.0
+   * - ``out_ready``
+     - Setup
+     - 255.2 / 248.8
+     - 225.2 / 218.8
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``out_ready``
+     - Hold
+     - 129.8 / 142.9
+     - 119.8 / 132.9
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``out_valid``
+     - Clock to output, late
+     - 637.9 / 633.4
+     - 608.2 / 603.8
+     - -29.7 / -29.6
+     - 0.7 / 0.6
+   * - ``out_valid``
+     - Clock to output, early
+     - 543.1 / 536.8
+     - 571.7 / 565.0
+     - 28.6 / 28.2
+     - 0.0 / 0.0
+   * - ``out_data[127]``
+     - Clock to output, late
+     - 524.0 / 507.9
+     - 499.8 / 484.3
+     - -24.3 / -23.6
+     - 0.7 / 0.6
+   * - ``out_data[127]``
+     - Clock to output, early
+     - 451.1 / 437.7
+     - 474.9 / 460.8
+     - 23.7 / 23.0
+     - 0.0 / 0.0
+   * - ``out_rec_seq[0]``
+     - Clock to output, late
+     - 527.4 / 513.3
+     - 502.9 / 489.5
+     - -24.5 / -23.8
+     - 0.6 / 0.7
+   * - ``out_rec_seq[0]``
+     - Clock to output, early
+     - 457.4 / 445.2
+     - 481.4 / 468.6
+     - 24.1 / 23.4
+     - 0.0 / 0.0
+   * - ``evt_ready``
+     - Setup
+     - 124.5 / 126.9
+     - 94.5 / 96.9
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``evt_ready``
+     - Hold
+     - 178.7 / 161.4
+     - 168.7 / 151.4
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``evt_valid``
+     - Clock to output, late
+     - 499.9 / 512.4
+     - 476.7 / 488.5
+     - -23.2 / -23.8
+     - 0.6 / 0.6
+   * - ``evt_valid``
+     - Clock to output, early
+     - 428.1 / 439.0
+     - 450.6 / 462.0
+     - 22.5 / 23.0
+     - -0.1 / -0.1
+   * - ``evt_data[8]``
+     - Clock to output, late
+     - 541.1 / 537.5
+     - 515.9 / 512.0
+     - -25.2 / -25.5
+     - 0.5 / 0.1
+   * - ``evt_data[8]``
+     - Clock to output, early
+     - 468.9 / 465.7
+     - 493.4 / 490.1
+     - 24.6 / 24.4
+     - -0.1 / -0.1
+   * - ``cfg_phase``
+     - Clock to output, late
+     - 517.6 / 511.2
+     - 493.5 / 487.5
+     - -24.1 / -23.7
+     - 0.6 / 0.6
+   * - ``cfg_phase``
+     - Clock to output, early
+     - 452.2 / 446.4
+     - 476.0 / 469.8
+     - 23.8 / 23.5
+     - 0.0 / 0.0
+   * - ``axi_awvalid``
+     - Setup
+     - 67.3 / 68.8
+     - 37.3 / 38.8
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``axi_awvalid``
+     - Hold
+     - 118.5 / 148.4
+     - 108.5 / 138.4
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``axi_wdata[31]``
+     - Setup
+     - -17.6 / -22.1
+     - -47.6 / -52.1
+     - -30.0 / -30.0
+     - 0.0 / 0.0
+   * - ``axi_wdata[31]``
+     - Hold
+     - 136.0 / 157.6
+     - 126.0 / 147.6
+     - -10.0 / -10.0
+     - 0.0 / 0.0
+   * - ``axi_rvalid``
+     - Clock to output, late
+     - 475.5 / 474.4
+     - 453.4 / 452.4
+     - -22.1 / -21.9
+     - 0.5 / 0.6
+   * - ``axi_rvalid``
+     - Clock to output, early
+     - 406.4 / 404.3
+     - 427.8 / 425.5
+     - 21.4 / 21.3
+     - 0.0 / 0.0
+   * - ``axi_rdata[0]``
+     - Clock to output, late
+     - 478.5 / 473.2
+     - 456.2 / 451.3
+     - -22.2 / -21.9
+     - 0.5 / 0.6
+   * - ``axi_rdata[0]``
+     - Clock to output, early
+     - 410.6 / 406.6
+     - 432.2 / 428.0
+     - 21.6 / 21.4
+     - 0.0 / 0.0
+   * - ``clk_core``
+     - Insertion, latest sink
+     - 270.7
+     - 257.8
+     - -12.9
+     - 0.0
+   * - ``clk_core``
+     - Insertion, earliest register
+     - 203.4
+     - 214.1
+     - 10.7
+     - 0.0
+
+The difference is the model's figure less the block's. It has two causes, and
+the residual is what remains once both are set aside.
+
+Setup constraints are 30.0 ps lower in the model and hold constraints 10.0 ps
+lower, which is the clock uncertainty of the block's constraints. The model
+leaves it out, and the chip's own uncertainty applies once at each check.
+
+The model's delays carry no on-chip variation derate, while the block's timing
+derates late delays by 1.05 and early ones by 0.95. The late clock-to-output
+arcs are therefore 22 to 30 ps lower than the block's and the early ones 21 to
+29 ps higher, and the insertion arcs 12.9 ps lower and 10.7 ps higher. Timed
+again without derates, the block agrees with the model within 0.7 ps. The
+constraint arcs, on the other hand, hold the derated data and clock paths. The
+chip must therefore derate the delays of the ``tlsrx`` instances by 5%, as
+sign-off does for its own cells, and must leave their timing checks as they
+are, with no ``set_timing_derate -cell_check`` on them.
+
+Each output pin of the model carries the capacitance of its net inside the
+block (0.4 fF for ``out_valid``, 2.4 fF for ``evt_data[8]`` on the north edge),
+and its delay tables start at that value, so the chip's load adds to it. Read
+at the external load alone, the event outputs came out 2 to 4 ps low. The
+comparison reads the tables at the sum.
+
+The slews at the ports are 0 in this timing, because the constraints of the
+views set no driving cell. Timed with the functional constraints instead, whose
+``BUFx4_ASAP7_75t_L`` drives every input including ``clk_core``, the block's
+figures move 11 to 13 ps from the model beyond the two causes above, with the
+model read at the driver's slew. That is the driver's own delay and the effect
+of its slew on the tree, and it is why the views are written without the
+driver. The chip's driver of ``clk_core`` takes its place.
+
+The comparison fails when a file, port or arc is missing, when the model's
+library is not the slow corner's, and when a residual exceeds 2 ps. It was seen
+to fail with a port that does not exist (``COMPARE_PORTS="in_valid
+in_bogus"``, "no port in_bogus in the layout"), with the fast model
+(``COMPARE_LIB=build/backend/tlsrx_fast.lib``, "holds library tlsrx_fast, not
+the slow corner's tlsrx_slow"), and with the fast model renamed as the slow
+library, whose residuals were 10 to 281 ps. Only the slow model has been
+compared with the block's timing. The typical and fast models have not.
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing and power views, which sign-off
+derates by 10% at every corner. The figures that rest on them are estimates:
+
+* the latest clock pin and the skew under Clock, whose latest pins are the
+  memories' clock pins (282.2 to 291.3 ps), loaded as their typical view gives
+  them, and the model's latest insertion arc (257.8 ps) at the same pins
+* the memories' 16.4 mW in the IR analysis, taken from the specification
+  rather than from a power view
+
+The port arcs of the timing model do not rest on them. At every port, the
+worst setup and hold path at SS starts or ends at a flip-flop.
