@@ -7,9 +7,10 @@ M8 and M9 may run over it. Its behaviour at the ports is in the interface
 document (Interface), and its port budgets and other targets are in the
 specification (Targets).
 
-Every figure in these notes is from the final layout and hand-off views built
-from commit bee8a88, or from one of the block's own checks on that build, which
-is named where the figure is given.
+Every figure in these notes is from the final layout and hand-off views of
+release 1.0, built from commit 0ff1c79 (the layout of runs 09 and 10), or from
+one of the block's own checks on that build, which is named where the figure is
+given.
 
 Outline
 -------
@@ -556,206 +557,66 @@ rise and the fall figure, in ps.
      - Setup
      - 219.1 / 240.8
      - 189.1 / 210.8
-     - -30.0 / -30.0
-     - 0.0 / 0.0
+     - -30.0
+     - 0.0
    * - ``in_valid``
      - Hold
      - 133.2 / 108.1
-     - 123.2 / 98.0
-     - -10.0 / -10.0
-     - 0.0 / 0.0
-   * - ``in_data[0]``
-     - Setup
-     - -26.5 / -14.7
-     - -56.5 / -44.7
-     - -30.0 / -30.0
-     - 0.0 / 0.0
-   * - ``in_data[0]``
-     - Hold
-     - 136.0 / 147.0
-     - 126.0 / 137.0
-     - -10.0 / -10.0
-     - 0.0 / 0.0
-   * - ``in_flow[7]``
-     - Setup
-     - 100.9 / 104.1
-     - 70.9 / 74.1
-     - -30.0 / -30.0
-     - 0.0 / 0.0
-   * - ``in_flow[7]``
-     - Hold
-     - 148.1 / 180.5
-     - 138.1 / 170.4
-     - -10.0 / -10.0
-     - 0.0 / 0.0
+     - 123.2 / 98.1
+     - -10.0
+     - 0.0
    * - ``in_ready``
      - Clock to output, late
-     - 582.4 / 571.6
-     - 555.3 / 544.9
+     - 583.0 / 572.4
+     - 555.9 / 545.7
      - -27.1 / -26.7
-     - 0.6 / 0.6
-   * - ``in_ready``
-     - Clock to output, early
-     - 504.5 / 495.2
-     - 531.1 / 521.2
-     - 26.6 / 26.1
-     - 0.0 / 0.0
-   * - ``out_ready``
-     - Setup
-     - 255.2 / 248.8
-     - 225.2 / 218.8
-     - -30.0 / -30.0
-     - 0.0 / 0.0
-   * - ``out_ready``
-     - Hold
-     - 129.8 / 142.9
-     - 119.8 / 132.9
-     - -10.0 / -10.0
-     - 0.0 / 0.0
+     - 0.6
    * - ``out_valid``
      - Clock to output, late
      - 637.9 / 633.4
      - 608.2 / 603.8
-     - -29.7 / -29.6
+     - -29.7 / -29.5
      - 0.7 / 0.6
    * - ``out_valid``
      - Clock to output, early
      - 543.1 / 536.8
      - 571.7 / 565.0
      - 28.6 / 28.2
-     - 0.0 / 0.0
-   * - ``out_data[127]``
-     - Clock to output, late
-     - 524.0 / 507.9
-     - 499.8 / 484.3
-     - -24.3 / -23.6
-     - 0.7 / 0.6
-   * - ``out_data[127]``
-     - Clock to output, early
-     - 451.1 / 437.7
-     - 474.9 / 460.8
-     - 23.7 / 23.0
-     - 0.0 / 0.0
-   * - ``out_rec_seq[0]``
-     - Clock to output, late
-     - 527.4 / 513.3
-     - 502.9 / 489.5
-     - -24.5 / -23.8
-     - 0.6 / 0.7
-   * - ``out_rec_seq[0]``
-     - Clock to output, early
-     - 457.4 / 445.2
-     - 481.4 / 468.6
-     - 24.1 / 23.4
-     - 0.0 / 0.0
-   * - ``evt_ready``
-     - Setup
-     - 124.5 / 126.9
-     - 94.5 / 96.9
-     - -30.0 / -30.0
-     - 0.0 / 0.0
-   * - ``evt_ready``
-     - Hold
-     - 178.7 / 161.4
-     - 168.7 / 151.4
-     - -10.0 / -10.0
-     - 0.0 / 0.0
-   * - ``evt_valid``
-     - Clock to output, late
-     - 499.9 / 512.4
-     - 476.7 / 488.5
-     - -23.2 / -23.8
-     - 0.6 / 0.6
-   * - ``evt_valid``
-     - Clock to output, early
-     - 428.1 / 439.0
-     - 450.6 / 462.0
-     - 22.5 / 23.0
-     - -0.1 / -0.1
+     - 0.0
    * - ``evt_data[8]``
      - Clock to output, late
-     - 541.1 / 537.5
-     - 515.9 / 512.0
-     - -25.2 / -25.5
+     - 541.0 / 537.4
+     - 515.8 / 512.0
+     - -25.2 / -25.4
      - 0.5 / 0.1
-   * - ``evt_data[8]``
-     - Clock to output, early
-     - 468.9 / 465.7
-     - 493.4 / 490.1
-     - 24.6 / 24.4
-     - -0.1 / -0.1
-   * - ``cfg_phase``
-     - Clock to output, late
-     - 517.6 / 511.2
-     - 493.5 / 487.5
-     - -24.1 / -23.7
-     - 0.6 / 0.6
-   * - ``cfg_phase``
-     - Clock to output, early
-     - 452.2 / 446.4
-     - 476.0 / 469.8
-     - 23.8 / 23.5
-     - 0.0 / 0.0
    * - ``axi_awvalid``
      - Setup
-     - 67.3 / 68.8
-     - 37.3 / 38.8
-     - -30.0 / -30.0
-     - 0.0 / 0.0
-   * - ``axi_awvalid``
-     - Hold
-     - 118.5 / 148.4
-     - 108.5 / 138.4
-     - -10.0 / -10.0
-     - 0.0 / 0.0
-   * - ``axi_wdata[31]``
-     - Setup
-     - -17.6 / -22.1
-     - -47.6 / -52.1
-     - -30.0 / -30.0
-     - 0.0 / 0.0
-   * - ``axi_wdata[31]``
-     - Hold
-     - 136.0 / 157.6
-     - 126.0 / 147.6
-     - -10.0 / -10.0
-     - 0.0 / 0.0
-   * - ``axi_rvalid``
-     - Clock to output, late
-     - 475.5 / 474.4
-     - 453.4 / 452.4
-     - -22.1 / -21.9
-     - 0.5 / 0.6
-   * - ``axi_rvalid``
-     - Clock to output, early
-     - 406.4 / 404.3
-     - 427.8 / 425.5
-     - 21.4 / 21.3
-     - 0.0 / 0.0
+     - 95.6 / 89.8
+     - 65.6 / 59.8
+     - -30.0
+     - 0.0
    * - ``axi_rdata[0]``
      - Clock to output, late
      - 478.5 / 473.2
      - 456.2 / 451.3
      - -22.2 / -21.9
      - 0.5 / 0.6
-   * - ``axi_rdata[0]``
-     - Clock to output, early
-     - 410.6 / 406.6
-     - 432.2 / 428.0
-     - 21.6 / 21.4
-     - 0.0 / 0.0
    * - ``clk_core``
-     - Insertion, latest sink
-     - 270.7
+     - Insertion, latest
+     - 270.6
      - 257.8
      - -12.9
      - 0.0
    * - ``clk_core``
-     - Insertion, earliest register
+     - Insertion, earliest
      - 203.4
      - 214.1
      - 10.7
      - 0.0
+
+The table shows ten of the 66 arcs that the comparison reads for 16 ports
+(``build/views/compare_slow.log``). All 66 agree within 2 ps once the two
+causes below are set aside.
 
 The difference is the model's figure less the block's. It has two causes, and
 the residual is what remains once both are set aside.
@@ -800,8 +661,8 @@ compared with the block's timing. The typical and fast models have not.
 Estimates
 ---------
 
-The SRAM macros have typical-only timing and power views, which sign-off
-derates by 10% at every corner. The figures that rest on them are estimates:
+The SRAM macros have typical-only timing and power views, whose delays the
+functional constraints derate by 10% at every corner. The figures that rest on them are estimates:
 
 * the latest clock pin and the skew under Clock, whose latest pins are the
   memories' clock pins (282.2 to 291.3 ps), loaded as their typical view gives

@@ -72,9 +72,10 @@ from the platform at run time, with timing blocks off. Each LVT and SLVT cell
 is mapped to the RVT model of the same function. A netlist that is not built
 yet is reported as skipped.
 
-The table gives the run on commit bee8a88 of ``bash scripts/check_reset_x.sh
---synth build/synth/tlsrx.v --final build/backend/final.v``, on copies of both
-netlists as the flow had last written them. It gave 8 passed, 0 failed.
+The table gives the run of ``make signoff-reset`` (``bash
+scripts/check_reset_x.sh --synth build/synth/tlsrx.v --final
+build/backend/final.v``) on the build of commit 0ff1c79, the layout of run 09.
+It gave 8 passed, 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +94,19 @@ netlists as the flow had last written them. It gave 8 passed, 0 failed.
      - Pass, same digest
    * - Synthesized netlist
      - X
-     - 1.3 s
+     - 1.1 s
      - Pass, same digest
    * - Synthesized netlist, seed 1
      - Random
-     - 31 s
+     - 30 s
      - Pass, same digest
    * - Final netlist
      - X
-     - 1.2 s
+     - 1.3 s
      - Pass, same digest
    * - Final netlist, seed 1
      - Random
-     - 64 s
+     - 55 s
      - Pass, same digest
 
 The check was seen to fail on a copy of the RTL in which the reset of the event
@@ -137,9 +138,9 @@ polarity and none unknown, so the X state of every flip-flop is flushed and each
 chain's length is measured rather than assumed. An ``SDFHx*`` flip-flop has only
 the QN output, so a chain may invert. The polarity of each chain is reported.
 
-On commit bee8a88, ``bash scripts/check_scan_flush.sh build/backend/final.v``
-passed on a copy of the back end's final netlist (9,914 flip-flops) in 1.3 s
-with 1,320 shifts. Chains 0 to 9 hold 620 flip-flops and do not invert,
+On the build of commit 0ff1c79 (the layout of run 09), ``make signoff-scan``
+(``bash scripts/check_scan_flush.sh build/backend/final.v``) passed on the
+final netlist (9,914 flip-flops) in 1.3 s with 1,320 shifts. Chains 0 to 9 hold 620 flip-flops and do not invert,
 chains 10 to 15 hold 619 and invert.
 
 The check was seen to fail on two copies of an earlier placed netlist of stage

@@ -81,3 +81,21 @@ macros.
      - 
      - 
      - 46.20%
+   * - 08 outline at 48%
+     - bee8a88
+     - sign-off, both modes, three corners
+     - +17.7 ps
+     - 0
+     - +7.2 ps
+     - none
+     - 0
+     - 48.04%
+   * - 09 release sign-off
+     - 0ff1c79
+     - sign-off, both modes, three corners
+     - +15.1 ps
+     - 0
+     - +7.5 ps
+     - none
+     - 0
+     - 48.05%

@@ -14,48 +14,72 @@ to firmware. It is a flat block on ASAP7 with the stack cut to M1 to M7, at
 
 ![placed and routed layout](runs/layout.png)
 
-## Status
+## Release 1.0
 
-Not signed off. The latest whole sign-off (run 06, commit fbf3112) passed 27
-checks and failed one: setup slack at SS by 3.4 ps on one endpoint of the
-candidate tracker's one-cycle slot loop. The ECO now gives the end flip-flops
-of such paths their SLVT twins, and the slack check alone on that layout
-(run 07, commit dfe69f5) passes: setup +7.7 ps, hold +6.0 ps. A whole run on
-that layout has not been made, so DRC, LVS, routing and the rest stand as of
-run 06. `signoff/pending` and `tb/pending` hold no rows. The RTL is frozen at
-commit 08187c3: from there on an RTL change needs a reason from a report, a
-review finding or a failing test.
+This commit is the candidate for release 1.0. The whole sign-off of its layout
+(run 09, `signoff run signoff/tlsrx.toml -j 8 --record`) gave SIGNOFF PASS with
+28 checks passed and none failed. The release run, `make -k signoff
+SIGNOFF_FLAGS=--release` from a clean clone into an empty build folder, has not
+been made on it yet. `signoff/pending` and `tb/pending` hold no rows. The RTL is
+frozen at commit 08187c3: from there on an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` period, setup at SS | 943 ps, slack >= 0 | +7.7 ps (run 06: -3.4 ps on 1 endpoint) | 07 |
-| Hold at FF / TT / SS | >= 0 | +6.0 / +13.3 / +23.4 ps | 07 |
-| `clk_cfg` period | 1,886 ps | met (in the setup figure above) | 05 |
-| Scan shift | 10 ns | +5,277 ps setup at SS | 05 |
-| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 294.7 / 262.9 ps (own check, latest pin) | 05 |
-| Skew | 80 ps | 45.6 ps `clk_core`, 3.2 ps `clk_cfg` (own check); 23.6 ps (sign-off) | 05 |
-| Port budgets, driver, load | as locked | sdc and clocks checks pass | 05 |
-| SLVT share | <= 28% | 14.8% of instances | 05 |
-| Outline | 1.6:1 | 281.344 x 175.840 um die, 1.600:1 | 05 |
-| Utilization | 48% | 46.2% (cells, taps and macros over the core) | 05 |
-| Grid tracks M7 / M6 | <= 35% / 20% | 20.0% / 11.4% | 05 |
-| Static IR drop | <= 3% per rail | 0.54% | 05 |
-| Pass-through | <= 9 cycles | 6 cycles | 05 |
-| Throughput, 64-byte segments | 1 beat a cycle | 1.0 beat a cycle | 05 |
-| M8, M9, V7, V8 shapes in the GDS | none | none (own check) | 05 |
-| Abstract in a seven-layer database | loads unchanged | loads unchanged (own check) | 05 |
-| Scan chains | 16, balanced | 16 of 619 to 620, flushed on the final netlist | 05 |
-| DRC, LVS, routing | clean | 0 markers, LVS and routing pass | 05 |
-| Coverage, lines and branches | 90% | 100%, 99.8% | 06 |
-| Mutants, all and control | 85%, 70% | 90%, 85% | 06 |
-| Cells | about 50,000 (ceiling 100,000) | 58,536 synthesized with 4 slots | 05 |
+| `clk_core` period, setup at SS | 943 ps, slack >= 0 | +15.1 ps | 09 |
+| Hold at FF / TT / SS | >= 0 | +7.5 / +19.0 / +31.0 ps | 09 |
+| `clk_cfg` period | 1,886 ps | met (in the setup figure above) | 09 |
+| Scan shift | 10 ns | +5,306 ps setup at SS, +8.1 ps hold at FF | 09 |
+| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 291.3 / 267.4 ps (own check, latest pin) | 09 |
+| Skew | 80 ps | 35.0 ps `clk_core`, 5.4 ps `clk_cfg` (own check); 14.7 ps (sign-off) | 09 |
+| Port budgets, driver, load | as locked | sdc and clocks checks pass | 09 |
+| SLVT share | <= 28% | 15.6% of instances | 09 |
+| Outline | 1.6:1, die <= 47,700 um2 | 276.160 x 172.600 um, 1.600:1, 47,665 um2 | 09 |
+| Utilization | 48% (band 47.5% to 48.5%) | 48.05% (cells, taps and macros over the core) | 09 |
+| Grid tracks M7 / M6 | <= 35% / 20% | 20.2% / 11.6% | 09 |
+| Static IR drop | <= 3% per rail | 0.49% | 09 |
+| Power, workload at TT | estimate | 63.2 mW, of which 43.6 mW in the SRAM macros | 09 |
+| Pass-through | <= 9 cycles | 6 cycles | 09 |
+| Throughput, 64-byte segments | 1 beat a cycle | 1.0 beat a cycle | 09 |
+| M8, M9, V7, V8 shapes in the GDS | none | none (own check) | 09 |
+| Abstract in a seven-layer database | loads unchanged | loads unchanged (own check) | 09 |
+| Timing model against the block's timing | within 2 ps | 66 arcs of 16 ports within 2 ps, once uncertainty and derate are set aside (own check, slow corner) | 09 |
+| Scan chains | 16, balanced | 16 of 619 to 620, flushed on the final netlist | 09 |
+| Four-state reset check | outputs known after reset | 8 runs pass on RTL, synthesized and final netlists | 09 |
+| DRC, LVS, routing | clean | 0 markers in the 101 of 504 windows that the deck ran on (52,456 markers of 14 rules that the kit's own cells break too are not judged); connectivity traced from the GDS to the cells' pins, with no devices extracted (the kit has no LVS deck); routing passes | 09 |
+| Coverage, lines and branches | 90% | 100%, 99.8% | 09 |
+| Mutants, all and control | 85%, 70% | 100%, 95% | 09 |
+| Cells | about 50,000 (ceiling 100,000) | 58,536 synthesized, 69,606 placed with the tree, repair, taps | 09 |
+| SRAM macros | 11 planned | 9 | 09 |
 
-Figures of runs 05 and 06 are from `signoff run` on commits d66a598 and
-fbf3112 (excerpts in `runs/05_first_signoff.rst` and
-`runs/06_second_signoff.rst`, main figures in `runs/signoff.csv`); the own
-checks' figures are from the build of run 05, whose layout run 06 shares but
-for four resized cells. Memory timing and power rest on the macros' typical-only views and are
-estimates. The design is flat, so there is no hierarchy to time flat.
+Figures of run 09 come from `signoff run` on the layout of commit 0ff1c79
+(excerpts in `runs/09_release_signoff.rst`, main figures in
+`runs/signoff.csv`). The own
+checks' figures are from `make signoff` on the same build. The design has 4
+candidate slots rather than the 8 of the plan: each slot costs about 2,650
+cells, and 4 slots came nearest 50,000 at the first synthesis (run 01), so the
+candidate memory needs 3 macros and the design 9 macros in all. The front end
+and the resume marker are still about twice their planned cells, so the
+design is 58,536 cells rather than 50,000.
+
+What stays open or rests on estimates:
+
+- Memory timing, power and the memories' clock pins rest on the SRAM macros'
+  typical-only views, whose delays the functional constraints derate by 10%
+  at every corner. They are
+  estimates.
+- The Liberty models carry no on-chip variation derate on their delay arcs:
+  the chip derates the delays of each `tlsrx` instance by 5% and leaves its
+  timing checks as they are (Integration notes, Timing model). Only the slow
+  model was compared with the block's own timing.
+- One control mutant survives, the write-back buffer's shift on a drain. The
+  argument that no run can reach it is in the verification document (Mutants
+  and coverage), and no model run confirms it. One branch stays uncovered, the
+  tag checker's wait in `PHASE_FOLD`, which cannot be reached.
+- The own clock-slew check is N/A: the constraints set no slew limit on clock
+  paths (largest 77.2 ps at SS). Sign-off's electrical check passes.
+- Hold at FF has 7.5 ps of margin. The ECO's margins rest on the correlation
+  of one layout (run 08).
 
 ## Layout of the repository
 
