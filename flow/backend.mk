@@ -11,7 +11,7 @@ LAYOUT_GDS := $(BACKEND_DIR)/tlsrx.gds
 
 # stage name, script, settings, previous database, further environment
 define backend_stage
-$(BACKEND_DIR)/$(1).sha256: FORCE
+$(BACKEND_DIR)/$(1).sha256: FORCE $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC)
 	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).sha256 $(4)
