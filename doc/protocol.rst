@@ -22,7 +22,7 @@ translate or compile, the verifier reports an error or a cover that is never
 hit, or a model runs past 300 s. Build output goes to ``build/protocol``
 unless a folder is given.
 
-.. list-table:: Results (two verifier threads)
+.. list-table:: Results of ``make model`` on commit 0ff1c79 (two verifier threads)
    :header-rows: 1
 
    * - Model
@@ -33,12 +33,12 @@ unless a folder is given.
    * - ``tlsrx_messages``
      - 2 flows, 2 slots, 2 checks a chain, 1 event entry
      - 512,089
-     - 51 s
+     - 52 s
      - No error, every cover hit
    * - ``tlsrx_pipeline``
      - 2 flows, 3-entry write-back buffer
      - 2,247,422
-     - 150 s
+     - 154 s
      - No error, every cover hit
 
 Message model
@@ -164,8 +164,8 @@ Counterexamples
 
 The model of the schedule in Unit boundaries found no counterexample. Each
 rule above is in force there and in the RTL. The top-level bench's ``protocol``
-run replays each trace on the RTL (flows 60 to 67 of its case), and an RTL copy
-with each rule removed fails that run.
+run replays each trace on the RTL (flows 60 to 67 of its case) and passed in
+run 09, and an RTL copy with each rule removed fails that run.
 
 Three conditions of that schedule were never needed for these properties in
 the two-flow model: a fetch's wait for a first beat at S1, a fetch's wait for

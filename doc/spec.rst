@@ -14,49 +14,78 @@ against eight sequence-number hypotheses, and resumes decryption at the next
 record boundary. The downstream pipeline is told by a marker on the resumed
 record, and firmware by an event.
 
-The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7. It
-holds 9 SRAM macros and about 59,000 standard cells, and runs at 1.06 GHz.
-The behaviour at the ports, the registers, the memory words and the events are
-in the interface document (Interface). The signals between units are in Unit
-boundaries.
+The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7,
+and runs at 1.06 GHz. It holds 9 SRAM macros and 58,536 standard cells after
+synthesis, 9,914 of them flip-flops (run 09). The behaviour at the ports, the
+registers, the memory words and the events are in the interface document
+(Interface). The signals between units are in Unit boundaries.
 
 Targets
 -------
 
+The third column gives release 1.0 on its final layout, with the run that
+measured it. Own checks are the project's scripts for what sign-off does not
+measure.
+
 .. list-table::
    :header-rows: 1
+   :widths: 18 42 40
 
    * - Item
      - Target
+     - Release 1.0
    * - ``clk_core``
      - 943 ps (1.06 GHz)
+     - Setup slack +15.1 ps at SS (run 09)
    * - ``clk_cfg``
      - 1,886 ps, divided from ``clk_core`` in the block
+     - Met, within the setup figure above (run 09)
+   * - Hold
+     - Slack of at least 0 at SS and FF
+     - +7.5 ps at FF (run 09)
    * - Scan shift
      - 10 ns, 16 balanced chains
+     - Setup slack +5,306 ps at SS (run 09). Chains 0 to 9 hold 620
+       flip-flops and do not invert, chains 10 to 15 hold 619 and invert
+       (own check, run 09)
    * - Timing corner
      - SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+     -
    * - Uncertainty
      - 30 ps setup, 10 ps hold
+     -
    * - Port budgets
      - ingress and egress 380 ps, event port and ``cfg_phase`` 500 ps,
        AXI4-Lite 940 ps, resets and test inputs 380 ps, all 4.0 ns in shift
+     - Met (run 09)
    * - Insertion delay
      - 350 ps (``clk_cfg`` 420 ps)
+     - 291.3 ps, ``clk_cfg`` 267.4 ps (own check, run 09, estimate)
    * - Skew
      - 80 ps
+     - 35.0 ps, ``clk_cfg`` 5.4 ps (own check, run 09, estimate)
    * - SLVT share
      - at most 28% of instances
+     - 15.6% (own check, run 09)
    * - Outline
      - 1.6:1 rectangle, 48% utilization
+     - 276.160 x 172.600 um, 1.600:1, 48.05% (own check, run 09)
    * - Power grid
      - at most 35% of M7 tracks and 20% of M6 tracks
+     - 20.2% of M7, 11.6% of M6 (own check, run 09)
    * - Static IR drop
      - 3% per rail
+     - 0.48% (run 09, estimate)
    * - Pass-through
      - at most 9 cycles, ingress to egress port register
+     - 6 cycles (run 09)
    * - Throughput
      - one beat a cycle in and out (136 Gb/s) for segments of 64 bytes or more
+     - 1.0 beat a cycle (run 09)
+
+The insertion delay and skew are estimates because the latest clock pins are
+the memories' clock pins, loaded as their typical-only views give them. The IR
+drop counts the memories at the figures under Memories, not from a power view.
 
 Units
 -----
@@ -103,15 +132,16 @@ after the first synthesis to bring the instance count nearest 50,000. The
 throughput does not depend on it. The candidate memory holds 80 bits a slot,
 so it needs ceil(80 x ``SLOTS`` / 128) macros.
 
-The first synthesis of the whole design gave 69,332 instances at 8 slots and
-58,744 at 4, so each slot costs about 2,650 instances, and 4 slots come nearest
-50,000. ``SLOTS`` is therefore 4, and the candidate memory is three 256x128
-macros (320 bits a flow) in place of the planned five, for 9 macros in all.
-The instance count stays above the plan because the front end keeps the whole
-context and candidate word of a flow in its live, write-back and pending
-registers, and the resume marker's egress buffer holds 8 beats. With 4 slots
-the loss-recovery cases still resynchronize every flow, and candidates found
-while every slot is busy are dropped, as the interface specifies.
+The first synthesis of the whole design (run 01) gave 69,332 instances at 8
+slots and 58,744 at 4, so each slot costs about 2,650 instances, and 4 slots
+come nearest 50,000. ``SLOTS`` is therefore 4, and the candidate memory is
+three 256x128 macros (320 bits a flow) in place of the planned five, for 9
+macros in all. The instance count stays above the plan because the front end
+keeps the whole context and candidate word of a flow in its live, write-back
+and pending registers, and the resume marker's egress buffer holds 8 beats.
+With 4 slots the loss-recovery cases still resynchronize every flow, and
+candidates found while every slot is busy are dropped, as the interface
+specifies.
 
 The AES engine follows the 32-bit datapath with clock gating of "Low-Power
 Implementation of a High-Throughput Multi-core AES Encryption Architecture"
@@ -169,7 +199,9 @@ Memories
 All macros are the kit's ``fakeram_256x128`` (16.72 x 84.0 um) and
 ``fakeram_256x64`` (16.72 x 42.0 um), single-port, on ``clk_core``, each behind
 a wrapper. Their timing and power views are typical-only, so every figure that
-rests on them is an estimate, and sign-off derates them by 10%.
+rests on them is an estimate, and the constraints derate their delays by 10%.
+Memory timing and the power of 63.2 mW in the workload run (run 09) are
+therefore estimates.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +271,7 @@ Clocks, resets and modes
 The divider is a clock gate on ``clk_core`` whose enable register toggles every
 cycle. ``clk_cfg`` is a generated clock on the gate's output. Paths between
 ``clk_core`` and ``clk_cfg`` are synchronous and timed as one clock and its
-half-rate copy: there is no asynchronous crossing and no synchronizer. A
+half-rate copy. There is no asynchronous crossing and no synchronizer. A
 ``clk_core`` signal read in the ``clk_cfg`` domain is held for two cycles or
 until acknowledged, so that a ``clk_cfg`` edge sees it.
 
@@ -333,17 +365,20 @@ M1 and M2 carry the row rails. Straps run on M5 (vertical), M6 (horizontal)
 and M7 (vertical). The supply is fed on M7, which carries the block's supply
 pins. The grid takes at most 35% of M7 tracks and 20% of M6 tracks. M5 straps
 cross the macros to reach their M4 supply pins. M8 and M9 and their vias are
-removed from the kit at build time (``kit/``), and no shape lies on them.
+removed from the kit at build time (``kit/``), and the GDS holds no shape on
+M8, M9, V7 or V8 (own check, run 09).
 
 Clock tree and scan
 -------------------
 
 The tree is built from the southwest pin with a buffered trunk on M5 and M6
 under a non-default rule, balanced over the band's registers. The SRAM clock
-pins hang on the register tree, not on a separate macro tree. Clock gates
-(AES engine, tag checker and the ``clk_cfg`` divider) are ICG cells behind
-``tlsrx_clock_gate``, with their test enable on ``scan_en`` (``test_mode`` for
-the divider).
+pins hang on the register tree, not on a separate macro tree. Each is fed from
+the net of the leaf driver nearest its pin channel, through one buffer at the
+channel's mouth and one beside the pin, with the wire up the channel on M7.
+Clock gates (AES engine, tag checker and the ``clk_cfg`` divider) are ICG cells
+behind ``tlsrx_clock_gate``, with their test enable on ``scan_en``
+(``test_mode`` for the divider).
 
 Every flip-flop is a scan flip-flop, stitched by location into 16 chains whose
 lengths differ by at most one, from ``scan_in[i]`` to ``scan_out[i]`` on the
@@ -362,11 +397,28 @@ pass-through seen), and gives the activity for power. The per-flow
 resynchronization protocol and the context pipeline are model-checked in
 Murphi (``protocol/``, see Protocol models).
 
-RTL freeze
-----------
+In run 09 all twelve runs of the bench passed on the RTL and the netlists.
+Coverage reached 100% of lines and 99.8% of branches, and the bench caught 30
+of 30 mutants drawn over all modules and 19 of 20 in control logic. The
+verification document gives the details.
 
-The RTL is frozen at commit 08187c3, after the first whole sign-off run found
-no fault in it that needs an RTL change other than the slot loop's last
-picoseconds (see the runs). From there on an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, and the outline is
-derived from the routed area of that run (see Floorplan).
+Release
+-------
+
+This document describes release 1.0 of the block, whose layout is that of
+commit 0ff1c79. The RTL is frozen at commit 08187c3, its last change. The first whole sign-off
+(run 05) found no fault that needed an RTL change. Its setup miss at SS on
+the candidate tracker's slot loop was closed in the ECO by SLVT end flip-flops
+(run 07) and by the smaller outline (run 08). From the freeze on, an RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test. The outline was derived from the routed area of run 05 (see
+Floorplan).
+
+The whole sign-off of the release layout, run 09 on commit 0ff1c79, ended in
+SIGNOFF PASS with 28 checks passed and gave the figures under Targets. It
+found 0 DRC violations, with the deck run on 101 of the die's 504 windows.
+LVS traced the metal and vias of the GDS to the cells' pins, because the kit
+has no LVS deck, and antennas were not checked, because the kit has no antenna
+rules. The run was made without the release bars (``--release``). Run 10
+repeats the whole sign-off with them, with ``make -k signoff
+SIGNOFF_FLAGS=--release`` from a clean clone into an empty build folder.

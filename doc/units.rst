@@ -14,19 +14,19 @@ S6). A beat accepted at S0 advances one stage every cycle and is never held
 after S0. Ingress is throttled by credit against the 8-entry egress buffer.
 
 Front end, tracker and resume marker own the context and candidate memories
-(``tlsrx_sram_256x64`` twice, ``tlsrx_sram_256x128`` five times), the live
+(``tlsrx_sram_256x64`` twice, ``tlsrx_sram_256x128`` three times), the live
 context and slot registers of the flow at S3, write-back and bypass, the
 context sweep after reset, and the application of check results and firmware
 requests. The signals between these three are theirs to choose.
 
-The context and candidate words of a flow form one 768-bit memory word at one
-address (the context in bits 127:0, the slots above). The macros share their
-address and enable and serve one access a cycle, in this order: the sweep
-after ``rst_core_n``, the read for the first beat of a run at S0, the write of
-a fetched word, the oldest entry of the write-back buffer, and a fetch for a
-request. When the first beat of a run reaches S3, the state of the flow that
-it replaces is pushed into the three-entry write-back buffer, which keeps the
-writes of a flow in order.
+The context and candidate words of a flow form one 448-bit word at one address
+(the context in bits 127:0, the four slots above), held in 512 bits of macro
+width. The macros share their address and enable and serve one access a cycle,
+in this order: the sweep after ``rst_core_n``, the read for the first beat of a
+run at S0, the write of a fetched word, the oldest entry of the write-back
+buffer, and a fetch for a request. When the first beat of a run reaches S3, the
+state of the flow that it replaces is pushed into the three-entry write-back
+buffer, which keeps the writes of a flow in order.
 
 The word read at S0 is captured at S1 from the newest copy: the tracker's view
 of the flow that has just left S3, the youngest buffer entry of the flow, or

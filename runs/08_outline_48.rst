@@ -47,7 +47,8 @@ takes 852 ps from clock to data at SS: the tracker compares each slot's
 predicted header position with the beat's offsets and updates the slot in one
 cycle, and the RTL is frozen. The ECO's SLVT end flip-flops (run 07) and the
 smaller outline's shorter wires were enough. Sign-off put the loop at +17.7 ps
-(``live[162]``) and the GHASH quotient at +19.5 ps.
+(``live[162]``), and the quotient of the tag checker's window estimate at
++19.5 ps.
 
 The whole sign-off (``signoff run signoff/tlsrx.toml -j 8``, 32 minutes)
 passed every check but ``record``, which compares the figures with

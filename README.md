@@ -37,7 +37,7 @@ report, a review finding or a failing test.
 | Outline | 1.6:1, die <= 47,700 um2 | 276.160 x 172.600 um, 1.600:1, 47,665 um2 | 09 |
 | Utilization | 48% (band 47.5% to 48.5%) | 48.05% (cells, taps and macros over the core) | 09 |
 | Grid tracks M7 / M6 | <= 35% / 20% | 20.2% / 11.6% | 09 |
-| Static IR drop | <= 3% per rail | 0.49% | 09 |
+| Static IR drop | <= 3% per rail | 0.48% (estimate: the memories' power is not from a view) | 09 |
 | Power, workload at TT | estimate | 63.2 mW, of which 43.6 mW in the SRAM macros | 09 |
 | Pass-through | <= 9 cycles | 6 cycles | 09 |
 | Throughput, 64-byte segments | 1 beat a cycle | 1.0 beat a cycle | 09 |
