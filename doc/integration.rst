@@ -8,9 +8,9 @@ document (Interface), and its port budgets and other targets are in the
 specification (Targets).
 
 Every figure in these notes is from the final layout and hand-off views of
-release 1.0, built from commit 0ff1c79 (the layout of runs 09 and 10), or from
-one of the block's own checks on that build, which is named where the figure is
-given.
+release 1.0, commit 2c1ef75 (run 10), whose layout is the same as that of
+commit 0ff1c79 (run 09), or from one of the block's own checks on that build,
+which is named where the figure is given.
 
 Outline
 -------
@@ -655,8 +655,11 @@ to fail with a port that does not exist (``COMPARE_PORTS="in_valid
 in_bogus"``, "no port in_bogus in the layout"), with the fast model
 (``COMPARE_LIB=build/backend/tlsrx_fast.lib``, "holds library tlsrx_fast, not
 the slow corner's tlsrx_slow"), and with the fast model renamed as the slow
-library, whose residuals were 10 to 281 ps. Only the slow model has been
-compared with the block's timing. The typical and fast models have not.
+library, whose residuals were 10 to 281 ps. ``make signoff`` compares the slow
+model. The typical and fast models were compared once, outside ``make signoff``, with
+``COMPARE_CORNER=typical`` and ``fast`` on the build of run 09, and their 66
+arcs each also agree within 2 ps once uncertainty and derate are set aside
+(residuals up to 0.3 ps at FF).
 
 Estimates
 ---------

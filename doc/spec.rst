@@ -420,5 +420,7 @@ found 0 DRC violations, with the deck run on 101 of the die's 504 windows.
 LVS traced the metal and vias of the GDS to the cells' pins, because the kit
 has no LVS deck, and antennas were not checked, because the kit has no antenna
 rules. The run was made without the release bars (``--release``). Run 10
-repeats the whole sign-off with them, with ``make -k signoff
-SIGNOFF_FLAGS=--release`` from a clean clone into an empty build folder.
+repeated the whole sign-off with them, with ``make -k signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 2c1ef75 into an empty
+build folder, and gave SIGNOFF PASS with 29 checks passed from a layout equal
+to run 09's. Release 1.0 is commit 2c1ef75.

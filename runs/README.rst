@@ -6,6 +6,10 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
+``layout.png`` is the picture of the release build (``build/backend/tlsrx.png``,
+written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
+ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
+
 .. list-table::
    :header-rows: 1
 
@@ -93,6 +97,15 @@ macros.
    * - 09 release sign-off
      - 0ff1c79
      - sign-off, both modes, three corners
+     - +15.1 ps
+     - 0
+     - +7.5 ps
+     - none
+     - 0
+     - 48.05%
+   * - 10 release, clean clone
+     - 2c1ef75
+     - sign-off with the release bars, own checks
      - +15.1 ps
      - 0
      - +7.5 ps

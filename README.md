@@ -16,13 +16,15 @@ to firmware. It is a flat block on ASAP7 with the stack cut to M1 to M7, at
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. The whole sign-off of its layout
-(run 09, `signoff run signoff/tlsrx.toml -j 8 --record`) gave SIGNOFF PASS with
-28 checks passed and none failed. The release run, `make -k signoff
-SIGNOFF_FLAGS=--release` from a clean clone into an empty build folder, has not
-been made on it yet. `signoff/pending` and `tb/pending` hold no rows. The RTL is
-frozen at commit 08187c3: from there on an RTL change needs a reason from a
-report, a review finding or a failing test.
+Release 1.0 is commit 2c1ef75, and it is signed off. `make -k signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit into an empty build
+folder (run 10) rebuilt the kit, synthesis, layout and views, gave SIGNOFF PASS
+under the release bars with 29 checks passed and none failed, and passed every
+own check. Its final DEF is the same as that of run 09, the whole sign-off with
+`--record` in the working checkout, which also gave SIGNOFF PASS. Later commits
+change only run records and documents. `signoff/pending` and `tb/pending` hold
+no rows. The RTL is frozen at commit 08187c3: from there on an RTL change needs
+a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,8 +56,9 @@ report, a review finding or a failing test.
 
 Figures of run 09 come from `signoff run` on the layout of commit 0ff1c79
 (excerpts in `runs/09_release_signoff.rst`, main figures in
-`runs/signoff.csv`). The own
-checks' figures are from `make signoff` on the same build. The design has 4
+`runs/signoff.csv`), and run 10 on commit 2c1ef75 gave the same figures from
+the same layout (`runs/10_release_clean_clone.rst`). The own checks' figures
+are from `make signoff` on both builds. The design has 4
 candidate slots rather than the 8 of the plan: each slot costs about 2,650
 cells, and 4 slots came nearest 50,000 at the first synthesis (run 01), so the
 candidate memory needs 3 macros and the design 9 macros in all. The front end
@@ -70,8 +73,9 @@ What stays open or rests on estimates:
   estimates.
 - The Liberty models carry no on-chip variation derate on their delay arcs:
   the chip derates the delays of each `tlsrx` instance by 5% and leaves its
-  timing checks as they are (Integration notes, Timing model). Only the slow
-  model was compared with the block's own timing.
+  timing checks as they are (Integration notes, Timing model). `make signoff`
+  compares only the slow model; the typical and fast models were compared once,
+  outside it, on the build of run 09 and agree as well.
 - One control mutant survives, the write-back buffer's shift on a drain. The
   argument that no run can reach it is in the verification document (Mutants
   and coverage), and no model run confirms it. One branch stays uncovered, the
@@ -105,8 +109,14 @@ What stays open or rests on estimates:
 seven-layer kit, synthesis, the layout stages, the back end, the GDS and the
 hand-off views. A stage is redone when the content of its inputs changes.
 `make test` is what CI runs (`bash .ci/run` installs what it needs and calls
-it). `make signoff` runs the whole sign-off and the own checks, outside CI.
-`make model` runs the protocol models, outside CI.
+it; from a clean clone with an empty HOME it gave 6 passed, 0 failed in 12
+minutes at 4 threads on commit 2c1ef75). `make -k signoff` runs the whole
+sign-off and the own checks, outside CI, and goes on with the own checks when
+one fails; `SIGNOFF_FLAGS=--release` applies the release bars. `make
+correlate CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with
+the flow's extraction. `make model` runs the protocol models, outside CI.
+Every layout stage runs on eight threads whatever `THREADS` is, so that a
+rebuild gives the same layout.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator, the Debian package
