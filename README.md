@@ -58,8 +58,7 @@ Figures of run 09 come from `signoff run` on the layout of commit 0ff1c79
 (excerpts in `runs/09_release_signoff.rst`, main figures in
 `runs/signoff.csv`), and run 10 on commit 2c1ef75 gave the same figures from
 the same layout (`runs/10_release_clean_clone.rst`). The own checks' figures
-are from `make signoff` on both builds. The design has 4
-candidate slots rather than the 8 of the plan: each slot costs about 2,650
+are from `make signoff` on both builds. The design has 4 candidate slots rather than the 8 of the plan: each slot costs about 2,650
 cells, and 4 slots came nearest 50,000 at the first synthesis (run 01), so the
 candidate memory needs 3 macros and the design 9 macros in all. The front end
 and the resume marker are still about twice their planned cells, so the
@@ -69,8 +68,7 @@ What stays open or rests on estimates:
 
 - Memory timing, power and the memories' clock pins rest on the SRAM macros'
   typical-only views, whose delays the functional constraints derate by 10%
-  at every corner. They are
-  estimates.
+  at every corner. They are estimates.
 - The Liberty models carry no on-chip variation derate on their delay arcs:
   the chip derates the delays of each `tlsrx` instance by 5% and leaves its
   timing checks as they are (Integration notes, Timing model). `make signoff`
