@@ -104,7 +104,8 @@ check-abstract: $(BACKEND_DIR)/tlsrx.lef
 signoff: check-backend
 
 # the flow's slack against sign-off's at sign-off's worst endpoints, on the final layout, with the
-# router's extraction as the ECO runs it, with the kit's via resistances, and as the final SPEF; CORRELATE_SIGNOFF is a sign-off run's output folder
+# router's extraction as the ECO runs it, with the kit's via resistances, and as the final SPEF;
+# CORRELATE_SIGNOFF is a sign-off run's output folder
 CORRELATE_SIGNOFF ?= build/signoff/tlsrx
 .PHONY: correlate
 correlate: $(BACKEND_DIR)/final.odb

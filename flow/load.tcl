@@ -21,28 +21,6 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
-# The technology LEF gives the vias no resistance, so extraction takes the kit's values from its
-# wire settings, in ohms a cut.
-proc set_via_resistances {} {
-  global rc_file
-  set stream [open $rc_file]
-  set count 0
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via resistance]} {
-      set layer [[ord::get_db_tech] findLayer $via]
-      if {$layer eq "NULL"} {
-        utl::error FLW 14 "$rc_file sets the resistance of $via, which the technology lacks"
-      }
-      $layer setResistance [expr {$resistance * 1000.0}]
-      incr count
-    }
-  }
-  close $stream
-  if {$count == 0} {
-    utl::error FLW 15 "$rc_file sets no via resistance"
-  }
-}
-
 # constraints, stopping on any that matches nothing
 proc read_constraints {} {
   global sdc_file

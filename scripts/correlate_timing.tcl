@@ -31,6 +31,28 @@ proc read_signoff_slacks {file kind count} {
 set setup_rows [read_signoff_slacks $timing_dir/func/SS/sta.tsv setup $endpoint_count]
 set hold_rows [read_signoff_slacks $timing_dir/func/FF/sta.tsv hold $endpoint_count]
 
+# The technology LEF gives the vias no resistance, so extraction takes the kit's values from its
+# wire settings, in ohms a cut.
+proc set_via_resistances {} {
+  global rc_file
+  set stream [open $rc_file]
+  set count 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via resistance]} {
+      set layer [[ord::get_db_tech] findLayer $via]
+      if {$layer eq "NULL"} {
+        utl::error FLW 14 "$rc_file sets the resistance of $via, which the technology lacks"
+      }
+      $layer setResistance [expr {$resistance * 1000.0}]
+      incr count
+    }
+  }
+  close $stream
+  if {$count == 0} {
+    utl::error FLW 15 "$rc_file sets no via resistance"
+  }
+}
+
 # the layout, timed as the ECO times it
 read_db $::env(CORRELATE_DB)
 read_timing_scenes
