@@ -49,7 +49,28 @@ the correlation of run 08 (setup 0 ps, hold 12 ps) and the testbench with the
 The margins from run 08 behaved as the correlation foretold. With no setup
 margin the ECO touched 32 cells instead of 233, and sign-off read setup 9.8 ps
 better than the flow. The hold margin of 12 ps left 7.5 ps at FF in sign-off,
-4.6 ps less than the flow read.
+4.6 ps less than the flow read. ``make correlate
+CORRELATE_SIGNOFF=build/signoff/run09`` on this layout repeats the correlation
+of run 08 on a second layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, flow minus sign-off
+     - Mean
+     - Sigma
+     - Range
+   * - Setup, 50 worst
+     - -10.5 ps
+     - 2.0 ps
+     - -16.2 to -2.5 ps
+   * - Hold, 50 worst
+     - +6.2 ps
+     - 0.2 ps
+     - +5.0 to +6.7 ps
+
+Both ranges lie inside the margins, so the ECO's setup margin of 0 ps and hold
+margin of 12 ps stand on two layouts.
 
 The notes of the run say what it left out or estimated: the DRC deck ran on
 101 of the die's 504 windows, and 52,456 markers of 14 rules that the kit's own

@@ -22,7 +22,9 @@ folder (run 10) rebuilt the kit, synthesis, layout and views, gave SIGNOFF PASS
 under the release bars with 29 checks passed and none failed, and passed every
 own check. Its final DEF is the same as that of run 09, the whole sign-off with
 `--record` in the working checkout, which also gave SIGNOFF PASS. Later commits
-change only run records and documents. `signoff/pending` and `tb/pending` hold
+change run records and documents, and move one procedure of the correlation
+script out of the layout's loader; a rebuild after that gave the same final
+DEF. `signoff/pending` and `tb/pending` hold
 no rows. The RTL is frozen at commit 08187c3: from there on an RTL change needs
 a reason from a report, a review finding or a failing test.
 
@@ -81,7 +83,8 @@ What stays open or rests on estimates:
 - The own clock-slew check is N/A: the constraints set no slew limit on clock
   paths (largest 77.2 ps at SS). Sign-off's electrical check passes.
 - Hold at FF has 7.5 ps of margin. The ECO's margins rest on the correlation
-  of one layout (run 08).
+  of two layouts (runs 08 and 09), where the flow read hold at most 6.7 ps
+  better than sign-off.
 
 ## Layout of the repository
 
