@@ -54,7 +54,11 @@ The record check compared the run's figures with ``runs/signoff.csv`` as run
 09 wrote it, and every figure was within its tolerance. The report marks the run as a release run, with no check left out. Its notes are those
 of run 09 (DRC on 101 of 504 windows, no LVS deck, typical-only SRAM views).
 
-A first try of the same command in a clone outside the project's workspace
+The first try, on commit 467a9c0, stopped within a minute: the back end's
+stage stamps hashed the kit's wire settings and the synthesized constraints
+before anything had built them (``sha256sum: build/kit/setRC.tcl: No such file
+or directory``). Commit 28ac4c9 makes the stamps depend on those files. A second
+try of the same command in a clone outside the project's workspace
 also ended in SIGNOFF PASS, but its lock check was N/A, since the locked limits
 were not beside the clone to compare with. The run above was made where they
 are, so that the lock was compared.
