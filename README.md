@@ -111,7 +111,7 @@ seven-layer kit, synthesis, the layout stages, the back end, the GDS and the
 hand-off views. A stage is redone when the content of its inputs changes.
 `make test` is what CI runs (`bash .ci/run` installs what it needs and calls
 it; from a clean clone with an empty HOME it gave 6 passed, 0 failed in 12
-minutes at 4 threads on commit 2c1ef75). `make -k signoff` runs the whole
+minutes at 4 threads on commits 2c1ef75 and d616f30). `make -k signoff` runs the whole
 sign-off and the own checks, outside CI, and goes on with the own checks when
 one fails; `SIGNOFF_FLAGS=--release` applies the release bars. `make
 correlate CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with
