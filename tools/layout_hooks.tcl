@@ -15,3 +15,8 @@ proc extract_router_wires {rules} {
   set_extraction_rules_file $rules
   extract_parasitics -for_timing
 }
+
+# earliest and latest clock arrival at the registers and memories, and the largest slew, by clock
+proc clock_arrivals_by_clock {} {
+  return [cts::measure -by_clock]
+}
