@@ -190,3 +190,150 @@ document and tested as listed.
        has room; repeated resumes merge into one event
      - ``events``
      - Pass (run 09)
+
+Power change review
+-------------------
+
+The clock-gating plan of release 1.1 (specification, Power) was reviewed
+against the requirements before the RTL was changed. Release 1.0's own layout
+(run 09) gave the timing figures. Cases worked without a fault: a firmware key
+write while a check reads the key store, each reset alone and both together
+with the memory sweep after them, the gate latch at power-up, a flow change on
+consecutive beats, two flows alternating beat by beat, scan shift and capture
+through the gates, and hold at FF on the enable paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P-01
+     - A firmware context write to the live flow while ingress is idle: the
+       live registers change through the applied request with no beat at S3,
+       so an enable of "a flow entering S2 or a beat at S3" leaves them stale
+       and a read-back returns the old word
+     - High
+     - The live registers' enable includes a request applied
+     - ``protocol``, ``tracker``, ``resumes`` (each failed without the term);
+       equivalence of the tracker with release 1.0
+     - Pass
+   * - P-02
+     - A firmware read of a key: the held word loads at the bridge's start and
+       again at its finish with the read data, so a start-only enable returns
+       the firmware's own data words
+     - High
+     - The held word has its own gate, enabled at start or finish
+     - ``review``; equivalence of the configuration registers with release 1.0
+     - Pass
+   * - P-03
+     - Two events queued and drained one at a time: entries 0 to 2 shift on
+       every pop, so a push-only enable shows the first event twice
+     - High
+     - Entries 0 to 2 are enabled by a push into them or a pop
+     - ``events``; equivalence of the event queue with release 1.0
+     - Pass
+   * - P-04
+     - Nothing showed that each enable is the old load condition; P-01 to
+       P-03 are such faults
+     - Medium
+     - Each changed unit was checked for equivalence with its release 1.0 RTL
+       (clock gates taken as enables); the check was seen to fail on P-01
+     - Unit equivalence, one run outside make
+     - Pass for every unit alone; the header search and tracker together and
+       the whole design did not finish, so the header search's S3 length and
+       type, now loaded only with a beat, rest on the bench
+   * - P-05
+     - A memory gate in front of the channel buffer adds about 45 ps, taking
+       insertion to about 335 ps and skew to about 80 ps
+     - Medium
+     - The gate replaces the buffer beside the pin, as ``ICGx4_ASAP7_75t_SL``,
+       and the channel is fed from one tree level higher
+     - Own clock-tree check
+     - Open
+   * - P-06
+     - Paths from the candidate memories into the tag checker had 30.5 ps at
+       SS, and lose the gate's delay
+     - Medium
+     - As P-05; the paths are repaired with the rest
+     - Sign-off setup at SS
+     - Open
+   * - P-07
+     - The plan said a later memory clock adds hold at the memory inputs; it
+       takes hold away (23.0 ps at FF in release 1.0)
+     - Medium
+     - Text corrected; hold is repaired at both corners with the flow's margins
+     - Sign-off hold at FF
+     - Open
+   * - P-08
+     - Slot-loop paths from the apply registers to the live registers had
+       6.7 ps, with 21 ps of common-path credit that two separate gates reduce
+     - Medium
+     - None in the RTL; both banks stay gated, and the tree is judged by the
+       slack of those paths
+     - Sign-off setup at SS
+     - Open
+   * - P-09
+     - The enable budgets were wrong: gated branches are 100 to 145 ps, the
+       gate's setup 55 to 65 ps, ``out_ready`` leaves about 200 ps and the
+       memory enable the least
+     - Medium
+     - Budgets restated from release 1.0's figures; the memory gate sits at the
+       end of the channel, which gives its enable the channel's delay
+     - Sign-off setup at SS on the gates' enable pins
+     - Open
+   * - P-10
+     - Banks enabled in nearly every workload cycle save no power there
+     - Medium
+     - They stay gated for idle traffic; the power goal is judged on the
+       workload run
+     - Sign-off power goal
+     - Open
+   * - P-11
+     - An enable held at 1 changes no function, and nothing sees it
+     - Medium
+     - A memory's gate held open is caught by the own memory clock check
+       (``make gate-checks``); register gates held open are left to sign-off's
+       mutant proofs
+     - Own memory clock check, seen to fail on a gate held open
+     - Pass for the memories; register gates open
+   * - P-11a
+     - Sign-off's design check refuses a bench file that binds into the
+       design, so the memory clock check cannot run inside the bench runs
+     - Medium
+     - The check runs as an own check with the same bench runs
+     - ``make gate-checks``
+     - Pass
+   * - P-12
+     - The 100 ps clock slew limit was not stated, and a gate of drive 1 with
+       ten loads and no subtree gives 167 ps at SS
+     - Low
+     - Limit stated under Clock tree and scan; the own clock-slew check
+       measures every tree pin
+     - Own clock-slew check, both modes, three corners
+     - Open
+   * - P-13
+     - The request word loads on a firmware command only, and the AXI
+       address and data hold during ``rst_cfg_n``
+     - Low
+     - Enables written as such
+     - Unit equivalence
+     - Pass
+   * - P-14
+     - Chains stitched by location join flip-flops of different gated
+       branches, whose hold loses common-path credit
+     - Low
+     - None; shift hold is repaired and judged
+     - Sign-off hold in shift mode
+     - Open
+   * - P-15
+     - The egress head's data select on ``store_read`` keeps ``out_ready`` on
+       the data path
+     - Low
+     - None needed; the select is unchanged from release 1.0
+     - Sign-off setup at SS
+     - Open

@@ -295,6 +295,160 @@ interface document (Resets).
      - ``test_mode`` 1, ``scan_en`` 1; the divider's gate is open, so both
        domains run on ``clk_shift``
 
+Power
+-----
+
+Release 1.0 took 63.2 mW in the workload run at TT (run 10), with the
+memories' array power counted at the figures under Memories (16.4 mW). Of the
+46.8 mW that the power report gives by instance, the nine macros' clock pins
+took 27.2 mW, because each macro's view charges 1.345 pJ on every clock edge
+whether or not ``ce_in`` is high. The four key-store macros took 11.9 mW of
+that although the workload never reads them. Flip-flops took 10.7 mW,
+combinational cells 4.9 mW and the clock tree 4.0 mW. Apart from the AES
+engine, the tag checker and the divider, no register bank was behind a clock
+gate, so the front end's 2,520 flip-flops took 3.6 mW, the egress buffer's
+1,843 took 2.5 mW and the tracker's 1,315 took 1.8 mW. Release 1.1 must stay
+at or below 50.0 mW in the same run, with every other target kept. The power
+report of run 10 is the reason for each RTL change below.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through a clock gate whose enable is the
+wrapper's ``enable`` input, the read or write of that cycle, which also drives
+``ce_in``. A macro's clock pin therefore rises only at the edge that completes
+an access. The enable logic in the front end and the key store does not
+change, so neither does the order of accesses.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+A register bank that loads under one condition is clocked through a clock gate
+enabled by that condition, and loses the multiplexer that held its value. The
+enable is the load condition of release 1.0, with every case in which the bank
+changed, written once and read by the gate alone. A bank with a synchronous
+reset has the reset ORed into its enable, so that the reset reaches it in every
+cycle of reset. A bank loaded under several exclusive conditions keeps its data
+select and takes the OR of them. Banks of fewer than 8 bits stay on the free
+clock. The table gives the flip-flops of each bank after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Flip-flops
+     - Enable
+   * - Front end
+     - S0, S1 and S2 beat registers
+     - 3 x 175
+     - ``accept``, ``s0_valid``, ``s1_valid``
+   * - Front end
+     - Write-back buffer entries 0 and 1, entry 2
+     - 3 x 456
+     - A push into the entry or a drain; entry 2 a push only
+   * - Front end
+     - Pending word
+     - 372
+     - A first beat at S1
+   * - Front end
+     - Request registers, request word
+     - 76, 128
+     - A result or firmware command picked; a firmware command picked
+   * - Header search
+     - S3 straddle, length and type
+     - 396
+     - ``s2_valid`` or reset
+   * - Candidate tracker
+     - S3 beat registers, apply registers
+     - 271, 201
+     - ``s2_valid``, ``req_issue``
+   * - Candidate tracker
+     - Live registers
+     - 404
+     - A flow entering S2, a beat at S3 or a request applied
+   * - Candidate tracker
+     - Retired registers, live and retired flow
+     - 404, 18
+     - A flow entering S2 (flows also on reset)
+   * - Resume marker
+     - S4 and S5 beat registers
+     - 245, 229
+     - ``mark_valid``, ``s4_valid``
+   * - Egress buffer
+     - Store entries 0 to 6
+     - 7 x 229
+     - A store write at that entry's pointer
+   * - Egress buffer
+     - Head (egress port register)
+     - 229
+     - The head open and a beat to load, or reset
+   * - Event queue
+     - Pending bits
+     - 256
+     - A resume, an event taken from the pending bits, or reset
+   * - Event queue
+     - Entries 0 to 2, entry 3
+     - 4 x 44
+     - A push into the entry or a pop; entry 3 a push only
+   * - Configuration registers
+     - Held command, held word (``clk_core``)
+     - 12, 128
+     - The bridge's start; its start or finish
+   * - Configuration registers
+     - AXI write address and data (``clk_cfg``)
+     - 16, 33
+     - Each channel's handshake outside reset
+
+With the 9 memory gates, 43 gates are added to the 7 of release 1.0, and
+9,697 of the 9,914 flip-flops are behind a gate, against 2,656 before. The
+rest are control registers that load in nearly every cycle, and the
+configuration data registers.
+
+Every gate's test enable is ``scan_en``. In shift mode every gate passes every
+edge, so each chain shifts through its gated flip-flops. In capture
+(``test_mode`` 1, ``scan_en`` 0) each gate follows its functional enable,
+which comes from scanned registers, so a capture cycle is a functional cycle.
+``test_mode`` reaches only the divider's gate, as before. No gate has a
+reset. Its latch is transparent while the clock is low, so the enable of the
+current cycle alone decides the next edge, from the first cycle after power-up
+on.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+The gate's latch must see its enable settle before the rising edge at the
+gate's clock pin, with a setup of 55 to 65 ps at SS, against 20 to 35 ps for
+a flip-flop. A register gate's clock pin is a leaf of the main tree, and the
+tree builder balances the subtree below it against the free leaves. In release
+1.0 its three gates were clocked 100 to 145 ps before their registers, so an
+enable has the period less that branch, the gate's setup and the uncertainty.
+Most enables are a register output through a few gates and keep several
+hundred picoseconds. The tightest are those from ports: ``out_ready`` (380 ps
+budget) reaches the egress buffer's gates with about 200 ps to spare, and
+``evt_ready`` (500 ps) the event queue's. Hold on an enable path gains the
+same branch delay, since the launching register's clock arrives later than
+the gate's.
+
+A memory's gate replaces the buffer beside its clock pin, which release 1.0
+had, so the macro is clocked through the mouth buffer, the channel wire and
+the gate. The gate is an SLVT cell of drive 4 (``ICGx4_ASAP7_75t_SL``), which
+drives the pin's 25 fF about as fast as the buffer did, so the memories keep
+their clock arrival within a few picoseconds. That matters in both
+directions. A later memory clock delays the read data, and the paths from the
+candidate memories into the tag checker had 30.5 ps at SS in release 1.0. It
+also takes hold from the memories' address and data inputs, whose worst was
+23.0 ps at FF. The memory enable (``memory_enable`` in the front end) is the
+latest enable, at 955 to 981 ps at the memory pins in release 1.0. Its gate,
+clocked at the end of the channel rather than at the mouth, gains the
+channel's delay.
+
+The own clock-tree check measures skew at the registers and at the memory
+clock pins against the 80 ps target, and the insertion delay against 350 ps.
+Both modes' constraints limit the transition on clock paths to 100 ps, and
+the own clock-slew check measures it at every pin of the tree, in both modes
+at every corner (see Clock tree and scan).
+
 Floorplan
 ---------
 
@@ -372,13 +526,17 @@ Clock tree and scan
 -------------------
 
 The tree is built from the southwest pin with a buffered trunk on M5 and M6
-under a non-default rule, balanced over the band's registers. The SRAM clock
-pins hang on the register tree, not on a separate macro tree. Each is fed from
-the net of the leaf driver nearest its pin channel, through one buffer at the
-channel's mouth and one beside the pin, with the wire up the channel on M7.
-Clock gates (AES engine, tag checker and the ``clk_cfg`` divider) are ICG cells
-behind ``tlsrx_clock_gate``, with their test enable on ``scan_en``
-(``test_mode`` for the divider).
+under a non-default rule, balanced over the band's registers and the clock
+gates. The SRAM clock pins hang on the register tree, not on a separate macro
+tree. Each is fed from the net of the leaf driver nearest its pin channel,
+through one buffer at the channel's mouth and the memory's clock gate beside
+the pin, with the wire up the channel on M7. Every clock gate is an ICG cell
+behind ``tlsrx_clock_gate``, with its test enable on ``scan_en``
+(``test_mode`` for the divider). The tree builder builds a subtree below each
+register gate. Both modes' constraints limit the transition on clock paths to
+100 ps. The library's tables reach 320 ps, and 100 ps keeps the flip-flops'
+clock-to-output and setup near their low-slew entries, while the release 1.0
+tree reached 77.2 ps at SS.
 
 Every flip-flop is a scan flip-flop, stitched by location into 16 chains whose
 lengths differ by at most one, from ``scan_in[i]`` to ``scan_out[i]`` on the

@@ -215,6 +215,7 @@ module tlsrx
   tlsrx_front_end u_front_end (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -274,6 +275,7 @@ module tlsrx
   tlsrx_header_search u_header_search (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .s2_valid       (s2_valid),
     .s2_data        (s2_data),
     .s2_bytes       (s2_bytes),
@@ -291,6 +293,7 @@ module tlsrx
   tlsrx_candidate_tracker u_candidate_tracker (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .s2_valid       (s2_valid),
     .s2_data        (s2_data),
     .s2_bytes       (s2_bytes),
@@ -355,6 +358,7 @@ module tlsrx
   tlsrx_resume_marker u_resume_marker (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .mark_valid        (mark_valid),
     .mark_data         (mark_data),
     .mark_bytes        (mark_bytes),
@@ -461,6 +465,7 @@ module tlsrx
   tlsrx_key_store u_key_store (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .key_req      (key_req),
     .key_flow     (key_flow),
     .key_valid    (key_valid),
@@ -480,6 +485,7 @@ module tlsrx
   tlsrx_event_queue u_event_queue (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .resume_valid (resume_valid),
     .resume_flow  (resume_flow),
     .evt_room     (evt_room),
@@ -498,6 +504,7 @@ module tlsrx
     .rst_cfg_n    (rst_cfg_n),
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
+    .scan_en      (scan_en),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),

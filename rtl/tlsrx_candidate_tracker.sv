@@ -3,6 +3,7 @@ module tlsrx_candidate_tracker
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // beat and merged flow state at S2
   input  logic                   s2_valid,
@@ -215,18 +216,25 @@ module tlsrx_candidate_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_last <= s2_last;
-      s3_flow <= s2_flow;
-      s3_seq <= s2_seq;
-      s3_bytes <= s2_bytes;
-      s3_data <= s2_data;
-      s3_base <= s2_base;
-      s3_base_high_next <= s2_base[31:4] + 28'd1;
-      s3_next_base <= s2_base + 32'(s2_bytes);
-      s3_gap <= s2_reference - s2_base;
-    end
+  logic               s3_clk;
+
+  tlsrx_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_last <= s2_last;
+    s3_flow <= s2_flow;
+    s3_seq <= s2_seq;
+    s3_bytes <= s2_bytes;
+    s3_data <= s2_data;
+    s3_base <= s2_base;
+    s3_base_high_next <= s2_base[31:4] + 28'd1;
+    s3_next_base <= s2_base + 32'(s2_bytes);
+    s3_gap <= s2_reference - s2_base;
   end
 
   // current state: the live registers and the request
@@ -603,17 +611,24 @@ module tlsrx_candidate_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_issue) begin
-      apply_op <= req_op;
-      apply_seq <= req_seq;
-      apply_word <= req_word;
-      apply_boundary <= req_word[31:0] - (s3_valid ? s3_next_base : live_base);
-      apply_slot <= prepare_slot;
-      apply_track_ok <= prepare_found && prepare_valid && prepare_search
-                        && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
-      apply_miss_ok <= req_op == REQUEST_MISS && prepare_valid && prepare_alive;
-    end
+  logic             apply_clk;
+
+  tlsrx_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (req_issue),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
+    apply_op <= req_op;
+    apply_seq <= req_seq;
+    apply_word <= req_word;
+    apply_boundary <= req_word[31:0] - (s3_valid ? s3_next_base : live_base);
+    apply_slot <= prepare_slot;
+    apply_track_ok <= prepare_found && prepare_valid && prepare_search
+                      && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
+    apply_miss_ok <= req_op == REQUEST_MISS && prepare_valid && prepare_alive;
   end
 
   // live and retired registers
@@ -623,13 +638,24 @@ module tlsrx_candidate_tracker
   assign post = s3_valid ? next : cur;
   assign post_base = s3_valid ? s3_next_base : live_base;
 
-  always_ff @(posedge clk) begin
+  logic               enter_clk;
+  logic               live_clk;
+  logic               retired_clk;
+
+  tlsrx_clock_gate u_enter_gate (
+    .clk         (clk),
+    .enable      (s2_enter || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (enter_clk)
+  );
+
+  always_ff @(posedge enter_clk) begin
     if (!rst_n) begin
       live_valid_q <= 1'b0;
       live_flow_q <= '0;
       retired_valid <= 1'b0;
       retired_flow <= '0;
-    end else if (s2_enter) begin
+    end else begin
       live_valid_q <= 1'b1;
       live_flow_q <= s2_flow;
       retired_valid <= live_valid_q;
@@ -637,16 +663,35 @@ module tlsrx_candidate_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens for a run's first beat, any beat at S3 and an applied request. The slot
+  // loop's compare stays out of the enable, where it would lengthen the loop.
+  tlsrx_clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (s2_enter || s3_valid || apply_valid),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
     if (s2_enter) begin
       live <= load;
       live_base <= s2_from_view ? view_base : s2_base;
-      retired <= post;
-      retired_base <= post_base;
     end else begin
       live <= post;
       live_base <= post_base;
     end
+  end
+
+  tlsrx_clock_gate u_retired_gate (
+    .clk         (clk),
+    .enable      (s2_enter),
+    .test_enable (scan_en),
+    .gated_clk   (retired_clk)
+  );
+
+  always_ff @(posedge retired_clk) begin
+    retired <= post;
+    retired_base <= post_base;
   end
 
   // view in the memory word format

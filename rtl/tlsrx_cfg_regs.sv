@@ -5,6 +5,7 @@ module tlsrx_cfg_regs
   input  logic         rst_cfg_n,
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   // axi4-lite slave on clk_cfg
   input  logic         axi_awvalid,
@@ -126,16 +127,39 @@ module tlsrx_cfg_regs
 
   // the command is copied at its start, so that rst_cfg_n alone lets it complete unchanged;
   // the same word then takes the read result, valid only with its done pulse
-  always_ff @(posedge clk_core) begin
+  logic held_clk;
+  logic held_word_clk;
+
+  tlsrx_clock_gate u_held_gate (
+    .clk         (clk_core),
+    .enable      (bridge_start),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  tlsrx_clock_gate u_held_word_gate (
+    .clk         (clk_core),
+    .enable      (bridge_start || bridge_finish),
+    .test_enable (scan_en),
+    .gated_clk   (held_word_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_target <= cmd_target;
+    held_write <= cmd_write;
+    held_flow <= cmd_flow;
+  end
+
+  always_ff @(posedge held_word_clk) begin
     if (bridge_start) begin
-      held_target <= cmd_target;
-      held_write <= cmd_write;
-      held_flow <= cmd_flow;
       held_word <= cmd_target == TARGET_RESUME ? {32'd0, resume_seq_hi, resume_seq_lo, resume_pos}
                                                : {data[3], data[2], data[1], data[0]};
-    end else if (bridge_finish) begin
+    end else begin
       held_word <= fw_done ? fw_rdata : store_rdata;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
     if (bridge_finish) begin
       bridge_error <= fw_done && fw_error;
     end
@@ -193,6 +217,33 @@ module tlsrx_cfg_regs
                               : cmd_busy && !command_end && !command_cut;
   assign bvalid_next = (write_go && !busy_next) || command_end || command_cut || (axi_bvalid && !axi_bready);
 
+  // address and data of a write, held until both are in
+  logic address_clk;
+  logic data_clk;
+
+  tlsrx_clock_gate u_address_gate (
+    .clk         (clk_cfg),
+    .enable      (rst_cfg_n && axi_awvalid && axi_awready),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  tlsrx_clock_gate u_data_gate (
+    .clk         (clk_cfg),
+    .enable      (rst_cfg_n && axi_wvalid && axi_wready),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    write_address <= axi_awaddr;
+  end
+
+  always_ff @(posedge data_clk) begin
+    write_data <= axi_wdata;
+    write_full <= axi_wstrb == 4'hf;
+  end
+
   always_ff @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       aw_held <= 1'b0;
@@ -220,14 +271,6 @@ module tlsrx_cfg_regs
       axi_wready <= core_up && !w_held_next && !bvalid_next && !busy_next;
       axi_bvalid <= bvalid_next;
       cmd_busy <= busy_next;
-
-      if (axi_awvalid && axi_awready) begin
-        write_address <= axi_awaddr;
-      end
-      if (axi_wvalid && axi_wready) begin
-        write_data <= axi_wdata;
-        write_full <= axi_wstrb == 4'hf;
-      end
 
       // register writes
       if (write_go) begin

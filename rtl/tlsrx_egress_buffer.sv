@@ -4,6 +4,7 @@ module tlsrx_egress_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             head_valid,
@@ -24,27 +25,24 @@ module tlsrx_egress_buffer #(
   logic                        bypass;
   logic                        store_write;
   logic                        store_read;
+  logic                        head_load;
+  logic                        head_clk;
 
   assign head_open = !head_valid || head_ready;
   assign bypass = head_open && count == '0;
   assign store_write = push && !bypass;
   assign store_read = head_open && count != '0;
+  assign head_load = head_open && (store_read || push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_data <= '0;
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
     end else begin
       if (head_open) begin
         head_valid <= store_read || push;
-        if (store_read) begin
-          head_data <= store[read_pointer];
-        end else if (push) begin
-          head_data <= push_data;
-        end
       end
       if (store_write) begin
         write_pointer <= write_pointer == POINTER'(STORE - 1) ? '0 : write_pointer + 1'b1;
@@ -56,10 +54,39 @@ module tlsrx_egress_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      store[write_pointer] <= push_data;
+  tlsrx_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else if (store_read) begin
+      head_data <= store[read_pointer];
+    end else begin
+      head_data <= push_data;
     end
+  end
+
+  for (genvar entry = 0; entry < STORE; entry++) begin : store_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
+
+    tlsrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_write && write_pointer == POINTER'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
+    end
+
+    assign store[entry] = data;
   end
 
 endmodule

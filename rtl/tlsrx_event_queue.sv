@@ -3,6 +3,7 @@ module tlsrx_event_queue
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // resumes from the flow pipeline
   input  logic         resume_valid,
@@ -83,11 +84,27 @@ module tlsrx_event_queue
 
   assign scan_push = found && scan_room && !evt_post;
 
-  // a resume in the cycle that its flow's event is taken sets the bit again
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
       group <= '0;
+    end else if (scan_push || !found) begin
+      group <= group + 1'b1;
+    end
+  end
+
+  logic pending_clk;
+
+  tlsrx_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (resume_valid || scan_push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  // a resume in the cycle that its flow's event is taken sets the bit again
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      pending <= '0;
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
         if (resume_valid && resume_flow == 8'(f)) begin
@@ -96,19 +113,18 @@ module tlsrx_event_queue
           pending[f] <= 1'b0;
         end
       end
-      if (scan_push || !found) begin
-        group <= group + 1'b1;
-      end
     end
   end
 
   // queue, head at entry 0
-  entry_t incoming;
-  entry_t after_pop [EVENT_DEPTH];
-  logic   push;
-  logic   pop;
-  logic [EVENT_DEPTH-1:0] kept;
-  logic [EVENT_DEPTH-1:0] below;
+  entry_t                   incoming;
+  logic                     push;
+  logic                     pop;
+  logic [EVENT_DEPTH-1:0]   kept;
+  logic [EVENT_DEPTH-1:0]   below;
+  logic [EVENT_DEPTH-1:0]   entry_push;
+  logic [EVENT_DEPTH-1:0]   entry_load;
+  entry_t [EVENT_DEPTH-1:0] entry_next;
 
   assign push = evt_post || scan_push;
   assign pop = evt_valid && evt_ready;
@@ -128,13 +144,6 @@ module tlsrx_event_queue
   assign kept = pop ? filled >> 1 : filled;
   assign below = {kept[EVENT_DEPTH-2:0], 1'b1};
 
-  always_comb begin
-    for (int i = 0; i < EVENT_DEPTH - 1; i++) begin
-      after_pop[i] = pop ? entry[i+1] : entry[i];
-    end
-    after_pop[EVENT_DEPTH-1] = entry[EVENT_DEPTH-1];
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
@@ -143,15 +152,37 @@ module tlsrx_event_queue
     end
   end
 
-  // the new event goes to the first free entry after the pop
-  always_ff @(posedge clk) begin
+  // the new event goes to the first free entry after the pop, and a pop moves every entry up
+  always_comb begin
     for (int i = 0; i < EVENT_DEPTH; i++) begin
-      if (push && !kept[i] && below[i]) begin
-        entry[i] <= incoming;
-      end else begin
-        entry[i] <= after_pop[i];
+      entry_push[i] = push && !kept[i] && below[i];
+      entry_load[i] = entry_push[i];
+      entry_next[i] = incoming;
+      if (i < EVENT_DEPTH - 1) begin
+        entry_load[i] = entry_push[i] || pop;
+        if (!entry_push[i]) begin
+          entry_next[i] = entry[i+1];
+        end
       end
     end
+  end
+
+  for (genvar i = 0; i < EVENT_DEPTH; i++) begin : queue_entry
+    logic   entry_clk;
+    entry_t value;
+
+    tlsrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= entry_next[i];
+    end
+
+    assign entry[i] = value;
   end
 
   assign evt_valid = filled[0];

@@ -3,6 +3,7 @@ module tlsrx_front_end
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // ingress port
   input  logic                   in_valid,
@@ -111,6 +112,7 @@ module tlsrx_front_end
   logic [31:0]        s0_seq;
   logic [4:0]         s0_bytes;
   logic [127:0]       s0_data;
+  logic               s0_clk;
 
   assign in_ready = in_ready_q;
   assign accept = in_valid && in_ready_q;
@@ -132,15 +134,20 @@ module tlsrx_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      s0_loss <= in_loss;
-      s0_last <= in_last;
-      s0_flow <= in_flow;
-      s0_seq <= in_seq;
-      s0_bytes <= in_bytes;
-      s0_data <= in_data;
-    end
+  tlsrx_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    s0_loss <= in_loss;
+    s0_last <= in_last;
+    s0_flow <= in_flow;
+    s0_seq <= in_seq;
+    s0_bytes <= in_bytes;
+    s0_data <= in_data;
   end
 
   // S1
@@ -152,6 +159,7 @@ module tlsrx_front_end
   logic [31:0]        s1_seq;
   logic [4:0]         s1_bytes;
   logic [127:0]       s1_data;
+  logic               s1_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,15 +171,20 @@ module tlsrx_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s0_valid) begin
-      s1_loss <= s0_loss;
-      s1_last <= s0_last;
-      s1_flow <= s0_flow;
-      s1_seq <= s0_seq;
-      s1_bytes <= s0_bytes;
-      s1_data <= s0_data;
-    end
+  tlsrx_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_loss <= s0_loss;
+    s1_last <= s0_last;
+    s1_flow <= s0_flow;
+    s1_seq <= s0_seq;
+    s1_bytes <= s0_bytes;
+    s1_data <= s0_data;
   end
 
   // S2 and the tracker's S3, shadowed for scheduling
@@ -180,6 +193,7 @@ module tlsrx_front_end
   logic               s3_valid;
   logic               s3_first;
   logic [7:0]         s3_flow;
+  logic               s2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,15 +209,23 @@ module tlsrx_front_end
     end
   end
 
+  tlsrx_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_loss <= s1_loss;
+    s2_last <= s1_last;
+    s2_flow <= s1_flow;
+    s2_seq <= s1_seq;
+    s2_bytes <= s1_bytes;
+    s2_data <= s1_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_loss <= s1_loss;
-      s2_last <= s1_last;
-      s2_flow <= s1_flow;
-      s2_seq <= s1_seq;
-      s2_bytes <= s1_bytes;
-      s2_data <= s1_data;
-    end
     if (s2_valid_q) begin
       s3_flow <= s2_flow;
     end
@@ -353,23 +375,25 @@ module tlsrx_front_end
 
   for (genvar macro = 0; macro < 2; macro++) begin : context_memory
     tlsrx_sram_256x64 u_memory (
-      .clk        (clk),
-      .enable     (memory_enable),
-      .write      (memory_write),
-      .address    (memory_address),
-      .write_data (memory_data.state_word[64*macro +: 64]),
-      .read_data  (memory_word.state_word[64*macro +: 64])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (memory_enable),
+      .write       (memory_write),
+      .address     (memory_address),
+      .write_data  (memory_data.state_word[64*macro +: 64]),
+      .read_data   (memory_word.state_word[64*macro +: 64])
     );
   end
 
   for (genvar macro = 0; macro < CANDIDATE_MACROS; macro++) begin : candidate_memory
     tlsrx_sram_256x128 u_memory (
-      .clk        (clk),
-      .enable     (memory_enable),
-      .write      (memory_write),
-      .address    (memory_address),
-      .write_data (candidate_write[128*macro +: 128]),
-      .read_data  (candidate_read[128*macro +: 128])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (memory_enable),
+      .write       (memory_write),
+      .address     (memory_address),
+      .write_data  (candidate_write[128*macro +: 128]),
+      .read_data   (candidate_read[128*macro +: 128])
     );
   end
 
@@ -392,17 +416,47 @@ module tlsrx_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each entry takes a push into it, or the next entry's word as the buffer drains
+  logic [BUFFER_DEPTH-1:0]           entry_push;
+  logic [BUFFER_DEPTH-1:0]           entry_load;
+  logic [BUFFER_DEPTH-1:0][7:0]      entry_flow;
+  flow_word_t [BUFFER_DEPTH-1:0]     entry_word;
+
+  always_comb begin
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (drain && entry < BUFFER_DEPTH - 1) begin
-        buffer_flow[entry] <= buffer_flow[entry + 1];
-        buffer_word[entry] <= buffer_word[entry + 1];
-      end
-      if (evict_push && push_index == 2'(entry)) begin
-        buffer_flow[entry] <= push_flow;
-        buffer_word[entry] <= push_word;
+      entry_push[entry] = evict_push && push_index == 2'(entry);
+      entry_load[entry] = entry_push[entry];
+      entry_flow[entry] = push_flow;
+      entry_word[entry] = push_word;
+      if (entry < BUFFER_DEPTH - 1) begin
+        entry_load[entry] = entry_push[entry] || drain;
+        if (!entry_push[entry]) begin
+          entry_flow[entry] = buffer_flow[entry + 1];
+          entry_word[entry] = buffer_word[entry + 1];
+        end
       end
     end
+  end
+
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : buffer_entry
+    logic       entry_clk;
+    logic [7:0] flow;
+    flow_word_t word;
+
+    tlsrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      flow <= entry_flow[entry];
+      word <= entry_word[entry];
+    end
+
+    assign buffer_flow[entry] = flow;
+    assign buffer_word[entry] = word;
   end
 
   // S1 merge: the live registers, the youngest buffer entry, then the memory
@@ -423,10 +477,17 @@ module tlsrx_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid && s1_first) begin
-      pending_word <= merged_word;
-    end
+  logic               pending_clk;
+
+  tlsrx_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (s1_valid && s1_first),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_word <= merged_word;
   end
 
   // S2: the live registers hold the newest state of a flow that has just
@@ -555,19 +616,44 @@ module tlsrx_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic               request_clk;
+  logic               request_word_clk;
+
+  tlsrx_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (pick_result || pick_firmware),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  tlsrx_clock_gate u_request_word_gate (
+    .clk         (clk),
+    .enable      (pick_firmware),
+    .test_enable (scan_en),
+    .gated_clk   (request_word_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (pick_result) begin
       request_result <= 1'b1;
       request_op <= res_match ? REQUEST_MATCH : REQUEST_MISS;
       request_flow <= res_flow;
-      request_slot <= res_slot;
       request_seq <= res_seq + 64'd1 - 64'(res_count);
-    end else if (pick_firmware) begin
+    end else begin
       request_result <= 1'b0;
       request_op <= {1'b0, fw_op};
       request_flow <= fw_flow;
       request_seq <= fw_wdata[95:32] + 64'd1;
-      request_word <= fw_wdata;
+    end
+  end
+
+  always_ff @(posedge request_word_clk) begin
+    request_word <= fw_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_result) begin
+      request_slot <= res_slot;
     end
   end
 

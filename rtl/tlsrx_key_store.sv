@@ -3,6 +3,7 @@ module tlsrx_key_store
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // checker reads
   input  logic         key_req,
@@ -70,39 +71,43 @@ module tlsrx_key_store
   end
 
   tlsrx_sram_256x128 u_key_low (
-    .clk        (clk),
-    .enable     (enable[0]),
-    .write      (write),
-    .address    (address),
-    .write_data (store_wdata),
-    .read_data  (key_low)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[0]),
+    .write       (write),
+    .address     (address),
+    .write_data  (store_wdata),
+    .read_data   (key_low)
   );
 
   tlsrx_sram_256x128 u_key_high (
-    .clk        (clk),
-    .enable     (enable[1]),
-    .write      (write),
-    .address    (address),
-    .write_data (store_wdata),
-    .read_data  (key_high)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[1]),
+    .write       (write),
+    .address     (address),
+    .write_data  (store_wdata),
+    .read_data   (key_high)
   );
 
   tlsrx_sram_256x128 u_iv (
-    .clk        (clk),
-    .enable     (enable[2]),
-    .write      (write),
-    .address    (address),
-    .write_data (store_wdata),
-    .read_data  (iv_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[2]),
+    .write       (write),
+    .address     (address),
+    .write_data  (store_wdata),
+    .read_data   (iv_data)
   );
 
   tlsrx_sram_256x128 u_hash (
-    .clk        (clk),
-    .enable     (enable[3]),
-    .write      (write),
-    .address    (address),
-    .write_data (store_wdata),
-    .read_data  (hash_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[3]),
+    .write       (write),
+    .address     (address),
+    .write_data  (store_wdata),
+    .read_data   (hash_data)
   );
 
   // read data is valid only in the cycle after the access

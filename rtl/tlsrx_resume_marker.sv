@@ -3,6 +3,7 @@ module tlsrx_resume_marker
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // beat and record state at S3
   input  logic                   mark_valid,
@@ -73,6 +74,7 @@ module tlsrx_resume_marker
   logic [15:0]        s4_distance;
   logic [14:0]        s4_rec_len;
   logic [63:0]        s4_rec_seq;
+  logic               s4_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,20 +84,25 @@ module tlsrx_resume_marker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mark_valid) begin
-      s4_data <= mark_data;
-      s4_bytes <= mark_bytes;
-      s4_flow <= mark_flow;
-      s4_seq <= mark_seq;
-      s4_last <= mark_last;
-      s4_track <= mark_track;
-      s4_skip <= mark_skip;
-      s4_split <= mark_split;
-      s4_distance <= mark_distance;
-      s4_rec_len <= mark_rec_len;
-      s4_rec_seq <= mark_rec_seq;
-    end
+  tlsrx_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (mark_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_data <= mark_data;
+    s4_bytes <= mark_bytes;
+    s4_flow <= mark_flow;
+    s4_seq <= mark_seq;
+    s4_last <= mark_last;
+    s4_track <= mark_track;
+    s4_skip <= mark_skip;
+    s4_split <= mark_split;
+    s4_distance <= mark_distance;
+    s4_rec_len <= mark_rec_len;
+    s4_rec_seq <= mark_rec_seq;
   end
 
   assign tap_valid = s4_valid;
@@ -141,6 +148,7 @@ module tlsrx_resume_marker
   // S5
   logic               s5_valid;
   egress_t            s5_beat;
+  logic               s5_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,10 +158,15 @@ module tlsrx_resume_marker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      s5_beat <= marked;
-    end
+  tlsrx_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_beat <= marked;
   end
 
   assign resume_valid = s5_valid && s5_beat.resume;
@@ -168,6 +181,7 @@ module tlsrx_resume_marker
   ) u_egress_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (s5_valid),
     .push_data  (s5_beat),
     .head_valid (out_valid),

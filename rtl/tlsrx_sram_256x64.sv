@@ -1,5 +1,6 @@
 module tlsrx_sram_256x64 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,18 @@ module tlsrx_sram_256x64 (
   output logic [63:0]  read_data
 );
 
+  logic gated_clk;
+
+  // the macro draws clock power on every edge, with or without ce_in
+  tlsrx_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

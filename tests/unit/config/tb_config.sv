@@ -26,6 +26,7 @@ module tb;
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
+  logic scan_en = 1'b0;
   logic clk_cfg;
   logic cfg_phase;
 

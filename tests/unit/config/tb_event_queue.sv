@@ -5,6 +5,7 @@ module tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic         resume_valid = 1'b0;
   logic [7:0]   resume_flow = '0;
   logic         evt_room;

@@ -1,4 +1,6 @@
+tb/models/ICGx1_ASAP7_75t_R.v
 rtl/tlsrx_pkg.sv
+rtl/tlsrx_clock_gate.sv
 tb/models/fakeram_256x64.v
 tb/models/fakeram_256x128.v
 rtl/tlsrx_sram_256x64.sv

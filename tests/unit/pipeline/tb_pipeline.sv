@@ -133,6 +133,7 @@ module tb;
   tlsrx_front_end dut_front_end (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -192,6 +193,7 @@ module tb;
   tlsrx_header_search dut_header_search (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .s2_valid       (s2_valid),
     .s2_data        (s2_data),
     .s2_bytes       (s2_bytes),
@@ -209,6 +211,7 @@ module tb;
   tlsrx_candidate_tracker dut_tracker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .s2_valid       (s2_valid),
     .s2_data        (s2_data),
     .s2_bytes       (s2_bytes),
@@ -273,6 +276,7 @@ module tb;
   tlsrx_resume_marker dut_marker (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .mark_valid        (mark_valid),
     .mark_data         (mark_data),
     .mark_bytes        (mark_bytes),
