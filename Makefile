@@ -102,9 +102,21 @@ model:
 -include flow/backend.mk
 -include flow/views.mk
 
+# proofs of the RTL
+include tests/formal/formal.mk
+
+# memory clock edges against accesses in every bench run, with a checker bound into the design, which
+# the bench itself may not hold; the bad input holds each memory's gate open
+.PHONY: gate-checks gate-checks-bad
+gate-checks:
+	bash tests/bench/gate_checks.sh
+
+gate-checks-bad:
+	bash tests/bench/gate_checks.sh --bad
+
 # tests of every landing; each step prints one verdict line, which .ci/run counts
 TEST_DIR := $(BUILD)/test
-TESTS := bench synth
+TESTS := bench gates formal synth
 
 define verdict
 	@mkdir -p $(TEST_DIR)
@@ -116,13 +128,19 @@ define verdict
 	fi
 endef
 
-.PHONY: print-tests $(addprefix test-,bench synth layout early equivalence floorplan)
+.PHONY: print-tests $(addprefix test-,bench gates formal synth layout early equivalence floorplan)
 print-tests:
 	@echo $(TESTS)
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-bench:
 	$(call verdict,bench,signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
+
+test-gates:
+	$(call verdict,gates,$(MAKE) --no-print-directory gate-checks)
+
+test-formal:
+	$(call verdict,formal,$(MAKE) --no-print-directory formal)
 
 test-synth:
 	$(call verdict,synth,$(MAKE) --no-print-directory synth)
@@ -178,3 +196,11 @@ signoff-reset: all
 
 signoff-scan: all
 	bash scripts/check_scan_flush.sh $(BACKEND_DIR)/final.v
+
+# share of flip-flops behind a clock gate, by unit, in the synthesized and the final netlist
+.PHONY: signoff-gating
+signoff: signoff-gating
+
+signoff-gating: all
+	python3 scripts/gating_share.py $(SYNTH_NETLIST)
+	python3 scripts/gating_share.py $(BACKEND_DIR)/final.v
