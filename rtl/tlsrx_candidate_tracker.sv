@@ -639,8 +639,6 @@ module tlsrx_candidate_tracker
   assign post_base = s3_valid ? s3_next_base : live_base;
 
   logic               enter_clk;
-  logic               live_clk;
-  logic               retired_clk;
 
   tlsrx_clock_gate u_enter_gate (
     .clk         (clk),
@@ -663,35 +661,18 @@ module tlsrx_candidate_tracker
     end
   end
 
-  // The gate opens for a run's first beat, any beat at S3 and an applied request. The slot
-  // loop's compare stays out of the enable, where it would lengthen the loop.
-  tlsrx_clock_gate u_live_gate (
-    .clk         (clk),
-    .enable      (s2_enter || s3_valid || apply_valid),
-    .test_enable (scan_en),
-    .gated_clk   (live_clk)
-  );
-
-  always_ff @(posedge live_clk) begin
+  // The live and retired registers close the slot loop, and stay on the free clock: behind a gate
+  // their clock came about 68 ps before the launching registers', which the loop cannot spare.
+  always_ff @(posedge clk) begin
     if (s2_enter) begin
       live <= load;
       live_base <= s2_from_view ? view_base : s2_base;
+      retired <= post;
+      retired_base <= post_base;
     end else begin
       live <= post;
       live_base <= post_base;
     end
-  end
-
-  tlsrx_clock_gate u_retired_gate (
-    .clk         (clk),
-    .enable      (s2_enter),
-    .test_enable (scan_en),
-    .gated_clk   (retired_clk)
-  );
-
-  always_ff @(posedge retired_clk) begin
-    retired <= post;
-    retired_base <= post_base;
   end
 
   // view in the memory word format

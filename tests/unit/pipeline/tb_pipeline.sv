@@ -1145,6 +1145,84 @@ module tb;
     end
   endtask
 
+  // A write fetched between two evictions keeps the second evicted flow in
+  // entry 1 of the write-back buffer while the next first beat reads the
+  // memory. That flow's beat passes a header, so its context read must show
+  // the record after it.
+  int buffer_holds;
+
+  always @(posedge clk) begin
+    if (rst_n && dut_front_end.buffer_count == 2'd2 && !dut_front_end.drain) begin
+      buffer_holds++;
+    end
+  end
+
+  task automatic write_between_evictions(input int round);
+    logic [127:0] rdata;
+    logic         error;
+    context_t     expected_word;
+    int           evicted;
+    int           previous;
+    int           second;
+    int           third;
+    int           index;
+    int           remaining;
+    int           size;
+
+    evicted = round % 5;
+    previous = (round + 1) % 5;
+    second = (round + 2) % 5;
+    third = (round + 3) % 5;
+    if (mode[evicted] != MODE_EXACT) begin
+      fail($sformatf("flow %0d is not tracked before the write-back test", evicted));
+    end
+
+    // bring the flow to a beat whose header starts at lane round % 12
+    index = record_at(evicted, cursor[evicted] + 16) + 1;
+    remaining = header[evicted][index] - round % 12 - cursor[evicted];
+    while (remaining > 0) begin
+      size = remaining < 1448 ? remaining : 1448;
+      send_segment(evicted, size, 1'b0, 1'b0, 0);
+      remaining -= size;
+    end
+    send_segment(previous, 16, 1'b0, 1'b0, 0);
+    drain();
+    while (checker_state != 0) begin
+      @(negedge clk);
+    end
+
+    // one beat of the flow, four of the second and one of the third, with the
+    // write presented round % 7 cycles in; at 3 it is fetched between the
+    // evictions of the previous flow and of this one
+    fork
+      begin
+        send_segment(evicted, 16, 1'b0, 1'b0, 0);
+        send_segment(second, 64, 1'b0, 1'b0, 0);
+        send_segment(third, 16, 1'b0, 1'b0, 0);
+      end
+      begin
+        repeat (round % 7) @(negedge clk);
+        firmware(FW_CONTEXT_WRITE, OFF_FLOW, '0, rdata, error);
+      end
+    join
+    drain();
+
+    // context word from the stream
+    index = record_at(evicted, cursor[evicted]) + 1;
+    expected_word = '0;
+    expected_word.next_hdr = isn[evicted] + 32'(header[evicted][index]);
+    expected_word.rec_seq = base_seq[evicted] + 64'(index);
+    expected_word.state = STATE_TRACK;
+    expected_word.tls13 = version13[evicted];
+    expected_word.straddle = {stream[evicted][cursor[evicted] - 1], 4'd0};
+    expected_word.rec_len = 15'(header[evicted][index] - header[evicted][index - 1]);
+    firmware(FW_CONTEXT_READ, evicted, '0, rdata, error);
+    if (error || rdata !== expected_word) begin
+      fail($sformatf("flow %0d after a write between evictions: context %h, expected %h", evicted, rdata,
+                     expected_word));
+    end
+  endtask
+
   // a context write taken while the flow's first beat is at S1
   task automatic write_into_loading(input int f);
     logic [127:0] rdata;
@@ -1490,6 +1568,17 @@ module tb;
     write_into_loading(3);
     write_at_eviction(4, 5);
     $display("firmware writes done at cycle %0d", cycle);
+
+    // firmware write-backs between two evictions
+    buffer_holds = 0;
+    for (int round = 0; round < 28; round++) begin
+      write_between_evictions(round);
+    end
+    if (buffer_holds == 0) begin
+      fail("the write-back buffer never held two entries past a cycle");
+    end
+    $display("write-backs between evictions done at cycle %0d, buffer held two entries in %0d cycles", cycle,
+             buffer_holds);
 
     // core reset in mid-traffic: the pipeline empties, the sweep turns every
     // flow off, and the ports stay closed until it ends
