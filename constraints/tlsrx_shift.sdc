@@ -4,6 +4,11 @@ create_clock -name clk_shift -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The library's tables reach 320 ps. Clock edges are held to 100 ps so that the flip-flops'
+# clock-to-output and setup stay near their low-slew entries and leaves under different loads
+# switch alike; the gated branches' subtrees are built to it.
+set_max_transition -clock_path 100 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

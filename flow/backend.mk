@@ -89,7 +89,7 @@ check-clock-tree: $(BACKEND_FINAL)
 	  $(PNR_RUN) scripts/check_clock_tree.tcl)
 
 # every corner and mode that sign-off times
-check-clock-slew: $(addprefix check-clock-slew-,func-slow func-fast shift-slow shift-fast)
+check-clock-slew: $(addprefix check-clock-slew-,func-slow func-typical func-fast shift-slow shift-typical shift-fast)
 check-clock-slew-%: $(BACKEND_FINAL)
 	$(call backend_check,clock_slew_$*,$(CHECK_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  CHECK_SDC=constraints/tlsrx_$(word 1,$(subst -, ,$*)).sdc CHECK_LIBS="$(view_libs_$(word 2,$(subst -, ,$*)))" \

@@ -51,17 +51,60 @@ if {$unbuffered_outputs} {
 }
 detailed_placement
 
-# the memories leave the clock net while the tree is built, and join its leaves afterwards
-set memory_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend memory_pins $iterm
+# Each memory's clock gate stands at the mouth of its pin channel, with a buffer beside it that
+# drives the wire up the channel, on M7 for its low resistance, and the pin's 25 fF. The gate stays
+# on the clock net, so that the tree builder counts the time behind it and taps it early enough: fed
+# from a leaf net after the tree, as release 1.0 fed its two channel buffers, the memories were
+# clocked up to 366 ps, 93 ps after the earliest register, since a gate is slower than a buffer.
+set memory_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set memory_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set memory_clock_layer M7
+set wall_bottom [[$block getCoreArea] yMax]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+    set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin])}]
   }
 }
-foreach iterm $memory_pins {
+set mouth_y [expr {$wall_bottom - 3000}]
+set memory_nets {}
+set index 0
+foreach memory $memories {
+  set iterm [$memory findITerm clk]
+  set gate [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 103 "[$memory getName] is not clocked through a clock gate"
+  }
+  set pin_box [$iterm getBBox]
+  set memory_box [$memory getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$pin_x - [$memory_box xMin] < [$memory_box xMax] - $pin_x} {
+    set gate_x [expr {$pin_x - 2000 - [$memory_gate_master getWidth]}]
+  } else {
+    set gate_x [expr {$pin_x + 2000}]
+  }
+
+  $gate swapMaster $memory_gate_master
+  $gate setLocation $gate_x $mouth_y
+  $gate setPlacementStatus PLACED
+  set gated_net [$iterm getNet]
+  $gated_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $memory_clock_buffer memory_clock_${index}_buffer]
+  set channel_net [odb::dbNet_create $block memory_clock_$index]
+  $channel_net setSigType CLOCK
   $iterm disconnect
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $channel_net
+  $iterm connect $channel_net
+  $buffer setLocation $gate_x [expr {$mouth_y + 1080}]
+  $buffer setPlacementStatus PLACED
+  lappend memory_nets [$channel_net getName]
+  incr index
 }
-utl::info FLW 100 "[llength $memory_pins] memory clock pins taken off $clock_port for the tree"
+global_connect
+detailed_placement
+utl::info FLW 100 "[llength $memories] memories clocked through a gate and a channel buffer at their channel's mouth"
 
 # tree of SLVT buffers, which keep the insertion delay under 350 ps; the bound on skew leaves room
 # for routing within the 80 ps target
@@ -112,76 +155,11 @@ foreach net $trunk_nets {
 route_nets_on_layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
 utl::info FLW 101 "[llength $trunk_nets] trunk nets on $clock_trunk_layers under clock_trunk, [llength $leaf_drivers] leaf drivers"
 
-# Each memory is clocked from the net that feeds the leaf driver nearest the mouth of its pin
-# channel, through two buffers: one at the mouth drives the wire up the channel, on M7 for its low
-# resistance, and one beside the clock pin at the north edge of the macro drives the pin's 25 fF.
-# The memory is then clocked about with its neighbours, and no trunk net carries the long wire.
-set memory_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set memory_clock_layer M7
-set wall_bottom [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin])}]
-  }
+set channel_nets [get_nets -quiet $memory_nets]
+if {[llength $channel_nets] != [llength $memory_nets]} {
+  utl::warn FLW 105 "the tree builder replaced [expr {[llength $memory_nets] - [llength $channel_nets]}] memory channel nets"
 }
-
-proc add_clock_buffer {name master input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isOutputSignal]} {
-      $pin connect $output
-    } elseif {[$pin isInputSignal]} {
-      $pin connect $input
-    }
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
-set index 0
-foreach iterm $memory_pins {
-  set memory [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set memory_box [$memory getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  if {$pin_x - [$memory_box xMin] < [$memory_box xMax] - $pin_x} {
-    set buffer_x [expr {$pin_x - 2000 - [$memory_clock_buffer getWidth]}]
-  } else {
-    set buffer_x [expr {$pin_x + 2000}]
-  }
-  set mouth_y [expr {$wall_bottom - 3000}]
-  set pin_y [expr {[$pin_box yMin] - 1000}]
-
-  set nearest ""
-  set nearest_distance 0
-  foreach driver $leaf_drivers {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $mouth_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $driver
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    utl::error FLW 102 "no leaf driver of $clock_port to clock [$memory getName]"
-  }
-  set feed ""
-  foreach input [$nearest getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set feed [$input getNet]
-    }
-  }
-
-  set channel_net [add_clock_buffer memory_clock_channel_$index $memory_clock_buffer $feed $buffer_x $mouth_y]
-  route_nets_on_layers $memory_clock_layer [get_nets [$channel_net getName]]
-  set pin_net [add_clock_buffer memory_clock_$index $memory_clock_buffer $channel_net $buffer_x $pin_y]
-  $iterm connect $pin_net
-  incr index
-}
+route_nets_on_layers $memory_clock_layer $channel_nets
 global_connect
 detailed_placement
 
@@ -216,7 +194,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-foreach row [cts::measure -by_clock] {
+foreach row [clock_arrivals_by_clock] {
   utl::info FLW 104 [format "%s: registers and memories clocked %.1f to %.1f ps, largest slew %.1f ps" \
     [lindex $row 0] [lindex $row 1] [lindex $row 2] [lindex $row 4]]
 }

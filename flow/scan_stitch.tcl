@@ -184,7 +184,8 @@ dict for {chain order} $chains {
 }
 
 # scan enable tree: a trunk buffer for each chain, leaf buffers for groups of scan inputs along it
-# buffers and inverter pairs that placement put on the enable are taken out first
+# buffers and inverter pairs that placement put on the enable are taken out first, and the tree is
+# kept from later repairs, which rebuilt it up to ten levels deep
 proc enable_sinks {net inverted} {
   global enable_buffers
   set sinks {}
@@ -234,6 +235,8 @@ foreach buffer $enable_buffers {
 set leaf_master [$db findMaster $scan_enable_buffer]
 set trunk_master [$db findMaster $scan_enable_trunk_buffer]
 set leaf_count 0
+set leaf_places {}
+set enable_tree {}
 dict for {chain order} $chains {
   set trunk_net [odb::dbNet_create $block "${scan_enable_port}_chain_$chain"]
   set pins [lmap inst $order {$inst findITerm SE}]
@@ -258,6 +261,8 @@ dict for {chain order} $chains {
     [$leaf findITerm Y] connect $leaf_net
     $leaf setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
     $leaf setPlacementStatus PLACED
+    dict set leaf_places $leaf_net [list $x $y]
+    lappend enable_tree $leaf_net $leaf
     set chain_x [expr {$chain_x + $x}]
     set chain_y [expr {$chain_y + $y}]
     incr groups
@@ -266,24 +271,26 @@ dict for {chain order} $chains {
   set trunk [odb::dbInst_create $block $trunk_master "${scan_enable_port}_trunk_$chain"]
   [$trunk findITerm A] connect $enable_net
   [$trunk findITerm Y] connect $trunk_net
+  lappend enable_tree $trunk_net $trunk
   $trunk setLocation [expr {int($chain_x / $groups * 1000)}] [expr {int($chain_y / $groups * 1000)}]
   $trunk setPlacementStatus PLACED
-  dict set trunk_nets $chain $trunk_net
-  dict set trunk_places $chain [list [expr {$chain_x / $groups}] [expr {$chain_y / $groups}]]
 }
-# clock gate test enables join the nearest trunk
+# clock gate test enables join the nearest leaf, since the gates gather where their registers do
 foreach iterm $other_loads {
   lassign [center [$iterm getInst]] x y
   set best {}
   set best_distance 1e9
-  dict for {chain place} $trunk_places {
+  dict for {leaf_net place} $leaf_places {
     set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
     if {$distance < $best_distance} {
-      set best $chain
+      set best $leaf_net
       set best_distance $distance
     }
   }
-  $iterm connect [dict get $trunk_nets $best]
+  $iterm connect $best
+}
+foreach object $enable_tree {
+  $object setDoNotTouch 1
 }
 check_supplies -floorplanning
 utl::info FLW 54 "$flop_count scan flip-flops in $scan_chains chains of $short_length to [expr {$short_length + ($long_chains > 0)}];\

@@ -17,12 +17,12 @@ set clock_wire_layer M5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
-# The first routed pass held 9,883 um2 of cells and taps and 11,236 um2 of macros, so 48% asks for a
-# core of 43,998 um2. Its height is 612 rows (165.24 um) and its width 4,928 sites (266.112 um),
-# which gives 48.03%, and the ring of the first outline makes the die exactly 1.6:1. The core's
-# top edge is off the M4 tracks, so the macro wall hangs from the track grid below it.
-set die_area {0 0 276.16 172.6}
-set core_area {5.184 4.32 271.296 169.56}
+# The trial pass with clock gating held 9,452 um2 of cells and taps and 11,236 um2 of macros, so 48%
+# asks for a core of 43,100 um2. Its height is 606 rows (163.62 um) and its width 4,880 sites
+# (263.52 um), which gives 47.98%, and the ring of the first outline makes the die exactly 1.6:1.
+# The core's top edge is off the M4 tracks, so the macro wall hangs from the track grid below it.
+set die_area {0 0 273.568 170.98}
+set core_area {5.184 4.32 268.704 167.94}
 set site asap7sc7p5t
 set utilization_target 48.0
 set tap_master TAPCELL_ASAP7_75t_R

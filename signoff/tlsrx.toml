@@ -51,3 +51,8 @@ names = [
   "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]",
 ]
 reason = "bits of the event word that the interface defines as 0 in every event type"
+
+# release 1.1: power in the workload run at TT, memories' array power included
+[[goal]]
+figure = "power_mw"
+max = 50.0
