@@ -49,4 +49,6 @@ if [ $status -ne 0 ] || [ ! -s "$build/duty.txt" ]; then
   echo "gate checks: failed, see $build"
   exit 1
 fi
-echo "gate checks: every run passed; duties in $build/duty.txt"
+python3 tests/bench/duty_table.py "$build/duty.txt" > "$build/duty_table.txt" || exit 1
+cat "$build/duty_table.txt"
+echo "gate checks: every run passed; duties in $build/duty_table.txt"
