@@ -275,7 +275,6 @@ module tlsrx
   tlsrx_header_search u_header_search (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
     .s2_valid       (s2_valid),
     .s2_data        (s2_data),
     .s2_bytes       (s2_bytes),

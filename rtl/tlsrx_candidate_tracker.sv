@@ -216,25 +216,19 @@ module tlsrx_candidate_tracker
     end
   end
 
-  logic               s3_clk;
-
-  tlsrx_clock_gate u_s3_gate (
-    .clk         (clk),
-    .enable      (s2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (s3_clk)
-  );
-
-  always_ff @(posedge s3_clk) begin
-    s3_last <= s2_last;
-    s3_flow <= s2_flow;
-    s3_seq <= s2_seq;
-    s3_bytes <= s2_bytes;
-    s3_data <= s2_data;
-    s3_base <= s2_base;
-    s3_base_high_next <= s2_base[31:4] + 28'd1;
-    s3_next_base <= s2_base + 32'(s2_bytes);
-    s3_gap <= s2_reference - s2_base;
+  // the S3 beat registers launch the slot loop, and stay on the free clock with the live registers
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_last <= s2_last;
+      s3_flow <= s2_flow;
+      s3_seq <= s2_seq;
+      s3_bytes <= s2_bytes;
+      s3_data <= s2_data;
+      s3_base <= s2_base;
+      s3_base_high_next <= s2_base[31:4] + 28'd1;
+      s3_next_base <= s2_base + 32'(s2_bytes);
+      s3_gap <= s2_reference - s2_base;
+    end
   end
 
   // current state: the live registers and the request

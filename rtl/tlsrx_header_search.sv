@@ -1,7 +1,6 @@
 module tlsrx_header_search (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
   input  logic              s2_valid,
   input  logic [127:0]      s2_data,
   input  logic [4:0]        s2_bytes,
@@ -151,32 +150,17 @@ module tlsrx_header_search (
     if (!rst_n) begin
       s3_match[15:0] <= '0;
       s3_complete[15:0] <= '0;
+      s3_straddle <= '0;
     end else begin
       s3_match[15:0] <= s2_valid ? match : '0;
       s3_complete[15:0] <= s2_valid ? complete : '0;
+      if (s2_valid) begin
+        s3_straddle <= {last_byte_next, straddle_match_next};
+      end
     end
   end
 
-  // The tracker reads a length or type only at a lane whose match or complete bit is set, and
-  // those bits are clear after a cycle without a beat, so lengths and types load only with a beat.
-  logic s3_clk;
-
-  tlsrx_clock_gate u_s3_gate (
-    .clk         (clk),
-    .enable      (s2_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (s3_clk)
-  );
-
-  always_ff @(posedge s3_clk) begin
-    if (!rst_n) begin
-      s3_straddle <= '0;
-    end else begin
-      s3_straddle <= {last_byte_next, straddle_match_next};
-    end
-  end
-
-  always_ff @(posedge s3_clk) begin
+  always_ff @(posedge clk) begin
     s3_length[15:0] <= length;
     s3_type[15:0] <= content_type;
   end

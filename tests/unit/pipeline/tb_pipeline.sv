@@ -193,7 +193,6 @@ module tb;
   tlsrx_header_search dut_header_search (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
     .s2_valid       (s2_valid),
     .s2_data        (s2_data),
     .s2_bytes       (s2_bytes),
