@@ -124,12 +124,22 @@ proc read_by_other_clock {inst} {
   return 0
 }
 
+# Flip-flops behind one clock gate follow each other in a chain, in the order of the first of them:
+# a link between two gated branches has their skew against its hold, and stitched by location alone
+# such links took 6,245 hold buffers.
+proc by_clock_branch {order} {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
 set chains {}
 dict for {chain members} $regions {
   set members [lsort -real -index 1 $members]
   set half [expr {[llength $members] / 2}]
   set order [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] 0]]
-  set order [lmap member $order {lindex $member 0}]
+  set order [by_clock_branch [lmap member $order {lindex $member 0}]]
   set tail [expr {[llength $order] - 1}]
   while {$tail >= 0 && [read_by_other_clock [lindex $order $tail]]} {
     incr tail -1
