@@ -218,7 +218,8 @@ through the gates, and hold at FF on the enable paths.
        so an enable of "a flow entering S2 or a beat at S3" leaves them stale
        and a read-back returns the old word
      - High
-     - The live registers' enable includes a request applied
+     - The live registers' enable included a request applied; after P-08 they
+       are on the free clock
      - ``protocol``, ``tracker``, ``resumes`` (each failed without the term);
        equivalence of the tracker with release 1.0
      - Pass
@@ -251,8 +252,11 @@ through the gates, and hold at FF on the enable paths.
      - A memory gate in front of the channel buffer adds about 45 ps, taking
        insertion to about 335 ps and skew to about 80 ps
      - Medium
-     - The gate replaces the buffer beside the pin, as ``ICGx4_ASAP7_75t_SL``,
-       and the channel is fed from one tree level higher
+     - The gate, ``ICGx4_ASAP7_75t_SL``, stands at the channel's mouth in
+       place of the two channel buffers and drives the channel and the pin.
+       With the buffers kept, a trial layout clocked the memories at up to
+       364 ps; fed from one level higher, the long feed broke the 100 ps
+       clock slew limit
      - Own clock-tree check
      - Open
    * - P-06
@@ -273,8 +277,9 @@ through the gates, and hold at FF on the enable paths.
      - Slot-loop paths from the apply registers to the live registers had
        6.7 ps, with 21 ps of common-path credit that two separate gates reduce
      - Medium
-     - None in the RTL; both banks stay gated, and the tree is judged by the
-       slack of those paths
+     - The live and retired registers stay on the free clock. Behind a gate,
+       a trial layout clocked them 68 ps before the apply registers, and the
+       loop missed by 18.5 ps at SS
      - Sign-off setup at SS
      - Open
    * - P-09
@@ -326,9 +331,11 @@ through the gates, and hold at FF on the enable paths.
    * - P-14
      - Chains stitched by location join flip-flops of different gated
        branches, whose hold loses common-path credit
-     - Low
-     - None; shift hold is repaired and judged
-     - Sign-off hold in shift mode
+     - Medium (raised: a trial layout stitched by location needed 6,245 hold
+       buffers, most on scan inputs)
+     - Within a region, the flip-flops behind one gate follow each other in
+       the chain; the same trial then needed 1,492
+     - Sign-off hold in both modes; cell counts in the run record
      - Open
    * - P-15
      - The egress head's data select on ``store_read`` keeps ``out_ready`` on

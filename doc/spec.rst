@@ -355,22 +355,14 @@ clock. The table gives the flip-flops of each bank after synthesis.
      - Request registers, request word
      - 76, 128
      - A result or firmware command picked; a firmware command picked
-   * - Header search
-     - S3 straddle, length and type
-     - 396
-     - ``s2_valid`` or reset
    * - Candidate tracker
-     - S3 beat registers, apply registers
-     - 271, 201
-     - ``s2_valid``, ``req_issue``
+     - Apply registers
+     - 201
+     - ``req_issue``
    * - Candidate tracker
-     - Live registers
-     - 404
-     - A flow entering S2, a beat at S3 or a request applied
-   * - Candidate tracker
-     - Retired registers, live and retired flow
-     - 404, 18
-     - A flow entering S2 (flows also on reset)
+     - Live and retired flow
+     - 18
+     - A flow entering S2, or reset
    * - Resume marker
      - S4 and S5 beat registers
      - 245, 229
@@ -400,10 +392,17 @@ clock. The table gives the flip-flops of each bank after synthesis.
      - 16, 33
      - Each channel's handshake outside reset
 
-With the 9 memory gates, 43 gates are added to the 7 of release 1.0, and
-9,697 of the 9,914 flip-flops are behind a gate, against 2,656 before. The
-rest are control registers that load in nearly every cycle, and the
-configuration data registers.
+The slot loop's registers stay on the free clock: the tracker's live and
+retired registers (808 flip-flops), which close it, and the tracker's S3 beat
+registers and the header search's S3 registers (667), which launch it. Behind
+gates, a trial layout clocked the live registers 68 ps before the registers
+that launch the loop, and another clocked the header search's S3 registers
+61 ps after the live registers, and the loop missed setup at SS by 18.5 ps and
+13.5 ps in the flow. These banks load in nearly every workload cycle, so their
+gates saved little. The other registers left on the free clock are control
+registers that load in nearly every cycle, and the configuration data
+registers. In all, 7,940 of the 9,914 flip-flops (80.1%) are behind a gate, against
+2,325 (23.5%) in release 1.0.
 
 Every gate's test enable is ``scan_en``. In shift mode every gate passes every
 edge, so each chain shifts through its gated flip-flops. In capture
@@ -430,18 +429,18 @@ budget) reaches the egress buffer's gates with about 200 ps to spare, and
 same branch delay, since the launching register's clock arrives later than
 the gate's.
 
-A memory's gate replaces the buffer beside its clock pin, which release 1.0
-had, so the macro is clocked through the mouth buffer, the channel wire and
-the gate. The gate is an SLVT cell of drive 4 (``ICGx4_ASAP7_75t_SL``), which
-drives the pin's 25 fF about as fast as the buffer did, so the memories keep
-their clock arrival within a few picoseconds. That matters in both
-directions. A later memory clock delays the read data, and the paths from the
-candidate memories into the tag checker had 30.5 ps at SS in release 1.0. It
-also takes hold from the memories' address and data inputs, whose worst was
-23.0 ps at FF. The memory enable (``memory_enable`` in the front end) is the
-latest enable, at 955 to 981 ps at the memory pins in release 1.0. Its gate,
-clocked at the end of the channel rather than at the mouth, gains the
-channel's delay.
+A memory's gate stands at the mouth of the macro's pin channel, clocked from
+the net that fed release 1.0's two channel buffers, and drives the wire up the
+channel and the clock pin in their place. It is an SLVT cell of drive 4
+(``ICGx4_ASAP7_75t_SL``). A gate is slower than a buffer by about one tree
+level, so with the buffers kept the memories were clocked up to 364 ps, over
+the 350 ps target, and 84.5 ps after the earliest register. The memory clock
+matters in both directions. A later memory clock delays the read data, and
+the paths from the candidate memories into the tag checker had 30.5 ps at SS
+in release 1.0. It also takes hold from the memories' address and data
+inputs, whose worst was 23.0 ps at FF. The memory enable (``memory_enable`` in
+the front end) is the latest enable, at 955 to 981 ps at the memory pins in
+release 1.0.
 
 The own clock-tree check measures skew at the registers and at the memory
 clock pins against the 80 ps target, and the insertion delay against 350 ps.
@@ -459,14 +458,17 @@ the final layout, since an outline sized once at freeze cannot follow every
 square micron that timing repair adds or saves afterwards. The die may not
 exceed 47,700 um2.
 
-The outline is derived from the first full pass (run 05), which routed
-9,883 um2 of cells with taps. The macros take 7 x 16.72 x 84.0 +
-2 x 16.72 x 42.0 = 11,236 um2. At 48% the two ask for a core of 43,998 um2.
-The core's edges lie on the 0.27 um rows and the 0.054 um sites. With 612
-rows (165.24 um) and 4,928 sites (266.112 um), the core is 43,972 um2, or
-48.03% for those areas. The core ring is 5.184 um on the west, 4.864 um on the
-east, 4.32 um on the south and 3.04 um on the north, so the die is
-276.16 x 172.60 um (47,665 um2), exactly 1.6:1.
+Release 1.0's outline was derived from its first full pass (run 05). The clock
+gates of release 1.1 took out the hold multiplexers of the gated banks, and
+ordering the scan chains by clock branch took out most hold buffers, so the
+outline was derived again from a trial pass with both (run 12), which routed
+8,988 um2 of cells with taps. The macros take 7 x 16.72 x 84.0 + 2 x 16.72 x
+42.0 = 11,236 um2. At 48% the two ask for a core of 42,133 um2. The core's
+edges lie on the 0.27 um rows and the 0.054 um sites. With 599 rows
+(161.73 um) and 4,824 sites (260.496 um), the core is 42,130 um2, or 48.00%
+for those areas. The core ring is 5.184 um on the west, 4.864 um on the east,
+4.32 um on the south and 3.04 um on the north, as in release 1.0, so the die
+is 270.544 x 169.09 um (45,746 um2), exactly 1.6:1.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +476,11 @@ east, 4.32 um on the south and 3.04 um on the north, so the die is
    * - Figure
      - Value
    * - Die
-     - 276.160 x 172.600 um, 47,665 um2
+     - 270.544 x 169.090 um, 45,746 um2
    * - Core
-     - (5.184, 4.320) to (271.296, 169.560) um, 43,972 um2
+     - (5.184, 4.320) to (265.680, 166.050) um, 42,130 um2
    * - Rows
-     - 612 of 0.27 um, 4,928 sites each
+     - 599 of 0.27 um, 4,824 sites each
    * - Utilization band
      - 47.5% to 48.5% of the core
 
@@ -487,10 +489,10 @@ macros stacked in one 84-um column, the three candidate macros, then the two
 key macros, the IV and the hash subkey macros. Alternate columns are mirrored
 (MY and R0), so that each pair faces one shared pin channel of 15 um. The
 wall is 8 x 16.72 + 4 x 15 = 193.76 um wide and 84 um tall, and leaves a
-strip of 72.35 um free at the east end. Its top lies on the 0.096 um grid
-just below the core's north edge (169.536 um), so that every macro pin stays
+strip of 66.74 um free at the east end. Its top lies on the 0.096 um grid
+just below the core's north edge (165.984 um), so that every macro pin stays
 on an M4 track. Each group lies directly north of the logic that it feeds.
-The logic band below the wall, 80.9 um tall, holds the data flow from west to
+The logic band below the wall, 77.7 um tall, holds the data flow from west to
 east: front end and header search, tracker under the candidate macros, tag
 checker and AES engine under the key macros, resume marker and egress at the
 east. The configuration registers and the event queue sit at the east end.
@@ -529,8 +531,8 @@ The tree is built from the southwest pin with a buffered trunk on M5 and M6
 under a non-default rule, balanced over the band's registers and the clock
 gates. The SRAM clock pins hang on the register tree, not on a separate macro
 tree. Each is fed from the net of the leaf driver nearest its pin channel,
-through one buffer at the channel's mouth and the memory's clock gate beside
-the pin, with the wire up the channel on M7. Every clock gate is an ICG cell
+through the memory's clock gate at the channel's mouth, with the wire up the
+channel on M7. Every clock gate is an ICG cell
 behind ``tlsrx_clock_gate``, with its test enable on ``scan_en``
 (``test_mode`` for the divider). The tree builder builds a subtree below each
 register gate. Both modes' constraints limit the transition on clock paths to
@@ -540,7 +542,11 @@ tree reached 77.2 ps at SS.
 
 Every flip-flop is a scan flip-flop, stitched by location into 16 chains whose
 lengths differ by at most one, from ``scan_in[i]`` to ``scan_out[i]`` on the
-south edge. In shift mode the whole design runs on one clock at 100 MHz.
+south edge. Within a region of the die, the flip-flops behind one clock gate
+follow each other in the chain, in the order of the first of them, because a
+link between two gated branches has their skew against its hold. Stitched by
+location alone, a trial layout needed 6,245 hold buffers, most of them on scan
+inputs. In shift mode the whole design runs on one clock at 100 MHz.
 
 Verification
 ------------

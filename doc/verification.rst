@@ -457,6 +457,105 @@ four, or by the write of a fetched word, whose fetch needed an empty buffer in
 the cycle before, so that at most one entry is held then. With at most two
 entries, entry 1 after a drain is either past the count or written by a push
 in the same cycle, and the merge at S1, the fetch wait and the memory write
-read only entries below the count. A temporary monitor on the count saw two
-entries in ``shorts`` and ``protocol``, and three in none of these runs,
-``review`` or ``recovery13``.
+read only entries below the count.
+
+The buffer never holds three entries, and ``make formal`` proves it
+(``tests/formal``). The proof reads the front end as it stands, with each
+clock gate modelled as the cell's latch and AND gate on a free clock, the
+memory read data left free and every input free, ``scan_en`` included, so it
+rests on no assumption about the neighbouring units. From the first reset on,
+four invariants hold: the entries and the first beats in S0 to S3 number three
+or fewer, and two or fewer while ``in_ready`` is high; at most one entry is
+held while a fetched word is applied; and ``buffer_count`` never reaches
+three. Property-directed reachability (abc pdr) and k-induction over two clock
+cycles (smtbmc with z3) each prove all four in about a second. ``make
+formal-bad`` repeats the proof on a copy of the front end whose credit rule
+admits a first beat when three are already counted. There the reachability
+engine finds a third entry about 260 cycles after reset, most of them the
+context sweep, and the induction no longer closes. The drain mutant of
+release 1.0 is therefore equivalent.
+
+Clock gating
+------------
+
+Release 1.1 put the memories and 30 register banks behind clock gates
+(specification, Power). The function does not change, so the top-level
+testbench and its cases stayed as they were, and four checks were added
+around them.
+
+Each changed unit was checked for equivalence with its release 1.0 RTL by the
+equivalence checker, with clock gates taken as enables, in runs outside make
+during the change. The front end, tracker, resume marker with the egress
+buffer, event queue, configuration registers and key store each passed alone.
+The check reported a difference for a tracker whose live registers lacked the
+applied request in their enable. The whole design did not finish within
+1,500 s. Later, the tracker's live, retired and S3 registers and the header
+search's S3 registers went back to release 1.0's text (specification, Register
+clock gating), and those units were not compared again. The memory gates
+cannot be compared this way, since the macros' clock pins differ. The four-state
+reset check gave the same digest of every output as in release 1.0
+(34ef92bb) on the RTL and both netlists.
+
+``make gate-checks`` runs the twelve bench runs in Verilator with a checker
+bound into every memory (``tests/bench/tlsrx_gate_checks.sv``). It fails a run
+when a memory's clock rises while ``ce_in`` is low after reset, and prints
+each memory's clock edges and accesses. Sign-off's bench may not bind into the
+design, so the checker runs beside it, and CI runs it. ``make
+gate-checks-bad`` holds every memory's gate open, and all twelve runs then
+fail. The access duty of each memory, in percent of ``clk_core`` cycles, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - ``workload``
+     - ``recovery13``
+     - ``recovery12``
+     - ``shorts``
+     - ``resets``
+   * - Context and candidate (5 macros)
+     - 39.4
+     - 1.0
+     - 0.9
+     - 24.4
+     - 85.8
+   * - Key, IV and hash subkey (4 macros)
+     - 0.0
+     - 0.2
+     - 0.1 or less
+     - 0.1 or less
+     - 0.0
+
+The front end's memories are read for each first beat of a run and written
+back for each run that ends, so their duty follows the segment length. The
+key store is read once for each tag check. The figures are from ``make
+gate-checks`` on commit a7f3d71's RTL, whose memory accesses release 1.1
+keeps.
+
+The mutant run of release 1.1's RTL (``signoff run --only
+lock,design,bench,coverage,mutants``) caught 30 of 30 mutants over all modules
+and 18 of 20 in control logic, and coverage reached 100% of lines and 99.83%
+of branches (the ``PHASE_FOLD`` wait above). Sign-off set aside three mutants
+that change only a memory's idle pins. Two survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Answer
+   * - ``entry_push[1]`` stuck at 1 (front end): entry 1 of the write-back
+       buffer reloads the live word in every cycle
+     - Entry 1 stays a second cycle only when a fetched request's write-back
+       and a new first beat hold off two drains in a row. The pipeline unit
+       testbench's ``write_between_evictions`` brings that about in 28 rounds
+       and checks the evicted flow's context against the stream. It fails on
+       the mutant (the context is one record behind) and passes on the RTL.
+       The top-level testbench is locked for this release, so sign-off's
+       count still shows the survivor.
+   * - Bit 0 of S3 type position -2 stuck at 1 (header search)
+     - Equivalent after reset. The register loads the constant 0x17 at every
+       reset edge and every beat, so its bit 0 is 1 in every state after the
+       first reset. A formal proof of that passed once outside make, and
+       failed on a copy whose gate lacked the reset in its enable. Sign-off's
+       proof starts from zeros, before any reset, where the outputs differ.
