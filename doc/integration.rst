@@ -8,16 +8,17 @@ document (Interface), and its port budgets and other targets are in the
 specification (Targets).
 
 Every figure in these notes is from the final layout and hand-off views of
-release 1.0, commit 2c1ef75 (run 10), whose layout is the same as that of
-commit 0ff1c79 (run 09), or from one of the block's own checks on that build,
-which is named where the figure is given.
+release 1.1 as built from commit 09c1201 and signed off in run 12, or from one
+of the block's own checks on that build, which is named where the figure is
+given. Release 1.1 clocks the memories and most register banks through clock
+gates (Power). Nothing changes at the ports.
 
 Outline
 -------
 
-The block is a rectangle of 276.160 x 172.600 um (47,665 um2), exactly 1.6:1,
+The block is a rectangle of 270.544 x 169.090 um (45,746 um2), exactly 1.6:1,
 as the size in the LEF abstract gives it and the specification derives it
-(Floorplan). The core runs from (5.184, 4.320) to (271.296, 169.560) um. The
+(Floorplan). The core runs from (5.184, 4.320) to (265.680, 166.050) um. The
 SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
 lies in the band south of it, with ingress at the west end and egress at the
 east end.
@@ -35,7 +36,7 @@ shapes.
      - Extent (um)
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7
      - 1
-     - (0.000, 0.000) to (276.160, 172.600)
+     - (0.000, 0.000) to (270.544, 169.090)
 
 Hand-off views
 --------------
@@ -89,51 +90,51 @@ build/backend/tlsrx.lef``).
    * - West
      - ``in_last``
      - input
-     - M4
-     - 23.040
-     - 23.064
+     - M6
+     - 20.864
+     - 20.896
    * - West
      - ``in_data[127:0]``
      - input
      - M4, M6
-     - 23.328
-     - 47.264
+     - 20.928
+     - 29.784
    * - West
      - ``in_bytes[4:0]``
      - input
      - M4, M6
-     - 33.024
-     - 37.464
+     - 27.744
+     - 29.984
    * - West
      - ``in_seq[31:0]``
      - input
      - M4, M6
-     - 34.176
-     - 58.680
-   * - West
-     - ``in_loss``
-     - input
-     - M6
-     - 47.744
-     - 47.776
+     - 37.344
+     - 54.432
    * - West
      - ``in_flow[7:0]``
      - input
      - M4, M6
-     - 51.648
-     - 57.048
+     - 41.216
+     - 43.896
    * - West
      - ``in_valid``
      - input
      - M4
-     - 55.584
-     - 55.608
+     - 43.392
+     - 43.416
    * - West
      - ``in_ready``
      - output
      - M4
-     - 55.680
-     - 55.704
+     - 43.488
+     - 43.512
+   * - West
+     - ``in_loss``
+     - input
+     - M6
+     - 45.696
+     - 45.728
    * - South
      - ``clk_core``
      - input
@@ -156,230 +157,230 @@ build/backend/tlsrx.lef``).
      - ``scan_in[15:0]``
      - input
      - M5
-     - 18.816
-     - 253.656
+     - 18.432
+     - 248.424
    * - South
      - ``scan_out[15:0]``
      - output
      - M5
-     - 22.800
-     - 257.688
-   * - South
-     - ``test_mode``
-     - input
-     - M5
-     - 132.672
-     - 132.696
+     - 22.464
+     - 252.408
    * - South
      - ``scan_en``
      - input
      - M5
-     - 177.504
-     - 177.528
+     - 25.824
+     - 25.848
+   * - South
+     - ``test_mode``
+     - input
+     - M7
+     - 107.648
+     - 107.680
    * - East
      - ``out_data[127:0]``
      - output
      - M4, M6
-     - 27.552
-     - 86.432
+     - 9.600
+     - 29.976
    * - East
      - ``out_last``
      - output
      - M4
-     - 29.088
-     - 29.112
+     - 17.952
+     - 17.976
    * - East
      - ``out_bytes[4:0]``
      - output
      - M4, M6
-     - 33.280
-     - 40.096
+     - 25.984
+     - 31.800
    * - East
      - ``out_rec_offset[14:0]``
      - output
      - M4, M6
-     - 40.704
-     - 57.912
+     - 26.976
+     - 37.752
    * - East
      - ``out_split_lane[3:0]``
      - output
      - M4, M6
-     - 44.288
-     - 50.808
+     - 33.984
+     - 39.768
    * - East
      - ``out_decrypt``
      - output
      - M4
-     - 46.176
-     - 46.200
+     - 34.848
+     - 34.872
    * - East
      - ``out_split_decrypt``
      - output
      - M4
-     - 49.248
-     - 49.272
+     - 38.880
+     - 38.904
+   * - East
+     - ``out_ready``
+     - input
+     - M6
+     - 40.064
+     - 40.096
+   * - East
+     - ``out_valid``
+     - output
+     - M4
+     - 40.128
+     - 40.152
    * - East
      - ``out_split``
      - output
      - M6
-     - 54.144
-     - 54.176
+     - 40.576
+     - 40.608
    * - East
      - ``out_rec_seq[63:0]``
      - output
      - M4, M6
-     - 58.880
-     - 86.136
+     - 41.856
+     - 65.112
    * - East
-     - ``out_valid``
+     - ``out_resume``
      - output
-     - M6
-     - 83.072
-     - 83.104
-   * - East
-     - ``out_ready``
-     - input
      - M4
-     - 83.328
-     - 83.352
+     - 42.720
+     - 42.744
    * - East
      - ``out_flow[7:0]``
      - output
      - M4, M6
-     - 83.616
-     - 86.616
-   * - East
-     - ``out_resume``
-     - output
-     - M6
-     - 86.656
-     - 86.688
+     - 62.976
+     - 65.016
    * - North
      - ``evt_data[127:0]``
      - output
      - M5, M7
      - 102.144
-     - 128.288
-   * - North
-     - ``evt_ready``
-     - input
-     - M5
-     - 112.416
-     - 112.440
-   * - North
-     - ``evt_valid``
-     - output
-     - M7
-     - 112.640
-     - 112.672
-   * - North
-     - ``axi_rdata[31:0]``
-     - output
-     - M5, M7
-     - 124.032
-     - 150.264
-   * - North
-     - ``axi_wdata[31:0]``
-     - input
-     - M5, M7
-     - 126.528
-     - 151.128
-   * - North
-     - ``axi_rresp[1:0]``
-     - output
-     - M5, M7
-     - 128.160
-     - 150.688
-   * - North
-     - ``axi_araddr[15:0]``
-     - input
-     - M5, M7
-     - 128.384
-     - 129.528
-   * - North
-     - ``axi_rready``
-     - input
-     - M5
-     - 130.848
-     - 130.872
-   * - North
-     - ``axi_arvalid``
-     - input
-     - M5
-     - 130.944
-     - 130.968
-   * - North
-     - ``axi_rvalid``
-     - output
-     - M7
-     - 131.200
-     - 131.232
-   * - North
-     - ``axi_arready``
-     - output
-     - M5
-     - 131.232
-     - 131.256
-   * - North
-     - ``axi_bresp[1:0]``
-     - output
-     - M5
-     - 132.192
-     - 132.504
-   * - North
-     - ``axi_wvalid``
-     - input
-     - M5
-     - 132.288
-     - 132.312
-   * - North
-     - ``axi_bready``
-     - input
-     - M7
-     - 132.352
-     - 132.384
-   * - North
-     - ``axi_wready``
-     - output
-     - M5
-     - 132.384
-     - 132.408
-   * - North
-     - ``axi_bvalid``
-     - output
-     - M7
-     - 132.608
-     - 132.640
+     - 151.032
    * - North
      - ``cfg_phase``
      - output
      - M5
-     - 133.248
-     - 133.272
+     - 108.096
+     - 108.120
+   * - North
+     - ``axi_wdata[31:0]``
+     - input
+     - M5, M7
+     - 108.160
+     - 132.128
+   * - North
+     - ``axi_bresp[1:0]``
+     - output
+     - M5
+     - 108.768
+     - 109.080
+   * - North
+     - ``axi_bready``
+     - input
+     - M7
+     - 109.696
+     - 109.728
+   * - North
+     - ``axi_rdata[31:0]``
+     - output
+     - M5, M7
+     - 109.728
+     - 132.216
+   * - North
+     - ``axi_bvalid``
+     - output
+     - M5
+     - 110.112
+     - 110.136
+   * - North
+     - ``axi_araddr[15:0]``
+     - input
+     - M5, M7
+     - 111.552
+     - 115.992
+   * - North
+     - ``axi_arready``
+     - output
+     - M5
+     - 112.032
+     - 112.056
+   * - North
+     - ``axi_arvalid``
+     - input
+     - M7
+     - 112.128
+     - 112.160
+   * - North
+     - ``axi_wvalid``
+     - input
+     - M5
+     - 112.128
+     - 112.152
+   * - North
+     - ``axi_wready``
+     - output
+     - M5
+     - 112.224
+     - 112.248
+   * - North
+     - ``axi_awready``
+     - output
+     - M5
+     - 112.416
+     - 112.440
+   * - North
+     - ``axi_rresp[1:0]``
+     - output
+     - M5
+     - 112.512
+     - 132.696
+   * - North
+     - ``axi_awvalid``
+     - input
+     - M7
+     - 112.640
+     - 112.672
+   * - North
+     - ``axi_rready``
+     - input
+     - M5
+     - 113.088
+     - 113.112
+   * - North
+     - ``axi_rvalid``
+     - output
+     - M5
+     - 113.280
+     - 113.304
    * - North
      - ``axi_wstrb[3:0]``
      - input
      - M5, M7
-     - 133.344
-     - 133.536
-   * - North
-     - ``axi_awvalid``
-     - input
-     - M5
-     - 134.592
-     - 134.616
-   * - North
-     - ``axi_awready``
-     - output
-     - M7
-     - 134.656
-     - 134.688
+     - 113.280
+     - 113.568
    * - North
      - ``axi_awaddr[15:0]``
      - input
      - M5, M7
-     - 137.568
-     - 148.536
+     - 114.432
+     - 121.752
+   * - North
+     - ``evt_ready``
+     - input
+     - M5
+     - 146.688
+     - 146.712
+   * - North
+     - ``evt_valid``
+     - output
+     - M7
+     - 146.688
+     - 146.720
 
 Bits 7:4, 31:16 and 127:64 of ``evt_data`` are 0 in every event type
 (Interface, Events). They are driven by constants and have no arc in the
@@ -405,24 +406,33 @@ Below M7 the block's grid runs on M5 and M6 straps and the M1 and M2 rails.
      - y (um)
    * - ``VDD``
      - M7
-     - 42
+     - 41
      - 0.544
      - 6.400
-     - 8.144 to 271.088
-     - 4.311 to 169.569
+     - 8.144 to 264.688
+     - 4.311 to 166.059
    * - ``VSS``
      - M7
-     - 42
+     - 41
      - 0.544
      - 6.400
-     - 7.312 to 270.256
-     - 4.311 to 169.569
+     - 7.312 to 263.856
+     - 4.311 to 166.059
 
 The grid takes at most 35% of M7 tracks and 20% of M6 tracks. The block's own
 static drop is held to 3% per rail. The drop in the chip's M8 and M9 adds to
 it, so the chip's grid above the block has only the rest of the chip's drop
 budget. For the IR analysis each SRAM macro counts 2.0 mW (256x128) or 1.2 mW
 (256x64), 16.4 mW for the nine.
+
+The block takes 34.6 mW in the workload run at TT (run 12), those 16.4 mW
+included, against 63.2 mW in release 1.0. The memories' clock pins take
+7.0 mW of it, since each memory is clocked only in the cycles that access it:
+39.4% of the cycles for the five context and candidate memories in that run,
+and none for the four key-store memories, which a tag check reads once. The
+power follows the traffic: the memory duty rises with the number of flows that
+start or end a run, and idle banks stop. It is an estimate, because the
+memories have typical-only views.
 
 Clock
 -----
@@ -437,25 +447,26 @@ from that pin.
    * - Figure at SS
      - Value
      - Source
-   * - Latest clock pin (``u_key_store.u_hash.u_macro/clk``)
-     - 291.3 ps (limit 350 ps)
+   * - Latest clock pin (``u_front_end.pending_word[425]``)
+     - 305.2 ps (limit 350 ps)
      - Clock tree check, functional constraints
    * - Skew over 9,914 registers and 9 memories
-     - 35.0 ps, from 256.3 to 291.3 ps (limit 80 ps)
+     - 27.1 ps, from 278.1 to 305.2 ps, memories 279.6 to 300.0 ps
+       (limit 80 ps)
      - Clock tree check, functional constraints
    * - Mean register arrival
-     - 244.6 ps (159.0 ps at FF)
+     - 270.5 ps (173.9 ps at FF)
      - Functional constraints
    * - Mean register arrival, ideal edge at the pin
-     - 225.4 ps (150.2 ps at FF)
+     - 251.1 ps (165.0 ps at FF)
      - Constraints of the views
    * - Latest sink and earliest register in the slow model
-     - 257.8 ps and 214.1 ps, without derate
+     - 270.8 ps and 231.0 ps, without derate
      - ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs
 
 The clock tree check and the functional constraints put the specification's
 driving cell (``BUFx4_ASAP7_75t_L``) on ``clk_core``. It adds about 20 ps to
-every clock arrival at SS (19.2 ps to the mean), which the chip's own driver
+every clock arrival at SS (19.4 ps to the mean), which the chip's own driver
 replaces. The other figures have an ideal edge at the pin, as the timing
 model does.
 
@@ -464,11 +475,17 @@ midway between the early and the late arrival, at every corner. The chip's
 registers that face the block must therefore see their clock edge when the
 block's registers see theirs. The chip balances the ``clk_core`` pin as a sink
 with an insertion delay of its own equal to the mean arrival from an ideal edge
-(225.4 ps at SS, 150.2 ps at FF). Any error in that balance comes off every
+(251.1 ps at SS, 165.0 ps at FF). Any error in that balance comes off every
 port budget alike.
 
 ``clk_cfg`` is made inside the block and never leaves it. Its registers' mean
-arrival from an ideal edge at ``clk_core`` is 226.1 ps at SS.
+arrival from an ideal edge at ``clk_core`` is 255.3 ps at SS.
+
+The memories and 30 register banks are clocked through clock gates
+(``ICGx*`` cells), each the root of a gated branch of the tree. The branches
+are balanced with the free leaves inside the skew above, and each gate's test
+enable is ``scan_en``, so every gate passes every edge in shift mode. The gates
+need nothing from the chip.
 
 Configuration port
 ------------------
@@ -555,64 +572,40 @@ rise and the fall figure, in ps.
      - Residual
    * - ``in_valid``
      - Setup
-     - 219.1 / 240.8
-     - 189.1 / 210.8
+     - 212.6 / 220.4
+     - 182.6 / 190.4
      - -30.0
      - 0.0
    * - ``in_valid``
      - Hold
-     - 133.2 / 108.1
-     - 123.2 / 98.1
+     - 108.0 / 135.1
+     - 98.0 / 125.1
      - -10.0
      - 0.0
    * - ``in_ready``
      - Clock to output, late
-     - 583.0 / 572.4
-     - 555.9 / 545.7
-     - -27.1 / -26.7
-     - 0.6
+     - 615.3 / 618.6
+     - 586.6 / 589.6
+     - -28.7 / -28.9
+     - 0.6 / 0.5
    * - ``out_valid``
      - Clock to output, late
-     - 637.9 / 633.4
-     - 608.2 / 603.8
-     - -29.7 / -29.5
-     - 0.7 / 0.6
+     - 460.5 / 455.4
+     - 439.1 / 434.2
+     - -21.4 / -21.2
+     - 0.5
    * - ``out_valid``
      - Clock to output, early
-     - 543.1 / 536.8
-     - 571.7 / 565.0
-     - 28.6 / 28.2
+     - 396.6 / 392.0
+     - 417.5 / 412.6
+     - 20.9 / 20.6
      - 0.0
    * - ``evt_data[8]``
      - Clock to output, late
-     - 541.0 / 537.4
-     - 515.8 / 512.0
-     - -25.2 / -25.4
-     - 0.5 / 0.1
-   * - ``axi_awvalid``
-     - Setup
-     - 95.6 / 89.8
-     - 65.6 / 59.8
-     - -30.0
-     - 0.0
-   * - ``axi_rdata[0]``
-     - Clock to output, late
-     - 478.5 / 473.2
-     - 456.2 / 451.3
-     - -22.2 / -21.9
-     - 0.5 / 0.6
-   * - ``clk_core``
-     - Insertion, latest
-     - 270.6
-     - 257.8
-     - -12.9
-     - 0.0
-   * - ``clk_core``
-     - Insertion, earliest
-     - 203.4
-     - 214.1
-     - 10.7
-     - 0.0
+     - 519.2 / 518.2
+     - 494.7 / 493.8
+     - -24.5 / -24.4
+     - 0.3
 
 The table shows ten of the 66 arcs that the comparison reads for 16 ports
 (``build/views/compare_slow.log``). All 66 agree within 2 ps once the two
@@ -627,8 +620,8 @@ leaves it out, and the chip's own uncertainty applies once at each check.
 
 The model's delays carry no on-chip variation derate, while the block's timing
 derates late delays by 1.05 and early ones by 0.95. The late clock-to-output
-arcs are therefore 22 to 30 ps lower than the block's and the early ones 21 to
-29 ps higher, and the insertion arcs 12.9 ps lower and 10.7 ps higher. Timed
+arcs are therefore 19.7 to 28.9 ps lower than the block's and the early ones
+19.0 to 28.4 ps higher, and the insertion arcs 13.5 ps lower and 11.6 ps higher. Timed
 again without derates, the block agrees with the model within 0.7 ps. The
 constraint arcs, on the other hand, hold the derated data and clock paths. The
 chip must therefore derate the delays of the ``tlsrx`` instances by 5%, as
@@ -656,10 +649,10 @@ in_bogus"``, "no port in_bogus in the layout"), with the fast model
 (``COMPARE_LIB=build/backend/tlsrx_fast.lib``, "holds library tlsrx_fast, not
 the slow corner's tlsrx_slow"), and with the fast model renamed as the slow
 library, whose residuals were 10 to 281 ps. ``make signoff`` compares the slow
-model. The typical and fast models were compared once, outside ``make signoff``, with
-``COMPARE_CORNER=typical`` and ``fast`` on the build of run 09, and their 66
+model. The typical and fast models were compared outside ``make signoff``, with
+``COMPARE_CORNER=typical`` and ``fast`` on the build of run 12, and their 66
 arcs each also agree within 2 ps once uncertainty and derate are set aside
-(residuals up to 0.3 ps at FF).
+(residuals up to 0.4 ps at TT and 0.3 ps at FF).
 
 Estimates
 ---------
@@ -668,8 +661,8 @@ The SRAM macros have typical-only timing and power views, whose delays the
 functional constraints derate by 10% at every corner. The figures that rest on them are estimates:
 
 * the latest clock pin and the skew under Clock, whose latest pins are the
-  memories' clock pins (282.2 to 291.3 ps), loaded as their typical view gives
-  them, and the model's latest insertion arc (257.8 ps) at the same pins
+  memories' clock pins (279.6 to 300.0 ps), loaded as their typical view gives
+  them, and the model's insertion arcs
 * the memories' 16.4 mW in the IR analysis, taken from the specification
   rather than from a power view
 

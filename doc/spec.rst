@@ -15,17 +15,17 @@ record boundary. The downstream pipeline is told by a marker on the resumed
 record, and firmware by an event.
 
 The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7,
-and runs at 1.06 GHz. It holds 9 SRAM macros and 58,536 standard cells after
-synthesis, 9,914 of them flip-flops (run 09). The behaviour at the ports, the
+and runs at 1.06 GHz. It holds 9 SRAM macros and 50,744 standard cells after
+synthesis, 9,914 of them flip-flops (run 12). The behaviour at the ports, the
 registers, the memory words and the events are in the interface document
 (Interface). The signals between units are in Unit boundaries.
 
 Targets
 -------
 
-The third column gives release 1.0 on its final layout, with the run that
-measured it. Own checks are the project's scripts for what sign-off does not
-measure.
+The third column gives release 1.1 on its final layout, from the whole
+sign-off of run 12 and the own checks on its build. Own checks are the
+project's scripts for what sign-off does not measure.
 
 .. list-table::
    :header-rows: 1
@@ -33,21 +33,20 @@ measure.
 
    * - Item
      - Target
-     - Release 1.0
+     - Release 1.1
    * - ``clk_core``
      - 943 ps (1.06 GHz)
-     - Setup slack +15.1 ps at SS (run 09)
+     - Setup slack +8.6 ps at SS
    * - ``clk_cfg``
      - 1,886 ps, divided from ``clk_core`` in the block
-     - Met, within the setup figure above (run 09)
+     - Met, within the setup figure above
    * - Hold
      - Slack of at least 0 at SS and FF
-     - +7.5 ps at FF (run 09)
+     - +11.7 ps at FF, +29.1 ps at SS
    * - Scan shift
      - 10 ns, 16 balanced chains
-     - Setup slack +5,306 ps at SS (run 09). Chains 0 to 9 hold 620
-       flip-flops and do not invert, chains 10 to 15 hold 619 and invert
-       (own check, run 09)
+     - Setup slack +5,264.6 ps at SS. Chains 0 to 9 hold 620 flip-flops and
+       do not invert, chains 10 to 15 hold 619 and invert (own check)
    * - Timing corner
      - SS, 0.63 V, 100 C, 5% OCV; hold also at FF
      -
@@ -57,31 +56,37 @@ measure.
    * - Port budgets
      - ingress and egress 380 ps, event port and ``cfg_phase`` 500 ps,
        AXI4-Lite 940 ps, resets and test inputs 380 ps, all 4.0 ns in shift
-     - Met (run 09)
+     - Met
    * - Insertion delay
      - 350 ps (``clk_cfg`` 420 ps)
-     - 291.3 ps, ``clk_cfg`` 267.4 ps (own check, run 09, estimate)
+     - 305.2 ps, ``clk_cfg`` 299.2 ps (own check, estimate)
    * - Skew
      - 80 ps
-     - 35.0 ps, ``clk_cfg`` 5.4 ps (own check, run 09, estimate)
+     - 27.1 ps, ``clk_cfg`` 4.8 ps (own check, estimate)
+   * - Clock transition
+     - 100 ps on every clock path, both modes
+     - 82.7 ps at SS (own check, three corners)
    * - SLVT share
      - at most 28% of instances
-     - 15.6% (own check, run 09)
+     - 16.6% (own check)
    * - Outline
      - 1.6:1 rectangle, 48% utilization
-     - 276.160 x 172.600 um, 1.600:1, 48.05% (own check, run 09)
+     - 270.544 x 169.090 um, 1.600:1, 48.18% (own check)
    * - Power grid
      - at most 35% of M7 tracks and 20% of M6 tracks
-     - 20.2% of M7, 11.6% of M6 (own check, run 09)
+     - 20.1% of M7, 11.4% of M6 (own check)
    * - Static IR drop
      - 3% per rail
-     - 0.48% (run 09, estimate)
+     - 0.39% (estimate)
+   * - Power
+     - at most 50.0 mW in the workload run at TT
+     - 34.6 mW (estimate), against 63.2 mW in release 1.0
    * - Pass-through
      - at most 9 cycles, ingress to egress port register
-     - 6 cycles (run 09)
+     - 6 cycles
    * - Throughput
      - one beat a cycle in and out (136 Gb/s) for segments of 64 bytes or more
-     - 1.0 beat a cycle (run 09)
+     - 1.0 beat a cycle
 
 The insertion delay and skew are estimates because the latest clock pins are
 the memories' clock pins, loaded as their typical-only views give them. The IR
@@ -200,7 +205,7 @@ All macros are the kit's ``fakeram_256x128`` (16.72 x 84.0 um) and
 ``fakeram_256x64`` (16.72 x 42.0 um), single-port, on ``clk_core``, each behind
 a wrapper. Their timing and power views are typical-only, so every figure that
 rests on them is an estimate, and the constraints derate their delays by 10%.
-Memory timing and the power of 63.2 mW in the workload run (run 09) are
+Memory timing and the power of 34.6 mW in the workload run (run 12) are
 therefore estimates.
 
 .. list-table::
@@ -522,7 +527,7 @@ and M7 (vertical). The supply is fed on M7, which carries the block's supply
 pins. The grid takes at most 35% of M7 tracks and 20% of M6 tracks. M5 straps
 cross the macros to reach their M4 supply pins. M8 and M9 and their vias are
 removed from the kit at build time (``kit/``), and the GDS holds no shape on
-M8, M9, V7 or V8 (own check, run 09).
+M8, M9, V7 or V8 (own check, run 12).
 
 Clock tree and scan
 -------------------
@@ -561,30 +566,31 @@ pass-through seen), and gives the activity for power. The per-flow
 resynchronization protocol and the context pipeline are model-checked in
 Murphi (``protocol/``, see Protocol models).
 
-In run 09 all twelve runs of the bench passed on the RTL and the netlists.
+In run 12 all twelve runs of the bench passed on the RTL and the netlists.
 Coverage reached 100% of lines and 99.8% of branches, and the bench caught 30
-of 30 mutants drawn over all modules and 19 of 20 in control logic. The
+of 30 mutants drawn over all modules and 19 of 20 in control logic. Beside
+it, ``make gate-checks`` checks every memory clock edge against an access in
+the same runs, and ``make formal`` proves the write-back buffer's bound. The
 verification document gives the details.
 
 Release
 -------
 
-This document describes release 1.0 of the block, whose layout is that of
-commit 0ff1c79. The RTL is frozen at commit 08187c3, its last change. The first whole sign-off
-(run 05) found no fault that needed an RTL change. Its setup miss at SS on
-the candidate tracker's slot loop was closed in the ECO by SLVT end flip-flops
-(run 07) and by the smaller outline (run 08). From the freeze on, an RTL
-change needs a reason from a sign-off report, a review finding or a failing
-test. The outline was derived from the routed area of run 05 (see
-Floorplan).
+This document describes release 1.1 of the block, whose layout is that of
+commit 09c1201. Release 1.0 (commit 2c1ef75, runs 09 and 10) froze the RTL at
+commit 08187c3. Release 1.1 changed it for power, with the power report of
+run 10 as the reason: the memory wrappers and 30 register banks gained clock
+gates (commit a7f3d71), and the slot loop's registers went back to the free
+clock after trial layouts (commits bf6dfbc and ddca335). The plan was reviewed
+before the change (design review, Power change review). The outline was
+derived again from a trial pass of the gated design (see Floorplan).
 
-The whole sign-off of the release layout, run 09 on commit 0ff1c79, ended in
-SIGNOFF PASS with 28 checks passed and gave the figures under Targets. It
-found 0 DRC violations, with the deck run on 101 of the die's 504 windows.
-LVS traced the metal and vias of the GDS to the cells' pins, because the kit
-has no LVS deck, and antennas were not checked, because the kit has no antenna
-rules. The run was made without the release bars (``--release``). Run 10
-repeated the whole sign-off with them, with ``make -k signoff
-SIGNOFF_FLAGS=--release`` from a clean clone of commit 2c1ef75 into an empty
-build folder, and gave SIGNOFF PASS with 29 checks passed from a layout equal
-to run 09's. Release 1.0 is commit 2c1ef75.
+The whole sign-off of the release layout, run 12 on commit 09c1201's build,
+ended in SIGNOFF PASS with 28 checks passed, the power goal of 50.0 mW among
+them, and gave the figures under Targets. It found 0 DRC violations, with the
+deck run on 96 of the die's 476 windows. LVS traced the metal and vias of the
+GDS to the cells' pins, because the kit has no LVS deck, and antennas were not
+checked, because the kit has no antenna rules. The run was made without the
+release bars; run 13 repeats the whole sign-off with them, with ``make -k
+signoff SIGNOFF_FLAGS=--release`` from a clean clone into an empty build
+folder.

@@ -529,14 +529,16 @@ fail. The access duty of each memory, in percent of ``clk_core`` cycles, was:
 The front end's memories are read for each first beat of a run and written
 back for each run that ends, so their duty follows the segment length. The
 key store is read once for each tag check. The figures are from ``make
-gate-checks`` on commit a7f3d71's RTL, whose memory accesses release 1.1
-keeps.
+gate-checks`` on the RTL of commit 09c1201, as are the same figures on that
+of commit a7f3d71.
 
-The mutant run of release 1.1's RTL (``signoff run --only
-lock,design,bench,coverage,mutants``) caught 30 of 30 mutants over all modules
-and 18 of 20 in control logic, and coverage reached 100% of lines and 99.83%
-of branches (the ``PHASE_FOLD`` wait above). Sign-off set aside three mutants
-that change only a memory's idle pins. Two survived:
+The whole sign-off of release 1.1 (run 12) caught 30 of 30 mutants over all
+modules and 19 of 20 in control logic, and coverage reached 100% of lines and
+99.83% of branches (the ``PHASE_FOLD`` wait above). Sign-off set aside 97
+control mutants that change only a memory's idle pins, which include the
+memory gates' enables, so the memory clock check above is what sees those.
+One mutant survived, and a draw on the RTL of commit a7f3d71, before the slot
+loop's registers went back to the free clock, left a second:
 
 .. list-table::
    :header-rows: 1
@@ -553,9 +555,10 @@ that change only a memory's idle pins. Two survived:
        the mutant (the context is one record behind) and passes on the RTL.
        The top-level testbench is locked for this release, so sign-off's
        count still shows the survivor.
-   * - Bit 0 of S3 type position -2 stuck at 1 (header search)
-     - Equivalent after reset. The register loads the constant 0x17 at every
-       reset edge and every beat, so its bit 0 is 1 in every state after the
-       first reset. A formal proof of that passed once outside make, and
-       failed on a copy whose gate lacked the reset in its enable. Sign-off's
-       proof starts from zeros, before any reset, where the outputs differ.
+   * - Bit 0 of S3 type position -2 stuck at 1 (header search, commit
+       a7f3d71 only)
+     - Equivalent after reset. The gated register loaded the constant 0x17 at
+       every reset edge and every beat, so its bit 0 was 1 in every state after
+       the first reset. A formal proof of that passed once outside make, and
+       failed on a copy whose gate lacked the reset in its enable. The header
+       search's S3 registers are back on the free clock in release 1.1.

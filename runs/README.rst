@@ -6,7 +6,7 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release build (``build/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.1 build (run 12) (``build/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 
@@ -112,3 +112,21 @@ ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
      - none
      - 0
      - 48.05%
+   * - 11 first sign-off with clock gating
+     - 2c9688f
+     - sign-off, both modes, three corners
+     - +8.8 ps
+     - 0
+     - +7.5 ps
+     - none
+     - 0
+     - 47.96%
+   * - 12 release 1.1 sign-off
+     - 09c1201
+     - sign-off, both modes, three corners
+     - +8.6 ps
+     - 0
+     - +11.7 ps
+     - none
+     - 0
+     - 48.18%

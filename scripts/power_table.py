@@ -5,6 +5,7 @@ import collections
 import sys
 
 SEQUENTIAL = ("DFF", "SDF", "ICG", "DLL")
+REPAIRS = ("rebuffer", "remap", "hold")
 CLOCK_PREFIXES = ("clkbuf", "clkload", "clkinv", "memory_clock")
 
 
@@ -33,6 +34,8 @@ def main():
     by_category = collections.Counter()
     by_unit = collections.Counter()
     counts = collections.Counter()
+    by_repair = collections.Counter()
+    repairs = collections.Counter()
     with open(sys.argv[1]) as table:
         header = table.readline().rstrip("\n").split("\t")
         if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
@@ -50,12 +53,20 @@ def main():
             by_category[kind] += total
             counts[kind] += 1
             by_unit[unit(name)] += total
+            repair = next((prefix for prefix in REPAIRS if name.startswith(prefix)), None)
+            if repair:
+                by_repair[repair] += total
+                repairs[repair] += 1
     if not counts:
         sys.exit(f"{sys.argv[1]}: no instances")
     print("category        instances        mW")
     for kind in ("macro", "sequential", "combinational", "clock tree"):
         print(f"{kind:14s} {counts[kind]:10d} {by_category[kind]:9.2f}")
     print(f"{'all':14s} {sum(counts.values()):10d} {sum(by_category.values()):9.2f}")
+    print()
+    print("repair cells    instances        mW")
+    for repair in REPAIRS:
+        print(f"{repair:14s} {repairs[repair]:10d} {by_repair[repair]:9.2f}")
     print()
     print("unit                                     mW")
     for name, total in by_unit.most_common():
