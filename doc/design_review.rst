@@ -258,21 +258,21 @@ through the gates, and hold at FF on the enable paths.
        364 ps; fed from one level higher, the long feed broke the 100 ps
        clock slew limit
      - Own clock-tree check
-     - Open
+     - Pass: 305.2 ps insertion, 27.1 ps skew, memories 279.6 to 300.0 ps (own check, run 12 build)
    * - P-06
      - Paths from the candidate memories into the tag checker had 30.5 ps at
        SS, and lose the gate's delay
      - Medium
      - As P-05; the paths are repaired with the rest
      - Sign-off setup at SS
-     - Open
+     - Pass: setup +8.6 ps at SS (run 12); the worst path is the slot loop
    * - P-07
      - The plan said a later memory clock adds hold at the memory inputs; it
        takes hold away (23.0 ps at FF in release 1.0)
      - Medium
      - Text corrected; hold is repaired at both corners with the flow's margins
      - Sign-off hold at FF
-     - Open
+     - Pass: hold +11.7 ps at FF (run 12)
    * - P-08
      - Slot-loop paths from the apply registers to the live registers had
        6.7 ps, with 21 ps of common-path credit that two separate gates reduce
@@ -281,7 +281,7 @@ through the gates, and hold at FF on the enable paths.
        a trial layout clocked them 68 ps before the apply registers, and the
        loop missed by 18.5 ps at SS
      - Sign-off setup at SS
-     - Open
+     - Pass: +8.6 ps at SS on the slot loop (run 12)
    * - P-09
      - The enable budgets were wrong: gated branches are 100 to 145 ps, the
        gate's setup 55 to 65 ps, ``out_ready`` leaves about 200 ps and the
@@ -290,14 +290,14 @@ through the gates, and hold at FF on the enable paths.
      - Budgets restated from release 1.0's figures; the memory gate sits at the
        end of the channel, which gives its enable the channel's delay
      - Sign-off setup at SS on the gates' enable pins
-     - Open
+     - Pass: the worst enable path, ``evt_ready`` to an event queue gate, has +120.9 ps at TT; setup at SS passes (run 12)
    * - P-10
      - Banks enabled in nearly every workload cycle save no power there
      - Medium
      - They stay gated for idle traffic; the power goal is judged on the
        workload run
      - Sign-off power goal
-     - Open
+     - Pass: 34.6 mW (run 12)
    * - P-11
      - An enable held at 1 changes no function, and nothing sees it
      - Medium
@@ -320,7 +320,7 @@ through the gates, and hold at FF on the enable paths.
      - Limit stated under Clock tree and scan; the own clock-slew check
        measures every tree pin
      - Own clock-slew check, both modes, three corners
-     - Open
+     - Pass: 82.7 ps at most (run 12 build)
    * - P-13
      - The request word loads on a firmware command only, and the AXI
        address and data hold during ``rst_cfg_n``
@@ -336,11 +336,11 @@ through the gates, and hold at FF on the enable paths.
      - Within a region, the flip-flops behind one gate follow each other in
        the chain; the same trial then needed 1,492
      - Sign-off hold in both modes; cell counts in the run record
-     - Open
+     - Pass: 1,590 hold cells, hold +11.7 ps at FF in both modes (run 12)
    * - P-15
      - The egress head's data select on ``store_read`` keeps ``out_ready`` on
        the data path
      - Low
      - None needed; the select is unchanged from release 1.0
      - Sign-off setup at SS
-     - Open
+     - Pass: setup at SS (run 12)

@@ -591,6 +591,7 @@ them, and gave the figures under Targets. It found 0 DRC violations, with the
 deck run on 96 of the die's 476 windows. LVS traced the metal and vias of the
 GDS to the cells' pins, because the kit has no LVS deck, and antennas were not
 checked, because the kit has no antenna rules. The run was made without the
-release bars; run 13 repeats the whole sign-off with them, with ``make -k
-signoff SIGNOFF_FLAGS=--release`` from a clean clone into an empty build
-folder.
+release bars. Run 13 repeated the whole sign-off with them, with ``make -k
+signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 66dfaec into an
+empty build folder, and gave SIGNOFF PASS with 29 checks passed from a layout
+equal to run 12's. Release 1.1 is commit 66dfaec.

@@ -206,6 +206,14 @@ rebuffer trees served (the write-back buffer's select, the pending word's
 and the S2 and S3 valids), and 843 rebuffer cells with them. The slot loop's
 RTL is unchanged, so that cause stays.
 
+``make correlate CORRELATE_SIGNOFF=build/signoff/run12`` repeated the
+correlation of runs 08 and 09 on this layout, over sign-off's 50 worst
+endpoints of each kind: setup read 8.6 ps worse in the flow on average (sigma
+1.2 ps, -10.7 to -1.6 ps), and hold 0.6 ps better (sigma 0.6 ps, -0.4 to
++3.2 ps), with the same figures from the router's extraction, with the kit's
+via resistances and from the SPEF. The ECO's margins of 0 ps setup and 12 ps
+hold therefore stand on the gated layout too.
+
 The worst paths of each clock:
 
 .. list-table::

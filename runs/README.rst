@@ -130,3 +130,12 @@ ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
      - none
      - 0
      - 48.18%
+   * - 13 release 1.1, clean clone
+     - 66dfaec
+     - sign-off with the release bars, own checks
+     - +8.6 ps
+     - 0
+     - +11.7 ps
+     - none
+     - 0
+     - 48.18%

@@ -22,8 +22,9 @@ gate enabled by that cycle's access, and 30 register banks load through clock
 gates in place of their hold multiplexers (specification, Power). The function
 and the ports do not change: the top-level testbench and its cases are those of
 release 1.0, and the four-state reset check gives the same digest of every
-output. Release 1.1 is signed off from a clean clone with the release bars
-(run 13). Its layout is that of commit 09c1201, whose whole
+output. Release 1.1 is commit 66dfaec, signed off from a clean clone with the
+release bars (run 13: SIGNOFF PASS, 29 passed). Its layout is that of commit
+09c1201, whose whole
 sign-off with `--record` (run 12) gave SIGNOFF PASS. `signoff/pending` and
 `tb/pending` hold no rows.
 
@@ -60,7 +61,9 @@ sign-off with `--record` (run 12) gave SIGNOFF PASS. `signoff/pending` and
 Release 1.1's figures are from `signoff run` on the layout of commit 09c1201
 (run 12, excerpts in `runs/12_release_1_1_signoff.rst`, main figures in
 `runs/signoff.csv`) and from `make signoff`'s own checks on that build; run 13
-rebuilds it from a clean clone under the release bars. Release
+(`runs/13_release_1_1_clean_clone.rst`) rebuilt the same layout from a clean
+clone of 66dfaec and gave the same figures under the release bars. Later
+commits change run records and documents only. Release
 1.0's are from runs 09 and 10. The power record (`runs/11_clock_gating_signoff.rst`
 and `runs/12_release_1_1_signoff.rst`) gives power by category and unit, the
 memories' access duties, the share of gated flip-flops by unit and the cells
@@ -128,8 +131,10 @@ What stays open or rests on estimates:
 seven-layer kit, synthesis, the layout stages, the back end, the GDS and the
 hand-off views. A stage is redone when the content of its inputs changes.
 `make test` is what CI runs (`bash .ci/run` installs what it needs and calls
-it; from a clean clone with an empty HOME it gave 6 passed, 0 failed in 12
-minutes at 4 threads on commits 2c1ef75 and d616f30). `make -k signoff` runs the whole
+it; from a clean clone with an empty HOME it gave 8 passed, 0 failed in 13
+minutes at 4 threads on commit 66dfaec). `make formal` proves the write-back
+buffer's bound and `make gate-checks` checks memory clocks against accesses;
+both run in CI. `make -k signoff` runs the whole
 sign-off and the own checks, outside CI, and goes on with the own checks when
 one fails; `SIGNOFF_FLAGS=--release` applies the release bars. `make
 correlate CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with
@@ -138,7 +143,8 @@ Every layout stage runs on eight threads whatever `THREADS` is, so that a
 rebuild gives the same layout.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator, the Debian package
+`$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator, Yosys with SBY,
+ABC and Z3 (for `make formal`), ImageMagick (for the picture in `runs/`), the Debian package
 `rumur` (for `make model`), Python with `cryptography`, the four tools named in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence), and the
 `signoff` command, which is the project's sign-off: only its verdict SIGNOFF PASS
