@@ -55,7 +55,7 @@ sign-off with `--record` (run 12) gave SIGNOFF PASS. `signoff/pending` and
 | Mutants, all and control | 85%, 70% | 100%, 95% | 100%, 95% |
 | Flip-flops behind a clock gate | (reported) | 7,940 of 9,914, 80.1% (own report) | 2,325, 23.5% |
 | Memory access duty, workload | (reported) | 39.4% front end, 0% key store (own check) | memories clocked every cycle |
-| Cells | about 50,000 (ceiling 100,000) | 50,753 synthesized, 60,501 placed (fill, taps and decap aside) | 58,536 and 69,606 |
+| Cells | about 50,000 (ceiling 100,000) | 50,744 synthesized, 60,501 placed (fill, taps and decap aside) | 58,536 and 69,606 |
 | SRAM macros | 11 planned | 9 | 9 |
 
 Release 1.1's figures are from `signoff run` on the layout of commit 09c1201
@@ -113,7 +113,7 @@ What stays open or rests on estimates:
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `tlsrx.sv` is the top |
 | `tb/` | Top-level self-checking testbench, simulation models of the SRAM macros and the clock gate, `tb/pending` |
-| `tests/` | Generated cases (`tests/cases`, from `model/gen_cases.py`), unit benches, own check benches |
+| `tests/` | Generated cases (`tests/cases`, from `model/gen_cases.py`), unit benches, own check benches, the memory clock checker, the formal proof of the write-back buffer |
 | `model/` | Reference model of the slice and the case generator |
 | `protocol/` | Murphi models of the resynchronization protocol and the context pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`) |
