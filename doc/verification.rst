@@ -75,7 +75,8 @@ yet is reported as skipped.
 The table gives the run of ``make signoff-reset`` (``bash
 scripts/check_reset_x.sh --synth build/synth/tlsrx.v --final
 build/backend/final.v``) on the build of commit 0ff1c79, the layout of run 09.
-It gave 8 passed, 0 failed.
+It gave 8 passed, 0 failed. On release 1.1's build (commit 09c1201, run 12) it
+gave 8 passed with the same digest, and again in run 13, in 0.1 to 37 s a run.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,8 @@ the QN output, so a chain may invert. The polarity of each chain is reported.
 
 On the build of commit 0ff1c79 (the layout of run 09), ``make signoff-scan``
 (``bash scripts/check_scan_flush.sh build/backend/final.v``) passed on the
-final netlist (9,914 flip-flops) in 1.3 s with 1,320 shifts. Chains 0 to 9 hold 620 flip-flops and do not invert,
+final netlist (9,914 flip-flops) in 1.3 s with 1,320 shifts, and on release
+1.1's build (run 12, chains ordered by clock branch) in 1.4 s. Chains 0 to 9 hold 620 flip-flops and do not invert,
 chains 10 to 15 hold 619 and invert.
 
 The check was seen to fail on two copies of an earlier placed netlist of stage
@@ -189,7 +191,10 @@ every run, and names select benches. The script prints one line per bench and
      - Pass, 18 s
 
 The table gives the run of ``bash scripts/run_unit_benches.sh`` on the frozen
-RTL at commit bee8a88, which took 2 min 4 s and gave 6 passed, 0 failed. An
+RTL at commit bee8a88, which took 2 min 4 s and gave 6 passed, 0 failed. On
+release 1.1's RTL (commit ddca335), with the clock gate's model added to the
+file lists, ``scan_en`` tied low and the pipeline bench's write between
+evictions, it gave 6 passed, 0 failed. An
 earlier run had ``config/config`` and ``pipeline`` failing in Verilator while
 those benches and the RTL under them were being changed. Neither fails on the
 frozen RTL, and no bench was changed. The script was seen to fail on the same
