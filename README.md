@@ -132,7 +132,7 @@ seven-layer kit, synthesis, the layout stages, the back end, the GDS and the
 hand-off views. A stage is redone when the content of its inputs changes.
 `make test` is what CI runs (`bash .ci/run` installs what it needs and calls
 it; from a clean clone with an empty HOME it gave 8 passed, 0 failed in 13
-minutes at 4 threads on commit 66dfaec). `make formal` proves the write-back
+minutes at 4 threads on commits 66dfaec and 1ace2f5). `make formal` proves the write-back
 buffer's bound and `make gate-checks` checks memory clocks against accesses;
 both run in CI. `make -k signoff` runs the whole
 sign-off and the own checks, outside CI, and goes on with the own checks when
