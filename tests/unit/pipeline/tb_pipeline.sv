@@ -1208,13 +1208,8 @@ module tb;
 
     // context word from the stream
     index = record_at(evicted, cursor[evicted]) + 1;
-    expected_word = '0;
-    expected_word.next_hdr = isn[evicted] + 32'(header[evicted][index]);
-    expected_word.rec_seq = base_seq[evicted] + 64'(index);
-    expected_word.state = STATE_TRACK;
-    expected_word.tls13 = version13[evicted];
+    expected_word = track_word(evicted, index, 1'b0);
     expected_word.straddle = {stream[evicted][cursor[evicted] - 1], 4'd0};
-    expected_word.rec_len = 15'(header[evicted][index] - header[evicted][index - 1]);
     firmware(FW_CONTEXT_READ, evicted, '0, rdata, error);
     if (error || rdata !== expected_word) begin
       fail($sformatf("flow %0d after a write between evictions: context %h, expected %h", evicted, rdata,
