@@ -25,8 +25,8 @@ release 1.0, and the four-state reset check gives the same digest of every
 output. Release 1.1 is commit 66dfaec, signed off from a clean clone with the
 release bars (run 13: SIGNOFF PASS, 29 passed). Its layout is that of commit
 09c1201, whose whole
-sign-off with `--record` (run 12) gave SIGNOFF PASS. `signoff/pending` and
-`tb/pending` hold no rows.
+sign-off with `--record` (run 12) gave SIGNOFF PASS. Nothing is pending:
+`tb/pending` is empty and there is no `signoff/pending`.
 
 | Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -121,7 +121,7 @@ What stays open or rests on estimates:
 | `flow/` | Layout scripts, one a stage, and their make rules |
 | `tools/` | Commands of the synthesis, layout, simulation and equivalence tools, the synthesis script, versions |
 | `scripts/` | Own checks of what sign-off does not measure |
-| `signoff/` | Sign-off configuration, locked limits, `signoff/pending` |
+| `signoff/` | Sign-off configuration, locked limits, and `signoff/pending` when an item is open |
 | `doc/` | Specification, interface, unit boundaries, protocol models, design review, verification, integration notes |
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts, the layout picture |
 
