@@ -422,7 +422,7 @@ SLVERR.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x544C5301
+     - 0x544C5303. The low byte is the revision (see below)
    * - 0x0004
      - ``STATUS``
      - RO
@@ -440,7 +440,8 @@ SLVERR.
    * - 0x0024
      - ``CMD_STATUS``
      - RO
-     - Bit 0 busy, bit 1 error of the last command
+     - Bit 0 busy, bit 1 error of the last command, bit 2
+       ``not_searching`` (see below)
    * - 0x0030
      - ``RESUME_POS``
      - RW
@@ -477,6 +478,21 @@ answers SLVERR and changes nothing.
 
 A context read returns the flow's current context word, taken from the
 pipeline's copy when the flow is held there.
+
+Bit 2 of ``CMD_STATUS`` gives the cause of a refused resume command. It is 1
+when the last command was a resume command that answered SLVERR because the
+flow was not in ``SEARCH`` (its state was ``OFF`` or ``TRACK``, as a context
+read in the same cycle would return it). It is 0 when a resume command was
+refused because no held chain has anchor *P* while the flow was in
+``SEARCH`` (a check in progress counts as ``SEARCH``), and 0 after every
+other command, a command cut off by ``rst_core_n`` included. A write of all
+four bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n``
+clears it.
+
+The low byte of ``ID`` is the revision of the metal layers. The base layers of
+release 1.2 read 0x544C5302 and have no ``not_searching`` bit (bit 2 of
+``CMD_STATUS`` reads 0). Release 1.2, a metal-only change of those base
+layers, reads 0x544C5303 and has the bit. Release 1.1 read 0x544C5301.
 
 Events
 ------
