@@ -48,6 +48,11 @@ set clock_gates [get_cells -hierarchical u_icg]
 if {![llength $clock_gates]} { error "no clock gate found" }
 set_dont_touch $clock_gates
 
+# both ties of every revision bit stay, the open one too, so that a revision is changed in metal
+set revision_ties [get_cells -hierarchical *u_tie_*]
+if {[llength $revision_ties] != 16} { error "expected 16 revision ties, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
+
 synthesize -stages $out/stages
 report_results > $out/reports/results.txt
 report_estimate > $out/reports/estimate.txt
