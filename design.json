@@ -17,6 +17,7 @@
     "rtl/tlsrx_aes_engine.sv",
     "rtl/tlsrx_key_store.sv",
     "rtl/tlsrx_event_queue.sv",
+    "rtl/tlsrx_revision.sv",
     "rtl/tlsrx_cfg_regs.sv",
     "rtl/tlsrx.sv"
   ],
@@ -28,6 +29,8 @@
     "top": "tlsrx_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/models/TIEHIx1_ASAP7_75t_L.v",
+      "tb/models/TIELOx1_ASAP7_75t_L.v",
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram_256x64.v",
       "tb/tlsrx_tb.sv"

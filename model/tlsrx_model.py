@@ -26,7 +26,7 @@ MASK64 = (1 << 64) - 1
 EXACT, FREE, DARK = 0, 1, 2
 OFF, TRACK, SEARCH = 0, 1, 2
 
-ID_VALUE = 0x544C5301
+ID_VALUE = 0x544C5302
 
 # register map
 REG_ID = 0x0000

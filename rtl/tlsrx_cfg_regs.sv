@@ -66,7 +66,14 @@ module tlsrx_cfg_regs
   localparam logic [15:0] ADDRESS_RESUME_SEQ_LO = 16'h0034;
   localparam logic [15:0] ADDRESS_RESUME_SEQ_HI = 16'h0038;
 
-  localparam logic [31:0] ID_VALUE = 32'h544c5301;
+  // the low byte of ID is the metal revision
+  logic [7:0] revision;
+
+  tlsrx_revision #(
+    .VALUE (8'h02)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // registers
   logic [31:0] data [4];
@@ -324,7 +331,7 @@ module tlsrx_cfg_regs
   always_comb begin
     read_listed = 1'b1;
     case (axi_araddr)
-      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_ID: read_value = {24'h544c53, revision};
       ADDRESS_STATUS: read_value = {8'd0, 5'd0, evt_level, 4'd0, 4'(SLOTS), 6'd0, cmd_busy, core_ready};
       ADDRESS_DATA0: read_value = data[0];
       ADDRESS_DATA1: read_value = data[1];

@@ -54,7 +54,7 @@ if [ ${#rtl_files[@]} -eq 0 ]; then
   exit 1
 fi
 rtl_files=("${rtl_files[@]/#/$rtl_root/}")
-models=(tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
+models=(tb/models/ICGx1_ASAP7_75t_R.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
 memory_models=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
 missing=0
 for file in "${rtl_files[@]}" "${models[@]}" $bench; do

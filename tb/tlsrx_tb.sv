@@ -1151,7 +1151,7 @@ module tlsrx_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     wait_core_ready();
-    axi_read_check(REG_ID, 32'h544C5301);
+    axi_read_check(REG_ID, 32'h544C5302);
     axi_read_check(REG_STATUS, 32'h00000001, 32'h00FF0003);
   endtask
 
@@ -1335,7 +1335,7 @@ module tlsrx_tb;
     axi_write_response(response, aborted);
     if (response !== RESP_OKAY) fail($sformatf("first write after a reset answered %0d", response));
     axi_read_response(read_data, response, aborted);
-    if (response !== RESP_OKAY || read_data !== 32'h544C5301) fail($sformatf("first read after a reset answered %0d with %h", response, read_data));
+    if (response !== RESP_OKAY || read_data !== 32'h544C5302) fail($sformatf("first read after a reset answered %0d with %h", response, read_data));
   endtask
 
   task automatic reset_case(input bit core, input bit cfg, input bit parity, input int length = 4);

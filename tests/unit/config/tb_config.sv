@@ -565,7 +565,7 @@ module tb;
     response = OKAY;
     value = '0;
     case (address)
-      16'h0000: value = 32'h544c5301;
+      16'h0000: value = 32'h544c5302;
       16'h0004: begin
         value = {16'd0, 4'd0, 4'(SLOTS), 6'd0, 1'b0, 1'b1};
         return 1'b0;
@@ -839,7 +839,7 @@ module tb;
     axi_arvalid = 1'b0;
     axi_rready = 1'b1;
     @(posedge clk_cfg);
-    expect_equal($sformatf("first read after reset kind %0d", kind), {axi_rvalid, axi_rresp, axi_rdata}, {1'b1, OKAY, 32'h544c5301});
+    expect_equal($sformatf("first read after reset kind %0d", kind), {axi_rvalid, axi_rresp, axi_rdata}, {1'b1, OKAY, 32'h544c5302});
     #0.1;
     axi_rready = 1'b0;
     if (kind != 0) begin
