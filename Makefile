@@ -201,6 +201,7 @@ signoff-scan: all
 .PHONY: signoff-gating
 signoff: signoff-gating
 
+GATING_ENV = CHECK_TOP=tlsrx CHECK_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)"
 signoff-gating: all
-	python3 scripts/gating_share.py $(SYNTH_NETLIST)
-	python3 scripts/gating_share.py $(BACKEND_DIR)/final.v
+	$(GATING_ENV) CHECK_NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) scripts/gating_share.tcl
+	$(GATING_ENV) CHECK_NETLIST=$(BACKEND_DIR)/final.v $(PNR_RUN) scripts/gating_share.tcl

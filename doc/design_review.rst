@@ -290,7 +290,7 @@ through the gates, and hold at FF on the enable paths.
      - Budgets restated from release 1.0's figures; the memory gate sits at the
        end of the channel, which gives its enable the channel's delay
      - Sign-off setup at SS on the gates' enable pins
-     - Pass: the worst enable path, ``evt_ready`` to an event queue gate, has +120.9 ps at TT; setup at SS passes (run 12)
+     - Pass: the worst enable path, ``evt_ready`` to an event queue gate, has +11.4 ps of setup at SS (run 12)
    * - P-10
      - Banks enabled in nearly every workload cycle save no power there
      - Medium

@@ -121,19 +121,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 
 # trunk nets drive only tree cells, leaf nets reach the registers; the gates start subtrees of their own
 set trunk_nets {}
-set leaf_drivers {}
 set pending [list $clock_net]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   set trunk 1
-  set driver ""
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {![regexp {^(BUF|INV|ICG)} $master]} {
+    if {![regexp {^(BUF|INV|ICG)} $master]} {
       set trunk 0
     } elseif {![string match ICG* $master]} {
       foreach output [$inst getITerms] {
@@ -145,15 +144,13 @@ while {[llength $pending]} {
   }
   if {$trunk} {
     lappend trunk_nets $net
-  } elseif {$driver ne ""} {
-    lappend leaf_drivers $driver
   }
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 route_nets_on_layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
-utl::info FLW 101 "[llength $trunk_nets] trunk nets on $clock_trunk_layers under clock_trunk, [llength $leaf_drivers] leaf drivers"
+utl::info FLW 101 "[llength $trunk_nets] trunk nets on $clock_trunk_layers under clock_trunk"
 
 set channel_nets [get_nets -quiet $memory_nets]
 if {[llength $channel_nets] != [llength $memory_nets]} {

@@ -214,7 +214,8 @@ endpoints of each kind: setup read 8.6 ps worse in the flow on average (sigma
 via resistances and from the SPEF. The ECO's margins of 0 ps setup and 12 ps
 hold therefore stand on the gated layout too.
 
-The worst paths of each clock:
+The worst paths of each clock, with every setup check at SS and every hold
+check at FF, the corners where they bind:
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +228,16 @@ The worst paths of each clock:
      - +8.6 ps
      - ``apply_op[1]`` to ``live[354]`` in the tracker: the slot loop, one
        cycle of prediction compare and slot update in frozen RTL
-   * - ``clk_core`` hold, FF / TT / SS
-     - +11.7 / +19.6 / +29.1 ps
+   * - ``clk_core`` hold, FF
+     - +11.7 ps
      - Scan links, such as ``s4_seq[1]`` to ``s4_seq[2]/SI`` in the resume
        marker: the ECO's 12 ps hold margin
    * - ``clk_core`` output, SS
      - +139.9 ps
      - Event queue to ``evt_data[63]``, against the event port's budget
-   * - ``clk_core`` clock gate enable, TT
-     - +120.9 ps
-     - ``evt_ready`` to event queue entry 2's gate: the port's 500 ps budget
+   * - ``clk_core`` clock gate enable, SS
+     - +11.4 ps
+     - ``evt_ready`` to event queue entry 1's gate: the port's 500 ps budget
        and the gate's setup
    * - ``clk_shift`` setup, SS
      - +5,264.6 ps
