@@ -344,3 +344,92 @@ through the gates, and hold at FF on the enable paths.
      - None needed; the select is unchanged from release 1.0
      - Sign-off setup at SS
      - Pass: setup at SS (run 12)
+
+Spare cell and ECO review
+-------------------------
+
+The spare cell and ECO plan of release 1.2 (specification, Spare cells and
+ECOs) and the new ``CMD_STATUS`` bit (interface, Registers) were reviewed
+against the requirements before any RTL or flow change. Release 1.1's layout
+(run 12) gave the figures. Cases worked without a fault: the state that the
+returned context word shows against the state that decided a refusal, on the
+live and the fetched path, every other command target, a partial write and a
+write to ``CMD`` while busy, a command cut off by ``rst_core_n``,
+``rst_cfg_n`` in mid-command, the first access after each reset, a spare
+flip-flop's hold and scan shift, the ECO register's synchronous reset, the
+grid and instance counts, the utilization (48.40% estimated) and the spare
+flip-flops' clock power (about 0.05 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R-01
+     - A reach of 24 um from every placed cell to a spare of each type fails
+       on release 1.1's layout: 935 cells in the pin channels lie up to 108 um
+       from the nearest grid point, and 210 cells between the last row of
+       points and the macro wall up to 28.3 um
+     - High
+     - The bound is 30 um, for the cluster's own extent and the strip under
+       the wall; cells in the pin channels are not counted, and a patch
+       there takes the clusters below the channel's mouth
+     - The spares stage measures every placed cell and fails over 30 um
+     - Open
+   * - R-02
+     - The patch budget used the wire alone: an x1 gate driving a 48 um net
+       at SS takes about 69 ps, so a stage costs about 80 ps, and two stages
+       after the gate that drives ``axi_rdata[2]/D`` (153.9 ps of setup
+       slack) would miss
+     - Medium
+     - The specification gives the stage cost from the library; AO21 joins
+       the cluster, so a new term costs the path it joins one gate, and each
+       patch endpoint must keep the ECO's margins
+     - Sign-off timing of the ECO'd layout at SS and FF in both modes
+     - Open
+   * - R-03
+     - Only one grid point lies within the ``clk_cfg`` registers' area, so the
+       die would hold one ``clk_cfg`` spare flip-flop and this ECO would use
+       it; the Floorplan section placed the configuration registers at the
+       east end, but they sit under the key macros
+     - Medium
+     - Clusters within one pitch of the ``clk_cfg`` area get a second
+       flip-flop, 8 in all, and the stage fails with fewer; the Floorplan
+       text is corrected
+     - The spares stage's count
+     - Open
+   * - R-04
+     - Every net that the ECO touches is routed again below M5, but 6,696
+       signal nets reach M6 or M7, among them the ``rst_cfg_n`` trunk and the
+       AXI address nets out of the north input buffers; rerouting one of
+       them changes a layer that the ECO keeps
+     - Medium
+     - A signal is taken from its own net or from a net behind buffers of it
+       whose wires stay on M1 to M4, and the stage fails if any net that it
+       routes again has wires above M4
+     - The ECO stage's tap choice and the layer comparison of the ECO'd
+       layout with the base
+     - Open
+   * - R-05
+     - A context write can store ``CHECK`` for a flow that no check holds; a
+       resume then answers SLVERR, and the first wording ("not in SEARCH")
+       gave bit 2 as 1 while the planned RTL gives 0
+     - Low
+     - The interface defines bit 2 by the state that a context read returns:
+       1 for ``OFF`` and ``TRACK``, 0 for ``SEARCH`` and ``CHECK``
+     - A bench case writes ``CHECK`` and resumes
+     - Open
+   * - R-06
+     - One cluster cannot hold this patch: the register's logic takes the
+       cluster's only NAND3 and both inverters, so the read path takes gates
+       from a cluster 24 um away
+     - Low
+     - The patch takes each gate from the nearest free spare of its type,
+       over several clusters, and is timed on the routed layout
+     - Sign-off timing of the ECO'd layout
+     - Open

@@ -480,14 +480,14 @@ A context read returns the flow's current context word, taken from the
 pipeline's copy when the flow is held there.
 
 Bit 2 of ``CMD_STATUS`` gives the cause of a refused resume command. It is 1
-when the last command was a resume command that answered SLVERR because the
-flow was not in ``SEARCH`` (its state was ``OFF`` or ``TRACK``, as a context
-read in the same cycle would return it). It is 0 when a resume command was
-refused because no held chain has anchor *P* while the flow was in
-``SEARCH`` (a check in progress counts as ``SEARCH``), and 0 after every
-other command, a command cut off by ``rst_core_n`` included. A write of all
-four bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n``
-clears it.
+when the last command was a resume command that answered SLVERR while the
+flow's state, as a context read in the same cycle would return it, was
+``OFF`` or ``TRACK``. It is 0 when a resume command was refused while that
+state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, or a
+``CHECK`` state that a context write stored), and 0 after every other
+command, a command cut off by ``rst_core_n`` included. A write of all four
+bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n`` clears
+it.
 
 The low byte of ``ID`` is the revision of the metal layers. The base layers of
 release 1.2 read 0x544C5302 and have no ``not_searching`` bit (bit 2 of

@@ -500,7 +500,7 @@ on an M4 track. Each group lies directly north of the logic that it feeds.
 The logic band below the wall, 77.7 um tall, holds the data flow from west to
 east: front end and header search, tracker under the candidate macros, tag
 checker and AES engine under the key macros, resume marker and egress at the
-east. The configuration registers and the event queue sit at the east end.
+east. The configuration registers sit under the key macros (run 12).
 The GHASH multiplier is placed at lower density to spread its XOR trees.
 
 .. list-table::
@@ -559,16 +559,17 @@ Spare cells and ECOs
 From release 1.2 the base layers carry spare cells and a revision that metal
 can change, so that later functional changes cost metal masks only. A change
 of that kind is an ECO on the routed base database: no instance is added,
-moved, resized or removed, and only the wiring of M1 to M5 and of V1 to V4
-changes. M6, M7, V5 and V6, which hold the supply grid, the clock trunk and
-the macro channels, stay as they are.
+moved, resized or removed, and only M1 to M4 and V1 to V3 change. V4 and the
+layers above it, which hold the supply grid, the clock trunk and the macro
+channels, stay as they are.
 
-Spare cells stand in clusters, each of the following 16 cells with the
+Spare cells stand in clusters, each of the following 17 cells with the
 kit's LVT masters. The mix covers the decode, select and hold logic of a
 control-logic patch. A multiplexer is built from AOI22 or OAI22 with an
-inverter, a wide AND from NAND3 and NOR3 (up to 9 inputs from one cluster),
-and a synchronous reset from AOI21 or OAI21. XOR and XNOR serve a parity or
-a compare, and the buffer serves a hold fix or a long wire.
+inverter, a wide AND from NAND3 and NOR3, and a synchronous reset from AOI21
+or OAI21. AO21 adds a term to an existing signal in one stage, so that a
+patch costs a path that it joins at most one gate. XOR and XNOR serve a
+parity or a compare, and the buffer serves a hold fix or a long wire.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +589,9 @@ a compare, and the buffer serves a hold fix or a long wire.
    * - ``NAND3x1``, ``NOR3x1``
      - 1 each
      - Decode of an address or a state
+   * - ``AO21x1``
+     - 1
+     - A term added to an existing signal
    * - ``AOI21x1``, ``OAI21x1``
      - 1 each
      - Load enable, synchronous reset
@@ -598,7 +602,7 @@ a compare, and the buffer serves a hold fix or a long wire.
      - 1 each
      - Compare, parity
    * - ``SDFHx1``
-     - 1 (2 within the ``clk_cfg`` area)
+     - 1, and 1 more near the ``clk_cfg`` registers
      - A new register
    * - ``TIELOx1``
      - 1
@@ -607,43 +611,56 @@ a compare, and the buffer serves a hold fix or a long wire.
      - 1
      - A constant one for a patch
 
-A cluster takes 2.01 um2, or 2.38 um2 with the second flip-flop. Cluster
+A cluster takes 2.10 um2, or 2.46 um2 with the second flip-flop. Cluster
 centres lie on a square grid of 24 um over the core, and a grid point that
-falls on a macro or its halo is dropped. The spares stage finds the free
-sites nearest each point by query and places the cluster there after global
-placement, so that the placer has already spread the logic. A point on the
-grid is at most 24 um (Manhattan) from any place in its square, so every
-placed standard cell must lie within 24 um of a spare of each type, and the
-stage fails if one does not. The bound comes from the wire that a patch can
-afford. A patch net that runs from its driver to a spare and back is at most
-48 um long. On M2 at SS (46 ohm and 0.18 fF per um) such a wire adds about
-10 ps of its own delay and 9 fF to an x1 driver, about 40 ps a stage, so a
-patch of five stages costs about 0.2 ns, a fifth of the ``clk_core`` period.
+falls on a macro or its halo is dropped. The spares stage runs after global
+placement, so that the placer has already spread the logic, and places each
+cluster's cells in three short rows at its point. The detailed placer then
+moves them to free sites.
 
-Of the grid's 77 points, 45 lie outside the macro wall: 45 clusters, about
-730 cells and 92 um2, which is 1.1% of the 66,000 placed instances of release
-1.1 (cells, taps and macros, fill aside) and 0.22 points of utilization. One
-per cent is the usual floor for a block that has taped out. Two per cent
-would take 0.4 points of the utilization band of 47.5% to 48.5%, while the
-patches expected here (a status bit, a decode, a field of a register) need
-under 30 gates each, and any 24 um square holds 16 spares.
+Every placed standard cell must lie within 30 um (Manhattan) of a spare of
+each type, and the stage fails if one does not. A square of the grid has its
+corners 24 um from the nearest point, and the cells of a cluster and the
+strip between the last row of points and the macro wall add up to 6 um. The
+cells in the pin channels between the macros (port drivers, memory clock
+gates and buffers, and the write-address registers of the AXI4-Lite port)
+are not counted. A patch there takes its spares from the clusters below the
+channel's mouth. The bound sets the cost of a patch. A patch net that runs
+from its driver to a spare and back is at most 60 um long. On M2 at SS (46
+ohm and 0.18 fF per um) such a wire adds about 15 ps of its own delay and
+11 fF to an x1 driver, which then takes about 80 ps, so a stage costs about
+95 ps and a patch of five stages about 0.5 ns. A gate in the nearest cluster
+costs about 50 ps. Each endpoint that a patch reaches must keep the setup and
+hold margins of the base's ECO, and the patch chooses its spares to that end.
+
+Of the grid's 77 points, 45 lie outside the macro wall: 45 clusters and 8
+more flip-flops, 773 cells and about 97 um2. That is 1.2% of the 66,000
+placed instances of release 1.1 (cells, taps and macros, fill aside) and 0.23
+points of utilization. One per cent is the usual floor for a block that has
+taped out. Two per cent would take 0.4 points of the utilization band of
+47.5% to 48.5%, while the patches expected here (a status bit, a decode, a
+field of a register) need under 40 gates each.
 
 Every spare input, and the D pin of each spare flip-flop, is tied to its
 cluster's ``TIELOx1``. Spare outputs are left open. A spare flip-flop has
-its clock pin on the root net of ``clk_core``, or of ``clk_cfg`` for the
-second flip-flop of a cluster within the bounding box of the ``clk_cfg``
-registers, so that the tree builder balances it like any other register.
-It is stitched into the scan chains with the rest, and its scan enable joins
-the scan-enable tree. An ECO register then needs no change of the clock
-tree or of the chains, and the scan flush runs through it. Spare gates and
-ties are kept from later repair (dont_touch). The flip-flops are left free,
-because the tree builder refuses a register that may not be touched.
+its clock pin on the root net of ``clk_core``. The clusters within one pitch
+of the box around the ``clk_cfg`` registers and gates get a second
+flip-flop on the root net of ``clk_cfg``, 8 in all, and the stage fails
+with fewer. Both are balanced by the tree builder like any other register.
+Every spare flip-flop is stitched into the scan chains with the rest, and its
+scan enable joins the scan-enable tree. An ECO register then needs no change
+of the clock tree or of the chains, and the scan flush runs through it. Spare
+gates and ties are kept from later repair (dont_touch). The flip-flops are
+left free, because the tree builder refuses a register that may not be
+touched. A register with a synchronous reset, as every register here has, is
+built from a spare flip-flop and a gate of its cluster.
 
 The low byte of ``ID`` is the revision. It comes from ``tlsrx_revision``,
-which gives each of the eight bits a ``TIEHIx1`` and a ``TIELOx1`` side by
-side and connects the bit to one of them. Synthesis and layout keep all 16
-cells. A new revision moves a bit's net from one cell of its pair to the
-other in metal. The base layers read 0x544C5302.
+which gives each of the eight bits a ``TIEHIx1`` and a ``TIELOx1`` and
+connects the bit to one of them. Synthesis and layout keep all 16 cells, and
+the spares stage places the open tie of each pair beside the one in use. A
+new revision moves a bit's net from one cell of its pair to the other in
+metal. The base layers read 0x544C5302.
 
 An ECO is made in these steps, each a stage that make runs from the base's
 final database:
@@ -651,24 +668,27 @@ final database:
 #. The changed RTL and tests are a patch in ``eco/``, which make applies to
    a copy of the sources. The copy is synthesized as the base was, and this
    netlist is the one that sign-off compares the ECO'd layout with.
-#. The equivalence checker compares the new netlist with the base's
-   synthesized netlist. The points that differ are the changed cones, and
-   the stage fails if they are not exactly the outputs of the patch.
-#. The patch is written by hand from the RTL difference as a netlist of
-   spare cell types over nets of the base (register outputs, ports and the
-   nets of the pins that it replaces).
-#. Each patch gate takes the free spare of its type nearest to the middle of
-   its connections, and each patch register the nearest spare flip-flop of
-   its clock. The gates' pins are moved from the tie nets to the patch nets,
-   and a revision bit's net from one tie of its pair to the other.
-#. The wires of every net whose pins changed are removed and routed again,
-   between M1 and M5 only. The stage compares every metal and via layer
-   with the base and fails if M6, M7, V5 or V6 changed.
-#. The GDS and the views are written from the ECO'd database, and timing is
-   repaired with nothing but the patch's own spares, with the base's margins.
+#. The patch is written by hand from the RTL difference as a list of gates
+   of the spare types over signals of the base (register outputs, ports,
+   and the nets of the pins that it replaces), in ``eco/patch.tcl``.
+#. A signal of the base may be taken from its own net or from a net behind
+   buffers of it. The stage takes the one nearest the patch whose wires stay
+   on M1 to M4, because every net that gains or loses a pin is routed again.
+   It fails if no such net carries a signal, or if any net that it must
+   route again has wires above M4.
+#. The new register takes the free spare flip-flop of its clock nearest the
+   signals that it reads, and each gate the free spare of its type nearest
+   the middle of its nets. The gates' pins move from the tie nets to the
+   patch nets, and a revision bit's net from one tie of its pair to the other.
+#. The wires of every net whose pins changed are removed and routed again on
+   M2 to M4.
+#. The final database, the GDS and the views are written from the ECO'd
+   database, and the layers of its wiring are compared with the base's. The
+   ECO stage fails if V4 or any layer above it changed.
 
 Sign-off of the ECO holds the base layers, ports, pins and outline, and the
-unchanged metal and via layers, to the base's final database.
+unchanged metal and via layers, to the base's final layout. Its equivalence
+check compares the ECO'd netlist with the synthesized new RTL.
 
 Verification
 ------------
