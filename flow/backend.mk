@@ -24,9 +24,10 @@ $(eval $(call backend_stage,8_route,route,detailed,$(BACKEND_DIR)/8_global_route
 $(eval $(call backend_stage,9_eco,eco,eco,$(BACKEND_DIR)/8_route.odb,))
 
 # final database, DEF, netlist, parasitics and the constraints as timed
+BACKEND_FINAL_SOURCE ?= 9_eco
 BACKEND_FINAL := $(addprefix $(BACKEND_DIR)/,final.odb final.def final.v tlsrx.spef tlsrx_func.sdc tlsrx_shift.sdc)
-$(BACKEND_FINAL) &: $(BACKEND_DIR)/9_eco.odb flow/finish.tcl flow/load.tcl
-	$(call logged,$(BACKEND_DIR)/finish.log,$(BACKEND_ENV) BACKEND_FINAL_SOURCE=9_eco $(PNR_RUN) flow/finish.tcl)
+$(BACKEND_FINAL) &: $(BACKEND_DIR)/$(BACKEND_FINAL_SOURCE).odb flow/finish.tcl flow/load.tcl
+	$(call logged,$(BACKEND_DIR)/finish.log,$(BACKEND_ENV) BACKEND_FINAL_SOURCE=$(BACKEND_FINAL_SOURCE) $(PNR_RUN) flow/finish.tcl)
 
 # abstract and timing models, each corner in a session of its own, from constraints without the
 # port drivers
@@ -56,12 +57,20 @@ $(BACKEND_DIR)/tlsrx.png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
 	$(call logged,$(BACKEND_DIR)/picture.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) flow/picture.tcl)
 
-.PHONY: backend backend-global
+# the same, with the spare cells marked
+$(BACKEND_DIR)/spares.png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
+	$(call logged,$(BACKEND_DIR)/picture_spares.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MARK=spare_* \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl)
+
+.PHONY: backend backend-global backend-views
 backend-global: $(BACKEND_DIR)/8_global_route.odb
 	@head -n 4 $(BACKEND_DIR)/8_global_route.rpt
 	@grep -E 'GRT-9010|GRT-9038.*Overflow:' $(BACKEND_DIR)/8_global_route.log | tail -n 1
 
-backend: $(BACKEND_FINAL) $(LAYOUT_GDS) $(BACKEND_DIR)/tlsrx.lef $(BACKEND_VIEWS) $(BACKEND_DIR)/tlsrx.png
+backend-views: $(BACKEND_FINAL) $(LAYOUT_GDS) $(BACKEND_DIR)/tlsrx.lef $(BACKEND_VIEWS) $(BACKEND_DIR)/tlsrx.png \
+  $(BACKEND_DIR)/spares.png
+
+backend: backend-views
 
 # own checks on the final layout; each prints its verdicts and fails when over its limit or unable to run
 CHECK_ENV = LAYOUT_TECH_LEF=$(TECH_LEF) LAYOUT_CELL_LEFS="$(CELL_LEFS)" LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" \
@@ -101,7 +110,6 @@ check-gds-layers: $(LAYOUT_GDS)
 check-abstract: $(BACKEND_DIR)/tlsrx.lef
 	$(call backend_check,abstract,LAYOUT_TECH_LEF=$(TECH_LEF) CHECK_LEF=$< $(PNR_RUN) scripts/check_abstract.tcl)
 
-signoff: check-backend
 
 # the flow's slack against sign-off's at sign-off's worst endpoints, on the final layout, with the
 # router's extraction as the ECO runs it, with the kit's via resistances, and as the final SPEF;

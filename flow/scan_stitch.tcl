@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 4_place
+load_stage 4_spares
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

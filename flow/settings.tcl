@@ -84,9 +84,24 @@ set place_density 0.60
 set multiplier_pattern {tag_checker\W.*mult}
 set multiplier_padding 1
 
+# spares
+# clusters on a 24 um grid, each cell an LVT master; see the specification's spare cells
+set spare_pitch 24.0
+set spare_reach 30.0
+set spare_vt _ASAP7_75t_L
+set spare_cells {INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 NAND3x1 NOR3x1 AO21x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1}
+set spare_flop SDFHx1
+set spare_cfg_flops 8
+set spare_tie_low TIELOx1
+set spare_tie_high TIEHIx1
+
 # reports
 set worst_path_count 20
 set routing_adjustment 0.25
 
 # picture
 set image_resolution 0.26
+
+# eco
+# a metal-only patch routes on M2 to M5, so that M6, M7 and their vias keep the base's shapes
+set eco_layers M2-M5
