@@ -409,9 +409,10 @@ flip-flops' clock power (about 0.05 mW).
        AXI address nets out of the north input buffers; rerouting one of
        them changes a layer that the ECO keeps
      - Medium
-     - A signal is taken from its own net or from a net behind buffers of it
-       whose wires stay on M1 to M4, and the stage fails if any net that it
-       routes again has wires above M4
+     - A signal is taken from its own net, from a net behind buffers or
+       inverter pairs of it, or from a net found by its function, whose
+       wires stay on M1 to M5, and the ECO routes on M2 to M5. Within M1 to
+       M4, 12 of this patch's 31 signals had no such net
      - The ECO stage's tap choice and the layer comparison of the ECO'd
        layout with the base
      - Open

@@ -559,9 +559,9 @@ Spare cells and ECOs
 From release 1.2 the base layers carry spare cells and a revision that metal
 can change, so that later functional changes cost metal masks only. A change
 of that kind is an ECO on the routed base database: no instance is added,
-moved, resized or removed, and only M1 to M4 and V1 to V3 change. V4 and the
-layers above it, which hold the supply grid, the clock trunk and the macro
-channels, stay as they are.
+moved, resized or removed, and only M1 to M5 and V1 to V4 change. M6, M7,
+V5 and V6, which hold most of the supply grid, the clock trunk's long runs and
+the memories' channel wires, stay as they are.
 
 Spare cells stand in clusters, each of the following 17 cells with the
 kit's LVT masters. The mix covers the decode, select and hold logic of a
@@ -672,19 +672,24 @@ final database:
    of the spare types over signals of the base (register outputs, ports,
    and the nets of the pins that it replaces), in ``eco/patch.tcl``.
 #. A signal of the base may be taken from its own net or from a net behind
-   buffers of it. The stage takes the one nearest the patch whose wires stay
-   on M1 to M4, because every net that gains or loses a pin is routed again.
-   It fails if no such net carries a signal, or if any net that it must
-   route again has wires above M4.
+   buffers or pairs of inverters of it. A signal that no register or port
+   gives directly, such as the decode of one address, is named by its
+   function, and the stage finds the nets that have it by simulating the
+   base's netlist over 512 input patterns, the address ports and registers
+   taking register addresses. Of the nets that carry a signal, the stage
+   takes the one nearest the patch whose wires stay on M1 to M5, because
+   every net that gains or loses a pin is routed again. It fails if no such
+   net carries a signal. The equivalence check of sign-off proves what the
+   simulation only suggests.
 #. The new register takes the free spare flip-flop of its clock nearest the
    signals that it reads, and each gate the free spare of its type nearest
    the middle of its nets. The gates' pins move from the tie nets to the
    patch nets, and a revision bit's net from one tie of its pair to the other.
 #. The wires of every net whose pins changed are removed and routed again on
-   M2 to M4.
+   M2 to M5.
 #. The final database, the GDS and the views are written from the ECO'd
    database, and the layers of its wiring are compared with the base's. The
-   ECO stage fails if V4 or any layer above it changed.
+   ECO stage fails if M6, M7, V5 or V6 changed.
 
 Sign-off of the ECO holds the base layers, ports, pins and outline, and the
 unchanged metal and via layers, to the base's final layout. Its equivalence
