@@ -567,3 +567,144 @@ loop's registers went back to the free clock, left a second:
        the first reset. A formal proof of that passed once outside make, and
        failed on a copy whose gate lacked the reset in its enable. The header
        search's S3 registers are back on the free clock in release 1.1.
+
+Command status and revision
+---------------------------
+
+Release 1.2 adds bit 2 of ``CMD_STATUS`` (``not_searching``) and the metal
+revision in the low byte of ``ID`` (interface, Registers). Every bench that
+reads ``ID`` expects 0x544C5303, and the reference model gives each
+``CMD_STATUS`` read of a case program its value, with bit 2 set only after a
+resume command refused for a flow in ``OFF`` or ``TRACK``. A command that must
+leave bit 2 at 0 is issued right after one that set it, so a bit that is not
+cleared is seen. The ``protocol`` case's read after the refused command for
+flow 62, now in ``TRACK``, changes from 2 to 6. The twelve runs of
+``design.json`` are unchanged in number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bench
+     - Tests of bit 2 and ``ID``
+   * - ``config/config``
+     - The pipeline stand-in refuses a resume command unless the flow's stored
+       state is 2 or 3 and returns the context word with its answer. A resume
+       command in each of the four states, at a held and an unknown position.
+       Each other target, read and write, and targets 6 and 7. Writes to
+       ``CMD`` with each strobe other than 0xF. Reads while a slow context
+       read and a slow refused resume are busy (1, then 0 and 6). A resume
+       command cut off by ``rst_core_n`` at each of its four steps (2).
+       ``rst_cfg_n`` at three steps of a refused resume, which the pipeline
+       then takes once (0 after the reset). ``ID`` and ``CMD_STATUS`` as the
+       read held through each reset in both phases (6 after ``rst_core_n``
+       alone, else 0). The random traffic predicts bit 2 from the stand-in's
+       state
+   * - ``resumes``, ``nomatch``
+     - Generated. Before any beat, resume commands for flow 95 (never
+       programmed) and flow 90 (in ``TRACK``) set bit 2, and a context read
+       and write, a write and a read of targets 1 to 4, and targets 6 and 7
+       clear it. Flow 93's context reads back with state 3, and a resume
+       command at a wrong position is then refused with bit 2 at 0. So are
+       commands at a wrong position for flows 92 and 7 in ``SEARCH``. The
+       commands that resume flows 90, 92 and 93 give 0, and one more for
+       flow 93 after its resume gives 6 (the case descriptions in Test cases
+       give the order)
+   * - ``review``
+     - After a refused resume for a flow in ``OFF``, writes to ``CMD`` with
+       each strobe other than 0xF leave ``CMD`` and ``CMD_STATUS`` (6) as
+       they were. ``CMD_STATUS`` is read back to back from before a context
+       write, a refused resume and a hash read until their responses, and must
+       read the old value, then 1, then the new value (0, 6 and 0)
+   * - ``resets``
+     - Each reset case sets bit 2 first and reads ``ID`` or ``CMD_STATUS`` in
+       the first clk_cfg cycle after ``rst_cfg_n`` rises, or first after the
+       sweep (6 after ``rst_core_n`` alone, else 0). Resume commands for a flow
+       in ``OFF`` cut by ``rst_core_n`` 0 to 24 edges after they are taken
+       read 2 when cut and 6 when answered before the reset (at 11, 16, 20
+       and 24 edges). ``rst_cfg_n`` is asserted at the first busy read of a context
+       write and of a refused resume for a flow in ``TRACK``. The first read
+       after the reset gives 0, the written word reads back, and the refused
+       resume left the context unchanged
+
+The runs below were made on the RTL of release 1.2 with the files described
+here. The base layers' RTL (``ID`` 0x544C5302, no bit 2) was run the same way
+from a copy of the working tree in which only ``rtl/`` was replaced. Each
+sign-off run wrote to its own folder with ``--out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Command
+     - Release 1.2
+     - Base layers
+   * - ``bash scripts/run_unit_benches.sh config``
+     - 2 passed. ``config/config``: 60,420 checks, 0.4 s, and 60,086 in
+       Verilator, 66 s
+     - ``config/config`` failed, 202 of 60,420 checks (198 of 60,086 in
+       Verilator). ``config/event_queue`` passed
+   * - ``signoff run signoff/tlsrx.toml -j 4 --only lock,design,bench``
+     - Pass, 12 runs, 7.7 s of Verilator together, 56 s in all
+     - All 12 runs failed (``lock`` not applicable in the copy)
+   * - ``signoff run signoff/tlsrx.toml -j 4 --only
+       lock,design,bench,coverage,mutants``
+     - Pass. Lines 100 % (1,331 of 1,331), branches 99.83 % (590 of 591),
+       mutants 30 of 30 and 19 of 20 in control logic, 6 min 25 s
+     - Not run
+   * - ``make gate-checks THREADS=4``
+     - Pass, 12 runs
+     - Not run
+   * - ``make formal THREADS=4``
+     - Pass, both engines
+     - Not run
+
+On the base layers every run failed first at the ``ID`` read after its first
+reset. ``resets``, ``review``, ``resumes`` and ``protocol`` also failed on
+bit 2, and the unit testbench failed on every bit 2 check that expects 1::
+
+   BENCH FAIL at cycle 274: register 0000 reads 544c5302, expected 544c5303 (mask ffffffff)
+   BENCH FAIL at cycle 153566: register 0024 reads 00000002, expected 00000006 (mask ffffffff)
+   BENCH FAIL at cycle 1434: first read of 0024 after a reset answered 0 with 00000002, expected 00000006
+   FAIL 3529000 read 0024: got 00000002 expected 00000006
+   FAIL 5393000 CMD_STATUS after a write to CMD with strobe 00000000: got 00000000000000000000000000000002 expected 00000000000000000000000000000006
+
+The draw of sign-off's mutants took two in the configuration registers, both
+caught, and none on the lines of bit 2. The survivor is the front end's
+``entry_push[1]`` of release 1.1 (Clock gating). Eight copies of the
+configuration registers, each with one fault in bit 2, were run in the
+simulator on the unit testbench and on ``resets``, ``review``, ``resumes``,
+``protocol`` and ``nomatch``. Each failed the unit testbench and one or more
+top-level runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - Unit testbench
+     - Top-level runs failed
+   * - Not cleared when a command starts
+     - 13 checks, first after target 6
+     - ``resets``, ``review``, ``resumes``
+   * - Set for ``OFF`` only
+     - 21 checks
+     - ``resets``, ``resumes``, ``protocol``
+   * - Set without the error
+     - 181 checks
+     - ``review``, ``resumes``
+   * - Not cleared by ``rst_cfg_n``
+     - 9 checks (X after power-up)
+     - ``resets``
+   * - Set for ``CHECK`` too
+     - 4 checks
+     - ``resumes``
+   * - Cleared by a write to ``CMD`` with any strobe
+     - 30 checks
+     - ``review``
+   * - Set when ``rst_core_n`` cuts a resume command
+     - 14 checks
+     - ``resets``
+   * - State taken from the staged word, not the answer
+     - 73 checks
+     - ``resets``, ``review``, ``resumes``
