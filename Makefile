@@ -101,6 +101,7 @@ model:
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # proofs of the RTL
 include tests/formal/formal.mk
@@ -116,7 +117,7 @@ gate-checks-bad:
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts
 TEST_DIR := $(BUILD)/test
-TESTS := bench gates formal synth
+TESTS := bench bench-base gates formal synth
 
 define verdict
 	@mkdir -p $(TEST_DIR)
@@ -128,13 +129,18 @@ define verdict
 	fi
 endef
 
-.PHONY: print-tests $(addprefix test-,bench gates formal synth layout early equivalence floorplan)
+.PHONY: print-tests $(addprefix test-,bench bench-base gates formal synth layout early equivalence floorplan)
 print-tests:
 	@echo $(TESTS)
 
+# the release's sources are the base's with eco/'s patch; the base's bench runs beside them
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-bench:
-	$(call verdict,bench,signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
+	$(call verdict,bench,$(MAKE) --no-print-directory $(ECO_DIR)/design.json \
+	  && signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
+
+test-bench-base:
+	$(call verdict,bench-base,signoff run signoff/tlsrx_base.toml -j $(THREADS) --only lock,design,bench)
 
 test-gates:
 	$(call verdict,gates,$(MAKE) --no-print-directory gate-checks)
@@ -160,7 +166,7 @@ test-layout: test-synth
 	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
 
 test-early: test-layout
-	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF))
+	$(call verdict,early,signoff run signoff/tlsrx_base.toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF))
 
 test-equivalence: test-layout
 	$(call verdict,equivalence,EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
@@ -173,35 +179,44 @@ endif
 test: $(addprefix test-,$(TESTS))
 
 # every result from the committed files
-all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend)
+all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_DIR),eco)
 
 # full sign-off, outside CI: the command, then the project's own checks of what it does not measure;
-# SIGNOFF_FLAGS=--release applies the release bars
+# SIGNOFF_FLAGS=--release applies the release bars. The release is the ECO'd layout, whose own checks
+# run on the ECO's folders; signoff-base signs off the base layers alone
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-run signoff-slvt
-signoff: signoff-run signoff-slvt compare-views
+CHECK_SYNTH ?= $(SYNTH_NETLIST)
+CHECK_RTL ?= .
+RELEASE_MAKE = $(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND) BACKEND_FINAL_SOURCE=11_eco_route \
+  CHECK_SYNTH=$(ECO_SYNTH_NETLIST) CHECK_RTL=$(ECO_SRC)
+OWN_CHECKS := signoff-slvt compare-views signoff-reset signoff-scan signoff-gating check-backend
+.PHONY: signoff-run signoff-release-checks signoff-base own-checks $(OWN_CHECKS)
+signoff: signoff-run signoff-release-checks
 
 signoff-run: all
 	signoff run signoff/tlsrx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-release-checks: all
+	$(RELEASE_MAKE) -k own-checks
+
+signoff-base: all
+	signoff run signoff/tlsrx_base.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -k own-checks
+
+own-checks: $(OWN_CHECKS)
 
 signoff-slvt: all
 	tclsh scripts/cell_report.tcl $(LAYOUT_FINAL_DEF) $(SLVT_LIMIT)
 
 # four-state reset check on the RTL and both netlists, and scan shift through every chain of the final layout
-.PHONY: signoff-reset signoff-scan
-signoff: signoff-reset signoff-scan
-
 signoff-reset: all
-	bash scripts/check_reset_x.sh --synth $(SYNTH_NETLIST) --final $(BACKEND_DIR)/final.v
+	bash scripts/check_reset_x.sh --rtl $(CHECK_RTL) --synth $(CHECK_SYNTH) --final $(BACKEND_DIR)/final.v
 
 signoff-scan: all
 	bash scripts/check_scan_flush.sh $(BACKEND_DIR)/final.v
 
 # share of flip-flops behind a clock gate, by unit, in the synthesized and the final netlist
-.PHONY: signoff-gating
-signoff: signoff-gating
-
 GATING_ENV = CHECK_TOP=tlsrx CHECK_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)"
 signoff-gating: all
-	$(GATING_ENV) CHECK_NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) scripts/gating_share.tcl
+	$(GATING_ENV) CHECK_NETLIST=$(CHECK_SYNTH) $(PNR_RUN) scripts/gating_share.tcl
 	$(GATING_ENV) CHECK_NETLIST=$(BACKEND_DIR)/final.v $(PNR_RUN) scripts/gating_share.tcl

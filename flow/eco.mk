@@ -1,0 +1,69 @@
+# metal-only ECO on the base layers: the sources with eco/'s patch, their synthesis, the patch on
+# spares in the base's final database, then the final views as for the base
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BACKEND := $(ECO_DIR)/backend
+ECO_PATCH := eco/release_1_2.patch
+ECO_GATES := eco/patch.tcl
+BASE_FINAL_ODB := $(BUILD)/backend/final.odb
+ECO_COPIED := rtl tb tests model design.json
+
+# a copy of the sources with the patch applied, and a design.json whose paths lead into it
+$(ECO_DIR)/src.sha256: FORCE
+	$(call inputs_stamp,$(ECO_PATCH) $$(git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC) > $@
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/tlsrx.v
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/design.json $(TECH_LEF) tools/synth.tcl $(FUNC_SDC)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(call logged,$(ECO_SYNTH_DIR)/synth.log,mkdir -p $(ECO_SYNTH_DIR) && SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
+
+# the patch on spares; the touched nets are routed again on M2 to M5 with every other net held as
+# special wires, and their wiring is spliced into the patched database
+ECO_ENV = $(BACKEND_ENV) BACKEND_BUILD=$(ECO_BACKEND) ECO_BUILD=$(ECO_BACKEND)
+
+$(ECO_BACKEND)/inputs.sha256: FORCE
+	$(call inputs_stamp,flow/eco_patch.tcl flow/eco_route.tcl scripts/eco_hold.py flow/load.tcl flow/settings.tcl \
+	  $(PNR_HOOKS) $(ECO_GATES) $(BASE_FINAL_ODB) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),)
+
+$(ECO_BACKEND)/10_eco_map.odb $(ECO_BACKEND)/10_eco_map.def &: $(ECO_BACKEND)/inputs.sha256 $(BASE_FINAL_ODB)
+	$(call logged,$(ECO_BACKEND)/10_eco_map.log,$(ECO_ENV) ECO_BASE_DB=$(BASE_FINAL_ODB) ECO_PATCH=$(ECO_GATES) \
+	  $(PNR_RUN) flow/eco_patch.tcl)
+
+$(ECO_BACKEND)/10_eco_held.def: $(ECO_BACKEND)/10_eco_map.def
+	python3 scripts/eco_hold.py hold $< $(ECO_BACKEND)/patch_nets.txt $(TECH_LEF) $@
+
+$(ECO_BACKEND)/11_eco_routed.def: $(ECO_BACKEND)/10_eco_held.def
+	$(call logged,$(ECO_BACKEND)/11_eco_routed.log,$(ECO_ENV) ECO_ROUTE_STEP=route $(PNR_RUN) flow/eco_route.tcl)
+
+$(ECO_BACKEND)/11_eco_route.def: $(ECO_BACKEND)/11_eco_routed.def
+	python3 scripts/eco_hold.py splice $(ECO_BACKEND)/10_eco_map.def $< $(ECO_BACKEND)/patch_nets.txt $@
+
+$(ECO_BACKEND)/11_eco_route.odb: $(ECO_BACKEND)/11_eco_route.def
+	$(call logged,$(ECO_BACKEND)/11_eco_route.log,$(ECO_ENV) ECO_ROUTE_STEP=load $(PNR_RUN) flow/eco_route.tcl)
+
+# final database, netlist, parasitics, GDS and views of the ECO'd layout, by the base's rules
+.PHONY: eco
+eco: $(ECO_SYNTH_NETLIST) $(ECO_BACKEND)/11_eco_route.odb
+	$(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND) BACKEND_FINAL_SOURCE=11_eco_route backend-views
+	$(MAKE) --no-print-directory $(ECO_BACKEND)/masks.txt
+
+# the wiring of the ECO'd layout against the base's, layer by layer; V4 and above stay
+ECO_KEPT_LAYERS := V5 M6 V6 M7
+$(ECO_BACKEND)/masks.txt: $(ECO_BACKEND)/final.def $(BUILD)/backend/final.def scripts/eco_masks.py
+	python3 scripts/eco_masks.py $(BUILD)/backend/final.def $(ECO_BACKEND)/final.def $(TECH_LEF) $(ECO_KEPT_LAYERS) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@

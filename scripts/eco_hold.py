@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Hold or splice the nets of an ECO in a DEF.
+
+eco_hold.py hold MAP.def NETS.txt TECH.lef OUT.def
+    every net not named in NETS.txt becomes a special net whose wires are special wires, so that
+    the router treats them as fixed shapes and routes the named nets alone
+eco_hold.py splice MAP.def ROUTED.def NETS.txt OUT.def
+    the named nets take their wiring from ROUTED.def, and new via definitions come along
+"""
+import re
+import sys
+
+
+def read(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except OSError as error:
+        sys.exit(f"eco_hold: {error}")
+
+
+def section(text, name):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match:
+        sys.exit(f"eco_hold: no {name} section")
+    return match
+
+
+def entries(body):
+    parts = re.split(r"(?m)^(?=\s*- )", body)
+    return [part for part in parts if part.strip()]
+
+
+def entry_name(entry):
+    return entry.split()[1]
+
+
+def layer_widths(lef_text, def_text):
+    widths = {}
+    for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", lef_text, re.M | re.S):
+        found = re.search(r"^\s*WIDTH ([\d.]+)", body, re.M)
+        if found and re.search(r"TYPE ROUTING", body):
+            widths[name] = float(found.group(1))
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+    widths = {name: round(width * units) for name, width in widths.items()}
+    rules = {}
+    found = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", def_text, re.M | re.S)
+    if found:
+        for rule in entries(found.group(1)):
+            name = entry_name(rule)
+            rules[name] = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule)}
+    return widths, rules
+
+
+def special_wiring(entry, widths, rules):
+    """The entry's wiring as special wires, each segment as wide as its rule and extended by half that."""
+    head, _, wiring = entry.partition("+ ROUTED")
+    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+    rule_widths = rules.get(rule.group(1), {}) if rule else {}
+    head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).rstrip().rstrip(";").rstrip()
+    if not wiring:
+        return head + " ;\n"
+    wiring = wiring.rstrip().rstrip(";")
+    out = []
+    for element in re.split(r"\bNEW\b", wiring):
+        tokens = element.replace("(", " ( ").replace(")", " ) ").split()
+        tokens = [token for token in tokens if token != "TAPER"]
+        while "MASK" in tokens:
+            index = tokens.index("MASK")
+            del tokens[index:index + 2]
+        layer = tokens[0]
+        width = max(widths.get(layer, 0), rule_widths.get(layer, 0))
+        width += width % 2
+        half = width // 2
+        point = None
+        path = []
+        position = 1
+
+        def flush():
+            if len(path) > 1:
+                out.append(f"{layer} {width} " + " ".join(f"( {x} {y} {half} )" for x, y in path))
+            path.clear()
+
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "(":
+                end = tokens.index(")", position)
+                values = tokens[position + 1:end]
+                x = point[0] if values[0] == "*" else values[0]
+                y = point[1] if values[1] == "*" else values[1]
+                point = (x, y)
+                path.append(point)
+                position = end + 1
+            elif token == "RECT":
+                end = tokens.index(")", position)
+                x1, y1, x2, y2 = (int(value) for value in tokens[position + 2:end])
+                x, y = int(point[0]), int(point[1])
+                # the router takes only even widths, so an odd side grows by one unit
+                if x2 - x1 >= y2 - y1:
+                    size, middle = y2 - y1 + (y2 - y1) % 2, y + (y1 + y2) // 2
+                    out.append(f"{layer} {size} ( {x + x1} {middle} 0 ) ( {x + x2} {middle} 0 )")
+                else:
+                    size, middle = x2 - x1 + (x2 - x1) % 2, x + (x1 + x2) // 2
+                    out.append(f"{layer} {size} ( {middle} {y + y1} 0 ) ( {middle} {y + y2} 0 )")
+                position = end + 1
+            elif token == "VIRTUAL":
+                flush()
+                end = tokens.index(")", position)
+                values = tokens[position + 2:end]
+                point = (point[0] if values[0] == "*" else values[0], point[1] if values[1] == "*" else values[1])
+                path.append(point)
+                position = end + 1
+            elif re.match(r"^[A-Za-z_]", token):
+                flush()
+                out.append(f"{layer} {width} ( {point[0]} {point[1]} ) {token}")
+                position += 1
+                if position < len(tokens):
+                    sys.exit(f"eco_hold: wiring goes on after via {token} in {entry_name(entry)}")
+            else:
+                sys.exit(f"eco_hold: unread token {token} in {entry_name(entry)}")
+        flush()
+    if not out:
+        return head + " ;\n"
+    return head + "\n      + ROUTED " + "\n      NEW ".join(out) + " ;\n"
+
+
+def hold(map_path, nets_path, lef_path, out_path):
+    text = read(map_path)
+    touched = set(read(nets_path).split())
+    widths, rules = layer_widths(read(lef_path), text)
+    nets = section(text, "NETS")
+    specials = section(text, "SPECIALNETS")
+    kept, held = [], []
+    for entry in entries(nets.group(2)):
+        if entry_name(entry) in touched:
+            kept.append(entry)
+        else:
+            held.append(special_wiring(entry, widths, rules))
+    missing = touched - {entry_name(entry) for entry in kept}
+    if missing:
+        sys.exit(f"eco_hold: nets not in the DEF: {' '.join(sorted(missing))}")
+    special_body = specials.group(2) + "".join(held)
+    special_count = int(specials.group(1)) + len(held)
+    text = text.replace(nets.group(0), f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS\n")
+    text = text.replace(specials.group(0), f"SPECIALNETS {special_count} ;\n{special_body}END SPECIALNETS\n")
+    with open(out_path, "w") as stream:
+        stream.write(text)
+    print(f"{len(held)} nets held as special wires, {len(kept)} nets to route")
+
+
+def splice(map_path, routed_path, nets_path, out_path):
+    text = read(map_path)
+    routed_text = read(routed_path)
+    touched = set(read(nets_path).split())
+    routed = {entry_name(entry): entry for entry in entries(section(routed_text, "NETS").group(2))}
+    missing = touched - set(routed)
+    if missing:
+        sys.exit(f"eco_hold: nets not routed: {' '.join(sorted(missing))}")
+    unrouted = sorted(name for name in touched if "+ ROUTED" not in routed[name])
+    if unrouted:
+        sys.exit(f"eco_hold: nets without wires: {' '.join(unrouted)}")
+    nets = section(text, "NETS")
+    merged = [routed[entry_name(entry)] if entry_name(entry) in touched else entry for entry in entries(nets.group(2))]
+    text = text.replace(nets.group(0), f"NETS {len(merged)} ;\n" + "".join(merged) + "END NETS\n")
+    vias = section(text, "VIAS")
+    known = {entry_name(entry) for entry in entries(vias.group(2))}
+    added = [entry for entry in entries(section(routed_text, "VIAS").group(2)) if entry_name(entry) not in known]
+    text = text.replace(vias.group(0), f"VIAS {int(vias.group(1)) + len(added)} ;\n{vias.group(2)}{''.join(added)}END VIAS\n")
+    with open(out_path, "w") as stream:
+        stream.write(text)
+    print(f"{len(touched)} nets spliced, {len(added)} via definitions added")
+
+
+if len(sys.argv) == 6 and sys.argv[1] == "hold":
+    hold(*sys.argv[2:])
+elif len(sys.argv) == 6 and sys.argv[1] == "splice":
+    splice(*sys.argv[2:])
+else:
+    sys.exit(__doc__)
