@@ -602,14 +602,16 @@ flow 62, now in ``TRACK``, changes from 2 to 6. The twelve runs of
        state
    * - ``resumes``, ``nomatch``
      - Generated. Before any beat, resume commands for flow 95 (never
-       programmed) and flow 90 (in ``TRACK``) set bit 2, and a context read
-       and write, a write and a read of targets 1 to 4, and targets 6 and 7
-       clear it. Flow 93's context reads back with state 3, and a resume
-       command at a wrong position is then refused with bit 2 at 0. So are
-       commands at a wrong position for flows 92 and 7 in ``SEARCH``. The
-       commands that resume flows 90, 92 and 93 give 0, and one more for
-       flow 93 after its resume gives 6 (the case descriptions in Test cases
-       give the order)
+       programmed) and flow 90 (in ``TRACK``) set bit 2, and a context read and
+       write, a write and a read of targets 1 to 4, and targets 6 and 7 clear
+       it. A context word with state 3 written to flow 95 reads back as
+       written, and the resume command that follows is refused with bit 2 at 0
+       before a write of 0 puts the flow back in ``OFF``. Flow 93's context
+       reads back with state 3, and a resume command at a wrong position is
+       then refused with bit 2 at 0. So are commands at a wrong position for
+       flows 92 and 7 in ``SEARCH``. The commands that resume flows 90, 92 and
+       93 give 0, and one more for flow 93 after its resume gives 6 (the case
+       descriptions in Test cases give the order)
    * - ``review``
      - After a refused resume for a flow in ``OFF``, writes to ``CMD`` with
        each strobe other than 0xF leave ``CMD`` and ``CMD_STATUS`` (6) as
