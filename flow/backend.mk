@@ -57,10 +57,10 @@ $(BACKEND_DIR)/tlsrx.png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
 	$(call logged,$(BACKEND_DIR)/picture.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) flow/picture.tcl)
 
-# the same, with the spare cells marked
-$(BACKEND_DIR)/spares.png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
-	$(call logged,$(BACKEND_DIR)/picture_spares.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MARK=spare_* \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl)
+# the same, with the spare cells marked and those that a patch uses told apart
+PICTURE_RESOLUTION := $(shell awk '$$2 == "image_resolution" {print $$3}' flow/settings.tcl)
+$(BACKEND_DIR)/spares.png: $(BACKEND_DIR)/tlsrx.png $(LAYOUT_FINAL_DEF) scripts/mark_spares.py
+	python3 scripts/mark_spares.py $(LAYOUT_FINAL_DEF) $< $@ $(PICTURE_RESOLUTION) $(wildcard $(BACKEND_DIR)/patch.rpt)
 
 .PHONY: backend backend-global backend-views
 backend-global: $(BACKEND_DIR)/8_global_route.odb

@@ -18,8 +18,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 # fill would cover the rows of a finished layout
 lappend options -display_option [list "Instances/Physical/Fill cell" false]
-# instances to mark, such as the spare cells
-if {[info exists ::env(LAYOUT_MARK)]} {
-  select -type Inst -name $::env(LAYOUT_MARK) -highlight 0
-}
 save_image -resolution $image_resolution {*}$options $::env(LAYOUT_IMAGE)
