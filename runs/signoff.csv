@@ -13,3 +13,17 @@ tlsrx,setup_slack_ns,0.008577
 tlsrx,synth_cells,50744
 tlsrx,timed_endpoints,42428
 tlsrx,wire_length_um,585541
+tlsrx_base,bench_beats_per_cycle,1
+tlsrx_base,bench_latency_cycles,6
+tlsrx_base,cell_area_um2,8974.14
+tlsrx_base,core_area_um2,42130
+tlsrx_base,die_area_um2,45746.3
+tlsrx_base,excepted_endpoints,0
+tlsrx_base,exceptions,4
+tlsrx_base,hold_slack_ns,0.011145
+tlsrx_base,period_ns,0.943
+tlsrx_base,power_mw,34.7975
+tlsrx_base,setup_slack_ns,0.003831
+tlsrx_base,synth_cells,50333
+tlsrx_base,timed_endpoints,42534
+tlsrx_base,wire_length_um,586877
