@@ -13,11 +13,17 @@ set patch_taps {
     | [port axi_araddr[9]] | [port axi_araddr[10]] | [port axi_araddr[11]] | [port axi_araddr[12]]
     | [port axi_araddr[13]] | [port axi_araddr[14]] | [port axi_araddr[15]])}}
   core_up      {match {[port rst_core_n] & ~[pin {u_front_end.core_ready_q$_DFF_P_} QN]}}
+  command_end  {match {~[pin {u_cfg_regs.request$_SDFFE_PP0P_} QN] & ~[pin {u_cfg_regs.bridge_complete$_SDFFE_PP0P_} QN]
+    & [port rst_core_n] & ~[pin {u_front_end.core_ready_q$_DFF_P_} QN]}}
+  cmd_address  {match {[pin {u_cfg_regs.write_address[0]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[1]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[2]$_DFF_P_} QN]
+    & [pin {u_cfg_regs.write_address[3]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[4]$_DFF_P_} QN] & ~[pin {u_cfg_regs.write_address[5]$_DFF_P_} QN]
+    & [pin {u_cfg_regs.write_address[6]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[7]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[8]$_DFF_P_} QN]
+    & [pin {u_cfg_regs.write_address[9]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[10]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[11]$_DFF_P_} QN]
+    & [pin {u_cfg_regs.write_address[12]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[13]$_DFF_P_} QN] & [pin {u_cfg_regs.write_address[14]$_DFF_P_} QN]
+    & [pin {u_cfg_regs.write_address[15]$_DFF_P_} QN]}}
   cfg_reset_n  {port rst_cfg_n}
   arvalid      {port axi_arvalid}
   arready_n    {pin u_cfg_regs.axi_arready$_SDFF_PP0_ QN}
-  request_n    {pin u_cfg_regs.request$_SDFFE_PP0P_ QN}
-  complete_n   {pin u_cfg_regs.bridge_complete$_SDFFE_PP0P_ QN}
   error_n      {pin u_cfg_regs.bridge_error$_DFFE_PP_ QN}
   state_hi_n   {pin u_cfg_regs.held_word[97]$_DFF_P_ QN}
   busy_n       {pin u_cfg_regs.cmd_busy$_SDFF_PP0_ QN}
@@ -25,22 +31,6 @@ set patch_taps {
   aw_held_n    {pin u_cfg_regs.aw_held$_SDFF_PP0_ QN}
   w_held_n     {pin u_cfg_regs.w_held$_SDFF_PP0_ QN}
   full_n       {pin u_cfg_regs.write_full$_DFF_P_ QN}
-  waddr_0_n    {pin u_cfg_regs.write_address[0]$_DFF_P_ QN}
-  waddr_1_n    {pin u_cfg_regs.write_address[1]$_DFF_P_ QN}
-  waddr_2_n    {pin u_cfg_regs.write_address[2]$_DFF_P_ QN}
-  waddr_3_n    {pin u_cfg_regs.write_address[3]$_DFF_P_ QN}
-  waddr_4_n    {pin u_cfg_regs.write_address[4]$_DFF_P_ QN}
-  waddr_5_n    {pin u_cfg_regs.write_address[5]$_DFF_P_ QN}
-  waddr_6_n    {pin u_cfg_regs.write_address[6]$_DFF_P_ QN}
-  waddr_7_n    {pin u_cfg_regs.write_address[7]$_DFF_P_ QN}
-  waddr_8_n    {pin u_cfg_regs.write_address[8]$_DFF_P_ QN}
-  waddr_9_n    {pin u_cfg_regs.write_address[9]$_DFF_P_ QN}
-  waddr_10_n   {pin u_cfg_regs.write_address[10]$_DFF_P_ QN}
-  waddr_11_n   {pin u_cfg_regs.write_address[11]$_DFF_P_ QN}
-  waddr_12_n   {pin u_cfg_regs.write_address[12]$_DFF_P_ QN}
-  waddr_13_n   {pin u_cfg_regs.write_address[13]$_DFF_P_ QN}
-  waddr_14_n   {pin u_cfg_regs.write_address[14]$_DFF_P_ QN}
-  waddr_15_n   {pin u_cfg_regs.write_address[15]$_DFF_P_ QN}
   rdata_2_old  {pin u_cfg_regs.axi_rdata[2]$_SDFFE_PP0P_ D}
 }
 
@@ -51,19 +41,10 @@ set patch_flops {
 
 # gates in order from the taps: name, spare type, pins and nets
 set patch_gates {
-  waddr_low     NAND3x1 {A waddr_0_n B waddr_1_n C waddr_2_n Y waddr_low}
-  waddr_mid     NAND3x1 {A waddr_3_n B waddr_4_n C waddr_6_n Y waddr_mid}
-  waddr_upper   NAND3x1 {A waddr_7_n B waddr_8_n C waddr_9_n Y waddr_upper}
-  waddr_high    NAND3x1 {A waddr_10_n B waddr_11_n C waddr_12_n Y waddr_high}
-  waddr_top     NAND3x1 {A waddr_13_n B waddr_14_n C waddr_15_n Y waddr_top}
-  waddr_first   NOR3x1  {A waddr_low B waddr_mid C waddr_upper Y waddr_first}
-  waddr_second  NOR3x1  {A waddr_high B waddr_top C waddr_5_n Y waddr_second}
   write_held    NOR3x1  {A aw_held_n B w_held_n C full_n Y write_held}
-  start_any_n   NAND3x1 {A waddr_first B waddr_second C write_held Y start_any_n}
+  start_any_n   NAND2x1 {A cmd_address B write_held Y start_any_n}
   start_idle_n  NAND2x1 {A bvalid_n B busy_n Y start_idle_n}
   start         NOR2x1  {A start_any_n B start_idle_n Y start}
-  core_down     INVx2   {A core_up Y core_down}
-  command_end   NOR3x1  {A request_n B complete_n C core_down Y command_end}
   command_cut   NOR2x1  {A busy_n B core_up Y command_cut}
   hold          NOR3x1  {A searching_q_n B start C command_cut Y hold}
   state_hi      INVx2   {A state_hi_n Y state_hi}

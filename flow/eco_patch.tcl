@@ -232,6 +232,7 @@ foreach {name tap} $patch_taps {
 }
 
 # taps found by their function: every net of the base whose values over the patterns equal it
+set unmatched {}
 foreach {name tap} $patch_taps {
   if {[lindex $tap 0] ne "match"} {
     continue
@@ -249,9 +250,13 @@ foreach {name tap} $patch_taps {
     }
   }
   if {![dict exists $matches $name]} {
-    utl::error FLW 141 "tap $name: no net of the base has its function"
+    lappend unmatched $name
+    continue
   }
   utl::info FLW 142 "tap $name: [llength [dict get $matches $name]] nets have its function, such as [[lindex [dict get $matches $name] 0] getName]"
+}
+if {[llength $unmatched]} {
+  utl::error FLW 141 "no net of the base has the function of these taps: [join $unmatched {, }]"
 }
 set anchor_x {}
 set anchor_y {}
