@@ -688,8 +688,8 @@ final database:
 #. The wires of every net whose pins changed are removed and routed again on
    M2 to M5.
 #. The final database, the GDS and the views are written from the ECO'd
-   database, and the layers of its wiring are compared with the base's. The
-   ECO stage fails if M6, M7, V5 or V6 changed.
+   database, and the layers of its wiring are compared with the base's to
+   list the masks that the ECO changes.
 
 Sign-off of the ECO holds the base layers, ports, pins and outline, and the
 unchanged metal and via layers, to the base's final layout. Its equivalence
@@ -718,22 +718,21 @@ verification document gives the details.
 Release
 -------
 
-This document describes release 1.1 of the block, whose layout is that of
-commit 09c1201. Release 1.0 (commit 2c1ef75, runs 09 and 10) froze the RTL at
-commit 08187c3. Release 1.1 changed it for power, with the power report of
-run 10 as the reason: the memory wrappers and 30 register banks gained clock
-gates (commit a7f3d71), and the slot loop's registers went back to the free
-clock after trial layouts (commits bf6dfbc and ddca335). The plan was reviewed
-before the change (design review, Power change review). The outline was
-derived again from a trial pass of the gated design (see Floorplan).
+This document describes release 1.2 of the block. Its base layers are the
+layout of commit 0f44cce: release 1.1's function with the revision tie pairs
+(``ID`` 0x544C5302, commit c7939a9) and the spare cells of Spare cells and
+ECOs. The whole sign-off of the base, run 14, ended in SIGNOFF PASS with 28
+checks passed. Release 1.2 is a metal-only ECO on that base, which adds bit 2
+of ``CMD_STATUS`` and revision 0x03 (interface, Registers). The RTL and test
+change is the patch ``eco/release_1_2.patch``, and the gates of the patch are
+``eco/patch.tcl``. The ECO changes the wiring of M1 to M5 and V1 to V4, and no
+instance, so the other masks are those of the base layers. The whole sign-off
+of the ECO'd layout, run 15, holds the base layers, ports, pins, outline and
+the M6, M7, V5 and V6 wiring to the base (``[frozen]``).
 
-The whole sign-off of the release layout, run 12 on commit 09c1201's build,
-ended in SIGNOFF PASS with 28 checks passed, the power goal of 50.0 mW among
-them, and gave the figures under Targets. It found 0 DRC violations, with the
-deck run on 96 of the die's 476 windows. LVS traced the metal and vias of the
-GDS to the cells' pins, because the kit has no LVS deck, and antennas were not
-checked, because the kit has no antenna rules. The run was made without the
-release bars. Run 13 repeated the whole sign-off with them, with ``make -k
-signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 66dfaec into an
-empty build folder, and gave SIGNOFF PASS with 29 checks passed from a layout
-equal to run 12's. Release 1.1 is commit 66dfaec.
+Release 1.1 (commit 66dfaec, runs 12 and 13) added clock gating for power, and
+release 1.0 (commit 2c1ef75, runs 09 and 10) froze the RTL at commit 08187c3.
+Each was reviewed before it changed the design (design review). DRC runs the
+deck on sampled windows of the die, LVS traces the metal and vias of the GDS
+to the cells' pins because the kit has no LVS deck, and antennas are not
+checked because the kit has no antenna rules.

@@ -60,10 +60,8 @@ eco: $(ECO_SYNTH_NETLIST) $(ECO_BACKEND)/11_eco_route.odb
 	$(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND) BACKEND_FINAL_SOURCE=11_eco_route backend-views
 	$(MAKE) --no-print-directory $(ECO_BACKEND)/masks.txt
 
-# the wiring of the ECO'd layout against the base's, layer by layer; V4 and above stay
-ECO_KEPT_LAYERS := V5 M6 V6 M7
+# the masks that the ECO changes, by the wiring of its layout against the base's
 $(ECO_BACKEND)/masks.txt: $(ECO_BACKEND)/final.def $(BUILD)/backend/final.def scripts/eco_masks.py
-	python3 scripts/eco_masks.py $(BUILD)/backend/final.def $(ECO_BACKEND)/final.def $(TECH_LEF) $(ECO_KEPT_LAYERS) > $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
+	python3 scripts/eco_masks.py $(BUILD)/backend/final.def $(ECO_BACKEND)/final.def $(TECH_LEF) > $@.new
 	mv $@.new $@
-	@cat $@
+	@tail -n 2 $@

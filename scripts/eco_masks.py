@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Compare the wiring of two DEFs layer by layer and list the layers whose shapes differ.
+"""List, layer by layer, how the wiring of an ECO'd DEF differs from its base: the masks it changes.
 
-usage: eco_masks.py BASE.def ECO.def TECH.lef [KEPT_LAYER ...]
-Fails if a kept layer differs, or if a file cannot be read or parsed.
+usage: eco_masks.py BASE.def ECO.def TECH.lef
+Fails if a file cannot be read or parsed; whether a layer may change is sign-off's frozen check.
 """
 import re
 import sys
@@ -88,10 +88,9 @@ def shapes(def_text, vias):
 
 
 def main():
-    if len(sys.argv) < 4:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
     base_path, eco_path, lef_path = sys.argv[1:4]
-    kept = sys.argv[4:]
     texts = []
     for path in (base_path, eco_path, lef_path):
         try:
@@ -110,15 +109,11 @@ def main():
         print(f"{layer:6} {state:8} {len(base.get(layer, ())):9} shapes in the base, {len(added):6} added, {len(removed):6} removed")
         if added or removed:
             changed.append(layer)
-    broken = [layer for layer in kept if layer in changed]
-    for layer in broken:
+    for layer in changed:
         nets = sorted({shape[0] for shape in eco.get(layer, set()) ^ base.get(layer, set())})
-        print(f"{layer}: nets changed: {' '.join(nets[:20])}{' ...' if len(nets) > 20 else ''}")
-    print("changed: " + (" ".join(changed) or "none"))
-    if broken:
-        print("FAIL kept layers changed: " + " ".join(broken))
-        sys.exit(1)
-    print(f"PASS kept layers unchanged: {' '.join(kept) or 'none named'}")
-
+        print(f"{layer}: {len(nets)} nets changed, such as {' '.join(nets[:5])}")
+    unchanged = sorted(set(base) - set(changed))
+    print("masks changed: " + (" ".join(changed) or "none"))
+    print("masks unchanged: " + (" ".join(unchanged) or "none"))
 
 main()
