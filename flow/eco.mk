@@ -30,20 +30,23 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/design.json $(TECH_LEF) tools/synth.tcl $(FUNC_
 	  SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
 
-# the patch on spares; the touched nets are routed again on M2 to M5 with every other net held as
-# special wires, and their wiring is spliced into the patched database
+# the patch on spares; the touched nets are routed again on M2 to M5 with the clock nets and every
+# net above M5 held as special wires, and the wiring of the regular nets is spliced into the
+# patched database
 ECO_ENV = $(BACKEND_ENV) BACKEND_BUILD=$(ECO_BACKEND) ECO_BUILD=$(ECO_BACKEND)
 
 $(ECO_BACKEND)/inputs.sha256: FORCE
-	$(call inputs_stamp,flow/eco_patch.tcl flow/eco_route.tcl scripts/eco_hold.py flow/load.tcl flow/settings.tcl \
+	$(call inputs_stamp,flow/eco_patch.tcl flow/eco_route.tcl scripts/eco_hold.py scripts/eco_masks.py flow/load.tcl flow/settings.tcl \
 	  $(PNR_HOOKS) $(ECO_GATES) $(BASE_FINAL_ODB) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),)
 
 $(ECO_BACKEND)/10_eco_map.odb $(ECO_BACKEND)/10_eco_map.def &: $(ECO_BACKEND)/inputs.sha256 $(BASE_FINAL_ODB)
 	$(call logged,$(ECO_BACKEND)/10_eco_map.log,$(ECO_ENV) ECO_BASE_DB=$(BASE_FINAL_ODB) ECO_PATCH=$(ECO_GATES) \
 	  $(PNR_RUN) flow/eco_patch.tcl)
 
+# clock nets and nets with wires on the layers that an ECO keeps are held
+ECO_KEPT_LAYERS := V5 M6 V6 M7
 $(ECO_BACKEND)/10_eco_held.def: $(ECO_BACKEND)/10_eco_map.def
-	python3 scripts/eco_hold.py hold $< $(ECO_BACKEND)/patch_nets.txt $(TECH_LEF) $@
+	python3 scripts/eco_hold.py hold $< $(ECO_BACKEND)/patch_nets.txt $(TECH_LEF) $@ $(ECO_KEPT_LAYERS)
 
 $(ECO_BACKEND)/11_eco_routed.def: $(ECO_BACKEND)/10_eco_held.def
 	$(call logged,$(ECO_BACKEND)/11_eco_routed.log,$(ECO_ENV) ECO_ROUTE_STEP=route $(PNR_RUN) flow/eco_route.tcl)

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Hold or splice the nets of an ECO in a DEF.
 
-eco_hold.py hold MAP.def NETS.txt TECH.lef OUT.def
-    every net not named in NETS.txt becomes a special net whose wires are special wires, so that
-    the router treats them as fixed shapes and routes the named nets alone
+eco_hold.py hold MAP.def NETS.txt TECH.lef OUT.def LAYER...
+    every clock net, and every net with wires or vias on one of the layers given, becomes a special
+    net whose wires are special wires, so that the router keeps them as they are; the other nets
+    stay regular, and the router may move them below those layers while it routes the named nets
 eco_hold.py splice MAP.def ROUTED.def NETS.txt OUT.def
-    the named nets take their wiring from ROUTED.def, and new via definitions come along
+    every regular net of ROUTED.def, the named nets among them, takes its wiring from there, and
+    new via definitions come along
 """
 import re
 import sys
 
+from eco_masks import via_layers
 
 def read(path):
     try:
@@ -124,28 +127,37 @@ def special_wiring(entry, widths, rules):
     return head + "\n      + ROUTED " + "\n      NEW ".join(out) + " ;\n"
 
 
-def hold(map_path, nets_path, lef_path, out_path):
+def layers_of(entry, vias):
+    layers = set(re.findall(r"(?:\+ ROUTED|\bNEW) (\S+)", entry))
+    for token in re.findall(r"\) (\S+)", entry):
+        layers.update(vias.get(token, ()))
+    return layers
+
+
+def hold(map_path, nets_path, lef_path, out_path, kept):
     text = read(map_path)
     touched = set(read(nets_path).split())
-    widths, rules = layer_widths(read(lef_path), text)
+    lef_text = read(lef_path)
+    widths, rules = layer_widths(lef_text, text)
+    vias = via_layers(lef_text, text)
     nets = section(text, "NETS")
     specials = section(text, "SPECIALNETS")
-    kept, held = [], []
+    movable, held = [], []
     for entry in entries(nets.group(2)):
-        if entry_name(entry) in touched:
-            kept.append(entry)
-        else:
+        if entry_name(entry) not in touched and ("+ USE CLOCK" in entry or layers_of(entry, vias) & kept):
             held.append(special_wiring(entry, widths, rules))
-    missing = touched - {entry_name(entry) for entry in kept}
+        else:
+            movable.append(entry)
+    missing = touched - {entry_name(entry) for entry in movable}
     if missing:
         sys.exit(f"eco_hold: nets not in the DEF: {' '.join(sorted(missing))}")
     special_body = specials.group(2) + "".join(held)
     special_count = int(specials.group(1)) + len(held)
-    text = text.replace(nets.group(0), f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS\n")
+    text = text.replace(nets.group(0), f"NETS {len(movable)} ;\n" + "".join(movable) + "END NETS\n")
     text = text.replace(specials.group(0), f"SPECIALNETS {special_count} ;\n{special_body}END SPECIALNETS\n")
     with open(out_path, "w") as stream:
         stream.write(text)
-    print(f"{len(held)} nets held as special wires, {len(kept)} nets to route")
+    print(f"{len(held)} nets held as special wires, {len(movable)} regular nets, {len(touched)} of them to route")
 
 
 def splice(map_path, routed_path, nets_path, out_path):
@@ -160,7 +172,9 @@ def splice(map_path, routed_path, nets_path, out_path):
     if unrouted:
         sys.exit(f"eco_hold: nets without wires: {' '.join(unrouted)}")
     nets = section(text, "NETS")
-    merged = [routed[entry_name(entry)] if entry_name(entry) in touched else entry for entry in entries(nets.group(2))]
+    merged = [routed.get(entry_name(entry), entry) for entry in entries(nets.group(2))]
+    moved = sum(1 for entry in entries(nets.group(2))
+                if entry_name(entry) in routed and entry_name(entry) not in touched and routed[entry_name(entry)] != entry)
     text = text.replace(nets.group(0), f"NETS {len(merged)} ;\n" + "".join(merged) + "END NETS\n")
     vias = section(text, "VIAS")
     known = {entry_name(entry) for entry in entries(vias.group(2))}
@@ -168,11 +182,11 @@ def splice(map_path, routed_path, nets_path, out_path):
     text = text.replace(vias.group(0), f"VIAS {int(vias.group(1)) + len(added)} ;\n{vias.group(2)}{''.join(added)}END VIAS\n")
     with open(out_path, "w") as stream:
         stream.write(text)
-    print(f"{len(touched)} nets spliced, {len(added)} via definitions added")
+    print(f"{len(touched)} nets routed and {moved} neighbours moved by the router spliced, {len(added)} via definitions added")
 
 
-if len(sys.argv) == 6 and sys.argv[1] == "hold":
-    hold(*sys.argv[2:])
+if len(sys.argv) > 6 and sys.argv[1] == "hold":
+    hold(*sys.argv[2:6], set(sys.argv[6:]))
 elif len(sys.argv) == 6 and sys.argv[1] == "splice":
     splice(*sys.argv[2:])
 else:

@@ -116,4 +116,5 @@ def main():
     print("masks changed: " + (" ".join(changed) or "none"))
     print("masks unchanged: " + (" ".join(unchanged) or "none"))
 
-main()
+if __name__ == "__main__":
+    main()
