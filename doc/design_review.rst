@@ -380,7 +380,8 @@ flip-flops' clock power (about 0.05 mW).
        the wall; cells in the pin channels are not counted, and a patch
        there takes the clusters below the channel's mouth
      - The spares stage measures every placed cell and fails over 30 um
-     - Open
+       (run 14: 28.4 um, 231 channel cells left out)
+     - Pass
    * - R-02
      - The patch budget used the wire alone: an x1 gate driving a 48 um net
        at SS takes about 69 ps, so a stage costs about 80 ps, and two stages
@@ -390,8 +391,10 @@ flip-flops' clock power (about 0.05 mW).
      - The specification gives the stage cost from the library; AO21 joins
        the cluster, so a new term costs the path it joins one gate, and each
        patch endpoint must keep the ECO's margins
-     - Sign-off timing of the ECO'd layout at SS and FF in both modes
-     - Open
+     - Sign-off timing of the ECO'd layout at SS and FF in both modes (run
+       15: ``axi_rdata[2]/D`` +144.4 ps at SS, +65.5 ps hold at FF); a
+       first patch that took gates 80 um away failed the slew limit
+     - Pass
    * - R-03
      - Only one grid point lies within the ``clk_cfg`` registers' area, so the
        die would hold one ``clk_cfg`` spare flip-flop and this ECO would use
@@ -401,8 +404,9 @@ flip-flops' clock power (about 0.05 mW).
      - Clusters within one pitch of the ``clk_cfg`` area get a second
        flip-flop, 8 in all, and the stage fails with fewer; the Floorplan
        text is corrected
-     - The spares stage's count
-     - Open
+     - The spares stage's count (run 14: 8 on ``clk_cfg``, 16.7 ps of
+       ``clk_cfg`` skew)
+     - Pass
    * - R-04
      - Every net that the ECO touches is routed again below M5, but 6,696
        signal nets reach M6 or M7, among them the ``rst_cfg_n`` trunk and the
@@ -413,9 +417,10 @@ flip-flops' clock power (about 0.05 mW).
        inverter pairs of it, or from a net found by its function, whose
        wires stay on M1 to M5, and the ECO routes on M2 to M5. Within M1 to
        M4, 12 of this patch's 31 signals had no such net
-     - The ECO stage's tap choice and the layer comparison of the ECO'd
-       layout with the base
-     - Open
+     - The ECO stage's tap choice, and sign-off's frozen check of V5, M6,
+       V6 and M7 (run 15), which failed on a first ECO routed in the
+       base's database
+     - Pass
    * - R-05
      - A context write can store ``CHECK`` for a flow that no check holds; a
        resume then answers SLVERR, and the first wording ("not in SEARCH")
@@ -423,8 +428,9 @@ flip-flops' clock power (about 0.05 mW).
      - Low
      - The interface defines bit 2 by the state that a context read returns:
        1 for ``OFF`` and ``TRACK``, 0 for ``SEARCH`` and ``CHECK``
-     - A bench case writes ``CHECK`` and resumes
-     - Open
+     - ``resumes`` writes ``CHECK`` to flow 95 and resumes it (CMD_STATUS
+       2)
+     - Pass
    * - R-06
      - One cluster cannot hold this patch: the register's logic takes the
        cluster's only NAND3 and both inverters, so the read path takes gates
@@ -432,5 +438,6 @@ flip-flops' clock power (about 0.05 mW).
      - Low
      - The patch takes each gate from the nearest free spare of its type,
        over several clusters, and is timed on the routed layout
-     - Sign-off timing of the ECO'd layout
-     - Open
+     - Sign-off timing of the ECO'd layout (run 15): the patch takes four
+       clusters
+     - Pass

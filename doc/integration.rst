@@ -8,10 +8,13 @@ document (Interface), and its port budgets and other targets are in the
 specification (Targets).
 
 Every figure in these notes is from the final layout and hand-off views of
-release 1.1 as built from commit 09c1201 and signed off in run 12, or from one
-of the block's own checks on that build, which is named where the figure is
-given. Release 1.1 clocks the memories and most register banks through clock
-gates (Power). Nothing changes at the ports.
+release 1.2, signed off in run 15, or from one of the block's own checks on
+that build, which is named where the figure is given. Release 1.2 is a
+metal-only change of its base layers (run 14): the base adds spare cells and a
+revision that metal can change (specification, Spare cells and ECOs), and the
+change adds bit 2 of ``CMD_STATUS`` and revision 0x03 in ``ID``. The ports,
+the pins and the outline are those of the base layers. Release 1.1 clocks the
+memories and most register banks through clock gates (Power).
 
 Outline
 -------
@@ -45,7 +48,7 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - File under ``build/backend``
+     - File under ``build/eco/backend``
    * - GDS
      - ``tlsrx.gds``
    * - LEF abstract
@@ -59,7 +62,8 @@ Hand-off views
    * - Seven-layer kit set-up script
      - ``kit/setup.tcl``
 
-``make backend`` (or ``make``) builds them all. ASAP7's extraction rules have
+``make`` builds them all, from the base layers (``build/backend``, the same
+views of the base) through the ECO (``build/eco``). ASAP7's extraction rules have
 one model, so one SPEF serves every corner. Each Liberty model is written in a
 session with one corner loaded, from the constraints without their
 ``set_driving_cell`` lines, so that the fast model holds the fast
@@ -76,7 +80,7 @@ from the southwest corner (x on the south and north edges, y on the west and
 east edges). The bits of neighbouring buses are interleaved, so spans overlap.
 The pin, supply and obstruction tables are generated from the LEF abstract by
 ``scripts/pin_table.py`` (``python3 scripts/pin_table.py
-build/backend/tlsrx.lef``).
+build/eco/backend/tlsrx.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -91,50 +95,50 @@ build/backend/tlsrx.lef``).
      - ``in_last``
      - input
      - M6
-     - 20.864
-     - 20.896
+     - 20.480
+     - 20.512
    * - West
      - ``in_data[127:0]``
      - input
      - M4, M6
-     - 20.928
-     - 29.784
+     - 20.544
+     - 29.472
    * - West
      - ``in_bytes[4:0]``
      - input
      - M4, M6
-     - 27.744
-     - 29.984
+     - 29.088
+     - 29.976
    * - West
      - ``in_seq[31:0]``
      - input
      - M4, M6
-     - 37.344
-     - 54.432
+     - 37.440
+     - 54.360
    * - West
      - ``in_flow[7:0]``
      - input
      - M4, M6
-     - 41.216
-     - 43.896
+     - 43.008
+     - 45.856
    * - West
      - ``in_valid``
      - input
      - M4
-     - 43.392
-     - 43.416
+     - 45.792
+     - 45.816
    * - West
      - ``in_ready``
      - output
      - M4
-     - 43.488
-     - 43.512
+     - 46.080
+     - 46.104
    * - West
      - ``in_loss``
      - input
-     - M6
-     - 45.696
-     - 45.728
+     - M4
+     - 46.464
+     - 46.488
    * - South
      - ``clk_core``
      - input
@@ -175,212 +179,212 @@ build/backend/tlsrx.lef``).
      - ``test_mode``
      - input
      - M7
-     - 107.648
-     - 107.680
+     - 108.800
+     - 108.832
    * - East
      - ``out_data[127:0]``
      - output
      - M4, M6
-     - 9.600
-     - 29.976
+     - 12.160
+     - 31.800
    * - East
      - ``out_last``
      - output
-     - M4
-     - 17.952
-     - 17.976
-   * - East
-     - ``out_bytes[4:0]``
-     - output
-     - M4, M6
-     - 25.984
-     - 31.800
-   * - East
-     - ``out_rec_offset[14:0]``
-     - output
-     - M4, M6
-     - 26.976
-     - 37.752
-   * - East
-     - ``out_split_lane[3:0]``
-     - output
-     - M4, M6
-     - 33.984
-     - 39.768
-   * - East
-     - ``out_decrypt``
-     - output
-     - M4
-     - 34.848
-     - 34.872
-   * - East
-     - ``out_split_decrypt``
-     - output
-     - M4
-     - 38.880
-     - 38.904
-   * - East
-     - ``out_ready``
-     - input
      - M6
-     - 40.064
-     - 40.096
-   * - East
-     - ``out_valid``
-     - output
-     - M4
-     - 40.128
-     - 40.152
-   * - East
-     - ``out_split``
-     - output
-     - M6
-     - 40.576
-     - 40.608
-   * - East
-     - ``out_rec_seq[63:0]``
-     - output
-     - M4, M6
-     - 41.856
-     - 65.112
-   * - East
-     - ``out_resume``
-     - output
-     - M4
-     - 42.720
-     - 42.744
+     - 15.744
+     - 15.776
    * - East
      - ``out_flow[7:0]``
      - output
      - M4, M6
-     - 62.976
-     - 65.016
+     - 22.144
+     - 28.056
+   * - East
+     - ``out_bytes[4:0]``
+     - output
+     - M4, M6
+     - 25.248
+     - 28.960
+   * - East
+     - ``out_rec_offset[14:0]``
+     - output
+     - M4, M6
+     - 26.400
+     - 36.312
+   * - East
+     - ``out_split_lane[3:0]``
+     - output
+     - M4, M6
+     - 27.648
+     - 37.152
+   * - East
+     - ``out_resume``
+     - output
+     - M6
+     - 30.464
+     - 30.496
+   * - East
+     - ``out_split_decrypt``
+     - output
+     - M6
+     - 32.640
+     - 32.672
+   * - East
+     - ``out_rec_seq[63:0]``
+     - output
+     - M4, M6
+     - 33.664
+     - 58.584
+   * - East
+     - ``out_ready``
+     - input
+     - M4
+     - 33.984
+     - 34.008
+   * - East
+     - ``out_split``
+     - output
+     - M4
+     - 34.176
+     - 34.200
+   * - East
+     - ``out_valid``
+     - output
+     - M6
+     - 34.176
+     - 34.208
+   * - East
+     - ``out_decrypt``
+     - output
+     - M4
+     - 35.616
+     - 35.640
    * - North
      - ``evt_data[127:0]``
      - output
      - M5, M7
      - 102.144
-     - 151.032
+     - 139.320
    * - North
      - ``cfg_phase``
      - output
      - M5
-     - 108.096
-     - 108.120
-   * - North
-     - ``axi_wdata[31:0]``
-     - input
-     - M5, M7
-     - 108.160
-     - 132.128
+     - 110.016
+     - 110.040
    * - North
      - ``axi_bresp[1:0]``
      - output
-     - M5
-     - 108.768
-     - 109.080
-   * - North
-     - ``axi_bready``
-     - input
      - M7
-     - 109.696
-     - 109.728
-   * - North
-     - ``axi_rdata[31:0]``
-     - output
-     - M5, M7
-     - 109.728
-     - 132.216
-   * - North
-     - ``axi_bvalid``
-     - output
-     - M5
-     - 110.112
-     - 110.136
-   * - North
-     - ``axi_araddr[15:0]``
-     - input
-     - M5, M7
-     - 111.552
-     - 115.992
-   * - North
-     - ``axi_arready``
-     - output
-     - M5
-     - 112.032
-     - 112.056
-   * - North
-     - ``axi_arvalid``
-     - input
-     - M7
-     - 112.128
-     - 112.160
-   * - North
-     - ``axi_wvalid``
-     - input
-     - M5
-     - 112.128
-     - 112.152
-   * - North
-     - ``axi_wready``
-     - output
-     - M5
-     - 112.224
-     - 112.248
-   * - North
-     - ``axi_awready``
-     - output
-     - M5
-     - 112.416
-     - 112.440
-   * - North
-     - ``axi_rresp[1:0]``
-     - output
-     - M5
-     - 112.512
-     - 132.696
-   * - North
-     - ``axi_awvalid``
-     - input
-     - M7
-     - 112.640
-     - 112.672
-   * - North
-     - ``axi_rready``
-     - input
-     - M5
-     - 113.088
-     - 113.112
-   * - North
-     - ``axi_rvalid``
-     - output
-     - M5
-     - 113.280
-     - 113.304
-   * - North
-     - ``axi_wstrb[3:0]``
-     - input
-     - M5, M7
-     - 113.280
-     - 113.568
-   * - North
-     - ``axi_awaddr[15:0]``
-     - input
-     - M5, M7
-     - 114.432
-     - 121.752
+     - 110.080
+     - 110.240
    * - North
      - ``evt_ready``
      - input
      - M5
-     - 146.688
-     - 146.712
+     - 110.112
+     - 110.136
    * - North
      - ``evt_valid``
      - output
+     - M5
+     - 110.304
+     - 110.328
+   * - North
+     - ``axi_bready``
+     - input
      - M7
-     - 146.688
-     - 146.720
+     - 110.464
+     - 110.496
+   * - North
+     - ``axi_bvalid``
+     - output
+     - M7
+     - 110.976
+     - 111.008
+   * - North
+     - ``axi_rdata[31:0]``
+     - output
+     - M5, M7
+     - 111.616
+     - 136.608
+   * - North
+     - ``axi_arready``
+     - output
+     - M7
+     - 111.744
+     - 111.776
+   * - North
+     - ``axi_rready``
+     - input
+     - M7
+     - 111.872
+     - 111.904
+   * - North
+     - ``axi_awaddr[15:0]``
+     - input
+     - M5, M7
+     - 112.000
+     - 126.648
+   * - North
+     - ``axi_arvalid``
+     - input
+     - M5
+     - 112.032
+     - 112.056
+   * - North
+     - ``axi_rvalid``
+     - output
+     - M7
+     - 112.384
+     - 112.416
+   * - North
+     - ``axi_wdata[31:0]``
+     - input
+     - M5, M7
+     - 112.704
+     - 136.152
+   * - North
+     - ``axi_awvalid``
+     - input
+     - M5
+     - 112.800
+     - 112.824
+   * - North
+     - ``axi_awready``
+     - output
+     - M5
+     - 112.896
+     - 112.920
+   * - North
+     - ``axi_wready``
+     - output
+     - M7
+     - 113.280
+     - 113.312
+   * - North
+     - ``axi_wvalid``
+     - input
+     - M7
+     - 113.408
+     - 113.440
+   * - North
+     - ``axi_rresp[1:0]``
+     - output
+     - M5, M7
+     - 113.920
+     - 136.824
+   * - North
+     - ``axi_araddr[15:0]``
+     - input
+     - M5, M7
+     - 114.336
+     - 119.840
+   * - North
+     - ``axi_wstrb[3:0]``
+     - input
+     - M5, M7
+     - 115.968
+     - 116.128
 
 Bits 7:4, 31:16 and 127:64 of ``evt_data`` are 0 in every event type
 (Interface, Events). They are driven by constants and have no arc in the
@@ -425,8 +429,10 @@ it, so the chip's grid above the block has only the rest of the chip's drop
 budget. For the IR analysis each SRAM macro counts 2.0 mW (256x128) or 1.2 mW
 (256x64), 16.4 mW for the nine.
 
-The block takes 34.6 mW in the workload run at TT (run 12), those 16.4 mW
-included, against 63.2 mW in release 1.0. The memories' clock pins take
+The block takes 34.8 mW in the workload run at TT (run 15), those 16.4 mW
+included, against 34.6 mW in release 1.1 and 63.2 mW in release 1.0. The
+spare cells take 0.07 mW, and the clock tree 0.07 mW more for their 53
+flip-flops. The memories' clock pins take
 7.0 mW of it, since each memory is clocked only in the cycles that access it:
 39.4% of the cycles for the five context and candidate memories in that run,
 and none for the four key-store memories, which a tag check reads once. The
@@ -447,26 +453,26 @@ from that pin.
    * - Figure at SS
      - Value
      - Source
-   * - Latest clock pin (``u_front_end.pending_word[425]``)
-     - 305.2 ps (limit 350 ps)
+   * - Latest clock pin (``u_tag_checker.acc1[84]``)
+     - 320.2 ps (limit 350 ps)
      - Clock tree check, functional constraints
-   * - Skew over 9,914 registers and 9 memories
-     - 27.1 ps, from 278.1 to 305.2 ps, memories 279.6 to 300.0 ps
+   * - Skew over 9,967 registers and 9 memories
+     - 32.8 ps, from 287.4 to 320.2 ps, memories 306.6 to 312.0 ps
        (limit 80 ps)
      - Clock tree check, functional constraints
    * - Mean register arrival
-     - 270.5 ps (173.9 ps at FF)
+     - 310.2 ps (197.6 ps at FF)
      - Functional constraints
    * - Mean register arrival, ideal edge at the pin
-     - 251.1 ps (165.0 ps at FF)
+     - 289.4 ps (188.1 ps at FF)
      - Constraints of the views
    * - Latest sink and earliest register in the slow model
-     - 270.8 ps and 231.0 ps, without derate
+     - 285.1 ps and 244.5 ps, without derate
      - ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs
 
 The clock tree check and the functional constraints put the specification's
 driving cell (``BUFx4_ASAP7_75t_L``) on ``clk_core``. It adds about 20 ps to
-every clock arrival at SS (19.4 ps to the mean), which the chip's own driver
+every clock arrival at SS (20.8 ps to the mean), which the chip's own driver
 replaces. The other figures have an ideal edge at the pin, as the timing
 model does.
 
@@ -475,11 +481,11 @@ midway between the early and the late arrival, at every corner. The chip's
 registers that face the block must therefore see their clock edge when the
 block's registers see theirs. The chip balances the ``clk_core`` pin as a sink
 with an insertion delay of its own equal to the mean arrival from an ideal edge
-(251.1 ps at SS, 165.0 ps at FF). Any error in that balance comes off every
+(289.4 ps at SS, 188.1 ps at FF). Any error in that balance comes off every
 port budget alike.
 
 ``clk_cfg`` is made inside the block and never leaves it. Its registers' mean
-arrival from an ideal edge at ``clk_core`` is 255.3 ps at SS.
+arrival from an ideal edge at ``clk_core`` is 286.2 ps at SS.
 
 The memories and 30 register banks are clocked through clock gates
 (``ICGx*`` cells), each the root of a gated branch of the tree. The branches
@@ -503,6 +509,13 @@ them in one cycle.
 ``cfg_phase`` itself is a one-cycle ``clk_core`` output with the event port's
 budget. It is low while ``rst_cfg_n`` is low and in the first cycle after it
 rises, so the master sees no phase mark then.
+
+``ID`` reads 0x544C5303 in release 1.2. Its low byte is the revision of the
+block's metal layers (0x02 for the base layers, 0x03 for release 1.2), so
+firmware can tell the two apart on a chip. Bit 2 of ``CMD_STATUS``
+(``not_searching``) tells a resume command refused because the flow was not
+in ``SEARCH`` from one whose position matched no held chain (interface,
+Registers). Nothing else at the ports differs from release 1.1.
 
 Resets
 ------
@@ -528,7 +541,9 @@ the ``clk_cfg`` divider's gate, so both clock domains shift on ``clk_core``.
 The kit's scan flip-flop has only an inverted output, so a chain of an even
 number of flip-flops passes its data unchanged and one of an odd number
 inverts it. The scan flush (Verification, Scan flush) on the final netlist of
-this build measured the chains below, 9,914 flip-flops in 1,320 shifts.
+this build measured the chains below, 9,967 flip-flops in 1,326 shifts. The
+53 spare flip-flops of the base layers are in the chains, so an ECO register
+made from one needs no change of the chains.
 
 .. list-table::
    :header-rows: 1
@@ -536,12 +551,12 @@ this build measured the chains below, 9,914 flip-flops in 1,320 shifts.
    * - Chains
      - Flip-flops each
      - Data at ``scan_out``
-   * - 0 to 9
-     - 620
-     - Unchanged
-   * - 10 to 15
-     - 619
+   * - 0 to 14
+     - 623
      - Inverted
+   * - 15
+     - 622
+     - Unchanged
 
 The chains are stitched by placement, so the chip's pattern generator must use
 the block's final netlist.
@@ -572,40 +587,40 @@ rise and the fall figure, in ps.
      - Residual
    * - ``in_valid``
      - Setup
-     - 212.6 / 220.4
-     - 182.6 / 190.4
+     - 195.5 / 206.4
+     - 165.5 / 176.4
      - -30.0
      - 0.0
    * - ``in_valid``
      - Hold
-     - 108.0 / 135.1
-     - 98.0 / 125.1
+     - 147.2 / 161.9
+     - 137.2 / 151.9
      - -10.0
      - 0.0
    * - ``in_ready``
      - Clock to output, late
-     - 615.3 / 618.6
-     - 586.6 / 589.6
-     - -28.7 / -28.9
-     - 0.6 / 0.5
+     - 605.0 / 585.7
+     - 576.8 / 558.4
+     - -28.1 / -27.3
+     - 0.7 / 0.6
    * - ``out_valid``
      - Clock to output, late
-     - 460.5 / 455.4
-     - 439.1 / 434.2
-     - -21.4 / -21.2
+     - 494.8 / 491.7
+     - 471.8 / 468.8
+     - -23.0 / -22.9
      - 0.5
    * - ``out_valid``
      - Clock to output, early
-     - 396.6 / 392.0
-     - 417.5 / 412.6
-     - 20.9 / 20.6
+     - 427.0 / 423.2
+     - 449.5 / 445.5
+     - 22.5 / 22.3
      - 0.0
    * - ``evt_data[8]``
      - Clock to output, late
-     - 519.2 / 518.2
-     - 494.7 / 493.8
-     - -24.5 / -24.4
-     - 0.3
+     - 570.5 / 569.1
+     - 543.6 / 542.0
+     - -26.9 / -27.1
+     - 0.3 / 0.0
 
 The table shows ten of the 66 arcs that the comparison reads for 16 ports
 (``build/views/compare_slow.log``). All 66 agree within 2 ps once the two
@@ -620,9 +635,10 @@ leaves it out, and the chip's own uncertainty applies once at each check.
 
 The model's delays carry no on-chip variation derate, while the block's timing
 derates late delays by 1.05 and early ones by 0.95. The late clock-to-output
-arcs are therefore 19.7 to 28.9 ps lower than the block's and the early ones
-19.0 to 28.4 ps higher, and the insertion arcs 13.5 ps lower and 11.6 ps higher. Timed
-again without derates, the block agrees with the model within 0.7 ps. The
+arcs are therefore 22.9 to 29.4 ps lower than the block's and the early ones
+22.3 to 28.6 ps higher, and the insertion arcs 14.3 ps lower and 12.2 ps
+higher. With the derate set aside, the block agrees with the model within
+0.7 ps. The
 constraint arcs, on the other hand, hold the derated data and clock paths. The
 chip must therefore derate the delays of the ``tlsrx`` instances by 5%, as
 sign-off does for its own cells, and must leave their timing checks as they
@@ -650,9 +666,9 @@ in_bogus"``, "no port in_bogus in the layout"), with the fast model
 the slow corner's tlsrx_slow"), and with the fast model renamed as the slow
 library, whose residuals were 10 to 281 ps. ``make signoff`` compares the slow
 model. The typical and fast models were compared outside ``make signoff``, with
-``COMPARE_CORNER=typical`` and ``fast`` on the build of run 12, and their 66
+``COMPARE_CORNER=typical`` and ``fast`` on the build of run 15, and their 66
 arcs each also agree within 2 ps once uncertainty and derate are set aside
-(residuals up to 0.4 ps at TT and 0.3 ps at FF).
+(residuals up to 0.5 ps at TT and 0.4 ps at FF).
 
 Estimates
 ---------

@@ -686,7 +686,11 @@ final database:
    the middle of its nets. The gates' pins move from the tie nets to the
    patch nets, and a revision bit's net from one tie of its pair to the other.
 #. The wires of every net whose pins changed are removed and routed again on
-   M2 to M5.
+   M2 to M5, in a session of the router where the clock nets and every net
+   with wires or vias on V5, M6, V6 or M7 are special nets, which the router
+   keeps as they are. The other nets stay regular, so every rule is checked
+   against them, and the router may move them below M6 on the way. The
+   wiring of every regular net is then spliced into the patched database.
 #. The final database, the GDS and the views are written from the ECO'd
    database, and the layers of its wiring are compared with the base's to
    list the masks that the ECO changes.
@@ -708,7 +712,8 @@ pass-through seen), and gives the activity for power. The per-flow
 resynchronization protocol and the context pipeline are model-checked in
 Murphi (``protocol/``, see Protocol models).
 
-In run 12 all twelve runs of the bench passed on the RTL and the netlists.
+In run 15, on release 1.2's RTL, all twelve runs of the bench passed on the
+RTL and the netlists.
 Coverage reached 100% of lines and 99.8% of branches, and the bench caught 30
 of 30 mutants drawn over all modules and 19 of 20 in control logic. Beside
 it, ``make gate-checks`` checks every memory clock edge against an access in

@@ -6,9 +6,11 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release 1.1 build (run 12) (``build/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.2 build (run 15) (``build/eco/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
+``spares.png`` is ``build/eco/backend/spares.png`` of the same build, scaled
+the same way, with the spare cells marked by ``scripts/mark_spares.py``.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,21 @@ ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
      - none
      - 0
      - 48.18%
+   * - 14 release 1.2 base layers sign-off
+     - 0f44cce
+     - sign-off, both modes, three corners, own checks
+     - +3.8 ps
+     - 0
+     - +11.1 ps
+     - none
+     - 0
+     - 48.35%
+   * - 15 release 1.2 ECO sign-off (fourth attempt)
+     - 7c1c725
+     - sign-off, both modes, three corners, frozen, own checks
+     - +3.2 ps
+     - 0
+     - +11.1 ps
+     - none
+     - 0
+     - 48.35%
