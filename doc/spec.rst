@@ -723,8 +723,9 @@ verification document gives the details.
 Release
 -------
 
-This document describes release 1.2 of the block. Its base layers are the
-layout of commit 0f44cce: release 1.1's function with the revision tie pairs
+This document describes release 1.2 of the block (commit 44c4116, runs 15 and
+16). Its base layers are the layout of commit 0f44cce: release 1.1's function
+with the revision tie pairs
 (``ID`` 0x544C5302, commit c7939a9) and the spare cells of Spare cells and
 ECOs. The whole sign-off of the base, run 14, ended in SIGNOFF PASS with 28
 checks passed. Release 1.2 is a metal-only ECO on that base, which adds bit 2

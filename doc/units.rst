@@ -482,7 +482,13 @@ both levels are held until the other side answers, each is seen at an edge of
 the other clock whatever the phase, and no signal crosses as a pulse. The
 bridge copies the target, flow and word when it takes ``request``, drives
 ``fw_*`` or ``store_*`` from the copy, and keeps the word read until the
-registers take it into ``DATA0`` to ``DATA3``.
+registers take it into ``DATA0`` to ``DATA3``. In release 1.2 the same word
+gives the cause of a refused resume command: when the command ends with an
+error, ``cmd_not_searching`` takes whether the returned state was ``OFF`` or
+``TRACK`` (bits 97:96 of the context word), and it is cleared when a command
+starts, when a command is cut off, and by ``rst_cfg_n``. The low byte of
+``ID`` comes from ``tlsrx_revision``, whose tie cells give 0x02 in the base
+layers and 0x03 after the metal-only change.
 
 ``tlsrx_cfg_regs`` and ``tlsrx_clock_divider`` take ``rst_core_n`` and
 ``rst_cfg_n`` from the ports, not from a registered copy, so that they act at

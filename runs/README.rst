@@ -159,3 +159,12 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.35%
+   * - 16 release 1.2, clean clone
+     - 44c4116
+     - sign-off with the release bars, own checks
+     - +3.2 ps
+     - 0
+     - +11.1 ps
+     - none
+     - 0
+     - 48.35%

@@ -31,8 +31,10 @@ high tie, with no instance added, moved, resized or removed. It changes the
 masks of M1 to M5 and V1 to V4; every base layer and M6, M7, V5 and V6 stay as
 they are, which sign-off's `[frozen]` check holds.
 
-The ECO'd layout of commit 7c1c725 was signed off with `--record` in run 15:
-SIGNOFF PASS, 29 passed, frozen among them. The base layers are the layout of
+Release 1.2 is commit 44c4116, signed off from a clean clone with the release
+bars (run 16: SIGNOFF PASS, 30 passed, frozen and record among them). Its
+ECO'd layout is that of commit 7c1c725, whose whole sign-off with `--record`
+(run 15) gave SIGNOFF PASS with 29 passed. The base layers are the layout of
 commit 0f44cce, signed off on their own in run 14 (SIGNOFF PASS, 28 passed). Nothing is pending: there is no
 `signoff/pending`, and `tb/pending` is empty.
 
@@ -70,7 +72,10 @@ commit 0f44cce, signed off on their own in run 14 (SIGNOFF PASS, 28 passed). Not
 The figures of runs 14 and 15 are from `signoff run` (excerpts in
 `runs/14_base_layers_signoff.rst` and `runs/15_eco_signoff.rst`, main figures in
 `runs/signoff.csv` under `tlsrx_base` and `tlsrx`) and from `make signoff`'s
-own checks on the same builds. Release 1.1's are from run 12 on the layout of
+own checks on the same builds; run 16 (`runs/16_release_1_2_clean_clone.rst`)
+rebuilt the same base and ECO'd layouts from a clean clone of 44c4116 and gave
+the same figures under the release bars. Later commits change run records and
+documents only. Release 1.1's are from run 12 on the layout of
 commit 09c1201 (release commit 66dfaec). The design has 4 candidate slots
 rather than the 8 of the plan: each slot costs about 2,650 cells, and 4 slots
 came nearest 50,000 at the first synthesis (run 01), so the candidate memory
@@ -149,7 +154,7 @@ their synthesis, the patch on spares, its routing, and the release's GDS and
 hand-off views (`build/eco/backend`). A stage is redone when the content of
 its inputs changes. `make test` is what CI runs (`bash .ci/run` installs what
 it needs and calls it; from a clean clone with an empty HOME it gave 9
-passed, 0 failed in 17 minutes at 4 threads on commit c3655a1). `make formal` proves the
+passed, 0 failed in 18 minutes at 4 threads on commit 44c4116). `make formal` proves the
 write-back buffer's bound and `make gate-checks` checks memory clocks against
 accesses; both run in CI on the base's RTL. `make -k signoff` runs the whole
 sign-off of the release and the own checks on its build, outside CI, and goes
