@@ -495,7 +495,8 @@ puts $stream [join [lsort [dict keys $touched]] \n]
 close $stream
 utl::info FLW 137 "[expr {[llength $patch_gates] / 3}] gates and [expr {[llength $patch_flops] / 3}] flip-flops on spares, [dict size $touched] nets touched"
 
-# the touched nets lose their wires, which the next stage routes again with every other net held
+# the touched nets lose their wires, which the next stage routes again with the clock nets and the
+# nets above M5 held
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

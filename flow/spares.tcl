@@ -98,8 +98,8 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
   }
 }
 
-# one cluster a point: its cells in two rows around the point, inputs and flip-flop data on the
-# cluster's low tie; the flip-flops wait for the chains and the tree
+# one cluster a point: its cells in short rows of 4 um around the point, inputs and flip-flop data
+# on the cluster's low tie; the flip-flops wait for the chains and the tree
 set row_height [expr {int(0.27 * $dbu)}]
 set spares {}
 set spare_flops {}
