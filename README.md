@@ -74,8 +74,9 @@ The figures of runs 14 and 15 are from `signoff run` (excerpts in
 `runs/signoff.csv` under `tlsrx_base` and `tlsrx`) and from `make signoff`'s
 own checks on the same builds; run 16 (`runs/16_release_1_2_clean_clone.rst`)
 rebuilt the same base and ECO'd layouts from a clean clone of 44c4116 and gave
-the same figures under the release bars. Later commits change run records and
-documents only. Release 1.1's are from run 12 on the layout of
+the same figures under the release bars. Later commits change run records,
+documents and two comments in the spares and ECO stages, after which a rebuild
+gave the same placed and final DEF. Release 1.1's are from run 12 on the layout of
 commit 09c1201 (release commit 66dfaec). The design has 4 candidate slots
 rather than the 8 of the plan: each slot costs about 2,650 cells, and 4 slots
 came nearest 50,000 at the first synthesis (run 01), so the candidate memory
