@@ -150,6 +150,15 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.35%
+   * - 15, third attempt: ECO sign-off failed on one corner spacing
+     - 58c8242
+     - sign-off, 28 passed, routing failed (record in run 15)
+     - +3.2 ps
+     - 0
+     - +11.1 ps
+     - none
+     - 1 (Corner_Spacing, M5)
+     - 48.35%
    * - 15 release 1.2 ECO sign-off (fourth attempt)
      - 7c1c725
      - sign-off, both modes, three corners, frozen, own checks
