@@ -117,7 +117,7 @@ gate-checks-bad:
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts
 TEST_DIR := $(BUILD)/test
-TESTS := bench bench-base gates formal synth
+TESTS := bench gates formal synth
 
 define verdict
 	@mkdir -p $(TEST_DIR)
@@ -129,18 +129,13 @@ define verdict
 	fi
 endef
 
-.PHONY: print-tests $(addprefix test-,bench bench-base gates formal synth layout early equivalence floorplan)
+.PHONY: print-tests $(addprefix test-,bench gates formal synth layout early equivalence floorplan)
 print-tests:
 	@echo $(TESTS)
 
-# the release's sources are the base's with eco/'s patch; the base's bench runs beside them
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-bench:
-	$(call verdict,bench,$(MAKE) --no-print-directory $(ECO_DIR)/design.json \
-	  && signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
-
-test-bench-base:
-	$(call verdict,bench-base,signoff run signoff/tlsrx_base.toml -j $(THREADS) --only lock,design,bench)
+	$(call verdict,bench,signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
 
 test-gates:
 	$(call verdict,gates,$(MAKE) --no-print-directory gate-checks)
@@ -166,7 +161,7 @@ test-layout: test-synth
 	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
 
 test-early: test-layout
-	$(call verdict,early,signoff run signoff/tlsrx_base.toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF))
+	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF))
 
 test-equivalence: test-layout
 	$(call verdict,equivalence,EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
@@ -179,28 +174,21 @@ endif
 test: $(addprefix test-,$(TESTS))
 
 # every result from the committed files
-all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_DIR),eco)
+all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_PATCH),eco)
 
 # full sign-off, outside CI: the command, then the project's own checks of what it does not measure;
-# SIGNOFF_FLAGS=--release applies the release bars. The release is the ECO'd layout, whose own checks
-# run on the ECO's folders; signoff-base signs off the base layers alone
+# SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_RTL ?= .
-RELEASE_MAKE = $(MAKE) --no-print-directory BACKEND_DIR=$(ECO_BACKEND) BACKEND_FINAL_SOURCE=11_eco_route \
-  CHECK_SYNTH=$(ECO_SYNTH_NETLIST) CHECK_RTL=$(ECO_SRC)
 OWN_CHECKS := signoff-slvt compare-views signoff-reset signoff-scan signoff-gating check-backend
-.PHONY: signoff-run signoff-release-checks signoff-base own-checks $(OWN_CHECKS)
-signoff: signoff-run signoff-release-checks
+.PHONY: signoff-run signoff-checks own-checks $(OWN_CHECKS)
+signoff: signoff-run signoff-checks
 
 signoff-run: all
 	signoff run signoff/tlsrx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-release-checks: all
-	$(RELEASE_MAKE) -k own-checks
-
-signoff-base: all
-	signoff run signoff/tlsrx_base.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-checks: all
 	$(MAKE) --no-print-directory -k own-checks
 
 own-checks: $(OWN_CHECKS)

@@ -1,10 +1,12 @@
 # metal-only ECO on the base layers: the sources with eco/'s patch, their synthesis, the patch on
 # spares in the base's final database, then the final views as for the base
 
+# the stages stand while eco/ holds a patch; a release whose function is merged into the sources has none
+ECO_PATCH := $(firstword $(wildcard eco/*.patch))
+ifneq ($(ECO_PATCH),)
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BACKEND := $(ECO_DIR)/backend
-ECO_PATCH := eco/release_1_2.patch
 ECO_GATES := eco/patch.tcl
 BASE_FINAL_ODB := $(BUILD)/backend/final.odb
 ECO_COPIED := rtl tb tests model design.json
@@ -68,3 +70,4 @@ $(ECO_BACKEND)/masks.txt: $(ECO_BACKEND)/final.def $(BUILD)/backend/final.def sc
 	python3 scripts/eco_masks.py $(BUILD)/backend/final.def $(ECO_BACKEND)/final.def $(TECH_LEF) > $@.new
 	mv $@.new $@
 	@tail -n 2 $@
+endif

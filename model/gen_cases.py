@@ -251,6 +251,10 @@ class Program:
         for index, word in words:
             self.step(model.OP_READ, model.REG_DATA[index], word)
 
+    def read_memory(self, flow, target):
+        self.command(flow, target, write=False)
+        self.staged = [None] * 4
+
     def resume_command(self, flow, position, seq, error=False):
         for index, (address, value) in enumerate(((model.REG_RESUME_POS, position & MASK32),
                                                   (model.REG_RESUME_SEQ_LO, seq & MASK32),
@@ -495,22 +499,25 @@ def case_nomatch():
     search_word = search_context(lost, pause.position + 60, known_seq)
     program.read_context(7, [(i, (search_word >> (32 * i)) & MASK32) for i in range(4)])
     program.resume_command(7, anchor.position + 1, anchor.seq, error=True)
+    program.read(model.REG_CMD_STATUS, 2)
     program.resume_command(7, anchor.position, anchor.seq)
+    program.read(model.REG_CMD_STATUS, 0)
     schedule.run([7, 200])
     program.end()
     return plans, schedule, program, {7: lambda index: lost.wrong_seq if index < barrier else 0}
 
 
-def search_context(plan, stop, known_seq):
-    """Context word of a flow in SEARCH once its chain is used up, as the interface maps it."""
+def search_context(plan, stop, known_seq, boundary_record=7, state=model.SEARCH):
+    """Context word of a searching flow that last sent up to `stop`, as the interface maps it.
+    state is 3 for a flow whose chain is under check."""
     tail = plan.data[stop - plan.start - 4:stop - plan.start]
     matches = 0
     for back in range(1, 5):
         if model.partial_match(plan.tls13, tail[-back:]):
             matches |= 1 << (back - 1)
-    boundary = plan.records[7].position
-    length = plan.records[6].end - plan.records[6].position
-    value = (boundary & MASK32) | (known_seq & MASK64) << 32 | model.SEARCH << 96
+    boundary = plan.records[boundary_record].position
+    length = plan.records[boundary_record - 1].end - plan.records[boundary_record - 1].position
+    value = (boundary & MASK32) | (known_seq & MASK64) << 32 | state << 96
     value |= int(plan.tls13) << 98 | matches << 100 | tail[-1] << 104 | length << 112
     return value
 
@@ -830,7 +837,7 @@ def case_protocol():
     anchor = rewritten.records[rewritten.records.index(anchor) + 1]
     program.memory_word(62, model.TARGET_CONTEXT, track_context(rewritten, rewrite_at))
     program.resume_command(62, anchor.position, anchor.seq, error=True)
-    program.read(model.REG_CMD_STATUS, 2)
+    program.read(model.REG_CMD_STATUS, 6)
     word = track_context(rewritten, rewrite_at)
     program.read_context(62, [(i, (word >> (32 * i)) & MASK32) for i in range(4)])
     anchor = resumed.record_at(resumed.holes[0][1])
@@ -998,6 +1005,42 @@ def case_resumes():
     program = Program()
     program.opening(plans)
 
+    # A resume command for a flow in OFF or TRACK sets bit 2 of CMD_STATUS, and every other command
+    # clears it. Flow 95 is never programmed and sends nothing.
+    spare = 95
+
+    def refused_off():
+        program.resume_command(spare, 0x1000, 0, error=True)
+        program.read(model.REG_CMD_STATUS, 6)
+
+    refused_off()
+    program.read_context(spare, [(i, 0) for i in range(4)])
+    program.read(model.REG_CMD_STATUS, 0)
+    program.resume_command(90, *held_anchor(held), error=True)
+    program.read(model.REG_CMD_STATUS, 6)
+    program.memory_word(spare, model.TARGET_CONTEXT, 0)
+    program.read(model.REG_CMD_STATUS, 0)
+    for target in (model.TARGET_KEY_LOW, model.TARGET_KEY_HIGH, model.TARGET_IV, model.TARGET_HASH):
+        refused_off()
+        program.memory_word(spare, target, rng.getrandbits(96 if target == model.TARGET_IV else 128))
+        program.read(model.REG_CMD_STATUS, 0)
+        refused_off()
+        program.read_memory(spare, target)
+        program.read(model.REG_CMD_STATUS, 0)
+    for target, write in ((6, True), (7, False)):
+        refused_off()
+        program.command(spare, target, write=write, error=True)
+        program.read(model.REG_CMD_STATUS, 2)
+
+    # A CHECK state that a context write stored is not SEARCH, so the resume command is refused,
+    # but bit 2 stays clear. The flow goes back to OFF before any later use.
+    stored = 0x2468 | 5 << 32 | model.CHECK << 96 | 0x17 << 104 | 40 << 112
+    program.memory_word(spare, model.TARGET_CONTEXT, stored)
+    program.read_context(spare, [(i, (stored >> (32 * i)) & MASK32) for i in range(4)])
+    program.resume_command(spare, 0x2468, 5, error=True)
+    program.read(model.REG_CMD_STATUS, 2)
+    program.memory_word(spare, model.TARGET_CONTEXT, 0)
+
     schedule.run([90, 91, 92, 93, 94], until={90: held.holes[0][0], 91: searching.holes[0][0],
                                               92: other.holes[0][0], 93: fetched.holes[0][0],
                                               94: between.segments[4].start})
@@ -1007,7 +1050,16 @@ def case_resumes():
     schedule.emit(between, 0, 0)
     fetched_barrier = schedule.count()
     program.barrier(fetched_barrier)
-    program.resume_command(93, *held_anchor(fetched))
+
+    # refused while the flow's check runs, which counts as SEARCH
+    checking = search_context(fetched, fetched_checked + 30, fetched.first_seq + fetched.wrong_seq + 6, 6, 3)
+    program.read_context(93, [(i, (checking >> (32 * i)) & MASK32) for i in range(4)])
+    refused_off()
+    position, seq = held_anchor(fetched)
+    program.resume_command(93, position + 1, seq, error=True)
+    program.read(model.REG_CMD_STATUS, 2)
+    refused_off()
+    program.resume_command(93, position, seq)
     program.read(model.REG_CMD_STATUS, 0)
     program.wait(2000)
 
@@ -1018,6 +1070,11 @@ def case_resumes():
     program.barrier(first_barrier)
     program.resume_command(90, *held_anchor(held))
     program.read(model.REG_CMD_STATUS, 0)
+    position, seq = held_anchor(other)
+    program.resume_command(92, position + 1, seq, error=True)
+    program.read(model.REG_CMD_STATUS, 2)
+    program.resume_command(93, *held_anchor(fetched), error=True)
+    program.read(model.REG_CMD_STATUS, 6)
     program.wait(2000)
 
     schedule.run([91], until={91: r[10].position + 20}, beat_gap=10)

@@ -24,9 +24,9 @@ MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 
 EXACT, FREE, DARK = 0, 1, 2
-OFF, TRACK, SEARCH = 0, 1, 2
+OFF, TRACK, SEARCH, CHECK = 0, 1, 2, 3
 
-ID_VALUE = 0x544C5302
+ID_VALUE = 0x544C5303
 
 # register map
 REG_ID = 0x0000
@@ -449,6 +449,7 @@ class FlowState:
         self.position = None
         self.last_time = 0
         self.episode = None
+        self.stored = 0
 
     def boundary(self):
         if self.pending:
@@ -487,6 +488,7 @@ class Simulation:
         self.events_low = case.events_low
         self.context_reads = {}
         self.outcomes = {}
+        self.not_searching = {}
         self.tallies = {}
         self.timeouts = 0
 
@@ -547,7 +549,7 @@ class Simulation:
         if command.target in (TARGET_KEY_LOW, TARGET_KEY_HIGH, TARGET_IV, TARGET_HASH):
             return True
         if command.target == TARGET_RESUME and command.write:
-            return self.resume_command(flow, command.data)
+            return self.resume_command(flow, command.data, command.line)
         return False
 
     def write_context(self, flow, words):
@@ -564,16 +566,21 @@ class Simulation:
         if state == OFF:
             flow.state = OFF
             return
+        if state == CHECK:
+            flow.state = CHECK
+            flow.stored = value
+            return
         if state != TRACK or (value >> 99) & 1 or (value >> 127) & 1:
-            raise CaseError(f"flow {flow.flow}: only plain TRACK or OFF context writes are modelled")
+            raise CaseError(f"flow {flow.flow}: only plain TRACK, OFF or CHECK context writes are modelled")
         self.enter_track(flow, self.case.unwrap_position(flow.flow, value & MASK32),
                          (value >> 32) & MASK64, (value >> 112) & 0x7FFF, None)
         flow.resume_pending = False
 
-    def resume_command(self, flow, words):
+    def resume_command(self, flow, words, line):
         position, low, high = words
         sequence = high << 32 | low
         if flow.state != SEARCH:
+            self.not_searching[line] = flow.state in (OFF, TRACK)
             return False
         for slot in flow.slots:
             if slot.held and (slot.anchor & MASK32) == position:
@@ -600,10 +607,12 @@ class Simulation:
                 if len(flow.tail) >= back and partial_match(flow.tls13, flow.tail[-back:]):
                     matches |= 1 << (back - 1)
             checking = self.check is not None and self.check.flow == flow.flow
-            value = (flow.known_hdr & MASK32) | flow.known_seq << 32 | (3 if checking else SEARCH) << 96
+            value = (flow.known_hdr & MASK32) | flow.known_seq << 32 | (CHECK if checking else SEARCH) << 96
             value |= int(flow.tls13) << 98 | matches << 100 | flow.last_byte << 104
             value |= flow.known_len << 112
             return value
+        if flow.state == CHECK:
+            return flow.stored
         return 0
 
     # tag checker
@@ -836,6 +845,8 @@ class Simulation:
                 self.step(commands.pop(0))
             self.advance_checker(beat.time)
             flow = self.flow_state(beat.flow)
+            if flow.state == CHECK:
+                raise CaseError(f"beat {beat.index}: flow {flow.flow} has a stored CHECK state")
             output = Output(off=flow.state == OFF)
             if beat.loss:
                 self.loss(flow, beat)
@@ -1448,8 +1459,15 @@ def check_reads(case, runs):
         if read.address == REG_ID:
             expected = ID_VALUE
         elif read.address == REG_CMD_STATUS:
+            # bit 1 error, bit 2 a resume refused while the flow was OFF or TRACK
             last = [c for c in case.commands if c.line < read.line]
-            expected = 2 if last and last[-1].op == OP_WRITE_ERROR else 0
+            expected = 0
+            if last:
+                refused = {run.not_searching.get(last[-1].line, False) for run in runs}
+                if len(refused) != 1:
+                    errors.append(f"program line {read.line}: the cause of the refusal depends on timing")
+                    continue
+                expected = int(last[-1].op == OP_WRITE_ERROR) << 1 | int(refused.pop()) << 2
         elif read.address in REG_DATA:
             source = [c for c in case.commands if c.line < read.line and c.target == TARGET_CONTEXT]
             if source and not source[-1].write:

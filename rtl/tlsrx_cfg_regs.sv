@@ -70,7 +70,7 @@ module tlsrx_cfg_regs
   logic [7:0] revision;
 
   tlsrx_revision #(
-    .VALUE (8'h02)
+    .VALUE (8'h03)
   ) u_revision (
     .revision (revision)
   );
@@ -85,6 +85,7 @@ module tlsrx_cfg_regs
   logic [31:0] resume_seq_hi;
   logic        cmd_busy;
   logic        cmd_error;
+  logic        cmd_not_searching;
   logic        request;
 
   // clk_core side of the command handshake
@@ -98,6 +99,7 @@ module tlsrx_cfg_regs
   logic         held_write;
   logic [7:0]   held_flow;
   logic [127:0] held_word;
+  context_t     held_context;
 
   assign bridge_idle = !bridge_waiting && !bridge_complete;
   assign bridge_start = bridge_idle && request;
@@ -171,6 +173,8 @@ module tlsrx_cfg_regs
       bridge_error <= fw_done && fw_error;
     end
   end
+
+  assign held_context = held_word;
 
   assign fw_op = held_target == TARGET_RESUME ? FW_RESUME : (held_write ? FW_CONTEXT_WRITE : FW_CONTEXT_READ);
   assign fw_flow = held_flow;
@@ -261,6 +265,7 @@ module tlsrx_cfg_regs
       axi_bresp <= OKAY;
       cmd_busy <= 1'b0;
       cmd_error <= 1'b0;
+      cmd_not_searching <= 1'b0;
       request <= 1'b0;
       for (int i = 0; i < 4; i++) begin
         data[i] <= 32'd0;
@@ -296,6 +301,7 @@ module tlsrx_cfg_regs
               cmd_target <= write_data[10:8];
               cmd_write <= write_data[16];
               cmd_error <= !command_known;
+              cmd_not_searching <= 1'b0;
             end
             default: ;
           endcase
@@ -309,6 +315,7 @@ module tlsrx_cfg_regs
       if (command_end) begin
         request <= 1'b0;
         cmd_error <= bridge_error;
+        cmd_not_searching <= bridge_error && (held_context.state == STATE_OFF || held_context.state == STATE_TRACK);
         axi_bresp <= bridge_error ? SLVERR : OKAY;
         if (command_read && !bridge_error) begin
           for (int i = 0; i < 4; i++) begin
@@ -319,6 +326,7 @@ module tlsrx_cfg_regs
       if (command_cut) begin
         request <= 1'b0;
         cmd_error <= 1'b1;
+        cmd_not_searching <= 1'b0;
         axi_bresp <= SLVERR;
       end
     end
@@ -338,7 +346,7 @@ module tlsrx_cfg_regs
       ADDRESS_DATA2: read_value = data[2];
       ADDRESS_DATA3: read_value = data[3];
       ADDRESS_CMD: read_value = {15'd0, cmd_write, 5'd0, cmd_target, cmd_flow};
-      ADDRESS_CMD_STATUS: read_value = {30'd0, cmd_error, cmd_busy};
+      ADDRESS_CMD_STATUS: read_value = {29'd0, cmd_not_searching, cmd_error, cmd_busy};
       ADDRESS_RESUME_POS: read_value = resume_pos;
       ADDRESS_RESUME_SEQ_LO: read_value = resume_seq_lo;
       ADDRESS_RESUME_SEQ_HI: read_value = resume_seq_hi;

@@ -19,6 +19,8 @@ module tlsrx_tb;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  localparam logic [31:0] ID_VALUE = 32'h544C5303;
+
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_DATA0 = 16'h0010;
@@ -27,6 +29,10 @@ module tlsrx_tb;
   localparam logic [15:0] REG_RESUME_POS = 16'h0030;
   localparam logic [15:0] REG_RESUME_SEQ_LO = 16'h0034;
   localparam logic [15:0] REG_RESUME_SEQ_HI = 16'h0038;
+
+  // flows that no run sends on: 250 stays in OFF, 251 is written by firmware alone
+  localparam logic [7:0] SPARE_FLOW = 8'd250;
+  localparam logic [7:0] FIRMWARE_FLOW = 8'd251;
 
   // ports
   logic         clk_core = 1'b0;
@@ -1151,7 +1157,7 @@ module tlsrx_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     wait_core_ready();
-    axi_read_check(REG_ID, 32'h544C5302);
+    axi_read_check(REG_ID, ID_VALUE);
     axi_read_check(REG_STATUS, 32'h00000001, 32'h00FF0003);
   endtask
 
@@ -1280,7 +1286,8 @@ module tlsrx_tb;
   endtask
 
   // a write and a read presented in the first cycle after a reset, or held through it
-  task automatic first_access(input logic [15:0] address, input logic [31:0] data, input bit after_cfg_reset);
+  task automatic first_access(input logic [15:0] address, input logic [31:0] data, input bit after_cfg_reset,
+                              input logic [15:0] read_address = REG_ID, input logic [31:0] read_expected = ID_VALUE);
     bit aw_done;
     bit w_done;
     bit ar_done;
@@ -1297,7 +1304,7 @@ module tlsrx_tb;
     axi_awaddr = address;
     axi_wdata = data;
     axi_wstrb = 4'hF;
-    axi_araddr = REG_ID;
+    axi_araddr = read_address;
     while (!(aw_done && w_done && ar_done)) begin
       bit aw_fire;
       bit w_fire;
@@ -1335,13 +1342,21 @@ module tlsrx_tb;
     axi_write_response(response, aborted);
     if (response !== RESP_OKAY) fail($sformatf("first write after a reset answered %0d", response));
     axi_read_response(read_data, response, aborted);
-    if (response !== RESP_OKAY || read_data !== 32'h544C5302) fail($sformatf("first read after a reset answered %0d with %h", response, read_data));
+    if (response !== RESP_OKAY || read_data !== read_expected) begin
+      fail($sformatf("first read of %h after a reset answered %0d with %h, expected %h", read_address, response, read_data, read_expected));
+    end
   endtask
 
-  task automatic reset_case(input bit core, input bit cfg, input bit parity, input int length = 4);
+  task automatic reset_case(input bit core, input bit cfg, input bit parity, input int length = 4,
+                            input logic [15:0] read_address = REG_ID);
     logic [31:0] value;
     logic [31:0] read_data;
+    logic [31:0] read_expected;
     value = $urandom;
+
+    // bit 2 of CMD_STATUS is set before the reset, and only rst_cfg_n clears it
+    refuse_not_searching(SPARE_FLOW);
+    read_expected = read_address == REG_CMD_STATUS ? (cfg ? 32'd0 : 32'd6) : ID_VALUE;
     if (cfg) begin
       bit aborted;
       // a read left waiting on rready is cleared by rst_cfg_n
@@ -1352,15 +1367,15 @@ module tlsrx_tb;
       if (axi_rvalid !== 1'b0) fail("axi_rvalid survived rst_cfg_n");
       if (core) begin
         // the clk_core domain is sweeping: the access waits
-        first_access(REG_DATA0 + 16'd4, value, 1'b0);
+        first_access(REG_DATA0 + 16'd4, value, 1'b0, read_address, read_expected);
       end else begin
-        first_access(REG_DATA0 + 16'd4, value, 1'b1);
+        first_access(REG_DATA0 + 16'd4, value, 1'b1, read_address, read_expected);
       end
     end else begin
       // the access waits from the second reset edge on, when the reset has surely acted
       reset_background(core, cfg, parity);
       wait_cycles(2);
-      first_access(REG_DATA0 + 16'd4, value, 1'b0);
+      first_access(REG_DATA0 + 16'd4, value, 1'b0, read_address, read_expected);
     end
     axi_read(REG_DATA0 + 16'd4, read_data);
     if (read_data !== value) fail($sformatf("DATA1 reads %h, written %h", read_data, value));
@@ -1401,8 +1416,11 @@ module tlsrx_tb;
   task automatic command_cut_off(input logic [2:0] target, input int delay);
     bit aborted;
     bit answered_before;
+    bit completed;
     logic [1:0] response;
+    logic [1:0] normal;
     logic [31:0] command_status;
+    normal = (target == TARGET_RESUME) ? RESP_SLVERR : RESP_OKAY;
     for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), (target == TARGET_CONTEXT) ? 32'd0 : $urandom);
     taken_in_reset = 1'b0;
     axi_write_request(REG_CMD, {15'd0, 1'b1, 5'd0, target, 8'd200}, 4'hF, aborted, delay == 0);
@@ -1416,15 +1434,158 @@ module tlsrx_tb;
       hold_reset(1'b1, 1'b0, 4);
     end
     axi_write_response(response, aborted);
-    note($sformatf("command to target %0d with rst_core_n low %0d edges after it was taken: response %0d", target, delay, response));
+    if (answered_before) note($sformatf("command to target %0d answered before rst_core_n fell %0d edges after it was taken: response %0d",
+                                        target, delay, response));
+    else note($sformatf("command to target %0d with rst_core_n low %0d edges after it was taken: response %0d", target, delay, response));
     if (delay == 0 && taken_in_reset && response !== RESP_SLVERR) fail($sformatf("command taken on the edge that sampled rst_core_n low answered %0d, not SLVERR", response));
-    if (answered_before && response !== RESP_OKAY) fail("command answered before the reset changed its response");
-    if (delay == 0 && !taken_in_reset && response !== RESP_OKAY) fail($sformatf("command taken after the sweep answered %0d", response));
+    if (answered_before && response !== normal) fail("command answered before the reset changed its response");
+    if (delay == 0 && !taken_in_reset && response !== normal) fail($sformatf("command taken after the sweep answered %0d", response));
     if (response !== RESP_OKAY && response !== RESP_SLVERR) fail($sformatf("command answered %0d", response));
     wait_core_ready();
     axi_read(REG_CMD_STATUS, command_status);
     if (command_status[0] !== 1'b0) fail("CMD_STATUS busy after the command answered");
     if (command_status[1] !== (response == RESP_SLVERR)) fail($sformatf("CMD_STATUS error %0d after response %0d", command_status[1], response));
+
+    // a resume command for a flow in OFF sets bit 2 only if it was answered before the reset
+    completed = answered_before || (delay == 0 && !taken_in_reset);
+    if (command_status[31:2] !== 30'(completed && target == TARGET_RESUME)) begin
+      fail($sformatf("CMD_STATUS %h after a command to target %0d %s", command_status, target,
+                     completed ? "that completed before the reset" : "cut off by the reset"));
+    end
+  endtask
+
+  // a resume command for a flow in OFF or TRACK is refused and sets bit 2 of CMD_STATUS
+  task automatic refuse_not_searching(input logic [7:0] flow);
+    axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_RESUME, flow}, RESP_SLVERR);
+    axi_read_check(REG_CMD_STATUS, 32'd6);
+  endtask
+
+  // rst_cfg_n alone from the first busy read of CMD_STATUS: the clk_core domain completes the
+  // command, and CMD_STATUS reads 0 in the first clk_cfg cycle after the reset
+  task automatic cfg_reset_in_command(input logic [31:0] command_word);
+    bit aborted;
+    bit busy;
+    bit write_done;
+    logic [1:0] response;
+    busy = 1'b0;
+    write_done = 1'b0;
+    fork
+      begin
+        bit write_aborted;
+        axi_write_request(REG_CMD, command_word, 4'hF, write_aborted);
+        if (!write_aborted) axi_write_response(response, write_aborted);
+        if (!write_aborted) fail($sformatf("command %h answered before rst_cfg_n", command_word));
+        write_done = 1'b1;
+      end
+      begin
+        axi_araddr = REG_CMD_STATUS;
+        axi_arvalid = 1'b1;
+        axi_rready = 1'b1;
+        while (!busy && !write_done) begin
+          bit ar_fire;
+          bit r_fire;
+          cfg_sample(aborted);
+          ar_fire = axi_arvalid && axi_arready === 1'b1;
+          r_fire = axi_rvalid === 1'b1 && axi_rready;
+          if (r_fire && axi_rdata[0] === 1'b1) begin
+            busy = 1'b1;
+            if (axi_rdata !== 32'd1) fail($sformatf("CMD_STATUS reads %h while a command is busy", axi_rdata));
+          end
+          next_drive();
+        end
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        if (axi_bvalid === 1'b1) fail("the command completed before rst_cfg_n");
+        hold_reset(1'b0, 1'b1, 4);
+      end
+    join
+  endtask
+
+  // CMD_STATUS read back to back from before a command is taken to its response: each read gives
+  // the value before, busy alone or the value after, in that order, and one read at least is busy
+  task automatic status_around_command(input logic [31:0] command_word, input logic [1:0] expected_response,
+                                       input logic [2:0] old_status, input logic [2:0] new_status);
+    bit answered;
+    int stage;
+    int busy_reads;
+    int outstanding;
+    logic [1:0] response;
+    answered = 1'b0;
+    stage = 0;
+    busy_reads = 0;
+    outstanding = 0;
+    fork
+      begin
+        bit aborted;
+        axi_write_request(REG_CMD, command_word, 4'hF, aborted);
+        axi_write_response(response, aborted);
+        answered = 1'b1;
+      end
+      begin
+        axi_araddr = REG_CMD_STATUS;
+        axi_arvalid = 1'b1;
+        axi_rready = 1'b1;
+        while (axi_arvalid || outstanding > 0) begin
+          bit aborted;
+          bit ar_fire;
+          bit r_fire;
+          logic [2:0] status;
+          cfg_sample(aborted);
+          ar_fire = axi_arvalid && axi_arready === 1'b1;
+          r_fire = axi_rvalid === 1'b1 && axi_rready;
+          status = axi_rdata[2:0];
+          if (r_fire) begin
+            if (axi_rresp !== RESP_OKAY || axi_rdata[31:3] !== 29'd0) begin
+              fail($sformatf("CMD_STATUS reads %h with response %0d", axi_rdata, axi_rresp));
+            end else if (status == old_status && stage == 0) begin
+            end else if (status == 3'b001 && stage <= 1) begin
+              stage = 1;
+              busy_reads++;
+            end else if (status == new_status && status != 3'b001) begin
+              stage = 2;
+            end else begin
+              fail($sformatf("CMD_STATUS reads %b around a command, from %b to %b", status, old_status, new_status));
+            end
+          end
+          next_drive();
+          if (ar_fire) begin
+            outstanding++;
+            if (answered) axi_arvalid = 1'b0;
+          end
+          if (r_fire) outstanding--;
+        end
+        axi_rready = 1'b0;
+      end
+    join
+    if (response !== expected_response) fail($sformatf("command %h answered %0d, expected %0d", command_word, response, expected_response));
+    if (busy_reads == 0) fail($sformatf("no read of CMD_STATUS found command %h busy", command_word));
+    if (stage != 2) fail($sformatf("CMD_STATUS never read %b after command %h", new_status, command_word));
+  endtask
+
+  task automatic cfg_resets_in_commands();
+    logic [127:0] word;
+    logic [127:0] back;
+    word = '0;
+    word[31:0] = $urandom;
+    word[95:32] = {$urandom, $urandom};
+    word[97:96] = STATE_TRACK;
+    word[98] = $urandom_range(0, 1);
+    word[126:112] = 15'($urandom_range(22, 16645));
+
+    // a context write
+    refuse_not_searching(SPARE_FLOW);
+    for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), word[32 * i +: 32]);
+    cfg_reset_in_command({15'd0, 1'b1, 5'd0, TARGET_CONTEXT, FIRMWARE_FLOW});
+    first_access(REG_DATA0 + 16'd4, $urandom, 1'b1, REG_CMD_STATUS, 32'd0);
+    read_word(FIRMWARE_FLOW, TARGET_CONTEXT, back);
+    if (back !== word) fail($sformatf("context reads %h after rst_cfg_n during its write, written %h", back, word));
+
+    // a resume command for the flow, now in TRACK, which would set bit 2
+    cfg_reset_in_command({15'd0, 1'b1, 5'd0, TARGET_RESUME, FIRMWARE_FLOW});
+    first_access(REG_DATA0 + 16'd4, $urandom, 1'b1, REG_CMD_STATUS, 32'd0);
+    read_word(FIRMWARE_FLOW, TARGET_CONTEXT, back);
+    if (back !== word) fail($sformatf("context reads %h after rst_cfg_n during a refused resume command, written %h", back, word));
+    refuse_not_searching(FIRMWARE_FLOW);
   endtask
 
   task automatic run_resets();
@@ -1435,9 +1596,13 @@ module tlsrx_tb;
     full_rate_window = (out_ready_mode == 0);
     wait_cycles(50);
     for (int parity = 0; parity < 2; parity++) begin
-      reset_case(1'b1, 1'b0, parity[0]);
-      reset_case(1'b0, 1'b1, parity[0]);
-      reset_case(1'b1, 1'b1, parity[0]);
+      for (int read = 0; read < 2; read++) begin
+        logic [15:0] address;
+        address = read ? REG_CMD_STATUS : REG_ID;
+        reset_case(1'b1, 1'b0, parity[0], 4, address);
+        reset_case(1'b0, 1'b1, parity[0], 4, address);
+        reset_case(1'b1, 1'b1, parity[0], 4, address);
+      end
     end
     reset_case(1'b0, 1'b1, 1'b0, 7);
     for (int parity = 0; parity < 2; parity++) begin
@@ -1448,6 +1613,10 @@ module tlsrx_tb;
       command_cut_off(TARGET_KEY_LOW, delay);
       command_cut_off(TARGET_CONTEXT, delay);
     end
+
+    // later cuts let some resume commands complete first, which then leave bit 2 set
+    for (int delay = 0; delay <= 24; delay += (delay < 12) ? 1 : 4) command_cut_off(TARGET_RESUME, delay);
+    cfg_resets_in_commands();
     driver_stop = 1'b1;
     wait_cycles(40);
     full_rate_window = 1'b0;
@@ -1660,10 +1829,11 @@ module tlsrx_tb;
     if (data !== 32'd0) fail($sformatf("unlisted register reads %h", data));
     axi_write(16'h0040, value, RESP_SLVERR);
     axi_read(16'h0002, data, RESP_SLVERR);
+    refuse_not_searching(8'd3);
     axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, 3'd6, 8'd3}, RESP_SLVERR);
     axi_read_check(REG_CMD, {15'd0, 1'b1, 5'd0, 3'd6, 8'd3});
     axi_read(REG_CMD_STATUS, command_status);
-    if (command_status[1:0] !== 2'b10) fail($sformatf("CMD_STATUS %h after a command to an unknown target", command_status));
+    if (command_status !== 32'd2) fail($sformatf("CMD_STATUS %h after a command to an unknown target", command_status));
 
     // resume registers read back as written
     for (int i = 0; i < 3; i++) begin
@@ -1673,9 +1843,24 @@ module tlsrx_tb;
     end
     axi_write(REG_RESUME_SEQ_HI, 32'd0);
     axi_write(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_RESUME, 8'd3}, RESP_SLVERR);
+    axi_read_check(REG_CMD_STATUS, 32'd6);
+
+    // a write to CMD without all four strobes changes neither CMD nor CMD_STATUS
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      axi_write(REG_CMD, {15'd0, 1'b0, 5'd0, TARGET_CONTEXT, 8'd9}, RESP_SLVERR, 4'(strobe));
+      axi_read_check(REG_CMD, {15'd0, 1'b1, 5'd0, TARGET_RESUME, 8'd3});
+      axi_read_check(REG_CMD_STATUS, 32'd6);
+    end
+
+    // bit 2 reads 0 while a command is busy, and after it unless the command is a refused resume
+    for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), 32'd0);
+    status_around_command({15'd0, 1'b1, 5'd0, TARGET_CONTEXT, 8'd3}, RESP_OKAY, 3'b110, 3'b000);
+    refuse_not_searching(8'd3);
+    status_around_command({15'd0, 1'b1, 5'd0, TARGET_RESUME, 8'd3}, RESP_SLVERR, 3'b110, 3'b110);
+    status_around_command({15'd0, 1'b0, 5'd0, TARGET_HASH, 8'd3}, RESP_OKAY, 3'b110, 3'b000);
     command(8'd3, TARGET_CONTEXT, 1'b1, 128'd0);
     axi_read(REG_CMD_STATUS, command_status);
-    if (command_status[1:0] !== 2'b00) fail($sformatf("CMD_STATUS %h after a command that answered OKAY", command_status));
+    if (command_status !== 32'd0) fail($sformatf("CMD_STATUS %h after a command that answered OKAY", command_status));
   endtask
 
   // a write issued while a command runs waits for it, and the memory words read back

@@ -6,6 +6,7 @@ module tb;
   localparam int SWEEP = 256;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [31:0] ID_VALUE = 32'h544c5303;
 
   int errors = 0;
   int checks = 0;
@@ -202,8 +203,10 @@ module tb;
               FW_CONTEXT_READ: fw_rdata <= context_mem[stub_flow];
               FW_CONTEXT_WRITE: context_mem[stub_flow] <= stub_wdata;
               default: begin
-                // a position ending in f stands for one that matches no held chain
-                fw_error <= stub_wdata[3:0] == 4'hf;
+                // refused unless the flow searches (2, or 3 under check); a position ending in f
+                // stands for one that matches no held chain
+                fw_rdata <= context_mem[stub_flow];
+                fw_error <= context_mem[stub_flow][97:96] < STATE_SEARCH || stub_wdata[3:0] == 4'hf;
                 last_resume_flow <= stub_flow;
                 last_resume_word <= stub_wdata;
                 resumes_taken <= resumes_taken + 1;
@@ -529,6 +532,8 @@ module tb;
   logic        model_cmd_write;
   logic [31:0] model_resume [3];
   logic        model_cmd_error;
+  logic        model_not_searching;
+  bit          not_searching_known;
 
   task automatic model_cfg_reset();
     for (int i = 0; i < 4; i++) begin
@@ -541,6 +546,8 @@ module tb;
     model_cmd_target = '0;
     model_cmd_write = 1'b0;
     model_cmd_error = 1'b0;
+    model_not_searching = 1'b0;
+    not_searching_known = 1'b1;
   endtask
 
   function automatic logic [15:0] register_address(input int index);
@@ -565,7 +572,7 @@ module tb;
     response = OKAY;
     value = '0;
     case (address)
-      16'h0000: value = 32'h544c5302;
+      16'h0000: value = ID_VALUE;
       16'h0004: begin
         value = {16'd0, 4'd0, 4'(SLOTS), 6'd0, 1'b0, 1'b1};
         return 1'b0;
@@ -575,7 +582,7 @@ module tb;
       16'h0018: value = model_data[2];
       16'h001c: value = model_data[3];
       16'h0020: value = {15'd0, model_cmd_write, 5'd0, model_cmd_target, model_cmd_flow};
-      16'h0024: value = {30'd0, model_cmd_error, 1'b0};
+      16'h0024: value = {29'd0, model_not_searching, model_cmd_error, 1'b0};
       16'h0030: value = model_resume[0];
       16'h0034: value = model_resume[1];
       16'h0038: value = model_resume[2];
@@ -596,6 +603,11 @@ module tb;
       return;
     end
     exact = expected_read(address, expected, expected_response);
+    if (address == 16'h0024 && !not_searching_known) begin
+      expected[2] = value[2];
+      model_not_searching = value[2];
+      not_searching_known = 1'b1;
+    end
     checks++;
     if (response !== expected_response) begin
       fail($sformatf("read %h answered %b", address, response));
@@ -647,6 +659,7 @@ module tb;
     logic [1:0]   expected;
     bit           key_target;
     bit           cut;
+    bit           searching;
     staged = {model_data[3], model_data[2], model_data[1], model_data[0]};
     key_target = target inside {[1:4]};
     word = {15'd0, write, 5'd0, target, flow};
@@ -674,7 +687,8 @@ module tb;
     if (target > 3'd5) begin
       expected = SLVERR;
     end else if (target == 3'd5) begin
-      expected = model_resume[0][3:0] == 4'hf ? SLVERR : OKAY;
+      searching = context_mem[flow][97:96] >= STATE_SEARCH;
+      expected = searching && model_resume[0][3:0] != 4'hf ? OKAY : SLVERR;
     end else begin
       expected = OKAY;
     end
@@ -687,6 +701,9 @@ module tb;
           key_known[target-1][flow] = 1'b0;
         end
         model_cmd_error = 1'b1;
+        model_not_searching = 1'b0;
+        // a refused resume may have completed before the reset
+        not_searching_known = !(target == 3'd5 && expected == SLVERR);
         return;
       end
     end
@@ -694,6 +711,7 @@ module tb;
       fail($sformatf("command target %0d write %0d flow %0d answered %b expected %b", target, write, flow, response, expected));
     end
     model_cmd_error = response != OKAY;
+    model_not_searching = target == 3'd5 && response == SLVERR && !searching;
     commands_done++;
     if (response == OKAY) begin
       case (target)
@@ -736,6 +754,35 @@ module tb;
     if (target == 3'd5 && response == OKAY && resumes_taken != resumes_before + 1) begin
       fail("resume command not seen once by the pipeline");
     end
+  endtask
+
+  task automatic expect_status(input logic [2:0] value, input string what);
+    logic [31:0] read_value;
+    logic [1:0]  response;
+    logic [31:0] expected;
+    logic [1:0]  expected_response;
+    axi_read(16'h0024, read_value, response);
+    if (master_aborted) begin
+      return;
+    end
+    void'(expected_read(16'h0024, expected, expected_response));
+    expect_equal(what, {response, read_value}, {OKAY, 29'd0, value});
+    expect_equal({what, ", model"}, read_value, expected);
+  endtask
+
+  // flow 10 is left in OFF, so a resume command for it sets bit 2
+  task automatic refuse_not_searching();
+    logic [1:0] response;
+    command(3'd5, 1'b1, 8'd10, response);
+    expect_status(3'b110, "CMD_STATUS after a resume command for a flow in OFF");
+  endtask
+
+  task automatic set_state(input logic [7:0] flow, input logic [1:0] state);
+    logic [1:0] response;
+    for (int i = 0; i < 4; i++) begin
+      register_write(register_address(2 + i), i == 3 ? {30'($urandom), state} : $urandom, 4'hf);
+    end
+    command(3'd0, 1'b1, flow, response);
   endtask
 
   // reset of one kind for a number of clk_core cycles, starting in a cycle of the given phase
@@ -781,7 +828,11 @@ module tb;
       register_write(register_address($urandom_range(8, 10)), position, 4'hf);
     end else if (choice < 33) begin
       logic [15:0] address = $urandom_range(0, 3) == 0 ? 16'($urandom) : register_address($urandom_range(0, 10));
-      register_write(address, $urandom, 4'($urandom));
+      logic [3:0]  strobe = 4'($urandom);
+      if (address == 16'h0020 && strobe == 4'hf) begin
+        strobe = 4'h7;
+      end
+      register_write(address, $urandom, strobe);
     end else if (choice < 55) begin
       check_read($urandom_range(0, 4) == 0 ? 16'($urandom) : register_address($urandom_range(0, 10)));
     end else begin
@@ -795,16 +846,19 @@ module tb;
 
   // a reset of one kind at the minimum length with a read raised in its middle; the read must be
   // taken at the second clk_cfg edge after the port is ready again and not before
-  task automatic reset_with_waiting_read(input int kind, input int phase);
-    int edge_count = 0;
-    bit handshake_seen = 1'b0;
+  task automatic reset_with_waiting_read(input int kind, input int phase, input logic [15:0] address);
+    int          edge_count = 0;
+    bit          handshake_seen = 1'b0;
+    logic [31:0] expected;
+    logic [1:0]  expected_response;
+    refuse_not_searching();
     fork
       apply_reset(kind, 4, 1'(phase));
       begin
         repeat (3) @(negedge clk_core);
         #0.1;
         axi_arvalid = 1'b1;
-        axi_araddr = 16'h0000;
+        axi_araddr = address;
       end
     join
     if (kind != 0) begin
@@ -839,7 +893,10 @@ module tb;
     axi_arvalid = 1'b0;
     axi_rready = 1'b1;
     @(posedge clk_cfg);
-    expect_equal($sformatf("first read after reset kind %0d", kind), {axi_rvalid, axi_rresp, axi_rdata}, {1'b1, OKAY, 32'h544c5302});
+    void'(expected_read(address, expected, expected_response));
+    expect_equal($sformatf("first read of %h after reset kind %0d", address, kind), {axi_rvalid, axi_rresp, axi_rdata},
+                 {1'b1, OKAY, address == 16'h0000 ? ID_VALUE : {29'd0, kind == 0, kind == 0, 1'b0}});
+    expect_equal($sformatf("first read of %h after reset kind %0d, model", address, kind), axi_rdata, expected);
     #0.1;
     axi_rready = 1'b0;
     if (kind != 0) begin
@@ -867,8 +924,15 @@ module tb;
       end
     join
     checks++;
-    if (step < 3 && response !== SLVERR) begin
+    if ((step < 3 || target == 3'd5) && response !== SLVERR) begin
       fail($sformatf("command target %0d cut at step %0d answered %b", target, step, response));
+    end
+
+    // the reset comes before the clk_cfg side sees the command complete, so it is cut off
+    if (target == 3'd5) begin
+      model_not_searching = 1'b0;
+      not_searching_known = 1'b1;
+      expect_status(3'b010, $sformatf("CMD_STATUS after a resume command cut at step %0d", step));
     end
     check_read(16'h0024);
     wait_core_ready();
@@ -902,6 +966,43 @@ module tb;
     command(3'd0, 1'b0, 8'd6, response);
     expect_equal("command completed across rst_cfg_n", {model_data[3], model_data[2], model_data[1], model_data[0]},
                  staged_before);
+  endtask
+
+  // rst_cfg_n alone at one step of a resume command refused for a flow in TRACK: the clk_core side
+  // completes it, and bit 2 reads 0 after the reset
+  task automatic cfg_reset_in_resume(input int step);
+    logic [1:0] response;
+    int         resumes_before;
+    set_state(8'd6, STATE_TRACK);
+    refuse_not_searching();
+    resumes_before = resumes_taken;
+    fork
+      command(3'd5, 1'b1, 8'd6, response);
+      begin
+        case (step)
+          0: wait (u_regs.bridge_waiting === 1'b1);
+          1: wait (fw_ready === 1'b1);
+          default: wait (u_regs.bridge_complete === 1'b1);
+        endcase
+        @(negedge clk_core);
+        rst_cfg_n = 1'b0;
+        repeat (4) @(negedge clk_core);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    model_cfg_reset();
+    checks++;
+    if (!master_aborted) begin
+      fail("resume command survived rst_cfg_n");
+    end
+    expect_status(3'b000, $sformatf("CMD_STATUS after rst_cfg_n at step %0d of a refused resume command", step));
+    for (int i = 0; i < 200 && resumes_taken == resumes_before; i++) begin
+      @(negedge clk_core);
+    end
+    expect_equal("resume commands taken by the pipeline across rst_cfg_n", 128'(resumes_taken), 128'(resumes_before + 1));
+    expect_equal("flow of the resume command completed across rst_cfg_n", 128'(last_resume_flow), 128'd6);
+    command(3'd5, 1'b1, 8'd6, response);
+    expect_status(3'b110, "CMD_STATUS after a resume command for a flow in TRACK");
   endtask
 
   initial begin
@@ -975,6 +1076,46 @@ module tb;
     register_write(16'h0020, 32'h0001_0400, 4'h3);
     check_read(16'h0020);
 
+    // bit 2 of CMD_STATUS by the flow's state and the resume position; each command follows one
+    // that left bit 2 at 1
+    $display("%0t: bit 2 of CMD_STATUS after resume commands in each flow state", $time);
+    for (int state = 0; state < 4; state++) begin
+      for (int matched = 0; matched < 2; matched++) begin
+        logic [2:0] expected_status;
+        set_state(8'd4, 2'(state));
+        refuse_not_searching();
+        register_write(16'h0030, matched ? 32'h0000_2220 : 32'h0000_222f, 4'hf);
+        command(3'd5, 1'b1, 8'd4, response);
+        expected_status = state < 2 ? 3'b110 : (matched ? 3'b000 : 3'b010);
+        expect_equal($sformatf("resume command in state %0d answered", state), 128'(response),
+                     128'(expected_status[1] ? SLVERR : OKAY));
+        expect_status(expected_status, $sformatf("CMD_STATUS after a resume command in state %0d, %s position", state,
+                                                 matched ? "held" : "unknown"));
+      end
+    end
+
+    // every other command clears it
+    $display("%0t: bit 2 of CMD_STATUS after every other command", $time);
+    for (int t = 0; t < 8; t++) begin
+      for (int write = 0; write < 2; write++) begin
+        if (t == 5) begin
+          continue;
+        end
+        refuse_not_searching();
+        command(3'(t), 1'(write), 8'd3, response);
+        expect_status(t > 5 ? 3'b010 : 3'b000, $sformatf("CMD_STATUS after a command to target %0d, write %0d", t, write));
+      end
+    end
+
+    // a write to CMD without all four strobes changes neither CMD nor CMD_STATUS
+    $display("%0t: partial writes to CMD", $time);
+    refuse_not_searching();
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      register_write(16'h0020, 32'h0001_0003, 4'(strobe));
+      expect_status(3'b110, $sformatf("CMD_STATUS after a write to CMD with strobe %h", strobe));
+      check_read(16'h0020);
+    end
+
     // checker reads beside firmware commands
     $display("%0t: checker reads beside firmware commands", $time);
     checker_on = 1'b1;
@@ -984,6 +1125,7 @@ module tb;
 
     // reads during a slow command see it busy; a write waits for it
     $display("%0t: reads during a slow command see it busy; a write waits for it", $time);
+    refuse_not_searching();
     random_delays = 1'b0;
     ready_delay = 30;
     done_delay = 30;
@@ -997,6 +1139,20 @@ module tb;
         expect_equal("STATUS busy during a command", 128'(value[1]), 128'h1);
       end
     join
+    expect_status(3'b000, "CMD_STATUS after a slow context read");
+
+    // a refused resume clears bit 2 when it starts and sets it again when it ends
+    set_state(8'd4, STATE_TRACK);
+    refuse_not_searching();
+    fork
+      command(3'd5, 1'b1, 8'd4, response);
+      begin
+        repeat (10) @(negedge clk_core);
+        axi_read(16'h0024, value, response);
+        expect_equal("CMD_STATUS during a resume command for a flow in TRACK", 128'(value), 128'h1);
+      end
+    join
+    expect_status(3'b110, "CMD_STATUS after a slow resume command for a flow in TRACK");
     fork
       command(3'd0, 1'b1, 8'd4, response);
       begin
@@ -1031,7 +1187,8 @@ module tb;
     $display("%0t: each reset at the minimum length in either phase, with an access in the first cycle after it", $time);
     for (int phase = 0; phase < 2; phase++) begin
       for (int k = 0; k < 3; k++) begin
-        reset_with_waiting_read(k, phase);
+        reset_with_waiting_read(k, phase, 16'h0000);
+        reset_with_waiting_read(k, phase, 16'h0024);
       end
     end
 
@@ -1043,12 +1200,14 @@ module tb;
     for (int step = 0; step < 4; step++) begin
       cut_command(step, 3'd0);
       cut_command(step, 3'd1);
+      cut_command(step, 3'd5);
     end
 
     // rst_cfg_n alone during a command: it completes in the clk_core domain, and the next command runs
     $display("%0t: rst_cfg_n alone during a command: it completes in the clk_core domain, and the next command runs", $time);
     for (int step = 0; step < 3; step++) begin
       cfg_reset_in_command(step);
+      cfg_reset_in_resume(step);
     end
     random_delays = 1'b1;
 
