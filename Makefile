@@ -68,7 +68,9 @@ MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tlsrx.v
-FUNC_SDC := constraints/tlsrx_func.sdc
+# the layout is built at the faster speed grade; the mission grade's constraints differ in the period only
+FUNC_SDC := constraints/tlsrx_fast_func.sdc
+FUNC_SDC_COMMON := constraints/tlsrx_func_common.sdc
 SHIFT_SDC := constraints/tlsrx_shift.sdc
 SYNTH_SDC := $(SYNTH_DIR)/tlsrx_func.sdc
 SYNTH_SHIFT_SDC := $(SYNTH_DIR)/tlsrx_shift.sdc
@@ -78,7 +80,7 @@ SLVT_LIMIT := 28
 SYNTH_LEAK_PRICE := 0.04
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_LEF) FORCE
-	$(call inputs_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
+	$(call inputs_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_COMMON) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
 	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_LEAK_PRICE) $$($(SYNTH_VERSION)))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256
@@ -86,7 +88,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256
 	$(call logged,$(SYNTH_DIR)/synth.log,SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
 	  SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
-	cp $(FUNC_SDC) $(SYNTH_SDC)
+	{ grep -v '^source ' $(FUNC_SDC); cat $(FUNC_SDC_COMMON); } > $(SYNTH_SDC)
 	cp $(SHIFT_SDC) $(SYNTH_SHIFT_SDC)
 	tclsh scripts/cell_report.tcl $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/reports/units.txt
 
