@@ -57,7 +57,8 @@ $(ECO_BACKEND)/11_eco_route.def: $(ECO_BACKEND)/11_eco_routed.def
 	python3 scripts/eco_hold.py splice $(ECO_BACKEND)/10_eco_map.def $< $(ECO_BACKEND)/patch_nets.txt $@
 
 $(ECO_BACKEND)/11_eco_route.odb: $(ECO_BACKEND)/11_eco_route.def
-	$(call logged,$(ECO_BACKEND)/11_eco_route.log,$(ECO_ENV) ECO_ROUTE_STEP=load $(PNR_RUN) flow/eco_route.tcl)
+	$(call logged,$(ECO_BACKEND)/11_eco_route.log,$(ECO_ENV) ECO_ROUTE_STEP=load ECO_LOAD_DEF=$< ECO_LOAD_DB=$@ \
+	  $(PNR_RUN) flow/eco_route.tcl)
 
 # final database, netlist, parasitics, GDS and views of the ECO'd layout, by the base's rules
 .PHONY: eco
@@ -71,3 +72,33 @@ $(ECO_BACKEND)/masks.txt: $(ECO_BACKEND)/final.def $(BUILD)/backend/final.def sc
 	mv $@.new $@
 	@tail -n 2 $@
 endif
+
+# The ECO's load step on the base's own final DEF must give a database whose clock arrivals, with
+# the final stage's extraction, equal the base database's. It needs no patch. ECO_READBACK_DB may
+# name another database read back from DEF.
+ECO_READBACK_DIR := $(BUILD)/eco/readback
+ECO_READBACK_DB ?= $(ECO_READBACK_DIR)/final.odb
+ECO_READBACK_LIMIT := 1.0
+ECO_READBACK_ENV = $(BACKEND_ENV) ECO_BUILD=$(ECO_READBACK_DIR)
+
+$(ECO_READBACK_DIR)/final.odb: $(BUILD)/backend/final.def flow/eco_route.tcl flow/load.tcl $(KIT)/setRC.tcl
+	@mkdir -p $(@D)
+	$(call logged,$(ECO_READBACK_DIR)/load.log,$(ECO_READBACK_ENV) ECO_ROUTE_STEP=load ECO_LOAD_DEF=$< ECO_LOAD_DB=$@ \
+	  $(PNR_RUN) flow/eco_route.tcl)
+
+# clock arrivals of a database, database and output
+define eco_arrivals
+	@mkdir -p $(ECO_READBACK_DIR) $(dir $(2))
+	$(call logged,$(2:.tsv=.log),$(ECO_READBACK_ENV) ECO_ROUTE_STEP=arrivals ECO_ARRIVALS_DB=$(1) ECO_ARRIVALS=$(2) \
+	  $(PNR_RUN) flow/eco_route.tcl)
+endef
+
+$(ECO_READBACK_DIR)/base.arrivals.tsv: $(BUILD)/backend/final.odb flow/eco_route.tcl flow/load.tcl $(SYNTH_SDC)
+	$(call eco_arrivals,$<,$@)
+
+$(ECO_READBACK_DB:.odb=.arrivals.tsv): $(ECO_READBACK_DB) flow/eco_route.tcl flow/load.tcl $(SYNTH_SDC)
+	$(call eco_arrivals,$<,$@)
+
+.PHONY: eco-readback-check
+eco-readback-check: $(ECO_READBACK_DIR)/base.arrivals.tsv $(ECO_READBACK_DB:.odb=.arrivals.tsv) scripts/eco_readback.py
+	python3 scripts/eco_readback.py $(word 1,$^) $(word 2,$^) $(ECO_READBACK_LIMIT)

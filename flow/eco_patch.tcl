@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 set eco_dir $::env(ECO_BUILD)
 read_db $::env(ECO_BASE_DB)
+
+# a patch leaves out the lists that it does not use, such as every gate in a change of revision
+foreach name {patch_addresses patch_address_sources patch_taps patch_flops patch_gates patch_moves patch_revision} {
+  set $name {}
+}
 source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]
@@ -131,7 +136,7 @@ set address_bits {}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend address_bits 0
 }
-for {set pattern 0} {$pattern < $pattern_count} {incr pattern} {
+for {set pattern 0} {$pattern < $pattern_count && [llength $patch_addresses]} {incr pattern} {
   set address [lindex $patch_addresses [expr {int(rand() * [llength $patch_addresses])}]]
   for {set bit 0} {$bit < 16} {incr bit} {
     if {($address >> $bit) & 1} {
@@ -267,7 +272,12 @@ foreach name [dict keys $tapped] {
     lappend anchor_y $y
   }
 }
-set anchor [list [expr {[tcl::mathop::+ {*}$anchor_x] / [llength $anchor_x]}] [expr {[tcl::mathop::+ {*}$anchor_y] / [llength $anchor_y]}]]
+if {[dict size $patch_taps] && [llength $anchor_x] == 0} {
+  utl::error FLW 143 "the patch taps no instance pin, so nothing places it"
+}
+if {[llength $anchor_x]} {
+  set anchor [list [expr {[tcl::mathop::+ {*}$anchor_x] / [llength $anchor_x]}] [expr {[tcl::mathop::+ {*}$anchor_y] / [llength $anchor_y]}]]
+}
 set nets [dict create]
 set places [dict create]
 set missing {}
