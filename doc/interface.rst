@@ -489,10 +489,14 @@ command, a command cut off by ``rst_core_n`` included. A write of all four
 bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n`` clears
 it.
 
-The low byte of ``ID`` is the revision of the metal layers. The base layers of
-release 1.2 read 0x544C5302 and have no ``not_searching`` bit (bit 2 of
+The low byte of ``ID`` is the revision, set by tie cells so that a metal-only
+change can raise it. It names the function that firmware sees, not the layout
+or the speed grade. Release 1.1 read 0x544C5301. The base layers of release
+1.2 read 0x544C5302 and have no ``not_searching`` bit (bit 2 of
 ``CMD_STATUS`` reads 0). Release 1.2, a metal-only change of those base
-layers, reads 0x544C5303 and has the bit. Release 1.1 read 0x544C5301.
+layers, reads 0x544C5303 and has the bit. Release 1.3 has new base layers
+with release 1.2's function and both speed grades, and reads 0x544C5303,
+because firmware sees no change.
 
 Events
 ------
