@@ -1,13 +1,18 @@
 BUILD ?= build
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_JOBS ?= $(or $(THREADS),2)
+PROOFS := front_end_buffer tag_checker_fold
 
 .PHONY: formal formal-bad
 
-# write-back buffer of the front end, unbounded
+# write-back buffer of the front end and the tag checker's fold, unbounded
 formal:
-	FORMAL_JOBS=$(FORMAL_JOBS) bash tests/formal/prove.sh $(FORMAL_DIR)/proof
+	for proof in $(PROOFS); do \
+	  FORMAL_JOBS=$(FORMAL_JOBS) bash tests/formal/prove.sh $$proof $(FORMAL_DIR)/$$proof || exit 1; \
+	done
 
-# the same proof on a broken copy of the front end, which must fail
+# the same proofs on broken copies, which must fail
 formal-bad:
-	FORMAL_JOBS=$(FORMAL_JOBS) bash tests/formal/prove.sh --bad $(FORMAL_DIR)/bad
+	for proof in $(PROOFS); do \
+	  FORMAL_JOBS=$(FORMAL_JOBS) bash tests/formal/prove.sh --bad $$proof $(FORMAL_DIR)/bad/$$proof || exit 1; \
+	done

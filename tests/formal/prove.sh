@@ -7,32 +7,72 @@ if [ "${1:-}" = "--bad" ]; then
   bad=1
   shift
 fi
-if [ $# -ne 1 ]; then
-  echo "usage: tests/formal/prove.sh [--bad] OUTPUT_DIR"
+if [ $# -ne 2 ]; then
+  echo "usage: tests/formal/prove.sh [--bad] front_end_buffer|tag_checker_fold OUTPUT_DIR"
   exit 1
 fi
-out=$1
+job=$1
+out=$2
 jobs=${FORMAL_JOBS:-2}
-job=front_end_buffer
-assertions="never_three held_at_most_three ready_leaves_room apply_after_empty"
+
+# sources, assertions and the one that the bad copy must break
+case $job in
+  front_end_buffer)
+    unit=rtl/tlsrx_front_end.sv
+    sources="rtl/tlsrx_pkg.sv rtl/tlsrx_clock_gate.sv rtl/tlsrx_sram_256x128.sv rtl/tlsrx_sram_256x64.sv
+      tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v"
+    assertions="never_three held_at_most_three ready_leaves_room apply_after_empty"
+    broken=never_three
+    ;;
+  tag_checker_fold)
+    unit=rtl/tlsrx_tag_checker.sv
+    sources="rtl/tlsrx_pkg.sv rtl/tlsrx_clock_gate.sv rtl/tlsrx_gf128_multiplier.sv tb/models/ICGx1_ASAP7_75t_R.v"
+    assertions="beat_only_streaming fold_stage_idle fold_launched"
+    broken=fold_stage_idle
+    ;;
+  *)
+    echo "unknown proof $job"
+    exit 1
+    ;;
+esac
+copy=$out/$(basename "$unit")
 
 # stage the job beside its sources
 rm -rf "$out"
 mkdir -p "$out" || exit 1
-cp rtl/tlsrx_pkg.sv rtl/tlsrx_clock_gate.sv rtl/tlsrx_sram_256x128.sv rtl/tlsrx_sram_256x64.sv \
-  rtl/tlsrx_front_end.sv tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-  tests/formal/front_end_buffer_check.sv tests/formal/$job.sby "$out"/ || exit 1
-sha256sum rtl/tlsrx_front_end.sv | tee "$out/front_end.sha256"
+cp $sources "$unit" tests/formal/${job}_check.sv tests/formal/$job.sby "$out"/ || exit 1
+sha256sum "$unit" | tee "$out/unit.sha256"
 
-# The bad copy admits a first beat while the buffer and the first beats in flight
-# already number three, which lets a third entry in.
-if [ $bad -eq 1 ]; then
-  sed -i "s/^\(  assign firsts_fit = .*\) < 4'(BUFFER_DEPTH);\$/\1 <= 4'(BUFFER_DEPTH);/" "$out/tlsrx_front_end.sv"
-  if cmp -s rtl/tlsrx_front_end.sv "$out/tlsrx_front_end.sv"; then
-    echo "bad copy: the firsts_fit line no longer matches the edit"
+# The formal front end reads no concurrent assertion. The tag checker's own
+# one rests on the key store's timing, which is free here, so it is dropped.
+if [ $job = tag_checker_fold ]; then
+  sed -i '/^ *assert property (.*);$/d' "$copy"
+  if grep -q 'assert property' "$copy"; then
+    echo "staged copy: a concurrent assertion is left in $(basename "$unit")"
     exit 1
   fi
-  diff rtl/tlsrx_front_end.sv "$out/tlsrx_front_end.sv"
+fi
+
+# Bad copies: the front end admits a first beat while the buffer and the
+# first beats in flight already number three, which lets a third entry in.
+# The tag checker launches the fold's multiply in PHASE_LOAD_H already, so the
+# stage is busy in PHASE_FOLD.
+if [ $bad -eq 1 ]; then
+  cp "$copy" "$copy.orig"
+  case $job in
+    front_end_buffer)
+      sed -i "s/^\(  assign firsts_fit = .*\) < 4'(BUFFER_DEPTH);\$/\1 <= 4'(BUFFER_DEPTH);/" "$copy"
+      ;;
+    tag_checker_fold)
+      sed -i 's/^        PHASE_FOLD: begin$/        PHASE_LOAD_H, PHASE_FOLD: begin/' "$copy"
+      ;;
+  esac
+  if cmp -s "$copy.orig" "$copy"; then
+    echo "bad copy: the edit no longer matches $(basename "$unit")"
+    exit 1
+  fi
+  diff "$copy.orig" "$copy"
+  rm "$copy.orig"
 fi
 
 # run both tasks
@@ -73,11 +113,11 @@ if [ $bad -eq 0 ]; then
   fi
   echo "proof passed"
 else
-  # pdr must find the third entry, and induction must not close
+  # pdr must find a trace to the broken assertion, and induction must not close
   result=$(task_result pdr)
-  status=$(assertion_result pdr never_three)
-  trace=$(assertion_rows pdr never_three | awk -F, '$8 == "FAIL" { print $9 }' | head -n 1)
-  echo "pdr: ${result:-no result}, never_three ${status:-missing}, trace ${trace:-none}"
+  status=$(assertion_result pdr $broken)
+  trace=$(assertion_rows pdr $broken | awk -F, '$8 == "FAIL" { print $9 }' | head -n 1)
+  echo "pdr: ${result:-no result}, $broken ${status:-missing}, trace ${trace:-none}"
   if [ "$result" != "FAIL" ] || [ "$status" != "FAIL" ] || [ -z "$trace" ] || [ ! -s "$out/$trace" ]; then
     failed=1
   fi
