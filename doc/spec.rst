@@ -611,31 +611,49 @@ parity or a compare, and the buffer serves a hold fix or a long wire.
      - 1
      - A constant one for a patch
 
-A cluster takes 2.10 um2, or 2.46 um2 with the second flip-flop. Cluster
-centres lie on a square grid of 24 um over the core, and a grid point that
-falls on a macro or its halo is dropped. The spares stage runs after global
-placement, so that the placer has already spread the logic, and places each
-cluster's cells in three short rows at its point. The detailed placer then
-moves them to free sites.
+A cluster takes 2.10 um2, or 2.46 um2 with the second flip-flop. The spares
+stage runs after global placement, so that the placer has already spread the
+logic, and puts the clusters where the placed cells are. A square grid of
+24 um is laid over the core. A grid point is kept when it lies off the macros
+and their halos and its own square holds at least one placed cell, so every
+cell of a kept square lies within 24 um (Manhattan) of its point. Each cluster
+is placed in three short rows at its point, and the detailed placer then moves
+its cells to free sites.
 
-Every placed standard cell must lie within 30 um (Manhattan) of a spare of
-each type, and the stage fails if one does not. A square of the grid has its
-corners 24 um from the nearest point, and the cells of a cluster and the
-strip between the last row of points and the macro wall add up to 6 um. The
-cells in the pin channels between the macros (port drivers, memory clock
-gates and buffers, and the write-address registers of the AXI4-Lite port)
-are not counted. A patch there takes its spares from the clusters below the
-channel's mouth. The bound sets the cost of a patch. A patch net that runs
-from its driver to a spare and back is at most 60 um long. On M2 at SS (46
-ohm and 0.18 fF per um) such a wire adds about 15 ps of its own delay and
-11 fF to an x1 driver, which then takes about 80 ps, so a stage costs about
-95 ps and a patch of five stages about 0.5 ns. A gate in the nearest cluster
-costs about 50 ps. Each endpoint that a patch reaches must keep the setup and
-hold margins of the base's ECO, and the patch chooses its spares to that end.
+The grid leaves three kinds of cells farther than 24 um from a kept point: the
+cells in the pin channels between the macros (port drivers, memory clock gates
+and buffers, and the write-address registers of the AXI4-Lite port), those in
+the strip below the macro wall, and those of a square whose point falls on a
+macro. Clusters are added for them one at a time. The stage takes the
+northmost uncovered cell and places a cluster at the free point within 24 um of
+it that covers the most uncovered cells, the nearest such point where several
+cover as many. An added cluster must have its rows clear of the macros' halos.
+The free area of each pin channel, taken from its soft placement blockage, is
+covered as a whole and not only at its cells, because repair later puts buffers
+along the channel's wires. Global placement leaves some port drivers over the
+macros, next to their pins. Such a cell is counted at the nearest point beside
+the macros, where the detailed placer moves it.
 
-Of the grid's 77 points, 45 lie outside the macro wall: 45 clusters and 8
-more flip-flops, 773 cells and about 97 um2. That is 1.2% of the 66,000
-placed instances of release 1.1 (cells, taps and macros, fill aside) and 0.23
+Every placed standard cell, those in the pin channels included, must lie within
+30 um (Manhattan) of a spare of each type, and no cluster may stand where no
+placed cell lies within 30 um of its point. The stage measures both on its own
+database, taking for each cell the spares of the four nearest clusters. It
+reports the worst distance for each type and the number of clusters without
+logic in reach, and fails if either rule is broken. Of the 30 um, 24 are the grid's and
+the rest is taken by the spread of a cluster's cells (about 5 um along a row)
+and the moves of the detailed placer. The bound sets the cost of a patch. A
+patch net that runs from its driver to a spare and back is at most 60 um long.
+On M2 at SS (46 ohm and 0.18 fF per um) such a wire adds about 15 ps of its own
+delay and 11 fF to an x1 driver, which then takes about 80 ps, so a stage costs
+about 95 ps and a patch of five stages about 0.5 ns. A gate in the nearest
+cluster costs about 50 ps. Each endpoint that a patch reaches must keep the
+setup and hold margins of the base's ECO, and the patch chooses its spares to
+that end.
+
+With the release 1.3 netlist, 38 of the grid's 45 points off the macros hold
+placed logic, and 14 clusters are added, 8 of them in the pin channels. The 52
+clusters and 12 more flip-flops make 896 cells and about 114 um2, which is 1.4%
+of the 64,600 placed instances (cells, taps and macros, fill aside) and 0.27
 points of utilization. One per cent is the usual floor for a block that has
 taped out. Two per cent would take 0.4 points of the utilization band of
 47.5% to 48.5%, while the patches expected here (a status bit, a decode, a
@@ -645,8 +663,9 @@ Every spare input, and the D pin of each spare flip-flop, is tied to its
 cluster's ``TIELOx1``. Spare outputs are left open. A spare flip-flop has
 its clock pin on the root net of ``clk_core``. The clusters within one pitch
 of the box around the ``clk_cfg`` registers and gates get a second
-flip-flop on the root net of ``clk_cfg``, 8 in all, and the stage fails
-with fewer. Both are balanced by the tree builder like any other register.
+flip-flop on the root net of ``clk_cfg``, 12 with the release 1.3 netlist,
+and the stage fails with fewer than 8. Both are balanced by the tree builder
+like any other register.
 Every spare flip-flop is stitched into the scan chains with the rest, and its
 scan enable joins the scan-enable tree. An ECO register then needs no change
 of the clock tree or of the chains, and the scan flush runs through it. Spare

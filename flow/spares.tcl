@@ -64,7 +64,7 @@ foreach inst [clock_sinks $cfg_clock] {
 }
 utl::info FLW 122 "clk_cfg area [lmap value $cfg_box {expr {$value / double($dbu)}}] um"
 
-# grid points off the macros and their halos
+# macros and their halos
 set core [$block getCoreArea]
 set pitch [expr {int($spare_pitch * $dbu)}]
 set keepouts {}
@@ -76,27 +76,202 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-set wall [lindex $keepouts 0]
-foreach box $keepouts {
-  lassign $box x0 y0 x1 y1
-  set wall [list [expr {min($x0, [lindex $wall 0])}] [expr {min($y0, [lindex $wall 1])}] \
-    [expr {max($x1, [lindex $wall 2])}] [expr {max($y1, [lindex $wall 3])}]]
+
+proc in_keepout {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Global placement leaves some port drivers over the macros, next to their pins on the north edge.
+# Such a cell is taken at the nearest point beside the macros, where the detailed placer puts it.
+proc beside_keepouts {x y} {
+  global core
+  if {[in_keepout $x $y] eq ""} {
+    return [list $x $y]
+  }
+  set best {}
+  foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+    set px $x
+    set py $y
+    while {[set box [in_keepout $px $py]] ne ""} {
+      lassign $box x0 y0 x1 y1
+      set px [expr {$dx < 0 ? $x0 - 1 : ($dx > 0 ? $x1 + 1 : $px)}]
+      set py [expr {$dy < 0 ? $y0 - 1 : ($dy > 0 ? $y1 + 1 : $py)}]
+    }
+    if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+      continue
+    }
+    set moved [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $moved < [lindex $best 0]} {
+      set best [list $moved $px $py]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# placed logic: every placed standard cell except the taps, those in the pin channels included
+proc placed_cells {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAP* [$master getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      continue
+    }
+    lappend cells [list [$inst getName] {*}[beside_keepouts {*}[$inst getLocation]]]
+  }
+  return $cells
+}
+set cells [placed_cells]
+
+# grid points of the core, off the macros and their halos, that have placed cells in their own
+# square; every cell of a kept square lies within one pitch of its point
+set x_origin [expr {[$core xMin] + $pitch / 2}]
+set y_origin [expr {[$core yMin] + $pitch / 2}]
+foreach cell $cells {
+  lassign $cell name x y
+  set column [expr {int(floor(($x - [$core xMin]) / double($pitch)))}]
+  set row [expr {int(floor(($y - [$core yMin]) / double($pitch)))}]
+  incr occupied($column,$row)
 }
 set points {}
-for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    set free 1
-    foreach box $keepouts {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set free 0
-      }
+set grid_points 0
+set empty_points 0
+for {set column 0} {$x_origin + $column * $pitch < [$core xMax]} {incr column} {
+  for {set row 0} {$y_origin + $row * $pitch < [$core yMax]} {incr row} {
+    set x [expr {$x_origin + $column * $pitch}]
+    set y [expr {$y_origin + $row * $pitch}]
+    if {[in_keepout $x $y] ne ""} {
+      continue
     }
-    if {$free} {
-      lappend points [list $x $y]
+    incr grid_points
+    if {![info exists occupied($column,$row)]} {
+      incr empty_points
+      continue
+    }
+    lappend points [list $x $y]
+    set kept($column,$row) 1
+  }
+}
+
+# cells beyond one pitch of every kept point: those in the pin channels and in squares whose point
+# falls on a macro
+proc covered {x y} {
+  global points pitch
+  foreach point $points {
+    if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $pitch} {
+      return 1
+    }
+  }
+  return 0
+}
+set uncovered {}
+foreach cell $cells {
+  lassign $cell name x y
+  set column [expr {int(floor(($x - [$core xMin]) / double($pitch)))}]
+  set row [expr {int(floor(($y - [$core yMin]) / double($pitch)))}]
+  if {[info exists kept($column,$row)]} {
+    continue
+  }
+  if {![covered $x $y]} {
+    lappend uncovered [list $x $y]
+  }
+}
+set uncovered_cells [llength $uncovered]
+
+# The free area of each pin channel is covered whole, because repair later puts buffers along the
+# channel's wires where global placement left none.
+set sample [expr {3 * $dbu}]
+set channel_samples 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
+    for {set y [expr {[$box yMin] + $sample / 2}]} {$y < [$box yMax]} {incr y $sample} {
+      if {[in_keepout $x $y] ne ""} {
+        continue
+      }
+      if {![covered $x $y]} {
+        lappend uncovered [list $x $y]
+        incr channel_samples
+      }
     }
   }
 }
+
+# added clusters: for the northmost uncovered point, the free point within one pitch of it that
+# covers the most uncovered points, the nearest of equals; the cluster's rows must clear the halos
+proc cluster_free {x y} {
+  global core dbu
+  set x0 [expr {$x - 5 * $dbu}]
+  set x1 [expr {$x + 5 * $dbu}]
+  set y0 [expr {$y - $dbu}]
+  set y1 [expr {$y + $dbu}]
+  if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y0 < [$core yMin] || $y1 > [$core yMax]} {
+    return 0
+  }
+  foreach box $::keepouts {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+set step [expr {2 * $dbu}]
+set added 0
+while {[llength $uncovered] > 0} {
+  set uncovered [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $uncovered]]
+  lassign [lindex $uncovered 0] fx fy
+  set best {}
+  for {set dx -$pitch} {$dx <= $pitch} {incr dx $step} {
+    for {set dy -$pitch} {$dy <= $pitch} {incr dy $step} {
+      set px [expr {$fx + $dx}]
+      set py [expr {$fy + $dy}]
+      set offset [expr {abs($dx) + abs($dy)}]
+      if {$offset > $pitch || ![cluster_free $px $py]} {
+        continue
+      }
+      set count 0
+      foreach cell $uncovered {
+        if {abs([lindex $cell 0] - $px) + abs([lindex $cell 1] - $py) <= $pitch} {
+          incr count
+        }
+      }
+      if {$best eq "" || $count > [lindex $best 0] || ($count == [lindex $best 0] && $offset < [lindex $best 3])} {
+        set best [list $count $px $py $offset]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 128 "no free point for a cluster within $spare_pitch um of\
+ [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}] um"
+  }
+  lassign $best count px py
+  lappend points [list $px $py]
+  incr added
+  set rest {}
+  foreach cell $uncovered {
+    if {abs([lindex $cell 0] - $px) + abs([lindex $cell 1] - $py) > $pitch} {
+      lappend rest $cell
+    }
+  }
+  set uncovered $rest
+}
+utl::info FLW 129 "[llength $cells] placed cells; $grid_points grid points off the macros, $empty_points of them\
+ without logic; $added clusters added for $uncovered_cells cells and $channel_samples points of the pin channels\
+ beyond one pitch"
 
 # one cluster a point: its cells in short rows of 4 um around the point, inputs and flip-flop data
 # on the cluster's low tie; the flip-flops wait for the chains and the tree
@@ -184,9 +359,9 @@ if {$pairs != 8} {
   utl::error FLW 124 "found $pairs revision tie pairs, expected 8"
 }
 
-# spread: every placed cell within reach of a spare of each type, measured to the spares of the
-# four nearest clusters; the second flip-flop of a clk_cfg cluster is not counted, nor are the
-# port drivers and memory clock cells in the pin channels between the macros
+# reach: every placed cell, those in the pin channels included, within reach of a spare of each
+# type, measured to the spares of the four nearest clusters; the second flip-flop of a clk_cfg
+# cluster is not counted
 set reach [expr {$spare_reach * $dbu}]
 set clusters {}
 foreach point $points {
@@ -201,23 +376,24 @@ foreach inst $spares {
   }
 }
 set types [dict keys [lindex $clusters 0]]
-set worst 0
-set worst_inst ""
-set channel_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAP* [$master getName]] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lassign $wall x0 y0 x1 y1
-  if {$x >= $x0 && $x <= $x1 && $y >= $y0} {
-    incr channel_cells
-    continue
-  }
+foreach type $types {
+  dict set worst $type {0 ""}
+}
+set reached {}
+foreach point $points {
+  lappend reached 0
+}
+foreach cell [placed_cells] {
+  lassign $cell name x y
   set near {}
+  set index 0
   foreach point $points members $clusters {
-    lappend near [list [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}] $members]
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance <= $reach} {
+      lset reached $index 1
+    }
+    lappend near [list $distance $members]
+    incr index
   }
   set near [lrange [lsort -integer -index 0 $near] 0 3]
   foreach type $types {
@@ -226,16 +402,24 @@ foreach inst [$block getInsts] {
       lassign [dict get [lindex $candidate 1] $type] sx sy
       set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
     }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_inst "[$inst getName] ($type)"
+    if {$nearest > [lindex [dict get $worst $type] 0]} {
+      dict set worst $type [list $nearest $name]
     }
   }
 }
-utl::info FLW 125 "farthest cell from a spare of one type: [expr {$worst / double($dbu)}] um, $worst_inst;\
- $channel_cells cells in the macro channels not counted"
-if {$worst > $reach} {
-  utl::error FLW 126 "a cell lies [expr {$worst / double($dbu)}] um from the nearest spare of a type, over $spare_reach um: $worst_inst"
+set farthest 0
+foreach type $types {
+  lassign [dict get $worst $type] distance name
+  utl::info FLW 125 [format "farthest cell from a spare %-8s %6.2f um, %s" $type [expr {$distance / double($dbu)}] $name]
+  set farthest [expr {max($farthest, $distance)}]
+}
+set idle [expr {[llength $reached] - [tcl::mathop::+ {*}$reached]}]
+utl::info FLW 118 "$idle of [llength $points] clusters without a placed cell within $spare_reach um"
+if {$farthest > $reach} {
+  utl::error FLW 126 "a cell lies [expr {$farthest / double($dbu)}] um from the nearest spare of a type, over $spare_reach um"
+}
+if {$idle > 0} {
+  utl::error FLW 119 "$idle clusters stand where no placed cell lies within $spare_reach um"
 }
 
 save_stage 4_spares
