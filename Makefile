@@ -76,6 +76,16 @@ SYNTH_SDC := $(SYNTH_DIR)/tlsrx_func.sdc
 SYNTH_SHIFT_SDC := $(SYNTH_DIR)/tlsrx_shift.sdc
 SLVT_LIMIT := 28
 
+# each speed grade is signed off by signoff/GRADE.toml under constraints/GRADE_func.sdc
+GRADES := tlsrx tlsrx_fast
+
+# a grade's functional constraints as one file, the common file in place of the line that sources it
+define flatten_sdc
+	sed -e '/^source .*tlsrx_func_common\.sdc\]$$/{r $(FUNC_SDC_COMMON)' -e 'd}' $(1) > $(2)
+	@if [ "$$(grep -c '^set clk_core_period ' $(2))" != 1 ] || [ "$$(grep -c '^create_clock -name clk_core ' $(2))" != 1 ]; then \
+	  echo "$(2): $(1) must set clk_core_period once and source $(FUNC_SDC_COMMON) once"; rm $(2); exit 1; fi
+endef
+
 # leakage price of the SLVT twins, which holds their share of instances down
 SYNTH_LEAK_PRICE := 0.04
 
@@ -88,11 +98,16 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256
 	$(call logged,$(SYNTH_DIR)/synth.log,SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
 	  SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
-	{ grep -v '^source ' $(FUNC_SDC); cat $(FUNC_SDC_COMMON); } > $(SYNTH_SDC)
+	$(call flatten_sdc,$(FUNC_SDC),$(SYNTH_SDC))
 	cp $(SHIFT_SDC) $(SYNTH_SHIFT_SDC)
 	tclsh scripts/cell_report.tcl $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/reports/units.txt
 
 synth: $(SYNTH_NETLIST)
+
+GRADE_SDC_DIR := $(BUILD)/constraints
+$(GRADE_SDC_DIR)/%_func.sdc: constraints/%_func.sdc $(FUNC_SDC_COMMON)
+	@mkdir -p $(@D)
+	$(call flatten_sdc,$<,$@)
 
 # protocol models, outside CI
 model:
@@ -119,7 +134,7 @@ gate-checks-bad:
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts
 TEST_DIR := $(BUILD)/test
-TESTS := bench gates formal synth
+TESTS := bench gates formal grades synth
 
 define verdict
 	@mkdir -p $(TEST_DIR)
@@ -131,7 +146,7 @@ define verdict
 	fi
 endef
 
-.PHONY: print-tests $(addprefix test-,bench gates formal synth layout early equivalence floorplan)
+.PHONY: print-tests $(addprefix test-,bench gates formal grades synth layout early early-fast equivalence floorplan)
 print-tests:
 	@echo $(TESTS)
 
@@ -145,11 +160,16 @@ test-gates:
 test-formal:
 	$(call verdict,formal,$(MAKE) --no-print-directory formal)
 
+# the faster grade's configuration against the lock, its design file and both grades' constraints as one file
+test-grades:
+	$(call verdict,grades,{ signoff run signoff/tlsrx_fast.toml --only lock --out $(TEST_DIR)/signoff_fast_lock \
+	  && $(MAKE) --no-print-directory check-design-files $(foreach grade,$(GRADES),$(GRADE_SDC_DIR)/$(grade)_func.sdc); })
+
 test-synth:
 	$(call verdict,synth,$(MAKE) --no-print-directory synth)
 
 ifneq ($(wildcard flow/layout.mk),)
-TESTS += layout early equivalence floorplan
+TESTS += layout early early-fast equivalence floorplan
 EQUIV_DIR := $(BUILD)/equiv
 LAYOUT_PLACED_ODB ?= $(LAYOUT_DIR)/6_detail_place.odb
 LAYOUT_PLACED_DEF ?= $(LAYOUT_DIR)/6_detail_place.def
@@ -162,8 +182,21 @@ $(LAYOUT_PLACED_NETLIST): $(LAYOUT_PLACED_ODB) scripts/write_netlist.tcl
 test-layout: test-synth
 	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
 
+# Both grades' early runs go side by side with half the threads each, because each run spends about half
+# its time in two sessions that leave the other threads idle.
+EARLY_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 2 )))
+.PHONY: early-tlsrx early-tlsrx_fast
 test-early: test-layout
-	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF))
+	$(MAKE) --no-print-directory -k -j 2 -O early-tlsrx early-tlsrx_fast
+
+test-early-fast: test-early
+
+early-tlsrx:
+	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(EARLY_THREADS) --early $(LAYOUT_PLACED_DEF))
+
+early-tlsrx_fast:
+	$(call verdict,early-fast,signoff run signoff/tlsrx_fast.toml -j $(EARLY_THREADS) --early $(LAYOUT_PLACED_DEF) \
+	  --out $(TEST_DIR)/signoff_fast_early)
 
 test-equivalence: test-layout
 	$(call verdict,equivalence,EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
@@ -178,22 +211,43 @@ test: $(addprefix test-,$(TESTS))
 # every result from the committed files
 all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_PATCH),eco)
 
-# full sign-off, outside CI: the command, then the project's own checks of what it does not measure;
-# SIGNOFF_FLAGS=--release applies the release bars
+# full sign-off, outside CI: the command at each speed grade, then the project's own checks of what it
+# does not measure; SIGNOFF_FLAGS=--release applies the release bars. A sign-off run takes 36 GB, so the
+# runs go one after the other, and the own checks after them, also under -j.
 SIGNOFF_FLAGS ?=
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_RTL ?= .
-OWN_CHECKS := signoff-slvt compare-views signoff-reset signoff-scan signoff-gating check-backend
-.PHONY: signoff-run signoff-checks own-checks $(OWN_CHECKS)
-signoff: signoff-run signoff-checks
+GRADE ?= tlsrx
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(GRADES))
+SHARED_CHECKS := signoff-slvt signoff-reset signoff-scan signoff-gating check-design-files
+OWN_CHECKS := $(SHARED_CHECKS) compare-views check-backend
+.PHONY: signoff-run signoff-grade own-checks $(SIGNOFF_RUNS) $(SHARED_CHECKS) $(addprefix signoff-,$(GRADES)) \
+  $(addprefix own-checks-,$(GRADES)) design-files
+.NOTPARALLEL: signoff signoff-run $(addprefix signoff-,$(GRADES))
 
-signoff-run: all
-	signoff run signoff/tlsrx.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff-checks: all
-	$(MAKE) --no-print-directory -k own-checks
-
+signoff: all signoff-run own-checks
+signoff-run: $(SIGNOFF_RUNS)
 own-checks: $(OWN_CHECKS)
+
+$(SIGNOFF_RUNS): signoff-run-%: all
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# one grade alone, with the checks that it shares with the other
+signoff-grade: signoff-$(GRADE)
+$(foreach grade,$(GRADES),$(eval signoff-$(grade): all signoff-run-$(grade) own-checks-$(grade)))
+$(foreach grade,$(GRADES),$(eval own-checks-$(grade): $(SHARED_CHECKS) compare-views-$(grade) check-backend-$(grade)))
+
+# each grade's design file is design.json with the grade's clock; design-files writes them anew
+check-design-files:
+	@for grade in $(GRADES); do \
+	  file=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
+	  if [ -z "$$file" ]; then echo "FAIL grade design: signoff/$$grade.toml names no design file"; exit 1; fi; \
+	  python3 scripts/grade_design.py design.json constraints/$${grade}_func.sdc $$file || exit 1; \
+	done
+
+design-files:
+	python3 scripts/grade_design.py design.json constraints/tlsrx_fast_func.sdc > design_fast.json.new
+	mv design_fast.json.new design_fast.json
 
 signoff-slvt: all
 	tclsh scripts/cell_report.tcl $(LAYOUT_FINAL_DEF) $(SLVT_LIMIT)

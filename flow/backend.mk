@@ -35,6 +35,11 @@ $(BACKEND_DIR)/views.sdc: $(SYNTH_SDC)
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
 
+# the same constraints of each speed grade, against which the models are compared
+$(BACKEND_DIR)/views_%.sdc: $(GRADE_SDC_DIR)/%_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
+
 $(BACKEND_DIR)/tlsrx.lef: $(BACKEND_DIR)/final.odb flow/views.tcl
 	$(call logged,$(BACKEND_DIR)/views_abstract.log,$(LAYOUT_ENV) BACKEND_BUILD=$(BACKEND_DIR) BACKEND_VIEW=abstract \
 	  $(PNR_RUN) flow/views.tcl)
@@ -84,8 +89,20 @@ define backend_check
 	  if [ $$status -ne 0 ]; then echo "check $(1) failed, see $(CHECKS_DIR)/$(1).log"; fi; exit $$status
 endef
 
-.PHONY: check-backend check-outline check-grid-tracks check-clock-tree check-clock-slew check-gds-layers check-abstract
-check-backend: check-outline check-grid-tracks check-clock-tree check-clock-slew check-gds-layers check-abstract
+# checks that read the functional constraints run once for each speed grade; the shift mode's
+# constraints are the same for both, so its clock slew is checked once
+CORNERS := slow typical fast
+grade_checks = check-clock-tree-$(1) $(foreach corner,$(CORNERS),check-clock-slew-$(1)-func-$(corner))
+GRADE_CHECKS := $(foreach grade,$(GRADES),$(call grade_checks,$(grade)))
+SHIFT_SLEW_CHECKS := $(foreach corner,$(CORNERS),check-clock-slew-shift-$(corner))
+LAYOUT_CHECKS := check-outline check-grid-tracks $(SHIFT_SLEW_CHECKS) check-gds-layers check-abstract
+
+.PHONY: check-backend check-clock-tree check-clock-slew $(GRADE_CHECKS) $(LAYOUT_CHECKS) \
+  $(addprefix check-backend-,$(GRADES))
+check-backend: $(LAYOUT_CHECKS) $(GRADE_CHECKS)
+$(foreach grade,$(GRADES),$(eval check-backend-$(grade): $(LAYOUT_CHECKS) $(call grade_checks,$(grade))))
+check-clock-tree: $(addprefix check-clock-tree-,$(GRADES))
+check-clock-slew: $(filter check-clock-slew-%,$(GRADE_CHECKS)) $(SHIFT_SLEW_CHECKS)
 
 check-outline: $(LAYOUT_FINAL_DEF)
 	$(call backend_check,outline,$(CHECK_ENV) $(PNR_RUN) scripts/check_outline.tcl)
@@ -93,16 +110,19 @@ check-outline: $(LAYOUT_FINAL_DEF)
 check-grid-tracks: $(LAYOUT_FINAL_DEF)
 	$(call backend_check,grid_tracks,$(CHECK_ENV) $(PNR_RUN) scripts/check_grid_tracks.tcl)
 
-check-clock-tree: $(BACKEND_FINAL)
-	$(call backend_check,clock_tree,$(CHECK_ENV) CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(view_libs_slow)" \
+$(addprefix check-clock-tree-,$(GRADES)): check-clock-tree-%: $(BACKEND_FINAL)
+	$(call backend_check,clock_tree_$*,$(CHECK_ENV) CHECK_SDC=constraints/$*_func.sdc CHECK_LIBS="$(view_libs_slow)" \
 	  $(PNR_RUN) scripts/check_clock_tree.tcl)
 
-# every corner and mode that sign-off times
-check-clock-slew: $(addprefix check-clock-slew-,func-slow func-typical func-fast shift-slow shift-typical shift-fast)
-check-clock-slew-%: $(BACKEND_FINAL)
-	$(call backend_check,clock_slew_$*,$(CHECK_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	  CHECK_SDC=constraints/tlsrx_$(word 1,$(subst -, ,$*)).sdc CHECK_LIBS="$(view_libs_$(word 2,$(subst -, ,$*)))" \
+# every corner that sign-off times; the grade's name comes first
+$(filter check-clock-slew-%,$(GRADE_CHECKS)): check-clock-slew-%: $(BACKEND_FINAL)
+	$(call backend_check,clock_slew_$*,$(CHECK_ENV) CHECK_MODE=func CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+	  CHECK_SDC=constraints/$(firstword $(subst -, ,$*))_func.sdc CHECK_LIBS="$(view_libs_$(lastword $(subst -, ,$*)))" \
 	  $(PNR_RUN) scripts/check_clock_slew.tcl)
+
+$(SHIFT_SLEW_CHECKS): check-clock-slew-shift-%: $(BACKEND_FINAL)
+	$(call backend_check,clock_slew_shift-$*,$(CHECK_ENV) CHECK_MODE=shift CHECK_CORNER=$* CHECK_SDC=$(SHIFT_SDC) \
+	  CHECK_LIBS="$(view_libs_$*)" $(PNR_RUN) scripts/check_clock_slew.tcl)
 
 check-gds-layers: $(LAYOUT_GDS)
 	$(call backend_check,gds_layers,$(BACKEND_PYTHON) scripts/check_gds_layers.py $(LAYOUT_GDS) $(KIT)/asap7.lyt)

@@ -5,3 +5,11 @@ design = "design.json"
 synth = "build/synth/tlsrx.v"
 def = "build/backend/final.def"
 gds = "build/backend/tlsrx.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tlsrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlsrx_shift.sdc"]

@@ -7,14 +7,6 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tlsrx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tlsrx_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 
@@ -48,3 +40,8 @@ reason = "bits of the event word that the interface defines as 0 in every event 
 [[goal]]
 figure = "power_mw"
 max = 50.0
+
+# release 1.3: one layout for both speed grades, on a die no larger than release 1.2's
+[[goal]]
+figure = "die_area_um2"
+max = 45746
