@@ -198,6 +198,134 @@ once a beat. The slot registers of the flow at S3 are updated in a one-cycle
 loop, which lets a short record put the next header in the flow's very next
 beat.
 
+Slot loop
+~~~~~~~~~
+
+At the faster speed grade (see Speed grades) the slot loop closes at 893 ps.
+It keeps its single cycle: the state that the tracker computes for a flow's
+beat at S3 is in the live registers at the next edge, where the flow's next
+beat at S3 reads it. From release 1.3 every compare, sum and select that does
+not depend on the previous beat's result is made in the cycle before, and the
+loop starts from registers that already hold the decoded answers.
+
+In each cycle with a beat at S3 the loop computes, in this order:
+
+#. The lanes where slots expect a header (``here``): a slot's ``live_search``
+   bit, ``s3_scan`` and the decode of the 4 low bits of its position.
+#. For each slot, whether the header search reports a header at its lane
+   (the chain advances) or not (the slot is freed), and the lanes that no
+   slot claims.
+#. The rank of each unclaimed candidate, counted in a prefix network of
+   thermometer codes that stop at 4, since only ranks below ``SLOTS`` can meet
+   a free slot, and the candidate that each free slot takes.
+#. Each slot's next position, the lanes after its own or its new lane, and
+   the anchor of a new chain, selected one-hot through balanced OR trees from
+   values that the beat's registers give.
+#. The flow's boundary, record length, record sequence and state after the
+   beat, and the ``live_search`` bit of each slot for the next beat.
+
+A slot that advances or starts in a beat therefore has its new position and
+its ``live_search`` bit at the next edge, and a short record whose next header
+falls in the flow's very next beat is met there. The slot fields take the
+result of the beat in every cycle, because without a beat no slot moves. The
+fields of a free slot that takes no candidate are never read, so the selects
+of a slot's fields wait for its valid bit and not for the allocation.
+
+.. list-table:: Registers that the loop starts from
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Formed
+   * - ``live_search`` (one a slot)
+     - The slot is valid, its flow is in ``SEARCH``, and its next header's
+       fifth byte is in the flow's next beat
+     - With the slot's position, at the end of the loop or from the word that
+       a run's first beat brings
+   * - ``s3_scan``
+     - A beat is at S3, it is no loss beat, and no request is applied with it
+     - At S2
+   * - ``s2_live``
+     - The beat at S2 finds its flow's state in the tracker's view
+     - At S1, from the flow that the live registers hold
+   * - ``apply_write``, ``apply_track``, ``apply_hold``, ``apply_retry``,
+       ``apply_rec_seq``, ``apply_ahead``
+     - A request decoded into its effects on the flow and on one slot, with the
+       record sequence of a match and the slot's position after the beat
+     - When the request is prepared, one cycle before it is applied
+   * - ``apply_boundary_write``, ``apply_boundary_track``
+     - Copies of ``apply_write`` and ``apply_track`` that select the boundary
+       alone
+     - As the above
+
+The following moved out of the loop or off its longest paths:
+
+* The compare of a slot's position with the next beat, and the checks of the
+  flow's state and of the slot's valid bit, which ``live_search`` holds.
+* A request's effects. In the loop a request is a two-way select on
+  registered values. The record sequence of a match is the request's sequence
+  plus the slot's count after the beat, added through the low byte and a
+  carry.
+* The loss terms. A request is never applied with a loss beat at S3, because
+  the front end issues none while the loss is at S2 (an assertion in the
+  tracker checks it). The boundary after a loss beat therefore starts from the
+  live registers, and takes the hole and the hole less the beat's bytes from
+  registers of S3, one addition each.
+* The lost bytes of a check, formed for every slot from the live registers
+  and then selected with the chosen slot. No check starts with a loss or a
+  request, so they need neither correction.
+* The flow compare for a run's first beat, made a cycle early on the beat at
+  S1, since the view of the next cycle holds the flow that the live registers
+  hold now. The front end reads the same register for the header search's
+  straddle.
+
+Sums on the loop and on the paths beside it are written as parallel-prefix
+adders (``prefix_sum`` and ``prefix_sum3`` in ``tlsrx_pkg``), because synthesis
+builds a plain ``+`` on these paths as a carry chain.
+
+Other short paths
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Path
+     - Change
+   * - Event queue
+     - ``evt_ready`` to the entries' clock gates
+     - The queue is a ring of four entries with a write pointer and a one-hot
+       read pointer. A push writes the entry at the write pointer, so an
+       entry's gate is enabled by a push alone. A head register holds a copy
+       of the entry at the read pointer for ``evt_data``. ``evt_ready``
+       selects between two heads formed before it and moves the level and the
+       read pointer
+   * - Egress buffer
+     - ``out_ready`` to the head's data select
+     - The head loads from the store whenever the store holds a beat, so its
+       229-bit select waits for the store count
+   * - Tag checker
+     - Record sequence and window estimate
+     - The additions of the quotient and of 1 to the 64-bit sequence, and the
+       window sum, are prefix adders
+   * - Tag checker
+     - Product into ``opb``
+     - The product enters the last select of ``opb`` alone
+   * - Tag checker
+     - Check fields into the cipher length
+     - The cipher length is computed from the registered length and version,
+       so a check's start does not wait for the subtraction
+   * - Front end
+     - Request sequence, and the record sequence of a fetched word
+     - Prefix adders
+
+The ports behave as in release 1.2, cycle for cycle, and the pass-through
+stays at 6 cycles. Synthesis at 893 ps found release 1.2's RTL out of reach by
+355 ps and built the whole netlist for a relaxed clock. With these changes its
+estimate meets 893 ps, for 55,997 cells against 50,579, 10,011 registers
+against 9,915, and 18,893 um2 of cells against 18,322 (+3.1%). Synthesis
+spends any spare time on area, so the estimate shows no margin.
+
 Memories
 --------
 
@@ -293,12 +421,61 @@ interface document (Resets).
      - Constraints
      - Case analysis
    * - ``func``
-     - ``constraints/tlsrx_func.sdc``
+     - ``constraints/tlsrx_func.sdc`` or ``constraints/tlsrx_fast_func.sdc``,
+       by speed grade
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - ``constraints/tlsrx_shift.sdc``
      - ``test_mode`` 1, ``scan_en`` 1; the divider's gate is open, so both
        domains run on ``clk_shift``
+
+Speed grades
+------------
+
+The slice has two speed grades on one layout. The grade is a choice of
+``clk_core`` period made by the chip, not a property of the part: the same
+netlist, DEF, GDS, abstract and timing models serve both, and each grade has
+its own functional constraints and its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - ``clk_cfg``
+     - Throughput
+     - Functional constraints
+   * - ``tlsrx`` (mission)
+     - 943 ps (1.06 GHz)
+     - 1,886 ps
+     - 136 Gb/s
+     - ``constraints/tlsrx_func.sdc``
+   * - ``tlsrx_fast``
+     - 893 ps (1.12 GHz)
+     - 1,786 ps
+     - 143 Gb/s
+     - ``constraints/tlsrx_fast_func.sdc``
+
+Both files set the period and read ``constraints/tlsrx_func_common.sdc``,
+which holds every other functional constraint, so the grades cannot drift
+apart. ``clk_cfg`` stays ``clk_core`` divided by two. The shift mode
+(``constraints/tlsrx_shift.sdc``, 10 ns) is the same for both grades. Every
+other target under Targets holds at both grades.
+
+The port budgets stay in picoseconds at both grades (ingress and egress
+380 ps, event port and ``cfg_phase`` 500 ps, AXI4-Lite 940 ps, resets and test
+inputs 380 ps). They stand for the neighbours' own output and input paths and
+the wire between the blocks, which do not get shorter when the clock is
+faster. The slice therefore gives up the whole 50 ps at its ports: a
+registered ingress input has 893 - 380 - 30 = 483 ps inside the slice at the
+faster grade, against 533 ps at the mission grade.
+
+Synthesis and layout work at the faster grade, so the mission grade has at
+least 50 ps more setup slack on every path between registers and the same
+hold slack. The chip chooses the grade by the clock that it gives ``clk_core``
+and applies that grade's constraints and views. A chip that runs the faster
+grade must also meet the AXI4-Lite budget at 1,786 ps on its side of the
+bridge.
 
 Power
 -----
@@ -362,7 +539,7 @@ clock. The table gives the flip-flops of each bank after synthesis.
      - A result or firmware command picked; a firmware command picked
    * - Candidate tracker
      - Apply registers
-     - 201
+     - 209
      - ``req_issue``
    * - Candidate tracker
      - Live and retired flow
@@ -385,9 +562,9 @@ clock. The table gives the flip-flops of each bank after synthesis.
      - 256
      - A resume, an event taken from the pending bits, or reset
    * - Event queue
-     - Entries 0 to 2, entry 3
+     - Entries 0 to 3
      - 4 x 44
-     - A push into the entry or a pop; entry 3 a push only
+     - A push at that entry's write pointer
    * - Configuration registers
      - Held command, held word (``clk_core``)
      - 12, 128
@@ -428,9 +605,10 @@ tree builder balances the subtree below it against the free leaves. In release
 1.0 its three gates were clocked 100 to 145 ps before their registers, so an
 enable has the period less that branch, the gate's setup and the uncertainty.
 Most enables are a register output through a few gates and keep several
-hundred picoseconds. The tightest are those from ports: ``out_ready`` (380 ps
-budget) reaches the egress buffer's gates with about 200 ps to spare, and
-``evt_ready`` (500 ps) the event queue's. Hold on an enable path gains the
+hundred picoseconds. The tightest is from a port: ``out_ready`` (380 ps
+budget) reaches the egress buffer's gates with about 200 ps to spare.
+``evt_ready`` (500 ps) reaches no gate from release 1.3 on, only the event
+queue's head, level and read pointer. Hold on an enable path gains the
 same branch delay, since the launching register's clock arrives later than
 the gate's.
 

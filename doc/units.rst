@@ -75,6 +75,13 @@ miss raises ``retries``, or sets ``held`` after the fourth check.
    * - ``s2_context``, ``s2_slots``
      - in
      - The word captured at S1, for the first beat of a run
+   * - ``s1_flow``
+     - in
+     - The flow of the beat at S1
+   * - ``s2_live``
+     - out
+     - The beat at S2 finds its flow in ``live_*``, a register set at S1.
+       The front end reads it for ``s2_straddle_in`` and ``s2_tls13``
    * - ``live_valid``, ``live_flow``, ``live_context``, ``live_slots``
      - out
      - The newest state of the flow that is in the tracker or has just
@@ -272,6 +279,10 @@ Tag checker
    * - ``evt_post``, ``evt_word[127:0]``
      - out
      - Pulse: post an event into the reserved entry
+
+The fields of a check (``chk_flow`` to ``chk_anchor``) are read in the cycle
+of ``chk_start`` only, and the tracker drives them for the chosen chain in that
+cycle alone.
 
 The checker takes the record's payload from the first beat of ``chk_owner``
 on the tap after ``chk_start``, starting at the lane after the header's fifth
@@ -537,7 +548,10 @@ Toward the key store and from the event queue:
      - Events in the queue, for ``STATUS`` bits 23:16
 
 ``tlsrx_event_queue`` keeps the 256 pending bits, the 4-entry queue and the
-reservation, and drives ``evt_valid`` and ``evt_data``. Each cycle the scan
+reservation, and drives ``evt_valid`` and ``evt_data``. The queue is a ring
+that a push writes at its write pointer, and ``evt_data`` comes from a head
+register that copies the entry at the read pointer, so ``evt_ready`` moves the
+read pointer and the head and enables no entry's clock. Each cycle the scan
 looks at one group of 32 pending bits and takes the lowest set bit as a type 1
 event if the queue has room beyond the reserved entries. The group pointer
 moves on after an event or past an empty group, so every group is visited in
