@@ -53,7 +53,7 @@ set revision_ties [get_cells -hierarchical *u_tie_*]
 if {[llength $revision_ties] != 16} { error "expected 16 revision ties, found [llength $revision_ties]" }
 set_dont_touch $revision_ties
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results > $out/reports/results.txt
 report_estimate > $out/reports/estimate.txt
 report_cell_usage > $out/reports/cells.txt
