@@ -441,3 +441,115 @@ flip-flops' clock power (about 0.05 mW).
      - Sign-off timing of the ECO'd layout (run 15): the patch takes four
        clusters
      - Pass
+
+Speed grade review
+------------------
+
+The RTL change of release 1.3 (specification, Speed grades, Slot loop and
+Other short paths) was reviewed against release 1.2's function and the targets
+at 893 ps, before its layout. The revision that synthesis meets at 893 ps (53,783
+cells) ran all twelve bench runs in Verilator beside release 1.2's RTL, with
+every port compared in every cycle, and passed them with no difference. It also
+passed the unit benches. The event queue ran beside release 1.2's queue for
+24,000 cycles at each of three seeds. Port paths, the clock crossings, hold and
+the spares' reach were read from a trial layout at 893 ps of an earlier revision
+of the change (55,997 cells), and from release 1.2's RTL laid out at 893 ps.
+Cases worked without a fault:
+
+* A short record whose next header lies in the flow's next beat, with all four
+  slots live. ``live_search`` and the boundary are in the live registers at the
+  next edge (by hand, and in the pipeline bench's short-record run).
+* A loss in mid-chain, in ``TRACK`` and in ``SEARCH``. No request meets a loss
+  beat, so the loss terms may start from the live registers (by hand, and the
+  recovery runs beside release 1.2).
+* Two flows alternating beat by beat. ``s2_live`` equals the old flow compare
+  in every case, bubbles included (by hand, and the protocol and review runs
+  beside release 1.2).
+* The event port with ``evt_ready`` toggling in each cycle at a full queue, and
+  a push beside a pop at each level (by simulation, about 4,300 pops at a full
+  queue for each seed).
+* Port budgets at SS on the trial layout, with ``evt_ready`` to the queue's head
+  +27.3 ps, ``out_ready`` to the egress buffer's gates +48.5 ps, ``in_valid``
+  to ``in_ready_q`` +58.6 ps, AXI4-Lite inputs +140.5 ps, resets +71.8 ps,
+  outputs +43.2 ps or more.
+* ``clk_cfg`` at 1,786 ps on the trial layout, with ``clk_core`` to ``clk_cfg``
+  +71.8 ps, ``clk_cfg`` to ``clk_core`` +128.4 ps, the divider's gate enable
+  +389.7 ps. The divider and the bridge do not change.
+* Hold at FF, +12.1 ps at worst on the trial layout, the new registers
+  included.
+* The pass-through stays at 6 cycles and the throughput at 1.0 beat a cycle
+  (``workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S-01
+     - The outline stays release 1.1's, but the trial layout at 893 ps holds
+       9,357 um2 of cells and 160 um2 of taps beside 11,236 um2 of macros,
+       which is 49.26% of the 42,130 um2 core and over the band's 48.5%.
+       Release 1.2's RTL laid out at 893 ps already reached 48.62%, because
+       repair at the faster clock adds buffers, and the change adds about 3%
+       of cell area on top
+     - High
+     - Derive the outline again from a trial pass of release 1.3 at 893 ps
+       (about 43,200 um2 of core at 48%, a die near 46,900 um2 at 1.6:1, within
+       47,700 um2), and lay the spare grid over the new core
+     - The own utilization check on the final layout, and the floorplan check
+       of CI
+     - Open
+   * - S-02
+     - The spares stage measures the reach on its own database only. On the
+       trial layout's final database the hold buffer ``hold10580``, which
+       repair placed later, lies 30.02 um from the nearest ``OAI22x1``, while
+       the stage reported 28.27 um as its worst. Cells of the clock tree and of
+       timing and hold repair are never measured, and the detailed placer
+       moves the spares after the measurement
+     - Low
+     - Measure the reach and the clusters without logic again on the final
+       database, with every standard cell and each spare where it lies, and
+       fail the build over 30 um
+     - That measurement on the next layout, seen to fail once on a database
+       with one cluster removed
+     - Open
+   * - S-03
+     - The thermometer ranks stop at 4 and ``rank_is`` takes only ranks below
+       4. With ``SLOTS`` set to 5 or more, which the Units section allows, a
+       fifth unclaimed candidate never takes a fifth free slot and is dropped
+       while a slot is free. At 4 slots the function is release 1.2's
+     - Low
+     - Size the codes and ``rank_is`` by ``SLOTS``, or stop elaboration when
+       ``SLOTS`` is not 4 and say so in the Slot loop section
+     - The pipeline bench elaborated with ``SLOTS`` 8, or the elaboration
+       check seen to fail at 5
+     - Open
+   * - S-04
+     - Timing of the enables says that ``out_ready`` reaches the egress
+       buffer's gates with about 200 ps to spare. At 893 ps the trial layout
+       leaves 48.5 ps, and release 1.2's RTL laid out at 893 ps left 7.9 ps to
+       those gates and 3.4 ps from ``out_ready`` through the credit count to
+       ``in_ready_q``, a path across the die that the text does not name
+     - Low
+     - Give the figures at 893 ps and name the path to ``in_ready_q``. If it
+       misses, form the credit compare for each outcome of ``accept`` and
+       ``egress_take`` before them, as the event queue does for ``evt_ready``
+     - Sign-off's port budgets at the faster grade
+     - Open
+   * - S-05
+     - Other short paths gives the synthesis estimate of an earlier revision
+       (55,997 cells, 18,893 um2, +3.1%). The reviewed revision gives 53,783
+       cells and 18,774 um2 at high effort, and at the tool's default effort
+       misses 893 ps by 39 ps on ``live`` to ``apply_rec_seq`` (a resume's
+       anchor compare, the picked count and the 8-bit sum whose carry selects
+       56 bits)
+     - Low
+     - Give the figures of the revision that is committed and state that its
+       estimate rests on high effort
+     - The synthesis stage's estimate in CI
+     - Open
