@@ -795,8 +795,11 @@ logic, and puts the clusters where the placed cells are. A square grid of
 24 um is laid over the core. A grid point is kept when it lies off the macros
 and their halos and its own square holds at least one placed cell, so every
 cell of a kept square lies within 24 um (Manhattan) of its point. Each cluster
-is placed in three short rows at its point, and the detailed placer then moves
-its cells to free sites.
+is placed in four rows of about 2 um centered on its point, and the detailed
+placer then moves its cells to free sites. The widest cells are placed first,
+each to the shortest row, and each row runs from its narrowest cell to its
+widest, so that the origin of every spare lies within 1.27 um of the point
+(1.49 um with the second flip-flop).
 
 The grid leaves three kinds of cells farther than 24 um from a kept point: the
 cells in the pin channels between the macros (port drivers, memory clock gates
@@ -812,15 +815,28 @@ along the channel's wires. Global placement leaves some port drivers over the
 macros, next to their pins. Such a cell is counted at the nearest point beside
 the macros, where the detailed placer moves it.
 
-Every placed standard cell, those in the pin channels included, must lie within
-30 um (Manhattan) of a spare of each type, and no cluster may stand where no
-placed cell lies within 30 um of its point. The stage measures both on its own
-database, taking for each cell the spares of the four nearest clusters. It
-reports the worst distance for each type and the number of clusters without
-logic in reach, and fails if either rule is broken. Of the 30 um, 24 are the grid's and
-the rest is taken by the spread of a cluster's cells (about 5 um along a row)
-and the moves of the detailed placer. The bound sets the cost of a patch. A
-patch net that runs from its driver to a spare and back is at most 60 um long.
+Every standard cell of the final layout must lie within 30 um (Manhattan,
+between cell origins) of a spare of each type, and no cluster may stand where
+no cell lies within 30 um of the center of its cells. Fill, decap and tap cells
+and the spares themselves are not measured. The cells of the clock tree and of
+timing and hold repair are, and each spare is taken where it finally lies. The
+second flip-flop of a ``clk_cfg`` cluster does not count as a spare
+``SDFHx1``, because a patch on ``clk_core`` cannot use it. The spare reach
+check of the back end (``make check-spare-reach``) measures both rules on the
+final DEF. It reports the worst distance for each type with its cell and the
+number of clusters without logic in reach, and it fails when either rule is
+broken or when the layout has no spares or cannot be read.
+
+The spares stage applies the same two rules, with the same measurement, to
+its own database at a tighter bound of 28 um, and fails if either is broken.
+Of the 30 um, 24 are the grid's and 1.3 to 1.5 are the spread of a cluster
+around its point. The 2 um between the stage's bound and the specification's
+are left for what follows the stage. The detailed placer spreads a cluster
+over about 6 by 2.5 um where the rows are full, and the tree builder and
+repair add cells where the stage saw none.
+
+The bound sets the cost of a patch. A patch net that runs from its driver to a
+spare and back is at most 60 um long.
 On M2 at SS (46 ohm and 0.18 fF per um) such a wire adds about 15 ps of its own
 delay and 11 fF to an x1 driver, which then takes about 80 ps, so a stage costs
 about 95 ps and a patch of five stages about 0.5 ns. A gate in the nearest

@@ -95,7 +95,7 @@ CORNERS := slow typical fast
 grade_checks = check-clock-tree-$(1) $(foreach corner,$(CORNERS),check-clock-slew-$(1)-func-$(corner))
 GRADE_CHECKS := $(foreach grade,$(GRADES),$(call grade_checks,$(grade)))
 SHIFT_SLEW_CHECKS := $(foreach corner,$(CORNERS),check-clock-slew-shift-$(corner))
-LAYOUT_CHECKS := check-outline check-grid-tracks $(SHIFT_SLEW_CHECKS) check-gds-layers check-abstract
+LAYOUT_CHECKS := check-outline check-grid-tracks check-spare-reach $(SHIFT_SLEW_CHECKS) check-gds-layers check-abstract
 
 .PHONY: check-backend check-clock-tree check-clock-slew $(GRADE_CHECKS) $(LAYOUT_CHECKS) \
   $(addprefix check-backend-,$(GRADES))
@@ -109,6 +109,9 @@ check-outline: $(LAYOUT_FINAL_DEF)
 
 check-grid-tracks: $(LAYOUT_FINAL_DEF)
 	$(call backend_check,grid_tracks,$(CHECK_ENV) $(PNR_RUN) scripts/check_grid_tracks.tcl)
+
+check-spare-reach: $(LAYOUT_FINAL_DEF)
+	$(call backend_check,spare_reach,$(CHECK_ENV) $(PNR_RUN) scripts/check_spare_reach.tcl)
 
 $(addprefix check-clock-tree-,$(GRADES)): check-clock-tree-%: $(BACKEND_FINAL)
 	$(call backend_check,clock_tree_$*,$(CHECK_ENV) CHECK_SDC=constraints/$*_func.sdc CHECK_LIBS="$(view_libs_slow)" \

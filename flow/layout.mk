@@ -21,7 +21,7 @@ $(eval $(call layout_stage,1_floorplan,floorplan,floorplan pins scan,$(SYNTH_NET
 $(eval $(call layout_stage,2_pdn,pdn,grid,,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,scan,,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_place,place,placement,,$(LAYOUT_DIR)/3_scan_swap.odb))
-$(eval $(call layout_stage,4_spares,spares,placement spares,,$(LAYOUT_DIR)/4_place.odb))
+$(eval $(call layout_stage,4_spares,spares,placement spares,flow/spare_reach.tcl,$(LAYOUT_DIR)/4_place.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,scan,,$(LAYOUT_DIR)/4_spares.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,placement reports,,$(LAYOUT_DIR)/5_scan_stitch.odb))
 

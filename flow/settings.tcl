@@ -87,7 +87,9 @@ set multiplier_padding 1
 # spares
 # clusters on a 24 um grid, each cell an LVT master; see the specification's spare cells
 set spare_pitch 24.0
-set spare_reach 30.0
+# The stage holds every cell within 28 um of a spare of each type, 2 um inside the specification's
+# 30 um, because the detailed placer spreads each cluster and repair adds cells after the stage.
+set spare_stage_reach 28.0
 set spare_vt _ASAP7_75t_L
 set spare_cells {INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 NAND3x1 NOR3x1 AO21x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1}
 set spare_flop SDFHx1

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spare_reach.tcl]
 load_stage 4_place
 set_dont_use $dont_use_cells
 
@@ -115,19 +116,13 @@ proc beside_keepouts {x y} {
   return [lrange $best 1 2]
 }
 
-# placed logic: every placed standard cell except the taps, those in the pin channels included
+# placed logic, those in the pin channels included
 proc placed_cells {} {
   global block
   set cells {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAP* [$master getName]] || [string match spare_* [$inst getName]]} {
-      continue
-    }
-    if {![$inst isPlaced]} {
-      continue
-    }
-    lappend cells [list [$inst getName] {*}[beside_keepouts {*}[$inst getLocation]]]
+  foreach cell [spare_reach_cells $block] {
+    lassign $cell name x y
+    lappend cells [list $name {*}[beside_keepouts $x $y]]
   }
   return $cells
 }
@@ -273,8 +268,9 @@ utl::info FLW 129 "[llength $cells] placed cells; $grid_points grid points off t
  without logic; $added clusters added for $uncovered_cells cells and $channel_samples points of the pin channels\
  beyond one pitch"
 
-# one cluster a point: its cells in short rows of 4 um around the point, inputs and flip-flop data
-# on the cluster's low tie; the flip-flops wait for the chains and the tree
+# one cluster a point; inputs and flip-flop data on the cluster's low tie, the flip-flops wait for
+# the chains and the tree
+set cluster_rows 4
 set row_height [expr {int(0.27 * $dbu)}]
 set spares {}
 set spare_flops {}
@@ -301,11 +297,8 @@ foreach point $points {
   set tie_low [lindex $insts end-[expr {$in_cfg ? 2 : 1}]]
   [$tie_low findITerm L] connect $low_net
 
-  set offset 0
-  set row 0
   foreach inst $insts {
-    set master [$inst getMaster]
-    set name [$master getName]
+    set name [[$inst getMaster] getName]
     if {[string match SDF* $name]} {
       [$inst findITerm D] connect $low_net
       [$inst findITerm CLK] connect [expr {$flops == 0 ? $core_clock : $cfg_clock}]
@@ -319,14 +312,33 @@ foreach point $points {
     if {![string match SDF* $name]} {
       $inst setDoNotTouch 1
     }
-    $inst setLocation [expr {$x - 4 * $dbu + $offset}] [expr {$y + ($row - 1) * $row_height}]
-    $inst setPlacementStatus PLACED
-    incr offset [$master getWidth]
-    if {$offset > 4 * $dbu} {
-      set offset 0
-      incr row
-    }
     lappend spares $inst
+  }
+
+  # Four rows centered on the point, so that the cluster's spread costs little reach in any direction.
+  # The widest cells go first, each to the shortest row, and a row runs from its narrowest cell to its
+  # widest, because the reach is measured to a cell's origin.
+  set by_width {}
+  foreach inst $insts {
+    lappend by_width [list [[$inst getMaster] getWidth] $inst]
+  }
+  set rows [lrepeat $cluster_rows {}]
+  set widths [lrepeat $cluster_rows 0]
+  foreach entry [lsort -integer -decreasing -index 0 $by_width] {
+    lassign $entry width inst
+    set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+    lset rows $row [linsert [lindex $rows $row] 0 $inst]
+    lset widths $row [expr {[lindex $widths $row] + $width}]
+  }
+  set row 0
+  foreach members $rows width $widths {
+    set left [expr {$x - $width / 2}]
+    foreach inst $members {
+      $inst setLocation $left [expr {$y + ($row - $cluster_rows / 2) * $row_height}]
+      $inst setPlacementStatus PLACED
+      incr left [[$inst getMaster] getWidth]
+    }
+    incr row
   }
   incr cluster
 }
@@ -359,67 +371,22 @@ if {$pairs != 8} {
   utl::error FLW 124 "found $pairs revision tie pairs, expected 8"
 }
 
-# reach: every placed cell, those in the pin channels included, within reach of a spare of each
-# type, measured to the spares of the four nearest clusters; the second flip-flop of a clk_cfg
-# cluster is not counted
-set reach [expr {$spare_reach * $dbu}]
-set clusters {}
-foreach point $points {
-  lappend clusters [dict create]
-}
-foreach inst $spares {
-  regexp {^spare_(\d+)_\d+_(\S+)$} [$inst getName] -> index type
-  set members [lindex $clusters $index]
-  if {![dict exists $members $type]} {
-    dict set members $type [$inst getLocation]
-    lset clusters $index $members
-  }
-}
-set types [dict keys [lindex $clusters 0]]
-foreach type $types {
-  dict set worst $type {0 ""}
-}
-set reached {}
-foreach point $points {
-  lappend reached 0
-}
-foreach cell [placed_cells] {
-  lassign $cell name x y
-  set near {}
-  set index 0
-  foreach point $points members $clusters {
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$distance <= $reach} {
-      lset reached $index 1
-    }
-    lappend near [list $distance $members]
-    incr index
-  }
-  set near [lrange [lsort -integer -index 0 $near] 0 3]
-  foreach type $types {
-    set nearest inf
-    foreach candidate $near {
-      lassign [dict get [lindex $candidate 1] $type] sx sy
-      set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
-    }
-    if {$nearest > [lindex [dict get $worst $type] 0]} {
-      dict set worst $type [list $nearest $name]
-    }
-  }
-}
+# reach: every placed cell, those in the pin channels included, within the stage's bound of a spare
+# of each type
+set reach [expr {round($spare_stage_reach * $dbu)}]
+lassign [spare_reach [placed_cells] [spare_clusters $block] $reach] worst idle
 set farthest 0
-foreach type $types {
-  lassign [dict get $worst $type] distance name
+dict for {type cell} $worst {
+  lassign $cell distance name
   utl::info FLW 125 [format "farthest cell from a spare %-8s %6.2f um, %s" $type [expr {$distance / double($dbu)}] $name]
   set farthest [expr {max($farthest, $distance)}]
 }
-set idle [expr {[llength $reached] - [tcl::mathop::+ {*}$reached]}]
-utl::info FLW 118 "$idle of [llength $points] clusters without a placed cell within $spare_reach um"
+utl::info FLW 118 "[llength $idle] of [llength $points] clusters without a placed cell within $spare_stage_reach um"
 if {$farthest > $reach} {
-  utl::error FLW 126 "a cell lies [expr {$farthest / double($dbu)}] um from the nearest spare of a type, over $spare_reach um"
+  utl::error FLW 126 "a cell lies [expr {$farthest / double($dbu)}] um from the nearest spare of a type, over $spare_stage_reach um"
 }
-if {$idle > 0} {
-  utl::error FLW 119 "$idle clusters stand where no placed cell lies within $spare_reach um"
+if {[llength $idle] > 0} {
+  utl::error FLW 119 "clusters [join $idle {, }] stand where no placed cell lies within $spare_stage_reach um"
 }
 
 save_stage 4_spares
