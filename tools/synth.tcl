@@ -55,7 +55,7 @@ set_dont_touch $revision_ties
 
 synthesize -effort high -stages $out/stages
 report_results > $out/reports/results.txt
-report_estimate > $out/reports/estimate.txt
+report_estimate -path_count 4 > $out/reports/estimate.txt
 report_cell_usage > $out/reports/cells.txt
 report_self_check > $out/reports/self_check.txt
 write_register_record -flat $out/reports/registers.tsv
