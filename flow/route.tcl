@@ -22,7 +22,7 @@ if {$step eq "global"} {
   set hold_margin 10
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_remap
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $backend_dir/8_route_congestion.rpt
