@@ -528,7 +528,8 @@ Cases worked without a fault:
        ``SLOTS`` is not 4 and say so in the Slot loop section
      - The pipeline bench elaborated with ``SLOTS`` 8, or the elaboration
        check seen to fail at 5
-     - Open
+     - Fixed: the codes, ``rank_is`` and the ranks are sized by ``SLOTS``;
+       the netlist at 4 slots is unchanged (51,365 cells)
    * - S-04
      - Timing of the enables says that ``out_ready`` reaches the egress
        buffer's gates with about 200 ps to spare. At 893 ps the trial layout
@@ -552,4 +553,6 @@ Cases worked without a fault:
      - Give the figures of the revision that is committed and state that its
        estimate rests on high effort
      - The synthesis stage's estimate in CI
-     - Open
+     - Fixed: the Slot loop and Other short paths sections give the committed
+       revision's figures (51,365 cells, 18,499.9 um2, met with 2 ps at high
+       effort)

@@ -216,7 +216,7 @@ In each cycle with a beat at S3 the loop computes, in this order:
    (the chain advances) or not (the slot is freed), and the lanes that no
    slot claims.
 #. The rank of each unclaimed candidate, counted in a prefix network of
-   thermometer codes that stop at 4, since only ranks below ``SLOTS`` can meet
+   thermometer codes that stop at ``SLOTS``, since only ranks below ``SLOTS`` can meet
    a free slot, and the candidate that each free slot takes.
 #. Each slot's next position, the lanes after its own or its new lane, and
    the anchor of a new chain, selected one-hot through balanced OR trees from
@@ -265,23 +265,30 @@ The following moved out of the loop or off its longest paths:
 * A request's effects. In the loop a request is a two-way select on
   registered values. The record sequence of a match is the request's sequence
   plus the slot's count after the beat, added through the low byte and a
-  carry.
+  carry. A firmware write takes the word's fields from ``req_word`` itself,
+  because the front end holds the word from the request to the end of the
+  apply (an assertion in the tracker checks it).
 * The loss terms. A request is never applied with a loss beat at S3, because
   the front end issues none while the loss is at S2 (an assertion in the
   tracker checks it). The boundary after a loss beat therefore starts from the
-  live registers, and takes the hole and the hole less the beat's bytes from
-  registers of S3, one addition each.
-* The lost bytes of a check, formed for every slot from the live registers
-  and then selected with the chosen slot. No check starts with a loss or a
+  live registers and takes the hole from a register of S3. The boundary is one
+  addition, and the boundary less the beat's bytes is one sum of three
+  operands.
+* The lost bytes of a check. The boundary's position is summed once from the
+  live registers, each slot's anchor less that position is formed beside the
+  loop, and the chosen slot selects one. No check starts with a loss or a
   request, so they need neither correction.
 * The flow compare for a run's first beat, made a cycle early on the beat at
   S1, since the view of the next cycle holds the flow that the live registers
   hold now. The front end reads the same register for the header search's
   straddle.
 
-Sums on the loop and on the paths beside it are written as parallel-prefix
-adders (``prefix_sum`` and ``prefix_sum3`` in ``tlsrx_pkg``), because synthesis
-builds a plain ``+`` on these paths as a carry chain.
+The loop's sums for the boundary and the record length, and the positions that
+a run's first beat loads at S2, are written as parallel-prefix adders
+(``prefix_sum`` and ``prefix_sum3`` in ``tlsrx_pkg``). The other sums are
+plain additions, and synthesis chooses the form of each for its timing. Where
+only the low bits of a wide sum are late, the high bits take an increment of
+their own, which the carry selects.
 
 Other short paths
 ~~~~~~~~~~~~~~~~~
@@ -304,10 +311,20 @@ Other short paths
      - ``out_ready`` to the head's data select
      - The head loads from the store whenever the store holds a beat, so its
        229-bit select waits for the store count
+   * - Tracker
+     - The view's select to S2 and to the front end
+     - The tracker and the front end read one view of the retired and live
+       registers. A copy of its select register selects the base, the flow
+       and the valid bit, which the sums at S2 and the front end's compares
+       need first
    * - Tag checker
-     - Record sequence and window estimate
-     - The additions of the quotient and of 1 to the 64-bit sequence, and the
-       window sum, are prefix adders
+     - Record sequence
+     - One adder adds the quotient or 1 to the low 33 bits of the sequence,
+       and its carry increments the high 31 bits
+   * - Tag checker
+     - Beat into the realignment buffer
+     - The beat is rotated by whole bytes in a barrel of four levels, not as
+       the OR of two shifts
    * - Tag checker
      - Product into ``opb``
      - The product enters the last select of ``opb`` alone
@@ -317,14 +334,17 @@ Other short paths
        so a check's start does not wait for the subtraction
    * - Front end
      - Request sequence, and the record sequence of a fetched word
-     - Prefix adders
+     - A result's sequence less its count and a firmware sequence, each plus
+       one, share one adder. A match adds the chain's count to the low byte,
+       and the carry selects the increment of the high bits
 
 The ports behave as in release 1.2, cycle for cycle, and the pass-through
 stays at 6 cycles. Synthesis at 893 ps found release 1.2's RTL out of reach by
-355 ps and built the whole netlist for a relaxed clock. With these changes its
-estimate meets 893 ps, for 55,997 cells against 50,579, 10,011 registers
-against 9,915, and 18,893 um2 of cells against 18,322 (+3.1%). Synthesis
-spends any spare time on area, so the estimate shows no margin.
+355 ps and built the whole netlist for a relaxed clock. With these changes,
+synthesis at high effort (``make synth``) estimates that 893 ps is met with
+2 ps to spare, for 51,365 cells against 50,579, 9,883 registers against 9,915,
+and 18,499.9 um2 of cells and memories against 18,322 (+1.0%). Synthesis
+spends any spare time on area, so the estimate shows almost no margin.
 
 Memories
 --------

@@ -90,7 +90,9 @@ miss raises ``retries``, or sets ``held`` after the fourth check.
      - in
      - Pulse: apply a request to the live registers in the next cycle.
        ``req_op`` 0 context read, 1 context write, 2 resume command, 4 miss,
-       5 match; ``req_seq`` is the sequence before ``count`` is added
+       5 match; ``req_seq`` is the sequence before ``count`` is added.
+       ``req_word`` holds in that next cycle, where a context write takes
+       its fields
    * - ``req_done``, ``req_error``
      - out
      - Pulse: the request was applied; a resume command found no held chain

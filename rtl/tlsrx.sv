@@ -96,6 +96,8 @@ module tlsrx
   logic              s2_last;
   context_t          s2_context;
   slot_t [SLOTS-1:0] s2_slots;
+  logic [7:0]        s1_flow;
+  logic              s2_live;
   logic              live_valid;
   logic [7:0]        live_flow;
   context_t          live_context;
@@ -237,6 +239,8 @@ module tlsrx
     .s2_last        (s2_last),
     .s2_context     (s2_context),
     .s2_slots       (s2_slots),
+    .s1_flow        (s1_flow),
+    .s2_live        (s2_live),
     .live_valid     (live_valid),
     .live_flow      (live_flow),
     .live_context   (live_context),
@@ -308,6 +312,8 @@ module tlsrx
     .s3_length      (s3_length),
     .s3_type        (s3_type),
     .s3_straddle    (s3_straddle),
+    .s1_flow        (s1_flow),
+    .s2_live        (s2_live),
     .live_valid     (live_valid),
     .live_flow      (live_flow),
     .live_context   (live_context),

@@ -5,6 +5,10 @@ module tlsrx_candidate_tracker
   input  logic                   rst_n,
   input  logic                   scan_en,
 
+  // flow of the beat at S1, and whether the beat at S2 finds its flow's state in the view
+  input  logic [7:0]             s1_flow,
+  output logic                   s2_live,
+
   // beat and merged flow state at S2
   input  logic                   s2_valid,
   input  logic [127:0]           s2_data,
@@ -83,6 +87,28 @@ module tlsrx_candidate_tracker
   localparam logic [2:0] REQUEST_MATCH = 3'b101;
   localparam int LANES = 16;
 
+  // sum of two counts held as thermometer codes (bit k: the count exceeds k), stopping at SLOTS
+  function automatic logic [SLOTS-1:0] thermometer_sum(input logic [SLOTS-1:0] low, input logic [SLOTS-1:0] high);
+    logic [SLOTS:0]   low_at_least;
+    logic [SLOTS:0]   high_at_least;
+    logic [SLOTS-1:0] sum;
+    low_at_least = {low, 1'b1};
+    high_at_least = {high, 1'b1};
+    for (int total = 1; total <= SLOTS; total++) begin
+      sum[total - 1] = 1'b0;
+      for (int part = 0; part <= total; part++) begin
+        sum[total - 1] = sum[total - 1] | (low_at_least[part] & high_at_least[total - part]);
+      end
+    end
+    return sum;
+  endfunction
+
+  // a thermometer count equal to a binary rank below SLOTS
+  localparam int RANK_BITS = $clog2(SLOTS);
+  function automatic logic rank_is(input logic [SLOTS-1:0] count, input logic [3:0] rank);
+    return rank < 4'(SLOTS) && (rank == 4'd0 || count[rank[RANK_BITS-1:0] - RANK_BITS'(1)]) && !count[rank[RANK_BITS-1:0]];
+  endfunction
+
   // Positions are kept relative to the flow's next beat: "ahead" is a
   // header's first byte minus (beat sequence - 4), which is also the lane of
   // its fifth byte, so the slot loop needs no 32-bit compare.
@@ -105,8 +131,8 @@ module tlsrx_candidate_tracker
 
   // beat at S3
   logic               s3_valid;
-  logic               s3_first;
   logic               s3_loss;
+  logic               s3_scan;
   logic               s3_last;
   logic [7:0]         s3_flow;
   logic [31:0]        s3_seq;
@@ -124,31 +150,38 @@ module tlsrx_candidate_tracker
   logic [7:0]         live_flow_q;
   logic [31:0]        live_base;
   flow_t              live;
+  logic [SLOTS-1:0]   live_search;
   logic               retired_valid;
   logic [7:0]         retired_flow;
   logic [31:0]        retired_base;
   flow_t              retired;
 
-  // newest state of a flow that is not ahead of S3
+  // Newest state of a flow that is not ahead of S3. The retired registers
+  // hold it while a run's first beat is at S3, which view_retired marks as
+  // a register of its own, because it selects several hundred bits. A copy
+  // of it selects the base and the flow, which the compares and sums at S2
+  // and in the front end need early.
   logic               view_retired;
-  logic               view_valid;
-  logic [7:0]         view_flow;
+  logic               base_retired;
   logic [31:0]        view_base;
   flow_t              view;
 
-  assign view_retired = s3_valid && s3_first;
-  assign view_valid = view_retired ? retired_valid : live_valid_q;
-  assign view_flow = view_retired ? retired_flow : live_flow_q;
-  assign view_base = view_retired ? retired_base : live_base;
+  assign view_base = base_retired ? retired_base : live_base;
   assign view = view_retired ? retired : live;
 
-  // request prepared one cycle ahead
+  // request prepared one cycle ahead, decoded into the changes that it makes
   logic               apply_valid;
-  logic [2:0]         apply_op;
-  logic [3:0]         apply_slot;
-  logic               apply_track_ok;
-  logic               apply_miss_ok;
-  logic [63:0]        apply_seq;
+  logic               apply_write;
+  logic               apply_track;
+  logic               apply_boundary_write;
+  logic               apply_boundary_track;
+  logic               apply_rewrite;
+  logic               apply_touch;
+  logic               apply_refuse;
+  logic [SLOTS-1:0]   apply_hold;
+  logic [SLOTS-1:0]   apply_retry;
+  logic [63:0]        apply_rec_seq;
+  logic [16:0]        apply_ahead;
   context_t           apply_word;
   logic [31:0]        apply_boundary;
 
@@ -157,16 +190,20 @@ module tlsrx_candidate_tracker
   logic [7:0]         check_flow;
   logic [3:0]         check_slot;
 
-  // S2: a run's first state, from the front end's word or the view
+  // S2: a run's first state, from the front end's word or the view. The view
+  // of the next cycle holds the flow that the live registers hold now, with
+  // or without a run's first beat at S2, so the flow compare for the beat at
+  // S2 is made a cycle early on the beat at S1.
   logic [31:0]        s2_base;
   logic               s2_enter;
   logic               s2_from_view;
   logic [31:0]        s2_reference;
   flow_t              load;
+  logic [SLOTS-1:0]   load_search;
 
   assign s2_base = s2_seq - 32'd4;
   assign s2_enter = s2_valid && s2_first;
-  assign s2_from_view = view_valid && view_flow == s2_flow;
+  assign s2_from_view = s2_live;
 
   always_comb begin
     if (s2_from_view) begin
@@ -179,15 +216,18 @@ module tlsrx_candidate_tracker
       load.straddle = s2_context.straddle;
       load.rec_len = s2_context.rec_len;
       load.rec_seq = s2_context.rec_seq;
-      load.boundary = s2_context.next_hdr - s2_base;
+      load.boundary = 32'(prefix_sum3(64'(s2_context.next_hdr), ~64'(s2_seq), 64'd5, 2'b00));
       for (int slot = 0; slot < SLOTS; slot++) begin
         load.slot_valid[slot] = s2_slots[slot].valid;
         load.held[slot] = s2_slots[slot].held;
-        load.ahead[slot] = 17'(s2_slots[slot].next_pos - s2_base);
+        load.ahead[slot] = 17'(prefix_sum3(64'(s2_slots[slot].next_pos), ~64'(s2_seq), 64'd5, 2'b00));
         load.anchor[slot] = s2_slots[slot].anchor;
         load.count[slot] = s2_slots[slot].count;
         load.retries[slot] = s2_slots[slot].retries;
       end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      load_search[slot] = load.state == STATE_SEARCH && load.slot_valid[slot] && load.ahead[slot][16:4] == 13'd0;
     end
   end
 
@@ -205,12 +245,16 @@ module tlsrx_candidate_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_first <= 1'b0;
       s3_loss <= 1'b0;
+      view_retired <= 1'b0;
+      base_retired <= 1'b0;
+      s2_live <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
+      view_retired <= s2_valid && s2_first;
+      base_retired <= s2_valid && s2_first;
+      s2_live <= live_valid_q && live_flow_q == s1_flow;
       if (s2_valid) begin
-        s3_first <= s2_first;
         s3_loss <= s2_loss;
       end
     end
@@ -225,46 +269,24 @@ module tlsrx_candidate_tracker
       s3_bytes <= s2_bytes;
       s3_data <= s2_data;
       s3_base <= s2_base;
-      s3_base_high_next <= s2_base[31:4] + 28'd1;
-      s3_next_base <= s2_base + 32'(s2_bytes);
-      s3_gap <= s2_reference - s2_base;
+      s3_base_high_next <= 28'((s2_seq + 32'd12) >> 4);
+      s3_next_base <= s2_seq + 32'(s2_bytes) - 32'd4;
+      s3_gap <= s2_reference - s2_seq + 32'd4;
     end
   end
 
   // current state: the live registers and the request
   logic               loss;
-  logic               apply_now;
-  logic [SLOTS-1:0]   apply_pick;
-  logic [16:0]        apply_slot_ahead;
-  logic [7:0]         apply_slot_count;
-  logic               apply_write;
-  logic               apply_track;
-  logic               apply_miss;
-  logic               apply_rewrite;
   flow_t              cur;
 
   assign loss = s3_valid && s3_loss;
-  assign apply_now = apply_valid;
 
-  always_comb begin
-    apply_slot_ahead = '0;
-    apply_slot_count = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      apply_pick[slot] = apply_slot == 4'(slot);
-      if (apply_pick[slot]) begin
-        apply_slot_ahead = live.ahead[slot];
-        apply_slot_count = live.count[slot];
-      end
-    end
-  end
-
-  // whether the request applies was settled with the state after the previous beat
-  assign apply_write = apply_now && apply_op == REQUEST_WRITE;
-  assign apply_track = apply_now && apply_track_ok;
-  assign apply_miss = apply_now && apply_miss_ok;
-  assign apply_rewrite = apply_write || (apply_track && apply_op == REQUEST_RESUME);
+  // The front end holds a firmware word from its request to the end of the
+  // apply, so a write takes the word's fields from the request port itself.
+  assign apply_word = req_word;
+  assert property (@(posedge clk) disable iff (!rst_n) apply_write |-> $stable(req_word));
   assign req_done = apply_valid;
-  assign req_error = apply_valid && apply_op == REQUEST_RESUME && !apply_track;
+  assign req_error = apply_refuse;
 
   always_comb begin
     cur = live;
@@ -276,32 +298,45 @@ module tlsrx_candidate_tracker
       cur.straddle = apply_word.straddle;
       cur.rec_len = apply_word.rec_len;
       cur.rec_seq = apply_word.rec_seq;
-      cur.boundary = apply_boundary;
       cur.slot_valid = '0;
     end
     if (apply_track) begin
       cur.state = STATE_TRACK;
       cur.skip = 1'b1;
       cur.pending = 1'b0;
-      cur.rec_seq = apply_seq + 64'(apply_slot_count);
-      cur.boundary = 32'(apply_slot_ahead);
+      cur.rec_seq = apply_rec_seq;
       cur.slot_valid = '0;
     end
-    if (apply_miss) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (apply_pick[slot]) begin
-          if (live.retries[slot] == 2'(MAX_CHECKS - 1)) begin
-            cur.held[slot] = 1'b1;
-          end else begin
-            cur.retries[slot] = live.retries[slot] + 2'd1;
-          end
-        end
+    // the boundary starts the loop's longest compares, so it has copies of the selects of its own
+    if (apply_boundary_write) begin
+      cur.boundary = apply_boundary;
+    end
+    if (apply_boundary_track) begin
+      cur.boundary = 32'(apply_ahead);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (apply_hold[slot]) begin
+        cur.held[slot] = 1'b1;
+      end
+      if (apply_retry[slot]) begin
+        cur.retries[slot] = live.retries[slot] + 2'd1;
       end
     end
   end
 
+  // The slots are searched with a beat at S3 that is not a loss and meets no
+  // request, which s3_scan holds as a register of its own. live_search marks
+  // a valid slot of a flow in SEARCH whose header is due in the next beat.
+  assert property (@(posedge clk) disable iff (!rst_n) s3_scan == (s3_valid && !loss && !apply_write && !apply_track));
+
+  // A request is never applied with a loss beat at S3, because the front end
+  // issues none while the loss is at S2. The loss terms therefore start from
+  // the live registers and not from the request's result.
+  assert property (@(posedge clk) disable iff (!rst_n) apply_valid |-> !loss);
+
   // loss
   logic               loss_track;
+  logic [31:0]        loss_boundary;
   logic [31:0]        boundary;
   logic               before_boundary;
   flow_state_t        state;
@@ -310,87 +345,105 @@ module tlsrx_candidate_tracker
   logic               track;
   logic               search;
 
-  assign loss_track = loss && cur.state == STATE_TRACK;
-  assign boundary = loss ? cur.boundary + s3_gap : cur.boundary;
-  assign before_boundary = $signed(boundary) < 32'sd4;
+  assign loss_track = loss && live.state == STATE_TRACK;
+  assign loss_boundary = 32'(prefix_sum(64'(live.boundary), 64'(s3_gap), 1'b0));
+  assign boundary = loss ? loss_boundary : cur.boundary;
+  assign before_boundary = $signed(loss_boundary) < 32'sd4;
   assign state = (loss_track && before_boundary) ? STATE_SEARCH : cur.state;
   assign skip = loss_track ? !before_boundary : cur.skip;
   assign slot_valid = loss ? '0 : cur.slot_valid;
   assign track = state == STATE_TRACK;
   assign search = state == STATE_SEARCH;
 
-  // per-position lengths and next headers
+  // per-lane lengths, next headers and positions
   logic [LANES-1:0]       match;
   logic [LANES-1:0]       complete;
   logic [LANES-1:0][17:0] next_ahead;
+  logic [LANES-1:0]       next_near;
+  logic [LANES-1:0][4:0]  lane_low;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       match[lane] = s3_match[lane];
       complete[lane] = s3_complete[lane];
       next_ahead[lane] = {2'b00, s3_length[lane]} + 18'(lane + 5) - 18'(s3_bytes);
+      next_near[lane] = next_ahead[lane][16:4] == 13'd0;
+      lane_low[lane] = {1'b0, s3_base[3:0]} + 5'(lane);
     end
   end
 
-  // tracked record boundary
+  // tracked record boundary; the split compares stand for distance[31:4] == 0
   logic [3:0]         boundary_lane;
   logic               boundary_fifth;
   logic               boundary_started;
+  logic [4:0]         boundary_low;
   logic [31:0]        distance;
   logic               split;
   logic [15:0]        boundary_length;
+  logic [31:0]        boundary_shifted;
 
   assign boundary_lane = boundary[3:0];
   assign boundary_fifth = track && boundary[31:4] == 28'd0 && complete[boundary_lane];
   assign boundary_started = boundary[31:2] == 30'd0;
+  assign boundary_low = boundary[4:0] - 5'd4;
   assign distance = boundary - 32'd4;
-  assign split = track && distance[31:4] == 28'd0 && {1'b0, distance[3:0]} < s3_bytes;
+  assign split = track && boundary[31:5] == 27'd0 && boundary[4:0] >= 5'd4 && boundary[4:0] <= 5'd19
+                 && {1'b0, boundary_low[3:0]} < s3_bytes;
   assign boundary_length = s3_length[boundary_lane];
+  assign boundary_shifted = loss ? 32'(prefix_sum3(64'(live.boundary), 64'(s3_gap), ~64'(s3_bytes), 2'b01))
+                               : 32'(prefix_sum(64'(cur.boundary), ~64'(s3_bytes), 1'b1));
 
   // candidate slots
-  logic [SLOTS-1:0]            slot_here;
-  logic [SLOTS-1:0][3:0]       slot_lane;
-  logic [SLOTS-1:0]            slot_hit;
+  logic [SLOTS-1:0][LANES-1:0] here;
   logic [SLOTS-1:0]            slot_advance;
   logic [SLOTS-1:0]            slot_free;
   logic [LANES-1:0]            claimed;
   logic [LANES-1:0]            unclaimed;
-  logic [LANES-1:0][2:0]       candidate_rank;
+  logic [LANES-1:0][SLOTS-1:0] lanes_below;
+  logic [LANES-1:0][SLOTS-1:0] candidate_rank;
   logic [SLOTS-1:0][3:0]       free_rank;
   logic [SLOTS-1:0][LANES-1:0] take;
   logic [SLOTS-1:0]            allocate;
   logic [SLOTS-1:0][LANES-1:0] source;
   logic [SLOTS-1:0][16:0]      moved_ahead;
-  logic [SLOTS-1:0][3:0]       take_lane;
+  logic [SLOTS-1:0]            moved_near;
+  logic [SLOTS-1:0][16:0]      shifted_ahead;
+  logic [SLOTS-1:0][7:0]       count_up;
   logic [SLOTS-1:0][4:0]       anchor_low;
 
-  // A loss clears the slots, so the slots see the state before the loss;
-  // the allocation takes the state after it at its last gate.
+  // A loss clears the slots, so no slot is hit on a loss beat; the
+  // allocation takes the state after the loss at its last gate.
   always_comb begin
     claimed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_here[slot] = s3_valid && cur.state == STATE_SEARCH && slot_valid[slot] && cur.ahead[slot][16:4] == 13'd0;
-      slot_lane[slot] = cur.ahead[slot][3:0];
-      slot_hit[slot] = slot_here[slot] && complete[slot_lane[slot]];
-      slot_advance[slot] = slot_hit[slot] && match[slot_lane[slot]];
-      slot_free[slot] = slot_hit[slot] && !match[slot_lane[slot]];
       for (int lane = 0; lane < LANES; lane++) begin
-        if (slot_here[slot] && slot_lane[slot] == 4'(lane)) begin
-          claimed[lane] = 1'b1;
-        end
+        here[slot][lane] = s3_scan && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
       end
+      slot_advance[slot] = |(here[slot] & match);
+      slot_free[slot] = |(here[slot] & complete & ~match);
+      claimed = claimed | here[slot];
     end
     unclaimed = match & ~claimed;
   end
 
   // The n-th unclaimed candidate of the beat takes the n-th slot that was
   // free before the beat; a slot freed by this beat is reused from the next.
+  // Ranks are counted as thermometer codes that stop at SLOTS, in a prefix
+  // network, since only ranks below SLOTS can meet a free slot.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      candidate_rank[lane] = '0;
-      for (int lower = 0; lower < lane; lower++) begin
-        candidate_rank[lane] = candidate_rank[lane] + 3'(unclaimed[lower]);
+      lanes_below[lane] = SLOTS'(unclaimed[lane]);
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (((lane >> level) & 1) == 1) begin
+          lanes_below[lane] = thermometer_sum(lanes_below[((lane >> level) << level) - 1], lanes_below[lane]);
+        end
       end
+    end
+    candidate_rank[0] = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      candidate_rank[lane] = lanes_below[lane - 1];
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       free_rank[slot] = '0;
@@ -400,32 +453,39 @@ module tlsrx_candidate_tracker
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        take[slot][lane] = !slot_valid[slot] && unclaimed[lane]
-                           && {1'b0, candidate_rank[lane]} == free_rank[slot] && search;
+        take[slot][lane] = !slot_valid[slot] && unclaimed[lane] && search
+                           && rank_is(candidate_rank[lane], free_rank[slot]);
       end
       allocate[slot] = |take[slot];
     end
   end
 
+  // A valid slot moves to the header after its own lane and a free one to
+  // the header after the lane that it takes. The fields of a free slot that
+  // takes none are not used, so the selects wait for slot_valid and not for
+  // the allocation.
+  logic [SLOTS-1:0][LANES-1:0][22:0] move_terms;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      moved_ahead[slot] = '0;
-      take_lane[slot] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        source[slot][lane] = take[slot][lane] || (slot_advance[slot] && slot_lane[slot] == 4'(lane));
-        if (source[slot][lane]) begin
-          moved_ahead[slot] = moved_ahead[slot] | next_ahead[lane][16:0];
-        end
-        if (take[slot][lane]) begin
-          take_lane[slot] = take_lane[slot] | 4'(lane);
+        source[slot][lane] = slot_valid[slot] ? here[slot][lane] : take[slot][lane];
+        move_terms[slot][lane] = source[slot][lane] ? {next_ahead[lane][16:0], next_near[lane], lane_low[lane]} : '0;
+      end
+      for (int width = LANES / 2; width >= 1; width = width / 2) begin
+        for (int lane = 0; lane < width; lane++) begin
+          move_terms[slot][lane] = move_terms[slot][lane] | move_terms[slot][lane + width];
         end
       end
-      anchor_low[slot] = {1'b0, s3_base[3:0]} + {1'b0, take_lane[slot]};
+      {moved_ahead[slot], moved_near[slot], anchor_low[slot]} = move_terms[slot][0];
+      shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_valid ? s3_bytes : 5'd0);
+      count_up[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
     end
   end
 
   // state after the beat
-  flow_t next;
+  flow_t              next;
+  logic [SLOTS-1:0]   next_slot_near;
 
   always_comb begin
     next = cur;
@@ -435,86 +495,99 @@ module tlsrx_candidate_tracker
     next.straddle = s3_straddle;
     if (boundary_fifth) begin
       next.boundary = {{14{next_ahead[boundary_lane][17]}}, next_ahead[boundary_lane]};
-      next.rec_len = boundary_length[14:0] + 15'd5;
+      next.rec_len = 15'(prefix_sum(64'(boundary_length[14:0]), 64'd5, 1'b0));
     end else begin
-      next.boundary = boundary - 32'(s3_bytes);
+      next.boundary = boundary_shifted;
     end
-    next.rec_seq = cur.rec_seq + 64'(boundary_fifth);
+    next.rec_seq = boundary_fifth ? cur.rec_seq + 64'd1 : cur.rec_seq;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      next.slot_valid[slot] = (slot_valid[slot] && !slot_free[slot]) || allocate[slot];
-      if (allocate[slot]) begin
+      if (slot_valid[slot]) begin
+        next.slot_valid[slot] = !slot_free[slot];
+        if (slot_advance[slot]) begin
+          next.count[slot] = count_up[slot];
+        end
+      end else begin
+        next.slot_valid[slot] = allocate[slot];
         next.held[slot] = 1'b0;
-        next.ahead[slot] = moved_ahead[slot];
         next.anchor[slot] = {anchor_low[slot][4] ? s3_base_high_next : s3_base[31:4], anchor_low[slot][3:0]};
         next.count[slot] = '0;
         next.retries[slot] = '0;
-      end else if (slot_advance[slot]) begin
-        next.ahead[slot] = moved_ahead[slot];
-        next.count[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
+      end
+      if (slot_valid[slot] && !slot_advance[slot]) begin
+        next.ahead[slot] = shifted_ahead[slot];
+        next_slot_near[slot] = shifted_ahead[slot][16:4] == 13'd0;
       end else begin
-        next.ahead[slot] = cur.ahead[slot] - 17'(s3_bytes);
+        next.ahead[slot] = moved_ahead[slot];
+        next_slot_near[slot] = moved_near[slot];
       end
     end
   end
 
-  // check dispatch
-  logic [SLOTS-1:0]   eligible;
-  logic [SLOTS-1:0]   chosen;
-  logic               dispatch;
-  logic [3:0]         chosen_slot;
-  logic [3:0]         chosen_lane;
-  logic [31:0]        chosen_anchor;
-  logic [7:0]         chosen_count;
-  logic [1:0]         chosen_retries;
-  logic [4:0]         header_low;
-  logic [31:0]        boundary_position;
+  // check dispatch; the check's fields are valid with chk_start only
+  logic [SLOTS-1:0]       eligible;
+  logic [SLOTS-1:0]       chosen;
+  logic                   dispatch;
+  logic [LANES-1:0]       chosen_lane;
+  logic [SLOTS-1:0][31:0] slot_lost_bytes;
+  logic [3:0]             chosen_slot;
+  logic [4:0]             header_low;
+  logic [LANES-1:0][28:0] header_terms;
+
+  // No check starts on a loss beat or with a request, which clears the
+  // slots, so the lost bytes take the boundary from the live registers.
+  logic [31:0]            boundary_position;
+
+  assign boundary_position = s3_base + live.boundary;
 
   always_comb begin
-    chosen = '0;
-    chosen_slot = '0;
-    chosen_lane = '0;
-    chosen_anchor = '0;
-    chosen_count = '0;
-    chosen_retries = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       eligible[slot] = slot_advance[slot] && cur.count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur.held[slot];
+      slot_lost_bytes[slot] = live.anchor[slot] - boundary_position;
     end
+    chosen = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (eligible[slot]) begin
         chosen = '0;
         chosen[slot] = 1'b1;
       end
     end
+    chosen_slot = '0;
+    chosen_lane = '0;
+    chk_lost_bytes = '0;
+    chk_count = '0;
+    chk_retry = '0;
+    chk_anchor = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (chosen[slot]) begin
-        chosen_slot = 4'(slot);
-        chosen_lane = slot_lane[slot];
-        chosen_anchor = cur.anchor[slot];
-        chosen_count = cur.count[slot];
-        chosen_retries = cur.retries[slot];
+        chosen_slot = chosen_slot | 4'(slot);
+        chosen_lane = chosen_lane | here[slot];
+        chk_lost_bytes = chk_lost_bytes | slot_lost_bytes[slot];
+        chk_count = chk_count | count_up[slot];
+        chk_retry = chk_retry | cur.retries[slot];
+        chk_anchor = chk_anchor | cur.anchor[slot];
       end
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      header_terms[lane] = chosen_lane[lane] ? {lane_low[lane], s3_type[lane], s3_length[lane]} : '0;
+    end
+    for (int width = LANES / 2; width >= 1; width = width / 2) begin
+      for (int lane = 0; lane < width; lane++) begin
+        header_terms[lane] = header_terms[lane] | header_terms[lane + width];
+      end
+    end
+    {header_low, chk_type, chk_length} = header_terms[0];
   end
 
-  // no check starts on a loss beat, so the boundary needs no loss correction here
   assign dispatch = |eligible;
-  assign header_low = {1'b0, s3_base[3:0]} + {1'b0, chosen_lane};
-  assign boundary_position = s3_base + cur.boundary;
 
   assign chk_start = dispatch && chk_ready;
   assign chk_refused = dispatch && !chk_ready && chk_busy && chk_owner != s3_flow;
   assign chk_flow = s3_flow;
   assign chk_slot = chosen_slot;
   assign chk_hdr_pos = {header_low[4] ? s3_base_high_next : s3_base[31:4], header_low[3:0]};
-  assign chk_type = s3_type[chosen_lane];
-  assign chk_length = s3_length[chosen_lane];
   assign chk_tls13 = cur.tls13;
   assign chk_base_seq = cur.rec_seq;
-  assign chk_lost_bytes = chosen_anchor - boundary_position;
   assign chk_last_len = cur.rec_len == 15'd0 ? 15'd1 : cur.rec_len;
-  assign chk_count = chosen_count + 8'(chosen_count != 8'hff);
-  assign chk_retry = chosen_retries;
-  assign chk_anchor = chosen_anchor;
 
   // A loss or a rewrite abandons the flow's check; a slot freed under check
   // lets the check finish and its result is dropped.
@@ -532,7 +605,7 @@ module tlsrx_candidate_tracker
 
   assign check_lost = (loss && s3_flow == check_flow)
                       || (s3_valid && s3_flow == check_flow && check_slot_freed)
-                      || (apply_now && live_flow_q == check_flow && (apply_rewrite || apply_track || apply_miss))
+                      || (apply_touch && live_flow_q == check_flow)
                       || (rewrite_valid && rewrite_flow == check_flow);
 
   assign chk_cancel = chk_busy && ((loss && s3_flow == chk_owner)
@@ -558,16 +631,23 @@ module tlsrx_candidate_tracker
 
   assign check_alive = check_alive_q;
 
-  // request preparation, on the state that the live registers take at this edge
+  // Requests are prepared on the state that the live registers take at this
+  // edge. The front end issues none while a run's first beat or a loss is at
+  // S2, so the live registers then take the state after the beat.
   logic [SLOTS-1:0] resume_hit;
   logic             resume_found;
   logic [3:0]       resume_slot;
   logic [3:0]       prepare_slot;
+  logic [SLOTS-1:0] prepare_pick;
   logic             prepare_found;
   logic             prepare_valid;
   logic             prepare_held;
   logic             prepare_search;
   logic             prepare_alive;
+  logic             prepare_track;
+  logic             prepare_miss;
+  logic [7:0]       prepare_count;
+  logic [16:0]      prepare_ahead;
 
   always_comb begin
     resume_found = 1'b0;
@@ -586,26 +666,76 @@ module tlsrx_candidate_tracker
   assign prepare_search = (s3_valid ? state : cur.state) == STATE_SEARCH;
   assign prepare_alive = check_alive_q && !check_lost;
 
+  // A slot that the request can act on stays valid through the beat, so it
+  // is not allocated, and its count and position after the beat are known
+  // before the allocation settles.
   always_comb begin
     prepare_valid = 1'b0;
     prepare_held = 1'b0;
+    prepare_count = '0;
+    prepare_ahead = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (prepare_slot == 4'(slot)) begin
+      prepare_pick[slot] = prepare_slot == 4'(slot);
+      if (prepare_pick[slot]) begin
         prepare_valid = s3_valid ? slot_valid[slot] && !slot_free[slot] : cur.slot_valid[slot];
         prepare_held = cur.held[slot];
+        if (!s3_valid) begin
+          prepare_count = cur.count[slot];
+          prepare_ahead = cur.ahead[slot];
+        end else if (slot_advance[slot]) begin
+          prepare_count = count_up[slot];
+          prepare_ahead = moved_ahead[slot];
+        end else begin
+          prepare_count = cur.count[slot];
+          prepare_ahead = shifted_ahead[slot];
+        end
       end
     end
   end
 
+  assign prepare_track = prepare_found && prepare_valid && prepare_search
+                         && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
+  assign prepare_miss = req_op == REQUEST_MISS && prepare_valid && prepare_alive;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      s3_scan <= 1'b0;
       apply_valid <= 1'b0;
+      apply_write <= 1'b0;
+      apply_track <= 1'b0;
+      apply_boundary_write <= 1'b0;
+      apply_boundary_track <= 1'b0;
+      apply_rewrite <= 1'b0;
+      apply_touch <= 1'b0;
+      apply_refuse <= 1'b0;
+      apply_hold <= '0;
+      apply_retry <= '0;
     end else begin
+      s3_scan <= s2_valid && !s2_loss && !(req_issue && (req_op == REQUEST_WRITE || prepare_track));
       apply_valid <= req_issue;
+      apply_write <= req_issue && req_op == REQUEST_WRITE;
+      apply_track <= req_issue && prepare_track;
+      apply_boundary_write <= req_issue && req_op == REQUEST_WRITE;
+      apply_boundary_track <= req_issue && prepare_track;
+      apply_rewrite <= req_issue && (req_op == REQUEST_WRITE || (req_op == REQUEST_RESUME && prepare_track));
+      apply_touch <= req_issue && (req_op == REQUEST_WRITE || prepare_track || prepare_miss);
+      apply_refuse <= req_issue && req_op == REQUEST_RESUME && !prepare_track;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        apply_hold[slot] <= req_issue && prepare_miss && prepare_pick[slot]
+                            && cur.retries[slot] == 2'(MAX_CHECKS - 1);
+        apply_retry[slot] <= req_issue && prepare_miss && prepare_pick[slot]
+                             && cur.retries[slot] != 2'(MAX_CHECKS - 1);
+      end
     end
   end
 
   logic             apply_clk;
+  logic [8:0]       low_carry;
+  logic [55:0]      seq_high_next;
+
+  // the count reaches the record sequence through its low byte and a carry
+  assign low_carry = {1'b0, req_seq[7:0]} + {1'b0, prepare_count};
+  assign seq_high_next = req_seq[63:8] + 56'd1;
 
   tlsrx_clock_gate u_apply_gate (
     .clk         (clk),
@@ -615,21 +745,32 @@ module tlsrx_candidate_tracker
   );
 
   always_ff @(posedge apply_clk) begin
-    apply_op <= req_op;
-    apply_seq <= req_seq;
-    apply_word <= req_word;
     apply_boundary <= req_word[31:0] - (s3_valid ? s3_next_base : live_base);
-    apply_slot <= prepare_slot;
-    apply_track_ok <= prepare_found && prepare_valid && prepare_search
-                      && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
-    apply_miss_ok <= req_op == REQUEST_MISS && prepare_valid && prepare_alive;
+    apply_rec_seq <= {low_carry[8] ? seq_high_next : req_seq[63:8], low_carry[7:0]};
+    apply_ahead <= prepare_ahead;
   end
 
   // live and retired registers
-  flow_t              post;
-  logic [31:0]        post_base;
+  flow_t                       post;
+  logic [SLOTS-1:0]            post_search;
+  logic [31:0]                 post_base;
 
-  assign post = s3_valid ? next : cur;
+  // Without a beat no slot is hit and shifted_ahead moves by no bytes, so
+  // the slot fields take next in every cycle and only the flow's own fields
+  // choose between next and cur.
+  always_comb begin
+    post = s3_valid ? next : cur;
+    post.slot_valid = next.slot_valid;
+    post.held = next.held;
+    post.ahead = next.ahead;
+    post.anchor = next.anchor;
+    post.count = next.count;
+    post.retries = next.retries;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      post_search[slot] = state == STATE_SEARCH && next.slot_valid[slot] && next_slot_near[slot];
+    end
+  end
+
   assign post_base = s3_valid ? s3_next_base : live_base;
 
   logic               enter_clk;
@@ -660,16 +801,23 @@ module tlsrx_candidate_tracker
   always_ff @(posedge clk) begin
     if (s2_enter) begin
       live <= load;
+      live_search <= load_search;
       live_base <= s2_from_view ? view_base : s2_base;
       retired <= post;
       retired_base <= post_base;
     end else begin
       live <= post;
+      live_search <= post_search;
       live_base <= post_base;
     end
   end
 
-  // view in the memory word format
+  // view in the memory word format, for the front end
+  logic [14:0]            view_base_high_next;
+  logic [SLOTS-1:0][17:0] slot_position_low;
+
+  assign view_base_high_next = view_base[31:17] + 15'd1;
+
   always_comb begin
     live_context.next_hdr = view_base + view.boundary;
     live_context.rec_seq = view.rec_seq;
@@ -682,7 +830,9 @@ module tlsrx_candidate_tracker
     for (int slot = 0; slot < SLOTS; slot++) begin
       live_slots[slot].valid = view.slot_valid[slot];
       live_slots[slot].held = view.held[slot];
-      live_slots[slot].next_pos = view_base + 32'(view.ahead[slot]);
+      slot_position_low[slot] = {1'b0, view_base[16:0]} + {1'b0, view.ahead[slot]};
+      live_slots[slot].next_pos = {slot_position_low[slot][17] ? view_base_high_next : view_base[31:17],
+                                   slot_position_low[slot][16:0]};
       live_slots[slot].anchor = view.anchor[slot];
       live_slots[slot].count = view.count[slot];
       live_slots[slot].retries = view.retries[slot];
@@ -690,8 +840,8 @@ module tlsrx_candidate_tracker
     end
   end
 
-  assign live_valid = view_valid;
-  assign live_flow = view_flow;
+  assign live_valid = base_retired ? retired_valid : live_valid_q;
+  assign live_flow = base_retired ? retired_flow : live_flow_q;
 
   // to the resume marker
   assign mark_valid = s3_valid;

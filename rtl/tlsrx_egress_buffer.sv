@@ -61,10 +61,12 @@ module tlsrx_egress_buffer #(
     .gated_clk   (head_clk)
   );
 
+  // The head loads from the store whenever the store holds a beat, so the
+  // select of its wide multiplexer waits for the count and not for head_ready.
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
       head_data <= '0;
-    end else if (store_read) begin
+    end else if (count != '0) begin
       head_data <= store[read_pointer];
     end else begin
       head_data <= push_data;

@@ -35,22 +35,15 @@ module tlsrx_event_queue
 
   logic [FLOWS-1:0]          pending;
   logic [$clog2(GROUPS)-1:0] group;
-  logic [EVENT_DEPTH-1:0]    filled;
-  entry_t                    entry [EVENT_DEPTH];
   logic [2:0]                reserved;
 
   // occupancy
+  logic [2:0] level;
   logic [3:0] taken;
   logic       scan_room;
 
-  always_comb begin
-    evt_level = 3'd0;
-    for (int i = 0; i < EVENT_DEPTH; i++) begin
-      evt_level = evt_level + 3'(filled[i]);
-    end
-  end
-
-  assign taken = 4'(evt_level) + 4'(reserved);
+  assign evt_level = level;
+  assign taken = 4'(level) + 4'(reserved);
   assign evt_room = taken < 4'(EVENT_DEPTH);
 
   // a reservation in this cycle takes the last free entry before the scan does
@@ -116,18 +109,27 @@ module tlsrx_event_queue
     end
   end
 
-  // queue, head at entry 0
+  // The queue is a ring of entries, written at the write pointer. A pop
+  // moves the read pointer, so evt_ready reaches no entry's clock gate. The
+  // event port reads a head register, a copy of the entry at the read
+  // pointer, which evt_ready reaches only at its data select.
+  localparam int POINTER = $clog2(EVENT_DEPTH);
+
   entry_t                   incoming;
+  entry_t                   entry [EVENT_DEPTH];
+  entry_t                   head;
+  entry_t                   head_stay;
+  entry_t                   head_pop;
+  entry_t                   head_ready;
+  logic [2:0]               level_stay;
+  logic [2:0]               level_ready;
+  logic [EVENT_DEPTH-1:0]   read_select;
+  logic [EVENT_DEPTH-1:0]   second_select;
+  logic [POINTER-1:0]       write_pointer;
   logic                     push;
-  logic                     pop;
-  logic [EVENT_DEPTH-1:0]   kept;
-  logic [EVENT_DEPTH-1:0]   below;
-  logic [EVENT_DEPTH-1:0]   entry_push;
-  logic [EVENT_DEPTH-1:0]   entry_load;
-  entry_t [EVENT_DEPTH-1:0] entry_next;
 
   assign push = evt_post || scan_push;
-  assign pop = evt_valid && evt_ready;
+  assign second_select = {read_select[EVENT_DEPTH-2:0], read_select[EVENT_DEPTH-1]};
 
   always_comb begin
     if (evt_post) begin
@@ -141,28 +143,21 @@ module tlsrx_event_queue
     end
   end
 
-  assign kept = pop ? filled >> 1 : filled;
-  assign below = {kept[EVENT_DEPTH-2:0], 1'b1};
+  // a push always finds room, because the checker's events are reserved and the scan counts the reservations
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> level < 3'(EVENT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filled <= '0;
+      level <= 3'd0;
+      read_select <= EVENT_DEPTH'(1);
+      write_pointer <= '0;
     end else begin
-      filled <= push ? {kept[EVENT_DEPTH-2:0], 1'b1} : kept;
-    end
-  end
-
-  // the new event goes to the first free entry after the pop, and a pop moves every entry up
-  always_comb begin
-    for (int i = 0; i < EVENT_DEPTH; i++) begin
-      entry_push[i] = push && !kept[i] && below[i];
-      entry_load[i] = entry_push[i];
-      entry_next[i] = incoming;
-      if (i < EVENT_DEPTH - 1) begin
-        entry_load[i] = entry_push[i] || pop;
-        if (!entry_push[i]) begin
-          entry_next[i] = entry[i+1];
-        end
+      level <= evt_ready ? level_ready : level_stay;
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (evt_ready && evt_valid) begin
+        read_select <= second_select;
       end
     end
   end
@@ -173,19 +168,41 @@ module tlsrx_event_queue
 
     tlsrx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load[i]),
+      .enable      (push && write_pointer == POINTER'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= entry_next[i];
+      value <= incoming;
     end
 
     assign entry[i] = value;
   end
 
-  assign evt_valid = filled[0];
-  assign evt_data = {64'd0, entry[0].anchor, 16'd0, entry[0].flow, 4'd0, entry[0].kind};
+  // The head after a pop is the second entry, or the event pushed in that
+  // cycle. Both outcomes are formed before evt_ready, which selects them.
+  always_comb begin
+    head_pop = '0;
+    for (int i = 0; i < EVENT_DEPTH; i++) begin
+      if (second_select[i]) begin
+        head_pop = head_pop | entry[i];
+      end
+    end
+    if (level < 3'd2) begin
+      head_pop = incoming;
+    end
+    head_stay = (level == 3'd0 && push) ? incoming : head;
+    head_ready = evt_valid ? head_pop : head_stay;
+    level_stay = level + 3'(push);
+    level_ready = level + 3'(push) - 3'(evt_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    head <= evt_ready ? head_ready : head_stay;
+  end
+
+  assign evt_valid = level != 3'd0;
+  assign evt_data = {64'd0, head.anchor, 16'd0, head.flow, 4'd0, head.kind};
 
 endmodule

@@ -33,6 +33,8 @@ module tlsrx_front_end
   output slot_t [SLOTS-1:0]      s2_slots,
 
   // live flow registers in the tracker
+  output logic [7:0]             s1_flow,
+  input  logic                   s2_live,
   input  logic                   live_valid,
   input  logic [7:0]             live_flow,
   input  context_t               live_context,
@@ -155,7 +157,6 @@ module tlsrx_front_end
   logic               s1_first;
   logic               s1_loss;
   logic               s1_last;
-  logic [7:0]         s1_flow;
   logic [31:0]        s1_seq;
   logic [4:0]         s1_bytes;
   logic [127:0]       s1_data;
@@ -492,7 +493,7 @@ module tlsrx_front_end
 
   // S2: the live registers hold the newest state of a flow that has just
   // left S3; the tracker takes that state itself, the header search here
-  assign live_at_s2 = live_valid && live_flow == s2_flow;
+  assign live_at_s2 = s2_live;
   assign s2_context = pending_word.state_word;
   assign s2_slots = pending_word.slots;
   assign s2_straddle_in = live_at_s2 ? live_context.straddle : pending_word.state_word.straddle;
@@ -555,6 +556,13 @@ module tlsrx_front_end
     endcase
   end
 
+  // the chain's count reaches the record sequence through its low byte and a carry
+  logic [8:0]  count_carry;
+  logic [55:0] request_seq_high_next;
+
+  assign count_carry = {1'b0, request_seq[7:0]} + {1'b0, request_chain.count};
+  assign request_seq_high_next = request_seq[63:8] + 56'd1;
+
   always_comb begin
     applied_word = memory_word;
     if (request_op == REQUEST_WRITE) begin
@@ -563,7 +571,8 @@ module tlsrx_front_end
     end
     if (applied_track) begin
       applied_word.state_word.next_hdr = request_chain.next_pos;
-      applied_word.state_word.rec_seq = request_seq + 64'(request_chain.count);
+      applied_word.state_word.rec_seq = {count_carry[8] ? request_seq_high_next : request_seq[63:8],
+                                         count_carry[7:0]};
       applied_word.state_word.state = STATE_TRACK;
       applied_word.state_word.skip = 1'b1;
       applied_word.state_word.pending_len = 1'b0;
@@ -633,18 +642,24 @@ module tlsrx_front_end
     .gated_clk   (request_word_clk)
   );
 
+  // request sequence through one adder: a result's less its count, or the firmware's, plus one
+  logic [63:0] request_base;
+  logic [63:0] request_offset;
+
+  assign request_base = pick_result ? res_seq : fw_wdata[95:32];
+  assign request_offset = pick_result ? 64'd0 - 64'(res_count) : 64'd0;
+
   always_ff @(posedge request_clk) begin
     if (pick_result) begin
       request_result <= 1'b1;
       request_op <= res_match ? REQUEST_MATCH : REQUEST_MISS;
       request_flow <= res_flow;
-      request_seq <= res_seq + 64'd1 - 64'(res_count);
     end else begin
       request_result <= 1'b0;
       request_op <= {1'b0, fw_op};
       request_flow <= fw_flow;
-      request_seq <= fw_wdata[95:32] + 64'd1;
     end
+    request_seq <= request_base + request_offset + 64'd1;
   end
 
   always_ff @(posedge request_word_clk) begin

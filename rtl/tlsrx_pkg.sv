@@ -61,4 +61,39 @@ package tlsrx_pkg;
   parameter logic [3:0] EVENT_RESUMED = 4'd1;
   parameter logic [3:0] EVENT_EXHAUSTED = 4'd2;
 
+  // Sums on paths that are short of time are written as parallel-prefix
+  // adders (Sklansky), because synthesis builds a plain + there as a carry
+  // chain. A narrower sum takes the low bits, and the unused high bits are
+  // removed.
+  function automatic logic [63:0] prefix_sum(input logic [63:0] a, input logic [63:0] b, input logic carry_in);
+    logic [63:0] propagate_bits;
+    logic [63:0] carries;
+    logic [63:0] spans;
+    int          source;
+    propagate_bits = a ^ b;
+    carries = a & b;
+    carries[0] = carries[0] | (propagate_bits[0] & carry_in);
+    spans = propagate_bits;
+    for (int level = 0; level < 6; level++) begin
+      for (int position = 0; position < 64; position++) begin
+        if (((position >> level) & 1) == 1) begin
+          source = ((position >> level) << level) - 1;
+          carries[position] = carries[position] | (spans[position] & carries[source]);
+          spans[position] = spans[position] & spans[source];
+        end
+      end
+    end
+    return propagate_bits ^ {carries[62:0], carry_in};
+  endfunction
+
+  // three operands and two carries through one row of full adders into one prefix adder
+  function automatic logic [63:0] prefix_sum3(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c,
+                                              input logic [1:0] carries_in);
+    logic [63:0] bits;
+    logic [63:0] majority;
+    bits = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return prefix_sum(bits, {majority[62:0], carries_in[1]}, carries_in[0]);
+  endfunction
+
 endpackage

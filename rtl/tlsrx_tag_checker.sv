@@ -193,15 +193,14 @@ module tlsrx_tag_checker
   logic [3:0]  tail_bytes;
   logic        partial;
   logic [10:0] exponent;
-  logic [14:0] start_cipher_len;
+  logic [4:0]  start_cipher_low;
 
-  assign start_cipher_len = chk_length[14:0] - (chk_tls13 ? 15'd16 : 15'd24);
+  assign start_cipher_low = chk_length[4:0] - (chk_tls13 ? 5'd16 : 5'd24);
 
   always_ff @(posedge field_clk) begin
     tls13 <= chk_tls13;
     rec_type <= chk_type;
     rec_length <= chk_length;
-    cipher_len <= start_cipher_len;
     payload_lane <= chk_hdr_pos[4:0] + 5'd5;
     slot <= chk_slot;
     count <= chk_count;
@@ -210,6 +209,9 @@ module tlsrx_tag_checker
     divisor <= chk_last_len;
   end
 
+  // The cipher length follows from the registered length and version, so
+  // that the check's start does not wait for the subtraction.
+  assign cipher_len = rec_length[14:0] - (tls13 ? 15'd16 : 15'd24);
   assign last_block = cipher_len[14:4];
   assign tail_bytes = cipher_len[3:0];
   assign partial = (tail_bytes != 4'd0);
@@ -277,7 +279,16 @@ module tlsrx_tag_checker
   logic         emit;
 
   assign shift = fill - beat_start;
-  assign rotated = (beat_data << {shift, 3'b000}) | (beat_data >> (8'd128 - {1'b0, shift, 3'b000}));
+
+  // byte rotation as one barrel of four levels
+  always_comb begin
+    rotated = beat_data;
+    for (int level = 0; level < 4; level++) begin
+      if (shift[level]) begin
+        rotated = (rotated << (8 << level)) | (rotated >> (128 - (8 << level)));
+      end
+    end
+  end
   assign total = {1'b0, fill} + beat_bytes;
   assign emit = beat_valid && total[4];
 
@@ -367,7 +378,7 @@ module tlsrx_tag_checker
   // the parity of the block count
   always_ff @(posedge datapath_clk) begin
     if (start) begin
-      chain <= start_cipher_len[4] ^ (start_cipher_len[3:0] != 4'd0);
+      chain <= start_cipher_low[4] ^ (start_cipher_low[3:0] != 4'd0);
     end else if (ghash_emit) begin
       chain <= !chain;
     end
@@ -530,13 +541,16 @@ module tlsrx_tag_checker
 
   assign trial = {1'b0, remainder, quotient[31]} - {2'b00, divisor};
 
+  logic [33:0] window_offset;
+
   always_comb begin
     case (retry)
-      2'd0:    window_sum = 34'(quotient) + 34'(count) - 34'd3;
-      2'd1:    window_sum = 34'(quotient) + 34'(count) + 34'd5;
-      2'd2:    window_sum = 34'(quotient) + 34'(count) - 34'd11;
-      default: window_sum = 34'(quotient) + 34'(count) + 34'd13;
+      2'd0:    window_offset = -34'd3;
+      2'd1:    window_offset = 34'd5;
+      2'd2:    window_offset = -34'd11;
+      default: window_offset = 34'd13;
     endcase
+    window_sum = 34'(quotient) + 34'(count) + window_offset;
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -551,13 +565,20 @@ module tlsrx_tag_checker
     end
   end
 
+  // one adder for the window step and the next hypothesis, an increment above the quotient
+  logic [32:0] seq_step;
+  logic [33:0] seq_low;
+  logic [30:0] seq_high;
+
+  assign seq_step = (window_step == 2'd1) ? quotient : 33'd1;
+  assign seq_low = {1'b0, record_seq[32:0]} + {1'b0, seq_step};
+  assign seq_high = record_seq[63:33] + 31'(seq_low[33]);
+
   always_ff @(posedge datapath_clk) begin
     if (start) begin
       record_seq <= chk_base_seq;
-    end else if (window_step == 2'd1) begin
-      record_seq <= record_seq + 64'(quotient);
-    end else if ((phase == PHASE_DECIDE) && !finish) begin
-      record_seq <= record_seq + 64'd1;
+    end else if ((window_step == 2'd1) || ((phase == PHASE_DECIDE) && !finish)) begin
+      record_seq <= {seq_high, seq_low[32:0]};
     end
   end
 
@@ -747,9 +768,7 @@ module tlsrx_tag_checker
             phase <= PHASE_FOLD;
           end
           PHASE_FOLD: begin
-            if (stage_idle) begin
-              phase <= PHASE_FINISH;
-            end
+            phase <= PHASE_FINISH;
           end
           PHASE_FINISH: begin
             if (stage_idle) begin
@@ -802,19 +821,36 @@ module tlsrx_tag_checker
   assign key_flow = owner;
 
   // opb holds H squared while blocks stream, then H and its powers
-  always_ff @(posedge datapath_clk) begin
+  // The product reaches opb through the last select only, since it comes
+  // from the multiplier's second stage.
+  logic         opb_load;
+  logic         opb_product;
+  logic [127:0] opb_next;
+
+  always_comb begin
+    opb_load = 1'b1;
+    opb_product = 1'b0;
+    opb_next = opb;
     if (running && key_valid && !key_loaded) begin
-      opb <= reflect(hash_data);
+      opb_next = reflect(hash_data);
     end else if (key_loaded && !key_squared) begin
-      opb <= square(opb);
+      opb_next = square(opb);
     end else if (phase == PHASE_LOAD_H) begin
-      opb <= hash_key;
+      opb_next = hash_key;
     end else if ((phase == PHASE_POWER) && stage_idle && !power_started && exponent[power_bit]) begin
-      opb <= hash_key;
+      opb_next = hash_key;
     end else if ((phase == PHASE_POWER) && stage_idle && power_started && !power_squared) begin
-      opb <= square(opb);
+      opb_next = square(opb);
     end else if (stage_valid && (stage_dest == DEST_OPB)) begin
-      opb <= result;
+      opb_product = 1'b1;
+    end else begin
+      opb_load = 1'b0;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (opb_load) begin
+      opb <= opb_product ? result : opb_next;
     end
   end
 

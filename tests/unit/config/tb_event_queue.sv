@@ -25,6 +25,13 @@ module tb;
 
   tlsrx_event_queue dut (.*);
 
+  // the clock gate enables of the queue's entries
+  logic [EVENT_DEPTH-1:0] entry_enables;
+
+  for (genvar i = 0; i < EVENT_DEPTH; i++) begin : g_entry_enable
+    assign entry_enables[i] = dut.queue_entry[i].u_gate.enable;
+  end
+
   task automatic fail(input string what);
     errors++;
     $display("FAIL %0t %s", $time, what);
@@ -300,6 +307,55 @@ module tb;
         fail("scan stayed on one group");
       end
     end
+    clear_counts();
+
+    // ring: a pop clocks no entry, and a pop takes the second entry or the event pushed beside it
+    evt_ready = 1'b0;
+    evt_reserve = 1'b1;
+    @(negedge clk);
+    evt_reserve = 1'b0;
+    resume(8'd50);
+    repeat (10) @(negedge clk);
+    if (evt_level != 3'd1 || evt_data[15:8] !== 8'd50) begin
+      fail("one resume event expected at the head");
+    end
+    word = {64'd0, 32'h0000_0051, 16'd0, 8'd51, 4'd0, EVENT_EXHAUSTED};
+    evt_post = 1'b1;
+    evt_word = word;
+    evt_ready = 1'b1;
+    exhausted_expected.push_back(word);
+    exhausted_posted++;
+    #0.1;
+    checks++;
+    if ($countones(entry_enables) != 1) begin
+      fail($sformatf("entries %b clocked in a pop beside one push", entry_enables));
+    end
+    @(negedge clk);
+    evt_post = 1'b0;
+    evt_ready = 1'b0;
+    if (evt_level != 3'd1 || evt_data !== word) begin
+      fail("the event pushed in the pop cycle is not the head");
+    end
+    resume(8'd52);
+    resume(8'd53);
+    repeat (10) @(negedge clk);
+    if (evt_level != 3'd3) begin
+      fail("three events expected behind the ring's wrap");
+    end
+    @(negedge clk);
+    evt_ready = 1'b1;
+    #0.1;
+    checks++;
+    if (entry_enables !== '0) begin
+      fail($sformatf("entries %b clocked by a pop alone", entry_enables));
+    end
+    @(negedge clk);
+    evt_ready = 1'b0;
+    if (evt_level != 3'd2 || evt_data[15:8] !== 8'd52) begin
+      fail("the second entry is not the head after a pop");
+    end
+    drain();
+    check_counts("ring");
     clear_counts();
 
     // random traffic with a checker that reserves, posts and releases

@@ -69,6 +69,8 @@ module tb;
   logic [19:0][15:0]  s3_length;
   logic [19:0][7:0]   s3_type;
   logic [11:0]        s3_straddle;
+  logic [7:0]         s1_flow;
+  logic               s2_live;
   logic               live_valid;
   logic [7:0]         live_flow;
   context_t           live_context;
@@ -155,6 +157,8 @@ module tb;
     .s2_last        (s2_last),
     .s2_context     (s2_context),
     .s2_slots       (s2_slots),
+    .s1_flow        (s1_flow),
+    .s2_live        (s2_live),
     .live_valid     (live_valid),
     .live_flow      (live_flow),
     .live_context   (live_context),
@@ -226,6 +230,8 @@ module tb;
     .s3_length      (s3_length),
     .s3_type        (s3_type),
     .s3_straddle    (s3_straddle),
+    .s1_flow        (s1_flow),
+    .s2_live        (s2_live),
     .live_valid     (live_valid),
     .live_flow      (live_flow),
     .live_context   (live_context),
@@ -804,14 +810,16 @@ module tb;
   endtask
 
   // slot allocation: a new chain never starts at a header that a slot
-  // predicts, and as many chains start as there are free slots and
-  // unpredicted candidates
+  // predicts, and the n-th unpredicted candidate of a beat (in lane order)
+  // starts a chain in the n-th free slot, anchored at its header
   int allocations;
+  int rank_takes [SLOTS];
 
   always @(posedge clk) begin
     int candidates;
     int free_slots;
     int started;
+    int candidate_lane [16];
     if (rst_n && dut_tracker.s3_valid) begin
       candidates = 0;
       free_slots = 0;
@@ -825,11 +833,21 @@ module tb;
           end
         end
         if (dut_tracker.search && s3_match[lane] && !predicted) begin
+          candidate_lane[candidates] = lane;
           candidates++;
         end
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (!dut_tracker.slot_valid[slot]) begin
+          if (free_slots < candidates) begin
+            if (!dut_tracker.next.slot_valid[slot]
+                || dut_tracker.next.anchor[slot] != dut_tracker.s3_base + 32'(candidate_lane[free_slots])) begin
+              fail($sformatf("free slot %0d (rank %0d) did not take the candidate at lane %0d", slot, free_slots,
+                             candidate_lane[free_slots]));
+            end else begin
+              rank_takes[free_slots]++;
+            end
+          end
           free_slots++;
           if (dut_tracker.next.slot_valid[slot]) begin
             started++;
@@ -846,6 +864,44 @@ module tb;
         fail($sformatf("%0d chains started for %0d candidates and %0d free slots", started, candidates, free_slots));
       end
       allocations += started;
+    end
+  end
+
+  // The slot loop's registers that stand for compares: live_search for the state, slot and position
+  // of each slot, s2_live for the flow compare at S2, and s3_scan for the beat at S3. A header that a
+  // slot moves into the flow's very next beat is counted, to show that the loop closes in one cycle.
+  int next_beat_moves;
+  logic [SLOTS-1:0] moved_near_last;
+  logic [7:0] moved_flow_last;
+
+  always @(posedge clk) begin
+    if (rst_n && dut_tracker.live_valid_q) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (dut_tracker.live_search[slot] !== (dut_tracker.live.state == STATE_SEARCH
+                                                && dut_tracker.live.slot_valid[slot]
+                                                && dut_tracker.live.ahead[slot][16:4] == 13'd0)) begin
+          fail($sformatf("live_search of slot %0d disagrees with the live registers", slot));
+        end
+      end
+    end
+    if (rst_n && s2_valid && s2_first && s2_live !== (live_valid && live_flow == s2_flow)) begin
+      fail("s2_live disagrees with the view's flow");
+    end
+    if (rst_n && dut_tracker.s3_scan !== (dut_tracker.s3_valid && !dut_tracker.s3_loss && !dut_tracker.apply_write
+                                          && !dut_tracker.apply_track)) begin
+      fail("s3_scan disagrees with the beat at S3");
+    end
+    if (rst_n && dut_tracker.s3_valid && !dut_tracker.view_retired && dut_tracker.s3_flow == moved_flow_last) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (moved_near_last[slot] && |dut_tracker.here[slot]) begin
+          next_beat_moves++;
+        end
+      end
+    end
+    moved_flow_last <= dut_tracker.s3_flow;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      moved_near_last[slot] <= rst_n && dut_tracker.s3_valid && dut_tracker.slot_advance[slot]
+                               && dut_tracker.next_slot_near[slot];
     end
   end
 
@@ -906,7 +962,7 @@ module tb;
       if (dut_front_end.evict_push) begin
         buffer_pushes++;
       end
-      if (dut_tracker.apply_miss) begin
+      if (|dut_tracker.apply_hold || |dut_tracker.apply_retry) begin
         misses_applied++;
       end
     end
@@ -1345,6 +1401,184 @@ module tb;
     send_segment(f, 200, 1'b1, 1'b0, 0);
   endtask
 
+  // A loss into a run of records of the least length, sent in full beats back to back: each chain's
+  // next header then lies 22 bytes on (TLS 1.3), mostly in the flow's very next beat. A header
+  // imitation in each payload gives beats with two new candidates while several slots are free.
+  task automatic short_record_run(input int f, input int records);
+    int index;
+    int split;
+    int length;
+    int total;
+    index = record_at(f, cursor[f] + 300) + 1;
+    split = header[f][index];
+    total = stream[f].size();
+    while (header[f].size() > index) begin
+      void'(header[f].pop_back());
+    end
+    while (stream[f].size() > split) begin
+      void'(stream[f].pop_back());
+    end
+    length = version13[f] ? 17 : 24;
+    for (int i = 0; i < records; i++) begin
+      header[f].push_back(stream[f].size());
+      stream[f].push_back(8'h17);
+      stream[f].push_back(8'h03);
+      stream[f].push_back(8'h03);
+      stream[f].push_back(8'(length >> 8));
+      stream[f].push_back(8'(length));
+      for (int j = 0; j < length; j++) begin
+        stream[f].push_back(8'($urandom));
+      end
+      stream[f][header[f][$] + 7] = 8'h17;
+      stream[f][header[f][$] + 8] = 8'h03;
+      stream[f][header[f][$] + 9] = 8'h03;
+      stream[f][header[f][$] + 10] = 8'h00;
+      stream[f][header[f][$] + 11] = 8'd59;
+    end
+    while (stream[f].size() < total) begin
+      length = pick_length(version13[f]);
+      header[f].push_back(stream[f].size());
+      stream[f].push_back(8'h17);
+      stream[f].push_back(8'h03);
+      stream[f].push_back(8'h03);
+      stream[f].push_back(8'(length >> 8));
+      stream[f].push_back(8'(length));
+      for (int j = 0; j < length; j++) begin
+        stream[f].push_back(8'($urandom));
+      end
+    end
+    while (cursor[f] + 64 <= split) begin
+      send_segment(f, 64, 1'b0, 1'b0, 0);
+    end
+    cursor[f] = split + 7;
+    send_segment(f, 22 * records - 16, 1'b1, 1'b0, 0);
+  endtask
+
+  // a record of one length with a random payload, at the end of the stream
+  function automatic void append_record(input int f, input int length);
+    header[f].push_back(stream[f].size());
+    stream[f].push_back(8'h17);
+    stream[f].push_back(8'h03);
+    stream[f].push_back(8'h03);
+    stream[f].push_back(8'(length >> 8));
+    stream[f].push_back(8'(length));
+    for (int i = 0; i < length; i++) begin
+      stream[f].push_back(8'($urandom));
+    end
+  endfunction
+
+  // header candidates planted in a payload
+  function automatic void plant_header(input int f, input int position, input int length);
+    stream[f][position] = 8'h17;
+    stream[f][position + 1] = 8'h03;
+    stream[f][position + 2] = 8'h03;
+    stream[f][position + 3] = 8'(length >> 8);
+    stream[f][position + 4] = 8'(length);
+  endfunction
+
+  // The bytes 17 03 03 repeated hold a candidate at every third byte, each of
+  // length 0x1703, which both versions accept. Zero bytes end the run.
+  function automatic void plant_candidates(input int f, input int first, input int count);
+    stream[f][first - 1] = 8'h00;
+    for (int i = 0; i < 3 * count + 2; i++) begin
+      stream[f][first + i] = i % 3 == 0 ? 8'h17 : 8'h03;
+    end
+    stream[f][first + 3 * count + 2] = 8'h00;
+  endfunction
+
+  // a flow starts over, tracked from the first header of a new stream
+  task automatic restart_flow(input int f, input int first_length, input int second_length);
+    logic [127:0] rdata;
+    logic         error;
+    drain();
+    while (checker_state != 0) begin
+      @(negedge clk);
+    end
+
+    // A beat of another flow takes this one out of the live registers, because
+    // the tracker takes a live flow's next beat to follow its last one.
+    send_segment(OFF_FLOW, 16, 1'b0, 1'b0, 0);
+    drain();
+
+    stream[f].delete();
+    header[f].delete();
+    append_record(f, first_length);
+    append_record(f, second_length);
+    while (stream[f].size() < 120000) begin
+      append_record(f, pick_length(version13[f]));
+    end
+    cursor[f] = 0;
+    previous_end[f] = 0;
+    firmware(FW_CONTEXT_WRITE, f, track_word(f, 0, 1'b0), rdata, error);
+    mode[f] = MODE_EXACT;
+  endtask
+
+  // Losses into a long payload with candidates planted in the beats after
+  // each loss. Lanes are counted from the loss beat, which the segment starts.
+  task automatic candidate_ranks(input int f);
+    int start;
+    isn[f] = $urandom;
+    restart_flow(f, 100, 8000);
+    send_segment(f, 64, 1'b0, 1'b0, 0);
+
+    // one candidate, then three with one slot taken
+    start = header[f][1] + 7;
+    plant_header(f, start + 18, 1000);
+    plant_candidates(f, start + 32, 3);
+    cursor[f] = start;
+    send_segment(f, 64, 1'b1, 1'b0, 0);
+
+    // two, then two more
+    start += 400;
+    plant_candidates(f, start + 16, 2);
+    plant_candidates(f, start + 36, 2);
+    cursor[f] = start;
+    send_segment(f, 64, 1'b1, 1'b0, 0);
+
+    // six in one beat, at lanes 0, 3, 6, 9, 12 and 15, the first from the beat before
+    start += 400;
+    plant_candidates(f, start + 28, 6);
+    cursor[f] = start;
+    send_segment(f, 64, 1'b1, 1'b0, 0);
+
+    for (int i = 0; i < 60 && mode[f] != MODE_EXACT; i++) begin
+      send_segment(f, 1448, 1'b0, 1'b0, 0);
+      drain();
+    end
+    if (mode[f] != MODE_EXACT) begin
+      fail($sformatf("flow %0d did not resume after the planted candidates", f));
+    end
+  endtask
+
+  // A context write puts the next header 2^28 bytes past the flow's next
+  // beat, and a loss of 2^28 - 4 - lane bytes lands on it, with the header at
+  // that lane. Both terms of the boundary sum then have bit 28 set. The
+  // sequence numbers wrap between the two beats.
+  task automatic far_boundary_loss(input int f, input int lane);
+    logic [127:0] rdata;
+    logic         error;
+    logic [127:0] word;
+    logic [31:0]  jump;
+    isn[f] = 32'hf800_0000 + 32'($urandom_range(4095));
+    restart_flow(f, 100, 2000);
+    send_segment(f, 48, 1'b0, 1'b0, 0);
+    drain();
+    jump = 32'h1000_0000 - 32'(header[f][1] - cursor[f] + 4);
+    word = track_word(f, 1, 1'b1);
+    word[31:0] = word[31:0] + jump;
+    firmware(FW_CONTEXT_WRITE, f, word, rdata, error);
+    mode[f] = MODE_DARK;
+    dark_target[f] = header[f][1];
+    isn[f] += jump;
+    cursor[f] = header[f][1] - lane;
+    send_segment(f, 64, 1'b1, 1'b0, 0);
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+    if (mode[f] != MODE_EXACT) begin
+      fail($sformatf("flow %0d did not resume at a header 2^28 bytes on (lane %0d)", f, lane));
+    end
+  endtask
+
   // resume command on a held chain, then traffic until the flow resumes
   task automatic resume_command(input int f, input bit quiet);
     logic [127:0] rdata;
@@ -1593,6 +1827,22 @@ module tb;
     drain();
     $display("reset in traffic done at cycle %0d", cycle);
 
+    // short records after a loss, in back-to-back beats of one flow
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      if (f != OFF_FLOW && version13[f]) begin
+        short_record_run(f, 40);
+        drain();
+        break;
+      end
+    end
+
+    // candidates of one beat against the free slots, and a far boundary after a loss
+    candidate_ranks(6);
+    for (int lane = 0; lane < 16; lane += 7) begin
+      far_boundary_loss(5, lane);
+    end
+    $display("candidates taken by free slot rank: %p", rank_takes);
+
     for (int f = 0; f < FLOWS_USED; f++) begin
       if (out_resumes[f] != event_resumes[f]) begin
         fail($sformatf("flow %0d: %0d resumes at the egress port, %0d resume events", f, out_resumes[f],
@@ -1608,11 +1858,17 @@ module tb;
              results_live, results_memory, firmware_live, firmware_memory, fetches_repeated);
     $display("state taken from the live registers at S2 %0d, from the write-back buffer %0d, buffer pushes %0d, peak %0d",
              overrides_at_s2, buffer_merges, buffer_pushes, buffer_peak);
+    $display("slots that moved a header into the flow's next beat and met it there: %0d", next_beat_moves);
     if (losses_before_boundary == 0 || losses_past_boundary == 0 || checks_refused == 0 || results_live == 0
         || results_memory == 0 || firmware_live == 0 || firmware_memory == 0 || overrides_at_s2 == 0
         || buffer_merges == 0 || misses_applied == 0 || fetches_repeated == 0 || header_splits[0] == 0 || header_splits[1] == 0
-        || header_splits[2] == 0 || header_splits[3] == 0) begin
+        || header_splits[2] == 0 || header_splits[3] == 0 || next_beat_moves == 0) begin
       fail("a scheduling path was not exercised");
+    end
+    for (int rank = 0; rank < SLOTS && rank < 6; rank++) begin
+      if (rank_takes[rank] == 0) begin
+        fail($sformatf("no candidate was taken by a free slot of rank %0d", rank));
+      end
     end
     if (errors != 0) begin
       $fatal(1, "FAIL pipeline, %0d errors", errors);
