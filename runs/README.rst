@@ -6,10 +6,10 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release 1.2 build (run 15) (``build/eco/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.3 build (run 20) (``build/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
-``spares.png`` is ``build/eco/backend/spares.png`` of the same build, scaled
+``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
 the same way, with the spare cells marked by ``scripts/mark_spares.py``.
 
 .. list-table::
@@ -177,3 +177,39 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.35%
+   * - 17 release 1.2's RTL at 893 ps
+     - ce780b2
+     - routed, flow's extraction
+     - -53.7 ps
+     - -21,021 ps
+     - +9.6 ps
+     - 4 tracks
+     - 0
+     - 48.8% (placer)
+   * - 18 slot loop restructured, two trials
+     - working tree before c01c7a8
+     - routed, flow's extraction
+     - +9.8 and +10.1 ps
+     - 0
+     - +12.1 ps
+     - 11 tracks or less
+     - 0
+     - 49.26% and 49.2%
+   * - 19 release 1.3 RTL, setup repair with remap
+     - c01c7a8 (flow before 058538f)
+     - routed, flow's extraction
+     - +10.8 ps
+     - 0
+     - +12.2 ps
+     - 
+     - 0
+     - 48.45%
+   * - 20 release 1.3 layout, setup repair without remap
+     - c01c7a8
+     - routed, flow's extraction
+     - +9.8 ps
+     - 0
+     - +12.3 ps
+     - 17 tracks
+     - 0
+     - 48.38%
