@@ -160,8 +160,7 @@ if [ -f "$synth_netlist" ]; then
     check_design synth "$netlist_seeds" $build/synth.f $netlist_options
   fi
 else
-  echo "SKIP synth: $synth_netlist is not built"
-  skipped=$((skipped + 1))
+  fail "synth: $synth_netlist is not built"
 fi
 
 # final netlist
@@ -174,8 +173,7 @@ if [ -z "$final_netlist" ]; then
   done
 fi
 if [ -z "$final_netlist" ]; then
-  echo "SKIP final: the layout has written no final netlist (build/layout/final.v or final.def)"
-  skipped=$((skipped + 1))
+  fail "final: the layout has written no final netlist (build/layout/final.v or final.def)"
 elif [ ! -f "$final_netlist" ]; then
   fail "missing input $final_netlist"
 elif [ -z "$netlist_options" ]; then
