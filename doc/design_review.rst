@@ -503,7 +503,9 @@ Cases worked without a fault:
        47,700 um2), and lay the spare grid over the new core
      - The own utilization check on the final layout, and the floorplan check
        of CI
-     - Open
+     - Fixed without a new outline, since the die is to stay at 45,746 um2:
+       the RTL was trimmed by 273.7 um2 and setup repair no longer rebuilds
+       logic, so run 20 fills 48.38% of the same core
    * - S-02
      - The spares stage measures the reach on its own database only. On the
        trial layout's final database the hold buffer ``hold10580``, which
@@ -517,7 +519,9 @@ Cases worked without a fault:
        fail the build over 30 um
      - That measurement on the next layout, seen to fail once on a database
        with one cluster removed
-     - Open
+     - Fixed: ``make check-spare-reach`` on the final layout (worst 29.11 um,
+       XOR2x1, on run 20; fails at 31.54 um with a cluster removed). The stage
+       now holds itself to 28 um and centres each cluster on its point
    * - S-03
      - The thermometer ranks stop at 4 and ``rank_is`` takes only ranks below
        4. With ``SLOTS`` set to 5 or more, which the Units section allows, a

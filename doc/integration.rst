@@ -7,14 +7,17 @@ M8 and M9 may run over it. Its behaviour at the ports is in the interface
 document (Interface), and its port budgets and other targets are in the
 specification (Targets).
 
-Every figure in these notes is from the final layout and hand-off views of
-release 1.2, signed off in run 15, or from one of the block's own checks on
-that build, which is named where the figure is given. Release 1.2 is a
-metal-only change of its base layers (run 14): the base adds spare cells and a
-revision that metal can change (specification, Spare cells and ECOs), and the
-change adds bit 2 of ``CMD_STATUS`` and revision 0x03 in ``ID``. The ports,
-the pins and the outline are those of the base layers. Release 1.1 clocks the
-memories and most register banks through clock gates (Power).
+Release 1.3 is one layout signed off at two speed grades (Speed grades). Its
+sources carry the function of release 1.2, so ``ID`` reads 0x544C5303 and bit
+2 of ``CMD_STATUS`` is present, and the ports behave as in release 1.2 cycle
+for cycle. The outline and the supply straps are those of release 1.2. The
+signal pins keep their edges and layers but not their positions, because the
+pins are placed from the new netlist. The spare cells and the revision ties
+are laid out again with the new logic (specification, Spare cells and ECOs).
+
+Sign-off figures are those of the final layout of release 1.3, run 21 and 22.
+The other figures are from own checks on the same build, and each is given with
+the command or check that made it.
 
 Outline
 -------
@@ -24,12 +27,14 @@ as the size in the LEF abstract gives it and the specification derives it
 (Floorplan). The core runs from (5.184, 4.320) to (265.680, 166.050) um. The
 SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
 lies in the band south of it, with ingress at the west end and egress at the
-east end.
+east end. The outline check (``make check-outline``) gave 1.600:1 and a
+utilization of 48.38% on this build.
 
 The abstract obstructs every layer from M1 to M7, and the threshold-voltage
 implant layers, over the whole outline. The chip therefore places no cell and
 routes no wire below M8 over the block, and reaches the block only at its pin
-shapes.
+shapes. The abstract check (``make check-abstract``) loaded it unchanged into
+the seven-layer technology, with 692 pins and 785 shapes on 13 layers.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +46,52 @@ shapes.
      - 1
      - (0.000, 0.000) to (270.544, 169.090)
 
+Speed grades
+------------
+
+The chip chooses a speed grade by the period that it gives ``clk_core``. Both
+grades use the same layout and the same views, and each has its own functional
+constraints and its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - ``clk_cfg``
+     - Functional constraints
+     - Sign-off configuration
+   * - ``tlsrx`` (mission)
+     - 943 ps (1.06 GHz)
+     - 1,886 ps
+     - ``constraints/tlsrx_func.sdc``
+     - ``signoff/tlsrx.toml``
+   * - ``tlsrx_fast``
+     - 893 ps (1.12 GHz)
+     - 1,786 ps
+     - ``constraints/tlsrx_fast_func.sdc``
+     - ``signoff/tlsrx_fast.toml``
+
+Each grade's file sets the period and reads
+``constraints/tlsrx_func_common.sdc``, which holds every other functional
+constraint, so the port budgets, uncertainty, derates and transition limits are
+the same at both grades. ``make build/constraints/tlsrx_func.sdc`` and ``make
+build/constraints/tlsrx_fast_func.sdc`` write each grade's constraints as one
+file. The shift mode (``constraints/tlsrx_shift.sdc``, 10 ns) serves both
+grades. Synthesis and layout work at the faster grade.
+
+The views are one GDS, one LEF abstract and one Liberty model per corner, and
+they serve both grades. The models define no clock. Each holds the block's own
+minimum period of ``clk_core`` (883.2 ps in the slow model, 729.2 ps in the
+typical and 652.7 ps in the fast), which the chip's timing checks against the
+period that it applies.
+
+For the block's sign-off in the chip, the chip applies its grade's functional
+constraints with the common file. For the top, it reads the Liberty models
+under its own clock. The AXI4-Lite budget stays 940 ps at both grades, so a
+chip that runs the faster grade must meet it on its side of the bridge within a
+``clk_cfg`` period of 1,786 ps (Configuration port).
+
 Hand-off views
 --------------
 
@@ -48,25 +99,28 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - File under ``build/eco/backend``
+     - File
    * - GDS
-     - ``tlsrx.gds``
+     - ``build/backend/tlsrx.gds``
    * - LEF abstract
-     - ``tlsrx.lef``
+     - ``build/backend/tlsrx.lef``
    * - Liberty timing model, one per corner
-     - ``tlsrx_slow.lib``, ``tlsrx_typical.lib``, ``tlsrx_fast.lib``
+     - ``build/backend/tlsrx_slow.lib``, ``tlsrx_typical.lib``,
+       ``tlsrx_fast.lib``
    * - Final netlist, SPEF
-     - ``final.v``, ``tlsrx.spef``
-   * - SDC by mode, as timed
-     - ``tlsrx_func.sdc``, ``tlsrx_shift.sdc`` (sources in ``constraints/``)
+     - ``build/backend/final.v``, ``tlsrx.spef``
+   * - SDC by grade and mode
+     - ``constraints/tlsrx_func.sdc``, ``tlsrx_fast_func.sdc`` (each reading
+       ``tlsrx_func_common.sdc``) and ``tlsrx_shift.sdc``
+   * - SDC as the layout timed it (faster grade, shift)
+     - ``build/backend/tlsrx_func.sdc``, ``tlsrx_shift.sdc``
    * - Seven-layer kit set-up script
      - ``kit/setup.tcl``
 
-``make`` builds them all, from the base layers (``build/backend``, the same
-views of the base) through the ECO (``build/eco``). ASAP7's extraction rules have
-one model, so one SPEF serves every corner. Each Liberty model is written in a
-session with one corner loaded, from the constraints without their
-``set_driving_cell`` lines, so that the fast model holds the fast
+``make`` builds the files under ``build/backend`` from the sources. ASAP7's
+extraction rules have one model, so one SPEF serves every corner. Each Liberty
+model is written in a session with one corner loaded, from the constraints
+without their ``set_driving_cell`` lines, so that the fast model holds the fast
 clock-to-output delays and no driver of the clock port is counted into the
 arcs. How the slow model compares with the block's own timing is given under
 Timing model.
@@ -78,9 +132,9 @@ Every signal pin is one rectangle on the outline. The table lists each port or
 bus by edge with its layers and the span that it takes along the edge, counted
 from the southwest corner (x on the south and north edges, y on the west and
 east edges). The bits of neighbouring buses are interleaved, so spans overlap.
-The pin, supply and obstruction tables are generated from the LEF abstract by
-``scripts/pin_table.py`` (``python3 scripts/pin_table.py
-build/eco/backend/tlsrx.lef``).
+The pin, supply and obstruction tables are generated from the LEF abstract of
+this build by ``scripts/pin_table.py`` (``python3 scripts/pin_table.py
+build/backend/tlsrx.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -92,53 +146,53 @@ build/eco/backend/tlsrx.lef``).
      - From (um)
      - To (um)
    * - West
-     - ``in_last``
-     - input
-     - M6
-     - 20.480
-     - 20.512
-   * - West
      - ``in_data[127:0]``
      - input
      - M4, M6
-     - 20.544
-     - 29.472
+     - 17.856
+     - 26.528
+   * - West
+     - ``in_last``
+     - input
+     - M6
+     - 18.688
+     - 18.720
    * - West
      - ``in_bytes[4:0]``
      - input
-     - M4, M6
-     - 29.088
-     - 29.976
+     - M4
+     - 25.248
+     - 32.856
    * - West
      - ``in_seq[31:0]``
      - input
      - M4, M6
-     - 37.440
-     - 54.360
+     - 40.704
+     - 55.200
    * - West
      - ``in_flow[7:0]``
      - input
      - M4, M6
-     - 43.008
-     - 45.856
+     - 42.240
+     - 44.760
    * - West
      - ``in_valid``
      - input
      - M4
-     - 45.792
-     - 45.816
+     - 44.352
+     - 44.376
    * - West
      - ``in_ready``
      - output
-     - M4
-     - 46.080
-     - 46.104
+     - M6
+     - 44.544
+     - 44.576
    * - West
      - ``in_loss``
      - input
-     - M4
-     - 46.464
-     - 46.488
+     - M6
+     - 46.720
+     - 46.752
    * - South
      - ``clk_core``
      - input
@@ -179,212 +233,212 @@ build/eco/backend/tlsrx.lef``).
      - ``test_mode``
      - input
      - M7
-     - 108.800
-     - 108.832
+     - 114.688
+     - 114.720
+   * - East
+     - ``out_last``
+     - output
+     - M4
+     - 10.656
+     - 10.680
    * - East
      - ``out_data[127:0]``
      - output
      - M4, M6
-     - 12.160
-     - 31.800
-   * - East
-     - ``out_last``
-     - output
-     - M6
-     - 15.744
-     - 15.776
+     - 10.752
+     - 31.032
    * - East
      - ``out_flow[7:0]``
      - output
      - M4, M6
-     - 22.144
-     - 28.056
+     - 26.784
+     - 32.568
    * - East
      - ``out_bytes[4:0]``
      - output
      - M4, M6
-     - 25.248
-     - 28.960
+     - 27.264
+     - 30.840
    * - East
      - ``out_rec_offset[14:0]``
      - output
      - M4, M6
-     - 26.400
-     - 36.312
+     - 33.920
+     - 43.416
    * - East
      - ``out_split_lane[3:0]``
      - output
-     - M4, M6
-     - 27.648
-     - 37.152
+     - M4
+     - 39.840
+     - 43.992
    * - East
-     - ``out_resume``
-     - output
+     - ``out_ready``
+     - input
      - M6
-     - 30.464
-     - 30.496
+     - 41.088
+     - 41.120
+   * - East
+     - ``out_valid``
+     - output
+     - M4
+     - 41.088
+     - 41.112
    * - East
      - ``out_split_decrypt``
      - output
+     - M4
+     - 41.952
+     - 41.976
+   * - East
+     - ``out_resume``
+     - output
+     - M4
+     - 42.048
+     - 42.072
+   * - East
+     - ``out_split``
+     - output
      - M6
-     - 32.640
-     - 32.672
+     - 42.112
+     - 42.144
    * - East
      - ``out_rec_seq[63:0]``
      - output
      - M4, M6
-     - 33.664
-     - 58.584
-   * - East
-     - ``out_ready``
-     - input
-     - M4
-     - 33.984
-     - 34.008
-   * - East
-     - ``out_split``
-     - output
-     - M4
-     - 34.176
-     - 34.200
-   * - East
-     - ``out_valid``
-     - output
-     - M6
-     - 34.176
-     - 34.208
+     - 43.136
+     - 64.632
    * - East
      - ``out_decrypt``
      - output
-     - M4
-     - 35.616
-     - 35.640
+     - M6
+     - 44.544
+     - 44.576
    * - North
      - ``evt_data[127:0]``
      - output
      - M5, M7
      - 102.144
-     - 139.320
+     - 137.592
    * - North
      - ``cfg_phase``
      - output
      - M5
-     - 110.016
-     - 110.040
-   * - North
-     - ``axi_bresp[1:0]``
-     - output
-     - M7
-     - 110.080
-     - 110.240
-   * - North
-     - ``evt_ready``
-     - input
-     - M5
-     - 110.112
-     - 110.136
-   * - North
-     - ``evt_valid``
-     - output
-     - M5
-     - 110.304
-     - 110.328
-   * - North
-     - ``axi_bready``
-     - input
-     - M7
-     - 110.464
-     - 110.496
-   * - North
-     - ``axi_bvalid``
-     - output
-     - M7
-     - 110.976
-     - 111.008
-   * - North
-     - ``axi_rdata[31:0]``
-     - output
-     - M5, M7
-     - 111.616
-     - 136.608
-   * - North
-     - ``axi_arready``
-     - output
-     - M7
-     - 111.744
-     - 111.776
-   * - North
-     - ``axi_rready``
-     - input
-     - M7
-     - 111.872
-     - 111.904
-   * - North
-     - ``axi_awaddr[15:0]``
-     - input
-     - M5, M7
-     - 112.000
-     - 126.648
-   * - North
-     - ``axi_arvalid``
-     - input
-     - M5
-     - 112.032
-     - 112.056
-   * - North
-     - ``axi_rvalid``
-     - output
-     - M7
-     - 112.384
-     - 112.416
-   * - North
-     - ``axi_wdata[31:0]``
-     - input
-     - M5, M7
-     - 112.704
-     - 136.152
-   * - North
-     - ``axi_awvalid``
-     - input
-     - M5
-     - 112.800
-     - 112.824
-   * - North
-     - ``axi_awready``
-     - output
-     - M5
-     - 112.896
-     - 112.920
+     - 115.872
+     - 115.896
    * - North
      - ``axi_wready``
      - output
      - M7
-     - 113.280
-     - 113.312
+     - 116.608
+     - 116.640
+   * - North
+     - ``axi_bresp[1:0]``
+     - output
+     - M5, M7
+     - 116.640
+     - 116.768
    * - North
      - ``axi_wvalid``
      - input
+     - M5
+     - 116.832
+     - 116.856
+   * - North
+     - ``axi_bready``
+     - input
      - M7
-     - 113.408
-     - 113.440
+     - 116.864
+     - 116.896
+   * - North
+     - ``axi_wdata[31:0]``
+     - input
+     - M5, M7
+     - 116.928
+     - 148.824
+   * - North
+     - ``axi_bvalid``
+     - output
+     - M5
+     - 117.312
+     - 117.336
+   * - North
+     - ``axi_rvalid``
+     - output
+     - M7
+     - 117.376
+     - 117.408
+   * - North
+     - ``axi_rready``
+     - input
+     - M7
+     - 117.504
+     - 117.536
+   * - North
+     - ``axi_rdata[31:0]``
+     - output
+     - M5, M7
+     - 117.792
+     - 149.016
+   * - North
+     - ``axi_awvalid``
+     - input
+     - M5
+     - 118.944
+     - 118.968
+   * - North
+     - ``axi_awready``
+     - output
+     - M5
+     - 119.040
+     - 119.064
+   * - North
+     - ``evt_valid``
+     - output
+     - M7
+     - 119.296
+     - 119.328
+   * - North
+     - ``axi_arready``
+     - output
+     - M7
+     - 119.424
+     - 119.456
+   * - North
+     - ``evt_ready``
+     - input
+     - M5
+     - 119.424
+     - 119.448
+   * - North
+     - ``axi_arvalid``
+     - input
+     - M7
+     - 119.552
+     - 119.584
    * - North
      - ``axi_rresp[1:0]``
      - output
      - M5, M7
-     - 113.920
-     - 136.824
-   * - North
-     - ``axi_araddr[15:0]``
-     - input
-     - M5, M7
-     - 114.336
-     - 119.840
+     - 120.576
+     - 149.592
    * - North
      - ``axi_wstrb[3:0]``
      - input
      - M5, M7
-     - 115.968
-     - 116.128
+     - 120.960
+     - 121.176
+   * - North
+     - ``axi_araddr[15:0]``
+     - input
+     - M5, M7
+     - 121.344
+     - 125.304
+   * - North
+     - ``axi_awaddr[15:0]``
+     - input
+     - M5, M7
+     - 122.592
+     - 133.536
 
 Bits 7:4, 31:16 and 127:64 of ``evt_data`` are 0 in every event type
 (Interface, Events). They are driven by constants and have no arc in the
@@ -423,29 +477,29 @@ Below M7 the block's grid runs on M5 and M6 straps and the M1 and M2 rails.
      - 7.312 to 263.856
      - 4.311 to 166.059
 
-The grid takes at most 35% of M7 tracks and 20% of M6 tracks. The block's own
-static drop is held to 3% per rail. The drop in the chip's M8 and M9 adds to
-it, so the chip's grid above the block has only the rest of the chip's drop
-budget. For the IR analysis each SRAM macro counts 2.0 mW (256x128) or 1.2 mW
-(256x64), 16.4 mW for the nine.
+The grid takes at most 35% of M7 tracks and 20% of M6 tracks. The grid track
+check (``make check-grid-tracks``) counted 820 of 4,071 M7 tracks (20.1%) and
+288 of 2,527 M6 tracks (11.4%) on this build. The block's own static drop is
+held to 3% per rail. The drop in the chip's M8 and M9 adds to it, so the
+chip's grid above the block has only the rest of the chip's drop budget. For
+the IR analysis each SRAM macro counts 2.0 mW (256x128) or 1.2 mW (256x64),
+16.4 mW for the nine.
 
-The block takes 34.8 mW in the workload run at TT (run 15), those 16.4 mW
-included, against 34.6 mW in release 1.1 and 63.2 mW in release 1.0. The
-spare cells take 0.07 mW, and the clock tree 0.07 mW more for their 53
-flip-flops. The memories' clock pins take
-7.0 mW of it, since each memory is clocked only in the cycles that access it:
-39.4% of the cycles for the five context and candidate memories in that run,
-and none for the four key-store memories, which a tag check reads once. The
-power follows the traffic: the memory duty rises with the number of flows that
-start or end a run, and idle banks stop. It is an estimate, because the
-memories have typical-only views.
+Each memory is clocked only in the cycles that access it, so the block's power
+follows the traffic. The memory duty rises with the number of flows that start
+or end a run, and idle banks stop. In the workload run the five context and
+candidate memories are clocked in 39.4% of the cycles and the four key-store
+memories in none, because a tag check reads the key store once (``make
+gate-checks`` on the RTL of release 1.3, Verification, Clock gating). The
+block's power is an estimate, because the memories have typical-only views.
 
 Clock
 -----
 
 ``clk_core`` enters on M5 at (6.000, 0.000) um on the south edge, next to the
 southwest corner where the chip's clock spine ends. The block's tree is built
-from that pin.
+from that pin. The clock figures are the same at both grades, since the
+period does not change the tree's delays.
 
 .. list-table::
    :header-rows: 1
@@ -453,39 +507,56 @@ from that pin.
    * - Figure at SS
      - Value
      - Source
-   * - Latest clock pin (``u_tag_checker.acc1[84]``)
-     - 320.2 ps (limit 350 ps)
+   * - Latest ``clk_core`` pin (``u_cfg_regs.write_data[1]``)
+     - 322.7 ps (limit 350 ps)
      - Clock tree check, functional constraints
-   * - Skew over 9,967 registers and 9 memories
-     - 32.8 ps, from 287.4 to 320.2 ps, memories 306.6 to 312.0 ps
-       (limit 80 ps)
+   * - ``clk_core`` skew over 9,953 registers and 9 memories
+     - 35.4 ps, from 287.3 to 322.7 ps, memories 311.2 to 317.0 ps (limit
+       80 ps)
      - Clock tree check, functional constraints
+   * - ``clk_cfg`` skew over 350 registers
+     - 23.5 ps, from 299.3 to 322.7 ps (limit 80 ps, latest pin 420 ps)
+     - Clock tree check, functional constraints
+   * - Largest clock transition
+     - 72.5 ps (64.1 ps at TT, 62.0 ps at FF), limit 100 ps
+     - Clock slew check, both grades and shift mode
    * - Mean register arrival
-     - 310.2 ps (197.6 ps at FF)
+     - 287.3 ps (184.2 ps at FF)
      - Functional constraints
    * - Mean register arrival, ideal edge at the pin
-     - 289.4 ps (188.1 ps at FF)
+     - 268.0 ps (175.3 ps at FF)
      - Constraints of the views
    * - Latest sink and earliest register in the slow model
-     - 285.1 ps and 244.5 ps, without derate
+     - 287.5 ps and 245.7 ps, without derate
      - ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs
 
+The clock tree check (``make check-clock-tree``) reads late arrivals with the
+derates of the constraints, and gave the same figures under each grade's
+constraints. The clock slew check (``make check-clock-slew``) read every pin of
+the tree at three corners, 11,430 pins in functional mode and 11,028 in shift
+mode, and found none over its limit. A mean register arrival is midway between
+the early and the late arrival, taken over the clock pins that the budgets
+count (9,612 on ``clk_core`` and 350 on ``clk_cfg``). The means were read on
+the same build with ``mean_clock_arrival``, the procedure behind the
+constraints' ``at_mean_arrival``, in a timing session of the final DEF and SPEF
+at each corner, outside make.
+
 The clock tree check and the functional constraints put the specification's
-driving cell (``BUFx4_ASAP7_75t_L``) on ``clk_core``. It adds about 20 ps to
-every clock arrival at SS (20.8 ps to the mean), which the chip's own driver
-replaces. The other figures have an ideal edge at the pin, as the timing
-model does.
+driving cell (``BUFx4_ASAP7_75t_L``) on ``clk_core``. It adds 19.3 ps to the
+mean arrival at SS and 8.9 ps at FF, which the chip's own driver replaces. The
+other figures have an ideal edge at the pin, as the timing model does.
 
 The port budgets count from the mean clock arrival at the block's registers,
 midway between the early and the late arrival, at every corner. The chip's
 registers that face the block must therefore see their clock edge when the
 block's registers see theirs. The chip balances the ``clk_core`` pin as a sink
 with an insertion delay of its own equal to the mean arrival from an ideal edge
-(289.4 ps at SS, 188.1 ps at FF). Any error in that balance comes off every
+(268.0 ps at SS, 175.3 ps at FF). Any error in that balance comes off every
 port budget alike.
 
 ``clk_cfg`` is made inside the block and never leaves it. Its registers' mean
-arrival from an ideal edge at ``clk_core`` is 286.2 ps at SS.
+arrival from an ideal edge at ``clk_core`` is 268.4 ps at SS and 172.8 ps at
+FF.
 
 The memories and 30 register banks are clocked through clock gates
 (``ICGx*`` cells), each the root of a gated branch of the tree. The branches
@@ -504,18 +575,19 @@ cycles later, and the block's ``axi_*`` outputs behave alike. The chip times the
 paths between its master and the ``axi_*`` pins as two-cycle paths on
 ``clk_core`` (setup multiplier 2, hold multiplier 1). The timing model relates
 the ``axi_*`` arcs to ``clk_core``, so without that setting the chip would check
-them in one cycle.
+them in one cycle. At the faster grade the two cycles are 1,786 ps, of which
+the chip's side has the 940 ps of the budget, as at the mission grade.
 
 ``cfg_phase`` itself is a one-cycle ``clk_core`` output with the event port's
 budget. It is low while ``rst_cfg_n`` is low and in the first cycle after it
 rises, so the master sees no phase mark then.
 
-``ID`` reads 0x544C5303 in release 1.2. Its low byte is the revision of the
-block's metal layers (0x02 for the base layers, 0x03 for release 1.2), so
-firmware can tell the two apart on a chip. Bit 2 of ``CMD_STATUS``
-(``not_searching``) tells a resume command refused because the flow was not
-in ``SEARCH`` from one whose position matched no held chain (interface,
-Registers). Nothing else at the ports differs from release 1.1.
+``ID`` reads 0x544C5303 in release 1.3, as in release 1.2. Its low byte is the
+revision, which names the function that firmware sees and not the layout or the
+speed grade (interface, Registers). Bit 2 of ``CMD_STATUS``
+(``not_searching``), which release 1.2 added, tells a resume command refused
+because the flow was not in ``SEARCH`` from one whose position matched no held
+chain.
 
 Resets
 ------
@@ -541,9 +613,10 @@ the ``clk_cfg`` divider's gate, so both clock domains shift on ``clk_core``.
 The kit's scan flip-flop has only an inverted output, so a chain of an even
 number of flip-flops passes its data unchanged and one of an odd number
 inverts it. The scan flush (Verification, Scan flush) on the final netlist of
-this build measured the chains below, 9,967 flip-flops in 1,326 shifts. The
-53 spare flip-flops of the base layers are in the chains, so an ECO register
-made from one needs no change of the chains.
+this build (``make signoff-scan``) measured the chains below, 9,953
+flip-flops in 1,326 shifts. The 70 spare flip-flops, 52 on ``clk_core`` and 18
+on ``clk_cfg``, are in the chains, so an ECO register made from one needs no
+change of the chains.
 
 .. list-table::
    :header-rows: 1
@@ -551,10 +624,10 @@ made from one needs no change of the chains.
    * - Chains
      - Flip-flops each
      - Data at ``scan_out``
-   * - 0 to 14
+   * - 0
      - 623
      - Inverted
-   * - 15
+   * - 1 to 15
      - 622
      - Unchanged
 
@@ -570,11 +643,12 @@ the block's constraints, so the chip's own external delays apply to it
 unchanged. ``make compare-views`` times the final layout with its SPEF, the
 constraints that the views were written from and propagated clocks at SS, and
 sets the slow model's arcs beside the block's own figures for a few ports of
-each interface. For an input the block's figure is the data delay from the
-port plus the flip-flop's setup or hold time, less the capture clock's latency,
-as the timing report gives it. For an output it is the arrival at the port.
-The model is read at the slews and loads of that timing. Each cell gives the
-rise and the fall figure, in ps.
+each interface. It runs once for each grade, with that grade's constraints
+less their driving cells. For an input the block's figure is the data delay
+from the port plus the flip-flop's setup or hold time, less the capture clock's
+latency, as the timing report gives it. For an output it is the arrival at the
+port. The model is read at the slews and loads of that timing. Each cell gives
+the rise and the fall figure, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -587,44 +661,46 @@ rise and the fall figure, in ps.
      - Residual
    * - ``in_valid``
      - Setup
-     - 195.5 / 206.4
-     - 165.5 / 176.4
+     - 149.0 / 143.3
+     - 119.0 / 113.3
      - -30.0
      - 0.0
    * - ``in_valid``
      - Hold
-     - 147.2 / 161.9
-     - 137.2 / 151.9
+     - 161.0 / 189.3
+     - 151.0 / 179.3
      - -10.0
      - 0.0
    * - ``in_ready``
      - Clock to output, late
-     - 605.0 / 585.7
-     - 576.8 / 558.4
-     - -28.1 / -27.3
-     - 0.7 / 0.6
+     - 574.5 / 563.7
+     - 547.8 / 537.5
+     - -26.7 / -26.2
+     - 0.7
    * - ``out_valid``
      - Clock to output, late
-     - 494.8 / 491.7
-     - 471.8 / 468.8
-     - -23.0 / -22.9
+     - 464.9 / 461.4
+     - 443.2 / 439.9
+     - -21.7 / -21.5
      - 0.5
    * - ``out_valid``
      - Clock to output, early
-     - 427.0 / 423.2
-     - 449.5 / 445.5
-     - 22.5 / 22.3
+     - 402.2 / 398.8
+     - 423.4 / 419.8
+     - 21.2 / 21.0
      - 0.0
    * - ``evt_data[8]``
      - Clock to output, late
-     - 570.5 / 569.1
-     - 543.6 / 542.0
-     - -26.9 / -27.1
-     - 0.3 / 0.0
+     - 545.5 / 535.0
+     - 520.0 / 510.0
+     - -25.6 / -25.0
+     - 0.4 / 0.5
 
 The table shows ten of the 66 arcs that the comparison reads for 16 ports
-(``build/views/compare_slow.log``). All 66 agree within 2 ps once the two
-causes below are set aside.
+(``build/views/compare_tlsrx_slow.log``). Under the faster grade's constraints
+(``compare_tlsrx_fast_slow.log``) all 66 figures are the same, because no arc
+depends on the period. All 66 agree within 2 ps once the two causes below are
+set aside.
 
 The difference is the model's figure less the block's. It has two causes, and
 the residual is what remains once both are set aside.
@@ -635,52 +711,109 @@ leaves it out, and the chip's own uncertainty applies once at each check.
 
 The model's delays carry no on-chip variation derate, while the block's timing
 derates late delays by 1.05 and early ones by 0.95. The late clock-to-output
-arcs are therefore 22.9 to 29.4 ps lower than the block's and the early ones
-22.3 to 28.6 ps higher, and the insertion arcs 14.3 ps lower and 12.2 ps
+arcs are therefore 21.5 to 27.9 ps lower than the block's and the early ones
+20.9 to 27.1 ps higher, and the insertion arcs 14.4 ps lower and 12.3 ps
 higher. With the derate set aside, the block agrees with the model within
-0.7 ps. The
-constraint arcs, on the other hand, hold the derated data and clock paths. The
-chip must therefore derate the delays of the ``tlsrx`` instances by 5%, as
-sign-off does for its own cells, and must leave their timing checks as they
-are, with no ``set_timing_derate -cell_check`` on them.
+0.7 ps. The constraint arcs, on the other hand, hold the derated data and clock
+paths. The chip must therefore derate the delays of the ``tlsrx`` instances by
+5%, as sign-off does for its own cells, and must leave their timing checks as
+they are, with no ``set_timing_derate -cell_check`` on them.
 
 Each output pin of the model carries the capacitance of its net inside the
-block (0.4 fF for ``out_valid``, 2.4 fF for ``evt_data[8]`` on the north edge),
-and its delay tables start at that value, so the chip's load adds to it. Read
-at the external load alone, the event outputs came out 2 to 4 ps low. The
-comparison reads the tables at the sum.
+block (0.48 fF for ``out_valid``, 1.65 fF for ``evt_data[8]`` on the north
+edge), and its delay tables start at that value, so the chip's load adds to
+it. The comparison reads the tables at the sum.
 
 The slews at the ports are 0 in this timing, because the constraints of the
-views set no driving cell. Timed with the functional constraints instead, whose
-``BUFx4_ASAP7_75t_L`` drives every input including ``clk_core``, the block's
-figures move 11 to 13 ps from the model beyond the two causes above, with the
-model read at the driver's slew. That is the driver's own delay and the effect
-of its slew on the tree, and it is why the views are written without the
-driver. The chip's driver of ``clk_core`` takes its place.
+views set no driving cell. The functional constraints put
+``BUFx4_ASAP7_75t_L`` on every input, ``clk_core`` included, and that driver's
+delay and slew move the block's clock arrivals (Clock). The views are written
+without it, and the chip's driver of ``clk_core`` takes its place.
 
 The comparison fails when a file, port or arc is missing, when the model's
-library is not the slow corner's, and when a residual exceeds 2 ps. It was seen
-to fail with a port that does not exist (``COMPARE_PORTS="in_valid
-in_bogus"``, "no port in_bogus in the layout"), with the fast model
-(``COMPARE_LIB=build/backend/tlsrx_fast.lib``, "holds library tlsrx_fast, not
-the slow corner's tlsrx_slow"), and with the fast model renamed as the slow
-library, whose residuals were 10 to 281 ps. ``make signoff`` compares the slow
-model. The typical and fast models were compared outside ``make signoff``, with
-``COMPARE_CORNER=typical`` and ``fast`` on the build of run 15, and their 66
-arcs each also agree within 2 ps once uncertainty and derate are set aside
-(residuals up to 0.5 ps at TT and 0.4 ps at FF).
+library is not the slow corner's, and when a residual exceeds 2 ps. On this
+build it was seen to fail with a port that does not exist (``in_bogus`` among
+the compared ports, "no port in_bogus in the layout") and with the fast model
+in place of the slow one ("holds library tlsrx_fast, not the slow corner's
+tlsrx_slow"). ``make signoff`` compares the slow model. The typical and fast
+models were compared outside ``make signoff``, by the same script with
+``COMPARE_CORNER=typical`` and ``fast`` on this build under both grades'
+constraints, and their 66 arcs each also agree within 2 ps once uncertainty and
+derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps at FF).
 
 Estimates
 ---------
 
 The SRAM macros have typical-only timing and power views, whose delays the
-functional constraints derate by 10% at every corner. The figures that rest on them are estimates:
+functional constraints derate by 10% at every corner. The figures that rest on
+them are estimates:
 
-* the latest clock pin and the skew under Clock, whose latest pins are the
-  memories' clock pins (279.6 to 300.0 ps), loaded as their typical view gives
-  them, and the model's insertion arcs
+* the clock arrivals at the memories under Clock (311.2 to 317.0 ps), loaded
+  as their typical views give them
+* the block's power, whose memory share is the views' clock-pin energy
 * the memories' 16.4 mW in the IR analysis, taken from the specification
   rather than from a power view
 
-The port arcs of the timing model do not rest on them. At every port, the
-worst setup and hold path at SS starts or ends at a flip-flop.
+The latest clock pin and both ends of the skew under Clock are registers, so
+the insertion delay and the skew do not rest on the memories' views.
+
+Metal-only changes
+------------------
+
+A metal-only change starts from the final database of the release that it
+changes, ``build/backend/final.odb``, which ``make`` builds from the sources.
+In release 1.3 ``eco/`` holds no patch, so ``make`` builds no ECO. The release
+commit is kept as it is, and ``make eco-readback-check`` must pass on it. That
+check reads the base's final DEF back into a database through the ECO's load
+step, compares the clock arrival at every clock pin with the base database's,
+and fails when one differs by more than 1 ps. On the final layout of release
+1.3 it passed, with a largest difference of 0.00 ps over 10,312 clock pins
+(run on copies of the final DEF and database, outside the build folder).
+
+The RTL, testbench, model and case changes form one patch in ``eco/``
+(``NAME.patch``, with paths from the repository root, applied with ``-p1``).
+The patch also raises the revision and the ``ID`` that the benches expect.
+``eco/patch.tcl`` lists the gates on spare types, the taps that they read,
+the base pins that move to patch nets, any new register and the revision bits
+that move to their other tie. ``make eco`` then runs these steps:
+
+#. the patched copy of the sources and its synthesis
+#. the mapping of the patch onto spare cells
+#. routing of the touched nets on M2 to M5, with the clock nets and every net
+   above M5 held
+#. the splice of the new wiring into the patched database
+#. the database read back from DEF
+#. the final views, and the list of the masks that change
+   (``build/eco/backend/masks.txt``)
+
+The ECO is signed off with a configuration of its own. It has the same limits
+and a ``[frozen]`` table that holds the base layers, ports, pins and outline,
+and V5, M6, V6 and M7, to ``build/backend/final.def``, as release 1.2's
+configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
+
+Rebuilding earlier releases
+---------------------------
+
+Each earlier release is rebuilt from a clean clone of its commit with
+``make`` and signed off with ``make -k signoff SIGNOFF_FLAGS=--release``. The
+netlists differ between releases, so each needs a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What ``make`` builds
+     - Runs
+   * - 1.2
+     - 44c4116
+     - The base layers, then the metal-only ECO on them
+     - 15, 16 (clean clone)
+   * - 1.1
+     - 66dfaec
+     - The layout
+     - 12, 13 (clean clone)
+   * - 1.0
+     - 2c1ef75
+     - The layout
+     - 09, 10 (clean clone)

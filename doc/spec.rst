@@ -865,10 +865,11 @@ setup and hold margins of the base's ECO, and the patch chooses its spares to
 that end.
 
 With the release 1.3 netlist, 38 of the grid's 45 points off the macros hold
-placed logic, and 14 clusters are added, 8 of them in the pin channels. The 52
-clusters and 12 more flip-flops make 896 cells and about 114 um2, which is 1.4%
-of the 64,600 placed instances (cells, taps and macros, fill aside) and 0.27
-points of utilization. One per cent is the usual floor for a block that has
+placed logic, and 14 clusters are added for the cells and the pin channels
+beyond one pitch. The 52 clusters and 18 more flip-flops make 902 cells, 70 of
+them flip-flops, and about 116 um2, which is 1.4% of the 64,700 placed
+instances of run 20 (cells, taps and macros, fill aside) and 0.27 points of
+utilization. One per cent is the usual floor for a block that has
 taped out. Two per cent would take 0.4 points of the utilization band of
 47.5% to 48.5%, while the patches expected here (a status bit, a decode, a
 field of a register) need under 40 gates each.
@@ -877,7 +878,7 @@ Every spare input, and the D pin of each spare flip-flop, is tied to its
 cluster's ``TIELOx1``. Spare outputs are left open. A spare flip-flop has
 its clock pin on the root net of ``clk_core``. The clusters within one pitch
 of the box around the ``clk_cfg`` registers and gates get a second
-flip-flop on the root net of ``clk_cfg``, 12 with the release 1.3 netlist,
+flip-flop on the root net of ``clk_cfg``, 18 with the release 1.3 netlist,
 and the stage fails with fewer than 8. Both are balanced by the tree builder
 like any other register.
 Every spare flip-flop is stitched into the scan chains with the rest, and its

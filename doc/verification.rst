@@ -2,17 +2,22 @@ Verification
 ============
 
 ``tlsrx`` is verified by its unit testbenches, by the self-checking top-level
-testbench that sign-off runs on the RTL and the netlists, and by three checks
-of its own for what sign-off does not measure: the outputs after each reset in
-four-state simulation, scan shift through every chain, and the unit testbenches
-in both simulators. Their output goes to ``build/checks/``. Each prints one
-verdict line per run and exits non-zero on any failure, on a missing input or
-when a tool cannot run.
+testbench that sign-off runs on the RTL and the netlists, by two proofs of the
+RTL, and by checks of its own for what sign-off does not measure: the outputs
+after each reset in four-state simulation, scan shift through every chain, the
+unit testbenches in both simulators and every memory clock edge against an
+access. Their output goes to ``build/``. Each prints one verdict line per run
+and exits non-zero on any failure, on a missing input or when a tool cannot
+run.
 
 The simulator's options for netlists and for a random start are taken from the
 tools' make include (``SIM_NETLIST``, and ``SIM_RANDOM_START`` with
 ``RANDOM_SEED`` and ``RANDOM_MODULE``). A run that needs an option the include
 does not define fails.
+
+A figure that names no other build was made on the RTL of release 1.3 (commit
+5a8ac66) or, for a netlist, on its final layout. Sign-off's own figures for
+that layout are those of runs 21 and 22.
 
 Reset check
 -----------
@@ -72,47 +77,41 @@ from the platform at run time, with timing blocks off. Each LVT and SLVT cell
 is mapped to the RVT model of the same function. A netlist that is not built
 yet is reported as skipped.
 
-The table gives the run of ``make signoff-reset`` (``bash
-scripts/check_reset_x.sh --synth build/synth/tlsrx.v --final
-build/backend/final.v``) on the build of commit 0ff1c79, the layout of run 09.
-It gave 8 passed, 0 failed. On release 1.1's build (commit 09c1201, run 12) it
-gave 8 passed with the same digest, and again in run 13, in 0.1 to 37 s a run.
+On the final layout of release 1.3, ``make signoff-reset`` (``bash
+scripts/check_reset_x.sh --rtl . --synth build/synth/tlsrx.v --final
+build/backend/final.v``) gave the runs below, all with the digest
+``efa7dcfd`` of release 1.2. Release 1.0's build (commit 0ff1c79, run 09) gave
+``34ef92bb`` in all 8 runs, as did release 1.1's (commit 09c1201, run 12).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Start
-     - Time
      - Result
    * - RTL
      - X
-     - 0.2 s
-     - Pass, digest ``34ef92bb``
+     - Pass, digest ``efa7dcfd``
    * - RTL, seeds 1 to 3
      - Random
-     - 0.1 s each
      - Pass, same digest
    * - Synthesized netlist
      - X
-     - 1.1 s
      - Pass, same digest
    * - Synthesized netlist, seed 1
      - Random
-     - 30 s
      - Pass, same digest
    * - Final netlist
      - X
-     - 1.3 s
      - Pass, same digest
    * - Final netlist, seed 1
      - Random
-     - 55 s
      - Pass, same digest
 
-The check was seen to fail on a copy of the RTL in which the reset of the event
-queue's ``filled`` register was removed. The run from X failed in the first
-cycle after the power-up reset, and seed 1 passed alone with another digest::
+The check was seen to fail on a copy of release 1.0's RTL in which the reset of
+the event queue's ``filled`` register was removed. The run from X failed in the
+first cycle after the power-up reset, and seed 1 passed alone with another
+digest::
 
    RESET X FAIL cycle 4 (after the power-up reset): evt_valid is X
    RESET X FAIL cycle 3 (after the power-up reset): out_valid 0 evt_valid x during the sweep
@@ -139,11 +138,10 @@ polarity and none unknown, so the X state of every flip-flop is flushed and each
 chain's length is measured rather than assumed. An ``SDFHx*`` flip-flop has only
 the QN output, so a chain may invert. The polarity of each chain is reported.
 
-On the build of commit 0ff1c79 (the layout of run 09), ``make signoff-scan``
-(``bash scripts/check_scan_flush.sh build/backend/final.v``) passed on the
-final netlist (9,914 flip-flops) in 1.3 s with 1,320 shifts, and on release
-1.1's build (run 12, chains ordered by clock branch) in 1.4 s. Chains 0 to 9 hold 620 flip-flops and do not invert,
-chains 10 to 15 hold 619 and invert.
+On the final layout of release 1.3, ``make signoff-scan`` (``bash
+scripts/check_scan_flush.sh build/backend/final.v``) passed on the final
+netlist, 9,953 flip-flops with the 70 spare flip-flops, in 1,326 shifts. Chain
+0 holds 623 flip-flops and inverts, chains 1 to 15 hold 622 and do not invert.
 
 The check was seen to fail on two copies of an earlier placed netlist of stage
 6 (11,688 flip-flops, chains of 730 and 731). With the scan input
@@ -165,41 +163,70 @@ Verilator (``--binary --timing``, 2 build jobs), and passes when both runs exit
 every run, and names select benches. The script prints one line per bench and
 ``N passed, N failed``.
 
+Release 1.3 adds or extends these benches for the restructured slot loop and
+the paths around it (specification, Slot loop and Other short paths):
+
+* ``arithmetic`` compares ``prefix_sum`` and ``prefix_sum3`` of ``tlsrx_pkg``
+  with plain addition. It runs a carry through every bit from the carry input
+  and from each position, the tracker's differences that wrap at 17 and 32
+  bits, and 20,000 random operand sets with long runs of ones.
+* ``config/event_queue`` tests the ring. A pop alone enables no entry's clock
+  gate, a pop beside a push enables exactly one, the event pushed in a pop
+  cycle becomes the head, and after the ring wraps a pop makes the second
+  entry the head.
+* ``pipeline`` checks which candidate each free slot takes. The n-th
+  unpredicted candidate of a beat, in lane order, must start a chain in the
+  n-th free slot. Losses are followed by one candidate and then three with one
+  slot taken, by two and then two more, and by six in one beat at lanes 0, 3,
+  6, 9, 12 and 15. A context write puts the next header 2^28 bytes past the
+  flow's next beat and a loss lands on it, so that both terms of the boundary
+  sum have bit 28 set while the sequence numbers wrap. Runs of records of the
+  least length after a loss count the slots that move a header into the
+  flow's very next beat and meet it there.
+* ``slot_count`` runs the pipeline bench in both simulators with ``SLOTS`` at
+  8, from a copy of the package. There a fifth and a sixth candidate must take
+  the fifth and sixth free slots (design review, S-03).
+
 .. list-table::
    :header-rows: 1
 
    * - Bench
      - Simulator
-     - Verilator
+     - Verilator, build included
    * - ``aes``
-     - Pass, 0.2 s
-     - Pass, 21 s
+     - Pass, 0.2 s, 305 checks
+     - Pass, 23.2 s
+   * - ``arithmetic``
+     - Pass, 0.2 s, 44,388 checks
+     - Pass, 15.2 s
    * - ``config/config``
-     - Pass, 0.1 s, 52,654 checks
-     - Pass, 27 s, 49,707 checks
+     - Pass, 0.3 s, 60,420 checks
+     - Pass, 42.7 s, 60,086 checks
    * - ``config/event_queue``
-     - Pass, 0.1 s
-     - Pass, 9.4 s
+     - Pass, 0.1 s, 10,187 checks
+     - Pass, 12.3 s
    * - ``header_search``
      - Pass, 0.2 s
-     - Pass, 9.6 s
+     - Pass, 11.6 s
    * - ``pipeline``
-     - Pass, 0.6 s, 55,242 beats
-     - Pass, 38 s, 61,034 beats
+     - Pass, 1.6 s, 61,545 beats, 17 headers met in the flow's next beat
+     - Pass, 45.5 s, 66,376 beats
+   * - ``slot_count`` (8 slots)
+     - Pass, 61,545 beats
+     - Pass, 65,387 beats, 61.8 s for both
    * - ``tag_checker``
-     - Pass, 0.5 s
-     - Pass, 18 s
+     - Pass, 0.6 s
+     - Pass, 18.5 s
 
-The table gives the run of ``bash scripts/run_unit_benches.sh`` on the frozen
-RTL at commit bee8a88, which took 2 min 4 s and gave 6 passed, 0 failed. On
-release 1.1's RTL (commit ddca335), with the clock gate's model added to the
-file lists, ``scan_en`` tied low and the pipeline bench's write between
-evictions, it gave 6 passed, 0 failed. An
-earlier run had ``config/config`` and ``pipeline`` failing in Verilator while
-those benches and the RTL under them were being changed. Neither fails on the
-frozen RTL, and no bench was changed. The script was seen to fail on the same
-commit with ``+break_expected``, which the ``aes`` and ``config/event_queue``
-benches take to expect one wrong value, and both failed in both simulators::
+The table gives the run of ``bash scripts/run_unit_benches.sh`` on the RTL of
+release 1.3, in a copy of the working tree of commit 5a8ac66, which took 3 min
+54 s and gave 8 passed, 0 failed. The pipeline bench's new tests fail on the
+two mutants that survived sign-off's draw on this RTL (Mutants and coverage).
+On the frozen RTL of release 1.0 (commit bee8a88) the six benches of that
+time passed, and so they did on release 1.1's RTL (commit ddca335). The script
+was seen to fail on commit bee8a88 with ``+break_expected``, which the ``aes``
+and ``config/event_queue`` benches take to expect one wrong value, and both
+failed in both simulators::
 
    FAIL aes                  simulator FAIL    0.1 s, verilator FAIL   22.1 s
    FAIL config/event_queue   simulator FAIL    0.1 s, verilator FAIL    8.7 s
@@ -212,7 +239,8 @@ The top-level testbench (``tb/tlsrx_tb.sv``) runs the twelve runs that
 ``design.json`` lists. Ten read a case folder that ``model/gen_cases.py``
 generates with the reference model, and ``resets`` and ``review`` make their
 own traffic. The case files and the rules by which the testbench judges them
-are described in the document Test cases.
+are described in the document Test cases. ``design_fast.json``, which the
+faster grade's sign-off reads, lists the same runs with that grade's clock.
 
 .. list-table:: Runs in Verilator, as sign-off ran them
    :header-rows: 1
@@ -222,33 +250,36 @@ are described in the document Test cases.
      - Time
    * - ``workload``
      - 64 flows, 64-byte segments, no loss
-     - 0.33 s
+     - 0.60 s
    * - ``recovery13``, ``recovery12``
      - Loss recovery of TLS 1.3 and TLS 1.2 flows
-     - 0.97 s, 0.97 s
+     - 1.70 s, 1.69 s
    * - ``nomatch``, ``timeout``, ``events``, ``shorts``
      - Exhaustion, check time-out, event queue, short segments
-     - 0.17 s, 0.29 s, 0.09 s, 0.11 s
+     - 0.42 s, 0.55 s, 0.18 s, 0.21 s
    * - ``resets``, ``review``
      - Resets in traffic, design review cases, register rules, context
        writes against a run's first beat
-     - 0.07 s, 0.21 s
+     - 0.29 s, 0.42 s
    * - ``protocol``
      - Counterexamples of the protocol models
-     - 1.56 s
+     - 2.81 s
    * - ``tracker``
      - Slot 2 of the candidate tracker, context read with *N* 1,022 bytes
        past the first byte of the flow's last beat
-     - 0.20 s
+     - 0.37 s
    * - ``resumes``
      - Resume commands while a check of the same flow or of another flow
        runs
-     - 0.72 s
+     - 1.46 s
 
-The times are Verilator's for each run of ``signoff run signoff/tlsrx.toml
---only lock,design,bench -j 2`` with the files described here on top of commit
-bee8a88, which passed all twelve. They add up to 5.7 s, against a budget of
-40 s.
+The times are Verilator's wall times for each run of ``signoff run
+signoff/tlsrx.toml -j 4 --only design,bench,coverage`` on the RTL of release
+1.3, in a copy of the working tree of commit 5a8ac66 beside a whole sign-off
+of another configuration. All twelve passed, with 1.0 beat a cycle in
+``workload`` and a pass-through of 6 cycles. They add up to 10.7 s, against a
+budget of 40 s. On the frozen RTL of release 1.0 they added up to 5.7 s on an
+idle machine.
 
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~
@@ -332,6 +363,45 @@ removed:
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
+On the RTL of release 1.3, ``signoff run signoff/tlsrx.toml -j 4 --only
+design,bench,coverage``, in a copy of the working tree of commit 5a8ac66,
+reached 100% of lines (1,421 of 1,421) and 100% of branches (620 of 620). No
+branch is left uncovered. The one that earlier releases left, the wait of
+``PHASE_FOLD`` in the tag checker for a busy multiplier stage, was removed
+after a proof showed that the stage is always idle there (Formal proofs).
+
+Sign-off's mutant check on the RTL of commit c01c7a8 caught 28 of 30 mutants
+drawn over all modules (93.3%) and 19 of 20 in control logic (95%). Both
+survivors lie in the slot loop: a second free slot that never takes the second
+candidate, and a lost carry at bit 28 of the loss boundary's prefix adder. The
+top-level testbench is locked, so the tests that kill them were added to the
+pipeline unit bench. The rank limit at four slots that the design review found
+(S-03) is tested by the same bench at 8 slots. Sign-off's report names only a
+mutant's source line, so each fault below was written by hand into a copy of
+the tracker and run in the simulator (seed 1) on the bench of commit 5a8ac66.
+Every copy failed, and the RTL passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Test
+     - Reported
+   * - A free slot of rank 1 never takes a candidate (``rank_is``)
+     - ``pipeline``, candidates of one beat against the free slots
+     - ``free slot 2 (rank 1) did not take the candidate at lane 10``
+   * - The carry into bit 28 of the loss boundary's prefix adder is lost
+       (``loss_boundary``)
+     - ``pipeline``, a loss onto a header 2^28 bytes ahead
+     - Flow 159 not resumed at its boundary
+   * - Ranks capped at 4 with ``SLOTS`` at 8
+     - ``slot_count``
+     - ``free slot 4 (rank 4) did not take the candidate at lane 12``
+
+Release 1.0's mutants
+~~~~~~~~~~~~~~~~~~~~~
+
 ``signoff run signoff/tlsrx.toml`` was run with ``--only mutants`` before and
 after the directed runs below, and with ``--only coverage`` and ``--only
 lock,design,bench`` after them, each into its own folder. The run before was
@@ -379,12 +449,6 @@ Both mutant runs drew the same mutants. In each, sign-off replaced two of the
 draw over all modules and one in control logic that its proof showed to change
 no output.
 
-The branch that stays uncovered is the wait of ``PHASE_FOLD`` in the tag
-checker for a busy multiplier stage. ``PHASE_FOLD`` follows ``PHASE_LOAD_H``,
-which follows ``PHASE_WAIT`` only with the stage idle, and neither launches a
-multiply, so the stage is always idle there. It is not excluded, because an
-exclusion by its text would also remove the covered waits of the other
-phases.
 
 Six mutants survived the run before. Each is one gate on a bit of the
 mutant select vector in the netlist that sign-off writes
@@ -464,21 +528,62 @@ entries, entry 1 after a drain is either past the count or written by a push
 in the same cycle, and the merge at S1, the fetch wait and the memory write
 read only entries below the count.
 
-The buffer never holds three entries, and ``make formal`` proves it
-(``tests/formal``). The proof reads the front end as it stands, with each
-clock gate modelled as the cell's latch and AND gate on a free clock, the
-memory read data left free and every input free, ``scan_en`` included, so it
-rests on no assumption about the neighbouring units. From the first reset on,
-four invariants hold: the entries and the first beats in S0 to S3 number three
-or fewer, and two or fewer while ``in_ready`` is high; at most one entry is
-held while a fetched word is applied; and ``buffer_count`` never reaches
-three. Property-directed reachability (abc pdr) and k-induction over two clock
-cycles (smtbmc with z3) each prove all four in about a second. ``make
-formal-bad`` repeats the proof on a copy of the front end whose credit rule
-admits a first beat when three are already counted. There the reachability
-engine finds a third entry about 260 cycles after reset, most of them the
-context sweep, and the induction no longer closes. The drain mutant of
-release 1.0 is therefore equivalent.
+The buffer never holds three entries, which ``make formal`` proves (Formal
+proofs). The drain mutant of release 1.0 is therefore equivalent.
+
+Formal proofs
+-------------
+
+``make formal`` runs two proofs with the formal tools on the units as they
+stand (``tests/formal``). Each reads its unit with every clock gate modelled as
+the cell's latch and AND gate on a free clock and every input free,
+``scan_en`` included, so it rests on no assumption about the neighbouring
+units. The properties hold from the first reset on, and a step is half a clock
+cycle. Property-directed reachability (abc pdr) and k-induction (smtbmc with
+z3, depth 4) must each prove every property, and the script fails when an
+engine gives no answer or a property is missing from the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Proof
+     - Properties
+   * - ``front_end_buffer``
+     - The write-back buffer's entries and the first beats in S0 to S3
+       number three or fewer, and two or fewer while ``in_ready`` is high. At
+       most one entry is held while a fetched word is applied.
+       ``buffer_count`` never reaches three. The memory read data is free
+   * - ``tag_checker_fold``
+     - A beat is held only in ``PHASE_STREAM``. The multiplier stage is idle
+       whenever the phase is ``PHASE_FOLD``, and the fold's multiply is
+       launched there. The tag compare is left free, which only adds
+       behaviour, and the unit's own concurrent assertion, which rests on the
+       key store's timing, is left out
+
+``make formal-bad`` repeats both proofs on broken copies, and fails unless
+reachability finds a trace to the broken property and induction does not
+close. The front end's copy admits a first beat when three are already
+counted. The tag checker's copy launches the fold's multiply in
+``PHASE_LOAD_H`` already, so the stage is busy in ``PHASE_FOLD``.
+
+On the RTL of release 1.3, in a copy of the working tree of commit 5a8ac66,
+``make formal THREADS=4`` passed both proofs with both engines in 8 s, and
+``make formal-bad THREADS=4`` failed both copies as it must, in 2 min 54 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - ``make formal``
+     - ``make formal-bad``
+   * - ``front_end_buffer``
+     - pdr and induction pass, 2 s
+     - ``never_three`` fails at step 527 (about 260 cycles after reset, most
+       of them the context sweep), induction does not close, 161 s
+   * - ``tag_checker_fold``
+     - pdr and induction pass, 4 s
+     - ``fold_stage_idle`` fails at step 77, induction does not close, 13 s
 
 Clock gating
 ------------
@@ -523,7 +628,7 @@ fail. The access duty of each memory, in percent of ``clk_core`` cycles, was:
      - 1.0
      - 0.9
      - 24.4
-     - 85.8
+     - 83.5
    * - Key, IV and hash subkey (4 macros)
      - 0.0
      - 0.2
@@ -534,15 +639,17 @@ fail. The access duty of each memory, in percent of ``clk_core`` cycles, was:
 The front end's memories are read for each first beat of a run and written
 back for each run that ends, so their duty follows the segment length. The
 key store is read once for each tag check. The figures are from ``make
-gate-checks`` on the RTL of commit 09c1201, as are the same figures on that
-of commit a7f3d71.
+gate-checks THREADS=4`` on the RTL of release 1.3, in a copy of the working tree
+of commit 5a8ac66, where all twelve runs passed. On release 1.1's RTL (commit
+09c1201) they were the same but for ``resets``, whose context and candidate
+memories were clocked in 85.8% of the cycles.
 
 The whole sign-off of release 1.1 (run 12) caught 30 of 30 mutants over all
 modules and 19 of 20 in control logic, and coverage reached 100% of lines and
-99.83% of branches (the ``PHASE_FOLD`` wait above). Sign-off set aside 97
-control mutants that change only a memory's idle pins, which include the
-memory gates' enables, so the memory clock check above is what sees those.
-One mutant survived, and a draw on the RTL of commit a7f3d71, before the slot
+99.83% of branches (the ``PHASE_FOLD`` wait, since removed). Sign-off set aside
+97 control mutants that change only a memory's idle pins, which include the
+memory gates' enables, so the memory clock check above is what sees those. One
+mutant survived, and a draw on the RTL of commit a7f3d71, before the slot
 loop's registers went back to the free clock, left a second:
 
 .. list-table::
@@ -558,8 +665,8 @@ loop's registers went back to the free clock, left a second:
        testbench's ``write_between_evictions`` brings that about in 28 rounds
        and checks the evicted flow's context against the stream. It fails on
        the mutant (the context is one record behind) and passes on the RTL.
-       The top-level testbench is locked for this release, so sign-off's
-       count still shows the survivor.
+       The top-level testbench was locked for that release, so sign-off's
+       count still showed the survivor.
    * - Bit 0 of S3 type position -2 stuck at 1 (header search, commit
        a7f3d71 only)
      - Equivalent after reset. The gated register loaded the constant 0x17 at
@@ -571,9 +678,11 @@ loop's registers went back to the free clock, left a second:
 Command status and revision
 ---------------------------
 
-Release 1.2 adds bit 2 of ``CMD_STATUS`` (``not_searching``) and the metal
-revision in the low byte of ``ID`` (interface, Registers). Every bench that
-reads ``ID`` expects 0x544C5303, and the reference model gives each
+Release 1.2 added bit 2 of ``CMD_STATUS`` (``not_searching``) and the
+revision in the low byte of ``ID`` (interface, Registers) as a metal-only
+change. From release 1.3 the function and its tests are part of the sources,
+and release 1.3's base layers read 0x544C5303. Every bench that reads ``ID``
+expects 0x544C5303, and the reference model gives each
 ``CMD_STATUS`` read of a case program its value, with bit 2 set only after a
 resume command refused for a flow in ``OFF`` or ``TRACK``. A command that must
 leave bit 2 at 0 is issued right after one that set it, so a bit that is not
@@ -629,10 +738,12 @@ flow 62, now in ``TRACK``, changes from 2 to 6. The twelve runs of
        after the reset gives 0, the written word reads back, and the refused
        resume left the context unchanged
 
-The runs below were made on the RTL of release 1.2 with the files described
-here. The base layers' RTL (``ID`` 0x544C5302, no bit 2) was run the same way
-from a copy of the working tree in which only ``rtl/`` was replaced. Each
-sign-off run wrote to its own folder with ``--out``.
+The runs below were made on the RTL of release 1.2, the sources with its
+patch applied, when the change was made. On release 1.3 the same tests pass
+with the rest of the unit benches and the twelve runs. The RTL of release
+1.2's base layers (``ID`` 0x544C5302, no bit 2) was run the same way from a
+copy of the working tree in which only ``rtl/`` was replaced. Each sign-off
+run wrote to its own folder with ``--out``.
 
 .. list-table::
    :header-rows: 1
@@ -661,9 +772,10 @@ sign-off run wrote to its own folder with ``--out``.
      - Pass, both engines
      - Not run
 
-On the base layers every run failed first at the ``ID`` read after its first
-reset. ``resets``, ``review``, ``resumes`` and ``protocol`` also failed on
-bit 2, and the unit testbench failed on every bit 2 check that expects 1::
+On release 1.2's base layers every run failed first at the ``ID`` read after
+its first reset. ``resets``, ``review``, ``resumes`` and ``protocol`` also
+failed on bit 2, and the unit testbench failed on every bit 2 check that
+expects 1::
 
    BENCH FAIL at cycle 274: register 0000 reads 544c5302, expected 544c5303 (mask ffffffff)
    BENCH FAIL at cycle 153566: register 0024 reads 00000002, expected 00000006 (mask ffffffff)
@@ -710,3 +822,39 @@ top-level runs:
    * - State taken from the staged word, not the answer
      - 73 checks
      - ``resets``, ``review``, ``resumes``
+
+Continuous integration
+----------------------
+
+CI runs ``bash .ci/run``, which runs each test that ``make print-tests`` lists
+and counts one verdict line for each. Every test runs on the sources of the
+landing, so the memory clock check and the proofs run on the release's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it runs
+   * - ``bench``
+     - ``signoff run signoff/tlsrx.toml --only
+       lock,design,bench,coverage,mutants``
+   * - ``gates``
+     - ``make gate-checks`` (Clock gating)
+   * - ``formal``
+     - ``make formal``, both proofs (Formal proofs)
+   * - ``grades``
+     - The faster grade's configuration against the lock, ``make
+       check-design-files``, and both grades' functional constraints written
+       as one file each
+   * - ``synth``
+     - Synthesis
+   * - ``layout``
+     - The layout through detailed placement and its netlist
+   * - ``early``, ``early-fast``
+     - ``signoff run --early`` on the placed DEF under each grade's
+       configuration, side by side
+   * - ``equivalence``
+     - The placed netlist against the RTL in the equivalence checker
+   * - ``floorplan``
+     - ``make check-floorplan`` on the placed database
