@@ -626,7 +626,9 @@ tree builder balances the subtree below it against the free leaves. In release
 enable has the period less that branch, the gate's setup and the uncertainty.
 Most enables are a register output through a few gates and keep several
 hundred picoseconds. The tightest is from a port: ``out_ready`` (380 ps
-budget) reaches the egress buffer's gates with about 200 ps to spare.
+budget) reaches the egress buffer's gates with 84.3 ps to spare at SS at the
+faster grade (run 21). The ingress handshake from ``in_valid`` through the
+credit count to ``in_ready_q`` keeps 65.7 ps there.
 ``evt_ready`` (500 ps) reaches no gate from release 1.3 on, only the event
 queue's head, level and read pointer. Hold on an enable path gains the
 same branch delay, since the launching register's clock arrives later than
