@@ -545,7 +545,7 @@ Cases worked without a fault:
        misses, form the credit compare for each outcome of ``accept`` and
        ``egress_take`` before them, as the event queue does for ``evt_ready``
      - Sign-off's port budgets at the faster grade
-     - Fixed: the text gives run 21's figures at SS, 893 ps (``out_ready`` to
+     - Fixed: the text gives run 23's figures at SS, 893 ps (``out_ready`` to
        the gates +84.3 ps, ``in_valid`` to ``in_ready_q`` +65.7 ps), and no
        change of the credit compare was needed
    * - S-05

@@ -15,7 +15,8 @@ signal pins keep their edges and layers but not their positions, because the
 pins are placed from the new netlist. The spare cells and the revision ties
 are laid out again with the new logic (specification, Spare cells and ECOs).
 
-Sign-off figures are those of the final layout of release 1.3, run 21 and 22.
+Sign-off figures are those of the final layout of release 1.3, runs 22
+(mission grade) and 23 (faster grade).
 The other figures are from own checks on the same build, and each is given with
 the command or check that made it.
 
@@ -91,6 +92,33 @@ constraints with the common file. For the top, it reads the Liberty models
 under its own clock. The AXI4-Lite budget stays 940 ps at both grades, so a
 chip that runs the faster grade must meet it on its side of the bridge within a
 ``clk_cfg`` period of 1,786 ps (Configuration port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tlsrx_fast``, 893 ps (run 23)
+     - ``tlsrx``, 943 ps (run 22)
+   * - Setup at SS, ``clk_core``
+     - +15.3 ps, ``evt_ready`` to the event queue's head
+     - +65.3 ps, the same path
+   * - Setup at SS, ``clk_cfg``
+     - +100.9 ps, ``rst_cfg_n`` to ``axi_rdata[16]``
+     - +150.9 ps, the same path
+   * - Hold at FF
+     - +8.6 ps, ``held_word[108]`` to a key memory's data input (estimate)
+     - +8.6 ps
+   * - Power, workload at TT
+     - 36.48 mW (estimate)
+     - 35.48 mW (estimate)
+   * - Static IR drop
+     - 0.39% (estimate)
+     - 0.37% (estimate)
+
+Every port budget is met at both grades, the AXI4-Lite ports against
+``clk_cfg`` at 1,786 ps and 1,886 ps. At the faster grade the ports keep the
+least margin on ``evt_ready`` (+15.3 ps), ``in_valid`` to ``in_ready_q``
+(+65.7 ps) and ``out_ready`` to the egress buffer's gates (+84.3 ps).
 
 Hand-off views
 --------------
@@ -490,8 +518,12 @@ follows the traffic. The memory duty rises with the number of flows that start
 or end a run, and idle banks stop. In the workload run the five context and
 candidate memories are clocked in 39.4% of the cycles and the four key-store
 memories in none, because a tag check reads the key store once (``make
-gate-checks`` on the RTL of release 1.3, Verification, Clock gating). The
-block's power is an estimate, because the memories have typical-only views.
+gate-checks`` on the RTL of release 1.3, Verification, Clock gating). In that
+run the block takes 36.48 mW at the faster grade (run 23) and 35.48 mW at the
+mission grade (run 22), of which the memories take 23.79 and 23.46 mW, the
+clock tree 2.49 and 2.36 mW and leakage 1.31 mW; release 1.2 took 34.80 mW at
+943 ps. The static drop is 0.39% and 0.37% of the supply. The block's power is
+an estimate, because the memories have typical-only views.
 
 Clock
 -----

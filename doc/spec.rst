@@ -15,17 +15,19 @@ record boundary. The downstream pipeline is told by a marker on the resumed
 record, and firmware by an event.
 
 The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7,
-and runs at 1.06 GHz. It holds 9 SRAM macros and 50,744 standard cells after
-synthesis, 9,914 of them flip-flops (run 12). The behaviour at the ports, the
+and runs at 1.06 GHz, or at 1.12 GHz as the faster speed grade. It holds 9
+SRAM macros and 51,365 standard cells after synthesis, 9,883 of them
+flip-flops (run 18). The behaviour at the ports, the
 registers, the memory words and the events are in the interface document
 (Interface). The signals between units are in Unit boundaries.
 
 Targets
 -------
 
-The third column gives release 1.1 on its final layout, from the whole
-sign-off of run 12 and the own checks on its build. Own checks are the
-project's scripts for what sign-off does not measure.
+The third column gives release 1.3 on its final layout, from the whole
+sign-offs of runs 22 (943 ps) and 23 (893 ps) and the own checks on that
+build. Own checks are the project's scripts for what sign-off does not
+measure. Every target holds at both speed grades (Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -33,20 +35,21 @@ project's scripts for what sign-off does not measure.
 
    * - Item
      - Target
-     - Release 1.1
+     - Release 1.3
    * - ``clk_core``
-     - 943 ps (1.06 GHz)
-     - Setup slack +8.6 ps at SS
+     - 943 ps (1.06 GHz), or 893 ps (1.12 GHz) at the faster grade
+     - Setup slack +65.3 ps at 943 ps and +15.3 ps at 893 ps, at SS
    * - ``clk_cfg``
-     - 1,886 ps, divided from ``clk_core`` in the block
-     - Met, within the setup figure above
+     - 1,886 ps (1,786 ps at the faster grade), divided from ``clk_core`` in
+       the block
+     - Setup slack +150.9 ps and +100.9 ps at SS
    * - Hold
      - Slack of at least 0 at SS and FF
-     - +11.7 ps at FF, +29.1 ps at SS
+     - +8.6 ps at FF, +30.6 ps at SS
    * - Scan shift
      - 10 ns, 16 balanced chains
-     - Setup slack +5,264.6 ps at SS. Chains 0 to 9 hold 620 flip-flops and
-       do not invert, chains 10 to 15 hold 619 and invert (own check)
+     - Setup slack +5,406.0 ps at SS. 16 chains of 622 and 623 flip-flops,
+       flushed (own check)
    * - Timing corner
      - SS, 0.63 V, 100 C, 5% OCV; hold also at FF
      -
@@ -55,37 +58,39 @@ project's scripts for what sign-off does not measure.
      -
    * - Port budgets
      - ingress and egress 380 ps, event port and ``cfg_phase`` 500 ps,
-       AXI4-Lite 940 ps, resets and test inputs 380 ps, all 4.0 ns in shift
+       AXI4-Lite 940 ps, resets and test inputs 380 ps, all 4.0 ns in shift;
+       the same at both grades
      - Met
    * - Insertion delay
      - 350 ps (``clk_cfg`` 420 ps)
-     - 305.2 ps, ``clk_cfg`` 299.2 ps (own check, estimate)
+     - 322.7 ps, ``clk_cfg`` 322.7 ps (own check, estimate)
    * - Skew
      - 80 ps
-     - 27.1 ps, ``clk_cfg`` 4.8 ps (own check, estimate)
+     - 35.4 ps, ``clk_cfg`` 23.5 ps (own check, estimate)
    * - Clock transition
      - 100 ps on every clock path, both modes
-     - 82.7 ps at SS (own check, three corners)
+     - 72.5 ps at SS (own check, three corners)
    * - SLVT share
      - at most 28% of instances
-     - 16.6% (own check)
+     - 17.0% (own check)
    * - Outline
      - 1.6:1 rectangle, 48% utilization
-     - 270.544 x 169.090 um, 1.600:1, 48.18% (own check)
+     - 270.544 x 169.090 um, 1.600:1, 48.38% (own check)
    * - Power grid
      - at most 35% of M7 tracks and 20% of M6 tracks
      - 20.1% of M7, 11.4% of M6 (own check)
    * - Static IR drop
      - 3% per rail
-     - 0.39% (estimate)
+     - 0.39% at 893 ps (estimate)
    * - Power
      - at most 50.0 mW in the workload run at TT
-     - 34.6 mW (estimate), against 63.2 mW in release 1.0
+     - 35.5 mW at 943 ps and 36.5 mW at 893 ps (estimates)
    * - Pass-through
      - at most 9 cycles, ingress to egress port register
      - 6 cycles
    * - Throughput
-     - one beat a cycle in and out (136 Gb/s) for segments of 64 bytes or more
+     - one beat a cycle in and out (136 Gb/s, 143 Gb/s at the faster grade)
+       for segments of 64 bytes or more
      - 1.0 beat a cycle
 
 The insertion delay and skew are estimates because the latest clock pins are
@@ -627,7 +632,7 @@ enable has the period less that branch, the gate's setup and the uncertainty.
 Most enables are a register output through a few gates and keep several
 hundred picoseconds. The tightest is from a port: ``out_ready`` (380 ps
 budget) reaches the egress buffer's gates with 84.3 ps to spare at SS at the
-faster grade (run 21). The ingress handshake from ``in_valid`` through the
+faster grade (run 23). The ingress handshake from ``in_valid`` through the
 credit count to ``in_ready_q`` keeps 65.7 ps there.
 ``evt_ready`` (500 ps) reaches no gate from release 1.3 on, only the event
 queue's head, level and read pointer. Hold on an enable path gains the

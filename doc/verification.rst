@@ -17,7 +17,7 @@ does not define fails.
 
 A figure that names no other build was made on the RTL of release 1.3 (commit
 5a8ac66) or, for a netlist, on its final layout. Sign-off's own figures for
-that layout are those of runs 21 and 22.
+that layout are those of runs 22 and 23.
 
 Reset check
 -----------
@@ -370,9 +370,13 @@ branch is left uncovered. The one that earlier releases left, the wait of
 ``PHASE_FOLD`` in the tag checker for a busy multiplier stage, was removed
 after a proof showed that the stage is always idle there (Formal proofs).
 
-Sign-off's mutant check on the RTL of commit c01c7a8 caught 28 of 30 mutants
-drawn over all modules (93.3%) and 19 of 20 in control logic (95%). Both
-survivors lie in the slot loop: a second free slot that never takes the second
+Sign-off's mutant check on the working tree just before commit c01c7a8 (the
+same RTL but for the slot ranks, which that commit sizes by ``SLOTS``) caught
+28 of 30 mutants drawn over all modules (93.3%) and 19 of 20 in control logic
+(95%). The whole sign-off of run 22, on the RTL of commit c01c7a8, caught 29
+of 30 (96.7%) and 19 of 20; its survivors are the lost carry below and the
+write-back buffer's ``entry_push[1]``, which the pipeline unit bench kills as
+in earlier releases. The two survivors of the first draw lie in the slot loop: a second free slot that never takes the second
 candidate, and a lost carry at bit 28 of the loss boundary's prefix adder. The
 top-level testbench is locked, so the tests that kill them were added to the
 pipeline unit bench. The rank limit at four slots that the design review found

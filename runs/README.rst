@@ -213,3 +213,30 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - 17 tracks
      - 0
      - 48.38%
+   * - 21 release 1.3, faster grade, first whole sign-off
+     - c01c7a8, configuration 5a8ac66
+     - sign-off, 27 passed, the die goal failed at its bound (record in run 23)
+     - +15.3 ps
+     - 0
+     - +8.6 ps
+     - none
+     - 0
+     - 48.38%
+   * - 22 release 1.3, mission grade (943 ps) sign-off
+     - c01c7a8, configuration 7c775c2
+     - sign-off, both modes, three corners, 28 passed
+     - +65.3 ps
+     - 0
+     - +8.6 ps
+     - none
+     - 0
+     - 48.38%
+   * - 23 release 1.3, faster grade (893 ps) sign-off
+     - c01c7a8, configuration 7c775c2
+     - sign-off, both modes, three corners, 28 passed
+     - +15.3 ps
+     - 0
+     - +8.6 ps
+     - none
+     - 0
+     - 48.38%

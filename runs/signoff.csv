@@ -1,29 +1,29 @@
 name,figure,value
 tlsrx,bench_beats_per_cycle,1
 tlsrx,bench_latency_cycles,6
-tlsrx,cell_area_um2,8974.14
+tlsrx,cell_area_um2,8988.56
 tlsrx,core_area_um2,42130
 tlsrx,die_area_um2,45746.3
 tlsrx,excepted_endpoints,0
 tlsrx,exceptions,4
-tlsrx,hold_slack_ns,0.011139
+tlsrx,hold_slack_ns,0.008578
 tlsrx,period_ns,0.943
-tlsrx,power_mw,34.7984
-tlsrx,setup_slack_ns,0.003209
-tlsrx,synth_cells,51053
-tlsrx,timed_endpoints,42536
-tlsrx,wire_length_um,587462
-tlsrx_base,bench_beats_per_cycle,1
-tlsrx_base,bench_latency_cycles,6
-tlsrx_base,cell_area_um2,8974.14
-tlsrx_base,core_area_um2,42130
-tlsrx_base,die_area_um2,45746.3
-tlsrx_base,excepted_endpoints,0
-tlsrx_base,exceptions,4
-tlsrx_base,hold_slack_ns,0.011145
-tlsrx_base,period_ns,0.943
-tlsrx_base,power_mw,34.7975
-tlsrx_base,setup_slack_ns,0.003831
-tlsrx_base,synth_cells,50333
-tlsrx_base,timed_endpoints,42534
-tlsrx_base,wire_length_um,586877
+tlsrx,power_mw,35.4822
+tlsrx,setup_slack_ns,0.06529
+tlsrx,synth_cells,51356
+tlsrx,timed_endpoints,42432
+tlsrx,wire_length_um,606819
+tlsrx_fast,bench_beats_per_cycle,1
+tlsrx_fast,bench_latency_cycles,6
+tlsrx_fast,cell_area_um2,8988.56
+tlsrx_fast,core_area_um2,42130
+tlsrx_fast,die_area_um2,45746.3
+tlsrx_fast,excepted_endpoints,0
+tlsrx_fast,exceptions,4
+tlsrx_fast,hold_slack_ns,0.008578
+tlsrx_fast,period_ns,0.893
+tlsrx_fast,power_mw,36.477
+tlsrx_fast,setup_slack_ns,0.01529
+tlsrx_fast,synth_cells,51356
+tlsrx_fast,timed_endpoints,42432
+tlsrx_fast,wire_length_um,606819

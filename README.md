@@ -10,86 +10,86 @@ at all 16 offsets of each beat, chains candidates through their lengths,
 confirms one record's GCM tag against eight sequence hypotheses, and resumes
 decryption at the next record boundary, with a marker downstream and an event
 to firmware. It is a flat block on ASAP7 with the stack cut to M1 to M7, at
-1.06 GHz, with 9 SRAM macros and about 51,000 synthesized cells.
+1.06 GHz or, as the faster speed grade, 1.12 GHz, with 9 SRAM macros and about
+51,000 synthesized cells.
 
 ![placed and routed layout](runs/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds spare cells and a metal-programmable revision to the base
-layers, and then makes one functional change in metal only. Bit 2 of
-`CMD_STATUS` (`not_searching`) tells firmware whether a refused resume command
-found its flow out of `SEARCH` or found no held chain at its position, and
-`ID` reads 0x544C5303, whose low byte is the metal revision (interface,
-Registers). The base layers (run 14) read 0x544C5302 and carry 45 clusters of
-spare cells on a 24 um grid, 773 cells in all with 53 scan flip-flops, and a
-tie of each level for every revision bit (specification, Spare cells and
-ECOs). The change is an ECO on the base's routed database: the patch
-(`eco/release_1_2.patch` for the RTL and tests, `eco/patch.tcl` for its gates)
-takes 15 spare gates and one spare flip-flop and moves revision bit 0 to its
-high tie, with no instance added, moved, resized or removed. It changes the
-masks of M1 to M5 and V1 to V4; every base layer and M6, M7, V5 and V6 stay as
-they are, which sign-off's `[frozen]` check holds.
+Release 1.3 is a faster speed grade of the same slice on one layout. The
+layout is signed off both at the mission's 1.06 GHz (`tlsrx`, `clk_core` at
+943 ps) and at 1.12 GHz (`tlsrx_fast`, 893 ps, 143 Gb/s), with `clk_cfg`
+divided by two at each and the port budgets kept in picoseconds
+(specification, Speed grades). Synthesis and layout work at 893 ps. The
+function is release 1.2's, merged into the sources: bit 2 of `CMD_STATUS`
+and `ID` 0x544C5303 (interface, Registers). To reach 893 ps the slot loop was
+restructured so that it starts from registers holding a cycle's decoded
+answers, the event queue became a ring whose `evt_ready` reaches no
+clock-gate enable, and the tag checker and front end share their sequence
+adders (specification, Slot loop and Other short paths). Synthesis now meets
+893 ps in its own estimate (2 ps to spare, 51,365 cells) where release 1.2's
+RTL missed it by 355 ps and was built for a relaxed clock (runs 17 and 18).
+The spare clusters stand where the placed logic is, pin channels included,
+and their reach is checked on the final layout.
 
-Release 1.2 is commit 44c4116, signed off from a clean clone with the release
-bars (run 16: SIGNOFF PASS, 30 passed, frozen and record among them). Its
-ECO'd layout is that of commit 7c1c725, whose whole sign-off with `--record`
-(run 15) gave SIGNOFF PASS with 29 passed. The base layers are the layout of
-commit 0f44cce, signed off on their own in run 14 (SIGNOFF PASS, 28 passed). Nothing is pending: there is no
-`signoff/pending`, and `tb/pending` is empty.
+Release 1.3's layout is that of commit c01c7a8 (run 20). Its whole sign-offs
+with `--record` gave SIGNOFF PASS at both grades, 28 passed each: run 23 for
+`tlsrx_fast` and run 22 for `tlsrx`. The release commit is the one that
+records them; run 24 signs it off from a clean clone with the release bars.
+Nothing is pending: there is no `signoff/pending`, and `tb/pending` is empty.
 
-| Target | Limit | Release 1.2 (ECO, run 15) | Base layers (run 14) | Release 1.1 (run 12) |
+| Target | Limit | `tlsrx_fast`, 893 ps (run 23) | `tlsrx`, 943 ps (run 22) | Release 1.2 (run 15) |
 |---|---|---|---|---|
-| Power, workload at TT | <= 50.0 mW (goal in `signoff/tlsrx_layout.toml`) | 34.8 mW | 34.8 mW | 34.6 mW |
-| `clk_core` period, setup at SS | 943 ps, slack >= 0 | +3.2 ps | +3.8 ps | +8.6 ps |
-| Hold at FF | >= 0 | +11.1 ps | +11.1 ps | +11.7 ps |
-| `clk_cfg` period | 1,886 ps | met (in the setup figure above) | met | met |
-| Scan shift | 10 ns | +5,282.6 ps setup at SS, +11.1 ps hold at FF | +5,306.2 ps, +11.1 ps | +5,264.6 ps, +11.7 ps |
-| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 320.2 / 318.1 ps (own check) | 314.6 / 313.3 ps | 305.2 / 299.2 ps |
-| Skew `clk_core` / `clk_cfg` | 80 ps | 32.8 / 16.7 ps (own check) | 33.1 / 16.7 ps | 27.1 / 4.8 ps |
-| Clock slew, every tree pin | <= 100 ps (both modes' constraints) | 76.8 ps at SS (own check, both modes, three corners) | 75.2 ps | 82.7 ps |
-| SLVT share | <= 28% | 18.9% of instances | 18.9% | 16.6% |
-| Outline | 1.6:1, die <= 47,700 um2 | 270.544 x 169.090 um, 1.600:1, 45,746 um2 | same | same |
-| Utilization | 48% (band 47.5% to 48.5%) | 48.35% | 48.35% | 48.18% |
-| Grid tracks M7 / M6 | <= 35% / 20% | 20.1% / 11.4% | 20.1% / 11.4% | 20.1% / 11.4% |
-| Static IR drop | <= 3% per rail | 0.35% (estimate) | 0.35% | 0.39% |
+| Setup at SS | slack >= 0 | +15.3 ps | +65.3 ps | +3.2 ps |
+| Hold at FF | slack >= 0 | +8.6 ps | +8.6 ps | +11.1 ps |
+| Scan shift | 10 ns | +5,406.0 ps setup at SS | same | +5,282.6 ps |
+| Power, workload at TT | <= 50.0 mW (goal) | 36.48 mW | 35.48 mW | 34.8 mW |
+| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 322.7 / 322.7 ps (own check, both grades) | same | 320.2 / 318.1 ps |
+| Skew `clk_core` / `clk_cfg` | 80 ps | 35.4 / 23.5 ps (own check) | same | 32.8 / 16.7 ps |
+| Clock slew, every tree pin | <= 100 ps | 72.5 ps at SS (own check, both modes, three corners) | same | 76.8 ps |
+| SLVT share | <= 28% | 17.0% of instances (own check) | same | 18.9% |
+| Outline | 1.6:1, die <= 47,700 um2, goal <= 45,746.3 um2 | 270.544 x 169.090 um, 1.600:1, 45,746.3 um2 | same | same |
+| Utilization | 48% (band 47.5% to 48.5%) | 48.38% | same | 48.35% |
+| Rebuffer and remap cells | at most half of release 1.2's 9,039 | 3,938 and 0 (`scripts/repair_cells.py`) | same | 6,391 and 2,648 |
+| Grid tracks M7 / M6 | <= 35% / 20% | 20.1% / 11.4% | same | 20.1% / 11.4% |
+| Static IR drop | <= 3% per rail | 0.39% (estimate) | 0.37% | 0.35% |
 | Pass-through | <= 9 cycles | 6 cycles | 6 cycles | 6 cycles |
-| Throughput, 64-byte segments | 1 beat a cycle | 1.0 beat a cycle | 1.0 | 1.0 |
-| M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none | none |
+| Throughput, 64-byte segments | 1 beat a cycle | 1.0 beat a cycle (143 Gb/s) | 1.0 (136 Gb/s) | 1.0 |
+| M8, M9, V7, V8 shapes in the GDS | none | none (own check) | same | none |
 | Abstract in a seven-layer database | loads unchanged | loads unchanged (own check) | same | same |
-| Timing model against the block's timing | within 2 ps | 66 arcs of 16 ports within 2 ps at each corner, once uncertainty and derate are set aside (own check) | slow corner, same | same |
-| Scan chains | 16, balanced | 16 of 622 to 623 with the 53 spare flip-flops, flushed on the final netlist | same | 16 of 619 to 620 |
-| Four-state reset check | outputs known after reset | 8 runs pass on RTL, synthesized and final netlists, digest efa7dcfd | digest 5bcfac22 | digest 34ef92bb |
-| DRC, LVS, routing | clean | 0 markers in 96 of 476 windows (58,561 markers of 13 rules that the kit's own cells break too are not judged); connectivity traced from the GDS to the cells' pins (no LVS deck in the kit); routing passes | same, 58,543 stock markers | 0 in 96 of 476 windows |
-| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
-| Mutants, all and control | 85%, 70% | 100%, 95% | 100%, 95% | 100%, 95% |
-| Base layers unchanged by the ECO | metal only; M6, M7 and their vias unchanged | frozen check: 0 changes in base layers, ports, pins, outline, V5, M6, V6, M7; M1 to M5 and V1 to V4 change | | |
-| Spare cells | about 1% to 2% of instances, each type within reach | 16 used, 757 left | 773 (1.2%), every cell within 28.4 um of each type outside the pin channels | none |
-| Flip-flops behind a clock gate | (reported) | 7,940 of 9,967, 79.7% (own report) | same | 7,940 of 9,914, 80.1% |
-| Cells | about 50,000 (ceiling 100,000) | 51,053 synthesized, 61,227 placed (fill, taps and decap aside) | 50,333 and 61,227 | 50,744 and 60,501 |
+| Timing model against the block's timing | within 2 ps | 66 arcs of 16 ports within 2 ps at SS under each grade's constraints (own check) | same | same |
+| Scan chains | 16, balanced | 16 of 622 to 623 (9,953 flip-flops, 70 of them spares), flushed on the final netlist | same | 16 of 622 to 623 |
+| Four-state reset check | outputs known after reset | 8 runs pass on RTL, synthesized and final netlists, digest efa7dcfd | same | digest efa7dcfd |
+| DRC, LVS, routing | clean | 0 markers (57,076 markers of rules that the kit's own cells break too are not judged); connectivity traced from the GDS (no LVS deck in the kit); routing passes | same | 0 markers |
+| Coverage, lines and branches | 90% | 100%, 100% | same bench | 100%, 99.8% |
+| Mutants, all and control | 85%, 70% | 96.7%, 95% | 96.7%, 95% | 100%, 95% |
+| Spare cells | about 1% to 2% of instances, each type within 30 um of every cell | 902 (1.4%) in 52 clusters; every cell within 29.11 um of each type, pin channels included, no cluster without logic (own check) | same | 773, pin channels left out |
+| Flip-flops behind a clock gate | (reported) | 7,837 of 9,953, 78.7% (own report) | same | 7,940 of 9,967 |
+| Cells | about 50,000 (ceiling 100,000) | 51,356 synthesized, 59,231 placed (fill, taps and decap aside) | same | 51,053 and 61,227 |
 | SRAM macros | 11 planned | 9 | 9 | 9 |
 
-The figures of runs 14 and 15 are from `signoff run` (excerpts in
-`runs/14_base_layers_signoff.rst` and `runs/15_eco_signoff.rst`, main figures in
-`runs/signoff.csv` under `tlsrx_base` and `tlsrx`) and from `make signoff`'s
-own checks on the same builds; run 16 (`runs/16_release_1_2_clean_clone.rst`)
-rebuilt the same base and ECO'd layouts from a clean clone of 44c4116 and gave
-the same figures under the release bars. Later commits change run records,
-documents and two comments in the spares and ECO stages, after which a rebuild
-gave the same placed and final DEF. Release 1.1's are from run 12 on the layout of
-commit 09c1201 (release commit 66dfaec). The design has 4 candidate slots
-rather than the 8 of the plan: each slot costs about 2,650 cells, and 4 slots
-came nearest 50,000 at the first synthesis (run 01), so the candidate memory
-needs 3 macros and the design 9 macros in all.
+Sign-off figures are from `signoff run` (excerpts in `runs/22_mission_grade_signoff.rst`
+and `runs/23_fast_grade_signoff.rst`, main figures in `runs/signoff.csv` under
+`tlsrx` and `tlsrx_fast`); the own checks ran on the same build with `make
+-k own-checks`, under each grade's constraints where a check reads them. Run
+24 rebuilds the layout from a clean clone of the release commit and signs
+off both grades with the release bars. Release 1.2's
+figures are from run 15 on its ECO'd layout (release commit 44c4116). The
+design has 4 candidate slots rather than the 8 of the plan: each slot costs
+about 2,650 cells, and 4 slots came nearest 50,000 at the first synthesis
+(run 01), so the candidate memory needs 3 macros and the design 9 macros in
+all.
 
-`runs/spares.png` marks the spare cells on the ECO'd layout, red where unused
-and green where the patch took them.
+`runs/layout.png` is the release layout; `runs/spares.png` marks its spare
+cells.
 
 Earlier releases rebuild from clean clones of their commits with `make`, and
-`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.1 is commit
-66dfaec (runs 12 and 13), release 1.0 commit 2c1ef75 (runs 09 and 10). Their
-outlines or netlists differ from release 1.2's, so each needs a build folder of
-its own.
+`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.2 is
+commit 44c4116 (runs 14 to 16; make builds its base layers and then the ECO),
+release 1.1 commit 66dfaec (runs 12 and 13), release 1.0 commit 2c1ef75 (runs
+09 and 10). Each needs a build folder of its own (integration notes,
+Rebuilding earlier releases).
 
 What stays open or rests on estimates:
 
@@ -99,33 +99,36 @@ What stays open or rests on estimates:
   share is the views' clock-pin energy and the specification's 16.4 mW.
 - The Liberty models carry no on-chip variation derate on their delay arcs:
   the chip derates the delays of each `tlsrx` instance by 5% and leaves its
-  timing checks as they are (Integration notes, Timing model). `make signoff`
-  compares only the slow model; the typical and fast models were compared
-  outside it on the same build and agree as well.
-- The ECO's database is read back from DEF, and the flow's own extraction
-  then gives the vias at the clock port more resistance than in the base's
-  database: the own clock checks and the timing models of release 1.2 read
-  about 6 ps later clock arrivals than the base's (320.2 against 314.6 ps),
-  with the same wires. Sign-off extracts both layouts from their DEF.
-- The patch was written by hand from the RTL difference, and four of its
-  signals were found in the base by random simulation over 512 patterns;
-  only sign-off's equivalence and RTL checks prove it. The spare spread leaves
-  out the 231 cells in the pin channels, up to about 100 um from a spare.
-- One control mutant survives in sign-off's draw, the write-back buffer's
-  `entry_push[1]` stuck at 1. The top-level testbench does not reach it; the
-  pipeline unit testbench does, and fails on it. Release 1.0's surviving
-  drain mutant is proved equivalent (`make formal`).
+  timing checks as they are (integration notes, Timing model). `make signoff`
+  compares only the slow model under each grade's constraints; the typical
+  and fast models were compared outside it on the same build.
+- The margins at the faster grade are thin: +15.3 ps of setup at SS
+  (`evt_ready` to the event queue's head, within the event port's 500 ps
+  budget) and +8.6 ps of hold at FF. Synthesis meets 893 ps with 2 ps to spare
+  in its estimate, and small changes of the RTL moved that estimate by up to
+  40 ps either way.
+- The final layout's spare reach is 29.11 um against the 30 um bound, with
+  the stage holding itself to 28 um.
+- Two mutants survive sign-off's draw (runs 22 and 23), since the top-level
+  testbench does not reach them: a lost carry at bit 28 of the loss
+  boundary's prefix adder, which needs a boundary 2^28 bytes ahead, and the
+  write-back buffer's `entry_push[1]` stuck at 1. The pipeline unit testbench
+  kills both, and a second free slot that never takes the second candidate,
+  which survived an earlier draw (verification, Mutants and coverage). A
+  mutant in the slot ranks above the sixth would survive every bench, since a
+  beat holds at most six candidates.
 - The memory clock check binds a checker into the design, which sign-off's
-  bench may not, so it runs beside sign-off (`make gate-checks`, in CI on the
-  base's RTL; on release 1.2's RTL it passed once outside CI, as did `make
-  formal`). A register gate's enable stuck at 1 is seen only where it
-  changes an output.
-- 6,391 rebuffer and 2,648 remap cells remain from the layout's repairs.
-  Synthesis still builds the netlist for a clock it cannot reach, since its
-  estimate of the slot loop misses 943 ps by 270 ps. The loop's RTL is
-  unchanged.
-- One branch stays uncovered, the tag checker's wait in `PHASE_FOLD`, which
-  cannot be reached.
+  bench may not, so it runs beside sign-off (`make gate-checks`, in CI). A
+  register gate's enable stuck at 1 is seen only where it changes an output.
+- The ECO stages ran on release 1.3's sources only with a trial patch (a
+  revision change on release 1.2's base); their database read back from DEF
+  now gives the base's clock arrivals within 0.01 ps (`make
+  eco-readback-check`).
+- Not mended: `tests/unit/slot_count/run.sh` repeats the preamble of
+  `tests/unit/pipeline/run.sh`; `scripts/eco_hold.py` and `scripts/eco_masks.py`
+  each parse DEF wiring; `scripts/compare_views.tcl` keeps its own Liberty
+  parser; the unit-bench and gate-check scripts write into the checkout's
+  `build/` whatever `BUILD` is.
 
 ## Layout of the repository
 
@@ -133,38 +136,41 @@ What stays open or rests on estimates:
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `tlsrx.sv` is the top |
 | `tb/` | Top-level self-checking testbench, simulation models of the SRAM macros, the clock gate and the ties, `tb/pending` |
-| `eco/` | The metal-only change of release 1.2: the RTL and test patch, and the patch's gates on spares |
-| `tests/` | Generated cases (`tests/cases`, from `model/gen_cases.py`), unit benches, own check benches, the memory clock checker, the formal proof of the write-back buffer |
+| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in release 1.3 |
+| `tests/` | Generated cases (`tests/cases`, from `model/gen_cases.py`), unit benches, own check benches, the memory clock checker, the formal proofs of the write-back buffer and of the tag checker's fold |
 | `model/` | Reference model of the slice and the case generator |
 | `protocol/` | Murphi models of the resynchronization protocol and the context pipeline |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode and speed grade: `tlsrx_func.sdc` (943 ps) and `tlsrx_fast_func.sdc` (893 ps), both reading `tlsrx_func_common.sdc`, and `tlsrx_shift.sdc` |
 | `kit/` | Set-up script that makes the seven-layer kit at build time |
 | `flow/` | Layout scripts, one a stage, and their make rules |
 | `tools/` | Commands of the synthesis, layout, simulation and equivalence tools, the synthesis script, versions |
 | `scripts/` | Own checks of what sign-off does not measure |
-| `signoff/` | Sign-off configurations (`tlsrx.toml` the release, `tlsrx_base.toml` the base layers), locked limits, and `signoff/pending` when an item is open |
+| `signoff/` | Sign-off configurations of the two grades (`tlsrx.toml`, `tlsrx_fast.toml`) and their shared layout part, locked limits, and `signoff/pending` when an item is open; `design_fast.json` beside `design.json` is generated from it by `scripts/grade_design.py` (`make design-files`) |
 | `doc/` | Specification, interface, unit boundaries, protocol models, design review, verification, integration notes |
 | `runs/` | Table of runs, a record of each run that decided something, report excerpts, the layout picture |
 
 ## Building
 
 `make` builds every result from the committed files into `build/`: the
-seven-layer kit, synthesis, the layout stages of the base layers, their back
-end, GDS and views (`build/backend`), then the ECO: the patched sources and
-their synthesis, the patch on spares, its routing, and the release's GDS and
-hand-off views (`build/eco/backend`). A stage is redone when the content of
+seven-layer kit, synthesis at 893 ps, the layout stages, the back end, GDS
+and hand-off views (`build/backend`). A stage is redone when the content of
 its inputs changes. `make test` is what CI runs (`bash .ci/run` installs what
-it needs and calls it; from a clean clone with an empty HOME it gave 9
-passed, 0 failed in 18 minutes at 4 threads on commit 44c4116). `make formal` proves the
-write-back buffer's bound and `make gate-checks` checks memory clocks against
-accesses; both run in CI on the base's RTL. `make -k signoff` runs the whole
-sign-off of the release and the own checks on its build, outside CI, and goes
-on with the own checks when one fails; `SIGNOFF_FLAGS=--release` applies the
-release bars. `make signoff-base` does the same for the base layers. `make
-correlate CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with
-the flow's extraction. `make model` runs the protocol models, outside CI.
-Every layout stage runs on eight threads whatever `THREADS` is, so that a
-rebuild gives the same layout.
+it needs and calls it; from a clean clone with an empty HOME it gave
+10 passed, 0 failed in 24 minutes at 4 threads on commit 537df42, beside a
+whole sign-off run on the same machine). `make formal` proves the write-back buffer's bound and the tag
+checker's idle stage in `PHASE_FOLD`, and `make gate-checks` checks memory
+clocks against accesses; both run in CI. `make -k signoff` runs the whole
+sign-off of each grade, one after the other, and the own checks on the build,
+outside CI, and goes on with the own checks when one fails;
+`SIGNOFF_FLAGS=--release` applies the release bars. `make signoff-grade
+GRADE=tlsrx_fast` signs off one grade with its own checks. `make
+eco-readback-check` reads the final DEF back as an ECO would and compares
+the clock arrivals; `make eco` runs a metal-only change when `eco/` holds one
+(integration notes, Metal-only changes). `make correlate
+CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with the
+flow's extraction. `make model` runs the protocol models, outside CI. Every
+layout stage runs on eight threads whatever `THREADS` is, so that a rebuild
+gives the same layout.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator, Yosys with SBY,
