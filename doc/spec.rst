@@ -964,19 +964,18 @@ verification document gives the details.
 Release
 -------
 
-This document describes release 1.2 of the block (commit 44c4116, runs 15 and
-16). Its base layers are the layout of commit 0f44cce: release 1.1's function
-with the revision tie pairs
-(``ID`` 0x544C5302, commit c7939a9) and the spare cells of Spare cells and
-ECOs. The whole sign-off of the base, run 14, ended in SIGNOFF PASS with 28
-checks passed. Release 1.2 is a metal-only ECO on that base, which adds bit 2
-of ``CMD_STATUS`` and revision 0x03 (interface, Registers). The RTL and test
-change is the patch ``eco/release_1_2.patch``, and the gates of the patch are
-``eco/patch.tcl``. The ECO changes the wiring of M1 to M5 and V1 to V4, and no
-instance, so the other masks are those of the base layers. The whole sign-off
-of the ECO'd layout, run 15, holds the base layers, ports, pins, outline and
-the M6, M7, V5 and V6 wiring to the base (``[frozen]``).
+This document describes release 1.3 of the block: one layout, that of commit
+c01c7a8 (run 20), signed off at both speed grades (runs 22 and 23, each
+SIGNOFF PASS with 28 checks passed). Its function is release 1.2's, merged
+into the sources, with ``ID`` 0x544C5303 set by new base layers' revision
+ties. The slot loop and the other paths that synthesis put over 893 ps were
+restructured (Slot loop, Other short paths), and the spare clusters follow the
+placed logic (Spare cells and ECOs).
 
+Release 1.2 (commit 44c4116, runs 14 to 16) was a metal-only ECO on base
+layers with spare cells: the patch ``eco/release_1_2.patch`` and its gates
+``eco/patch.tcl`` of that commit added bit 2 of ``CMD_STATUS`` and revision
+0x03, changing the wiring of M1 to M5 and V1 to V4 only.
 Release 1.1 (commit 66dfaec, runs 12 and 13) added clock gating for power, and
 release 1.0 (commit 2c1ef75, runs 09 and 10) froze the RTL at commit 08187c3.
 Each was reviewed before it changed the design (design review). DRC runs the
