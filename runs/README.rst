@@ -240,3 +240,12 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.38%
+   * - 24 release 1.3, clean clone
+     - 53929a1
+     - sign-off of both grades with the release bars, own checks
+     - +15.3 ps (893 ps), +65.3 ps (943 ps)
+     - 0
+     - +8.6 ps
+     - none
+     - 0
+     - 48.38%

@@ -35,8 +35,10 @@ and their reach is checked on the final layout.
 
 Release 1.3's layout is that of commit c01c7a8 (run 20). Its whole sign-offs
 with `--record` gave SIGNOFF PASS at both grades, 28 passed each: run 23 for
-`tlsrx_fast` and run 22 for `tlsrx`. The release commit is the one that
-records them; run 24 signs it off from a clean clone with the release bars.
+`tlsrx_fast` and run 22 for `tlsrx`. Release 1.3 is commit 53929a1, which
+records them, signed off from a clean clone with the release bars at both
+grades (run 24: SIGNOFF PASS, 29 passed each, record among them, and every
+own check). Later commits change documents and run records only.
 Nothing is pending: there is no `signoff/pending`, and `tb/pending` is empty.
 
 | Target | Limit | `tlsrx_fast`, 893 ps (run 23) | `tlsrx`, 943 ps (run 22) | Release 1.2 (run 15) |
@@ -73,8 +75,8 @@ Sign-off figures are from `signoff run` (excerpts in `runs/22_mission_grade_sign
 and `runs/23_fast_grade_signoff.rst`, main figures in `runs/signoff.csv` under
 `tlsrx` and `tlsrx_fast`); the own checks ran on the same build with `make
 -k own-checks`, under each grade's constraints where a check reads them. Run
-24 rebuilds the layout from a clean clone of the release commit and signs
-off both grades with the release bars. Release 1.2's
+24 (`runs/24_release_1_3_clean_clone.rst`) rebuilt the same layout from a
+clean clone of 53929a1 and signed off both grades with the release bars. Release 1.2's
 figures are from run 15 on its ECO'd layout (release commit 44c4116). The
 design has 4 candidate slots rather than the 8 of the plan: each slot costs
 about 2,650 cells, and 4 slots came nearest 50,000 at the first synthesis
@@ -156,7 +158,7 @@ seven-layer kit, synthesis at 893 ps, the layout stages, the back end, GDS
 and hand-off views (`build/backend`). A stage is redone when the content of
 its inputs changes. `make test` is what CI runs (`bash .ci/run` installs what
 it needs and calls it; from a clean clone with an empty HOME it gave
-10 passed, 0 failed in 24 minutes at 4 threads on commit 537df42, beside a
+10 passed, 0 failed in 18 minutes at 4 threads on commit 53929a1, beside a
 whole sign-off run on the same machine). `make formal` proves the write-back buffer's bound and the tag
 checker's idle stage in `PHASE_FOLD`, and `make gate-checks` checks memory
 clocks against accesses; both run in CI. `make -k signoff` runs the whole
