@@ -1,11 +1,14 @@
 #!/bin/sh
 # Runs the flow pipeline's unit bench in the four-state simulator and in
 # Verilator, for the seeds in SEEDS. Any failed run, or one that cannot run,
-# fails the script.
+# fails the script. PIPELINE_FILES and PIPELINE_OUT name another file list and
+# output folder.
 set -u
 cd "$(dirname "$0")/../../.." || exit 1
-out=build/pipeline
+files="${PIPELINE_FILES:-tests/unit/pipeline/files.f}"
+out="${PIPELINE_OUT:-build/pipeline}"
 seeds="${SEEDS:-1 2 3}"
+threads="${THREADS:-2}"
 mkdir -p "$out" || exit 1
 status=0
 
@@ -28,12 +31,12 @@ verdict() {
 
 for seed in $seeds; do
   log="$out/four_state_$seed.log"
-  $sim_run -f tests/unit/pipeline/files.f --top tb --seed "$seed" > "$log" 2>&1
+  $sim_run -f "$files" --top tb --seed "$seed" > "$log" 2>&1
   verdict "four-state seed $seed" $? "$log"
 done
 
 log="$out/verilator_build.log"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -f tests/unit/pipeline/files.f \
+if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-WIDTH -Wno-UNUSED -f "$files" \
     --top-module tb -Mdir "$out/verilator" -o tb_pipeline > "$log" 2>&1; then
   tail -n 20 "$log"
   echo "Verilator build: failed, see $log"

@@ -6,26 +6,7 @@ set -u
 cd "$(dirname "$0")/../../.." || exit 1
 out=build/slot_count
 slot_counts="${SLOT_COUNTS:-8}"
-threads="${THREADS:-2}"
-mkdir -p "$out" || exit 1
 status=0
-
-# the simulator's command comes from the make include of the tools
-sim_run=$(printf 'print:\n\t@echo $(SIM_RUN)\n' | make --no-print-directory -f tools/tools.mk -f - print THREADS="$threads") || exit 1
-if [ -z "$sim_run" ]; then
-  echo "no simulator command"
-  exit 1
-fi
-
-verdict() {
-  if [ "$2" -eq 0 ] && grep -q '^PASS pipeline' "$3" && ! grep -q '^ERROR' "$3"; then
-    echo "$1: passed"
-  else
-    tail -n 20 "$3"
-    echo "$1: failed, see $3"
-    status=1
-  fi
-}
 
 for slots in $slot_counts; do
   work="$out/slots_$slots"
@@ -43,20 +24,7 @@ for slots in $slot_counts; do
     exit 1
   fi
 
-  log="$work/four_state.log"
-  $sim_run -f "$work/files.f" --top tb --seed 1 > "$log" 2>&1
-  verdict "SLOTS $slots, four-state" $? "$log"
-
-  log="$work/verilator_build.log"
-  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-WIDTH -Wno-UNUSED -f "$work/files.f" \
-      --top-module tb -Mdir "$work/verilator" -o tb_pipeline > "$log" 2>&1; then
-    tail -n 20 "$log"
-    echo "SLOTS $slots, Verilator build: failed, see $log"
-    status=1
-    continue
-  fi
-  log="$work/verilator.log"
-  "$work/verilator/tb_pipeline" +verilator+seed+1 > "$log" 2>&1
-  verdict "SLOTS $slots, Verilator" $? "$log"
+  echo "SLOTS $slots"
+  SEEDS=1 PIPELINE_FILES="$work/files.f" PIPELINE_OUT="$work" sh tests/unit/pipeline/run.sh || status=1
 done
 exit $status
