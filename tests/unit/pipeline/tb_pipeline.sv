@@ -1420,32 +1420,11 @@ module tb;
     end
     length = version13[f] ? 17 : 24;
     for (int i = 0; i < records; i++) begin
-      header[f].push_back(stream[f].size());
-      stream[f].push_back(8'h17);
-      stream[f].push_back(8'h03);
-      stream[f].push_back(8'h03);
-      stream[f].push_back(8'(length >> 8));
-      stream[f].push_back(8'(length));
-      for (int j = 0; j < length; j++) begin
-        stream[f].push_back(8'($urandom));
-      end
-      stream[f][header[f][$] + 7] = 8'h17;
-      stream[f][header[f][$] + 8] = 8'h03;
-      stream[f][header[f][$] + 9] = 8'h03;
-      stream[f][header[f][$] + 10] = 8'h00;
-      stream[f][header[f][$] + 11] = 8'd59;
+      append_record(f, length);
+      plant_header(f, header[f][$] + 7, 59);
     end
     while (stream[f].size() < total) begin
-      length = pick_length(version13[f]);
-      header[f].push_back(stream[f].size());
-      stream[f].push_back(8'h17);
-      stream[f].push_back(8'h03);
-      stream[f].push_back(8'h03);
-      stream[f].push_back(8'(length >> 8));
-      stream[f].push_back(8'(length));
-      for (int j = 0; j < length; j++) begin
-        stream[f].push_back(8'($urandom));
-      end
+      append_record(f, pick_length(version13[f]));
     end
     while (cursor[f] + 64 <= split) begin
       send_segment(f, 64, 1'b0, 1'b0, 0);
