@@ -373,7 +373,8 @@ the second).
 
 Candidate word (three 256x128 macros). Slot *i* of the 4 slots takes 80 bits
 at ``80*i`` of the 320-bit row, macro ``j`` holding bits ``128*j+127:128*j``.
-Bits 383:320 of the third macro are written as 0.
+Bits 383:320 of the third macro are written as 0. In ``tlsrx_s8`` the 8 slots
+fill the 640 bits of five macros in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -422,12 +423,14 @@ SLVERR.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x544C5303. The low byte is the revision (see below)
+     - 0x544C5303 in both products. The low byte is the revision (see
+       below)
    * - 0x0004
      - ``STATUS``
      - RO
      - Bit 0 ``ready`` (the ``clk_core`` domain is out of reset and swept),
-       bit 1 ``cmd_busy``, bits 11:8 ``SLOTS``, bits 23:16 event queue level
+       bit 1 ``cmd_busy``, bits 11:8 ``SLOTS`` (4 in ``tlsrx``, 8 in
+       ``tlsrx_s8``), bits 23:16 event queue level
    * - 0x0010 to 0x001C
      - ``DATA0`` to ``DATA3``
      - RW
@@ -497,6 +500,13 @@ or the speed grade. Release 1.1 read 0x544C5301. The base layers of release
 layers, reads 0x544C5303 and has the bit. Release 1.3 has new base layers
 with release 1.2's function and both speed grades, and reads 0x544C5303,
 because firmware sees no change.
+
+The eight-slot derivative ``tlsrx_s8`` has the same function and revision, so
+it also reads 0x544C5303. Firmware tells the two products apart by
+``STATUS.SLOTS``, which reads 4 in ``tlsrx`` and 8 in ``tlsrx_s8``. Every
+other port and register behaves the same in both, cycle for cycle. The
+derivative keeps up to eight candidates live per flow, so a flow whose payload
+mimics many headers keeps more chains there.
 
 Events
 ------

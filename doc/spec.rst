@@ -17,7 +17,8 @@ record, and firmware by an event.
 The slice is one flat level on ASAP7 with the routing stack cut to M1 to M7,
 and runs at 1.06 GHz, or at 1.12 GHz as the faster speed grade. It holds 9
 SRAM macros and 51,365 standard cells after synthesis, 9,883 of them
-flip-flops (run 18). The behaviour at the ports, the
+flip-flops (run 18). The eight-slot derivative ``tlsrx_s8`` holds 11 SRAM
+macros (Eight-slot derivative). The behaviour at the ports, the
 registers, the memory words and the events are in the interface document
 (Interface). The signals between units are in Unit boundaries.
 
@@ -137,8 +138,8 @@ Units
      - ``tlsrx_clock_divider``, ``tlsrx_clock_gate``
      - ``clk_cfg`` divider and ``cfg_phase``, clock gate wrapper
 
-``SLOTS`` sets most of the area. It may lie between 4 and 12, and is chosen
-after the first synthesis to bring the instance count nearest 50,000. The
+``SLOTS`` sets most of the area. It may lie between 4 and 12, and for the
+slice is chosen after the first synthesis to bring the instance count nearest 50,000. The
 throughput does not depend on it. The candidate memory holds 80 bits a slot,
 so it needs ceil(80 x ``SLOTS`` / 128) macros.
 
@@ -151,7 +152,8 @@ keeps the whole context and candidate word of a flow in its live, write-back
 and pending registers, and the resume marker's egress buffer holds 8 beats.
 With 4 slots the loss-recovery cases still resynchronize every flow, and
 candidates found while every slot is busy are dropped, as the interface
-specifies.
+specifies. The derivative ``tlsrx_s8`` keeps the planned 8 slots and five
+candidate macros, 11 macros in all (Eight-slot derivative).
 
 The AES engine follows the 32-bit datapath with clock gating of "Low-Power
 Implementation of a High-Throughput Multi-core AES Encryption Architecture"
@@ -370,8 +372,8 @@ therefore estimates.
      - Read by
      - Written by
    * - Candidate list
-     - 3 x 256x128
-     - 4 slots of 80 bits
+     - 3 x 256x128, 5 in ``tlsrx_s8``
+     - 4 slots of 80 bits, 8 in ``tlsrx_s8``
      - Front end
      - Front end (write-back)
    * - Flow context
@@ -396,7 +398,7 @@ therefore estimates.
      - Firmware
 
 For IR analysis each 256x128 counts 2.0 mW and each 256x64 1.2 mW, 16.4 mW
-in all. The word maps are in the interface document (Context and candidate
+in all for the slice and 20.4 mW for the derivative. The word maps are in the interface document (Context and candidate
 words).
 
 Clocks, resets and modes
@@ -447,7 +449,8 @@ interface document (Resets).
      - Case analysis
    * - ``func``
      - ``constraints/tlsrx_func.sdc`` or ``constraints/tlsrx_fast_func.sdc``,
-       by speed grade
+       by speed grade, and ``constraints/tlsrx_s8_func.sdc`` for the
+       derivative
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - ``constraints/tlsrx_shift.sdc``
@@ -501,6 +504,260 @@ hold slack. The chip chooses the grade by the clock that it gives ``clk_core``
 and applies that grade's constraints and views. A chip that runs the faster
 grade must also meet the AXI4-Lite budget at 1,786 ps on its side of the
 bridge.
+
+Eight-slot derivative
+---------------------
+
+From release 1.4 the block also exists as ``tlsrx_s8``, which keeps 8
+candidate slots per flow, as the requirements plan (Requirements, items 2 and
+3). It is built from the same sources as the slice with ``SLOTS`` at 8, and no
+module is copied. A chip uses one product or the other, and both can stand in
+one library, so every view of the derivative is named ``tlsrx_s8``: the
+netlist's top, the DEF, the GDS top cell, the LEF macro, the Liberty cell,
+the SPEF and the SDC. The derivative has its own outline and one speed grade,
+the mission grade (``clk_core`` 943 ps, ``clk_cfg`` 1,886 ps). It is held to
+every target under Targets by its own sign-off configuration
+(``signoff/tlsrx_s8.toml``), whose limits bound the die at 59,000 um2 and the
+cells at 124,000.
+
+Configuration
+~~~~~~~~~~~~~
+
+Two defines select the product at build time. ``TLSRX_SLOTS`` sets ``SLOTS``
+in ``tlsrx_pkg``, and ``TLSRX_TOP`` names the top module of ``tlsrx.sv``.
+Without them the sources describe the slice of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - ``TLSRX_SLOTS``
+     - ``TLSRX_TOP``
+     - Macros
+     - ``clk_core``
+     - Functional constraints
+   * - ``tlsrx``
+     - 4 (default)
+     - ``tlsrx`` (default)
+     - 9, three of them candidate
+     - 943 ps or 893 ps
+     - ``constraints/tlsrx_func.sdc``, ``constraints/tlsrx_fast_func.sdc``
+   * - ``tlsrx_s8``
+     - 8
+     - ``tlsrx_s8``
+     - 11, five of them candidate
+     - 943 ps
+     - ``constraints/tlsrx_s8_func.sdc``
+
+At the ports and registers the derivative behaves as the slice, cycle for
+cycle, except that it keeps up to eight candidates live per flow. In a flow
+whose payload mimics many headers it therefore keeps more chains, and can
+resume at a chain whose first header the slice would have dropped. The
+pass-through stays at 6 cycles and the throughput at one beat a cycle.
+``STATUS.SLOTS`` reads 8, and ``ID`` reads 0x544C5303 as in the slice
+(Interface, Registers).
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Trial synthesis of the derivative at 943 ps, with the slice's script at high
+effort (run 26), gives the following against the slice's synthesis (run 18,
+at 893 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tlsrx`` (run 18)
+     - ``tlsrx_s8`` (run 26)
+   * - Cells
+     - 51,365
+     - 64,104
+   * - Registers
+     - 9,883
+     - 11,587
+   * - Cells and memories
+     - 18,499.9 um2
+     - 22,810.9 um2
+   * - Memories
+     - 11,236 um2
+     - 14,044.8 um2
+   * - Standard cells
+     - 7,263.9 um2
+     - 8,766.1 um2
+
+Each slot beyond the fourth costs about 3,185 cells, more than the 2,650
+instances that run 01 gave. The derivative is therefore about 64,000 cells,
+where run 01's figure predicted about 62,000. The cell limit of 124,000 holds
+either way.
+
+The estimate of run 26 misses 943 ps by 40 ps. Its four worst paths are all
+in the slot loop, where the selects of high fanout span 8 slots of 80 bits:
+from the front end's ``request_word`` to the tracker's ``apply_ahead``, and
+from ``apply_track`` or ``s3_scan`` to the tracker's ``live`` registers.
+
+The layout closes the slot loop at 943 ps. Its figures are given in the runs.
+
+Candidate memory
+~~~~~~~~~~~~~~~~
+
+Eight slots of 80 bits make 640 bits a flow, which fill ceil(80 x 8 / 128) = 5
+macros of 256x128 with no unused bit. The slots are packed in order from bit 0
+of macro 0 upward. Slot *i* takes bits ``80*i+79:80*i`` of the 640-bit word,
+and macro *j* holds bits ``128*j+127:128*j``, with the fields of each slot as
+in the interface document (Context and candidate words). Slots 1, 3, 4 and 6
+straddle two macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Macro bits
+     - Slot fields
+   * - 0
+     - 79:0
+     - Slot 0, whole
+   * -
+     - 127:80
+     - Slot 1: ``valid``, ``held``, ``next_pos``, ``anchor[13:0]``
+   * - 1
+     - 31:0
+     - Slot 1: ``anchor[31:14]``, ``count``, ``retries``, reserved
+   * -
+     - 111:32
+     - Slot 2, whole
+   * -
+     - 127:112
+     - Slot 3: ``valid``, ``held``, ``next_pos[13:0]``
+   * - 2
+     - 63:0
+     - Slot 3: ``next_pos[31:14]``, ``anchor``, ``count``, ``retries``,
+       reserved
+   * -
+     - 127:64
+     - Slot 4: ``valid``, ``held``, ``next_pos``, ``anchor[29:0]``
+   * - 3
+     - 15:0
+     - Slot 4: ``anchor[31:30]``, ``count``, ``retries``, reserved
+   * -
+     - 95:16
+     - Slot 5, whole
+   * -
+     - 127:96
+     - Slot 6: ``valid``, ``held``, ``next_pos[29:0]``
+   * - 4
+     - 47:0
+     - Slot 6: ``next_pos[31:30]``, ``anchor``, ``count``, ``retries``,
+       reserved
+   * -
+     - 127:48
+     - Slot 7, whole
+
+The macros are 9 x ``fakeram_256x128`` and 2 x ``fakeram_256x64``, which take
+9 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 14,044.8 um2 and count 9 x 2.0 +
+2 x 1.2 = 20.4 mW for IR analysis.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows the method of the slice (Floorplan). Release 1.3 routed
+9,147 um2 of cells with taps (48.38% of its 42,130 um2 core, less 11,236 um2
+of macros) from 7,263.9 um2 of synthesized standard cells, a growth of 1.259.
+The derivative's 8,766.1 um2 of synthesized standard cells thus give about
+11,039 um2 routed, and with 14,044.8 um2 of macros a utilization of 48% asks
+for a core of 52,257 um2. With 667 rows (180.09 um) and 5,370 sites
+(289.98 um) the core is 52,222 um2, or 48.03% for those areas. The core ring
+is the slice's on the west (5.184 um), south (4.32 um) and north (3.04 um).
+The east ring is 4.756 um, against the slice's 4.864 um, so that the die is
+exactly 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 299.920 x 187.450 um, 56,220 um2 (limit 59,000 um2)
+   * - Core
+     - (5.184, 4.320) to (295.164, 184.410) um, 52,222 um2
+   * - Rows
+     - 667 of 0.27 um, 5,370 sites each
+   * - Utilization band
+     - 47.5% to 48.5% of the core, on the final layout
+
+The macros form one wall along the north edge, west to east in the slice's
+order, in 10 columns. Alternate columns are mirrored, so that each pair faces
+one shared pin channel of 15 um. The wall is 10 x 16.72 + 5 x 15 = 242.2 um
+wide and 84 um tall, and leaves 47.78 um free at the east end. Its top lies
+on the 0.096 um grid just below the core's north edge (184.320 um), so the
+logic band below it is 96.0 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns
+     - Macros
+     - Logic below
+   * - 1
+     - Two context macros (256x64), stacked
+     - Front end
+   * - 2 to 6
+     - Candidate macros 0 to 4
+     - Front end and candidate tracker
+   * - 7, 8
+     - Two key macros
+     - Tag checker and AES engine
+   * - 9
+     - IV macro
+     - Tag checker and AES engine
+   * - 10
+     - Hash subkey macro
+     - Tag checker and AES engine
+
+The pins keep the slice's edges and order: ``in_*`` on the west, ``out_*`` on
+the east, ``axi_*``, ``evt_*`` and ``cfg_phase`` on the north starting at the
+key group, ``rst_*`` at the west end of the south edge and then
+``test_mode``, each scan pin below its chain's column, and ``clk_core`` at the
+southwest corner.
+
+The power grid has the slice's strap widths, pitches and layers (M5
+vertical, M6 horizontal, M7 vertical, supply fed on M7), laid over the new
+outline, so its shares of the M6 and M7 tracks are the slice's (11.4% and
+20.1% in release 1.3, against 20% and 35%). The static IR drop with 11
+macros is judged by sign-off.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as in the slice (Clock tree and scan), from the
+southwest pin with the trunk on M5 and M6 under the same non-default rule,
+over a die about 11% wider and taller. Release 1.3 reached an insertion delay
+of 322.7 ps against 350 ps and a skew of 35.4 ps against 80 ps. The
+derivative's figures are given in its runs.
+
+The scan chains are 16, stitched as in the slice, with lengths that differ by
+at most one, over about 11,600 flip-flops and the spare flip-flops. The spare
+clusters follow the slice's method and cell mix (Spare cells and ECOs), on the
+grid of 24 um with a reach of 30 um, so their number grows with the band's
+area.
+
+Memory margins
+~~~~~~~~~~~~~~
+
+The memories' views are typical-only, with a setup and a hold of 50 ps on
+every input, a clock-to-output of 218 ps and flat tables. The derivative's
+functional constraints therefore give every memory's setup and hold check a
+margin of its own, 35 ps of setup and 20 ps of hold on top of the clock's
+uncertainty. Because a pin's uncertainty replaces the clock's, each macro's
+clock pin carries 65 ps for setup and 30 ps for hold.
+
+The margins scale the typical figures to SS by the kit's own ratios. A
+register's setup at SS is 1.7 times its typical value (13.9 against 8.3 ps
+for ``DFFHQNx1``), so 50 ps becomes about 85 ps. Cell delays at SS are 1.4
+times typical (a clock-to-output of 51.7 against 37.0 ps), so a hold of 50 ps
+that scales like a delay becomes 70 ps. The 10% derate on the memories'
+delays stays. Release 1.3 does not carry these margins. Its worst hold is
++8.6 ps at FF, at a key memory's data input (run 22).
 
 Power
 -----
@@ -964,7 +1221,10 @@ verification document gives the details.
 Release
 -------
 
-This document describes release 1.3 of the block: one layout, that of commit
+Release 1.4 adds the eight-slot derivative ``tlsrx_s8`` (Eight-slot
+derivative) and leaves the slice as release 1.3 made it.
+
+Release 1.3 of the slice is one layout, that of commit
 c01c7a8 (run 20), signed off at both speed grades (runs 22 and 23, each
 SIGNOFF PASS with 28 checks passed). Its function is release 1.2's, merged
 into the sources, with ``ID`` 0x544C5303 set by new base layers' revision
