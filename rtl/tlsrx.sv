@@ -1,4 +1,9 @@
-module tlsrx
+// each configuration has its own top name, so that both can sit in one library
+`ifndef TLSRX_TOP
+`define TLSRX_TOP tlsrx
+`endif
+
+module `TLSRX_TOP
   import tlsrx_pkg::*;
 (
   input  logic         clk_core,

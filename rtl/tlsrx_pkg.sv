@@ -1,7 +1,12 @@
+// the eight-slot derivative sets its slot count at build time
+`ifndef TLSRX_SLOTS
+`define TLSRX_SLOTS 4
+`endif
+
 package tlsrx_pkg;
 
   // sizing
-  parameter int SLOTS = 4;
+  parameter int SLOTS = `TLSRX_SLOTS;
   parameter int SLOT_BITS = 80;
   parameter int CONFIRM_DEPTH = 2;
   parameter int HYPOTHESES = 8;
