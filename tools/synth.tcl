@@ -25,7 +25,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # SLVT counts as larger than its twins, to hold its share of instances down
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-read_rtl -top tlsrx -ignore_assertions $::env(SYNTH_FILES)
+# the top and the defines of the configuration
+set top $::env(SYNTH_TOP)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines -ignore_assertions $::env(SYNTH_FILES)
 
 # registers as the RTL names them, with their own polarity, for the register-by-register checks
 set_design_rules -same_polarity
@@ -59,4 +65,4 @@ report_estimate -path_count 4 > $out/reports/estimate.txt
 report_cell_usage > $out/reports/cells.txt
 report_self_check > $out/reports/self_check.txt
 write_register_record -flat $out/reports/registers.tsv
-write_netlist -flat -paths $out/tlsrx.v
+write_netlist -flat -paths $out/$top.v
