@@ -8,18 +8,41 @@ SHELL := /bin/bash
 FORCE:
 
 .DEFAULT_GOAL := all
-BUILD := build
+
+# Two products from one set of sources: the slice tlsrx, one layout signed off at two speed grades,
+# and the eight-slot derivative tlsrx_s8 on a layout of its own. TOP chooses the layout that this
+# make builds; the slice's build also builds the derivative's, in a folder of its own.
+TOP ?= tlsrx
+ifeq ($(TOP),tlsrx)
+BUILD ?= build
+DESIGN_FILE := design.json
+# the layout is built at the faster speed grade; the mission grade's constraints differ in the period only
+FUNC_SDC := constraints/tlsrx_fast_func.sdc
+# each speed grade is signed off by signoff/GRADE.toml under constraints/GRADE_func.sdc
+GRADES := tlsrx tlsrx_fast
+DERIVATIVES := tlsrx_s8
+else ifeq ($(TOP),tlsrx_s8)
+BUILD ?= build/tlsrx_s8
+DESIGN_FILE := design_s8.json
+FUNC_SDC := constraints/tlsrx_s8_func.sdc
+GRADES := tlsrx_s8
+DERIVATIVES :=
+else
+$(error TOP is tlsrx or tlsrx_s8, not $(TOP))
+endif
+export BUILD
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-# the design's RTL, in the order that design.json gives
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the design's RTL, in the order that its design file gives, and the defines that choose the configuration
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ifeq ($(RTL_FILES),)
-$(error design.json names no RTL files)
+$(error $(DESIGN_FILE) names no RTL files)
 endif
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(f"{name}={value}" for name, value in (json.load(open("$(DESIGN_FILE)")).get("defines") or {}).items()))')
 
 # a stage's inputs by content: the stamp is rewritten only when a hash or a setting changes, so that
 # make redoes the stage for a change of content and not of date
@@ -67,17 +90,12 @@ MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 # synthesis at the slow corner: the netlist and the constraints that the layout reads
 
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/tlsrx.v
-# the layout is built at the faster speed grade; the mission grade's constraints differ in the period only
-FUNC_SDC := constraints/tlsrx_fast_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC_COMMON := constraints/tlsrx_func_common.sdc
 SHIFT_SDC := constraints/tlsrx_shift.sdc
 SYNTH_SDC := $(SYNTH_DIR)/tlsrx_func.sdc
 SYNTH_SHIFT_SDC := $(SYNTH_DIR)/tlsrx_shift.sdc
 SLVT_LIMIT := 28
-
-# each speed grade is signed off by signoff/GRADE.toml under constraints/GRADE_func.sdc
-GRADES := tlsrx tlsrx_fast
 
 # a grade's functional constraints as one file, the common file in place of the line that sources it
 define flatten_sdc
@@ -90,12 +108,13 @@ endef
 SYNTH_LEAK_PRICE := 0.04
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_LEF) FORCE
-	$(call inputs_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_COMMON) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
-	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SYNTH_LEAK_PRICE) $$($(SYNTH_VERSION)))
+	$(call inputs_stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_COMMON) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
+	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(TOP) $(RTL_DEFINES) $(SYNTH_LEAK_PRICE) $$($(SYNTH_VERSION)))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	$(call logged,$(SYNTH_DIR)/synth.log,SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
+	$(call logged,$(SYNTH_DIR)/synth.log,SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_DEFINES="$(RTL_DEFINES)" \
+	  SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
 	  SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
 	$(call flatten_sdc,$(FUNC_SDC),$(SYNTH_SDC))
@@ -132,27 +151,36 @@ gate-checks:
 gate-checks-bad:
 	bash tests/bench/gate_checks.sh --bad
 
-# tests of every landing; each step prints one verdict line, which .ci/run counts
+# tests of every landing; each step prints one verdict line, which .ci/run counts, and the derivative's
+# steps carry its suffix
 TEST_DIR := $(BUILD)/test
+ifeq ($(TOP),tlsrx)
 TESTS := bench gates formal grades synth
+TEST_SUFFIX :=
+else
+TESTS := bench synth
+TEST_SUFFIX := -s8
+endif
 
 define verdict
 	@mkdir -p $(TEST_DIR)
-	@echo "test $(1): running"
+	@echo "test $(1)$(TEST_SUFFIX): running"
 	@if $(2) > $(TEST_DIR)/$(1).log 2>&1; then \
-	  echo "test $(1): passed"; \
+	  echo "test $(1)$(TEST_SUFFIX): passed"; \
 	else \
-	  tail -n 40 $(TEST_DIR)/$(1).log; echo "test $(1): failed, see $(TEST_DIR)/$(1).log"; exit 1; \
+	  tail -n 40 $(TEST_DIR)/$(1).log; echo "test $(1)$(TEST_SUFFIX): failed, see $(TEST_DIR)/$(1).log"; exit 1; \
 	fi
 endef
 
 .PHONY: print-tests $(addprefix test-,bench gates formal grades synth layout early early-fast equivalence floorplan)
 print-tests:
-	@echo $(TESTS)
+	@echo $(addsuffix $(TEST_SUFFIX),$(TESTS)) $(foreach top,$(DERIVATIVES),\
+	  $$($(MAKE) -s --no-print-directory TOP=$(top) BUILD=$(BUILD)/$(top) print-tests))
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-bench:
-	$(call verdict,bench,signoff run signoff/tlsrx.toml -j $(THREADS) --only $(BENCH_CHECKS))
+	$(call verdict,bench,signoff run signoff/$(firstword $(GRADES)).toml -j $(THREADS) --only $(BENCH_CHECKS) \
+	  --out $(TEST_DIR)/signoff_bench)
 
 test-gates:
 	$(call verdict,gates,$(MAKE) --no-print-directory gate-checks)
@@ -163,7 +191,7 @@ test-formal:
 # the faster grade's configuration against the lock, its design file and both grades' constraints as one file
 test-grades:
 	$(call verdict,grades,{ signoff run signoff/tlsrx_fast.toml --only lock --out $(TEST_DIR)/signoff_fast_lock \
-	  && $(MAKE) --no-print-directory check-design-files $(foreach grade,$(GRADES),$(GRADE_SDC_DIR)/$(grade)_func.sdc); })
+	  && $(MAKE) --no-print-directory check-design-files $(foreach grade,$(SPEED_GRADES),$(GRADE_SDC_DIR)/$(grade)_func.sdc); })
 
 test-synth:
 	$(call verdict,synth,$(MAKE) --no-print-directory synth)
@@ -182,6 +210,7 @@ $(LAYOUT_PLACED_NETLIST): $(LAYOUT_PLACED_ODB) scripts/write_netlist.tcl
 test-layout: test-synth
 	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
 
+ifeq ($(TOP),tlsrx)
 # Both grades' early runs go side by side with half the threads each, because each run spends about half
 # its time in two sessions that leave the other threads idle.
 EARLY_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 2 )))
@@ -197,6 +226,12 @@ early-tlsrx:
 early-tlsrx_fast:
 	$(call verdict,early-fast,signoff run signoff/tlsrx_fast.toml -j $(EARLY_THREADS) --early $(LAYOUT_PLACED_DEF) \
 	  --out $(TEST_DIR)/signoff_fast_early)
+else
+TESTS := $(filter-out early-fast,$(TESTS))
+test-early: test-layout
+	$(call verdict,early,signoff run signoff/$(TOP).toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF) \
+	  --out $(TEST_DIR)/signoff_early)
+endif
 
 test-equivalence: test-layout
 	$(call verdict,equivalence,EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
@@ -206,28 +241,41 @@ test-floorplan: test-layout
 	$(call verdict,floorplan,$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(basename $(notdir $(LAYOUT_PLACED_ODB))))
 endif
 
-test: $(addprefix test-,$(TESTS))
+test: $(addprefix test-,$(TESTS)) $(addprefix test-,$(DERIVATIVES))
 
-# every result from the committed files
-all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_PATCH),eco)
+# a derivative's steps, in its own build folder
+.PHONY: $(addprefix test-,$(DERIVATIVES)) $(addprefix all-,$(DERIVATIVES)) $(addprefix signoff-,$(DERIVATIVES))
+$(addprefix test-,$(DERIVATIVES)): test-%:
+	$(MAKE) --no-print-directory -k TOP=$* BUILD=$(BUILD)/$* test
+
+# every result from the committed files, the derivatives' too
+all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_PATCH),eco) $(addprefix all-,$(DERIVATIVES))
+
+$(addprefix all-,$(DERIVATIVES)): all-%:
+	$(MAKE) --no-print-directory TOP=$* BUILD=$(BUILD)/$* all
 
 # full sign-off, outside CI: the command at each speed grade, then the project's own checks of what it
-# does not measure; SIGNOFF_FLAGS=--release applies the release bars. A sign-off run takes 36 GB, so the
-# runs go one after the other, and the own checks after them, also under -j.
+# does not measure, then the same for each derivative; SIGNOFF_FLAGS=--release applies the release bars.
+# A sign-off run takes 36 GB, so the runs go one after the other, and the own checks after them, also
+# under -j.
 SIGNOFF_FLAGS ?=
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_RTL ?= .
-GRADE ?= tlsrx
+GRADE ?= $(firstword $(GRADES))
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(GRADES))
-SHARED_CHECKS := signoff-slvt signoff-reset signoff-scan signoff-gating check-design-files
+SHARED_CHECKS := signoff-slvt signoff-reset signoff-scan signoff-gating $(if $(filter tlsrx,$(TOP)),check-design-files)
 OWN_CHECKS := $(SHARED_CHECKS) compare-views check-backend
 .PHONY: signoff-run signoff-grade own-checks $(SIGNOFF_RUNS) $(SHARED_CHECKS) $(addprefix signoff-,$(GRADES)) \
   $(addprefix own-checks-,$(GRADES)) design-files
 .NOTPARALLEL: signoff signoff-run $(addprefix signoff-,$(GRADES))
 
-signoff: all signoff-run own-checks
+signoff: all signoff-run own-checks $(addprefix signoff-,$(DERIVATIVES))
 signoff-run: $(SIGNOFF_RUNS)
 own-checks: $(OWN_CHECKS)
+
+# a derivative's sign-off and own checks, after the slice's
+$(addprefix signoff-,$(DERIVATIVES)): signoff-%: all signoff-run own-checks
+	$(MAKE) --no-print-directory -k TOP=$* BUILD=$(BUILD)/$* signoff
 
 $(SIGNOFF_RUNS): signoff-run-%: all
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -237,9 +285,10 @@ signoff-grade: signoff-$(GRADE)
 $(foreach grade,$(GRADES),$(eval signoff-$(grade): all signoff-run-$(grade) own-checks-$(grade)))
 $(foreach grade,$(GRADES),$(eval own-checks-$(grade): $(SHARED_CHECKS) compare-views-$(grade) check-backend-$(grade)))
 
-# each grade's design file is design.json with the grade's clock; design-files writes them anew
+# each speed grade's design file is design.json with the grade's clock; design-files writes them anew
+SPEED_GRADES := tlsrx tlsrx_fast
 check-design-files:
-	@for grade in $(GRADES); do \
+	@for grade in $(SPEED_GRADES); do \
 	  file=$$(sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
 	  if [ -z "$$file" ]; then echo "FAIL grade design: signoff/$$grade.toml names no design file"; exit 1; fi; \
 	  python3 scripts/grade_design.py design.json constraints/$${grade}_func.sdc $$file || exit 1; \
@@ -260,7 +309,7 @@ signoff-scan: all
 	bash scripts/check_scan_flush.sh $(BACKEND_DIR)/final.v
 
 # share of flip-flops behind a clock gate, by unit, in the synthesized and the final netlist
-GATING_ENV = CHECK_TOP=tlsrx CHECK_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)"
+GATING_ENV = CHECK_TOP=$(TOP) CHECK_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)"
 signoff-gating: all
 	$(GATING_ENV) CHECK_NETLIST=$(CHECK_SYNTH) $(PNR_RUN) scripts/gating_share.tcl
 	$(GATING_ENV) CHECK_NETLIST=$(BACKEND_DIR)/final.v $(PNR_RUN) scripts/gating_share.tcl

@@ -7,12 +7,12 @@ BACKEND_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 LAYOUT_FINAL_DEF := $(BACKEND_DIR)/final.def
-LAYOUT_GDS := $(BACKEND_DIR)/tlsrx.gds
+LAYOUT_GDS := $(BACKEND_DIR)/$(TOP).gds
 
 # stage name, script, settings, previous database, further environment
 define backend_stage
 $(BACKEND_DIR)/$(1).sha256: FORCE $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC)
-	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
+	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl $(LAYOUT_SETTINGS) $(PNR_HOOKS) $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).sha256 $(4)
 	$$(call logged,$(BACKEND_DIR)/$(1).log,$$(BACKEND_ENV) $(5) $$(PNR_RUN) flow/$(2).tcl)
@@ -25,7 +25,7 @@ $(eval $(call backend_stage,9_eco,eco,eco,$(BACKEND_DIR)/8_route.odb,))
 
 # final database, DEF, netlist, parasitics and the constraints as timed
 BACKEND_FINAL_SOURCE ?= 9_eco
-BACKEND_FINAL := $(addprefix $(BACKEND_DIR)/,final.odb final.def final.v tlsrx.spef tlsrx_func.sdc tlsrx_shift.sdc)
+BACKEND_FINAL := $(addprefix $(BACKEND_DIR)/,final.odb final.def final.v $(TOP).spef $(TOP)_func.sdc $(TOP)_shift.sdc)
 $(BACKEND_FINAL) &: $(BACKEND_DIR)/$(BACKEND_FINAL_SOURCE).odb flow/finish.tcl flow/load.tcl
 	$(call logged,$(BACKEND_DIR)/finish.log,$(BACKEND_ENV) BACKEND_FINAL_SOURCE=$(BACKEND_FINAL_SOURCE) $(PNR_RUN) flow/finish.tcl)
 
@@ -40,31 +40,31 @@ $(BACKEND_DIR)/views_%.sdc: $(GRADE_SDC_DIR)/%_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; rm $@; exit 1; fi
 
-$(BACKEND_DIR)/tlsrx.lef: $(BACKEND_DIR)/final.odb flow/views.tcl
+$(BACKEND_DIR)/$(TOP).lef: $(BACKEND_DIR)/final.odb flow/views.tcl
 	$(call logged,$(BACKEND_DIR)/views_abstract.log,$(LAYOUT_ENV) BACKEND_BUILD=$(BACKEND_DIR) BACKEND_VIEW=abstract \
 	  $(PNR_RUN) flow/views.tcl)
 
 view_libs_slow := $(LIBS_SLOW) $(MACRO_LIBS)
 view_libs_typical := $(LIBS_TYPICAL) $(MACRO_LIBS)
 view_libs_fast := $(LIBS_FAST) $(MACRO_LIBS)
-BACKEND_VIEWS := $(foreach corner,slow typical fast,$(BACKEND_DIR)/tlsrx_$(corner).lib)
+BACKEND_VIEWS := $(foreach corner,slow typical fast,$(BACKEND_DIR)/$(TOP)_$(corner).lib)
 
-$(BACKEND_VIEWS): $(BACKEND_DIR)/tlsrx_%.lib: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/tlsrx.spef $(BACKEND_DIR)/views.sdc flow/views.tcl
+$(BACKEND_VIEWS): $(BACKEND_DIR)/$(TOP)_%.lib: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/$(TOP).spef $(BACKEND_DIR)/views.sdc flow/views.tcl
 	$(call logged,$(BACKEND_DIR)/views_$*.log,$(LAYOUT_ENV) BACKEND_BUILD=$(BACKEND_DIR) BACKEND_VIEW=$* \
 	  BACKEND_VIEW_LIBS="$(view_libs_$*)" BACKEND_VIEW_SDC=$(BACKEND_DIR)/views.sdc $(PNR_RUN) flow/views.tcl)
 
 # GDS with the kit's cells; the memories stay black boxes
 $(LAYOUT_GDS): $(LAYOUT_FINAL_DEF) flow/gds.py $(KIT)/asap7.lyt
-	$(call logged,$(BACKEND_DIR)/gds.log,BACKEND_DESIGN=tlsrx BACKEND_DEF=$< BACKEND_GDS=$@ BACKEND_LYT=$(KIT)/asap7.lyt \
+	$(call logged,$(BACKEND_DIR)/gds.log,BACKEND_DESIGN=$(TOP) BACKEND_DEF=$< BACKEND_GDS=$@ BACKEND_LYT=$(KIT)/asap7.lyt \
 	  BACKEND_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" BACKEND_CELL_GDS="$(CELL_GDS)" $(BACKEND_PYTHON) flow/gds.py)
 
-$(BACKEND_DIR)/tlsrx.png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
+$(BACKEND_DIR)/$(TOP).png: $(LAYOUT_FINAL_DEF) flow/picture.tcl
 	$(call logged,$(BACKEND_DIR)/picture.log,$(LAYOUT_ENV) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) flow/picture.tcl)
 
 # the same, with the spare cells marked and those that a patch uses told apart
 PICTURE_RESOLUTION := $(shell awk '$$2 == "image_resolution" {print $$3}' flow/settings.tcl)
-$(BACKEND_DIR)/spares.png: $(BACKEND_DIR)/tlsrx.png $(LAYOUT_FINAL_DEF) scripts/mark_spares.py
+$(BACKEND_DIR)/spares.png: $(BACKEND_DIR)/$(TOP).png $(LAYOUT_FINAL_DEF) scripts/mark_spares.py
 	python3 scripts/mark_spares.py $(LAYOUT_FINAL_DEF) $< $@ $(PICTURE_RESOLUTION) $(wildcard $(BACKEND_DIR)/patch.rpt)
 
 .PHONY: backend backend-global backend-views
@@ -72,14 +72,14 @@ backend-global: $(BACKEND_DIR)/8_global_route.odb
 	@head -n 4 $(BACKEND_DIR)/8_global_route.rpt
 	@grep -E 'GRT-9010|GRT-9038.*Overflow:' $(BACKEND_DIR)/8_global_route.log | tail -n 1
 
-backend-views: $(BACKEND_FINAL) $(LAYOUT_GDS) $(BACKEND_DIR)/tlsrx.lef $(BACKEND_VIEWS) $(BACKEND_DIR)/tlsrx.png \
+backend-views: $(BACKEND_FINAL) $(LAYOUT_GDS) $(BACKEND_DIR)/$(TOP).lef $(BACKEND_VIEWS) $(BACKEND_DIR)/$(TOP).png \
   $(BACKEND_DIR)/spares.png
 
 backend: backend-views
 
 # own checks on the final layout; each prints its verdicts and fails when over its limit or unable to run
 CHECK_ENV = LAYOUT_TECH_LEF=$(TECH_LEF) LAYOUT_CELL_LEFS="$(CELL_LEFS)" LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" \
-  CHECK_DEF=$(LAYOUT_FINAL_DEF) CHECK_SPEF=$(BACKEND_DIR)/tlsrx.spef
+  CHECK_DEF=$(LAYOUT_FINAL_DEF) CHECK_SPEF=$(BACKEND_DIR)/$(TOP).spef
 CHECKS_DIR := $(BACKEND_DIR)/checks
 
 define backend_check
@@ -130,14 +130,14 @@ $(SHIFT_SLEW_CHECKS): check-clock-slew-shift-%: $(BACKEND_FINAL)
 check-gds-layers: $(LAYOUT_GDS)
 	$(call backend_check,gds_layers,$(BACKEND_PYTHON) scripts/check_gds_layers.py $(LAYOUT_GDS) $(KIT)/asap7.lyt)
 
-check-abstract: $(BACKEND_DIR)/tlsrx.lef
+check-abstract: $(BACKEND_DIR)/$(TOP).lef
 	$(call backend_check,abstract,LAYOUT_TECH_LEF=$(TECH_LEF) CHECK_LEF=$< $(PNR_RUN) scripts/check_abstract.tcl)
 
 
 # the flow's slack against sign-off's at sign-off's worst endpoints, on the final layout, with the
 # router's extraction as the ECO runs it, with the kit's via resistances, and as the final SPEF;
 # CORRELATE_SIGNOFF is a sign-off run's output folder
-CORRELATE_SIGNOFF ?= build/signoff/tlsrx
+CORRELATE_SIGNOFF ?= build/signoff/$(TOP)
 .PHONY: correlate
 correlate: $(BACKEND_DIR)/final.odb
 	@mkdir -p $(CHECKS_DIR)

@@ -24,11 +24,11 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/tlsrx.v
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(ECO_SYNTH_NETLIST): $(ECO_DIR)/design.json $(TECH_LEF) tools/synth.tcl $(FUNC_SDC)
 	rm -rf $(ECO_SYNTH_DIR)/stages
-	$(call logged,$(ECO_SYNTH_DIR)/synth.log,mkdir -p $(ECO_SYNTH_DIR) && SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) \
+	$(call logged,$(ECO_SYNTH_DIR)/synth.log,mkdir -p $(ECO_SYNTH_DIR) && SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FUNC_SDC) \
 	  SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	  SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(THREADS) $(SYNTH_RUN))
 

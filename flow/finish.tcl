@@ -19,13 +19,13 @@ write_verilog -remove_cells [dict keys $physical] $backend_dir/final.v
 # timing scenes, and the constraints of each mode as timed
 read_timing_scenes
 foreach mode {func shift} {
-  write_sdc -mode $mode $backend_dir/tlsrx_$mode.sdc
+  write_sdc -mode $mode $backend_dir/${design}_$mode.sdc
 }
 
 # ASAP7's rules hold one extraction model, which serves every corner
 extract_parasitics -ext_model_file $::env(BACKEND_RCX_RULES)
-write_spef $backend_dir/tlsrx.spef
-read_spef $backend_dir/tlsrx.spef
+write_spef $backend_dir/$design.spef
+read_spef $backend_dir/$design.spef
 
 set report [open $backend_dir/final_timing.rpt w]
 foreach scene {func_slow func_fast shift_slow shift_fast} {

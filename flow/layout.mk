@@ -1,12 +1,13 @@
 # layout: floorplan, grid, scan, placement; one database a stage
 
 LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_ENV = LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SYNTH_SDC) \
+LAYOUT_ENV = LAYOUT_DESIGN=$(TOP) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(SYNTH_SDC) \
   LAYOUT_TECH_LEF=$(TECH_LEF) LAYOUT_RC=$(KIT)/setRC.tcl LAYOUT_CELL_LEFS="$(CELL_LEFS)" \
   LAYOUT_MACRO_LEFS="$(MACRO_LEFS)" LAYOUT_SLOW_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" LAYOUT_HOOKS=$(PNR_HOOKS)
 
-# a stage redoes when its script or its sections of the settings change
-layout_settings = $(shell awk -v want=" $(1) " '/^\# [a-z]+$$/ {keep = index(want, " " $$2 " ") > 0} keep' flow/settings.tcl | sha256sum | cut -c1-16)
+# a stage redoes when its script or its sections of the settings change, a derivative's own included
+LAYOUT_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl)
+layout_settings = $(shell awk -v want=" $(1) " '/^\# [a-z]+$$/ {keep = index(want, " " $$2 " ") > 0} keep' $(LAYOUT_SETTINGS) | sha256sum | cut -c1-16)
 
 # stage name, script, settings sections, further inputs
 define layout_stage

@@ -1,5 +1,5 @@
 # inputs
-set design tlsrx
+set design $::env(LAYOUT_DESIGN)
 set build_dir $::env(LAYOUT_BUILD)
 set netlist_file $::env(LAYOUT_NETLIST)
 set sdc_file $::env(LAYOUT_SDC)
@@ -107,3 +107,9 @@ set image_resolution 0.26
 # eco
 # a metal-only patch routes on M2 to M5, so that M6, M7 and their vias keep the base's shapes
 set eco_layers M2-M5
+
+# a derivative's own values, in the same sections, over the slice's
+set derivative_settings [file join [file dirname [info script]] settings_$design.tcl]
+if {[file exists $derivative_settings]} {
+  source $derivative_settings
+}

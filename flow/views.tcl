@@ -26,6 +26,6 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_sdc $::env(BACKEND_VIEW_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $backend_dir/tlsrx.spef
+  read_spef $backend_dir/$design.spef
   write_timing_model -library_name ${design}_$view -cell_name $design $backend_dir/${design}_$view.lib
 }

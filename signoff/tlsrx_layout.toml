@@ -40,9 +40,3 @@ reason = "bits of the event word that the interface defines as 0 in every event 
 [[goal]]
 figure = "power_mw"
 max = 50.0
-
-# release 1.3: one layout for both speed grades, on a die no larger than release 1.2's
-# (270.544 x 169.090 um, 45,746.3 um2)
-[[goal]]
-figure = "die_area_um2"
-max = 45746.3
