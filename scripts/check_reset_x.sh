@@ -3,20 +3,23 @@ set -u
 cd "$(dirname "$0")/.."
 
 rtl_root=.
-synth_netlist=build/synth/tlsrx.v
+design_file=design.json
+synth_netlist=
 final_netlist=
 rtl_only=0
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design_file=$2; shift 2 ;;
     --rtl) rtl_root=$2; shift 2 ;;
     --synth) synth_netlist=$2; shift 2 ;;
     --final) final_netlist=$2; shift 2 ;;
     --rtl-only) rtl_only=1; shift ;;
-    *) echo "usage: $0 [--rtl DIR] [--synth NETLIST] [--final NETLIST] [--rtl-only]"; exit 2 ;;
+    *) echo "usage: $0 [--design FILE] [--rtl DIR] [--synth NETLIST] [--final NETLIST] [--rtl-only]"; exit 2 ;;
   esac
 done
 
-build=build/checks/reset_x
+build_root=${BUILD:-build}
+build=$build_root/checks/reset_x
 bench=tests/reset_x/tb_reset_x.sv
 rtl_seeds="1 2 3"
 netlist_seeds="1"
@@ -43,16 +46,27 @@ if [ -z "$sim_run" ]; then
   exit 1
 fi
 
-# sources, from a copy of design.json and rtl/ where --rtl names one
-design=design.json
-if [ -f "$rtl_root/design.json" ]; then
-  design=$rtl_root/design.json
+# sources, top and defines, from a copy of the design file and rtl/ where --rtl names one
+design=$design_file
+if [[ $design_file != /* ]] && [ -f "$rtl_root/$design_file" ]; then
+  design=$rtl_root/$design_file
+fi
+if [ ! -f "$design" ]; then
+  echo "FAIL missing design file $design"
+  exit 1
 fi
 mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
 if [ ${#rtl_files[@]} -eq 0 ]; then
   echo "FAIL $design names no RTL files"
   exit 1
 fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top", ""))' "$design")
+if [ -z "$top" ]; then
+  echo "FAIL $design names no top"
+  exit 1
+fi
+mapfile -t defines < <(python3 -c 'import json, sys; [print(f"-D{name}={value}") for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
+synth_netlist=${synth_netlist:-$build_root/synth/$top.v}
 rtl_files=("${rtl_files[@]/#/$rtl_root/}")
 models=(tb/models/ICGx1_ASAP7_75t_R.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
 memory_models=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
@@ -100,7 +114,7 @@ check_design() {
   local seed random_options
   simulate "$design" "$list" "$@"
   for seed in $seeds; do
-    random_options=$(tool_value SIM_RANDOM_START RANDOM_SEED=$seed RANDOM_MODULE=tlsrx)
+    random_options=$(tool_value SIM_RANDOM_START RANDOM_SEED=$seed RANDOM_MODULE=$top)
     if [ -z "$random_options" ]; then
       fail "$design-random$seed: the tools' make include gives no random start options (SIM_RANDOM_START)"
       continue
@@ -126,6 +140,10 @@ netlist_list() {
     fail "$name: no cell models in $cells"
     return 1
   fi
+  if ! grep -q -E "^\s*module\s+$top\b" "$netlist"; then
+    fail "$name: $netlist has no module $top"
+    return 1
+  fi
   sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "$netlist" > $build/${name}_netlist.v
   { ls "$cells"/asap7sc7p5t_*.v; printf '%s\n' "${memory_models[@]}" $build/${name}_netlist.v $bench; } > $build/$name.f
 }
@@ -142,7 +160,7 @@ def_netlist() {
 
 # rtl
 { printf '%s\n' "${rtl_files[@]}" "${models[@]}" $bench; } > $build/rtl.f
-check_design rtl "$rtl_seeds" $build/rtl.f
+check_design rtl "$rtl_seeds" $build/rtl.f "${defines[@]}"
 
 if [ $rtl_only -eq 1 ]; then
   echo "SKIP synth, final: only the RTL was asked for"
@@ -157,7 +175,7 @@ if [ -f "$synth_netlist" ]; then
     fail "synth: the tools' make include gives no netlist options (SIM_NETLIST)"
   elif netlist_list synth "$synth_netlist"; then
     # shellcheck disable=SC2086
-    check_design synth "$netlist_seeds" $build/synth.f $netlist_options
+    check_design synth "$netlist_seeds" $build/synth.f $netlist_options "${defines[@]}"
   fi
 else
   fail "synth: $synth_netlist is not built"
@@ -165,7 +183,7 @@ fi
 
 # final netlist
 if [ -z "$final_netlist" ]; then
-  for candidate in build/layout/final.v build/layout/final.def; do
+  for candidate in $build_root/layout/final.v $build_root/layout/final.def; do
     if [ -f $candidate ]; then
       final_netlist=$candidate
       break
@@ -173,7 +191,7 @@ if [ -z "$final_netlist" ]; then
   done
 fi
 if [ -z "$final_netlist" ]; then
-  fail "final: the layout has written no final netlist (build/layout/final.v or final.def)"
+  fail "final: the layout has written no final netlist ($build_root/layout/final.v or final.def)"
 elif [ ! -f "$final_netlist" ]; then
   fail "missing input $final_netlist"
 elif [ -z "$netlist_options" ]; then
@@ -189,7 +207,7 @@ else
   fi
   if [ -n "$final_netlist" ] && netlist_list final "$final_netlist"; then
     # shellcheck disable=SC2086
-    check_design final "$netlist_seeds" $build/final.f $netlist_options
+    check_design final "$netlist_seeds" $build/final.f $netlist_options "${defines[@]}"
   fi
 fi
 

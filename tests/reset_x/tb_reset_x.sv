@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef TLSRX_TOP
+`define TLSRX_TOP tlsrx
+`endif
+
 module reset_x_tb;
 
   localparam int RESET_CYCLES = 4;
@@ -62,7 +66,7 @@ module reset_x_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  tlsrx dut (.*);
+  `TLSRX_TOP dut (.*);
 
   real period_ns = 0.943;
   initial begin
