@@ -2,16 +2,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-layout=build/layout
-if [ "${1:-}" = --layout ]; then
-  layout=$2
-  shift 2
-fi
+build_root=${BUILD:-build}
+layout=$build_root/layout
+design=design.json
+while [ $# -gt 0 ]; do
+  case $1 in
+    --layout) layout=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 if [ $# -gt 1 ] || [[ ${1:-} == -* ]]; then
-  echo "usage: $0 [--layout DIR] [NETLIST.v | NETLIST.def]"
+  echo "usage: $0 [--design FILE] [--layout DIR] [NETLIST.v | NETLIST.def]"
   exit 2
 fi
-build=build/checks/scan
+build=$build_root/checks/scan
 bench=tests/scan/tb_scan_flush.sv
 chains=16
 threads=2
@@ -45,6 +50,12 @@ done
 if ! compgen -G "$cells/asap7sc7p5t_*.v" > /dev/null; then
   fail "no cell models in $cells"
 fi
+
+# top and defines of the configuration
+[ -f "$design" ] || fail "missing design file $design"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("top", ""))' "$design")
+[ -n "$top" ] || fail "$design names no top"
+mapfile -t defines < <(python3 -c 'import json, sys; [print(f"-D{name}={value}") for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
 
 # a layout DEF as a Verilog netlist
 to_verilog() {
@@ -94,9 +105,10 @@ else
     fail "no stitched netlist under $layout yet (final.v, final.def or a stage's .v or .def)"
   fi
 fi
+grep -q -E "^\s*module\s+$top\b" $netlist || fail "$source has no module $top"
 inputs=$(connected_inputs $netlist)
 if [ "$inputs" -ne $chains ]; then
-  fail "$source: $inputs of $chains scan inputs are connected"
+  fail "$source: $inputs of $chains scan inputs are connected, so its chains are not stitched"
 fi
 
 # every cell on the kit's RVT models, which are the same function at each Vt
@@ -112,7 +124,7 @@ echo "netlist: $source, $flops flip-flops"
 log=$build/scan_flush.log
 start=$(date +%s.%N)
 # shellcheck disable=SC2086
-timeout 1800 $sim_run $netlist_options -f $build/files.f --top scan_flush_tb +flops=$flops > $log 2>&1
+timeout 1800 $sim_run $netlist_options "${defines[@]}" -f $build/files.f --top scan_flush_tb +flops=$flops > $log 2>&1
 status=$?
 seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
 grep -E '^(chain|SCAN)' $log

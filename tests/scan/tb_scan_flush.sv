@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef TLSRX_TOP
+`define TLSRX_TOP tlsrx
+`endif
+
 module scan_flush_tb;
 
   localparam int CHAINS = 16;
@@ -56,7 +60,7 @@ module scan_flush_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  tlsrx dut (.*);
+  `TLSRX_TOP dut (.*);
 
   always #(PERIOD_NS / 2) clk_core = !clk_core;
 
