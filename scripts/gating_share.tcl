@@ -9,12 +9,26 @@ if {![file readable $netlist]} {
   puts stderr "gating_share: cannot read $netlist"
   exit 1
 }
+
+# the top is CHECK_TOP, else the netlist's only module
+if {[info exists ::env(CHECK_TOP)] && $::env(CHECK_TOP) ne ""} {
+  set top $::env(CHECK_TOP)
+} else {
+  set channel [open $netlist r]
+  set modules [lmap {match name} [regexp -all -inline -line {^\s*module\s+([\w$]+)} [read $channel]] {set name}]
+  close $channel
+  if {[llength $modules] != 1} {
+    fail "CHECK_TOP is not set, and the netlist holds [llength $modules] modules"
+  }
+  set top [lindex $modules 0]
+}
+
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 if {[catch {
   read_verilog $netlist
-  link_design $::env(CHECK_TOP)
+  link_design $top
 } message]} {
   fail $message
 }
