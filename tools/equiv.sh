@@ -2,12 +2,14 @@
 set -euo pipefail
 
 if [ $# -lt 2 ] || [ -z "${EQUIV_FILES:-}" ] || [ -z "${EQUIV_LIBS:-}" ]; then
-  echo "usage: EQUIV_FILES='RTL..' EQUIV_LIBS='LIBERTY..' tools/equiv.sh NETLIST WORK_FOLDER [STAGES_FOLDER]" >&2
+  echo "usage: EQUIV_FILES='RTL..' EQUIV_LIBS='LIBERTY..' [EQUIV_TOP=tlsrx] [EQUIV_DEFINES='NAME=VALUE..']" \
+    "tools/equiv.sh NETLIST WORK_FOLDER [STAGES_FOLDER]" >&2
   exit 2
 fi
 netlist=$1
 work=$2
 stages=${3:-}
+top=${EQUIV_TOP:-tlsrx}
 
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$work/in"
@@ -19,22 +21,28 @@ for lib in $EQUIV_LIBS; do
   libs+=(--lib "$lib")
 done
 
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+  defines+=(-D "$define")
+done
+
 # reference without the scan outputs, which only the stitched netlist drives
-gatesyn ref --top tlsrx "${libs[@]}" --ignore-assertions --remove-port scan_out \
+gatesyn ref --top "$top" "${defines[@]}" "${libs[@]}" --ignore-assertions --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIV_FILES
 
 # the netlist without scan_out and without taps and fill, which have no function
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+python3 - "$netlist" "$work/in/net.v" "$top" <<'EOF'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-header = re.search(r"module\s+tlsrx\s*\((.*?)\);", text, re.S)
+top = sys.argv[3]
+header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
 if not header:
-    sys.exit("equiv: no module tlsrx in " + sys.argv[1])
+    sys.exit("equiv: no module " + top + " in " + sys.argv[1])
 ports = [p.strip() for p in header.group(1).split(",")]
 if "scan_out" not in ports:
-    sys.exit("equiv: tlsrx has no port scan_out")
+    sys.exit("equiv: " + top + " has no port scan_out")
 ports.remove("scan_out")
 text = text[:header.start(1)] + ",\n  ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text)
@@ -63,8 +71,8 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'tlsrx'
-verilog_design2_top: 'tlsrx'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
