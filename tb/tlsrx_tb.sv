@@ -1,3 +1,7 @@
+`ifndef TLSRX_TOP
+`define TLSRX_TOP tlsrx
+`endif
+
 module tlsrx_tb;
 
   timeunit 1ns;
@@ -85,7 +89,7 @@ module tlsrx_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  tlsrx dut (.*);
+  `TLSRX_TOP dut (.*);
 
   // run settings
   string test_name = "";
@@ -1164,7 +1168,7 @@ module tlsrx_tb;
   task automatic check_slots();
     logic [31:0] status;
     axi_read(REG_STATUS, status);
-    if (status[11:8] < 4 || status[11:8] > 12) fail($sformatf("STATUS gives %0d slots", status[11:8]));
+    if (status[11:8] != 4'(SLOTS)) fail($sformatf("STATUS gives %0d slots, the build has %0d", status[11:8], SLOTS));
   endtask
 
   task automatic run_case();
