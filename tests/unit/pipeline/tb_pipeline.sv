@@ -1852,7 +1852,7 @@ module tb;
     if (errors != 0) begin
       $fatal(1, "FAIL pipeline, %0d errors", errors);
     end
-    $display("PASS pipeline, %0d beats", egress_beats);
+    $display("PASS pipeline, %0d beats at %0d slots", egress_beats, SLOTS);
     $finish;
   end
 
