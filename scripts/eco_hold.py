@@ -12,30 +12,7 @@ eco_hold.py splice MAP.def ROUTED.def NETS.txt OUT.def
 import re
 import sys
 
-from eco_masks import via_layers
-
-def read(path):
-    try:
-        with open(path) as stream:
-            return stream.read()
-    except OSError as error:
-        sys.exit(f"eco_hold: {error}")
-
-
-def section(text, name):
-    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
-    if not match:
-        sys.exit(f"eco_hold: no {name} section")
-    return match
-
-
-def entries(body):
-    parts = re.split(r"(?m)^(?=\s*- )", body)
-    return [part for part in parts if part.strip()]
-
-
-def entry_name(entry):
-    return entry.split()[1]
+from def_wiring import fail, read, section, entries, entry_name, via_layers, wires
 
 
 def layer_widths(lef_text, def_text):
@@ -55,48 +32,36 @@ def layer_widths(lef_text, def_text):
     return widths, rules
 
 
-def special_wiring(entry, widths, rules):
+def special_wiring(entry, widths, rules, vias):
     """The entry's wiring as special wires, each segment as wide as its rule and extended by half that."""
-    head, _, wiring = entry.partition("+ ROUTED")
+    head, routed, wiring = entry.partition("+ ROUTED")
     rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
     rule_widths = rules.get(rule.group(1), {}) if rule else {}
     head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).rstrip().rstrip(";").rstrip()
     if not wiring:
         return head + " ;\n"
-    wiring = wiring.rstrip().rstrip(";")
+    name = entry_name(entry)
     out = []
-    for element in re.split(r"\bNEW\b", wiring):
-        tokens = element.replace("(", " ( ").replace(")", " ) ").split()
-        tokens = [token for token in tokens if token != "TAPER"]
-        while "MASK" in tokens:
-            index = tokens.index("MASK")
-            del tokens[index:index + 2]
-        layer = tokens[0]
+    for layer, _, steps, rest in wires(routed + wiring.rstrip().rstrip(";"), vias, name):
+        if rest:
+            fail(f"unread token {rest[0]} in {name}")
         width = max(widths.get(layer, 0), rule_widths.get(layer, 0))
         width += width % 2
         half = width // 2
         point = None
         path = []
-        position = 1
 
         def flush():
             if len(path) > 1:
                 out.append(f"{layer} {width} " + " ".join(f"( {x} {y} {half} )" for x, y in path))
             path.clear()
 
-        while position < len(tokens):
-            token = tokens[position]
-            if token == "(":
-                end = tokens.index(")", position)
-                values = tokens[position + 1:end]
-                x = point[0] if values[0] == "*" else values[0]
-                y = point[1] if values[1] == "*" else values[1]
-                point = (x, y)
+        for index, (kind, value) in enumerate(steps):
+            if kind == "point":
+                point = value
                 path.append(point)
-                position = end + 1
-            elif token == "RECT":
-                end = tokens.index(")", position)
-                x1, y1, x2, y2 = (int(value) for value in tokens[position + 2:end])
+            elif kind == "rect":
+                x1, y1, x2, y2 = (int(number) for number in value)
                 x, y = int(point[0]), int(point[1])
                 # the router takes only even widths, so an odd side grows by one unit
                 if x2 - x1 >= y2 - y1:
@@ -105,22 +70,15 @@ def special_wiring(entry, widths, rules):
                 else:
                     size, middle = x2 - x1 + (x2 - x1) % 2, x + (x1 + x2) // 2
                     out.append(f"{layer} {size} ( {middle} {y + y1} 0 ) ( {middle} {y + y2} 0 )")
-                position = end + 1
-            elif token == "VIRTUAL":
+            elif kind == "virtual":
                 flush()
-                end = tokens.index(")", position)
-                values = tokens[position + 2:end]
-                point = (point[0] if values[0] == "*" else values[0], point[1] if values[1] == "*" else values[1])
+                point = value
                 path.append(point)
-                position = end + 1
-            elif re.match(r"^[A-Za-z_]", token):
-                flush()
-                out.append(f"{layer} {width} ( {point[0]} {point[1]} ) {token}")
-                position += 1
-                if position < len(tokens):
-                    sys.exit(f"eco_hold: wiring goes on after via {token} in {entry_name(entry)}")
             else:
-                sys.exit(f"eco_hold: unread token {token} in {entry_name(entry)}")
+                flush()
+                out.append(f"{layer} {width} ( {point[0]} {point[1]} ) {value}")
+                if index + 1 < len(steps):
+                    fail(f"wiring goes on after via {value} in {name}")
         flush()
     if not out:
         return head + " ;\n"
@@ -128,9 +86,12 @@ def special_wiring(entry, widths, rules):
 
 
 def layers_of(entry, vias):
-    layers = set(re.findall(r"(?:\+ ROUTED|\bNEW) (\S+)", entry))
-    for token in re.findall(r"\) (\S+)", entry):
-        layers.update(vias.get(token, ()))
+    layers = set()
+    for layer, _, steps, _ in wires(entry, vias, entry_name(entry)):
+        layers.add(layer)
+        for kind, value in steps:
+            if kind == "via":
+                layers.update(vias[value])
     return layers
 
 
@@ -145,7 +106,7 @@ def hold(map_path, nets_path, lef_path, out_path, kept):
     movable, held = [], []
     for entry in entries(nets.group(2)):
         if entry_name(entry) not in touched and ("+ USE CLOCK" in entry or layers_of(entry, vias) & kept):
-            held.append(special_wiring(entry, widths, rules))
+            held.append(special_wiring(entry, widths, rules, vias))
         else:
             movable.append(entry)
     missing = touched - {entry_name(entry) for entry in movable}
