@@ -21,103 +21,6 @@ if {[llength $ports] == 0} {
   fail "no ports to compare"
 }
 
-# liberty tokens: group heads, group ends, simple and complex attributes
-set stream [open $model_file]
-set text [read $stream]
-close $stream
-regsub -all {/\*.*?\*/} $text {} text
-regsub -all {\\\n} $text {} text
-set token_pattern {[A-Za-z_][\w.]*\s*\([^()]*\)\s*\{|\}|[A-Za-z_][\w.]*\s*:\s*[^;{}]*;|[A-Za-z_][\w.]*\s*\([^()]*\)\s*;}
-set rest [regsub -all $token_pattern $text {}]
-if {[string trim $rest] ne ""} {
-  fail "unparsed text in $model_file: [string range [string trim $rest] 0 60]"
-}
-
-proc number_list {words} {
-  set numbers {}
-  foreach word [split [string map {\" ""} $words] ,] {
-    set word [string trim $word]
-    if {![string is double -strict $word]} {
-      fail "not a number in a table of $::model_file: $word"
-    }
-    lappend numbers $word
-  }
-  return $numbers
-}
-
-# templates, and for each pin its timing groups as dicts with their tables
-set library ""
-set templates {}
-set pin_groups {}
-set pin_capacitances {}
-set stack {}
-foreach token [regexp -all -inline $token_pattern $text] {
-  if {[regexp {^([\w.]+)\s*\(\s*"?([^)"]*)"?\s*\)\s*\{$} $token -> type name]} {
-    lappend stack [list $type $name]
-    switch -- $type {
-      library {
-        set library $name
-      }
-      lu_table_template {
-        set template [dict create]
-      }
-      pin {
-        set pin $name
-      }
-      timing {
-        set timing [dict create tables {}]
-      }
-      default {
-        if {[lindex $stack end-1 0] eq "timing"} {
-          set table [dict create template $name]
-        }
-      }
-    }
-  } elseif {$token eq "\}"} {
-    lassign [lindex $stack end] type name
-    set stack [lrange $stack 0 end-1]
-    switch -- $type {
-      lu_table_template {
-        dict set templates $name $template
-      }
-      timing {
-        dict lappend pin_groups $pin $timing
-      }
-      default {
-        if {[lindex $stack end 0] eq "timing"} {
-          dict set timing tables $type $table
-        }
-      }
-    }
-  } elseif {[regexp {^([\w.]+)\s*:\s*"?([^;"]*)"?\s*;$} $token -> attribute value]} {
-    lassign [lindex $stack end] type
-    if {$type eq "lu_table_template"} {
-      dict set template $attribute [string trim $value]
-    } elseif {$type eq "pin" && $attribute eq "capacitance"} {
-      dict set pin_capacitances $pin [string trim $value]
-    } elseif {$type eq "timing"} {
-      dict set timing $attribute [string trim $value]
-    }
-  } elseif {[regexp {^([\w.]+)\s*\((.*)\)\s*;$} $token -> attribute arguments]} {
-    lassign [lindex $stack end] type
-    if {$type eq "lu_table_template" && [string match index_* $attribute]} {
-      dict set template $attribute [number_list $arguments]
-    } elseif {[lindex $stack end-1 0] eq "timing" && $attribute in {values index_1 index_2}} {
-      if {$attribute eq "values"} {
-        dict set table rows [lmap row [regexp -all -inline {"[^"]*"} $arguments] {number_list $row}]
-      } else {
-        dict set table $attribute [number_list $arguments]
-      }
-    }
-  }
-}
-if {[llength $stack] != 0} {
-  fail "unbalanced groups in $model_file"
-}
-if {$library ne "tlsrx_$corner"} {
-  fail "$model_file holds library $library, not the $corner corner's tlsrx_$corner"
-}
-
 # the block's own timing, from the layout and constraints that the model was written from
 foreach lib $::env(COMPARE_LIBS) {
   read_liberty $lib
@@ -130,64 +33,6 @@ read_spef $::env(COMPARE_SPEF)
 
 proc ps {seconds} {
   expr {$seconds * 1e12}
-}
-
-# one linear step along an axis, extrapolated past its ends
-proc interpolate {axis values x} {
-  if {[llength $axis] == 1} {
-    return [lindex $values 0]
-  }
-  set i 0
-  while {$i < [llength $axis] - 2 && $x > [lindex $axis $i+1]} {
-    incr i
-  }
-  lassign [lrange $axis $i $i+1] x0 x1
-  lassign [lrange $values $i $i+1] y0 y1
-  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
-}
-
-proc table_value {pin table point} {
-  set template [dict get $::templates [dict get $table template]]
-  set axes {}
-  set coordinates {}
-  foreach n {1 2} {
-    if {![dict exists $template variable_$n]} {
-      continue
-    }
-    set variable [dict get $template variable_$n]
-    if {![dict exists $point $variable]} {
-      fail "$pin: no lookup value for the table variable $variable"
-    }
-    set index [expr {[dict exists $table index_$n] ? [dict get $table index_$n] : [dict get $template index_$n]}]
-    lappend axes $index
-    lappend coordinates [dict get $point $variable]
-  }
-  set rows [dict get $table rows]
-  if {[llength $axes] == 1} {
-    return [interpolate [lindex $axes 0] [lindex $rows 0] [lindex $coordinates 0]]
-  }
-  set column [lmap row $rows {interpolate [lindex $axes 1] $row [lindex $coordinates 1]}]
-  return [interpolate [lindex $axes 0] $column [lindex $coordinates 0]]
-}
-
-# the model's table of one arc; early groups carry an sdf_cond
-proc model_value {pin timing_type early table_name point} {
-  if {![dict exists $::pin_groups $pin]} {
-    fail "$pin has no timing arc in $::model_file"
-  }
-  foreach timing [dict get $::pin_groups $pin] {
-    if {[dict exists $timing related_pin] && [dict get $timing related_pin] ne $::clock_port} {
-      continue
-    }
-    if {[dict get $timing timing_type] ne $timing_type || [dict exists $timing sdf_cond] != $early} {
-      continue
-    }
-    if {![dict exists $timing tables $table_name]} {
-      break
-    }
-    return [table_value $pin [dict get $timing tables $table_name] $point]
-  }
-  fail "$pin has no $timing_type $table_name arc[expr {$early ? " (early)" : ""}] in $::model_file"
 }
 
 # Constraints are taken as at the clock pin: the data delay from the port, the flip-flop's setup or
@@ -265,56 +110,67 @@ proc insertion_delay {early} {
   tcl::mathfunc::[expr {$early ? "min" : "max"}] {*}$found
 }
 
-# the table's lookup point: slews and loads at the ports as timed here
 set clock [get_ports $clock_port]
 if {[llength $clock] == 0} {
   fail "no clock port $clock_port in the layout"
 }
-set clock_slew [get_property $clock slew_max_rise]
-# The model gives each output the capacitance of its net inside the block, and its tables start
-# there, so the chip's load adds to it.
-proc output_load {port} {
-  set name [get_full_name $port]
-  if {![dict exists $::pin_capacitances $name]} {
-    fail "$name has no capacitance in $::model_file"
-  }
-  set farads [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
-  expr {[dict get $::pin_capacitances $name] + $farads * 1e15}
-}
 
-# rows of port, arc, edge, block, uncertainty and the model's figure; derates come in a second pass
+# rows of port, arc, edge, block and uncertainty, with the slews and loads that the model is timed at;
+# derates come in a second pass
 set rows {}
+set inputs {}
+set outputs {}
 foreach name $ports {
   set port [get_ports -quiet $name]
   if {[llength $port] != 1} {
     fail "no port $name in the layout"
   }
   set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    lappend inputs [list $name {*}[lmap slew {max_rise max_fall min_rise min_fall} {get_property $port slew_$slew}]]
+  } elseif {$direction eq "output"} {
+    # The model's tables start at the capacitance of the net inside the block, so the chip's load is all
+    # that is added.
+    lappend outputs [list $name [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]]
+  } else {
+    fail "port $name is $direction"
+  }
   foreach edge {rise fall} {
     if {$direction eq "input"} {
-      foreach {check timing_type} {setup setup_rising hold hold_rising} {
+      foreach check {setup hold} {
         lassign [port_constraint $port $edge $check] block uncertainty
-        set point [dict create related_pin_transition $clock_slew \
-          constrained_pin_transition [get_property $port slew_[dict get {setup max hold min} $check]_$edge]]
-        set model [model_value $name $timing_type 0 ${edge}_constraint $point]
-        lappend rows [list $name $check $edge $block $uncertainty $model]
-      }
-    } elseif {$direction eq "output"} {
-      set point [dict create input_net_transition $clock_slew total_output_net_capacitance [output_load $port]]
-      foreach {arc early} {late 0 early 1} {
-        set block [port_delay $port $edge $early]
-        set model [model_value $name rising_edge $early cell_$edge $point]
-        lappend rows [list $name "clock to output $arc" $edge $block 0.0 $model]
+        lappend rows [list $name $check $edge $block $uncertainty]
       }
     } else {
-      fail "port $name is $direction"
+      foreach {arc early} {late 0 early 1} {
+        lappend rows [list $name "clock to output $arc" $edge [port_delay $port $edge $early] 0.0]
+      }
     }
   }
 }
-set point [dict create input_net_transition $clock_slew]
-foreach {arc timing_type early} {latest max_clock_tree_path 0 earliest min_clock_tree_path 1} {
-  set model [model_value $clock_port $timing_type 0 cell_rise $point]
-  lappend rows [list $clock_port "insertion $arc" rise [insertion_delay $early] 0.0 $model]
+foreach {arc early} {latest 0 earliest 1} {
+  lappend rows [list $clock_port "insertion $arc" rise [insertion_delay $early] 0.0]
+}
+
+# The model is timed in a session of its own, because a layout and a model of it cannot be linked in
+# one.
+set ::env(MODEL_LIB) $model_file
+set ::env(MODEL_LIBRARY) tlsrx_$corner
+set ::env(MODEL_CLOCK) $clock_port
+set ::env(MODEL_CLOCK_SLEW) [get_property $clock slew_max_rise]
+set ::env(MODEL_INPUTS) $inputs
+set ::env(MODEL_OUTPUTS) $outputs
+set model_script [file join [file dirname [info script]] time_model.tcl]
+if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit $model_script 2>@1} output]} {
+  puts $output
+  fail "the model could not be timed"
+}
+set model_arcs {}
+foreach line [split $output \n] {
+  if {[lindex $line 0] eq "model"} {
+    lassign $line - name arc edge value
+    dict set model_arcs [list $name $arc $edge] $value
+  }
 }
 
 # The model's delays carry no derate, while its constraints hold the derated paths. Time again
@@ -323,7 +179,11 @@ unset_timing_derate
 set failures 0
 puts [format "%-18s %-24s %-5s %9s %9s %11s %12s %8s %9s" port arc edge block model difference uncertainty derate residual]
 foreach row $rows {
-  lassign $row name arc edge block uncertainty model
+  lassign $row name arc edge block uncertainty
+  if {![dict exists $model_arcs [list $name $arc $edge]]} {
+    fail "the model's timing gives no $arc arc of $name for its $edge edge"
+  }
+  set model [dict get $model_arcs [list $name $arc $edge]]
   set derate 0.0
   if {[string match "clock to output *" $arc]} {
     set derate [expr {$block - [port_delay [get_ports $name] $edge [string match *early $arc]]}]
