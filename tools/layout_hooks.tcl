@@ -20,3 +20,13 @@ proc extract_router_wires {rules} {
 proc clock_arrivals_by_clock {} {
   return [cts::measure -by_clock]
 }
+
+# setup repair's effort: at high it goes on where the clock is out of reach, closing every end that it
+# can, pays more area for time and rebuilds cones from their own leaves alone
+proc apply_repair_effort {effort} {
+  if {$effort eq "high"} {
+    set_opt_config -effort high -close_reachable 1 -area_per_period 10 -keep_cones 1
+  } elseif {$effort ne "normal"} {
+    error "setup repair effort $effort is neither normal nor high"
+  }
+}
