@@ -234,7 +234,7 @@ test-early: test-layout
 endif
 
 test-equivalence: test-layout
-	$(call verdict,equivalence,EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
+	$(call verdict,equivalence,EQUIV_TOP=$(TOP) EQUIV_DEFINES="$(RTL_DEFINES)" EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
 	  $(EQUIV_CHECK) $(LAYOUT_PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages)
 
 test-floorplan: test-layout
@@ -303,10 +303,10 @@ signoff-slvt: all
 
 # four-state reset check on the RTL and both netlists, and scan shift through every chain of the final layout
 signoff-reset: all
-	bash scripts/check_reset_x.sh --rtl $(CHECK_RTL) --synth $(CHECK_SYNTH) --final $(BACKEND_DIR)/final.v
+	bash scripts/check_reset_x.sh --design $(DESIGN_FILE) --rtl $(CHECK_RTL) --synth $(CHECK_SYNTH) --final $(BACKEND_DIR)/final.v
 
 signoff-scan: all
-	bash scripts/check_scan_flush.sh $(BACKEND_DIR)/final.v
+	bash scripts/check_scan_flush.sh --design $(DESIGN_FILE) $(BACKEND_DIR)/final.v
 
 # share of flip-flops behind a clock gate, by unit, in the synthesized and the final netlist
 GATING_ENV = CHECK_TOP=$(TOP) CHECK_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)"

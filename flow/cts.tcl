@@ -181,7 +181,8 @@ estimate_parasitics -global_routing
 # setup at the slow corner, hold at both; the memories' inputs ask 50 ps of hold
 set setup_margin 0
 set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+apply_repair_effort $setup_repair_effort
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -7,10 +7,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 
-# Setup repair sizes and buffers but rebuilds no cones of logic, here and in the later stages:
-# synthesis meets the clock, and rebuilt cones cost area and add cells that the final count weighs.
 estimate_parasitics -placement
-repair_timing -setup -skip_remap
+apply_repair_effort $setup_repair_effort
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 check_placement -verbose
 check_constraints $build_dir/6_detail_place_constraints.rpt 0

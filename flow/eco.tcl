@@ -25,7 +25,8 @@ set hold_margin 12
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+apply_repair_effort $setup_repair_effort
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 
 # flip-flops at the end of paths still short take their SLVT twin, whose setup time is about 7 ps
 # less; repair sizes gates but keeps the registers, and the slot loop's last picoseconds lie there

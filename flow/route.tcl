@@ -22,7 +22,8 @@ if {$step eq "global"} {
   set hold_margin 10
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_remap
+  apply_repair_effort $setup_repair_effort
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $backend_dir/8_route_congestion.rpt

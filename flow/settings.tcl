@@ -14,6 +14,10 @@ set threads 8
 
 # timing
 set clock_wire_layer M5
+# Setup repair sizes and buffers but rebuilds no cones of logic, since synthesis meets the clock and
+# rebuilt cones cost area and cells. A layout whose synthesis misses the clock repairs harder.
+set setup_repair_effort normal
+set setup_repair_options {-skip_remap}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan

@@ -1,3 +1,9 @@
+# timing
+# Synthesis misses 943 ps at eight slots, so setup repair also rebuilds cones of logic and goes on
+# past the paths that it cannot close.
+set setup_repair_effort high
+set setup_repair_options {}
+
 # floorplan
 # The trial synthesis at eight slots held 8,766 um2 of standard cells. With the slice's growth from
 # synthesis to the routed layout (1.259), that is about 11,039 um2 with taps, and 14,045 um2 of
@@ -7,11 +13,15 @@
 set die_area {0 0 299.92 187.45}
 set core_area {5.184 4.32 295.164 184.41}
 
-# macro wall from west to east: group, master, name pattern, count, macros stacked in one column
+# Macro wall from west to east: group, master, name pattern, count, macros stacked in one column.
+# The context macros stand between the candidate macros, so that every candidate channel lies one
+# channel from the context macros' pins: a fetched candidate word reaches the context write-back
+# in the same cycle.
 set wall_groups {
-  context   fakeram_256x64  {.*}                 2 2
-  candidate fakeram_256x128 {front_end}          5 1
-  key       fakeram_256x128 {key_store\W.*key}   2 1
-  iv        fakeram_256x128 {key_store\W.*iv}    1 1
-  hash      fakeram_256x128 {key_store\W.*hash}  1 1
+  candidate_west fakeram_256x128 {candidate_memory\W+[012]\W} 3 1
+  context        fakeram_256x64  {.*}                        2 2
+  candidate_east fakeram_256x128 {candidate_memory\W+[34]\W}  2 1
+  key            fakeram_256x128 {key_store\W.*key}           2 1
+  iv             fakeram_256x128 {key_store\W.*iv}            1 1
+  hash           fakeram_256x128 {key_store\W.*hash}          1 1
 }

@@ -6,8 +6,11 @@ set target_utilization 48.0
 set target_chains 16
 set target_top_layer M7
 set target_track_share {M6 20.0 M7 35.0}
-set target_groups {context candidate key iv hash}
-set target_macros 9
+set target_groups [dict get {
+  tlsrx {context candidate key iv hash}
+  tlsrx_s8 {candidate_west context candidate_east key iv hash}
+} $design]
+set target_macros [dict get {tlsrx 9 tlsrx_s8 11} $design]
 
 set failures 0
 proc verdict {name ok detail} {
