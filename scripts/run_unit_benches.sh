@@ -2,9 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/checks/unit
+build=${BUILD:-build}/checks/unit
 threads=2
-mkdir -p $build
+mkdir -p "$build"
 
 plusargs=()
 wanted=()

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../../.." || exit 1
 files="${PIPELINE_FILES:-tests/unit/pipeline/files.f}"
-out="${PIPELINE_OUT:-build/pipeline}"
+out="${PIPELINE_OUT:-${BUILD:-build}/pipeline}"
 seeds="${SEEDS:-1 2 3}"
 threads="${THREADS:-2}"
 mkdir -p "$out" || exit 1
