@@ -9,7 +9,7 @@ bad=0
 if [ "${1:-}" = "--bad" ]; then
   bad=1
 fi
-build=build/gate_checks/$([ $bad -eq 1 ] && echo bad || echo good)
+build=${BUILD:-build}/gate_checks/$([ $bad -eq 1 ] && echo bad || echo good)
 rm -rf "$build"
 mkdir -p "$build"
 cp tests/bench/tlsrx_tb.f "$build/list.f"

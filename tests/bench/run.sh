@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 simulators=${1:-both}
 shift || true
-build=${BENCH_BUILD:-build/bench}
+build=${BENCH_BUILD:-${BUILD:-build}/bench}
 list=${BENCH_LIST:-tests/bench/tlsrx_tb.f}
 period=0.943
 mkdir -p $build/logs
@@ -26,13 +26,13 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # the file list must name what design.json names; the own checks' list adds to it, and may take an
-# RTL file from a copy in build/
-python3 - "$list" <<'EOF' || exit 1
+# RTL file from a copy under BUILD
+python3 - "$list" "${BUILD:-build}/" <<'EOF' || exit 1
 import json, sys
 design = json.load(open("design.json"))
 wanted = design["files"] + design["bench"]["files"]
 listed = [l.strip() for l in open(sys.argv[1]) if l.strip()]
-listed = ["rtl/" + l.split("/")[-1] if l.startswith("build/") else l for l in listed if not l.startswith("tests/bench/")]
+listed = ["rtl/" + l.split("/")[-1] if l.startswith(sys.argv[2]) else l for l in listed if not l.startswith("tests/bench/")]
 if sorted(wanted) != sorted(listed):
     print("file list and design.json differ:", sorted(set(wanted) ^ set(listed)))
     sys.exit(1)
