@@ -679,8 +679,9 @@ each interface. It runs once for each grade, with that grade's constraints
 less their driving cells. For an input the block's figure is the data delay
 from the port plus the flip-flop's setup or hold time, less the capture clock's
 latency, as the timing report gives it. For an output it is the arrival at the
-port. The model is read at the slews and loads of that timing. Each cell gives
-the rise and the fall figure, in ps.
+port. The timer reads the model in a session of its own, on one instance of
+its cell at the slews and loads of that timing. Each cell gives the rise and
+the fall figure, in ps.
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,9 @@ testbench that sign-off runs on the RTL and the netlists, by two proofs of the
 RTL, and by checks of its own for what sign-off does not measure: the outputs
 after each reset in four-state simulation, scan shift through every chain, the
 unit testbenches in both simulators and every memory clock edge against an
-access. Their output goes to ``build/``. Each prints one verdict line per run
-and exits non-zero on any failure, on a missing input or when a tool cannot
-run.
+access. Their output goes under ``BUILD`` (``build`` unless set). Each prints
+one verdict line per run and exits non-zero on any failure, on a missing input
+or when a tool cannot run.
 
 The simulator's options for netlists and for a random start are taken from the
 tools' make include (``SIM_NETLIST``, and ``SIM_RANDOM_START`` with

@@ -126,10 +126,6 @@ What stays open or rests on estimates:
   revision change on release 1.2's base); their database read back from DEF
   now gives the base's clock arrivals within 0.01 ps (`make
   eco-readback-check`).
-- Not mended: `scripts/eco_hold.py` and `scripts/eco_masks.py`
-  each parse DEF wiring; `scripts/compare_views.tcl` keeps its own Liberty
-  parser; the unit-bench and gate-check scripts write into the checkout's
-  `build/` whatever `BUILD` is.
 
 ## Layout of the repository
 
