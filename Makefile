@@ -108,7 +108,7 @@ endef
 SYNTH_LEAK_PRICE := 0.04
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_LEF) FORCE
-	$(call inputs_stamp,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_COMMON) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
+	$(call inputs_stamp,$(RTL_FILES) $(FUNC_SDC) $(FUNC_SDC_COMMON) $(SHIFT_SDC) tools/synth.tcl scripts/cell_report.tcl \
 	  $(LIBS_SLOW) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(TOP) $(RTL_DEFINES) $(SYNTH_LEAK_PRICE) $$($(SYNTH_VERSION)))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC) &: $(SYNTH_DIR)/inputs.sha256

@@ -38,7 +38,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/design.json $(TECH_LEF) tools/synth.tcl $(FUNC_
 ECO_ENV = $(BACKEND_ENV) BACKEND_BUILD=$(ECO_BACKEND) ECO_BUILD=$(ECO_BACKEND)
 
 $(ECO_BACKEND)/inputs.sha256: FORCE
-	$(call inputs_stamp,flow/eco_patch.tcl flow/eco_route.tcl scripts/eco_hold.py scripts/eco_masks.py flow/load.tcl flow/settings.tcl \
+	$(call inputs_stamp,flow/eco_patch.tcl flow/eco_route.tcl scripts/eco_hold.py scripts/eco_masks.py scripts/def_wiring.py flow/load.tcl $(LAYOUT_SETTINGS) \
 	  $(PNR_HOOKS) $(ECO_GATES) $(BASE_FINAL_ODB) $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),)
 
 $(ECO_BACKEND)/10_eco_map.odb $(ECO_BACKEND)/10_eco_map.def &: $(ECO_BACKEND)/inputs.sha256 $(BASE_FINAL_ODB)
@@ -67,7 +67,7 @@ eco: $(ECO_SYNTH_NETLIST) $(ECO_BACKEND)/11_eco_route.odb
 	$(MAKE) --no-print-directory $(ECO_BACKEND)/masks.txt
 
 # the masks that the ECO changes, by the wiring of its layout against the base's
-$(ECO_BACKEND)/masks.txt: $(ECO_BACKEND)/final.def $(BUILD)/backend/final.def scripts/eco_masks.py
+$(ECO_BACKEND)/masks.txt: $(ECO_BACKEND)/final.def $(BUILD)/backend/final.def scripts/eco_masks.py scripts/def_wiring.py
 	python3 scripts/eco_masks.py $(BUILD)/backend/final.def $(ECO_BACKEND)/final.def $(TECH_LEF) > $@.new
 	mv $@.new $@
 	@tail -n 2 $@

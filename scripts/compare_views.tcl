@@ -155,7 +155,7 @@ foreach {arc early} {latest 0 earliest 1} {
 # The model is timed in a session of its own, because a layout and a model of it cannot be linked in
 # one.
 set ::env(MODEL_LIB) $model_file
-set ::env(MODEL_LIBRARY) tlsrx_$corner
+set ::env(MODEL_LIBRARY) $::env(COMPARE_DESIGN)_$corner
 set ::env(MODEL_CLOCK) $clock_port
 set ::env(MODEL_CLOCK_SLEW) [get_property $clock slew_max_rise]
 set ::env(MODEL_INPUTS) $inputs
