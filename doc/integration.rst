@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-The chip holds four slices of ``tlsrx``, one per 100G port. Each is a flat
-hard block on ASAP7 with the routing stack cut to M1 to M7, so the chip's own
-M8 and M9 may run over it. Its behaviour at the ports is in the interface
-document (Interface), and its port budgets and other targets are in the
-specification (Targets).
+The chip holds four slices, one per 100G port. Each is a flat hard block on
+ASAP7 with the routing stack cut to M1 to M7, so the chip's own M8 and M9 may
+run over it. Its behaviour at the ports is in the interface document
+(Interface), and its port budgets and other targets are in the specification
+(Targets).
 
 Release 1.3 is one layout signed off at two speed grades (Speed grades). Its
 sources carry the function of release 1.2, so ``ID`` reads 0x544C5303 and bit
@@ -19,6 +19,13 @@ Sign-off figures are those of the final layout of release 1.3, runs 22
 (mission grade) and 23 (faster grade).
 The other figures are from own checks on the same build, and each is given with
 the command or check that made it.
+
+Release 1.4 adds a second product beside the slice ``tlsrx``, the eight-slot
+derivative ``tlsrx_s8``, with 8 candidate slots, 11 SRAM macros, an outline of
+its own and the mission clock alone. A chip uses one product or the other, and
+both can stand in one library (Eight-slot derivative). The slice of release
+1.4 is the layout of release 1.3, whose rebuild gives the same final DEF
+(run 28), and the sections before Eight-slot derivative describe it.
 
 Outline
 -------
@@ -145,7 +152,8 @@ Hand-off views
    * - Seven-layer kit set-up script
      - ``kit/setup.tcl``
 
-``make`` builds the files under ``build/backend`` from the sources. ASAP7's
+``make`` builds the files under ``build/backend`` from the sources, and the
+derivative's under ``build/tlsrx_s8/backend`` (Eight-slot derivative). ASAP7's
 extraction rules have one model, so one SPEF serves every corner. Each Liberty
 model is written in a session with one corner loaded, from the constraints
 without their ``set_driving_cell`` lines, so that the fast model holds the fast
@@ -673,10 +681,13 @@ The Liberty model relates every arc to the ``clk_core`` pin with an ideal
 edge there. It leaves out the port budgets and the mean-arrival reference of
 the block's constraints, so the chip's own external delays apply to it
 unchanged. ``make compare-views`` times the final layout with its SPEF, the
-constraints that the views were written from and propagated clocks at SS, and
-sets the slow model's arcs beside the block's own figures for a few ports of
-each interface. It runs once for each grade, with that grade's constraints
-less their driving cells. For an input the block's figure is the data delay
+constraints that the views were written from and propagated clocks at one
+corner, and sets that corner's model's arcs beside the block's own figures for
+a few ports of each interface. It runs at SS, TT and FF for each grade, with
+that grade's constraints less their driving cells, and ``make signoff`` runs
+every one of these comparisons. Each writes
+``build/views/compare_GRADE-CORNER.log`` (``compare_tlsrx-slow.log`` for the
+mission grade at SS). For an input the block's figure is the data delay
 from the port plus the flip-flop's setup or hold time, less the capture clock's
 latency, as the timing report gives it. For an output it is the arrival at the
 port. The timer reads the model in a session of its own, on one instance of
@@ -729,9 +740,9 @@ the fall figure, in ps.
      - -25.6 / -25.0
      - 0.4 / 0.5
 
-The table shows ten of the 66 arcs that the comparison reads for 16 ports
-(``build/views/compare_tlsrx_slow.log``). Under the faster grade's constraints
-(``compare_tlsrx_fast_slow.log``) all 66 figures are the same, because no arc
+The table shows ten of the 66 arcs that the comparison reads for 16 ports, on
+the layout of release 1.3 at SS under the mission grade's constraints. Under
+the faster grade's constraints all 66 figures are the same, because no arc
 depends on the period. All 66 agree within 2 ps once the two causes below are
 set aside.
 
@@ -764,15 +775,560 @@ delay and slew move the block's clock arrivals (Clock). The views are written
 without it, and the chip's driver of ``clk_core`` takes its place.
 
 The comparison fails when a file, port or arc is missing, when the model's
-library is not the slow corner's, and when a residual exceeds 2 ps. On this
-build it was seen to fail with a port that does not exist (``in_bogus`` among
-the compared ports, "no port in_bogus in the layout") and with the fast model
-in place of the slow one ("holds library tlsrx_fast, not the slow corner's
-tlsrx_slow"). ``make signoff`` compares the slow model. The typical and fast
-models were compared outside ``make signoff``, by the same script with
-``COMPARE_CORNER=typical`` and ``fast`` on this build under both grades'
-constraints, and their 66 arcs each also agree within 2 ps once uncertainty and
-derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps at FF).
+library is not that of the corner compared, and when a residual exceeds 2 ps.
+On the build of release 1.3 it was seen to fail with a port that does not
+exist (``in_bogus`` among the compared ports, "no port in_bogus in the
+layout") and with the fast model in place of the slow one ("holds library
+tlsrx_fast, not the slow corner's tlsrx_slow"). Release 1.3's ``make signoff``
+compared the slow model alone. Its typical and fast models were compared
+outside ``make signoff``, by the same script on the same build under both
+grades' constraints, and their 66 arcs each also agree within 2 ps once
+uncertainty and derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps
+at FF).
+
+Eight-slot derivative
+---------------------
+
+``tlsrx_s8`` keeps 8 candidate slots per flow where the slice keeps 4, so its
+candidate memory takes five macros and the block 11 in all (specification,
+Eight-slot derivative). It is built from the slice's sources with other
+defines, and its ports, registers and events are the slice's, cycle for
+cycle. Firmware tells the two products apart by ``STATUS.SLOTS`` (interface,
+Registers). The sections above apply to the derivative except where this
+section gives its own figures and files.
+
+The derivative has one speed grade, the mission grade, with ``clk_core`` at
+943 ps and ``clk_cfg`` at 1,886 ps. Its functional constraints
+(``constraints/tlsrx_s8_func.sdc``) set that period and read
+``constraints/tlsrx_func_common.sdc`` as the slice's grades do, so the port
+budgets, uncertainty, derates and transition limits are the slice's. They add
+the memory margins given below. ``make TOP=tlsrx_s8
+build/tlsrx_s8/constraints/tlsrx_s8_func.sdc`` writes them as one file. The
+shift mode is the slice's (``constraints/tlsrx_shift.sdc``). The derivative is
+signed off by ``signoff/tlsrx_s8.toml`` in both modes, on its own layout, and
+its setup and hold slack, its power and its static IR drop are those of that
+sign-off.
+
+The layout figures in this section are from the own checks on the
+derivative's final layout (run 28, ``make TOP=tlsrx_s8 check-backend
+signoff-slvt``).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS
+     - ``build/tlsrx_s8/backend/tlsrx_s8.gds``
+   * - LEF abstract
+     - ``build/tlsrx_s8/backend/tlsrx_s8.lef``
+   * - Liberty timing model, one per corner
+     - ``build/tlsrx_s8/backend/tlsrx_s8_slow.lib``, ``tlsrx_s8_typical.lib``,
+       ``tlsrx_s8_fast.lib``
+   * - Final netlist, DEF, SPEF
+     - ``build/tlsrx_s8/backend/final.v``, ``final.def``, ``tlsrx_s8.spef``
+   * - SDC by mode
+     - ``constraints/tlsrx_s8_func.sdc`` (reading ``tlsrx_func_common.sdc``)
+       and ``constraints/tlsrx_shift.sdc``
+   * - SDC as the layout timed it
+     - ``build/tlsrx_s8/backend/tlsrx_s8_func.sdc``, ``tlsrx_s8_shift.sdc``
+   * - Seven-layer kit set-up script
+     - ``kit/setup.tcl``
+
+The netlist's top module, the DEF's design, the GDS top cell, the LEF macro,
+the Liberty cell and the SPEF's design are all named ``tlsrx_s8``, and the
+Liberty libraries are ``tlsrx_s8_slow``, ``tlsrx_s8_typical`` and
+``tlsrx_s8_fast``. No view of the derivative therefore takes a name of the
+slice's, and one chip library can hold both products. Below the top cell the
+two GDS share 238 cells (the kit's cells, the memories' empty cells and the
+vias), and on this build each of them has the same content in both, as a
+comparison of the two files outside make showed.
+
+Outline
+~~~~~~~
+
+The derivative is a rectangle of 299.920 x 187.450 um (56,220 um2), 1.600:1,
+as its DEF and its LEF abstract give it. The core runs from (5.184, 4.320) to
+(295.164, 184.410) um, 667 rows of 5,370 sites. The 11 macros stand in one wall
+along the north edge, 84 um deep, from x = 5.184 to 247.384 um, and the logic
+lies in the band south of it, 96.0 um tall. West to east the wall holds
+candidate macros 0 to 2, the two context macros stacked, candidate macros 3
+and 4, the two key macros, the IV macro and the hash subkey macro. The
+outline check (``make TOP=tlsrx_s8 check-outline``) gave 1.600:1 and a
+utilization of 48.34%.
+
+The abstract obstructs the same layers as the slice's over the whole outline.
+The abstract check (``make TOP=tlsrx_s8 check-abstract``) loaded it unchanged
+into the seven-layer technology, with 692 pins and 793 shapes on 13 layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Obstruction layers
+     - Rectangles a layer
+     - Extent (um)
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7
+     - 1
+     - (0.000, 0.000) to (299.920, 187.450)
+
+Pins
+~~~~
+
+Every port stands on the same edge as in the slice, and each edge uses the
+slice's layers (M4 and M6 on the west and east edges, M5 and M7 on the south
+and north edges). ``clk_core``, ``rst_core_n`` and ``rst_cfg_n`` keep the
+slice's positions and layers, and the scan pins keep the slice's order, each
+below its chain's column of the wider core. The other pins are placed from the
+derivative's own netlist, so their positions, and their order along each edge,
+are the derivative's own. The chip must therefore take the pins from the
+derivative's abstract and not from the slice's table. The pin, supply and
+obstruction tables below are generated from the derivative's LEF abstract by
+``scripts/pin_table.py`` (``python3 scripts/pin_table.py
+build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Direction
+     - Layers
+     - From (um)
+     - To (um)
+   * - West
+     - ``in_data[127:0]``
+     - input
+     - M4, M6
+     - 23.808
+     - 36.024
+   * - West
+     - ``in_last``
+     - input
+     - M4
+     - 23.808
+     - 23.832
+   * - West
+     - ``in_bytes[4:0]``
+     - input
+     - M4, M6
+     - 27.776
+     - 38.904
+   * - West
+     - ``in_seq[31:0]``
+     - input
+     - M4, M6
+     - 47.232
+     - 65.304
+   * - West
+     - ``in_loss``
+     - input
+     - M4
+     - 50.688
+     - 50.712
+   * - West
+     - ``in_flow[7:0]``
+     - input
+     - M4, M6
+     - 53.856
+     - 56.856
+   * - West
+     - ``in_valid``
+     - input
+     - M4
+     - 56.352
+     - 56.376
+   * - West
+     - ``in_ready``
+     - output
+     - M6
+     - 56.704
+     - 56.736
+   * - South
+     - ``clk_core``
+     - input
+     - M5
+     - 6.000
+     - 6.024
+   * - South
+     - ``rst_core_n``
+     - input
+     - M7
+     - 15.872
+     - 15.904
+   * - South
+     - ``rst_cfg_n``
+     - input
+     - M5
+     - 15.936
+     - 15.960
+   * - South
+     - ``scan_in[15:0]``
+     - input
+     - M5
+     - 20.304
+     - 276.072
+   * - South
+     - ``scan_out[15:0]``
+     - output
+     - M5
+     - 24.288
+     - 280.056
+   * - South
+     - ``scan_en``
+     - input
+     - M5
+     - 78.528
+     - 78.552
+   * - South
+     - ``test_mode``
+     - input
+     - M7
+     - 150.272
+     - 150.304
+   * - East
+     - ``out_data[127:0]``
+     - output
+     - M4, M6
+     - 19.776
+     - 46.584
+   * - East
+     - ``out_flow[7:0]``
+     - output
+     - M4, M6
+     - 21.888
+     - 29.856
+   * - East
+     - ``out_last``
+     - output
+     - M4
+     - 23.232
+     - 23.256
+   * - East
+     - ``out_bytes[4:0]``
+     - output
+     - M4, M6
+     - 38.400
+     - 44.952
+   * - East
+     - ``out_resume``
+     - output
+     - M4
+     - 46.848
+     - 46.872
+   * - East
+     - ``out_ready``
+     - input
+     - M6
+     - 50.048
+     - 50.080
+   * - East
+     - ``out_valid``
+     - output
+     - M4
+     - 50.208
+     - 50.232
+   * - East
+     - ``out_split_lane[3:0]``
+     - output
+     - M4, M6
+     - 50.432
+     - 55.896
+   * - East
+     - ``out_rec_offset[14:0]``
+     - output
+     - M4, M6
+     - 51.552
+     - 60.408
+   * - East
+     - ``out_split``
+     - output
+     - M6
+     - 56.832
+     - 56.864
+   * - East
+     - ``out_decrypt``
+     - output
+     - M4
+     - 57.024
+     - 57.048
+   * - East
+     - ``out_split_decrypt``
+     - output
+     - M4
+     - 58.656
+     - 58.680
+   * - East
+     - ``out_rec_seq[63:0]``
+     - output
+     - M4, M6
+     - 61.312
+     - 79.512
+   * - North
+     - ``evt_data[127:0]``
+     - output
+     - M5, M7
+     - 150.528
+     - 205.176
+   * - North
+     - ``cfg_phase``
+     - output
+     - M5
+     - 152.256
+     - 152.280
+   * - North
+     - ``axi_bresp[1:0]``
+     - output
+     - M5
+     - 152.736
+     - 153.528
+   * - North
+     - ``axi_rdata[31:0]``
+     - output
+     - M5, M7
+     - 152.928
+     - 166.968
+   * - North
+     - ``axi_wdata[31:0]``
+     - input
+     - M5, M7
+     - 153.120
+     - 165.816
+   * - North
+     - ``axi_rresp[1:0]``
+     - output
+     - M5
+     - 153.216
+     - 167.544
+   * - North
+     - ``axi_bvalid``
+     - output
+     - M7
+     - 153.728
+     - 153.760
+   * - North
+     - ``axi_bready``
+     - input
+     - M5
+     - 153.792
+     - 153.816
+   * - North
+     - ``axi_awready``
+     - output
+     - M7
+     - 154.112
+     - 154.144
+   * - North
+     - ``axi_awvalid``
+     - input
+     - M5
+     - 154.176
+     - 154.200
+   * - North
+     - ``axi_wvalid``
+     - input
+     - M5
+     - 154.560
+     - 154.584
+   * - North
+     - ``evt_valid``
+     - output
+     - M7
+     - 154.624
+     - 154.656
+   * - North
+     - ``axi_wready``
+     - output
+     - M5
+     - 154.656
+     - 154.680
+   * - North
+     - ``axi_awaddr[15:0]``
+     - input
+     - M5, M7
+     - 154.752
+     - 160.920
+   * - North
+     - ``evt_ready``
+     - input
+     - M7
+     - 154.880
+     - 154.912
+   * - North
+     - ``axi_rvalid``
+     - output
+     - M7
+     - 155.392
+     - 155.424
+   * - North
+     - ``axi_arvalid``
+     - input
+     - M5
+     - 155.616
+     - 155.640
+   * - North
+     - ``axi_arready``
+     - output
+     - M7
+     - 155.648
+     - 155.680
+   * - North
+     - ``axi_araddr[15:0]``
+     - input
+     - M5, M7
+     - 155.904
+     - 161.696
+   * - North
+     - ``axi_rready``
+     - input
+     - M5
+     - 156.000
+     - 156.024
+   * - North
+     - ``axi_wstrb[3:0]``
+     - input
+     - M5, M7
+     - 156.544
+     - 156.792
+
+Power
+~~~~~
+
+The supply pins are M7 straps of ``VDD`` and ``VSS`` in pairs, with the slice's
+width and pitch over the wider core, and the grid below them is the slice's
+(Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - M7
+     - 45
+     - 0.544
+     - 6.400
+     - 8.144 to 290.288
+     - 4.311 to 184.419
+   * - ``VSS``
+     - M7
+     - 45
+     - 0.544
+     - 6.400
+     - 7.312 to 289.456
+     - 4.311 to 184.419
+
+The grid track check (``make TOP=tlsrx_s8 check-grid-tracks``) counted 900 of
+4,531 M7 tracks (19.9%) and 322 of 2,814 M6 tracks (11.4%). For the IR analysis
+the 11 macros count 20.4 mW (specification, Eight-slot derivative). The power
+in the workload run and the static IR drop are those of the derivative's
+sign-off.
+
+Clock
+~~~~~
+
+``clk_core`` enters at the slice's point, (6.000, 0.000) um on M5, and the
+tree is built from it as in the slice. The checks read the derivative's
+functional constraints, with the specification's driving cell on
+``clk_core`` as for the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Value
+     - Source
+   * - Latest ``clk_core`` pin (``u_front_end.buffer_entry[2].word[628]``)
+     - 341.4 ps (limit 350 ps)
+     - Clock tree check
+   * - ``clk_core`` skew over 11,666 registers and 11 memories
+     - 39.5 ps, from 301.8 to 341.4 ps, memories 324.9 to 333.0 ps (limit
+       80 ps)
+     - Clock tree check
+   * - ``clk_cfg`` skew over 345 registers
+     - 17.5 ps, from 313.4 to 330.9 ps (limit 80 ps, latest pin 420 ps)
+     - Clock tree check
+   * - Largest clock transition
+     - 74.8 ps (69.3 ps at TT, 67.8 ps at FF), limit 100 ps
+     - Clock slew check, both modes
+
+The insertion delay lies nearer its limit than the slice's, because the
+farthest flip-flops lie about 48 um further from the clock pin. The clock slew
+check read every pin of the tree at three corners, 13,330 pins in functional
+mode and 12,917 in shift mode, and found none over its limit.
+
+The port budgets count from the mean clock arrival at the block's registers,
+as in the slice. The chip therefore balances the derivative's ``clk_core`` pin
+as a sink with an insertion delay equal to the derivative's own mean arrival
+from an ideal edge, at SS and at FF, and not with the slice's figures. These
+means are read as the slice's are, under Clock.
+
+Memory margins
+~~~~~~~~~~~~~~
+
+The memories' views are typical-only, with flat setup and hold tables. The
+derivative's functional constraints therefore give every memory's setup check
+a margin of 35 ps and every hold check a margin of 20 ps, on top of the
+clock's uncertainty. They set them as clock uncertainty on the 11 macros' clock
+pins, 65 ps for setup and 30 ps for hold, because a pin's uncertainty replaces
+the clock's. The specification derives the margins from the kit's ratios of
+SS to typical figures (Eight-slot derivative, Memory margins). The 10% derate
+on the memories' delays stays as in the slice. The slice's constraints carry
+no such margin.
+
+For the derivative's sign-off in the chip, the chip applies
+``constraints/tlsrx_s8_func.sdc`` with the common file, as it applies a grade's
+constraints to the slice (Speed grades), and so keeps the margins. The timing
+models are written from the same constraints, margins included.
+
+Timing model
+~~~~~~~~~~~~
+
+The derivative's models are written as the slice's are, one corner to a
+session, from its functional constraints less their driving cells, and the
+slice's notes under Timing model apply to them. Each holds the block's own
+minimum period of ``clk_core`` (913.2 ps in the slow model, 763.6 ps in the
+typical and 685.6 ps in the fast), which the chip's timing checks against the
+943 ps that it applies. The chip derates the delays of each ``tlsrx_s8``
+instance by 5% and leaves their timing checks as they are, as for the slice.
+
+``make signoff`` compares the derivative's three models with its own timing
+under its functional constraints less their driving cells, on the same ports
+and arcs and with the same bound of 2 ps as the slice's
+(``build/tlsrx_s8/views/compare_tlsrx_s8-slow.log`` and the same for
+``typical`` and ``fast``).
+
+Scan
+~~~~
+
+The derivative's 16 chains are shifted as the slice's (Scan). On its final
+netlist (run 28, ``build/tlsrx_s8/backend/final.v``) they hold 11,666
+flip-flops, of which 79 are spares, 66 on ``clk_core`` and 13 on ``clk_cfg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Data at ``scan_out``
+   * - 0, 1
+     - 730
+     - Unchanged
+   * - 2 to 15
+     - 729
+     - Inverted
+
+The scan flush through every chain of this netlist is one of the derivative's
+own checks (``make TOP=tlsrx_s8 signoff-scan``). The chains are stitched by
+placement, so the chip's pattern generator must use the derivative's final
+netlist.
 
 Estimates
 ---------
@@ -790,18 +1346,24 @@ them are estimates:
 The latest clock pin and both ends of the skew under Clock are registers, so
 the insertion delay and the skew do not rest on the memories' views.
 
+The derivative's figures rest on the same views in the same way. The clock
+arrivals at its memories, its power and its memories' share of the IR analysis
+are estimates, and its latest clock pin and both ends of its skew are
+registers.
+
 Metal-only changes
 ------------------
 
 A metal-only change starts from the final database of the release that it
 changes, ``build/backend/final.odb``, which ``make`` builds from the sources.
-In release 1.3 ``eco/`` holds no patch, so ``make`` builds no ECO. The release
-commit is kept as it is, and ``make eco-readback-check`` must pass on it. That
-check reads the base's final DEF back into a database through the ECO's load
-step, compares the clock arrival at every clock pin with the base database's,
-and fails when one differs by more than 1 ps. On the final layout of release
-1.3 it passed, with a largest difference of 0.00 ps over 10,312 clock pins
-(run on copies of the final DEF and database, outside the build folder).
+In releases 1.3 and 1.4 ``eco/`` holds no patch, so ``make`` builds no ECO.
+The release commit is kept as it is, and ``make eco-readback-check`` must pass
+on it. That check reads the base's final DEF back into a database through the
+ECO's load step, compares the clock arrival at every clock pin with the base
+database's, and fails when one differs by more than 1 ps. On the final layout
+of release 1.3 it passed, with a largest difference of 0.00 ps over 10,312
+clock pins (run on copies of the final DEF and database, outside the build
+folder).
 
 The RTL, testbench, model and case changes form one patch in ``eco/``
 (``NAME.patch``, with paths from the repository root, applied with ``-p1``).
@@ -824,8 +1386,18 @@ and a ``[frozen]`` table that holds the base layers, ports, pins and outline,
 and V5, M6, V6 and M7, to ``build/backend/final.def``, as release 1.2's
 configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 
-Rebuilding earlier releases
----------------------------
+Rebuilding releases
+-------------------
+
+Release 1.4 is rebuilt from a clean clone of its release commit. ``make``
+builds the slice into ``build`` and then the derivative into
+``build/tlsrx_s8``, and ``make TOP=tlsrx_s8`` builds the derivative alone, in
+the same folder. ``make -k signoff`` signs off ``tlsrx`` and then
+``tlsrx_fast`` and runs the slice's own checks, and then signs off
+``tlsrx_s8`` and runs every own check on the derivative's layout. The runs go
+one after the other. ``SIGNOFF_FLAGS=--release`` applies the release bars to
+every sign-off run, and ``make -k TOP=tlsrx_s8 signoff`` signs off the
+derivative alone.
 
 Each earlier release is rebuilt from a clean clone of its commit with
 ``make`` and signed off with ``make -k signoff SIGNOFF_FLAGS=--release``. The
@@ -838,6 +1410,10 @@ netlists differ between releases, so each needs a build folder of its own.
      - Commit
      - What ``make`` builds
      - Runs
+   * - 1.3
+     - 53929a1
+     - The one layout of both speed grades
+     - 22, 23, 24 (clean clone)
    * - 1.2
      - 44c4116
      - The base layers, then the metal-only ECO on them
