@@ -190,3 +190,97 @@ The patch is not kept as a test input. Nothing in CI runs ``make eco``, and
 the patch's hunks in the cases and benches stop applying as soon as one of
 those files changes, so a kept copy would go stale unseen. The patch is the
 four edits above and a run of ``model/gen_cases.py``.
+
+Memory margins on release 1.3
+-----------------------------
+
+The functional constraints of the eight-slot derivative give the clock pin of
+every memory a clock uncertainty of 65 ps for setup and 30 ps for hold, the
+clock's 30 and 10 ps with 35 and 20 ps of memory margin. The same margins were
+applied to the final layout of release 1.3 under its own constraints at both
+grades, as an analysis only. ``scripts/memory_margin.tcl`` ran in openroad,
+one session for each grade and corner, four sessions side by side at 3 threads.
+Each read the kit's LEFs and ``build/backend/final.def`` (3f8bfb29...), one
+corner's libraries from the Makefile's lists, the parasitics of run 24's
+sign-off (``build/signoff/tlsrx/parasitics/SS.spef``, one extraction for every
+corner) and the grade's constraints as one file, which
+``make build/constraints/GRADE_func.sdc`` writes:
+
+.. code-block:: text
+
+   MARGIN_LEFS="$TECH_LEF $CELL_LEFS $MACRO_LEFS" MARGIN_DEF=build/backend/final.def \
+     MARGIN_SPEF=build/signoff/tlsrx/parasitics/SS.spef MARGIN_SDC=build/constraints/tlsrx_fast_func.sdc \
+     MARGIN_CORNER=slow MARGIN_LIBS="$LIBS_SLOW $MACRO_LIBS" MARGIN_SETUP=65 MARGIN_HOLD=30 \
+     openroad -no_init -no_splash -threads 3 -exit scripts/memory_margin.tcl
+
+With the constraints as they stand, the sessions gave run 24's figures: setup
++65.3 and +15.3 ps at SS, hold +8.6 ps at FF and +30.6 ps at SS.
+
+A pin's clock uncertainty replaces the clock's in OpenSTA and is not added to
+it, so the derivative's values hold both parts, as its constraints say. These
+are the uncertainty and slack lines of the worst memory paths at 943 ps, setup
+at SS (``candidate_memory[0]`` to ``context_memory[0]``, ``wd_in[61]``) and
+hold at FF (``held_word[108]`` to the low key memory's ``wd_in[108]``):
+
+.. code-block:: text
+
+   setup, SS, clock uncertainty alone
+    -30.0 1185.1   clock uncertainty
+           77.4   slack (MET)
+   setup, SS, 65 ps on the memory clock pins
+    -65.0 1150.1   clock uncertainty
+           42.4   slack (MET)
+   hold, FF, clock uncertainty alone
+     10.0  221.4   clock uncertainty
+           8.6   slack (MET)
+   hold, FF, 30 ps on the memory clock pins
+     30.0  241.4   clock uncertainty
+         -11.4   slack (VIOLATED)
+
+Slack at the 1,114 data inputs of the nine memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Memory inputs as constrained
+     - With the margins
+     - Inputs below 0
+     - Worst of the design with the margins
+   * - Setup, SS, 943 ps
+     - +77.4 ps
+     - +42.4 ps
+     - 0
+     - +42.4 ps at ``context_memory[0]``, was +65.3 ps at the event queue's head register
+   * - Setup, SS, 893 ps
+     - +27.4 ps
+     - -7.6 ps
+     - 9, at the two context memories
+     - -7.6 ps at ``context_memory[0]``, was +15.3 ps at the event queue's head register
+   * - Hold, FF, both grades
+     - +8.6 ps
+     - -11.4 ps
+     - 44, at seven memories
+     - -11.4 ps at the low key memory, the same endpoint as before
+   * - Hold, SS, both grades
+     - +104.0 ps
+     - +84.0 ps
+     - 0
+     - +30.6 ps at a scan input of the AES engine, unchanged
+
+With the margins the worst setup path of the design moves into the memories at
+both grades. At 893 ps three write data inputs of ``context_memory[0]`` and
+six of ``context_memory[1]`` miss, on paths from the read data of the
+candidate memories. Every hold miss at FF is at a write data input. At the key
+store they come from the configuration registers' ``held_word`` (12 inputs
+each of the two key memories, 6 of the IV memory and 3 of the hash memory),
+and at the candidate memories from the front end's ``buffer_entry[0]`` (5, 2
+and 4 inputs). The context memories have none. Release 1.3's layout
+would need hold buffers at those inputs, and at 893 ps setup repair on the
+path between the candidate and context memories, before it could carry the
+derivative's margins.
+
+Every memory figure is an estimate, because the memories' timing views are
+typical only. TT, scan shift and the paths from the memories to registers
+were not examined, and the derivative's own constraints were not run on this
+layout.
