@@ -22,10 +22,11 @@ proc clock_arrivals_by_clock {} {
 }
 
 # setup repair's effort: at high it goes on where the clock is out of reach, closing every end that it
-# can, pays more area for time and rebuilds cones from their own leaves alone
+# can, pays more area for time and rebuilds cones from their own leaves alone; every port keeps its
+# buffer, which that repair would otherwise take out where it does not pay
 proc apply_repair_effort {effort} {
   if {$effort eq "high"} {
-    set_opt_config -effort high -close_reachable 1 -area_per_period 10 -keep_cones 1
+    set_opt_config -effort high -close_reachable 1 -area_per_period 10 -keep_cones 1 -keep_port_buffers 1
   } elseif {$effort ne "normal"} {
     error "setup repair effort $effort is neither normal nor high"
   }
