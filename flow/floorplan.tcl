@@ -154,13 +154,39 @@ foreach port [get_ports *] {
     }
   }
 }
+# A derivative keeps the slice's order of pins along each edge, from the slice's final layout, so that
+# a chip can take either product on the same wiring order.
+set pin_order {}
+set order_options {}
+if {$pin_order_file ne ""} {
+  set stream [open [file join [file dirname [info script]] $pin_order_file]]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 2} {
+      lappend pin_order [lindex $line 1]
+    }
+  }
+  close $stream
+  set order_options {-group -order}
+}
+proc in_pin_order {ports} {
+  global pin_order
+  if {![llength $pin_order]} {
+    return $ports
+  }
+  set ordered [lmap name $pin_order {expr {[lsearch -exact $ports $name] >= 0 ? $name : [continue]}}]
+  if {[llength $ordered] != [llength $ports]} {
+    utl::error FLW 9 "the pin order names [llength $ordered] of [llength $ports] ports of a group"
+  }
+  return $ordered
+}
+
 set band_top [expr {$wall_bottom - $macro_halo}]
-set_io_pin_constraint -pin_names $ports_in -region left:[format %.2f [expr {[$core yMin] / 1000.0}]]-[format %.2f $band_top]
-set_io_pin_constraint -pin_names $ports_out -region right:*
+set_io_pin_constraint -pin_names [in_pin_order $ports_in] -region left:[format %.2f [expr {[$core yMin] / 1000.0}]]-[format %.2f $band_top] {*}$order_options
+set_io_pin_constraint -pin_names [in_pin_order $ports_out] -region right:* {*}$order_options
 # the north ports serve the configuration registers and event queue at the east end
 set north_start [expr {[[[$block findInst [lindex [dict get $macro_groups $north_pin_group] 0]] getBBox] xMin] / 1000.0}]
-set_io_pin_constraint -pin_names $ports_north -region top:[format %.2f $north_start]-[format %.2f $core_right]
-set_io_pin_constraint -pin_names $ports_reset -region bottom:[lindex $reset_span 0]-[lindex $reset_span 1]
+set_io_pin_constraint -pin_names [in_pin_order $ports_north] -region top:[format %.2f $north_start]-[format %.2f $core_right] {*}$order_options
+set_io_pin_constraint -pin_names [in_pin_order $ports_reset] -region bottom:[lindex $reset_span 0]-[lindex $reset_span 1] {*}$order_options
 place_pin -pin_name $clock_port -layer M5 -location $clock_pin_location -force_to_die_boundary
 
 # scan ports below the columns of the chains that they serve, west to east
@@ -175,7 +201,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$column_middle + $step}] 0] -force_to_die_boundary
 }
 set ports_test [lsearch -all -inline -not -regexp $ports_test {^scan_(in|out)}]
-set_io_pin_constraint -pin_names $ports_test -region bottom:[lindex $reset_span 1]-[format %.2f $core_right]
+if {[llength $pin_order]} {
+  # each of the other test ports lies between the same two scan pins as in the slice
+  foreach name $ports_test {
+    set index [lsearch -exact $pin_order $name]
+    set bounds {}
+    foreach neighbour [list [lindex $pin_order [expr {$index - 1}]] [lindex $pin_order [expr {$index + 1}]]] {
+      if {![string match scan_* $neighbour]} {
+        utl::error FLW 10 "$name lies beside $neighbour in the pin order, not between two scan pins"
+      }
+      set box [[lindex [[$block findBTerm $neighbour] getBPins] 0] getBBox]
+      lappend bounds [format %.2f [expr {([$box xMin] + [$box xMax]) / 2000.0}]]
+    }
+    set_io_pin_constraint -pin_names [list $name] -region bottom:[join $bounds -]
+  }
+} else {
+  set_io_pin_constraint -pin_names $ports_test -region bottom:[lindex $reset_span 1]-[format %.2f $core_right]
+}
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 save_stage 1_floorplan

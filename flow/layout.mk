@@ -18,7 +18,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256 $(5)
 	$$(call logged,$(LAYOUT_DIR)/$(1).log,$$(LAYOUT_ENV) $$(PNR_RUN) flow/$(2).tcl)
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,floorplan pins scan,$(SYNTH_NETLIST) $(SYNTH_SDC) $(KIT_FILES),$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,1_floorplan,floorplan,floorplan pins scan,$(SYNTH_NETLIST) $(SYNTH_SDC) $(filter-out %.lyt,$(KIT_FILES)) flow/pin_order.txt,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,2_pdn,pdn,grid,,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,scan,,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_place,place,placement,,$(LAYOUT_DIR)/3_scan_swap.odb))
@@ -36,10 +36,14 @@ $(LAYOUT_DIR)/6_detail_place.png: $(LAYOUT_DIR)/6_detail_place.def flow/picture.
 # the placed design and the settings against the floorplan and scan targets
 .PHONY: layout layout-place check-floorplan
 CHECK_STAGE ?= 6_detail_place
-check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+# a derivative's pins stand in the slice's order, which scripts/pin_order.py wrote from the slice's final DEF
+PIN_ORDER := $(if $(filter-out tlsrx,$(TOP)),flow/pin_order.txt)
+check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(if $(PIN_ORDER),$(LAYOUT_DIR)/6_detail_place.def)
 	@status=0; $(LAYOUT_ENV) LAYOUT_CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || status=$$?; \
-	  grep -E '^(PASS|FAIL|  )|check_floorplan|Error' $(LAYOUT_DIR)/check_floorplan.log || true; exit $$status
+	  grep -E '^(PASS|FAIL|  )|check_floorplan|Error' $(LAYOUT_DIR)/check_floorplan.log || true; \
+	  if [ -n "$(PIN_ORDER)" ]; then python3 scripts/pin_order.py $(LAYOUT_DIR)/6_detail_place.def $(PIN_ORDER) || status=1; fi; \
+	  exit $$status
 
 layout-place: $(LAYOUT_DIR)/4_place.odb
 

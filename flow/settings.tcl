@@ -60,6 +60,7 @@ set clock_pin_location {6.0 0.0}
 set reset_span {8 16}
 set scan_pin_step 1.0
 set north_pin_group key
+set pin_order_file ""
 
 # grid
 set rail_width 0.018

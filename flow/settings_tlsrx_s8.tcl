@@ -25,3 +25,6 @@ set wall_groups {
   iv             fakeram_256x128 {key_store\W.*iv}            1 1
   hash           fakeram_256x128 {key_store\W.*hash}          1 1
 }
+
+# pins
+set pin_order_file pin_order.txt
