@@ -591,12 +591,21 @@ instances that run 01 gave. The derivative is therefore about 64,000 cells,
 where run 01's figure predicted about 62,000. The cell limit of 124,000 holds
 either way.
 
-The estimate of run 26 misses 943 ps by 40 ps. Its four worst paths are all
-in the slot loop, where the selects of high fanout span 8 slots of 80 bits:
-from the front end's ``request_word`` to the tracker's ``apply_ahead``, and
-from ``apply_track`` or ``s3_scan`` to the tracker's ``live`` registers.
+The estimate of run 26 misses 943 ps by 40 ps with the mission grade's
+constraints and by 66 ps with the derivative's own. Its worst paths are all in
+the slot loop or read a slot's registers, where the selects of high fanout span
+8 slots of 80 bits: from the front end's ``request_word`` to the tracker's
+``apply_ahead``, from ``apply_track`` or ``s3_scan`` to the tracker's ``live``
+registers, and from ``live`` to the tag checker's quotient. Once the clock is
+out of reach, synthesis builds the rest of the netlist for the period that it
+reaches, so paths that meet 893 ps in the slice (the AES round) miss too.
 
-The layout closes the slot loop at 943 ps. Its figures are given in the runs.
+The RTL is the slice's, so the four-slot netlist stays as it is. The
+derivative's layout closes 943 ps instead: its setup repair rebuilds cones of
+logic from their own leaves and goes on past the paths that it cannot close at
+first (``flow/settings_tlsrx_s8.tcl``), where the slice's repair only sizes and
+buffers. That took the first layout from -113.9 ps at global route to +20.1 ps
+(runs 27 and 28). Every port keeps its buffer under that repair.
 
 Candidate memory
 ~~~~~~~~~~~~~~~~
@@ -685,9 +694,14 @@ exactly 1.6:1.
    * - Utilization band
      - 47.5% to 48.5% of the core, on the final layout
 
-The macros form one wall along the north edge, west to east in the slice's
-order, in 10 columns. Alternate columns are mirrored, so that each pair faces
-one shared pin channel of 15 um. The wall is 10 x 16.72 + 5 x 15 = 242.2 um
+The macros form one wall along the north edge, in 10 columns. Alternate
+columns are mirrored, so that each pair faces one shared pin channel of 15 um.
+The context macros stand in the fourth column, between the candidate macros,
+and not at the west end as in the slice. A fetched candidate word reaches the
+context memory's write data in the same cycle, and with five candidate columns
+the slice's order put candidate macro 4 five columns from the context macros
+(-94.1 ps at placement, run 27). In this order every candidate channel lies
+one channel from the context macros' pins. The wall is 10 x 16.72 + 5 x 15 = 242.2 um
 wide and 84 um tall, and leaves 47.78 um free at the east end. Its top lies
 on the 0.096 um grid just below the core's north edge (184.320 um), so the
 logic band below it is 96.0 um tall.
@@ -698,11 +712,14 @@ logic band below it is 96.0 um tall.
    * - Columns
      - Macros
      - Logic below
-   * - 1
+   * - 1 to 3
+     - Candidate macros 0 to 2
+     - Front end and candidate tracker
+   * - 4
      - Two context macros (256x64), stacked
      - Front end
-   * - 2 to 6
-     - Candidate macros 0 to 4
+   * - 5, 6
+     - Candidate macros 3 and 4
      - Front end and candidate tracker
    * - 7, 8
      - Two key macros
@@ -718,7 +735,9 @@ The pins keep the slice's edges and order: ``in_*`` on the west, ``out_*`` on
 the east, ``axi_*``, ``evt_*`` and ``cfg_phase`` on the north starting at the
 key group, ``rst_*`` at the west end of the south edge and then
 ``test_mode``, each scan pin below its chain's column, and ``clk_core`` at the
-southwest corner.
+southwest corner. The order along each edge is taken from the slice's final
+layout (``flow/pin_order.txt``, written by ``scripts/pin_order.py``), so a
+chip wires either product in the same order. Only the coordinates differ.
 
 The power grid has the slice's strap widths, pitches and layers (M5
 vertical, M6 horizontal, M7 vertical, supply fed on M7), laid over the new
@@ -757,7 +776,19 @@ for ``DFFHQNx1``), so 50 ps becomes about 85 ps. Cell delays at SS are 1.4
 times typical (a clock-to-output of 51.7 against 37.0 ps), so a hold of 50 ps
 that scales like a delay becomes 70 ps. The 10% derate on the memories'
 delays stays. Release 1.3 does not carry these margins. Its worst hold is
-+8.6 ps at FF, at a key memory's data input (run 22).
++8.6 ps at FF, at a key memory's data input (run 22). With the margins, its
+layout would keep +42.4 ps of setup at the memories at 943 ps but miss by
+7.6 ps at 893 ps (9 context memory inputs), and miss hold at FF by 11.4 ps
+(44 write-data inputs), all estimates (run 25).
+
+A hold of 50 ps that scales like a register's hold rather than like a delay
+becomes about 93 ps at SS (1.87 times for ``DFFHQNx1``), which the 20 ps do
+not cover at that corner. The derivative's memory inputs keep more than
+23 ps of hold at SS, which covers it (run 28). The memories' clock-to-output is
+not scaled beyond the 10% derate. At 1.4 times typical it would be 65 ps later
+than timed, and the derivative's worst memory-launched path, from a candidate
+memory to the context memory's write data, keeps less than that at SS
+(+32.8 ps in run 28). This stays an open estimate of the typical-only views.
 
 Power
 -----
