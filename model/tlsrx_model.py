@@ -2,8 +2,9 @@
 """Beat-level reference model of the tlsrx slice.
 
 Run as ``python3 model/tlsrx_model.py CASE_DIR`` to check a generated case
-folder against the model. The generator imports it to compute the truth,
-deadlines and events of every case.
+folder against the model, and with ``--slots 8`` for a case of the eight-slot
+derivative. The generator imports it to compute the truth, deadlines and
+events of every case.
 """
 
 import bisect
@@ -70,17 +71,31 @@ class CaseError(Exception):
     pass
 
 
-def package_parameters(path=PACKAGE):
+def package_parameters(path=PACKAGE, slots=None):
+    """Sizes of the package. SLOTS follows the TLSRX_SLOTS define, whose default the package
+    sets, and `slots` stands for a build that defines it."""
+    defines = {}
     values = {}
     with open(path) as handle:
         for line in handle:
-            found = re.match(r"\s*parameter\s+int\s+(\w+)\s*=\s*(\d+)\s*;", line)
+            found = re.match(r"\s*`define\s+(\w+)\s+(\d+)\s*$", line)
             if found:
-                values[found.group(1)] = int(found.group(2))
+                defines[found.group(1)] = int(found.group(2))
+            found = re.match(r"\s*parameter\s+int\s+(\w+)\s*=\s*(\d+|`\w+)\s*;", line)
+            if found:
+                value = found.group(2)
+                if value.startswith("`"):
+                    if value[1:] not in defines:
+                        raise CaseError(f"parameter {found.group(1)} takes {value}, undefined in {path}")
+                    values[found.group(1)] = defines[value[1:]]
+                else:
+                    values[found.group(1)] = int(value)
     for name in ("SLOTS", "CONFIRM_DEPTH", "HYPOTHESES", "MAX_CHECKS",
                  "CHECK_TIMEOUT", "EVENT_DEPTH", "FLOWS"):
         if name not in values:
             raise CaseError(f"parameter {name} missing from {path}")
+    if slots is not None:
+        values["SLOTS"] = slots
     return values
 
 
@@ -374,6 +389,7 @@ class Slot:
     held: bool = False
     headers: list = field(default_factory=list)
     lengths: list = field(default_factory=list)
+    index: int = 0
 
 
 @dataclass
@@ -415,9 +431,11 @@ class Episode:
     resume_pos: int = None
     resume_kind: str = None
     exhausted: list = field(default_factory=list)
+    held_slots: list = field(default_factory=list)
     search_loss: int = None
     known: tuple = None
     matched_anchor: int = None
+    matched_slot: int = None
     rewritten: int = None
 
 
@@ -491,6 +509,7 @@ class Simulation:
         self.not_searching = {}
         self.tallies = {}
         self.timeouts = 0
+        self.next_beat = set()
 
     def flow_state(self, flow):
         if flow not in self.flows:
@@ -659,6 +678,7 @@ class Simulation:
         slot.held = True
         self.post_exhausted(flow.flow, slot.anchor)
         flow.episode.exhausted.append(slot.anchor)
+        flow.episode.held_slots.append(slot.index)
 
     def window(self, flow, slot):
         if flow.known_len == 0:
@@ -774,7 +794,9 @@ class Simulation:
         flow.stream += beat.data
         candidates = beat_candidates(flow.tls13, flow.stream, flow.search_start, start, end)
 
-        # chains
+        # chains; a slot freed by this beat takes a candidate only from the next one
+        free = self.params["SLOTS"] - len(flow.slots)
+        taken = {slot.index for slot in flow.slots}
         predicted = set()
         advanced = []
         for slot in list(flow.slots):
@@ -796,14 +818,18 @@ class Simulation:
         for position in sorted(candidates):
             if position in predicted:
                 continue
-            if len(flow.slots) >= self.params["SLOTS"]:
+            if free == 0:
                 self.case.note(f"flow {flow.flow}: candidate at {position & MASK32:#x} dropped, slots full")
                 continue
-            slot = Slot(anchor=position, next_pos=position + candidates[position])
+            free -= 1
+            index = min(set(range(self.params["SLOTS"])) - taken)
+            taken.add(index)
+            slot = Slot(anchor=position, next_pos=position + candidates[position], index=index)
             slot.headers.append(position)
             slot.lengths.append(candidates[position])
             flow.slots.append(slot)
         self.case.slot_peak[flow.flow] = max(self.case.slot_peak[flow.flow], len(flow.slots))
+        self.next_beat_headers(flow, beat)
 
         # checks
         if flow.matched is not None:
@@ -821,12 +847,25 @@ class Simulation:
             self.case.checks.append((self.latency, self.newest_first, flow.flow, beat.index,
                                      slot.headers[-1] & MASK32, slot.retries))
 
+    def next_beat_headers(self, flow, beat):
+        """Slots whose next header has its fifth byte in the flow's next beat, one cycle later."""
+        if beat.index + 1 >= len(self.case.beats):
+            return
+        following = self.case.beats[beat.index + 1]
+        if following.flow != flow.flow or following.time != beat.time + 1 or following.loss:
+            return
+        for slot in flow.slots:
+            moved = beat.position <= slot.headers[-1] + 4 < beat.end
+            if moved and following.position <= slot.next_pos + 4 < following.end:
+                self.next_beat.add((flow.flow, slot.index, len(flow.slots)))
+
     def matched_resume(self, flow, beat):
         slot, sequence, count, ready = flow.matched
         if beat.time < ready or not beat.position <= slot.next_pos < beat.end:
             return
         following = (sequence + 1 + slot.count - count) & MASK64
         flow.episode.matched_anchor = slot.anchor
+        flow.episode.matched_slot = slot.index
         self.enter_track(flow, slot.next_pos, following, slot.lengths[-1], "check")
 
     def step(self, step):
@@ -874,9 +913,9 @@ class Simulation:
 class Case:
     """Program and beats of one case, as the testbench sees them."""
 
-    def __init__(self, name, program_words, beat_words):
+    def __init__(self, name, program_words, beat_words, slots=None):
         self.name = name
-        self.params = package_parameters()
+        self.params = package_parameters(slots=slots)
         self.events_low = name == "events"
         self.backpressure = name == "shorts"
         self.beats = [unpack_beat(i, w) for i, w in enumerate(beat_words)]
@@ -1070,6 +1109,7 @@ def search_regime(case, flow, first, stop):
     for beat in beats:
         stream += beat.data
         candidates = beat_candidates(tls13, stream, beats[0].position, beat.position, beat.end)
+        free = case.params["SLOTS"] - len(live)
         predicted = set()
         for chain in list(live):
             if not beat.position <= chain.next_pos + 4 < beat.end:
@@ -1081,8 +1121,9 @@ def search_regime(case, flow, first, stop):
             chain.headers.append((chain.next_pos, candidates[chain.next_pos], beat.index))
             chain.next_pos += candidates[chain.next_pos]
         for position in sorted(candidates):
-            if position in predicted or len(live) >= case.params["SLOTS"]:
+            if position in predicted or free == 0:
                 continue
+            free -= 1
             chain = Chain(flow, position, position + candidates[position],
                           [(position, candidates[position], beat.index)])
             live.append(chain)
@@ -1386,11 +1427,15 @@ class RecoveryBound:
         return before + step.wait
 
     def exhausted_surely(self, episode, anchor, deadline=None):
-        """The chain at `anchor` uses up its checks in every run, by count `deadline` if one is given."""
-        regime = self.regimes[episode.search_loss]
-        chain = next((c for c in regime.chains if c.anchor == anchor), None)
-        if chain is None:
+        """The chain at `anchor` uses up its checks in every run, by count `deadline` if one is given.
+
+        The chain is sought in the search from each loss of the episode, since a later loss
+        clears the slots but not the event of a chain held before it."""
+        found = [(regime, chain) for regime in (self.regimes[loss] for loss in episode.losses)
+                 for chain in regime.chains if chain.anchor == anchor]
+        if not found:
             return False
+        regime, chain = found[0]
         try:
             checked = self.last_check(regime, chain, True)
         except CaseError:
@@ -1676,7 +1721,7 @@ def framing_from_truth(case, truth):
     return framing
 
 
-def check_folder(folder):
+def check_folder(folder, slots=None):
     name = os.path.basename(os.path.normpath(folder))
     errors = []
     count = read_mem(os.path.join(folder, "count.mem"), WIDTH_COUNT)
@@ -1689,7 +1734,7 @@ def check_folder(folder):
         errors.append(f"count.mem does not hold the {len(beats)} beats")
     if len(truth_words) != len(beats):
         errors.append(f"truth.mem has {len(truth_words)} lines for {len(beats)} beats")
-    case = Case(name, program, beats)
+    case = Case(name, program, beats, slots)
     truth = [TruthLine.unpack(w) for w in truth_words]
     for index, line in enumerate(truth):
         if line.cls == 3:
@@ -1710,22 +1755,28 @@ def check_folder(folder):
 
 
 def main(argv):
-    if len(argv) != 2:
-        print("usage: tlsrx_model.py CASE_DIR", file=sys.stderr)
+    arguments = argv[1:]
+    slots = None
+    if len(arguments) == 3 and arguments[0] == "--slots" and arguments[1].isdigit():
+        slots = int(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 1:
+        print("usage: tlsrx_model.py [--slots N] CASE_DIR", file=sys.stderr)
         return 2
+    folder = arguments[0]
     try:
-        case, errors = check_folder(argv[1])
+        case, errors = check_folder(folder, slots)
     except (CaseError, OSError) as error:
-        print(f"FAIL {argv[1]}: {error}")
+        print(f"FAIL {folder}: {error}")
         return 1
     for note in case.notes:
         print(f"note: {note}")
     for error in errors:
         print(f"error: {error}")
     if errors:
-        print(f"FAIL {argv[1]}: {len(errors)} errors")
+        print(f"FAIL {folder}: {len(errors)} errors")
         return 1
-    print(f"PASS {argv[1]}: {len(case.beats)} beats")
+    print(f"PASS {folder}: {len(case.beats)} beats at {case.params['SLOTS']} slots")
     return 0
 
 

@@ -6,6 +6,7 @@ Run with ``python3 tests/model/test_model.py`` (or pytest). Scratch copies go
 to build/model/selftest.
 """
 
+import json
 import os
 import random
 import shutil
@@ -25,6 +26,24 @@ def case_folders():
     if not names:
         raise AssertionError("no case folders")
     return names
+
+
+def derivative_folders():
+    """Case folders that the eight-slot derivative's runs read, and its slot count."""
+    with open(os.path.join(ROOT, "design_s8.json")) as handle:
+        design = json.load(handle)
+    slots = int(design["defines"]["TLSRX_SLOTS"])
+    folders = []
+    own = 0
+    for plusargs in design["bench"]["plusargs"]:
+        words = dict(word[1:].split("=", 1) for word in plusargs.split())
+        folder = os.path.join(ROOT, words.get("case", os.path.join("tests", "cases", words["test"])))
+        if "case" in words or os.path.isdir(folder):
+            folders.append(folder)
+            own += "case" in words
+    if not own:
+        raise AssertionError("the derivative's runs read none of its own cases")
+    return folders, slots
 
 
 def lines_of(path):
@@ -117,6 +136,18 @@ def test_committed_cases_pass():
         assert not errors, f"{name}: {errors[:3]}"
 
 
+def test_derivative_cases_pass():
+    folders, slots = derivative_folders()
+    for folder in folders:
+        _, errors = model.check_folder(folder, slots)
+        assert not errors, f"{folder} at {slots} slots: {errors[:3]}"
+
+
+def test_derivative_cases_need_their_slots():
+    errors = model.check_folder(os.path.join(CASES, "s8", "slots"), 4)[1]
+    assert any("differs" in error for error in errors), errors[:3]
+
+
 # deadlines and events against orders of service that the six runs of the model do not take
 
 class MixedLatency(model.Simulation):
@@ -135,11 +166,11 @@ class MixedLatency(model.Simulation):
         pass
 
 
-def service_order_errors(folder):
+def service_order_errors(folder, slots=None):
     name = os.path.basename(folder)
     words = {file: [int(w, 16) for w in lines_of(os.path.join(folder, file)) if not w.startswith("//")]
              for file in ("program.mem", "beats.mem", "deadline.mem", "events.mem")}
-    case = model.Case(name, words["program.mem"], words["beats.mem"])
+    case = model.Case(name, words["program.mem"], words["beats.mem"], slots)
     deadlines = {(w >> 64 & 0xFF, w >> 32 & model.MASK32): w & model.MASK32 for w in words["deadline.mem"] if w}
     ranges = {(w >> 56, w >> 48 & 0xFF, w >> 16 & model.MASK32): (w >> 8 & 0xFF, w & 0xFF)
               for w in words["events.mem"] if w}
@@ -171,6 +202,9 @@ def service_order_errors(folder):
 def test_deadlines_hold_for_any_service_order():
     for name in ("recovery13", "recovery12", "timeout", "protocol", "tracker", "resumes"):
         errors = service_order_errors(os.path.join(CASES, name))
+        assert not errors, errors[:3]
+    for name in ("slots", "held"):
+        errors = service_order_errors(os.path.join(CASES, "s8", name), 8)
         assert not errors, errors[:3]
 
 
