@@ -524,27 +524,29 @@ Configuration
 ~~~~~~~~~~~~~
 
 Two defines select the product at build time. ``TLSRX_SLOTS`` sets ``SLOTS``
-in ``tlsrx_pkg``, and ``TLSRX_TOP`` names the top module of ``tlsrx.sv``.
-Without them the sources describe the slice of release 1.3.
+in ``tlsrx_pkg``, and ``TLSRX_S8`` names the top module of ``tlsrx.sv``
+``tlsrx_s8``, where it is ``tlsrx`` without it. The package gives the top's
+name to the testbenches as the macro ``TLSRX_TOP``. Without the defines the
+sources describe the slice of release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Product
      - ``TLSRX_SLOTS``
-     - ``TLSRX_TOP``
+     - ``TLSRX_S8``
      - Macros
      - ``clk_core``
      - Functional constraints
    * - ``tlsrx``
      - 4 (default)
-     - ``tlsrx`` (default)
+     - not defined
      - 9, three of them candidate
      - 943 ps or 893 ps
      - ``constraints/tlsrx_func.sdc``, ``constraints/tlsrx_fast_func.sdc``
    * - ``tlsrx_s8``
      - 8
-     - ``tlsrx_s8``
+     - defined
      - 11, five of them candidate
      - 943 ps
      - ``constraints/tlsrx_s8_func.sdc``

@@ -1,9 +1,10 @@
-// each configuration has its own top name, so that both can sit in one library
-`ifndef TLSRX_TOP
-`define TLSRX_TOP tlsrx
+// Each product has its own top name, so that both can sit in one library. The names stand
+// written out, because sign-off finds the top's file by its text.
+`ifdef TLSRX_S8
+module tlsrx_s8
+`else
+module tlsrx
 `endif
-
-module `TLSRX_TOP
   import tlsrx_pkg::*;
 (
   input  logic         clk_core,

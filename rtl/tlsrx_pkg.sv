@@ -1,6 +1,11 @@
-// the eight-slot derivative sets its slot count at build time
+// the eight-slot derivative is built with TLSRX_S8 and TLSRX_SLOTS=8
 `ifndef TLSRX_SLOTS
 `define TLSRX_SLOTS 4
+`endif
+`ifdef TLSRX_S8
+`define TLSRX_TOP tlsrx_s8
+`else
+`define TLSRX_TOP tlsrx
 `endif
 
 package tlsrx_pkg;
