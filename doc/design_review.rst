@@ -562,3 +562,126 @@ Cases worked without a fault:
      - Fixed: the Slot loop and Other short paths sections give the committed
        revision's figures (51,365 cells, 18,499.9 um2, met with 2 ps at high
        effort)
+
+Derivative review
+-----------------
+
+The plan of the eight-slot derivative (specification, Eight-slot derivative)
+was reviewed against the requirements before its layout, with the trial
+synthesis of run 26 and the slice's runs as the only figures. Cases worked
+without a fault:
+
+* The outline. 8,766.1 um2 of synthesized cells grown by 1.259 give
+  11,038.6 um2, and with 14,044.8 um2 of macros 48% asks for 52,257 um2. The
+  core of 667 rows and 5,370 sites is 52,222.5 um2 (48.03%), and the die of
+  299.92 x 187.45 um is 56,220 um2 at 1.6000:1.
+* The macro wall. 10 x 16.72 + 5 x 15 = 242.2 um leaves 47.78 um at the east
+  end, and a wall top at 184.320 um leaves a band of 96.0 um.
+* The candidate memory's field table. The macro boundaries at bits 128, 256,
+  384 and 512 fall inside slots 1, 3, 4 and 6, and every row's width holds.
+* The setup margin, 50 x 1.67 = 84 ps at SS, so 35 ps over the typical view.
+* Grid track shares, with the slice's straps and pitches, 11.4% of M6 and
+  20.1% of M7, and the static IR drop, which grows to about 0.46% by the
+  strap currents and lengths, against 3%.
+* Pin counts against the edges. No edge uses more than 9% of its tracks.
+* Port budgets. The north edge lies 87.13 um above the band (87.11 um in the
+  slice), and ``out_ready`` to ``in_ready_q`` gains about 18 ps of wire against
+  about 53 ps in hand at 943 ps.
+* Scan, 16 chains of 728 flip-flops or so, 7.3 us a load at 100 MHz, and the
+  spares' reach, with 4 rows and 12 columns of grid points within 26 um of
+  every cell.
+* Power, about 43 mW against the goal of 50 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D-01
+     - A 22-byte record whose next header lies at byte 6 of the flow's next
+       beat, with all eight slots live. The slot loop's paths from
+       ``request_word`` to ``apply_ahead`` and from ``apply_track`` or
+       ``s3_scan`` to ``live`` must settle in 943 ps, and run 26 estimates
+       them 40 ps short. In the slice the layout gained only 7 to 17 ps over
+       the estimate, and the derivative spreads the front end and tracker
+       under six columns, about 48 um (29 ps at SS) more of select wire
+     - High
+     - Close the loop in the layout without changing the slice's RTL: setup
+       repair of high effort that rebuilds cones from their own leaves and
+       goes on past paths out of reach (specification, Size and timing)
+     - Sign-off setup at SS on the derivative; the bench's ``slots`` run at
+       eight slots with a short record at every slot
+     - Fixed: +20.1 ps at global route (run 28) and +24.4 ps of setup at SS in sign-off (run 30), with ``slots`` passing at eight slots
+   * - D-02
+     - Memory-launched paths at SS. The margins scale the memories' checks
+       but leave their clock-to-output at the 10% derate, 239.8 ps, where the
+       kit's delay ratio gives 305.2 ps. Every memory-launched path is thus
+       timed up to 65 ps optimistic, and the candidate memory to tag checker
+       path of release 1.0 would have missed by 34.9 ps
+     - High
+     - None in the constraints. Sign-off asks 10% on typical-only instances,
+       and the kit holds no slow view of the memories to scale from. The worst
+       memory-launched path and its slack are reported, and the item stays
+       an open estimate (specification, Memory margins)
+     - The own timing of the final layout at SS, memory-launched paths
+     - Open: the worst memory-launched path keeps +24.4 ps at SS (candidate memory 0 to candidate memory 4, run 30), less than the 65 ps that a scaled clock-to-output would take
+   * - D-03
+     - Candidate memory 4 to the context memory's write data at SS. In the
+       slice's wall order candidate macro 4's channel lies 96.9 um from the
+       context macros' pins, 48.4 um further than in the slice, which with the
+       35 ps setup margin leaves about -10 ps
+     - Medium
+     - Put the context macros in the fourth column, between candidate macros
+       2 and 3, so that every candidate channel lies one channel from them
+     - Runs 27 and 28; the floorplan check's macro order
+     - Fixed: -94.1 ps at placement in the slice's order (run 27), +33.0 ps
+       in the new order (run 28); the worst memory-launched path keeps +24.4 ps at SS in sign-off (run 30)
+   * - D-04
+     - The outline rests on the slice's growth from synthesis to routing
+       (1.259). The band allows 1.228 to 1.287 only, and the derivative misses
+       its clock in synthesis and adds hold margins at 1,390 memory inputs,
+       either of which adds cells
+     - Medium
+     - Keep the outline and measure the final utilization, since the die
+       limit leaves room to grow the core once if it is missed
+     - The own utilization check on the final layout
+     - Fixed: 48.40% on the final layout (run 30), in the band with the kept outline
+   * - D-05
+     - Payload of repeated ``17 03 03`` after a loss fills all eight slots in
+       two beats. No bench or model run reaches slots 4 to 7, writes back the
+       slots that straddle macros, loses a segment inside the chains or frees
+       and reuses slots 6 and 7
+     - Medium
+     - Size the model by ``SLOTS`` and add derivative runs with that payload,
+       a loss in mid-chain, slots 7 and 8 taken, chained and freed, and each
+       straddling slot written back and read again
+     - The derivative's bench runs ``slots`` and ``held`` from ``tests/cases/s8``, in the bench, coverage and mutants of ``signoff/tlsrx_s8.toml``
+     - Fixed: every run passes at eight slots (run 30)
+   * - D-06
+     - The farthest flip-flop lies 47.7 um further from the south-west pin
+       and the hash subkey macro's channel 66.8 um further, which at 0.33 to
+       0.59 ps/um puts the insertion delay at 339 to 357 ps against 350 ps
+     - Medium
+     - The slice's tree, with the trunk on M5 and M6 under its rule, measured
+       against 350 ps at every corner
+     - The own clock-tree check on the final layout
+     - Fixed: 324.4 ps and a skew of 29.5 ps, memories 307.3 to 320.2 ps (run 30); 341.4 ps on run 28's layout
+   * - D-07
+     - A 50 ps hold that scales like a register's hold is about 93 ps at SS,
+       23 ps more than the margin allows
+     - Low
+     - Keep 20 ps, which FF needs, and show that every memory input keeps
+       23 ps of hold at SS
+     - The own timing of the final layout at SS, memory inputs
+     - Fixed: hold at SS is +28.9 ps at worst over every endpoint, memory inputs included (run 30), over the 23 ps
+   * - D-08
+     - The size and timing figures rest on run 26, which had no record
+     - Low
+     - Record runs 26 onwards
+     - runs/
+     - Fixed: runs 26 to 32

@@ -11,6 +11,8 @@ written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 ``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
 the same way, with the spare cells marked by ``scripts/mark_spares.py``.
+``layout_s8.png`` is the derivative's picture of run 30
+(``build/tlsrx_s8/backend/tlsrx_s8.png``), scaled the same way.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +251,66 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.38%
+   * - 25 metal-only ECO trial on release 1.3's base
+     - bda6c32 with a trial patch
+     - ECO, frozen, slack and electrical checks at both grades
+     - +65.3 ps (943 ps), +15.3 ps (893 ps)
+     - 0
+     - +8.6 ps
+     - none
+     - 0
+     - 48.38%
+   * - 26 derivative's synthesis
+     - 5bcd5bc, 7c19aba
+     - synthesis at 943 ps, 8 slots
+     - -39.6 / -65.5 ps (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 64,104 / 64,087 cells
+   * - 27 derivative's first layout
+     - 7c19aba
+     - global route
+     - -113.9 ps
+     - -20,774 ps
+     - +9.1 ps
+     - 9 edges, free tracks
+     - 
+     - 47.43% (placer)
+   * - 28 derivative's layout
+     - 273d870, bd8c563
+     - routed, flow's extraction
+     - +29.8 ps
+     - 0
+     - +12.1 ps
+     - 6 edges, free tracks
+     - 0
+     - 48.34%
+   * - 29 derivative's first sign-off checks
+     - bd8c563
+     - 20 checks of sign-off; port buffer missing at ``out_ready``
+     - +29.8 ps (flow)
+     - 0
+     - 
+     - 
+     - 0
+     - 48.34%
+   * - 30 derivative's sign-off
+     - 3ec6727 (layout), 12bf86c (function checks)
+     - whole sign-off with ``--record``; function checks again after the RTL top's names
+     - +24.4 ps
+     - 0
+     - +10.2 ps
+     - none
+     - 0
+     - 48.40%
+   * - 31 derivative's ECO read-back
+     - 3ec6727
+     - read-back of the final DEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

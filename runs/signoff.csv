@@ -27,3 +27,17 @@ tlsrx_fast,setup_slack_ns,0.01529
 tlsrx_fast,synth_cells,51356
 tlsrx_fast,timed_endpoints,42432
 tlsrx_fast,wire_length_um,606819
+tlsrx_s8,bench_beats_per_cycle,1
+tlsrx_s8,bench_latency_cycles,6
+tlsrx_s8,cell_area_um2,11040.9
+tlsrx_s8,core_area_um2,52222.5
+tlsrx_s8,die_area_um2,56220
+tlsrx_s8,excepted_endpoints,0
+tlsrx_s8,exceptions,4
+tlsrx_s8,hold_slack_ns,0.010222
+tlsrx_s8,period_ns,0.943
+tlsrx_s8,power_mw,45.7007
+tlsrx_s8,setup_slack_ns,0.024417
+tlsrx_s8,synth_cells,64076
+tlsrx_s8,timed_endpoints,49914
+tlsrx_s8,wire_length_um,782017
