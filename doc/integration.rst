@@ -24,8 +24,9 @@ Release 1.4 adds a second product beside the slice ``tlsrx``, the eight-slot
 derivative ``tlsrx_s8``, with 8 candidate slots, 11 SRAM macros, an outline of
 its own and the mission clock alone. A chip uses one product or the other, and
 both can stand in one library (Eight-slot derivative). The slice of release
-1.4 is the layout of release 1.3, whose rebuild gives the same final DEF
-(run 28), and the sections before Eight-slot derivative describe it.
+1.4 is the layout of release 1.3, and the sections before Eight-slot
+derivative describe it. The slice's rebuild with this release's flow, in the
+build of run 30, gave the same placed and final DEF as runs 20 to 24.
 
 Outline
 -------
@@ -805,13 +806,80 @@ budgets, uncertainty, derates and transition limits are the slice's. They add
 the memory margins given below. ``make TOP=tlsrx_s8
 build/tlsrx_s8/constraints/tlsrx_s8_func.sdc`` writes them as one file. The
 shift mode is the slice's (``constraints/tlsrx_shift.sdc``). The derivative is
-signed off by ``signoff/tlsrx_s8.toml`` in both modes, on its own layout, and
-its setup and hold slack, its power and its static IR drop are those of that
-sign-off.
+signed off by ``signoff/tlsrx_s8.toml`` in both modes, on its own layout.
 
-The layout figures in this section are from the own checks on the
-derivative's final layout (run 28, ``make TOP=tlsrx_s8 check-backend
-signoff-slvt``).
+The layout that is signed off is that of commit 3ec6727 (run 30), built into
+``build/tlsrx_s8/backend``. The SHA-256 of its ``final.def`` begins with
+b7ef93fc. Run 28 was an earlier layout of the derivative, whose placer chose
+its own order of pins along each edge, and no figure of this section comes
+from it. The layout figures in this section are from the own
+checks on run 30's layout (``make TOP=tlsrx_s8 BUILD=build/tlsrx_s8 -k
+own-checks``).
+
+Sign-off
+~~~~~~~~
+
+Run 30 signed off the derivative's layout in both modes, with ``clk_core`` at
+943 ps. The power and the static drop are estimates (Estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of run 30
+     - Value
+   * - Setup at SS
+     - +24.4 ps, from candidate memory 0 to candidate memory 4
+   * - Setup at SS at the context memory's write data
+     - +28.0 ps, from candidate memory 4
+   * - Hold at FF
+     - +10.2 ps with the memories' hold margin of 20 ps counted, from
+       ``u_cfg_regs.held_word[72]`` to the key memory
+       ``u_key_store.u_key_low``
+   * - Hold at SS
+     - +28.9 ps
+   * - Scan shift setup at SS
+     - +5,238.8 ps
+   * - Power in the workload run at TT
+     - 45.70 mW (goal 50 mW)
+   * - Static IR drop
+     - 0.63% of the supply, 4.4 mV (limit 3%)
+   * - DRC
+     - 0 markers
+   * - LVS and routing
+     - Passed
+   * - Utilization
+     - 48.40%
+   * - Cells
+     - 64,076 synthesized, 76,312 placed with fill, taps and decap aside
+
+The own checks on run 30's layout gave the figures below. Those of the
+outline, the pins, the grid, the clock tree, the timing models and the scan
+chains are given in the parts that follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check on run 30's layout
+     - Figure
+     - Limit
+   * - SLVT share (``make TOP=tlsrx_s8 signoff-slvt``)
+     - 16.2% of instances
+     - 28%
+   * - Spare reach
+     - 28.46 um at most, 67 clusters, none without a cell within 30 um
+     - 30 um
+   * - Spare cells
+     - 1,148, of which 76 are flip-flops (9 on ``clk_cfg``)
+     -
+   * - Four-state reset check (``make TOP=tlsrx_s8 signoff-reset``)
+     - 8 runs passed, digest c62bb0fd
+     -
+   * - Clock gating (``make TOP=tlsrx_s8 signoff-gating``)
+     - 9,041 of 11,663 flip-flops behind a clock gate
+     -
+   * - M8, M9, V7, V8 shapes in the GDS
+     - None
+     - None
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -843,9 +911,9 @@ the Liberty cell and the SPEF's design are all named ``tlsrx_s8``, and the
 Liberty libraries are ``tlsrx_s8_slow``, ``tlsrx_s8_typical`` and
 ``tlsrx_s8_fast``. No view of the derivative therefore takes a name of the
 slice's, and one chip library can hold both products. Below the top cell the
-two GDS share 238 cells (the kit's cells, the memories' empty cells and the
-vias), and on this build each of them has the same content in both, as a
-comparison of the two files outside make showed.
+two GDS of run 30's build share 236 cells (the kit's cells, the memories'
+empty cells and the vias), and each of them has the same content in both, as
+a comparison of the two files outside make showed.
 
 Outline
 ~~~~~~~
@@ -858,7 +926,7 @@ lies in the band south of it, 96.0 um tall. West to east the wall holds
 candidate macros 0 to 2, the two context macros stacked, candidate macros 3
 and 4, the two key macros, the IV macro and the hash subkey macro. The
 outline check (``make TOP=tlsrx_s8 check-outline``) gave 1.600:1 and a
-utilization of 48.34%.
+utilization of 48.40% on run 30's layout.
 
 The abstract obstructs the same layers as the slice's over the whole outline.
 The abstract check (``make TOP=tlsrx_s8 check-abstract``) loaded it unchanged
@@ -877,16 +945,25 @@ into the seven-layer technology, with 692 pins and 793 shapes on 13 layers.
 Pins
 ~~~~
 
-Every port stands on the same edge as in the slice, and each edge uses the
-slice's layers (M4 and M6 on the west and east edges, M5 and M7 on the south
-and north edges). ``clk_core``, ``rst_core_n`` and ``rst_cfg_n`` keep the
-slice's positions and layers, and the scan pins keep the slice's order, each
-below its chain's column of the wider core. The other pins are placed from the
-derivative's own netlist, so their positions, and their order along each edge,
-are the derivative's own. The chip must therefore take the pins from the
-derivative's abstract and not from the slice's table. The pin, supply and
-obstruction tables below are generated from the derivative's LEF abstract by
-``scripts/pin_table.py`` (``python3 scripts/pin_table.py
+Every port stands on the same edge as in the slice and in the same order
+along it. ``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from the
+slice's final DEF, gives each pin's edge and its order along the edge. The
+derivative's floorplan keeps each port group in that order and places
+``scan_en`` and ``test_mode`` between the same scan pins as in the slice.
+``make TOP=tlsrx_s8 check-floorplan`` fails if the placed pins depart from
+the list, and on run 30's layout it passed with 692 pins. A chip therefore
+wires either product in the same order along each edge.
+
+The coordinates differ from the slice's, and so do the layers of 340 of the
+690 signal pins. Each edge offers the slice's layers (M4 and M6 on the west and
+east edges, M5 and M7 on the south and north edges). The derivative's west
+and east pins all lie on M6 and its north pins on M5, and its south pins lie
+on M5 except ``scan_en``, which lies on M7. ``clk_core`` and ``rst_cfg_n``
+keep the slice's positions and layers, and each scan pin stands below its
+chain's column of the wider core. The chip therefore takes the pins'
+coordinates and layers from the derivative's abstract. The pin, supply and
+obstruction tables of this section are generated from the derivative's LEF
+abstract by ``scripts/pin_table.py`` (``python3 scripts/pin_table.py
 build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
 
 .. list-table::
@@ -901,51 +978,51 @@ build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
    * - West
      - ``in_data[127:0]``
      - input
-     - M4, M6
-     - 23.808
-     - 36.024
+     - M6
+     - 21.504
+     - 38.048
    * - West
      - ``in_last``
      - input
-     - M4
-     - 23.808
-     - 23.832
+     - M6
+     - 23.424
+     - 23.456
    * - West
      - ``in_bytes[4:0]``
      - input
-     - M4, M6
-     - 27.776
-     - 38.904
+     - M6
+     - 35.968
+     - 38.560
    * - West
      - ``in_seq[31:0]``
      - input
-     - M4, M6
-     - 47.232
-     - 65.304
-   * - West
-     - ``in_loss``
-     - input
-     - M4
-     - 50.688
-     - 50.712
+     - M6
+     - 38.656
+     - 44.064
    * - West
      - ``in_flow[7:0]``
      - input
-     - M4, M6
-     - 53.856
-     - 56.856
+     - M6
+     - 38.912
+     - 40.864
    * - West
      - ``in_valid``
      - input
-     - M4
-     - 56.352
-     - 56.376
+     - M6
+     - 40.448
+     - 40.480
    * - West
      - ``in_ready``
      - output
      - M6
-     - 56.704
-     - 56.736
+     - 40.704
+     - 40.736
+   * - West
+     - ``in_loss``
+     - input
+     - M6
+     - 41.600
+     - 41.632
    * - South
      - ``clk_core``
      - input
@@ -955,9 +1032,9 @@ build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
    * - South
      - ``rst_core_n``
      - input
-     - M7
-     - 15.872
-     - 15.904
+     - M5
+     - 15.840
+     - 15.864
    * - South
      - ``rst_cfg_n``
      - input
@@ -979,219 +1056,219 @@ build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
    * - South
      - ``scan_en``
      - input
-     - M5
-     - 78.528
-     - 78.552
+     - M7
+     - 56.448
+     - 56.480
    * - South
      - ``test_mode``
      - input
-     - M7
-     - 150.272
-     - 150.304
-   * - East
-     - ``out_data[127:0]``
-     - output
-     - M4, M6
-     - 19.776
-     - 46.584
-   * - East
-     - ``out_flow[7:0]``
-     - output
-     - M4, M6
-     - 21.888
-     - 29.856
+     - M5
+     - 128.928
+     - 128.952
    * - East
      - ``out_last``
      - output
-     - M4
-     - 23.232
-     - 23.256
+     - M6
+     - 28.032
+     - 28.064
+   * - East
+     - ``out_data[127:0]``
+     - output
+     - M6
+     - 28.160
+     - 45.856
+   * - East
+     - ``out_flow[7:0]``
+     - output
+     - M6
+     - 43.520
+     - 46.112
    * - East
      - ``out_bytes[4:0]``
      - output
-     - M4, M6
-     - 38.400
-     - 44.952
+     - M6
+     - 43.776
+     - 45.728
    * - East
-     - ``out_resume``
+     - ``out_rec_offset[14:0]``
      - output
-     - M4
-     - 46.848
-     - 46.872
+     - M6
+     - 46.208
+     - 49.184
+   * - East
+     - ``out_split_lane[3:0]``
+     - output
+     - M6
+     - 47.488
+     - 49.440
+   * - East
+     - ``out_valid``
+     - output
+     - M6
+     - 48.128
+     - 48.160
    * - East
      - ``out_ready``
      - input
      - M6
-     - 50.048
-     - 50.080
+     - 48.256
+     - 48.288
    * - East
-     - ``out_valid``
+     - ``out_split_decrypt``
      - output
-     - M4
-     - 50.208
-     - 50.232
+     - M6
+     - 48.384
+     - 48.416
    * - East
-     - ``out_split_lane[3:0]``
+     - ``out_resume``
      - output
-     - M4, M6
-     - 50.432
-     - 55.896
-   * - East
-     - ``out_rec_offset[14:0]``
-     - output
-     - M4, M6
-     - 51.552
-     - 60.408
+     - M6
+     - 48.512
+     - 48.544
    * - East
      - ``out_split``
      - output
      - M6
-     - 56.832
-     - 56.864
-   * - East
-     - ``out_decrypt``
-     - output
-     - M4
-     - 57.024
-     - 57.048
-   * - East
-     - ``out_split_decrypt``
-     - output
-     - M4
-     - 58.656
-     - 58.680
+     - 48.640
+     - 48.672
    * - East
      - ``out_rec_seq[63:0]``
      - output
-     - M4, M6
-     - 61.312
-     - 79.512
+     - M6
+     - 49.024
+     - 57.504
+   * - East
+     - ``out_decrypt``
+     - output
+     - M6
+     - 49.664
+     - 49.696
    * - North
      - ``evt_data[127:0]``
      - output
-     - M5, M7
+     - M5
      - 150.528
-     - 205.176
+     - 170.712
    * - North
      - ``cfg_phase``
      - output
      - M5
-     - 152.256
-     - 152.280
-   * - North
-     - ``axi_bresp[1:0]``
-     - output
-     - M5
-     - 152.736
-     - 153.528
-   * - North
-     - ``axi_rdata[31:0]``
-     - output
-     - M5, M7
-     - 152.928
-     - 166.968
-   * - North
-     - ``axi_wdata[31:0]``
-     - input
-     - M5, M7
-     - 153.120
-     - 165.816
-   * - North
-     - ``axi_rresp[1:0]``
-     - output
-     - M5
-     - 153.216
-     - 167.544
-   * - North
-     - ``axi_bvalid``
-     - output
-     - M7
-     - 153.728
-     - 153.760
-   * - North
-     - ``axi_bready``
-     - input
-     - M5
-     - 153.792
-     - 153.816
-   * - North
-     - ``axi_awready``
-     - output
-     - M7
-     - 154.112
-     - 154.144
-   * - North
-     - ``axi_awvalid``
-     - input
-     - M5
-     - 154.176
-     - 154.200
-   * - North
-     - ``axi_wvalid``
-     - input
-     - M5
-     - 154.560
-     - 154.584
-   * - North
-     - ``evt_valid``
-     - output
-     - M7
-     - 154.624
-     - 154.656
+     - 158.880
+     - 158.904
    * - North
      - ``axi_wready``
      - output
      - M5
-     - 154.656
-     - 154.680
+     - 159.264
+     - 159.288
    * - North
-     - ``axi_awaddr[15:0]``
-     - input
-     - M5, M7
-     - 154.752
-     - 160.920
+     - ``axi_bresp[1:0]``
+     - output
+     - M5
+     - 159.360
+     - 159.576
    * - North
-     - ``evt_ready``
+     - ``axi_wvalid``
      - input
-     - M7
-     - 154.880
-     - 154.912
+     - M5
+     - 159.648
+     - 159.672
+   * - North
+     - ``axi_bready``
+     - input
+     - M5
+     - 159.744
+     - 159.768
+   * - North
+     - ``axi_wdata[31:0]``
+     - input
+     - M5
+     - 159.840
+     - 173.592
+   * - North
+     - ``axi_bvalid``
+     - output
+     - M5
+     - 160.224
+     - 160.248
    * - North
      - ``axi_rvalid``
      - output
-     - M7
-     - 155.392
-     - 155.424
-   * - North
-     - ``axi_arvalid``
-     - input
      - M5
-     - 155.616
-     - 155.640
-   * - North
-     - ``axi_arready``
-     - output
-     - M7
-     - 155.648
-     - 155.680
-   * - North
-     - ``axi_araddr[15:0]``
-     - input
-     - M5, M7
-     - 155.904
-     - 161.696
+     - 160.320
+     - 160.344
    * - North
      - ``axi_rready``
      - input
      - M5
-     - 156.000
-     - 156.024
+     - 160.512
+     - 160.536
+   * - North
+     - ``axi_rdata[31:0]``
+     - output
+     - M5
+     - 160.704
+     - 173.880
+   * - North
+     - ``axi_awvalid``
+     - input
+     - M5
+     - 161.664
+     - 161.688
+   * - North
+     - ``axi_awready``
+     - output
+     - M5
+     - 161.760
+     - 161.784
+   * - North
+     - ``evt_valid``
+     - output
+     - M5
+     - 161.952
+     - 161.976
+   * - North
+     - ``evt_ready``
+     - input
+     - M5
+     - 162.048
+     - 162.072
+   * - North
+     - ``axi_arready``
+     - output
+     - M5
+     - 162.144
+     - 162.168
+   * - North
+     - ``axi_arvalid``
+     - input
+     - M5
+     - 162.336
+     - 162.360
+   * - North
+     - ``axi_rresp[1:0]``
+     - output
+     - M5
+     - 163.200
+     - 173.976
    * - North
      - ``axi_wstrb[3:0]``
      - input
-     - M5, M7
-     - 156.544
-     - 156.792
+     - M5
+     - 163.488
+     - 163.896
+   * - North
+     - ``axi_araddr[15:0]``
+     - input
+     - M5
+     - 164.064
+     - 168.120
+   * - North
+     - ``axi_awaddr[15:0]``
+     - input
+     - M5
+     - 165.504
+     - 169.752
 
 Power
 ~~~~~
@@ -1226,18 +1303,18 @@ width and pitch over the wider core, and the grid below them is the slice's
      - 4.311 to 184.419
 
 The grid track check (``make TOP=tlsrx_s8 check-grid-tracks``) counted 900 of
-4,531 M7 tracks (19.9%) and 322 of 2,814 M6 tracks (11.4%). For the IR analysis
-the 11 macros count 20.4 mW (specification, Eight-slot derivative). The power
-in the workload run and the static IR drop are those of the derivative's
-sign-off.
+4,531 M7 tracks (19.9%) and 322 of 2,814 M6 tracks (11.4%) on run 30's layout.
+For the IR analysis the 11 macros count 20.4 mW (specification, Eight-slot
+derivative). In the workload run of run 30 the derivative takes 45.70 mW at
+TT, and its static drop is 0.63% of the supply (4.4 mV). Both are estimates.
 
 Clock
 ~~~~~
 
 ``clk_core`` enters at the slice's point, (6.000, 0.000) um on M5, and the
-tree is built from it as in the slice. The checks read the derivative's
-functional constraints, with the specification's driving cell on
-``clk_core`` as for the slice.
+tree is built from it as in the slice. The checks read run 30's layout under
+the derivative's functional constraints, with the specification's driving
+cell on ``clk_core`` as for the slice.
 
 .. list-table::
    :header-rows: 1
@@ -1245,30 +1322,38 @@ functional constraints, with the specification's driving cell on
    * - Figure at SS
      - Value
      - Source
-   * - Latest ``clk_core`` pin (``u_front_end.buffer_entry[2].word[628]``)
-     - 341.4 ps (limit 350 ps)
+   * - Latest ``clk_core`` pin (``u_front_end.buffer_entry[2].word[588]``)
+     - 324.4 ps (limit 350 ps)
      - Clock tree check
-   * - ``clk_core`` skew over 11,666 registers and 11 memories
-     - 39.5 ps, from 301.8 to 341.4 ps, memories 324.9 to 333.0 ps (limit
+   * - ``clk_core`` skew over 11,663 registers and 11 memories
+     - 29.5 ps, from 294.9 to 324.4 ps, memories 307.3 to 320.2 ps (limit
        80 ps)
      - Clock tree check
-   * - ``clk_cfg`` skew over 345 registers
-     - 17.5 ps, from 313.4 to 330.9 ps (limit 80 ps, latest pin 420 ps)
+   * - ``clk_cfg`` skew over 341 registers
+     - 22.5 ps, from 299.8 to 322.3 ps (limit 80 ps, latest pin 420 ps)
      - Clock tree check
    * - Largest clock transition
-     - 74.8 ps (69.3 ps at TT, 67.8 ps at FF), limit 100 ps
+     - 72.3 ps (58.3 ps at TT, 56.4 ps at FF), limit 100 ps
      - Clock slew check, both modes
+   * - Mean ``clk_core`` register arrival
+     - 285.6 ps (220.5 ps at TT, 185.8 ps at FF)
+     - Sign-off, run 30
+   * - Mean ``clk_cfg`` register arrival
+     - 289.9 ps (221.7 ps at TT, 185.0 ps at FF)
+     - Sign-off, run 30
 
-The insertion delay lies nearer its limit than the slice's, because the
-farthest flip-flops lie about 48 um further from the clock pin. The clock slew
-check read every pin of the tree at three corners, 13,330 pins in functional
-mode and 12,917 in shift mode, and found none over its limit.
+The insertion delay of ``clk_core`` lies 25.6 ps under its limit, against
+27.3 ps in the slice. The clock slew check read every pin of the tree at three
+corners, 13,297 pins in functional mode and 12,912 in shift mode, and found
+none over its limit.
 
 The port budgets count from the mean clock arrival at the block's registers,
-as in the slice. The chip therefore balances the derivative's ``clk_core`` pin
-as a sink with an insertion delay equal to the derivative's own mean arrival
-from an ideal edge, at SS and at FF, and not with the slice's figures. These
-means are read as the slice's are, under Clock.
+as in the slice. The means in the table carry the specification's driving
+cell on ``clk_core``, as the functional constraints do. The chip balances the
+derivative's ``clk_core`` pin as a sink with an insertion delay equal to the
+derivative's own mean arrival from an ideal edge, at SS and at FF, which
+leaves out that driver as for the slice (Clock). It does not use the slice's
+figures.
 
 Memory margins
 ~~~~~~~~~~~~~~
@@ -1281,7 +1366,8 @@ pins, 65 ps for setup and 30 ps for hold, because a pin's uncertainty replaces
 the clock's. The specification derives the margins from the kit's ratios of
 SS to typical figures (Eight-slot derivative, Memory margins). The 10% derate
 on the memories' delays stays as in the slice. The slice's constraints carry
-no such margin.
+no such margin. The setup and hold figures of run 30 count both margins, and
+its worst setup path and its worst hold path both end at a memory (Sign-off).
 
 For the derivative's sign-off in the chip, the chip applies
 ``constraints/tlsrx_s8_func.sdc`` with the common file, as it applies a grade's
@@ -1293,24 +1379,27 @@ Timing model
 
 The derivative's models are written as the slice's are, one corner to a
 session, from its functional constraints less their driving cells, and the
-slice's notes under Timing model apply to them. Each holds the block's own
-minimum period of ``clk_core`` (913.2 ps in the slow model, 763.6 ps in the
-typical and 685.6 ps in the fast), which the chip's timing checks against the
-943 ps that it applies. The chip derates the delays of each ``tlsrx_s8``
-instance by 5% and leaves their timing checks as they are, as for the slice.
+slice's notes under Timing model apply to them. On run 30's layout each holds
+the block's own minimum period of ``clk_core`` (923.9 ps in the slow model,
+771.4 ps in the typical and 693.7 ps in the fast), which the chip's timing
+checks against the 943 ps that it applies. The chip derates the delays of
+each ``tlsrx_s8`` instance by 5% and leaves their timing checks as they are,
+as for the slice.
 
 ``make signoff`` compares the derivative's three models with its own timing
 under its functional constraints less their driving cells, on the same ports
 and arcs and with the same bound of 2 ps as the slice's
 (``build/tlsrx_s8/views/compare_tlsrx_s8-slow.log`` and the same for
-``typical`` and ``fast``).
+``typical`` and ``fast``). On run 30's layout the 66 arcs of 16 ports agree
+within 2 ps at the slow, typical and fast corners once uncertainty and derate
+are set aside, with residuals up to 0.7 ps, 0.5 ps and 0.3 ps.
 
 Scan
 ~~~~
 
-The derivative's 16 chains are shifted as the slice's (Scan). On its final
-netlist (run 28, ``build/tlsrx_s8/backend/final.v``) they hold 11,666
-flip-flops, of which 79 are spares, 66 on ``clk_core`` and 13 on ``clk_cfg``.
+The derivative's 16 chains are shifted as the slice's (Scan). On the final
+netlist of run 30 (``build/tlsrx_s8/backend/final.v``) they hold 11,663
+flip-flops, of which 76 are spares, 67 on ``clk_core`` and 9 on ``clk_cfg``.
 
 .. list-table::
    :header-rows: 1
@@ -1318,17 +1407,27 @@ flip-flops, of which 79 are spares, 66 on ``clk_core`` and 13 on ``clk_cfg``.
    * - Chains
      - Flip-flops each
      - Data at ``scan_out``
-   * - 0, 1
-     - 730
-     - Unchanged
-   * - 2 to 15
+   * - 0 to 14
      - 729
      - Inverted
+   * - 15
+     - 728
+     - Unchanged
 
 The scan flush through every chain of this netlist is one of the derivative's
-own checks (``make TOP=tlsrx_s8 signoff-scan``). The chains are stitched by
-placement, so the chip's pattern generator must use the derivative's final
-netlist.
+own checks (``make TOP=tlsrx_s8 signoff-scan``), and on run 30's layout it
+passed in 1,538 shifts. The chains are stitched by placement, so the chip's
+pattern generator must use the derivative's final netlist.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change of the derivative starts from its final database,
+``build/tlsrx_s8/backend/final.odb``, as the slice's does (Metal-only
+changes). The ECO read-back check on the derivative's base (``make
+TOP=tlsrx_s8 BUILD=build/tlsrx_s8 eco-readback-check``) passed on the final
+DEF of run 30's layout, with a largest difference of 0.00 ps over 12,015 clock
+pins (run 31).
 
 Estimates
 ---------
@@ -1347,9 +1446,9 @@ The latest clock pin and both ends of the skew under Clock are registers, so
 the insertion delay and the skew do not rest on the memories' views.
 
 The derivative's figures rest on the same views in the same way. The clock
-arrivals at its memories, its power and its memories' share of the IR analysis
-are estimates, and its latest clock pin and both ends of its skew are
-registers.
+arrivals at its memories (307.3 to 320.2 ps on run 30's layout), its power and
+its memories' share of the IR analysis are estimates, and its latest clock pin
+and both ends of its skew are registers.
 
 Metal-only changes
 ------------------
