@@ -183,9 +183,10 @@ the paths around it (specification, Slot loop and Other short paths):
   sum have bit 28 set while the sequence numbers wrap. Runs of records of the
   least length after a loss count the slots that move a header into the
   flow's very next beat and meet it there.
-* ``slot_count`` runs the pipeline bench in both simulators with ``SLOTS`` at
-  8, from a copy of the package. There a fifth and a sixth candidate must take
-  the fifth and sixth free slots (design review, S-03).
+* ``slot_count`` runs the pipeline bench in both simulators with
+  ``TLSRX_SLOTS`` defined as 8, as the derivative's build defines it, and
+  fails unless both pass at that slot count. There a fifth and a sixth
+  candidate must take the fifth and sixth free slots (design review, S-03).
 
 .. list-table::
    :header-rows: 1
@@ -826,6 +827,142 @@ top-level runs:
    * - State taken from the staged word, not the answer
      - 73 checks
      - ``resets``, ``review``, ``resumes``
+
+Eight-slot derivative
+---------------------
+
+``tlsrx_s8`` is built from the same sources with ``TLSRX_S8`` defined and
+``TLSRX_SLOTS`` at 8, and ``design_s8.json`` gives its bench the same defines.
+The top-level testbench instantiates the module that ``TLSRX_TOP`` names,
+which the package sets to the product's top and the testbench to ``tlsrx``
+where it is absent. In every run but ``resets`` the testbench fails when
+``STATUS.SLOTS`` differs from the package's ``SLOTS``. On a copy of the RTL
+whose ``STATUS`` gave 4 slots in an 8-slot build, ``nomatch`` failed with
+``STATUS gives 4 slots, the build has 8``.
+
+The derivative's bench keeps ten of the slice's runs, whose case folders the
+model checks with the same truth at 8 slots, and adds ``slots`` and ``held``,
+whose cases are described in the document Test cases (Eight-slot cases).
+``nomatch`` and ``tracker`` are left out to stay within twelve runs, and
+``held`` repeats their checks with the chains in the upper slots. A beat
+holds at most six header candidates, one every three bytes, so slots 6 and 7
+are reached only across beats, which both cases do with single imitation
+headers in earlier records.
+
+.. list-table:: Runs of ``design_s8.json`` in Verilator
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Time
+   * - ``workload``
+     - 64 flows, 64-byte segments, no loss
+     - 1.22 s
+   * - ``recovery13``, ``recovery12``
+     - Loss recovery of TLS 1.3 and TLS 1.2 flows
+     - 2.22 s, 2.23 s
+   * - ``shorts``, ``events``, ``timeout``
+     - Short segments, event queue, check time-out
+     - 0.43 s, 0.31 s, 0.98 s
+   * - ``resets``, ``review``
+     - Resets in traffic, design review cases
+     - 0.42 s, 0.86 s
+   * - ``protocol``, ``resumes``
+     - Counterexamples of the protocol models, resume commands during checks
+     - 3.99 s, 2.19 s
+   * - ``slots``
+     - The true chain in each slot with all eight live, records whose next
+       header lies in the flow's next beat, freed imitation chains in slots 4
+       to 7, losses in mid-chain
+     - 1.31 s
+   * - ``held``
+     - A chain held in each slot, resume commands to live and stored words,
+       a candidate dropped in the beat that frees a slot, a stale slot 7
+     - 2.39 s
+
+The times are each run's wall time in ``signoff run signoff/tlsrx_s8.toml -j 6
+--only lock,design,bench`` on commit 2266731, on a machine shared with other
+jobs. All three checks passed, and all twelve runs with 1.0 beat a cycle in
+``workload`` and a pass-through of 6 cycles. Sign-off counted 18.15 s of
+simulation against the budget of 40 s. The twelve runs also passed in the
+simulator, from ``tests/bench/tlsrx_tb.f`` with both defines added.
+``signoff run signoff/tlsrx.toml -j 6 --only lock,design,bench`` passed the
+slice's twelve runs on commit 21b159d in 14.33 s of simulation and on commit
+023d6f5 in 15.53 s. On commit 21b159d, ``bash scripts/run_unit_benches.sh``
+gave 8 passed, 0 failed, with ``slot_count`` building the pipeline bench with
+``TLSRX_SLOTS`` at 8, and ``python3 tests/model/test_model.py`` gave 17
+passed, 0 failed.
+
+Each new run was seen to fail on copies of the RTL of commit 21b159d with one
+fault, built at 8 slots and run in Verilator. A limit of six on the rank that
+a free slot accepts is not among them, since no beat brings a seventh
+candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Fault
+     - ``slots``
+     - ``held``
+   * - Slots 6 and 7 never take a candidate
+     - Fails, flow 55 never resumes
+     - Fails, the resume command of slot 7's flow answers SLVERR
+   * - A slot freed by a beat takes a candidate of that beat
+     - Passes
+     - Fails, no exhaustion event for flow 102's anchor
+   * - A loss clears slots 0 to 3 only
+     - Passes
+     - Fails, the command after slot 6's second loss answers OKAY
+   * - Resume commands do not find slots 6 and 7, in the tracker and in the
+       front end
+     - Passes
+     - Fails, the resume command of slot 7's flow answers SLVERR
+
+``signoff run signoff/tlsrx_s8.toml -j 6 --only coverage,mutants`` on commit
+2266731 reached 100% of lines (1,421 of 1,421) and of branches (620 of 620)
+at 8 slots, and its mutant check passed.
+
+.. list-table:: Mutants of the derivative
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Draw
+     - Caught
+     - Survived
+     - Replaced
+   * - All modules
+     - 30 of 30
+     - None
+     - One proved equivalent, one set aside by rule
+   * - Control logic
+     - 19 of 20
+     - ``entry_push[1]`` of the front end's write-back buffer stuck at 1
+     - One set aside by rule
+
+On the RTL of commit 21b159d, whose top took its name from a macro, the same
+check compiled the RTL's own ``tlsrx_s8`` before the mutated one, ran every
+mutant unmutated and caught 0 of 30. The figures above follow commit 12bf86c,
+which writes the name out. Two mutants of the same draw survived earlier
+versions of ``held`` in a copy of the tree with the name written out, and
+were answered there. A stuck carry in the prefix sum that places slot 7's
+next header when a flow is loaded from the memory word at S2 was killed by
+two-beat runs of another flow between the held flows' segments, since one
+run between them leaves the flow in the view. An inverted lane term in the
+select of slot 2's new chain was killed by an exhaustion event whose anchor
+is held in slot 2.
+
+``entry_push[1]`` stuck at 1 overwrites the second entry of the write-back
+buffer, which holds a word only while a write-back blocks the drain between
+two evictions. No case run can time a command against traffic, since the
+program waits for the egress port before each step, and the runs are at their
+limit of twelve. The pipeline unit bench kills it at 8 slots, as at 4: on a
+copy of the front end with the fault, built with ``TLSRX_SLOTS`` at 8, it
+reported ``flow 3 after a write between evictions: context 10a5d801...,
+expected 0054e401...``.
+
+Gate-level simulation, the workload's power and the rest of sign-off were
+not run for the derivative's bench.
 
 Continuous integration
 ----------------------
