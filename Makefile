@@ -155,7 +155,7 @@ gate-checks-bad:
 # steps carry its suffix
 TEST_DIR := $(BUILD)/test
 ifeq ($(TOP),tlsrx)
-TESTS := bench gates formal grades synth
+TESTS := bench gates formal grades synth cases slot-count
 TEST_SUFFIX :=
 else
 TESTS := bench synth
@@ -172,7 +172,7 @@ define verdict
 	fi
 endef
 
-.PHONY: print-tests $(addprefix test-,bench gates formal grades synth layout early early-fast equivalence floorplan)
+.PHONY: print-tests $(addprefix test-,bench gates formal grades synth cases slot-count layout early early-fast equivalence floorplan)
 print-tests:
 	@echo $(addsuffix $(TEST_SUFFIX),$(TESTS)) $(foreach top,$(DERIVATIVES),\
 	  $$($(MAKE) -s --no-print-directory TOP=$(top) BUILD=$(BUILD)/$(top) print-tests))
@@ -195,6 +195,14 @@ test-grades:
 
 test-synth:
 	$(call verdict,synth,$(MAKE) --no-print-directory synth)
+
+# the model's self-test: the slice's cases at 4 slots, every folder of the derivative's runs at 8
+test-cases:
+	$(call verdict,cases,python3 tests/model/test_model.py)
+
+# the pipeline unit bench built with TLSRX_SLOTS=8
+test-slot-count:
+	$(call verdict,slot-count,sh tests/unit/slot_count/run.sh)
 
 ifneq ($(wildcard flow/layout.mk),)
 TESTS += layout early early-fast equivalence floorplan
