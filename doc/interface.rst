@@ -267,7 +267,9 @@ The sequence below is the normal recovery of one flow.
 2. Every header candidate that no slot predicts takes a free slot, which
    records the header's position as its anchor and predicts the next header
    at the candidate's position plus 5 plus its length. A candidate found
-   while every slot is busy is dropped.
+   while every slot is busy is dropped. A slot freed by a beat takes a
+   candidate only from the flow's next beat, so a candidate of that beat that
+   finds no other free slot is dropped.
 3. A slot whose predicted header arrives as a candidate advances and counts
    one more record. A slot whose predicted position passes without a
    candidate is freed.
