@@ -27,7 +27,12 @@ the layout stands. The function checks then ran again on commit 2266731 with
    PASS  mutants      29 of 30 and 19 of 20 caught
            survivor (all): u_candidate_tracker.s3_valid stuck at 1 in 's3_valid ? s3_next_base : live_base'
            survivor (control): u_front_end.entry_push[1] stuck at 1
-   GATESIM_LINE
+   PASS  gatesim      24 of 24 items passed
+   ERROR goals        die_area_um2 and power_mw: this run measured no such figure
+
+The goals check fails in such a partial run, because the die and the power
+are figures of the layout checks that it leaves out. The whole run had passed
+it (56,220 um2, 45.70 mW).
 
 Figures of the whole run, at 943 ps:
 
