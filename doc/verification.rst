@@ -961,8 +961,14 @@ copy of the front end with the fault, built with ``TLSRX_SLOTS`` at 8, it
 reported ``flow 3 after a write between evictions: context 10a5d801...,
 expected 0054e401...``.
 
-Gate-level simulation, the workload's power and the rest of sign-off were
-not run for the derivative's bench.
+The function checks of the derivative's sign-off, run again with
+``--record`` on the same commit (run 30, 14 threads), caught 29 of 30 over all
+modules and 19 of 20 in control logic. Its survivor over all modules,
+``u_candidate_tracker.s3_valid`` stuck at 1 where it selects ``post_base``
+between ``s3_next_base`` and ``live_base``, lived through every run there, and
+no bench kills it yet. The same run passed the bench and gate-level
+simulation (24 of 24, the synthesized and the final netlist from three random
+starts and from all ones).
 
 Continuous integration
 ----------------------
