@@ -905,6 +905,24 @@ module tb;
     end
   end
 
+  // the live base holds in a cycle without a beat at S3 or a run entering at S2, through a reset too
+  bit          base_hold;
+  logic [31:0] base_held;
+  int          base_apart;
+
+  always @(posedge clk) begin
+    if (base_hold && dut_tracker.live_base !== base_held) begin
+      fail($sformatf("live base moved from %h to %h in a cycle without a beat at S3", base_held,
+                     dut_tracker.live_base));
+    end
+    base_hold <= dut_tracker.s3_valid === 1'b0 && dut_tracker.s2_enter === 1'b0;
+    base_held <= dut_tracker.live_base;
+    if (dut_tracker.s3_valid === 1'b0 && !$isunknown({dut_tracker.s3_next_base, dut_tracker.live_base})
+        && dut_tracker.s3_next_base != dut_tracker.live_base) begin
+      base_apart++;
+    end
+  end
+
   // the write-back buffer never overflows
   int buffer_peak;
 
@@ -1117,6 +1135,17 @@ module tb;
     end
   endtask
 
+  // core reset: the beats in flight are lost and the sweep turns every flow off
+  task automatic core_reset();
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    expected.delete();
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      mode[f] = MODE_OFF;
+    end
+    rst_n = 1'b1;
+  endtask
+
   // jobs that run beside the traffic
   int           background_job;
   int           background_flow;
@@ -1147,13 +1176,7 @@ module tb;
         end
       end else if (background_job == 2) begin
         repeat (150) @(negedge clk);
-        rst_n = 1'b0;
-        repeat (4) @(negedge clk);
-        expected.delete();
-        for (int f = 0; f < FLOWS_USED; f++) begin
-          mode[f] = MODE_OFF;
-        end
-        rst_n = 1'b1;
+        core_reset();
         waited = 0;
         while (!core_ready) begin
           if (in_ready || out_valid || fw_ready) begin
@@ -1558,6 +1581,32 @@ module tb;
     end
   endtask
 
+  // reset with a beat at S2: S3 stays empty while the beat's next base differs from the live base
+  task automatic reset_with_beat_at_s2();
+    int apart;
+    int waited;
+    drain();
+    apart = base_apart;
+    send_beat(OFF_FLOW, cursor[OFF_FLOW], 16, 1'b0, 1'b0, 0);
+    cursor[OFF_FLOW] += 16;
+    waited = 0;
+    while (!s2_valid && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!s2_valid) begin
+      fail("no beat at S2 to reset on");
+    end
+    core_reset();
+    while (!core_ready) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    if (base_apart == apart) begin
+      fail("no cycle without a beat at S3 had the next base apart from the live base");
+    end
+  endtask
+
   // resume command on a held chain, then traffic until the flow resumes
   task automatic resume_command(input int f, input bit quiet);
     logic [127:0] rdata;
@@ -1821,6 +1870,10 @@ module tb;
       far_boundary_loss(5, lane);
     end
     $display("candidates taken by free slot rank: %p", rank_takes);
+
+    // the live base across a reset with a beat at S2
+    reset_with_beat_at_s2();
+    $display("reset with a beat at S2 done at cycle %0d, %0d cycles with the next base apart", cycle, base_apart);
 
     for (int f = 0; f < FLOWS_USED; f++) begin
       if (out_resumes[f] != event_resumes[f]) begin
