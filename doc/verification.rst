@@ -969,6 +969,13 @@ between ``s3_next_base`` and ``live_base``, lived through every run there, and
 no bench kills it yet. The same run passed the bench and gate-level
 simulation (24 of 24, the synthesized and the final netlist from three random
 starts and from all ones).
+S3 holds no beat with ``s3_next_base`` apart from ``live_base`` only after a
+reset taken while a beat is at S2, which the pipeline unit bench now takes
+(``reset_with_beat_at_s2``), and its check that ``live_base`` holds in every
+cycle without a beat at S3 or a run entering at S2 kills the survivor: on a copy
+of the RTL with the mutant applied by hand it failed at 4 and at 8 slots in the
+four-state simulator and in Verilator (``live base moved from abc63e74 to
+abc63e84 in a cycle without a beat at S3``).
 
 Continuous integration
 ----------------------
