@@ -66,6 +66,8 @@ if [ -z "$top" ]; then
   exit 1
 fi
 mapfile -t defines < <(python3 -c 'import json, sys; [print(f"-D{name}={value}") for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
+# a netlist holds no package, so its bench takes the top's name from here
+netlist_top=("-DTLSRX_TOP=$top")
 synth_netlist=${synth_netlist:-$build_root/synth/$top.v}
 rtl_files=("${rtl_files[@]/#/$rtl_root/}")
 models=(tb/models/ICGx1_ASAP7_75t_R.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
@@ -175,7 +177,7 @@ if [ -f "$synth_netlist" ]; then
     fail "synth: the tools' make include gives no netlist options (SIM_NETLIST)"
   elif netlist_list synth "$synth_netlist"; then
     # shellcheck disable=SC2086
-    check_design synth "$netlist_seeds" $build/synth.f $netlist_options "${defines[@]}"
+    check_design synth "$netlist_seeds" $build/synth.f $netlist_options "${defines[@]}" "${netlist_top[@]}"
   fi
 else
   fail "synth: $synth_netlist is not built"
@@ -207,7 +209,7 @@ else
   fi
   if [ -n "$final_netlist" ] && netlist_list final "$final_netlist"; then
     # shellcheck disable=SC2086
-    check_design final "$netlist_seeds" $build/final.f $netlist_options "${defines[@]}"
+    check_design final "$netlist_seeds" $build/final.f $netlist_options "${defines[@]}" "${netlist_top[@]}"
   fi
 fi
 

@@ -124,7 +124,7 @@ echo "netlist: $source, $flops flip-flops"
 log=$build/scan_flush.log
 start=$(date +%s.%N)
 # shellcheck disable=SC2086
-timeout 1800 $sim_run $netlist_options "${defines[@]}" -f $build/files.f --top scan_flush_tb +flops=$flops > $log 2>&1
+timeout 1800 $sim_run $netlist_options "${defines[@]}" -DTLSRX_TOP=$top -f $build/files.f --top scan_flush_tb +flops=$flops > $log 2>&1
 status=$?
 seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
 grep -E '^(chain|SCAN)' $log
