@@ -314,3 +314,12 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - 
      - 
      - 
+   * - 32 release 1.4, clean clone
+     - d88e277
+     - sign-off of ``tlsrx``, ``tlsrx_fast`` and ``tlsrx_s8`` with the release bars, own checks
+     - +65.3 ps (tlsrx), +15.3 ps (tlsrx_fast), +24.4 ps (tlsrx_s8)
+     - 0
+     - +8.6 ps, +8.6 ps, +10.2 ps
+     - none
+     - 0
+     - 48.38%, 48.40%
