@@ -1,9 +1,5 @@
 `timescale 1ns / 1ps
 
-`ifndef TLSRX_TOP
-`define TLSRX_TOP tlsrx
-`endif
-
 module reset_x_tb;
 
   localparam int RESET_CYCLES = 4;

@@ -1,9 +1,5 @@
 `timescale 1ns / 1ps
 
-`ifndef TLSRX_TOP
-`define TLSRX_TOP tlsrx
-`endif
-
 module scan_flush_tb;
 
   localparam int CHAINS = 16;
