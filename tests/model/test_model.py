@@ -203,8 +203,9 @@ def test_deadlines_hold_for_any_service_order():
     for name in ("recovery13", "recovery12", "timeout", "protocol", "tracker", "resumes"):
         errors = service_order_errors(os.path.join(CASES, name))
         assert not errors, errors[:3]
+    slots = derivative_folders()[1]
     for name in ("slots", "held"):
-        errors = service_order_errors(os.path.join(CASES, "s8", name), 8)
+        errors = service_order_errors(os.path.join(CASES, "s8", name), slots)
         assert not errors, errors[:3]
 
 
