@@ -48,7 +48,7 @@ Sign-off of the derivative: the whole run `signoff run signoff/tlsrx_s8.toml
 --record` on the layout of commit 3ec6727 passed 27 checks and failed only the
 mutants, which the RTL's macro-named top had made to run unmutated (run 30).
 With the names written out (commit 12bf86c, same netlist), its function checks
-ran again with `--record` and passed the bench, coverage (100% of lines and branches), mutants (29 of 30 and 19 of 20) and the netlist simulations (24 of 24). Release 1.4 was then signed off from a clean clone of commit d88e277 with the release bars (run 32, 150 minutes): SIGNOFF PASS tlsrx, SIGNOFF PASS tlsrx_fast and SIGNOFF PASS tlsrx_s8, 29 passed each, with the same netlists and DEF as the working builds. Every own check passed but the derivative's reset check on netlists and its scan flush, whose benches missed the top's name on netlist runs; commit 93c930a mends the scripts, and both passed on the same netlists. Release 1.4 is commit 93c930a. Nothing is pending: there is no `signoff/pending`, and `tb/pending` is empty.
+ran again with `--record` and passed the bench, coverage (100% of lines and branches), mutants (29 of 30 and 19 of 20) and the netlist simulations (24 of 24). Release 1.4 was then signed off from a clean clone of commit d88e277 with the release bars (run 32, 150 minutes): SIGNOFF PASS tlsrx, SIGNOFF PASS tlsrx_fast and SIGNOFF PASS tlsrx_s8, 29 passed each, with the same netlists and DEF as the working builds. Every own check passed but the derivative's reset check on netlists and its scan flush, whose benches missed the top's name on netlist runs; commit 93c930a mends the scripts, and both passed on the same netlists. Release 1.4 is commit 93c930a; the commits after it change the own checks' benches, a model test and documents only, and the reset and scan checks passed on both products after them. Nothing is pending: there is no `signoff/pending`, and `tb/pending` is empty.
 
 | Target | Limit | `tlsrx_s8`, 943 ps (run 30) | `tlsrx_fast`, 893 ps (run 23) | `tlsrx`, 943 ps (run 22) |
 |---|---|---|---|---|
