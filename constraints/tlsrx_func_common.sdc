@@ -20,10 +20,38 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memory macros have a typical view only
+# memories
+# The macros have a typical view only. Their clock-to-output, setup and hold are scaled to the
+# corner whose libraries are loaded, by the ratios that the kit's own registers show between
+# its corners. Where the slow and the fast corner are loaded together, as in the layout's
+# sessions after the clock tree, late delays and setup take the slow figures and early delays
+# and hold the fast ones. Delays keep the on-chip variation on top, and never less than the
+# 10% that a typical-only view gets.
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -early 0.90 -cell_delay $memories
-set_timing_derate -late 1.10 -cell_delay $memories
+set memory_ratios {
+  SS {delay 1.47 setup 1.71 hold 1.68}
+  TT {delay 1.00 setup 1.00 hold 1.00}
+  FF {delay 0.71 setup 0.76 hold 1.08}
+}
+set loaded_corners {}
+foreach library [get_libs *] {
+  if {[regexp {_(SS|TT|FF)_} [get_name $library] -> corner] && $corner ni $loaded_corners} {
+    lappend loaded_corners $corner
+  }
+}
+if {[llength $loaded_corners] == 1} {
+  set late_corner $loaded_corners
+  set early_corner $loaded_corners
+} else {
+  set late_corner SS
+  set early_corner FF
+}
+set late_ratios [dict get $memory_ratios $late_corner]
+set early_ratios [dict get $memory_ratios $early_corner]
+set_timing_derate -late [expr {max(1.10, 1.05 * [dict get $late_ratios delay])}] -cell_delay $memories
+set_timing_derate -early [expr {min(0.90, 0.95 * [dict get $early_ratios delay])}] -cell_delay $memories
+set_timing_derate -late [dict get $late_ratios setup] -cell_check $memories
+set_timing_derate -early [dict get $early_ratios hold] -cell_check $memories
 
 # test_mode opens the clk_cfg divider's gate, which only scan shift wants
 set_case_analysis 0 [get_ports test_mode]

@@ -358,10 +358,9 @@ Memories
 
 All macros are the kit's ``fakeram_256x128`` (16.72 x 84.0 um) and
 ``fakeram_256x64`` (16.72 x 42.0 um), single-port, on ``clk_core``, each behind
-a wrapper. Their timing and power views are typical-only, so every figure that
-rests on them is an estimate, and the constraints derate their delays by 10%.
-Memory timing and the power of 34.6 mW in the workload run (run 12) are
-therefore estimates.
+a wrapper. Their timing and power views are typical-only. The constraints
+scale their timing to each corner (Memory timing), and the power of the
+workload run rests on the typical view, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +399,144 @@ therefore estimates.
 For IR analysis each 256x128 counts 2.0 mW and each 256x64 1.2 mW, 16.4 mW
 in all for the slice and 20.4 mW for the derivative. The word maps are in the interface document (Context and candidate
 words).
+
+Memory timing
+~~~~~~~~~~~~~
+
+The macros' views give one clock-to-output of 218 ps, a setup and a hold of
+50 ps on every input, and flat tables, at every corner. The functional
+constraints of every configuration scale these figures to the corner by the
+ratios that the kit's own registers show between their SS, TT and FF views.
+``scripts/memory_ratios.py`` reads the kit's Liberty files and gives them at
+40 ps of clock and data slew and 5.76 fF of load, the larger of rise and fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cell
+     - SS
+     - TT
+     - FF
+     - SS/TT
+     - FF/TT
+   * - Clock to output
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 92.6 ps
+     - 65.1 ps
+     - 48.1 ps
+     - 1.42
+     - 0.74
+   * - Setup
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 11.4 ps
+     - 6.7 ps
+     - 4.5 ps
+     - 1.71
+     - 0.67
+   * - Hold
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 19.5 ps
+     - 13.4 ps
+     - 12.5 ps
+     - 1.46
+     - 0.94
+   * - Clock to output
+     - ``SDFHx1_ASAP7_75t_R``
+     - 124.7 ps
+     - 84.9 ps
+     - 60.6 ps
+     - 1.47
+     - 0.71
+   * - Setup
+     - ``SDFHx1_ASAP7_75t_R``
+     - 33.2 ps
+     - 22.3 ps
+     - 16.9 ps
+     - 1.49
+     - 0.76
+   * - Hold
+     - ``SDFHx1_ASAP7_75t_R``
+     - 5.2 ps
+     - 3.1 ps
+     - 3.4 ps
+     - 1.68
+     - 1.08
+   * - Delay
+     - ``BUFx4_ASAP7_75t_L``
+     - 45.1 ps
+     - 34.3 ps
+     - 27.1 ps
+     - 1.32
+     - 0.79
+   * - Delay
+     - ``INVx2_ASAP7_75t_L``
+     - 29.4 ps
+     - 22.5 ps
+     - 17.2 ps
+     - 1.31
+     - 0.76
+   * - Delay
+     - ``NAND2xp5_ASAP7_75t_L``
+     - 61.3 ps
+     - 44.3 ps
+     - 34.1 ps
+     - 1.38
+     - 0.77
+
+Each memory figure takes the registers' ratio that is worst for its check.
+The clock-to-output takes the largest ratio at SS (1.47) and the smallest at
+FF (0.71), setup the largest at SS (1.71) and at FF (0.76), and hold the
+largest at both (1.68 and 1.08). The gates' delays scale by less than the
+registers' clock-to-output, so the registers' ratio is the pessimistic choice
+for a read path whose make-up the view does not give. On-chip variation adds
+5% to the late and takes 5% from the early delays, as it does for every cell.
+At no corner does a memory's delay derate come closer to 1 than the 10% that
+an instance with a typical view alone is given.
+
+.. list-table:: Memory timing by corner
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Clock to output, late (derate)
+     - 336.5 ps (1.5435 = 1.47 x 1.05)
+     - 239.8 ps (1.10)
+     - 239.8 ps (1.10)
+   * - Clock to output, early (derate)
+     - 196.2 ps (0.90)
+     - 196.2 ps (0.90)
+     - 147.0 ps (0.6745 = 0.71 x 0.95)
+   * - Setup (check derate)
+     - 85.5 ps (1.71)
+     - 50 ps (1.00)
+     - 38.0 ps (0.76)
+   * - Hold (check derate)
+     - 84.0 ps (1.68)
+     - 50 ps (1.00)
+     - 54.0 ps (1.08)
+
+The constraints apply these as derates on the two library cells,
+``set_timing_derate -cell_delay`` for the clock-to-output and ``-cell_check``
+for setup (late) and hold (early). A derate scales the macro's own arcs, so it
+holds on every path into and out of every memory, shows in each path report
+as the memory's clock-to-output and library setup or hold time, and reaches
+the block's timing views through the timer. A clock uncertainty on the
+memories' clock pins, as release 1.4 gave the derivative, adds margin to the
+checks alone, leaves the clock-to-output typical and replaces the clock's own
+uncertainty, so it is not used.
+
+The constraints find the corner from the libraries that are loaded. Sign-off,
+the timing views and every own check load one corner a session and get that
+corner's figures. Synthesis and placement load the slow corner. After the
+clock tree, the layout's sessions load the slow and the fast corner together,
+and a derate cannot differ between them, so late delays and setup take the SS
+figures and early delays and hold the FF figures. Those are the figures of
+setup at SS and of hold at FF. Hold at SS and setup at FF are then judged with
+the other corner's memory figures in the layout's sessions, and exactly in
+sign-off.
 
 Clocks, resets and modes
 ------------------------
@@ -761,36 +898,6 @@ at most one, over about 11,600 flip-flops and the spare flip-flops. The spare
 clusters follow the slice's method and cell mix (Spare cells and ECOs), on the
 grid of 24 um with a reach of 30 um, so their number grows with the band's
 area.
-
-Memory margins
-~~~~~~~~~~~~~~
-
-The memories' views are typical-only, with a setup and a hold of 50 ps on
-every input, a clock-to-output of 218 ps and flat tables. The derivative's
-functional constraints therefore give every memory's setup and hold check a
-margin of its own, 35 ps of setup and 20 ps of hold on top of the clock's
-uncertainty. Because a pin's uncertainty replaces the clock's, each macro's
-clock pin carries 65 ps for setup and 30 ps for hold.
-
-The margins scale the typical figures to SS by the kit's own ratios. A
-register's setup at SS is 1.7 times its typical value (13.9 against 8.3 ps
-for ``DFFHQNx1``), so 50 ps becomes about 85 ps. Cell delays at SS are 1.4
-times typical (a clock-to-output of 51.7 against 37.0 ps), so a hold of 50 ps
-that scales like a delay becomes 70 ps. The 10% derate on the memories'
-delays stays. Release 1.3 does not carry these margins. Its worst hold is
-+8.6 ps at FF, at a key memory's data input (run 22). With the margins, its
-layout would keep +42.4 ps of setup at the memories at 943 ps but miss by
-7.6 ps at 893 ps (9 context memory inputs), and miss hold at FF by 11.4 ps
-(44 write-data inputs), all estimates (run 25).
-
-A hold of 50 ps that scales like a register's hold rather than like a delay
-becomes about 93 ps at SS (1.87 times for ``DFFHQNx1``), which the 20 ps do
-not cover at that corner. The derivative's memory inputs keep more than
-23 ps of hold at SS, which covers it (run 28). The memories' clock-to-output is
-not scaled beyond the 10% derate. At 1.4 times typical it would be 65 ps later
-than timed, and the derivative's worst memory-launched path, from a candidate
-memory to the context memory's write data, keeps less than that at SS
-(+32.8 ps in run 28). This stays an open estimate of the typical-only views.
 
 Power
 -----
