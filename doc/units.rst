@@ -213,9 +213,9 @@ Tag checker
    * - ``chk_base_seq[63:0]``
      - in
      - *Q*, the sequence at the last known boundary
-   * - ``chk_lost_bytes[31:0]``
+   * - ``chk_boundary[31:0]``
      - in
-     - *A* - *N*
+     - *N*, the TCP position of the flow's next record boundary
    * - ``chk_last_len[14:0]``
      - in
      - *L*, never 0
@@ -284,7 +284,10 @@ Tag checker
 
 The fields of a check (``chk_flow`` to ``chk_anchor``) are read in the cycle
 of ``chk_start`` only, and the tracker drives them for the chosen chain in that
-cycle alone.
+cycle alone. The checker forms the lost bytes *A* - *N* from its own copies of
+``chk_anchor`` and ``chk_boundary`` in the first step of its division, which
+needs only the top bit of the difference, so that no subtraction follows the
+tracker's choice of a slot.
 
 The checker takes the record's payload from the first beat of ``chk_owner``
 on the tap after ``chk_start``, starting at the lane after the header's fifth

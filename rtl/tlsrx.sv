@@ -144,7 +144,7 @@ module tlsrx
   logic [15:0]       chk_length;
   logic              chk_tls13;
   logic [63:0]       chk_base_seq;
-  logic [31:0]       chk_lost_bytes;
+  logic [31:0]       chk_boundary;
   logic [14:0]       chk_last_len;
   logic [7:0]        chk_count;
   logic [1:0]        chk_retry;
@@ -342,7 +342,7 @@ module tlsrx
     .chk_length     (chk_length),
     .chk_tls13      (chk_tls13),
     .chk_base_seq   (chk_base_seq),
-    .chk_lost_bytes (chk_lost_bytes),
+    .chk_boundary   (chk_boundary),
     .chk_last_len   (chk_last_len),
     .chk_count      (chk_count),
     .chk_retry      (chk_retry),
@@ -417,7 +417,7 @@ module tlsrx
     .chk_length     (chk_length),
     .chk_tls13      (chk_tls13),
     .chk_base_seq   (chk_base_seq),
-    .chk_lost_bytes (chk_lost_bytes),
+    .chk_boundary   (chk_boundary),
     .chk_last_len   (chk_last_len),
     .chk_count      (chk_count),
     .chk_retry      (chk_retry),

@@ -55,7 +55,7 @@ module tlsrx_candidate_tracker
   output logic [15:0]            chk_length,
   output logic                   chk_tls13,
   output logic [63:0]            chk_base_seq,
-  output logic [31:0]            chk_lost_bytes,
+  output logic [31:0]            chk_boundary,
   output logic [14:0]            chk_last_len,
   output logic [7:0]             chk_count,
   output logic [1:0]             chk_retry,
@@ -528,21 +528,18 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0]       chosen;
   logic                   dispatch;
   logic [LANES-1:0]       chosen_lane;
-  logic [SLOTS-1:0][31:0] slot_lost_bytes;
   logic [3:0]             chosen_slot;
   logic [4:0]             header_low;
   logic [LANES-1:0][28:0] header_terms;
 
   // No check starts on a loss beat or with a request, which clears the
-  // slots, so the lost bytes take the boundary from the live registers.
-  logic [31:0]            boundary_position;
-
-  assign boundary_position = s3_base + live.boundary;
+  // slots, so the checker takes the boundary from the live registers. It
+  // forms the lost bytes itself, after its start register.
+  assign chk_boundary = s3_base + live.boundary;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       eligible[slot] = slot_advance[slot] && cur.count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur.held[slot];
-      slot_lost_bytes[slot] = live.anchor[slot] - boundary_position;
     end
     chosen = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -553,7 +550,6 @@ module tlsrx_candidate_tracker
     end
     chosen_slot = '0;
     chosen_lane = '0;
-    chk_lost_bytes = '0;
     chk_count = '0;
     chk_retry = '0;
     chk_anchor = '0;
@@ -561,7 +557,6 @@ module tlsrx_candidate_tracker
       if (chosen[slot]) begin
         chosen_slot = chosen_slot | 4'(slot);
         chosen_lane = chosen_lane | here[slot];
-        chk_lost_bytes = chk_lost_bytes | slot_lost_bytes[slot];
         chk_count = chk_count | count_up[slot];
         chk_retry = chk_retry | cur.retries[slot];
         chk_anchor = chk_anchor | cur.anchor[slot];

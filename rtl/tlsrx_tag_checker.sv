@@ -14,7 +14,7 @@ module tlsrx_tag_checker
   input  logic [15:0]  chk_length,
   input  logic         chk_tls13,
   input  logic [63:0]  chk_base_seq,
-  input  logic [31:0]  chk_lost_bytes,
+  input  logic [31:0]  chk_boundary,
   input  logic [14:0]  chk_last_len,
   input  logic [7:0]   chk_count,
   input  logic [1:0]   chk_retry,
@@ -188,6 +188,7 @@ module tlsrx_tag_checker
   logic [7:0]  count;
   logic [1:0]  retry;
   logic [31:0] anchor;
+  logic [31:0] boundary;
   logic [14:0] divisor;
   logic [10:0] last_block;
   logic [3:0]  tail_bytes;
@@ -206,6 +207,7 @@ module tlsrx_tag_checker
     count <= chk_count;
     retry <= chk_retry;
     anchor <= chk_anchor;
+    boundary <= chk_boundary;
     divisor <= chk_last_len;
   end
 
@@ -539,7 +541,15 @@ module tlsrx_tag_checker
   logic [33:0] window_sum;
   logic        window_ready;
 
-  assign trial = {1'b0, remainder, quotient[31]} - {2'b00, divisor};
+  // The lost bytes are formed from the registered anchor and boundary in the
+  // first divide step, which takes only their top bit, so that no subtraction
+  // follows the tracker's slot select into the check's start.
+  logic [31:0] lost_bytes;
+  logic [31:0] dividend;
+
+  assign lost_bytes = anchor - boundary;
+  assign dividend = (divide_step == 6'd0) ? lost_bytes : quotient[31:0];
+  assign trial = {1'b0, remainder, dividend[31]} - {2'b00, divisor};
 
   logic [33:0] window_offset;
 
@@ -555,11 +565,10 @@ module tlsrx_tag_checker
 
   always_ff @(posedge datapath_clk) begin
     if (start) begin
-      quotient <= {1'b0, chk_lost_bytes};
       remainder <= 15'd0;
     end else if (divide_step != 6'd32) begin
-      quotient <= {1'b0, quotient[30:0], !trial[16]};
-      remainder <= trial[16] ? {remainder[13:0], quotient[31]} : trial[14:0];
+      quotient <= {1'b0, dividend[30:0], !trial[16]};
+      remainder <= trial[16] ? {remainder[13:0], dividend[31]} : trial[14:0];
     end else if (window_step == 2'd0) begin
       quotient <= window_sum[33] ? 33'd0 : window_sum[32:0];
     end
