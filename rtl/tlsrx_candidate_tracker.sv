@@ -630,9 +630,8 @@ module tlsrx_candidate_tracker
   // edge. The front end issues none while a run's first beat or a loss is at
   // S2, so the live registers then take the state after the beat.
   logic [SLOTS-1:0] resume_hit;
+  logic [SLOTS-1:0] resume_pick;
   logic             resume_found;
-  logic [3:0]       resume_slot;
-  logic [3:0]       prepare_slot;
   logic [SLOTS-1:0] prepare_pick;
   logic             prepare_found;
   logic             prepare_valid;
@@ -641,51 +640,71 @@ module tlsrx_candidate_tracker
   logic             prepare_alive;
   logic             prepare_track;
   logic             prepare_miss;
+  logic [LANES-1:0] prepare_here;
+  logic             prepare_advance;
   logic [7:0]       prepare_count;
   logic [16:0]      prepare_ahead;
 
+  // The request's slot is chosen one-hot: for a resume command the lowest
+  // held chain whose anchor is the word's, or slot 0 where none is, as the
+  // encoded choice gave.
   always_comb begin
-    resume_found = 1'b0;
-    resume_slot = '0;
+    resume_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       resume_hit[slot] = cur.slot_valid[slot] && cur.held[slot] && cur.anchor[slot] == req_word[31:0];
       if (resume_hit[slot]) begin
-        resume_found = 1'b1;
-        resume_slot = 4'(slot);
+        resume_pick = '0;
+        resume_pick[slot] = 1'b1;
       end
+    end
+    resume_found = |resume_hit;
+    resume_pick[0] = resume_pick[0] || !resume_found;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      prepare_pick[slot] = req_op == REQUEST_RESUME ? resume_pick[slot] : req_slot == 4'(slot);
     end
   end
 
-  assign prepare_slot = req_op == REQUEST_RESUME ? resume_slot : req_slot;
   assign prepare_found = req_op == REQUEST_RESUME ? resume_found : 1'b1;
   assign prepare_search = (s3_valid ? state : cur.state) == STATE_SEARCH;
   assign prepare_alive = check_alive_q && !check_lost;
 
   // A slot that the request can act on stays valid through the beat, so it
   // is not allocated, and its count and position after the beat are known
-  // before the allocation settles.
+  // before the allocation settles. The slot is picked first and the lane of
+  // its header then selects the position once, for all slots.
+  logic [LANES-1:0][16:0] prepare_terms;
+  logic [7:0]             picked_count;
+  logic [7:0]             picked_count_up;
+  logic [16:0]            picked_shifted;
+
   always_comb begin
     prepare_valid = 1'b0;
     prepare_held = 1'b0;
-    prepare_count = '0;
-    prepare_ahead = '0;
+    prepare_here = '0;
+    picked_count = '0;
+    picked_count_up = '0;
+    picked_shifted = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      prepare_pick[slot] = prepare_slot == 4'(slot);
       if (prepare_pick[slot]) begin
         prepare_valid = s3_valid ? slot_valid[slot] && !slot_free[slot] : cur.slot_valid[slot];
         prepare_held = cur.held[slot];
-        if (!s3_valid) begin
-          prepare_count = cur.count[slot];
-          prepare_ahead = cur.ahead[slot];
-        end else if (slot_advance[slot]) begin
-          prepare_count = count_up[slot];
-          prepare_ahead = moved_ahead[slot];
-        end else begin
-          prepare_count = cur.count[slot];
-          prepare_ahead = shifted_ahead[slot];
-        end
+      end
+      prepare_here = prepare_here | (prepare_pick[slot] ? here[slot] : '0);
+      picked_count = picked_count | (prepare_pick[slot] ? cur.count[slot] : '0);
+      picked_count_up = picked_count_up | (prepare_pick[slot] ? count_up[slot] : '0);
+      picked_shifted = picked_shifted | (prepare_pick[slot] ? shifted_ahead[slot] : '0);
+    end
+    prepare_advance = |(prepare_here & match);
+    for (int lane = 0; lane < LANES; lane++) begin
+      prepare_terms[lane] = prepare_here[lane] ? next_ahead[lane][16:0] : '0;
+    end
+    for (int width = LANES / 2; width >= 1; width = width / 2) begin
+      for (int lane = 0; lane < width; lane++) begin
+        prepare_terms[lane] = prepare_terms[lane] | prepare_terms[lane + width];
       end
     end
+    prepare_count = prepare_advance ? picked_count_up : picked_count;
+    prepare_ahead = prepare_advance ? prepare_terms[0] : picked_shifted;
   end
 
   assign prepare_track = prepare_found && prepare_valid && prepare_search
