@@ -977,6 +977,15 @@ of the RTL with the mutant applied by hand it failed at 4 and at 8 slots in the
 four-state simulator and in Verilator (``live base moved from abc63e74 to
 abc63e84 in a cycle without a beat at S3``).
 
+The tracker has since registered that select's result as ``next_base``, and
+``live_base``, ``s3_next_base`` and ``post_base`` are gone (Specification,
+Slot loop). The bench's check now holds ``next_base`` in every cycle where S3
+takes no beat, or sets it to the base that an entering run starts from. On a
+copy of the tracker that loads ``next_base`` from a beat at S2 in reset, it
+failed at 4 and at 8 slots in the four-state simulator and in Verilator
+(``next base abc63e84, expected abc63e74 after a cycle without a beat taken
+at S2``).
+
 Continuous integration
 ----------------------
 

@@ -140,7 +140,6 @@ module tlsrx_candidate_tracker
   logic [127:0]       s3_data;
   logic [31:0]        s3_base;
   logic [27:0]        s3_base_high_next;
-  logic [31:0]        s3_next_base;
   logic [31:0]        s3_gap;
 
   // The live registers hold the state that the beat at S3 starts from. When
@@ -148,25 +147,28 @@ module tlsrx_candidate_tracker
   // registers, which the front end writes back in that cycle.
   logic               live_valid_q;
   logic [7:0]         live_flow_q;
-  logic [31:0]        live_base;
   flow_t              live;
   logic [SLOTS-1:0]   live_search;
   logic               retired_valid;
   logic [7:0]         retired_flow;
-  logic [31:0]        retired_base;
   flow_t              retired;
 
   // Newest state of a flow that is not ahead of S3. The retired registers
   // hold it while a run's first beat is at S3, which view_retired marks as
   // a register of its own, because it selects several hundred bits. A copy
-  // of it selects the base and the flow, which the compares and sums at S2
-  // and in the front end need early.
+  // of it selects the flow, which the front end's compares need early.
+  //
+  // The bases that S2 and the front end read are registers of their own,
+  // loaded with the value that the selects would give in the next cycle:
+  // next_base is the base of the next beat of the flow in the live
+  // registers, and view_base the base of the view, which is always the
+  // next_base of the cycle before, whether the view is live or retired.
   logic               view_retired;
   logic               base_retired;
+  logic [31:0]        next_base;
   logic [31:0]        view_base;
   flow_t              view;
 
-  assign view_base = base_retired ? retired_base : live_base;
   assign view = view_retired ? retired : live;
 
   // request prepared one cycle ahead, decoded into the changes that it makes
@@ -234,7 +236,7 @@ module tlsrx_candidate_tracker
   // the base that the beat's relative positions refer to
   always_comb begin
     if (!s2_first) begin
-      s2_reference = s3_valid ? s3_next_base : live_base;
+      s2_reference = next_base;
     end else if (s2_from_view) begin
       s2_reference = view_base;
     end else begin
@@ -270,7 +272,6 @@ module tlsrx_candidate_tracker
       s3_data <= s2_data;
       s3_base <= s2_base;
       s3_base_high_next <= 28'((s2_seq + 32'd12) >> 4);
-      s3_next_base <= s2_seq + 32'(s2_bytes) - 32'd4;
       s3_gap <= s2_reference - s2_seq + 32'd4;
     end
   end
@@ -759,7 +760,7 @@ module tlsrx_candidate_tracker
   );
 
   always_ff @(posedge apply_clk) begin
-    apply_boundary <= req_word[31:0] - (s3_valid ? s3_next_base : live_base);
+    apply_boundary <= req_word[31:0] - next_base;
     apply_rec_seq <= {low_carry[8] ? seq_high_next : req_seq[63:8], low_carry[7:0]};
     apply_ahead <= prepare_ahead;
   end
@@ -767,7 +768,7 @@ module tlsrx_candidate_tracker
   // live and retired registers
   flow_t                       post;
   logic [SLOTS-1:0]            post_search;
-  logic [31:0]                 post_base;
+  logic [31:0]                 entered_base;
 
   // Without a beat no slot is hit and shifted_ahead moves by no bytes, so
   // the slot fields take next in every cycle and only the flow's own fields
@@ -785,7 +786,17 @@ module tlsrx_candidate_tracker
     end
   end
 
-  assign post_base = s3_valid ? s3_next_base : live_base;
+  // the bases after this edge, with a beat taken at S2 as S3 takes it, also in reset
+  assign entered_base = s2_from_view ? view_base : s2_base;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && s2_valid) begin
+      next_base <= s2_seq + 32'(s2_bytes) - 32'd4;
+    end else if (s2_enter) begin
+      next_base <= entered_base;
+    end
+    view_base <= (s2_enter && !rst_n) ? entered_base : next_base;
+  end
 
   logic               enter_clk;
 
@@ -816,13 +827,10 @@ module tlsrx_candidate_tracker
     if (s2_enter) begin
       live <= load;
       live_search <= load_search;
-      live_base <= s2_from_view ? view_base : s2_base;
       retired <= post;
-      retired_base <= post_base;
     end else begin
       live <= post;
       live_search <= post_search;
-      live_base <= post_base;
     end
   end
 

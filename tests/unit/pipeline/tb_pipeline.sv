@@ -905,20 +905,29 @@ module tb;
     end
   end
 
-  // the live base holds in a cycle without a beat at S3 or a run entering at S2, through a reset too
-  bit          base_hold;
-  logic [31:0] base_held;
+  // In a cycle where S3 takes no beat the next base holds, or takes the base that a run entering at S2
+  // starts from, through a reset too. A beat at S2 in reset is not taken, and base_apart counts those
+  // whose own next base differs.
+  bit          base_check;
+  logic [31:0] base_expected;
+  logic [31:0] beat_next_base;
   int          base_apart;
 
+  assign beat_next_base = s2_seq + 32'(s2_bytes) - 32'd4;
+
   always @(posedge clk) begin
-    if (base_hold && dut_tracker.live_base !== base_held) begin
-      fail($sformatf("live base moved from %h to %h in a cycle without a beat at S3", base_held,
-                     dut_tracker.live_base));
+    if (base_check && dut_tracker.next_base !== base_expected) begin
+      fail($sformatf("next base %h, expected %h after a cycle without a beat taken at S2", dut_tracker.next_base,
+                     base_expected));
     end
-    base_hold <= dut_tracker.s3_valid === 1'b0 && dut_tracker.s2_enter === 1'b0;
-    base_held <= dut_tracker.live_base;
-    if (dut_tracker.s3_valid === 1'b0 && !$isunknown({dut_tracker.s3_next_base, dut_tracker.live_base})
-        && dut_tracker.s3_next_base != dut_tracker.live_base) begin
+    base_check <= !(rst_n === 1'b1 && s2_valid === 1'b1);
+    if (dut_tracker.s2_enter === 1'b1) begin
+      base_expected <= dut_tracker.s2_from_view ? dut_tracker.view_base : s2_seq - 32'd4;
+    end else begin
+      base_expected <= dut_tracker.next_base;
+    end
+    if (rst_n === 1'b0 && s2_valid === 1'b1 && !$isunknown({beat_next_base, dut_tracker.next_base})
+        && beat_next_base != dut_tracker.next_base) begin
       base_apart++;
     end
   end
@@ -1581,7 +1590,7 @@ module tb;
     end
   endtask
 
-  // reset with a beat at S2: S3 stays empty while the beat's next base differs from the live base
+  // reset with a beat at S2: S3 takes no beat while the beat's next base differs from the held one
   task automatic reset_with_beat_at_s2();
     int apart;
     int waited;
@@ -1603,7 +1612,7 @@ module tb;
     end
     repeat (8) @(negedge clk);
     if (base_apart == apart) begin
-      fail("no cycle without a beat at S3 had the next base apart from the live base");
+      fail("no beat at S2 in reset had its next base apart from the held one");
     end
   endtask
 
@@ -1871,9 +1880,9 @@ module tb;
     end
     $display("candidates taken by free slot rank: %p", rank_takes);
 
-    // the live base across a reset with a beat at S2
+    // the next base across a reset with a beat at S2
     reset_with_beat_at_s2();
-    $display("reset with a beat at S2 done at cycle %0d, %0d cycles with the next base apart", cycle, base_apart);
+    $display("reset with a beat at S2 done at cycle %0d, %0d beats in reset with their next base apart", cycle, base_apart);
 
     for (int f = 0; f < FLOWS_USED; f++) begin
       if (out_resumes[f] != event_resumes[f]) begin
