@@ -132,7 +132,8 @@ module tlsrx_candidate_tracker
   // beat at S3
   logic               s3_valid;
   logic               s3_loss;
-  logic               s3_scan;
+  logic [SLOTS-1:0]   s3_scan;
+  logic [4:0]         s3_shift;
   logic               s3_last;
   logic [7:0]         s3_flow;
   logic [31:0]        s3_seq;
@@ -177,6 +178,8 @@ module tlsrx_candidate_tracker
   logic               apply_track;
   logic               apply_boundary_write;
   logic               apply_boundary_track;
+  logic               apply_state_write;
+  logic               apply_state_track;
   logic               apply_rewrite;
   logic               apply_touch;
   logic               apply_refuse;
@@ -247,12 +250,14 @@ module tlsrx_candidate_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_shift <= '0;
       s3_loss <= 1'b0;
       view_retired <= 1'b0;
       base_retired <= 1'b0;
       s2_live <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
+      s3_shift <= s2_valid ? s2_bytes : 5'd0;
       view_retired <= s2_valid && s2_first;
       base_retired <= s2_valid && s2_first;
       s2_live <= live_valid_q && live_flow_q == s1_flow;
@@ -292,20 +297,25 @@ module tlsrx_candidate_tracker
   always_comb begin
     cur = live;
     if (apply_write) begin
-      cur.state = apply_word.state;
       cur.tls13 = apply_word.tls13;
       cur.skip = apply_word.skip;
       cur.pending = apply_word.pending_len;
       cur.straddle = apply_word.straddle;
       cur.rec_len = apply_word.rec_len;
       cur.rec_seq = apply_word.rec_seq;
-      cur.slot_valid = '0;
     end
     if (apply_track) begin
-      cur.state = STATE_TRACK;
       cur.skip = 1'b1;
       cur.pending = 1'b0;
       cur.rec_seq = apply_rec_seq;
+    end
+    // the state and the slots' valid bits start the allocation, so they have copies of the selects of their own
+    if (apply_state_write) begin
+      cur.state = apply_word.state;
+      cur.slot_valid = '0;
+    end
+    if (apply_state_track) begin
+      cur.state = STATE_TRACK;
       cur.slot_valid = '0;
     end
     // the boundary starts the loop's longest compares, so it has copies of the selects of its own
@@ -326,9 +336,10 @@ module tlsrx_candidate_tracker
   end
 
   // The slots are searched with a beat at S3 that is not a loss and meets no
-  // request, which s3_scan holds as a register of its own. live_search marks
-  // a valid slot of a flow in SEARCH whose header is due in the next beat.
-  assert property (@(posedge clk) disable iff (!rst_n) s3_scan == (s3_valid && !loss && !apply_write && !apply_track));
+  // request, which s3_scan holds as a register of its own, one copy a slot.
+  // live_search marks a valid slot of a flow in SEARCH whose header is due in
+  // the next beat.
+  assert property (@(posedge clk) disable iff (!rst_n) s3_scan == {SLOTS{s3_valid && !loss && !apply_write && !apply_track}});
 
   // A request is never applied with a loss beat at S3, because the front end
   // issues none while the loss is at S2. The loss terms therefore start from
@@ -418,7 +429,7 @@ module tlsrx_candidate_tracker
     claimed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        here[slot][lane] = s3_scan && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
+        here[slot][lane] = s3_scan[slot] && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
       end
       slot_advance[slot] = |(here[slot] & match);
       slot_free[slot] = |(here[slot] & complete & ~match);
@@ -479,7 +490,7 @@ module tlsrx_candidate_tracker
         end
       end
       {moved_ahead[slot], moved_near[slot], anchor_low[slot]} = move_terms[slot][0];
-      shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_valid ? s3_bytes : 5'd0);
+      shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_shift);
       count_up[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
     end
   end
@@ -714,24 +725,28 @@ module tlsrx_candidate_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_scan <= 1'b0;
+      s3_scan <= '0;
       apply_valid <= 1'b0;
       apply_write <= 1'b0;
       apply_track <= 1'b0;
       apply_boundary_write <= 1'b0;
       apply_boundary_track <= 1'b0;
+      apply_state_write <= 1'b0;
+      apply_state_track <= 1'b0;
       apply_rewrite <= 1'b0;
       apply_touch <= 1'b0;
       apply_refuse <= 1'b0;
       apply_hold <= '0;
       apply_retry <= '0;
     end else begin
-      s3_scan <= s2_valid && !s2_loss && !(req_issue && (req_op == REQUEST_WRITE || prepare_track));
+      s3_scan <= {SLOTS{s2_valid && !s2_loss && !(req_issue && (req_op == REQUEST_WRITE || prepare_track))}};
       apply_valid <= req_issue;
       apply_write <= req_issue && req_op == REQUEST_WRITE;
       apply_track <= req_issue && prepare_track;
       apply_boundary_write <= req_issue && req_op == REQUEST_WRITE;
       apply_boundary_track <= req_issue && prepare_track;
+      apply_state_write <= req_issue && req_op == REQUEST_WRITE;
+      apply_state_track <= req_issue && prepare_track;
       apply_rewrite <= req_issue && (req_op == REQUEST_WRITE || (req_op == REQUEST_RESUME && prepare_track));
       apply_touch <= req_issue && (req_op == REQUEST_WRITE || prepare_track || prepare_miss);
       apply_refuse <= req_issue && req_op == REQUEST_RESUME && !prepare_track;

@@ -887,8 +887,8 @@ module tb;
     if (rst_n && s2_valid && s2_first && s2_live !== (live_valid && live_flow == s2_flow)) begin
       fail("s2_live disagrees with the view's flow");
     end
-    if (rst_n && dut_tracker.s3_scan !== (dut_tracker.s3_valid && !dut_tracker.s3_loss && !dut_tracker.apply_write
-                                          && !dut_tracker.apply_track)) begin
+    if (rst_n && dut_tracker.s3_scan !== {SLOTS{dut_tracker.s3_valid && !dut_tracker.s3_loss && !dut_tracker.apply_write
+                                                 && !dut_tracker.apply_track}}) begin
       fail("s3_scan disagrees with the beat at S3");
     end
     if (rst_n && dut_tracker.s3_valid && !dut_tracker.view_retired && dut_tracker.s3_flow == moved_flow_last) begin
