@@ -373,7 +373,10 @@ applied to the whole state, as wiring, when the last column of a round enters,
 so the next round starts from shifted columns and no second copy of the state
 is needed. The key register holds eight words with the word in use first. Each
 step derives the word *Nk* places on (RotWord, SubWord and Rcon, or SubWord
-alone at word 4 of 8 in AES-256) with the other four S-boxes.
+alone at word 4 of 8 in AES-256) with the other four S-boxes. They read the
+last word of the key register, which takes every new word at both key lengths
+and, at ``start``, the last word of an AES-128 key too, so that the key length
+selects nothing ahead of them.
 
 .. list-table::
    :header-rows: 1

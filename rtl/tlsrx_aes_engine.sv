@@ -130,6 +130,11 @@ module tlsrx_aes_engine (
   assign block_out = {state[3], state[2], state[1], state[0]};
 
   // key schedule: round_key[0] is the word in use, the newest word is Nk - 1 places on
+  //
+  // round_key[7] takes every new word at both key lengths, and an AES-128 key
+  // loads its last word there as well, so that it always holds the newest word
+  // and the key length selects nothing ahead of the S-boxes. AES-128 never
+  // reads round_key[4] to round_key[6].
   logic [31:0] newest;
   logic [31:0] newest_sub;
   logic        rotate_step;
@@ -137,7 +142,7 @@ module tlsrx_aes_engine (
   logic [31:0] expanded;
   logic [31:0] next_word;
 
-  assign newest = wide ? round_key[7] : round_key[3];
+  assign newest = round_key[7];
 
   for (genvar b = 0; b < 4; b++) begin : g_key_sbox
     tlsrx_aes_sbox u_sbox (
@@ -163,9 +168,10 @@ module tlsrx_aes_engine (
 
   always_ff @(posedge gated_clk) begin
     if (!busy) begin
-      for (int w = 0; w < 8; w++) begin
+      for (int w = 0; w < 7; w++) begin
         round_key[w] <= key[32*w +: 32];
       end
+      round_key[7] <= key_256 ? key[255:224] : key[127:96];
       rcon <= 8'h01;
     end else begin
       for (int w = 0; w < 7; w++) begin
