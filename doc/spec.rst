@@ -249,8 +249,11 @@ of a slot's fields wait for its valid bit and not for the allocation.
        fifth byte is in the flow's next beat
      - With the slot's position, at the end of the loop or from the word that
        a run's first beat brings
-   * - ``s3_scan``
+   * - ``s3_scan`` (one copy a slot)
      - A beat is at S3, it is no loss beat, and no request is applied with it
+     - At S2
+   * - ``s3_shift``
+     - The bytes by which the slots' positions move, 0 without a beat at S3
      - At S2
    * - ``s2_live``
      - The beat at S2 finds its flow's state in the tracker's view
@@ -260,10 +263,19 @@ of a slot's fields wait for its valid bit and not for the allocation.
      - A request decoded into its effects on the flow and on one slot, with the
        record sequence of a match and the slot's position after the beat
      - When the request is prepared, one cycle before it is applied
-   * - ``apply_boundary_write``, ``apply_boundary_track``
+   * - ``apply_boundary_write``, ``apply_boundary_track``,
+       ``apply_state_write``, ``apply_state_track``
      - Copies of ``apply_write`` and ``apply_track`` that select the boundary
-       alone
+       alone, or the state and the slots' valid bits alone
      - As the above
+   * - ``next_base``
+     - The base of the next beat of the flow in the live registers
+     - From the beat that S3 takes at the edge, or the base that an entering
+       run starts from
+   * - ``view_base``
+     - The base of the view, live or retired
+     - ``next_base`` of the cycle before, since the flow that leaves S3 takes
+       the base that the live registers would have kept
 
 The following moved out of the loop or off its longest paths:
 
@@ -282,9 +294,20 @@ The following moved out of the loop or off its longest paths:
   addition, and the boundary less the beat's bytes is one sum of three
   operands.
 * The lost bytes of a check. The boundary's position is summed once from the
-  live registers, each slot's anchor less that position is formed beside the
-  loop, and the chosen slot selects one. No check starts with a loss or a
-  request, so they need neither correction.
+  live registers and passed to the tag checker with the chosen slot's anchor.
+  The checker subtracts its registered copies in the first step of its
+  division, which needs only the top bit of the difference. No check starts
+  with a loss or a request, so they need neither correction.
+* The slot of a request. It is picked one-hot, from the resume compares or
+  from ``req_slot``, and its lanes select the header position once for all
+  slots. A slot that a request can act on stays valid through the beat, so its
+  position never waits for the allocation of free slots.
+* The selects of the bases that S2 reads. The base of a run's next beat and
+  the base of the view are registers of their own, so the gap that a loss
+  beat takes at S2 is summed from registers behind one select.
+* The fan-out of the loop's first registers. ``s3_scan`` has one copy for
+  each slot's 16 lanes, and the state and valid bits that start the
+  allocation take a request through copies of their own.
 * The flow compare for a run's first beat, made a cycle early on the beat at
   S1, since the view of the next cycle holds the flow that the live registers
   hold now. The front end reads the same register for the header search's
@@ -321,9 +344,9 @@ Other short paths
    * - Tracker
      - The view's select to S2 and to the front end
      - The tracker and the front end read one view of the retired and live
-       registers. A copy of its select register selects the base, the flow
-       and the valid bit, which the sums at S2 and the front end's compares
-       need first
+       registers. A copy of its select register selects the flow and the
+       valid bit, which the front end's compares need first. The view's base
+       is a register of its own (Slot loop)
    * - Tag checker
      - Record sequence
      - One adder adds the quotient or 1 to the low 33 bits of the sequence,
@@ -602,12 +625,56 @@ registers, and from ``live`` to the tag checker's quotient. Once the clock is
 out of reach, synthesis builds the rest of the netlist for the period that it
 reaches, so paths that meet 893 ps in the slice (the AES round) miss too.
 
-The RTL is the slice's, so the four-slot netlist stays as it is. The
-derivative's layout closes 943 ps instead: its setup repair rebuilds cones of
+The slot loop and the paths beside it were since restructured in the RTL
+for both slot counts (Slot loop), and the AES engine's key schedule keeps its
+newest word in ``round_key[7]`` for both key lengths, so that the key length
+selects nothing ahead of its S-boxes (Unit boundaries, AES engine).
+Synthesis at high effort (``make synth``) then estimates the following, each
+product at its own functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tlsrx`` at 893 ps, release 1.4
+     - ``tlsrx`` at 893 ps, now
+     - ``tlsrx_s8`` at 943 ps, release 1.4
+     - ``tlsrx_s8`` at 943 ps, now
+   * - Worst setup estimate
+     - +2 ps
+     - +1 ps
+     - -66 ps
+     - +3 ps
+   * - Cells
+     - 51,365
+     - 52,332
+     - 64,087
+     - 60,274
+   * - Registers
+     - 9,883
+     - 9,893
+     - 11,587
+     - 11,601
+   * - Cells and memories
+     - 18,499.9 um2
+     - 18,552.0 um2
+     - 22,814.4 um2
+     - 22,504.9 um2
+
+The estimate of one text also depends on the order in which synthesis takes
+the gates, which its seed draws. With seeds 1 and 2 the derivative meets
+943 ps with 11 and 3 ps to spare, and the slice 893 ps with 1 and 4 ps
+(51,608 and 51,758 cells). Before the copies of the loop's first registers,
+the same two seeds missed 943 ps by 52 and 54 ps in the derivative, because
+once the clock is out of reach synthesis builds the whole netlist for a
+relaxed one.
+
+The derivative's layout still uses the setup repair that rebuilds cones of
 logic from their own leaves and goes on past the paths that it cannot close at
 first (``flow/settings_tlsrx_s8.tcl``), where the slice's repair only sizes and
-buffers. That took the first layout from -113.9 ps at global route to +20.1 ps
-(runs 27 and 28). Every port keeps its buffer under that repair.
+buffers. With release 1.4's RTL that took the first layout from -113.9 ps at
+global route to +20.1 ps (runs 27 and 28), and every port keeps its buffer
+under that repair. The layout has not been built again from this RTL.
 
 Candidate memory
 ~~~~~~~~~~~~~~~~

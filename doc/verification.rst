@@ -282,6 +282,26 @@ of another configuration. All twelve passed, with 1.0 beat a cycle in
 budget of 40 s. On the frozen RTL of release 1.0 they added up to 5.7 s on an
 idle machine.
 
+Port trace
+~~~~~~~~~~
+
+A change meant to keep the ports as they were is checked against the RTL of a
+reference commit by ``tests/bench/port_trace/run.sh``. It takes the reference's
+sources from git, gives every module of that copy a prefix, and builds both
+copies under one top of the product's name, which the top-level testbench then
+drives. Every output port of the current RTL is compared with the reference's
+at each falling edge of ``clk_core``, and a run passes only with
+``BENCH PASS`` and no mismatch. It runs the twelve runs of ``design.json`` and
+of ``design_s8.json``, the latter with the derivative's defines, in the
+four-state simulator. The reference is commit 5f17312 unless
+``--reference`` names another.
+
+With ``--bad`` the current copy frees no slot whose predicted header is
+missing, and the script passes only if runs of both products show port
+mismatches. On the slot-loop changes after release 1.4 it caught that copy in
+the slice's ``protocol`` run and in the derivative's ``slots`` and ``held``
+runs, which the testbench failed as well.
+
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~
 
