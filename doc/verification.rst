@@ -282,6 +282,26 @@ of another configuration. All twelve passed, with 1.0 beat a cycle in
 budget of 40 s. On the frozen RTL of release 1.0 they added up to 5.7 s on an
 idle machine.
 
+Port trace
+~~~~~~~~~~
+
+A change meant to keep the ports as they were is checked against the RTL of a
+reference commit by ``tests/bench/port_trace/run.sh``. It takes the reference's
+sources from git, gives every module of that copy a prefix, and builds both
+copies under one top of the product's name, which the top-level testbench then
+drives. Every output port of the current RTL is compared with the reference's
+at each falling edge of ``clk_core``, and a run passes only with
+``BENCH PASS`` and no mismatch. It runs the twelve runs of ``design.json`` and
+of ``design_s8.json``, the latter with the derivative's defines, in the
+four-state simulator. The reference is commit 5f17312 unless
+``--reference`` names another.
+
+With ``--bad`` the current copy frees no slot whose predicted header is
+missing, and the script passes only if runs of both products show port
+mismatches. On the slot-loop changes after release 1.4 it caught that copy in
+the slice's ``protocol`` run and in the derivative's ``slots`` and ``held``
+runs, which the testbench failed as well.
+
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~
 
@@ -976,6 +996,15 @@ cycle without a beat at S3 or a run entering at S2 kills the survivor: on a copy
 of the RTL with the mutant applied by hand it failed at 4 and at 8 slots in the
 four-state simulator and in Verilator (``live base moved from abc63e74 to
 abc63e84 in a cycle without a beat at S3``).
+
+The tracker has since registered that select's result as ``next_base``, and
+``live_base``, ``s3_next_base`` and ``post_base`` are gone (Specification,
+Slot loop). The bench's check now holds ``next_base`` in every cycle where S3
+takes no beat, or sets it to the base that an entering run starts from. On a
+copy of the tracker that loads ``next_base`` from a beat at S2 in reset, it
+failed at 4 and at 8 slots in the four-state simulator and in Verilator
+(``next base abc63e84, expected abc63e74 after a cycle without a beat taken
+at S2``).
 
 Continuous integration
 ----------------------

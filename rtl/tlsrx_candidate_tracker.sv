@@ -55,7 +55,7 @@ module tlsrx_candidate_tracker
   output logic [15:0]            chk_length,
   output logic                   chk_tls13,
   output logic [63:0]            chk_base_seq,
-  output logic [31:0]            chk_lost_bytes,
+  output logic [31:0]            chk_boundary,
   output logic [14:0]            chk_last_len,
   output logic [7:0]             chk_count,
   output logic [1:0]             chk_retry,
@@ -132,7 +132,8 @@ module tlsrx_candidate_tracker
   // beat at S3
   logic               s3_valid;
   logic               s3_loss;
-  logic               s3_scan;
+  logic [SLOTS-1:0]   s3_scan;
+  logic [4:0]         s3_shift;
   logic               s3_last;
   logic [7:0]         s3_flow;
   logic [31:0]        s3_seq;
@@ -140,7 +141,6 @@ module tlsrx_candidate_tracker
   logic [127:0]       s3_data;
   logic [31:0]        s3_base;
   logic [27:0]        s3_base_high_next;
-  logic [31:0]        s3_next_base;
   logic [31:0]        s3_gap;
 
   // The live registers hold the state that the beat at S3 starts from. When
@@ -148,25 +148,28 @@ module tlsrx_candidate_tracker
   // registers, which the front end writes back in that cycle.
   logic               live_valid_q;
   logic [7:0]         live_flow_q;
-  logic [31:0]        live_base;
   flow_t              live;
   logic [SLOTS-1:0]   live_search;
   logic               retired_valid;
   logic [7:0]         retired_flow;
-  logic [31:0]        retired_base;
   flow_t              retired;
 
   // Newest state of a flow that is not ahead of S3. The retired registers
   // hold it while a run's first beat is at S3, which view_retired marks as
   // a register of its own, because it selects several hundred bits. A copy
-  // of it selects the base and the flow, which the compares and sums at S2
-  // and in the front end need early.
+  // of it selects the flow, which the front end's compares need early.
+  //
+  // The bases that S2 and the front end read are registers of their own,
+  // loaded with the value that the selects would give in the next cycle:
+  // next_base is the base of the next beat of the flow in the live
+  // registers, and view_base the base of the view, which is always the
+  // next_base of the cycle before, whether the view is live or retired.
   logic               view_retired;
   logic               base_retired;
+  logic [31:0]        next_base;
   logic [31:0]        view_base;
   flow_t              view;
 
-  assign view_base = base_retired ? retired_base : live_base;
   assign view = view_retired ? retired : live;
 
   // request prepared one cycle ahead, decoded into the changes that it makes
@@ -175,6 +178,8 @@ module tlsrx_candidate_tracker
   logic               apply_track;
   logic               apply_boundary_write;
   logic               apply_boundary_track;
+  logic               apply_state_write;
+  logic               apply_state_track;
   logic               apply_rewrite;
   logic               apply_touch;
   logic               apply_refuse;
@@ -234,7 +239,7 @@ module tlsrx_candidate_tracker
   // the base that the beat's relative positions refer to
   always_comb begin
     if (!s2_first) begin
-      s2_reference = s3_valid ? s3_next_base : live_base;
+      s2_reference = next_base;
     end else if (s2_from_view) begin
       s2_reference = view_base;
     end else begin
@@ -245,12 +250,14 @@ module tlsrx_candidate_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_shift <= '0;
       s3_loss <= 1'b0;
       view_retired <= 1'b0;
       base_retired <= 1'b0;
       s2_live <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
+      s3_shift <= s2_valid ? s2_bytes : 5'd0;
       view_retired <= s2_valid && s2_first;
       base_retired <= s2_valid && s2_first;
       s2_live <= live_valid_q && live_flow_q == s1_flow;
@@ -270,7 +277,6 @@ module tlsrx_candidate_tracker
       s3_data <= s2_data;
       s3_base <= s2_base;
       s3_base_high_next <= 28'((s2_seq + 32'd12) >> 4);
-      s3_next_base <= s2_seq + 32'(s2_bytes) - 32'd4;
       s3_gap <= s2_reference - s2_seq + 32'd4;
     end
   end
@@ -291,20 +297,25 @@ module tlsrx_candidate_tracker
   always_comb begin
     cur = live;
     if (apply_write) begin
-      cur.state = apply_word.state;
       cur.tls13 = apply_word.tls13;
       cur.skip = apply_word.skip;
       cur.pending = apply_word.pending_len;
       cur.straddle = apply_word.straddle;
       cur.rec_len = apply_word.rec_len;
       cur.rec_seq = apply_word.rec_seq;
-      cur.slot_valid = '0;
     end
     if (apply_track) begin
-      cur.state = STATE_TRACK;
       cur.skip = 1'b1;
       cur.pending = 1'b0;
       cur.rec_seq = apply_rec_seq;
+    end
+    // the state and the slots' valid bits start the allocation, so they have copies of the selects of their own
+    if (apply_state_write) begin
+      cur.state = apply_word.state;
+      cur.slot_valid = '0;
+    end
+    if (apply_state_track) begin
+      cur.state = STATE_TRACK;
       cur.slot_valid = '0;
     end
     // the boundary starts the loop's longest compares, so it has copies of the selects of its own
@@ -325,9 +336,10 @@ module tlsrx_candidate_tracker
   end
 
   // The slots are searched with a beat at S3 that is not a loss and meets no
-  // request, which s3_scan holds as a register of its own. live_search marks
-  // a valid slot of a flow in SEARCH whose header is due in the next beat.
-  assert property (@(posedge clk) disable iff (!rst_n) s3_scan == (s3_valid && !loss && !apply_write && !apply_track));
+  // request, which s3_scan holds as a register of its own, one copy a slot.
+  // live_search marks a valid slot of a flow in SEARCH whose header is due in
+  // the next beat.
+  assert property (@(posedge clk) disable iff (!rst_n) s3_scan == {SLOTS{s3_valid && !loss && !apply_write && !apply_track}});
 
   // A request is never applied with a loss beat at S3, because the front end
   // issues none while the loss is at S2. The loss terms therefore start from
@@ -417,7 +429,7 @@ module tlsrx_candidate_tracker
     claimed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        here[slot][lane] = s3_scan && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
+        here[slot][lane] = s3_scan[slot] && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
       end
       slot_advance[slot] = |(here[slot] & match);
       slot_free[slot] = |(here[slot] & complete & ~match);
@@ -478,7 +490,7 @@ module tlsrx_candidate_tracker
         end
       end
       {moved_ahead[slot], moved_near[slot], anchor_low[slot]} = move_terms[slot][0];
-      shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_valid ? s3_bytes : 5'd0);
+      shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_shift);
       count_up[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
     end
   end
@@ -528,21 +540,18 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0]       chosen;
   logic                   dispatch;
   logic [LANES-1:0]       chosen_lane;
-  logic [SLOTS-1:0][31:0] slot_lost_bytes;
   logic [3:0]             chosen_slot;
   logic [4:0]             header_low;
   logic [LANES-1:0][28:0] header_terms;
 
   // No check starts on a loss beat or with a request, which clears the
-  // slots, so the lost bytes take the boundary from the live registers.
-  logic [31:0]            boundary_position;
-
-  assign boundary_position = s3_base + live.boundary;
+  // slots, so the checker takes the boundary from the live registers. It
+  // forms the lost bytes itself, after its start register.
+  assign chk_boundary = s3_base + live.boundary;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       eligible[slot] = slot_advance[slot] && cur.count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur.held[slot];
-      slot_lost_bytes[slot] = live.anchor[slot] - boundary_position;
     end
     chosen = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -553,7 +562,6 @@ module tlsrx_candidate_tracker
     end
     chosen_slot = '0;
     chosen_lane = '0;
-    chk_lost_bytes = '0;
     chk_count = '0;
     chk_retry = '0;
     chk_anchor = '0;
@@ -561,7 +569,6 @@ module tlsrx_candidate_tracker
       if (chosen[slot]) begin
         chosen_slot = chosen_slot | 4'(slot);
         chosen_lane = chosen_lane | here[slot];
-        chk_lost_bytes = chk_lost_bytes | slot_lost_bytes[slot];
         chk_count = chk_count | count_up[slot];
         chk_retry = chk_retry | cur.retries[slot];
         chk_anchor = chk_anchor | cur.anchor[slot];
@@ -635,9 +642,8 @@ module tlsrx_candidate_tracker
   // edge. The front end issues none while a run's first beat or a loss is at
   // S2, so the live registers then take the state after the beat.
   logic [SLOTS-1:0] resume_hit;
+  logic [SLOTS-1:0] resume_pick;
   logic             resume_found;
-  logic [3:0]       resume_slot;
-  logic [3:0]       prepare_slot;
   logic [SLOTS-1:0] prepare_pick;
   logic             prepare_found;
   logic             prepare_valid;
@@ -646,51 +652,71 @@ module tlsrx_candidate_tracker
   logic             prepare_alive;
   logic             prepare_track;
   logic             prepare_miss;
+  logic [LANES-1:0] prepare_here;
+  logic             prepare_advance;
   logic [7:0]       prepare_count;
   logic [16:0]      prepare_ahead;
 
+  // The request's slot is chosen one-hot: for a resume command the lowest
+  // held chain whose anchor is the word's, or slot 0 where none is, as the
+  // encoded choice gave.
   always_comb begin
-    resume_found = 1'b0;
-    resume_slot = '0;
+    resume_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       resume_hit[slot] = cur.slot_valid[slot] && cur.held[slot] && cur.anchor[slot] == req_word[31:0];
       if (resume_hit[slot]) begin
-        resume_found = 1'b1;
-        resume_slot = 4'(slot);
+        resume_pick = '0;
+        resume_pick[slot] = 1'b1;
       end
+    end
+    resume_found = |resume_hit;
+    resume_pick[0] = resume_pick[0] || !resume_found;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      prepare_pick[slot] = req_op == REQUEST_RESUME ? resume_pick[slot] : req_slot == 4'(slot);
     end
   end
 
-  assign prepare_slot = req_op == REQUEST_RESUME ? resume_slot : req_slot;
   assign prepare_found = req_op == REQUEST_RESUME ? resume_found : 1'b1;
   assign prepare_search = (s3_valid ? state : cur.state) == STATE_SEARCH;
   assign prepare_alive = check_alive_q && !check_lost;
 
   // A slot that the request can act on stays valid through the beat, so it
   // is not allocated, and its count and position after the beat are known
-  // before the allocation settles.
+  // before the allocation settles. The slot is picked first and the lane of
+  // its header then selects the position once, for all slots.
+  logic [LANES-1:0][16:0] prepare_terms;
+  logic [7:0]             picked_count;
+  logic [7:0]             picked_count_up;
+  logic [16:0]            picked_shifted;
+
   always_comb begin
     prepare_valid = 1'b0;
     prepare_held = 1'b0;
-    prepare_count = '0;
-    prepare_ahead = '0;
+    prepare_here = '0;
+    picked_count = '0;
+    picked_count_up = '0;
+    picked_shifted = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      prepare_pick[slot] = prepare_slot == 4'(slot);
       if (prepare_pick[slot]) begin
         prepare_valid = s3_valid ? slot_valid[slot] && !slot_free[slot] : cur.slot_valid[slot];
         prepare_held = cur.held[slot];
-        if (!s3_valid) begin
-          prepare_count = cur.count[slot];
-          prepare_ahead = cur.ahead[slot];
-        end else if (slot_advance[slot]) begin
-          prepare_count = count_up[slot];
-          prepare_ahead = moved_ahead[slot];
-        end else begin
-          prepare_count = cur.count[slot];
-          prepare_ahead = shifted_ahead[slot];
-        end
+      end
+      prepare_here = prepare_here | (prepare_pick[slot] ? here[slot] : '0);
+      picked_count = picked_count | (prepare_pick[slot] ? cur.count[slot] : '0);
+      picked_count_up = picked_count_up | (prepare_pick[slot] ? count_up[slot] : '0);
+      picked_shifted = picked_shifted | (prepare_pick[slot] ? shifted_ahead[slot] : '0);
+    end
+    prepare_advance = |(prepare_here & match);
+    for (int lane = 0; lane < LANES; lane++) begin
+      prepare_terms[lane] = prepare_here[lane] ? next_ahead[lane][16:0] : '0;
+    end
+    for (int width = LANES / 2; width >= 1; width = width / 2) begin
+      for (int lane = 0; lane < width; lane++) begin
+        prepare_terms[lane] = prepare_terms[lane] | prepare_terms[lane + width];
       end
     end
+    prepare_count = prepare_advance ? picked_count_up : picked_count;
+    prepare_ahead = prepare_advance ? prepare_terms[0] : picked_shifted;
   end
 
   assign prepare_track = prepare_found && prepare_valid && prepare_search
@@ -699,24 +725,28 @@ module tlsrx_candidate_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s3_scan <= 1'b0;
+      s3_scan <= '0;
       apply_valid <= 1'b0;
       apply_write <= 1'b0;
       apply_track <= 1'b0;
       apply_boundary_write <= 1'b0;
       apply_boundary_track <= 1'b0;
+      apply_state_write <= 1'b0;
+      apply_state_track <= 1'b0;
       apply_rewrite <= 1'b0;
       apply_touch <= 1'b0;
       apply_refuse <= 1'b0;
       apply_hold <= '0;
       apply_retry <= '0;
     end else begin
-      s3_scan <= s2_valid && !s2_loss && !(req_issue && (req_op == REQUEST_WRITE || prepare_track));
+      s3_scan <= {SLOTS{s2_valid && !s2_loss && !(req_issue && (req_op == REQUEST_WRITE || prepare_track))}};
       apply_valid <= req_issue;
       apply_write <= req_issue && req_op == REQUEST_WRITE;
       apply_track <= req_issue && prepare_track;
       apply_boundary_write <= req_issue && req_op == REQUEST_WRITE;
       apply_boundary_track <= req_issue && prepare_track;
+      apply_state_write <= req_issue && req_op == REQUEST_WRITE;
+      apply_state_track <= req_issue && prepare_track;
       apply_rewrite <= req_issue && (req_op == REQUEST_WRITE || (req_op == REQUEST_RESUME && prepare_track));
       apply_touch <= req_issue && (req_op == REQUEST_WRITE || prepare_track || prepare_miss);
       apply_refuse <= req_issue && req_op == REQUEST_RESUME && !prepare_track;
@@ -745,7 +775,7 @@ module tlsrx_candidate_tracker
   );
 
   always_ff @(posedge apply_clk) begin
-    apply_boundary <= req_word[31:0] - (s3_valid ? s3_next_base : live_base);
+    apply_boundary <= req_word[31:0] - next_base;
     apply_rec_seq <= {low_carry[8] ? seq_high_next : req_seq[63:8], low_carry[7:0]};
     apply_ahead <= prepare_ahead;
   end
@@ -753,7 +783,7 @@ module tlsrx_candidate_tracker
   // live and retired registers
   flow_t                       post;
   logic [SLOTS-1:0]            post_search;
-  logic [31:0]                 post_base;
+  logic [31:0]                 entered_base;
 
   // Without a beat no slot is hit and shifted_ahead moves by no bytes, so
   // the slot fields take next in every cycle and only the flow's own fields
@@ -771,7 +801,17 @@ module tlsrx_candidate_tracker
     end
   end
 
-  assign post_base = s3_valid ? s3_next_base : live_base;
+  // the bases after this edge, with a beat taken at S2 as S3 takes it, also in reset
+  assign entered_base = s2_from_view ? view_base : s2_base;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && s2_valid) begin
+      next_base <= s2_seq + 32'(s2_bytes) - 32'd4;
+    end else if (s2_enter) begin
+      next_base <= entered_base;
+    end
+    view_base <= (s2_enter && !rst_n) ? entered_base : next_base;
+  end
 
   logic               enter_clk;
 
@@ -802,13 +842,10 @@ module tlsrx_candidate_tracker
     if (s2_enter) begin
       live <= load;
       live_search <= load_search;
-      live_base <= s2_from_view ? view_base : s2_base;
       retired <= post;
-      retired_base <= post_base;
     end else begin
       live <= post;
       live_search <= post_search;
-      live_base <= post_base;
     end
   end
 
