@@ -152,7 +152,8 @@ gate-checks-bad:
 	bash tests/bench/gate_checks.sh --bad
 
 # tests of every landing; each step prints one verdict line, which .ci/run counts, and the derivative's
-# steps carry its suffix
+# steps carry its suffix. A step's output goes to its own log, and its verdict, wall and CPU seconds to
+# NAME.time beside it.
 TEST_DIR := $(BUILD)/test
 ifeq ($(TOP),tlsrx)
 TESTS := bench gates formal grades synth cases slot-count
@@ -165,28 +166,39 @@ endif
 define verdict
 	@mkdir -p $(TEST_DIR)
 	@echo "test $(1)$(TEST_SUFFIX): running"
-	@if $(2) > $(TEST_DIR)/$(1).log 2>&1; then \
+	@TIMEFORMAT='%0R %0U %0S'; status=passed; \
+	{ time { $(2); } > $(TEST_DIR)/$(1).log 2>&1; } 2> $(TEST_DIR)/$(1).time || status=failed; \
+	read wall user system < $(TEST_DIR)/$(1).time || true; \
+	echo "$(1)$(TEST_SUFFIX) $$status $$wall $$((user + system))" > $(TEST_DIR)/$(1).time; \
+	if [ $$status = passed ]; then \
 	  echo "test $(1)$(TEST_SUFFIX): passed"; \
 	else \
-	  tail -n 40 $(TEST_DIR)/$(1).log; echo "test $(1)$(TEST_SUFFIX): failed, see $(TEST_DIR)/$(1).log"; exit 1; \
+	  tail -n 40 $(TEST_DIR)/$(1).log | sed 's/^/$(1)$(TEST_SUFFIX)| /'; \
+	  echo "test $(1)$(TEST_SUFFIX): failed, see $(TEST_DIR)/$(1).log"; exit 1; \
 	fi
 endef
 
-.PHONY: print-tests $(addprefix test-,bench gates formal grades synth cases slot-count layout early early-fast equivalence floorplan)
+# The steps of both products run side by side and share THREADS: each bench run takes a third, every
+# other step a fifth, at least two. The layout stages keep their own eight threads.
+TEST_JOBS ?= $(THREADS)
+BENCH_THREADS := $(shell echo $$(( $(THREADS) / 3 > 2 ? $(THREADS) / 3 : 2 )))
+STEP_THREADS := $(shell echo $$(( $(THREADS) / 5 > 2 ? $(THREADS) / 5 : 2 )))
+
+.PHONY: test-steps print-tests $(addprefix test-,bench gates formal grades synth cases slot-count layout early early-fast equivalence floorplan)
 print-tests:
 	@echo $(addsuffix $(TEST_SUFFIX),$(TESTS)) $(foreach top,$(DERIVATIVES),\
 	  $$($(MAKE) -s --no-print-directory TOP=$(top) BUILD=$(BUILD)/$(top) print-tests))
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-bench:
-	$(call verdict,bench,signoff run signoff/$(firstword $(GRADES)).toml -j $(THREADS) --only $(BENCH_CHECKS) \
+	$(call verdict,bench,signoff run signoff/$(firstword $(GRADES)).toml -j $(BENCH_THREADS) --only $(BENCH_CHECKS) \
 	  --out $(TEST_DIR)/signoff_bench)
 
 test-gates:
 	$(call verdict,gates,$(MAKE) --no-print-directory gate-checks)
 
 test-formal:
-	$(call verdict,formal,$(MAKE) --no-print-directory formal)
+	$(call verdict,formal,$(MAKE) --no-print-directory formal THREADS=$(STEP_THREADS))
 
 # the faster grade's configuration against the lock, its design file and both grades' constraints as one file
 test-grades:
@@ -194,7 +206,7 @@ test-grades:
 	  && $(MAKE) --no-print-directory check-design-files $(foreach grade,$(SPEED_GRADES),$(GRADE_SDC_DIR)/$(grade)_func.sdc); })
 
 test-synth:
-	$(call verdict,synth,$(MAKE) --no-print-directory synth)
+	$(call verdict,synth,$(MAKE) --no-print-directory synth THREADS=$(STEP_THREADS))
 
 # the model's self-test: the slice's cases at 4 slots, every folder of the derivative's runs at 8
 test-cases:
@@ -216,45 +228,41 @@ $(LAYOUT_PLACED_NETLIST): $(LAYOUT_PLACED_ODB) scripts/write_netlist.tcl
 	$(call logged,$(EQUIV_DIR)/write_netlist.log,LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(PNR_RUN) scripts/write_netlist.tcl)
 
 test-layout: test-synth
-	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST))
+	$(call verdict,layout,$(MAKE) --no-print-directory $(LAYOUT_PLACED_DEF) $(LAYOUT_PLACED_NETLIST) THREADS=$(STEP_THREADS))
 
 ifeq ($(TOP),tlsrx)
-# Both grades' early runs go side by side with half the threads each, because each run spends about half
-# its time in two sessions that leave the other threads idle.
-EARLY_THREADS = $(shell echo $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 2 )))
-.PHONY: early-tlsrx early-tlsrx_fast
 test-early: test-layout
-	$(MAKE) --no-print-directory -k -j 2 -O early-tlsrx early-tlsrx_fast
+	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(STEP_THREADS) --early $(LAYOUT_PLACED_DEF))
 
-test-early-fast: test-early
-
-early-tlsrx:
-	$(call verdict,early,signoff run signoff/tlsrx.toml -j $(EARLY_THREADS) --early $(LAYOUT_PLACED_DEF))
-
-early-tlsrx_fast:
-	$(call verdict,early-fast,signoff run signoff/tlsrx_fast.toml -j $(EARLY_THREADS) --early $(LAYOUT_PLACED_DEF) \
+test-early-fast: test-layout
+	$(call verdict,early-fast,signoff run signoff/tlsrx_fast.toml -j $(STEP_THREADS) --early $(LAYOUT_PLACED_DEF) \
 	  --out $(TEST_DIR)/signoff_fast_early)
 else
 TESTS := $(filter-out early-fast,$(TESTS))
 test-early: test-layout
-	$(call verdict,early,signoff run signoff/$(TOP).toml -j $(THREADS) --early $(LAYOUT_PLACED_DEF) \
+	$(call verdict,early,signoff run signoff/$(TOP).toml -j $(STEP_THREADS) --early $(LAYOUT_PLACED_DEF) \
 	  --out $(TEST_DIR)/signoff_early)
 endif
 
 test-equivalence: test-layout
-	$(call verdict,equivalence,EQUIV_TOP=$(TOP) EQUIV_DEFINES="$(RTL_DEFINES)" EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) \
+	$(call verdict,equivalence,EQUIV_TOP=$(TOP) EQUIV_DEFINES="$(RTL_DEFINES)" EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(STEP_THREADS) \
 	  $(EQUIV_CHECK) $(LAYOUT_PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages)
 
 test-floorplan: test-layout
 	$(call verdict,floorplan,$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(basename $(notdir $(LAYOUT_PLACED_ODB))))
 endif
 
-test: $(addprefix test-,$(TESTS)) $(addprefix test-,$(DERIVATIVES))
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) test-steps
 
-# a derivative's steps, in its own build folder
+# the derivative, the placement chains and the benches take longest, so they start first
+FIRST_TESTS := bench early early-fast equivalence floorplan
+test-steps: $(addprefix test-,$(DERIVATIVES) $(filter $(FIRST_TESTS),$(TESTS)) $(filter-out $(FIRST_TESTS),$(TESTS)))
+
+# a derivative's steps, in its own build folder and under the same job limit
 .PHONY: $(addprefix test-,$(DERIVATIVES)) $(addprefix all-,$(DERIVATIVES)) $(addprefix signoff-,$(DERIVATIVES))
 $(addprefix test-,$(DERIVATIVES)): test-%:
-	$(MAKE) --no-print-directory -k TOP=$* BUILD=$(BUILD)/$* test
+	$(MAKE) --no-print-directory -k TOP=$* BUILD=$(BUILD)/$* test-steps
 
 # every result from the committed files, the derivatives' too
 all: kit synth $(if $(LAYOUT_DIR),layout) $(if $(BACKEND_DIR),backend) $(if $(ECO_PATCH),eco) $(addprefix all-,$(DERIVATIVES))
