@@ -146,10 +146,37 @@ What stays open or rests on estimates:
 GDS and hand-off views in `build/backend`), then the derivative into
 `build/tlsrx_s8` (synthesis at 943 ps, its own layout, views named
 `tlsrx_s8`). `make TOP=tlsrx_s8 BUILD=build/tlsrx_s8` builds the derivative
-alone. A stage is redone when the content of its inputs changes. `make test`
-is what CI runs, the derivative's bench, synthesis, placement, early sign-off,
-equivalence and floorplan steps included (`bash .ci/run` installs what it
-needs and calls it; from a clean clone of commit d88e277 with an empty HOME it gave 16 passed, 0 failed in 52 minutes at 3 threads, beside a whole sign-off run on the same machine; commit ca1d43f adds the model's self-test and the eight-slot pipeline bench, about two minutes, which passed alone). `make formal` proves the write-back buffer's
+alone. A stage is redone when the content of its inputs changes.
+
+`make test` is what CI runs: the slice's bench, memory clock check, proofs,
+grade files, model self-test and eight-slot pipeline bench, the derivative's
+bench, and for each product its synthesis, placement, early sign-off runs,
+equivalence check and floorplan check. The steps of both products run side by
+side under `make -j` and share `THREADS`. Each bench run takes a third of it
+and every other step a fifth (at least two threads), while the layout stages
+keep their own eight. The derivative, the placement chains and the benches
+start first because they take longest. Every step writes its output to its
+own log in `build/test/` (the derivative's in `build/tlsrx_s8/test/`), prints
+a line when it starts and a verdict line when it ends, and records its wall
+and CPU seconds in a `.time` file beside the log. `bash .ci/run` installs what
+it needs, sets `THREADS` to the number of cores, runs `make -k test` and ends
+with a table of the steps' times and the count of verdicts. It was timed from
+clean clones with an empty HOME, on 15 cores that other jobs shared, with load
+averages up to 28:
+
+| Commit | Steps | `THREADS` | `make test` |
+|---|---|---|---|
+| 5f17312 | one after another | 6, held to 6 cores | 51.3 min |
+| d3ba170 | side by side | 6, held to 6 cores | 28.4 min |
+| d3ba170 | side by side | 15, as `.ci/run` sets it | 19.2 min |
+
+The longest chain at 15 threads was the derivative's synthesis, placement and
+early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
+These clones lay outside the project's usual folder, where the lock that
+sign-off compares against was missing, so the grades step, which is a lock
+check alone, failed in all three runs. The other 17 steps passed each time.
+
+`make formal` proves the write-back buffer's
 bound and the tag checker's idle stage in `PHASE_FOLD`, and `make
 gate-checks` checks memory clocks against accesses; both run in CI. `make -k
 signoff` runs the whole sign-off of `tlsrx`, then `tlsrx_fast`, then
