@@ -134,6 +134,17 @@ check-abstract: $(BACKEND_DIR)/$(TOP).lef
 	$(call backend_check,abstract,LAYOUT_TECH_LEF=$(TECH_LEF) CHECK_LEF=$< $(PNR_RUN) scripts/check_abstract.tcl)
 
 
+# memory paths by class (memory or register at each end) at the slow and the fast corner, for the run records
+MEMORY_PATHS := $(foreach grade,$(GRADES),$(foreach corner,slow fast,memory-paths-$(grade)-$(corner)))
+.PHONY: memory-paths $(MEMORY_PATHS)
+memory-paths: $(MEMORY_PATHS)
+$(MEMORY_PATHS): memory-paths-%: $(BACKEND_FINAL)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) CHECK_CORNER=$(lastword $(subst -, ,$*)) CHECK_SDC=constraints/$(firstword $(subst -, ,$*))_func.sdc \
+	  CHECK_LIBS="$(view_libs_$(lastword $(subst -, ,$*)))" $(PNR_RUN) scripts/memory_paths.tcl \
+	  > $(CHECKS_DIR)/memory_paths_$*.log 2>&1
+	@grep -E '^(corner|memory derates|class) ' $(CHECKS_DIR)/memory_paths_$*.log
+
 # the flow's slack against sign-off's at sign-off's worst endpoints, on the final layout, with the
 # router's extraction as the ECO runs it, with the kit's via resistances, and as the final SPEF;
 # CORRELATE_SIGNOFF is a sign-off run's output folder
