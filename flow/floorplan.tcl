@@ -157,12 +157,14 @@ foreach port [get_ports *] {
 # A derivative keeps the slice's order of pins along each edge, from the slice's final layout, so that
 # a chip can take either product on the same wiring order.
 set pin_order {}
+set pin_layers {}
 set order_options {}
 if {$pin_order_file ne ""} {
   set stream [open [file join [file dirname [info script]] $pin_order_file]]
   foreach line [split [read $stream] \n] {
-    if {[llength $line] == 2} {
+    if {[llength $line] == 3} {
       lappend pin_order [lindex $line 1]
+      dict set pin_layers [lindex $line 1] [lindex $line 2]
     }
   }
   close $stream
@@ -219,5 +221,27 @@ if {[llength $pin_order]} {
   set_io_pin_constraint -pin_names $ports_test -region bottom:[lindex $reset_span 1]-[format %.2f $core_right]
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# The pin placer keeps the order but picks one layer an edge, so each pin moves, where it stands, to the
+# slice's layer for it. Neighbours stand at least two tracks of the coarser layer apart.
+set moved_pins 0
+dict for {name layer} $pin_layers {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    # the supply pins come with the grid
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[[$box getTechLayer] getName] eq $layer} {
+    continue
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  incr moved_pins
+}
+if {[llength $pin_layers]} {
+  utl::info FLW 11 "$moved_pins pins moved to the slice's layer for them"
+}
 
 save_stage 1_floorplan
