@@ -288,6 +288,7 @@ module tlsrx_front_end
   // memory schedule
   flow_word_t         live_word;
   flow_word_t         memory_word;
+  flow_word_t         fetched_word;
   flow_word_t         applied_word;
   logic               read_pipe;
   logic               evict;
@@ -296,6 +297,8 @@ module tlsrx_front_end
   logic               apply_abort;
   logic               drain;
   logic               fetch;
+  logic               commit_write;
+  logic               commit_drop;
   logic               request_in_flight;
   logic [3:0]         firsts_ahead;
   logic [3:0]         buffer_count_next;
@@ -311,9 +314,9 @@ module tlsrx_front_end
   // a word fetched for any request but a read is written back, changed or not
   assign apply_write = request_state == REQUEST_APPLY && request_op != REQUEST_READ && !read_pipe;
   assign apply_abort = request_state == REQUEST_APPLY && request_op != REQUEST_READ && read_pipe;
-  // Every write-back goes through the buffer, which keeps the writes of a
-  // flow in order. A fetched word is written back in the next cycle straight
-  // from the memory output, or fetched again if a read takes that cycle.
+  // an evicted flow is written back through the buffer, an applied word
+  // through the commit register; a word is fetched again if a read takes the
+  // cycle after its fetch
   assign evict_push = evict;
   assign drain = !buffer_empty && !read_pipe && !apply_write;
 
@@ -343,6 +346,44 @@ module tlsrx_front_end
   assign fetch = request_state == REQUEST_PENDING && !issue_live && !request_in_flight
                  && !sweeping && !read_pipe && !drain;
 
+  // commit register
+  logic               commit_valid;
+  logic [7:0]         commit_flow;
+  flow_word_t         commit_word;
+  logic               commit_fetched;
+  logic               commit_clk;
+
+  // every apply cycle is free, so a pending word is written in the cycle that
+  // loads the next one, and the register never has to hold two
+  assign commit_write = commit_valid && !sweeping && !read_pipe && !drain && !fetch;
+  // a first beat that takes the commit word at s1 carries the flow's newest
+  // state, which comes back through the buffer; a later write of the commit
+  // would overwrite the buffer's newer word once it drains
+  assign commit_drop = s1_valid && s1_first && s1_flow == commit_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      commit_fetched <= 1'b0;
+    end else begin
+      commit_valid <= apply_write || (commit_valid && !commit_write && !commit_drop);
+      // a fetch of the commit's flow reads an older word than the commit's
+      commit_fetched <= commit_valid && commit_flow == request_flow;
+    end
+  end
+
+  tlsrx_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (apply_write),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_flow <= request_flow;
+    commit_word <= applied_word;
+  end
+
   // memories
   logic               memory_enable;
   logic               memory_write;
@@ -352,14 +393,14 @@ module tlsrx_front_end
   logic [CANDIDATE_MACROS*128-1:0] candidate_read;
 
   always_comb begin
-    memory_enable = sweeping || read_pipe || drain || fetch || apply_write;
-    memory_write = sweeping || drain || apply_write;
+    memory_enable = sweeping || read_pipe || drain || fetch || commit_write;
+    memory_write = sweeping || drain || commit_write;
     if (sweeping) begin
       memory_data = '0;
-    end else if (apply_write) begin
-      memory_data = applied_word;
-    end else begin
+    end else if (drain) begin
       memory_data = buffer_word[0];
+    end else begin
+      memory_data = commit_word;
     end
     if (sweeping) begin
       memory_address = sweep_address;
@@ -367,6 +408,8 @@ module tlsrx_front_end
       memory_address = s0_flow;
     end else if (drain) begin
       memory_address = buffer_flow[0];
+    end else if (commit_write) begin
+      memory_address = commit_flow;
     end else begin
       memory_address = request_flow;
     end
@@ -460,7 +503,8 @@ module tlsrx_front_end
     assign buffer_word[entry] = word;
   end
 
-  // S1 merge: the live registers, the youngest buffer entry, then the memory
+  // S1 merge: the live registers, the youngest buffer entry, the commit
+  // register, then the memory
   flow_word_t         merged_word;
   flow_word_t         pending_word;
   logic               run_tls13;
@@ -468,6 +512,9 @@ module tlsrx_front_end
 
   always_comb begin
     merged_word = memory_word;
+    if (commit_valid && commit_flow == s1_flow) begin
+      merged_word = commit_word;
+    end
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       if (2'(entry) < buffer_count && buffer_flow[entry] == s1_flow) begin
         merged_word = buffer_word[entry];
@@ -505,7 +552,7 @@ module tlsrx_front_end
     end
   end
 
-  // request applied to a fetched word
+  // request applied to a fetched word, the commit's if the fetch read a word that it replaces
   slot_t              request_chain;
   logic               chain_found;
   logic [SLOTS-1:0]   chain_pick;
@@ -514,18 +561,20 @@ module tlsrx_front_end
   logic               applied_rewrite;
   logic               applied_error;
 
+  assign fetched_word = commit_fetched ? commit_word : memory_word;
+
   always_comb begin
     chain_found = 1'b0;
     chain_pick = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (request_op == REQUEST_RESUME) begin
-        if (memory_word.slots[slot].valid && memory_word.slots[slot].held
-            && memory_word.slots[slot].anchor == request_word[31:0]) begin
+        if (fetched_word.slots[slot].valid && fetched_word.slots[slot].held
+            && fetched_word.slots[slot].anchor == request_word[31:0]) begin
           chain_found = 1'b1;
           chain_pick = '0;
           chain_pick[slot] = 1'b1;
         end
-      end else if (request_slot == 4'(slot) && memory_word.slots[slot].valid) begin
+      end else if (request_slot == 4'(slot) && fetched_word.slots[slot].valid) begin
         chain_found = 1'b1;
         chain_pick[slot] = 1'b1;
       end
@@ -533,7 +582,7 @@ module tlsrx_front_end
     request_chain = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (chain_pick[slot]) begin
-        request_chain = memory_word.slots[slot];
+        request_chain = fetched_word.slots[slot];
       end
     end
   end
@@ -546,11 +595,11 @@ module tlsrx_front_end
     case (request_op)
       REQUEST_WRITE: applied_rewrite = 1'b1;
       REQUEST_RESUME: begin
-        applied_track = chain_found && memory_word.state_word.state == STATE_SEARCH;
+        applied_track = chain_found && fetched_word.state_word.state == STATE_SEARCH;
         applied_rewrite = applied_track;
         applied_error = !applied_track;
       end
-      REQUEST_MATCH: applied_track = check_alive && chain_found && memory_word.state_word.state == STATE_SEARCH;
+      REQUEST_MATCH: applied_track = check_alive && chain_found && fetched_word.state_word.state == STATE_SEARCH;
       REQUEST_MISS: applied_miss = check_alive && chain_found;
       default: ;
     endcase
@@ -564,7 +613,7 @@ module tlsrx_front_end
   assign request_seq_high_next = request_seq[63:8] + 56'd1;
 
   always_comb begin
-    applied_word = memory_word;
+    applied_word = fetched_word;
     if (request_op == REQUEST_WRITE) begin
       applied_word.state_word = request_word;
       applied_word.slots = '0;
@@ -682,7 +731,7 @@ module tlsrx_front_end
   assign request_failed = request_state == REQUEST_LIVE ? req_error : applied_error;
 
   always_comb begin
-    read_word = request_state == REQUEST_LIVE ? live_context : memory_word.state_word;
+    read_word = request_state == REQUEST_LIVE ? live_context : fetched_word.state_word;
     if (read_word.state == STATE_SEARCH && chk_busy && chk_owner == request_flow) begin
       read_word.state = STATE_CHECK;
     end
