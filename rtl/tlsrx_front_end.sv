@@ -356,10 +356,11 @@ module tlsrx_front_end
   // every apply cycle is free, so a pending word is written in the cycle that
   // loads the next one, and the register never has to hold two
   assign commit_write = commit_valid && !sweeping && !read_pipe && !drain && !fetch;
-  // a first beat that takes the commit word at s1 carries the flow's newest
-  // state, which comes back through the buffer; a later write of the commit
-  // would overwrite the buffer's newer word once it drains
-  assign commit_drop = s1_valid && s1_first && s1_flow == commit_flow;
+  // the commit's flow, read into the pipeline since, comes back newer through
+  // the buffer: a later write of the commit would undo it once it drains. it
+  // is dropped at that push and not at s1, because until then a later run of
+  // the flow must still find the commit's word, as it found it in the memory
+  assign commit_drop = evict_push && live_flow == commit_flow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
