@@ -1357,6 +1357,177 @@ module tb;
   endtask
   int inject_state;
 
+  // The commit register holds a request's applied word until a free cycle writes it. Each case writes a
+  // flow's context and, in the write's apply cycle, drives what follows it:
+  // 1 the flow's first beat at S0 in the next cycle, read while the commit still holds the flow
+  // 2 another flow's beat in the next cycle and the flow's in the cycle after, the commit still held
+  // 3 the flow, another and the flow again, one beat each: both runs take the commit's word
+  // 4 the flow's beat after a free cycle, which writes the commit first
+  // 5 another flow's beat in the next cycle, while firmware reads the flow: the fetch finds the commit
+  //   still holding the flow and takes its word
+  // 6 another flow's beat in the next cycle, and a core reset in the cycle after with the commit full;
+  //   the sweep must leave the flow off
+  // 7 a segment of the flow with a loss at its first beat in the next cycle, read while the commit
+  //   holds the flow
+  int commit_kind;
+  int commit_f;
+  int commit_g;
+  int commit_s1_takes;
+  int commit_fetch_takes;
+  int commit_full_resets;
+  int commit_free_writes;
+  int commit_loss_takes;
+  int commit_cases_met;
+
+  initial begin
+    commit_kind = 0;
+    forever begin
+      @(negedge clk);
+      if (commit_kind != 0 && dut_front_end.apply_write && dut_front_end.request_flow == flow_id[commit_f]) begin
+        case (commit_kind)
+          1: send_segment(commit_f, 16, 1'b0, 1'b0, 0);
+          2: begin
+            send_segment(commit_g, 16, 1'b0, 1'b0, 0);
+            send_segment(commit_f, 16, 1'b0, 1'b0, 0);
+          end
+          3: begin
+            send_segment(commit_f, 16, 1'b0, 1'b0, 0);
+            send_segment(commit_g, 16, 1'b0, 1'b0, 0);
+            send_segment(commit_f, 16, 1'b0, 1'b0, 0);
+          end
+          4: begin
+            @(negedge clk);
+            send_segment(commit_f, 16, 1'b0, 1'b0, 0);
+          end
+          5: send_segment(commit_g, 16, 1'b0, 1'b0, 0);
+          6: begin
+            send_segment(commit_g, 16, 1'b0, 1'b0, 0);
+            if (dut_front_end.commit_valid && dut_front_end.commit_flow == flow_id[commit_f]) begin
+              commit_cases_met++;
+            end
+            core_reset();
+          end
+          7: begin
+            if (next_boundary(commit_f, cursor[commit_f]) - cursor[commit_f] >= 40) begin
+              cursor[commit_f] += (next_boundary(commit_f, cursor[commit_f]) - cursor[commit_f]) / 2;
+            end else begin
+              cursor[commit_f] = next_boundary(commit_f, cursor[commit_f]) + 7;
+            end
+            send_segment(commit_f, 100, 1'b1, 1'b0, 0);
+          end
+          default: ;
+        endcase
+        commit_kind = 0;
+      end
+    end
+  end
+
+  // the cases met, and the register's rules: one word, nothing written in the sweep or held through it
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut_front_end.s1_valid && dut_front_end.s1_first && dut_front_end.commit_valid
+          && dut_front_end.commit_flow == dut_front_end.s1_flow) begin
+        commit_s1_takes++;
+        if (dut_front_end.s1_loss) begin
+          commit_loss_takes++;
+        end
+      end
+      if (dut_front_end.request_state == 3'd3 && dut_front_end.commit_fetched) begin
+        commit_fetch_takes++;
+      end
+      if (dut_front_end.commit_write && !dut_front_end.apply_write) begin
+        commit_free_writes++;
+      end
+      if (dut_front_end.apply_write && dut_front_end.commit_valid && !dut_front_end.commit_write) begin
+        fail("the commit register was loaded while it held a word that it did not write");
+      end
+      if (dut_front_end.sweeping && (dut_front_end.commit_valid || dut_front_end.commit_write)) begin
+        fail("the commit register held or wrote a word in the sweep");
+      end
+    end else if (dut_front_end.commit_valid) begin
+      commit_full_resets++;
+    end
+  end
+
+  task automatic commit_case(input int kind, input int f, input int g);
+    logic [127:0] rdata;
+    logic         error;
+    logic [127:0] word;
+    int           index;
+    int           s1_takes;
+    int           fetch_takes;
+    int           loss_takes;
+    int           met;
+    // the other flows, the one that follows the write first: the flow leaves the live registers, and
+    // the other's beat after the write is a first beat
+    send_segment(g, 64, 1'b0, 1'b0, 0);
+    for (int other = 0; other < 6; other++) begin
+      if (other != f && other != g) begin
+        send_segment(other, 64, 1'b0, 1'b0, 0);
+      end
+    end
+    drain();
+    while (checker_state != 0) begin
+      @(negedge clk);
+    end
+    index = record_at(f, cursor[f]);
+    if (header[f][index] != cursor[f]) begin
+      index++;
+    end
+    base_seq[f] += 64'd1000;
+    word = track_word(f, index, 1'b0);
+    mode[f] = MODE_EXACT;
+    s1_takes = commit_s1_takes;
+    fetch_takes = commit_fetch_takes;
+    loss_takes = commit_loss_takes;
+    met = commit_cases_met;
+    commit_f = f;
+    commit_g = g;
+    commit_kind = kind;
+    firmware(FW_CONTEXT_WRITE, f, word, rdata, error);
+    if (kind == 5) begin
+      firmware(FW_CONTEXT_READ, f, '0, rdata, error);
+      if (error || rdata !== word) begin
+        fail($sformatf("commit case 5, flow %0d: context read %h, written %h", f, rdata, word));
+      end
+    end
+    while (commit_kind != 0) begin
+      @(negedge clk);
+    end
+    drain();
+    if (kind == 6) begin
+      while (!core_ready) begin
+        @(negedge clk);
+      end
+      firmware(FW_CONTEXT_READ, f, '0, rdata, error);
+      if (error || rdata !== '0) begin
+        fail($sformatf("commit case 6, flow %0d: context %h after the sweep, expected off", f, rdata));
+      end
+    end else begin
+      for (int i = 0; i < 60 && mode[f] != MODE_EXACT; i++) begin
+        send_segment(f, 1448, 1'b0, 1'b0, 0);
+        drain();
+      end
+      send_segment(f, 300, 1'b0, 1'b0, 0);
+      drain();
+      if (mode[f] != MODE_EXACT) begin
+        fail($sformatf("commit case %0d, flow %0d: the written context never took effect", kind, f));
+      end
+    end
+    case (kind)
+      1, 2: met = commit_s1_takes == s1_takes + 1;
+      3: met = commit_s1_takes == s1_takes + 2;
+      4: met = commit_s1_takes == s1_takes;
+      5: met = commit_fetch_takes == fetch_takes + 1;
+      6: met = commit_cases_met == met + 1;
+      7: met = commit_s1_takes == s1_takes + 1 && commit_loss_takes == loss_takes + 1;
+      default: met = 0;
+    endcase
+    if (!met) begin
+      fail($sformatf("commit case %0d, flow %0d: the commit register did not meet the case", kind, f));
+    end
+  endtask
+
   initial begin
     inject_state = 0;
     forever begin
@@ -1835,6 +2006,18 @@ module tb;
     end
     $display("write-backs between evictions done at cycle %0d, buffer held two entries in %0d cycles", cycle,
              buffer_holds);
+
+    // the commit register's cases, the reset last: it leaves every flow off, as the next reset does
+    for (int kind = 1; kind <= 7; kind++) begin
+      for (int round = 0; round < 2; round++) begin
+        if (kind != 6) begin
+          commit_case(kind, (kind + round) % 6, (kind + round + 3) % 6);
+        end
+      end
+    end
+    commit_case(6, 2, 5);
+    $display("commit register cases done at cycle %0d: first beats that took its word %0d (%0d with a loss), fetches %0d, written in a free cycle %0d, resets with it full %0d",
+             cycle, commit_s1_takes, commit_loss_takes, commit_fetch_takes, commit_free_writes, commit_full_resets);
 
     // core reset in mid-traffic: the pipeline empties, the sweep turns every
     // flow off, and the ports stay closed until it ends
