@@ -174,7 +174,8 @@ Pipeline
        candidate memories when the flow changes
    * - S1
      - Memory read data (218 ps clock to output in the macro model), merged
-       with any write-back of the same flow still in flight
+       with any write-back of the same flow still in flight, in the write-back
+       buffer or the commit register
    * - S2
      - Header search over the beat and the flow's straddle state. A run whose
        flow has just left S3 takes its state from the tracker's live copy
@@ -197,7 +198,16 @@ The context and candidate memories are single-port. A change of flow needs one
 read at S0 and, later, one write-back of the previous flow. With segments of
 64 bytes (4 beats) each memory has 4 cycles for one read and one write-back,
 so ``in_ready`` stays high. Shorter segments may take ``in_ready`` low for the
-write-back cycles.
+write-back cycles. A check result or firmware request whose flow is out of the
+pipeline is fetched in a cycle without a read at S0 or a write-back, and
+applied in the next cycle, which the port then leaves free. The applied word
+goes to the commit register and is written to the memories in that free slot
+of the next apply, or in any earlier cycle without the sweep, a read, a
+write-back or a fetch, never from the memory output in the cycle of its read.
+Until then the S1 merge and a fetch of its flow take the commit's word (order
+of the merge: live registers, write-back buffer, commit register, memory); the
+commit is dropped by reset, and when its flow comes back newer into the
+write-back buffer.
 
 Because the smallest AES-GCM record and its header take 22 bytes, the next
 header of a chain always lies in a later beat, so each slot advances at most
@@ -375,12 +385,12 @@ therefore estimates.
      - 3 x 256x128, 5 in ``tlsrx_s8``
      - 4 slots of 80 bits, 8 in ``tlsrx_s8``
      - Front end
-     - Front end (write-back)
+     - Front end (write-back buffer, commit register, sweep)
    * - Flow context
      - 2 x 256x64
      - Next header, record sequence, state, straddle, record length
      - Front end
-     - Front end only
+     - Front end only (write-back buffer, commit register, sweep)
    * - Key
      - 2 x 256x128
      - AES-128 or AES-256 key
@@ -396,6 +406,12 @@ therefore estimates.
      - *H*
      - Key store
      - Firmware
+
+The context and candidate memories take one access a cycle, at one address:
+the sweep, the read at S0, the write-back buffer's oldest entry, a request's
+fetch, or the commit register's write, in that order. Their write data come
+from registers only, the buffer's entry 0 or the commit register, so that no
+path runs from their read data to their write data.
 
 For IR analysis each 256x128 counts 2.0 mW and each 256x64 1.2 mW, 16.4 mW
 in all for the slice and 20.4 mW for the derivative. The word maps are in the interface document (Context and candidate

@@ -23,14 +23,16 @@ The context and candidate words of a flow form one 448-bit word at one address
 (the context in bits 127:0, the four slots above), held in 512 bits of macro
 width. The macros share their address and enable and serve one access a cycle,
 in this order: the sweep after ``rst_core_n``, the read for the first beat of a
-run at S0, the write of a fetched word, the oldest entry of the write-back
-buffer, and a fetch for a request. When the first beat of a run reaches S3, the
-state of the flow that it replaces is pushed into the three-entry write-back
-buffer, which keeps the writes of a flow in order.
+run at S0, the oldest entry of the write-back buffer, a fetch for a request,
+and the write of the commit register. The buffer does not drain in the cycle
+in which a fetched word is applied; that cycle is the commit register's. When
+the first beat of a run reaches S3, the state of the flow that it replaces is
+pushed into the three-entry write-back buffer, which keeps the writes of a flow
+in order.
 
 The word read at S0 is captured at S1 from the newest copy: the tracker's view
-of the flow that has just left S3, the youngest buffer entry of the flow, or
-the memory. At S2 the tracker takes the state of a flow that left S3 in the
+of the flow that has just left S3, the youngest buffer entry of the flow, the
+commit register, or the memory. At S2 the tracker takes the state of a flow that left S3 in the
 cycle before from its own registers, and the front end does the same for
 ``s2_straddle_in`` and ``s2_tls13``.
 
@@ -51,9 +53,15 @@ Check results and firmware requests are taken one at a time. A request is
 applied to the live registers, before the beat at S3, when its flow is the
 live flow and the next beat at S3 continues that run without a loss. When no
 copy of the flow is in S1 to S3, in the tracker or in the buffer, its word is
-fetched and, in the next cycle, written back changed straight from the memory
-output. A read for S0 in that cycle wins, and the request is fetched again.
-Otherwise the request waits. A result is dropped when its chain's slot was
+fetched and, in the next cycle, applied and loaded into the commit register
+(flow and word). A read for S0 in that cycle wins, and the request is fetched
+again. The commit register writes the memories in the next apply cycle, which
+the port always leaves free, or in an earlier cycle without the sweep, a read
+for S0, a drain or a fetch; so it never holds two words. A fetch of the flow
+that it still holds takes its word in place of the memory's, for the apply and
+for ``fw_rdata``. It is cleared by reset, and when its flow, read into the
+pipeline since, is pushed into the write-back buffer, whose newer word would
+otherwise be overwritten. Otherwise the request waits. A result is dropped when its chain's slot was
 freed, or its flow lost data or was rewritten, after the check started; a
 loss, a context write or a resume command also pulses ``chk_cancel`` for the
 flow under check. A match or a resume command sets ``TRACK`` with *N* at the
