@@ -151,6 +151,16 @@ gate-checks:
 gate-checks-bad:
 	bash tests/bench/gate_checks.sh --bad
 
+# every bench run of both products against the front end before the commit register (commit 5f17312),
+# every output port in every cycle; the bad input breaks the commit register's bypass at S1, and must
+# fail. Each product's Verilator build takes about 5.5 minutes, so CI does not run it.
+.PHONY: writeback-diff writeback-diff-bad
+writeback-diff:
+	THREADS=$(THREADS) bash tests/bench/writeback_diff.sh 4 8
+
+writeback-diff-bad:
+	THREADS=$(THREADS) bash tests/bench/writeback_diff.sh --bad 4
+
 # tests of every landing; each step prints one verdict line, which .ci/run counts, and the derivative's
 # steps carry its suffix
 TEST_DIR := $(BUILD)/test

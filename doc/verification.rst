@@ -558,7 +558,18 @@ engine gives no answer or a property is missing from the result.
      - The write-back buffer's entries and the first beats in S0 to S3
        number three or fewer, and two or fewer while ``in_ready`` is high. At
        most one entry is held while a fetched word is applied.
-       ``buffer_count`` never reaches three. The memory read data is free
+       ``buffer_count`` never reaches three. The memory read data is free.
+       The commit register, by induction alone (pdr does not decide it in
+       600 s): it is empty and never writes in the sweep, and is loaded only
+       empty or writing; for one flow, any, the commit register and the
+       buffer never both hold it, the one that holds it or else the memory
+       holds its newest word (sweep, push or apply), a first beat at S1 of a
+       flow that the live registers do not hold merges the newest word, and
+       a request applies to it. These rest on ``scan_en`` low, on the
+       tracker's live flow being the flow of the newest first beat past S3,
+       and on the memory returning that flow's word in the cycle after its
+       read; words are followed by ``rec_len[1:0]``, which every store moves
+       with the rest of the word
    * - ``tag_checker_fold``
      - A beat is held only in ``PHASE_STREAM``. The multiplier stage is idle
        whenever the phase is ``PHASE_FOLD``, and the fold's multiply is

@@ -16,12 +16,18 @@ out=$2
 jobs=${FORMAL_JOBS:-2}
 
 # sources, assertions and the one that the bad copy must break
+proof=$job
+induction_only=
 case $job in
   front_end_buffer)
     unit=rtl/tlsrx_front_end.sv
     sources="rtl/tlsrx_pkg.sv rtl/tlsrx_clock_gate.sv rtl/tlsrx_sram_256x128.sv rtl/tlsrx_sram_256x64.sv
       tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v"
     assertions="never_three held_at_most_three ready_leaves_room apply_after_empty"
+    # the commit register's, which induction alone proves
+    induction_only="commit_in_sweep commit_sweep_idle commit_one_word commit_or_buffer commit_newest
+      buffer_newest memory_newest merge_newest fetch_newest before_sweep sweep_quiet sweep_known s1_read
+      apply_read"
     broken=never_three
     ;;
   tag_checker_fold)
@@ -40,7 +46,7 @@ copy=$out/$(basename "$unit")
 # stage the job beside its sources
 rm -rf "$out"
 mkdir -p "$out" || exit 1
-cp $sources "$unit" tests/formal/${job}_check.sv tests/formal/$job.sby "$out"/ || exit 1
+cp $sources "$unit" tests/formal/${proof}_check.sv tests/formal/$proof.sby "$out"/ || exit 1
 sha256sum "$unit" | tee "$out/unit.sha256"
 
 # The formal front end reads no concurrent assertion. The tag checker's own
@@ -77,17 +83,17 @@ fi
 
 # run both tasks
 start=$(date +%s)
-(cd "$out" && TMPDIR=/tmp sby -f -j "$jobs" $job.sby > sby.log 2>&1)
+(cd "$out" && TMPDIR=/tmp sby -f -j "$jobs" $proof.sby > sby.log 2>&1)
 echo "proof exit code $? after $(( $(date +%s) - start )) s, log $out/sby.log"
 grep 'summary:' "$out/sby.log" | sed 's/^SBY *[0-9:]* //'
 
 # each task's result, and each assertion's, so that a bind that did not attach fails too
 task_result() {
-  cut -d' ' -f1 "$out/${job}_$1/status" 2>/dev/null
+  cut -d' ' -f1 "$out/${proof}_$1/status" 2>/dev/null
 }
 
 assertion_rows() {
-  sby --statusfmt csv "$out/${job}_$1" 2>/dev/null \
+  sby --statusfmt csv "$out/${proof}_$1" 2>/dev/null \
     | awk -F, -v task="$1" -v name="$2" '$2 == task && $7 == "ASSERT" && $5 ~ ("[.]" name "$")'
 }
 
@@ -101,7 +107,9 @@ if [ $bad -eq 0 ]; then
     result=$(task_result $task)
     echo "$task: ${result:-no result}"
     [ "$result" = "PASS" ] || failed=1
-    for name in $assertions; do
+    names=$assertions
+    [ $task = induction ] && names="$assertions $induction_only"
+    for name in $names; do
       status=$(assertion_result $task "$name")
       echo "  $name: ${status:-missing}"
       [ "$status" = "PASS" ] || failed=1
