@@ -1449,6 +1449,35 @@ module tb;
     end
   end
 
+  // The newest word that the front end made for each flow: the sweep's, a buffer push's or an applied
+  // one. A first beat at S1 whose flow the live registers do not hold, and a request in its apply cycle,
+  // must find it, wherever it waits: in the buffer, the commit register or the memory.
+  logic [SLOTS*SLOT_BITS+127:0] newest_word [256];
+  int                           newest_checks;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut_front_end.s1_valid && dut_front_end.s1_first && !(live_valid && live_flow == dut_front_end.s1_flow)) begin
+        newest_checks++;
+        if (dut_front_end.merged_word !== newest_word[dut_front_end.s1_flow]) begin
+          fail($sformatf("flow %0d merged at S1 a word that is not its newest", dut_front_end.s1_flow));
+        end
+      end
+      if (dut_front_end.request_state == 3'd3 && dut_front_end.fetched_word !== newest_word[dut_front_end.request_flow]) begin
+        fail($sformatf("a request applied to a word of flow %0d that is not its newest", dut_front_end.request_flow));
+      end
+      if (dut_front_end.sweeping) begin
+        newest_word[dut_front_end.sweep_address] <= '0;
+      end
+      if (dut_front_end.evict_push) begin
+        newest_word[live_flow] <= dut_front_end.push_word;
+      end
+      if (dut_front_end.apply_write) begin
+        newest_word[dut_front_end.request_flow] <= dut_front_end.applied_word;
+      end
+    end
+  end
+
   task automatic commit_case(input int kind, input int f, input int g);
     logic [127:0] rdata;
     logic         error;
@@ -2016,8 +2045,9 @@ module tb;
       end
     end
     commit_case(6, 2, 5);
-    $display("commit register cases done at cycle %0d: first beats that took its word %0d (%0d with a loss), fetches %0d, written in a free cycle %0d, resets with it full %0d",
-             cycle, commit_s1_takes, commit_loss_takes, commit_fetch_takes, commit_free_writes, commit_full_resets);
+    $display("commit register cases done at cycle %0d: first beats that took its word %0d (%0d with a loss), fetches %0d, written in a free cycle %0d, resets with it full %0d; merges checked against the newest word %0d",
+             cycle, commit_s1_takes, commit_loss_takes, commit_fetch_takes, commit_free_writes, commit_full_resets,
+             newest_checks);
 
     // core reset in mid-traffic: the pipeline empties, the sweep turns every
     // flow off, and the ports stay closed until it ends
