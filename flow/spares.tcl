@@ -198,7 +198,7 @@ foreach blockage [$block getBlockages] {
         continue
       }
       if {![covered $x $y]} {
-        lappend uncovered [list $x $y]
+        lappend uncovered [list $x $y channel]
         incr channel_samples
       }
     }
@@ -226,9 +226,10 @@ proc cluster_free {x y} {
 }
 set step [expr {2 * $dbu}]
 set added 0
+set channel_clusters {}
 while {[llength $uncovered] > 0} {
   set uncovered [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $uncovered]]
-  lassign [lindex $uncovered 0] fx fy
+  lassign [lindex $uncovered 0] fx fy kind
   set best {}
   for {set dx -$pitch} {$dx <= $pitch} {incr dx $step} {
     for {set dy -$pitch} {$dy <= $pitch} {incr dy $step} {
@@ -255,6 +256,9 @@ while {[llength $uncovered] > 0} {
   }
   lassign $best count px py
   lappend points [list $px $py]
+  if {$kind eq "channel"} {
+    lappend channel_clusters [expr {[llength $points] - 1}]
+  }
   incr added
   set rest {}
   foreach cell $uncovered {
@@ -381,7 +385,10 @@ dict for {type cell} $worst {
   utl::info FLW 125 [format "farthest cell from a spare %-8s %6.2f um, %s" $type [expr {$distance / double($dbu)}] $name]
   set farthest [expr {max($farthest, $distance)}]
 }
-utl::info FLW 118 "[llength $idle] of [llength $points] clusters without a placed cell within $spare_stage_reach um"
+# a cluster added for a pin channel waits for the buffers that repair puts along the channel's wires
+set idle [lmap cluster $idle {expr {$cluster in $channel_clusters ? [continue] : $cluster}}]
+utl::info FLW 118 "[llength $idle] of [llength $points] clusters without a placed cell within $spare_stage_reach um,\
+ [llength $channel_clusters] of the clusters added for the pin channels left out"
 if {$farthest > $reach} {
   utl::error FLW 126 "a cell lies [expr {$farthest / double($dbu)}] um from the nearest spare of a type, over $spare_stage_reach um"
 }
