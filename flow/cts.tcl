@@ -69,6 +69,7 @@ foreach inst [$block getInsts] {
 }
 set mouth_y [expr {$wall_bottom - 3000}]
 set memory_nets {}
+set memory_gates {}
 set index 0
 foreach memory $memories {
   set iterm [$memory findITerm clk]
@@ -85,6 +86,7 @@ foreach memory $memories {
     set gate_x [expr {$pin_x + 2000}]
   }
 
+  lappend memory_gates $gate
   $gate swapMaster $memory_gate_master
   $gate setLocation $gate_x $mouth_y
   $gate setPlacementStatus PLACED
@@ -151,6 +153,30 @@ foreach net $trunk_nets {
 }
 route_nets_on_layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
 utl::info FLW 101 "[llength $trunk_nets] trunk nets on $clock_trunk_layers under clock_trunk"
+
+# Memory-launched paths carry the macros' scaled clock-to-output, so each memory's clock gate moves
+# up the tree from its leaf net by memory_clock_levels buffers, and the memory is clocked that much
+# ahead of the registers beside it. A leaf buffer left without loads goes.
+set advanced_gates 0
+foreach gate $memory_gates {
+  set gate_clock [$gate findITerm CLK]
+  for {set level 0} {$level < $memory_clock_levels} {incr level} {
+    set leaf_net [$gate_clock getNet]
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      break
+    }
+    set upstream_net [[$leaf_buffer findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $upstream_net
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+  incr advanced_gates
+}
+utl::info FLW 106 "$advanced_gates memory clock gates fed $memory_clock_levels tree levels ahead of their leaves"
 
 set channel_nets [get_nets -quiet $memory_nets]
 if {[llength $channel_nets] != [llength $memory_nets]} {

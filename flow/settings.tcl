@@ -18,6 +18,8 @@ set clock_wire_layer M5
 # rebuilt cones cost area and cells. A layout whose synthesis misses the clock repairs harder.
 set setup_repair_effort normal
 set setup_repair_options {-skip_remap}
+# tree levels by which each memory's clock gate is fed ahead of its leaf net (specification, Clock tree and scan)
+set memory_clock_levels 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
