@@ -675,6 +675,43 @@ change of the chains.
 The chains are stitched by placement, so the chip's pattern generator must use
 the block's final netlist.
 
+Memory timing
+-------------
+
+The SRAM macros have typical-only views. From release 1.5 the functional
+constraints of every configuration scale the macros' clock-to-output, setup
+and hold to the corner whose libraries are loaded, as derates on the two
+macro cells (specification, Memory timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Clock to output, late and early
+     - 336.5 and 196.2 ps
+     - 239.8 and 196.2 ps
+     - 239.8 and 147.0 ps
+   * - Setup
+     - 85.5 ps
+     - 50 ps
+     - 38.0 ps
+   * - Hold
+     - 84.0 ps
+     - 50 ps
+     - 54.0 ps
+
+The block's timing views are written one corner a session from the same
+constraints, so their arcs into and out of the block carry these figures where
+a path starts or ends at a memory. A chip that times the block flat, from its
+netlist and SPEF, applies the grade's functional constraints with the common
+file and one corner loaded a session, so that the memories are timed the same
+way. Loading the kit's slow and fast libraries in one session gives the slow
+figures to late delays and setup and the fast ones to early delays and hold,
+as the layout's own sessions do.
+
 Timing model
 ------------
 
@@ -1355,24 +1392,11 @@ derivative's own mean arrival from an ideal edge, at SS and at FF, which
 leaves out that driver as for the slice (Clock). It does not use the slice's
 figures.
 
-Memory margins
-~~~~~~~~~~~~~~
+Memory timing
+~~~~~~~~~~~~~
 
-The memories' views are typical-only, with flat setup and hold tables. The
-derivative's functional constraints therefore give every memory's setup check
-a margin of 35 ps and every hold check a margin of 20 ps, on top of the
-clock's uncertainty. They set them as clock uncertainty on the 11 macros' clock
-pins, 65 ps for setup and 30 ps for hold, because a pin's uncertainty replaces
-the clock's. The specification derives the margins from the kit's ratios of
-SS to typical figures (Eight-slot derivative, Memory margins). The 10% derate
-on the memories' delays stays as in the slice. The slice's constraints carry
-no such margin. The setup and hold figures of run 30 count both margins, and
-its worst setup path and its worst hold path both end at a memory (Sign-off).
-
-For the derivative's sign-off in the chip, the chip applies
-``constraints/tlsrx_s8_func.sdc`` with the common file, as it applies a grade's
-constraints to the slice (Speed grades), and so keeps the margins. The timing
-models are written from the same constraints, margins included.
+From release 1.5 the memories are timed as in the slice (Memory timing), and
+the derivative's constraints carry no margin of their own.
 
 Timing model
 ~~~~~~~~~~~~
