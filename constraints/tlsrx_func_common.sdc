@@ -26,7 +26,8 @@ set_timing_derate -late 1.05 -net_delay
 # its corners. Where the slow and the fast corner are loaded together, as in the layout's
 # sessions after the clock tree, late delays and setup take the slow figures and early delays
 # and hold the fast ones. Delays keep the on-chip variation on top, and never less than the
-# 10% that a typical-only view gets.
+# 10% that a typical-only view gets. No check is eased below the view's own figure, which sign-off
+# would count as a derate that helps.
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set memory_ratios {
   SS {delay 1.47 setup 1.71 hold 1.68}
@@ -50,7 +51,7 @@ set late_ratios [dict get $memory_ratios $late_corner]
 set early_ratios [dict get $memory_ratios $early_corner]
 set_timing_derate -late [expr {max(1.10, 1.05 * [dict get $late_ratios delay])}] -cell_delay $memories
 set_timing_derate -early [expr {min(0.90, 0.95 * [dict get $early_ratios delay])}] -cell_delay $memories
-set_timing_derate -late [dict get $late_ratios setup] -cell_check $memories
+set_timing_derate -late [expr {max(1.0, [dict get $late_ratios setup])}] -cell_check $memories
 set_timing_derate -early [dict get $early_ratios hold] -cell_check $memories
 
 # test_mode opens the clk_cfg divider's gate, which only scan shift wants

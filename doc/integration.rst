@@ -697,7 +697,7 @@ macro cells (specification, Memory timing):
    * - Setup
      - 85.5 ps
      - 50 ps
-     - 38.0 ps
+     - 50 ps
    * - Hold
      - 84.0 ps
      - 50 ps

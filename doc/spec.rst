@@ -531,7 +531,9 @@ registers' clock-to-output, so the registers' ratio is the pessimistic choice
 for a read path whose make-up the view does not give. On-chip variation adds
 5% to the late and takes 5% from the early delays, as it does for every cell.
 At no corner does a memory's delay derate come closer to 1 than the 10% that
-an instance with a typical view alone is given.
+an instance with a typical view alone is given, and no check is eased below
+the view's own figure, because sign-off counts such a derate as one that
+helps. Setup at FF therefore stays at 50 ps, where the ratio would give 38 ps.
 
 .. list-table:: Memory timing by corner
    :header-rows: 1
@@ -551,7 +553,7 @@ an instance with a typical view alone is given.
    * - Setup (check derate)
      - 85.5 ps (1.71)
      - 50 ps (1.00)
-     - 38.0 ps (0.76)
+     - 50 ps (1.00)
    * - Hold (check derate)
      - 84.0 ps (1.68)
      - 50 ps (1.00)

@@ -56,6 +56,19 @@ hold:
     -38.0 1082.6   library setup time
      54.0  245.3   library hold time
 
+Sign-off's constraint check on the derivative's layout (``signoff run
+signoff/tlsrx_s8.toml --only sdc``, 45 minutes) then failed one item of 20:
+
+.. code-block:: text
+
+   fail derate/func: fakeram_256x128 -late -cell_check, fakeram_256x64 -late -cell_check: the derate helps, by 24%
+
+The FF setup ratio of 0.76 eases the check below the view's 50 ps, which
+sign-off admits for no derate. From the commit after this record the setup
+check keeps at least the view's figure at every corner, so FF setup stays at
+50 ps; the FF lines above show the 38.0 ps of commit 8defd67. Nothing else in
+this record depends on it, since no FF setup path comes near failing.
+
 Failing endpoints by class
 --------------------------
 

@@ -20,7 +20,7 @@ foreach cell [all_registers] {
   }
 }
 puts "corner $::env(CHECK_CORNER), memory corners $late_corner/$early_corner, [llength $memory_cells] memories, [llength $other_cells] other sequential cells, constraints $::env(CHECK_SDC)"
-puts "memory derates: late delay [expr {max(1.10, 1.05 * [dict get $late_ratios delay])}], early delay [expr {min(0.90, 0.95 * [dict get $early_ratios delay])}], setup [dict get $late_ratios setup], hold [dict get $early_ratios hold]"
+puts "memory derates: late delay [expr {max(1.10, 1.05 * [dict get $late_ratios delay])}], early delay [expr {min(0.90, 0.95 * [dict get $early_ratios delay])}], setup [expr {max(1.0, [dict get $late_ratios setup])}], hold [dict get $early_ratios hold]"
 
 # the scaled figures on one macro of each size
 foreach size {fakeram_256x128 fakeram_256x64} {
