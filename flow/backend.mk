@@ -12,7 +12,7 @@ LAYOUT_GDS := $(BACKEND_DIR)/$(TOP).gds
 # stage name, script, settings, previous database, further environment
 define backend_stage
 $(BACKEND_DIR)/$(1).sha256: FORCE $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC)
-	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl $(LAYOUT_SETTINGS) $(PNR_HOOKS) $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
+	$$(call inputs_stamp,flow/$(2).tcl flow/load.tcl flow/spare_reach.tcl $(LAYOUT_SETTINGS) $(PNR_HOOKS) $(KIT)/setRC.tcl $(SYNTH_SDC) $(SYNTH_SHIFT_SDC),$(3))
 
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).sha256 $(4)
 	$$(call logged,$(BACKEND_DIR)/$(1).log,$$(BACKEND_ENV) $(5) $$(PNR_RUN) flow/$(2).tcl)

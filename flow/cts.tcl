@@ -211,6 +211,71 @@ apply_repair_effort $setup_repair_effort
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Cells of the tree and of repair land where global placement left none, up to a grid square from
+# the nearest spare, and a cluster may lose its neighbours to repair. A cluster moves toward the
+# cell that lies farthest beyond the spares stage's bound, by what that cell lacks, and a cluster
+# with no cell within the bound moves toward the nearest cell, until both rules hold again.
+source [file join [file dirname [info script]] spare_reach.tcl]
+set spare_bound [expr {round($spare_stage_reach * [$block getDbUnitsPerMicron])}]
+proc move_cluster {block number dx dy} {
+  foreach inst [$block getInsts] {
+    if {[string match "spare_${number}_*" [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+  }
+}
+proc step_toward {from to length} {
+  set distance [expr {abs($to - $from)}]
+  set step [expr {min($distance, $length)}]
+  return [expr {$to >= $from ? $step : -$step}]
+}
+set cluster_moves 0
+for {set round 0} {$round < 6} {incr round} {
+  set cells [spare_reach_cells $block]
+  set clusters [spare_clusters $block]
+  lassign [spare_reach $cells $clusters $spare_bound] worst idle
+  set far {0 ""}
+  dict for {type cell} $worst {
+    if {[lindex $cell 0] > [lindex $far 0]} {
+      set far $cell
+    }
+  }
+  set moved 0
+  if {[lindex $far 0] > $spare_bound} {
+    set inst [$block findInst [lindex $far 1]]
+    lassign [$inst getLocation] x y
+    set nearest [lindex [lsort -integer -index 0 [lmap cluster $clusters {
+      list [expr {abs($x - [lindex $cluster 1]) + abs($y - [lindex $cluster 2])}] [lindex $cluster 0] [lindex $cluster 1] [lindex $cluster 2]
+    }]] 0]
+    lassign $nearest distance number cx cy
+    set lack [expr {[lindex $far 0] - $spare_bound + 1000}]
+    set dx [step_toward $cx $x $lack]
+    set dy [step_toward $cy $y [expr {$lack - abs($dx)}]]
+    move_cluster $block $number $dx $dy
+    incr moved
+  }
+  foreach number $idle {
+    set cluster [lsearch -inline -integer -index 0 $clusters $number]
+    lassign $cluster number cx cy
+    set nearest [lindex [lsort -integer -index 0 [lmap cell $cells {
+      list [expr {abs([lindex $cell 1] - $cx) + abs([lindex $cell 2] - $cy)}] [lindex $cell 1] [lindex $cell 2]
+    }]] 0]
+    lassign $nearest distance x y
+    set lack [expr {$distance - $spare_bound + 1000}]
+    set dx [step_toward $cx $x $lack]
+    set dy [step_toward $cy $y [expr {$lack - abs($dx)}]]
+    move_cluster $block $number $dx $dy
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  incr cluster_moves $moved
+  detailed_placement
+}
+utl::info FLW 107 "$cluster_moves spare cluster moves for the cells of the tree and of repair"
 check_placement
 
 global_route -allow_congestion
