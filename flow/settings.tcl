@@ -23,13 +23,13 @@ set memory_clock_levels 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
-# The trial pass with clock gating and chains ordered by clock branch held 8,988 um2 of cells and
-# taps and 11,236 um2 of macros, so 48% asks for a core of 42,133 um2. Its height is 599 rows
-# (161.73 um) and its width 4,824 sites (260.496 um), which gives 48.00%, and the ring of the first
-# outline makes the die exactly 1.6:1. The core's top edge is off the M4 tracks, so the macro wall
-# hangs from the track grid below it.
-set die_area {0 0 270.544 169.09}
-set core_area {5.184 4.32 265.68 166.05}
+# Release 1.5's first layout held 9,454 um2 of cells and taps and 11,236 um2 of macros, so 48% asks
+# for a core of 43,104 um2. Its height is 606 rows (163.62 um) and its width 4,879 sites
+# (263.466 um), which gives 48.00%. The ring keeps release 1.4's west, south and north widths, and
+# the east ring is 4.918 um, so that the die is exactly 1.6:1. The core's top edge is off the M4
+# tracks, so the macro wall hangs from the track grid below it.
+set die_area {0 0 273.568 170.98}
+set core_area {5.184 4.32 268.65 167.94}
 set site asap7sc7p5t
 set utilization_target 48.0
 set tap_master TAPCELL_ASAP7_75t_R

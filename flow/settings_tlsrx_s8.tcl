@@ -5,13 +5,12 @@ set setup_repair_effort high
 set setup_repair_options {}
 
 # floorplan
-# The trial synthesis at eight slots held 8,766 um2 of standard cells. With the slice's growth from
-# synthesis to the routed layout (1.259), that is about 11,039 um2 with taps, and 14,045 um2 of
-# macros, so 48% asks for a core of 52,257 um2: 667 rows (180.09 um) and 5,370 sites (289.98 um).
-# The slice's ring stays on the west, south and north; the east ring is 4.756 um, so that the die
+# Release 1.5's first layout of the derivative held 11,547 um2 of cells and taps and 14,045 um2 of
+# macros, so 48% asks for a core of 53,317 um2: 674 rows (181.98 um) and 5,427 sites (293.058 um).
+# The slice's ring stays on the west, south and north; the east ring is 4.702 um, so that the die
 # is exactly 1.6:1.
-set die_area {0 0 299.92 187.45}
-set core_area {5.184 4.32 295.164 184.41}
+set die_area {0 0 302.944 189.34}
+set core_area {5.184 4.32 298.242 186.3}
 
 # Macro wall from west to east: group, master, name pattern, count, macros stacked in one column.
 # The context macros stand between the candidate macros, so that every candidate channel lies one
@@ -26,5 +25,3 @@ set wall_groups {
   hash           fakeram_256x128 {key_store\W.*hash}          1 1
 }
 
-# pins
-set pin_order_file pin_order.txt

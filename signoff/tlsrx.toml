@@ -14,8 +14,9 @@ sdc = ["constraints/tlsrx_func.sdc"]
 name = "shift"
 sdc = ["constraints/tlsrx_shift.sdc"]
 
-# release 1.3: one layout for both speed grades, on a die no larger than release 1.2's
-# (270.544 x 169.090 um, 45,746.3 um2)
+# release 1.5: one layout for both speed grades; the commit register and the memory timing add cells,
+# so the die grows from release 1.4's 270.544 x 169.090 um to 273.568 x 170.980 um (46,774.7 um2)
+# to keep 48% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 45746.3
+max = 46774.7
