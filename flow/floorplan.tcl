@@ -154,7 +154,7 @@ foreach port [get_ports *] {
     }
   }
 }
-# A derivative keeps the slice's order of pins along each edge, from the slice's final layout, so that
+# The pins keep the order along each edge of release 1.4's slice, from its final layout, so that
 # a chip can take either product on the same wiring order.
 set pin_order {}
 set pin_layers {}

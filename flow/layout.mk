@@ -36,8 +36,8 @@ $(LAYOUT_DIR)/6_detail_place.png: $(LAYOUT_DIR)/6_detail_place.def flow/picture.
 # the placed design and the settings against the floorplan and scan targets
 .PHONY: layout layout-place check-floorplan
 CHECK_STAGE ?= 6_detail_place
-# a derivative's pins stand in the slice's order, which scripts/pin_order.py wrote from the slice's final DEF
-PIN_ORDER := $(if $(filter-out tlsrx,$(TOP)),flow/pin_order.txt)
+# the pins stand in the order of release 1.4's slice, which scripts/pin_order.py wrote from its final DEF
+PIN_ORDER := flow/pin_order.txt
 check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb $(if $(PIN_ORDER),$(LAYOUT_DIR)/6_detail_place.def)
 	@status=0; $(LAYOUT_ENV) LAYOUT_CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || status=$$?; \

@@ -62,7 +62,9 @@ set clock_pin_location {6.0 0.0}
 set reset_span {8 16}
 set scan_pin_step 1.0
 set north_pin_group key
-set pin_order_file ""
+# Both products keep the pins of release 1.4's slice, their edges, order and layers, from its final DEF
+# (SHA-256 3f8bfb29...), so that a chip wires either product and either release alike.
+set pin_order_file pin_order.txt
 
 # grid
 set rail_width 0.018
