@@ -1,5 +1,5 @@
 set model_file $::env(COMPARE_LIB)
-set corner $::env(COMPARE_CORNER)
+set view_corner $::env(COMPARE_CORNER)
 set ports $::env(COMPARE_PORTS)
 set clock_port clk_core
 set label "views"
@@ -155,7 +155,7 @@ foreach {arc early} {latest 0 earliest 1} {
 # The model is timed in a session of its own, because a layout and a model of it cannot be linked in
 # one.
 set ::env(MODEL_LIB) $model_file
-set ::env(MODEL_LIBRARY) $::env(COMPARE_DESIGN)_$corner
+set ::env(MODEL_LIBRARY) $::env(COMPARE_DESIGN)_$view_corner
 set ::env(MODEL_CLOCK) $clock_port
 set ::env(MODEL_CLOCK_SLEW) [get_property $clock slew_max_rise]
 set ::env(MODEL_INPUTS) $inputs
@@ -199,7 +199,7 @@ foreach row $rows {
     $uncertainty $derate $residual]
 }
 set summary [format "%d arcs of %d ports of %s against the block's timing at the %s corner" [llength $rows] \
-  [llength $ports] [file tail $model_file] $corner]
+  [llength $ports] [file tail $model_file] $view_corner]
 if {$failures} {
   puts [format "FAIL %s: %s, %d differ by more than %.1f ps once uncertainty and derate are set aside" $label \
     $summary $failures $tolerance]
