@@ -86,7 +86,9 @@ foreach memory $memories {
     set gate_x [expr {$pin_x + 2000}]
   }
 
-  lappend memory_gates $gate
+  if {[regexp $memory_clock_advance [$memory getName]]} {
+    lappend memory_gates $gate
+  }
   $gate swapMaster $memory_gate_master
   $gate setLocation $gate_x $mouth_y
   $gate setPlacementStatus PLACED
@@ -158,6 +160,7 @@ utl::info FLW 101 "[llength $trunk_nets] trunk nets on $clock_trunk_layers under
 # up the tree from its leaf net by memory_clock_levels buffers, and the memory is clocked that much
 # ahead of the registers beside it. A leaf buffer left without loads goes.
 set advanced_gates 0
+set upsized_drivers 0
 foreach gate $memory_gates {
   set gate_clock [$gate findITerm CLK]
   for {set level 0} {$level < $memory_clock_levels} {incr level} {
@@ -175,8 +178,14 @@ foreach gate $memory_gates {
     }
   }
   incr advanced_gates
+  set driver [[[$gate_clock getNet] getFirstOutput] getInst]
+  if {$memory_clock_driver ne "" && [[$driver getMaster] getName] in $memory_clock_weak_drivers} {
+    $driver swapMaster [[ord::get_db] findMaster $memory_clock_driver]
+    incr upsized_drivers
+  }
 }
-utl::info FLW 106 "$advanced_gates memory clock gates fed $memory_clock_levels tree levels ahead of their leaves"
+utl::info FLW 106 "$advanced_gates memory clock gates fed $memory_clock_levels tree levels ahead of their leaves,\
+ $upsized_drivers of their drivers upsized to [expr {$memory_clock_driver eq "" ? "none" : $memory_clock_driver}]"
 
 set channel_nets [get_nets -quiet $memory_nets]
 if {[llength $channel_nets] != [llength $memory_nets]} {

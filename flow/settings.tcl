@@ -20,6 +20,11 @@ set setup_repair_effort normal
 set setup_repair_options {-skip_remap}
 # tree levels by which each memory's clock gate is fed ahead of its leaf net (specification, Clock tree and scan)
 set memory_clock_levels 1
+# memories whose gates move, by a pattern on their instance names
+set memory_clock_advance {.*}
+# a driver that the gates reach there is upsized to memory_clock_driver if it is one of the weak ones
+set memory_clock_driver ""
+set memory_clock_weak_drivers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan

@@ -1,8 +1,15 @@
 # timing
-# Synthesis misses 943 ps at eight slots, so setup repair also rebuilds cones of logic and goes on
-# past the paths that it cannot close.
+# Setup repair also rebuilds cones of logic and goes on past the paths that it cannot close, as
+# release 1.4 needed when synthesis missed 943 ps at eight slots; release 1.5's synthesis meets it.
 set setup_repair_effort high
 set setup_repair_options {}
+
+# On the wider wall the four key-store gates, fed a level ahead, land together on one trunk net
+# that spans the east half, whose transition then reaches 124 ps at SS against 100 ps. Only the
+# front end's memories, which launch the paths that need it, are clocked ahead, and a weak driver
+# that their gates reach is upsized.
+set memory_clock_advance {front_end}
+set memory_clock_driver BUFx12f_ASAP7_75t_SL
 
 # floorplan
 # Release 1.5's first layout of the derivative held 11,547 um2 of cells and taps and 14,045 um2 of
