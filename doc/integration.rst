@@ -28,16 +28,26 @@ both can stand in one library (Eight-slot derivative). The slice of release
 derivative describe it. The slice's rebuild with this release's flow, in the
 build of run 30, gave the same placed and final DEF as runs 20 to 24.
 
+Release 1.5 times the SRAM macros at each corner by the kit's ratios (Memory
+timing) and closes both products under it. The ports behave as in release 1.4
+cycle for cycle at both slot counts. Both outlines grow by about 2%, the pins
+keep the edges, order and layers of release 1.4's slice in both products, and
+the spare cells and revision ties are laid out again. Its sign-off figures are
+those of run 36, from a clean clone; where a section below still gives an
+earlier run's figure, it says which.
+
 Outline
 -------
 
-The block is a rectangle of 270.544 x 169.090 um (45,746 um2), exactly 1.6:1,
+The block is a rectangle of 273.568 x 170.980 um (46,775 um2), exactly 1.6:1,
 as the size in the LEF abstract gives it and the specification derives it
-(Floorplan). The core runs from (5.184, 4.320) to (265.680, 166.050) um. The
+(Floorplan). Releases 1.0 to 1.4 were 270.544 x 169.090 um; release 1.5's
+cells asked for a larger core at the same utilization. The core runs from
+(5.184, 4.320) to (268.650, 167.940) um. The
 SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
 lies in the band south of it, with ingress at the west end and egress at the
 east end. The outline check (``make check-outline``) gave 1.600:1 and a
-utilization of 48.38% on this build.
+utilization of 48.06% on release 1.5's layout (run 36).
 
 The abstract obstructs every layer from M1 to M7, and the threshold-voltage
 implant layers, over the whole outline. The chip therefore places no cell and
@@ -53,7 +63,7 @@ the seven-layer technology, with 692 pins and 785 shapes on 13 layers.
      - Extent (um)
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7
      - 1
-     - (0.000, 0.000) to (270.544, 169.090)
+     - (0.000, 0.000) to (273.568, 170.980)
 
 Speed grades
 ------------
@@ -186,50 +196,50 @@ build/backend/tlsrx.lef``).
      - ``in_data[127:0]``
      - input
      - M4, M6
-     - 17.856
-     - 26.528
+     - 19.200
+     - 31.584
    * - West
      - ``in_last``
      - input
      - M6
-     - 18.688
-     - 18.720
+     - 20.608
+     - 20.640
    * - West
      - ``in_bytes[4:0]``
      - input
      - M4
-     - 25.248
-     - 32.856
+     - 30.048
+     - 31.992
    * - West
      - ``in_seq[31:0]``
      - input
      - M4, M6
-     - 40.704
-     - 55.200
+     - 32.064
+     - 36.128
    * - West
      - ``in_flow[7:0]``
      - input
      - M4, M6
-     - 42.240
-     - 44.760
+     - 32.256
+     - 33.720
    * - West
      - ``in_valid``
      - input
      - M4
-     - 44.352
-     - 44.376
+     - 33.408
+     - 33.432
    * - West
      - ``in_ready``
      - output
      - M6
-     - 44.544
-     - 44.576
+     - 33.600
+     - 33.632
    * - West
      - ``in_loss``
      - input
      - M6
-     - 46.720
-     - 46.752
+     - 34.240
+     - 34.272
    * - South
      - ``clk_core``
      - input
@@ -240,8 +250,8 @@ build/backend/tlsrx.lef``).
      - ``rst_core_n``
      - input
      - M7
-     - 15.872
-     - 15.904
+     - 15.808
+     - 15.840
    * - South
      - ``rst_cfg_n``
      - input
@@ -252,230 +262,230 @@ build/backend/tlsrx.lef``).
      - ``scan_in[15:0]``
      - input
      - M5
-     - 18.432
-     - 248.424
+     - 18.624
+     - 251.208
    * - South
      - ``scan_out[15:0]``
      - output
      - M5
-     - 22.464
-     - 252.408
+     - 22.656
+     - 255.192
    * - South
      - ``scan_en``
      - input
      - M5
-     - 25.824
-     - 25.848
+     - 29.424
+     - 29.448
    * - South
      - ``test_mode``
      - input
      - M7
-     - 114.688
-     - 114.720
+     - 114.304
+     - 114.336
    * - East
      - ``out_last``
      - output
      - M4
-     - 10.656
-     - 10.680
+     - 15.504
+     - 15.528
    * - East
      - ``out_data[127:0]``
      - output
      - M4, M6
-     - 10.752
-     - 31.032
+     - 15.600
+     - 33.288
    * - East
      - ``out_flow[7:0]``
      - output
      - M4, M6
-     - 26.784
-     - 32.568
+     - 30.960
+     - 33.576
    * - East
      - ``out_bytes[4:0]``
      - output
      - M4, M6
-     - 27.264
-     - 30.840
+     - 31.232
+     - 33.192
    * - East
      - ``out_rec_offset[14:0]``
      - output
      - M4, M6
-     - 33.920
-     - 43.416
+     - 33.664
+     - 36.648
    * - East
      - ``out_split_lane[3:0]``
      - output
      - M4
-     - 39.840
-     - 43.992
-   * - East
-     - ``out_ready``
-     - input
-     - M6
-     - 41.088
-     - 41.120
+     - 34.944
+     - 36.888
    * - East
      - ``out_valid``
      - output
      - M4
-     - 41.088
-     - 41.112
+     - 35.568
+     - 35.592
+   * - East
+     - ``out_ready``
+     - input
+     - M6
+     - 35.712
+     - 35.744
    * - East
      - ``out_split_decrypt``
      - output
      - M4
-     - 41.952
-     - 41.976
+     - 35.856
+     - 35.880
    * - East
      - ``out_resume``
      - output
      - M4
-     - 42.048
-     - 42.072
+     - 35.952
+     - 35.976
    * - East
      - ``out_split``
      - output
      - M6
-     - 42.112
-     - 42.144
+     - 36.096
+     - 36.128
    * - East
      - ``out_rec_seq[63:0]``
      - output
      - M4, M6
-     - 43.136
-     - 64.632
+     - 36.480
+     - 44.952
    * - East
      - ``out_decrypt``
      - output
      - M6
-     - 44.544
-     - 44.576
+     - 37.120
+     - 37.152
    * - North
      - ``evt_data[127:0]``
      - output
      - M5, M7
-     - 102.144
-     - 137.592
+     - 103.296
+     - 130.200
    * - North
      - ``cfg_phase``
      - output
      - M5
-     - 115.872
-     - 115.896
+     - 114.432
+     - 114.456
    * - North
      - ``axi_wready``
      - output
      - M7
-     - 116.608
-     - 116.640
+     - 114.944
+     - 114.976
    * - North
      - ``axi_bresp[1:0]``
      - output
      - M5, M7
-     - 116.640
-     - 116.768
+     - 115.056
+     - 115.360
    * - North
      - ``axi_wvalid``
      - input
      - M5
-     - 116.832
-     - 116.856
+     - 115.440
+     - 115.464
    * - North
      - ``axi_bready``
      - input
      - M7
-     - 116.864
-     - 116.896
+     - 115.584
+     - 115.616
    * - North
      - ``axi_wdata[31:0]``
      - input
      - M5, M7
-     - 116.928
-     - 148.824
+     - 115.728
+     - 134.040
    * - North
      - ``axi_bvalid``
      - output
      - M5
-     - 117.312
-     - 117.336
+     - 116.208
+     - 116.232
    * - North
      - ``axi_rvalid``
      - output
      - M7
-     - 117.376
-     - 117.408
+     - 116.352
+     - 116.384
    * - North
      - ``axi_rready``
      - input
      - M7
-     - 117.504
-     - 117.536
+     - 116.608
+     - 116.640
    * - North
      - ``axi_rdata[31:0]``
      - output
      - M5, M7
-     - 117.792
-     - 149.016
+     - 116.880
+     - 134.424
    * - North
      - ``axi_awvalid``
      - input
      - M5
-     - 118.944
-     - 118.968
+     - 118.128
+     - 118.152
    * - North
      - ``axi_awready``
      - output
      - M5
-     - 119.040
-     - 119.064
+     - 118.272
+     - 118.296
    * - North
      - ``evt_valid``
      - output
      - M7
-     - 119.296
-     - 119.328
-   * - North
-     - ``axi_arready``
-     - output
-     - M7
-     - 119.424
-     - 119.456
+     - 118.528
+     - 118.560
    * - North
      - ``evt_ready``
      - input
      - M5
-     - 119.424
-     - 119.448
+     - 118.656
+     - 118.680
+   * - North
+     - ``axi_arready``
+     - output
+     - M7
+     - 118.784
+     - 118.816
    * - North
      - ``axi_arvalid``
      - input
      - M7
-     - 119.552
-     - 119.584
+     - 119.040
+     - 119.072
    * - North
      - ``axi_rresp[1:0]``
      - output
      - M5, M7
-     - 120.576
-     - 149.592
+     - 120.192
+     - 134.568
    * - North
      - ``axi_wstrb[3:0]``
      - input
      - M5, M7
-     - 120.960
-     - 121.176
+     - 120.576
+     - 121.128
    * - North
      - ``axi_araddr[15:0]``
      - input
      - M5, M7
      - 121.344
-     - 125.304
+     - 126.744
    * - North
      - ``axi_awaddr[15:0]``
      - input
      - M5, M7
-     - 122.592
-     - 133.536
+     - 123.264
+     - 128.928
 
 Bits 7:4, 31:16 and 127:64 of ``evt_data`` are 0 in every event type
 (Interface, Events). They are driven by constants and have no arc in the
@@ -505,14 +515,14 @@ Below M7 the block's grid runs on M5 and M6 straps and the M1 and M2 rails.
      - 0.544
      - 6.400
      - 8.144 to 264.688
-     - 4.311 to 166.059
+     - 4.311 to 167.949
    * - ``VSS``
      - M7
      - 41
      - 0.544
      - 6.400
      - 7.312 to 263.856
-     - 4.311 to 166.059
+     - 4.311 to 167.949
 
 The grid takes at most 35% of M7 tracks and 20% of M6 tracks. The grid track
 check (``make check-grid-tracks``) counted 820 of 4,071 M7 tracks (20.1%) and
@@ -955,15 +965,16 @@ a comparison of the two files outside make showed.
 Outline
 ~~~~~~~
 
-The derivative is a rectangle of 299.920 x 187.450 um (56,220 um2), 1.600:1,
-as its DEF and its LEF abstract give it. The core runs from (5.184, 4.320) to
-(295.164, 184.410) um, 667 rows of 5,370 sites. The 11 macros stand in one wall
-along the north edge, 84 um deep, from x = 5.184 to 247.384 um, and the logic
-lies in the band south of it, 96.0 um tall. West to east the wall holds
+The derivative is a rectangle of 302.944 x 189.340 um (57,359 um2), 1.600:1,
+as its DEF and its LEF abstract give it (299.920 x 187.450 um in release 1.4).
+The core runs from (5.184, 4.320) to (298.242, 186.300) um, 674 rows of 5,427
+sites. The 11 macros stand in one wall along the north edge, 84 um deep, from
+x = 5.184 to 247.384 um, and the logic lies in the band south of it, 97.9 um
+tall. West to east the wall holds
 candidate macros 0 to 2, the two context macros stacked, candidate macros 3
 and 4, the two key macros, the IV macro and the hash subkey macro. The
 outline check (``make TOP=tlsrx_s8 check-outline``) gave 1.600:1 and a
-utilization of 48.40% on run 30's layout.
+utilization of 47.99% on release 1.5's layout (run 36).
 
 The abstract obstructs the same layers as the slice's over the whole outline.
 The abstract check (``make TOP=tlsrx_s8 check-abstract``) loaded it unchanged
@@ -977,28 +988,22 @@ into the seven-layer technology, with 692 pins and 793 shapes on 13 layers.
      - Extent (um)
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7
      - 1
-     - (0.000, 0.000) to (299.920, 187.450)
+     - (0.000, 0.000) to (302.944, 189.340)
 
 Pins
 ~~~~
 
-Every port stands on the same edge as in the slice and in the same order
-along it. ``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from the
-slice's final DEF, gives each pin's edge and its order along the edge. The
-derivative's floorplan keeps each port group in that order and places
-``scan_en`` and ``test_mode`` between the same scan pins as in the slice.
-``make TOP=tlsrx_s8 check-floorplan`` fails if the placed pins depart from
-the list, and on run 30's layout it passed with 692 pins. A chip therefore
-wires either product in the same order along each edge.
-
-The coordinates differ from the slice's, and so do the layers of 340 of the
-690 signal pins. Each edge offers the slice's layers (M4 and M6 on the west and
-east edges, M5 and M7 on the south and north edges). The derivative's west
-and east pins all lie on M6 and its north pins on M5, and its south pins lie
-on M5 except ``scan_en``, which lies on M7. ``clk_core`` and ``rst_cfg_n``
-keep the slice's positions and layers, and each scan pin stands below its
-chain's column of the wider core. The chip therefore takes the pins'
-coordinates and layers from the derivative's abstract. The pin, supply and
+Every port stands on the same edge as in the slice, in the same order along
+it and on the same layer. ``flow/pin_order.txt``, written by
+``scripts/pin_order.py`` from the final DEF of release 1.4's slice, gives each
+pin's edge, order and layer, and from release 1.5 both products follow it.
+The floorplan keeps each port group in that order, places ``scan_en`` and
+``test_mode`` between the same scan pins as in the slice, and then moves each
+pin, where it stands, onto its listed layer. ``make check-floorplan`` fails if
+the placed pins depart from the list in edge, order or layer, for either
+product. A chip therefore wires either product, of release 1.4 or 1.5, in the
+same order on the same layers. Only the coordinates differ, and the chip takes
+them from each product's abstract. The pin, supply and
 obstruction tables of this section are generated from the derivative's LEF
 abstract by ``scripts/pin_table.py`` (``python3 scripts/pin_table.py
 build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
@@ -1015,51 +1020,51 @@ build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
    * - West
      - ``in_data[127:0]``
      - input
-     - M6
-     - 21.504
-     - 38.048
+     - M4, M6
+     - 24.816
+     - 41.376
    * - West
      - ``in_last``
      - input
      - M6
-     - 23.424
-     - 23.456
+     - 26.752
+     - 26.784
    * - West
      - ``in_bytes[4:0]``
      - input
-     - M6
-     - 35.968
-     - 38.560
+     - M4
+     - 39.312
+     - 41.880
    * - West
      - ``in_seq[31:0]``
      - input
-     - M6
-     - 38.656
-     - 44.064
+     - M4, M6
+     - 41.984
+     - 47.392
    * - West
      - ``in_flow[7:0]``
      - input
-     - M6
-     - 38.912
-     - 40.864
+     - M4, M6
+     - 42.240
+     - 44.184
    * - West
      - ``in_valid``
      - input
-     - M6
-     - 40.448
-     - 40.480
+     - M4
+     - 43.776
+     - 43.800
    * - West
      - ``in_ready``
      - output
      - M6
-     - 40.704
-     - 40.736
+     - 44.032
+     - 44.064
    * - West
      - ``in_loss``
      - input
      - M6
-     - 41.600
-     - 41.632
+     - 44.928
+     - 44.960
    * - South
      - ``clk_core``
      - input
@@ -1069,9 +1074,9 @@ build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
    * - South
      - ``rst_core_n``
      - input
-     - M5
+     - M7
+     - 15.808
      - 15.840
-     - 15.864
    * - South
      - ``rst_cfg_n``
      - input
@@ -1082,230 +1087,230 @@ build/tlsrx_s8/backend/tlsrx_s8.lef``), as the slice's are.
      - ``scan_in[15:0]``
      - input
      - M5
-     - 20.304
-     - 276.072
+     - 20.496
+     - 278.952
    * - South
      - ``scan_out[15:0]``
      - output
      - M5
-     - 24.288
-     - 280.056
+     - 24.480
+     - 282.936
    * - South
      - ``scan_en``
      - input
-     - M7
-     - 56.448
-     - 56.480
+     - M5
+     - 57.072
+     - 57.096
    * - South
      - ``test_mode``
      - input
-     - M5
-     - 128.928
-     - 128.952
+     - M7
+     - 130.304
+     - 130.336
    * - East
      - ``out_last``
      - output
-     - M6
-     - 28.032
-     - 28.064
+     - M4
+     - 30.960
+     - 30.984
    * - East
      - ``out_data[127:0]``
      - output
-     - M6
-     - 28.160
-     - 45.856
+     - M4, M6
+     - 31.104
+     - 48.792
    * - East
      - ``out_flow[7:0]``
      - output
-     - M6
-     - 43.520
-     - 46.112
+     - M4, M6
+     - 46.464
+     - 49.032
    * - East
      - ``out_bytes[4:0]``
      - output
-     - M6
-     - 43.776
-     - 45.728
+     - M4, M6
+     - 46.720
+     - 48.648
    * - East
      - ``out_rec_offset[14:0]``
      - output
-     - M6
-     - 46.208
-     - 49.184
+     - M4, M6
+     - 49.152
+     - 52.104
    * - East
      - ``out_split_lane[3:0]``
      - output
-     - M6
-     - 47.488
-     - 49.440
+     - M4
+     - 50.448
+     - 52.392
    * - East
      - ``out_valid``
      - output
-     - M6
-     - 48.128
-     - 48.160
+     - M4
+     - 51.072
+     - 51.096
    * - East
      - ``out_ready``
      - input
      - M6
-     - 48.256
-     - 48.288
+     - 51.200
+     - 51.232
    * - East
      - ``out_split_decrypt``
      - output
-     - M6
-     - 48.384
-     - 48.416
+     - M4
+     - 51.312
+     - 51.336
    * - East
      - ``out_resume``
      - output
-     - M6
-     - 48.512
-     - 48.544
+     - M4
+     - 51.456
+     - 51.480
    * - East
      - ``out_split``
      - output
      - M6
-     - 48.640
-     - 48.672
+     - 51.584
+     - 51.616
    * - East
      - ``out_rec_seq[63:0]``
      - output
-     - M6
-     - 49.024
-     - 57.504
+     - M4, M6
+     - 51.968
+     - 60.456
    * - East
      - ``out_decrypt``
      - output
      - M6
-     - 49.664
-     - 49.696
+     - 52.608
+     - 52.640
    * - North
      - ``evt_data[127:0]``
      - output
-     - M5
-     - 150.528
-     - 170.712
+     - M5, M7
+     - 168.864
+     - 189.048
    * - North
      - ``cfg_phase``
      - output
      - M5
-     - 158.880
-     - 158.904
+     - 177.216
+     - 177.240
    * - North
      - ``axi_wready``
      - output
-     - M5
-     - 159.264
-     - 159.288
+     - M7
+     - 177.600
+     - 177.632
    * - North
      - ``axi_bresp[1:0]``
      - output
-     - M5
-     - 159.360
-     - 159.576
+     - M5, M7
+     - 177.696
+     - 177.888
    * - North
      - ``axi_wvalid``
      - input
      - M5
-     - 159.648
-     - 159.672
+     - 177.984
+     - 178.008
    * - North
      - ``axi_bready``
      - input
-     - M5
-     - 159.744
-     - 159.768
+     - M7
+     - 178.048
+     - 178.080
    * - North
      - ``axi_wdata[31:0]``
      - input
-     - M5
-     - 159.840
-     - 173.592
+     - M5, M7
+     - 178.176
+     - 191.928
    * - North
      - ``axi_bvalid``
      - output
      - M5
-     - 160.224
-     - 160.248
+     - 178.560
+     - 178.584
    * - North
      - ``axi_rvalid``
      - output
-     - M5
-     - 160.320
-     - 160.344
+     - M7
+     - 178.624
+     - 178.656
    * - North
      - ``axi_rready``
      - input
-     - M5
-     - 160.512
-     - 160.536
+     - M7
+     - 178.816
+     - 178.848
    * - North
      - ``axi_rdata[31:0]``
      - output
-     - M5
-     - 160.704
-     - 173.880
+     - M5, M7
+     - 179.040
+     - 192.216
    * - North
      - ``axi_awvalid``
      - input
      - M5
-     - 161.664
-     - 161.688
+     - 180.000
+     - 180.024
    * - North
      - ``axi_awready``
      - output
      - M5
-     - 161.760
-     - 161.784
+     - 180.096
+     - 180.120
    * - North
      - ``evt_valid``
      - output
-     - M5
-     - 161.952
-     - 161.976
+     - M7
+     - 180.288
+     - 180.320
    * - North
      - ``evt_ready``
      - input
      - M5
-     - 162.048
-     - 162.072
+     - 180.384
+     - 180.408
    * - North
      - ``axi_arready``
      - output
-     - M5
-     - 162.144
-     - 162.168
+     - M7
+     - 180.480
+     - 180.512
    * - North
      - ``axi_arvalid``
      - input
-     - M5
-     - 162.336
-     - 162.360
+     - M7
+     - 180.672
+     - 180.704
    * - North
      - ``axi_rresp[1:0]``
      - output
-     - M5
-     - 163.200
-     - 173.976
+     - M5, M7
+     - 181.504
+     - 192.312
    * - North
      - ``axi_wstrb[3:0]``
      - input
-     - M5
-     - 163.488
-     - 163.896
+     - M5, M7
+     - 181.824
+     - 182.232
    * - North
      - ``axi_araddr[15:0]``
      - input
-     - M5
-     - 164.064
-     - 168.120
+     - M5, M7
+     - 182.400
+     - 186.456
    * - North
      - ``axi_awaddr[15:0]``
      - input
-     - M5
-     - 165.504
-     - 169.752
+     - M5, M7
+     - 183.840
+     - 188.064
 
 Power
 ~~~~~
@@ -1326,18 +1331,18 @@ width and pitch over the wider core, and the grid below them is the slice's
      - y (um)
    * - ``VDD``
      - M7
-     - 45
+     - 46
      - 0.544
      - 6.400
-     - 8.144 to 290.288
-     - 4.311 to 184.419
+     - 8.144 to 296.688
+     - 4.311 to 186.309
    * - ``VSS``
      - M7
-     - 45
+     - 46
      - 0.544
      - 6.400
-     - 7.312 to 289.456
-     - 4.311 to 184.419
+     - 7.312 to 295.856
+     - 4.311 to 186.309
 
 The grid track check (``make TOP=tlsrx_s8 check-grid-tracks``) counted 900 of
 4,531 M7 tracks (19.9%) and 322 of 2,814 M6 tracks (11.4%) on run 30's layout.
@@ -1512,7 +1517,8 @@ configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 Rebuilding releases
 -------------------
 
-Release 1.4 is rebuilt from a clean clone of its release commit. ``make``
+Release 1.5 is rebuilt from a clean clone of its release commit, and release
+1.4 from a clean clone of commit 93c930a, each into a build folder of its own. ``make``
 builds the slice into ``build`` and then the derivative into
 ``build/tlsrx_s8``, and ``make TOP=tlsrx_s8`` builds the derivative alone, in
 the same folder. ``make -k signoff`` signs off ``tlsrx`` and then
@@ -1533,6 +1539,10 @@ netlists differ between releases, so each needs a build folder of its own.
      - Commit
      - What ``make`` builds
      - Runs
+   * - 1.4
+     - 93c930a
+     - The slice's layout of release 1.3 and the derivative's own
+     - 30, 31, 32 (clean clone)
    * - 1.3
      - 53929a1
      - The one layout of both speed grades

@@ -824,12 +824,19 @@ the same two seeds missed 943 ps by 52 and 54 ps in the derivative, because
 once the clock is out of reach synthesis builds the whole netlist for a
 relaxed one.
 
+These figures were taken before the commit register and the scaled memory
+timing. With both, release 1.5's synthesis (run 34) estimates +0.07 ps at
+893 ps for the slice (54,019 cells) and +5.2 ps at 943 ps for the derivative
+(66,723 cells).
+
 The derivative's layout still uses the setup repair that rebuilds cones of
 logic from their own leaves and goes on past the paths that it cannot close at
 first (``flow/settings_tlsrx_s8.tcl``), where the slice's repair only sizes and
 buffers. With release 1.4's RTL that took the first layout from -113.9 ps at
 global route to +20.1 ps (runs 27 and 28), and every port keeps its buffer
-under that repair. The layout has not been built again from this RTL.
+under that repair. On release 1.5's layout it rebuilt 2,525 cells by
+remapping and 5,449 by rebuffering (run 36); a layout with the slice's
+repair was not tried.
 
 Candidate memory
 ~~~~~~~~~~~~~~~~
@@ -893,16 +900,13 @@ The macros are 9 x ``fakeram_256x128`` and 2 x ``fakeram_256x64``, which take
 Floorplan
 ~~~~~~~~~
 
-The outline follows the method of the slice (Floorplan). Release 1.3 routed
-9,147 um2 of cells with taps (48.38% of its 42,130 um2 core, less 11,236 um2
-of macros) from 7,263.9 um2 of synthesized standard cells, a growth of 1.259.
-The derivative's 8,766.1 um2 of synthesized standard cells thus give about
-11,039 um2 routed, and with 14,044.8 um2 of macros a utilization of 48% asks
-for a core of 52,257 um2. With 667 rows (180.09 um) and 5,370 sites
-(289.98 um) the core is 52,222 um2, or 48.03% for those areas. The core ring
+The outline follows the method of the slice (Floorplan). Release 1.5's first
+layout of the derivative on release 1.4's outline (run 35) routed 11,547 um2
+of cells with taps, and with 14,044.8 um2 of macros a utilization of 48% asks
+for a core of 53,317 um2. With 674 rows (181.98 um) and 5,427 sites
+(293.058 um) the core is 53,331 um2, or 47.99% for those areas. The core ring
 is the slice's on the west (5.184 um), south (4.32 um) and north (3.04 um).
-The east ring is 4.756 um, against the slice's 4.864 um, so that the die is
-exactly 1.6:1.
+The east ring is 4.702 um, so that the die is exactly 1.6:1.
 
 .. list-table::
    :header-rows: 1
@@ -910,13 +914,15 @@ exactly 1.6:1.
    * - Figure
      - Value
    * - Die
-     - 299.920 x 187.450 um, 56,220 um2 (limit 59,000 um2)
+     - 302.944 x 189.340 um, 57,359 um2 (limit 59,000 um2)
    * - Core
-     - (5.184, 4.320) to (295.164, 184.410) um, 52,222 um2
+     - (5.184, 4.320) to (298.242, 186.300) um, 53,331 um2
    * - Rows
-     - 667 of 0.27 um, 5,370 sites each
+     - 674 of 0.27 um, 5,427 sites each
    * - Utilization band
      - 47.5% to 48.5% of the core, on the final layout
+
+Release 1.4's die was 299.920 x 187.450 um.
 
 The macros form one wall along the north edge, in 10 columns. Alternate
 columns are mirrored, so that each pair faces one shared pin channel of 15 um.
@@ -926,9 +932,9 @@ context memory's write data in the same cycle, and with five candidate columns
 the slice's order put candidate macro 4 five columns from the context macros
 (-94.1 ps at placement, run 27). In this order every candidate channel lies
 one channel from the context macros' pins. The wall is 10 x 16.72 + 5 x 15 = 242.2 um
-wide and 84 um tall, and leaves 47.78 um free at the east end. Its top lies
-on the 0.096 um grid just below the core's north edge (184.320 um), so the
-logic band below it is 96.0 um tall.
+wide and 84 um tall, and leaves 50.86 um free at the east end. Its top lies
+on the 0.096 um grid just below the core's north edge (186.240 um), so the
+logic band below it is 97.9 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -955,13 +961,14 @@ logic band below it is 96.0 um tall.
      - Hash subkey macro
      - Tag checker and AES engine
 
-The pins keep the slice's edges and order: ``in_*`` on the west, ``out_*`` on
-the east, ``axi_*``, ``evt_*`` and ``cfg_phase`` on the north starting at the
-key group, ``rst_*`` at the west end of the south edge and then
-``test_mode``, each scan pin below its chain's column, and ``clk_core`` at the
-southwest corner. The order along each edge is taken from the slice's final
-layout (``flow/pin_order.txt``, written by ``scripts/pin_order.py``), so a
-chip wires either product in the same order. Only the coordinates differ.
+The pins keep the slice's edges, order and layers: ``in_*`` on the west,
+``out_*`` on the east, ``axi_*``, ``evt_*`` and ``cfg_phase`` on the north
+starting at the key group, ``rst_*`` at the west end of the south edge and
+then ``test_mode``, each scan pin below its chain's column, and ``clk_core``
+at the southwest corner. Both products take the order and the layer of each
+pin from the final layout of release 1.4's slice (Floorplan,
+``flow/pin_order.txt``), so a chip wires either product in the same order on
+the same layers. Only the coordinates differ.
 
 The power grid has the slice's strap widths, pitches and layers (M5
 vertical, M6 horizontal, M7 vertical, supply fed on M7), laid over the new
@@ -1150,17 +1157,17 @@ the final layout, since an outline sized once at freeze cannot follow every
 square micron that timing repair adds or saves afterwards. The die may not
 exceed 47,700 um2.
 
-Release 1.0's outline was derived from its first full pass (run 05). The clock
-gates of release 1.1 took out the hold multiplexers of the gated banks, and
-ordering the scan chains by clock branch took out most hold buffers, so the
-outline was derived again from a trial pass with both (run 12), which routed
-8,988 um2 of cells with taps. The macros take 7 x 16.72 x 84.0 + 2 x 16.72 x
-42.0 = 11,236 um2. At 48% the two ask for a core of 42,133 um2. The core's
-edges lie on the 0.27 um rows and the 0.054 um sites. With 599 rows
-(161.73 um) and 4,824 sites (260.496 um), the core is 42,130 um2, or 48.00%
-for those areas. The core ring is 5.184 um on the west, 4.864 um on the east,
-4.32 um on the south and 3.04 um on the north, as in release 1.0, so the die
-is 270.544 x 169.09 um (45,746 um2), exactly 1.6:1.
+The outline is derived from the cells of a first full pass of the release.
+The commit register, the slot loop's copies and the memory timing of release
+1.5 left release 1.4's outline at 49.11% (run 35), so the core was sized again
+from that pass, which routed 9,454 um2 of cells with taps. The macros take
+7 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 11,236 um2. At 48% the two ask for a
+core of 43,104 um2. The core's edges lie on the 0.27 um rows and the 0.054 um
+sites. With 606 rows (163.62 um) and 4,879 sites (263.466 um), the core is
+43,108 um2, or 48.00% for those areas. The core ring is 5.184 um on the west,
+4.32 um on the south and 3.04 um on the north, as in release 1.0, and 4.918 um
+on the east, so the die is 273.568 x 170.980 um (46,775 um2), exactly 1.6:1.
+Release 1.4's die was 270.544 x 169.090 um.
 
 .. list-table::
    :header-rows: 1
@@ -1168,11 +1175,11 @@ is 270.544 x 169.09 um (45,746 um2), exactly 1.6:1.
    * - Figure
      - Value
    * - Die
-     - 270.544 x 169.090 um, 45,746 um2
+     - 273.568 x 170.980 um, 46,775 um2
    * - Core
-     - (5.184, 4.320) to (265.680, 166.050) um, 42,130 um2
+     - (5.184, 4.320) to (268.650, 167.940) um, 43,108 um2
    * - Rows
-     - 599 of 0.27 um, 4,824 sites each
+     - 606 of 0.27 um, 4,879 sites each
    * - Utilization band
      - 47.5% to 48.5% of the core
 
@@ -1181,10 +1188,10 @@ macros stacked in one 84-um column, the three candidate macros, then the two
 key macros, the IV and the hash subkey macros. Alternate columns are mirrored
 (MY and R0), so that each pair faces one shared pin channel of 15 um. The
 wall is 8 x 16.72 + 4 x 15 = 193.76 um wide and 84 um tall, and leaves a
-strip of 66.74 um free at the east end. Its top lies on the 0.096 um grid
-just below the core's north edge (165.984 um), so that every macro pin stays
+strip of 69.71 um free at the east end. Its top lies on the 0.096 um grid
+just below the core's north edge (167.904 um), so that every macro pin stays
 on an M4 track. Each group lies directly north of the logic that it feeds.
-The logic band below the wall, 77.7 um tall, holds the data flow from west to
+The logic band below the wall, 79.6 um tall, holds the data flow from west to
 east: front end and header search, tracker under the candidate macros, tag
 checker and AES engine under the key macros, resume marker and egress at the
 east. The configuration registers sit under the key macros (run 12).
@@ -1205,6 +1212,13 @@ The GHASH multiplier is placed at lower density to spread its XOR trees.
      - ``rst_*`` at the west end, ``scan_*``, ``test_mode``
    * - Southwest corner
      - ``clk_core``
+
+The pins keep the edges, the order along each edge and the layers of release
+1.4's slice, which ``scripts/pin_order.py`` lists from its final DEF
+(``flow/pin_order.txt``). The floorplan places them in that order and then
+moves each pin, where it stands, onto its listed layer, and the floorplan
+check compares all three, so a chip wires releases 1.4 and 1.5 and both
+products in the same order. Only the coordinates follow the outline.
 
 Power grid
 ----------
@@ -1451,6 +1465,14 @@ verification document gives the details.
 
 Release
 -------
+
+Release 1.5 times the memories at each corner by the kit's ratios (Memory
+timing) in all three configurations and closes them under it, with a commit
+register on the request's write-back (Pipeline), the derivative's slot loop
+and key schedule fixed at their cause (Slot loop), the memories clocked ahead
+of their neighbouring registers (Clock tree and scan) and both outlines grown
+to keep 48% (Floorplan, Eight-slot derivative). The ports behave as in
+release 1.4 cycle for cycle at both slot counts. Its sign-off is run 36.
 
 Release 1.4 adds the eight-slot derivative ``tlsrx_s8`` (Eight-slot
 derivative) and leaves the slice as release 1.3 made it.

@@ -302,6 +302,15 @@ mismatches. On the slot-loop changes after release 1.4 it caught that copy in
 the slice's ``protocol`` run and in the derivative's ``slots`` and ``held``
 runs, which the testbench failed as well.
 
+On release 1.5's RTL (commit 93fd47a, with the commit register and the slot
+loop's fixes), all 24 runs, 12 of each product, matched release 1.4 at every
+output port in every cycle (``THREADS=2 bash tests/bench/port_trace/run.sh
+slice derivative``). ``tests/bench/writeback_diff.sh`` (``make
+writeback-diff``) compares the front end alone, in lockstep with release 1.4's
+front end under the same stimulus, and passed 12 of 12 runs at each slot
+count; it was seen to fail on a copy whose merge at S1 ignores the commit
+register. Neither runs in CI, since each takes 6 to 20 minutes.
+
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~
 

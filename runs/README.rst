@@ -6,12 +6,12 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release 1.3 build (run 20) (``build/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.5 build (run 35, commit a860ea4) (``build/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 ``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
 the same way, with the spare cells marked by ``scripts/mark_spares.py``.
-``layout_s8.png`` is the derivative's picture of run 30
+``layout_s8.png`` is the derivative's picture of the same build
 (``build/tlsrx_s8/backend/tlsrx_s8.png``), scaled the same way.
 
 .. list-table::
@@ -323,3 +323,30 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.38%, 48.40%
+   * - 33 release 1.4 under the scaled memory timing
+     - 8defd67 (constraints), layouts of release 1.4
+     - analysis of the routed layouts at SS and FF, by class of path
+     - -54.8 ps (tlsrx), -104.8 ps (tlsrx_fast), -72.8 ps (tlsrx_s8)
+     - 
+     - +4.6 ps, +4.6 ps, +10.6 ps
+     - 
+     - 
+     - 48.38%, 48.40%
+   * - 34 release 1.5 synthesis
+     - 93fd47a
+     - synthesis of both products
+     - +0.07 ps at 893 ps (tlsrx), +5.2 ps (tlsrx_s8), estimates
+     - 
+     - 
+     - 
+     - 
+     - 54,019 / 66,723 cells
+   * - 35 release 1.5 layouts
+     - 93fd47a to a860ea4
+     - routed, flow's extraction; three passes
+     - +6.6 ps at 893 ps (tlsrx), +26.8 ps (tlsrx_s8)
+     - 0
+     - +11.8 ps, +12.0 ps
+     - none
+     - 
+     - 48.06%, 47.99%
