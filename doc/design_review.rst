@@ -624,12 +624,13 @@ without a fault:
        timed up to 65 ps optimistic, and the candidate memory to tag checker
        path of release 1.0 would have missed by 34.9 ps
      - High
-     - None in the constraints. Sign-off asks 10% on typical-only instances,
-       and the kit holds no slow view of the memories to scale from. The worst
-       memory-launched path and its slack are reported, and the item stays
-       an open estimate (specification, Memory margins)
-     - The own timing of the final layout at SS, memory-launched paths
-     - Open: the worst memory-launched path keeps +24.4 ps at SS (candidate memory 0 to candidate memory 4, run 30), less than the 65 ps that a scaled clock-to-output would take
+     - From release 1.5 the constraints of every configuration scale the
+       macros' clock-to-output, setup and hold to the corner by derates
+       (specification, Memory timing), and the design closes under them
+       (Memory timing review)
+     - Sign-off setup and hold at SS and FF of all three configurations;
+       the memory paths by class (``make memory-paths``)
+     - Closed in release 1.5 (runs 33 to 36): clock-to-output 336.5 ps at SS
    * - D-03
      - Candidate memory 4 to the context memory's write data at SS. In the
        slice's wall order candidate macro 4's channel lies 96.9 um from the
@@ -685,3 +686,149 @@ without a fault:
      - Record runs 26 onwards
      - runs/
      - Fixed: runs 26 to 32
+
+Memory timing review
+--------------------
+
+The change of release 1.5 (specification, Memory timing, and the commit
+register under Pipeline) was reviewed against the requirements, the memory
+timing section and a description of the planned change alone, with release
+1.4's layouts under the new memory timing (run 33) as the only figures. Cases
+worked without a fault:
+
+* A firmware register write to the key store while a write-back is pending.
+  The key store shares no memory, port or select with the front end's
+  memories, so neither can delay or corrupt the other.
+* The credit and ``in_ready``. The commit register takes the port only in
+  the cycles that the apply's write-back took, or in cycles that no sweep,
+  read, drain or fetch takes, so the schedule of every other access and the
+  buffer count are unchanged.
+* Request timing at the ports. ``fw_done``, the tag checker's result
+  hand-shake and ``rewrite_valid`` keep their cycles, and a firmware read
+  after a write to the same flow returns the commit's word.
+* A write-back that waits without bound behind reads and drains. Every reader
+  of the flow's word (the merge at S1 and a request's fetch) bypasses it, and
+  reset drops it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M-01
+     - A run's first beat of the applied flow at S0 in the cycle after the
+       apply, two cycles after it, and after a flow in between (F, G, F).
+       The memory holds the old word until the commit is written, so S1 must
+       take the commit's word. Dropping the commit when S1 takes it leaves
+       F, G, F with the old word once G's run has pushed F's newer word out
+     - High
+     - The merge at S1 takes, in order, the live registers, the buffer, the
+       commit register and the memory; the commit is dropped only when its
+       flow is pushed into the buffer, so the buffer's newer word can never
+       be overwritten by it
+     - The pipeline unit bench's commit cases and its newest-word check at
+       every merge; the formal proof's ordering and bypass properties; the
+       port comparison with release 1.4 at 4 and 8 slots
+     - Fixed: the unit bench fails a copy that drops the commit at S1 and
+       passes the design; 24 of 24 runs equal to release 1.4 at every output
+       port in every cycle
+   * - M-02
+     - The next request fetches the commit's flow while the commit is
+       pending. The fetch reads the memory's older word
+     - High
+     - Whether the commit holds the request's flow is registered in every
+       cycle, so also at a fetch repeated after an abandoned apply, and the
+       apply then takes the commit's word, for the update and for firmware's
+       read data
+     - The pipeline unit bench's fetch case with a read back; the formal
+       proof's fetch bypass property
+     - Fixed: both pass (the proof by induction; the PDR engine does not
+       decide these properties within 600 s)
+   * - M-03
+     - A loss beat of the flow, and a reset, taken with the commit register
+       full. A loss that wrote the memory directly would be undone by the
+       later commit write, and a commit write after the reset sweep would
+       bring back a word of before the reset
+     - Medium
+     - No loss path writes the memories: a loss acts on the merged or live
+       word. Reset clears the commit's valid bit, and no commit writes while
+       the sweep runs
+     - The pipeline unit bench's loss and reset cases; the proof's sweep
+       property; the four-state reset check on both netlists
+     - Fixed: all pass
+   * - M-04
+     - Setup at SS at 893 ps from the candidate memories to the context
+       memories' write data: -104.8 ps on release 1.4's layout. The commit
+       register keeps a select on the memories' read data (its bypass at the
+       fetch), which costs about one gate
+     - High
+     - The write-back ends at the commit register, beside the compare; the
+       select stays, since its control is a register; the memories are
+       clocked one tree level ahead of the registers beside them
+     - Sign-off setup at SS of ``tlsrx_fast``; the memory paths by class
+     - Fixed: the path ends at the commit register and keeps +11.4 ps at
+       893 ps at SS (run 35); sign-off setup at SS +15.0 ps at 893 ps
+       (run 36)
+   * - M-05
+     - Other memory-launched paths, which the same select and clock-to-output
+       reach: the resume's compare into the tag checker's cancel (-39.1 ps at
+       893 ps in run 33) and into the tracker's apply registers (-7.4 ps in
+       the derivative)
+     - High
+     - As M-04; both paths keep their cycle
+     - Sign-off setup at SS of all three configurations
+     - Fixed: every memory-to-register path meets at SS (run 35); sign-off
+       setup +65.0 ps and +15.0 ps for the slice's grades and +18.4 ps for
+       the derivative (run 36)
+   * - M-06
+     - The derivative's wall: candidate memories 0 and 4 stand about 129 um
+       apart, and a memory-to-memory path in one cycle keeps about 461 ps for
+       logic and wire at 943 ps, where release 1.4's needed about 523 ps
+     - High
+     - No memory-to-memory path remains in one cycle: the read ends at the
+       commit register and the write starts from it
+     - The memory paths by class on the derivative's layout
+     - Fixed: no memory-to-memory path at SS or FF (run 35)
+   * - M-07
+     - Hold at FF at every memory write-data input with the new hold of
+       54 ps. Clocking the memories earlier adds hold margin at their inputs
+       but takes it from memory-launched hold paths, and the layout's
+       sessions judge hold at SS with the FF figure
+     - Medium
+     - Hold repair at FF buffers the memory inputs where the tree gives no
+       room; sign-off judges hold at SS with the SS figure
+     - Sign-off hold at FF and SS; the memory paths by class
+     - Fixed: hold at the memory inputs keeps +12.3 ps at FF and +72.6 ps
+       at SS in the slice (run 35); sign-off hold +10.0 ps at FF and
+       +27.8 ps at SS in the slice, +9.2 ps at FF and +34.1 ps at SS in the derivative (run 36)
+   * - M-08
+     - A gate fed one tree level earlier moves by a whole level, about 30 to
+       45 ps at SS. Paths into the memories lose it, and so do the memory
+       clock gates' enable checks
+     - Medium
+     - Measure the shift and the margins of the paths into the memories and
+       of the gates' enable checks
+     - The own clock-tree check (memory arrivals); sign-off setup including
+       clock gating checks
+     - Fixed: the slice's memories arrive at 282.3 to 292.4 ps against
+       registers up to 322.2 ps, and its paths into the memories keep
+       +53.7 ps at 893 ps; in the derivative, where the four key-store gates
+       together broke the 100 ps clock transition, only the front end's
+       memories are moved (294.5 to 328.1 ps against 338.7 ps); sign-off's
+       slack, including the gating checks, passes (run 36)
+   * - M-09
+     - Scan: the commit register's 458 (slice) or 778 (derivative) flip-flops
+       join the chains, and the memories are written during shift as before
+     - Low
+     - The flip-flops are swapped and stitched like every other; the
+       memories hold nothing across a test, since the reset sweep clears
+       them
+     - The own scan flush on the final netlists; the floorplan check's chain
+       balance
+     - Fixed: 16 chains of 651 to 652 (slice) and 778 to 779 (derivative)
+       flip-flops, flushed on the final netlists (run 36)

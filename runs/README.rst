@@ -350,3 +350,21 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 
      - 48.06%, 47.99%
+   * - 36 release 1.5 sign-off
+     - a860ea4 (slice, clean clone), 107f4ec (derivative)
+     - whole sign-off of ``tlsrx``, ``tlsrx_fast`` and ``tlsrx_s8`` with ``--record``, own checks
+     - +65.0 ps (tlsrx), +15.0 ps (tlsrx_fast), +18.4 ps (tlsrx_s8)
+     - 0
+     - +10.0 ps, +10.0 ps, +9.2 ps
+     - none
+     - 0
+     - 48.06%, 47.93%
+   * - 37 release 1.5 ECO read-back and trial
+     - 107f4ec
+     - read-back of both final DEFs; revision patch on the slice's base, partial sign-off
+     - +65.0 ps, +15.0 ps (trial)
+     - 0
+     - +10.0 ps
+     - 
+     - 
+     - 

@@ -17,108 +17,135 @@ signed off at 1.06 GHz and, as the faster speed grade `tlsrx_fast`, at
 1.12 GHz. The derivative `tlsrx_s8` keeps the 8 slots of the plan and 11
 macros on a layout of its own, at 1.06 GHz.
 
-| `tlsrx` (270.5 x 169.1 um) | `tlsrx_s8` (299.9 x 187.5 um) |
+| `tlsrx` (273.6 x 171.0 um) | `tlsrx_s8` (302.9 x 189.3 um) |
 |---|---|
 | ![layout of tlsrx](runs/layout.png) | ![layout of tlsrx_s8](runs/layout_s8.png) |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 adds the derivative `tlsrx_s8` and leaves release 1.3 as it was.
-A chip chooses the derivative where flows whose payload mimics many headers
-must resynchronize: with eight candidates live per flow it keeps chains that
-the slice drops, for 25% more cells, two more memories and 23% more die. At
-the ports and registers the two behave alike, cycle for cycle, and firmware
-tells them apart by `STATUS.SLOTS` (4 or 8); `ID` reads 0x544C5303 in both
-(interface, Registers). A chip uses one or the other, and both can sit in one
-library: every view of the derivative is named `tlsrx_s8`, and its pins stand
-on the same edges in the same order as the slice's (integration notes).
+Release 1.5 times the SRAM macros as the kit's own corners say, in all three
+configurations, and closes them under it. The macros have typical views only.
+Until release 1.4 every corner took their 218 ps clock-to-output and 50 ps
+checks with a 10% derate, so the worst paths of two configurations ended
+inside the model's own error (design review, D-02). The functional constraints
+now scale each macro's clock-to-output, setup and hold by the ratios that the
+kit's registers show between SS, TT and FF (specification, Memory timing):
+336.5 ps of clock-to-output, 85.5 ps of setup and 84.0 ps of hold at SS, and
+147.0 ps of early clock-to-output and 54.0 ps of hold at FF. Every flow stage
+that times, sign-off and the hand-off views use them.
 
-The derivative is the sources built with the defines `TLSRX_S8` and
-`TLSRX_SLOTS=8` (specification, Eight-slot derivative). Without them the
-sources give release 1.3's synthesized netlist byte for byte, and `make`
-rebuilds release 1.3's placed and final DEF with the same checksums as runs
-20 to 24 (d4869da5..., 3f8bfb29..., runs 28 and 32). Synthesis misses 943 ps
-by 66 ps at eight slots (run 26), and the derivative's layout closes it with a
-setup repair that also rebuilds cones (runs 27 and 28). Its context macros
-stand between its candidate macros, and its functional constraints give every
-memory's setup and hold check a margin of 35 and 20 ps over the typical-only
-views (specification, Memory margins).
+Under that timing release 1.4's layouts missed setup at SS by 54.8 ps (slice
+at 943 ps), 104.8 ps (893 ps) and 72.8 ps (derivative), on the paths where a
+request's word is read from the candidate memories, updated and written back
+in the same cycle (run 33). The function is unchanged, and so are the ports,
+cycle for cycle, against release 1.4 at both slot counts; inside, the block
+changes as follows:
 
-Sign-off of the derivative: the whole run `signoff run signoff/tlsrx_s8.toml
---record` on the layout of commit 3ec6727 passed 27 checks and failed only the
-mutants, which the RTL's macro-named top had made to run unmutated (run 30).
-With the names written out (commit 12bf86c, same netlist), its function checks
-ran again with `--record` and passed the bench, coverage (100% of lines and branches), mutants (29 of 30 and 19 of 20) and the netlist simulations (24 of 24). Release 1.4 was then signed off from a clean clone of commit d88e277 with the release bars (run 32, 150 minutes): SIGNOFF PASS tlsrx, SIGNOFF PASS tlsrx_fast and SIGNOFF PASS tlsrx_s8, 29 passed each, with the same netlists and DEF as the working builds. Every own check passed but the derivative's reset check on netlists and its scan flush, whose benches missed the top's name on netlist runs; commit 93c930a mends the scripts, and both passed on the same netlists. Release 1.4 is commit 93c930a; the commits after it change the own checks' benches, a model test and documents only, and the reset and scan checks passed on both products after them. Nothing is pending: there is no `signoff/pending`, and `tb/pending` is empty.
+- The write-back of an applied request goes through a commit register, which
+  writes the memories in the port slot that the write-back used or in an idle
+  cycle, with its bypass at S1 and at a request's fetch (specification,
+  Pipeline). No memory-to-memory path is left in one cycle.
+- The derivative's slot loop and key schedule are fixed at their cause
+  (specification, Slot loop), so its synthesis meets 943 ps with 5.2 ps in
+  its estimate, where release 1.4's missed by 66 ps (run 34).
+- The memories (in the derivative the front end's seven) are clocked one
+  tree level ahead of the registers beside them, and the spare clusters follow the cells that the tree and repair place
+  (specification, Clock tree and scan; Spare cells and ECOs).
+- Both outlines grow by about 2% to keep 48% utilization with the new cells:
+  the slice to 273.568 x 170.980 um, the derivative to 302.944 x 189.340 um.
+- Both products keep the pins of release 1.4's slice, their edges, order and
+  layers, so a chip wires either product and either release in the same
+  order (integration notes, Pins).
 
-| Target | Limit | `tlsrx_s8`, 943 ps (run 30) | `tlsrx_fast`, 893 ps (run 23) | `tlsrx`, 943 ps (run 22) |
+Sign-off, run 36: whole runs of `signoff run signoff/NAME.toml --record`,
+the slice's two grades in a clean clone of commit a860ea4 and the
+derivative's in the working build of commit 107f4ec, with every own check of
+each layout; all passed but one comparison of the timing models (below).
+
+```
+SIGNOFF PASS tlsrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS tlsrx_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+| Target | Limit | `tlsrx_s8`, 943 ps | `tlsrx_fast`, 893 ps | `tlsrx`, 943 ps |
 |---|---|---|---|---|
-| Setup at SS | slack >= 0 | +24.4 ps | +15.3 ps | +65.3 ps |
-| Hold at FF | slack >= 0 | +10.2 ps (20 ps memory margin in it) | +8.6 ps | +8.6 ps |
-| Scan shift | 10 ns | +5,238.8 ps setup at SS | +5,406.0 ps | same |
-| Power, workload at TT | <= 50.0 mW (goal) | 45.70 mW | 36.48 mW | 35.48 mW |
-| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 324.4 / 322.3 ps (own check) | 322.7 / 322.7 ps (own check, both grades) | same |
-| Skew `clk_core` / `clk_cfg` | 80 ps | 29.5 / 22.5 ps (own check) | 35.4 / 23.5 ps | same |
-| Clock slew, every tree pin | <= 100 ps | 72.3 ps at SS (own check, both modes, three corners) | 72.5 ps | same |
-| SLVT share | <= 28% | 16.2% of instances (own check) | 17.0% | same |
-| Outline | 1.6:1 at 48% | 299.920 x 187.450 um, 1.600:1, 56,220 um2 (limit 59,000) | 270.544 x 169.090 um, 1.600:1, 45,746.3 um2 | same |
-| Utilization | 48% (band 47.5% to 48.5%) | 48.40% | 48.38% | same |
-| Grid tracks M7 / M6 | <= 35% / 20% | 19.9% / 11.4% | 20.1% / 11.4% | same |
-| Static IR drop | <= 3% per rail | 0.63% (estimate) | 0.39% | 0.37% |
+| Setup at SS | slack >= 0 | +18.4 ps | +15.0 ps | +65.0 ps |
+| Hold at FF / SS | slack >= 0 | +9.2 ps / +34.1 ps | +10.0 / +27.8 ps | +10.0 / +27.8 ps |
+| Memory paths at SS (own, `make memory-paths`) | | no memory-to-memory path; memory to register +35.7 ps | no memory-to-memory path; memory to register +11.4 ps | +61.4 ps |
+| Scan shift | 10 ns | +5,247.6 ps setup at SS | +5,401.6 ps | same |
+| Power, workload at TT | <= 50.0 mW (goal) | 45.63 mW | 36.73 mW | 35.72 mW |
+| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 338.7 / 337.3 ps (own check) | 322.2 / 316.8 ps (own check, both grades) | same |
+| Skew `clk_core` / `clk_cfg` | 80 ps | 44.1 / 33.8 ps (own check) | 39.9 / 27.7 ps | same |
+| Memories' clock arrival | (ahead of the registers) | front end's 294.5 to 328.1 ps | 282.3 to 292.4 ps | same |
+| Clock slew, every tree pin | <= 100 ps | 75.4 ps at SS (own check, both modes, three corners) | 88.9 ps | same |
+| SLVT share | <= 28% | 16.7% of instances (own check) | 15.6% | same |
+| Outline | 1.6:1 at 48% | 302.944 x 189.340 um, 1.600:1, 57,359 um2 (limit 59,000) | 273.568 x 170.980 um, 1.600:1, 46,775 um2 (limit 47,700) | same |
+| Utilization | 48% (band 47.5% to 48.5%) | 47.93% | 48.06% | same |
+| Grid tracks M7 / M6 | <= 35% / 20% | 20.1% / 11.3% | 19.9% / 11.3% | same |
+| Static IR drop | <= 3% per rail | 0.32% | 0.40% | 0.38% |
 | Pass-through | <= 9 cycles | 6 cycles | 6 cycles | 6 cycles |
-| Throughput, 64-byte segments | 1 beat a cycle | 1.0 (136 Gb/s) | 1.0 (143 Gb/s) | 1.0 (136 Gb/s) |
-| M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none | same |
-| Abstract in a seven-layer database | loads unchanged | loads unchanged (own check) | same | same |
-| Timing model against the block's timing | within 2 ps | 66 arcs of 16 ports within 2 ps at SS, TT and FF (own check, `make signoff`) | the same at all three corners under each grade's constraints (own check, this release) | same |
-| Scan chains | 16, balanced | 16 of 728 to 729 (11,663 flip-flops, 76 of them spares), flushed on the final netlist | 16 of 622 to 623 | same |
+| Throughput, 64-byte segments | 1 beat a cycle | 1.0 | 1.0 | 1.0 |
+| M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none (own check) | same |
+| Abstract in a seven-layer database | loads unchanged | loads unchanged, 692 pins (own check) | loads unchanged, 692 pins (own check) | same |
+| Timing model against the block's timing | within 2 ps | 65 of 66 arcs at SS, all at TT and FF; earliest `clk_core` insertion at SS 4.5 ps (own check, a miss) | 65 of 66 arcs at SS, all at TT and FF; `evt_ready` hold at SS 2.1 ps (own check, a miss) | same |
+| Scan chains | 16, balanced | 16 of 778 to 779, flushed (own check) | 16 of 651 to 652, flushed | same |
 | Four-state reset check | outputs known after reset | 8 runs pass, digest c62bb0fd | 8 runs pass, digest efa7dcfd | same |
-| DRC, LVS, routing | clean | 0 markers (65,753 of rules that the kit's own cells break are not judged); connectivity traced from the GDS; routing passes | 0 markers | same |
+| DRC, LVS, routing | clean | 0 markers (69,809 of rules that the kit's own cells break are not judged) | 0 markers (53,751 of rules that the kit's own cells break are not judged) | same |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | same bench |
-| Mutants, all and control | 85%, 70% | 96.7%, 95% (29 of 30, 19 of 20) | 96.7%, 95% | 96.7%, 95% |
-| Spare cells | about 1% to 2% of instances, each type within 30 um | 1,148 (1.5%) in 67 clusters, every cell within 28.46 um of each type (own check) | 902 (1.4%), 29.11 um | same |
-| Flip-flops behind a clock gate | (reported) | 9,041 of 11,663, 77.5% | 7,837 of 9,953, 78.7% | same |
-| Cells | about 50,000 planned (limit 100,000; derivative about 64,000, limit 124,000) | 64,076 synthesized, 76,312 placed (fill, taps and decap aside) | 51,356 and 59,231 | same |
+| Mutants, all and control | 85%, 70% | 100.0%, 90% | 96.7%, 95% | 96.7%, 95% |
+| Spare cells | each type within 30 um | 0 of 68 clusters idle, every type within 30 um (own check) | 0 of 53 clusters idle, every type within 30 um (own check) | same |
+| Pins | release 1.4's slice order and layers | 692 pins on the same edges, order and layers (own check) | the same | same |
+| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 66,278 (sign-off's count), 76,913 placed | 53,752 (sign-off's count), 62,088 placed | same |
 | SRAM macros | 11 planned | 11 | 9 | 9 |
 
-The derivative's figures are from run 30 (`runs/30_derivative_signoff.rst`,
-main figures in `runs/signoff.csv` under `tlsrx_s8`) and its own checks on the
-same build (`make TOP=tlsrx_s8 BUILD=build/tlsrx_s8 -k own-checks`, commit
-3ec6727's layout). The slice's figures are from runs 22 and 23 on release
-1.3's layout, which this release rebuilds with the same checksums; its own
-checks ran again with this release's Makefile, now with the timing models
-compared at all three corners under each grade's constraints (66 arcs within
-2 ps each).
+The slice's figures are from its two record runs in run 36 and its own
+checks on the same build (`make -k own-checks`); the derivative's from its
+record run and own checks on the build of commit 107f4ec. Memory-path figures
+are `make memory-paths` with the layout's extraction (run 35).
 
 What stays open or rests on estimates:
 
-- Memory timing, power and the memories' clock pins rest on the SRAM macros'
-  typical-only views, whose delays the functional constraints derate by 10% at
-  every corner. The derivative adds margins on the memories' checks; their
-  clock-to-output is not scaled to SS. At 1.4 times typical it would be 65 ps
-  later, more than the derivative's worst memory-launched path keeps
-  (+24.4 ps at SS, candidate memory 0 to candidate memory 4; design review
-  D-02). The slice carries no memory margin; with the derivative's it would
-  miss setup by 7.6 ps at 893 ps and hold by 11.4 ps at FF (run 25).
-- The derivative's clock insertion leaves 25.6 ps under 350 ps, and its
-  synthesis misses 943 ps, so its layout depends on the setup repair's
-  rebuilt cones (6,037 rebuffer and 2,811 remap cells, where the slice has 3,938 and none).
-- The Liberty models carry no on-chip variation derate on their delay arcs
-  (integration notes, Timing model).
-- The memory clock check binds a checker into the design, so it runs beside
-  sign-off (`make gate-checks`, in CI), on the slice's RTL only.
-- The ECO stages ran on release 1.3's base with a trial revision patch
-  (run 25: frozen check passed, masks M1 to M3 and V1, V2 changed; not signed
-  off whole), and the derivative's base reads back from DEF within 0.00 ps
-  (run 31). No patch has run on the derivative.
-- The derivative's pins keep the slice's edges and order, but not all of its
-  layers: the placer put the derivative's west and east pins on M6 and its
-  north pins on M5, where the slice alternates M4 and M6, and M5 and M7
-  (integration notes, Eight-slot derivative).
-- Two mutants survive the derivative's draw (run 30), since no top-level run
-  reaches them: `u_front_end.entry_push[1]` stuck at 1, and the tracker's
-  `s3_valid` stuck at 1 in the selection of `post_base`, which shows only after
-  a reset taken with a beat at S2. The pipeline unit bench kills both, at 8
-  slots in CI and at 4 slots by `scripts/run_unit_benches.sh` (verification,
-  Eight-slot derivative).
+- The memories' timing rests on their typical views scaled by the kit's
+  register ratios (specification, Memory timing); the largest ratio of the
+  named registers is taken for each check, but the macros' own slow and fast
+  behaviour is not known, so memory timing and power stay estimates. Sign-off
+  admits no derate that eases a check, so setup at FF stays at the view's
+  50 ps where the ratio gives 38 ps.
+- The layout's sessions after the clock tree load both corners, so they judge
+  hold at SS with the FF memory hold figure (54 ps against 84 ps); sign-off
+  judges each corner with its own.
+- The derivative's flow keeps release 1.4's setup repair of high effort,
+  which rebuilt 2,525 cells by remapping and 5,449 by rebuffering on this
+  layout (release 1.4: 2,811 and 6,037), although its synthesis now meets
+  943 ps. A layout with the slice's normal effort was not tried.
+- The timing models match the block within 2 ps on every compared arc at TT
+  and FF, and on 65 of 66 at SS: `evt_ready`'s hold differs by 2.1 ps in the
+  slice, and the earliest `clk_core` insertion by 4.5 ps in the derivative
+  (`make compare-views`), a listed miss of the own check.
+- The commit register's properties are proven by induction only; the PDR
+  engine does not decide them in 600 s. The locked testbench reaches its
+  bypasses rarely (one merge at S1 in 24 runs, no fetch bypass); the
+  pipeline unit bench and the proof cover them.
+- The port comparisons with release 1.4 (`tests/bench/port_trace/run.sh`,
+  `make writeback-diff`) run outside CI, since each takes 6 to 20 minutes.
+- The whole sign-off runs with `--record` ran in a clean clone of commit
+  a860ea4 for the slice's grades and in the working build of commit 107f4ec
+  for the derivative, whose layout changed after that clone (run 36); the
+  slice rebuilds from 107f4ec with the same DEF.
+  `make -k signoff SIGNOFF_FLAGS=--release` from a clean clone was not run
+  for release 1.5: sign-off refuses `--release` with `--record`, and the
+  record had to be written first.
+- CI was timed at 19.2 minutes at 15 threads on commit d3ba170 while other
+  jobs shared the machine, and ran green on commit 107f4ec in 27.3 minutes at
+  6 threads beside a sign-off run; it was not timed alone on the release
+  commit.
+- The ECO trial on the slice's new base passed its frozen, design, bench,
+  slack and electrical checks at both grades but was not signed off whole;
+  no patch was judged on the derivative's base.
+
+Release 1.4 is commit 93c930a, signed off from a clean clone in run 32; it
+rebuilds as the integration notes say (Rebuilding releases).
 
 ## Layout of the repository
 
@@ -126,13 +153,13 @@ What stays open or rests on estimates:
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `tlsrx.sv` is the top of both products (`tlsrx`, or `tlsrx_s8` with `TLSRX_S8` defined) |
 | `tb/` | Top-level self-checking testbench, simulation models of the SRAM macros, the clock gate and the ties, `tb/pending` |
-| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in releases 1.3 and 1.4 |
+| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in releases 1.3, 1.4 and 1.5 |
 | `tests/` | Generated cases (`tests/cases`, the derivative's in `tests/cases/s8`, from `model/gen_cases.py`), unit benches, own check benches, the memory clock checker, the formal proofs of the write-back buffer and of the tag checker's fold |
 | `model/` | Reference model at any slot count and the case generator |
 | `protocol/` | Murphi models of the resynchronization protocol and the context pipeline |
-| `constraints/` | SDC by mode and configuration: `tlsrx_func.sdc` (943 ps), `tlsrx_fast_func.sdc` (893 ps) and the derivative's `tlsrx_s8_func.sdc` (943 ps with memory margins), each reading `tlsrx_func_common.sdc`, and `tlsrx_shift.sdc` |
+| `constraints/` | SDC by mode and configuration: `tlsrx_func.sdc` (943 ps), `tlsrx_fast_func.sdc` (893 ps) and the derivative's `tlsrx_s8_func.sdc` (943 ps), each reading `tlsrx_func_common.sdc`, which scales the memories' timing to the corner, and `tlsrx_shift.sdc` |
 | `kit/` | Set-up script that makes the seven-layer kit at build time |
-| `flow/` | Layout scripts, one a stage, their settings (`settings.tcl`, and the derivative's `settings_tlsrx_s8.tcl` over it), the slice's pin order (`pin_order.txt`, generated by `scripts/pin_order.py`) and the make rules |
+| `flow/` | Layout scripts, one a stage, their settings (`settings.tcl`, and the derivative's `settings_tlsrx_s8.tcl` over it), the pin order and layers of release 1.4's slice (`pin_order.txt`, generated by `scripts/pin_order.py`) and the make rules |
 | `tools/` | Commands of the synthesis, layout, simulation and equivalence tools, the synthesis script, versions |
 | `scripts/` | Own checks of what sign-off does not measure |
 | `signoff/` | Sign-off configurations of the two grades (`tlsrx.toml`, `tlsrx_fast.toml`), of the derivative (`tlsrx_s8.toml`) and their shared layout part, locked limits, and `signoff/pending` when an item is open; `design_fast.json` beside `design.json` is generated from it by `scripts/grade_design.py` (`make design-files`), and `design_s8.json` is the derivative's design file |
@@ -169,6 +196,7 @@ averages up to 28:
 | 5f17312 | one after another | 6, held to 6 cores | 51.3 min |
 | d3ba170 | side by side | 6, held to 6 cores | 28.4 min |
 | d3ba170 | side by side | 15, as `.ci/run` sets it | 19.2 min |
+| 107f4ec | side by side | 6, at low priority beside a sign-off run of 14 threads | 27.3 min (18 passed, 0 failed) |
 
 The longest chain at 15 threads was the derivative's synthesis, placement and
 early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
@@ -188,13 +216,16 @@ its own checks. `make eco-readback-check` reads the final DEF back as an ECO
 would and compares the clock arrivals; `make eco` runs a metal-only change
 when `eco/` holds one (integration notes, Metal-only changes). `make correlate
 CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with the flow's
-extraction. `make model` runs the protocol models, outside CI. Every layout
+extraction, and `make memory-paths` reports the worst path of each class
+(memory or register at either end) at SS and FF for each grade.
+`tests/bench/port_trace/run.sh` and `make writeback-diff` compare the ports
+with release 1.4's RTL cycle for cycle, outside CI. `make model` runs the protocol models, outside CI. Every layout
 stage runs on eight threads whatever `THREADS` is, so that a rebuild gives
 the same layout.
 
 Earlier releases rebuild from clean clones of their commits with `make`, and
-`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.3 is
-commit 53929a1 (runs 20 to 24), release 1.2 commit 44c4116, release 1.1
+`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.4 is
+commit 93c930a (runs 30 to 32), release 1.3 commit 53929a1 (runs 20 to 24), release 1.2 commit 44c4116, release 1.1
 commit 66dfaec, release 1.0 commit 2c1ef75 (integration notes, Rebuilding
 earlier releases).
 
