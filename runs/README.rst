@@ -11,8 +11,8 @@ written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 ``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
 the same way, with the spare cells marked by ``scripts/mark_spares.py``.
-``layout_s8.png`` is the derivative's picture of the same build
-(``build/tlsrx_s8/backend/tlsrx_s8.png``), scaled the same way.
+``layout_s8.png`` is the derivative's picture of its layout of commit 107f4ec
+(``build/tlsrx_s8/backend/tlsrx_s8.png``, run 36), scaled the same way.
 
 .. list-table::
    :header-rows: 1
