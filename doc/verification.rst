@@ -307,9 +307,12 @@ loop's fixes), all 24 runs, 12 of each product, matched release 1.4 at every
 output port in every cycle (``THREADS=2 bash tests/bench/port_trace/run.sh
 slice derivative``). ``tests/bench/writeback_diff.sh`` (``make
 writeback-diff``) compares the front end alone, in lockstep with release 1.4's
-front end under the same stimulus, and passed 12 of 12 runs at each slot
-count; it was seen to fail on a copy whose merge at S1 ignores the commit
-register. Neither runs in CI, since each takes 6 to 20 minutes.
+front end under the same stimulus; its reference top is the work tree's with
+the base's front end, so that units changed since the base keep their ports.
+On the release RTL it passed 12 of 12 runs at each slot count, and it failed
+on a copy whose merge at S1 ignores the commit register (``review`` run,
+``s2_context`` at cycle 17152). A copy that cannot be built fails the check
+rather than counting as the expected failure. Neither runs in CI, since each takes 6 to 20 minutes.
 
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~

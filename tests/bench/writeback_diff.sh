@@ -25,8 +25,9 @@ if ! git cat-file -e "$ref:rtl/tlsrx_front_end.sv" 2>/dev/null; then
   echo "FAIL the base $ref has no rtl/tlsrx_front_end.sv"
   exit 1
 fi
-# the reference takes the base's front end and top, and every other unit from the work tree
-others=$(git diff --name-only "$ref" -- rtl/ | grep -v -x -e rtl/tlsrx_front_end.sv -e rtl/tlsrx.sv)
+# The reference takes the base's front end and every other unit, the top included, from the work
+# tree, so that units changed since the base keep their own ports in both copies.
+others=$(git diff --name-only "$ref" -- rtl/ | grep -v -x -e rtl/tlsrx_front_end.sv)
 [ -z "$others" ] || echo "note: units other than the front end differ from $ref and are shared: $others"
 
 rm -rf "$out"
@@ -35,8 +36,8 @@ mkdir -p "$out" || exit 1
 # the reference front end and top under names of their own
 git show "$ref:rtl/tlsrx_front_end.sv" | sed 's/^module tlsrx_front_end$/module tlsrx_front_end_ref/' \
   > "$out/tlsrx_front_end_ref.sv"
-git show "$ref:rtl/tlsrx.sv" | sed -e 's/^module tlsrx$/module tlsrx_ref/' -e 's/^module tlsrx_s8$/module tlsrx_ref/' \
-  -e 's/^  tlsrx_front_end u_front_end ($/  tlsrx_front_end_ref u_front_end (/' > "$out/tlsrx_ref.sv"
+sed -e 's/^module tlsrx$/module tlsrx_ref/' -e 's/^module tlsrx_s8$/module tlsrx_ref/' \
+  -e 's/^  tlsrx_front_end u_front_end ($/  tlsrx_front_end_ref u_front_end (/' rtl/tlsrx.sv > "$out/tlsrx_ref.sv"
 if ! grep -q '^module tlsrx_front_end_ref$' "$out/tlsrx_front_end_ref.sv" \
    || [ "$(grep -c '^module tlsrx_ref$' "$out/tlsrx_ref.sv")" != 2 ] \
    || ! grep -q '^  tlsrx_front_end_ref u_front_end ($' "$out/tlsrx_ref.sv"; then
@@ -57,6 +58,7 @@ if [ $bad -eq 1 ]; then
 fi
 
 failed=0
+unbuilt=0
 for slots in "${slot_counts[@]}"; do
   case $slots in
     4) design=design.json; defines=(); top=tlsrx ;;
@@ -79,6 +81,7 @@ for slots in "${slot_counts[@]}"; do
     grep '%Error' "$work/logs/build.log" | head -20
     echo "FAIL $slots slots: Verilator build, see $work/logs/build.log"
     failed=1
+    unbuilt=1
     continue
   fi
   echo "$slots slots: built in $(( $(date +%s) - start )) s"
@@ -110,6 +113,11 @@ for slots in "${slot_counts[@]}"; do
 done
 
 if [ $bad -eq 1 ]; then
+  # a copy that cannot be built has judged nothing
+  if [ $unbuilt -ne 0 ]; then
+    echo "bad copy: a build failed, so the check did not run"
+    exit 1
+  fi
   if [ $failed -eq 0 ]; then
     echo "bad copy: every run passed, the check missed the broken commit bypass"
     exit 1
