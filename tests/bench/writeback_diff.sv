@@ -1,7 +1,7 @@
 // Differential check of the front end's commit register against the RTL before it. Two checkers are
 // bound into the design under the top-level bench:
 // - tlsrx_diff_top, in the top, runs a whole reference top (tlsrx_ref: the reference front end in the
-//   top of the same base) on the same inputs and compares every output port of the top in every cycle;
+//   work tree's top) on the same inputs and compares every output port of the top in every cycle;
 // - tlsrx_diff_front_end, in the front end, runs the reference front end in lockstep on the design's
 //   own front-end inputs and compares every output port of the front end in every cycle. fw_rdata and
 //   fw_error show the memory output between requests, so they are compared in the cycles of fw_done,
@@ -12,6 +12,13 @@
 `ifndef TLSRX_TOP
 `define TLSRX_TOP tlsrx
 `endif
+
+// a port of the design against the reference's, counted and shown up to ten times
+`define DIFF_PORT(scope, name) \
+  if (name !== r_``name) begin \
+    mismatches++; \
+    if (mismatches <= 10) $display("DIFF %s cycle %0d: %s is %h, reference %h", scope, cycles, `"name`", name, r_``name); \
+  end
 
 module tlsrx_diff_top
   import tlsrx_pkg::*;
@@ -114,47 +121,39 @@ module tlsrx_diff_top
   longint  cycles = 0;
   longint  mismatches = 0;
 
-  `define DIFF_PORT(name) \
-    if (name !== r_``name) begin \
-      mismatches++; \
-      if (mismatches <= 10) $display("DIFF top cycle %0d: %s is %h, reference %h", cycles, `"name`", name, r_``name); \
-    end
-
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       reset_seen = 1'b1;
     end
     if (reset_seen) begin
       cycles++;
-      `DIFF_PORT(in_ready)
-      `DIFF_PORT(out_valid)
-      `DIFF_PORT(out_data)
-      `DIFF_PORT(out_bytes)
-      `DIFF_PORT(out_flow)
-      `DIFF_PORT(out_last)
-      `DIFF_PORT(out_rec_offset)
-      `DIFF_PORT(out_decrypt)
-      `DIFF_PORT(out_split)
-      `DIFF_PORT(out_split_lane)
-      `DIFF_PORT(out_split_decrypt)
-      `DIFF_PORT(out_rec_seq)
-      `DIFF_PORT(out_resume)
-      `DIFF_PORT(evt_valid)
-      `DIFF_PORT(evt_data)
-      `DIFF_PORT(cfg_phase)
-      `DIFF_PORT(axi_awready)
-      `DIFF_PORT(axi_wready)
-      `DIFF_PORT(axi_bvalid)
-      `DIFF_PORT(axi_bresp)
-      `DIFF_PORT(axi_arready)
-      `DIFF_PORT(axi_rvalid)
-      `DIFF_PORT(axi_rdata)
-      `DIFF_PORT(axi_rresp)
-      `DIFF_PORT(scan_out)
+      `DIFF_PORT("top", in_ready)
+      `DIFF_PORT("top", out_valid)
+      `DIFF_PORT("top", out_data)
+      `DIFF_PORT("top", out_bytes)
+      `DIFF_PORT("top", out_flow)
+      `DIFF_PORT("top", out_last)
+      `DIFF_PORT("top", out_rec_offset)
+      `DIFF_PORT("top", out_decrypt)
+      `DIFF_PORT("top", out_split)
+      `DIFF_PORT("top", out_split_lane)
+      `DIFF_PORT("top", out_split_decrypt)
+      `DIFF_PORT("top", out_rec_seq)
+      `DIFF_PORT("top", out_resume)
+      `DIFF_PORT("top", evt_valid)
+      `DIFF_PORT("top", evt_data)
+      `DIFF_PORT("top", cfg_phase)
+      `DIFF_PORT("top", axi_awready)
+      `DIFF_PORT("top", axi_wready)
+      `DIFF_PORT("top", axi_bvalid)
+      `DIFF_PORT("top", axi_bresp)
+      `DIFF_PORT("top", axi_arready)
+      `DIFF_PORT("top", axi_rvalid)
+      `DIFF_PORT("top", axi_rdata)
+      `DIFF_PORT("top", axi_rresp)
+      `DIFF_PORT("top", scan_out)
     end
   end
-
-  `undef DIFF_PORT
 
   final begin
     if (mismatches == 0 && cycles > 0) begin
@@ -301,12 +300,6 @@ module tlsrx_diff_front_end
   int      wait_cycles = 0;
   int      wait_longest = 0;
 
-  `define DIFF_PORT(name) \
-    if (name !== r_``name) begin \
-      mismatches++; \
-      if (mismatches <= 10) $display("DIFF front end cycle %0d: %s is %h, reference %h", cycles, `"name`", name, r_``name); \
-    end
-
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen = 1'b1;
@@ -316,34 +309,34 @@ module tlsrx_diff_front_end
     end
     if (reset_seen) begin
       cycles++;
-      `DIFF_PORT(in_ready)
-      `DIFF_PORT(core_ready)
-      `DIFF_PORT(s2_valid)
-      `DIFF_PORT(s2_data)
-      `DIFF_PORT(s2_bytes)
-      `DIFF_PORT(s2_first)
-      `DIFF_PORT(s2_loss)
-      `DIFF_PORT(s2_tls13)
-      `DIFF_PORT(s2_straddle_in)
-      `DIFF_PORT(s2_flow)
-      `DIFF_PORT(s2_seq)
-      `DIFF_PORT(s2_last)
-      `DIFF_PORT(s2_context)
-      `DIFF_PORT(s2_slots)
-      `DIFF_PORT(s1_flow)
-      `DIFF_PORT(req_issue)
-      `DIFF_PORT(req_op)
-      `DIFF_PORT(req_slot)
-      `DIFF_PORT(req_seq)
-      `DIFF_PORT(req_word)
-      `DIFF_PORT(rewrite_valid)
-      `DIFF_PORT(rewrite_flow)
-      `DIFF_PORT(res_take)
-      `DIFF_PORT(fw_ready)
-      `DIFF_PORT(fw_done)
+      `DIFF_PORT("front end", in_ready)
+      `DIFF_PORT("front end", core_ready)
+      `DIFF_PORT("front end", s2_valid)
+      `DIFF_PORT("front end", s2_data)
+      `DIFF_PORT("front end", s2_bytes)
+      `DIFF_PORT("front end", s2_first)
+      `DIFF_PORT("front end", s2_loss)
+      `DIFF_PORT("front end", s2_tls13)
+      `DIFF_PORT("front end", s2_straddle_in)
+      `DIFF_PORT("front end", s2_flow)
+      `DIFF_PORT("front end", s2_seq)
+      `DIFF_PORT("front end", s2_last)
+      `DIFF_PORT("front end", s2_context)
+      `DIFF_PORT("front end", s2_slots)
+      `DIFF_PORT("front end", s1_flow)
+      `DIFF_PORT("front end", req_issue)
+      `DIFF_PORT("front end", req_op)
+      `DIFF_PORT("front end", req_slot)
+      `DIFF_PORT("front end", req_seq)
+      `DIFF_PORT("front end", req_word)
+      `DIFF_PORT("front end", rewrite_valid)
+      `DIFF_PORT("front end", rewrite_flow)
+      `DIFF_PORT("front end", res_take)
+      `DIFF_PORT("front end", fw_ready)
+      `DIFF_PORT("front end", fw_done)
       if (fw_done) begin
-        `DIFF_PORT(fw_error)
-        `DIFF_PORT(fw_rdata)
+        `DIFF_PORT("front end", fw_error)
+        `DIFF_PORT("front end", fw_rdata)
       end else if (fw_error !== r_fw_error || fw_rdata !== r_fw_rdata) begin
         idle_rdata_apart++;
       end
@@ -365,8 +358,6 @@ module tlsrx_diff_front_end
     end
   end
 
-  `undef DIFF_PORT
-
   final begin
     $display("DIFF commit: %0d loads, %0d written in an apply cycle and %0d in another free one, longest wait %0d cycles; %0d first beats and %0d fetches took the commit word; %0d resets with the commit full; fw_rdata or fw_error apart without fw_done in %0d cycles",
              loads, writes_at_apply, writes_free, wait_longest, bypasses, fetch_bypasses, resets_full,
@@ -386,3 +377,5 @@ bind tlsrx_front_end tlsrx_diff_front_end u_diff_front_end (
   .*,
   .request_state_apply (request_state == 3'd3)
 );
+
+`undef DIFF_PORT
