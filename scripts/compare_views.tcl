@@ -77,7 +77,8 @@ proc port_delay {port edge early} {
   return $arrival
 }
 
-# insertion delay: the latest clock pin of any register or memory, the earliest of any register
+# insertion delay: the latest and the earliest clock pin of any register or memory, which the
+# model's clock tree paths both count (the memories, clocked ahead, can be the earliest)
 proc drives_clock {inst} {
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
     if {[sta::is_clock $pin]} {
@@ -89,9 +90,8 @@ proc drives_clock {inst} {
 set clock_sinks {}
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock [get_name $clock] -rise_clock [get_name $clock] -clock_pins] {
-    set inst [get_cells -of_objects $pin]
-    if {![drives_clock $inst]} {
-      lappend clock_sinks [list $pin [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]]
+    if {![drives_clock [get_cells -of_objects $pin]]} {
+      lappend clock_sinks $pin
     }
   }
 }
@@ -99,14 +99,7 @@ if {[llength $clock_sinks] == 0} {
   fail "no register on any clock"
 }
 proc insertion_delay {early} {
-  set found {}
-  foreach sink $::clock_sinks {
-    lassign $sink pin memory
-    if {$early && $memory} {
-      continue
-    }
-    lappend found [get_property $pin arrival_[expr {$early ? "min" : "max"}]_rise]
-  }
+  set found [lmap pin $::clock_sinks {get_property $pin arrival_[expr {$early ? "min" : "max"}]_rise}]
   tcl::mathfunc::[expr {$early ? "min" : "max"}] {*}$found
 }
 
