@@ -738,9 +738,12 @@ every one of these comparisons. Each writes
 mission grade at SS). For an input the block's figure is the data delay
 from the port plus the flip-flop's setup or hold time, less the capture clock's
 latency, as the timing report gives it. For an output it is the arrival at the
-port. The timer reads the model in a session of its own, on one instance of
-its cell at the slews and loads of that timing. Each cell gives the rise and
-the fall figure, in ps.
+port. For ``clk_core`` it is the latest and the earliest arrival at the clock
+pin of any register or memory, which the model's clock tree paths both count;
+where the memories are clocked ahead, the earliest can be a memory's. The
+timer reads the model in a session of its own, on one instance of its cell at
+the slews and loads of that timing. Each cell gives the rise and the fall
+figure, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -833,6 +836,14 @@ outside ``make signoff``, by the same script on the same build under both
 grades' constraints, and their 66 arcs each also agree within 2 ps once
 uncertainty and derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps
 at FF).
+
+On release 1.5's layouts (run 38) the derivative's models agree within 2 ps
+on all 66 arcs at SS, TT and FF. The slice's agree on all 66 at TT and FF, and
+on 65 of 66 at SS: the model's ``evt_ready`` hold constraint for a rising
+input is 2.1 ps above the block's own figure (worst endpoint
+``u_event_queue.level[0]``), by the same amount at input slews of 0, 5, 10 and
+20 ps. The model asks the more hold there, so a chip that meets it meets the
+block's; the cause of the difference was not found.
 
 Eight-slot derivative
 ---------------------

@@ -88,7 +88,7 @@ SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, leve
 | Throughput, 64-byte segments | 1 beat a cycle | 1.0 | 1.0 | 1.0 |
 | M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none (own check) | same |
 | Abstract in a seven-layer database | loads unchanged | loads unchanged, 692 pins (own check) | loads unchanged, 692 pins (own check) | same |
-| Timing model against the block's timing | within 2 ps | 65 of 66 arcs at SS, all at TT and FF; earliest `clk_core` insertion at SS 4.5 ps (own check, a miss) | 65 of 66 arcs at SS, all at TT and FF; `evt_ready` hold at SS 2.1 ps (own check, a miss) | same |
+| Timing model against the block's timing | within 2 ps | all 66 arcs at SS, TT and FF (own check, run 38) | 65 of 66 arcs at SS, all at TT and FF; `evt_ready` hold at SS 2.1 ps, the model asking the more (own check, a miss, run 38) | same |
 | Scan chains | 16, balanced | 16 of 778 to 779, flushed (own check) | 16 of 651 to 652, flushed | same |
 | Four-state reset check | outputs known after reset | 8 runs pass, digest c62bb0fd | 8 runs pass, digest efa7dcfd | same |
 | DRC, LVS, routing | clean | 0 markers (69,809 of rules that the kit's own cells break are not judged) | 0 markers (53,751 of rules that the kit's own cells break are not judged) | same |
@@ -119,10 +119,13 @@ What stays open or rests on estimates:
   which rebuilt 2,525 cells by remapping and 5,449 by rebuffering on this
   layout (release 1.4: 2,811 and 6,037), although its synthesis now meets
   943 ps. A layout with the slice's normal effort was not tried.
-- The timing models match the block within 2 ps on every compared arc at TT
-  and FF, and on 65 of 66 at SS: `evt_ready`'s hold differs by 2.1 ps in the
-  slice, and the earliest `clk_core` insertion by 4.5 ps in the derivative
-  (`make compare-views`), a listed miss of the own check.
+- The slice's timing models match the block within 2 ps on every compared arc
+  at TT and FF, and on 65 of 66 at SS: the model's `evt_ready` hold is 2.1 ps
+  above the block's own at every input slew from 0 to 20 ps (`make
+  compare-views`, run 38), a listed miss of the own check on the safe side;
+  its cause was not found. The derivative's match on all 66 at every corner
+  since the comparison counts the memories' clock pins in the earliest
+  insertion, as the model does (run 38; it read 4.5 ps before).
 - The commit register's properties are proven by induction only; the PDR
   engine does not decide them in 600 s. The locked testbench reaches its
   bypasses rarely (one merge at S1 in 24 runs, no fetch bypass); the
