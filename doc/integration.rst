@@ -1528,8 +1528,9 @@ configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 Rebuilding releases
 -------------------
 
-Release 1.5 is rebuilt from a clean clone of its release commit, and release
-1.4 from a clean clone of commit 93c930a, each into a build folder of its own. ``make``
+Release 1.5 is rebuilt from a clean clone of its release commit 4c692c5,
+whose layouts are those of commit 107f4ec, and release 1.4 from a clean clone
+of commit 93c930a, each into a build folder of its own. ``make``
 builds the slice into ``build`` and then the derivative into
 ``build/tlsrx_s8``, and ``make TOP=tlsrx_s8`` builds the derivative alone, in
 the same folder. ``make -k signoff`` signs off ``tlsrx`` and then
@@ -1550,6 +1551,10 @@ netlists differ between releases, so each needs a build folder of its own.
      - Commit
      - What ``make`` builds
      - Runs
+   * - 1.5
+     - 4c692c5
+     - Both products' layouts under the scaled memory timing
+     - 33 to 38 (38: clean clone)
    * - 1.4
      - 93c930a
      - The slice's layout of release 1.3 and the derivative's own

@@ -368,3 +368,12 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - 
      - 
      - 
+   * - 38 release 1.5, clean clone; CI alone
+     - a5ceab5 (CI, first release run), 4c692c5 (release run)
+     - sign-off of ``tlsrx``, ``tlsrx_fast`` and ``tlsrx_s8`` with the release bars, own checks; ``.ci/run`` alone, 15.0 min
+     - +65.0 ps (tlsrx), +15.0 ps (tlsrx_fast), +18.4 ps (tlsrx_s8)
+     - 0
+     - +10.0 ps, +10.0 ps, +9.2 ps
+     - none
+     - 0
+     - 48.06%, 47.93%

@@ -57,15 +57,19 @@ changes as follows:
   layers, so a chip wires either product and either release in the same
   order (integration notes, Pins).
 
-Sign-off, run 36: whole runs of `signoff run signoff/NAME.toml --record`,
-the slice's two grades in a clean clone of commit a860ea4 and the
-derivative's in the working build of commit 107f4ec, with every own check of
-each layout; all passed but one comparison of the timing models (below).
+Sign-off, run 38: `make -k signoff THREADS=12 SIGNOFF_FLAGS=--release` in a
+clean clone of commit 4c692c5 into an empty build folder, which built both
+products (the same netlists and DEF as run 36) and signed off the three
+configurations with the release bars, each figure equal to its record in
+`runs/signoff.csv`, and ran every own check of each layout. All passed but
+one own check, the slice's timing model at SS (below), so `make` ended with
+exit 2. The record runs are run 36 (`--record`, the slice's grades in a clean
+clone of a860ea4, the derivative's in the working build of 107f4ec).
 
 ```
-SIGNOFF PASS tlsrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS tlsrx_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS tlsrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS tlsrx_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS tlsrx_s8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
 | Target | Limit | `tlsrx_s8`, 943 ps | `tlsrx_fast`, 893 ps | `tlsrx`, 943 ps |
@@ -99,9 +103,8 @@ SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, leve
 | Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 66,278 (sign-off's count), 76,913 placed | 53,752 (sign-off's count), 62,088 placed | same |
 | SRAM macros | 11 planned | 11 | 9 | 9 |
 
-The slice's figures are from its two record runs in run 36 and its own
-checks on the same build (`make -k own-checks`); the derivative's from its
-record run and own checks on the build of commit 107f4ec. Memory-path figures
+The figures are from the release run and its own checks (run 38, commit
+4c692c5), which equal those of the record runs (run 36). Memory-path figures
 are `make memory-paths` with the layout's extraction (run 35).
 
 What stays open or rests on estimates:
@@ -132,23 +135,20 @@ What stays open or rests on estimates:
   pipeline unit bench and the proof cover them.
 - The port comparisons with release 1.4 (`tests/bench/port_trace/run.sh`,
   `make writeback-diff`) run outside CI, since each takes 6 to 20 minutes.
-- The whole sign-off runs with `--record` ran in a clean clone of commit
-  a860ea4 for the slice's grades and in the working build of commit 107f4ec
-  for the derivative, whose layout changed after that clone (run 36); the
-  slice rebuilds from 107f4ec with the same DEF.
-  `make -k signoff SIGNOFF_FLAGS=--release` from a clean clone was not run
-  for release 1.5: sign-off refuses `--release` with `--record`, and the
-  record had to be written first.
-- CI was timed at 19.2 minutes at 15 threads on commit d3ba170 while other
-  jobs shared the machine, and ran green on commit 107f4ec in 27.3 minutes at
-  6 threads beside a sign-off run; it was not timed alone on the release
-  commit.
+- The record runs (run 36) ran in a clean clone of commit a860ea4 for the
+  slice's grades and in the working build of commit 107f4ec for the
+  derivative; the release run from a clean clone of commit 4c692c5 (run 38)
+  rebuilt both layouts file for file and found every recorded figure.
 - The ECO trial on the slice's new base passed its frozen, design, bench,
   slack and electrical checks at both grades but was not signed off whole;
   no patch was judged on the derivative's base.
 
-Release 1.4 is commit 93c930a, signed off from a clean clone in run 32; it
-rebuilds as the integration notes say (Rebuilding releases).
+Release 1.5 is commit 4c692c5, whose sources, constraints and flow are those
+of commit 107f4ec and whose later changes are the view comparison, the
+sign-off target's order, the front end's differential check, run records
+and documents; it was signed off from a clean clone in run 38. Release 1.4
+is commit 93c930a, signed off from a clean clone in run 32. Both rebuild as
+the integration notes say (Rebuilding releases).
 
 ## Layout of the repository
 
@@ -191,8 +191,8 @@ a line when it starts and a verdict line when it ends, and records its wall
 and CPU seconds in a `.time` file beside the log. `bash .ci/run` installs what
 it needs, sets `THREADS` to the number of cores, runs `make -k test` and ends
 with a table of the steps' times and the count of verdicts. It was timed from
-clean clones with an empty HOME, on 15 cores that other jobs shared, with load
-averages up to 28:
+clean clones with an empty HOME, on 15 cores that other jobs shared (load
+averages up to 28) in the first four rows, and alone in the last (run 38):
 
 | Commit | Steps | `THREADS` | `make test` |
 |---|---|---|---|
@@ -200,12 +200,15 @@ averages up to 28:
 | d3ba170 | side by side | 6, held to 6 cores | 28.4 min |
 | d3ba170 | side by side | 15, as `.ci/run` sets it | 19.2 min |
 | 107f4ec | side by side | 6, at low priority beside a sign-off run of 14 threads | 27.3 min (18 passed, 0 failed) |
+| a5ceab5 | side by side | 15, as `.ci/run` sets it, nothing else running | 15.0 min (18 passed, 0 failed; 15.2 min with the installation) |
 
 The longest chain at 15 threads was the derivative's synthesis, placement and
 early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
-These clones lay outside the project's usual folder, where the lock that
-sign-off compares against was missing, so the grades step, which is a lock
-check alone, failed in all three runs. The other 17 steps passed each time.
+The clones of the first three rows lay outside the project's usual folder,
+where the lock that sign-off compares against was missing, so the grades
+step, which is a lock check alone, failed in those three runs; the other 17
+steps passed each time. Alone, the longest steps were the derivative's early
+run (11.2 minutes) and bench (10.7 minutes).
 
 `make formal` proves the write-back buffer's
 bound and the tag checker's idle stage in `PHASE_FOLD`, and `make
@@ -213,7 +216,7 @@ gate-checks` checks memory clocks against accesses; both run in CI. `make -k
 signoff` runs the whole sign-off of `tlsrx`, then `tlsrx_fast`, then
 `tlsrx_s8`, one after the other, and the own checks of each layout, the timing
 models compared at all three corners, outside CI, and goes on with the own
-checks when one fails; `SIGNOFF_FLAGS=--release` applies the release bars.
+checks and with the derivative when a check fails; `SIGNOFF_FLAGS=--release` applies the release bars.
 `make signoff-grade GRADE=tlsrx_fast` signs off one grade of the slice with
 its own checks. `make eco-readback-check` reads the final DEF back as an ECO
 would and compares the clock arrivals; `make eco` runs a metal-only change
