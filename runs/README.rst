@@ -377,3 +377,12 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.06%, 47.93%
+   * - 39 derivative, normal setup repair effort (trial)
+     - 4c692c5 with one setting changed
+     - routed; sign-off slack and electrical only
+     - +29.4 ps (tlsrx_s8)
+     - 0
+     - +11.2 ps
+     - 
+     - 
+     - 

@@ -121,7 +121,9 @@ What stays open or rests on estimates:
 - The derivative's flow keeps release 1.4's setup repair of high effort,
   which rebuilt 2,525 cells by remapping and 5,449 by rebuffering on this
   layout (release 1.4: 2,811 and 6,037), although its synthesis now meets
-  943 ps. A layout with the slice's normal effort was not tried.
+  943 ps. A trial with the slice's normal effort (run 39) gave +29.4 ps of
+  setup and +11.2 ps of hold in sign-off's slack check, with 643 fewer cells
+  and 11.1% SLVT, but was not signed off whole and is not in this release.
 - The slice's timing models match the block within 2 ps on every compared arc
   at TT and FF, and on 65 of 66 at SS: the model's `evt_ready` hold is 2.1 ps
   above the block's own at every input slew from 0 to 20 ps (`make
