@@ -270,7 +270,7 @@ FIRST_TESTS := bench early early-fast equivalence floorplan
 test-steps: $(addprefix test-,$(DERIVATIVES) $(filter $(FIRST_TESTS),$(TESTS)) $(filter-out $(FIRST_TESTS),$(TESTS)))
 
 # a derivative's steps, in its own build folder and under the same job limit
-.PHONY: $(addprefix test-,$(DERIVATIVES)) $(addprefix all-,$(DERIVATIVES))
+.PHONY: $(addprefix test-,$(DERIVATIVES)) $(addprefix all-,$(DERIVATIVES)) $(addprefix signoff-,$(DERIVATIVES))
 $(addprefix test-,$(DERIVATIVES)): test-%:
 	$(MAKE) --no-print-directory -k TOP=$* BUILD=$(BUILD)/$* test-steps
 
@@ -283,7 +283,7 @@ $(addprefix all-,$(DERIVATIVES)): all-%:
 # full sign-off, outside CI: the command at each speed grade, then the project's own checks of what it
 # does not measure, then the same for each derivative; SIGNOFF_FLAGS=--release applies the release bars.
 # A sign-off run takes 36 GB, so the runs go one after the other, and the own checks after them, also
-# under -j. Each part runs whatever the parts before it gave, and the target fails if any part failed.
+# under -j. With -k each part runs whatever the parts before it gave, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_RTL ?= .
@@ -293,18 +293,16 @@ SHARED_CHECKS := signoff-slvt signoff-reset signoff-scan signoff-gating $(if $(f
 OWN_CHECKS := $(SHARED_CHECKS) compare-views check-backend
 .PHONY: signoff-run signoff-grade own-checks $(SIGNOFF_RUNS) $(SHARED_CHECKS) $(addprefix signoff-,$(GRADES)) \
   $(addprefix own-checks-,$(GRADES)) design-files
-.NOTPARALLEL: signoff-run $(addprefix signoff-,$(GRADES))
+.NOTPARALLEL: signoff signoff-run $(addprefix signoff-,$(GRADES))
 
-signoff: all
-	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	for top in $(DERIVATIVES); do \
-	  $(MAKE) --no-print-directory -k TOP=$$top BUILD=$(BUILD)/$$top signoff || status=1; \
-	done; \
-	exit $$status
+# .NOTPARALLEL keeps signoff's parts in this order; under -k a part that fails leaves the next ones
+# to run, so a derivative needs no prerequisite on the slice's parts
+signoff: all signoff-run own-checks $(addprefix signoff-,$(DERIVATIVES))
 signoff-run: $(SIGNOFF_RUNS)
 own-checks: $(OWN_CHECKS)
+
+$(addprefix signoff-,$(DERIVATIVES)): signoff-%: all
+	$(MAKE) --no-print-directory -k TOP=$* BUILD=$(BUILD)/$* signoff
 
 $(SIGNOFF_RUNS): signoff-run-%: all
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
