@@ -23,8 +23,12 @@ nothing else running, ``THREADS`` left to the script (15):
    ci: make test took 14 min 59 s at THREADS=15
    18 passed, 0 failed
 
-The whole script, package installation included, took 15 min 9 s. The commits
-after a5ceab5 change no step that ``make test`` runs.
+The whole script, package installation included, took 15 min 9 s. Again
+alone, from a clean clone of commit 09ffea2 (which changes the Makefile's
+sign-off target, no step of ``make test``): 18 passed, 0 failed, ``make
+test`` 10 min 56 s, the script 11 min 3 s; the longest steps were the
+derivative's bench (534 s) and early run (484 s). The two runs differ by
+4 minutes on the same steps; what made the first slower was not looked into.
 
 First release run (commit a5ceab5)
 ----------------------------------
@@ -40,9 +44,13 @@ First release run (commit a5ceab5)
 slice's own checks then failed the timing models' comparison at SS under both
 grades (below), and ``make -k`` left the derivative's sign-off out, since the
 target held it behind the slice's own checks as prerequisites. The run ended
-after 78 minutes with exit 2. Commit f8909c7 runs each part of ``make
-signoff`` whatever the parts before it gave, and fails the target if any part
-failed.
+after 78 minutes with exit 2. Commit f8909c7 ran each part of ``make
+signoff`` in a sub-make of its own, whatever the parts before it gave, and
+failed the target if any part failed; the release run below used it. Commit
+09ffea2 gives the same behaviour with the parts as ordered prerequisites
+again, the derivative's no longer held behind the slice's (on the working
+build, a failing slice check was followed by the derivative's sign-off, and
+make ended with exit 2).
 
 Timing models at SS
 -------------------

@@ -148,9 +148,11 @@ What stays open or rests on estimates:
 Release 1.5 is commit 4c692c5, whose sources, constraints and flow are those
 of commit 107f4ec and whose later changes are the view comparison, the
 sign-off target's order, the front end's differential check, run records
-and documents; it was signed off from a clean clone in run 38. Release 1.4
-is commit 93c930a, signed off from a clean clone in run 32. Both rebuild as
-the integration notes say (Rebuilding releases).
+and documents; it was signed off from a clean clone in run 38 (commit
+09ffea2 after it writes that order as prerequisites again, with the same
+behaviour, and changes nothing that is built). Release 1.4 is commit
+93c930a, signed off from a clean clone in run 32. Both rebuild as the
+integration notes say (Rebuilding releases).
 
 ## Layout of the repository
 
@@ -194,7 +196,7 @@ and CPU seconds in a `.time` file beside the log. `bash .ci/run` installs what
 it needs, sets `THREADS` to the number of cores, runs `make -k test` and ends
 with a table of the steps' times and the count of verdicts. It was timed from
 clean clones with an empty HOME, on 15 cores that other jobs shared (load
-averages up to 28) in the first four rows, and alone in the last (run 38):
+averages up to 28) in the first four rows, and alone in the last two (run 38):
 
 | Commit | Steps | `THREADS` | `make test` |
 |---|---|---|---|
@@ -203,6 +205,7 @@ averages up to 28) in the first four rows, and alone in the last (run 38):
 | d3ba170 | side by side | 15, as `.ci/run` sets it | 19.2 min |
 | 107f4ec | side by side | 6, at low priority beside a sign-off run of 14 threads | 27.3 min (18 passed, 0 failed) |
 | a5ceab5 | side by side | 15, as `.ci/run` sets it, nothing else running | 15.0 min (18 passed, 0 failed; 15.2 min with the installation) |
+| 09ffea2 | side by side | 15, as `.ci/run` sets it, nothing else running | 10.9 min (18 passed, 0 failed; 11.1 min with the installation) |
 
 The longest chain at 15 threads was the derivative's synthesis, placement and
 early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
