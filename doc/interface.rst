@@ -547,8 +547,9 @@ Resets
      - 4 ``clk_core`` cycles
      - Clears the pipeline, egress buffer, checker, engine and event
        queue. The context sweep then writes ``OFF`` to all 256 flows (256
-       cycles). ``in_ready``, ``out_valid`` and ``evt_valid`` stay low until
-       it ends. A memory command in progress ends with SLVERR
+       cycles). ``in_ready``, ``out_valid`` and ``evt_valid`` are low from
+       the cycle after the first edge that samples ``rst_core_n`` low until
+       the sweep ends. A memory command in progress ends with SLVERR
    * - ``rst_cfg_n`` alone
      - 4 ``clk_core`` cycles
      - Clears the AXI4-Lite port and registers. The ``clk_core`` domain runs

@@ -202,7 +202,8 @@ module tlsrx_event_queue
     head <= evt_ready ? head_ready : head_stay;
   end
 
-  assign evt_valid = level != 3'd0;
+  // closed from the cycle after the edge that samples rst_core_n low
+  assign evt_valid = level != 3'd0 && rst_n;
   assign evt_data = {64'd0, head.anchor, 16'd0, head.flow, 4'd0, head.kind};
 
 endmodule

@@ -116,8 +116,10 @@ module tlsrx_front_end
   logic [127:0]       s0_data;
   logic               s0_clk;
 
-  assign in_ready = in_ready_q;
-  assign accept = in_valid && in_ready_q;
+  // the port closes in the cycle after the edge that samples rst_core_n low,
+  // one cycle before rst_n resets the unit
+  assign in_ready = in_ready_q && rst_n;
+  assign accept = in_valid && in_ready;
   assign accept_first = !last_valid || in_flow != last_flow;
 
   always_ff @(posedge clk) begin

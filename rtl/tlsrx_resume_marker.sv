@@ -174,6 +174,7 @@ module tlsrx_resume_marker
 
   // S6 and the egress buffer
   egress_t            head;
+  logic               head_valid;
 
   tlsrx_egress_buffer #(
     .WIDTH ($bits(egress_t)),
@@ -184,11 +185,13 @@ module tlsrx_resume_marker
     .scan_en    (scan_en),
     .push       (s5_valid),
     .push_data  (s5_beat),
-    .head_valid (out_valid),
+    .head_valid (head_valid),
     .head_data  (head),
-    .head_ready (out_ready)
+    .head_ready (out_ready && rst_n)
   );
 
+  // closed from the cycle after the edge that samples rst_core_n low
+  assign out_valid = head_valid && rst_n;
   assign out_data = head.data;
   assign out_bytes = head.bytes;
   assign out_flow = head.flow;
