@@ -172,8 +172,10 @@ interleaved at segment boundaries only (after ``in_last``).
 
 ``in_ready`` depends on registered state only. It is low while the
 ``clk_core`` domain is in reset, during the context sweep after it, when the
-egress buffer has no room for another beat, and in cycles that the context
-and candidate memories need for write-back after a change of flow. With
+egress buffer has no room for another beat, in cycles that the context
+and candidate memories need for write-back after a change of flow, and from
+a request's second aborted apply until the request is applied (specification,
+Pipeline). With
 segments of 64 bytes or more and ``out_ready`` held high, ``in_ready`` stays
 high.
 

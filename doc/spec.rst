@@ -200,7 +200,12 @@ read at S0 and, later, one write-back of the previous flow. With segments of
 so ``in_ready`` stays high. Shorter segments may take ``in_ready`` low for the
 write-back cycles. A check result or firmware request whose flow is out of the
 pipeline is fetched in a cycle without a read at S0 or a write-back, and
-applied in the next cycle, which the port then leaves free. The applied word
+applied in the next cycle, which the port then leaves free. A first beat taken
+in the fetch cycle reads the memories in that next cycle, and the apply is
+then aborted and the request fetched again. Segments of 4 beats or more
+leave the next fetch a free apply cycle, but shorter segments of alternating
+flows can abort every fetch, so after a second abort of the same request
+``in_ready`` stays low until the request has been applied. The applied word
 goes to the commit register and is written to the memories in that free slot
 of the next apply, or in any earlier cycle without the sweep, a read, a
 write-back or a fetch, never from the memory output in the cycle of its read.

@@ -753,13 +753,28 @@ module tlsrx_front_end
   assign occupancy_next = occupancy + 4'(accept) - 4'(egress_take);
   assign firsts_fit = buffer_count_next + firsts_ahead + 4'(accept && accept_first) < 4'(BUFFER_DEPTH);
 
+  // A first beat taken in a fetch cycle reads the memories in the apply
+  // cycle and sends the request back to PENDING. Runs of four beats or more
+  // leave the next fetch a free apply cycle, but shorter runs of alternating
+  // flows can abort every fetch, so after a second abort the port stays
+  // closed until the request ends.
+  logic               request_aborted;
+  logic               request_hold;
+  logic               request_hold_next;
+
+  assign request_hold_next = (apply_abort && request_aborted) || (request_hold && !request_finish);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
+      request_aborted <= 1'b0;
+      request_hold <= 1'b0;
       in_ready_q <= 1'b0;
     end else begin
       occupancy <= occupancy_next;
-      in_ready_q <= core_ready_next && occupancy_next <= 4'(PIPELINE_CREDIT) && firsts_fit;
+      request_aborted <= apply_abort || (request_aborted && !request_finish);
+      request_hold <= request_hold_next;
+      in_ready_q <= core_ready_next && occupancy_next <= 4'(PIPELINE_CREDIT) && firsts_fit && !request_hold_next;
     end
   end
 
