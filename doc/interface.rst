@@ -81,8 +81,8 @@ Ports
    * - ``out_rec_offset[14:0]``
      - out
      - ``clk_core``
-     - Offset of lane 0's byte in its record, counted from the first byte
-       of the record's header. 0 where lane 0's record is not known
+     - Offset of lane 0's byte in its record, counted modulo 32,768 from the
+       first byte of the record's header. 0 where ``out_decrypt`` is low
    * - ``out_decrypt``
      - out
      - ``clk_core``
@@ -253,7 +253,11 @@ when all of these hold.
      - 0x14 to 0x17
      - 24 to 18,432
 
-In ``TRACK`` the length field at the known position is taken as it stands.
+In ``TRACK`` the length field at the known position is taken as it stands,
+and the next header is expected 5 plus that length bytes after it. The record
+length kept in ``rec_len`` is taken modulo 32,768 (a length field of 32,768
+gives a ``rec_len`` of 5), which changes only a length beyond the limits
+above.
 
 Resynchronization
 -----------------
@@ -281,7 +285,10 @@ The sequence below is the normal recovery of one flow.
    flow to ``TRACK``, with *N* at the slot's next predicted header when the
    result is applied, and the sequence there equal to *s* plus the number of
    records from the checked record to that header (1 when it is the header
-   right after the checked record). That header is the resume point.
+   right after the checked record). That header is the resume point. If that
+   header started in a beat that has passed, its record goes out undecrypted
+   and the header after it is the resume point, with its own sequence. The
+   same holds for a resume command.
 6. No match moves that slot's window and retries at a later record of the
    same chain, up to 4 checks a chain. A chain whose checks are used up is
    held: it keeps chaining but is not checked again, and an event reports its
@@ -366,8 +373,9 @@ the second).
        the next byte; bits 11:4 the last byte
    * - 126:112
      - ``rec_len``
-     - Length of the record before *N*, header included
-     - Last tracked record length *L*
+     - Length of the record before *N*, header included. After a resume, the
+       search's *L* until the header at *N* passes
+     - Last tracked record length *L*. 0 is taken as 1 in the estimate
    * - 127
      - ``pending_len``
      - The header at *N* started but its length is not complete
@@ -410,8 +418,9 @@ Registers
 ---------
 
 Registers are 32 bits at 4-byte addresses. An address not listed reads 0 and
-answers SLVERR. Writes with ``axi_wstrb`` other than 0xF, and writes to the
-read-only registers, answer SLVERR and change nothing. A write to ``CMD`` with
+answers SLVERR. Bits that a register does not list read 0. Writes with
+``axi_wstrb`` other than 0xF, and writes to the read-only registers, answer
+SLVERR and change nothing. A write to ``CMD`` with
 target 6 or 7 updates ``CMD``, sets the error bit of ``CMD_STATUS`` and answers
 SLVERR.
 
@@ -456,18 +465,20 @@ SLVERR.
      - RW
      - Record sequence at that position
 
-Command targets: 0 context word, 1 key bits 127:0, 2 key bits 255:128,
-3 IV word, 4 hash subkey, 5 resume command. A read command copies the word
-into ``DATA0`` to ``DATA3``. A write command writes ``DATA0`` to ``DATA3``.
-Target 5 takes ``RESUME_POS`` and the sequence registers instead of the
-staged word. The write that starts a command answers once the command has
-completed in the ``clk_core`` domain, OKAY, or SLVERR for an unknown target,
-a resume command that matches no held chain, or a command cut off by
-``rst_core_n``. A write to any register while a command runs waits for it.
+Command targets: 0 context word, 1 key bits 127:0, 2 key bits 255:128, 3 IV
+word, 4 hash subkey, 5 resume command. A read command copies the word into
+``DATA0`` to ``DATA3``. A write command writes ``DATA0`` to ``DATA3``. Target
+5 takes ``RESUME_POS`` and the sequence registers instead of the staged word.
+Target 5 ignores bit 16. The write that starts a command answers once the
+command has completed in the ``clk_core`` domain, OKAY, or SLVERR for an
+unknown target, a resume command that matches no held chain, or a command cut
+off by ``rst_core_n``. A write to any register while a command runs waits for
+it.
 
 IV word (target 3): bits 95:0 the TLS 1.3 IV, or the TLS 1.2 salt in bits
-31:0; bit 96 ``tls13``; bit 97 ``key_256``. Hash subkey (target 4): *H*, the
-AES encryption of the zero block under the flow's key.
+31:0; bit 96 ``tls13``; bit 97 ``key_256``. Bits 127:98 are stored as written
+and not used. Hash subkey (target 4): *H*, the AES encryption of the zero
+block under the flow's key.
 
 A firmware context write to a flow whose context is held in the pipeline is
 applied to the pipeline's copy, so the next beat of the flow uses it. A tag
@@ -523,16 +534,19 @@ Events
    * - 15:8
      - Flow
    * - 63:32
-     - Type 2: the chain's anchor position
-   * - 127:64
+     - Type 2: the chain's anchor position. Type 1: 0
+   * - Every other bit
      - 0
 
-The event queue holds 4 events and posts them in order. Every resume (after
-a tag check, after a loss that ended before *N*, or by a resume command) sets a
-pending bit of the flow, and a pending bit becomes a type 1 event when the
-queue has room. Several resumes of one flow before its event is posted give
-one event. The checker reserves an entry before it starts a check, so a type
-2 event always has room. Beats are never held for the event port.
+The event queue has 4 entries and posts its events in order. Every resume
+(after a tag check, after a loss that ended before *N*, or by a resume
+command) sets a pending bit of the flow, and a pending bit becomes a type 1
+event when the queue has room. Several resumes of one flow before its event is
+posted give one event. The checker holds one entry whenever the queue has room
+for it, while idle or checking, and starts a check only with that entry. Type
+1 events therefore fill at most 3 entries, and a type 2 event always has room.
+``STATUS`` bits 23:16 count queued events only, so they read at most 3 while
+the queue holds no type 2 event. Beats are never held for the event port.
 
 Resets
 ------
@@ -546,13 +560,18 @@ Resets
    * - ``rst_core_n`` alone
      - 4 ``clk_core`` cycles
      - Clears the pipeline, egress buffer, checker, engine and event
-       queue. The context sweep then writes ``OFF`` to all 256 flows (256
-       cycles). ``in_ready``, ``out_valid`` and ``evt_valid`` stay low until
+       queue. The context sweep then writes 0 (``OFF``, no chains) to the
+       context and candidate words of all 256 flows, in the 256 cycles after
+       the first edge that samples ``rst_core_n`` high. ``in_ready``,
+       ``out_valid`` and ``evt_valid`` stay low until
        it ends. A memory command in progress ends with SLVERR
    * - ``rst_cfg_n`` alone
      - 4 ``clk_core`` cycles
      - Clears the AXI4-Lite port and registers. The ``clk_core`` domain runs
-       on, and a command in progress completes there
+       on. A command completes there when the first edge that samples
+       ``rst_cfg_n`` low comes 5 or more ``clk_core`` cycles after the edge on
+       which the ``CMD`` write's address and data have both transferred, and
+       is dropped when it comes 4 cycles or less after that edge
    * - Both
      - 4 ``clk_core`` cycles
      - Both of the above. ``clk_cfg`` runs at the ``clk_core`` rate while

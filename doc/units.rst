@@ -39,8 +39,10 @@ cycle before from its own registers, and the front end does the same for
 ``in_ready`` is a register. It is high when the beats in S0 to S5 and in the
 egress buffer leave room for one more, and when the write-back buffer has room
 for one entry for each first beat in S0 to S3 and for the next beat. Runs of
-four beats or more therefore never lower it, and runs of one beat are accepted
-every second cycle.
+four beats or more therefore never lower it. Runs of one beat, with two or four
+flows in turn and ``out_ready`` high, are taken at 3 beats in 7 cycles (0.429
+beats a cycle). One-beat segments of a single flow form one run and are taken
+every cycle.
 
 The tracker keeps positions relative to the flow's next beat: a header's first
 byte minus (the beat's sequence minus 4), which is also the lane of its fifth
