@@ -36,9 +36,11 @@ commit register, or the memory. At S2 the tracker takes the state of a flow that
 cycle before from its own registers, and the front end does the same for
 ``s2_straddle_in`` and ``s2_tls13``.
 
-``in_ready`` is a register. It is high when the beats in S0 to S5 and in the
-egress buffer leave room for one more, and when the write-back buffer has room
-for one entry for each first beat in S0 to S3 and for the next beat. Runs of
+``in_ready`` is a register, gated with ``rst_n``. It is high when the beats in
+S0 to S5 and in the egress buffer leave room for one more, when the write-back
+buffer has room for one entry for each first beat in S0 to S3 and for the next
+beat, and unless a request's apply has been aborted twice and the request has
+not yet been applied. Runs of
 four beats or more therefore never lower it. Runs of one beat, with two or four
 flows in turn and ``out_ready`` high, are taken at 3 beats in 7 cycles (0.429
 beats a cycle). One-beat segments of a single flow form one run and are taken
