@@ -362,8 +362,8 @@ the second).
    * - 111:100
      - ``straddle``
      - Bits 3:0 unused, bits 11:4 the last byte of the flow
-     - Bits 3:0 partial header matches starting 4, 3, 2 and 1 bytes before
-       the next byte; bits 11:4 the last byte
+     - Partial headers at the flow's end, with the last byte or a partial
+       header's content type (see below)
    * - 126:112
      - ``rec_len``
      - Length of the record before *N*, header included
@@ -372,6 +372,37 @@ the second).
      - ``pending_len``
      - The header at *N* started but its length is not complete
      - 0
+
+In ``SEARCH``, bit *i* of the straddle's bits 3:0 is set when a header
+candidate may start *i* + 1 bytes before the flow's next byte, because the
+type and version bytes sent so far agree with the header rule. A type byte is
+never 0x03, so at most one of these bits is set, or bits 0 and 3 together.
+The content type of a partial header is kept as follows, so that a header
+completed in a later beat is checked with its own type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partial header from
+     - Bits 3:0
+     - Bits 2:1
+     - Bits 11:4
+   * - None, or 1 byte back
+     - 0000 or 0001
+     - 0
+     - The last byte, which is the type where bit 0 is set
+   * - 2 or 3 bytes back
+     - 0010 or 0100
+     - As bits 3:0
+     - That header's content type. The last byte is 0x03
+   * - 4 bytes back
+     - 1xx0 or 1xx1
+     - Bits 1:0 of that header's content type, whose bits 7:2 are 000101
+       for every accepted type
+     - The last byte
+
+In ``TRACK`` bits 3:0 are clear and bits 11:4 hold the last byte, so a resume
+or a match stores 0x03 there where the ``SEARCH`` form held a type.
 
 Candidate word (three 256x128 macros). Slot *i* of the 4 slots takes 80 bits
 at ``80*i`` of the 320-bit row, macro ``j`` holding bits ``128*j+127:128*j``.

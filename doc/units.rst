@@ -174,24 +174,27 @@ with the beat at S3. Positions are byte offsets from lane 0 of the beat at S2:
      - Raw length field of the header at *p*, where ``s3_complete`` is set
    * - ``s3_type[19:0][7:0]``
      - out
-     - Content type byte at *p*, where ``s3_complete`` is set
+     - Content type at *p*: the byte at *p* where ``s3_complete`` is set,
+       and at -4 to -2 the header's type where ``s3_match`` is set
    * - ``s3_straddle[11:0]``
      - out
      - Straddle after this beat. The next beat of the same run uses it
 
-Straddle: bits 3:0 are partial header matches starting 4, 3, 2 and 1 bytes
-before the flow's next byte (type and version bytes seen so far agree with the
-rule), bits 11:4 the flow's last byte. Bit *i* of 3:0 is the start *i* + 1
-bytes before. A header whose fifth byte is in the beat at position *q* of a
-short earlier beat is carried by these bits across as many beats as needed.
-The straddle register holds through cycles without a beat.
+Straddle: the context word's field in its ``SEARCH`` form (interface,
+Context and candidate words). Bit *i* of 3:0 is a partial header match
+starting *i* + 1 bytes before the flow's next byte (type and version bytes
+seen so far agree with the rule). A header that starts in a short earlier beat
+is carried by these bits across as many beats as needed. Where bit 3 is set,
+bits 2:1 hold the low bits of that header's type and are read as no match.
+Where bit 1 or 2 is set alone, bits 11:4 hold the partial header's type and
+the flow's last byte is 0x03. The straddle register holds through cycles
+without a beat.
 
-A header that starts at lane 12 or later is reported in a later beat, at a
-negative position, so bits 19:16 of every output are always 0. The straddle
-keeps no type byte for starts 2 to 4 bytes before the beat: ``s3_type`` gives
-0x17 at positions -4 to -2 and the flow's last byte at -1. This is exact for
-TLS 1.3. A TLS 1.2 record of another type checked from such a position fails
-its tag check, so it delays a resume but never causes a wrong one.
+``s3_type`` at positions -4 to -2 therefore gives the header's own content
+type, for TLS 1.2 as for TLS 1.3, and ``s3_length`` at -4 takes its high byte
+from the straddle's last byte. A header that starts at lane 12 or later is
+reported in a later beat, at a negative position, so bits 19:16 of every
+output are always 0.
 
 Tag checker
 -----------

@@ -233,6 +233,14 @@ failed in both simulators::
    FAIL config/event_queue   simulator FAIL    0.1 s, verilator FAIL    8.7 s
    0 passed, 2 failed
 
+The ``header_search`` bench compares every output, beat by beat, with a
+reference over each flow's byte stream. It plants headers, near misses and
+filler in four flows, with short beats and losses, and checks the straddle in
+the form that the context word keeps. The content type at positions -4 to -2 is
+compared where a header matches there, and the bench fails unless a TLS 1.2
+type other than 0x17 is met at one of them. On the header search of release
+1.5 it fails in the simulator with 866 wrong types and 5,177 wrong straddles.
+
 Top-level testbench
 -------------------
 

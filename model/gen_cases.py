@@ -515,14 +515,10 @@ def search_context(plan, stop, known_seq, boundary_record=7, state=model.SEARCH)
     """Context word of a searching flow that last sent up to `stop`, as the interface maps it.
     state is 3 for a flow whose chain is under check."""
     tail = plan.data[stop - plan.start - 4:stop - plan.start]
-    matches = 0
-    for back in range(1, 5):
-        if model.partial_match(plan.tls13, tail[-back:]):
-            matches |= 1 << (back - 1)
     boundary = plan.records[boundary_record].position
     length = plan.records[boundary_record - 1].end - plan.records[boundary_record - 1].position
     value = (boundary & MASK32) | (known_seq & MASK64) << 32 | state << 96
-    value |= int(plan.tls13) << 98 | matches << 100 | tail[-1] << 104 | length << 112
+    value |= int(plan.tls13) << 98 | model.search_straddle(plan.tls13, tail) << 100 | length << 112
     return value
 
 

@@ -122,6 +122,22 @@ def partial_match(tls13, prefix):
     return True
 
 
+def search_straddle(tls13, tail):
+    """Straddle of a searching flow whose last bytes are tail: bit i of 3:0 a partial header from
+    i + 1 bytes back, bits 11:4 the last byte. With bit 3 set, bits 2:1 take the low bits of that
+    header's type; with bit 1 or 2 alone, bits 11:4 take its type."""
+    matches = 0
+    for back in range(1, 5):
+        if len(tail) >= back and partial_match(tls13, tail[-back:]):
+            matches |= 1 << (back - 1)
+    last = tail[-1] if tail else 0
+    if matches & 8:
+        return last << 4 | (tail[-4] & 3) << 1 | matches & 9
+    if matches & 6:
+        return tail[-3 if matches & 4 else -2] << 4 | matches
+    return last << 4 | matches
+
+
 def beat_candidates(tls13, stream, search_start, start, end):
     """Header candidates whose fifth byte lies in the beat, with their record lengths."""
     candidates = {}
@@ -621,13 +637,9 @@ class Simulation:
             value |= flow.last_byte << 104 | flow.last_len << 112 | int(flow.pending) << 127
             return value
         if flow.state == SEARCH:
-            matches = 0
-            for back in range(1, 5):
-                if len(flow.tail) >= back and partial_match(flow.tls13, flow.tail[-back:]):
-                    matches |= 1 << (back - 1)
             checking = self.check is not None and self.check.flow == flow.flow
             value = (flow.known_hdr & MASK32) | flow.known_seq << 32 | (CHECK if checking else SEARCH) << 96
-            value |= int(flow.tls13) << 98 | matches << 100 | flow.last_byte << 104
+            value |= int(flow.tls13) << 98 | search_straddle(flow.tls13, flow.tail) << 100
             value |= flow.known_len << 112
             return value
         if flow.state == CHECK:

@@ -307,6 +307,7 @@ module tlsrx_candidate_tracker
     if (apply_track) begin
       cur.skip = 1'b1;
       cur.pending = 1'b0;
+      cur.straddle = {straddle_last_byte(live.straddle), 4'd0};
       cur.rec_seq = apply_rec_seq;
     end
     // the state and the slots' valid bits start the allocation, so they have copies of the selects of their own
@@ -504,7 +505,8 @@ module tlsrx_candidate_tracker
     next.state = state;
     next.skip = track && skip && !split;
     next.pending = track && !boundary_fifth && (split || boundary_started);
-    next.straddle = s3_straddle;
+    // TRACK keeps the last byte and no partial header, as the context word does
+    next.straddle = track ? {straddle_last_byte(s3_straddle), 4'd0} : s3_straddle;
     if (boundary_fifth) begin
       next.boundary = {{14{next_ahead[boundary_lane][17]}}, next_ahead[boundary_lane]};
       next.rec_len = 15'(prefix_sum(64'(boundary_length[14:0]), 64'd5, 1'b0));

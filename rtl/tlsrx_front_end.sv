@@ -626,7 +626,7 @@ module tlsrx_front_end
       applied_word.state_word.state = STATE_TRACK;
       applied_word.state_word.skip = 1'b1;
       applied_word.state_word.pending_len = 1'b0;
-      applied_word.state_word.straddle[3:0] = '0;
+      applied_word.state_word.straddle = {straddle_last_byte(fetched_word.state_word.straddle), 4'd0};
       applied_word.slots = '0;
     end
     if (applied_miss) begin

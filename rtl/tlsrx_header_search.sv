@@ -1,4 +1,6 @@
-module tlsrx_header_search (
+module tlsrx_header_search
+  import tlsrx_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              s2_valid,
@@ -26,6 +28,7 @@ module tlsrx_header_search (
 
   logic [15:0][7:0] lanes;
   logic [11:0]      straddle;
+  logic [3:0]       started;
   logic [7:0]       last_byte;
   logic [15:0]      type_ok;
   logic [15:0]      version_ok;
@@ -33,12 +36,18 @@ module tlsrx_header_search (
   logic [18:0]      prefix2;
   logic [17:0]      prefix3;
   logic [15:0][15:0] length;
-  logic [15:0][7:0] content_type;
+  logic [18:0][7:0] content_type;
   logic [15:0]      length_ok;
   logic [15:0]      complete;
   logic [15:0]      match;
   logic [3:0]       straddle_match_next;
   logic [7:0]       last_byte_next;
+  logic [1:0]       oldest_type_next;
+  logic [1:0]       partial_type_next;
+  logic [11:0]      straddle_next;
+  logic             hit;
+  logic [3:0]       starts;
+  logic             holds_type_next;
 
   assign lanes = s2_data;
 
@@ -53,7 +62,9 @@ module tlsrx_header_search (
     end
   end
 
-  assign last_byte = straddle[11:4];
+  // with bit 3 set, bits 2:1 hold the low type bits of that start and match nothing
+  assign started = {straddle[3], straddle[2:1] & ~{2{straddle[3]}}, straddle[0]};
+  assign last_byte = straddle_last_byte(straddle);
 
   // per-lane byte rules
   always_comb begin
@@ -73,7 +84,7 @@ module tlsrx_header_search (
   always_comb begin
     for (int j = 0; j < 20; j++) begin
       if (j < 4) begin
-        prefix1[j] = straddle[3 - j];
+        prefix1[j] = started[3 - j];
       end else begin
         prefix1[j] = type_ok[j - 4];
       end
@@ -99,8 +110,9 @@ module tlsrx_header_search (
   // headers whose fifth byte is in this beat
   always_comb begin
     for (int j = 0; j < 16; j++) begin
+      // a start 4 bytes back has bit 3 set, so bits 11:4 are its length's high byte
       if (j == 0) begin
-        length[j] = {last_byte, lanes[0]};
+        length[j] = {straddle[11:4], lanes[0]};
       end else begin
         length[j] = {lanes[j - 1], lanes[j]};
       end
@@ -116,13 +128,13 @@ module tlsrx_header_search (
     end
   end
 
-  // The straddle keeps only the last byte, so the type of a header that
-  // started two to four bytes before the beat is gone. Application data is
-  // reported, which is exact for TLS 1.3 and the usual type for TLS 1.2.
+  // content type of a start at j - 4, where its type byte matched
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if (j < 3) begin
-        content_type[j] = TYPE_APPLICATION_DATA;
+    for (int j = 0; j < 19; j++) begin
+      if (j == 0) begin
+        content_type[j] = {TLS12_TYPE_HIGH, straddle[2:1]};
+      end else if (j < 3) begin
+        content_type[j] = straddle[11:4];
       end else if (j == 3) begin
         content_type[j] = last_byte;
       end else begin
@@ -131,18 +143,31 @@ module tlsrx_header_search (
     end
   end
 
-  // straddle after the beat
+  // straddle after the beat, an AND-OR select on the byte count rather than a
+  // priority chain, which the straddle would enter at its far end
   always_comb begin
     straddle_match_next = '0;
-    last_byte_next = lanes[0];
+    holds_type_next = 1'b0;
+    last_byte_next = '0;
+    oldest_type_next = '0;
+    partial_type_next = '0;
     for (int count = 1; count <= 16; count++) begin
-      if (s2_bytes == 5'(count)) begin
-        straddle_match_next[0] = prefix1[count + 3];
-        straddle_match_next[1] = prefix2[count + 2];
-        straddle_match_next[2] = prefix3[count + 1];
-        straddle_match_next[3] = prefix3[count];
-        last_byte_next = lanes[count - 1];
-      end
+      hit = s2_bytes == 5'(count);
+      starts = {prefix3[count], prefix3[count + 1], prefix2[count + 2], prefix1[count + 3]};
+      straddle_match_next = straddle_match_next | ({4{hit}} & starts);
+      holds_type_next = holds_type_next | (hit && !starts[3] && (starts[2] || starts[1]));
+      last_byte_next = last_byte_next | ({8{hit}} & lanes[count - 1]);
+      oldest_type_next = oldest_type_next | ({2{hit}} & content_type[count][1:0]);
+      partial_type_next = partial_type_next
+                          | ({2{hit}} & (starts[2] ? content_type[count + 1][1:0] : content_type[count + 2][1:0]));
+    end
+
+    straddle_next = {last_byte_next, straddle_match_next};
+    if (straddle_match_next[3]) begin
+      straddle_next[2:1] = oldest_type_next;
+    end
+    if (holds_type_next) begin
+      straddle_next[11:4] = {TLS12_TYPE_HIGH, partial_type_next};
     end
   end
 
@@ -155,14 +180,14 @@ module tlsrx_header_search (
       s3_match[15:0] <= s2_valid ? match : '0;
       s3_complete[15:0] <= s2_valid ? complete : '0;
       if (s2_valid) begin
-        s3_straddle <= {last_byte_next, straddle_match_next};
+        s3_straddle <= straddle_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_length[15:0] <= length;
-    s3_type[15:0] <= content_type;
+    s3_length[15:0] <= {length[15:1], last_byte, lanes[0]};
+    s3_type[15:0] <= content_type[15:0];
   end
 
   // A header that starts at lane 12 or later ends in a later beat, where it

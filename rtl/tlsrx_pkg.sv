@@ -106,4 +106,11 @@ package tlsrx_pkg;
     return prefix_sum(bits, {majority[62:0], carries_in[1]}, carries_in[0]);
   endfunction
 
+  // The flow's last byte from a straddle. Where bit 1 or 2 is set without
+  // bit 3, bits 11:4 hold that partial header's type, and the last byte is
+  // a version byte.
+  function automatic logic [7:0] straddle_last_byte(input logic [11:0] straddle);
+    return (!straddle[3] && (straddle[2] || straddle[1])) ? 8'h03 : straddle[11:4];
+  endfunction
+
 endpackage

@@ -45,6 +45,16 @@ if ! grep -q '^module tlsrx_front_end_ref$' "$out/tlsrx_front_end_ref.sv" \
   exit 1
 fi
 
+# A resume or a match applied to a fetched word has stored the flow's true last byte since the base,
+# where the straddle held a partial header's type; the reference, which reads the memory's word there,
+# does the same.
+tracked="      applied_word.state_word.straddle = {straddle_last_byte(memory_word.state_word.straddle), 4'd0};"
+sed -i "s/^      applied_word\.state_word\.straddle\[3:0\] = '0;\$/$tracked/" "$out/tlsrx_front_end_ref.sv"
+if ! grep -q -x -F "$tracked" "$out/tlsrx_front_end_ref.sv"; then
+  echo "FAIL the reference's straddle on a resume or a match could not be changed"
+  exit 1
+fi
+
 # the design's front end, or its broken copy
 front_end=rtl/tlsrx_front_end.sv
 if [ $bad -eq 1 ]; then

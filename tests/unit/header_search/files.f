@@ -1,2 +1,3 @@
+rtl/tlsrx_pkg.sv
 rtl/tlsrx_header_search.sv
 tests/unit/header_search/tb_header_search.sv

@@ -63,6 +63,7 @@ module tb;
   int              beats;
   int              matches_at [16];
   int              long_straddles;
+  int              typed_straddles;
   int              segment_left;
   int              current_flow;
 
@@ -197,8 +198,12 @@ module tb;
         end
         compare_length[j] = known[j + 3] && known[j + 4];
         expect_length[j] = {window[j + 3], window[j + 4]};
-        compare_type[j] = known[j];
-        expect_type[j] = (j < 3) ? 8'h17 : window[j];
+        // the type of a start 2 to 4 bytes back is kept only where it matched
+        compare_type[j] = known[j] && (j >= 3 || header);
+        expect_type[j] = window[j];
+        if (header && j < 3 && window[j] != 8'h17) begin
+          typed_straddles++;
+        end
       end
     end
 
@@ -222,7 +227,8 @@ module tb;
     kept = history_count[flow] + count;
     history_count[flow] = kept > 4 ? 4 : kept;
 
-    // expected straddle: bit i is a start i + 1 bytes before the next byte
+    // expected straddle: bit i is a start i + 1 bytes before the next byte;
+    // the type of a start 2 to 4 bytes back takes the place of bits 2:1 or 11:4
     expect_straddle = '0;
     expect_straddle[11:4] = history[flow][3];
     for (int i = 0; i < 4; i++) begin
@@ -235,6 +241,13 @@ module tb;
         header = header && history[flow][5 - i] == 8'h03;
       end
       expect_straddle[i] = header;
+    end
+    if (expect_straddle[3]) begin
+      expect_straddle[2:1] = history[flow][0][1:0];
+    end else if (expect_straddle[2]) begin
+      expect_straddle[11:4] = history[flow][1];
+    end else if (expect_straddle[1]) begin
+      expect_straddle[11:4] = history[flow][2];
     end
   endtask
 
@@ -356,6 +369,7 @@ module tb;
     errors = 0;
     beats = 0;
     long_straddles = 0;
+    typed_straddles = 0;
     expect_valid = 1'b0;
     for (int j = 0; j < 16; j++) begin
       matches_at[j] = 0;
@@ -393,7 +407,8 @@ module tb;
       end
     end
 
-    $display("beats %0d, headers straddling three or more beats %0d", beats, long_straddles);
+    $display("beats %0d, headers straddling three or more beats %0d, TLS 1.2 types other than 0x17 from the straddle %0d",
+             beats, long_straddles, typed_straddles);
     for (int j = 0; j < 16; j++) begin
       $display("headers at position %0d: %0d", j - 4, matches_at[j]);
       if (matches_at[j] == 0 && total >= 10000) begin
@@ -403,6 +418,10 @@ module tb;
     end
     if (long_straddles == 0 && total >= 10000) begin
       $error("no header straddled three beats");
+      errors++;
+    end
+    if (typed_straddles == 0 && total >= 10000) begin
+      $error("no TLS 1.2 header of type 0x14 to 0x16 started 2 to 4 bytes before its fifth byte's beat");
       errors++;
     end
     if (errors == 0) begin
