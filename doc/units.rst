@@ -162,6 +162,10 @@ with the beat at S3. Positions are byte offsets from lane 0 of the beat at S2:
    * - ``s2_straddle_in[11:0]``
      - in
      - The flow's straddle from its context
+   * - ``req_issue``, ``req_op[2:0]``, ``req_word[127:0]``
+     - in
+     - The request that the tracker applies in the next cycle. A context
+       write replaces the straddle
    * - ``s3_match[19:0]``
      - out
      - Bit *p* + 4: a header candidate starts at *p* and its fifth byte is in
@@ -189,6 +193,17 @@ bits 2:1 hold the low bits of that header's type and are read as no match.
 Where bit 1 or 2 is set alone, bits 11:4 hold the partial header's type and
 the flow's last byte is 0x03. The straddle register holds through cycles
 without a beat.
+
+A context write is issued only to the flow at S3 or in the live registers,
+never with a first beat or a loss at S2, so a beat at S2 in that cycle
+continues the flow's run. The written straddle, with bits 3:0 cleared in a
+``TRACK`` word, replaces the straddle for that beat, whose results the tracker
+takes at S3 after the write. With no beat at S2 it is loaded into the straddle
+register. Either way the flow's next beat starts from the written word, as it
+does after another flow's beat, when the word comes through the context. A
+resume or a match sets ``TRACK``, where the partial matches are not read, and
+the header search keeps them. They decode to the same last byte that the
+context word then holds.
 
 ``s3_type`` at positions -4 to -2 therefore gives the header's own content
 type, for TLS 1.2 as for TLS 1.3, and ``s3_length`` at -4 takes its high byte

@@ -238,8 +238,16 @@ reference over each flow's byte stream. It plants headers, near misses and
 filler in four flows, with short beats and losses, and checks the straddle in
 the form that the context word keeps. The content type at positions -4 to -2 is
 compared where a header matches there, and the bench fails unless a TLS 1.2
-type other than 0x17 is met at one of them. On the header search of release
-1.5 it fails in the simulator with 866 wrong types and 5,177 wrong straddles.
+type other than 0x17 is met at one of them. Context writes are issued as the
+front end issues them, with a continuing beat of the flow at S2 or with no
+beat, and a quarter of them are ``TRACK`` words whose bits 3:0 must be
+ignored. Other requests, and writes not issued, are driven in the remaining
+cycles.
+
+Before it drove requests, the bench failed in the simulator on the header
+search of release 1.5 with 866 wrong types and 5,177 wrong straddles. With the
+write's select removed from the mended header search it fails with 3,316
+errors.
 
 Top-level testbench
 -------------------

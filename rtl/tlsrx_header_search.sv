@@ -10,6 +10,9 @@ module tlsrx_header_search
   input  logic              s2_loss,
   input  logic              s2_tls13,
   input  logic [11:0]       s2_straddle_in,
+  input  logic              req_issue,
+  input  logic [2:0]        req_op,
+  input  logic [127:0]      req_word,
   output logic [19:0]       s3_match,
   output logic [19:0]       s3_complete,
   output logic [19:0][15:0] s3_length,
@@ -25,8 +28,12 @@ module tlsrx_header_search
   localparam logic [15:0] TLS13_LENGTH_MAX = 16'd16640;
   localparam logic [15:0] TLS12_LENGTH_MIN = 16'd24;
   localparam logic [15:0] TLS12_LENGTH_MAX = 16'd18432;
+  localparam logic [2:0] REQUEST_WRITE = 3'b001;
 
   logic [15:0][7:0] lanes;
+  context_t         written;
+  logic             rewrite;
+  logic [11:0]      rewrite_straddle;
   logic [11:0]      straddle;
   logic [3:0]       started;
   logic [7:0]       last_byte;
@@ -51,9 +58,19 @@ module tlsrx_header_search
 
   assign lanes = s2_data;
 
-  // straddle source
+  // A context write issued to the live flow is applied before the flow's
+  // beat at S2, which can only continue the run, or else goes into the
+  // straddle register for the flow's next beat. In TRACK its bits 3:0 are
+  // unused.
+  assign written = req_word;
+  assign rewrite = req_issue && req_op == REQUEST_WRITE;
+  assign rewrite_straddle = written.state == STATE_TRACK ? {written.straddle[11:4], 4'd0} : written.straddle;
+
+  // straddle source; the request settles late, so it selects last
   always_comb begin
-    if (s2_loss) begin
+    if (rewrite) begin
+      straddle = rewrite_straddle;
+    end else if (s2_loss) begin
       straddle = '0;
     end else if (s2_first) begin
       straddle = s2_straddle_in;
@@ -181,6 +198,8 @@ module tlsrx_header_search
       s3_complete[15:0] <= s2_valid ? complete : '0;
       if (s2_valid) begin
         s3_straddle <= straddle_next;
+      end else if (rewrite) begin
+        s3_straddle <= rewrite_straddle;
       end
     end
   end

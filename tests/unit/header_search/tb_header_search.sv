@@ -1,4 +1,5 @@
 module tb;
+  import tlsrx_pkg::*;
 
   localparam int FLOWS = 4;
   localparam int PLAN_MAX = 8;
@@ -12,6 +13,9 @@ module tb;
   logic              s2_loss;
   logic              s2_tls13;
   logic [11:0]       s2_straddle_in;
+  logic              req_issue;
+  logic [2:0]        req_op;
+  logic [127:0]      req_word;
   logic [19:0]       s3_match;
   logic [19:0]       s3_complete;
   logic [19:0][15:0] s3_length;
@@ -28,6 +32,9 @@ module tb;
     .s2_loss        (s2_loss),
     .s2_tls13       (s2_tls13),
     .s2_straddle_in (s2_straddle_in),
+    .req_issue      (req_issue),
+    .req_op         (req_op),
+    .req_word       (req_word),
     .s3_match       (s3_match),
     .s3_complete    (s3_complete),
     .s3_length      (s3_length),
@@ -64,6 +71,9 @@ module tb;
   int              matches_at [16];
   int              long_straddles;
   int              typed_straddles;
+  int              writes_with_beat;
+  int              writes_alone;
+  int              track_writes;
   int              segment_left;
   int              current_flow;
 
@@ -142,6 +152,34 @@ module tb;
     end
     value = plan[flow][plan_position[flow]];
     plan_position[flow] = plan_position[flow] + 1;
+    return value;
+  endfunction
+
+  // straddle of the flow's history: bit i is a start i + 1 bytes before the
+  // next byte; the type of a start 2 to 4 bytes back takes bits 2:1 or 11:4
+  function automatic logic [11:0] history_straddle(int flow);
+    logic [11:0] value;
+    bit          header;
+    value = '0;
+    value[11:4] = history[flow][3];
+    for (int i = 0; i < 4; i++) begin
+      header = i + 1 <= history_count[flow];
+      header = header && type_rule(flow_tls13[flow], history[flow][3 - i]);
+      if (i >= 1) begin
+        header = header && history[flow][4 - i] == 8'h03;
+      end
+      if (i >= 2) begin
+        header = header && history[flow][5 - i] == 8'h03;
+      end
+      value[i] = header;
+    end
+    if (value[3]) begin
+      value[2:1] = history[flow][0][1:0];
+    end else if (value[2]) begin
+      value[11:4] = history[flow][1];
+    end else if (value[1]) begin
+      value[11:4] = history[flow][2];
+    end
     return value;
   endfunction
 
@@ -227,28 +265,7 @@ module tb;
     kept = history_count[flow] + count;
     history_count[flow] = kept > 4 ? 4 : kept;
 
-    // expected straddle: bit i is a start i + 1 bytes before the next byte;
-    // the type of a start 2 to 4 bytes back takes the place of bits 2:1 or 11:4
-    expect_straddle = '0;
-    expect_straddle[11:4] = history[flow][3];
-    for (int i = 0; i < 4; i++) begin
-      header = i + 1 <= history_count[flow];
-      header = header && type_rule(tls13, history[flow][3 - i]);
-      if (i >= 1) begin
-        header = header && history[flow][4 - i] == 8'h03;
-      end
-      if (i >= 2) begin
-        header = header && history[flow][5 - i] == 8'h03;
-      end
-      expect_straddle[i] = header;
-    end
-    if (expect_straddle[3]) begin
-      expect_straddle[2:1] = history[flow][0][1:0];
-    end else if (expect_straddle[2]) begin
-      expect_straddle[11:4] = history[flow][1];
-    end else if (expect_straddle[1]) begin
-      expect_straddle[11:4] = history[flow][2];
-    end
+    expect_straddle = history_straddle(flow);
   endtask
 
   task automatic check_outputs();
@@ -280,7 +297,64 @@ module tb;
     end
   endtask
 
+  // Requests other than a write, and writes not issued, leave the straddle
+  // alone.
+  task automatic drive_no_write();
+    req_word = {$urandom, $urandom, $urandom, $urandom};
+    if ($urandom % 2 == 0) begin
+      req_issue = 1'b1;
+      case ($urandom % 4)
+        0: req_op = 3'b000;
+        1: req_op = 3'b010;
+        2: req_op = 3'b100;
+        default: req_op = 3'b101;
+      endcase
+    end else begin
+      req_issue = 1'b0;
+      req_op = 3'($urandom);
+    end
+  endtask
+
+  // A context write to the flow whose run the beat at S2 continues, or to
+  // the flow last searched when no beat is there. A TRACK word holds random
+  // bits 3:0, which must be ignored, and a last byte that starts no header.
+  // A SEARCH word brings one to four bytes of history.
+  task automatic write_context(int flow, bit with_beat);
+    context_t word;
+
+    word = {$urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 4; i++) begin
+      history[flow][i] = pick(4, 8'h17, 8'h03, 8'h14 + 8'($urandom % 4), 8'($urandom));
+      header_span[flow][i] = 1;
+    end
+    if ($urandom % 4 == 0) begin
+      word.state = STATE_TRACK;
+      history[flow][3] = pick(3, 8'h00, 8'h40, 8'hc5, 8'hc5);
+      history_count[flow] = 1;
+      word.straddle[11:4] = history[flow][3];
+      flow_context[flow] = {history[flow][3], 4'd0};
+      track_writes++;
+    end else begin
+      word.state = STATE_SEARCH;
+      history_count[flow] = 1 + int'($urandom % 4);
+      word.straddle = history_straddle(flow);
+      flow_context[flow] = word.straddle;
+    end
+    req_issue = 1'b1;
+    req_op = 3'b001;
+    req_word = word;
+    if (with_beat) begin
+      writes_with_beat++;
+    end else begin
+      writes_alone++;
+    end
+  endtask
+
   task automatic drive_idle();
+    drive_no_write();
+    if (current_flow >= 0 && $urandom % 6 == 0) begin
+      write_context(current_flow, 1'b0);
+    end
     s2_valid = 1'b0;
     s2_data = {$urandom, $urandom, $urandom, $urandom};
     s2_bytes = 5'($urandom);
@@ -331,6 +405,12 @@ module tb;
     s2_tls13 = flow_tls13[flow];
     s2_straddle_in = (first && !loss) ? flow_context[flow] : 12'($urandom);
 
+    // the front end issues no request with a first beat or a loss at S2
+    drive_no_write();
+    if (!first && !loss && $urandom % 12 == 0) begin
+      write_context(flow, 1'b1);
+    end
+
     // a loss drops the bytes of the hole from the stream
     if (loss) begin
       plan_position[flow] = plan_length[flow];
@@ -370,6 +450,9 @@ module tb;
     beats = 0;
     long_straddles = 0;
     typed_straddles = 0;
+    writes_with_beat = 0;
+    writes_alone = 0;
+    track_writes = 0;
     expect_valid = 1'b0;
     for (int j = 0; j < 16; j++) begin
       matches_at[j] = 0;
@@ -418,6 +501,12 @@ module tb;
     end
     if (long_straddles == 0 && total >= 10000) begin
       $error("no header straddled three beats");
+      errors++;
+    end
+    $display("context writes with a beat of the flow %0d, with no beat %0d, to TRACK %0d", writes_with_beat,
+             writes_alone, track_writes);
+    if ((writes_with_beat == 0 || writes_alone == 0 || track_writes == 0) && total >= 10000) begin
+      $error("a kind of context write was not issued");
       errors++;
     end
     if (typed_straddles == 0 && total >= 10000) begin
