@@ -547,10 +547,18 @@ module tlsrx_front_end
   assign s2_context = pending_word.state_word;
   assign s2_slots = pending_word.slots;
   assign s2_straddle_in = live_at_s2 ? live_context.straddle : pending_word.state_word.straddle;
-  assign s2_tls13 = !s2_first_q ? run_tls13 : live_at_s2 ? live_context.tls13 : pending_word.state_word.tls13;
+  // A context write issued to the live flow also sets the version of the
+  // run: a beat at S2 in the issue cycle continues that run after the write.
+  logic               run_rewrite;
+  context_t           run_written;
+
+  assign run_rewrite = issue_live && request_op == REQUEST_WRITE;
+  assign run_written = request_word;
+  assign s2_tls13 = run_rewrite ? run_written.tls13
+                  : !s2_first_q ? run_tls13 : live_at_s2 ? live_context.tls13 : pending_word.state_word.tls13;
 
   always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
+    if (s2_valid_q || run_rewrite) begin
       run_tls13 <= s2_tls13;
     end
   end
