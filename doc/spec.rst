@@ -179,7 +179,8 @@ Pipeline
    * - S2
      - Header search over the beat and the flow's straddle state. A run whose
        flow has just left S3 takes its state from the tracker's live copy. A
-       context write issued for the live flow replaces the straddle
+       context write issued for the live flow replaces the straddle and the
+       TLS version
    * - S3
      - Slot update (one-cycle loop) and the record boundary of a tracked flow
    * - S4

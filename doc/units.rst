@@ -162,7 +162,9 @@ with the beat at S3. Positions are byte offsets from lane 0 of the beat at S2:
      - The beat follows a hole. The straddle is taken as empty
    * - ``s2_tls13``
      - in
-     - Header rule of TLS 1.3 (else TLS 1.2)
+     - Header rule of TLS 1.3 (else TLS 1.2). The front end keeps it for a
+       run from the run's first beat, and a context write issued for the run's
+       flow replaces it from the beat at S2 in the issue cycle on
    * - ``s2_straddle_in[11:0]``
      - in
      - The flow's straddle from its context
