@@ -276,12 +276,15 @@ The sequence below is the normal recovery of one flow.
 4. A slot is confirmed when its chain holds ``CONFIRM_DEPTH`` headers (2 in
    this design). The record at its next predicted header is then tag-checked
    if the checker is free, else the slot keeps chaining and tries at its next
-   header.
+   header. A chain whose count saturates at that header (Context and
+   candidate words) is not checked.
 5. The check tests 8 sequence hypotheses. A match with hypothesis *s* sets the
    flow to ``TRACK``, with *N* at the slot's next predicted header when the
    result is applied, and the sequence there equal to *s* plus the number of
    records from the checked record to that header (1 when it is the header
-   right after the checked record). That header is the resume point.
+   right after the checked record). That header is the resume point. A match
+   whose chain's count has saturated when the result is applied is dropped
+   (Check time-out).
 6. No match moves that slot's window and retries at a later record of the
    same chain, up to 4 checks a chain. A chain whose checks are used up is
    held: it keeps chaining but is not checked again, and an event reports its
@@ -299,7 +302,8 @@ Hypotheses
 
 For a chain with anchor *A*, the last known boundary *N* with sequence *Q*,
 the last tracked record length *L* (header included) and *k* records from the
-anchor to the checked record, the estimate is::
+anchor to the checked record (at most 2,046, because a chain is not checked at
+a saturated count), the estimate is::
 
     E = Q + floor((A - N) / L) + k
 
@@ -324,7 +328,9 @@ arrived for 4,096 cycles while another flow's confirmed chain was refused.
 A resume command for the flow that answers OKAY also abandons its check, and a
 command for another flow leaves it running. The abandoned chain stays
 confirmed and can be checked again at a later record. A result whose chain's
-slot was freed after the check began is dropped.
+slot was freed after the check began is dropped, and so is a match whose
+chain's count has saturated by the time the result is applied. That chain
+stays in its slot with no retry counted, and is not checked again.
 
 Context and candidate words
 ---------------------------
@@ -396,13 +402,14 @@ fill the 640 bits of five macros in the same way.
    * - 65:34
      - ``anchor``
      - TCP position of the chain's first header
-   * - 73:66
+   * - 76:66
      - ``count``
-     - Headers chained after the anchor, saturating at 255
-   * - 75:74
+     - Headers chained after the anchor, 0 to 2,046. The value 2,047 is
+       saturated: 2,047 or more, not counted
+   * - 78:77
      - ``retries``
      - Checks done on this chain
-   * - 79:76
+   * - 79
      - reserved
      - 0
 
@@ -462,7 +469,7 @@ into ``DATA0`` to ``DATA3``. A write command writes ``DATA0`` to ``DATA3``.
 Target 5 takes ``RESUME_POS`` and the sequence registers instead of the
 staged word. The write that starts a command answers once the command has
 completed in the ``clk_core`` domain, OKAY, or SLVERR for an unknown target,
-a resume command that matches no held chain, or a command cut off by
+a resume command that is refused (below), or a command cut off by
 ``rst_core_n``. A write to any register while a command runs waits for it.
 
 IV word (target 3): bits 95:0 the TLS 1.3 IV, or the TLS 1.2 salt in bits
@@ -478,8 +485,10 @@ A resume command (target 5) names a flow, a TCP position *P* and a sequence
 *S*. If one of the flow's held chains has anchor *P*, the flow enters
 ``TRACK`` with *N* at that chain's next predicted header and the sequence
 *S* plus the number of records from the anchor to that header (the chain's
-count plus one). Otherwise, and whenever the flow is not in ``SEARCH``, it
-answers SLVERR and changes nothing.
+count plus one). The command is refused, answers SLVERR and changes nothing
+when no held chain has anchor *P*, when that chain's count has saturated,
+because the block then cannot give the sequence, and whenever the flow is not
+in ``SEARCH``.
 
 A context read returns the flow's current context word, taken from the
 pipeline's copy when the flow is held there.
@@ -488,8 +497,8 @@ Bit 2 of ``CMD_STATUS`` gives the cause of a refused resume command. It is 1
 when the last command was a resume command that answered SLVERR while the
 flow's state, as a context read in the same cycle would return it, was
 ``OFF`` or ``TRACK``. It is 0 when a resume command was refused while that
-state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, or a
-``CHECK`` state that a context write stored), and 0 after every other
+state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, its count
+has saturated, or a ``CHECK`` state that a context write stored), and 0 after every other
 command, a command cut off by ``rst_core_n`` included. A write of all four
 bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n`` clears
 it.

@@ -215,6 +215,15 @@ once a beat. The slot registers of the flow at S3 are updated in a one-cycle
 loop, which lets a short record put the next header in the flow's very next
 beat.
 
+A slot counts its chain's headers after the anchor in 11 bits
+(``COUNT_BITS``), which the 80-bit slot has room for. The count is exact up
+to 2,046, and 2,047 stands for 2,047 records or more. It reaches that value
+only on a chain that stays held or refused for about 45 KB of the shortest
+records. Every use of the count then refuses rather than give a wrong
+sequence: the chain is not checked, a resume command at its anchor answers
+SLVERR, and a match applied to it is dropped (interface, Resynchronization
+and Registers).
+
 Slot loop
 ~~~~~~~~~
 
@@ -293,8 +302,9 @@ The following moved out of the loop or off its longest paths:
   flow's state and of the slot's valid bit, which ``live_search`` holds.
 * A request's effects. In the loop a request is a two-way select on
   registered values. The record sequence of a match is the request's sequence
-  plus the slot's count after the beat, added through the low byte and a
-  carry. A firmware write takes the word's fields from ``req_word`` itself,
+  plus the slot's count after the beat, added through the count's 11 bits
+  and a carry. Both sums start from the count before the beat, and a header
+  of the slot in the beat selects the one that adds 1. A firmware write takes the word's fields from ``req_word`` itself,
   because the front end holds the word from the request to the end of the
   apply (an assertion in the tracker checks it).
 * The loss terms. A request is never applied with a loss beat at S3, because
@@ -323,10 +333,12 @@ The following moved out of the loop or off its longest paths:
   hold now. The front end reads the same register for the header search's
   straddle.
 
-The loop's sums for the boundary and the record length, and the positions that
-a run's first beat loads at S2, are written as parallel-prefix adders
-(``prefix_sum`` and ``prefix_sum3`` in ``tlsrx_pkg``). The other sums are
-plain additions, and synthesis chooses the form of each for its timing. Where
+The loop's sums for the boundary and the record length, the positions that
+a run's first beat loads at S2, the count sums of a match or resume command in
+the tracker and the front end, and the checker's window estimate are written
+as parallel-prefix adders (``prefix_sum`` and ``prefix_sum3`` in
+``tlsrx_pkg``). The other sums are plain additions, and synthesis chooses the
+form of each for its timing. Where
 only the low bits of a wide sum are late, the high bits take an increment of
 their own, which the carry selects.
 
@@ -375,8 +387,8 @@ Other short paths
    * - Front end
      - Request sequence, and the record sequence of a fetched word
      - A result's sequence less its count and a firmware sequence, each plus
-       one, share one adder. A match adds the chain's count to the low byte,
-       and the carry selects the increment of the high bits
+       one, share one adder. A match adds the chain's count to the low 11
+       bits, and the carry selects the increment of the high bits
 
 The ports behave as in release 1.2, cycle for cycle, and the pass-through
 stays at 6 cycles. Synthesis at 893 ps found release 1.2's RTL out of reach by

@@ -47,7 +47,8 @@ byte minus (the beat's sequence minus 4), which is also the lane of its fifth
 byte. In a beat, the *n*-th candidate that no slot predicts takes the *n*-th
 slot that was free before the beat. A slot freed in a beat is reused from the
 next beat. A check is started for the lowest-numbered confirmed slot, not
-held, whose predicted header is reported in the beat.
+held, whose predicted header is reported in the beat and whose count does not
+saturate there.
 
 Check results and firmware requests are taken one at a time. A request is
 applied to the live registers, before the beat at S3, when its flow is the
@@ -67,7 +68,8 @@ loss, a context write or a resume command also pulses ``chk_cancel`` for the
 flow under check. A match or a resume command sets ``TRACK`` with *N* at the
 chain's next predicted header, ``skip`` set so that this header becomes the
 resume point, and the record sequence of that header: *s* + 1 + (``count`` -
-*k*) for a result, *S* + 1 + ``count`` for a command. The slots are cleared. A
+*k*) for a result, *S* + 1 + ``count`` for a command. The slots are cleared.
+With a saturated ``count`` the match is dropped and the command refused. A
 miss raises ``retries``, or sets ``held`` after the fourth check.
 ``resume_valid`` pulses at S5 for every beat that carries ``out_resume``.
 
@@ -103,7 +105,7 @@ miss raises ``retries``, or sets ``held`` after the fourth check.
        its fields
    * - ``req_done``, ``req_error``
      - out
-     - Pulse: the request was applied; a resume command found no held chain
+     - Pulse: the request was applied; a resume command was refused
    * - ``check_alive``
      - out
      - The chain under check still exists and its flow was not rewritten
@@ -227,7 +229,7 @@ Tag checker
    * - ``chk_last_len[14:0]``
      - in
      - *L*, never 0
-   * - ``chk_count[7:0]``
+   * - ``chk_count[10:0]``
      - in
      - *k*, records from the anchor to the checked record
    * - ``chk_retry[1:0]``
@@ -258,7 +260,7 @@ Tag checker
      - out
      - A result is held until ``res_take``
    * - ``res_match``, ``res_flow[7:0]``, ``res_slot[3:0]``,
-       ``res_seq[63:0]``, ``res_count[7:0]``, ``res_retry[1:0]``
+       ``res_seq[63:0]``, ``res_count[10:0]``, ``res_retry[1:0]``
      - out
      - Match, chain, sequence of the checked record, and the check's
        ``chk_count`` and ``chk_retry``

@@ -188,6 +188,28 @@ the paths around it (specification, Slot loop and Other short paths):
   fails unless both pass at that slot count. There a fifth and a sixth
   candidate must take the fifth and sixth free slots (design review, S-03).
 
+Chains of more records than a byte counts (interface, Context and candidate
+words) are covered by two benches:
+
+* ``pipeline`` restarts flows on runs of records of 22 to 32 bytes. A held
+  chain runs on for 300 records, and the resume command at its anchor must
+  give the exact sequence at the chain's next header. Another held chain runs
+  on past 2,047 records, and the command at its anchor must answer with an
+  error. A true chain is refused while the checker stands busy for another
+  flow, for 300 records and for 2,046, and is checked at the next header. The
+  match is applied two headers later, so it must resume the flow after 300 and
+  be dropped after 2,046, and that chain must never be checked again. The
+  checker stand-in fails every check whose count is saturated or differs from
+  the records between the anchor and the checked header.
+* ``tag_checker`` has checks with counts of 300, 1,000 and 2,046, the last
+  with the largest quotient.
+
+On the RTL of commit 4e8a936, whose count saturates at 255, the pipeline bench
+failed with the resumed sequence 44 records short, and the tag checker bench
+missed the match of the check with a count of 300. With 11-bit counts
+``bash scripts/run_unit_benches.sh`` gave 8 passed, 0 failed, the pipeline
+bench with 68,406 beats at 4 slots and at 8.
+
 .. list-table::
    :header-rows: 1
 

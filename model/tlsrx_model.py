@@ -91,11 +91,13 @@ def package_parameters(path=PACKAGE, slots=None):
                 else:
                     values[found.group(1)] = int(value)
     for name in ("SLOTS", "CONFIRM_DEPTH", "HYPOTHESES", "MAX_CHECKS",
-                 "CHECK_TIMEOUT", "EVENT_DEPTH", "FLOWS"):
+                 "CHECK_TIMEOUT", "EVENT_DEPTH", "FLOWS", "COUNT_BITS"):
         if name not in values:
             raise CaseError(f"parameter {name} missing from {path}")
     if slots is not None:
         values["SLOTS"] = slots
+    # a count at its largest value stands for that many records or more, and is not exact
+    values["COUNT_FULL"] = (1 << values["COUNT_BITS"]) - 1
     return values
 
 
@@ -603,6 +605,8 @@ class Simulation:
             return False
         for slot in flow.slots:
             if slot.held and (slot.anchor & MASK32) == position:
+                if slot.count >= self.params["COUNT_FULL"]:
+                    return False
                 if flow.position is not None and slot.next_pos < flow.position:
                     raise CaseError(f"flow {flow.flow}: resume command after its header started")
                 if self.check is not None and self.check.flow == flow.flow:
@@ -669,7 +673,8 @@ class Simulation:
         match = next((s for s in check.window if record_opens(keys, flow.tls13, s, record)), None)
         if match is not None:
             self.release_reservation()
-            flow.matched = (slot, match, check.count, time + RESUME_MARGIN)
+            if slot.count < self.params["COUNT_FULL"]:
+                flow.matched = (slot, match, check.count, time + RESUME_MARGIN)
             return
         slot.retries += 1
         if slot.retries < self.params["MAX_CHECKS"]:
@@ -809,9 +814,9 @@ class Simulation:
             confirmed = slot.count + 1 >= self.params["CONFIRM_DEPTH"]
             slot.headers.append(slot.next_pos)
             slot.lengths.append(candidates[slot.next_pos])
-            slot.count = min(slot.count + 1, 255)
+            slot.count = min(slot.count + 1, self.params["COUNT_FULL"])
             slot.next_pos += candidates[slot.next_pos]
-            if confirmed and not slot.held:
+            if confirmed and not slot.held and slot.count < self.params["COUNT_FULL"]:
                 advanced.append(slot)
 
         # new anchors
@@ -861,6 +866,9 @@ class Simulation:
 
     def matched_resume(self, flow, beat):
         slot, sequence, count, ready = flow.matched
+        if slot.count >= self.params["COUNT_FULL"]:
+            flow.matched = None
+            return
         if beat.time < ready or not beat.position <= slot.next_pos < beat.end:
             return
         following = (sequence + 1 + slot.count - count) & MASK64
@@ -1231,11 +1239,13 @@ class RecoveryBound:
         """Headers at which a confirmed chain asks for a check, up to the latest resume of its flow."""
         result = []
         for number, (position, total, index) in enumerate(chain.headers):
+            if number >= self.params["COUNT_FULL"]:
+                break
             if number < self.params["CONFIRM_DEPTH"] or index > regime.until:
                 continue
             result.append(Opportunity(index, self.case.beats[index].time,
                                       self.record_end(regime, position + total),
-                                      min(number, 255), position, total, number))
+                                      number, position, total, number))
         return result
 
     def silences(self, regime):

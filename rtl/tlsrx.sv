@@ -146,7 +146,7 @@ module tlsrx
   logic [63:0]       chk_base_seq;
   logic [31:0]       chk_boundary;
   logic [14:0]       chk_last_len;
-  logic [7:0]        chk_count;
+  logic [COUNT_BITS-1:0] chk_count;
   logic [1:0]        chk_retry;
   logic [31:0]       chk_anchor;
   logic              chk_ready;
@@ -164,7 +164,7 @@ module tlsrx
   logic [7:0]        res_flow;
   logic [3:0]        res_slot;
   logic [63:0]       res_seq;
-  logic [7:0]        res_count;
+  logic [COUNT_BITS-1:0] res_count;
   logic [1:0]        res_retry;
   logic              res_take;
 

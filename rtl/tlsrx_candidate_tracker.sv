@@ -57,7 +57,7 @@ module tlsrx_candidate_tracker
   output logic [63:0]            chk_base_seq,
   output logic [31:0]            chk_boundary,
   output logic [14:0]            chk_last_len,
-  output logic [7:0]             chk_count,
+  output logic [COUNT_BITS-1:0]  chk_count,
   output logic [1:0]             chk_retry,
   output logic [31:0]            chk_anchor,
   input  logic                   chk_ready,
@@ -125,7 +125,7 @@ module tlsrx_candidate_tracker
     logic [SLOTS-1:0]       held;
     logic [SLOTS-1:0][16:0] ahead;
     logic [SLOTS-1:0][31:0] anchor;
-    logic [SLOTS-1:0][7:0]  count;
+    logic [SLOTS-1:0][COUNT_BITS-1:0] count;
     logic [SLOTS-1:0][1:0]  retries;
   } flow_t;
 
@@ -420,7 +420,7 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0][16:0]      moved_ahead;
   logic [SLOTS-1:0]            moved_near;
   logic [SLOTS-1:0][16:0]      shifted_ahead;
-  logic [SLOTS-1:0][7:0]       count_up;
+  logic [SLOTS-1:0][COUNT_BITS-1:0] count_up;
   logic [SLOTS-1:0][4:0]       anchor_low;
 
   // A loss clears the slots, so no slot is hit on a loss beat; the
@@ -491,7 +491,7 @@ module tlsrx_candidate_tracker
       end
       {moved_ahead[slot], moved_near[slot], anchor_low[slot]} = move_terms[slot][0];
       shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_shift);
-      count_up[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
+      count_up[slot] = cur.count[slot] + COUNT_BITS'(!(&cur.count[slot]));
     end
   end
 
@@ -551,7 +551,9 @@ module tlsrx_candidate_tracker
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      eligible[slot] = slot_advance[slot] && cur.count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur.held[slot];
+      // a count that saturates at this header is no longer exact, so the chain is not checked
+      eligible[slot] = slot_advance[slot] && cur.count[slot] >= COUNT_BITS'(CONFIRM_DEPTH - 1) && !cur.held[slot]
+                       && !(&cur.count[slot][COUNT_BITS-1:1]);
     end
     chosen = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -654,7 +656,7 @@ module tlsrx_candidate_tracker
   logic             prepare_miss;
   logic [LANES-1:0] prepare_here;
   logic             prepare_advance;
-  logic [7:0]       prepare_count;
+  logic             prepare_counted;
   logic [16:0]      prepare_ahead;
 
   // The request's slot is chosen one-hot: for a resume command the lowest
@@ -685,8 +687,7 @@ module tlsrx_candidate_tracker
   // before the allocation settles. The slot is picked first and the lane of
   // its header then selects the position once, for all slots.
   logic [LANES-1:0][16:0] prepare_terms;
-  logic [7:0]             picked_count;
-  logic [7:0]             picked_count_up;
+  logic [COUNT_BITS-1:0]  picked_count;
   logic [16:0]            picked_shifted;
 
   always_comb begin
@@ -694,7 +695,6 @@ module tlsrx_candidate_tracker
     prepare_held = 1'b0;
     prepare_here = '0;
     picked_count = '0;
-    picked_count_up = '0;
     picked_shifted = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (prepare_pick[slot]) begin
@@ -703,7 +703,6 @@ module tlsrx_candidate_tracker
       end
       prepare_here = prepare_here | (prepare_pick[slot] ? here[slot] : '0);
       picked_count = picked_count | (prepare_pick[slot] ? cur.count[slot] : '0);
-      picked_count_up = picked_count_up | (prepare_pick[slot] ? count_up[slot] : '0);
       picked_shifted = picked_shifted | (prepare_pick[slot] ? shifted_ahead[slot] : '0);
     end
     prepare_advance = |(prepare_here & match);
@@ -715,11 +714,12 @@ module tlsrx_candidate_tracker
         prepare_terms[lane] = prepare_terms[lane] | prepare_terms[lane + width];
       end
     end
-    prepare_count = prepare_advance ? picked_count_up : picked_count;
+    prepare_counted = prepare_advance ? !(&picked_count[COUNT_BITS-1:1]) : !(&picked_count);
     prepare_ahead = prepare_advance ? prepare_terms[0] : picked_shifted;
   end
 
-  assign prepare_track = prepare_found && prepare_valid && prepare_search
+  // a saturated count gives no exact sequence, so a resume is refused and a match dropped
+  assign prepare_track = prepare_found && prepare_valid && prepare_search && prepare_counted
                          && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
   assign prepare_miss = req_op == REQUEST_MISS && prepare_valid && prepare_alive;
 
@@ -759,13 +759,20 @@ module tlsrx_candidate_tracker
     end
   end
 
-  logic             apply_clk;
-  logic [8:0]       low_carry;
-  logic [55:0]      seq_high_next;
+  logic                    apply_clk;
+  logic [COUNT_BITS:0]     low_sum;
+  logic [COUNT_BITS:0]     low_sum_up;
+  logic [COUNT_BITS:0]     low_carry;
+  logic [63-COUNT_BITS:0]  seq_high_next;
 
-  // the count reaches the record sequence through its low byte and a carry
-  assign low_carry = {1'b0, req_seq[7:0]} + {1'b0, prepare_count};
-  assign seq_high_next = req_seq[63:8] + 56'd1;
+  // The count reaches the record sequence through its low bits and a carry.
+  // Both sums start from the picked count before the beat, and a header in
+  // the beat selects the one with the count after it; where that count
+  // saturates no track is applied.
+  assign low_sum = (COUNT_BITS + 1)'(prefix_sum(64'(req_seq[COUNT_BITS-1:0]), 64'(picked_count), 1'b0));
+  assign low_sum_up = (COUNT_BITS + 1)'(prefix_sum(64'(req_seq[COUNT_BITS-1:0]), 64'(picked_count), 1'b1));
+  assign low_carry = prepare_advance ? low_sum_up : low_sum;
+  assign seq_high_next = req_seq[63:COUNT_BITS] + (64 - COUNT_BITS)'(1);
 
   tlsrx_clock_gate u_apply_gate (
     .clk         (clk),
@@ -776,7 +783,7 @@ module tlsrx_candidate_tracker
 
   always_ff @(posedge apply_clk) begin
     apply_boundary <= req_word[31:0] - next_base;
-    apply_rec_seq <= {low_carry[8] ? seq_high_next : req_seq[63:8], low_carry[7:0]};
+    apply_rec_seq <= {low_carry[COUNT_BITS] ? seq_high_next : req_seq[63:COUNT_BITS], low_carry[COUNT_BITS-1:0]};
     apply_ahead <= prepare_ahead;
   end
 

@@ -63,7 +63,7 @@ module tlsrx_front_end
   input  logic [7:0]             res_flow,
   input  logic [3:0]             res_slot,
   input  logic [63:0]            res_seq,
-  input  logic [7:0]             res_count,
+  input  logic [COUNT_BITS-1:0]  res_count,
   input  logic [1:0]             res_retry,
   output logic                   res_take,
 
@@ -557,6 +557,8 @@ module tlsrx_front_end
   slot_t              request_chain;
   logic               chain_found;
   logic [SLOTS-1:0]   chain_pick;
+  logic [SLOTS-1:0]   chain_saturated;
+  logic               chain_counted;
   logic               applied_track;
   logic               applied_miss;
   logic               applied_rewrite;
@@ -582,10 +584,12 @@ module tlsrx_front_end
     end
     request_chain = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
+      chain_saturated[slot] = &fetched_word.slots[slot].count;
       if (chain_pick[slot]) begin
         request_chain = fetched_word.slots[slot];
       end
     end
+    chain_counted = !(|(chain_pick & chain_saturated));
   end
 
   always_comb begin
@@ -596,22 +600,23 @@ module tlsrx_front_end
     case (request_op)
       REQUEST_WRITE: applied_rewrite = 1'b1;
       REQUEST_RESUME: begin
-        applied_track = chain_found && fetched_word.state_word.state == STATE_SEARCH;
+        applied_track = chain_found && chain_counted && fetched_word.state_word.state == STATE_SEARCH;
         applied_rewrite = applied_track;
         applied_error = !applied_track;
       end
-      REQUEST_MATCH: applied_track = check_alive && chain_found && fetched_word.state_word.state == STATE_SEARCH;
+      REQUEST_MATCH: applied_track = check_alive && chain_found && chain_counted
+                                     && fetched_word.state_word.state == STATE_SEARCH;
       REQUEST_MISS: applied_miss = check_alive && chain_found;
       default: ;
     endcase
   end
 
-  // the chain's count reaches the record sequence through its low byte and a carry
-  logic [8:0]  count_carry;
-  logic [55:0] request_seq_high_next;
+  // the chain's count reaches the record sequence through its low bits and a carry
+  logic [COUNT_BITS:0]    count_carry;
+  logic [63-COUNT_BITS:0] request_seq_high_next;
 
-  assign count_carry = {1'b0, request_seq[7:0]} + {1'b0, request_chain.count};
-  assign request_seq_high_next = request_seq[63:8] + 56'd1;
+  assign count_carry = (COUNT_BITS + 1)'(prefix_sum(64'(request_seq[COUNT_BITS-1:0]), 64'(request_chain.count), 1'b0));
+  assign request_seq_high_next = request_seq[63:COUNT_BITS] + (64 - COUNT_BITS)'(1);
 
   always_comb begin
     applied_word = fetched_word;
@@ -621,8 +626,8 @@ module tlsrx_front_end
     end
     if (applied_track) begin
       applied_word.state_word.next_hdr = request_chain.next_pos;
-      applied_word.state_word.rec_seq = {count_carry[8] ? request_seq_high_next : request_seq[63:8],
-                                         count_carry[7:0]};
+      applied_word.state_word.rec_seq = {count_carry[COUNT_BITS] ? request_seq_high_next : request_seq[63:COUNT_BITS],
+                                         count_carry[COUNT_BITS-1:0]};
       applied_word.state_word.state = STATE_TRACK;
       applied_word.state_word.skip = 1'b1;
       applied_word.state_word.pending_len = 1'b0;

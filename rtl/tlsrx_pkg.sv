@@ -20,6 +20,7 @@ package tlsrx_pkg;
   parameter int FLOWS = 256;
   parameter int EGRESS_DEPTH = 8;
   parameter int EVENT_DEPTH = 4;
+  parameter int COUNT_BITS = 11;
 
   // flow states
   typedef enum logic [1:0] {
@@ -41,15 +42,15 @@ package tlsrx_pkg;
     logic [31:0] next_hdr;
   } context_t;
 
-  // candidate slot
+  // candidate slot; a count of all ones stands for that many records or more
   typedef struct packed {
-    logic [3:0]  reserved;
-    logic [1:0]  retries;
-    logic [7:0]  count;
-    logic [31:0] anchor;
-    logic [31:0] next_pos;
-    logic        held;
-    logic        valid;
+    logic                  reserved;
+    logic [1:0]            retries;
+    logic [COUNT_BITS-1:0] count;
+    logic [31:0]           anchor;
+    logic [31:0]           next_pos;
+    logic                  held;
+    logic                  valid;
   } slot_t;
 
   // firmware requests to the front end

@@ -16,7 +16,7 @@ module tlsrx_tag_checker
   input  logic [63:0]  chk_base_seq,
   input  logic [31:0]  chk_boundary,
   input  logic [14:0]  chk_last_len,
-  input  logic [7:0]   chk_count,
+  input  logic [COUNT_BITS-1:0] chk_count,
   input  logic [1:0]   chk_retry,
   input  logic [31:0]  chk_anchor,
   output logic         chk_ready,
@@ -38,7 +38,7 @@ module tlsrx_tag_checker
   output logic [7:0]   res_flow,
   output logic [3:0]   res_slot,
   output logic [63:0]  res_seq,
-  output logic [7:0]   res_count,
+  output logic [COUNT_BITS-1:0] res_count,
   output logic [1:0]   res_retry,
   input  logic         res_take,
 
@@ -185,7 +185,7 @@ module tlsrx_tag_checker
   logic [14:0] cipher_len;
   logic [4:0]  payload_lane;
   logic [3:0]  slot;
-  logic [7:0]  count;
+  logic [COUNT_BITS-1:0] count;
   logic [1:0]  retry;
   logic [31:0] anchor;
   logic [31:0] boundary;
@@ -551,16 +551,16 @@ module tlsrx_tag_checker
   assign dividend = (divide_step == 6'd0) ? lost_bytes : quotient[31:0];
   assign trial = {1'b0, remainder, dividend[31]} - {2'b00, divisor};
 
-  logic [33:0] window_offset;
+  logic [63:0] window_offset;
 
   always_comb begin
     case (retry)
-      2'd0:    window_offset = -34'd3;
-      2'd1:    window_offset = 34'd5;
-      2'd2:    window_offset = -34'd11;
-      default: window_offset = 34'd13;
+      2'd0:    window_offset = -64'd3;
+      2'd1:    window_offset = 64'd5;
+      2'd2:    window_offset = -64'd11;
+      default: window_offset = 64'd13;
     endcase
-    window_sum = 34'(quotient) + 34'(count) + window_offset;
+    window_sum = 34'(prefix_sum3(64'(quotient), 64'(count), window_offset, 2'b00));
   end
 
   always_ff @(posedge datapath_clk) begin

@@ -216,7 +216,7 @@ module tlsrx_diff_front_end
   input logic [7:0]        res_flow,
   input logic [3:0]        res_slot,
   input logic [63:0]       res_seq,
-  input logic [7:0]        res_count,
+  input logic [COUNT_BITS-1:0] res_count,
   input logic [1:0]        res_retry,
   input logic              res_take,
   input logic              fw_valid,

@@ -110,7 +110,7 @@ module tb;
   logic [63:0]        chk_base_seq;
   logic [31:0]        chk_boundary;
   logic [14:0]        chk_last_len;
-  logic [7:0]         chk_count;
+  logic [COUNT_BITS-1:0] chk_count;
   logic [1:0]         chk_retry;
   logic [31:0]        chk_anchor;
   logic               chk_ready;
@@ -128,7 +128,7 @@ module tb;
   logic [7:0]         res_flow;
   logic [3:0]         res_slot;
   logic [63:0]        res_seq;
-  logic [7:0]         res_count;
+  logic [COUNT_BITS-1:0] res_count;
   logic [1:0]         res_retry;
   logic               res_take;
 
@@ -657,18 +657,21 @@ module tb;
   logic [3:0]  checker_slot;
   logic        checker_match;
   logic [63:0] checker_seq;
-  logic [7:0]  checker_count;
+  logic [COUNT_BITS-1:0] checker_count;
   logic [1:0]  checker_retry;
   logic [31:0] checker_anchor;
   int          chain_misses [logic [39:0]];
   int          checks_started;
+  int          flow_checks [FLOWS_USED];
+  bit          checker_blocked;
   int          checks_refused;
   int          checks_cancelled;
   int          checks_matched;
 
-  assign chk_ready = rst_n && checker_state == 0;
-  assign chk_busy = checker_state != 0;
-  assign chk_owner = checker_flow;
+  // while blocked, the checker stands busy for the flow in OFF, and every confirmed chain is refused
+  assign chk_ready = rst_n && checker_state == 0 && !checker_blocked;
+  assign chk_busy = checker_state != 0 || checker_blocked;
+  assign chk_owner = checker_blocked ? flow_id[OFF_FLOW] : checker_flow;
   assign res_valid = checker_state == 2;
   assign res_match = checker_match;
   assign res_flow = checker_flow;
@@ -709,10 +712,19 @@ module tb;
             if (!candidate_at(f, offset, chk_length)) begin
               fail($sformatf("check of flow %0d at offset %0d is not a header candidate", f, offset));
             end
-            if (chk_count < 8'(CONFIRM_DEPTH) || chk_last_len == 15'd0 || chk_tls13 !== version13[f]) begin
+            if (chk_count < COUNT_BITS'(CONFIRM_DEPTH) || chk_last_len == 15'd0 || chk_tls13 !== version13[f]) begin
               fail("check fields out of range");
             end
+            if (&chk_count) begin
+              fail($sformatf("check of flow %0d on a saturated count", f));
+            end
             index = record_at(f, offset);
+            if (is_header(f, int'(chk_anchor - isn[f])) && is_header(f, offset)
+                && chk_count != COUNT_BITS'(index - record_at(f, int'(chk_anchor - isn[f])))) begin
+              fail($sformatf("check of flow %0d with count %0d, %0d records after its anchor", f, chk_count,
+                             index - record_at(f, int'(chk_anchor - isn[f]))));
+            end
+            flow_checks[f]++;
             checker_flow <= chk_flow;
             checker_slot <= chk_slot;
             checker_count <= chk_count;
@@ -1697,8 +1709,10 @@ module tb;
     stream[f][first + 3 * count + 2] = 8'h00;
   endfunction
 
-  // a flow starts over, tracked from the first header of a new stream
-  task automatic restart_flow(input int f, input int first_length, input int second_length);
+  // a flow starts over, tracked from the first header of a new stream, with
+  // short_records records of 22 to 32 bytes after the first two
+  task automatic restart_flow(input int f, input int first_length, input int second_length,
+                              input int short_records);
     logic [127:0] rdata;
     logic         error;
     drain();
@@ -1715,6 +1729,9 @@ module tb;
     header[f].delete();
     append_record(f, first_length);
     append_record(f, second_length);
+    for (int i = 0; i < short_records; i++) begin
+      append_record(f, version13[f] ? 17 + $urandom_range(10) : 24 + $urandom_range(3));
+    end
     while (stream[f].size() < 120000) begin
       append_record(f, pick_length(version13[f]));
     end
@@ -1729,7 +1746,7 @@ module tb;
   task automatic candidate_ranks(input int f);
     int start;
     isn[f] = $urandom;
-    restart_flow(f, 100, 8000);
+    restart_flow(f, 100, 8000, 0);
     send_segment(f, 64, 1'b0, 1'b0, 0);
 
     // one candidate, then three with one slot taken
@@ -1771,7 +1788,7 @@ module tb;
     logic [127:0] word;
     logic [31:0]  jump;
     isn[f] = 32'hf800_0000 + 32'($urandom_range(4095));
-    restart_flow(f, 100, 2000);
+    restart_flow(f, 100, 2000, 0);
     send_segment(f, 48, 1'b0, 1'b0, 0);
     drain();
     jump = 32'h1000_0000 - 32'(header[f][1] - cursor[f] + 4);
@@ -1851,6 +1868,122 @@ module tb;
     end
   endtask
 
+  // A flow restarts and loses data into its short records, so that its
+  // chains run for hundreds of records. The first whole record after the
+  // hole is the true chain's anchor.
+  task automatic lose_into_short_records(input int f, input int records, output int anchor_index);
+    isn[f] = $urandom;
+    restart_flow(f, 100, 200, records);
+    send_segment(f, 64, 1'b0, 1'b0, 0);
+    drain();
+    cursor[f] = header[f][3] + 7;
+    send_segment(f, 64, 1'b1, 1'b0, 0);
+    anchor_index = 4;
+  endtask
+
+  // segments of the flow until the given offset, the last one ending there
+  task automatic send_until(input int f, input int offset);
+    while (cursor[f] < offset) begin
+      send_segment(f, offset - cursor[f] < 600 ? offset - cursor[f] : $urandom_range(600, 64), 1'b0, 1'b0, 0);
+    end
+  endtask
+
+  // a searching flow is put back in TRACK at its next header by a context write
+  task automatic track_again(input int f);
+    logic [127:0] rdata;
+    logic         error;
+    int           index;
+    drain();
+    index = record_at(f, cursor[f]);
+    if (header[f][index] != cursor[f]) begin
+      index++;
+    end
+    firmware(FW_CONTEXT_WRITE, f, track_word(f, index, 1'b0), rdata, error);
+    mode[f] = MODE_EXACT;
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+  endtask
+
+  // A held chain runs on for more than 255 records, and the resume command
+  // at its anchor gives the exact sequence at its next header.
+  task automatic long_held_chain(input int f);
+    int anchor_index;
+    force_miss[f] = 1'b1;
+    lose_into_short_records(f, 1500, anchor_index);
+    wait_exhausted(f, 400);
+    send_until(f, header[f][record_at(f, int'(exhausted_anchor[f] - isn[f])) + 300]);
+    drain();
+    resume_command(f, 1'b0);
+  endtask
+
+  // A held chain's count saturates, so a resume command at its anchor is
+  // refused. Firmware then puts the flow back in TRACK.
+  task automatic saturated_held_chain(input int f);
+    logic [127:0] rdata;
+    logic         error;
+    int           anchor_index;
+    int           index;
+    force_miss[f] = 1'b1;
+    lose_into_short_records(f, 3000, anchor_index);
+    wait_exhausted(f, 400);
+    do begin
+      index = record_at(f, int'(exhausted_anchor[f] - isn[f]));
+      send_until(f, header[f][index + 2060]);
+      drain();
+    end while (record_at(f, int'(exhausted_anchor[f] - isn[f])) != index);
+    while (checker_state != 0) begin
+      @(negedge clk);
+    end
+    firmware(FW_RESUME, f, {32'd0, base_seq[f] + 64'(index), exhausted_anchor[f]}, rdata, error);
+    if (!error) begin
+      fail($sformatf("flow %0d: resume command on a held chain with a saturated count was accepted", f));
+    end
+    force_miss[f] = 1'b0;
+    exhausted[f] = 1'b0;
+    track_again(f);
+  endtask
+
+  // A true chain is refused for `records` records and checked at the next
+  // one. The checker answers after the chain's next two headers, so the
+  // match is applied with a count of records + 2, which is exact below 2047
+  // and saturated above, where the result is dropped and the chain is never
+  // checked again.
+  task automatic refused_chain(input int f, input int records);
+    int anchor_index;
+    int checks;
+    checker_delay_min = 150;
+    checker_delay_max = 200;
+    checker_blocked = 1'b1;
+    lose_into_short_records(f, records + 200, anchor_index);
+    send_until(f, header[f][anchor_index + records - 1] + 8);
+    drain();
+    checker_blocked = 1'b0;
+    checks = flow_checks[f];
+    send_until(f, header[f][anchor_index + records + 2] + 8);
+    while (checker_state != 0) begin
+      @(negedge clk);
+    end
+    send_until(f, header[f][anchor_index + records + 40]);
+    drain();
+    if (flow_checks[f] != checks + 1) begin
+      fail($sformatf("flow %0d: %0d checks after a refusal of %0d records", f, flow_checks[f] - checks, records));
+    end
+    if (records + 2 < 2047) begin
+      if (mode[f] != MODE_EXACT) begin
+        fail($sformatf("flow %0d did not resume on a chain refused for %0d records", f, records));
+      end
+    end else begin
+      send_until(f, header[f][anchor_index + records + 150]);
+      drain();
+      if (mode[f] != MODE_SEARCH || flow_checks[f] != checks + 1) begin
+        fail($sformatf("flow %0d: a result with a saturated count was applied, or the chain checked again", f));
+      end
+      track_again(f);
+    end
+    checker_delay_min = 5;
+    checker_delay_max = 300;
+  endtask
+
   initial begin
     logic [127:0] rdata;
     logic         error;
@@ -1871,6 +2004,7 @@ module tb;
     fw_op = '0;
     fw_flow = '0;
     fw_wdata = '0;
+    checker_blocked = 1'b0;
     ready_percent = 100;
     checker_delay_min = 5;
     checker_delay_max = 300;
@@ -2092,6 +2226,13 @@ module tb;
       far_boundary_loss(5, lane);
     end
     $display("candidates taken by free slot rank: %p", rank_takes);
+
+    // chains longer than a byte counts, and counts that saturate
+    long_held_chain(2);
+    saturated_held_chain(3);
+    refused_chain(4, 300);
+    refused_chain(0, 2046);
+    $display("long chains done at cycle %0d", cycle);
 
     // the next base across a reset with a beat at S2
     reset_with_beat_at_s2();

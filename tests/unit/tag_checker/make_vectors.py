@@ -237,6 +237,11 @@ def build_cases(rng):
     # reset while streaming and while the engine runs
     add("reset_stream", False, 32, 1000, action=4, action_at=15)
     add("reset_mask", True, 16, 100, action=4, action_at=120, position=6)
+
+    # chains of more records than a byte counts, up to the largest count that is checked
+    add("count300_v13", True, 16, 100, count=300, position=4)
+    add("count1000_v12", False, 32, 100, count=1000, retry=2, position=1)
+    add("count2046_far", True, 32, 80, lost=(1 << 32) - 1, last_len=1, count=2046, retry=3, position=7)
     return cases
 
 

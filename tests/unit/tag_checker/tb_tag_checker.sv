@@ -26,7 +26,7 @@ module tb;
   logic [63:0]  chk_base_seq = '0;
   logic [31:0]  chk_boundary = '0;
   logic [14:0]  chk_last_len = '0;
-  logic [7:0]   chk_count = '0;
+  logic [COUNT_BITS-1:0] chk_count = '0;
   logic [1:0]   chk_retry = '0;
   logic [31:0]  chk_anchor = '0;
   logic         chk_ready;
@@ -44,7 +44,7 @@ module tb;
   logic [7:0]   res_flow;
   logic [3:0]   res_slot;
   logic [63:0]  res_seq;
-  logic [7:0]   res_count;
+  logic [COUNT_BITS-1:0] res_count;
   logic [1:0]   res_retry;
   logic         res_take = 1'b0;
   logic         key_req;
@@ -332,7 +332,7 @@ module tb;
       chk_base_seq <= case_base;
       chk_boundary <= case_anchor - case_lost;
       chk_last_len <= 15'(case_last_len);
-      chk_count <= 8'(case_count);
+      chk_count <= COUNT_BITS'(case_count);
       chk_retry <= 2'(case_retry);
       chk_anchor <= case_anchor;
     end
@@ -491,7 +491,7 @@ module tb;
     if (case_match && (res_seq !== case_seq)) begin
       fail($sformatf("res_seq %h, expected %h", res_seq, case_seq));
     end
-    if ((res_flow !== 8'(case_flow)) || (res_slot !== 4'(case_slot)) || (res_count !== 8'(case_count))
+    if ((res_flow !== 8'(case_flow)) || (res_slot !== 4'(case_slot)) || (res_count !== COUNT_BITS'(case_count))
         || (res_retry !== 2'(case_retry))) begin
       fail("result chain fields differ from the check");
     end
