@@ -264,12 +264,15 @@ The sequence below is the normal recovery of one flow.
    ``in_seq`` lies past the flow's next header position *N* (modulo 2^32). The
    flow enters ``SEARCH``. *N* and the record sequence at *N* stay in the
    context as the last known boundary. Every candidate slot is cleared.
-2. Every header candidate that no slot predicts takes a free slot, which
-   records the header's position as its anchor and predicts the next header
-   at the candidate's position plus 5 plus its length. A candidate found
-   while every slot is busy is dropped. A slot freed by a beat takes a
-   candidate only from the flow's next beat, so a candidate of that beat that
-   finds no other free slot is dropped.
+2. A slot claims the candidates that it predicts, except a held slot (step
+   6) that is not a relay. Every header candidate that no slot claims takes a
+   free slot, which records the header's position as its anchor and predicts
+   the next header at the candidate's position plus 5 plus its length. A
+   candidate that held slots predict but none claims marks the slot that it
+   takes as a relay, until the slot is freed. A candidate found while every
+   slot is busy is dropped. A slot freed by a beat takes a candidate only
+   from the flow's next beat, so a candidate of that beat that finds no other
+   free slot is dropped.
 3. A slot whose predicted header arrives as a candidate advances and counts
    one more record. A slot whose predicted position passes without a
    candidate is freed.
@@ -289,6 +292,16 @@ The sequence below is the normal recovery of one flow.
    same chain, up to 4 checks a chain. A chain whose checks are used up is
    held: it keeps chaining but is not checked again, and an event reports its
    anchor. Other slots go on searching and checking.
+7. The first header of a held chain that meets a free slot starts a relay
+   chain there (step 2). A relay claims its candidates whether held or not,
+   so a held chain has one relay at most, anchored on its second header or a
+   later one. The relay is confirmed and checked like any chain. Its match
+   resumes the flow, and when its checks are used up too, its event reports
+   its own anchor. When a held chain follows the records from an anchor that
+   is no record boundary, its relay is anchored on a record header, so the
+   flow resumes on the relay's match or by a resume command at the anchor
+   that the relay's event reports. A held chain with a true anchor gets a
+   relay as well, with its checks and possibly a second type 2 event.
 
 A loss whose ``in_seq`` lies at or before *N* keeps ``TRACK``. The rest of the
 record holding the hole goes out undecrypted, and the header at *N* is the
@@ -410,8 +423,9 @@ fill the 640 bits of five macros in the same way.
      - ``retries``
      - Checks done on this chain
    * - 79
-     - reserved
-     - 0
+     - ``relay``
+     - The chain started on a candidate that only held chains predicted
+       (Resynchronization, step 2). Claims its candidates while held
 
 Registers
 ---------

@@ -22,7 +22,7 @@ translate or compile, the verifier reports an error or a cover that is never
 hit, or a model runs past 300 s. Build output goes to ``build/protocol``
 unless a folder is given.
 
-.. list-table:: Results of ``make model`` on commit 0ff1c79 (two verifier threads)
+.. list-table:: Results of ``make model`` with relay chains (two verifier threads, Rumur 2025.02.02)
    :header-rows: 1
 
    * - Model
@@ -32,14 +32,17 @@ unless a folder is given.
      - Result
    * - ``tlsrx_messages``
      - 2 flows, 2 slots, 2 checks a chain, 1 event entry
-     - 512,089
-     - 52 s
+     - 494,250
+     - 58 s
      - No error, every cover hit
    * - ``tlsrx_pipeline``
      - 2 flows, 3-entry write-back buffer
      - 2,247,422
-     - 154 s
+     - 131 s
      - No error, every cover hit
+
+Commit 0ff1c79, before relay chains, gave 512,089 states in 52 s for the
+message model, and the same states in 154 s for the pipeline model.
 
 Message model
 -------------
@@ -47,13 +50,15 @@ Message model
 Each flow is ``OFF``, ``TRACK`` or ``SEARCH``. ``CHECK`` is not a state of its
 own: it is ``SEARCH`` while the checker's owner is the flow, as in the context
 word. A slot holds its chain's header count (saturating at
-``CONFIRM_DEPTH``), its checks, ``held`` and three ghost bits: whether the
+``CONFIRM_DEPTH``), its checks, ``held``, ``relay`` and three ghost bits: whether the
 chain predicts real headers, whether its anchor is a real header, and whether
 its prediction still lies ahead of the flow. The stream is not modelled byte
 by byte. A segment delivers one of these events to its flow:
 
-* a real header, chained by every slot that predicts it or else taken by a
-  free slot (an imitation chain may predict it by chance and turn genuine);
+* a real header, chained by every slot that predicts it and taken by a free
+  slot unless one of them claims it; a held slot that is not a relay claims
+  none, and the new slot is then a relay (an imitation chain may predict a
+  real header by chance and turn genuine);
 * an imitation header, chained by an imitation slot or taken by a free slot;
 * a predicted position of an imitation slot passing without a header, which
   frees the slot;
@@ -70,8 +75,10 @@ The model checks that a resume, by result or by command, lands on a real
 header ahead of the flow; that a result finds its chain in its slot unless it
 is dropped; that the owner of a running check is searching; that a
 reservation exists exactly while a check runs; that an exhaustion event
-always has its entry; and that at most one chain anchored on a real header
-exists in a flow. Two liveness properties (from every state the checker can
+always has its entry; that a real header finds a slot that claims it whenever
+a slot is free; that at most one chain anchored on a real header claims the
+real headers of a flow; and that a relay anchored on a real header follows a
+held chain. Two liveness properties (from every state the checker can
 return to idle and every pending resume event can be posted) stand for
 deadlock.
 
@@ -126,6 +133,8 @@ follow from the design:
 * The check of a record ends at its chain's next predicted position. The
   tag's latency is free: the result may arrive after any number of later
   messages or cycles.
+* A relay claims its headers while held, so a held chain gets one relay at
+  most, and a relay is checked and held like any chain.
 
 Counterexamples
 ---------------
@@ -153,6 +162,15 @@ Counterexamples
      - Every slot is cleared when the flow leaves ``SEARCH`` (match, resume
        command, context write), and a resume command finds a held chain only
        in ``SEARCH``.
+   * - Message
+     - A flow searches. A real chain misses twice and is held, and the next
+       real header finds a free slot but starts no chain, because the held
+       chain claims it. Had the chain's anchor been an imitation that joined
+       the real headers, its event would name no record, and no chain could
+       start on a real header again until the next loss.
+     - A held chain that is not a relay claims no header, and a header that
+       only held chains predict starts a relay chain (interface,
+       Resynchronization).
    * - Pipeline
      - With only the S1 merge of the write-back buffer that the
        specification's Pipeline table names, flows A, B, A in one-beat runs
@@ -165,7 +183,10 @@ Counterexamples
 The model of the schedule in Unit boundaries found no counterexample. Each
 rule above is in force there and in the RTL. The top-level bench's ``protocol``
 run replays each trace on the RTL (flows 60 to 67 of its case) and passed in
-run 09, and an RTL copy with each rule removed fails that run.
+run 09, and an RTL copy with each rule removed fails that run. The pipeline
+unit bench replays the relay trace with an anchor planted in the lost bytes
+(verification, Unit testbenches), and fails on the RTL of commit e9b120e,
+which has no relay.
 
 Three conditions of that schedule were never needed for these properties in
 the two-flow model: a fetch's wait for a first beat at S1, a fetch's wait for
@@ -184,6 +205,10 @@ What the models leave out
   ordering of events, and firmware's own use of the events.
 * Four checks a chain: the message model holds a chain after two, which
   reaches the same states of ``held``.
+* Relays of imitation chains. An imitation header takes a free slot as a
+  plain chain even where a held imitation chain predicts it. Such a relay
+  would claim real headers while held if it later turned genuine, which only
+  keeps a second relay from starting.
 * More than two flows and two slots. The pipeline model has no slots at all;
   a freed slot is a choice at S3.
 * The egress credit. ``out_ready`` is taken as always high, so ``in_ready``
@@ -205,6 +230,9 @@ copies are not kept):
      - Reported
    * - A freed slot marks its check's result for dropping
      - result for a chain that has left its slot
+   * - A held chain claims the real headers that it predicts, and no relay
+       starts
+     - a real header is left to a held chain
    * - Slots are cleared when the flow leaves ``SEARCH``
      - resume command accepted outside SEARCH
    * - S2 takes the run's first state from the tracker's view

@@ -224,6 +224,17 @@ sequence: the chain is not checked, a resume command at its anchor answers
 SLVERR, and a match applied to it is dropped (interface, Resynchronization
 and Registers).
 
+The slot's last bit (``relay``) marks a relay chain (interface,
+Resynchronization). A held chain that is not a relay claims no header, because
+its anchor may lie inside a record even when every later header that it
+predicts is real, and a held chain that claimed them would keep every other
+chain off the true records. The first of its headers that meets a free slot
+starts a relay there, anchored on that header, and the relay claims its
+headers whether held or not, so a held chain has one relay at most. Whether a
+slot claims is decoded from its registered ``held`` and ``relay`` bits beside
+``here``, so the loop gains one gate before the unclaimed lanes, and the relay
+mark is one more bit of the one-hot select that gives a new chain its anchor.
+
 Slot loop
 ~~~~~~~~~
 
@@ -240,13 +251,14 @@ In each cycle with a beat at S3 the loop computes, in this order:
    bit, ``s3_scan`` and the decode of the 4 low bits of its position.
 #. For each slot, whether the header search reports a header at its lane
    (the chain advances) or not (the slot is freed), and the lanes that no
-   slot claims.
+   slot claims. A held slot that is not a relay claims none, and the lanes
+   that only such slots predict are marked for a relay.
 #. The rank of each unclaimed candidate, counted in a prefix network of
    thermometer codes that stop at ``SLOTS``, since only ranks below ``SLOTS`` can meet
    a free slot, and the candidate that each free slot takes.
 #. Each slot's next position, the lanes after its own or its new lane, and
-   the anchor of a new chain, selected one-hot through balanced OR trees from
-   values that the beat's registers give.
+   the anchor and relay mark of a new chain, selected one-hot through
+   balanced OR trees from values that the beat's registers give.
 #. The flow's boundary, record length, record sequence and state after the
    beat, and the ``live_search`` bit of each slot for the next beat.
 
@@ -874,7 +886,7 @@ straddle two macros.
      - Slot 1: ``valid``, ``held``, ``next_pos``, ``anchor[13:0]``
    * - 1
      - 31:0
-     - Slot 1: ``anchor[31:14]``, ``count``, ``retries``, reserved
+     - Slot 1: ``anchor[31:14]``, ``count``, ``retries``, ``relay``
    * -
      - 111:32
      - Slot 2, whole
@@ -884,13 +896,13 @@ straddle two macros.
    * - 2
      - 63:0
      - Slot 3: ``next_pos[31:14]``, ``anchor``, ``count``, ``retries``,
-       reserved
+       ``relay``
    * -
      - 127:64
      - Slot 4: ``valid``, ``held``, ``next_pos``, ``anchor[29:0]``
    * - 3
      - 15:0
-     - Slot 4: ``anchor[31:30]``, ``count``, ``retries``, reserved
+     - Slot 4: ``anchor[31:30]``, ``count``, ``retries``, ``relay``
    * -
      - 95:16
      - Slot 5, whole
@@ -900,7 +912,7 @@ straddle two macros.
    * - 4
      - 47:0
      - Slot 6: ``next_pos[31:30]``, ``anchor``, ``count``, ``retries``,
-       reserved
+       ``relay``
    * -
      - 127:48
      - Slot 7, whole

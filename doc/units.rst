@@ -44,11 +44,12 @@ every second cycle.
 
 The tracker keeps positions relative to the flow's next beat: a header's first
 byte minus (the beat's sequence minus 4), which is also the lane of its fifth
-byte. In a beat, the *n*-th candidate that no slot predicts takes the *n*-th
-slot that was free before the beat. A slot freed in a beat is reused from the
-next beat. A check is started for the lowest-numbered confirmed slot, not
-held, whose predicted header is reported in the beat and whose count does not
-saturate there.
+byte. A slot claims the candidates that it predicts unless it is held and not
+a relay. In a beat, the *n*-th candidate that no slot claims takes the *n*-th
+slot that was free before the beat, as a relay if held slots predict it. A
+slot freed in a beat is reused from the next beat. A check is started for the
+lowest-numbered confirmed slot, not held, whose predicted header is reported
+in the beat and whose count does not saturate there.
 
 Check results and firmware requests are taken one at a time. A request is
 applied to the live registers, before the beat at S3, when its flow is the

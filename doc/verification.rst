@@ -210,6 +210,28 @@ missed the match of the check with a count of 300. With 11-bit counts
 ``bash scripts/run_unit_benches.sh`` gave 8 passed, 0 failed, the pipeline
 bench with 68,406 beats at 4 slots and at 8.
 
+The relay chains behind held chains (interface, Resynchronization) are covered
+by the pipeline bench. Its check of the allocation takes a held slot that is
+not a relay as claiming nothing, and requires a chain that starts at a header
+that only such slots predict to be a relay. In the relay test the last record
+before a loss is 120 bytes and the lost ones are 60, and a header planted four
+bytes after the loss, in the lost ciphertext, predicts the first whole record
+40 bytes on. The checker stand-in misses every check of a chain whose anchor is
+no record header, so that chain is held. A relay must then start and resume the
+flow by its own check, or, with its checks missed as well, by a resume command
+at the anchor of its event. On the RTL of commit e9b120e, where a held chain
+claims its headers, the flow never resumed and no relay started.
+
+A second long held chain gets its resume command while its short records
+stream, so that the command is mostly applied in a beat that advances the
+chain, where the tracker adds the count after the beat. Over seeds 1 to 12 in
+both simulators that happened in 18 of 24 runs, and every run passed.
+Sign-off's mutant draw on this RTL left a carry of that sum (``low_sum_up``)
+alive, because no run of the top-level bench applies such a request in a beat
+that advances its chain. With
+relay chains ``bash scripts/run_unit_benches.sh`` gave 8 passed, 0 failed, the
+pipeline bench with 72,400 beats at 4 slots and at 8.
+
 .. list-table::
    :header-rows: 1
 
@@ -381,6 +403,35 @@ check, and holds them to the committed deadlines and event ranges. On the
 former ``recovery13`` and ``recovery12`` it reported six late resumes in four
 flows, flow 9 at beat 8540 among them. With the cases of this revision,
 ``python3 tests/model/test_model.py`` gave 15 passed, 0 failed in 18 s.
+
+Relay chains (interface, Resynchronization) give a held chain up to four more
+checks, which can refuse other chains, and a second type 2 event at an anchor
+that depends on the order of service. The model bounds them as Test cases
+(Events) describes, and the cases were written again:
+
+.. list-table:: Cases changed by relay chains
+   :header-rows: 1
+
+   * - Case
+     - Change
+   * - ``recovery13``
+     - Deadlines of flows 7, 8 and 9 from beats 10362, 10536 and 10127 to
+       10974, 11235 and 10702, the FREE beats that follow, and type 2 lines
+       for relay anchors
+   * - ``recovery12``
+     - Deadlines of flows 24 and 25 from beats 10135 and 10261 to 10551 and
+       10759, the FREE beats that follow, and type 2 lines for relay anchors
+   * - ``nomatch``
+     - The flow pauses at its 51st record instead of its 35th, so that no
+       relay check runs when its context is read
+   * - ``protocol``
+     - Flows 62 and 63 reach the barrier at their 59th record instead of
+       their 41st, so that their true chains are held by then in every order
+   * - ``resumes``, ``s8/held``
+     - Type 2 lines for relay anchors
+
+With these cases ``python3 tests/model/test_model.py`` gave 18 passed, 0
+failed.
 
 Protocol counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~

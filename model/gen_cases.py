@@ -485,7 +485,8 @@ def case_nomatch():
     hole = lost.records[6]
     lost.hole(hole.position + 50, lost.records[9].position + 20)
     anchor = lost.records[10]
-    pause = lost.records[34]
+    # the flow pauses after its relay chain's checks, so that no check runs when its context is read
+    pause = lost.records[50]
     lost.cut(pause.position + 60)
     lost.build_segments(lambda: 220)
     other.build_segments(lambda: rng.randint(100, 400))
@@ -777,10 +778,11 @@ def case_protocol():
 
     # held chains: one rewritten by firmware before a resume command, one resumed by command
     rewritten = held_plan(62, True, 32, rng)
-    rewrite_at = 40
+    # the true chains and the relays behind them use up their checks before the barrier
+    rewrite_at = 58
     rewritten.cut(rewritten.records[rewrite_at].position)
     resumed = held_plan(63, False, 16, rng)
-    pause = resumed.records[40].position + 60
+    pause = resumed.records[58].position + 60
     resumed.cut(pause - 100, pause)
 
     # one-beat runs of two tracked flows, A, B, A and with one and two more B runs between, with
@@ -1309,7 +1311,8 @@ def held_in(case, held):
     slot and anchor given there."""
     found = True
     for flow, chain in held.items():
-        chains = {tuple(zip(e.held_slots, e.exhausted))
+        chains = {tuple((slot, anchor) for slot, anchor, relay in zip(e.held_slots, e.exhausted, e.held_relays)
+                        if not relay)
                   for run in case.runs for e in run.episodes if e.flow == flow}
         if chains != {(chain,)}:
             print(f"{case.name}: flow {flow} held chains (slot, anchor) {sorted(chains)}, not {chain}")

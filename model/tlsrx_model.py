@@ -389,6 +389,7 @@ class Slot:
     count: int = 0
     retries: int = 0
     held: bool = False
+    relay: bool = False
     headers: list = field(default_factory=list)
     lengths: list = field(default_factory=list)
     index: int = 0
@@ -434,6 +435,8 @@ class Episode:
     resume_kind: str = None
     exhausted: list = field(default_factory=list)
     held_slots: list = field(default_factory=list)
+    held_relays: list = field(default_factory=list)
+    relays: list = field(default_factory=list)
     search_loss: int = None
     known: tuple = None
     matched_anchor: int = None
@@ -684,6 +687,7 @@ class Simulation:
         self.post_exhausted(flow.flow, slot.anchor)
         flow.episode.exhausted.append(slot.anchor)
         flow.episode.held_slots.append(slot.index)
+        flow.episode.held_relays.append(slot.relay)
 
     def window(self, flow, slot):
         if flow.known_len == 0:
@@ -799,15 +803,21 @@ class Simulation:
         flow.stream += beat.data
         candidates = beat_candidates(flow.tls13, flow.stream, flow.search_start, start, end)
 
-        # chains; a slot freed by this beat takes a candidate only from the next one
+        # chains; a slot freed by this beat takes a candidate only from the next one. A held chain
+        # that is not a relay claims no candidate, and one that only such chains predict starts a
+        # relay chain.
         free = self.params["SLOTS"] - len(flow.slots)
         taken = {slot.index for slot in flow.slots}
-        predicted = set()
+        claimed = set()
+        relayed = set()
         advanced = []
         for slot in list(flow.slots):
             if not start <= slot.next_pos + 4 < end:
                 continue
-            predicted.add(slot.next_pos)
+            if slot.held and not slot.relay:
+                relayed.add(slot.next_pos)
+            else:
+                claimed.add(slot.next_pos)
             if slot.next_pos not in candidates:
                 flow.slots.remove(slot)
                 continue
@@ -821,7 +831,7 @@ class Simulation:
 
         # new anchors
         for position in sorted(candidates):
-            if position in predicted:
+            if position in claimed:
                 continue
             if free == 0:
                 self.case.note(f"flow {flow.flow}: candidate at {position & MASK32:#x} dropped, slots full")
@@ -829,7 +839,10 @@ class Simulation:
             free -= 1
             index = min(set(range(self.params["SLOTS"])) - taken)
             taken.add(index)
-            slot = Slot(anchor=position, next_pos=position + candidates[position], index=index)
+            slot = Slot(anchor=position, next_pos=position + candidates[position], index=index,
+                        relay=position in relayed)
+            if slot.relay:
+                flow.episode.relays.append(position)
             slot.headers.append(position)
             slot.lengths.append(candidates[position])
             flow.slots.append(slot)
@@ -1084,6 +1097,9 @@ class Chain:
     anchor: int
     next_pos: int
     headers: list = field(default_factory=list)
+    last: int = None
+    relay: bool = False
+    source: object = None
 
 
 @dataclass
@@ -1094,6 +1110,8 @@ class Regime:
     beats: list
     chains: list
     known: tuple = None
+    spare: dict = field(default_factory=dict)
+    busy: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -1108,12 +1126,18 @@ class Opportunity:
 
 
 def search_regime(case, flow, first, stop):
-    """Chains of a flow from a loss to its next loss, searched as if no check ended the search."""
+    """Chains of a flow from a loss to its next loss, searched as if no check ended the search.
+
+    Relay chains are left out; the bound adds them and checks that they take no slot that a
+    chain here needs. `spare` gives, for each beat that starts a chain, the slots left free, and
+    `busy` the slots in use after each beat."""
     beats = [b for b in case.beats[first:stop] if b.flow == flow]
     tls13 = case.flow_tls13.get(flow, False)
     stream = bytearray()
     live = []
     chains = []
+    spare = {}
+    busy = {}
     for beat in beats:
         stream += beat.data
         candidates = beat_candidates(tls13, stream, beats[0].position, beat.position, beat.end)
@@ -1125,18 +1149,26 @@ def search_regime(case, flow, first, stop):
             predicted.add(chain.next_pos)
             if chain.next_pos not in candidates:
                 live.remove(chain)
+                chain.last = beat.index
                 continue
             chain.headers.append((chain.next_pos, candidates[chain.next_pos], beat.index))
             chain.next_pos += candidates[chain.next_pos]
+        started = False
         for position in sorted(candidates):
             if position in predicted or free == 0:
                 continue
             free -= 1
+            started = True
             chain = Chain(flow, position, position + candidates[position],
                           [(position, candidates[position], beat.index)])
             live.append(chain)
             chains.append(chain)
-    return Regime(flow, first, stop, beats, chains)
+        if started:
+            spare[beat.index] = free
+        busy[beat.index] = len(live)
+    for chain in live:
+        chain.last = beats[-1].index
+    return Regime(flow, first, stop, beats, chains, spare=spare, busy=busy)
 
 
 class Unbounded(Exception):
@@ -1190,6 +1222,7 @@ class RecoveryBound:
                 regime.silences = self.silences(regime)
                 regime.until = stop
                 self.regimes[first] = regime
+        self.relay_cache = {}
 
     def solve(self, episodes):
         """Resume limits of the searching episodes, each as a beat index or an error.
@@ -1283,10 +1316,11 @@ class RecoveryBound:
         return self.opened[key]
 
     def checks(self, regime, chain, opportunities):
-        """Most checks of a chain in one regime: those its windows allow, and the abandoned ones."""
+        """Most checks of a chain in one regime: those its windows allow, and the abandoned ones.
+        A relay's windows depend on where it starts, so it gets every check."""
         limit = self.params["MAX_CHECKS"]
         complete = [o for o in opportunities if o.end is not None]
-        for retry in range(limit):
+        for retry in range(0 if chain.relay else limit):
             if complete and all(self.matches(regime, chain, o, retry) for o in complete):
                 limit = retry + 1
                 break
@@ -1345,8 +1379,8 @@ class RecoveryBound:
         caps = []
         extents = []
         for other in self.regimes.values():
-            for rival in other.chains:
-                if rival is chain:
+            for rival in other.chains + self.relays(other):
+                if rival is chain or rival.source is chain:
                     continue
                 opportunities = self.opportunities(other, rival)
                 ranges = []
@@ -1480,7 +1514,9 @@ class RecoveryBound:
     def exhaustible(self, deciding):
         """Chains, by flow and anchor, that may use up their checks, with how often.
 
-        `deciding` holds the (loss, anchor) pairs of the chains that are shown to match.
+        `deciding` holds the (loss, anchor) pairs of the chains that are shown to match. A relay
+        may start on any header of its held chain from the first one after the earliest hold, and
+        each of those anchors is counted.
         """
         found = Counter()
         for regime in self.regimes.values():
@@ -1489,7 +1525,104 @@ class RecoveryBound:
                     continue
                 if len(self.opportunities(regime, chain)) >= self.params["MAX_CHECKS"]:
                     found[(2, regime.flow, chain.anchor & MASK32)] += 1
+            for relay in self.relays(regime):
+                if (regime.first, relay.source.anchor) in deciding:
+                    continue
+                for start in self.relay_starts(regime, relay):
+                    found[(2, regime.flow, start.anchor & MASK32)] += 1
         return found
+
+    def earliest_hold(self, regime, chain):
+        """Beat after which a chain may first be held: the last beat of the record of its fourth
+        check, each check starting after the record of the one before."""
+        done = 0
+        after = -1
+        for opportunity in self.opportunities(regime, chain):
+            if opportunity.end is None:
+                return None
+            if opportunity.index > after:
+                done += 1
+                after = opportunity.end
+                if done == self.params["MAX_CHECKS"]:
+                    return after
+        return None
+
+    def relays(self, regime):
+        """The relays of a search, for the latest resume that its flow's bound allows so far."""
+        key = (regime.first, regime.until)
+        if key not in self.relay_cache:
+            self.relay_cache[key] = self.relay_chains(regime)
+        return self.relay_cache[key]
+
+    def relay_chains(self, regime):
+        """For each chain that may be held, the relay that starts on its first header after the
+        earliest hold. A relay that starts later chains a part of this one's headers. A chain
+        whose records all match at one retry is never held, and none starts once a context write
+        or a resume command has ended the search."""
+        relays = []
+        end = min((b for b in self.cancels.get(regime.flow, []) if b > regime.first), default=regime.stop)
+        for chain in regime.chains:
+            hold = self.earliest_hold(regime, chain)
+            if hold is None:
+                continue
+            complete = [o for o in self.opportunities(regime, chain) if o.end is not None]
+            if any(complete and all(self.matches(regime, chain, o, retry) for o in complete)
+                   for retry in range(self.params["MAX_CHECKS"])):
+                continue
+            headers = [header for header in chain.headers if hold < header[2] < end]
+            if headers:
+                relays.append(Chain(chain.flow, headers[0][0], chain.next_pos, headers, chain.last, True, chain))
+        return relays
+
+    def relay_latest(self, regime, relay):
+        """Number of the last header of `relay` on which it may start: the first one whose beat
+        comes after the latest result that can hold its chain, with a slot free beside the
+        other relays of the flow. Every header where that result is not bounded."""
+        try:
+            checked = self.last_check(regime, relay.source, True)
+        except CaseError:
+            return len(relay.headers) - 1
+        if checked.end is None:
+            return len(relay.headers) - 1
+        applied = self.case.beats[checked.end].time + self.latency + RESUME_MARGIN
+        for number, (_, _, index) in enumerate(relay.headers):
+            others = sum(1 for r in self.relays(regime) if r is not relay and r.headers[0][2] <= index <= r.last)
+            if (self.case.beats[index].time > applied
+                    and regime.busy.get(index, 0) + others < self.params["SLOTS"]):
+                return number
+        return len(relay.headers) - 1
+
+    def relay_starts(self, regime, relay):
+        """Relays, one for each header of `relay` on which one may start, that have records enough
+        to use up their checks."""
+        starts = []
+        for number in range(self.relay_latest(regime, relay) + 1):
+            start = Chain(relay.flow, relay.headers[number][0], relay.next_pos, relay.headers[number:],
+                          relay.last, True)
+            if len(self.opportunities(regime, start)) < self.params["MAX_CHECKS"]:
+                break
+            starts.append(start)
+        return starts
+
+    def relay_errors(self, deciding):
+        """A relay must take no slot that a chain of the search needs, and must never match,
+        since where it starts depends on the order in which the checker serves the chains.
+        Relays of the chains in `deciding`, which match, never start."""
+        errors = []
+        for regime in self.regimes.values():
+            relays = [r for r in self.relays(regime) if (regime.first, r.source.anchor) not in deciding]
+            for index, spare in regime.spare.items():
+                if sum(1 for r in relays if r.headers[0][2] <= index <= r.last) > spare:
+                    errors.append(f"flow {regime.flow} after the loss at beat {regime.first}: a relay chain "
+                                  f"may take a slot that a chain starting at beat {index} needs")
+            for relay in relays:
+                for start in self.relay_starts(regime, relay):
+                    if any(opportunity.end is not None and self.matches(regime, start, opportunity, retry)
+                           for opportunity in self.opportunities(regime, start)
+                           for retry in range(self.params["MAX_CHECKS"])):
+                        errors.append(f"flow {regime.flow} after the loss at beat {regime.first}: a relay chain "
+                                      f"at {start.anchor & MASK32:#x} may match")
+        return errors
 
     def earliest_resume(self, regime):
         """Earliest beat at which a search from this regime may resume."""
@@ -1695,8 +1828,10 @@ def evaluate(case, framing):
     keys = set()
     for run in runs:
         keys |= set(run.events)
-    possible = bound.exhaustible({(episode.search_loss, episode.matched_anchor) for episode, _ in searched
-                                  if isinstance(bounds.get(id(episode)), int)})
+    deciding = {(episode.search_loss, episode.matched_anchor) for episode, _ in searched
+                if isinstance(bounds.get(id(episode)), int)}
+    errors += bound.relay_errors(deciding)
+    possible = bound.exhaustible(deciding)
     keys |= set(possible)
     events = []
     for key in sorted(keys):

@@ -19,6 +19,7 @@ type
   slot_r: record
     valid: boolean;
     held: boolean;
+    relay: boolean;
     headers: 1..CONFIRM_DEPTH;
     retries: 0..MAX_CHECKS;
     genuine: boolean;
@@ -95,6 +96,7 @@ begin
   end;
   flows[f].slot[s].valid := false;
   undefine flows[f].slot[s].held;
+  undefine flows[f].slot[s].relay;
   undefine flows[f].slot[s].headers;
   undefine flows[f].slot[s].retries;
   undefine flows[f].slot[s].genuine;
@@ -151,10 +153,11 @@ begin
   try_check(f, s);
 end;
 
-procedure allocate(f: flow_t; s: slot_t; genuine: boolean);
+procedure allocate(f: flow_t; s: slot_t; genuine: boolean; relay: boolean);
 begin
   flows[f].slot[s].valid := true;
   flows[f].slot[s].held := false;
+  flows[f].slot[s].relay := relay;
   flows[f].slot[s].headers := 1;
   flows[f].slot[s].retries := 0;
   flows[f].slot[s].genuine := genuine;
@@ -184,9 +187,26 @@ begin
   leave_search(f);
 end;
 
-function genuine_slot(f: flow_t): boolean;
+-- a held chain that is not a relay claims no header, so its anchor, which
+-- may be no header at all, cannot shut the real headers out
+function claims(f: flow_t; s: slot_t): boolean;
 begin
-  return exists s: slot_t do flows[f].slot[s].valid & flows[f].slot[s].genuine end;
+  return flows[f].slot[s].valid & (!flows[f].slot[s].held | flows[f].slot[s].relay);
+end;
+
+function real_claimed(f: flow_t): boolean;
+begin
+  return exists s: slot_t do claims(f, s) & flows[f].slot[s].genuine end;
+end;
+
+function real_relayed(f: flow_t): boolean;
+begin
+  return exists s: slot_t do flows[f].slot[s].valid & flows[f].slot[s].genuine & !claims(f, s) end;
+end;
+
+function free_slot_left(f: flow_t): boolean;
+begin
+  return exists s: slot_t do !flows[f].slot[s].valid end;
 end;
 
 startstate
@@ -247,13 +267,14 @@ ruleset f: flow_t do
     flows[f].idle_refused := false;
   end;
 
-  -- a real header is chained by every slot that predicts it, else it takes
-  -- a free slot; an imitation chain may predict it by chance
+  -- a real header is chained by every slot that predicts it, and takes a
+  -- free slot unless one of them claims it, as a relay where held chains
+  -- predict it. An imitation chain may predict it by chance
   ruleset joined: slot_t; join: boolean do
     rule "real header while searching"
       flows[f].state = SEARCH
     ==>
-    var taken: boolean; merged: boolean;
+    var taken: boolean; merged: boolean; relay: boolean;
     begin
       flows[f].idle_refused := false;
       merged := false;
@@ -269,15 +290,20 @@ ruleset f: flow_t do
           advance(f, s);
         end;
       end;
-      if !genuine_slot(f) then
+      if !real_claimed(f) then
+        relay := real_relayed(f);
         taken := false;
         for s: slot_t do
           if !taken & !flows[f].slot[s].valid then
-            allocate(f, s, true);
+            cover "a relay starts behind a chain with a false anchor"
+              relay & exists t: slot_t do flows[f].slot[t].valid & flows[f].slot[t].genuine
+                                          & !flows[f].slot[t].anchored end;
+            allocate(f, s, true, relay);
             taken := true;
           end;
         end;
       end;
+      assert real_claimed(f) | !free_slot_left(f) "a real header is left to a held chain";
     end;
   end;
 
@@ -297,7 +323,7 @@ ruleset f: flow_t do
     ==>
     begin
       flows[f].idle_refused := false;
-      allocate(f, s, false);
+      allocate(f, s, false, false);
     end;
 
     rule "predicted position passes without a header"
@@ -345,6 +371,7 @@ ruleset match: boolean do
           "resume at a position that is not a header ahead of the flow";
         flows[f].slot[s].checked := false;
         cover "resume by a tag check" true;
+        cover "resume by a relay's check" flows[f].slot[s].relay;
         resume(f);
       else
         flows[f].slot[s].checked := false;
@@ -402,6 +429,7 @@ ruleset f: flow_t do
           assert flows[f].slot[s].genuine & flows[f].slot[s].live
             "resume command at a position that is not a header ahead of the flow";
           cover "resume by a firmware command" true;
+          cover "resume by a command at a relay's anchor" flows[f].slot[s].relay;
           cancel_check(f);
           resume(f);
         else
@@ -440,11 +468,18 @@ invariant "the checker owner is searching"
 invariant "a reservation belongs to a check"
   reserved = (checker.phase != IDLE);
 
-invariant "one anchored chain follows the real headers"
+invariant "one anchored chain claims the real headers"
   forall f: flow_t do forall s: slot_t do forall t: slot_t do
-    (s != t & flows[f].slot[s].valid & flows[f].slot[t].valid
+    (s != t & claims(f, s) & claims(f, t)
      & flows[f].slot[s].anchored & flows[f].slot[t].anchored) -> false
   end end end;
+
+invariant "an anchored relay follows a held chain"
+  forall f: flow_t do forall s: slot_t do
+    (flows[f].slot[s].valid & flows[f].slot[s].relay & flows[f].slot[s].anchored)
+    -> exists t: slot_t do t != s & flows[f].slot[t].valid & flows[f].slot[t].genuine
+                           & flows[f].slot[t].held & !flows[f].slot[t].relay end
+  end end;
 
 liveness "the checker comes back"
   checker.phase = IDLE;

@@ -123,6 +123,7 @@ module tlsrx_candidate_tracker
     logic [31:0]            boundary;
     logic [SLOTS-1:0]       slot_valid;
     logic [SLOTS-1:0]       held;
+    logic [SLOTS-1:0]       relay;
     logic [SLOTS-1:0][16:0] ahead;
     logic [SLOTS-1:0][31:0] anchor;
     logic [SLOTS-1:0][COUNT_BITS-1:0] count;
@@ -225,6 +226,7 @@ module tlsrx_candidate_tracker
       for (int slot = 0; slot < SLOTS; slot++) begin
         load.slot_valid[slot] = s2_slots[slot].valid;
         load.held[slot] = s2_slots[slot].held;
+        load.relay[slot] = s2_slots[slot].relay;
         load.ahead[slot] = 17'(prefix_sum3(64'(s2_slots[slot].next_pos), ~64'(s2_seq), 64'd5, 2'b00));
         load.anchor[slot] = s2_slots[slot].anchor;
         load.count[slot] = s2_slots[slot].count;
@@ -409,7 +411,9 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0][LANES-1:0] here;
   logic [SLOTS-1:0]            slot_advance;
   logic [SLOTS-1:0]            slot_free;
+  logic [SLOTS-1:0]            claiming;
   logic [LANES-1:0]            claimed;
+  logic [LANES-1:0]            relayed;
   logic [LANES-1:0]            unclaimed;
   logic [LANES-1:0][SLOTS-1:0] lanes_below;
   logic [LANES-1:0][SLOTS-1:0] candidate_rank;
@@ -422,18 +426,27 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0][16:0]      shifted_ahead;
   logic [SLOTS-1:0][COUNT_BITS-1:0] count_up;
   logic [SLOTS-1:0][4:0]       anchor_low;
+  logic [SLOTS-1:0]            moved_relay;
 
   // A loss clears the slots, so no slot is hit on a loss beat; the
   // allocation takes the state after the loss at its last gate.
+  //
+  // A held chain that is not a relay claims no candidate, because its anchor
+  // may be no header at all. A candidate that only such chains predict starts
+  // a relay chain, which claims its candidates held or not, so a held chain
+  // gets one relay at most.
   always_comb begin
     claimed = '0;
+    relayed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         here[slot][lane] = s3_scan[slot] && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
       end
       slot_advance[slot] = |(here[slot] & match);
       slot_free[slot] = |(here[slot] & complete & ~match);
-      claimed = claimed | here[slot];
+      claiming[slot] = !cur.held[slot] || cur.relay[slot];
+      claimed = claimed | (claiming[slot] ? here[slot] : '0);
+      relayed = relayed | (claiming[slot] ? '0 : here[slot]);
     end
     unclaimed = match & ~claimed;
   end
@@ -476,20 +489,21 @@ module tlsrx_candidate_tracker
   // the header after the lane that it takes. The fields of a free slot that
   // takes none are not used, so the selects wait for slot_valid and not for
   // the allocation.
-  logic [SLOTS-1:0][LANES-1:0][22:0] move_terms;
+  logic [SLOTS-1:0][LANES-1:0][23:0] move_terms;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         source[slot][lane] = slot_valid[slot] ? here[slot][lane] : take[slot][lane];
-        move_terms[slot][lane] = source[slot][lane] ? {next_ahead[lane][16:0], next_near[lane], lane_low[lane]} : '0;
+        move_terms[slot][lane] = source[slot][lane] ? {next_ahead[lane][16:0], next_near[lane], lane_low[lane], relayed[lane]}
+                                                    : '0;
       end
       for (int width = LANES / 2; width >= 1; width = width / 2) begin
         for (int lane = 0; lane < width; lane++) begin
           move_terms[slot][lane] = move_terms[slot][lane] | move_terms[slot][lane + width];
         end
       end
-      {moved_ahead[slot], moved_near[slot], anchor_low[slot]} = move_terms[slot][0];
+      {moved_ahead[slot], moved_near[slot], anchor_low[slot], moved_relay[slot]} = move_terms[slot][0];
       shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_shift);
       count_up[slot] = cur.count[slot] + COUNT_BITS'(!(&cur.count[slot]));
     end
@@ -521,6 +535,7 @@ module tlsrx_candidate_tracker
       end else begin
         next.slot_valid[slot] = allocate[slot];
         next.held[slot] = 1'b0;
+        next.relay[slot] = moved_relay[slot];
         next.anchor[slot] = {anchor_low[slot][4] ? s3_base_high_next : s3_base[31:4], anchor_low[slot][3:0]};
         next.count[slot] = '0;
         next.retries[slot] = '0;
@@ -799,6 +814,7 @@ module tlsrx_candidate_tracker
     post = s3_valid ? next : cur;
     post.slot_valid = next.slot_valid;
     post.held = next.held;
+    post.relay = next.relay;
     post.ahead = next.ahead;
     post.anchor = next.anchor;
     post.count = next.count;
@@ -874,13 +890,13 @@ module tlsrx_candidate_tracker
     for (int slot = 0; slot < SLOTS; slot++) begin
       live_slots[slot].valid = view.slot_valid[slot];
       live_slots[slot].held = view.held[slot];
+      live_slots[slot].relay = view.relay[slot];
       slot_position_low[slot] = {1'b0, view_base[16:0]} + {1'b0, view.ahead[slot]};
       live_slots[slot].next_pos = {slot_position_low[slot][17] ? view_base_high_next : view_base[31:17],
                                    slot_position_low[slot][16:0]};
       live_slots[slot].anchor = view.anchor[slot];
       live_slots[slot].count = view.count[slot];
       live_slots[slot].retries = view.retries[slot];
-      live_slots[slot].reserved = '0;
     end
   end
 

@@ -44,7 +44,7 @@ package tlsrx_pkg;
 
   // candidate slot; a count of all ones stands for that many records or more
   typedef struct packed {
-    logic                  reserved;
+    logic                  relay;
     logic [1:0]            retries;
     logic [COUNT_BITS-1:0] count;
     logic [31:0]           anchor;

@@ -148,6 +148,18 @@ def test_derivative_cases_need_their_slots():
     assert any("differs" in error for error in errors), errors[:3]
 
 
+def test_relay_follows_held_chain():
+    # nomatch holds its true chain in every run, and one relay starts on a later header of it
+    case, errors = model.check_folder(os.path.join(CASES, "nomatch"))
+    assert not errors, errors[:3]
+    for run in case.runs:
+        episode = next(e for e in run.episodes if e.flow == 7)
+        held = [a for a, relay in zip(episode.exhausted, episode.held_relays) if not relay]
+        assert len(held) == 1 and len(episode.relays) == 1, (held, episode.relays)
+        assert episode.relays[0] > held[0], (held, episode.relays)
+        assert set(a for a, relay in zip(episode.exhausted, episode.held_relays) if relay) <= set(episode.relays)
+
+
 # deadlines and events against orders of service that the six runs of the model do not take
 
 class MixedLatency(model.Simulation):

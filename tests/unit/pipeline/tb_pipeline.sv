@@ -651,6 +651,7 @@ module tb;
   int          checker_delay_min;
   int          checker_delay_max;
   bit          force_miss [FLOWS_USED];
+  bit          miss_false_anchor [FLOWS_USED];
   bit          exhausted [FLOWS_USED];
   logic [31:0] exhausted_anchor [FLOWS_USED];
   logic [7:0]  checker_flow;
@@ -729,7 +730,8 @@ module tb;
             checker_slot <= chk_slot;
             checker_count <= chk_count;
             checker_retry <= chk_retry;
-            checker_match <= is_header(f, offset) && !force_miss[f];
+            checker_match <= is_header(f, offset) && !force_miss[f]
+                             && !(miss_false_anchor[f] && !is_header(f, int'(chk_anchor - isn[f])));
             checker_seq <= base_seq[f] + 64'(index);
             checker_anchor <= chk_anchor;
             if (chain_misses.exists({chk_flow, chk_anchor})) begin
@@ -822,30 +824,42 @@ module tb;
   endtask
 
   // slot allocation: a new chain never starts at a header that a slot
-  // predicts, and the n-th unpredicted candidate of a beat (in lane order)
-  // starts a chain in the n-th free slot, anchored at its header
+  // claims, and the n-th unclaimed candidate of a beat (in lane order)
+  // starts a chain in the n-th free slot, anchored at its header. A held slot
+  // that is not a relay claims nothing, and a chain that starts at a header
+  // that only such slots predict is a relay.
   int allocations;
+  int relays_started;
   int rank_takes [SLOTS];
+
+  function automatic bit claims(input int slot);
+    return !dut_tracker.cur.held[slot] || dut_tracker.cur.relay[slot];
+  endfunction
 
   always @(posedge clk) begin
     int candidates;
     int free_slots;
     int started;
     int candidate_lane [16];
+    bit candidate_relay [16];
     if (rst_n && dut_tracker.s3_valid) begin
       candidates = 0;
       free_slots = 0;
       started = 0;
       for (int lane = 0; lane < 16; lane++) begin
         bit predicted;
+        bit claimed;
         predicted = 1'b0;
+        claimed = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (dut_tracker.slot_valid[slot] && dut_tracker.cur.ahead[slot] == 17'(lane)) begin
             predicted = 1'b1;
+            claimed = claimed || claims(slot);
           end
         end
-        if (dut_tracker.search && s3_match[lane] && !predicted) begin
+        if (dut_tracker.search && s3_match[lane] && !claimed) begin
           candidate_lane[candidates] = lane;
+          candidate_relay[candidates] = predicted;
           candidates++;
         end
       end
@@ -856,17 +870,21 @@ module tb;
                 || dut_tracker.next.anchor[slot] != dut_tracker.s3_base + 32'(candidate_lane[free_slots])) begin
               fail($sformatf("free slot %0d (rank %0d) did not take the candidate at lane %0d", slot, free_slots,
                              candidate_lane[free_slots]));
+            end else if (dut_tracker.next.relay[slot] !== candidate_relay[free_slots]) begin
+              fail($sformatf("free slot %0d took the candidate at lane %0d with relay %b", slot,
+                             candidate_lane[free_slots], dut_tracker.next.relay[slot]));
             end else begin
               rank_takes[free_slots]++;
+              relays_started += candidate_relay[free_slots];
             end
           end
           free_slots++;
           if (dut_tracker.next.slot_valid[slot]) begin
             started++;
             for (int other = 0; other < SLOTS; other++) begin
-              if (dut_tracker.slot_valid[other]
+              if (dut_tracker.slot_valid[other] && claims(other)
                   && dut_tracker.s3_base + 32'(dut_tracker.cur.ahead[other]) == dut_tracker.next.anchor[slot]) begin
-                fail("new chain at a header that a slot predicts");
+                fail("new chain at a header that a slot claims");
               end
             end
           end
@@ -1004,6 +1022,15 @@ module tb;
       if (|dut_tracker.apply_hold || |dut_tracker.apply_retry) begin
         misses_applied++;
       end
+    end
+  end
+
+  // requests that set TRACK in a beat that advances their chain
+  int tracks_on_header;
+
+  always @(posedge clk) begin
+    if (rst_n && req_issue && dut_tracker.prepare_track && dut_tracker.prepare_advance) begin
+      tracks_on_header++;
     end
   end
 
@@ -1905,15 +1932,45 @@ module tb;
   endtask
 
   // A held chain runs on for more than 255 records, and the resume command
-  // at its anchor gives the exact sequence at its next header.
-  task automatic long_held_chain(input int f);
-    int anchor_index;
+  // at its anchor gives the exact sequence at its next header. The first
+  // command is applied while the flow's short records stream, so that the
+  // beat at S3 mostly advances the chain in the same cycle.
+  task automatic long_held_chain(input int f, input bit streaming);
+    logic [127:0] rdata;
+    logic         error;
+    int           anchor_index;
+    int           index;
     force_miss[f] = 1'b1;
     lose_into_short_records(f, 1500, anchor_index);
     wait_exhausted(f, 400);
-    send_until(f, header[f][record_at(f, int'(exhausted_anchor[f] - isn[f])) + 300]);
+    index = record_at(f, int'(exhausted_anchor[f] - isn[f]));
+    send_until(f, header[f][index + 300]);
     drain();
-    resume_command(f, 1'b0);
+    if (!streaming) begin
+      resume_command(f, 1'b0);
+    end else begin
+      while (checker_state != 0) begin
+        @(negedge clk);
+      end
+      index = record_at(f, int'(exhausted_anchor[f] - isn[f]));
+      fork
+        begin
+          repeat (8) @(negedge clk);
+          firmware(FW_RESUME, f, {32'd0, base_seq[f] + 64'(index), exhausted_anchor[f]}, rdata, error);
+        end
+        send_segment(f, 400, 1'b0, 1'b0, 0);
+      join
+      if (error) begin
+        fail($sformatf("resume command on the held chain of flow %0d failed while it streamed", f));
+      end
+      force_miss[f] = 1'b0;
+      exhausted[f] = 1'b0;
+      send_segment(f, 300, 1'b0, 1'b0, 0);
+      drain();
+      if (mode[f] != MODE_EXACT) begin
+        fail($sformatf("flow %0d did not resume after the resume command", f));
+      end
+    end
   endtask
 
   // A held chain's count saturates, so a resume command at its anchor is
@@ -1960,6 +2017,9 @@ module tb;
     checker_blocked = 1'b0;
     checks = flow_checks[f];
     send_until(f, header[f][anchor_index + records + 2] + 8);
+    for (int i = 0; i < 100 && flow_checks[f] == checks; i++) begin
+      @(negedge clk);
+    end
     while (checker_state != 0) begin
       @(negedge clk);
     end
@@ -1982,6 +2042,63 @@ module tb;
     end
     checker_delay_min = 5;
     checker_delay_max = 300;
+  endtask
+
+  // The last record before the loss is 120 bytes and the lost ones 60, and
+  // the loss ends 40 bytes before the first whole record. Four bytes on, in
+  // the lost ciphertext, a planted header predicts that record, so a chain
+  // anchored where no record starts takes every later header. Its checks miss
+  // and it is held, and a relay chain starts on a later header. The relay
+  // resumes the flow by its own check, or with by_command its checks miss too
+  // and a resume command at its anchor resumes the flow.
+  task automatic false_anchor_relay(input int f, input bit by_command);
+    int first;
+    int planted;
+    int relays;
+    isn[f] = $urandom;
+    restart_flow(f, 100, 115, 0);
+    while (header[f].size() > 2) begin
+      void'(header[f].pop_back());
+    end
+    while (stream[f].size() > header[f][1] + 120) begin
+      void'(stream[f].pop_back());
+    end
+    for (int i = 0; i < 12; i++) begin
+      append_record(f, 55);
+    end
+    first = header[f].size();
+    while (stream[f].size() < 60000) begin
+      append_record(f, 80 + $urandom_range(200));
+    end
+    planted = header[f][first] - 36;
+    plant_header(f, planted, 31);
+    relays = relays_started;
+    miss_false_anchor[f] = 1'b1;
+    force_miss[f] = by_command;
+    send_segment(f, header[f][2] - 16, 1'b0, 1'b0, 0);
+    drain();
+    cursor[f] = header[f][first] - 40;
+    send_segment(f, 200, 1'b1, 1'b0, 0);
+    if (by_command) begin
+      wait_exhausted(f, 400);
+      drain();
+      if (int'(exhausted_anchor[f] - isn[f]) <= header[f][first]) begin
+        fail($sformatf("flow %0d: the held relay's anchor is not a later header", f));
+      end
+      resume_command(f, 1'b0);
+    end else begin
+      for (int i = 0; i < 60 && mode[f] != MODE_EXACT; i++) begin
+        send_segment(f, $urandom_range(600, 64), 1'b0, 1'b0, 0);
+        drain();
+      end
+      if (mode[f] != MODE_EXACT) begin
+        fail($sformatf("flow %0d did not resume behind a held chain with a false anchor", f));
+      end
+    end
+    if (relays_started == relays) begin
+      fail($sformatf("flow %0d: no relay chain started", f));
+    end
+    miss_false_anchor[f] = 1'b0;
   endtask
 
   initial begin
@@ -2020,6 +2137,7 @@ module tb;
       previous_end[f] = 0;
       mode[f] = f == OFF_FLOW ? MODE_OFF : MODE_EXACT;
       force_miss[f] = 1'b0;
+      miss_false_anchor[f] = 1'b0;
       exhausted[f] = 1'b0;
       build_stream(f, 400000);
     end
@@ -2228,11 +2346,18 @@ module tb;
     $display("candidates taken by free slot rank: %p", rank_takes);
 
     // chains longer than a byte counts, and counts that saturate
-    long_held_chain(2);
+    long_held_chain(2, 1'b0);
+    long_held_chain(4, 1'b1);
     saturated_held_chain(3);
     refused_chain(4, 300);
     refused_chain(0, 2046);
-    $display("long chains done at cycle %0d", cycle);
+    $display("long chains done at cycle %0d, %0d requests set TRACK in a beat that advanced their chain", cycle,
+             tracks_on_header);
+
+    // a held chain with a false anchor, and the relay chain behind it
+    false_anchor_relay(2, 1'b0);
+    false_anchor_relay(5, 1'b1);
+    $display("relay chains done at cycle %0d, %0d relay chains started", cycle, relays_started);
 
     // the next base across a reset with a beat at S2
     reset_with_beat_at_s2();
