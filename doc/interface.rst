@@ -270,19 +270,23 @@ The sequence below is the normal recovery of one flow.
    ``in_seq`` lies past the flow's next header position *N* (modulo 2^32). The
    flow enters ``SEARCH``. *N* and the record sequence at *N* stay in the
    context as the last known boundary. Every candidate slot is cleared.
-2. Every header candidate that no slot predicts takes a free slot, which
-   records the header's position as its anchor and predicts the next header
-   at the candidate's position plus 5 plus its length. A candidate found
-   while every slot is busy is dropped. A slot freed by a beat takes a
-   candidate only from the flow's next beat, so a candidate of that beat that
-   finds no other free slot is dropped.
+2. A slot claims the candidates that it predicts, except a held slot (step
+   6) that is not a relay. Every header candidate that no slot claims takes a
+   free slot, which records the header's position as its anchor and predicts
+   the next header at the candidate's position plus 5 plus its length. A
+   candidate that held slots predict but none claims marks the slot that it
+   takes as a relay, until the slot is freed. A candidate found while every
+   slot is busy is dropped. A slot freed by a beat takes a candidate only
+   from the flow's next beat, so a candidate of that beat that finds no other
+   free slot is dropped.
 3. A slot whose predicted header arrives as a candidate advances and counts
    one more record. A slot whose predicted position passes without a
    candidate is freed.
 4. A slot is confirmed when its chain holds ``CONFIRM_DEPTH`` headers (2 in
    this design). The record at its next predicted header is then tag-checked
    if the checker is free, else the slot keeps chaining and tries at its next
-   header.
+   header. A chain whose count saturates at that header (Context and
+   candidate words) is not checked.
 5. The check tests 8 sequence hypotheses. A match with hypothesis *s* sets the
    flow to ``TRACK``, with *N* at the slot's next predicted header when the
    result is applied, and the sequence there equal to *s* plus the number of
@@ -290,11 +294,22 @@ The sequence below is the normal recovery of one flow.
    right after the checked record). That header is the resume point. If that
    header started in a beat that has passed, its record goes out undecrypted
    and the header after it is the resume point, with its own sequence. The
-   same holds for a resume command.
+   same holds for a resume command. A match whose chain's count has saturated
+   when the result is applied is dropped (Check time-out).
 6. No match moves that slot's window and retries at a later record of the
    same chain, up to 4 checks a chain. A chain whose checks are used up is
    held: it keeps chaining but is not checked again, and an event reports its
    anchor. Other slots go on searching and checking.
+7. The first header of a held chain that meets a free slot starts a relay
+   chain there (step 2). A relay claims its candidates whether held or not,
+   so a held chain has one relay at most, anchored on its second header or a
+   later one. The relay is confirmed and checked like any chain. Its match
+   resumes the flow, and when its checks are used up too, its event reports
+   its own anchor. When a held chain follows the records from an anchor that
+   is no record boundary, its relay is anchored on a record header, so the
+   flow resumes on the relay's match or by a resume command at the anchor
+   that the relay's event reports. A held chain with a true anchor gets a
+   relay as well, with its checks and possibly a second type 2 event.
 
 A loss whose ``in_seq`` lies at or before *N* keeps ``TRACK``. The rest of the
 record holding the hole goes out undecrypted, and the header at *N* is the
@@ -308,7 +323,8 @@ Hypotheses
 
 For a chain with anchor *A*, the last known boundary *N* with sequence *Q*,
 the last tracked record length *L* (header included) and *k* records from the
-anchor to the checked record, the estimate is::
+anchor to the checked record (at most 2,046, because a chain is not checked at
+a saturated count), the estimate is::
 
     E = Q + floor((A - N) / L) + k
 
@@ -333,7 +349,9 @@ arrived for 4,096 cycles while another flow's confirmed chain was refused.
 A resume command for the flow that answers OKAY also abandons its check, and a
 command for another flow leaves it running. The abandoned chain stays
 confirmed and can be checked again at a later record. A result whose chain's
-slot was freed after the check began is dropped.
+slot was freed after the check began is dropped, and so is a match whose
+chain's count has saturated by the time the result is applied. That chain
+stays in its slot with no retry counted, and is not checked again.
 
 Context and candidate words
 ---------------------------
@@ -437,15 +455,17 @@ fill the 640 bits of five macros in the same way.
    * - 65:34
      - ``anchor``
      - TCP position of the chain's first header
-   * - 73:66
+   * - 76:66
      - ``count``
-     - Headers chained after the anchor, saturating at 255
-   * - 75:74
+     - Headers chained after the anchor, 0 to 2,046. The value 2,047 is
+       saturated: 2,047 or more, not counted
+   * - 78:77
      - ``retries``
      - Checks done on this chain
-   * - 79:76
-     - reserved
-     - 0
+   * - 79
+     - ``relay``
+     - The chain started on a candidate that only held chains predicted
+       (Resynchronization, step 2). Claims its candidates while held
 
 Registers
 ---------
@@ -504,7 +524,7 @@ word, 4 hash subkey, 5 resume command. A read command copies the word into
 5 takes ``RESUME_POS`` and the sequence registers instead of the staged word.
 Target 5 ignores bit 16. The write that starts a command answers once the
 command has completed in the ``clk_core`` domain, OKAY, or SLVERR for an
-unknown target, a resume command that matches no held chain, or a command cut
+unknown target, a resume command that is refused (below), or a command cut
 off by ``rst_core_n``. A write to any register while a command runs waits for
 it.
 
@@ -522,8 +542,10 @@ A resume command (target 5) names a flow, a TCP position *P* and a sequence
 *S*. If one of the flow's held chains has anchor *P*, the flow enters
 ``TRACK`` with *N* at that chain's next predicted header and the sequence
 *S* plus the number of records from the anchor to that header (the chain's
-count plus one). Otherwise, and whenever the flow is not in ``SEARCH``, it
-answers SLVERR and changes nothing.
+count plus one). The command is refused, answers SLVERR and changes nothing
+when no held chain has anchor *P*, when that chain's count has saturated,
+because the block then cannot give the sequence, and whenever the flow is not
+in ``SEARCH``.
 
 A context read returns the flow's current context word, taken from the
 pipeline's copy when the flow is held there.
@@ -532,8 +554,8 @@ Bit 2 of ``CMD_STATUS`` gives the cause of a refused resume command. It is 1
 when the last command was a resume command that answered SLVERR while the
 flow's state, as a context read in the same cycle would return it, was
 ``OFF`` or ``TRACK``. It is 0 when a resume command was refused while that
-state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, or a
-``CHECK`` state that a context write stored), and 0 after every other
+state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, its count
+has saturated, or a ``CHECK`` state that a context write stored), and 0 after every other
 command, a command cut off by ``rst_core_n`` included. A write of all four
 bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n`` clears
 it.

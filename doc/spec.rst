@@ -222,6 +222,26 @@ once a beat. The slot registers of the flow at S3 are updated in a one-cycle
 loop, which lets a short record put the next header in the flow's very next
 beat.
 
+A slot counts its chain's headers after the anchor in 11 bits
+(``COUNT_BITS``), which the 80-bit slot has room for. The count is exact up
+to 2,046, and 2,047 stands for 2,047 records or more. It reaches that value
+only on a chain that stays held or refused for about 45 KB of the shortest
+records. Every use of the count then refuses rather than give a wrong
+sequence: the chain is not checked, a resume command at its anchor answers
+SLVERR, and a match applied to it is dropped (interface, Resynchronization
+and Registers).
+
+The slot's last bit (``relay``) marks a relay chain (interface,
+Resynchronization). A held chain that is not a relay claims no header, because
+its anchor may lie inside a record even when every later header that it
+predicts is real, and a held chain that claimed them would keep every other
+chain off the true records. The first of its headers that meets a free slot
+starts a relay there, anchored on that header, and the relay claims its
+headers whether held or not, so a held chain has one relay at most. Whether a
+slot claims is decoded from its registered ``held`` and ``relay`` bits beside
+``here``, so the loop gains one gate before the unclaimed lanes, and the relay
+mark is one more bit of the one-hot select that gives a new chain its anchor.
+
 Slot loop
 ~~~~~~~~~
 
@@ -238,13 +258,14 @@ In each cycle with a beat at S3 the loop computes, in this order:
    bit, ``s3_scan`` and the decode of the 4 low bits of its position.
 #. For each slot, whether the header search reports a header at its lane
    (the chain advances) or not (the slot is freed), and the lanes that no
-   slot claims.
+   slot claims. A held slot that is not a relay claims none, and the lanes
+   that only such slots predict are marked for a relay.
 #. The rank of each unclaimed candidate, counted in a prefix network of
    thermometer codes that stop at ``SLOTS``, since only ranks below ``SLOTS`` can meet
    a free slot, and the candidate that each free slot takes.
 #. Each slot's next position, the lanes after its own or its new lane, and
-   the anchor of a new chain, selected one-hot through balanced OR trees from
-   values that the beat's registers give.
+   the anchor and relay mark of a new chain, selected one-hot through
+   balanced OR trees from values that the beat's registers give.
 #. The flow's boundary, record length, record sequence and state after the
    beat, and the ``live_search`` bit of each slot for the next beat.
 
@@ -300,8 +321,9 @@ The following moved out of the loop or off its longest paths:
   flow's state and of the slot's valid bit, which ``live_search`` holds.
 * A request's effects. In the loop a request is a two-way select on
   registered values. The record sequence of a match is the request's sequence
-  plus the slot's count after the beat, added through the low byte and a
-  carry. A firmware write takes the word's fields from ``req_word`` itself,
+  plus the slot's count after the beat, added through the count's 11 bits
+  and a carry. Both sums start from the count before the beat, and a header
+  of the slot in the beat selects the one that adds 1. A firmware write takes the word's fields from ``req_word`` itself,
   because the front end holds the word from the request to the end of the
   apply (an assertion in the tracker checks it).
 * The loss terms. A request is never applied with a loss beat at S3, because
@@ -330,10 +352,12 @@ The following moved out of the loop or off its longest paths:
   hold now. The front end reads the same register for the header search's
   straddle.
 
-The loop's sums for the boundary and the record length, and the positions that
-a run's first beat loads at S2, are written as parallel-prefix adders
-(``prefix_sum`` and ``prefix_sum3`` in ``tlsrx_pkg``). The other sums are
-plain additions, and synthesis chooses the form of each for its timing. Where
+The loop's sums for the boundary and the record length, the positions that
+a run's first beat loads at S2, the count sums of a match or resume command in
+the tracker and the front end, and the checker's window estimate are written
+as parallel-prefix adders (``prefix_sum`` and ``prefix_sum3`` in
+``tlsrx_pkg``). The other sums are plain additions, and synthesis chooses the
+form of each for its timing. Where
 only the low bits of a wide sum are late, the high bits take an increment of
 their own, which the carry selects.
 
@@ -382,8 +406,8 @@ Other short paths
    * - Front end
      - Request sequence, and the record sequence of a fetched word
      - A result's sequence less its count and a firmware sequence, each plus
-       one, share one adder. A match adds the chain's count to the low byte,
-       and the carry selects the increment of the high bits
+       one, share one adder. A match adds the chain's count to the low 11
+       bits, and the carry selects the increment of the high bits
 
 The ports behave as in release 1.2, cycle for cycle, and the pass-through
 stays at 6 cycles. Synthesis at 893 ps found release 1.2's RTL out of reach by
@@ -869,7 +893,7 @@ straddle two macros.
      - Slot 1: ``valid``, ``held``, ``next_pos``, ``anchor[13:0]``
    * - 1
      - 31:0
-     - Slot 1: ``anchor[31:14]``, ``count``, ``retries``, reserved
+     - Slot 1: ``anchor[31:14]``, ``count``, ``retries``, ``relay``
    * -
      - 111:32
      - Slot 2, whole
@@ -879,13 +903,13 @@ straddle two macros.
    * - 2
      - 63:0
      - Slot 3: ``next_pos[31:14]``, ``anchor``, ``count``, ``retries``,
-       reserved
+       ``relay``
    * -
      - 127:64
      - Slot 4: ``valid``, ``held``, ``next_pos``, ``anchor[29:0]``
    * - 3
      - 15:0
-     - Slot 4: ``anchor[31:30]``, ``count``, ``retries``, reserved
+     - Slot 4: ``anchor[31:30]``, ``count``, ``retries``, ``relay``
    * -
      - 95:16
      - Slot 5, whole
@@ -895,7 +919,7 @@ straddle two macros.
    * - 4
      - 47:0
      - Slot 6: ``next_pos[31:30]``, ``anchor``, ``count``, ``retries``,
-       reserved
+       ``relay``
    * -
      - 127:48
      - Slot 7, whole

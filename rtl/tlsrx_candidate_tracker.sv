@@ -57,7 +57,7 @@ module tlsrx_candidate_tracker
   output logic [63:0]            chk_base_seq,
   output logic [31:0]            chk_boundary,
   output logic [14:0]            chk_last_len,
-  output logic [7:0]             chk_count,
+  output logic [COUNT_BITS-1:0]  chk_count,
   output logic [1:0]             chk_retry,
   output logic [31:0]            chk_anchor,
   input  logic                   chk_ready,
@@ -123,9 +123,10 @@ module tlsrx_candidate_tracker
     logic [31:0]            boundary;
     logic [SLOTS-1:0]       slot_valid;
     logic [SLOTS-1:0]       held;
+    logic [SLOTS-1:0]       relay;
     logic [SLOTS-1:0][16:0] ahead;
     logic [SLOTS-1:0][31:0] anchor;
-    logic [SLOTS-1:0][7:0]  count;
+    logic [SLOTS-1:0][COUNT_BITS-1:0] count;
     logic [SLOTS-1:0][1:0]  retries;
   } flow_t;
 
@@ -225,6 +226,7 @@ module tlsrx_candidate_tracker
       for (int slot = 0; slot < SLOTS; slot++) begin
         load.slot_valid[slot] = s2_slots[slot].valid;
         load.held[slot] = s2_slots[slot].held;
+        load.relay[slot] = s2_slots[slot].relay;
         load.ahead[slot] = 17'(prefix_sum3(64'(s2_slots[slot].next_pos), ~64'(s2_seq), 64'd5, 2'b00));
         load.anchor[slot] = s2_slots[slot].anchor;
         load.count[slot] = s2_slots[slot].count;
@@ -410,7 +412,9 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0][LANES-1:0] here;
   logic [SLOTS-1:0]            slot_advance;
   logic [SLOTS-1:0]            slot_free;
+  logic [SLOTS-1:0]            claiming;
   logic [LANES-1:0]            claimed;
+  logic [LANES-1:0]            relayed;
   logic [LANES-1:0]            unclaimed;
   logic [LANES-1:0][SLOTS-1:0] lanes_below;
   logic [LANES-1:0][SLOTS-1:0] candidate_rank;
@@ -421,20 +425,29 @@ module tlsrx_candidate_tracker
   logic [SLOTS-1:0][16:0]      moved_ahead;
   logic [SLOTS-1:0]            moved_near;
   logic [SLOTS-1:0][16:0]      shifted_ahead;
-  logic [SLOTS-1:0][7:0]       count_up;
+  logic [SLOTS-1:0][COUNT_BITS-1:0] count_up;
   logic [SLOTS-1:0][4:0]       anchor_low;
+  logic [SLOTS-1:0]            moved_relay;
 
   // A loss clears the slots, so no slot is hit on a loss beat; the
   // allocation takes the state after the loss at its last gate.
+  //
+  // A held chain that is not a relay claims no candidate, because its anchor
+  // may be no header at all. A candidate that only such chains predict starts
+  // a relay chain, which claims its candidates held or not, so a held chain
+  // gets one relay at most.
   always_comb begin
     claimed = '0;
+    relayed = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         here[slot][lane] = s3_scan[slot] && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
       end
       slot_advance[slot] = |(here[slot] & match);
       slot_free[slot] = |(here[slot] & complete & ~match);
-      claimed = claimed | here[slot];
+      claiming[slot] = !cur.held[slot] || cur.relay[slot];
+      claimed = claimed | (claiming[slot] ? here[slot] : '0);
+      relayed = relayed | (claiming[slot] ? '0 : here[slot]);
     end
     unclaimed = match & ~claimed;
   end
@@ -477,22 +490,23 @@ module tlsrx_candidate_tracker
   // the header after the lane that it takes. The fields of a free slot that
   // takes none are not used, so the selects wait for slot_valid and not for
   // the allocation.
-  logic [SLOTS-1:0][LANES-1:0][22:0] move_terms;
+  logic [SLOTS-1:0][LANES-1:0][23:0] move_terms;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         source[slot][lane] = slot_valid[slot] ? here[slot][lane] : take[slot][lane];
-        move_terms[slot][lane] = source[slot][lane] ? {next_ahead[lane][16:0], next_near[lane], lane_low[lane]} : '0;
+        move_terms[slot][lane] = source[slot][lane] ? {next_ahead[lane][16:0], next_near[lane], lane_low[lane], relayed[lane]}
+                                                    : '0;
       end
       for (int width = LANES / 2; width >= 1; width = width / 2) begin
         for (int lane = 0; lane < width; lane++) begin
           move_terms[slot][lane] = move_terms[slot][lane] | move_terms[slot][lane + width];
         end
       end
-      {moved_ahead[slot], moved_near[slot], anchor_low[slot]} = move_terms[slot][0];
+      {moved_ahead[slot], moved_near[slot], anchor_low[slot], moved_relay[slot]} = move_terms[slot][0];
       shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_shift);
-      count_up[slot] = cur.count[slot] + 8'(cur.count[slot] != 8'hff);
+      count_up[slot] = cur.count[slot] + COUNT_BITS'(!(&cur.count[slot]));
     end
   end
 
@@ -523,6 +537,7 @@ module tlsrx_candidate_tracker
       end else begin
         next.slot_valid[slot] = allocate[slot];
         next.held[slot] = 1'b0;
+        next.relay[slot] = moved_relay[slot];
         next.anchor[slot] = {anchor_low[slot][4] ? s3_base_high_next : s3_base[31:4], anchor_low[slot][3:0]};
         next.count[slot] = '0;
         next.retries[slot] = '0;
@@ -553,7 +568,9 @@ module tlsrx_candidate_tracker
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      eligible[slot] = slot_advance[slot] && cur.count[slot] >= 8'(CONFIRM_DEPTH - 1) && !cur.held[slot];
+      // a count that saturates at this header is no longer exact, so the chain is not checked
+      eligible[slot] = slot_advance[slot] && cur.count[slot] >= COUNT_BITS'(CONFIRM_DEPTH - 1) && !cur.held[slot]
+                       && !(&cur.count[slot][COUNT_BITS-1:1]);
     end
     chosen = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -656,7 +673,7 @@ module tlsrx_candidate_tracker
   logic             prepare_miss;
   logic [LANES-1:0] prepare_here;
   logic             prepare_advance;
-  logic [7:0]       prepare_count;
+  logic             prepare_counted;
   logic [16:0]      prepare_ahead;
 
   // The request's slot is chosen one-hot: for a resume command the lowest
@@ -687,8 +704,7 @@ module tlsrx_candidate_tracker
   // before the allocation settles. The slot is picked first and the lane of
   // its header then selects the position once, for all slots.
   logic [LANES-1:0][16:0] prepare_terms;
-  logic [7:0]             picked_count;
-  logic [7:0]             picked_count_up;
+  logic [COUNT_BITS-1:0]  picked_count;
   logic [16:0]            picked_shifted;
 
   always_comb begin
@@ -696,7 +712,6 @@ module tlsrx_candidate_tracker
     prepare_held = 1'b0;
     prepare_here = '0;
     picked_count = '0;
-    picked_count_up = '0;
     picked_shifted = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (prepare_pick[slot]) begin
@@ -705,7 +720,6 @@ module tlsrx_candidate_tracker
       end
       prepare_here = prepare_here | (prepare_pick[slot] ? here[slot] : '0);
       picked_count = picked_count | (prepare_pick[slot] ? cur.count[slot] : '0);
-      picked_count_up = picked_count_up | (prepare_pick[slot] ? count_up[slot] : '0);
       picked_shifted = picked_shifted | (prepare_pick[slot] ? shifted_ahead[slot] : '0);
     end
     prepare_advance = |(prepare_here & match);
@@ -717,11 +731,12 @@ module tlsrx_candidate_tracker
         prepare_terms[lane] = prepare_terms[lane] | prepare_terms[lane + width];
       end
     end
-    prepare_count = prepare_advance ? picked_count_up : picked_count;
+    prepare_counted = prepare_advance ? !(&picked_count[COUNT_BITS-1:1]) : !(&picked_count);
     prepare_ahead = prepare_advance ? prepare_terms[0] : picked_shifted;
   end
 
-  assign prepare_track = prepare_found && prepare_valid && prepare_search
+  // a saturated count gives no exact sequence, so a resume is refused and a match dropped
+  assign prepare_track = prepare_found && prepare_valid && prepare_search && prepare_counted
                          && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
   assign prepare_miss = req_op == REQUEST_MISS && prepare_valid && prepare_alive;
 
@@ -761,13 +776,20 @@ module tlsrx_candidate_tracker
     end
   end
 
-  logic             apply_clk;
-  logic [8:0]       low_carry;
-  logic [55:0]      seq_high_next;
+  logic                    apply_clk;
+  logic [COUNT_BITS:0]     low_sum;
+  logic [COUNT_BITS:0]     low_sum_up;
+  logic [COUNT_BITS:0]     low_carry;
+  logic [63-COUNT_BITS:0]  seq_high_next;
 
-  // the count reaches the record sequence through its low byte and a carry
-  assign low_carry = {1'b0, req_seq[7:0]} + {1'b0, prepare_count};
-  assign seq_high_next = req_seq[63:8] + 56'd1;
+  // The count reaches the record sequence through its low bits and a carry.
+  // Both sums start from the picked count before the beat, and a header in
+  // the beat selects the one with the count after it; where that count
+  // saturates no track is applied.
+  assign low_sum = (COUNT_BITS + 1)'(prefix_sum(64'(req_seq[COUNT_BITS-1:0]), 64'(picked_count), 1'b0));
+  assign low_sum_up = (COUNT_BITS + 1)'(prefix_sum(64'(req_seq[COUNT_BITS-1:0]), 64'(picked_count), 1'b1));
+  assign low_carry = prepare_advance ? low_sum_up : low_sum;
+  assign seq_high_next = req_seq[63:COUNT_BITS] + (64 - COUNT_BITS)'(1);
 
   tlsrx_clock_gate u_apply_gate (
     .clk         (clk),
@@ -778,7 +800,7 @@ module tlsrx_candidate_tracker
 
   always_ff @(posedge apply_clk) begin
     apply_boundary <= req_word[31:0] - next_base;
-    apply_rec_seq <= {low_carry[8] ? seq_high_next : req_seq[63:8], low_carry[7:0]};
+    apply_rec_seq <= {low_carry[COUNT_BITS] ? seq_high_next : req_seq[63:COUNT_BITS], low_carry[COUNT_BITS-1:0]};
     apply_ahead <= prepare_ahead;
   end
 
@@ -794,6 +816,7 @@ module tlsrx_candidate_tracker
     post = s3_valid ? next : cur;
     post.slot_valid = next.slot_valid;
     post.held = next.held;
+    post.relay = next.relay;
     post.ahead = next.ahead;
     post.anchor = next.anchor;
     post.count = next.count;
@@ -869,13 +892,13 @@ module tlsrx_candidate_tracker
     for (int slot = 0; slot < SLOTS; slot++) begin
       live_slots[slot].valid = view.slot_valid[slot];
       live_slots[slot].held = view.held[slot];
+      live_slots[slot].relay = view.relay[slot];
       slot_position_low[slot] = {1'b0, view_base[16:0]} + {1'b0, view.ahead[slot]};
       live_slots[slot].next_pos = {slot_position_low[slot][17] ? view_base_high_next : view_base[31:17],
                                    slot_position_low[slot][16:0]};
       live_slots[slot].anchor = view.anchor[slot];
       live_slots[slot].count = view.count[slot];
       live_slots[slot].retries = view.retries[slot];
-      live_slots[slot].reserved = '0;
     end
   end
 
