@@ -299,9 +299,11 @@ Top-level testbench
 The top-level testbench (``tb/tlsrx_tb.sv``) runs the twelve runs that
 ``design.json`` lists. Ten read a case folder that ``model/gen_cases.py``
 generates with the reference model, and ``resets`` and ``review`` make their
-own traffic. The case files and the rules by which the testbench judges them
-are described in the document Test cases. ``design_fast.json``, which the
-faster grade's sign-off reads, lists the same runs with that grade's clock.
+own traffic. ``review`` goes on with six rule tests (Rule tests below), since
+sign-off takes twelve runs at most. The case files and the rules by which the
+testbench judges them are described in the document Test cases.
+``design_fast.json``, which the faster grade's sign-off reads, lists the same
+runs with that grade's clock.
 
 .. list-table:: Runs in Verilator, as sign-off ran them
    :header-rows: 1
@@ -341,6 +343,106 @@ of another configuration. All twelve passed, with 1.0 beat a cycle in
 ``workload`` and a pass-through of 6 cycles. They add up to 10.7 s, against a
 budget of 40 s. On the frozen RTL of release 1.0 they added up to 5.7 s on an
 idle machine.
+
+Rule tests
+~~~~~~~~~~
+
+After its own checks, ``review`` runs six tests, each on flows of its own, and
+prints one line ``verdict NAME PASS`` or ``verdict NAME FAIL`` for the review
+and for each test. Every failure message begins with the name of the test that
+owns its flow or phase. ``+test=corners`` runs the six tests alone. Streams
+that must pass a tag check carry AES-GCM tags, which the testbench computes
+with AES-128 and GHASH of its own under the sequence number of each record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Traffic
+     - Passes when
+   * - ``core_reset``
+     - ``rst_core_n`` alone for 4 cycles, from an idle slice while one-beat
+       segments start (falling 1 to 4 cycles after ``in_valid`` rises), with
+       beats in the egress buffer and ``out_ready`` low, and with a resume
+       event waiting and ``evt_ready`` low
+     - ``in_ready``, ``out_valid`` and ``evt_valid`` are low from the cycle
+       after the first edge that samples ``rst_core_n`` low
+   * - ``split_type``
+     - Nine TLS 1.2 flows lose six records past *N*. The third header of the
+       chain, the first checked, has type 0x14, 0x15 or 0x16 and its first
+       2, 3 or 4 bytes end a beat. A tenth flow of type 0x17 is the control
+     - Each flow matches in window 0 and resumes at the next header with its
+       exact sequence, and posts one type 1 event
+   * - ``busy_request``
+     - Segments of 48, then 16, then 32 bytes, from four flows in turn, two in
+       ``TRACK`` and two in ``OFF``. Meanwhile firmware stages a word, writes
+       it to flow 94, sends a resume command for a flow in ``OFF`` and reads
+       flow 94 back
+     - Each write answers within 300 cycles while the segments stream, the
+       resume command answers SLVERR with ``CMD_STATUS`` at 6, and the word
+       reads back
+   * - ``long_count``
+     - Flow 110's chain is held, then 260 to 400 more records of 22 to 32
+       bytes pass before a resume command at its anchor. Flow 111 does the
+       same with 2,110 records. Flow 113's confirmed chain is refused for
+       about 300 records while a check of flow 112 holds the checker through
+       a record of 14,000 bytes
+     - Flow 110 resumes at the chain's next header with exact sequences, the
+       command for flow 111 answers SLVERR with ``CMD_STATUS`` at 2, and flow
+       113 matches and resumes with exact sequences
+   * - ``false_header``
+     - A TLS 1.3 and a TLS 1.2 flow lose records shorter than their last
+       tracked record of 120 bytes, and the loss ends 40 bytes before the
+       first real header, with 0x17 0x03 0x03 and a length that points at it
+       4 bytes after the loss. Firmware sends a resume command for each held
+       chain whose anchor is a record start, and ignores any other
+     - The flow resumes within 80 records of that header, with exact
+       sequences from then on
+   * - ``live_write``
+     - A flow in ``SEARCH`` stops after 1, 2 or 3 bytes of a header, and no
+       other flow follows. Firmware writes its context word with straddle
+       0x550, and the flow sends one byte, next or after another flow's beat
+     - A context read gives the written word with the straddle that follows
+       from 0x550 and that byte (0x030 or 0x000)
+
+In every run the testbench also holds ``in_ready``, ``out_valid`` and
+``evt_valid`` low from the cycle after the first edge that samples
+``rst_core_n`` low, where it used to allow one cycle more. A held chain may be
+followed by one relay chain that uses up its checks too, so ``review`` and
+``long_count`` accept one more type 2 event for such a flow, anchored at a
+record start after the held chain's anchor.
+
+On release 1.5's RTL (commit 4e8a936) all six tests failed at both slot
+counts, in Verilator and in the simulator, and ``resets`` and ``review``
+failed the reset rule as well (75 and 3 failures), while the other ten runs
+of each product passed. ``signoff run ... --only bench`` counted 15.6 s of
+simulation for the slice and 26.7 s for the derivative, on a machine shared
+with other jobs, against the budget of 40 s.
+
+.. list-table:: Rule tests on release 1.5's RTL, 4 slots, Verilator
+   :header-rows: 1
+
+   * - Test
+     - First failure
+   * - ``core_reset``
+     - ``in_ready`` high before edge *e* + 1 with one-beat segments, and
+       ``out_valid`` and ``evt_valid`` high there with the egress buffer and
+       an event waiting
+   * - ``split_type``
+     - Nine flows miss, hold their chains and post a type 2 event. The
+       control resumes
+   * - ``busy_request``
+     - The context write and the resume command answer only after the
+       segments pause, at each segment size
+   * - ``long_count``
+     - Flow 110 resumes with sequence *S* + 256. The command for flow 111
+       answers OKAY. Flow 113 holds its chain
+   * - ``false_header``
+     - Only the chain at the false header posts a type 2 event, and neither
+       flow resumes
+   * - ``live_write``
+     - Straddles 0x032, 0x034 and 0x008 where 0x030, 0x030 and 0x000 are
+       due, for the byte sent next. After another flow's beat they are right
 
 Port trace
 ~~~~~~~~~~

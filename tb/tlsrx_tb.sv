@@ -175,11 +175,46 @@ module tlsrx_tb;
   int print_limit = 40;
   bit finished = 1'b0;
 
+  // the test that a failure belongs to, named at the head of its message
+  string fail_prefix = "";
+
   function automatic void fail(input string message);
     errors++;
-    if (printed < print_limit) $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    if (printed < print_limit) $display("BENCH FAIL at cycle %0d: %s%s", cycle, fail_prefix, message);
     else if (printed == print_limit) $display("BENCH FAIL further failures of this phase not printed");
     printed++;
+  endfunction
+
+  // failures counted by test, for the verdicts of a run that holds several
+  string test_label [7] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write"};
+  int test_errors [7];
+  int flow_test [256];
+  int active_test = 0;
+  int phase_start = 0;
+  int claimed = 0;
+  bit blame_open = 1'b0;
+  int blame_owner = 0;
+  int blame_before = 0;
+  string blame_saved = "";
+
+  // the checks of a flow's beats, deadlines and events count against the flow's own test
+  function automatic void blame_end();
+    if (!blame_open) return;
+    blame_open = 1'b0;
+    if (blame_owner > 0) begin
+      test_errors[blame_owner] += errors - blame_before;
+      claimed += errors - blame_before;
+    end
+    fail_prefix = blame_saved;
+  endfunction
+
+  function automatic void blame_begin(input logic [7:0] flow);
+    blame_end();
+    blame_open = 1'b1;
+    blame_owner = flow_test[flow];
+    blame_before = errors;
+    blame_saved = fail_prefix;
+    if (blame_owner > 0) fail_prefix = {test_label[blame_owner], ": "};
   endfunction
 
   // the end-of-run checks print even after many failures in traffic
@@ -431,10 +466,13 @@ module tlsrx_tb;
       if (length < 255) fail($sformatf("in_ready high %0d cycles after the reset release, too early for a 256-flow sweep", length));
       if (length > 264) fail($sformatf("in_ready high only %0d cycles after the reset release", length));
     end
-    if (reset_acted && (core_held || sweep_active)) begin
+    // the core ports close in the cycle after the first edge that samples rst_core_n low
+    if (reset_acted && (core_low_prev || sweep_active)) begin
       if (in_ready !== 1'b0) fail("in_ready high while the clk_core domain is in reset or sweeping");
       if (out_valid !== 1'b0) fail("out_valid high while the clk_core domain is in reset or sweeping");
       if (evt_valid !== 1'b0) fail("evt_valid high while the clk_core domain is in reset or sweeping");
+    end
+    if (reset_acted && (core_held || sweep_active)) begin
       if (cfg_edge && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
         fail("AXI ready high at a clk_cfg edge while the clk_core domain is in reset or sweeping");
       end
@@ -525,7 +563,9 @@ module tlsrx_tb;
                          out_flow, out_last, beat_data(index), beat_bytes(index), beat_flow(index), beat_last(index)));
         end
         if (out_fire) begin
+          blame_begin(beat_flow(index));
           check_record(index);
+          blame_end();
           void'(expected_queue.pop_front());
           head_presented = 1'b0;
           previous_pop_edge = coming;
@@ -679,12 +719,15 @@ module tlsrx_tb;
   endtask
 
   // egress and event ready
+  bit out_ready_hold = 1'b0;
+
   task automatic ready_driver();
     forever begin
       case (out_ready_mode)
         0: out_ready = 1'b1;
         default: out_ready = ($urandom_range(0, 99) < 60);
       endcase
+      if (out_ready_hold) out_ready = 1'b0;
       if (evt_ready_hold) evt_ready = 1'b0;
       else if (evt_ready_mode == 0) evt_ready = 1'b1;
       else evt_ready = ($urandom_range(0, 99) < 50);
@@ -1215,6 +1258,7 @@ module tlsrx_tb;
       flow = deadline_word[d][71:64];
       loss_index = int'(deadline_word[d][63:32]);
       limit = deadline_word[d][31:0];
+      blame_begin(flow);
       if (loss_index >= beat_count || !beat_loss(loss_index) || beat_flow(loss_index) != flow) begin
         fail($sformatf("deadline line %0d names beat %0d, not a loss of flow %0d", d, loss_index, flow));
         continue;
@@ -1247,6 +1291,7 @@ module tlsrx_tb;
       end
       else note($sformatf("loss at beat %0d of flow %0d resumed at beat %0d, deadline %0d", loss_index, flow, found, limit));
     end
+    blame_end();
   endfunction
 
   // events as a multiset with a count range per kind
@@ -1272,12 +1317,16 @@ module tlsrx_tb;
           seen++;
         end
       end
+      blame_begin(flow);
       if (seen < least || seen > most) begin
         fail($sformatf("%0d events of type %0d flow %0d anchor %0d, expected %0d to %0d", seen, kind, flow, anchor, least, most));
       end
+      blame_end();
     end
     for (int e = 0; e < event_count; e++) begin
+      blame_begin(event_flow[e]);
       if (!used[e]) fail($sformatf("unexpected event type %0d flow %0d anchor %0d", event_type[e], event_flow[e], event_anchor[e]));
+      blame_end();
     end
   endfunction
 
@@ -1629,10 +1678,10 @@ module tlsrx_tb;
   endtask
 
   // streams of tracked records made by the bench
-  localparam int STREAMS = 8;
+  localparam int STREAMS = 32;
   localparam int RACES = 24;
-  localparam int STREAM_BYTES = 16384;
-  localparam int STREAM_RECORDS = 1024;
+  localparam int STREAM_BYTES = 65536;
+  localparam int STREAM_RECORDS = 4096;
   localparam int MODE_OFF = 0;
   localparam int MODE_TRACK = 1;
   localparam int MODE_DAMAGED = 2;
@@ -1648,37 +1697,54 @@ module tlsrx_tb;
   int          stream_mode [STREAMS];
   int          stream_resume_record [STREAMS];
 
-  // records of random length, the last one ending the stream
-  function automatic void build_stream(input int slot, input logic [7:0] flow, input bit tls13, input int records,
-                                       input int shortest, input int longest);
-    int offset;
-    offset = 0;
+  function automatic void open_stream(input int slot, input logic [7:0] flow, input bit tls13);
     stream_flow[slot] = flow;
     stream_tls13[slot] = tls13;
     stream_base[slot] = $urandom;
     stream_first_seq[slot] = {32'($urandom_range(0, 3)), 32'($urandom)};
     stream_mode[slot] = MODE_OFF;
+  endfunction
+
+  // one record of application data at an offset, its body random
+  function automatic void put_record(input int slot, input int record, input int offset, input int length);
+    record_start[slot][record] = offset;
+    stream_byte[slot][offset] = 8'h17;
+    stream_byte[slot][offset + 1] = 8'h03;
+    stream_byte[slot][offset + 2] = 8'h03;
+    stream_byte[slot][offset + 3] = 8'(length >> 8);
+    stream_byte[slot][offset + 4] = 8'(length);
+    for (int b = 5; b < length + 5; b++) stream_byte[slot][offset + b] = 8'($urandom);
+    record_start[slot][record + 1] = offset + length + 5;
+    record_count[slot] = record + 1;
+  endfunction
+
+  // records of random length, the last one ending the stream
+  function automatic void build_stream(input int slot, input logic [7:0] flow, input bit tls13, input int records,
+                                       input int shortest, input int longest);
+    int offset;
+    offset = 0;
+    open_stream(slot, flow, tls13);
     for (int r = 0; r < records; r++) begin
       int length;
       length = $urandom_range(shortest, longest);
-      record_start[slot][r] = offset;
-      stream_byte[slot][offset] = 8'h17;
-      stream_byte[slot][offset + 1] = 8'h03;
-      stream_byte[slot][offset + 2] = 8'h03;
-      stream_byte[slot][offset + 3] = 8'(length >> 8);
-      stream_byte[slot][offset + 4] = 8'(length);
-      for (int b = 5; b < length + 5; b++) stream_byte[slot][offset + b] = 8'($urandom);
+      put_record(slot, r, offset, length);
       offset += length + 5;
     end
-    record_start[slot][records] = offset;
-    record_count[slot] = records;
   endfunction
 
+  // the record that holds an offset, by bisection over the record starts
   function automatic int record_of(input int slot, input int offset);
-    int r;
-    r = 0;
-    while (r + 1 <= record_count[slot] && record_start[slot][r + 1] <= offset) r++;
-    return r;
+    int low;
+    int high;
+    low = 0;
+    high = record_count[slot];
+    while (low < high) begin
+      int middle;
+      middle = (low + high + 1) / 2;
+      if (record_start[slot][middle] <= offset) low = middle;
+      else high = middle - 1;
+    end
+    return low;
   endfunction
 
   function automatic void stream_truth(input int slot, input int index, input int offset, input int bytes);
@@ -2090,10 +2156,932 @@ module tlsrx_tb;
     reset_case(1'b1, 1'b1, 1'b0);
     axi_read(REG_STATUS, status);
 
+    // flow 5's held chain may be followed by a relay chain that uses up its checks too
     drain();
+    allow_relay(1, 20);
     check_deadlines();
     check_events();
     check_status_idle();
+  endtask
+
+  // AES-128 and GHASH for records that the tag checker must accept
+  logic [7:0]   sbox [256];
+  logic [127:0] stream_key [STREAMS];
+  logic [127:0] stream_iv [STREAMS];
+  logic [127:0] stream_hash [STREAMS];
+
+  function automatic logic [7:0] times_two(input logic [7:0] a);
+    return {a[6:0], 1'b0} ^ (a[7] ? 8'h1B : 8'h00);
+  endfunction
+
+  function automatic logic [7:0] gf256_times(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] product;
+    product = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) product ^= a;
+      a = times_two(a);
+    end
+    return product;
+  endfunction
+
+  // inverse as x^254, then the affine map
+  function automatic void fill_sbox();
+    for (int x = 0; x < 256; x++) begin
+      logic [7:0] power;
+      logic [7:0] inverse;
+      power = 8'(x);
+      inverse = 8'h01;
+      for (int i = 1; i < 8; i++) begin
+        power = gf256_times(power, power);
+        inverse = gf256_times(inverse, power);
+      end
+      sbox[x] = inverse ^ {inverse[6:0], inverse[7]} ^ {inverse[5:0], inverse[7:6]} ^ {inverse[4:0], inverse[7:5]} ^
+                {inverse[3:0], inverse[7:4]} ^ 8'h63;
+    end
+  endfunction
+
+  function automatic logic [127:0] aes128(input logic [127:0] key, input logic [127:0] block);
+    logic [7:0] state [16];
+    logic [7:0] shifted [16];
+    logic [7:0] round_key [16];
+    logic [7:0] rcon;
+    rcon = 8'h01;
+    for (int i = 0; i < 16; i++) begin
+      round_key[i] = key[8 * i +: 8];
+      state[i] = block[8 * i +: 8] ^ round_key[i];
+    end
+    /*verilator unroll_disable*/
+    for (int round = 1; round <= 10; round++) begin
+      logic [7:0] word [4];
+      word[0] = sbox[round_key[13]] ^ rcon;
+      word[1] = sbox[round_key[14]];
+      word[2] = sbox[round_key[15]];
+      word[3] = sbox[round_key[12]];
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 4; r++) round_key[4 * c + r] ^= (c == 0) ? word[r] : round_key[4 * (c - 1) + r];
+      end
+      rcon = times_two(rcon);
+      for (int i = 0; i < 16; i++) shifted[i] = sbox[state[(i % 4) + 4 * ((i / 4 + i % 4) % 4)]];
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 4; r++) begin
+          logic [7:0] mixed;
+          mixed = shifted[4 * c + r];
+          if (round < 10) begin
+            mixed = times_two(shifted[4 * c + r]) ^ times_two(shifted[4 * c + (r + 1) % 4]) ^ shifted[4 * c + (r + 1) % 4] ^
+                    shifted[4 * c + (r + 2) % 4] ^ shifted[4 * c + (r + 3) % 4];
+          end
+          state[4 * c + r] = mixed ^ round_key[4 * c + r];
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) block[8 * i +: 8] = state[i];
+    return block;
+  endfunction
+
+  // product in GCM's field, byte 0 of each block in bits 7:0
+  function automatic logic [127:0] gf128_times(input logic [127:0] x, input logic [127:0] y);
+    logic [127:0] product;
+    logic [127:0] v;
+    logic [127:0] z;
+    for (int i = 0; i < 16; i++) v[127 - 8 * i -: 8] = y[8 * i +: 8];
+    z = '0;
+    for (int i = 0; i < 128; i++) begin
+      if (x[8 * (i / 8) + 7 - i % 8]) z ^= v;
+      v = v[0] ? ((v >> 1) ^ {8'hE1, 120'd0}) : (v >> 1);
+    end
+    for (int i = 0; i < 16; i++) product[8 * i +: 8] = z[127 - 8 * i -: 8];
+    return product;
+  endfunction
+
+  // the tag of one record under its true sequence number
+  function automatic void seal_record(input int slot, input int record);
+    logic [63:0] record_seq;
+    logic [127:0] nonce;
+    logic [127:0] text;
+    logic [127:0] blocks [$];
+    logic [127:0] cipher [2];
+    logic [127:0] sum;
+    int start;
+    int length;
+    int cipher_from;
+    int cipher_bytes;
+    int aad_bytes;
+    record_seq = stream_first_seq[slot] + 64'(record);
+    start = record_start[slot][record];
+    length = record_start[slot][record + 1] - start - 5;
+    nonce = {8'h01, 120'd0};
+    text = '0;
+    if (stream_tls13[slot]) begin
+      for (int i = 0; i < 5; i++) text[8 * i +: 8] = stream_byte[slot][start + i];
+      for (int i = 0; i < 12; i++) nonce[8 * i +: 8] = stream_iv[slot][8 * i +: 8] ^ (i < 4 ? 8'h00 : record_seq[8 * (11 - i) +: 8]);
+      aad_bytes = 5;
+      cipher_from = start + 5;
+    end else begin
+      for (int i = 0; i < 8; i++) text[8 * i +: 8] = record_seq[8 * (7 - i) +: 8];
+      text[71:64] = stream_byte[slot][start];
+      text[87:72] = 16'h0303;
+      text[95:88] = 8'((length - 24) >> 8);
+      text[103:96] = 8'(length - 24);
+      for (int i = 0; i < 4; i++) nonce[8 * i +: 8] = stream_iv[slot][8 * i +: 8];
+      for (int i = 0; i < 8; i++) nonce[8 * (4 + i) +: 8] = stream_byte[slot][start + 5 + i];
+      aad_bytes = 13;
+      cipher_from = start + 13;
+    end
+    cipher_bytes = start + 5 + length - 16 - cipher_from;
+
+    // GHASH blocks: the AAD, the ciphertext and the lengths in bits
+    blocks.push_back(text);
+    for (int b = 0; b < cipher_bytes; b += 16) begin
+      text = '0;
+      for (int i = 0; i < 16 && b + i < cipher_bytes; i++) text[8 * i +: 8] = stream_byte[slot][cipher_from + b + i];
+      blocks.push_back(text);
+    end
+    for (int i = 0; i < 8; i++) begin
+      text[8 * i +: 8] = 8'((64'(aad_bytes) * 8) >> (8 * (7 - i)));
+      text[8 * (8 + i) +: 8] = 8'((64'(cipher_bytes) * 8) >> (8 * (7 - i)));
+    end
+    blocks.push_back(text);
+
+    // hash subkey and tag mask
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2; k++) cipher[k] = aes128(stream_key[slot], k == 0 ? 128'd0 : nonce);
+    stream_hash[slot] = cipher[0];
+    sum = '0;
+    foreach (blocks[i]) sum = gf128_times(sum ^ blocks[i], stream_hash[slot]);
+    sum ^= cipher[1];
+    for (int i = 0; i < 16; i++) stream_byte[slot][start + 5 + length - 16 + i] = sum[8 * i +: 8];
+  endfunction
+
+  // a key and IV of the stream's own, and every tag under them
+  function automatic void seal_stream(input int slot);
+    stream_key[slot] = {$urandom, $urandom, $urandom, $urandom};
+    stream_iv[slot] = {32'd0, $urandom, $urandom, $urandom};
+    for (int r = 0; r < record_count[slot]; r++) seal_record(slot, r);
+  endfunction
+
+  task automatic program_sealed_keys(input int slot);
+    command(stream_flow[slot], TARGET_KEY_LOW, 1'b1, stream_key[slot]);
+    command(stream_flow[slot], TARGET_IV, 1'b1, {30'd0, 1'b0, stream_tls13[slot], stream_iv[slot][95:0]});
+    command(stream_flow[slot], TARGET_HASH, 1'b1, stream_hash[slot]);
+  endtask
+
+  // Six tests of interface rules, each on flows of its own. Their loops carry
+  // unroll_disable, since Verilator copies the body of every loop it unrolls and its build of the
+  // testbench would grow several times over.
+  localparam int TEST_CORE_RESET = 1;
+  localparam int TEST_SPLIT_TYPE = 2;
+  localparam int TEST_BUSY_REQUEST = 3;
+  localparam int TEST_LONG_COUNT = 4;
+  localparam int TEST_FALSE_HEADER = 5;
+  localparam int TEST_LIVE_WRITE = 6;
+  localparam int ANSWER_BOUND = 300;
+
+  function automatic void begin_test(input int test);
+    active_test = test;
+    fail_prefix = {test_label[test], ": "};
+    phase_start = errors - claimed;
+    more_prints();
+  endfunction
+
+  function automatic void end_test();
+    test_errors[active_test] += errors - claimed - phase_start;
+    fail_prefix = "";
+    active_test = 0;
+  endfunction
+
+  // firmware steps go through one process, so that each kind of access is built once
+  localparam int STEP_CONTEXT_WRITE = 0;
+  localparam int STEP_CONTEXT_READ = 1;
+  localparam int STEP_KEYS = 2;
+  localparam int STEP_SEALED_KEYS = 3;
+  localparam int STEP_RESUME = 4;
+  localparam int STEP_READ = 5;
+  localparam int STEP_TIMED_WRITE = 6;
+
+  bit           step_waiting = 1'b0;
+  int           step_kind;
+  logic [7:0]   step_flow;
+  logic [15:0]  step_address;
+  logic [127:0] step_word;
+  logic [1:0]   step_expected;
+  int           step_slot;
+  int           step_traffic_end;
+  string        step_what;
+
+  task automatic firmware_steps();
+    forever begin
+      while (!step_waiting) next_drive();
+      case (step_kind)
+        STEP_CONTEXT_WRITE: command(step_flow, TARGET_CONTEXT, 1'b1, step_word);
+        STEP_CONTEXT_READ: read_word(step_flow, TARGET_CONTEXT, step_word);
+        STEP_KEYS: program_keys(step_slot);
+        STEP_SEALED_KEYS: program_sealed_keys(step_slot);
+        STEP_RESUME: resume_command(step_flow, step_word[31:0], step_word[95:32], step_expected);
+        STEP_READ: axi_read_check(step_address, step_word[31:0]);
+        default: timed_write(step_address, step_word[31:0], step_expected, step_traffic_end, step_what);
+      endcase
+      step_waiting = 1'b0;
+    end
+  endtask
+
+  task automatic firmware(input int kind, input logic [7:0] flow, input logic [127:0] word,
+                          input logic [1:0] expected = RESP_OKAY, input logic [15:0] address = '0);
+    step_kind = kind;
+    step_flow = flow;
+    step_word = word;
+    step_expected = expected;
+    step_address = address;
+    step_waiting = 1'b1;
+    while (step_waiting) next_drive();
+  endtask
+
+  logic [31:0] plain_next [256];
+  bit          plain_open [256];
+
+  // one segment of a flow in OFF
+  function automatic void emit_plain(input logic [7:0] flow, input int bytes);
+    int done;
+    if (!plain_open[flow]) begin
+      plain_next[flow] = $urandom;
+      plain_open[flow] = 1'b1;
+    end
+    done = 0;
+    while (done < bytes) begin
+      logic [127:0] data;
+      int count;
+      count = (bytes - done < 16) ? bytes - done : 16;
+      data = '0;
+      for (int b = 0; b < count; b++) data[8 * b +: 8] = 8'($urandom);
+      beat_word[beat_count] = make_beat(8'd0, 1'b0, done + count == bytes, flow, 5'(count), plain_next[flow], data);
+      clear_truth(beat_count, CLASS_OFF);
+      plain_next[flow] += 32'(count);
+      done += count;
+      beat_count++;
+    end
+  endfunction
+
+  // records of the given lengths
+  function automatic void lay_stream(input int slot, input logic [7:0] flow, input bit tls13, input int lengths [$]);
+    int offset;
+    offset = 0;
+    open_stream(slot, flow, tls13);
+    foreach (lengths[r]) begin
+      put_record(slot, r, offset, lengths[r]);
+      offset += lengths[r] + 5;
+    end
+  endfunction
+
+  function automatic void add_lengths(ref int lengths [$], input int count, input int shortest, input int longest);
+    repeat (count) lengths.push_back($urandom_range(shortest, longest));
+  endfunction
+
+  // the emitted beats of a stream from an index on may resume anywhere
+  function automatic void mark_free(input int slot, input int first_index);
+    for (int i = first_index; i < beat_count; i++) begin
+      if (beat_flow(i) == stream_flow[slot]) t_class[i] = byte'(CLASS_FREE);
+    end
+  endfunction
+
+  // true sequence less the estimate, for a chain anchored at record anchor with N at record known
+  function automatic int estimate_error(input int slot, input int known, input int anchor, input int anchor_position);
+    int lost;
+    int last_length;
+    lost = anchor_position - record_start[slot][known];
+    last_length = record_start[slot][known] - record_start[slot][known - 1];
+    return anchor - known - lost / last_length;
+  endfunction
+
+  function automatic int record_at(input int slot, input logic [31:0] position);
+    int r;
+    r = record_of(slot, int'(position - stream_base[slot]));
+    return (stream_base[slot] + 32'(record_start[slot][r]) == position) ? r : -1;
+  endfunction
+
+  function automatic logic [31:0] position_of(input int slot, input int record);
+    return stream_base[slot] + 32'(record_start[slot][record]);
+  endfunction
+
+  // every beat below index offered, and every beat taken out, counting beats lost at resets
+  task automatic settle(input int index);
+    traffic_limit = index;
+    while ((sent_count < index || expected_queue.size() != 0) && !finished) next_drive();
+  endtask
+
+  task automatic resume_command(input logic [7:0] flow, input logic [31:0] position, input logic [63:0] record_seq,
+                                input logic [1:0] expected);
+    axi_write(REG_RESUME_POS, position);
+    axi_write(REG_RESUME_SEQ_LO, record_seq[31:0]);
+    axi_write(REG_RESUME_SEQ_HI, record_seq[63:32]);
+    command(flow, TARGET_RESUME, 1'b1, '0, expected);
+  endtask
+
+  function automatic bit event_seen(input logic [3:0] kind, input logic [7:0] flow, input logic [31:0] anchor);
+    for (int e = 0; e < event_count; e++) begin
+      if (event_type[e] == kind && event_flow[e] == flow && event_anchor[e] == anchor) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a relay chain may use up its checks after the first held chain, anchored at a later header
+  function automatic void allow_relay(input int slot, input int anchor);
+    for (int e = 0; e < event_count; e++) begin
+      int r;
+      if (event_type[e] != EVENT_EXHAUSTED || event_flow[e] != stream_flow[slot]) continue;
+      r = record_at(slot, event_anchor[e]);
+      if (r > anchor) begin
+        note($sformatf("flow %0d held a relay chain anchored at record %0d", stream_flow[slot], r));
+        expect_event(EVENT_EXHAUSTED, stream_flow[slot], event_anchor[e], 0, 1);
+        return;
+      end
+    end
+  endfunction
+
+  // core_reset: the ports in the cycles after the first edge that samples rst_core_n low, held 4 cycles
+  int reset_first;
+  int reset_buffer;
+  int reset_event_first;
+  int reset_event_end;
+
+  function automatic void build_core_reset();
+    int loss_index;
+    reset_first = beat_count;
+    for (int i = 0; i < 160; i++) emit_plain(8'(40 + i % 4), 16);
+    reset_buffer = beat_count;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) emit_plain(8'(40 + i % 4), 48);
+    reset_event_first = beat_count;
+    build_stream(0, 8'd44, 1'b1, 30, 24, 90);
+    stream_mode[0] = MODE_TRACK;
+    emit_range(0, 0, record_start[0][10]);
+    void'(emit_segment(0, record_start[0][10], record_start[0][10] + 8, 1'b0));
+    stream_mode[0] = MODE_DAMAGED;
+    stream_resume_record[0] = 11;
+    loss_index = emit_segment(0, record_start[0][10] + 20, record_start[0][12] + 3, 1'b1);
+    expect_resume(8'd44, loss_index, 32'(beat_with(0, loss_index, record_start[0][11])));
+    reset_event_end = beat_count;
+    for (int f = 40; f <= 44; f++) flow_test[f] = TEST_CORE_RESET;
+  endfunction
+
+  task automatic test_core_reset();
+    int index;
+    begin_test(TEST_CORE_RESET);
+    index = reset_first;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 6; trial++) begin
+      string what;
+      if (trial < 4) begin
+        // in_valid held high with one-beat segments, rst_core_n falling 1 to 4 cycles after it rose
+        settle(index);
+        wait_cycles(10);
+        traffic_limit = index + 40;
+        do next_sample(); while (in_valid !== 1'b1);
+        repeat (trial + 1) next_drive();
+        what = $sformatf("one-beat segments, rst_core_n low %0d cycles after in_valid rose", trial + 1);
+        index += 40;
+      end else if (trial == 4) begin
+        settle(reset_buffer);
+        out_ready_hold = 1'b1;
+        traffic_limit = reset_event_first;
+        for (int k = 0; k < 100 && !(out_valid === 1'b1 && expected_queue.size() >= 6); k++) next_sample();
+        if (out_valid !== 1'b1 || expected_queue.size() < 6) fail("the egress buffer did not fill with out_ready low");
+        next_drive();
+        what = "beats in the egress buffer with out_ready low";
+      end else begin
+        settle(reset_event_first);
+        firmware(STEP_CONTEXT_WRITE, 8'd44, track_word(0, 0));
+        evt_ready_hold = 1'b1;
+        settle(reset_event_end);
+        for (int k = 0; k < 2000 && evt_valid !== 1'b1; k++) next_drive();
+        if (evt_valid !== 1'b1) fail("no resume event waiting before the reset");
+        what = "an event waiting with evt_ready low";
+      end
+
+      rst_core_n = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        next_sample();
+        if (k > 0 && {in_ready, out_valid, evt_valid} !== 3'b000) begin
+          string taken;
+          taken = (in_ready === 1'b1 && in_valid) ? ", so a beat is taken" : "";
+          fail($sformatf("%s: in_ready %b out_valid %b evt_valid %b before edge e+%0d, where edge e first sampled rst_core_n low%s",
+                         what, in_ready, out_valid, evt_valid, k, taken));
+        end
+        next_drive();
+        if (k == 3) rst_core_n = 1'b1;
+      end
+      wait_core_ready();
+      out_ready_hold = 1'b0;
+      evt_ready_hold = 1'b0;
+    end
+    settle(reset_event_end);
+    end_test();
+  endtask
+
+  // live_write: the straddle of a flow last through the pipeline after a context write
+  localparam int LIVE_FLOWS = 6;
+  int live_stop [LIVE_FLOWS];
+  int live_end [LIVE_FLOWS];
+  logic [127:0] live_word [LIVE_FLOWS];
+  logic [7:0] live_byte [LIVE_FLOWS];
+
+  function automatic void build_live_write();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LIVE_FLOWS; i++) begin
+      int slot;
+      int split;
+      slot = 1 + i;
+      split = 1 + i % 3;
+      build_stream(slot, 8'(60 + i), 1'b1, 12, 40, 120);
+      flow_test[60 + i] = TEST_LIVE_WRITE;
+
+      // tracked into record 4, a loss into record 6, and a stop after the first bytes of header 8
+      stream_mode[slot] = MODE_TRACK;
+      emit_range(slot, 0, record_start[slot][4] + 10);
+      stream_mode[slot] = MODE_SEARCH;
+      // the byte before header 8 is no version byte, so that no earlier start matches with it
+      stream_byte[slot][record_start[slot][8] - 1] = 8'h5A;
+      void'(emit_segment(slot, record_start[slot][6] + 7, record_start[slot][8] + split, 1'b1));
+      live_stop[i] = beat_count;
+      if (i >= 3) emit_plain(8'd66, 16);
+      void'(emit_segment(slot, record_start[slot][8] + split, record_start[slot][8] + split + 1, 1'b0));
+      live_end[i] = beat_count;
+      live_byte[i] = stream_byte[slot][record_start[slot][8] + split];
+      live_word[i] = track_word(slot, 5);
+      live_word[i][97:96] = STATE_SEARCH;
+      live_word[i][111:100] = 12'h550;
+    end
+    flow_test[66] = TEST_LIVE_WRITE;
+  endfunction
+
+  task automatic test_live_write();
+    begin_test(TEST_LIVE_WRITE);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < LIVE_FLOWS; i++) begin
+      logic [127:0] expected;
+      firmware(STEP_CONTEXT_WRITE, stream_flow[1 + i], track_word(1 + i, 0));
+      settle(live_stop[i]);
+      firmware(STEP_CONTEXT_WRITE, stream_flow[1 + i], live_word[i]);
+      settle(live_end[i]);
+      firmware(STEP_CONTEXT_READ, stream_flow[1 + i], '0);
+      expected = live_word[i];
+      expected[111:100] = {live_byte[i], 4'h0};
+      if (step_word !== expected) begin
+        string order;
+        order = (i >= 3) ? "after another flow's beat" : "next";
+        fail($sformatf("flow %0d stopped %0d bytes into a header, straddle written as 550, one byte %h %s: context reads %h with straddle %h, expected %h with straddle %h",
+                       stream_flow[1 + i], 1 + i % 3, live_byte[i], order, step_word, step_word[111:100], expected,
+                       expected[111:100]));
+      end
+    end
+    end_test();
+  endtask
+
+  // split_type: a TLS 1.2 header of type 0x14 to 0x16 split across beats, the first record checked
+  localparam int SPLIT_FLOWS = 10;
+  int split_end [SPLIT_FLOWS];
+
+  function automatic void build_split_type();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < SPLIT_FLOWS; i++) begin
+      int slot;
+      int split;
+      int cut;
+      int loss_index;
+      int resume_index;
+      int error;
+      slot = 7 + i;
+      split = (i < 9) ? 2 + i % 3 : 3;
+      build_stream(slot, 8'(70 + i), 1'b0, 20, 40, 52);
+      flow_test[70 + i] = TEST_SPLIT_TYPE;
+
+      // the last flow is a control of type 0x17
+      stream_byte[slot][record_start[slot][12]] = (i < 9) ? 8'(8'h14 + i / 3) : 8'h17;
+      seal_stream(slot);
+      error = estimate_error(slot, 4, 10, record_start[slot][10]);
+      if (error < -3 || error > 4) fail($sformatf("split_type flow %0d: the true sequence lies outside window 0", 70 + i));
+
+      // N at record 4, a loss into record 9, and a chain anchored at record 10 and checked at record 12;
+      // six records lost keep the later windows, clamped at N, clear of the truth
+      stream_mode[slot] = MODE_TRACK;
+      emit_range(slot, 0, record_start[slot][3] + 10);
+      stream_mode[slot] = MODE_SEARCH;
+      cut = record_start[slot][12] + split - 32;
+      loss_index = emit_segment(slot, record_start[slot][9] + 7, cut, 1'b1);
+      void'(emit_segment(slot, cut, record_start[slot][13], 1'b0));
+
+      // the result is applied before header 13, the resume point, arrives
+      stream_mode[slot] = MODE_DAMAGED;
+      stream_resume_record[slot] = 13;
+      resume_index = emit_segment(slot, record_start[slot][13], record_start[slot][14], 1'b0, 400);
+      for (int r = 14; r < 18; r++) void'(emit_segment(slot, record_start[slot][r], record_start[slot][r + 1], 1'b0, 150));
+      split_end[i] = beat_count;
+      expect_resume(8'(70 + i), loss_index, 32'(resume_index));
+      expect_event(EVENT_RESUMED, 8'(70 + i), 32'd0, 1, 1);
+    end
+  endfunction
+
+  task automatic test_split_type();
+    begin_test(TEST_SPLIT_TYPE);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < SPLIT_FLOWS; i++) begin
+      step_slot = 7 + i;
+      firmware(STEP_SEALED_KEYS, stream_flow[7 + i], '0);
+      firmware(STEP_CONTEXT_WRITE, stream_flow[7 + i], track_word(7 + i, 0));
+      settle(split_end[i]);
+    end
+    end_test();
+  endtask
+
+  // busy_request: firmware writes answer while short segments of four flows alternate
+  localparam int BUSY_PHASES = 3;
+  localparam int BUSY_BEATS = 3000;
+  int busy_first [BUSY_PHASES];
+  int busy_end [BUSY_PHASES];
+  int busy_size [BUSY_PHASES] = '{48, 16, 32};
+
+  function automatic void build_busy_request();
+    int position [2];
+    build_stream(17, 8'd90, 1'b1, 1000, 17, 60);
+    build_stream(18, 8'd91, 1'b0, 1000, 24, 60);
+    stream_mode[17] = MODE_TRACK;
+    stream_mode[18] = MODE_TRACK;
+    position = '{0, 0};
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < BUSY_PHASES; phase++) begin
+      int size;
+      int turn;
+      size = busy_size[phase];
+      busy_first[phase] = beat_count;
+      turn = 0;
+      while (beat_count - busy_first[phase] < BUSY_BEATS) begin
+        if (turn % 2 == 0) begin
+          void'(emit_segment(17 + turn % 4 / 2, position[turn % 4 / 2], position[turn % 4 / 2] + size, 1'b0));
+          position[turn % 4 / 2] += size;
+        end else begin
+          emit_plain(8'(92 + turn % 4 / 2), size);
+        end
+        turn++;
+      end
+      busy_end[phase] = beat_count;
+    end
+    if (position[0] > record_start[17][record_count[17]] || position[1] > record_start[18][record_count[18]]) begin
+      fail("busy_request: the tracked streams are shorter than the traffic");
+    end
+    for (int f = 90; f <= 94; f++) flow_test[f] = TEST_BUSY_REQUEST;
+  endfunction
+
+  // a write answered within the bound while the traffic runs; past it the traffic pauses, so
+  // that the write can end and the run go on
+  task automatic timed_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected,
+                             input int traffic_end, input string what);
+    longint start;
+    bit aborted;
+    logic [1:0] response;
+    start = cycle;
+    axi_write_request(address, data, 4'hF, aborted);
+    while (!aborted && axi_bvalid !== 1'b1 && cycle - start < ANSWER_BOUND) next_drive();
+    if (axi_bvalid !== 1'b1) begin
+      fail($sformatf("%s: no answer %0d cycles after the write to %h began, with segments streaming", what, cycle - start, address));
+      driver_stop = 1'b1;
+    end else if (driver_index >= traffic_end) begin
+      fail($sformatf("%s: the segments ended before the write to %h was answered, so the bound went untested", what, address));
+    end
+    if (!aborted) axi_write_response(response, aborted);
+    driver_stop = 1'b0;
+    if (aborted) fail($sformatf("%s: write to %h cut off", what, address));
+    else if (response !== expected) fail($sformatf("%s: write to %h answered %0d, expected %0d", what, address, response, expected));
+  endtask
+
+  task automatic test_busy_request();
+    begin_test(TEST_BUSY_REQUEST);
+    firmware(STEP_CONTEXT_WRITE, 8'd90, track_word(17, 0));
+    firmware(STEP_CONTEXT_WRITE, 8'd91, track_word(18, 0));
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < BUSY_PHASES; phase++) begin
+      logic [127:0] word;
+      logic [15:0] addresses [12];
+      logic [31:0] values [12];
+      logic [1:0] answers [12];
+      bit timed [12];
+      string names [12];
+      word = '0;
+      word[31:0] = $urandom;
+      word[95:32] = {$urandom, $urandom};
+      word[97:96] = STATE_TRACK;
+      word[98] = $urandom_range(0, 1);
+      word[111:104] = $urandom;
+      word[126:112] = 15'($urandom_range(22, 16645));
+
+      // the staged word, a context write to flow 94, which sends nothing, a resume command for a flow
+      // in OFF, and a context read, each write timed; then the word read back
+      for (int i = 0; i < 4; i++) begin
+        addresses[i] = REG_DATA0 + 16'(4 * i);
+        values[i] = word[32 * i +: 32];
+        answers[i] = RESP_OKAY;
+        names[i] = $sformatf("DATA%0d write", i);
+        timed[i] = 1'b1;
+        addresses[8 + i] = REG_DATA0 + 16'(4 * i);
+        values[8 + i] = word[32 * i +: 32];
+        timed[8 + i] = 1'b0;
+      end
+      addresses[4] = REG_CMD;
+      values[4] = {15'd0, 1'b1, 5'd0, TARGET_CONTEXT, 8'd94};
+      answers[4] = RESP_OKAY;
+      names[4] = "context write";
+      timed[4] = 1'b1;
+      addresses[5] = REG_CMD;
+      values[5] = {15'd0, 1'b1, 5'd0, TARGET_RESUME, SPARE_FLOW};
+      answers[5] = RESP_SLVERR;
+      names[5] = "resume command for a flow in OFF";
+      timed[5] = 1'b1;
+      addresses[6] = REG_CMD_STATUS;
+      values[6] = 32'd6;
+      timed[6] = 1'b0;
+      addresses[7] = REG_CMD;
+      values[7] = {15'd0, 1'b0, 5'd0, TARGET_CONTEXT, 8'd94};
+      answers[7] = RESP_OKAY;
+      names[7] = "context read";
+      timed[7] = 1'b1;
+
+      traffic_limit = busy_end[phase];
+      while (driver_index < busy_first[phase] + 40 && !finished) next_drive();
+      step_traffic_end = busy_end[phase];
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 12; i++) begin
+        if (timed[i]) step_what = $sformatf("segments of %0d bytes, %s", busy_size[phase], names[i]);
+        firmware(timed[i] ? STEP_TIMED_WRITE : STEP_READ, 8'd0, 128'(values[i]), answers[i], addresses[i]);
+      end
+      settle(busy_end[phase]);
+    end
+    end_test();
+  endtask
+
+  // long_count: chains of more than 255 records, resumed by command or checked
+  int count_held [2];
+  int count_stop [2];
+  int count_end [2];
+  int count_anchor [2];
+  int count_resume [2];
+  int refused_end;
+
+  // tracked through a long record, then a loss over short ones, so that no window holds the truth
+  function automatic void build_held_chain(input int which, input int slot, input logic [7:0] flow, input int lost,
+                                           input int later, input int longest);
+    int lengths [$];
+    int loss_index;
+    int anchor;
+    add_lengths(lengths, 6, 17, longest);
+    lengths.push_back(595);
+    add_lengths(lengths, lost + 40 + later + 21, 17, longest);
+    lay_stream(slot, flow, 1'b1, lengths);
+    flow_test[flow] = TEST_LONG_COUNT;
+    anchor = 7 + lost;
+    count_anchor[which] = anchor;
+    count_resume[which] = anchor + 40 + later;
+    if (estimate_error(slot, 7, anchor, record_start[slot][anchor]) <= 20) fail($sformatf("long_count flow %0d: the truth lies in a window", flow));
+    stream_mode[slot] = MODE_TRACK;
+    emit_range(slot, 0, record_start[slot][6] + 100);
+    stream_mode[slot] = MODE_SEARCH;
+
+    // slowly, so that the chain uses up its checks, then fast up to the resume point
+    loss_index = emit_segment(slot, record_start[slot][anchor - 1] + 5, record_start[slot][anchor + 1], 1'b1);
+    for (int r = anchor + 1; r < anchor + 40; r++) void'(emit_segment(slot, record_start[slot][r], record_start[slot][r + 1], 1'b0, 150));
+    count_held[which] = beat_count;
+    emit_range(slot, record_start[slot][anchor + 40], record_start[slot][count_resume[which]]);
+    count_stop[which] = beat_count;
+    expect_event(EVENT_EXHAUSTED, flow, position_of(slot, anchor), 1, 1);
+    if (which == 0) begin
+      stream_mode[slot] = MODE_DAMAGED;
+      stream_resume_record[slot] = count_resume[which];
+      emit_range(slot, record_start[slot][count_resume[which]], record_start[slot][count_resume[which] + 20]);
+      expect_resume(flow, loss_index, 32'(beat_with(slot, count_stop[which], record_start[slot][count_resume[which]])));
+      expect_event(EVENT_RESUMED, flow, 32'd0, 1, 1);
+    end
+    count_end[which] = beat_count;
+  endfunction
+
+  // one flow's check holds the checker through a long record while another's chain is refused
+  function automatic void build_refused_chain();
+    int lengths [$];
+    int loss_index;
+    int held_position;
+    int next_position;
+    int refused_record;
+    int error;
+
+    add_lengths(lengths, 10, 80, 120);
+    lengths.push_back(14000);
+    lengths.push_back(100);
+    lay_stream(21, 8'd112, 1'b1, lengths);
+    lengths.delete();
+    add_lengths(lengths, 430, 17, 27);
+    lay_stream(22, 8'd113, 1'b1, lengths);
+    seal_stream(22);
+    flow_test[112] = TEST_LONG_COUNT;
+    flow_test[113] = TEST_LONG_COUNT;
+    error = estimate_error(22, 6, 8, record_start[22][8]);
+    if (error < -3 || error > 4) fail("long_count flow 113: the true sequence lies outside window 0");
+
+    // both tracked, then two records lost; flow 112's check starts at its record of 14,000 bytes
+    stream_mode[21] = MODE_TRACK;
+    stream_mode[22] = MODE_TRACK;
+    emit_range(21, 0, record_start[21][5] + 20);
+    emit_range(22, 0, record_start[22][5] + 8);
+    stream_mode[21] = MODE_SEARCH;
+    void'(emit_segment(21, record_start[21][7] + 9, record_start[21][10] + 40, 1'b1));
+    loss_index = emit_segment(22, record_start[22][7] + 6, record_start[22][10], 1'b1);
+
+    // flow 113's chain refused for about 300 records, between segments of the long record
+    held_position = record_start[21][10] + 40;
+    refused_record = 10;
+    while (refused_record < 298) begin
+      next_position = refused_record + $urandom_range(2, 3);
+      void'(emit_segment(22, record_start[22][refused_record], record_start[22][next_position], 1'b0));
+      refused_record = next_position;
+      void'(emit_segment(21, held_position, held_position + 80, 1'b0));
+      held_position += 80;
+    end
+    while (held_position < record_start[21][11]) begin
+      next_position = (record_start[21][11] - held_position < 400) ? record_start[21][11] : held_position + 400;
+      void'(emit_segment(21, held_position, next_position, 1'b0));
+      held_position = next_position;
+      void'(emit_segment(22, record_start[22][refused_record], record_start[22][refused_record + 1], 1'b0));
+      refused_record++;
+    end
+
+    // the checker is free again, and the chain is checked at its next header
+    while (refused_record < record_count[22]) begin
+      void'(emit_segment(22, record_start[22][refused_record], record_start[22][refused_record + 1], 1'b0, 30));
+      refused_record++;
+    end
+    mark_free(22, loss_index);
+    expect_resume(8'd113, loss_index, 32'(beat_count - 1));
+    expect_event(EVENT_RESUMED, 8'd113, 32'd0, 1, 1);
+    refused_end = beat_count;
+  endfunction
+
+  task automatic test_long_count();
+    begin_test(TEST_LONG_COUNT);
+
+    // resume commands after a few hundred records and after more than 2,046
+    /*verilator unroll_disable*/
+    for (int which = 0; which < 2; which++) begin
+      int slot;
+      int anchor;
+      longint start;
+      slot = 19 + which;
+      anchor = count_anchor[which];
+      step_slot = slot;
+      firmware(STEP_KEYS, stream_flow[slot], '0);
+      firmware(STEP_CONTEXT_WRITE, stream_flow[slot], track_word(slot, 0));
+      settle(count_held[which]);
+      start = cycle;
+      while (!event_seen(EVENT_EXHAUSTED, stream_flow[slot], position_of(slot, anchor)) && cycle - start < 20000 && !finished) next_drive();
+      if (cycle - start >= 20000) fail($sformatf("flow %0d: no exhaustion event for its anchor", stream_flow[slot]));
+      settle(count_stop[which]);
+      note($sformatf("flow %0d: resume command %0d records after the anchor", stream_flow[slot], count_resume[which] - anchor));
+      firmware(STEP_RESUME, stream_flow[slot], {32'd0, stream_first_seq[slot] + 64'(anchor), position_of(slot, anchor)},
+               which == 0 ? RESP_OKAY : RESP_SLVERR);
+      firmware(STEP_READ, 8'd0, which == 0 ? 128'd0 : 128'd2, RESP_OKAY, REG_CMD_STATUS);
+      settle(count_end[which]);
+    end
+
+    // a check after about 300 refusals, once any check of flow 111's chains has ended
+    wait_cycles(2000);
+    step_slot = 21;
+    firmware(STEP_KEYS, 8'd112, '0);
+    firmware(STEP_CONTEXT_WRITE, 8'd112, track_word(21, 0));
+    step_slot = 22;
+    firmware(STEP_SEALED_KEYS, 8'd113, '0);
+    firmware(STEP_CONTEXT_WRITE, 8'd113, track_word(22, 0));
+    settle(refused_end);
+    end_test();
+  endtask
+
+  // false_header: a header-like pattern that points at the first real header after a loss
+  int false_first [2];
+  int false_end [2];
+  int false_anchor [2];
+
+  function automatic void build_false_header(input int which);
+    int slot;
+    int lengths [$];
+    int loss_index;
+    int anchor;
+    int position;
+    logic [7:0] flow;
+    slot = 23 + which;
+    flow = 8'(120 + which);
+    add_lengths(lengths, 5, 50, 90);
+    lengths.push_back(115);
+    add_lengths(lengths, 70, 50, 90);
+    add_lengths(lengths, 92, 40, 90);
+    lay_stream(slot, flow, which == 0, lengths);
+    flow_test[flow] = TEST_FALSE_HEADER;
+    anchor = 76;
+    false_anchor[which] = anchor;
+    if (estimate_error(slot, 6, anchor, record_start[slot][anchor] - 36) <= 21) fail($sformatf("false_header flow %0d: the truth lies in a window", flow));
+
+    // 0x17 0x03 0x03 and a length of 31, which ends exactly at the anchor
+    position = record_start[slot][anchor] - 36;
+    stream_byte[slot][position] = 8'h17;
+    stream_byte[slot][position + 1] = 8'h03;
+    stream_byte[slot][position + 2] = 8'h03;
+    stream_byte[slot][position + 3] = 8'h00;
+    stream_byte[slot][position + 4] = 8'd31;
+
+    // tracked into a record of 120 bytes, then a loss that ends 40 bytes before the anchor
+    stream_mode[slot] = MODE_TRACK;
+    emit_range(slot, 0, record_start[slot][5] + 30);
+    false_first[which] = beat_count;
+    loss_index = emit_segment(slot, record_start[slot][anchor] - 40, record_start[slot][anchor + 1], 1'b1);
+    for (int r = anchor + 1; r < anchor + 91; r++) void'(emit_segment(slot, record_start[slot][r], record_start[slot][r + 1], 1'b0, 100));
+    mark_free(slot, loss_index);
+    false_end[which] = beat_count;
+    expect_resume(flow, loss_index, 32'(beat_with(slot, loss_index, record_start[slot][anchor + 80])));
+    expect_event(EVENT_EXHAUSTED, flow, stream_base[slot] + 32'(position), 1, 1);
+    expect_event(EVENT_RESUMED, flow, 32'd0, 1, 1);
+  endfunction
+
+  // firmware resumes a held chain whose anchor is a record start, and ignores any other
+  task automatic test_false_header();
+    begin_test(TEST_FALSE_HEADER);
+    /*verilator unroll_disable*/
+    for (int which = 0; which < 2; which++) begin
+      int slot;
+      int seen;
+      bit resumed;
+      slot = 23 + which;
+      step_slot = slot;
+      firmware(STEP_KEYS, stream_flow[slot], '0);
+      firmware(STEP_CONTEXT_WRITE, stream_flow[slot], track_word(slot, 0));
+      settle(false_first[which]);
+      seen = event_count;
+      resumed = 1'b0;
+      traffic_limit = false_end[which];
+      while ((sent_count < false_end[which] || expected_queue.size() != 0) && !finished) begin
+        next_drive();
+        while (seen < event_count && !resumed) begin
+          int r;
+          r = record_at(slot, event_anchor[seen]);
+          if (event_type[seen] == EVENT_EXHAUSTED && event_flow[seen] == stream_flow[slot] && r >= 0) begin
+            note($sformatf("flow %0d: resume command at the held chain anchored at record %0d, %0d records after the loss",
+                           stream_flow[slot], r, r - false_anchor[which]));
+            expect_event(EVENT_EXHAUSTED, stream_flow[slot], event_anchor[seen], 1, 1);
+            firmware(STEP_RESUME, stream_flow[slot], {32'd0, stream_first_seq[slot] + 64'(r), event_anchor[seen]});
+            resumed = 1'b1;
+          end
+          seen++;
+        end
+      end
+    end
+    end_test();
+  endtask
+
+  // The six tests follow the review in its run, on flows of their own, because sign-off takes
+  // twelve runs at most. After the review its deadlines and events are judged, so they start over.
+  task automatic run_corners(input bit after_review);
+    int review_errors;
+    review_errors = errors;
+    cycle_limit = cycle + 300000;
+    deadline_count = 0;
+    expected_event_count = 0;
+    event_count = 0;
+    fill_sbox();
+    build_core_reset();
+    build_live_write();
+    build_split_type();
+    build_busy_request();
+    build_held_chain(0, 19, 8'd110, 40, $urandom_range(260, 400), 27);
+    build_held_chain(1, 20, 8'd111, 30, 2070, 22);
+    build_refused_chain();
+    build_false_header(0);
+    build_false_header(1);
+    note($sformatf("corners: %0d beats", beat_count));
+
+    fork
+      firmware_steps();
+    join_none
+    if (!after_review) begin
+      first_reset(4);
+      check_slots();
+    end
+    test_core_reset();
+    test_live_write();
+    test_split_type();
+    test_busy_request();
+    test_long_count();
+    test_false_header();
+
+    drain();
+    allow_relay(19, count_anchor[0]);
+    allow_relay(20, count_anchor[1]);
+    check_deadlines();
+    check_events();
+    check_status_idle();
+    if (after_review) $display("verdict review %s", review_errors == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", review_errors));
+    for (int t = 1; t < 7; t++) begin
+      $display("verdict %s %s", test_label[t], test_errors[t] == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", test_errors[t]));
+    end
   endtask
 
   // every per-beat and per-flow mark starts clear, whatever the simulator fills in
@@ -2102,7 +3090,12 @@ module tlsrx_tb;
       resumed_at[i] = 1'b0;
       accept_edge[i] = 0;
     end
-    for (int f = 0; f < 256; f++) window_resumed[f] = 1'b0;
+    for (int f = 0; f < 256; f++) begin
+      window_resumed[f] = 1'b0;
+      flow_test[f] = 0;
+      plain_open[f] = 1'b0;
+    end
+    test_errors = '{default: 0};
   endfunction
 
   initial begin : main
@@ -2130,7 +3123,10 @@ module tlsrx_tb;
     case (test_name)
       "": fail("no +test given");
       "resets": run_resets();
-      "review": run_review();
+      "review", "corners": begin
+        if (test_name == "review") run_review();
+        run_corners(test_name == "review");
+      end
       default: run_case();
     endcase
     finish_run();
