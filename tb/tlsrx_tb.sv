@@ -2016,10 +2016,6 @@ module tlsrx_tb;
     mark = loss_index + 3;
     expect_resume(8'd5, loss_index, 32'hFFFFFFFF);
     expect_event(EVENT_EXHAUSTED, 8'd5, stream_base[1] + 32'(record_start[1][20]), 1, 1);
-    // the relay chain behind the held one may use up its checks too, from a header that depends on timing
-    for (int record = 21; record < 80; record++) begin
-      expect_event(EVENT_EXHAUSTED, 8'd5, stream_base[1] + 32'(record_start[1][record]), 0, 1);
-    end
     for (int position = search_start + 40; position < record_start[1][80]; position += 48) begin
       void'(emit_segment(1, position, position + 48, 1'b0, 30, 30));
     end
