@@ -299,7 +299,7 @@ Top-level testbench
 The top-level testbench (``tb/tlsrx_tb.sv``) runs the twelve runs that
 ``design.json`` lists. Ten read a case folder that ``model/gen_cases.py``
 generates with the reference model, and ``resets`` and ``review`` make their
-own traffic. ``review`` goes on with six rule tests (Rule tests below), since
+own traffic. ``review`` goes on with seven rule tests (Rule tests below), since
 sign-off takes twelve runs at most. The case files and the rules by which the
 testbench judges them are described in the document Test cases.
 ``design_fast.json``, which the faster grade's sign-off reads, lists the same
@@ -347,10 +347,10 @@ idle machine.
 Rule tests
 ~~~~~~~~~~
 
-After its own checks, ``review`` runs six tests, each on flows of its own, and
+After its own checks, ``review`` runs seven tests, each on flows of its own, and
 prints one line ``verdict NAME PASS`` or ``verdict NAME FAIL`` for the review
 and for each test. Every failure message begins with the name of the test that
-owns its flow or phase. ``+test=corners`` runs the six tests alone. Streams
+owns its flow or phase. ``+test=corners`` runs the seven tests alone. Streams
 that must pass a tag check carry AES-GCM tags, which the testbench computes
 with AES-128 and GHASH of its own under the sequence number of each record.
 
@@ -404,6 +404,15 @@ with AES-128 and GHASH of its own under the sequence number of each record.
        0x550, and the flow sends one byte, next or after another flow's beat
      - A context read gives the written word with the straddle that follows
        from 0x550 and that byte (0x030 or 0x000)
+   * - ``live_version``
+     - A flow in ``SEARCH`` stops in a record body, and no other flow
+       follows. Firmware reads its context word and writes it back with the
+       other ``tls13`` and the straddle as read (0x5A0) or 0x550. The flow
+       then sends bytes that end in 0x16 0x03 or 0x15 0x03 0x03, next or
+       after another flow's beat
+     - A context read gives the written word with the straddle that the new
+       version's header rule gives (0x030 for TLS 1.3, 0x162 or 0x154 for
+       TLS 1.2)
 
 In every run the testbench also holds ``in_ready``, ``out_valid`` and
 ``evt_valid`` low from the cycle after the first edge that samples
@@ -443,6 +452,30 @@ with other jobs, against the budget of 40 s.
    * - ``live_write``
      - Straddles 0x032, 0x034 and 0x008 where 0x030, 0x030 and 0x000 are
        due, for the byte sent next. After another flow's beat they are right
+
+``live_version`` checks that a context write to a flow held in the pipeline
+sets the header rule of the flow's next beat. Its eight flows cover every
+combination of version change (TLS 1.2 to 1.3 and back), ending pattern and
+order. The pattern is sent alone as a segment, or at the end of a segment
+of 17 bytes, so that its last byte is a beat of its own and the partial header
+crosses the beat in the straddle. The three bytes before the write are 0x5A,
+so the straddle reads 0x5A0 under either rule. On the RTL of commit 735a47d
+the test failed at 4 and at 8 slots, in Verilator and in the simulator, on six
+of its eight flows. The flows that continue their run kept the old version's
+rule, and the two TLS 1.3 flows written as TLS 1.2 after another flow's beat
+kept the last byte (0x03) where the partial header's type is due::
+
+   BENCH FAIL at cycle 3925: live_version: flow 130 in SEARCH, TLS 1.2 written as TLS 1.3 with straddle 5a0, bytes 16 03 next: context reads 005b03260000000295c003d00417602b with straddle 032, expected 005b03060000000295c003d00417602b with straddle 030
+   BENCH FAIL at cycle 4897: live_version: flow 134 in SEARCH, TLS 1.3 written as TLS 1.2 with straddle 5a0, bytes 16 03 next: context reads 003e030200000002cf36cfcfec70e666 with straddle 030, expected 003e162200000002cf36cfcfec70e666 with straddle 162
+   BENCH FAIL at cycle 5385: live_version: flow 136 in SEARCH, TLS 1.3 written as TLS 1.2 with straddle 550, bytes 16 03 after another flow's beat: context reads 004b032200000001779a058cdb2e4d78 with straddle 032, expected 004b162200000001779a058cdb2e4d78 with straddle 162
+   verdict live_version FAIL (6 failures)
+
+On the RTL of commit 11e71cf, which has the straddle's mends but not the
+version's, only the four flows that continue their run failed, flow 130 with
+straddle 162 where 030 is due. On the current RTL the test passes at both
+slot counts, and the twelve runs of each product pass in Verilator (``signoff
+run ... --only lock,design,bench``, 17.4 s of simulation for the slice and
+23.1 s for the derivative) and in the simulator.
 
 Port trace
 ~~~~~~~~~~

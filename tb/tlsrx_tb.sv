@@ -186,8 +186,9 @@ module tlsrx_tb;
   endfunction
 
   // failures counted by test, for the verdicts of a run that holds several
-  string test_label [7] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write"};
-  int test_errors [7];
+  string test_label [8] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write",
+                            "live_version"};
+  int test_errors [8];
   int flow_test [256];
   int active_test = 0;
   int phase_start = 0;
@@ -1678,7 +1679,7 @@ module tlsrx_tb;
   endtask
 
   // streams of tracked records made by the bench
-  localparam int STREAMS = 32;
+  localparam int STREAMS = 40;
   localparam int RACES = 24;
   localparam int STREAM_BYTES = 65536;
   localparam int STREAM_RECORDS = 4096;
@@ -2321,7 +2322,7 @@ module tlsrx_tb;
     command(stream_flow[slot], TARGET_HASH, 1'b1, stream_hash[slot]);
   endtask
 
-  // Six tests of interface rules, each on flows of its own. Their loops carry
+  // Seven tests of interface rules, each on flows of its own. Their loops carry
   // unroll_disable, since Verilator copies the body of every loop it unrolls and its build of the
   // testbench would grow several times over.
   localparam int TEST_CORE_RESET = 1;
@@ -2330,6 +2331,7 @@ module tlsrx_tb;
   localparam int TEST_LONG_COUNT = 4;
   localparam int TEST_FALSE_HEADER = 5;
   localparam int TEST_LIVE_WRITE = 6;
+  localparam int TEST_LIVE_VERSION = 7;
   localparam int ANSWER_BOUND = 300;
 
   function automatic void begin_test(input int test);
@@ -2626,6 +2628,107 @@ module tlsrx_tb;
         fail($sformatf("flow %0d stopped %0d bytes into a header, straddle written as 550, one byte %h %s: context reads %h with straddle %h, expected %h with straddle %h",
                        stream_flow[1 + i], 1 + i % 3, live_byte[i], order, step_word, step_word[111:100], expected,
                        expected[111:100]));
+      end
+    end
+    end_test();
+  endtask
+
+  // live_version: the header rule of a run after a context write that changes tls13
+  localparam int VERSION_FLOWS = 8;
+  int version_stop [VERSION_FLOWS];
+  int version_end [VERSION_FLOWS];
+  bit version_between [VERSION_FLOWS];
+  logic [11:0] version_written [VERSION_FLOWS];
+  logic [11:0] version_straddle [VERSION_FLOWS];
+  bit version_three [VERSION_FLOWS];
+
+  function automatic void build_live_version();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < VERSION_FLOWS; i++) begin
+      int slot;
+      int lengths [$];
+      int stop;
+      int finish;
+      bit three;
+      bit tls13_after;
+      slot = 25 + i;
+      three = (i % 2 == 1);
+      version_three[i] = three;
+      tls13_after = (i < 4);
+      version_between[i] = ((i / 2) % 2 == 1);
+      version_written[i] = (i % 4 == 1 || i % 4 == 2) ? 12'h550 : 12'h5A0;
+      add_lengths(lengths, 4, 40, 120);
+      lengths.push_back(200);
+      add_lengths(lengths, 3, 40, 120);
+      lay_stream(slot, 8'(130 + i), !tls13_after, lengths);
+      flow_test[130 + i] = TEST_LIVE_VERSION;
+
+      // tracked into record 2, then a loss into the body of record 4
+      stream_mode[slot] = MODE_TRACK;
+      emit_range(slot, 0, record_start[slot][2] + 10);
+      stream_mode[slot] = MODE_SEARCH;
+      stop = record_start[slot][4] + 70;
+      // three bytes of 0x5A end the segment, so that the straddle reads 0x5A0 under either rule
+      for (int b = stop - 3; b < stop; b++) stream_byte[slot][b] = 8'h5A;
+      void'(emit_segment(slot, record_start[slot][4] + 20, stop, 1'b1));
+      version_stop[i] = beat_count;
+      if (version_between[i]) emit_plain(8'd138, 16);
+
+      // the pattern alone, or at the end of 17 bytes so that its last byte is a beat of its own
+      finish = stop + ((i % 4 == 0 || i % 4 == 3) ? 17 : three ? 3 : 2);
+      if (three) begin
+        stream_byte[slot][finish - 3] = 8'h15;
+        stream_byte[slot][finish - 2] = 8'h03;
+      end else begin
+        stream_byte[slot][finish - 2] = 8'h16;
+      end
+      stream_byte[slot][finish - 1] = 8'h03;
+      void'(emit_segment(slot, stop, finish, 1'b0));
+      version_end[i] = beat_count;
+      if (tls13_after) version_straddle[i] = 12'h030;
+      else version_straddle[i] = three ? 12'h154 : 12'h162;
+    end
+    flow_test[138] = TEST_LIVE_VERSION;
+  endfunction
+
+  task automatic test_live_version();
+    begin_test(TEST_LIVE_VERSION);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < VERSION_FLOWS; i++) begin
+      int slot;
+      logic [127:0] word;
+      logic [127:0] expected;
+      string change;
+      string pattern;
+      string order;
+      slot = 25 + i;
+      firmware(STEP_CONTEXT_WRITE, stream_flow[slot], track_word(slot, 0));
+      settle(version_stop[i]);
+
+      // read in SEARCH, written back with the other version
+      firmware(STEP_CONTEXT_READ, stream_flow[slot], '0);
+      expected = track_word(slot, 3);
+      expected[97:96] = STATE_SEARCH;
+      expected[111:100] = 12'h5A0;
+      if (step_word !== expected) begin
+        fail($sformatf("flow %0d after its loss: context reads %h, expected %h", stream_flow[slot], step_word, expected));
+      end
+      word = step_word;
+      word[98] = !stream_tls13[slot];
+      word[111:100] = version_written[i];
+      firmware(STEP_CONTEXT_WRITE, stream_flow[slot], word);
+      settle(version_end[i]);
+
+      firmware(STEP_CONTEXT_READ, stream_flow[slot], '0);
+      expected = word;
+      expected[111:100] = version_straddle[i];
+      if (step_word !== expected) begin
+        change = stream_tls13[slot] ? "TLS 1.3 written as TLS 1.2" : "TLS 1.2 written as TLS 1.3";
+        pattern = version_three[i] ? "15 03 03" : "16 03";
+        order = version_between[i] ? "after another flow's beat" : "next";
+        fail($sformatf("flow %0d in SEARCH, %s with straddle %h, bytes %s %s: context reads %h with straddle %h, expected %h with straddle %h",
+                       stream_flow[slot], change, version_written[i], pattern, order, step_word, step_word[111:100],
+                       expected, expected[111:100]));
       end
     end
     end_test();
@@ -3033,7 +3136,7 @@ module tlsrx_tb;
     end_test();
   endtask
 
-  // The six tests follow the review in its run, on flows of their own, because sign-off takes
+  // The seven tests follow the review in its run, on flows of their own, because sign-off takes
   // twelve runs at most. After the review its deadlines and events are judged, so they start over.
   task automatic run_corners(input bit after_review);
     int review_errors;
@@ -3045,6 +3148,7 @@ module tlsrx_tb;
     fill_sbox();
     build_core_reset();
     build_live_write();
+    build_live_version();
     build_split_type();
     build_busy_request();
     build_held_chain(0, 19, 8'd110, 40, $urandom_range(260, 400), 27);
@@ -3063,6 +3167,7 @@ module tlsrx_tb;
     end
     test_core_reset();
     test_live_write();
+    test_live_version();
     test_split_type();
     test_busy_request();
     test_long_count();
@@ -3075,7 +3180,7 @@ module tlsrx_tb;
     check_events();
     check_status_idle();
     if (after_review) $display("verdict review %s", review_errors == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", review_errors));
-    for (int t = 1; t < 7; t++) begin
+    for (int t = 1; t < 8; t++) begin
       $display("verdict %s %s", test_label[t], test_errors[t] == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", test_errors[t]));
     end
   endtask
