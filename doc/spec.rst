@@ -1269,12 +1269,15 @@ under a non-default rule, balanced over the band's registers and the clock
 gates. The SRAM clock pins hang on the register tree, not on a separate macro
 tree. Each is fed from the net of the leaf driver nearest its pin channel,
 through the memory's clock gate at the channel's mouth, with the wire up the
-channel on M7. After the tree is built, each memory's gate is moved from its
-leaf net to the net that drives the leaf's buffer (``memory_clock_levels`` in
-the flow's settings), so that the memories are clocked about one buffer's
-delay ahead of the registers beside them. Memory-launched paths carry the
-macros' scaled clock-to-output (Memory timing) and gain that delay, while
-paths into the memories, which end at a register-driven select, give it up.
+channel on M7. The flow can move each memory's gate from its leaf net to the
+net that drives the leaf's buffer after the tree is built
+(``memory_clock_levels`` in the flow's settings), so that the memories are
+clocked about one buffer's delay ahead of the registers beside them, but the
+gates stay on their leaf nets. The nets one level up run from the middle of
+the die, and moving the gates there hung up to six of them along the macro
+wall on one net, whose clock slew reached 182 ps at SS against the 100 ps
+limit. Repair meets the memory-launched paths, which carry the macros' scaled
+clock-to-output (Memory timing), without that advance.
 Every clock gate is an ICG cell
 behind ``tlsrx_clock_gate``, with its test enable on ``scan_en``
 (``test_mode`` for the divider). The tree builder builds a subtree below each

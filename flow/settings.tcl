@@ -18,8 +18,9 @@ set clock_wire_layer M5
 # rebuilt cones cost area and cells. A layout whose synthesis misses the clock repairs harder.
 set setup_repair_effort normal
 set setup_repair_options {-skip_remap}
-# tree levels by which each memory's clock gate is fed ahead of its leaf net (specification, Clock tree and scan)
-set memory_clock_levels 1
+# tree levels by which each memory's clock gate is fed ahead of its leaf net (specification, Clock tree and scan);
+# one level hung up to six gates along the macro wall on one net, at up to 182 ps of clock slew
+set memory_clock_levels 0
 # memories whose gates move, by a pattern on their instance names
 set memory_clock_advance {.*}
 # a driver that the gates reach there is upsized to memory_clock_driver if it is one of the weak ones
