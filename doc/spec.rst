@@ -1500,6 +1500,15 @@ verification document gives the details.
 Release
 -------
 
+Release 1.6 mends seven rules that release 1.5 broke at its ports, in both
+products: the handshakes in the cycle after a ``clk_core`` reset edge, the
+content type of a TLS 1.2 header split 2 to 4 bytes before a beat, a request
+held back by short segments (Pipeline), counts beyond 255 records, a held
+chain with a false anchor, and a context write's straddle and TLS version
+within a run. Interface and Unit boundaries give the rules. Both layouts are
+made again with the memories' clock gates on their leaf nets (Clock tree and
+scan), on the outlines and pins of release 1.5. Its sign-off is run 41.
+
 Release 1.5 times the memories at each corner by the kit's ratios (Memory
 timing) in all three configurations and closes them under it, with a commit
 register on the request's write-back (Pipeline), the derivative's slot loop
