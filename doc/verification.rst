@@ -227,8 +227,9 @@ stream, so that the command is mostly applied in a beat that advances the
 chain, where the tracker adds the count after the beat. Over seeds 1 to 12 in
 both simulators that happened in 18 of 24 runs, and every run passed.
 Sign-off's mutant draw on this RTL left a carry of that sum (``low_sum_up``)
-alive, because no run of the top-level bench applies such a request in a beat
-that advances its chain. With
+alive, because no run of the top-level bench then applied such a request in a
+beat that advances its chain. The rule test ``resume_on_header`` does so now
+(Rule tests). With
 relay chains ``bash scripts/run_unit_benches.sh`` gave 8 passed, 0 failed, the
 pipeline bench with 72,400 beats at 4 slots and at 8.
 
@@ -299,7 +300,7 @@ Top-level testbench
 The top-level testbench (``tb/tlsrx_tb.sv``) runs the twelve runs that
 ``design.json`` lists. Ten read a case folder that ``model/gen_cases.py``
 generates with the reference model, and ``resets`` and ``review`` make their
-own traffic. ``review`` goes on with seven rule tests (Rule tests below), since
+own traffic. ``review`` goes on with nine rule tests (Rule tests below), since
 sign-off takes twelve runs at most. The case files and the rules by which the
 testbench judges them are described in the document Test cases.
 ``design_fast.json``, which the faster grade's sign-off reads, lists the same
@@ -347,10 +348,10 @@ idle machine.
 Rule tests
 ~~~~~~~~~~
 
-After its own checks, ``review`` runs seven tests, each on flows of its own, and
+After its own checks, ``review`` runs nine tests, each on flows of its own, and
 prints one line ``verdict NAME PASS`` or ``verdict NAME FAIL`` for the review
 and for each test. Every failure message begins with the name of the test that
-owns its flow or phase. ``+test=corners`` runs the seven tests alone. Streams
+owns its flow or phase. ``+test=corners`` runs the nine tests alone. Streams
 that must pass a tag check carry AES-GCM tags, which the testbench computes
 with AES-128 and GHASH of its own under the sequence number of each record.
 
@@ -413,6 +414,27 @@ with AES-128 and GHASH of its own under the sequence number of each record.
      - A context read gives the written word with the straddle that the new
        version's header rule gives (0x030 for TLS 1.3, 0x162 or 0x154 for
        TLS 1.2)
+   * - ``resume_on_header``
+     - Eight TLS 1.3 flows each hold a chain after a loss and then send
+       records of 22 bytes in one segment. The resume command at the
+       chain's anchor is written to ``CMD`` 20 cycles after a ``clk_cfg``
+       edge, and the records start 0 to 7 cycles after that edge, one cycle
+       later in each flow. The anchor's sequence is 1 below a multiple of
+       2,048 in even flows and 41 to 53 below one in odd flows
+     - Each flow resumes at the first header after the beat in which the
+       command is applied, with *S* plus the records from the anchor on
+       ``out_rec_seq`` there and on every later record. At least one flow's
+       beat before its resume point carries a header, so that the command
+       was applied in the beat of the chain's header
+   * - ``write_back``
+     - Five tracked flows take turns in 24 rounds of one beat of one flow,
+       four beats of a second and one beat of a third. A context write to
+       flow 155, staged before, is written to ``CMD`` on a ``clk_cfg`` edge,
+       and the segments start 0 to 7 cycles after it
+     - Flow 155 reads back each round's word, the flow of the one-beat
+       segment reads its context from the stream after each round, every
+       flow does so at its next header at the end, and every beat's record
+       fields match the stream
 
 In every run the testbench also holds ``in_ready``, ``out_valid`` and
 ``evt_valid`` low from the cycle after the first edge that samples
@@ -476,6 +498,66 @@ straddle 162 where 030 is due. On the current RTL the test passes at both
 slot counts, and the twelve runs of each product pass in Verilator (``signoff
 run ... --only lock,design,bench``, 17.4 s of simulation for the slice and
 23.1 s for the derivative) and in the simulator.
+
+``resume_on_header`` and ``write_back`` answer the two mutants that survived
+sign-off's check on commit 1653400, which only the pipeline unit bench
+reached. A resume command applied in a beat that advances its chain takes the
+tracker's ``low_sum_up``, the sum with the count after the beat. The command's
+write and the records are both timed from a ``clk_cfg`` edge, so the eight
+commands are applied in eight consecutive beats of the records. In a run with
+a temporary monitor on the tracker, six of them were applied in the beat of
+the chain's header, four of which the testbench tells from the ports. In
+``write_back`` the segments of rounds 3, 11 and 19 start 3 cycles after the
+edge, and the write is fetched with the one-beat flow's beat at S3. Its apply
+then holds off one drain and the third flow's first beat the next, so entry 1
+of the write-back buffer holds the one-beat flow's word for a second cycle.
+The monitor saw that in those three rounds only.
+
+Each test was seen to fail on a copy of the RTL with its mutant written in by
+hand, at 4 and at 8 slots, in ``corners`` and ``review`` in Verilator and in
+``corners`` in the simulator, while the other tests passed. The carry mutant was written at
+bit 1 of the first level, the term that sign-off's netlist selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Mutant
+     - Failures
+     - First failure (``corners``, Verilator)
+   * - ``spans[position] & carries[source]`` stuck at 1 in ``low_sum_up``
+     - 592 in ``resume_on_header``
+     - ``beat 17015 flow 140: out_resume with sequence 10937399358, the
+       record's is 10937399354``
+   * - ``entry_push[1]`` stuck at 1
+     - 159 in ``write_back`` (187 in ``review``, and 166 in ``corners`` in
+       the simulator)
+     - ``round 3: flow 153 after its one-beat segment reads
+       0048bc01...e50f424c, expected 0062a601...e50f42ae``
+
+On the unmodified RTL both tests pass at both slot counts, in Verilator and in
+the simulator. They add about 22,000 cycles to ``review``, which took 3.95 s
+in Verilator within sign-off's bench.
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+
+   * - Command
+     - Commit 1653400
+     - With the two tests
+   * - ``signoff run signoff/tlsrx.toml --only bench,mutants -j 4``
+     - Bench passed, 18.6 s of simulation. Mutants 29 of 30 and 19 of 20,
+       with these two survivors
+     - Not run
+   * - ``signoff run signoff/tlsrx.toml --only
+       lock,design,bench,coverage,mutants -j 4``
+     - Not run
+     - Pass. 20.1 s of simulation, lines 100 % (1,482 of 1,482), branches
+       100 % (650 of 650), mutants 30 of 30 and 20 of 20, both caught by
+       ``review``, 4 min 43 s
+   * - ``signoff run signoff/tlsrx_s8.toml --only bench -j 3``
+     - Not run
+     - Pass, 24.5 s of simulation
 
 Port trace
 ~~~~~~~~~~
@@ -938,7 +1020,8 @@ loop's registers went back to the free clock, left a second:
        and checks the evicted flow's context against the stream. It fails on
        the mutant (the context is one record behind) and passes on the RTL.
        The top-level testbench was locked for that release, so sign-off's
-       count still showed the survivor.
+       count still showed the survivor. The rule test ``write_back`` (Rule
+       tests) now kills it in the top-level testbench as well.
    * - Bit 0 of S3 type position -2 stuck at 1 (header search, commit
        a7f3d71 only)
      - Equivalent after reset. The gated register loaded the constant 0x17 at
@@ -1222,11 +1305,11 @@ is held in slot 2.
 ``entry_push[1]`` stuck at 1 overwrites the second entry of the write-back
 buffer, which holds a word only while a write-back blocks the drain between
 two evictions. No case run can time a command against traffic, since the
-program waits for the egress port before each step, and the runs are at their
-limit of twelve. The pipeline unit bench kills it at 8 slots, as at 4: on a
-copy of the front end with the fault, built with ``TLSRX_SLOTS`` at 8, it
-reported ``flow 3 after a write between evictions: context 10a5d801...,
-expected 0054e401...``.
+program waits for the egress port before each step. The rule test
+``write_back`` in ``review`` does, and kills the mutant at 8 slots as at 4
+(Rule tests). So does the pipeline unit bench: on a copy of the front end with
+the fault, built with ``TLSRX_SLOTS`` at 8, it reported ``flow 3 after a write
+between evictions: context 10a5d801..., expected 0054e401...``.
 
 The function checks of the derivative's sign-off, run again with
 ``--record`` on the same commit (run 30, 14 threads), caught 29 of 30 over all

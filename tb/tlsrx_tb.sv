@@ -186,9 +186,9 @@ module tlsrx_tb;
   endfunction
 
   // failures counted by test, for the verdicts of a run that holds several
-  string test_label [8] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write",
-                            "live_version"};
-  int test_errors [8];
+  string test_label [10] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write",
+                             "live_version", "resume_on_header", "write_back"};
+  int test_errors [10];
   int flow_test [256];
   int active_test = 0;
   int phase_start = 0;
@@ -758,7 +758,7 @@ module tlsrx_tb;
   endtask
 
   task automatic axi_write_request(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                   output bit aborted, input bit reset_at_handshake = 1'b0);
+                                   output bit aborted, input bit reset_at_handshake = 1'b0, input bit prompt = 1'b0);
     int aw_wait;
     int w_wait;
     bit aw_done;
@@ -768,6 +768,10 @@ module tlsrx_tb;
     int waited;
     aw_wait = $urandom_range(0, 2);
     w_wait = $urandom_range(0, 2);
+    if (prompt) begin
+      aw_wait = 0;
+      w_wait = 0;
+    end
     aw_done = 1'b0;
     w_done = 1'b0;
     waited = 0;
@@ -892,10 +896,10 @@ module tlsrx_tb;
   endtask
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = RESP_OKAY,
-                           input logic [3:0] strobe = 4'hF);
+                           input logic [3:0] strobe = 4'hF, input bit prompt = 1'b0);
     bit aborted;
     logic [1:0] response;
-    axi_write_request(address, data, strobe, aborted);
+    axi_write_request(address, data, strobe, aborted, 1'b0, prompt);
     if (!aborted) axi_write_response(response, aborted);
     if (aborted) fail($sformatf("AXI write to %h cut off", address));
     else if (response !== expected) fail($sformatf("AXI write to %h answered %0d, expected %0d", address, response, expected));
@@ -1679,7 +1683,7 @@ module tlsrx_tb;
   endtask
 
   // streams of tracked records made by the bench
-  localparam int STREAMS = 40;
+  localparam int STREAMS = 48;
   localparam int RACES = 24;
   localparam int STREAM_BYTES = 65536;
   localparam int STREAM_RECORDS = 4096;
@@ -1852,6 +1856,18 @@ module tlsrx_tb;
     word[97:96] = STATE_TRACK;
     word[98] = stream_tls13[slot];
     word[126:112] = 15'(record > 0 ? record_start[slot][record] - record_start[slot][record - 1] : 100);
+    return word;
+  endfunction
+
+  function automatic logic [127:0] random_track_word();
+    logic [127:0] word;
+    word = '0;
+    word[31:0] = $urandom;
+    word[95:32] = {$urandom, $urandom};
+    word[97:96] = STATE_TRACK;
+    word[98] = $urandom_range(0, 1);
+    word[111:104] = $urandom;
+    word[126:112] = 15'($urandom_range(22, 16645));
     return word;
   endfunction
 
@@ -2114,13 +2130,7 @@ module tlsrx_tb;
     for (int i = 0; i < 16; i++) begin
       logic [127:0] word;
       logic [127:0] back;
-      word = '0;
-      word[31:0] = $urandom;
-      word[95:32] = {$urandom, $urandom};
-      word[97:96] = STATE_TRACK;
-      word[98] = $urandom_range(0, 1);
-      word[111:104] = $urandom;
-      word[126:112] = 15'($urandom_range(22, 16645));
+      word = random_track_word();
       command(8'd13, TARGET_CONTEXT, 1'b1, word);
       read_word(8'd13, TARGET_CONTEXT, back);
       if (back !== word) fail($sformatf("idle flow's context reads %h, written %h during one-beat runs", back, word));
@@ -2322,7 +2332,7 @@ module tlsrx_tb;
     command(stream_flow[slot], TARGET_HASH, 1'b1, stream_hash[slot]);
   endtask
 
-  // Seven tests of interface rules, each on flows of its own. Their loops carry
+  // Nine tests of interface rules, each on flows of its own. Their loops carry
   // unroll_disable, since Verilator copies the body of every loop it unrolls and its build of the
   // testbench would grow several times over.
   localparam int TEST_CORE_RESET = 1;
@@ -2332,6 +2342,8 @@ module tlsrx_tb;
   localparam int TEST_FALSE_HEADER = 5;
   localparam int TEST_LIVE_WRITE = 6;
   localparam int TEST_LIVE_VERSION = 7;
+  localparam int TEST_RESUME_ON_HEADER = 8;
+  localparam int TEST_WRITE_BACK = 9;
   localparam int ANSWER_BOUND = 300;
 
   function automatic void begin_test(input int test);
@@ -2355,6 +2367,8 @@ module tlsrx_tb;
   localparam int STEP_RESUME = 4;
   localparam int STEP_READ = 5;
   localparam int STEP_TIMED_WRITE = 6;
+  localparam int STEP_STAGE = 7;
+  localparam int STEP_PROMPT_WRITE = 8;
 
   bit           step_waiting = 1'b0;
   int           step_kind;
@@ -2376,6 +2390,9 @@ module tlsrx_tb;
         STEP_SEALED_KEYS: program_sealed_keys(step_slot);
         STEP_RESUME: resume_command(step_flow, step_word[31:0], step_word[95:32], step_expected);
         STEP_READ: axi_read_check(step_address, step_word[31:0]);
+        STEP_STAGE: for (int i = 0; i < 4; i++) axi_write(REG_DATA0 + 16'(4 * i), step_word[32 * i +: 32]);
+        // valid at once on both channels, so that the write's handshake falls on a known clk_cfg edge
+        STEP_PROMPT_WRITE: axi_write(step_address, step_word[31:0], step_expected, 4'hF, 1'b1);
         default: timed_write(step_address, step_word[31:0], step_expected, step_traffic_end, step_what);
       endcase
       step_waiting = 1'b0;
@@ -2862,13 +2879,7 @@ module tlsrx_tb;
       logic [1:0] answers [12];
       bit timed [12];
       string names [12];
-      word = '0;
-      word[31:0] = $urandom;
-      word[95:32] = {$urandom, $urandom};
-      word[97:96] = STATE_TRACK;
-      word[98] = $urandom_range(0, 1);
-      word[111:104] = $urandom;
-      word[126:112] = 15'($urandom_range(22, 16645));
+      word = random_track_word();
 
       // the staged word, a context write to flow 94, which sends nothing, a resume command for a flow
       // in OFF, and a context read, each write timed; then the word read back
@@ -3018,6 +3029,18 @@ module tlsrx_tb;
     refused_end = beat_count;
   endfunction
 
+  // a flow tracked from its first record, and sent up to an index, where its chain at the anchor is held
+  task automatic hold_chain(input int slot, input int anchor, input int held_index);
+    longint start;
+    step_slot = slot;
+    firmware(STEP_KEYS, stream_flow[slot], '0);
+    firmware(STEP_CONTEXT_WRITE, stream_flow[slot], track_word(slot, 0));
+    settle(held_index);
+    start = cycle;
+    while (!event_seen(EVENT_EXHAUSTED, stream_flow[slot], position_of(slot, anchor)) && cycle - start < 20000 && !finished) next_drive();
+    if (cycle - start >= 20000) fail($sformatf("flow %0d: no exhaustion event for its anchor", stream_flow[slot]));
+  endtask
+
   task automatic test_long_count();
     begin_test(TEST_LONG_COUNT);
 
@@ -3026,16 +3049,9 @@ module tlsrx_tb;
     for (int which = 0; which < 2; which++) begin
       int slot;
       int anchor;
-      longint start;
       slot = 19 + which;
       anchor = count_anchor[which];
-      step_slot = slot;
-      firmware(STEP_KEYS, stream_flow[slot], '0);
-      firmware(STEP_CONTEXT_WRITE, stream_flow[slot], track_word(slot, 0));
-      settle(count_held[which]);
-      start = cycle;
-      while (!event_seen(EVENT_EXHAUSTED, stream_flow[slot], position_of(slot, anchor)) && cycle - start < 20000 && !finished) next_drive();
-      if (cycle - start >= 20000) fail($sformatf("flow %0d: no exhaustion event for its anchor", stream_flow[slot]));
+      hold_chain(slot, anchor, count_held[which]);
       settle(count_stop[which]);
       note($sformatf("flow %0d: resume command %0d records after the anchor", stream_flow[slot], count_resume[which] - anchor));
       firmware(STEP_RESUME, stream_flow[slot], {32'd0, stream_first_seq[slot] + 64'(anchor), position_of(slot, anchor)},
@@ -3136,7 +3152,230 @@ module tlsrx_tb;
     end_test();
   endtask
 
-  // The seven tests follow the review in its run, on flows of their own, because sign-off takes
+  // resume_on_header: a resume command applied in the beat that carries the held chain's next header
+  localparam int HEADER_FLOWS = 8;
+  int header_held [HEADER_FLOWS];
+  int header_end [HEADER_FLOWS];
+  int header_anchor [HEADER_FLOWS];
+  logic [63:0] header_seq [HEADER_FLOWS];
+
+  function automatic void build_resume_on_header();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < HEADER_FLOWS; i++) begin
+      int slot;
+      int lengths [$];
+      int anchor;
+      int loss_index;
+      logic [7:0] flow;
+      slot = 33 + i;
+      flow = 8'(140 + i);
+      anchor = 37;
+      header_anchor[i] = anchor;
+
+      // records of the least length put a header in 8 of every 11 beats of the fast part
+      add_lengths(lengths, 6, 17, 27);
+      lengths.push_back(595);
+      add_lengths(lengths, 71, 17, 27);
+      repeat (100) lengths.push_back(17);
+      lay_stream(slot, flow, 1'b1, lengths);
+      flow_test[flow] = TEST_RESUME_ON_HEADER;
+
+      // The anchor's sequence is 1 below a multiple of 2,048 in even flows, so that the count is added
+      // with few carries, and 41 to 53 below one in odd flows, so that the count carries out of the
+      // low 11 bits. In flows 3 and 7 that carry runs on past bit 31.
+      header_seq[i] = {32'($urandom_range(0, 3)), (i % 4 == 3) ? 21'h1FFFFF : 21'($urandom),
+                       (i % 2 == 0) ? 11'h7FF : 11'(1993 + 2 * i)};
+      stream_first_seq[slot] = header_seq[i] - 64'(anchor);
+
+      // tracked into the long record, a loss to the anchor, slow records until the chain is held
+      stream_mode[slot] = MODE_TRACK;
+      emit_range(slot, 0, record_start[slot][6] + 100);
+      loss_index = emit_segment(slot, record_start[slot][anchor - 1] + 5, record_start[slot][anchor + 1], 1'b1);
+      for (int r = anchor + 1; r <= anchor + 40; r++) void'(emit_segment(slot, record_start[slot][r], record_start[slot][r + 1], 1'b0, 60));
+      header_held[i] = beat_count;
+      void'(emit_segment(slot, record_start[slot][anchor + 41], record_start[slot][record_count[slot]], 1'b0));
+      mark_free(slot, loss_index);
+      header_end[i] = beat_count;
+      expect_resume(flow, loss_index, 32'(beat_count - 1));
+      expect_event(EVENT_EXHAUSTED, flow, position_of(slot, anchor), 1, 1);
+      expect_event(EVENT_RESUMED, flow, 32'd0, 1, 1);
+    end
+  endfunction
+
+  task automatic test_resume_on_header();
+    int on_header;
+    string after;
+    begin_test(TEST_RESUME_ON_HEADER);
+    on_header = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < HEADER_FLOWS; i++) begin
+      int slot;
+      int anchor;
+      int resumed;
+      slot = 33 + i;
+      anchor = header_anchor[i];
+      hold_chain(slot, anchor, header_held[i]);
+
+      // The fast records start i cycles after a clk_cfg edge and the command's write 20 cycles after
+      // it, so that the commands of the eight flows are applied in eight consecutive beats of the
+      // pattern of headers.
+      firmware(STEP_PROMPT_WRITE, 8'd0, 128'(position_of(slot, anchor)), RESP_OKAY, REG_RESUME_POS);
+      firmware(STEP_PROMPT_WRITE, 8'd0, 128'(header_seq[i][31:0]), RESP_OKAY, REG_RESUME_SEQ_LO);
+      firmware(STEP_PROMPT_WRITE, 8'd0, 128'(header_seq[i][63:32]), RESP_OKAY, REG_RESUME_SEQ_HI);
+      cfg_align();
+      fork
+        begin
+          wait_cycles(20);
+          firmware(STEP_PROMPT_WRITE, 8'd0, 128'({15'd0, 1'b1, 5'd0, TARGET_RESUME, stream_flow[slot]}), RESP_OKAY, REG_CMD);
+        end
+        begin
+          wait_cycles(i);
+          traffic_limit = header_end[i];
+        end
+      join
+      settle(header_end[i]);
+
+      // The resume point is the first header after the beat at S3 when the command is applied. Where
+      // the flow's beat before it carries a header, that beat held the chain's predicted header.
+      resumed = -1;
+      for (int b = header_held[i]; b < header_end[i] && resumed < 0; b++) if (resumed_at[b]) resumed = b;
+      if (resumed > header_held[i]) begin
+        after = "a beat without a header";
+        if (t_header[resumed - 1]) begin
+          after = "the beat of the chain's header";
+          on_header++;
+        end
+        note($sformatf("flow %0d resumed at record %0d, %0d records after the anchor, after %s",
+                       stream_flow[slot], int'(t_header_seq[resumed] - stream_first_seq[slot]),
+                       int'(t_header_seq[resumed] - header_seq[i]), after));
+      end
+    end
+    if (on_header == 0) fail("no resume command was applied in a beat that carries the chain's header, so the rule went untested");
+    end_test();
+  endtask
+
+  // write_back: context writes fetched between the evictions of one-beat and four-beat segments
+  localparam int BACK_FLOWS = 5;
+  localparam int BACK_ROUNDS = 24;
+  localparam logic [7:0] BACK_WRITTEN = 8'd155;
+  int back_first [BACK_ROUNDS];
+  int back_end [BACK_ROUNDS];
+  int back_stop [BACK_ROUNDS];
+  int back_tail_end;
+  int back_final [BACK_FLOWS];
+
+  function automatic void build_write_back();
+    int cursor [BACK_FLOWS];
+    /*verilator unroll_disable*/
+    for (int f = 0; f < BACK_FLOWS; f++) begin
+      build_stream(41 + f, 8'(150 + f), f % 2 == 0, 80, 40, 120);
+      stream_mode[41 + f] = MODE_TRACK;
+      flow_test[150 + f] = TEST_WRITE_BACK;
+      cursor[f] = 0;
+    end
+    flow_test[BACK_WRITTEN] = TEST_WRITE_BACK;
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < BACK_ROUNDS; round++) begin
+      int evicted;
+      int previous;
+      int second;
+      int third;
+      int target;
+      evicted = round % BACK_FLOWS;
+      previous = (round + 1) % BACK_FLOWS;
+      second = (round + 2) % BACK_FLOWS;
+      third = (round + 3) % BACK_FLOWS;
+
+      // the evicted flow stops where its next beat carries a header at lane round % 12
+      target = record_start[41 + evicted][record_of(41 + evicted, cursor[evicted] + 16) + 1] - round % 12;
+      void'(emit_segment(41 + evicted, cursor[evicted], target, 1'b0));
+      cursor[evicted] = target;
+      void'(emit_segment(41 + previous, cursor[previous], cursor[previous] + 16, 1'b0));
+      cursor[previous] += 16;
+
+      // one beat of the evicted flow, four of the second and one of the third
+      back_first[round] = beat_count;
+      void'(emit_segment(41 + evicted, cursor[evicted], cursor[evicted] + 16, 1'b0));
+      cursor[evicted] += 16;
+      back_stop[round] = cursor[evicted];
+      void'(emit_segment(41 + second, cursor[second], cursor[second] + 64, 1'b0));
+      cursor[second] += 64;
+      void'(emit_segment(41 + third, cursor[third], cursor[third] + 16, 1'b0));
+      cursor[third] += 16;
+      back_end[round] = beat_count;
+    end
+
+    // every flow up to its next header, for the last context reads
+    /*verilator unroll_disable*/
+    for (int f = 0; f < BACK_FLOWS; f++) begin
+      back_final[f] = record_start[41 + f][record_of(41 + f, cursor[f]) + 1];
+      void'(emit_segment(41 + f, cursor[f], back_final[f], 1'b0));
+    end
+    back_tail_end = beat_count;
+  endfunction
+
+  // the context word of a tracked flow whose next byte is given, with no header begun before it
+  function automatic logic [127:0] context_at(input int slot, input int next_byte);
+    logic [127:0] word;
+    int record;
+    record = record_of(slot, next_byte);
+    if (record_start[slot][record] < next_byte) record++;
+    word = track_word(slot, record);
+    word[111:104] = stream_byte[slot][next_byte - 1];
+    return word;
+  endfunction
+
+  task automatic test_write_back();
+    begin_test(TEST_WRITE_BACK);
+    /*verilator unroll_disable*/
+    for (int f = 0; f < BACK_FLOWS; f++) firmware(STEP_CONTEXT_WRITE, stream_flow[41 + f], track_word(41 + f, 0));
+
+    // The command's write starts on a clk_cfg edge, and the segments 0 to 7 cycles after it, so that
+    // in some rounds the word is fetched with the evicted flow's beat at S3.
+    /*verilator unroll_disable*/
+    for (int round = 0; round < BACK_ROUNDS; round++) begin
+      logic [127:0] word;
+      logic [127:0] expected;
+      int evicted;
+      evicted = round % BACK_FLOWS;
+      word = random_track_word();
+      firmware(STEP_STAGE, BACK_WRITTEN, word);
+      settle(back_first[round]);
+      cfg_align();
+      fork
+        firmware(STEP_PROMPT_WRITE, 8'd0, 128'({15'd0, 1'b1, 5'd0, TARGET_CONTEXT, BACK_WRITTEN}), RESP_OKAY, REG_CMD);
+        begin
+          wait_cycles(round % 8);
+          traffic_limit = back_end[round];
+        end
+      join
+      settle(back_end[round]);
+
+      firmware(STEP_CONTEXT_READ, BACK_WRITTEN, '0);
+      if (step_word !== word) fail($sformatf("round %0d: flow %0d reads %h, written %h", round, BACK_WRITTEN, step_word, word));
+      expected = context_at(41 + evicted, back_stop[round]);
+      firmware(STEP_CONTEXT_READ, stream_flow[41 + evicted], '0);
+      if (step_word !== expected) begin
+        fail($sformatf("round %0d: flow %0d after its one-beat segment reads %h, expected %h", round,
+                       stream_flow[41 + evicted], step_word, expected));
+      end
+    end
+
+    // every flow at its next header
+    settle(back_tail_end);
+    /*verilator unroll_disable*/
+    for (int f = 0; f < BACK_FLOWS; f++) begin
+      logic [127:0] expected;
+      expected = context_at(41 + f, back_final[f]);
+      firmware(STEP_CONTEXT_READ, stream_flow[41 + f], '0);
+      if (step_word !== expected) fail($sformatf("flow %0d at its next header reads %h, expected %h", stream_flow[41 + f], step_word, expected));
+    end
+    firmware(STEP_CONTEXT_WRITE, BACK_WRITTEN, 128'd0);
+    end_test();
+  endtask
+
+  // The nine tests follow the review in its run, on flows of their own, because sign-off takes
   // twelve runs at most. After the review its deadlines and events are judged, so they start over.
   task automatic run_corners(input bit after_review);
     int review_errors;
@@ -3156,6 +3395,8 @@ module tlsrx_tb;
     build_refused_chain();
     build_false_header(0);
     build_false_header(1);
+    build_resume_on_header();
+    build_write_back();
     note($sformatf("corners: %0d beats", beat_count));
 
     fork
@@ -3172,15 +3413,19 @@ module tlsrx_tb;
     test_busy_request();
     test_long_count();
     test_false_header();
+    test_resume_on_header();
+    test_write_back();
 
     drain();
     allow_relay(19, count_anchor[0]);
     allow_relay(20, count_anchor[1]);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < HEADER_FLOWS; i++) allow_relay(33 + i, header_anchor[i]);
     check_deadlines();
     check_events();
     check_status_idle();
     if (after_review) $display("verdict review %s", review_errors == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", review_errors));
-    for (int t = 1; t < 8; t++) begin
+    for (int t = 1; t < 10; t++) begin
       $display("verdict %s %s", test_label[t], test_errors[t] == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", test_errors[t]));
     end
   endtask
