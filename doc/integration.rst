@@ -36,6 +36,17 @@ the spare cells and revision ties are laid out again. Its sign-off figures are
 those of run 36, from a clean clone; where a section below still gives an
 earlier run's figure, it says which.
 
+Release 1.6 mends seven rules that release 1.5 broke at the ports (interface,
+Resets, Registers, Resynchronization, Context and candidate words), so the
+ports differ from release 1.5's where the mends act: in the cycle after a
+``clk_core`` reset edge, after a request's second aborted apply, and in the
+resumes, events and context reads of the cases that the mends name. Both
+products are laid out again on release 1.5's outlines and pins, with the
+memories' clock gates on their leaf nets. Its sign-off figures are those of
+run 41, from a clean clone. Every sign-off run passes, but the derivative's
+timing models miss the block's hold at two ports (Timing model), so the
+release is not signed off.
+
 Outline
 -------
 
@@ -47,7 +58,7 @@ cells asked for a larger core at the same utilization. The core runs from
 SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
 lies in the band south of it, with ingress at the west end and egress at the
 east end. The outline check (``make check-outline``) gave 1.600:1 and a
-utilization of 48.06% on release 1.5's layout (run 36).
+utilization of 48.29% on release 1.6's layout (run 41).
 
 The abstract obstructs every layer from M1 to M7, and the threshold-voltage
 implant layers, over the whole outline. The chip therefore places no cell and
@@ -837,13 +848,15 @@ grades' constraints, and their 66 arcs each also agree within 2 ps once
 uncertainty and derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps
 at FF).
 
-On release 1.5's layouts (run 38) the derivative's models agree within 2 ps
-on all 66 arcs at SS, TT and FF. The slice's agree on all 66 at TT and FF, and
-on 65 of 66 at SS: the model's ``evt_ready`` hold constraint for a rising
-input is 2.1 ps above the block's own figure (worst endpoint
-``u_event_queue.level[0]``), by the same amount at input slews of 0, 5, 10 and
-20 ps. The model asks the more hold there, so a chip that meets it meets the
-block's; the cause of the difference was not found.
+On release 1.6's layouts (run 41) the slice's models agree within 2 ps on
+all 66 arcs at SS, TT and FF under both grades. The derivative's agree on 63
+of 66 at SS and TT and 64 at FF: the models ask less hold than the block's own
+figure at ``in_valid`` (both edges) and ``out_ready`` (falling), by 4.3 to
+7.5 ps, residuals of up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF (worst
+endpoints ``u_front_end.s0_first`` and the egress buffer's read pointer). A
+chip that uses the derivative's models must leave that much more hold at those
+two inputs than the models ask. The cause was not found, and the check stands
+as a listed miss.
 
 Eight-slot derivative
 ---------------------
@@ -985,7 +998,7 @@ tall. West to east the wall holds
 candidate macros 0 to 2, the two context macros stacked, candidate macros 3
 and 4, the two key macros, the IV macro and the hash subkey macro. The
 outline check (``make TOP=tlsrx_s8 check-outline``) gave 1.600:1 and a
-utilization of 47.99% on release 1.5's layout (run 36).
+utilization of 48.06% on release 1.6's layout (run 41).
 
 The abstract obstructs the same layers as the slice's over the whole outline.
 The abstract check (``make TOP=tlsrx_s8 check-abstract``) loaded it unchanged
@@ -1432,7 +1445,9 @@ and arcs and with the same bound of 2 ps as the slice's
 (``build/tlsrx_s8/views/compare_tlsrx_s8-slow.log`` and the same for
 ``typical`` and ``fast``). On run 30's layout the 66 arcs of 16 ports agree
 within 2 ps at the slow, typical and fast corners once uncertainty and derate
-are set aside, with residuals up to 0.7 ps, 0.5 ps and 0.3 ps.
+are set aside, with residuals up to 0.7 ps, 0.5 ps and 0.3 ps. On release
+1.6's layout (run 41) the hold arcs of ``in_valid`` and ``out_ready`` miss by
+up to 5.7 ps, as the slice's Timing model section gives.
 
 Scan
 ~~~~
@@ -1528,9 +1543,10 @@ configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 Rebuilding releases
 -------------------
 
-Release 1.5 is rebuilt from a clean clone of its release commit 4c692c5,
-whose layouts are those of commit 107f4ec, and release 1.4 from a clean clone
-of commit 93c930a, each into a build folder of its own. ``make``
+Release 1.6 is rebuilt from a clean clone of its release commit the commit that adds run 41's record,
+whose layouts are those of commit 1653400, release 1.5 from a clean clone of
+commit 4c692c5, whose layouts are those of commit 107f4ec, and release 1.4
+from a clean clone of commit 93c930a, each into a build folder of its own. ``make``
 builds the slice into ``build`` and then the derivative into
 ``build/tlsrx_s8``, and ``make TOP=tlsrx_s8`` builds the derivative alone, in
 the same folder. ``make -k signoff`` signs off ``tlsrx`` and then
@@ -1551,6 +1567,10 @@ netlists differ between releases, so each needs a build folder of its own.
      - Commit
      - What ``make`` builds
      - Runs
+   * - 1.6
+     - the commit that adds run 41's record
+     - Both products' layouts with the port mends, memory clock gates on their leaf nets
+     - 40, 41 (41: clean clone, ``--record``)
    * - 1.5
      - 4c692c5
      - Both products' layouts under the scaled memory timing

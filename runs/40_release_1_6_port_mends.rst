@@ -118,6 +118,47 @@ at SS by 10.7 ps on the path from a candidate memory through the anchor
 compare and the 9-bit count sum to ``commit_word``; with the prefix adder the
 same flow gave +14.8 ps.
 
+Layout trials
+-------------
+
+Each trial is a full layout of the working tree at 8 threads (about 4
+minutes a product) with the own checks after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup at SS (flow)
+     - Largest clock slew (own check)
+     - Outcome
+   * - slice, memories one level ahead (release 1.5's flow)
+     - +14.8 ps at 893 ps
+     - 182.0 ps at ``u_key_store.u_hash.u_gate.u_icg/CLK``, 10 pins over 100 ps
+     - six memory gates along the wall hung on one net from a buffer at the
+       middle of the die
+   * - derivative, the same
+     - +15.9 ps at 943 ps
+     - 131.0 ps, 7 pins over
+     - the same, with the driver upsized
+   * - slice, each gate on the nearest net of that level, two a net
+     - +8.2 ps
+     - 152.1 ps, 10 pins over; ``clk_core`` insertion 355.8 ps, skew 80.2 ps
+     - not adopted
+   * - slice, gates on their leaf nets (``memory_clock_levels`` 0)
+     - +9.6 ps
+     - 83.8 ps
+     - adopted (commit 1653400)
+   * - derivative, the same
+     - +7.3 ps
+     - 89.5 ps
+     - adopted
+   * - derivative, also a port buffer beside every input pin whose one
+       buffer lay further than 10 um
+     - 
+     - 
+     - timing-model residuals 5.2, 5.7 and 5.5 ps, as without it; not
+       adopted
+
 Weaknesses found and not mended:
 
 - A chain whose count saturates before it is held keeps claiming its headers,

@@ -6,13 +6,13 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release 1.5 build (run 35, commit a860ea4) (``build/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.6 build (run 41, commit 1653400) (``build/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 ``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
 the same way, with the spare cells marked by ``scripts/mark_spares.py``.
-``layout_s8.png`` is the derivative's picture of its layout of commit 107f4ec
-(``build/tlsrx_s8/backend/tlsrx_s8.png``, run 36), scaled the same way.
+``layout_s8.png`` is the derivative's picture of the same build
+(``build/tlsrx_s8/backend/tlsrx_s8.png``), scaled the same way.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +386,21 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - 
      - 
      - 
+   * - 40 release 1.6 port mends and layout trials
+     - 4e8a936 (failing), d448d7e (passing); layouts of 11e71cf, 295a6ea and 1653400
+     - bench; routed layouts of the working tree
+     - -10.7 ps (count sum before the prefix adder), +14.8 ps (tlsrx_fast, memories ahead, 182 ps clock slew), +9.6 ps (tlsrx_fast, gates on leaf nets), +7.3 ps (tlsrx_s8)
+     - -325.9 ps, then 0
+     - 
+     - none
+     - 
+     - 
+   * - 41 release 1.6 sign-off, clean clone
+     - 1653400
+     - sign-off of ``tlsrx``, ``tlsrx_fast`` and ``tlsrx_s8`` with ``--record``, own checks
+     - +69.4 ps (tlsrx), +19.4 ps (tlsrx_fast), +17.3 ps (tlsrx_s8)
+     - 0
+     - +7.3 ps, +7.3 ps, +10.8 ps
+     - none
+     - 0
+     - 48.29%, 48.06%

@@ -13,102 +13,117 @@ to firmware. It is a flat block on ASAP7 with the stack cut to M1 to M7.
 
 The repository holds two products built from the same sources. The slice
 `tlsrx` keeps 4 candidate slots per flow and 9 SRAM macros, on one layout
-signed off at 1.06 GHz and, as the faster speed grade `tlsrx_fast`, at
-1.12 GHz. The derivative `tlsrx_s8` keeps the 8 slots of the plan and 11
-macros on a layout of its own, at 1.06 GHz.
+that passes sign-off at 1.06 GHz and, as the faster speed grade `tlsrx_fast`,
+at 1.12 GHz. The derivative `tlsrx_s8` keeps the 8 slots of the plan and 11
+macros on a layout of its own, at 1.06 GHz. Release 1.6 is not signed off:
+every sign-off run gives SIGNOFF PASS, but one of the project's own checks of
+the derivative fails (below).
 
 | `tlsrx` (273.6 x 171.0 um) | `tlsrx_s8` (302.9 x 189.3 um) |
 |---|---|
 | ![layout of tlsrx](runs/layout.png) | ![layout of tlsrx_s8](runs/layout_s8.png) |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 times the SRAM macros as the kit's own corners say, in all three
-configurations, and closes them under it. The macros have typical views only.
-Until release 1.4 every corner took their 218 ps clock-to-output and 50 ps
-checks with a 10% derate, so the worst paths of two configurations ended
-inside the model's own error (design review, D-02). The functional constraints
-now scale each macro's clock-to-output, setup and hold by the ratios that the
-kit's registers show between SS, TT and FF (specification, Memory timing):
-336.5 ps of clock-to-output, 85.5 ps of setup and 84.0 ps of hold at SS, and
-147.0 ps of early clock-to-output and 54.0 ps of hold at FF. Every flow stage
-that times, sign-off and the hand-off views use them.
+Release 1.6 mends seven rules that release 1.5 broke at its ports, in the
+sources of both products, and lays both out again (run 40):
 
-Under that timing release 1.4's layouts missed setup at SS by 54.8 ps (slice
-at 943 ps), 104.8 ps (893 ps) and 72.8 ps (derivative), on the paths where a
-request's word is read from the candidate memories, updated and written back
-in the same cycle (run 33). The function is unchanged, and so are the ports,
-cycle for cycle, against release 1.4 at both slot counts; inside, the block
-changes as follows:
+- `in_ready`, `out_valid` and `evt_valid` are low from the cycle after the
+  first edge that samples `rst_core_n` low, so no beat is taken and none is
+  handed over while the `clk_core` domain goes into reset (interface, Resets).
+- The straddle keeps the content type of a TLS 1.2 header that starts 2 to 4
+  bytes before a beat, so such a record of type 0x14 to 0x16 is checked with
+  its own type in the AAD and matches (interface, Context and candidate words).
+- After a request's second aborted apply `in_ready` stays low until the
+  request is applied, so short segments of alternating flows no longer hold a
+  context write, resume command or check result back (specification,
+  Pipeline).
+- A chain counts its records in 11 bits, so a resume and a match set the exact
+  sequence up to 2,046 records from the anchor; at 2,047 the block refuses
+  the resume command, starts no check and drops a match (interface,
+  Registers).
+- A held chain that is not a relay leaves the headers that it predicts to one
+  relay chain, so a held chain whose anchor is no record boundary no longer
+  keeps its flow from resynchronizing (interface, Resynchronization, steps 2
+  and 7).
+- A context write to the flow in the pipeline reaches the header search's
+  straddle and the run's TLS version, so the flow's next beat uses them
+  (interface, Registers).
 
-- The write-back of an applied request goes through a commit register, which
-  writes the memories in the port slot that the write-back used or in an idle
-  cycle, with its bypass at S1 and at a request's fetch (specification,
-  Pipeline). No memory-to-memory path is left in one cycle.
-- The derivative's slot loop and key schedule are fixed at their cause
-  (specification, Slot loop), so its synthesis meets 943 ps with 5.2 ps in
-  its estimate, where release 1.4's missed by 66 ps (run 34).
-- The memories (in the derivative the front end's seven) are clocked one
-  tree level ahead of the registers beside them, and the spare clusters follow the cells that the tree and repair place
-  (specification, Clock tree and scan; Spare cells and ECOs).
-- Both outlines grow by about 2% to keep 48% utilization with the new cells:
-  the slice to 273.568 x 170.980 um, the derivative to 302.944 x 189.340 um.
-- Both products keep the pins of release 1.4's slice, their edges, order and
-  layers, so a chip wires either product and either release in the same
-  order (integration notes, Pins).
+Each rule has a test in the top-level testbench that fails on release 1.5's RTL at
+4 and 8 slots and passes on this release's (run 40). The outlines, pins and
+revision are those of release 1.5 (`ID` reads 0x544C5303). The
+memories' clock gates stay on their leaf nets: moved one tree level up, as in
+release 1.5, they broke the 100 ps clock slew limit on the new netlists
+(specification, Clock tree and scan).
 
-Sign-off, run 38: `make -k signoff THREADS=12 SIGNOFF_FLAGS=--release` in a
-clean clone of commit 4c692c5 into an empty build folder, which built both
-products (the same netlists and DEF as run 36) and signed off the three
-configurations with the release bars, each figure equal to its record in
-`runs/signoff.csv`, and ran every own check of each layout. All passed but
-one own check, the slice's timing model at SS (below), so `make` ended with
-exit 2. The record runs are run 36 (`--record`, the slice's grades in a clean
-clone of a860ea4, the derivative's in the working build of 107f4ec).
+Sign-off, run 41: `make -k signoff THREADS=12 SIGNOFF_FLAGS=--record` in a
+clean clone of commit 1653400 into an empty build folder, which built both
+products, ran sign-off on the three configurations one after the other, wrote
+their figures to `runs/signoff.csv` and ran every own check of each layout.
 
 ```
-SIGNOFF PASS tlsrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS tlsrx_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS tlsrx_s8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS tlsrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS tlsrx_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
+Every own check of the slice passed at both grades, its timing models
+included, which match the block within 2 ps on all 66 compared arcs at SS, TT
+and FF. Every own check of the derivative passed but one, so `make` ended with
+exit 2, and the release is not signed off until that check passes: the
+derivative's timing models ask less hold than the block's own timing at
+`in_valid` (both edges) and `out_ready` (falling), by 4.3 to 7.5 ps, a
+residual of up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF against the
+comparison's 2 ps (`make compare-views`, run 41). The block's worst endpoints
+there are `u_front_end.s0_first` and the egress buffer's read pointer. The
+models are on the unsafe side: a chip that meets their hold can miss the
+block's by that much. A port buffer placed beside the `in_valid` pin left the
+residual unchanged, and the cause was not found. The miss stands in
+`tb/pending` with its figure, because sign-off refuses a second list of open
+items beside that locked file.
 | Target | Limit | `tlsrx_s8`, 943 ps | `tlsrx_fast`, 893 ps | `tlsrx`, 943 ps |
 |---|---|---|---|---|
-| Setup at SS | slack >= 0 | +18.4 ps | +15.0 ps | +65.0 ps |
-| Hold at FF / SS | slack >= 0 | +9.2 ps / +34.1 ps | +10.0 / +27.8 ps | +10.0 / +27.8 ps |
-| Memory paths at SS (own, `make memory-paths`) | | no memory-to-memory path; memory to register +35.7 ps | no memory-to-memory path; memory to register +11.4 ps | +61.4 ps |
-| Scan shift | 10 ns | +5,247.6 ps setup at SS | +5,401.6 ps | same |
-| Power, workload at TT | <= 50.0 mW (goal) | 45.63 mW | 36.73 mW | 35.72 mW |
-| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 338.7 / 337.3 ps (own check) | 322.2 / 316.8 ps (own check, both grades) | same |
-| Skew `clk_core` / `clk_cfg` | 80 ps | 44.1 / 33.8 ps (own check) | 39.9 / 27.7 ps | same |
-| Memories' clock arrival | (ahead of the registers) | front end's 294.5 to 328.1 ps | 282.3 to 292.4 ps | same |
-| Clock slew, every tree pin | <= 100 ps | 75.4 ps at SS (own check, both modes, three corners) | 88.9 ps | same |
-| SLVT share | <= 28% | 16.7% of instances (own check) | 15.6% | same |
+| Setup at SS | slack >= 0 | +17.3 ps | +19.4 ps | +69.4 ps |
+| Hold at FF / SS | slack >= 0 | +10.8 / +26.6 ps | +7.3 / +28.7 ps | +7.3 / +28.7 ps |
+| Memory paths at SS (own, `make memory-paths`) | | no memory-to-memory path; memory to register +27.9 ps | no memory-to-memory path; memory to register +18.4 ps | +68.4 ps |
+| Scan shift | 10 ns | +5,245.2 ps setup at SS | +5,352.1 ps | same |
+| Power, workload at TT | <= 50.0 mW (goal) | 45.51 mW | 36.62 mW | 35.61 mW |
+| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 328.0 / 318.7 ps (own check) | 327.6 / 310.4 ps (own check, both grades) | same |
+| Skew `clk_core` / `clk_cfg` | 80 ps | 50.8 / 22.3 ps (own check) | 48.7 / 22.9 ps | same |
+| Memories' clock arrival | | 293.5 to 306.4 ps, registers from 277.2 ps | 297.3 to 308.1 ps, registers from 278.8 ps | same |
+| Clock slew, every tree pin | <= 100 ps | 89.5 ps at SS (own check, both modes, three corners) | 83.8 ps | same |
+| SLVT share | <= 28% | 16.5% of instances (own check) | 11.2% | same |
 | Outline | 1.6:1 at 48% | 302.944 x 189.340 um, 1.600:1, 57,359 um2 (limit 59,000) | 273.568 x 170.980 um, 1.600:1, 46,775 um2 (limit 47,700) | same |
-| Utilization | 48% (band 47.5% to 48.5%) | 47.93% | 48.06% | same |
+| Utilization | 48% (band 47.5% to 48.5%) | 48.06% | 48.29% | same |
 | Grid tracks M7 / M6 | <= 35% / 20% | 20.1% / 11.3% | 19.9% / 11.3% | same |
-| Static IR drop | <= 3% per rail | 0.32% | 0.40% | 0.38% |
+| Static IR drop | <= 3% per rail | 0.41% | 0.36% | 0.34% |
 | Pass-through | <= 9 cycles | 6 cycles | 6 cycles | 6 cycles |
 | Throughput, 64-byte segments | 1 beat a cycle | 1.0 | 1.0 | 1.0 |
 | M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none (own check) | same |
 | Abstract in a seven-layer database | loads unchanged | loads unchanged, 692 pins (own check) | loads unchanged, 692 pins (own check) | same |
-| Timing model against the block's timing | within 2 ps | all 66 arcs at SS, TT and FF (own check, run 38) | 65 of 66 arcs at SS, all at TT and FF; `evt_ready` hold at SS 2.1 ps, the model asking the more (own check, a miss, run 38) | same |
-| Scan chains | 16, balanced | 16 of 778 to 779, flushed (own check) | 16 of 651 to 652, flushed | same |
-| Four-state reset check | outputs known after reset | 8 runs pass, digest c62bb0fd | 8 runs pass, digest efa7dcfd | same |
-| DRC, LVS, routing | clean | 0 markers (69,809 of rules that the kit's own cells break are not judged) | 0 markers (53,751 of rules that the kit's own cells break are not judged) | same |
+| Timing model against the block's timing | within 2 ps | 63 of 66 arcs at SS and TT, 64 at FF: the models ask 4.3 to 7.5 ps less hold than the block at `in_valid` and `out_ready` (own check, a miss, below) | all 66 arcs at SS, TT and FF (own check) | same |
+| Scan chains | 16, balanced | 16 of 785 to 786, flushed (own check) | 16 of 654 to 655, flushed | same |
+| Four-state reset check | outputs known after reset | 8 runs pass, digest 27d1abd5 | 8 runs pass, digest fc3acfd5 | same |
+| DRC, LVS, routing | clean | 0 markers (68,233 of rules that the kit's own cells break are not judged) | 0 markers (54,287 of rules that the kit's own cells break are not judged) | same |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | same bench |
-| Mutants, all and control | 85%, 70% | 100.0%, 90% | 96.7%, 95% | 96.7%, 95% |
-| Spare cells | each type within 30 um | 0 of 68 clusters idle, every type within 30 um (own check) | 0 of 53 clusters idle, every type within 30 um (own check) | same |
+| Mutants, all and control | 85%, 70% | 100.0%, 95% | 96.7%, 95% (30 of 30 and 20 of 20 with the testbench of 4968bf7) | same |
+| Spare cells | each type within 30 um | 0 of 71 clusters idle, every type within 30 um (own check) | 0 of 53 clusters idle, every type within 30 um (own check) | same |
 | Pins | release 1.4's slice order and layers | 692 pins on the same edges, order and layers (own check) | the same | same |
-| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 66,278 (sign-off's count), 76,913 placed | 53,752 (sign-off's count), 62,088 placed | same |
+| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 65,800 (sign-off's count), 77,123 placed | 54,586 (sign-off's count), 62,452 placed | same |
 | SRAM macros | 11 planned | 11 | 9 | 9 |
 
-The figures are from the release run and its own checks (run 38, commit
-4c692c5), which equal those of the record runs (run 36). Memory-path figures
-are `make memory-paths` with the layout's extraction (run 35).
+The figures are from the sign-off run and its own checks (run 41, commit
+1653400), and the memory paths from `make memory-paths` on the same build.
 
 What stays open or rests on estimates:
 
+- The derivative's timing models miss the block's hold at `in_valid` and
+  `out_ready` by up to 5.7 ps beyond the comparison's 2 ps (above), so the
+  release is not signed off.
+- The release bars (`--release`, which also hold every figure to
+  `runs/signoff.csv`) have not been applied to these layouts; run 41 wrote
+  the record that they compare with.
 - The memories' timing rests on their typical views scaled by the kit's
   register ratios (specification, Memory timing); the largest ratio of the
   named registers is taken for each check, but the macros' own slow and fast
@@ -118,41 +133,36 @@ What stays open or rests on estimates:
 - The layout's sessions after the clock tree load both corners, so they judge
   hold at SS with the FF memory hold figure (54 ps against 84 ps); sign-off
   judges each corner with its own.
-- The derivative's flow keeps release 1.4's setup repair of high effort,
-  which rebuilt 2,525 cells by remapping and 5,449 by rebuffering on this
-  layout (release 1.4: 2,811 and 6,037), although its synthesis now meets
-  943 ps. A trial with the slice's normal effort (run 39) gave +29.4 ps of
-  setup and +11.2 ps of hold in sign-off's slack check, with 643 fewer cells
-  and 11.1% SLVT, but was not signed off whole and is not in this release.
-- The slice's timing models match the block within 2 ps on every compared arc
-  at TT and FF, and on 65 of 66 at SS: the model's `evt_ready` hold is 2.1 ps
-  above the block's own at every input slew from 0 to 20 ps (`make
-  compare-views`, run 38), a listed miss of the own check on the safe side;
-  its cause was not found. The derivative's match on all 66 at every corner
-  since the comparison counts the memories' clock pins in the earliest
-  insertion, as the model does (run 38; it read 4.5 ps before).
+- The derivative's flow keeps the setup repair of high effort, although its
+  synthesis meets 943 ps. A trial with the slice's normal effort on release
+  1.5's layout (run 39) gave more slack and fewer cells but was not signed off
+  whole.
+- A chain whose count saturates at 2,047 before it is held keeps claiming its
+  headers, so its flow searches until a loss or a context write. The model
+  cannot bound a flow that resumes on a relay's own match, so no generated
+  case holds one. `ID` still reads 0x544C5303, although firmware sees the
+  relay chains' events and the refusals at 2,047 records (run 40).
 - The commit register's properties are proven by induction only; the PDR
-  engine does not decide them in 600 s. The locked testbench reaches its
-  bypasses rarely (one merge at S1 in 24 runs, no fetch bypass); the
-  pipeline unit bench and the proof cover them.
-- The port comparisons with release 1.4 (`tests/bench/port_trace/run.sh`,
-  `make writeback-diff`) run outside CI, since each takes 6 to 20 minutes.
-- The record runs (run 36) ran in a clean clone of commit a860ea4 for the
-  slice's grades and in the working build of commit 107f4ec for the
-  derivative; the release run from a clean clone of commit 4c692c5 (run 38)
-  rebuilt both layouts file for file and found every recorded figure.
-- The ECO trial on the slice's new base passed its frozen, design, bench,
-  slack and electrical checks at both grades but was not signed off whole;
-  no patch was judged on the derivative's base.
+  engine does not decide them in 600 s.
+- `tests/bench/port_trace/run.sh` and `make writeback-diff` compare the ports
+  with release 1.4's RTL cycle for cycle. The mends change the ports where
+  they act, and neither comparison was run on release 1.6.
+- No ECO or metal change belongs to this release, and `eco/` is empty. The
+  ECO stages (`make eco`, `flow/eco.mk`, `scripts/eco_*.py`) stay in the tree
+  and run only when `eco/` holds a patch; their last trial ran on release
+  1.5's base at commit 4c692c5 (run 37), with a patch that was not
+  committed. `make eco-readback-check` passes on both new layouts (0.00 ps
+  over 10,830 and 12,914 clock pins, run 41's build).
 
-Release 1.5 is commit 4c692c5, whose sources, constraints and flow are those
-of commit 107f4ec and whose later changes are the view comparison, the
-sign-off target's order, the front end's differential check, run records
-and documents; it was signed off from a clean clone in run 38 (commit
-09ffea2 after it writes that order as prerequisites again, with the same
-behaviour, and changes nothing that is built). Release 1.4 is commit
-93c930a, signed off from a clean clone in run 32. Both rebuild as the
-integration notes say (Rebuilding releases).
+Release 1.6 is commit the commit that adds run 41's record. Its sources, constraints and flow are those
+of commit 1653400, which passed sign-off in run 41; the commits after it add the two
+rule tests of commit 4968bf7 to the testbench, run records and documents, and
+change nothing that is built. Release 1.5 is commit 4c692c5: all three
+configurations passed sign-off with the release bars in run 38, but the
+slice's timing model asked 2.1 ps more hold than the block at `evt_ready`
+against the comparison's 2 ps, so release 1.5 was not signed off either.
+Release 1.4 is commit 93c930a, signed off from a clean clone in run 32. Each
+rebuilds as the integration notes say (Rebuilding releases).
 
 ## Layout of the repository
 
@@ -196,7 +206,7 @@ and CPU seconds in a `.time` file beside the log. `bash .ci/run` installs what
 it needs, sets `THREADS` to the number of cores, runs `make -k test` and ends
 with a table of the steps' times and the count of verdicts. It was timed from
 clean clones with an empty HOME, on 15 cores that other jobs shared (load
-averages up to 28) in the first four rows, and alone in the last two (run 38):
+averages up to 28) in the first four rows, alone in the next two (run 38), and in the last row (run 41) beside two light checks of the sign-off build:
 
 | Commit | Steps | `THREADS` | `make test` |
 |---|---|---|---|
@@ -206,6 +216,7 @@ averages up to 28) in the first four rows, and alone in the last two (run 38):
 | 107f4ec | side by side | 6, at low priority beside a sign-off run of 14 threads | 27.3 min (18 passed, 0 failed) |
 | a5ceab5 | side by side | 15, as `.ci/run` sets it, nothing else running | 15.0 min (18 passed, 0 failed; 15.2 min with the installation) |
 | 09ffea2 | side by side | 15, as `.ci/run` sets it, nothing else running | 10.9 min (18 passed, 0 failed; 11.1 min with the installation) |
+| 2d141af | side by side | 15, as `.ci/run` sets it, beside two light timing checks of 2 threads | 8.4 min (18 passed, 0 failed; 8.5 min with the installation) |
 
 The longest chain at 15 threads was the derivative's synthesis, placement and
 early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
@@ -235,7 +246,8 @@ stage runs on eight threads whatever `THREADS` is, so that a rebuild gives
 the same layout.
 
 Earlier releases rebuild from clean clones of their commits with `make`, and
-`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.4 is
+`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.5 is
+commit 4c692c5 (runs 33 to 38), release 1.4 is
 commit 93c930a (runs 30 to 32), release 1.3 commit 53929a1 (runs 20 to 24), release 1.2 commit 44c4116, release 1.1
 commit 66dfaec, release 1.0 commit 2c1ef75 (integration notes, Rebuilding
 earlier releases).
