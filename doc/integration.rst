@@ -1543,7 +1543,7 @@ configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 Rebuilding releases
 -------------------
 
-Release 1.6 is rebuilt from a clean clone of its release commit the commit that adds run 41's record,
+Release 1.6 is rebuilt from a clean clone of its release commit 6408aa5,
 whose layouts are those of commit 1653400, release 1.5 from a clean clone of
 commit 4c692c5, whose layouts are those of commit 107f4ec, and release 1.4
 from a clean clone of commit 93c930a, each into a build folder of its own. ``make``
@@ -1568,7 +1568,7 @@ netlists differ between releases, so each needs a build folder of its own.
      - What ``make`` builds
      - Runs
    * - 1.6
-     - the commit that adds run 41's record
+     - 6408aa5
      - Both products' layouts with the port mends, memory clock gates on their leaf nets
      - 40, 41 (41: clean clone, ``--record``)
    * - 1.5

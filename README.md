@@ -154,10 +154,10 @@ What stays open or rests on estimates:
   committed. `make eco-readback-check` passes on both new layouts (0.00 ps
   over 10,830 and 12,914 clock pins, run 41's build).
 
-Release 1.6 is commit the commit that adds run 41's record. Its sources, constraints and flow are those
+Release 1.6 is commit 6408aa5. Its sources, constraints and flow are those
 of commit 1653400, which passed sign-off in run 41; the commits after it add the two
 rule tests of commit 4968bf7 to the testbench, run records and documents, and
-change nothing that is built. Release 1.5 is commit 4c692c5: all three
+change nothing that is built; the commit after 6408aa5 only names it. Release 1.5 is commit 4c692c5: all three
 configurations passed sign-off with the release bars in run 38, but the
 slice's timing model asked 2.1 ps more hold than the block at `evt_ready`
 against the comparison's 2 ps, so release 1.5 was not signed off either.
