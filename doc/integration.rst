@@ -44,7 +44,8 @@ resumes, events and context reads of the cases that the mends name. Both
 products are laid out again on release 1.5's outlines and pins, with the
 memories' clock gates on their leaf nets. Its sign-off figures are those of
 run 41, from a clean clone. Every sign-off run passes, but the derivative's
-timing models miss the block's hold at two ports (Timing model), so the
+timing models differ from the block's hold at two ports by more than the
+comparison allows (Timing model), so the
 release is not signed off.
 
 Outline
@@ -850,13 +851,13 @@ at FF).
 
 On release 1.6's layouts (run 41) the slice's models agree within 2 ps on
 all 66 arcs at SS, TT and FF under both grades. The derivative's agree on 63
-of 66 at SS and TT and 64 at FF: the models ask less hold than the block's own
-figure at ``in_valid`` (both edges) and ``out_ready`` (falling), by 4.3 to
-7.5 ps, residuals of up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF (worst
-endpoints ``u_front_end.s0_first`` and the egress buffer's read pointer). A
-chip that uses the derivative's models must leave that much more hold at those
-two inputs than the models ask. The cause was not found, and the check stands
-as a listed miss.
+of 66 at SS and TT and 64 at FF: once uncertainty is set aside, the models
+ask more hold than the block's own figure at ``in_valid`` (both edges) and
+``out_ready`` (falling), by up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF
+(worst endpoints ``u_front_end.s0_first`` and the egress buffer's read
+pointer). The models are pessimistic there, so a chip that meets them meets
+the block's hold. The cause was not found, and the check stands as a listed
+miss.
 
 Eight-slot derivative
 ---------------------
@@ -1446,8 +1447,8 @@ and arcs and with the same bound of 2 ps as the slice's
 ``typical`` and ``fast``). On run 30's layout the 66 arcs of 16 ports agree
 within 2 ps at the slow, typical and fast corners once uncertainty and derate
 are set aside, with residuals up to 0.7 ps, 0.5 ps and 0.3 ps. On release
-1.6's layout (run 41) the hold arcs of ``in_valid`` and ``out_ready`` miss by
-up to 5.7 ps, as the slice's Timing model section gives.
+1.6's layout (run 41) the hold arcs of ``in_valid`` and ``out_ready`` ask up
+to 5.7 ps more than the block, as the slice's Timing model section gives.
 
 Scan
 ~~~~

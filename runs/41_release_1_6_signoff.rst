@@ -94,8 +94,10 @@ of the derivative but one, so ``make`` ended with exit 2 after 96.5 minutes:
    in_valid   hold  fall  225.7  221.4  -4.3        10.0         5.7
    out_ready  hold  fall  166.4  160.5  -5.9        10.0         4.1
 
-The models ask less hold than the block, by 6.5 to 7.5 ps at TT and FF
-(residuals 3.0 to 3.5 ps and 2.5 to 2.6 ps). The block's worst endpoints are
+The block's figure holds the 10 ps of hold uncertainty, which the model
+leaves to the chip, so the residual is what the model asks beyond the block's
+own need: up to 5.7 ps at SS, 3.0 to 3.5 ps at TT and 2.5 to 2.6 ps at FF.
+The models are pessimistic there, on the safe side. The block's worst endpoints are
 ``u_front_end.s0_first`` (``in_valid``, clocked through buffers only) and
 the egress buffer's read pointer (``out_ready``). The same residuals came out of the trial layout before this one, with
 the memories clocked ahead (run 40). On the slice, whose ``in_valid`` meets

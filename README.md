@@ -72,13 +72,14 @@ Every own check of the slice passed at both grades, its timing models
 included, which match the block within 2 ps on all 66 compared arcs at SS, TT
 and FF. Every own check of the derivative passed but one, so `make` ended with
 exit 2, and the release is not signed off until that check passes: the
-derivative's timing models ask less hold than the block's own timing at
-`in_valid` (both edges) and `out_ready` (falling), by 4.3 to 7.5 ps, a
-residual of up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF against the
-comparison's 2 ps (`make compare-views`, run 41). The block's worst endpoints
-there are `u_front_end.s0_first` and the egress buffer's read pointer. The
-models are on the unsafe side: a chip that meets their hold can miss the
-block's by that much. A port buffer placed beside the `in_valid` pin left the
+derivative's timing models ask more hold than the block's own timing at
+`in_valid` (both edges) and `out_ready` (falling), once the 10 ps of
+uncertainty that the block's figure holds and the model leaves to the chip
+are set aside: by up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF, against
+the comparison's 2 ps (`make compare-views`, run 41). The block's worst
+endpoints there are `u_front_end.s0_first` and the egress buffer's read
+pointer. The models are pessimistic there, so a chip that meets their hold
+meets the block's. A port buffer placed beside the `in_valid` pin left the
 residual unchanged, and the cause was not found. The miss stands in
 `tb/pending` with its figure, because sign-off refuses a second list of open
 items beside that locked file.
@@ -102,7 +103,7 @@ items beside that locked file.
 | Throughput, 64-byte segments | 1 beat a cycle | 1.0 | 1.0 | 1.0 |
 | M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none (own check) | same |
 | Abstract in a seven-layer database | loads unchanged | loads unchanged, 692 pins (own check) | loads unchanged, 692 pins (own check) | same |
-| Timing model against the block's timing | within 2 ps | 63 of 66 arcs at SS and TT, 64 at FF: the models ask 4.3 to 7.5 ps less hold than the block at `in_valid` and `out_ready` (own check, a miss, below) | all 66 arcs at SS, TT and FF (own check) | same |
+| Timing model against the block's timing | within 2 ps | 63 of 66 arcs at SS and TT, 64 at FF: the models ask up to 5.7 ps more hold than the block at `in_valid` and `out_ready` (own check, a miss, below) | all 66 arcs at SS, TT and FF (own check) | same |
 | Scan chains | 16, balanced | 16 of 785 to 786, flushed (own check) | 16 of 654 to 655, flushed | same |
 | Four-state reset check | outputs known after reset | 8 runs pass, digest 27d1abd5 | 8 runs pass, digest fc3acfd5 | same |
 | DRC, LVS, routing | clean | 0 markers (68,233 of rules that the kit's own cells break are not judged) | 0 markers (54,287 of rules that the kit's own cells break are not judged) | same |
@@ -118,8 +119,8 @@ The figures are from the sign-off run and its own checks (run 41, commit
 
 What stays open or rests on estimates:
 
-- The derivative's timing models miss the block's hold at `in_valid` and
-  `out_ready` by up to 5.7 ps beyond the comparison's 2 ps (above), so the
+- The derivative's timing models ask up to 5.7 ps more hold than the block
+  at `in_valid` and `out_ready`, beyond the comparison's 2 ps (above), so the
   release is not signed off.
 - The release bars (`--release`, which also hold every figure to
   `runs/signoff.csv`) have not been applied to these layouts; run 41 wrote
