@@ -158,7 +158,7 @@ What stays open or rests on estimates:
 Release 1.6 is commit 6408aa5. Its sources, constraints and flow are those
 of commit 1653400, which passed sign-off in run 41; the commits after it add the two
 rule tests of commit 4968bf7 to the testbench, run records and documents, and
-change nothing that is built; the commit after 6408aa5 only names it. Release 1.5 is commit 4c692c5: all three
+change nothing that is built; the commits after 6408aa5 name it and correct the documents' direction of the derivative's timing-model difference. Release 1.5 is commit 4c692c5: all three
 configurations passed sign-off with the release bars in run 38, but the
 slice's timing model asked 2.1 ps more hold than the block at `evt_ready`
 against the comparison's 2 ps, so release 1.5 was not signed off either.
