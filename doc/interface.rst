@@ -81,8 +81,9 @@ Ports
    * - ``out_rec_offset[14:0]``
      - out
      - ``clk_core``
-     - Offset of lane 0's byte in its record, counted modulo 32,768 from the
-       first byte of the record's header. 0 where ``out_decrypt`` is low
+     - Offset of lane 0's byte in its record, counted from the first byte of
+       the record's header (Record headers gives the case of a length field
+       of 32,768 or more). 0 where ``out_decrypt`` is low
    * - ``out_decrypt``
      - out
      - ``clk_core``
@@ -258,8 +259,10 @@ when all of these hold.
 In ``TRACK`` the length field at the known position is taken as it stands,
 and the next header is expected 5 plus that length bytes after it. The record
 length kept in ``rec_len`` is taken modulo 32,768 (a length field of 32,768
-gives a ``rec_len`` of 5), which changes only a length beyond the limits
-above.
+gives a ``rec_len`` of 5), and the next header is still placed by the whole
+field. For a length field of 32,768 or more, which TLS forbids,
+``out_rec_seq`` and ``out_rec_offset`` of a beat whose lane 0 lies 32,768
+bytes or more before the next header are not defined.
 
 Resynchronization
 -----------------
