@@ -432,10 +432,10 @@ module tlsrx_candidate_tracker
   // A loss clears the slots, so no slot is hit on a loss beat; the
   // allocation takes the state after the loss at its last gate.
   //
-  // A held chain that is not a relay claims no candidate, because its anchor
-  // may be no header at all. A candidate that only such chains predict starts
-  // a relay chain, which claims its candidates held or not, so a held chain
-  // gets one relay at most.
+  // A held chain claims no candidate, because its anchor may be no header at
+  // all. A candidate that only held chains predict starts a relay chain,
+  // which claims its candidates until it is held in turn. A chain is freed
+  // at the header that its count cannot take.
   always_comb begin
     claimed = '0;
     relayed = '0;
@@ -444,8 +444,8 @@ module tlsrx_candidate_tracker
         here[slot][lane] = s3_scan[slot] && live_search[slot] && live.ahead[slot][3:0] == 4'(lane);
       end
       slot_advance[slot] = |(here[slot] & match);
-      slot_free[slot] = |(here[slot] & complete & ~match);
-      claiming[slot] = !cur.held[slot] || cur.relay[slot];
+      slot_free[slot] = |(here[slot] & complete & (~match | {LANES{count_at_limit(cur.count[slot])}}));
+      claiming[slot] = !cur.held[slot];
       claimed = claimed | (claiming[slot] ? here[slot] : '0);
       relayed = relayed | (claiming[slot] ? '0 : here[slot]);
     end
@@ -506,7 +506,7 @@ module tlsrx_candidate_tracker
       end
       {moved_ahead[slot], moved_near[slot], anchor_low[slot], moved_relay[slot]} = move_terms[slot][0];
       shifted_ahead[slot] = cur.ahead[slot] - 17'(s3_shift);
-      count_up[slot] = cur.count[slot] + COUNT_BITS'(!(&cur.count[slot]));
+      count_up[slot] = cur.count[slot] + COUNT_BITS'(1);
     end
   end
 
@@ -568,9 +568,9 @@ module tlsrx_candidate_tracker
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      // a count that saturates at this header is no longer exact, so the chain is not checked
+      // a chain freed at this header is not checked
       eligible[slot] = slot_advance[slot] && cur.count[slot] >= COUNT_BITS'(CONFIRM_DEPTH - 1) && !cur.held[slot]
-                       && !(&cur.count[slot][COUNT_BITS-1:1]);
+                       && !count_at_limit(cur.count[slot]);
     end
     chosen = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -673,7 +673,6 @@ module tlsrx_candidate_tracker
   logic             prepare_miss;
   logic [LANES-1:0] prepare_here;
   logic             prepare_advance;
-  logic             prepare_counted;
   logic [16:0]      prepare_ahead;
 
   // The request's slot is chosen one-hot: for a resume command the lowest
@@ -731,12 +730,10 @@ module tlsrx_candidate_tracker
         prepare_terms[lane] = prepare_terms[lane] | prepare_terms[lane + width];
       end
     end
-    prepare_counted = prepare_advance ? !(&picked_count[COUNT_BITS-1:1]) : !(&picked_count);
     prepare_ahead = prepare_advance ? prepare_terms[0] : picked_shifted;
   end
 
-  // a saturated count gives no exact sequence, so a resume is refused and a match dropped
-  assign prepare_track = prepare_found && prepare_valid && prepare_search && prepare_counted
+  assign prepare_track = prepare_found && prepare_valid && prepare_search
                          && (req_op == REQUEST_RESUME ? prepare_held : req_op == REQUEST_MATCH && prepare_alive);
   assign prepare_miss = req_op == REQUEST_MISS && prepare_valid && prepare_alive;
 
@@ -784,8 +781,7 @@ module tlsrx_candidate_tracker
 
   // The count reaches the record sequence through its low bits and a carry.
   // Both sums start from the picked count before the beat, and a header in
-  // the beat selects the one with the count after it; where that count
-  // saturates no track is applied.
+  // the beat selects the one with the count after it.
   assign low_sum = (COUNT_BITS + 1)'(prefix_sum(64'(req_seq[COUNT_BITS-1:0]), 64'(picked_count), 1'b0));
   assign low_sum_up = (COUNT_BITS + 1)'(prefix_sum(64'(req_seq[COUNT_BITS-1:0]), 64'(picked_count), 1'b1));
   assign low_carry = prepare_advance ? low_sum_up : low_sum;

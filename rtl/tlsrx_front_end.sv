@@ -567,8 +567,6 @@ module tlsrx_front_end
   slot_t              request_chain;
   logic               chain_found;
   logic [SLOTS-1:0]   chain_pick;
-  logic [SLOTS-1:0]   chain_saturated;
-  logic               chain_counted;
   logic               applied_track;
   logic               applied_miss;
   logic               applied_rewrite;
@@ -594,12 +592,10 @@ module tlsrx_front_end
     end
     request_chain = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      chain_saturated[slot] = &fetched_word.slots[slot].count;
       if (chain_pick[slot]) begin
         request_chain = fetched_word.slots[slot];
       end
     end
-    chain_counted = !(|(chain_pick & chain_saturated));
   end
 
   always_comb begin
@@ -610,11 +606,11 @@ module tlsrx_front_end
     case (request_op)
       REQUEST_WRITE: applied_rewrite = 1'b1;
       REQUEST_RESUME: begin
-        applied_track = chain_found && chain_counted && fetched_word.state_word.state == STATE_SEARCH;
+        applied_track = chain_found && fetched_word.state_word.state == STATE_SEARCH;
         applied_rewrite = applied_track;
         applied_error = !applied_track;
       end
-      REQUEST_MATCH: applied_track = check_alive && chain_found && chain_counted
+      REQUEST_MATCH: applied_track = check_alive && chain_found
                                      && fetched_word.state_word.state == STATE_SEARCH;
       REQUEST_MISS: applied_miss = check_alive && chain_found;
       default: ;

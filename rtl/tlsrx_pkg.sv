@@ -42,7 +42,7 @@ package tlsrx_pkg;
     logic [31:0] next_hdr;
   } context_t;
 
-  // candidate slot; a count of all ones stands for that many records or more
+  // candidate slot
   typedef struct packed {
     logic                  relay;
     logic [1:0]            retries;
@@ -112,6 +112,13 @@ package tlsrx_pkg;
   // a version byte.
   function automatic logic [7:0] straddle_last_byte(input logic [11:0] straddle);
     return (!straddle[3] && (straddle[2] || straddle[1])) ? 8'h03 : straddle[11:4];
+  endfunction
+
+  // A chain counts at most 2,046 headers after its anchor, and is freed at
+  // the header that would be the 2,047th, where its count would lose the
+  // record sequence.
+  function automatic logic count_at_limit(input logic [COUNT_BITS-1:0] count);
+    return &count[COUNT_BITS-1:1];
   endfunction
 
 endpackage
