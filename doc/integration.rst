@@ -856,8 +856,16 @@ ask more hold than the block's own figure at ``in_valid`` (both edges) and
 ``out_ready`` (falling), by up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF
 (worst endpoints ``u_front_end.s0_first`` and the egress buffer's read
 pointer). The models are pessimistic there, so a chip that meets them meets
-the block's hold. The cause was not found, and the check stands as a listed
-miss.
+the block's hold. The cause lies in the model writer of the layout tool. Where
+one port reaches two inputs of a gate, it times the two as switching together
+although their arrivals are far apart (``in_valid`` reaches
+``u_front_end._16198_``, an AO32, at A3 at 291.6 ps and at B2 no earlier than
+416 ps), and its early delay through the gate is then about 15% shorter than
+the block's. With joint switching off in both sessions the two agree to
+0.0 ps at all three corners. Writing the models with it off alone is no cure,
+since ``evt_ready``, whose two inputs do switch together, then comes out
+15.4 ps short in setup and 6.1 ps in hold at SS. The check therefore stands as
+a listed miss.
 
 Eight-slot derivative
 ---------------------
