@@ -273,8 +273,8 @@ The sequence below is the normal recovery of one flow.
    ``in_seq`` lies past the flow's next header position *N* (modulo 2^32). The
    flow enters ``SEARCH``. *N* and the record sequence at *N* stay in the
    context as the last known boundary. Every candidate slot is cleared.
-2. A slot claims the candidates that it predicts, except a held slot (step
-   6) that is not a relay. Every header candidate that no slot claims takes a
+2. A slot claims the candidates that it predicts unless it is held (step
+   6). Every header candidate that no slot claims takes a
    free slot, which records the header's position as its anchor and predicts
    the next header at the candidate's position plus 5 plus its length. A
    candidate that held slots predict but none claims marks the slot that it
@@ -284,12 +284,13 @@ The sequence below is the normal recovery of one flow.
    free slot is dropped.
 3. A slot whose predicted header arrives as a candidate advances and counts
    one more record. A slot whose predicted position passes without a
-   candidate is freed.
+   candidate is freed. A chain counts at most 2,046 headers after its anchor,
+   and is freed at the header that would be its 2,047th, which it still
+   claims. The next candidate then takes a free slot as a new chain.
 4. A slot is confirmed when its chain holds ``CONFIRM_DEPTH`` headers (2 in
    this design). The record at its next predicted header is then tag-checked
    if the checker is free, else the slot keeps chaining and tries at its next
-   header. A chain whose count saturates at that header (Context and
-   candidate words) is not checked.
+   header. A chain is not checked at the header where it is freed.
 5. The check tests 8 sequence hypotheses. A match with hypothesis *s* sets the
    flow to ``TRACK``, with *N* at the slot's next predicted header when the
    result is applied, and the sequence there equal to *s* plus the number of
@@ -297,22 +298,29 @@ The sequence below is the normal recovery of one flow.
    right after the checked record). That header is the resume point. If that
    header started in a beat that has passed, its record goes out undecrypted
    and the header after it is the resume point, with its own sequence. The
-   same holds for a resume command. A match whose chain's count has saturated
-   when the result is applied is dropped (Check time-out).
+   same holds for a resume command.
 6. No match moves that slot's window and retries at a later record of the
    same chain, up to 4 checks a chain. A chain whose checks are used up is
-   held: it keeps chaining but is not checked again, and an event reports its
-   anchor. Other slots go on searching and checking.
-7. The first header of a held chain that meets a free slot starts a relay
-   chain there (step 2). A relay claims its candidates whether held or not,
-   so a held chain has one relay at most, anchored on its second header or a
-   later one. The relay is confirmed and checked like any chain. Its match
-   resumes the flow, and when its checks are used up too, its event reports
-   its own anchor. When a held chain follows the records from an anchor that
-   is no record boundary, its relay is anchored on a record header, so the
-   flow resumes on the relay's match or by a resume command at the anchor
-   that the relay's event reports. A held chain with a true anchor gets a
-   relay as well, with its checks and possibly a second type 2 event.
+   held: it keeps chaining but is not checked again and claims nothing, and
+   an event reports its anchor. Other slots go on searching and checking.
+7. A header that only held chains predict starts a relay chain in a free
+   slot (step 2), anchored on that header. A relay claims its candidates
+   until it is held, and is confirmed and checked like any chain. Its match
+   resumes the flow. When its checks are used up, its event reports its own
+   anchor and the next header that meets a free slot starts another relay,
+   so behind its held chains a flow has one relay that claims, and every
+   held chain posts one type 2 event. A held chain whose anchor is no record
+   boundary (a header-like pattern in the payload) either loses its slot at
+   a missed header or, once one of its headers is a record header, predicts
+   only record headers, and a relay that starts after that is anchored on a
+   record header. The flow then resumes on that relay's match or by a resume
+   command at the anchor that its event reports.
+8. When every slot holds a held chain, no chain starts until firmware answers
+   an event, a loss or a context write clears the slots, or the chain
+   anchored first reaches its count limit (step 3). Firmware that finds no
+   record header among the anchors that a flow's events report can write the
+   flow's context in ``SEARCH``, which clears the slots, so that the search
+   starts again from the flow's next beat.
 
 A loss whose ``in_seq`` lies at or before *N* keeps ``TRACK``. The rest of the
 record holding the hole goes out undecrypted, and the header at *N* is the
@@ -326,8 +334,8 @@ Hypotheses
 
 For a chain with anchor *A*, the last known boundary *N* with sequence *Q*,
 the last tracked record length *L* (header included) and *k* records from the
-anchor to the checked record (at most 2,046, because a chain is not checked at
-a saturated count), the estimate is::
+anchor to the checked record (at most 2,046, the most that a chain counts),
+the estimate is::
 
     E = Q + floor((A - N) / L) + k
 
@@ -352,9 +360,8 @@ arrived for 4,096 cycles while another flow's confirmed chain was refused.
 A resume command for the flow that answers OKAY also abandons its check, and a
 command for another flow leaves it running. The abandoned chain stays
 confirmed and can be checked again at a later record. A result whose chain's
-slot was freed after the check began is dropped, and so is a match whose
-chain's count has saturated by the time the result is applied. That chain
-stays in its slot with no retry counted, and is not checked again.
+slot was freed after the check began, at a missed header or at the count
+limit, is dropped.
 
 Context and candidate words
 ---------------------------
@@ -451,7 +458,7 @@ fill the 640 bits of five macros in the same way.
      - Slot in use
    * - 1
      - ``held``
-     - Checks used up. Chains on, is not checked
+     - Checks used up. Chains on, is not checked and claims nothing
    * - 33:2
      - ``next_pos``
      - TCP position of the next predicted header
@@ -460,15 +467,15 @@ fill the 640 bits of five macros in the same way.
      - TCP position of the chain's first header
    * - 76:66
      - ``count``
-     - Headers chained after the anchor, 0 to 2,046. The value 2,047 is
-       saturated: 2,047 or more, not counted
+     - Headers chained after the anchor, 0 to 2,046 (Resynchronization,
+       step 3)
    * - 78:77
      - ``retries``
      - Checks done on this chain
    * - 79
      - ``relay``
      - The chain started on a candidate that only held chains predicted
-       (Resynchronization, step 2). Claims its candidates while held
+       (Resynchronization, step 7)
 
 Registers
 ---------
@@ -546,9 +553,9 @@ A resume command (target 5) names a flow, a TCP position *P* and a sequence
 ``TRACK`` with *N* at that chain's next predicted header and the sequence
 *S* plus the number of records from the anchor to that header (the chain's
 count plus one). The command is refused, answers SLVERR and changes nothing
-when no held chain has anchor *P*, when that chain's count has saturated,
-because the block then cannot give the sequence, and whenever the flow is not
-in ``SEARCH``.
+when no held chain has anchor *P* and whenever the flow is not in ``SEARCH``.
+A chain freed at its count limit (Resynchronization, step 3) has left its
+slot, so a command at its anchor is refused.
 
 A context read returns the flow's current context word, taken from the
 pipeline's copy when the flow is held there.
@@ -557,8 +564,8 @@ Bit 2 of ``CMD_STATUS`` gives the cause of a refused resume command. It is 1
 when the last command was a resume command that answered SLVERR while the
 flow's state, as a context read in the same cycle would return it, was
 ``OFF`` or ``TRACK``. It is 0 when a resume command was refused while that
-state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, its count
-has saturated, or a ``CHECK`` state that a context write stored), and 0 after every other
+state was ``SEARCH`` or ``CHECK`` (no held chain has anchor *P*, or a ``CHECK`` state that a
+context write stored), and 0 after every other
 command, a command cut off by ``rst_core_n`` included. A write of all four
 bytes to ``CMD`` clears it when the command starts, and ``rst_cfg_n`` clears
 it.

@@ -223,24 +223,26 @@ loop, which lets a short record put the next header in the flow's very next
 beat.
 
 A slot counts its chain's headers after the anchor in 11 bits
-(``COUNT_BITS``), which the 80-bit slot has room for. The count is exact up
-to 2,046, and 2,047 stands for 2,047 records or more. It reaches that value
-only on a chain that stays held or refused for about 45 KB of the shortest
-records. Every use of the count then refuses rather than give a wrong
-sequence: the chain is not checked, a resume command at its anchor answers
-SLVERR, and a match applied to it is dropped (interface, Resynchronization
-and Registers).
+(``COUNT_BITS``), which the 80-bit slot has room for. A chain counts at most
+2,046 and is freed at the header that would be its 2,047th, so the count is
+always exact and the next header starts a new chain (interface,
+Resynchronization). A chain reaches that header only when it stays held or
+refused for about 45 KB of the shortest records. The test for the limit
+(``count_at_limit``, the count's ten upper bits) comes from the registered
+count and joins the lane's miss term in the slot's free decode, so the loop
+gains no gate.
 
 The slot's last bit (``relay``) marks a relay chain (interface,
-Resynchronization). A held chain that is not a relay claims no header, because
-its anchor may lie inside a record even when every later header that it
-predicts is real, and a held chain that claimed them would keep every other
-chain off the true records. The first of its headers that meets a free slot
-starts a relay there, anchored on that header, and the relay claims its
-headers whether held or not, so a held chain has one relay at most. Whether a
-slot claims is decoded from its registered ``held`` and ``relay`` bits beside
-``here``, so the loop gains one gate before the unclaimed lanes, and the relay
-mark is one more bit of the one-hot select that gives a new chain its anchor.
+Resynchronization). A held chain claims no header, because its anchor may lie
+inside a record even when every later header that it predicts is real, and a
+held chain that claimed them would keep every other chain off the true
+records. A header that only held chains predict starts a relay in a free
+slot, anchored on that header. The relay claims its headers until it is held
+in turn, and its own next header then starts the next relay, so a chain of
+relays reaches a relay anchored on a record header whenever a free slot is
+left. Whether a slot claims is decoded from its registered ``held`` bit beside
+``here``, and the relay mark is one more bit of the one-hot select that gives
+a new chain its anchor.
 
 Slot loop
 ~~~~~~~~~
@@ -258,8 +260,8 @@ In each cycle with a beat at S3 the loop computes, in this order:
    bit, ``s3_scan`` and the decode of the 4 low bits of its position.
 #. For each slot, whether the header search reports a header at its lane
    (the chain advances) or not (the slot is freed), and the lanes that no
-   slot claims. A held slot that is not a relay claims none, and the lanes
-   that only such slots predict are marked for a relay.
+   slot claims. A held slot claims none, and the lanes that only held slots
+   predict are marked for a relay.
 #. The rank of each unclaimed candidate, counted in a prefix network of
    thermometer codes that stop at ``SLOTS``, since only ranks below ``SLOTS`` can meet
    a free slot, and the candidate that each free slot takes.

@@ -48,12 +48,14 @@ every cycle.
 
 The tracker keeps positions relative to the flow's next beat: a header's first
 byte minus (the beat's sequence minus 4), which is also the lane of its fifth
-byte. A slot claims the candidates that it predicts unless it is held and not
-a relay. In a beat, the *n*-th candidate that no slot claims takes the *n*-th
-slot that was free before the beat, as a relay if held slots predict it. A
-slot freed in a beat is reused from the next beat. A check is started for the
-lowest-numbered confirmed slot, not held, whose predicted header is reported
-in the beat and whose count does not saturate there.
+byte. A slot claims the candidates that it predicts unless it is held. In a
+beat, the *n*-th candidate that no slot claims takes the *n*-th slot that was
+free before the beat, as a relay if held slots predict it. A slot is freed
+when its predicted header is missing, and when that header arrives with a
+count of 2,046 (``count_at_limit``). A slot freed in a beat is reused from the
+next beat. A check is started for the lowest-numbered confirmed slot, not
+held, whose predicted header is reported in the beat and which is not freed
+there.
 
 Check results and firmware requests are taken one at a time. A request is
 applied to the live registers, before the beat at S3, when its flow is the
@@ -74,8 +76,7 @@ flow under check. A match or a resume command sets ``TRACK`` with *N* at the
 chain's next predicted header, ``skip`` set so that this header becomes the
 resume point, and the record sequence of that header: *s* + 1 + (``count`` -
 *k*) for a result, *S* + 1 + ``count`` for a command. The slots are cleared.
-With a saturated ``count`` the match is dropped and the command refused. A
-miss raises ``retries``, or sets ``held`` after the fourth check.
+A miss raises ``retries``, or sets ``held`` after the fourth check.
 ``resume_valid`` pulses at S5 for every beat that carries ``out_resume``.
 
 .. list-table:: Signals between front end and tracker
