@@ -348,10 +348,11 @@ idle machine.
 Rule tests
 ~~~~~~~~~~
 
-After its own checks, ``review`` runs nine tests, each on flows of its own, and
-prints one line ``verdict NAME PASS`` or ``verdict NAME FAIL`` for the review
-and for each test. Every failure message begins with the name of the test that
-owns its flow or phase. ``+test=corners`` runs the nine tests alone. Streams
+After its own checks, ``review`` runs twelve tests, each on flows of its own,
+and prints one line ``verdict NAME PASS`` or ``verdict NAME FAIL`` for the
+review and for each test. Every failure message begins with the name of the
+test that owns its flow or phase. ``+test=corners`` runs the twelve tests
+alone. Streams
 that must pass a tag check carry AES-GCM tags, which the testbench computes
 with AES-128 and GHASH of its own under the sequence number of each record.
 
@@ -435,13 +436,46 @@ with AES-128 and GHASH of its own under the sequence number of each record.
        segment reads its context from the stream after each round, every
        flow does so at its next header at the end, and every beat's record
        fields match the stream
+   * - ``count_limit``
+     - Flow 160's check holds the checker through a record of 8,000 bytes,
+       with one beat of it every 700 records of flow 161. Flow 161, whose
+       records are all of one size, loses three records past *N*, and its
+       chains are refused from record 11 to record 2,099. After flow 160's result is
+       applied, flow 161's next record is sent alone, and 200 more follow
+     - Flow 161 resumes at the header after that record with its exact
+       sequence, and posts one type 1 event and no type 2 event
+   * - ``late_answer``
+     - A TLS 1.2 flow is tracked through a record of 600 bytes and loses 40
+       short ones, so that no window holds the truth. Slow records follow
+       until every slot holds a chain, then 2,000 records at full rate and
+       slow ones again. Firmware answers the first chain and its relay 2,050
+       records after the relay's anchor, and the next held chain at once
+     - Every slot holds a chain after the slow records, both late commands
+       answer SLVERR with ``CMD_STATUS`` at 2, a chain begun after the count
+       limit is held, and its command resumes the flow at the first header
+       not yet sent, with exact sequences from then on
+   * - ``relay_pattern``
+     - A TLS 1.3 and a TLS 1.2 flow lose a record of 1,700 bytes after one
+       of 120, so that the true sequence from the next record on lies 13
+       below the estimate. The loss ends 4 bytes before the first of 14
+       patterns in its body, each pointing at the next and the last at the
+       next record. Each header up to the tenth record is sent alone, with
+       700 or 300 idle cycles after it. Firmware answers only held chains
+       anchored at a record start
+     - Chains are held at patterns 1, 7 and 13 and at the fifth record, and
+       the command at that record resumes the flow at the eleventh, with
+       exact sequences from then on
 
 In every run the testbench also holds ``in_ready``, ``out_valid`` and
 ``evt_valid`` low from the cycle after the first edge that samples
 ``rst_core_n`` low, where it used to allow one cycle more. A held chain may be
-followed by one relay chain that uses up its checks too, so ``review`` and
-``long_count`` accept one more type 2 event for such a flow, anchored at a
-record start after the held chain's anchor.
+followed by relay chains that use up their checks too, and by chains begun
+after a count limit. For flow 5 of the review, the flows of ``long_count``
+and ``resume_on_header`` and the flow of ``late_answer``, every type 2 event
+after the first held chain's must name a record start after the anchor of the
+event before it. Fewer than ``SLOTS`` of the chains held before it may lie
+within 2,047 records of its anchor, because a chain's slot is freed at that
+count.
 
 On release 1.5's RTL (commit 4e8a936) all six tests failed at both slot
 counts, in Verilator and in the simulator, and ``resets`` and ``review``
@@ -558,6 +592,72 @@ in Verilator within sign-off's bench.
    * - ``signoff run signoff/tlsrx_s8.toml --only bench -j 3``
      - Not run
      - Pass, 24.5 s of simulation
+
+``count_limit``, ``late_answer`` and ``relay_pattern`` cover the two rules of
+the candidate tracker that commit f6476db changed. A chain is freed at the
+header that would be its 2,047th after the anchor, and a held chain, relay or
+not, claims no header, so a held relay gets a relay of its own in a free slot.
+
+``count_limit`` holds the checker with flow 160's long record, whose beats
+come at most about 1,700 cycles apart, so that the check is never abandoned.
+Flow 161's first chain, anchored at record 9, reaches its count limit at
+record 2,056 and is freed there, and the chain anchored at record 2,057 is
+refused in turn. Its estimate is exact, so its first check, at record 2,100,
+matches. The test fails if flow 160's beats come 4,096 cycles apart.
+
+``late_answer`` sends its slow records 200 cycles apart, so that every check's
+result is applied before the next header and each chain spans six records.
+Once the first chain's count limit passes, each freed slot takes a new relay,
+which is held six records later. The late commands are sent with the traffic
+stopped. Firmware then stops the traffic at the flow's next record start and
+answers the first type 2 event that follows, so the resume point is that
+record's header. At both slot counts firmware answered the chain anchored
+2,054 records after the first anchor, 2,048 records after the first relay's.
+
+``relay_pattern`` paces its headers in the same way, so that a chain is
+confirmed at its second header and checked at the next four. The chain of
+pattern 1 is held, and patterns 7 and 13 start relays of relays. The relay at
+pattern 13 checks the first four records, two headers or more after its
+anchor, with its sequence 13 or more below the estimate. The next relay is
+anchored at the fifth record and held, and firmware resumes the flow at the
+eleventh.
+
+On release 1.6's RTL (commit bfc7c6d) the three tests failed at 4 and at 8
+slots in ``corners`` and ``review`` in Verilator, while the other nine tests
+and the review passed. The first failures at 4 slots follow, and at 8 slots
+they differ only in the slot count that the second line names::
+
+   BENCH FAIL at cycle 110023: count_limit: flow 161 still searches 200 records after the checker was freed, 2291 records after its loss
+   BENCH FAIL at cycle 123114: late_answer: flow 165 held 2 chains in the 60 slow records after its loss, where each of its 4 slots holds one
+   BENCH FAIL at cycle 139705: late_answer: flow 165 held no further chain in the 104 records after the late commands, and still searches
+   BENCH FAIL at cycle 157636: relay_pattern: flow 170 still searches 80 records after its first record header, and no held chain named a record start
+   BENCH FAIL at cycle 165982: relay_pattern: flow 171 still searches 80 records after its first record header, and no held chain named a record start
+
+.. list-table:: Verdicts in ``corners``, Verilator
+   :header-rows: 1
+
+   * - Test
+     - Commit bfc7c6d, 4 and 8 slots
+     - Commit f6476db, 4 and 8 slots
+   * - ``count_limit``
+     - 1,697 failures. Flow 161 never resumes, and every beat after the
+       resume point fails its record fields
+     - Pass
+   * - ``late_answer``
+     - 4 failures. Two chains held, no chain after the late commands, no
+       resume
+     - Pass
+   * - ``relay_pattern``
+     - 10 failures. Only the chains at patterns 1 and 7 are held, and
+       neither flow resumes
+     - Pass
+
+The simulator gave the same verdicts on both commits at both slot counts,
+with ``TLSRX_S8`` and ``TLSRX_SLOTS`` defined by hand for the derivative, and
+``signoff run signoff/tlsrx_s8.toml --only bench -j 3`` passed ``review``. With
+the three tests ``review`` runs about 190,000 cycles, which took 1.5 s in the
+simulator and 3.9 s in Verilator. The runs that read case files were not
+judged here.
 
 Port trace
 ~~~~~~~~~~

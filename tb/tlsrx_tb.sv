@@ -9,7 +9,7 @@ module tlsrx_tb;
 
   import tlsrx_pkg::*;
 
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_PROGRAM = 4096;
   localparam int MAX_LOSSES = 1024;
   localparam int MAX_EVENTS = 1024;
@@ -186,9 +186,11 @@ module tlsrx_tb;
   endfunction
 
   // failures counted by test, for the verdicts of a run that holds several
-  string test_label [10] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write",
-                             "live_version", "resume_on_header", "write_back"};
-  int test_errors [10];
+  localparam int TESTS = 13;
+  string test_label [TESTS] = '{"", "core_reset", "split_type", "busy_request", "long_count", "false_header", "live_write",
+                                "live_version", "resume_on_header", "write_back", "count_limit", "late_answer",
+                                "relay_pattern"};
+  int test_errors [TESTS];
   int flow_test [256];
   int active_test = 0;
   int phase_start = 0;
@@ -1683,14 +1685,17 @@ module tlsrx_tb;
   endtask
 
   // streams of tracked records made by the bench
-  localparam int STREAMS = 48;
+  localparam int STREAMS = 53;
   localparam int RACES = 24;
-  localparam int STREAM_BYTES = 65536;
+  localparam int STREAM_BYTES = 131072;
   localparam int STREAM_RECORDS = 4096;
   localparam int MODE_OFF = 0;
   localparam int MODE_TRACK = 1;
   localparam int MODE_DAMAGED = 2;
   localparam int MODE_SEARCH = 3;
+
+  // a chain is freed at the header that would be its 2,047th after the anchor
+  localparam int COUNT_LIMIT = 2047;
 
   logic [7:0]  stream_byte [STREAMS][STREAM_BYTES];
   int          record_start [STREAMS][STREAM_RECORDS];
@@ -2163,9 +2168,9 @@ module tlsrx_tb;
     reset_case(1'b1, 1'b1, 1'b0);
     axi_read(REG_STATUS, status);
 
-    // flow 5's held chain may be followed by a relay chain that uses up its checks too
+    // flow 5's held chain may be followed by relay chains that use up their checks too
     drain();
-    allow_relay(1, 20);
+    expect_relays(1, 20);
     check_deadlines();
     check_events();
     check_status_idle();
@@ -2332,7 +2337,7 @@ module tlsrx_tb;
     command(stream_flow[slot], TARGET_HASH, 1'b1, stream_hash[slot]);
   endtask
 
-  // Nine tests of interface rules, each on flows of its own. Their loops carry
+  // Tests of interface rules, each on flows of its own. Their loops carry
   // unroll_disable, since Verilator copies the body of every loop it unrolls and its build of the
   // testbench would grow several times over.
   localparam int TEST_CORE_RESET = 1;
@@ -2344,7 +2349,13 @@ module tlsrx_tb;
   localparam int TEST_LIVE_VERSION = 7;
   localparam int TEST_RESUME_ON_HEADER = 8;
   localparam int TEST_WRITE_BACK = 9;
+  localparam int TEST_COUNT_LIMIT = 10;
+  localparam int TEST_LATE_ANSWER = 11;
+  localparam int TEST_RELAY_PATTERN = 12;
   localparam int ANSWER_BOUND = 300;
+
+  // a check's result is applied within this many cycles after its record's last byte
+  localparam int RESULT_WAIT = 700;
 
   function automatic void begin_test(input int test);
     active_test = test;
@@ -2497,18 +2508,40 @@ module tlsrx_tb;
     return 1'b0;
   endfunction
 
-  // a relay chain may use up its checks after the first held chain, anchored at a later header
-  function automatic void allow_relay(input int slot, input int anchor);
+  // Held chains of a flow after its first one, in the order of their events. Each is a relay, or a
+  // chain begun after a count limit, anchored at a record start after the chain held before it. A
+  // chain's slot is freed at its 2,047th header, so fewer than SLOTS chains held before one may lie
+  // within 2,047 records of its anchor.
+  function automatic void expect_relays(input int slot, input int anchor);
+    int anchors [$];
+    logic [7:0] flow;
+    flow = stream_flow[slot];
+    anchors.push_back(anchor);
+    blame_begin(flow);
     for (int e = 0; e < event_count; e++) begin
       int r;
-      if (event_type[e] != EVENT_EXHAUSTED || event_flow[e] != stream_flow[slot]) continue;
+      int alive;
+      if (event_type[e] != EVENT_EXHAUSTED || event_flow[e] != flow || event_anchor[e] == position_of(slot, anchor)) continue;
+      expect_event(EVENT_EXHAUSTED, flow, event_anchor[e], 1, 1);
       r = record_at(slot, event_anchor[e]);
-      if (r > anchor) begin
-        note($sformatf("flow %0d held a relay chain anchored at record %0d", stream_flow[slot], r));
-        expect_event(EVENT_EXHAUSTED, stream_flow[slot], event_anchor[e], 0, 1);
-        return;
+      if (r < 0) begin
+        fail($sformatf("flow %0d held a chain after record %0d anchored at %0d, which is no record start", flow,
+                       anchors[$], event_anchor[e]));
+        continue;
       end
+      alive = 0;
+      foreach (anchors[k]) if (r - anchors[k] <= COUNT_LIMIT) alive++;
+      if (r <= anchors[$]) begin
+        fail($sformatf("flow %0d held a chain anchored at record %0d after one anchored at record %0d", flow, r, anchors[$]));
+      end else if (alive >= SLOTS) begin
+        fail($sformatf("flow %0d held a chain anchored at record %0d with %0d chains held in the %0d records before it, on %0d slots",
+                       flow, r, alive, COUNT_LIMIT, SLOTS));
+      end else begin
+        note($sformatf("flow %0d held a chain anchored at record %0d", flow, r));
+      end
+      anchors.push_back(r);
     end
+    blame_end();
   endfunction
 
   // core_reset: the ports in the cycles after the first edge that samples rst_core_n low, held 4 cycles
@@ -3077,6 +3110,15 @@ module tlsrx_tb;
   int false_end [2];
   int false_anchor [2];
 
+  // 0x17 0x03 0x03 and a length, inside a record's body
+  function automatic void put_pattern(input int slot, input int position, input int length);
+    stream_byte[slot][position] = 8'h17;
+    stream_byte[slot][position + 1] = 8'h03;
+    stream_byte[slot][position + 2] = 8'h03;
+    stream_byte[slot][position + 3] = 8'(length >> 8);
+    stream_byte[slot][position + 4] = 8'(length);
+  endfunction
+
   function automatic void build_false_header(input int which);
     int slot;
     int lengths [$];
@@ -3096,13 +3138,9 @@ module tlsrx_tb;
     false_anchor[which] = anchor;
     if (estimate_error(slot, 6, anchor, record_start[slot][anchor] - 36) <= 21) fail($sformatf("false_header flow %0d: the truth lies in a window", flow));
 
-    // 0x17 0x03 0x03 and a length of 31, which ends exactly at the anchor
+    // a length of 31, which ends exactly at the anchor
     position = record_start[slot][anchor] - 36;
-    stream_byte[slot][position] = 8'h17;
-    stream_byte[slot][position + 1] = 8'h03;
-    stream_byte[slot][position + 2] = 8'h03;
-    stream_byte[slot][position + 3] = 8'h00;
-    stream_byte[slot][position + 4] = 8'd31;
+    put_pattern(slot, position, 31);
 
     // tracked into a record of 120 bytes, then a loss that ends 40 bytes before the anchor
     stream_mode[slot] = MODE_TRACK;
@@ -3375,12 +3413,394 @@ module tlsrx_tb;
     end_test();
   endtask
 
-  // The nine tests follow the review in its run, on flows of their own, because sign-off takes
+  // Firmware's answer to a held chain. The resume command at its anchor is sent while the flow's
+  // traffic stands before its next record start, so that header is the resume point.
+  function automatic void resume_truth(input int slot, input int first_index, input int record);
+    stream_mode[slot] = MODE_DAMAGED;
+    stream_resume_record[slot] = record;
+    for (int i = first_index; i < beat_count; i++) begin
+      if (beat_flow(i) == stream_flow[slot]) stream_truth(slot, i, int'(beat_seq(i) - stream_base[slot]), int'(beat_bytes(i)));
+    end
+  endfunction
+
+  task automatic answer_chain(input int slot, input int record, input int last);
+    int limit;
+    int stop;
+    limit = traffic_limit;
+    stop = (driver_index < traffic_limit) ? driver_index + 1 : driver_index;
+    while (stop < last && !(beat_flow(stop) == stream_flow[slot] && record_at(slot, beat_seq(stop)) >= 0)) stop++;
+    settle(stop);
+    note($sformatf("flow %0d: resume command at the held chain anchored at record %0d", stream_flow[slot], record));
+    firmware(STEP_RESUME, stream_flow[slot], {32'd0, stream_first_seq[slot] + 64'(record), position_of(slot, record)});
+    if (stop < last) resume_truth(slot, stop, record_at(slot, beat_seq(stop)));
+    traffic_limit = limit;
+  endtask
+
+  // the record of the flow's first chain-exhausted event from index seen on that names a record start
+  function automatic int held_record(input int slot, inout int seen);
+    while (seen < event_count) begin
+      int e;
+      int r;
+      e = seen;
+      seen++;
+      r = record_at(slot, event_anchor[e]);
+      if (event_type[e] == EVENT_EXHAUSTED && event_flow[e] == stream_flow[slot] && r >= 0) return r;
+    end
+    return -1;
+  endfunction
+
+  // beats released up to an index and then quiet for some cycles, while firmware answers the first
+  // held chain of the flow anchored at a record start
+  task automatic release_answering(input int slot, input int index, input int quiet, input int last, inout int seen,
+                                   inout int answered);
+    longint since;
+    since = -1;
+    traffic_limit = index;
+    while (answered < 0 && !finished) begin
+      int r;
+      if (sent_count >= index && expected_queue.size() == 0) begin
+        if (since < 0) since = cycle;
+        if (cycle - since >= quiet) break;
+      end
+      next_drive();
+      r = held_record(slot, seen);
+      if (r >= 0) begin
+        answer_chain(slot, r, last);
+        answered = r;
+      end
+    end
+  endtask
+
+  function automatic int first_resume(input int slot, input int from, input int to);
+    for (int i = from; i < to; i++) if (beat_flow(i) == stream_flow[slot] && resumed_at[i]) return i;
+    return -1;
+  endfunction
+
+  // count_limit: a chain refused past its count limit is freed, and the chain after it resumes the flow
+  localparam int LIMIT_CHECKED = 2100;
+  localparam int LIMIT_AFTER = 200;
+  localparam int LIMIT_STRIDE = 700;
+  int limit_x_loss;
+  int limit_loss;
+  int limit_x_end;
+  int limit_checked;
+  int limit_end;
+
+  function automatic void build_count_limit();
+    int lengths [$];
+    int size;
+    int record;
+    int position;
+
+    // X's check starts at its record of 8,000 bytes, and Y's records are all of one size, so that the
+    // estimate of every chain of Y is exact
+    add_lengths(lengths, 10, 80, 120);
+    lengths.push_back(8000);
+    lengths.push_back(100);
+    lay_stream(48, 8'd160, 1'b0, lengths);
+    lengths.delete();
+    size = $urandom_range(30, 37);
+    repeat (LIMIT_CHECKED + LIMIT_AFTER + 2) lengths.push_back(size - 5);
+    lay_stream(49, 8'd161, 1'b1, lengths);
+    stream_key[49] = {$urandom, $urandom, $urandom, $urandom};
+    stream_iv[49] = {32'd0, $urandom, $urandom, $urandom};
+    seal_record(49, LIMIT_CHECKED);
+    flow_test[160] = TEST_COUNT_LIMIT;
+    flow_test[161] = TEST_COUNT_LIMIT;
+    if (estimate_error(49, 6, 9, record_start[49][9]) != 0) fail("count_limit flow 161: the estimate is not exact");
+
+    // both tracked, then X loses two records past N and Y three, so that Y's first chain starts at record 9
+    stream_mode[48] = MODE_TRACK;
+    stream_mode[49] = MODE_TRACK;
+    emit_range(48, 0, record_start[48][5] + 20);
+    emit_range(49, 0, record_start[49][5] + 8);
+    stream_mode[48] = MODE_SEARCH;
+    stream_mode[49] = MODE_SEARCH;
+    limit_x_loss = emit_segment(48, record_start[48][7] + 9, record_start[48][10] + 40, 1'b1);
+    limit_loss = emit_segment(49, record_start[49][8] + 6, record_start[49][11], 1'b1);
+
+    // Y's chain is refused up to its count limit and the next chain after it, with a beat of X's long
+    // record between every 700 records of Y
+    record = 11;
+    position = record_start[48][10] + 40;
+    while (record < LIMIT_CHECKED) begin
+      int next;
+      next = (record + LIMIT_STRIDE < LIMIT_CHECKED) ? record + LIMIT_STRIDE : LIMIT_CHECKED;
+      emit_range(49, record_start[49][record], record_start[49][next], 150, 400);
+      record = next;
+      void'(emit_segment(48, position, position + 16, 1'b0));
+      position += 16;
+    end
+    emit_range(48, position, record_start[48][11], 200, 400);
+    limit_x_end = beat_count;
+
+    // with the checker free, Y's next record is checked, and the flow resumes at the header after it
+    void'(emit_segment(49, record_start[49][LIMIT_CHECKED], record_start[49][LIMIT_CHECKED + 1], 1'b0));
+    limit_checked = beat_count;
+    stream_mode[49] = MODE_DAMAGED;
+    stream_resume_record[49] = LIMIT_CHECKED + 1;
+    emit_range(49, record_start[49][LIMIT_CHECKED + 1], record_start[49][LIMIT_CHECKED + LIMIT_AFTER + 1]);
+    limit_end = beat_count;
+    expect_resume(8'd161, limit_loss, 32'(limit_checked));
+    expect_event(EVENT_RESUMED, 8'd161, 32'd0, 1, 1);
+  endfunction
+
+  task automatic test_count_limit();
+    longint apart;
+    longint previous;
+    begin_test(TEST_COUNT_LIMIT);
+    step_slot = 48;
+    firmware(STEP_KEYS, 8'd160, '0);
+    firmware(STEP_CONTEXT_WRITE, 8'd160, track_word(48, 0));
+    step_slot = 49;
+    firmware(STEP_SEALED_KEYS, 8'd161, '0);
+    firmware(STEP_CONTEXT_WRITE, 8'd161, track_word(49, 0));
+
+    // X's result is applied before Y's next record, and Y's result before the record after it
+    settle(limit_x_end);
+    wait_cycles(RESULT_WAIT);
+    settle(limit_checked);
+    wait_cycles(RESULT_WAIT);
+    settle(limit_end);
+
+    // X's check holds the checker only while its beats come less than 4,096 cycles apart
+    apart = 0;
+    previous = -1;
+    for (int i = limit_x_loss; i < limit_x_end; i++) begin
+      if (beat_flow(i) != 8'd160) continue;
+      if (previous >= 0 && accept_edge[i] - previous > apart) apart = accept_edge[i] - previous;
+      previous = accept_edge[i];
+    end
+    note($sformatf("flow 160's beats came at most %0d cycles apart during its check", apart));
+    if (apart >= CHECK_TIMEOUT) fail($sformatf("flow 160's beats came %0d cycles apart, so its check may have timed out", apart));
+    if (first_resume(49, limit_loss, limit_end) < 0) begin
+      more_prints();
+      fail($sformatf("flow 161 still searches %0d records after the checker was freed, %0d records after its loss", LIMIT_AFTER,
+                     LIMIT_CHECKED + LIMIT_AFTER - 9));
+    end
+    end_test();
+  endtask
+
+  // late_answer: firmware answers two held chains after their count limits, and a later one at once
+  localparam int LATE_LOST = 40;
+  localparam int LATE_SLOW = 60;
+  localparam int LATE_FAST = 2040;
+  localparam int LATE_PACED = 2100;
+  localparam int LATE_AFTER = 2160;
+  int late_anchor;
+  int late_slow_end;
+  int late_paced;
+  int late_end;
+
+  function automatic void build_late_answer();
+    int lengths [$];
+    int loss_index;
+    int anchor;
+    add_lengths(lengths, 6, 24, 32);
+    lengths.push_back(595);
+    add_lengths(lengths, LATE_LOST + LATE_AFTER + 2, 24, 32);
+    lay_stream(50, 8'd165, 1'b0, lengths);
+    seal_stream(50);
+    flow_test[165] = TEST_LATE_ANSWER;
+    anchor = 7 + LATE_LOST;
+    late_anchor = anchor;
+    if (estimate_error(50, 7, anchor, record_start[50][anchor]) <= 20) fail("late_answer flow 165: the truth lies in a window");
+
+    // tracked through a long record, a loss over short ones, then slow records until every slot
+    // holds a chain, each check ending before the next header
+    stream_mode[50] = MODE_TRACK;
+    emit_range(50, 0, record_start[50][6] + 100);
+    stream_mode[50] = MODE_SEARCH;
+    loss_index = emit_segment(50, record_start[50][anchor - 1] + 5, record_start[50][anchor + 1], 1'b1);
+    /*verilator unroll_disable*/
+    for (int r = anchor + 1; r <= anchor + LATE_SLOW; r++) begin
+      void'(emit_segment(50, record_start[50][r], record_start[50][r + 1], 1'b0, 200));
+    end
+    late_slow_end = beat_count;
+
+    // fast up to the count limits of the first chains, slow past them, then fast again
+    emit_range(50, record_start[50][anchor + LATE_SLOW + 1], record_start[50][anchor + LATE_FAST], 150, 400);
+    late_paced = beat_count;
+    /*verilator unroll_disable*/
+    for (int r = anchor + LATE_FAST; r < anchor + LATE_PACED; r++) begin
+      void'(emit_segment(50, record_start[50][r], record_start[50][r + 1], 1'b0, 200));
+    end
+    emit_range(50, record_start[50][anchor + LATE_PACED], record_start[50][anchor + LATE_AFTER], 150, 400);
+    late_end = beat_count;
+    expect_resume(8'd165, loss_index, 32'(late_end - 1));
+    expect_event(EVENT_EXHAUSTED, 8'd165, position_of(50, anchor), 1, 1);
+    expect_event(EVENT_RESUMED, 8'd165, 32'd0, 1, 1);
+  endfunction
+
+  task automatic test_late_answer();
+    int held;
+    int relay;
+    int late;
+    int seen;
+    int answered;
+    begin_test(TEST_LATE_ANSWER);
+    step_slot = 50;
+    firmware(STEP_SEALED_KEYS, 8'd165, '0);
+    firmware(STEP_CONTEXT_WRITE, 8'd165, track_word(50, 0));
+    settle(late_slow_end);
+    wait_cycles(RESULT_WAIT);
+
+    // every slot holds a chain, the second one a relay of the first
+    held = 0;
+    relay = -1;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_type[e] != EVENT_EXHAUSTED || event_flow[e] != 8'd165) continue;
+      held++;
+      if (relay < 0 && record_at(50, event_anchor[e]) > late_anchor) relay = record_at(50, event_anchor[e]);
+    end
+    if (held != SLOTS) begin
+      fail($sformatf("flow 165 held %0d chains in the %0d slow records after its loss, where each of its %0d slots holds one",
+                     held, LATE_SLOW, SLOTS));
+    end
+    if (relay < 0) fail("flow 165 held no relay of its first chain");
+
+    // both answered past their count limits
+    late = (relay < 0 ? late_anchor : relay) + COUNT_LIMIT + 3;
+    if (late >= late_anchor + LATE_PACED) fail($sformatf("flow 165's relay at record %0d leaves its count limit past the slow records", relay));
+    settle(beat_with(50, late_paced, record_start[50][late]));
+    seen = event_count;
+    note($sformatf("flow 165: resume commands at records %0d and %0d, %0d records after the first", late_anchor, relay, late - late_anchor));
+    firmware(STEP_RESUME, 8'd165, {32'd0, stream_first_seq[50] + 64'(late_anchor), position_of(50, late_anchor)}, RESP_SLVERR);
+    firmware(STEP_READ, 8'd0, 128'd2, RESP_OKAY, REG_CMD_STATUS);
+    if (relay >= 0) begin
+      firmware(STEP_RESUME, 8'd165, {32'd0, stream_first_seq[50] + 64'(relay), position_of(50, relay)}, RESP_SLVERR);
+      firmware(STEP_READ, 8'd0, 128'd2, RESP_OKAY, REG_CMD_STATUS);
+    end
+
+    // the next held chain is answered at once
+    answered = -1;
+    release_answering(50, late_end, 0, late_end, seen, answered);
+    if (answered < 0) begin
+      more_prints();
+      fail($sformatf("flow 165 held no further chain in the %0d records after the late commands, and still searches",
+                     late_anchor + LATE_AFTER - late));
+    end else if (answered <= late_anchor + COUNT_LIMIT) begin
+      fail($sformatf("flow 165's chain at record %0d, held after the late commands, began before the first chain's count limit", answered));
+    end
+    settle(late_end);
+    end_test();
+  endtask
+
+  // relay_pattern: header-like patterns in a lost record, each pointing at the next and the last at a record
+  localparam int PATTERNS = 14;
+  localparam int PATTERN_PACED = PATTERNS + 10;
+  localparam int PATTERN_RECORDS = 80;
+  int pattern_position [2][PATTERNS];
+  int pattern_first [2];
+  int pattern_paced [2][PATTERN_PACED];
+  int pattern_end [2];
+
+  // the headers after the loss, the patterns and then the records from 7 on
+  function automatic int pattern_header(input int which, input int index);
+    return index < PATTERNS ? pattern_position[which][index] : record_start[51 + which][7 + index - PATTERNS];
+  endfunction
+
+  function automatic void build_relay_pattern(input int which);
+    int slot;
+    int lengths [$];
+    int position;
+    int loss_index;
+    int error;
+    logic [7:0] flow;
+    slot = 51 + which;
+    flow = 8'(170 + which);
+
+    // N at record 6 after a record of 120 bytes. Record 6 takes 1,700 bytes, which the estimate
+    // counts as 14 records, so from record 7 on the true sequence lies 13 below it.
+    add_lengths(lengths, 5, 50, 90);
+    lengths.push_back(115);
+    lengths.push_back(1695);
+    repeat (PATTERN_RECORDS + 12) lengths.push_back(115);
+    lay_stream(slot, flow, which == 0, lengths);
+    flow_test[flow] = TEST_RELAY_PATTERN;
+    if (estimate_error(slot, 6, 7, record_start[slot][7]) != -13) fail($sformatf("relay_pattern flow %0d: the estimate is not 13 high", flow));
+
+    // patterns of 0x17 0x03 0x03 and a length of 40 to 60, laid back from record 7
+    position = record_start[slot][7];
+    for (int p = PATTERNS - 1; p >= 0; p--) begin
+      int length;
+      length = $urandom_range(40, 60);
+      position -= length + 5;
+      pattern_position[which][p] = position;
+      put_pattern(slot, position, length);
+    end
+    seal_stream(slot);
+
+    // the relay anchored at pattern 13 checks records 7 to 10, two headers or more after its anchor
+    error = 1 - (pattern_position[which][12] - record_start[slot][6]) / 120 - 2;
+    if (error >= -11 && error <= 20) fail($sformatf("relay_pattern flow %0d: a window holds the truth for the chain at pattern 13", flow));
+
+    // tracked into record 5, a loss that ends 4 bytes before the first pattern, and the next 23
+    // headers each sent alone, so that each check's result can be applied before the next header
+    stream_mode[slot] = MODE_TRACK;
+    emit_range(slot, 0, record_start[slot][5] + 30);
+    pattern_first[which] = beat_count;
+    stream_mode[slot] = MODE_SEARCH;
+    loss_index = emit_segment(slot, pattern_header(which, 0) - 4, pattern_header(which, 1), 1'b1);
+    pattern_paced[which][0] = beat_count;
+    /*verilator unroll_disable*/
+    for (int i = 1; i < PATTERN_PACED; i++) begin
+      void'(emit_segment(slot, pattern_header(which, i), pattern_header(which, i + 1), 1'b0));
+      pattern_paced[which][i] = beat_count;
+    end
+    emit_range(slot, pattern_header(which, PATTERN_PACED), record_start[slot][7 + PATTERN_RECORDS]);
+    pattern_end[which] = beat_count;
+    expect_resume(flow, loss_index, 32'(pattern_end[which] - 1));
+    expect_event(EVENT_RESUMED, flow, 32'd0, 1, 1);
+
+    // A chain spans six headers: its anchor, one that confirms it and four checks. Chains are
+    // therefore held at patterns 1, 7 and 13, and the relay after them at record 11.
+    for (int i = 0; i < PATTERN_PACED; i += 6) expect_event(EVENT_EXHAUSTED, flow, stream_base[slot] + 32'(pattern_header(which, i)), 1, 1);
+  endfunction
+
+  // firmware answers a held chain only where its anchor is a record start
+  task automatic test_relay_pattern();
+    begin_test(TEST_RELAY_PATTERN);
+    /*verilator unroll_disable*/
+    for (int which = 0; which < 2; which++) begin
+      int slot;
+      int quiet;
+      int seen;
+      int answered;
+      int resumed;
+      slot = 51 + which;
+      quiet = which == 0 ? RESULT_WAIT : 300;
+      step_slot = slot;
+      firmware(STEP_SEALED_KEYS, stream_flow[slot], '0);
+      firmware(STEP_CONTEXT_WRITE, stream_flow[slot], track_word(slot, 0));
+      settle(pattern_first[which]);
+      seen = event_count;
+      answered = -1;
+      /*verilator unroll_disable*/
+      for (int step = 0; step < PATTERN_PACED && answered < 0; step++) begin
+        release_answering(slot, pattern_paced[which][step], quiet, pattern_end[which], seen, answered);
+      end
+      release_answering(slot, pattern_end[which], 0, pattern_end[which], seen, answered);
+      settle(pattern_end[which]);
+      resumed = first_resume(slot, pattern_first[which], pattern_end[which]);
+      if (answered < 0) begin
+        more_prints();
+        fail($sformatf("flow %0d still searches %0d records after its first record header, and no held chain named a record start",
+                       stream_flow[slot], PATTERN_RECORDS));
+      end else if (resumed >= 0 && t_header_seq[resumed] != stream_first_seq[slot] + 64'(7 + PATTERN_PACED - PATTERNS)) begin
+        fail($sformatf("flow %0d resumed at record %0d, where the chain held at record %0d gives record %0d", stream_flow[slot],
+                       int'(t_header_seq[resumed] - stream_first_seq[slot]), answered, 7 + PATTERN_PACED - PATTERNS));
+      end
+    end
+    end_test();
+  endtask
+
+  // The tests follow the review in its run, on flows of their own, because sign-off takes
   // twelve runs at most. After the review its deadlines and events are judged, so they start over.
   task automatic run_corners(input bit after_review);
     int review_errors;
     review_errors = errors;
-    cycle_limit = cycle + 300000;
+    cycle_limit = cycle + 450000;
     deadline_count = 0;
     expected_event_count = 0;
     event_count = 0;
@@ -3397,6 +3817,10 @@ module tlsrx_tb;
     build_false_header(1);
     build_resume_on_header();
     build_write_back();
+    build_count_limit();
+    build_late_answer();
+    build_relay_pattern(0);
+    build_relay_pattern(1);
     note($sformatf("corners: %0d beats", beat_count));
 
     fork
@@ -3415,17 +3839,21 @@ module tlsrx_tb;
     test_false_header();
     test_resume_on_header();
     test_write_back();
+    test_count_limit();
+    test_late_answer();
+    test_relay_pattern();
 
     drain();
-    allow_relay(19, count_anchor[0]);
-    allow_relay(20, count_anchor[1]);
+    expect_relays(19, count_anchor[0]);
+    expect_relays(20, count_anchor[1]);
     /*verilator unroll_disable*/
-    for (int i = 0; i < HEADER_FLOWS; i++) allow_relay(33 + i, header_anchor[i]);
+    for (int i = 0; i < HEADER_FLOWS; i++) expect_relays(33 + i, header_anchor[i]);
+    expect_relays(50, late_anchor);
     check_deadlines();
     check_events();
     check_status_idle();
     if (after_review) $display("verdict review %s", review_errors == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", review_errors));
-    for (int t = 1; t < 10; t++) begin
+    for (int t = 1; t < TESTS; t++) begin
       $display("verdict %s %s", test_label[t], test_errors[t] == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", test_errors[t]));
     end
   endtask
