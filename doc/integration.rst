@@ -849,23 +849,28 @@ grades' constraints, and their 66 arcs each also agree within 2 ps once
 uncertainty and derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps
 at FF).
 
-On release 1.6's layouts (run 41) the slice's models agree within 2 ps on
-all 66 arcs at SS, TT and FF under both grades. The derivative's agree on 63
-of 66 at SS and TT and 64 at FF: once uncertainty is set aside, the models
-ask more hold than the block's own figure at ``in_valid`` (both edges) and
-``out_ready`` (falling), by up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF
-(worst endpoints ``u_front_end.s0_first`` and the egress buffer's read
-pointer). The models are pessimistic there, so a chip that meets them meets
-the block's hold. The cause lies in the model writer of the layout tool. Where
-one port reaches two inputs of a gate, it times the two as switching together
-although their arrivals are far apart (``in_valid`` reaches
-``u_front_end._16198_``, an AO32, at A3 at 291.6 ps and at B2 no earlier than
-416 ps), and its early delay through the gate is then about 15% shorter than
-the block's. With joint switching off in both sessions the two agree to
-0.0 ps at all three corners. Writing the models with it off alone is no cure,
-since ``evt_ready``, whose two inputs do switch together, then comes out
-15.4 ps short in setup and 6.1 ps in hold at SS. The check therefore stands as
-a listed miss.
+On release 1.7's layouts (run 43) the models ask more hold than the block's
+own figure on a few arcs, once uncertainty is set aside, and agree within
+2 ps on every other arc. In the slice, under both grades, that is
+``out_ready`` (rising) by 8.5 ps at SS, 5.0 ps at TT and 3.6 ps at FF. In the
+derivative it is ``in_valid`` (both edges) by up to 5.7, 3.5 and 2.6 ps, and
+``evt_ready`` (rising) by 2.4 ps at SS and 2.3 ps at TT. The models are
+pessimistic there, so a chip that meets them meets the block's hold.
+
+The difference comes from the layout tool's model writer. Where one port
+reaches two inputs of a gate, the writer times both inputs as switching
+together, and its early delay through the gate is then shorter than the
+block's. In the slice this gate is the AO33 before the egress buffer's
+``head_valid``, whose inputs from ``out_ready`` arrive 8 to 47 ps apart. In
+the derivative it is the AO32 before ``u_front_end.s0_first`` and the eight
+before ``last_flow``, whose inputs from ``in_valid`` arrive about 95 ps apart.
+With joint switching off in both the writer's session and the comparison's,
+model and block agree within 0.7 ps on all 66 arcs at SS, TT and FF in both
+products. Writing the models with it off alone is no cure, because at
+``evt_ready``, whose two inputs do switch together, the models then come out
+smaller than the block's figure, by 15.4 ps in setup and 6.1 ps in hold at SS
+on release 1.6's derivative. The comparison therefore stands as a listed miss
+of both products.
 
 Eight-slot derivative
 ---------------------
