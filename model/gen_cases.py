@@ -479,14 +479,15 @@ def case_events():
 def case_nomatch():
     rng = random.Random(404)
     lost = FlowPlan(7, True, 16, rng, 0xFFFF_F000, 0x1_0000_0000 - 2, wrong_seq=1000)
-    lost.add_many(lengths(rng, 180, 220, 60))
+    lost.add_many(lengths(rng, 180, 220, 100))
     other = FlowPlan(200, False, 32, rng, rng.getrandbits(32), 77)
     other.add_many(lengths(rng, 300, 600, 40))
     hole = lost.records[6]
     lost.hole(hole.position + 50, lost.records[9].position + 20)
     anchor = lost.records[10]
-    # the flow pauses after its relay chain's checks, so that no check runs when its context is read
-    pause = lost.records[50]
+    # the flow pauses once its true chain and three relays are held, so that no check runs when its
+    # context is read
+    pause = lost.records[90]
     lost.cut(pause.position + 60)
     lost.build_segments(lambda: 220)
     other.build_segments(lambda: rng.randint(100, 400))
@@ -634,7 +635,7 @@ def recovery_case(tls13, seed):
         estimate = sum(5 + r.length for r in lost) // (5 + plan.records[0].length)
         if len(lost) - estimate != distance:
             raise AssertionError(f"window edge {distance} not met")
-        plan.add_many([100] * 120)
+        plan.add_many([100] * 200)
         plan.hole(plan.records[0].position + 30, plan.records[count].position + 10)
         edges.append(plan)
 
@@ -773,12 +774,12 @@ def case_protocol():
     zero.cut(zero.records[tally_record].position)
 
     # held chains: one rewritten by firmware before a resume command, one resumed by command
-    rewritten = held_plan(62, True, 32, rng)
+    rewritten = held_plan(62, True, 32, rng, count=100)
     # the true chains and the relays behind them use up their checks before the barrier
-    rewrite_at = 58
+    rewrite_at = 90
     rewritten.cut(rewritten.records[rewrite_at].position)
-    resumed = held_plan(63, False, 16, rng)
-    pause = resumed.records[58].position + 60
+    resumed = held_plan(63, False, 16, rng, count=100)
+    pause = resumed.records[rewrite_at].position + 60
     resumed.cut(pause - 100, pause)
 
     # one-beat runs of two tracked flows, A, B, A and with one and two more B runs between, with
@@ -967,12 +968,19 @@ def case_tracker():
     return plans, schedule, program
 
 
-def held_flow(flow, tls13, key_bytes, rng, following):
+def held_flow(flow, tls13, key_bytes, rng, following, holders=False):
     """A flow 1,000 records off its base sequence whose true chain, anchored at record 9, is held
-    after a loss."""
+    after a loss. With `holders`, three imitation headers in record 9 keep the other slots until
+    the last record, so that no relay starts before the record after it."""
     plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
     plan.add_many([rng.randint(180, 220) for _ in range(9)])
-    plan.add_many([rng.randint(180, 220) for _ in range(following)])
+    lengths = [rng.randint(180, 220) for _ in range(following)]
+    plants = []
+    if holders:
+        target = plan.end + sum(5 + length for length in lengths[:-1]) + 10
+        plants = [(offset, far_single(plan, plan.end + 5 + offset, target)) for offset in (40, 60, 80)]
+    plan.add(lengths[0], plants=plants)
+    plan.add_many(lengths[1:])
     plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
     return plan
 
@@ -987,7 +995,7 @@ def case_resumes():
 
     # held chain, then three imitation 64-byte records, the third of which is under check when the
     # flow pauses inside it and its resume command arrives on the live registers
-    held = held_flow(90, True, 32, rng, 60)
+    held = held_flow(90, True, 32, rng, 60, holders=True)
     imitated = held.add(600, plants=chain_plants(held, 100, 3))
     held.add_many([rng.randint(180, 220) for _ in range(20)])
     checked_imitation = imitated.position + 5 + 100 + 128
@@ -995,7 +1003,7 @@ def case_resumes():
 
     # the same with another flow sending between the pause and the command, so that the command
     # is applied to the fetched word
-    fetched = held_flow(93, True, 16, rng, 60)
+    fetched = held_flow(93, True, 16, rng, 60, holders=True)
     fetched_imitated = fetched.add(600, plants=chain_plants(fetched, 100, 3))
     fetched.add_many([rng.randint(180, 220) for _ in range(20)])
     fetched_checked = fetched_imitated.position + 5 + 100 + 128

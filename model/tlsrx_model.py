@@ -96,8 +96,8 @@ def package_parameters(path=PACKAGE, slots=None):
             raise CaseError(f"parameter {name} missing from {path}")
     if slots is not None:
         values["SLOTS"] = slots
-    # a count at its largest value stands for that many records or more, and is not exact
-    values["COUNT_FULL"] = (1 << values["COUNT_BITS"]) - 1
+    # a chain is freed at the header that would take its count past this
+    values["COUNT_LIMIT"] = (1 << values["COUNT_BITS"]) - 2
     return values
 
 
@@ -453,6 +453,7 @@ class Episode:
     held_slots: list = field(default_factory=list)
     held_relays: list = field(default_factory=list)
     relays: list = field(default_factory=list)
+    relay_sources: list = field(default_factory=list)
     search_loss: int = None
     known: tuple = None
     matched_anchor: int = None
@@ -624,8 +625,6 @@ class Simulation:
             return False
         for slot in flow.slots:
             if slot.held and (slot.anchor & MASK32) == position:
-                if slot.count >= self.params["COUNT_FULL"]:
-                    return False
                 if flow.position is not None and slot.next_pos < flow.position:
                     raise CaseError(f"flow {flow.flow}: resume command after its header started")
                 if self.check is not None and self.check.flow == flow.flow:
@@ -688,8 +687,7 @@ class Simulation:
         match = next((s for s in check.window if record_opens(keys, flow.tls13, s, record)), None)
         if match is not None:
             self.release_reservation()
-            if slot.count < self.params["COUNT_FULL"]:
-                flow.matched = (slot, match, check.count, time + RESUME_MARGIN)
+            flow.matched = (slot, match, check.count, time + RESUME_MARGIN)
             return
         slot.retries += 1
         if slot.retries < self.params["MAX_CHECKS"]:
@@ -816,29 +814,29 @@ class Simulation:
         candidates = beat_candidates(flow.tls13, flow.stream, flow.search_start, start, end)
 
         # chains; a slot freed by this beat takes a candidate only from the next one. A held chain
-        # that is not a relay claims no candidate, and one that only such chains predict starts a
-        # relay chain.
+        # claims no candidate, and one that only held chains predict starts a relay chain. A chain
+        # at its count limit still claims the header that frees it.
         free = self.params["SLOTS"] - len(flow.slots)
         taken = {slot.index for slot in flow.slots}
         claimed = set()
-        relayed = set()
+        relayed = {}
         advanced = []
         for slot in list(flow.slots):
             if not start <= slot.next_pos + 4 < end:
                 continue
-            if slot.held and not slot.relay:
-                relayed.add(slot.next_pos)
+            if slot.held:
+                relayed.setdefault(slot.next_pos, []).append(slot.anchor)
             else:
                 claimed.add(slot.next_pos)
-            if slot.next_pos not in candidates:
+            if slot.next_pos not in candidates or slot.count == self.params["COUNT_LIMIT"]:
                 flow.slots.remove(slot)
                 continue
             confirmed = slot.count + 1 >= self.params["CONFIRM_DEPTH"]
             slot.headers.append(slot.next_pos)
             slot.lengths.append(candidates[slot.next_pos])
-            slot.count = min(slot.count + 1, self.params["COUNT_FULL"])
+            slot.count += 1
             slot.next_pos += candidates[slot.next_pos]
-            if confirmed and not slot.held and slot.count < self.params["COUNT_FULL"]:
+            if confirmed and not slot.held:
                 advanced.append(slot)
 
         # new anchors
@@ -855,6 +853,7 @@ class Simulation:
                         relay=position in relayed)
             if slot.relay:
                 flow.episode.relays.append(position)
+                flow.episode.relay_sources.append(sorted(relayed[position]))
             slot.headers.append(position)
             slot.lengths.append(candidates[position])
             flow.slots.append(slot)
@@ -891,7 +890,7 @@ class Simulation:
 
     def matched_resume(self, flow, beat):
         slot, sequence, count, ready = flow.matched
-        if slot.count >= self.params["COUNT_FULL"]:
+        if slot not in flow.slots:
             flow.matched = None
             return
         if beat.time < ready or not beat.position <= slot.next_pos < beat.end:
@@ -1112,6 +1111,15 @@ class Chain:
     last: int = None
     relay: bool = False
     source: object = None
+    level: int = 0
+
+    @property
+    def family(self):
+        """The chain that is no relay at the head of this one's relays."""
+        chain = self
+        while chain.relay:
+            chain = chain.source
+        return chain
 
 
 @dataclass
@@ -1124,6 +1132,7 @@ class Regime:
     known: tuple = None
     spare: dict = field(default_factory=dict)
     busy: dict = field(default_factory=dict)
+    before: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -1142,7 +1151,8 @@ def search_regime(case, flow, first, stop):
 
     Relay chains are left out; the bound adds them and checks that they take no slot that a
     chain here needs. `spare` gives, for each beat that starts a chain, the slots left free, and
-    `busy` the slots in use after each beat."""
+    `busy` and `before` the slots in use after and before each beat. A chain is freed at the
+    header that its count cannot take, and claims it."""
     beats = [b for b in case.beats[first:stop] if b.flow == flow]
     tls13 = case.flow_tls13.get(flow, False)
     stream = bytearray()
@@ -1150,16 +1160,18 @@ def search_regime(case, flow, first, stop):
     chains = []
     spare = {}
     busy = {}
+    before = {}
     for beat in beats:
         stream += beat.data
         candidates = beat_candidates(tls13, stream, beats[0].position, beat.position, beat.end)
         free = case.params["SLOTS"] - len(live)
+        before[beat.index] = len(live)
         predicted = set()
         for chain in list(live):
             if not beat.position <= chain.next_pos + 4 < beat.end:
                 continue
             predicted.add(chain.next_pos)
-            if chain.next_pos not in candidates:
+            if chain.next_pos not in candidates or len(chain.headers) > case.params["COUNT_LIMIT"]:
                 live.remove(chain)
                 chain.last = beat.index
                 continue
@@ -1180,7 +1192,7 @@ def search_regime(case, flow, first, stop):
         busy[beat.index] = len(live)
     for chain in live:
         chain.last = beats[-1].index
-    return Regime(flow, first, stop, beats, chains, spare=spare, busy=busy)
+    return Regime(flow, first, stop, beats, chains, spare=spare, busy=busy, before=before)
 
 
 class Unbounded(Exception):
@@ -1235,6 +1247,7 @@ class RecoveryBound:
                 regime.until = stop
                 self.regimes[first] = regime
         self.relay_cache = {}
+        self.latest_cache = {}
 
     def solve(self, episodes):
         """Resume limits of the searching episodes, each as a beat index or an error.
@@ -1284,8 +1297,6 @@ class RecoveryBound:
         """Headers at which a confirmed chain asks for a check, up to the latest resume of its flow."""
         result = []
         for number, (position, total, index) in enumerate(chain.headers):
-            if number >= self.params["COUNT_FULL"]:
-                break
             if number < self.params["CONFIRM_DEPTH"] or index > regime.until:
                 continue
             result.append(Opportunity(index, self.case.beats[index].time,
@@ -1387,12 +1398,12 @@ class RecoveryBound:
         checks = self.params["MAX_CHECKS"]
         what = f"flow {flow}: chain at {chain.anchor & MASK32:#x} after the loss at beat {regime.first}"
 
-        # checks of other chains that can refuse this chain's headers
-        caps = []
-        extents = []
+        # checks of other chains that can refuse this chain's headers. A chain and its relays
+        # share one count of checks, which keeps the search small where relays chain.
+        families = {}
         for other in self.regimes.values():
             for rival in other.chains + self.relays(other):
-                if rival is chain or rival.source is chain:
+                if rival.family is chain.family:
                     continue
                 opportunities = self.opportunities(other, rival)
                 ranges = []
@@ -1401,8 +1412,10 @@ class RecoveryBound:
                     if last > first:
                         ranges.append((first, last, opportunity.index, self.earliest_end(other, opportunity)))
                 if ranges:
-                    caps.append(self.checks(other, rival, opportunities))
-                    extents.append(ranges)
+                    cap, extent = families.get(id(rival.family), (0, []))
+                    families[id(rival.family)] = (cap + self.checks(other, rival, opportunities), extent + ranges)
+        caps = [cap for cap, _ in families.values()]
+        extents = [extent for _, extent in families.values()]
 
         # after a miss the chain tries again from its next header past its own check
         indices = [o.index for o in own]
@@ -1527,8 +1540,8 @@ class RecoveryBound:
         """Chains, by flow and anchor, that may use up their checks, with how often.
 
         `deciding` holds the (loss, anchor) pairs of the chains that are shown to match. A relay
-        may start on any header of its held chain from the first one after the earliest hold, and
-        each of those anchors is counted.
+        may start on any header of the chain before it from the first one after its earliest
+        hold, and each of those anchors is counted once a search.
         """
         found = Counter()
         for regime in self.regimes.values():
@@ -1537,11 +1550,12 @@ class RecoveryBound:
                     continue
                 if len(self.opportunities(regime, chain)) >= self.params["MAX_CHECKS"]:
                     found[(2, regime.flow, chain.anchor & MASK32)] += 1
+            anchors = set()
             for relay in self.relays(regime):
-                if (regime.first, relay.source.anchor) in deciding:
-                    continue
-                for start in self.relay_starts(regime, relay):
-                    found[(2, regime.flow, start.anchor & MASK32)] += 1
+                if (regime.first, relay.family.anchor) not in deciding:
+                    anchors |= {start.anchor & MASK32 for start in self.relay_starts(regime, relay)}
+            for anchor in anchors:
+                found[(2, regime.flow, anchor)] += 1
         return found
 
     def earliest_hold(self, regime, chain):
@@ -1567,12 +1581,18 @@ class RecoveryBound:
         return self.relay_cache[key]
 
     def relay_chains(self, regime):
-        """For each chain that may be held, the relay that starts on its first header after the
-        earliest hold. A relay that starts later chains a part of this one's headers. A chain
-        whose records all match at one retry is never held, and none starts once a context write
-        or a resume command has ended the search."""
+        """For each chain that may be held, its relays in the order in which they start. A held
+        relay gets a relay of its own, so each one starts on the first header after the earliest
+        hold of the one before where the slots that its own chain and the relays before it leave
+        have room. A relay that starts later chains a part of this one's headers. A chain whose
+        records all match at one retry is never held, and none starts once a context write or a
+        resume command has ended the search.
+
+        A chain held at its count limit frees a slot, and relays may then start again and again,
+        so no bound is given there."""
         relays = []
         end = min((b for b in self.cancels.get(regime.flow, []) if b > regime.first), default=regime.stop)
+        slots = self.params["SLOTS"]
         for chain in regime.chains:
             hold = self.earliest_hold(regime, chain)
             if hold is None:
@@ -1581,36 +1601,73 @@ class RecoveryBound:
             if any(complete and all(self.matches(regime, chain, o, retry) for o in complete)
                    for retry in range(self.params["MAX_CHECKS"])):
                 continue
-            headers = [header for header in chain.headers if hold < header[2] < end]
-            if headers:
-                relays.append(Chain(chain.flow, headers[0][0], chain.next_pos, headers, chain.last, True, chain))
+            if len(chain.headers) > self.params["COUNT_LIMIT"]:
+                raise CaseError(f"flow {regime.flow}: chain at {chain.anchor & MASK32:#x} after the loss at "
+                                f"beat {regime.first} may be held at its count limit, and its relays are "
+                                f"not bounded")
+            source = chain
+            for level in range(1, slots):
+                headers = [header for header in chain.headers
+                           if hold < header[2] < end and regime.before[header[2]] + level - 1 < slots]
+                if not headers:
+                    break
+                relay = Chain(chain.flow, headers[0][0], chain.next_pos,
+                              [header for header in chain.headers if headers[0][2] <= header[2] < end],
+                              chain.last, True, source, level)
+                relays.append(relay)
+                hold = self.earliest_hold(regime, relay)
+                if hold is None:
+                    break
+                source = relay
         return relays
+
+    def starts_from(self, relay, number):
+        """The relay as it is when it starts on its header `number`."""
+        return Chain(relay.flow, relay.headers[number][0], relay.next_pos, relay.headers[number:],
+                     relay.last, True, relay.source, relay.level)
+
+    def latest_hold(self, regime, chain):
+        """Count of the latest result that can hold a chain, over every header that it may start
+        on, or None where that result is not bounded."""
+        candidates = self.relay_starts(regime, chain) if chain.relay else [chain]
+        latest = 0
+        for candidate in candidates:
+            try:
+                checked = self.last_check(regime, candidate, True)
+            except CaseError:
+                return None
+            if checked.end is None:
+                return None
+            latest = max(latest, self.case.beats[checked.end].time)
+        return latest + self.latency + RESUME_MARGIN
 
     def relay_latest(self, regime, relay):
         """Number of the last header of `relay` on which it may start: the first one whose beat
-        comes after the latest result that can hold its chain, with a slot free beside the
-        other relays of the flow. Every header where that result is not bounded."""
-        try:
-            checked = self.last_check(regime, relay.source, True)
-        except CaseError:
-            return len(relay.headers) - 1
-        if checked.end is None:
-            return len(relay.headers) - 1
-        applied = self.case.beats[checked.end].time + self.latency + RESUME_MARGIN
-        for number, (_, _, index) in enumerate(relay.headers):
-            others = sum(1 for r in self.relays(regime) if r is not relay and r.headers[0][2] <= index <= r.last)
-            if (self.case.beats[index].time > applied
-                    and regime.busy.get(index, 0) + others < self.params["SLOTS"]):
-                return number
-        return len(relay.headers) - 1
+        comes after the latest result that can hold the chain before it, with a slot free beside
+        the other relays of the flow that may be live. Every header where that result is not
+        bounded."""
+        key = (regime.first, regime.until, relay.anchor, relay.level)
+        if key in self.latest_cache:
+            return self.latest_cache[key]
+        self.latest_cache[key] = len(relay.headers) - 1
+        applied = self.latest_hold(regime, relay.source)
+        if applied is not None:
+            for number, (_, _, index) in enumerate(relay.headers):
+                others = sum(1 for r in self.relays(regime) if r is not relay
+                             and not (r.family is relay.family and r.level > relay.level)
+                             and r.headers[0][2] <= index <= r.last)
+                if (self.case.beats[index].time > applied
+                        and regime.busy.get(index, 0) + others < self.params["SLOTS"]):
+                    self.latest_cache[key] = number
+                    break
+        return self.latest_cache[key]
 
     def relay_starts(self, regime, relay):
         """Relays, one for each header of `relay` on which one may start, that have records enough
         to use up their checks."""
         starts = []
         for number in range(self.relay_latest(regime, relay) + 1):
-            start = Chain(relay.flow, relay.headers[number][0], relay.next_pos, relay.headers[number:],
-                          relay.last, True)
+            start = self.starts_from(relay, number)
             if len(self.opportunities(regime, start)) < self.params["MAX_CHECKS"]:
                 break
             starts.append(start)
@@ -1622,7 +1679,11 @@ class RecoveryBound:
         Relays of the chains in `deciding`, which match, never start."""
         errors = []
         for regime in self.regimes.values():
-            relays = [r for r in self.relays(regime) if (regime.first, r.source.anchor) not in deciding]
+            try:
+                relays = [r for r in self.relays(regime) if (regime.first, r.family.anchor) not in deciding]
+            except CaseError as error:
+                errors.append(str(error))
+                continue
             for index, spare in regime.spare.items():
                 if sum(1 for r in relays if r.headers[0][2] <= index <= r.last) > spare:
                     errors.append(f"flow {regime.flow} after the loss at beat {regime.first}: a relay chain "

@@ -148,16 +148,68 @@ def test_derivative_cases_need_their_slots():
     assert any("differs" in error for error in errors), errors[:3]
 
 
-def test_relay_follows_held_chain():
-    # nomatch holds its true chain in every run, and one relay starts on a later header of it
+def test_relays_follow_held_chains():
+    # nomatch holds its true chain in every run, a relay starts on a later header of it, and each
+    # held relay gets a relay of its own on a later header while a slot is free
     case, errors = model.check_folder(os.path.join(CASES, "nomatch"))
     assert not errors, errors[:3]
     for run in case.runs:
         episode = next(e for e in run.episodes if e.flow == 7)
         held = [a for a, relay in zip(episode.exhausted, episode.held_relays) if not relay]
-        assert len(held) == 1 and len(episode.relays) == 1, (held, episode.relays)
+        held_relays = [a for a, relay in zip(episode.exhausted, episode.held_relays) if relay]
+        assert len(held) == 1 and len(episode.relays) >= 2, (held, episode.relays)
         assert episode.relays[0] > held[0], (held, episode.relays)
-        assert set(a for a, relay in zip(episode.exhausted, episode.held_relays) if relay) <= set(episode.relays)
+        assert set(held_relays) <= set(episode.relays)
+        assert any(set(sources) & set(held_relays) for sources in episode.relay_sources), episode.relay_sources
+
+
+# slot rules on one searching flow
+
+def searching_flow(records):
+    """A model run and one TLS 1.3 flow searching a stream of 32-byte records from position 0."""
+    run = model.Simulation(model.Case("rules", [0], []), model.RESULT_LATENCIES[0], False)
+    flow = run.flow_state(5)
+    flow.state = model.SEARCH
+    flow.tls13 = True
+    flow.search_start = 0
+    flow.known_hdr, flow.known_seq, flow.known_len = -320, 1000, 32
+    flow.episode = model.Episode(5, [0], [0], "search")
+    data = b"".join(bytes([0x17, 3, 3, 0, 27]) + bytes(27) for _ in range(records))
+    return run, flow, data
+
+
+def search_beats(run, flow, data, first, last):
+    for number in range(first, last):
+        run.search_beat(flow, model.Beat(number, 0, False, False, 5, 16, 16 * number,
+                                         data[16 * number:16 * number + 16], 16 * number, number + 1))
+
+
+def test_chain_freed_at_count_limit():
+    # the header that would be its 2,047th frees the chain and starts none, and the next one
+    # starts a new chain
+    run, flow, data = searching_flow(3)
+    limit = (1 << run.params["COUNT_BITS"]) - 2
+    dying = model.Slot(anchor=-32 * limit, next_pos=0, count=limit, headers=[-32], lengths=[32])
+    flow.slots.append(dying)
+    search_beats(run, flow, data, 0, 2)
+    assert dying not in flow.slots and not flow.slots, flow.slots
+    assert run.check is None
+    search_beats(run, flow, data, 2, 3)
+    assert [(slot.anchor, slot.count, slot.relay) for slot in flow.slots] == [(32, 0, False)], flow.slots
+
+
+def test_held_relay_gets_relay():
+    # a header that only a held relay predicts starts a relay in a free slot, and the held relay
+    # runs on beside it
+    run, flow, data = searching_flow(2)
+    held = model.Slot(anchor=-160, next_pos=0, count=5, held=True, relay=True, headers=[-32], lengths=[32],
+                      retries=run.params["MAX_CHECKS"])
+    flow.slots.append(held)
+    search_beats(run, flow, data, 0, 1)
+    relays = [slot for slot in flow.slots if slot is not held]
+    assert [(slot.anchor, slot.relay, slot.index) for slot in relays] == [(0, True, 1)], flow.slots
+    assert held.count == 6 and held.next_pos == 32
+    assert flow.episode.relays == [0]
 
 
 # deadlines and events against orders of service that the six runs of the model do not take
