@@ -719,8 +719,8 @@ module tb;
             if (chk_count < COUNT_BITS'(CONFIRM_DEPTH) || chk_last_len == 15'd0 || chk_tls13 !== version13[f]) begin
               fail("check fields out of range");
             end
-            if (&chk_count) begin
-              fail($sformatf("check of flow %0d on a saturated count", f));
+            if (chk_count > COUNT_BITS'(COUNT_LIMIT)) begin
+              fail($sformatf("check of flow %0d with a count of %0d", f, chk_count));
             end
             index = record_at(f, offset);
             if (is_header(f, int'(chk_anchor - isn[f])) && is_header(f, offset)
@@ -829,14 +829,17 @@ module tb;
   // slot allocation: a new chain never starts at a header that a slot
   // claims, and the n-th unclaimed candidate of a beat (in lane order)
   // starts a chain in the n-th free slot, anchored at its header. A held slot
-  // that is not a relay claims nothing, and a chain that starts at a header
-  // that only such slots predict is a relay.
+  // claims nothing, relay or not, and a chain that starts at a header that
+  // only held slots predict is a relay. A chain whose count is 2,046 is
+  // freed at its next header, and no slot holds a count of 2,047.
+  localparam int COUNT_LIMIT = (1 << COUNT_BITS) - 2;
   int allocations;
   int relays_started;
+  int limit_frees;
   int rank_takes [SLOTS];
 
   function automatic bit claims(input int slot);
-    return !dut_tracker.cur.held[slot] || dut_tracker.cur.relay[slot];
+    return !dut_tracker.cur.held[slot];
   endfunction
 
   always @(posedge clk) begin
@@ -897,6 +900,17 @@ module tb;
         fail($sformatf("%0d chains started for %0d candidates and %0d free slots", started, candidates, free_slots));
       end
       allocations += started;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (dut_tracker.slot_valid[slot] && dut_tracker.slot_advance[slot]
+            && dut_tracker.cur.count[slot] == COUNT_BITS'(COUNT_LIMIT) && dut_tracker.next.slot_valid[slot]) begin
+          fail($sformatf("slot %0d kept its chain at the header after a count of %0d", slot, COUNT_LIMIT));
+        end
+        if (dut_tracker.next.slot_valid[slot] && dut_tracker.next.count[slot] > COUNT_BITS'(COUNT_LIMIT)) begin
+          fail($sformatf("slot %0d holds a count of %0d", slot, dut_tracker.next.count[slot]));
+        end
+        limit_frees += dut_tracker.slot_valid[slot] && dut_tracker.slot_advance[slot]
+                       && dut_tracker.cur.count[slot] == COUNT_BITS'(COUNT_LIMIT);
+      end
     end
   end
 
@@ -1976,38 +1990,57 @@ module tb;
     end
   endtask
 
-  // A held chain's count saturates, so a resume command at its anchor is
-  // refused. Firmware then puts the flow back in TRACK.
-  task automatic saturated_held_chain(input int f);
+  // A held chain counts 2,046 records after its anchor and is freed at the
+  // next header. A resume command at its anchor gives the exact sequence with
+  // that count, and with `freed` it comes after that header and is refused,
+  // since no held chain has that anchor. Firmware then puts the flow back in
+  // TRACK.
+  task automatic held_chain_at_limit(input int f, input bit freed);
     logic [127:0] rdata;
     logic         error;
+    logic [31:0]  anchor;
     int           anchor_index;
     int           index;
+    int           frees;
     force_miss[f] = 1'b1;
     lose_into_short_records(f, 3000, anchor_index);
     wait_exhausted(f, 400);
-    do begin
-      index = record_at(f, int'(exhausted_anchor[f] - isn[f]));
-      send_until(f, header[f][index + 2060]);
-      drain();
-    end while (record_at(f, int'(exhausted_anchor[f] - isn[f])) != index);
+    anchor = exhausted_anchor[f];
+    index = record_at(f, int'(anchor - isn[f]));
+    frees = limit_frees;
+    send_until(f, header[f][index + COUNT_LIMIT + 1] + (freed ? 8 : 0));
+    drain();
     while (checker_state != 0) begin
       @(negedge clk);
     end
-    firmware(FW_RESUME, f, {32'd0, base_seq[f] + 64'(index), exhausted_anchor[f]}, rdata, error);
-    if (!error) begin
-      fail($sformatf("flow %0d: resume command on a held chain with a saturated count was accepted", f));
+    if (limit_frees != frees + int'(freed)) begin
+      fail($sformatf("flow %0d: %0d chains freed at the count limit", f, limit_frees - frees));
+    end
+    firmware(FW_RESUME, f, {32'd0, base_seq[f] + 64'(index), anchor}, rdata, error);
+    if (freed && !error) begin
+      fail($sformatf("flow %0d: resume command on a chain freed at its count limit was accepted", f));
     end
     force_miss[f] = 1'b0;
     exhausted[f] = 1'b0;
-    track_again(f);
+    if (freed) begin
+      track_again(f);
+      return;
+    end
+    if (error) begin
+      fail($sformatf("flow %0d: resume command on a held chain at its count limit failed", f));
+    end
+    send_segment(f, 300, 1'b0, 1'b0, 0);
+    drain();
+    if (mode[f] != MODE_EXACT) begin
+      fail($sformatf("flow %0d did not resume after the resume command", f));
+    end
   endtask
 
   // A true chain is refused for `records` records and checked at the next
   // one. The checker answers after the chain's next two headers, so the
-  // match is applied with a count of records + 2, which is exact below 2047
-  // and saturated above, where the result is dropped and the chain is never
-  // checked again.
+  // match is applied with a count of records + 2. From 2,046 records the
+  // chain is freed at the first of them, under check, so the result is
+  // dropped, and the header after it starts the chain that resumes the flow.
   task automatic refused_chain(input int f, input int records);
     int anchor_index;
     int checks;
@@ -2028,20 +2061,21 @@ module tb;
     end
     send_until(f, header[f][anchor_index + records + 40]);
     drain();
-    if (flow_checks[f] != checks + 1) begin
-      fail($sformatf("flow %0d: %0d checks after a refusal of %0d records", f, flow_checks[f] - checks, records));
+    while (checker_state != 0) begin
+      @(negedge clk);
     end
-    if (records + 2 < 2047) begin
-      if (mode[f] != MODE_EXACT) begin
-        fail($sformatf("flow %0d did not resume on a chain refused for %0d records", f, records));
+    send_until(f, header[f][anchor_index + records + 60]);
+    drain();
+    if (records < COUNT_LIMIT) begin
+      if (flow_checks[f] != checks + 1) begin
+        fail($sformatf("flow %0d: %0d checks after a refusal of %0d records", f, flow_checks[f] - checks, records));
       end
-    end else begin
-      send_until(f, header[f][anchor_index + records + 150]);
-      drain();
-      if (mode[f] != MODE_SEARCH || flow_checks[f] != checks + 1) begin
-        fail($sformatf("flow %0d: a result with a saturated count was applied, or the chain checked again", f));
-      end
-      track_again(f);
+    end else if (flow_checks[f] != checks + 2 || checker_anchor != isn[f] + 32'(header[f][anchor_index + COUNT_LIMIT + 2])) begin
+      fail($sformatf("flow %0d: %0d checks after a refusal of %0d records, the last anchored at %0d", f,
+                     flow_checks[f] - checks, records, int'(checker_anchor - isn[f])));
+    end
+    if (mode[f] != MODE_EXACT) begin
+      fail($sformatf("flow %0d did not resume after a refusal of %0d records", f, records));
     end
     checker_delay_min = 5;
     checker_delay_max = 300;
@@ -2052,8 +2086,9 @@ module tb;
   // the lost ciphertext, a planted header predicts that record, so a chain
   // anchored where no record starts takes every later header. Its checks miss
   // and it is held, and a relay chain starts on a later header. The relay
-  // resumes the flow by its own check, or with by_command its checks miss too
-  // and a resume command at its anchor resumes the flow.
+  // resumes the flow by its own check, or with by_command its checks miss too,
+  // it is held and gets a relay of its own, and a resume command at a held
+  // relay's anchor resumes the flow.
   task automatic false_anchor_relay(input int f, input bit by_command);
     int first;
     int planted;
@@ -2084,7 +2119,13 @@ module tb;
     send_segment(f, 200, 1'b1, 1'b0, 0);
     if (by_command) begin
       wait_exhausted(f, 400);
+      for (int i = 0; i < 60 && relays_started < relays + 2; i++) begin
+        send_segment(f, $urandom_range(600, 64), 1'b0, 1'b0, 0);
+      end
       drain();
+      if (relays_started < relays + 2) begin
+        fail($sformatf("flow %0d: the held relay got no relay", f));
+      end
       if (int'(exhausted_anchor[f] - isn[f]) <= header[f][first]) begin
         fail($sformatf("flow %0d: the held relay's anchor is not a later header", f));
       end
@@ -2348,14 +2389,15 @@ module tb;
     end
     $display("candidates taken by free slot rank: %p", rank_takes);
 
-    // chains longer than a byte counts, and counts that saturate
+    // chains longer than a byte counts, and chains freed at the count limit
     long_held_chain(2, 1'b0);
     long_held_chain(4, 1'b1);
-    saturated_held_chain(3);
+    held_chain_at_limit(3, 1'b0);
+    held_chain_at_limit(1, 1'b1);
     refused_chain(4, 300);
     refused_chain(0, 2046);
-    $display("long chains done at cycle %0d, %0d requests set TRACK in a beat that advanced their chain", cycle,
-             tracks_on_header);
+    $display("long chains done at cycle %0d, %0d requests set TRACK in a beat that advanced their chain, %0d chains freed at the count limit",
+             cycle, tracks_on_header, limit_frees);
 
     // a held chain with a false anchor, and the relay chain behind it
     false_anchor_relay(2, 1'b0);
