@@ -968,17 +968,22 @@ def case_tracker():
     return plans, schedule, program
 
 
-def held_flow(flow, tls13, key_bytes, rng, following, holders=False):
+def held_flow(flow, tls13, key_bytes, rng, following, holders=0):
     """A flow 1,000 records off its base sequence whose true chain, anchored at record 9, is held
-    after a loss. With `holders`, three imitation headers in record 9 keep the other slots until
-    the last record, so that no relay starts before the record after it."""
+    after a loss. With `holders`, that many imitation headers in record 9 keep the other slots of
+    either product up to the last record that their length reaches, so that no relay starts
+    before it. A product with fewer slots drops the headers that find none."""
     plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
     plan.add_many([rng.randint(180, 220) for _ in range(9)])
     lengths = [rng.randint(180, 220) for _ in range(following)]
     plants = []
     if holders:
-        target = plan.end + sum(5 + length for length in lengths[:-1]) + 10
-        plants = [(offset, far_single(plan, plan.end + 5 + offset, target)) for offset in (40, 60, 80)]
+        starts = [plan.end]
+        for length in lengths[:-1]:
+            starts.append(starts[-1] + 5 + length)
+        longest = 16640 if tls13 else 18432
+        target = max(start for start in starts if start - plan.end < longest - 200) + 10
+        plants = [(30 + 20 * n, far_single(plan, plan.end + 35 + 20 * n, target)) for n in range(holders)]
     plan.add(lengths[0], plants=plants)
     plan.add_many(lengths[1:])
     plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
@@ -995,7 +1000,7 @@ def case_resumes():
 
     # held chain, then three imitation 64-byte records, the third of which is under check when the
     # flow pauses inside it and its resume command arrives on the live registers
-    held = held_flow(90, True, 32, rng, 60, holders=True)
+    held = held_flow(90, True, 32, rng, 60, holders=7)
     imitated = held.add(600, plants=chain_plants(held, 100, 3))
     held.add_many([rng.randint(180, 220) for _ in range(20)])
     checked_imitation = imitated.position + 5 + 100 + 128
@@ -1003,7 +1008,7 @@ def case_resumes():
 
     # the same with another flow sending between the pause and the command, so that the command
     # is applied to the fetched word
-    fetched = held_flow(93, True, 16, rng, 60, holders=True)
+    fetched = held_flow(93, True, 16, rng, 60, holders=7)
     fetched_imitated = fetched.add(600, plants=chain_plants(fetched, 100, 3))
     fetched.add_many([rng.randint(180, 220) for _ in range(20)])
     fetched_checked = fetched_imitated.position + 5 + 100 + 128
@@ -1019,7 +1024,7 @@ def case_resumes():
     searching.cut(r[8].position + 50, r[10].position + 20)
 
     # a second held flow, resumed by command while the searching flow's check runs
-    other = held_flow(92, False, 16, rng, 120)
+    other = held_flow(92, False, 16, rng, 120, holders=7)
     other_pause = other.records[100].position + 60
     other.cut(other_pause)
 
