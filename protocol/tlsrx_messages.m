@@ -187,11 +187,11 @@ begin
   leave_search(f);
 end;
 
--- a held chain that is not a relay claims no header, so its anchor, which
--- may be no header at all, cannot shut the real headers out
+-- a held chain claims no header, relay or not, so its anchor, which may be
+-- no header at all, cannot shut the real headers out
 function claims(f: flow_t; s: slot_t): boolean;
 begin
-  return flows[f].slot[s].valid & (!flows[f].slot[s].held | flows[f].slot[s].relay);
+  return flows[f].slot[s].valid & !flows[f].slot[s].held;
 end;
 
 function real_claimed(f: flow_t): boolean;
@@ -202,6 +202,11 @@ end;
 function real_relayed(f: flow_t): boolean;
 begin
   return exists s: slot_t do flows[f].slot[s].valid & flows[f].slot[s].genuine & !claims(f, s) end;
+end;
+
+function real_unheld(f: flow_t): boolean;
+begin
+  return exists s: slot_t do flows[f].slot[s].valid & flows[f].slot[s].genuine & !flows[f].slot[s].held end;
 end;
 
 function free_slot_left(f: flow_t): boolean;
@@ -269,15 +274,18 @@ ruleset f: flow_t do
 
   -- a real header is chained by every slot that predicts it, and takes a
   -- free slot unless one of them claims it, as a relay where held chains
-  -- predict it. An imitation chain may predict it by chance
-  ruleset joined: slot_t; join: boolean do
+  -- predict it. An imitation chain may predict it by chance. Counts are not
+  -- modelled, so any genuine chain may reach its count limit here: it claims
+  -- the header unless held, and its slot is freed after the allocation
+  ruleset joined: slot_t; join: boolean; limit: boolean do
     rule "real header while searching"
-      flows[f].state = SEARCH
+      flows[f].state = SEARCH & !(join & limit)
     ==>
-    var taken: boolean; merged: boolean; relay: boolean;
+    var taken: boolean; merged: boolean; relay: boolean; dying: boolean;
     begin
       flows[f].idle_refused := false;
       merged := false;
+      dying := limit & flows[f].slot[joined].valid & flows[f].slot[joined].genuine;
       if join & flows[f].slot[joined].valid then
         if !flows[f].slot[joined].genuine then
           flows[f].slot[joined].genuine := true;
@@ -286,9 +294,12 @@ ruleset f: flow_t do
         end;
       end;
       for s: slot_t do
-        if flows[f].slot[s].valid & flows[f].slot[s].genuine & !(merged & s = joined) then
+        if flows[f].slot[s].valid & flows[f].slot[s].genuine & !((merged | dying) & s = joined) then
           advance(f, s);
         end;
+      end;
+      if dying then
+        record_end(f, joined);
       end;
       if !real_claimed(f) then
         relay := real_relayed(f);
@@ -298,12 +309,20 @@ ruleset f: flow_t do
             cover "a relay starts behind a chain with a false anchor"
               relay & exists t: slot_t do flows[f].slot[t].valid & flows[f].slot[t].genuine
                                           & !flows[f].slot[t].anchored end;
+            cover "a relay starts behind a held relay"
+              relay & exists t: slot_t do flows[f].slot[t].valid & flows[f].slot[t].held
+                                          & flows[f].slot[t].relay end;
             allocate(f, s, true, relay);
             taken := true;
           end;
         end;
       end;
-      assert real_claimed(f) | !free_slot_left(f) "a real header is left to a held chain";
+      assert real_unheld(f) | !free_slot_left(f) "a real header is left to held chains";
+      if dying then
+        cover "a chain is freed at its count limit" true;
+        cover "a held chain is freed at its count limit" flows[f].slot[joined].held;
+        free_slot(f, joined);
+      end;
     end;
   end;
 
@@ -473,13 +492,6 @@ invariant "one anchored chain claims the real headers"
     (s != t & claims(f, s) & claims(f, t)
      & flows[f].slot[s].anchored & flows[f].slot[t].anchored) -> false
   end end end;
-
-invariant "an anchored relay follows a held chain"
-  forall f: flow_t do forall s: slot_t do
-    (flows[f].slot[s].valid & flows[f].slot[s].relay & flows[f].slot[s].anchored)
-    -> exists t: slot_t do t != s & flows[f].slot[t].valid & flows[f].slot[t].genuine
-                           & flows[f].slot[t].held & !flows[f].slot[t].relay end
-  end end;
 
 liveness "the checker comes back"
   checker.phase = IDLE;
