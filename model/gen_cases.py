@@ -635,7 +635,14 @@ def recovery_case(tls13, seed):
         estimate = sum(5 + r.length for r in lost) // (5 + plan.records[0].length)
         if len(lost) - estimate != distance:
             raise AssertionError(f"window edge {distance} not met")
-        plan.add_many([100] * 200)
+        if number < 3:
+            plan.add_many([100] * 200)
+        else:
+            # no window reaches this edge, so its chains are held, and its records end where
+            # holders that keep every other slot of either product still reach
+            following = [200] + [100] * 149
+            plan.add(200, plants=spare_holders(plan, following, 7))
+            plan.add_many(following[1:])
         plan.hole(plan.records[0].position + 30, plan.records[count].position + 10)
         edges.append(plan)
 
@@ -728,16 +735,31 @@ def freed_slot_plan(flow, rng, zero_hash, singles, following, tls13=True, spacin
     return plan
 
 
-def held_plan(flow, tls13, key_bytes, rng, offsets=(40, 60, 80), sizes=(180, 220), count=61):
+def spare_holders(plan, lengths, count):
+    """`count` single imitation headers for the body of a record appended next, followed by
+    records of `lengths`. Each predicts a position in the last of those records that its length
+    reaches, so that they keep slots that only a product with more slots gives them."""
+    starts = [plan.end]
+    for length in lengths[:-1]:
+        starts.append(starts[-1] + 5 + length)
+    longest = 16640 if plan.tls13 else 18432
+    target = max(start for start in starts if start - plan.end < longest - 200) + 10
+    return [(10 + 15 * n, far_single(plan, plan.end + 15 + 15 * n, target)) for n in range(count)]
+
+
+def held_plan(flow, tls13, key_bytes, rng, offsets=(40, 60, 80), sizes=(180, 220), count=61, spare=0):
     """A flow 1,000 records off its base sequence whose true chain takes the slot after those of
     the single imitation headers at `offsets` (slot 3 by default) after a loss. The records other
-    than the one that holds those headers have lengths in `sizes`, and `count` of them follow it."""
+    than the one that holds those headers have lengths in `sizes`, and `count` of them follow it.
+    With `spare`, that many more imitation headers after the anchor keep the slots of a larger
+    product (spare_holders)."""
     plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
     plan.add_many([rng.randint(*sizes) for _ in range(8)])
     holder = rng.randint(180, 220)
     following = [rng.randint(*sizes) for _ in range(count)]
     plan.add(holder, plants=holding_plants(plan, plan.end, offsets, holder, following))
-    plan.add_many(following)
+    plan.add(following[0], plants=spare_holders(plan, following, spare))
+    plan.add_many(following[1:])
     plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
     return plan
 
@@ -774,11 +796,11 @@ def case_protocol():
     zero.cut(zero.records[tally_record].position)
 
     # held chains: one rewritten by firmware before a resume command, one resumed by command
-    rewritten = held_plan(62, True, 32, rng, count=100)
+    rewritten = held_plan(62, True, 32, rng, count=100, spare=4)
     # the true chains and the relays behind them use up their checks before the barrier
     rewrite_at = 90
     rewritten.cut(rewritten.records[rewrite_at].position)
-    resumed = held_plan(63, False, 16, rng, count=100)
+    resumed = held_plan(63, False, 16, rng, count=100, spare=4)
     pause = resumed.records[rewrite_at].position + 60
     resumed.cut(pause - 100, pause)
 
@@ -971,20 +993,12 @@ def case_tracker():
 def held_flow(flow, tls13, key_bytes, rng, following, holders=0):
     """A flow 1,000 records off its base sequence whose true chain, anchored at record 9, is held
     after a loss. With `holders`, that many imitation headers in record 9 keep the other slots of
-    either product up to the last record that their length reaches, so that no relay starts
-    before it. A product with fewer slots drops the headers that find none."""
+    either product (spare_holders), so that no relay starts before the last record that they
+    reach. A product with fewer slots drops the headers that find none."""
     plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
     plan.add_many([rng.randint(180, 220) for _ in range(9)])
     lengths = [rng.randint(180, 220) for _ in range(following)]
-    plants = []
-    if holders:
-        starts = [plan.end]
-        for length in lengths[:-1]:
-            starts.append(starts[-1] + 5 + length)
-        longest = 16640 if tls13 else 18432
-        target = max(start for start in starts if start - plan.end < longest - 200) + 10
-        plants = [(30 + 20 * n, far_single(plan, plan.end + 35 + 20 * n, target)) for n in range(holders)]
-    plan.add(lengths[0], plants=plants)
+    plan.add(lengths[0], plants=spare_holders(plan, lengths, holders))
     plan.add_many(lengths[1:])
     plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
     return plan
