@@ -22,7 +22,7 @@ translate or compile, the verifier reports an error or a cover that is never
 hit, or a model runs past 300 s. Build output goes to ``build/protocol``
 unless a folder is given.
 
-.. list-table:: Results of ``make model`` with relay chains (two verifier threads, Rumur 2025.02.02)
+.. list-table:: Results of ``make model`` with the count limit and relays of held relays (two verifier threads, Rumur 2025.02.02)
    :header-rows: 1
 
    * - Model
@@ -32,17 +32,20 @@ unless a folder is given.
      - Result
    * - ``tlsrx_messages``
      - 2 flows, 2 slots, 2 checks a chain, 1 event entry
-     - 494,250
-     - 58 s
+     - 1,202,401
+     - 158 s
      - No error, every cover hit
    * - ``tlsrx_pipeline``
      - 2 flows, 3-entry write-back buffer
      - 2,247,422
-     - 131 s
+     - 117 s
      - No error, every cover hit
 
 Commit 0ff1c79, before relay chains, gave 512,089 states in 52 s for the
-message model, and the same states in 154 s for the pipeline model.
+message model, and the same states in 154 s for the pipeline model. Commit
+bb3534d, with relay chains but before the count limit, gave 494,250 states in
+58 s for the message model. The count limit, a choice at every real header,
+accounts for the growth.
 
 Message model
 -------------
@@ -56,9 +59,11 @@ its prediction still lies ahead of the flow. The stream is not modelled byte
 by byte. A segment delivers one of these events to its flow:
 
 * a real header, chained by every slot that predicts it and taken by a free
-  slot unless one of them claims it; a held slot that is not a relay claims
-  none, and the new slot is then a relay (an imitation chain may predict a
-  real header by chance and turn genuine);
+  slot unless one of them claims it; a held slot claims none, relay or not,
+  and the new slot is then a relay (an imitation chain may predict a real
+  header by chance and turn genuine); at the same header any genuine chain
+  may reach its count limit, which frees its slot after the allocation, and
+  it still claims that header unless held;
 * an imitation header, chained by an imitation slot or taken by a free slot;
 * a predicted position of an imitation slot passing without a header, which
   frees the slot;
@@ -75,10 +80,10 @@ The model checks that a resume, by result or by command, lands on a real
 header ahead of the flow; that a result finds its chain in its slot unless it
 is dropped; that the owner of a running check is searching; that a
 reservation exists exactly while a check runs; that an exhaustion event
-always has its entry; that a real header finds a slot that claims it whenever
-a slot is free; that at most one chain anchored on a real header claims the
-real headers of a flow; and that a relay anchored on a real header follows a
-held chain. Two liveness properties (from every state the checker can
+always has its entry; that after a real header the flow keeps a chain on
+real headers that is not held whenever a slot is free; and that at most one
+chain anchored on a real header claims the real headers of a flow. Two
+liveness properties (from every state the checker can
 return to idle and every pending resume event can be posted) stand for
 deadlock.
 
@@ -133,8 +138,12 @@ follow from the design:
 * The check of a record ends at its chain's next predicted position. The
   tag's latency is free: the result may arrive after any number of later
   messages or cycles.
-* A relay claims its headers while held, so a held chain gets one relay at
-  most, and a relay is checked and held like any chain.
+* A relay is checked and held like any chain, and once held it claims no
+  header, so it gets a relay of its own where a slot is free. A chain of
+  relays therefore ends only at the last free slot, or where a chain is freed.
+* Counts are not modelled, so the count limit may free any genuine chain at
+  any real header, held or not. A relay may then outlive the held chain that
+  it follows, which is why no property ties a relay to a held chain.
 
 Counterexamples
 ---------------
@@ -207,10 +216,20 @@ What the models leave out
   reaches the same states of ``held``.
 * Relays of imitation chains. An imitation header takes a free slot as a
   plain chain even where a held imitation chain predicts it. Such a relay
-  would claim real headers while held if it later turned genuine, which only
-  keeps a second relay from starting.
+  claims no header once held, like any held chain, so it keeps no real header
+  from a relay.
+* The count itself. The count limit is a free choice, so the model does not
+  check that it frees a chain exactly at the header that would be its
+  2,047th, nor that a resume command after that header is refused. The
+  pipeline unit bench covers both, and the rule test ``count_limit`` the
+  chain that starts after the freed one (verification, Unit testbenches and
+  Rule tests).
 * More than two flows and two slots. The pipeline model has no slots at all;
-  a freed slot is a choice at S3.
+  a freed slot is a choice at S3. With two slots a held relay gets a relay of
+  its own only once the count limit has freed the chain before it, and longer
+  chains of relays are left to the pipeline unit bench and the rule test
+  ``relay_pattern``. A run with three slots, before the count limit was
+  added, explored 2,000,000 states and did not finish in 300 s.
 * The egress credit. ``out_ready`` is taken as always high, so ``in_ready``
   depends only on the write-back buffer.
 * Progress under unending traffic. The pipeline model checks that a request
@@ -232,7 +251,11 @@ copies are not kept):
      - result for a chain that has left its slot
    * - A held chain claims the real headers that it predicts, and no relay
        starts
-     - a real header is left to a held chain
+     - a real header is left to held chains
+   * - A held relay claims the real headers that it predicts (the rule of
+       release 1.6)
+     - a real header is left to held chains, once a chain freed at its count
+       limit has left a slot beside a held relay
    * - Slots are cleared when the flow leaves ``SEARCH``
      - resume command accepted outside SEARCH
    * - S2 takes the run's first state from the tracker's view

@@ -193,14 +193,20 @@ words) are covered by two benches:
 
 * ``pipeline`` restarts flows on runs of records of 22 to 32 bytes. A held
   chain runs on for 300 records, and the resume command at its anchor must
-  give the exact sequence at the chain's next header. Another held chain runs
-  on past 2,047 records, and the command at its anchor must answer with an
-  error. A true chain is refused while the checker stands busy for another
-  flow, for 300 records and for 2,046, and is checked at the next header. The
-  match is applied two headers later, so it must resume the flow after 300 and
-  be dropped after 2,046, and that chain must never be checked again. The
-  checker stand-in fails every check whose count is saturated or differs from
-  the records between the anchor and the checked header.
+  give the exact sequence at the chain's next header. Two more held chains
+  run on for 2,046 records. The command at the first one's anchor comes
+  before its 2,047th header and must give the exact sequence there, and the
+  command at the second one's anchor comes after that header, which freed the
+  chain, and must answer with an error. A true chain is refused while the
+  checker stands busy for another flow, for 300 records and for 2,046, and is
+  checked at the next header. The match is applied two headers later, so it
+  must resume the flow after 300. After 2,046 the first of those headers
+  frees the chain under check, so the match must be dropped, the flow's next
+  check must be that of the chain anchored at the header after it, and that
+  chain must resume the flow. The checker stand-in fails every check whose
+  count is above 2,046 or differs from the records between the anchor and the
+  checked header, and the allocation check fails where a slot keeps its chain
+  at the header after a count of 2,046 or holds a larger count.
 * ``tag_checker`` has checks with counts of 300, 1,000 and 2,046, the last
   with the largest quotient.
 
@@ -211,16 +217,29 @@ missed the match of the check with a count of 300. With 11-bit counts
 bench with 68,406 beats at 4 slots and at 8.
 
 The relay chains behind held chains (interface, Resynchronization) are covered
-by the pipeline bench. Its check of the allocation takes a held slot that is
-not a relay as claiming nothing, and requires a chain that starts at a header
-that only such slots predict to be a relay. In the relay test the last record
+by the pipeline bench. Its check of the allocation takes a held slot, relay
+or not, as claiming nothing, and requires a chain that starts at a header
+that only held slots predict to be a relay. In the relay test the last record
 before a loss is 120 bytes and the lost ones are 60, and a header planted four
 bytes after the loss, in the lost ciphertext, predicts the first whole record
 40 bytes on. The checker stand-in misses every check of a chain whose anchor is
 no record header, so that chain is held. A relay must then start and resume the
-flow by its own check, or, with its checks missed as well, by a resume command
-at the anchor of its event. On the RTL of commit e9b120e, where a held chain
-claims its headers, the flow never resumed and no relay started.
+flow by its own check. With its checks missed as well, the held relay must get
+a relay of its own, and a resume command at the anchor of a held relay's event
+must resume the flow. On the RTL of commit e9b120e, where a held chain claims
+its headers, the flow never resumed and no relay started.
+
+On the RTL of release 1.6 (commit bfc7c6d), where a held relay claims its
+headers and a count saturates at 2,047, the bench with the count limit and
+relays of held relays failed in the simulator with 6,592 errors (with its
+limit of 20 errors raised in a copy): 6,487 allocations against held relays
+that claimed, a slot kept at the header after a count of 2,046 and counts of
+2,047, a single check after the chain refused for 2,046 records and no resume,
+and no relay behind the held relay. The ``slot_count`` bench failed on the
+mended RTL (commit f6476db) at 8 slots before this change, because its
+allocation check still took a held relay as claiming. With the change
+``tests/unit/pipeline/run.sh`` and ``tests/unit/slot_count/run.sh`` passed in
+both simulators on that RTL, at 4 slots and at 8.
 
 A second long held chain gets its resume command while its short records
 stream, so that the command is mostly applied in a beat that advances the
@@ -765,6 +784,64 @@ that depends on the order of service. The model bounds them as Test cases
 
 With these cases ``python3 tests/model/test_model.py`` gave 18 passed, 0
 failed.
+
+The count limit and relays of held relays (commit f6476db) give a held chain
+up to one relay for each free slot, each with four checks of its own that can
+refuse other chains, and a type 2 event at every anchor where one may start.
+The model now counts a chain and its relays as one rival, with their checks
+added, because a search over each relay alone ran past half an hour for
+``recovery13``. On f6476db the former cases failed ``nomatch`` on a context
+read (``CHECK`` where the case expected ``SEARCH``, since a third relay's
+check ran), and the cases were written again:
+
+.. list-table:: Cases changed by the count limit and relays of held relays
+   :header-rows: 1
+
+   * - Case
+     - Change
+   * - ``recovery13``, ``recovery12``
+     - Three window-edge flows have 200 records after the hole instead of
+       120, so that every bound falls inside the case. The edge that no
+       window reaches has 150, and seven imitation headers after its anchor
+       hold every other slot to its end, so that it has no relay. Deadlines,
+       FREE beats and type 2 lines follow.
+   * - ``nomatch``
+     - The flow has 100 records and pauses at its 91st instead of its 51st,
+       once its true chain and three relays are held in every order, so that
+       no check runs when its context is read
+   * - ``protocol``
+     - Flows 62 and 63 reach the barrier at their 91st record instead of
+       their 59th, so that their true chains are held by then in every order,
+       and four imitation headers after each anchor hold the derivative's
+       spare slots past the barrier
+   * - ``resumes``
+     - Flows 90, 92 and 93 carry seven imitation headers in the record after
+       their anchor, which keep every spare slot of either product until the
+       last record that they reach, so that no relay runs when the imitation
+       chain is checked
+   * - ``s8/held``
+     - Type 2 lines for relays of held relays
+
+The self-test gained two items on one searching flow: a chain at a count of
+2,046 is freed at its next header, which starts no chain, and the header after
+it starts a new one; a header that only a held relay predicts starts a relay.
+``nomatch`` must also show a relay that follows a held relay in every run.
+All three failed on the former model.
+
+Relays now depend on the slot count, and the slice's cases that the
+derivative's bench reads must give the same truth, deadlines and events at 8
+slots. Where a held chain in them had room for more relays at 8 slots, single
+imitation headers after its anchor hold the slots that only the derivative
+has, or every other slot, up to the last record that their length reaches or
+past the end of the search. A build with 4 slots keeps those that find a free
+slot and drops the rest, so such a chain has the same relays in both
+products.
+
+With these cases on the RTL of commit f6476db, ``python3
+tests/model/test_model.py`` gave 20 passed, 0 failed, every run of
+``tests/bench/run.sh verilator`` passed at 4 slots (24.9 s for the twelve),
+and ``signoff run signoff/tlsrx_s8.toml --only bench`` passed all 15 items at
+8 slots, among them the ten runs that read a case folder.
 
 Protocol counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
