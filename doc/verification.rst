@@ -319,7 +319,7 @@ Top-level testbench
 The top-level testbench (``tb/tlsrx_tb.sv``) runs the twelve runs that
 ``design.json`` lists. Ten read a case folder that ``model/gen_cases.py``
 generates with the reference model, and ``resets`` and ``review`` make their
-own traffic. ``review`` goes on with nine rule tests (Rule tests below), since
+own traffic. ``review`` goes on with twelve rule tests (Rule tests below), since
 sign-off takes twelve runs at most. The case files and the rules by which the
 testbench judges them are described in the document Test cases.
 ``design_fast.json``, which the faster grade's sign-off reads, lists the same
