@@ -6,7 +6,7 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release 1.6 build (run 41, commit 1653400) (``build/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.7 build (run 43, layout of commit abd930d, the same sources as commit c8a449c) (``build/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 ``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
@@ -404,3 +404,21 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.29%, 48.06%
+   * - 42 release 1.7 chain mends and layouts
+     - bfc7c6d (failing), f6476db (passing); layouts of abd930d
+     - bench; routed layouts in the working build and in a clean clone, the same DEFs
+     - +4.1 ps (tlsrx_fast), +5.0 ps (tlsrx_s8), sign-off timing alone
+     - 0
+     - +11.1 ps, +9.1 ps
+     - none
+     - 
+     - 48.43%, 48.15%
+   * - 43 release 1.7 sign-off, clean clone
+     - c8a449c
+     - sign-off of ``tlsrx``, ``tlsrx_fast`` and ``tlsrx_s8`` with ``--record``, own checks
+     - +54.1 ps (tlsrx), +4.1 ps (tlsrx_fast), +5.0 ps (tlsrx_s8)
+     - 0
+     - +11.1 ps, +11.1 ps, +9.1 ps
+     - none
+     - 0
+     - 48.43%, 48.15%
