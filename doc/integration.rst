@@ -48,6 +48,15 @@ timing models differ from the block's hold at two ports by more than the
 comparison allows (Timing model), so the
 release is not signed off.
 
+Release 1.7 changes two rules of the candidate tracker (interface,
+Resynchronization, steps 2, 4, 7 and 8), so the ports differ from release
+1.6's in the events and resumes of flows whose chains reach the count limit
+or are held behind a relay. Both products are laid out again on release 1.6's
+outlines and pins, and its sign-off figures are those of run 43. Every
+sign-off run passes, but in both products the timing models ask more hold
+than the block at one to three ports, beyond what the comparison allows
+(Timing model), so the release is not signed off.
+
 Outline
 -------
 
@@ -59,7 +68,7 @@ cells asked for a larger core at the same utilization. The core runs from
 SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
 lies in the band south of it, with ingress at the west end and egress at the
 east end. The outline check (``make check-outline``) gave 1.600:1 and a
-utilization of 48.29% on release 1.6's layout (run 41).
+utilization of 48.43% on release 1.7's layout (run 43).
 
 The abstract obstructs every layer from M1 to M7, and the threshold-voltage
 implant layers, over the whole outline. The chip therefore places no cell and
@@ -1012,7 +1021,7 @@ tall. West to east the wall holds
 candidate macros 0 to 2, the two context macros stacked, candidate macros 3
 and 4, the two key macros, the IV macro and the hash subkey macro. The
 outline check (``make TOP=tlsrx_s8 check-outline``) gave 1.600:1 and a
-utilization of 48.06% on release 1.6's layout (run 41).
+utilization of 48.15% on release 1.7's layout (run 43).
 
 The abstract obstructs the same layers as the slice's over the whole outline.
 The abstract check (``make TOP=tlsrx_s8 check-abstract``) loaded it unchanged
@@ -1460,7 +1469,7 @@ and arcs and with the same bound of 2 ps as the slice's
 ``typical`` and ``fast``). On run 30's layout the 66 arcs of 16 ports agree
 within 2 ps at the slow, typical and fast corners once uncertainty and derate
 are set aside, with residuals up to 0.7 ps, 0.5 ps and 0.3 ps. On release
-1.6's layout (run 41) the hold arcs of ``in_valid`` and ``out_ready`` ask up
+1.7's layout (run 43) the hold arcs of ``in_valid`` and ``evt_ready`` ask up
 to 5.7 ps more than the block, as the slice's Timing model section gives.
 
 Scan

@@ -1502,6 +1502,12 @@ verification document gives the details.
 Release
 -------
 
+Release 1.7 changes two rules of the candidate tracker in both products: a
+chain is freed at the header that would be its 2,047th after its anchor, and
+a held chain claims no header, so a held relay gets a relay of its own
+(Pipeline; interface, Resynchronization). Both layouts are made again on the
+outlines and pins of release 1.6. Its sign-off is run 43.
+
 Release 1.6 mends seven rules that release 1.5 broke at its ports, in both
 products: the handshakes in the cycle after a ``clk_core`` reset edge, the
 content type of a TLS 1.2 header split 2 to 4 bytes before a beat, a request
