@@ -120,6 +120,13 @@ The other own checks, slice (both grades) and derivative:
 - spares: 0 of 54 and 0 of 70 clusters idle, every type within 30 um; pins
   on release 1.4's slice edges, order and layers
 
-Not run on this build: the release bars, ``make memory-paths``, ``make
-eco-readback-check``, ``tests/bench/port_trace/run.sh`` and ``make
-writeback-diff``.
+``make memory-paths`` on this build, afterwards, times with the layout's own
+extraction and gives at SS: memory to register +50.4 ps (slice at 943 ps),
++0.4 ps (893 ps) and +0.1 ps (derivative), register to memory +107.2, +57.2
+and +72.6 ps, no memory-to-memory path, and at FF +13.2 ps (slice) and
++12.6 ps (derivative) of hold at the memory inputs. The layout's extraction
+reads a few ps more pessimistic than sign-off's, whose worst setup slack is
++4.1 and +5.0 ps there.
+
+Not run on this build: the release bars, ``make eco-readback-check``,
+``tests/bench/port_trace/run.sh`` and ``make writeback-diff``.
