@@ -15,52 +15,47 @@ The repository holds two products built from the same sources. The slice
 `tlsrx` keeps 4 candidate slots per flow and 9 SRAM macros, on one layout
 that passes sign-off at 1.06 GHz and, as the faster speed grade `tlsrx_fast`,
 at 1.12 GHz. The derivative `tlsrx_s8` keeps the 8 slots of the plan and 11
-macros on a layout of its own, at 1.06 GHz. Release 1.6 is not signed off:
-every sign-off run gives SIGNOFF PASS, but one of the project's own checks of
-the derivative fails (below).
+macros on a layout of its own, at 1.06 GHz. Release 1.7 is not signed off:
+every sign-off run gives SIGNOFF PASS, but one of the project's own checks
+fails in both products, the comparison of the timing models with the block's
+own timing, for a cause in the layout tool's model writer (below).
 
 | `tlsrx` (273.6 x 171.0 um) | `tlsrx_s8` (302.9 x 189.3 um) |
 |---|---|
 | ![layout of tlsrx](runs/layout.png) | ![layout of tlsrx_s8](runs/layout_s8.png) |
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 mends seven rules that release 1.5 broke at its ports, in the
-sources of both products, and lays both out again (run 40):
+Release 1.7 mends the candidate tracker of both products, so that a chain
+that can no longer lead to a resume does not keep its flow from
+resynchronizing (run 42):
 
-- `in_ready`, `out_valid` and `evt_valid` are low from the cycle after the
-  first edge that samples `rst_core_n` low, so no beat is taken and none is
-  handed over while the `clk_core` domain goes into reset (interface, Resets).
-- The straddle keeps the content type of a TLS 1.2 header that starts 2 to 4
-  bytes before a beat, so such a record of type 0x14 to 0x16 is checked with
-  its own type in the AAD and matches (interface, Context and candidate words).
-- After a request's second aborted apply `in_ready` stays low until the
-  request is applied, so short segments of alternating flows no longer hold a
-  context write, resume command or check result back (specification,
-  Pipeline).
-- A chain counts its records in 11 bits, so a resume and a match set the exact
-  sequence up to 2,046 records from the anchor; at 2,047 the block refuses
-  the resume command, starts no check and drops a match (interface,
+- A chain counts its records in 11 bits and is freed at the header that would
+  be its 2,047th after the anchor. A resume and a match set the exact
+  sequence up to 2,046 records from the anchor, and the header after a freed
+  chain starts a new one (interface, Resynchronization, step 4, and
   Registers).
-- A held chain that is not a relay leaves the headers that it predicts to one
-  relay chain, so a held chain whose anchor is no record boundary no longer
-  keeps its flow from resynchronizing (interface, Resynchronization, steps 2
-  and 7).
-- A context write to the flow in the pipeline reaches the header search's
-  straddle and the run's TLS version, so the flow's next beat uses them
-  (interface, Registers).
+- A held chain claims no header, relay or not. A header that only held chains
+  predict starts a relay chain in a free slot, and a held relay gets a relay
+  of its own, so a chain held on header-like payload leaves the real headers
+  to a relay that firmware can resume. When every slot holds a held chain,
+  a firmware answer, a loss, a context write or the count limit frees one
+  (interface, Resynchronization, steps 2, 7 and 8).
 
-Each rule has a test in the top-level testbench that fails on release 1.5's RTL at
-4 and 8 slots and passes on this release's (run 40). The outlines, pins and
-revision are those of release 1.5 (`ID` reads 0x544C5303). The
-memories' clock gates stay on their leaf nets: moved one tree level up, as in
-release 1.5, they broke the 100 ps clock slew limit on the new netlists
-(specification, Clock tree and scan).
+Three rule tests in the top-level testbench (`count_limit`, `late_answer`,
+`relay_pattern`) fail on release 1.6's RTL at 4 and 8 slots and pass on this
+release's, in Verilator and in the four-state simulator (run 42). The
+reference model, the generated cases, the pipeline unit bench and the
+protocol models follow the new rules (verification, Unit testbenches and
+Recovery deadlines; protocol notes). The outlines, pins and revision are those of
+release 1.6 (`ID` reads 0x544C5303). Both products were laid out again from
+the new netlists, with no ECO.
 
-Sign-off, run 41: `make -k signoff THREADS=12 SIGNOFF_FLAGS=--record` in a
-clean clone of commit 1653400 into an empty build folder, which built both
-products, ran sign-off on the three configurations one after the other, wrote
-their figures to `runs/signoff.csv` and ran every own check of each layout.
+Sign-off, run 43: `make -k signoff THREADS=10 SIGNOFF_FLAGS=--record` in a
+clean clone of commit c8a449c, whose build folder held the layouts made there
+from an empty folder (run 42), ran sign-off on the three configurations one
+after the other, wrote their figures to `runs/signoff.csv` and ran every own
+check of each layout.
 
 ```
 SIGNOFF PASS tlsrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -68,63 +63,65 @@ SIGNOFF PASS tlsrx_fast: 28 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-Every own check of the slice passed at both grades, its timing models
-included, which match the block within 2 ps on all 66 compared arcs at SS, TT
-and FF. Every own check of the derivative passed but one, so `make` ended with
-exit 2, and the release is not signed off until that check passes: the
-derivative's timing models ask more hold than the block's own timing at
-`in_valid` (both edges) and `out_ready` (falling), once the 10 ps of
-uncertainty that the block's figure holds and the model leaves to the chip
-are set aside: by up to 5.7 ps at SS, 3.5 ps at TT and 2.6 ps at FF, against
-the comparison's 2 ps (`make compare-views`, run 41). The block's worst
-endpoints there are `u_front_end.s0_first` and the egress buffer's read
-pointer. The models are pessimistic there, so a chip that meets their hold
-meets the block's. A port buffer placed beside the `in_valid` pin left the
-residual unchanged, and the cause was not found. The miss stands in
-`tb/pending` with its figure, because sign-off refuses a second list of open
-items beside that locked file.
+Every own check passed but one in each product, so `make` ended with exit 2,
+and the release is not signed off until it passes. The timing models ask
+more hold than the block's own timing once the 10 ps of uncertainty that the
+block's figure holds and the model leaves to the chip are set aside: the
+slice's at `out_ready` (rising) by 8.5 ps at SS, 5.0 ps at TT and 3.6 ps at
+FF under both grades, and the derivative's at `in_valid` (both edges) by up
+to 5.7, 3.5 and 2.6 ps and at `evt_ready` (rising) by 2.4 and 2.3 ps at SS
+and TT, against the comparison's 2 ps (`make compare-views`). The models are
+pessimistic there, so a chip that meets their hold meets the block's. The
+cause lies in the layout tool's model writer, which times two inputs of one
+gate that the same port reaches as switching together (integration notes,
+Timing model; run 42). The three comparisons stand in `tb/pending` with
+reasons that begin with `tool:`.
+
 | Target | Limit | `tlsrx_s8`, 943 ps | `tlsrx_fast`, 893 ps | `tlsrx`, 943 ps |
 |---|---|---|---|---|
-| Setup at SS | slack >= 0 | +17.3 ps | +19.4 ps | +69.4 ps |
-| Hold at FF / SS | slack >= 0 | +10.8 / +26.6 ps | +7.3 / +28.7 ps | +7.3 / +28.7 ps |
-| Memory paths at SS (own, `make memory-paths`) | | no memory-to-memory path; memory to register +27.9 ps | no memory-to-memory path; memory to register +18.4 ps | +68.4 ps |
-| Scan shift | 10 ns | +5,245.2 ps setup at SS | +5,352.1 ps | same |
-| Power, workload at TT | <= 50.0 mW (goal) | 45.51 mW | 36.62 mW | 35.61 mW |
-| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 328.0 / 318.7 ps (own check) | 327.6 / 310.4 ps (own check, both grades) | same |
-| Skew `clk_core` / `clk_cfg` | 80 ps | 50.8 / 22.3 ps (own check) | 48.7 / 22.9 ps | same |
-| Memories' clock arrival | | 293.5 to 306.4 ps, registers from 277.2 ps | 297.3 to 308.1 ps, registers from 278.8 ps | same |
-| Clock slew, every tree pin | <= 100 ps | 89.5 ps at SS (own check, both modes, three corners) | 83.8 ps | same |
-| SLVT share | <= 28% | 16.5% of instances (own check) | 11.2% | same |
+| Setup at SS | slack >= 0 | +5.0 ps | +4.1 ps | +54.1 ps |
+| Hold at FF / SS | slack >= 0 | +9.1 / +26.5 ps | +11.1 / +26.3 ps | +11.1 / +26.3 ps |
+| Memory paths at SS (own, `make memory-paths`, the layout's extraction) | | no memory-to-memory path; memory to register +0.1 ps | no memory-to-memory path; memory to register +0.4 ps | +50.4 ps |
+| Scan shift | 10 ns | +5,284.0 ps setup at SS | +5,433.2 ps | same |
+| Power, workload at TT | <= 50.0 mW (goal) | 45.72 mW | 36.87 mW | 35.86 mW |
+| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 334.1 / 327.1 ps (own check) | 324.3 / 323.3 ps (own check, both grades) | same |
+| Skew `clk_core` / `clk_cfg` | 80 ps | 44.8 / 11.5 ps (own check) | 35.1 / 22.1 ps | same |
+| Memories' clock arrival | | 304.3 to 326.1 ps, registers from 289.3 ps | 300.3 to 314.5 ps, registers from 289.1 ps | same |
+| Clock slew, every tree pin | <= 100 ps | 79.8 ps at SS (own check, both modes, three corners) | 93.3 ps | same |
+| SLVT share | <= 28% | 13.1% of instances (own check) | 16.6% | same |
 | Outline | 1.6:1 at 48% | 302.944 x 189.340 um, 1.600:1, 57,359 um2 (limit 59,000) | 273.568 x 170.980 um, 1.600:1, 46,775 um2 (limit 47,700) | same |
-| Utilization | 48% (band 47.5% to 48.5%) | 48.06% | 48.29% | same |
+| Utilization | 48% (band 47.5% to 48.5%) | 48.15% | 48.43% | same |
 | Grid tracks M7 / M6 | <= 35% / 20% | 20.1% / 11.3% | 19.9% / 11.3% | same |
-| Static IR drop | <= 3% per rail | 0.41% | 0.36% | 0.34% |
+| Static IR drop | <= 3% per rail | 0.39% | 0.49% | 0.47% |
 | Pass-through | <= 9 cycles | 6 cycles | 6 cycles | 6 cycles |
 | Throughput, 64-byte segments | 1 beat a cycle | 1.0 | 1.0 | 1.0 |
 | M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none (own check) | same |
 | Abstract in a seven-layer database | loads unchanged | loads unchanged, 692 pins (own check) | loads unchanged, 692 pins (own check) | same |
-| Timing model against the block's timing | within 2 ps | 63 of 66 arcs at SS and TT, 64 at FF: the models ask up to 5.7 ps more hold than the block at `in_valid` and `out_ready` (own check, a miss, below) | all 66 arcs at SS, TT and FF (own check) | same |
-| Scan chains | 16, balanced | 16 of 785 to 786, flushed (own check) | 16 of 654 to 655, flushed | same |
+| Timing model against the block's timing | within 2 ps | 63 of 66 arcs at SS and TT, 64 at FF: the models ask up to 5.7 ps more hold than the block at `in_valid` and `evt_ready` (own check, a miss, above) | 65 of 66 arcs at SS, TT and FF: the models ask up to 8.5 ps more hold at `out_ready` (own check, a miss, above) | same |
+| Scan chains | 16, balanced | 16 of 784 to 785, flushed (own check) | 16 of 654 to 655, flushed | same |
 | Four-state reset check | outputs known after reset | 8 runs pass, digest 27d1abd5 | 8 runs pass, digest fc3acfd5 | same |
-| DRC, LVS, routing | clean | 0 markers (68,233 of rules that the kit's own cells break are not judged) | 0 markers (54,287 of rules that the kit's own cells break are not judged) | same |
+| DRC, LVS, routing | clean | 0 markers (64,730 of rules that the kit's own cells break are not judged) | 0 markers (52,868 of rules that the kit's own cells break are not judged) | same |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | same bench |
-| Mutants, all and control | 85%, 70% | 100.0%, 95% | 96.7%, 95% (30 of 30 and 20 of 20 with the testbench of 4968bf7) | same |
-| Spare cells | each type within 30 um | 0 of 71 clusters idle, every type within 30 um (own check) | 0 of 53 clusters idle, every type within 30 um (own check) | same |
+| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | same bench |
+| Spare cells | each type within 30 um | 0 of 70 clusters idle, every type within 30 um (own check) | 0 of 54 clusters idle, every type within 30 um (own check) | same |
 | Pins | release 1.4's slice order and layers | 692 pins on the same edges, order and layers (own check) | the same | same |
-| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 65,800 (sign-off's count), 77,123 placed | 54,586 (sign-off's count), 62,452 placed | same |
+| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 66,892 (sign-off's count), 77,850 placed | 55,680 (sign-off's count), 63,614 placed | same |
 | SRAM macros | 11 planned | 11 | 9 | 9 |
 
-The figures are from the sign-off run and its own checks (run 41, commit
-1653400), and the memory paths from `make memory-paths` on the same build.
+
+The figures are from the sign-off run and its own checks (run 43, commit
+c8a449c), and the memory paths from `make memory-paths` on the same build.
 
 What stays open or rests on estimates:
 
-- The derivative's timing models ask up to 5.7 ps more hold than the block
-  at `in_valid` and `out_ready`, beyond the comparison's 2 ps (above), so the
+- The timing-model comparison fails in both products (above), so the
   release is not signed off.
+- Setup at SS is thin: +4.1 ps for `tlsrx_fast` at 893 ps and +5.0 ps for
+  `tlsrx_s8`.
 - The release bars (`--release`, which also hold every figure to
-  `runs/signoff.csv`) have not been applied to these layouts; run 41 wrote
-  the record that they compare with.
+  `runs/signoff.csv`) have not been applied to these layouts; run 43 wrote
+  the record that they compare with. `make eco-readback-check` was not
+  run on them.
 - The memories' timing rests on their typical views scaled by the kit's
   register ratios (specification, Memory timing); the largest ratio of the
   named registers is taken for each check, but the macros' own slow and fast
@@ -138,32 +135,34 @@ What stays open or rests on estimates:
   synthesis meets 943 ps. A trial with the slice's normal effort on release
   1.5's layout (run 39) gave more slack and fewer cells but was not signed off
   whole.
-- A chain whose count saturates at 2,047 before it is held keeps claiming its
-  headers, so its flow searches until a loss or a context write. The model
-  cannot bound a flow that resumes on a relay's own match, so no generated
-  case holds one. `ID` still reads 0x544C5303, although firmware sees the
-  relay chains' events and the refusals at 2,047 records (run 40).
+- The reference model gives no resume bound for a flow whose held chain may
+  reach its count limit, and none for a flow that resumes on a relay's own
+  match, so no generated case holds either; the rule tests cover both. The
+  message model keeps 2 slots, so relays of relays appear there only after a
+  count limit frees a slot (protocol notes, What the models leave out).
+- `ID` still reads 0x544C5303, although firmware now sees relays of held
+  relays and the refusals after a count limit.
 - The commit register's properties are proven by induction only; the PDR
   engine does not decide them in 600 s.
 - `tests/bench/port_trace/run.sh` and `make writeback-diff` compare the ports
-  with release 1.4's RTL cycle for cycle. The mends change the ports where
-  they act, and neither comparison was run on release 1.6.
+  with release 1.4's RTL cycle for cycle. The mends of releases 1.6 and 1.7
+  change the ports where they act, and neither comparison was run on them.
 - No ECO or metal change belongs to this release, and `eco/` is empty. The
   ECO stages (`make eco`, `flow/eco.mk`, `scripts/eco_*.py`) stay in the tree
   and run only when `eco/` holds a patch; their last trial ran on release
   1.5's base at commit 4c692c5 (run 37), with a patch that was not
-  committed. `make eco-readback-check` passes on both new layouts (0.00 ps
-  over 10,830 and 12,914 clock pins, run 41's build).
+  committed.
 
-Release 1.6 is commit 6408aa5. Its sources, constraints and flow are those
-of commit 1653400, which passed sign-off in run 41; the commits after it add the two
-rule tests of commit 4968bf7 to the testbench, run records and documents, and
-change nothing that is built; the commits after 6408aa5 name it and correct the documents' direction of the derivative's timing-model difference. Release 1.5 is commit 4c692c5: all three
-configurations passed sign-off with the release bars in run 38, but the
-slice's timing model asked 2.1 ps more hold than the block at `evt_ready`
-against the comparison's 2 ps, so release 1.5 was not signed off either.
-Release 1.4 is commit 93c930a, signed off from a clean clone in run 32. Each
-rebuilds as the integration notes say (Rebuilding releases).
+Release 1.7 is the commit that adds this paragraph. Its sources, constraints and flow are those
+of commit c8a449c, which passed sign-off in run 43; the commits after it add
+run records and documents and change nothing that is built. Release 1.6 is
+commit 6408aa5 (runs 40 and 41); all three configurations passed sign-off,
+but the derivative's timing-model comparison failed. Release 1.5 is commit
+4c692c5: all three configurations passed sign-off with the release bars in
+run 38, but the slice's timing model asked 2.1 ps more hold than the block at
+`evt_ready`, so release 1.5 was not signed off either. Release 1.4 is commit
+93c930a, signed off from a clean clone in run 32. Each rebuilds as the
+integration notes say (Rebuilding releases).
 
 ## Layout of the repository
 
@@ -171,7 +170,7 @@ rebuilds as the integration notes say (Rebuilding releases).
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `tlsrx.sv` is the top of both products (`tlsrx`, or `tlsrx_s8` with `TLSRX_S8` defined) |
 | `tb/` | Top-level self-checking testbench, simulation models of the SRAM macros, the clock gate and the ties, `tb/pending` |
-| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in releases 1.3, 1.4 and 1.5 |
+| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in releases 1.3 to 1.7 |
 | `tests/` | Generated cases (`tests/cases`, the derivative's in `tests/cases/s8`, from `model/gen_cases.py`), unit benches, own check benches, the memory clock checker, the formal proofs of the write-back buffer and of the tag checker's fold |
 | `model/` | Reference model at any slot count and the case generator |
 | `protocol/` | Murphi models of the resynchronization protocol and the context pipeline |
@@ -207,7 +206,7 @@ and CPU seconds in a `.time` file beside the log. `bash .ci/run` installs what
 it needs, sets `THREADS` to the number of cores, runs `make -k test` and ends
 with a table of the steps' times and the count of verdicts. It was timed from
 clean clones with an empty HOME, on 15 cores that other jobs shared (load
-averages up to 28) in the first four rows, alone in the next two (run 38), and in the last row (run 41) beside two light checks of the sign-off build:
+averages up to 28) in the first four rows, alone in the next two (run 38), in the next (run 41) beside two light checks of the sign-off build, and alone in the last, on release 1.7's sources:
 
 | Commit | Steps | `THREADS` | `make test` |
 |---|---|---|---|
@@ -218,6 +217,7 @@ averages up to 28) in the first four rows, alone in the next two (run 38), and i
 | a5ceab5 | side by side | 15, as `.ci/run` sets it, nothing else running | 15.0 min (18 passed, 0 failed; 15.2 min with the installation) |
 | 09ffea2 | side by side | 15, as `.ci/run` sets it, nothing else running | 10.9 min (18 passed, 0 failed; 11.1 min with the installation) |
 | 2d141af | side by side | 15, as `.ci/run` sets it, beside two light timing checks of 2 threads | 8.4 min (18 passed, 0 failed; 8.5 min with the installation) |
+| 6cb35cd | side by side | 15, as `.ci/run` sets it, nothing else running | 7.1 min (18 passed, 0 failed; 7.1 min with the installation) |
 
 The longest chain at 15 threads was the derivative's synthesis, placement and
 early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
@@ -247,8 +247,8 @@ stage runs on eight threads whatever `THREADS` is, so that a rebuild gives
 the same layout.
 
 Earlier releases rebuild from clean clones of their commits with `make`, and
-`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.5 is
-commit 4c692c5 (runs 33 to 38), release 1.4 is
+`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.6 is
+commit 6408aa5 (runs 39 to 41), release 1.5 is commit 4c692c5 (runs 33 to 38), release 1.4 is
 commit 93c930a (runs 30 to 32), release 1.3 commit 53929a1 (runs 20 to 24), release 1.2 commit 44c4116, release 1.1
 commit 66dfaec, release 1.0 commit 2c1ef75 (integration notes, Rebuilding
 earlier releases).
