@@ -640,9 +640,7 @@ def recovery_case(tls13, seed):
         else:
             # no window reaches this edge, so its chains are held, and its records end where
             # holders that keep every other slot of either product still reach
-            following = [200] + [100] * 149
-            plan.add(200, plants=spare_holders(plan, following, 7))
-            plan.add_many(following[1:])
+            add_after_holders(plan, [200] + [100] * 149, 7)
         plan.hole(plan.records[0].position + 30, plan.records[count].position + 10)
         edges.append(plan)
 
@@ -735,16 +733,18 @@ def freed_slot_plan(flow, rng, zero_hash, singles, following, tls13=True, spacin
     return plan
 
 
-def spare_holders(plan, lengths, count):
-    """`count` single imitation headers for the body of a record appended next, followed by
-    records of `lengths`. Each predicts a position in the last of those records that its length
-    reaches, so that they keep slots that only a product with more slots gives them."""
+def add_after_holders(plan, lengths, count):
+    """Records of `lengths`, the first holding `count` single imitation headers. Each predicts a
+    position in the last of those records that its length reaches, so that they keep slots that
+    only a product with more slots gives them."""
     starts = [plan.end]
     for length in lengths[:-1]:
         starts.append(starts[-1] + 5 + length)
     longest = 16640 if plan.tls13 else 18432
     target = max(start for start in starts if start - plan.end < longest - 200) + 10
-    return [(10 + 15 * n, far_single(plan, plan.end + 15 + 15 * n, target)) for n in range(count)]
+    plants = [(10 + 15 * n, far_single(plan, plan.end + 15 + 15 * n, target)) for n in range(count)]
+    plan.add(lengths[0], plants=plants)
+    plan.add_many(lengths[1:])
 
 
 def held_plan(flow, tls13, key_bytes, rng, offsets=(40, 60, 80), sizes=(180, 220), count=61, spare=0):
@@ -752,14 +752,13 @@ def held_plan(flow, tls13, key_bytes, rng, offsets=(40, 60, 80), sizes=(180, 220
     the single imitation headers at `offsets` (slot 3 by default) after a loss. The records other
     than the one that holds those headers have lengths in `sizes`, and `count` of them follow it.
     With `spare`, that many more imitation headers after the anchor keep the slots of a larger
-    product (spare_holders)."""
+    product (add_after_holders)."""
     plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
     plan.add_many([rng.randint(*sizes) for _ in range(8)])
     holder = rng.randint(180, 220)
     following = [rng.randint(*sizes) for _ in range(count)]
     plan.add(holder, plants=holding_plants(plan, plan.end, offsets, holder, following))
-    plan.add(following[0], plants=spare_holders(plan, following, spare))
-    plan.add_many(following[1:])
+    add_after_holders(plan, following, spare)
     plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
     return plan
 
@@ -993,13 +992,11 @@ def case_tracker():
 def held_flow(flow, tls13, key_bytes, rng, following, holders=0):
     """A flow 1,000 records off its base sequence whose true chain, anchored at record 9, is held
     after a loss. With `holders`, that many imitation headers in record 9 keep the other slots of
-    either product (spare_holders), so that no relay starts before the last record that they
+    either product (add_after_holders), so that no relay starts before the last record that they
     reach. A product with fewer slots drops the headers that find none."""
     plan = FlowPlan(flow, tls13, key_bytes, rng, rng.getrandbits(32), rng.getrandbits(40), wrong_seq=1000)
     plan.add_many([rng.randint(180, 220) for _ in range(9)])
-    lengths = [rng.randint(180, 220) for _ in range(following)]
-    plan.add(lengths[0], plants=spare_holders(plan, lengths, holders))
-    plan.add_many(lengths[1:])
+    add_after_holders(plan, [rng.randint(180, 220) for _ in range(following)], holders)
     plan.hole(plan.records[5].position + 50, plan.records[8].position + 20)
     return plan
 

@@ -1504,14 +1504,21 @@ class RecoveryBound:
                  for chain in regime.chains if chain.anchor == anchor]
         if not found:
             return False
-        regime, chain = found[0]
+        result = self.result_time(*found[0])
+        if result is None:
+            return False
+        return deadline is None or result + self.latency <= deadline
+
+    def result_time(self, regime, chain):
+        """Count of the beat of the latest result that can use up the chain's checks, or None where
+        it is not bounded."""
         try:
             checked = self.last_check(regime, chain, True)
         except CaseError:
-            return False
+            return None
         if checked.end is None:
-            return False
-        return deadline is None or self.case.beats[checked.end].time + self.latency <= deadline
+            return None
+        return self.case.beats[checked.end].time
 
     def exhaustions_possible(self, flow, before):
         """Chains of a flow that may have used up their checks on records complete before a beat.
@@ -1632,13 +1639,10 @@ class RecoveryBound:
         candidates = self.relay_starts(regime, chain) if chain.relay else [chain]
         latest = 0
         for candidate in candidates:
-            try:
-                checked = self.last_check(regime, candidate, True)
-            except CaseError:
+            result = self.result_time(regime, candidate)
+            if result is None:
                 return None
-            if checked.end is None:
-                return None
-            latest = max(latest, self.case.beats[checked.end].time)
+            latest = max(latest, result)
         return latest + self.latency + RESUME_MARGIN
 
     def relay_latest(self, regime, relay):

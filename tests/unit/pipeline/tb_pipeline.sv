@@ -901,15 +901,15 @@ module tb;
       end
       allocations += started;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (dut_tracker.slot_valid[slot] && dut_tracker.slot_advance[slot]
-            && dut_tracker.cur.count[slot] == COUNT_BITS'(COUNT_LIMIT) && dut_tracker.next.slot_valid[slot]) begin
+        automatic bit at_limit = dut_tracker.slot_valid[slot] && dut_tracker.slot_advance[slot]
+                                 && dut_tracker.cur.count[slot] == COUNT_BITS'(COUNT_LIMIT);
+        if (at_limit && dut_tracker.next.slot_valid[slot]) begin
           fail($sformatf("slot %0d kept its chain at the header after a count of %0d", slot, COUNT_LIMIT));
         end
         if (dut_tracker.next.slot_valid[slot] && dut_tracker.next.count[slot] > COUNT_BITS'(COUNT_LIMIT)) begin
           fail($sformatf("slot %0d holds a count of %0d", slot, dut_tracker.next.count[slot]));
         end
-        limit_frees += dut_tracker.slot_valid[slot] && dut_tracker.slot_advance[slot]
-                       && dut_tracker.cur.count[slot] == COUNT_BITS'(COUNT_LIMIT);
+        limit_frees += int'(at_limit);
       end
     end
   end
