@@ -156,7 +156,8 @@ What stays open or rests on estimates:
 Release 1.7 is commit 012af9d. Its sources, constraints and flow are those
 of commit c8a449c, which passed sign-off in run 43; the commits after it add
 run records and documents and change nothing that is built, and the
-commits after 012af9d name it. Release 1.6 is
+commits after 012af9d name it and share three pieces of the model, case
+generator and pipeline bench, with the same cases and verdicts. Release 1.6 is
 commit 6408aa5 (runs 40 and 41); all three configurations passed sign-off,
 but the derivative's timing-model comparison failed. Release 1.5 is commit
 4c692c5: all three configurations passed sign-off with the release bars in
