@@ -81,9 +81,9 @@ Ports
    * - ``out_rec_offset[14:0]``
      - out
      - ``clk_core``
-     - Offset of lane 0's byte in its record, counted from the first byte of
-       the record's header (Record headers gives the case of a length field
-       of 32,768 or more). 0 where ``out_decrypt`` is low
+     - Offset of lane 0's byte in its record, counted modulo 32,768 from the
+       first byte of the record's header (Record headers gives the case of a
+       length field of 32,768 or more). 0 where ``out_decrypt`` is low
    * - ``out_decrypt``
      - out
      - ``clk_core``
