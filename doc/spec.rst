@@ -374,12 +374,13 @@ Other short paths
      - Change
    * - Event queue
      - ``evt_ready`` to the entries' clock gates
-     - The queue is a ring of four entries with a write pointer and a one-hot
-       read pointer. A push writes the entry at the write pointer, so an
-       entry's gate is enabled by a push alone. A head register holds a copy
-       of the entry at the read pointer for ``evt_data``. ``evt_ready``
-       selects between two heads formed before it and moves the level and the
-       read pointer
+     - The queue is a ring of four entries with a write pointer. A push
+       writes the entry at the write pointer, so an entry's gate is enabled
+       by a push alone. A head register holds a copy of the oldest entry for
+       ``evt_data``, and the entry after it lies ``level`` - 1 entries behind
+       the write pointer, so no read pointer follows ``evt_ready``.
+       ``evt_ready`` selects between two heads formed before it and moves the
+       level
    * - Egress buffer
      - ``out_ready`` to the head's data select
      - The head loads from the store whenever the store holds a beat, so its
@@ -1059,7 +1060,9 @@ changed, written once and read by the gate alone. A bank with a synchronous
 reset has the reset ORed into its enable, so that the reset reaches it in every
 cycle of reset. A bank loaded under several exclusive conditions keeps its data
 select and takes the OR of them. Banks of fewer than 8 bits stay on the free
-clock. The table gives the flip-flops of each bank after synthesis.
+clock, but for the egress buffer's pointers and count, which are gated so that
+``out_ready`` reaches them only at their gates' enables (integration notes,
+Timing model). The table gives the flip-flops of each bank after synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -1070,7 +1073,7 @@ clock. The table gives the flip-flops of each bank after synthesis.
      - Enable
    * - Front end
      - S0, S1 and S2 beat registers
-     - 3 x 175
+     - 176, 175, 175
      - ``accept``, ``s0_valid``, ``s1_valid``
    * - Front end
      - Write-back buffer entries 0 and 1, entry 2
@@ -1104,6 +1107,10 @@ clock. The table gives the flip-flops of each bank after synthesis.
      - Head (egress port register)
      - 229
      - The head open and a beat to load, or reset
+   * - Egress buffer
+     - Write pointer, read pointer, count
+     - 3, 3, 4
+     - A store write; a store read; one of them alone; each or reset
    * - Event queue
      - Pending bits
      - 256
@@ -1157,9 +1164,8 @@ budget) reaches the egress buffer's gates with 84.3 ps to spare at SS at the
 faster grade (run 23). The ingress handshake from ``in_valid`` through the
 credit count to ``in_ready_q`` keeps 65.7 ps there.
 ``evt_ready`` (500 ps) reaches no gate from release 1.3 on, only the event
-queue's head, level and read pointer. Hold on an enable path gains the
-same branch delay, since the launching register's clock arrives later than
-the gate's.
+queue's head and level. Hold on an enable path gains the same branch delay,
+since the launching register's clock arrives later than the gate's.
 
 A memory's gate stands at the mouth of the macro's pin channel, clocked from
 the net that fed release 1.0's two channel buffers, and drives the wire up the

@@ -594,8 +594,9 @@ Toward the key store and from the event queue:
 ``tlsrx_event_queue`` keeps the 256 pending bits, the 4-entry queue and the
 reservation, and drives ``evt_valid`` and ``evt_data``. The queue is a ring
 that a push writes at its write pointer, and ``evt_data`` comes from a head
-register that copies the entry at the read pointer, so ``evt_ready`` moves the
-read pointer and the head and enables no entry's clock. Each cycle the scan
+register that copies the oldest entry, ``level`` entries behind the write
+pointer, so ``evt_ready`` moves the level and the head and enables no entry's
+clock. Each cycle the scan
 looks at one group of 32 pending bits and takes the lowest set bit as a type 1
 event if the queue has room beyond the reserved entries. The group pointer
 moves on after an event or past an empty group, so every group is visited in

@@ -34,23 +34,67 @@ module tlsrx_egress_buffer #(
   assign store_read = head_open && count != '0;
   assign head_load = head_open && (store_read || push);
 
+  // head_ready reaches the head's valid bit at one input of one gate, and
+  // the pointers and the count only at their clock gates' enables.
+  logic write_clk;
+  logic read_clk;
+  logic count_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      read_pointer <= '0;
+    end else begin
+      // an open head loads a beat from the store or from push; a closed one
+      // (valid and not taken) stays valid
+      head_valid <= count != '0 || push || (head_valid && !head_ready);
+    end
+  end
+
+  tlsrx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (store_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
       write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer == POINTER'(STORE - 1) ? '0 : write_pointer + 1'b1;
+    end
+  end
+
+  tlsrx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (store_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer == POINTER'(STORE - 1) ? '0 : read_pointer + 1'b1;
+    end
+  end
+
+  // The count changes where a beat enters the store or leaves it but not
+  // both. A beat enters only with push, and leaves with push low then, so
+  // push alone tells the two apart.
+  tlsrx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (store_write != store_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
       count <= '0;
     end else begin
-      if (head_open) begin
-        head_valid <= store_read || push;
-      end
-      if (store_write) begin
-        write_pointer <= write_pointer == POINTER'(STORE - 1) ? '0 : write_pointer + 1'b1;
-      end
-      if (store_read) begin
-        read_pointer <= read_pointer == POINTER'(STORE - 1) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + (POINTER+1)'(store_write) - (POINTER+1)'(store_read);
+      count <= push ? count + 1'b1 : count - 1'b1;
     end
   end
 

@@ -109,10 +109,11 @@ module tlsrx_event_queue
     end
   end
 
-  // The queue is a ring of entries, written at the write pointer. A pop
-  // moves the read pointer, so evt_ready reaches no entry's clock gate. The
-  // event port reads a head register, a copy of the entry at the read
-  // pointer, which evt_ready reaches only at its data select.
+  // The queue is a ring of entries, written at the write pointer, so
+  // evt_ready reaches no entry's clock gate. The event port reads a head
+  // register, a copy of the oldest entry, which evt_ready reaches only at its
+  // data select. The oldest entry lies level entries behind the write
+  // pointer, so no read pointer follows evt_ready.
   localparam int POINTER = $clog2(EVENT_DEPTH);
 
   entry_t                   incoming;
@@ -123,13 +124,12 @@ module tlsrx_event_queue
   entry_t                   head_ready;
   logic [2:0]               level_stay;
   logic [2:0]               level_ready;
-  logic [EVENT_DEPTH-1:0]   read_select;
-  logic [EVENT_DEPTH-1:0]   second_select;
+  logic [POINTER-1:0]       second_pointer;
   logic [POINTER-1:0]       write_pointer;
   logic                     push;
 
   assign push = evt_post || scan_push;
-  assign second_select = {read_select[EVENT_DEPTH-2:0], read_select[EVENT_DEPTH-1]};
+  assign second_pointer = write_pointer - POINTER'(level) + 1'b1;
 
   always_comb begin
     if (evt_post) begin
@@ -149,15 +149,11 @@ module tlsrx_event_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level <= 3'd0;
-      read_select <= EVENT_DEPTH'(1);
       write_pointer <= '0;
     end else begin
       level <= evt_ready ? level_ready : level_stay;
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
-      end
-      if (evt_ready && evt_valid) begin
-        read_select <= second_select;
       end
     end
   end
@@ -183,15 +179,7 @@ module tlsrx_event_queue
   // The head after a pop is the second entry, or the event pushed in that
   // cycle. Both outcomes are formed before evt_ready, which selects them.
   always_comb begin
-    head_pop = '0;
-    for (int i = 0; i < EVENT_DEPTH; i++) begin
-      if (second_select[i]) begin
-        head_pop = head_pop | entry[i];
-      end
-    end
-    if (level < 3'd2) begin
-      head_pop = incoming;
-    end
+    head_pop = level < 3'd2 ? incoming : entry[second_pointer];
     head_stay = (level == 3'd0 && push) ? incoming : head;
     head_ready = evt_valid ? head_pop : head_stay;
     level_stay = level + 3'(push);

@@ -105,7 +105,6 @@ module tlsrx_front_end
   logic               accept;
   logic               accept_first;
   logic               last_valid;
-  logic [7:0]         last_flow;
   logic               s0_valid;
   logic               s0_first;
   logic               s0_loss;
@@ -120,21 +119,19 @@ module tlsrx_front_end
   // one cycle before rst_n resets the unit
   assign in_ready = in_ready_q && rst_n;
   assign accept = in_valid && in_ready;
-  assign accept_first = !last_valid || in_flow != last_flow;
+
+  // S0 loads only on a beat taken, so s0_flow is the flow of the last beat
+  // taken since reset, once last_valid is set. in_valid reaches S0's clock
+  // gate and one input of each gate before s0_valid and last_valid.
+  assign accept_first = !last_valid || in_flow != s0_flow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
-      s0_first <= 1'b0;
       last_valid <= 1'b0;
-      last_flow <= '0;
     end else begin
       s0_valid <= accept;
-      if (accept) begin
-        s0_first <= accept_first;
-        last_valid <= 1'b1;
-        last_flow <= in_flow;
-      end
+      last_valid <= last_valid || accept;
     end
   end
 
@@ -145,7 +142,9 @@ module tlsrx_front_end
     .gated_clk   (s0_clk)
   );
 
+  // s0_first is read only with s0_valid
   always_ff @(posedge s0_clk) begin
+    s0_first <= accept_first;
     s0_loss <= in_loss;
     s0_last <= in_last;
     s0_flow <= in_flow;
