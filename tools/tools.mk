@@ -29,3 +29,5 @@ SIM_RANDOM_START = --two-state=random:$(RANDOM_SEED) --two-state-module $(RANDOM
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_CHECK = bash tools/equiv.sh
+# units of the work tree against a base commit's RTL, from a reset; tools/equiv_base.sh runs synthesis and eqcheck
+EQUIV_BASE = bash tools/equiv_base.sh
