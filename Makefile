@@ -161,6 +161,20 @@ writeback-diff:
 writeback-diff-bad:
 	THREADS=$(THREADS) bash tests/bench/writeback_diff.sh --bad 4
 
+# units of the work tree against a base commit's RTL (release 1.7's by default), each from a reset, with
+# registers free and clock gates taken as enables; the bad input breaks the event queue's head after a pop,
+# and must fail. Outside CI: the front end alone takes some minutes.
+EQUIV_BASE_REF ?= 012af9d
+EQUIV_BASE_UNITS ?= tlsrx_front_end tlsrx_resume_marker tlsrx_event_queue
+.PHONY: equiv-base equiv-base-bad
+equiv-base:
+	EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) $(EQUIV_BASE) $(EQUIV_BASE_REF) $(BUILD)/equiv_base \
+	  $(EQUIV_BASE_UNITS)
+
+equiv-base-bad:
+	EQUIV_LIBS="$(LIBS_SLOW) $(MACRO_LIBS)" THREADS=$(THREADS) $(EQUIV_BASE) --bad $(EQUIV_BASE_REF) \
+	  $(BUILD)/equiv_base_bad tlsrx_event_queue
+
 # tests of every landing; each step prints one verdict line, which .ci/run counts, and the derivative's
 # steps carry its suffix. A step's output goes to its own log, and its verdict, wall and CPU seconds to
 # NAME.time beside it.

@@ -45,13 +45,18 @@ if ! grep -q '^module tlsrx_front_end_ref$' "$out/tlsrx_front_end_ref.sv" \
   exit 1
 fi
 
-# A resume or a match applied to a fetched word has stored the flow's true last byte since the base,
-# where the straddle held a partial header's type; the reference, which reads the memory's word there,
-# does the same.
+# A resume or a match applied to a fetched word has stored the flow's true last byte since commit
+# 637d108; before it the straddle held a partial header's type. A reference from before that commit,
+# which reads the memory's word there, is made to do the same; a later one already does.
 tracked="      applied_word.state_word.straddle = {straddle_last_byte(memory_word.state_word.straddle), 4'd0};"
-sed -i "s/^      applied_word\.state_word\.straddle\[3:0\] = '0;\$/$tracked/" "$out/tlsrx_front_end_ref.sv"
-if ! grep -q -x -F "$tracked" "$out/tlsrx_front_end_ref.sv"; then
-  echo "FAIL the reference's straddle on a resume or a match could not be changed"
+if grep -q "^      applied_word\.state_word\.straddle\[3:0\] = '0;\$" "$out/tlsrx_front_end_ref.sv"; then
+  sed -i "s/^      applied_word\.state_word\.straddle\[3:0\] = '0;\$/$tracked/" "$out/tlsrx_front_end_ref.sv"
+  if ! grep -q -x -F "$tracked" "$out/tlsrx_front_end_ref.sv"; then
+    echo "FAIL the reference's straddle on a resume or a match could not be changed"
+    exit 1
+  fi
+elif ! grep -q '^      applied_word\.state_word\.straddle = {straddle_last_byte(' "$out/tlsrx_front_end_ref.sv"; then
+  echo "FAIL the reference neither clears the straddle's low bits on a resume or a match nor stores the last byte"
   exit 1
 fi
 
