@@ -22,8 +22,9 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm $clock_port] getNet]
 
 # Every port that switches meets a buffer, as sign-off asks. Inputs that reach anything but one
-# buffer get one beside their pin, kept from later repairs; buffer_ports passes over inputs under
-# case analysis, so it serves only the outputs, and only where one still has none.
+# kept buffer get one beside their pin, kept from later repairs: a buffer that placement's repair put
+# there alone can be taken out again by a later repair. buffer_ports passes over inputs under case
+# analysis, so it serves only the outputs, and only where one still has none.
 set port_buffer BUFx4_ASAP7_75t_L
 set core [$block getCoreArea]
 set unbuffered_outputs 0
@@ -33,11 +34,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  set buffered [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    if {!$buffered} {
+      incr unbuffered_outputs
+    }
     continue
   }
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    incr unbuffered_outputs
+  if {$buffered && [[[lindex $iterms 0] getInst] isDoNotTouch]} {
     continue
   }
   set box [$bterm getBBox]
