@@ -35,7 +35,7 @@ fi
 # every case with a lost segment.
 break_args=()
 if [ $bad -eq 1 ]; then
-  break_args=(--break "rtl/tlsrx_candidate_tracker.sv:slot_free[slot] = |(here[slot] & complete & ~match);:slot_free[slot] = 1'b0;")
+  break_args=(--break "rtl/tlsrx_candidate_tracker.sv:slot_free[slot] = |(here[slot] & complete & (~match | {LANES{count_at_limit(cur.count[slot])}}));:slot_free[slot] = 1'b0;")
   out=$out/bad
 fi
 
