@@ -57,6 +57,15 @@ sign-off run passes, but in both products the timing models ask more hold
 than the block at one to three ports, beyond what the comparison allows
 (Timing model), so the release is not signed off.
 
+Release 1.8 builds the short paths of ``in_valid``, ``out_ready`` and
+``evt_ready`` in the front end, the egress buffer and the event queue so that
+the timing models agree with the block's own timing (Timing model), and gives
+every input a kept buffer at the clock tree stage. The ports behave as in
+release 1.7 cycle for cycle at both slot counts (verification, Port trace).
+Both products are laid out again on release 1.7's outlines and pins, and its
+sign-off figures are those of run 44, from a clean clone. Every sign-off run
+and every own check passes.
+
 Outline
 -------
 
@@ -68,7 +77,7 @@ cells asked for a larger core at the same utilization. The core runs from
 SRAM macros stand in one wall along the north edge, 84 um deep, and the logic
 lies in the band south of it, with ingress at the west end and egress at the
 east end. The outline check (``make check-outline``) gave 1.600:1 and a
-utilization of 48.43% on release 1.7's layout (run 43).
+utilization of 48.32% on release 1.8's layout (run 44).
 
 The abstract obstructs every layer from M1 to M7, and the threshold-voltage
 implant layers, over the whole outline. The chip therefore places no cell and
@@ -630,7 +639,7 @@ port budget alike.
 arrival from an ideal edge at ``clk_core`` is 268.4 ps at SS and 172.8 ps at
 FF.
 
-The memories and 30 register banks are clocked through clock gates
+The memories and 40 register banks are clocked through clock gates
 (``ICGx*`` cells), each the root of a gated branch of the tree. The branches
 are balanced with the free leaves inside the skew above, and each gate's test
 enable is ``scan_en``, so every gate passes every edge in shift mode. The gates
@@ -858,28 +867,33 @@ grades' constraints, and their 66 arcs each also agree within 2 ps once
 uncertainty and derate are set aside (residuals up to 1.0 ps at TT and 1.1 ps
 at FF).
 
-On release 1.7's layouts (run 43) the models ask more hold than the block's
-own figure on a few arcs, once uncertainty is set aside, and agree within
-2 ps on every other arc. In the slice, under both grades, that is
-``out_ready`` (rising) by 8.5 ps at SS, 5.0 ps at TT and 3.6 ps at FF. In the
-derivative it is ``in_valid`` (both edges) by up to 5.7, 3.5 and 2.6 ps, and
-``evt_ready`` (rising) by 2.4 ps at SS and 2.3 ps at TT. The models are
-pessimistic there, so a chip that meets them meets the block's hold.
+The layout tool's model writer times two inputs of one gate that the same
+port reaches as switching together, while the block's own timing does so
+only where their arrivals lie close. Where they lie apart, the writer's early
+delay through that gate is shorter than the block's, and the model asks up to
+about 8 ps more hold at that port than the block at SS. The ports' shortest
+paths are therefore built so that each port reaches one input of each gate
+before a register (specification, Other short paths):
 
-The difference comes from the layout tool's model writer. Where one port
-reaches two inputs of a gate, the writer times both inputs as switching
-together, and its early delay through the gate is then shorter than the
-block's. In the slice this gate is the AO33 before the egress buffer's
-``head_valid``, whose inputs from ``out_ready`` arrive 8 to 47 ps apart. In
-the derivative it is the AO32 before ``u_front_end.s0_first`` and the eight
-before ``last_flow``, whose inputs from ``in_valid`` arrive about 95 ps apart.
-With joint switching off in both the writer's session and the comparison's,
-model and block agree within 0.7 ps on all 66 arcs at SS, TT and FF in both
-products. Writing the models with it off alone is no cure, because at
-``evt_ready``, whose two inputs do switch together, the models then come out
-smaller than the block's figure, by 15.4 ps in setup and 6.1 ps in hold at SS
-on release 1.6's derivative. The comparison therefore stands as a listed miss
-of both products.
+* ``out_ready`` reaches the egress buffer's ``head_valid`` at one input of
+  one gate, and the buffer's pointers and count only at the enables of their
+  clock gates. A gate is clocked ahead of its registers, so the hold of its
+  enable never sets the port's figure.
+* ``in_valid`` reaches ``s0_valid``, ``last_valid`` and S0's clock gate. The
+  flow compare of a beat taken reads ``s0_flow``, which holds the flow of the
+  last beat taken, and ``s0_first`` loads behind S0's gate.
+* ``evt_ready`` moves no read pointer: the entry after the event queue's
+  head is found from the write pointer and the level.
+
+A port still meets itself at a gate in two places: the front end's credit
+count, which ``in_valid`` and ``out_ready`` both move, and the event queue's
+head and level, which ``evt_ready`` selects between outcomes formed before it.
+On release 1.8's layouts (run 44) these gates set no port's figure or see
+their inputs arrive together, and all 66 arcs agree within 2 ps at SS, TT and
+FF under both grades. The largest residual is at ``out_ready``'s hold
+(rising), where the model asks 1.3 ps less than the block at SS, 0.7 ps at TT
+and 0.4 ps at FF. A new layout can move these gates, and ``make
+compare-views`` then shows it.
 
 Eight-slot derivative
 ---------------------
@@ -1021,7 +1035,7 @@ tall. West to east the wall holds
 candidate macros 0 to 2, the two context macros stacked, candidate macros 3
 and 4, the two key macros, the IV macro and the hash subkey macro. The
 outline check (``make TOP=tlsrx_s8 check-outline``) gave 1.600:1 and a
-utilization of 48.15% on release 1.7's layout (run 43).
+utilization of 48.04% on release 1.8's layout (run 44).
 
 The abstract obstructs the same layers as the slice's over the whole outline.
 The abstract check (``make TOP=tlsrx_s8 check-abstract``) loaded it unchanged
@@ -1466,11 +1480,10 @@ as for the slice.
 under its functional constraints less their driving cells, on the same ports
 and arcs and with the same bound of 2 ps as the slice's
 (``build/tlsrx_s8/views/compare_tlsrx_s8-slow.log`` and the same for
-``typical`` and ``fast``). On run 30's layout the 66 arcs of 16 ports agree
-within 2 ps at the slow, typical and fast corners once uncertainty and derate
-are set aside, with residuals up to 0.7 ps, 0.5 ps and 0.3 ps. On release
-1.7's layout (run 43) the hold arcs of ``in_valid`` and ``evt_ready`` ask up
-to 5.7 ps more than the block, as the slice's Timing model section gives.
+``typical`` and ``fast``). On release 1.8's layout (run 44) the 66 arcs of 16
+ports agree within 2 ps at the slow, typical and fast corners once
+uncertainty and derate are set aside, with residuals up to 0.8 ps, 0.6 ps and
+0.4 ps.
 
 Scan
 ~~~~
@@ -1566,8 +1579,11 @@ configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 Rebuilding releases
 -------------------
 
-Release 1.6 is rebuilt from a clean clone of its release commit 6408aa5,
-whose layouts are those of commit 1653400, release 1.5 from a clean clone of
+Release 1.8 is rebuilt from a clean clone of its sources, commit 3f87ef4,
+which run 44 laid out from an empty build folder and signed off. Release 1.7
+is rebuilt from a clean clone of its release commit 012af9d, whose layouts are
+those of commit c8a449c, release 1.6 from a clean clone of its release commit
+6408aa5, whose layouts are those of commit 1653400, release 1.5 from a clean clone of
 commit 4c692c5, whose layouts are those of commit 107f4ec, and release 1.4
 from a clean clone of commit 93c930a, each into a build folder of its own. ``make``
 builds the slice into ``build`` and then the derivative into
@@ -1590,6 +1606,10 @@ netlists differ between releases, so each needs a build folder of its own.
      - Commit
      - What ``make`` builds
      - Runs
+   * - 1.7
+     - 012af9d
+     - Both products' layouts with the tracker's chain mends
+     - 42, 43 (43: clean clone, ``--record``)
    * - 1.6
      - 6408aa5
      - Both products' layouts with the port mends, memory clock gates on their leaf nets

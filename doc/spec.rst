@@ -385,6 +385,18 @@ Other short paths
      - ``out_ready`` to the head's data select
      - The head loads from the store whenever the store holds a beat, so its
        229-bit select waits for the store count
+   * - Egress buffer
+     - ``out_ready`` to the head's valid bit, pointers and count
+     - The valid bit is one sum (a beat in the store, a push, or a valid head
+       not taken), so ``out_ready`` reaches one input of one gate before it.
+       The pointers and the count load behind clock gates of their own, and
+       the count's step is told by the push alone
+   * - Front end
+     - ``in_valid`` to S0
+     - The flow compare of a beat taken reads ``s0_flow``, which holds the
+       flow of the last beat taken, and ``s0_first`` loads behind S0's gate,
+       so ``in_valid`` reaches one input of each gate before ``s0_valid`` and
+       ``last_valid``
    * - Tracker
      - The view's select to S2 and to the front end
      - The tracker and the front end read one view of the retired and live
@@ -1507,6 +1519,13 @@ verification document gives the details.
 
 Release
 -------
+
+Release 1.8 builds the short paths of ``in_valid``, ``out_ready`` and
+``evt_ready`` so that each port reaches one input of each gate before a
+register, or a clock gate's enable (Other short paths, Register clock
+gating), and the timing models agree with the block's own timing. The ports
+behave as in release 1.7 cycle for cycle. Both layouts are made again on the
+outlines and pins of release 1.7. Its sign-off is run 44.
 
 Release 1.7 changes two rules of the candidate tracker in both products: a
 chain is freed at the header that would be its 2,047th after its anchor, and

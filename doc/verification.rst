@@ -710,6 +710,40 @@ on a copy whose merge at S1 ignores the commit register (``review`` run,
 ``s2_context`` at cycle 17152). A copy that cannot be built fails the check
 rather than counting as the expected failure. Neither runs in CI, since each takes 6 to 20 minutes.
 
+Release 1.8 rebuilds the short paths of ``in_valid``, ``out_ready`` and
+``evt_ready`` in the front end, egress buffer and event queue and means to
+keep every port as release 1.7 had it (integration notes, Timing model). On
+its RTL (run 44), ``tests/bench/port_trace/run.sh --reference 012af9d slice
+derivative`` matched release 1.7 at every output port in every cycle of all
+24 runs, and its bad copy, whose tracker frees no slot whose header is
+missing, showed mismatches in 3 runs of the slice and 5 of the derivative.
+``REF=110dafc bash tests/bench/writeback_diff.sh 4 8`` ran the front end in
+lockstep with release 1.7's and passed 12 of 12 runs at each slot count with
+every port alike; a base from commit 637d108 on already stores the
+straddle's last byte and is taken as it stands.
+
+Equivalence with a base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-base`` (``tools/equiv_base.sh``) compares units of the work
+tree with the RTL of a base commit, release 1.7's (012af9d) unless
+``EQUIV_BASE_REF`` names another. The equivalence checker reads the base's
+unit as a reference and the work tree's unit as synthesized with its
+registers kept, and compares the two from a reset of two cycles, with
+registers free, so that registers may be added, removed or moved behind a
+clock gate, clock gates taken as enables and ``scan_en`` held at 0. A
+register that no reset sets may hold, after the reset, what the comparison
+picks, and the verdict line says so. Where the base's reference leaves a
+value open (an x), the work tree's unit may hold any value there. On release
+1.8's RTL (run 44) ``make equiv-base`` proved the event queue equivalent in
+14 s and the resume marker with the egress buffer in 4 s. The front end gave
+no answer within the budget of 1,800 s (1,147 s of search), and a separate
+run of 2,234 s gave none either: the search finds no relation for release
+1.7's ``last_flow``, which has no partner in release 1.8. The port trace and
+the write-back diff above are therefore the front end's checks against
+release 1.7. ``make equiv-base-bad`` breaks the event queue's head after a pop
+and must fail; it gave NOT-EQUIVALENT in 1 s. Neither runs in CI.
+
 Recovery deadlines
 ~~~~~~~~~~~~~~~~~~
 

@@ -6,7 +6,7 @@ One row a run that decided something. Slack is at the slow corner in ``func``
 routed rows extracted wires. Area is the core's utilization by cells, taps and
 macros.
 
-``layout.png`` is the picture of the release 1.7 build (run 43, layout of commit abd930d, the same sources as commit c8a449c) (``build/backend/tlsrx.png``,
+``layout.png`` is the picture of the release 1.8 build (run 44, commit 3f87ef4) (``build/backend/tlsrx.png``,
 written by ``flow/picture.tcl``), scaled to 640 pixels wide with 64 colors by
 ImageMagick (``convert tlsrx.png -resize 640x -colors 64 -strip layout.png``).
 ``spares.png`` is ``build/backend/spares.png`` of the same build, scaled
@@ -422,3 +422,21 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.43%, 48.15%
+   * - 44 release 1.8 port paths, scratch layouts
+     - 537dadb, 3f87ef4
+     - RTL of the ports' short paths, laid out in a scratch build in five steps; timing models compared at SS, TT and FF
+     - +11.9 ps (tlsrx_fast), +28.0 ps (tlsrx_s8), the layout's own
+     - 
+     - 
+     - none
+     - 
+     - 
+   * - 44 release 1.8 sign-off, clean clone
+     - 3f87ef4
+     - both layouts from an empty folder, sign-off of ``tlsrx``, ``tlsrx_fast`` and ``tlsrx_s8`` with ``--record``, own checks
+     - +63.6 ps (tlsrx), +13.6 ps (tlsrx_fast), +38.4 ps (tlsrx_s8)
+     - 0
+     - +7.6 ps, +7.6 ps, +6.1 ps
+     - none
+     - 0
+     - 48.32%, 48.04%

@@ -15,47 +15,46 @@ The repository holds two products built from the same sources. The slice
 `tlsrx` keeps 4 candidate slots per flow and 9 SRAM macros, on one layout
 that passes sign-off at 1.06 GHz and, as the faster speed grade `tlsrx_fast`,
 at 1.12 GHz. The derivative `tlsrx_s8` keeps the 8 slots of the plan and 11
-macros on a layout of its own, at 1.06 GHz. Release 1.7 is not signed off:
-every sign-off run gives SIGNOFF PASS, but one of the project's own checks
-fails in both products, the comparison of the timing models with the block's
-own timing, for a cause in the layout tool's model writer (below).
+macros on a layout of its own, at 1.06 GHz. Release 1.8 is signed off: every
+sign-off run gives SIGNOFF PASS and every one of the project's own checks
+passes, the comparison of the timing models with the block's own timing
+among them (below).
 
 | `tlsrx` (273.6 x 171.0 um) | `tlsrx_s8` (302.9 x 189.3 um) |
 |---|---|
 | ![layout of tlsrx](runs/layout.png) | ![layout of tlsrx_s8](runs/layout_s8.png) |
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 mends the candidate tracker of both products, so that a chain
-that can no longer lead to a resume does not keep its flow from
-resynchronizing (run 42):
+Release 1.8 builds the short paths of three ports so that the timing models
+agree with the block's own timing. The layout tool's model writer times two
+inputs of one gate that the same port reaches as switching together, and
+where their arrivals lie apart it asks more hold at that port than the
+block (integration notes, Timing model). Each port now reaches one input of
+each gate before a register, or only a clock gate's enable:
 
-- A chain counts its records in 11 bits and is freed at the header that would
-  be its 2,047th after the anchor. A resume and a match set the exact
-  sequence up to 2,046 records from the anchor, and the header after a freed
-  chain starts a new one (interface, Resynchronization, step 4, and
-  Registers).
-- A held chain claims no header, relay or not. A header that only held chains
-  predict starts a relay chain in a free slot, and a held relay gets a relay
-  of its own, so a chain held on header-like payload leaves the real headers
-  to a relay that firmware can resume. When every slot holds a held chain,
-  a firmware answer, a loss, a context write or the count limit frees one
-  (interface, Resynchronization, steps 2, 7 and 8).
+- `out_ready`: the egress buffer's valid bit is one sum, and its pointers
+  and count load behind clock gates of their own.
+- `in_valid`: the flow compare of a beat taken reads `s0_flow`, and
+  `s0_first` loads behind S0's gate.
+- `evt_ready`: the event queue finds the entry after its head from the write
+  pointer and the level, and keeps no read pointer.
 
-Three rule tests in the top-level testbench (`count_limit`, `late_answer`,
-`relay_pattern`) fail on release 1.6's RTL at 4 and 8 slots and pass on this
-release's, in Verilator and in the four-state simulator (run 42). The
-reference model, the generated cases, the pipeline unit bench and the
-protocol models follow the new rules (verification, Unit testbenches and
-Recovery deadlines; protocol notes). The outlines, pins and revision are those of
-release 1.6 (`ID` reads 0x544C5303). Both products were laid out again from
-the new netlists, with no ECO.
+The clock tree stage also gives every input a kept buffer of its own where
+placement's repair had left a buffer that a later repair could remove. The
+ports behave as in release 1.7 in every cycle: the port trace of all 24
+bench runs of both products against release 1.7's RTL matches at every
+output port, and the front end runs in lockstep with release 1.7's in the
+write-back diff (verification, Port trace). The equivalence checker proves
+the event queue and the resume marker with the egress buffer equal to
+release 1.7's from a reset; on the front end it gave no answer (below). The
+outlines, pins and revision are those of release 1.7 (`ID` reads 0x544C5303).
 
-Sign-off, run 43: `make -k signoff THREADS=10 SIGNOFF_FLAGS=--record` in a
-clean clone of commit c8a449c, whose build folder held the layouts made there
-from an empty folder (run 42), ran sign-off on the three configurations one
-after the other, wrote their figures to `runs/signoff.csv` and ran every own
-check of each layout.
+Sign-off, run 44: `make -k signoff THREADS=10 SIGNOFF_FLAGS=--record` in a
+clean clone of commit 3f87ef4 into an empty build folder laid out both
+products, ran sign-off on the three configurations one after the other,
+wrote their figures to `runs/signoff.csv` and ran every own check of each
+layout, in 88 minutes. `make` ended without an error.
 
 ```
 SIGNOFF PASS tlsrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -63,65 +62,62 @@ SIGNOFF PASS tlsrx_fast: 28 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-Every own check passed but one in each product, so `make` ended with exit 2,
-and the release is not signed off until it passes. The timing models ask
-more hold than the block's own timing once the 10 ps of uncertainty that the
-block's figure holds and the model leaves to the chip are set aside: the
-slice's at `out_ready` (rising) by 8.5 ps at SS, 5.0 ps at TT and 3.6 ps at
-FF under both grades, and the derivative's at `in_valid` (both edges) by up
-to 5.7, 3.5 and 2.6 ps and at `evt_ready` (rising) by 2.4 and 2.3 ps at SS
-and TT, against the comparison's 2 ps (`make compare-views`). The models are
-pessimistic there, so a chip that meets their hold meets the block's. The
-cause lies in the layout tool's model writer, which times two inputs of one
-gate that the same port reaches as switching together (integration notes,
-Timing model; run 42). The three comparisons stand in `tb/pending` with
-reasons that begin with `tool:`.
-
 | Target | Limit | `tlsrx_s8`, 943 ps | `tlsrx_fast`, 893 ps | `tlsrx`, 943 ps |
 |---|---|---|---|---|
-| Setup at SS | slack >= 0 | +5.0 ps | +4.1 ps | +54.1 ps |
-| Hold at FF / SS | slack >= 0 | +9.1 / +26.5 ps | +11.1 / +26.3 ps | +11.1 / +26.3 ps |
-| Memory paths at SS (own, `make memory-paths`, the layout's extraction) | | no memory-to-memory path; memory to register +0.1 ps | no memory-to-memory path; memory to register +0.4 ps | +50.4 ps |
-| Scan shift | 10 ns | +5,284.0 ps setup at SS | +5,433.2 ps | same |
-| Power, workload at TT | <= 50.0 mW (goal) | 45.72 mW | 36.87 mW | 35.86 mW |
-| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 334.1 / 327.1 ps (own check) | 324.3 / 323.3 ps (own check, both grades) | same |
-| Skew `clk_core` / `clk_cfg` | 80 ps | 44.8 / 11.5 ps (own check) | 35.1 / 22.1 ps | same |
-| Memories' clock arrival | | 304.3 to 326.1 ps, registers from 289.3 ps | 300.3 to 314.5 ps, registers from 289.1 ps | same |
-| Clock slew, every tree pin | <= 100 ps | 79.8 ps at SS (own check, both modes, three corners) | 93.3 ps | same |
-| SLVT share | <= 28% | 13.1% of instances (own check) | 16.6% | same |
+| Setup at SS | slack >= 0 | +38.4 ps | +13.6 ps | +63.6 ps |
+| Hold at FF / SS | slack >= 0 | +6.1 / +35.1 ps | +7.6 / +28.8 ps | +7.6 / +28.8 ps |
+| Memory paths at SS (own, `make memory-paths`, the layout's extraction) | | no memory-to-memory path; memory to register +34.8 ps | no memory-to-memory path; memory to register +11.9 ps | +61.9 ps |
+| Scan shift | 10 ns | +5,334.1 ps setup at SS | +5,348.6 ps | same |
+| Power, workload at TT | <= 50.0 mW (goal) | 45.59 mW | 36.83 mW | 35.81 mW |
+| Insertion delay `clk_core` / `clk_cfg` | 350 / 420 ps | 326.9 / 324.4 ps (own check) | 301.1 / 301.1 ps (own check, both grades) | same |
+| Skew `clk_core` / `clk_cfg` | 80 ps | 36.9 / 20.8 ps (own check) | 42.6 / 23.5 ps | same |
+| Memories' clock arrival | | 290.0 to 326.9 ps, the registers within the same span | 280.6 to 287.7 ps, registers from 258.5 ps | same |
+| Clock slew, every tree pin | <= 100 ps | 82.0 ps at SS (own check, both modes, three corners) | 85.4 ps | same |
+| SLVT share | <= 28% | 13.4% of instances (own check) | 17.1% | same |
 | Outline | 1.6:1 at 48% | 302.944 x 189.340 um, 1.600:1, 57,359 um2 (limit 59,000) | 273.568 x 170.980 um, 1.600:1, 46,775 um2 (limit 47,700) | same |
-| Utilization | 48% (band 47.5% to 48.5%) | 48.15% | 48.43% | same |
+| Utilization | 48% (band 47.5% to 48.5%) | 48.04% | 48.32% | same |
 | Grid tracks M7 / M6 | <= 35% / 20% | 20.1% / 11.3% | 19.9% / 11.3% | same |
-| Static IR drop | <= 3% per rail | 0.39% | 0.49% | 0.47% |
+| Static IR drop | <= 3% per rail | 0.37% | 0.43% | 0.41% |
 | Pass-through | <= 9 cycles | 6 cycles | 6 cycles | 6 cycles |
 | Throughput, 64-byte segments | 1 beat a cycle | 1.0 | 1.0 | 1.0 |
 | M8, M9, V7, V8 shapes in the GDS | none | none (own check) | none (own check) | same |
 | Abstract in a seven-layer database | loads unchanged | loads unchanged, 692 pins (own check) | loads unchanged, 692 pins (own check) | same |
-| Timing model against the block's timing | within 2 ps | 63 of 66 arcs at SS and TT, 64 at FF: the models ask up to 5.7 ps more hold than the block at `in_valid` and `evt_ready` (own check, a miss, above) | 65 of 66 arcs at SS, TT and FF: the models ask up to 8.5 ps more hold at `out_ready` (own check, a miss, above) | same |
-| Scan chains | 16, balanced | 16 of 784 to 785, flushed (own check) | 16 of 654 to 655, flushed | same |
+| Timing model against the block's timing | within 2 ps | 66 of 66 arcs at SS, TT and FF, residuals up to 0.8 ps (own check) | 66 of 66 arcs at SS, TT and FF under both grades, residuals up to 1.3 ps (own check) | same |
+| Scan chains | 16, balanced | 16 of 784 to 785, flushed (own check) | 16 of 653 to 654, flushed | same |
 | Four-state reset check | outputs known after reset | 8 runs pass, digest 27d1abd5 | 8 runs pass, digest fc3acfd5 | same |
-| DRC, LVS, routing | clean | 0 markers (64,730 of rules that the kit's own cells break are not judged) | 0 markers (52,868 of rules that the kit's own cells break are not judged) | same |
+| DRC, LVS, routing | clean | 0 markers (70,378 of rules that the kit's own cells break are not judged) | 0 markers (55,976 of rules that the kit's own cells break are not judged) | same |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | same bench |
-| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | same bench |
-| Spare cells | each type within 30 um | 0 of 70 clusters idle, every type within 30 um (own check) | 0 of 54 clusters idle, every type within 30 um (own check) | same |
+| Mutants, all and control | 85%, 70% | 100%, 95% (one survivor, below) | 100%, 100% | same bench |
+| Spare cells | each type within 30 um | 0 of 70 clusters idle, every type within 30 um (own check) | 0 of 53 clusters idle, every type within 30 um (own check) | same |
 | Pins | release 1.4's slice order and layers | 692 pins on the same edges, order and layers (own check) | the same | same |
-| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 66,892 (sign-off's count), 77,850 placed | 55,680 (sign-off's count), 63,614 placed | same |
+| Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 67,294 (sign-off's count), 77,125 placed | 54,422 (sign-off's count), 62,549 placed | same |
 | SRAM macros | 11 planned | 11 | 9 | 9 |
 
-
-The figures are from the sign-off run and its own checks (run 43, commit
-c8a449c), and the memory paths from `make memory-paths` on the same build.
+The figures are from the sign-off run and its own checks (run 44, commit
+3f87ef4), and the memory paths from `make memory-paths` on the same build.
+The largest timing-model residual of the slice is at `out_ready`'s hold
+(rising), where the model asks 1.3 ps less than the block at SS.
 
 What stays open or rests on estimates:
 
-- The timing-model comparison fails in both products (above), so the
-  release is not signed off.
-- Setup at SS is thin: +4.1 ps for `tlsrx_fast` at 893 ps and +5.0 ps for
-  `tlsrx_s8`.
+- The derivative's control mutants read 95%: `request_slot == 4'(slot)` in
+  the front end's `chain_pick`, stuck at 0 for slot 7, survives. No run of
+  the derivative's bench applies a check result for a chain in slot 7 to the
+  flow's fetched word, with the flow out of the pipeline. It passes the
+  sign-off limit of 70%, but it has no test yet.
+- The equivalence checker gave no answer on the front end against release
+  1.7's RTL (`make equiv-base`, 1,147 s; separate runs of up to 2,234 s): it
+  found no relation for release 1.7's `last_flow`, which has no partner. The
+  port trace and the write-back diff are the front end's checks against
+  release 1.7.
+- Two structures still meet a port at a gate: the front end's credit count
+  (`in_valid` and `out_ready`) and the event queue's head and level
+  (`evt_ready`). They set no port's hold figure on these layouts, but a new
+  layout can move them, and `make compare-views` would then show it.
 - The release bars (`--release`, which also hold every figure to
-  `runs/signoff.csv`) have not been applied to these layouts; run 43 wrote
-  the record that they compare with. `make eco-readback-check` was not
-  run on them.
+  `runs/signoff.csv`) have not been applied to these layouts; run 44 wrote
+  the record that they compare with. `make eco-readback-check` was not run
+  on them.
 - The memories' timing rests on their typical views scaled by the kit's
   register ratios (specification, Memory timing); the largest ratio of the
   named registers is taken for each check, but the macros' own slow and fast
@@ -144,27 +140,24 @@ What stays open or rests on estimates:
   relays and the refusals after a count limit.
 - The commit register's properties are proven by induction only; the PDR
   engine does not decide them in 600 s.
-- `tests/bench/port_trace/run.sh` and `make writeback-diff` compare the ports
-  with release 1.4's RTL cycle for cycle. The mends of releases 1.6 and 1.7
-  change the ports where they act, and neither comparison was run on them.
 - No ECO or metal change belongs to this release, and `eco/` is empty. The
   ECO stages (`make eco`, `flow/eco.mk`, `scripts/eco_*.py`) stay in the tree
   and run only when `eco/` holds a patch; their last trial ran on release
   1.5's base at commit 4c692c5 (run 37), with a patch that was not
   committed.
 
-Release 1.7 is commit 012af9d. Its sources, constraints and flow are those
-of commit c8a449c, which passed sign-off in run 43; the commits after it add
-run records and documents and change nothing that is built, and the
-commits after 012af9d name it and share three pieces of the model, case
-generator and pipeline bench, with the same cases and verdicts. Release 1.6 is
-commit 6408aa5 (runs 40 and 41); all three configurations passed sign-off,
-but the derivative's timing-model comparison failed. Release 1.5 is commit
-4c692c5: all three configurations passed sign-off with the release bars in
-run 38, but the slice's timing model asked 2.1 ps more hold than the block at
-`evt_ready`, so release 1.5 was not signed off either. Release 1.4 is commit
-93c930a, signed off from a clean clone in run 32. Each rebuilds as the
-integration notes say (Rebuilding releases).
+Release 1.8's sources, constraints and flow are those of commit 3f87ef4,
+which passed sign-off in run 44; the commits after it add checks against
+release 1.7, run records and documents and change nothing that is built.
+Release 1.7 is commit 012af9d (runs 42 and 43); all three configurations
+passed sign-off, but the timing-model comparison failed in both products.
+Release 1.6 is commit 6408aa5 (runs 40 and 41); all three configurations
+passed sign-off, but the derivative's timing-model comparison failed.
+Release 1.5 is commit 4c692c5: all three configurations passed sign-off with
+the release bars in run 38, but the slice's timing model asked 2.1 ps more
+hold than the block at `evt_ready`, so release 1.5 was not signed off either.
+Release 1.4 is commit 93c930a, signed off from a clean clone in run 32. Each
+rebuilds as the integration notes say (Rebuilding releases).
 
 ## Layout of the repository
 
@@ -172,7 +165,7 @@ integration notes say (Rebuilding releases).
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `tlsrx.sv` is the top of both products (`tlsrx`, or `tlsrx_s8` with `TLSRX_S8` defined) |
 | `tb/` | Top-level self-checking testbench, simulation models of the SRAM macros, the clock gate and the ties, `tb/pending` |
-| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in releases 1.3 to 1.7 |
+| `eco/` | A metal-only change's patch and its gates on spares, when one is under way; empty in releases 1.3 to 1.8 |
 | `tests/` | Generated cases (`tests/cases`, the derivative's in `tests/cases/s8`, from `model/gen_cases.py`), unit benches, own check benches, the memory clock checker, the formal proofs of the write-back buffer and of the tag checker's fold |
 | `model/` | Reference model at any slot count and the case generator |
 | `protocol/` | Murphi models of the resynchronization protocol and the context pipeline |
@@ -244,12 +237,15 @@ CORRELATE_SIGNOFF=DIR` times a sign-off run's worst endpoints with the flow's
 extraction, and `make memory-paths` reports the worst path of each class
 (memory or register at either end) at SS and FF for each grade.
 `tests/bench/port_trace/run.sh` and `make writeback-diff` compare the ports
-with release 1.4's RTL cycle for cycle, outside CI. `make model` runs the protocol models, outside CI. Every layout
+with a base commit's RTL cycle for cycle (release 1.4's unless `--reference`
+or `REF` names another), and `make equiv-base` compares units with release
+1.7's RTL from a reset in the equivalence checker, all outside CI. `make model` runs the protocol models, outside CI. Every layout
 stage runs on eight threads whatever `THREADS` is, so that a rebuild gives
 the same layout.
 
 Earlier releases rebuild from clean clones of their commits with `make`, and
-`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.6 is
+`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.7 is
+commit 012af9d (runs 42 and 43), release 1.6 is
 commit 6408aa5 (runs 39 to 41), release 1.5 is commit 4c692c5 (runs 33 to 38), release 1.4 is
 commit 93c930a (runs 30 to 32), release 1.3 commit 53929a1 (runs 20 to 24), release 1.2 commit 44c4116, release 1.1
 commit 66dfaec, release 1.0 commit 2c1ef75 (integration notes, Rebuilding
