@@ -1434,7 +1434,7 @@ headers in earlier records.
    * - ``slots``
      - The true chain in each slot with all eight live, records whose next
        header lies in the flow's next beat, freed imitation chains in slots 4
-       to 7, losses in mid-chain
+       to 7, losses in mid-chain, a match in slot 7 applied to the memory word
      - 1.31 s
    * - ``held``
      - A chain held in each slot, resume commands to live and stored words,
@@ -1546,6 +1546,19 @@ copy of the tracker that loads ``next_base`` from a beat at S2 in reset, it
 failed at 4 and at 8 slots in the four-state simulator and in Verilator
 (``next base abc63e84, expected abc63e74 after a cycle without a beat taken
 at S2``).
+
+A later control draw of the derivative's mutant check left
+``request_slot == 4'(slot)`` in the front end's ``chain_pick`` stuck at 0 for
+slot 7 alive. A check result for a chain in slot 7 is then lost when it is
+applied to the fetched context word, while every flow of ``slots`` that
+resumed from slot 7 took its result in the live registers. Flow 57 of
+``slots`` now pauses behind another flow while its match comes back (Test
+cases, Eight-slot cases). On a copy of the RTL with the term held at 0 for slot
+7 only, ``slots`` failed in Verilator and in the four-state simulator with
+``loss at beat 9845 of flow 57: no resume by beat 9939 (resumed at beat
+10202)``, after beat 9940 went out without its decrypt flag. The RTL passes
+both, and ``signoff run signoff/tlsrx_s8.toml --only bench`` passed its twelve
+runs with 22.3 s of simulation.
 
 Continuous integration
 ----------------------

@@ -1186,25 +1186,50 @@ def case_slots():
     freed = [freed_slot_plan(0x50 + slot, rng, False, slot, [rng.randint(90, 130) for _ in range(80)],
                              tls13=slot % 2 == 1, spacing=10) for slot in range(4, 8)]
 
-    plans = tls13 + tls12 + [again] + freed
-    for plan in plans:
+    searching = tls13 + tls12 + [again] + freed
+    for plan in searching:
         plan.build_segments(lambda: rng.randint(48, 200))
+
+    # a chain in slot 7 is checked last, and its flow pauses after the checked record while a flow
+    # without keys sends, so that the match is applied to the flow's memory word and the flow
+    # resumes at the first header that it sends. A random source of its own leaves the draws
+    # above as they were.
+    paused_rng = random.Random(1810)
+    paused = short_chain_plan(0x39, True, paused_rng, 7)
+    paused.cut(chain_anchor(paused, 3))
+    between = FlowPlan(0x3A, False, 16, paused_rng, paused_rng.getrandbits(32), paused_rng.getrandbits(40),
+                       keys=False)
+    between.add_many([paused_rng.randint(100, 300) for _ in range(10)])
+    for plan in (paused, between):
+        plan.build_segments(lambda: paused_rng.randint(48, 200))
+
+    plans = searching + [paused, between]
     schedule = Schedule(plans)
     program = Program()
     program.opening(plans)
 
     # every flow is tracked up to its loss, then three at a time search, so that their checks
     # end within the case
-    schedule.run([p.flow for p in plans], until={p.flow: p.holes[0][0] for p in plans})
+    schedule.run([p.flow for p in searching], until={p.flow: p.holes[0][0] for p in searching})
     groups = ([tls13[0], tls13[5], tls12[0]], [tls13[1], tls13[4], tls12[1]], [tls13[2], tls13[7], freed[0]],
               [tls13[3], tls13[6], freed[1]], [again, freed[2], freed[3]])
     for group in groups:
         schedule.run([p.flow for p in group], gap=lambda: rng.randint(10, 40))
+
+    # The pause outlasts the longest result latency but not half the check time-out, which the
+    # deadline would count as a silence. A beat's gap holds at most 255 cycles, so six segments
+    # of the other flow make it up.
+    schedule.run([paused.flow], until={paused.flow: chain_anchor(paused, 3)})
+    for _ in range(6):
+        schedule.emit(between, 250, 0)
+    resume_beat = schedule.count()
+    schedule.run([paused.flow, between.flow])
     program.end()
     chains = {p.flow: n for n, p in enumerate(tls13)}
-    chains.update({0x42: 2, 0x47: 0, 0x38: 0})
+    chains.update({0x42: 2, 0x47: 0, 0x38: 0, 0x39: 7})
     chains.update({p.flow: 4 + n for n, p in enumerate(freed)})
-    return plans, schedule, program, None, lambda case: all([resumed_in(case, chains), next_beats_full(case)])
+    return plans, schedule, program, None, lambda case: all([resumed_in(case, chains), next_beats_full(case),
+                                                             resumed_at(case, 0x39, resume_beat)])
 
 
 def full_slots_plan(flow, rng):
@@ -1319,6 +1344,14 @@ def resumed_in(case, chains):
             print(f"{case.name}: flow {flow} resumed from slots {sorted(slots, key=str)}, not slot {slot}")
             found = False
     return found
+
+
+def resumed_at(case, flow, beat):
+    """In every run of the model, the flow resumed at the beat with this index."""
+    beats = {e.resume_beat for run in case.runs for e in run.episodes if e.flow == flow}
+    if beats != {beat}:
+        print(f"{case.name}: flow {flow} resumed at beats {sorted(beats, key=str)}, not beat {beat}")
+    return beats == {beat}
 
 
 def chain_anchor(plan, after):
