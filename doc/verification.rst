@@ -1558,7 +1558,10 @@ cases, Eight-slot cases). On a copy of the RTL with the term held at 0 for slot
 ``loss at beat 9845 of flow 57: no resume by beat 9939 (resumed at beat
 10202)``, after beat 9940 went out without its decrypt flag. The RTL passes
 both, and ``signoff run signoff/tlsrx_s8.toml --only bench`` passed its twelve
-runs with 22.3 s of simulation.
+runs with 22.3 s of simulation. ``signoff run signoff/tlsrx_s8.toml --only
+bench,coverage,mutants`` then drew the same mutants and caught every one, 100%
+of the draw over all modules and 100% in control logic, with 100% of lines and
+branches covered (run 44).
 
 Continuous integration
 ----------------------

@@ -192,7 +192,23 @@ The derivative's control draw left one mutant alive, which the draw of run
 stuck at 0, which traced in the mutated netlist is the copy for slot 7. A
 check result for a chain in slot 7 that is applied to the flow's fetched
 word, with the flow out of the pipeline, is then lost. No run of the
-derivative's bench applies such a result there.
+derivative's bench applied such a result there. Commit 43f4228 adds flow 57
+to the derivative's ``slots`` case: its true chain takes slot 7, and it
+pauses for about 1,560 cycles after its checked record while a flow without
+keys sends, so that the match is applied to the stored word. The other cases
+regenerate byte for byte. On a copy of the RTL with the term held at 0 for
+slot 7, ``slots`` failed in Verilator and in the four-state simulator:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 42915: beat 9940 flow 57: out_decrypt 0, expected 1
+   BENCH FAIL at cycle 46555: loss at beat 9845 of flow 57: no resume by beat 9939 (resumed at beat 10202)
+
+``signoff run signoff/tlsrx_s8.toml --only bench,coverage,mutants -j 6`` at
+43f4228 passed all three items in 5 minutes. It drew the same mutants, and
+caught mutant 110 in ``test=slots,case=slots``: 100% of the draw and 100% in
+control logic, lines and branches 100%. The whole sign-off was not run again
+on that commit, whose change is the case alone.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ SIGNOFF PASS tlsrx_s8: 28 passed; not applicable: frozen, antenna, rebuilt, leve
 | Four-state reset check | outputs known after reset | 8 runs pass, digest 27d1abd5 | 8 runs pass, digest fc3acfd5 | same |
 | DRC, LVS, routing | clean | 0 markers (70,378 of rules that the kit's own cells break are not judged) | 0 markers (55,976 of rules that the kit's own cells break are not judged) | same |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | same bench |
-| Mutants, all and control | 85%, 70% | 100%, 95% (one survivor, below) | 100%, 100% | same bench |
+| Mutants, all and control | 85%, 70% | 100%, 100% (with the slot 7 case, below) | 100%, 100% | same bench |
 | Spare cells | each type within 30 um | 0 of 70 clusters idle, every type within 30 um (own check) | 0 of 53 clusters idle, every type within 30 um (own check) | same |
 | Pins | release 1.4's slice order and layers | 692 pins on the same edges, order and layers (own check) | the same | same |
 | Cells | about 50,000 (limit 100,000; derivative limit 124,000) | 67,294 (sign-off's count), 77,125 placed | 54,422 (sign-off's count), 62,549 placed | same |
@@ -100,11 +100,13 @@ The largest timing-model residual of the slice is at `out_ready`'s hold
 
 What stays open or rests on estimates:
 
-- The derivative's control mutants read 95%: `request_slot == 4'(slot)` in
-  the front end's `chain_pick`, stuck at 0 for slot 7, survives. No run of
-  the derivative's bench applies a check result for a chain in slot 7 to the
-  flow's fetched word, with the flow out of the pipeline. It passes the
-  sign-off limit of 70%, but it has no test yet.
+- Run 44's draw of the derivative's control mutants left one alive (95%):
+  `request_slot == 4'(slot)` in the front end's `chain_pick`, stuck at 0 for
+  slot 7, since no run applied a check result for a chain in slot 7 to a
+  paused flow's stored word. The `slots` case now does (43f4228, after the
+  sign-off run), and `signoff run signoff/tlsrx_s8.toml --only
+  bench,coverage,mutants` on it drew the same mutants and caught all, 100%
+  and 100%; the whole sign-off was not run again on that commit.
 - The equivalence checker gave no answer on the front end against release
   1.7's RTL (`make equiv-base`, 1,147 s; separate runs of up to 2,234 s): it
   found no relation for release 1.7's `last_flow`, which has no partner. The
@@ -148,7 +150,8 @@ What stays open or rests on estimates:
 
 Release 1.8's sources, constraints and flow are those of commit 3f87ef4,
 which passed sign-off in run 44; the commits after it add checks against
-release 1.7, run records and documents and change nothing that is built.
+release 1.7, a flow of the derivative's `slots` case, run records and
+documents, and change nothing that is built.
 Release 1.7 is commit 012af9d (runs 42 and 43); all three configurations
 passed sign-off, but the timing-model comparison failed in both products.
 Release 1.6 is commit 6408aa5 (runs 40 and 41); all three configurations
