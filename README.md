@@ -204,7 +204,7 @@ and CPU seconds in a `.time` file beside the log. `bash .ci/run` installs what
 it needs, sets `THREADS` to the number of cores, runs `make -k test` and ends
 with a table of the steps' times and the count of verdicts. It was timed from
 clean clones with an empty HOME, on 15 cores that other jobs shared (load
-averages up to 28) in the first four rows, alone in the next two (run 38), in the next (run 41) beside two light checks of the sign-off build, and alone in the last, on release 1.7's sources:
+averages up to 28) in the first four rows, alone in the next two (run 38), in the next (run 41) beside two light checks of the sign-off build, and alone in the last two, on release 1.7's and release 1.8's sources:
 
 | Commit | Steps | `THREADS` | `make test` |
 |---|---|---|---|
@@ -216,6 +216,7 @@ averages up to 28) in the first four rows, alone in the next two (run 38), in th
 | 09ffea2 | side by side | 15, as `.ci/run` sets it, nothing else running | 10.9 min (18 passed, 0 failed; 11.1 min with the installation) |
 | 2d141af | side by side | 15, as `.ci/run` sets it, beside two light timing checks of 2 threads | 8.4 min (18 passed, 0 failed; 8.5 min with the installation) |
 | 6cb35cd | side by side | 15, as `.ci/run` sets it, nothing else running | 7.1 min (18 passed, 0 failed; 7.1 min with the installation) |
+| 0a696eb | side by side | 15, as `.ci/run` sets it, nothing else running | 6.6 min (18 passed, 0 failed; 6.7 min with the installation) |
 
 The longest chain at 15 threads was the derivative's synthesis, placement and
 early run (2.5, 3.9 and 12.8 minutes), and the benches took 14 and 16 minutes.
