@@ -1579,8 +1579,9 @@ configuration did (commit 44c4116, ``signoff/tlsrx.toml``).
 Rebuilding releases
 -------------------
 
-Release 1.8 is rebuilt from a clean clone of its sources, commit 3f87ef4,
-which run 44 laid out from an empty build folder and signed off. Release 1.7
+Release 1.8 is rebuilt from a clean clone of its release commit 46677ac,
+whose layouts are those of commit 3f87ef4, which run 44 laid out from an empty
+build folder and signed off. Release 1.7
 is rebuilt from a clean clone of its release commit 012af9d, whose layouts are
 those of commit c8a449c, release 1.6 from a clean clone of its release commit
 6408aa5, whose layouts are those of commit 1653400, release 1.5 from a clean clone of
@@ -1606,6 +1607,10 @@ netlists differ between releases, so each needs a build folder of its own.
      - Commit
      - What ``make`` builds
      - Runs
+   * - 1.8
+     - 46677ac
+     - Both products' layouts with the ports' short paths rebuilt
+     - 44 (clean clone, empty build folder, ``--record``)
    * - 1.7
      - 012af9d
      - Both products' layouts with the tracker's chain mends

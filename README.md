@@ -148,8 +148,8 @@ What stays open or rests on estimates:
   1.5's base at commit 4c692c5 (run 37), with a patch that was not
   committed.
 
-Release 1.8's sources, constraints and flow are those of commit 3f87ef4,
-which passed sign-off in run 44; the commits after it add checks against
+Release 1.8 is commit 46677ac. Its sources, constraints and flow are those
+of commit 3f87ef4, which passed sign-off in run 44; the commits after it add checks against
 release 1.7, a flow of the derivative's `slots` case, run records and
 documents, and change nothing that is built.
 Release 1.7 is commit 012af9d (runs 42 and 43); all three configurations
@@ -248,7 +248,8 @@ stage runs on eight threads whatever `THREADS` is, so that a rebuild gives
 the same layout.
 
 Earlier releases rebuild from clean clones of their commits with `make`, and
-`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.7 is
+`make -k signoff SIGNOFF_FLAGS=--release` signs them off: release 1.8 is
+commit 46677ac (run 44), release 1.7 is
 commit 012af9d (runs 42 and 43), release 1.6 is
 commit 6408aa5 (runs 39 to 41), release 1.5 is commit 4c692c5 (runs 33 to 38), release 1.4 is
 commit 93c930a (runs 30 to 32), release 1.3 commit 53929a1 (runs 20 to 24), release 1.2 commit 44c4116, release 1.1
