@@ -1334,24 +1334,24 @@ def case_held():
     return plans, schedule, program, shift, lambda case: held_in(case, chains)
 
 
+def resumed_alike(case, flow, field, expected, words):
+    """In every run of the model, the flow's episodes hold `expected` in `field`; `words` names the
+    field in the message, as in 'from slots' and 'slot'."""
+    values = {getattr(e, field) for run in case.runs for e in run.episodes if e.flow == flow}
+    if values != {expected}:
+        print(f"{case.name}: flow {flow} resumed {words[0]} {sorted(values, key=str)}, not {words[1]} {expected}")
+    return values == {expected}
+
+
 def resumed_in(case, chains):
     """In every run of the model, each flow of `chains` resumed on a chain in the slot given
     there."""
-    found = True
-    for flow, slot in chains.items():
-        slots = {e.matched_slot for run in case.runs for e in run.episodes if e.flow == flow}
-        if slots != {slot}:
-            print(f"{case.name}: flow {flow} resumed from slots {sorted(slots, key=str)}, not slot {slot}")
-            found = False
-    return found
+    return all([resumed_alike(case, flow, "matched_slot", slot, ("from slots", "slot")) for flow, slot in chains.items()])
 
 
 def resumed_at(case, flow, beat):
     """In every run of the model, the flow resumed at the beat with this index."""
-    beats = {e.resume_beat for run in case.runs for e in run.episodes if e.flow == flow}
-    if beats != {beat}:
-        print(f"{case.name}: flow {flow} resumed at beats {sorted(beats, key=str)}, not beat {beat}")
-    return beats == {beat}
+    return resumed_alike(case, flow, "resume_beat", beat, ("at beats", "beat"))
 
 
 def chain_anchor(plan, after):
