@@ -53,8 +53,17 @@ files() {
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1/design.json"
 }
 defines() {
-  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines") or {}; print(" ".join(f"-D {k}={v}" for k, v in d.items()))' "$1/design.json"
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines") or {}; print(" ".join(f"{k}={v}" for k, v in d.items()))' "$1/design.json"
 }
+
+# each copy's files and defines, as NAME=VALUE; the reference takes them as -D NAME=VALUE
+base_files=$(files "$work/base")
+tree_files=$(files "$work/tree")
+tree_defines=$(defines "$work/tree")
+base_defines=()
+for define in $(defines "$work/base"); do
+  base_defines+=(-D "$define")
+done
 
 libs=()
 for lib in $EQUIV_LIBS; do
@@ -66,16 +75,16 @@ failed=0
 for unit in "${units[@]}"; do
   job=$work/$unit
   mkdir -p "$job/in"
-  # shellcheck disable=SC2046
-  if ! (cd "$work/base" && gatesyn ref --top "$unit" $(defines .) "${libs[@]}" --ignore-assertions \
-        --findings "$job/in/ref.findings" -o "$job/in/ref.v" $(files .)) > "$job/ref.log" 2>&1; then
+  # shellcheck disable=SC2086
+  if ! (cd "$work/base" && gatesyn ref --top "$unit" "${base_defines[@]}" "${libs[@]}" --ignore-assertions \
+        --findings "$job/in/ref.findings" -o "$job/in/ref.v" $base_files) > "$job/ref.log" 2>&1; then
     tail -n 20 "$job/ref.log"
     echo "FAIL $unit: the base's reference could not be written, see $job/ref.log"
     failed=1
     continue
   fi
-  if ! (cd "$work/tree" && UNIT_TOP=$unit UNIT_DEFINES="$(python3 -c 'import json; d = json.load(open("design.json")).get("defines") or {}; print(" ".join(f"{k}={v}" for k, v in d.items()))')" \
-        UNIT_FILES="$(files .)" UNIT_LIBS="$EQUIV_LIBS" UNIT_OUT="$job/in/net.v" THREADS="${THREADS:-2}" \
+  if ! (cd "$work/tree" && UNIT_TOP=$unit UNIT_DEFINES="$tree_defines" \
+        UNIT_FILES="$tree_files" UNIT_LIBS="$EQUIV_LIBS" UNIT_OUT="$job/in/net.v" THREADS="${THREADS:-2}" \
         gatesyn "$root/tools/unit_synth.tcl") > "$job/synth.log" 2>&1; then
     tail -n 20 "$job/synth.log"
     echo "FAIL $unit: the work tree's unit could not be synthesized, see $job/synth.log"
