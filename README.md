@@ -151,7 +151,10 @@ What stays open or rests on estimates:
 Release 1.8 is commit 46677ac. Its sources, constraints and flow are those
 of commit 3f87ef4, which passed sign-off in run 44; the commits after it add checks against
 release 1.7, a flow of the derivative's `slots` case, run records and
-documents, and change nothing that is built.
+documents, and change nothing that is built. The commits after 46677ac name
+it, give the case generator one helper for its two resume checks and have
+`tools/equiv_base.sh` read each copy's files and defines once, with the same
+cases and verdicts.
 Release 1.7 is commit 012af9d (runs 42 and 43); all three configurations
 passed sign-off, but the timing-model comparison failed in both products.
 Release 1.6 is commit 6408aa5 (runs 40 and 41); all three configurations
