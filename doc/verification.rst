@@ -353,7 +353,7 @@ runs with that grade's clock.
      - 0.37 s
    * - ``resumes``
      - Resume commands while a check of the same flow or of another flow
-       runs
+       runs, and a context write for another flow while a check runs
      - 1.46 s
 
 The times are Verilator's wall times for each run of ``signoff run
@@ -952,6 +952,57 @@ Every copy failed, and the RTL passes.
    * - Ranks capped at 4 with ``SLOTS`` at 8
      - ``slot_count``
      - ``free slot 4 (rank 4) did not take the candidate at lane 12``
+
+The candidate tracker's ``check_lost`` term for a rewrite, ``rewrite_valid &&
+rewrite_flow == check_flow``, passed every test of CI with ``==`` written as
+``!=``. A context write, or a resume command that answers OKAY, for another
+flow then drops the result of the running check, and its flow is checked
+again at a later header. Flow 91 of ``resumes`` meets this, as flow 92's
+resume command lands while 91's check runs, but flow 91 stops inside its
+checked record there, so its bound allows for an abandoned check, and the
+later resume that the fault gives (beat 3385 instead of 3335) lies before its
+deadline (beat 3464). A write for the check's own flow also cancels the check
+in the tag checker (``chk_cancel``), so no result follows in either form.
+Flow 96 of ``resumes`` now stops where its first checked record ends, a
+context write for flow 95 follows at once, and tracked flow 97 sends for
+longer than any result latency before flow 96 sends the next header of its
+chain, where it resumes. The header after that one is its deadline (Test
+cases, Cases). The generator rejects the case unless every model run checks
+flow 96 once, on that record, and the barrier's first step is the write; that
+test returns false on the built case with one run's check taken out. The runs
+below are on release 1.8's RTL, and on a copy of it with the fault.
+
+.. list-table:: Rewrite of another flow during a check
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``resumes``, RTL with the term inverted, Verilator and the four-state
+       simulator
+     - Fail, 197 failures: beat 5801 and the rest of the record go out
+       without the decrypt flag, ``loss at beat 5655 of flow 96: no resume by
+       beat 5800 (none later)`` and ``0 events of type 1 flow 96 anchor 0,
+       expected 1 to 1``
+   * - ``signoff run signoff/tlsrx.toml -j 4 --only bench`` on that copy,
+       and the same for ``signoff/tlsrx_s8.toml``
+     - SIGNOFF FAIL for both: bench 14 of 15 items, ``resumes`` the one
+       failed run, first at beat 5801 of flow 96, with no resume by beat 5800
+   * - ``resumes``, RTL
+     - Pass in both simulators; flow 96 resumes at beat 5787, deadline 5800
+   * - ``bash tests/bench/run.sh both``, RTL
+     - 24 of 24 runs pass
+   * - ``signoff run signoff/tlsrx.toml -j 4 --only bench,coverage,mutants``
+       and the same for ``signoff/tlsrx_s8.toml``
+     - Pass for both. Bench 15 of 15 items (12 runs); lines 100% (1,473 of 1,473),
+       branches 100% (644 of 644); mutants 30 of 30 over all modules and 20
+       of 20 in control logic
+
+The model takes a check result that falls in a wait or a gap at the next beat
+of any flow, so its runs can resume a flow later than the design does, and the
+generator then rejects the case as a resume after its bound. The bound and the
+FREE windows do not rest on the runs' resume beats. Flow 97's beats keep the
+count of cycles moving in ``resumes`` for that reason.
 
 Release 1.0's mutants
 ~~~~~~~~~~~~~~~~~~~~~

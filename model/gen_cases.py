@@ -1006,6 +1006,18 @@ def held_anchor(plan):
     return anchor.position, anchor.seq
 
 
+def bystander_plan(flow, rng):
+    """A searching flow whose true chain is first checked on record 9, with a segment end where
+    that record ends."""
+    plan = FlowPlan(flow, True, 32, rng, rng.getrandbits(32), rng.getrandbits(40))
+    plan.add_many([rng.randint(180, 220) for _ in range(16)])
+    r = plan.records
+    plan.hole(r[3].position + 50, r[6].position + 30)
+    plan.cut(r[9].end)
+    plan.build_segments(lambda: rng.randint(64, 300))
+    return plan
+
+
 def case_resumes():
     rng = random.Random(909)
 
@@ -1042,6 +1054,16 @@ def case_resumes():
     plans = [held, searching, other, fetched, between]
     for plan in plans:
         plan.build_segments(lambda: rng.randint(64, 300))
+
+    # a searching flow that sends last, checked while another flow's context is written, and a
+    # tracked flow that sends while that check ends
+    late_rng = random.Random(9696)
+    bystander = bystander_plan(96, late_rng)
+    checked = bystander.records[9]
+    filler = FlowPlan(97, False, 16, late_rng, late_rng.getrandbits(32), late_rng.getrandbits(40), keys=False)
+    filler.add_many([late_rng.randint(180, 220) for _ in range(6)])
+    filler.build_segments(lambda: late_rng.randint(64, 300))
+    plans += [bystander, filler]
     schedule = Schedule(plans)
     program = Program()
     program.opening(plans)
@@ -1126,11 +1148,35 @@ def case_resumes():
 
     schedule.run([91], beat_gap=10)
     schedule.run([90, 92, 93, 94], beat_gap=10)
+
+    # Flow 96 stops at the end of its checked record, and a context write for flow 95 follows
+    # at once, while the check runs. That write leaves the check of flow 96 alone, which
+    # resumes at the chain's next header, sent after flow 97's beats have taken longer than any
+    # result latency. The header after that one is its deadline, so a lost result shows.
+    schedule.run([96], until={96: checked.end}, beat_gap=10)
+    bystander_barrier = schedule.count()
+    program.barrier(bystander_barrier)
+    program.memory_word(spare, model.TARGET_CONTEXT, 0)
+    schedule.run([97], beat_gap=20)
+    schedule.run([96])
     program.end()
     shift = {90: lambda index: held.wrong_seq if index < first_barrier else 0,
              92: lambda index: other.wrong_seq if index < second_barrier else 0,
              93: lambda index: fetched.wrong_seq if index < fetched_barrier else 0}
-    return plans, schedule, program, shift
+
+    def purpose(case):
+        """Each run checks flow 96 once, on record 9, whose last byte ends the traffic before
+        the barrier, and the barrier's first step writes flow 95's context."""
+        runs = [(latency, newest) for latency, newest, flow, _, header, _ in case.checks
+                if flow == 96 and header == checked.position & MASK32]
+        others = [check for check in case.checks if check[2] == 96 and check[4] != checked.position & MASK32]
+        last = case.beats[bystander_barrier - 1]
+        step = min((c for c in case.commands if c.barrier == bystander_barrier), key=lambda c: c.line)
+        return (len(runs) == len(set(runs)) == len(case.runs) and not others
+                and last.flow == 96 and last.end == checked.end
+                and step.flow == spare and step.target == model.TARGET_CONTEXT and step.write)
+
+    return plans, schedule, program, shift, purpose
 
 
 # cases of the eight-slot derivative

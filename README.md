@@ -138,6 +138,10 @@ What stays open or rests on estimates:
   match, so no generated case holds either; the rule tests cover both. The
   message model keeps 2 slots, so relays of relays appear there only after a
   count limit frees a slot (protocol notes, What the models leave out).
+- The reference model takes a check result that falls in a wait or a gap at
+  the next beat of any flow, so its runs can resume a flow later than the
+  design; the generator then rejects such a case, and `resumes` keeps time
+  moving with a tracked flow's beats instead of a wait.
 - `ID` still reads 0x544C5303, although firmware now sees relays of held
   relays and the refusals after a count limit.
 - The commit register's properties are proven by induction only; the PDR
@@ -154,7 +158,13 @@ release 1.7, a flow of the derivative's `slots` case, run records and
 documents, and change nothing that is built. The commits after 46677ac name
 it, give the case generator one helper for its two resume checks and have
 `tools/equiv_base.sh` read each copy's files and defines once, with the same
-cases and verdicts.
+cases and verdicts. A later commit adds flows 96 and 97 to the `resumes`
+case: a context write for another flow lands while flow 96's check runs and
+must leave it alone, with a deadline close enough that a dropped result
+fails (verification, Mutants and coverage). It changes no RTL, constraint or
+flow; its bench, coverage and mutant figures come from `signoff run --only
+bench,coverage,mutants` on both products, and the whole sign-off was not
+run again on it.
 Release 1.7 is commit 012af9d (runs 42 and 43); all three configurations
 passed sign-off, but the timing-model comparison failed in both products.
 Release 1.6 is commit 6408aa5 (runs 40 and 41); all three configurations
