@@ -970,7 +970,8 @@ chain, where it resumes. The header after that one is its deadline (Test
 cases, Cases). The generator rejects the case unless every model run checks
 flow 96 once, on that record, and the barrier's first step is the write; that
 test returns false on the built case with one run's check taken out. The runs
-below are on release 1.8's RTL, and on a copy of it with the fault.
+below (run 45, commit 2f337cf) are on release 1.8's RTL, and on a copy of it
+with the fault.
 
 .. list-table:: Rewrite of another flow during a check
    :header-rows: 1

@@ -440,3 +440,12 @@ the same way, with the spare cells marked by ``scripts/mark_spares.py``.
      - none
      - 0
      - 48.32%, 48.04%
+   * - 45 rewrite of another flow during a check
+     - 2f337cf
+     - bench, coverage and mutants of ``tlsrx`` and ``tlsrx_s8``; bench on a copy with the fault, which fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

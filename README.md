@@ -163,8 +163,8 @@ case: a context write for another flow lands while flow 96's check runs and
 must leave it alone, with a deadline close enough that a dropped result
 fails (verification, Mutants and coverage). It changes no RTL, constraint or
 flow; its bench, coverage and mutant figures come from `signoff run --only
-bench,coverage,mutants` on both products, and the whole sign-off was not
-run again on it.
+bench,coverage,mutants` on both products (run 45, commit 2f337cf), and the
+whole sign-off was not run again on it.
 Release 1.7 is commit 012af9d (runs 42 and 43); all three configurations
 passed sign-off, but the timing-model comparison failed in both products.
 Release 1.6 is commit 6408aa5 (runs 40 and 41); all three configurations
