@@ -4,8 +4,8 @@ Rewrite of another flow during a check
 Function checks only, no layout. The ``resumes`` case of commit 2f337cf adds
 flows 96 and 97: a context write for flow 95 lands while flow 96's check runs,
 and flow 96 must resume at its chain's next header (verification, Mutants and
-coverage). Each command below ran with 4 threads on the working tree of that
-commit, the two products side by side. The RTL is release 1.8's.
+coverage). Each command below ran with 4 threads on a working tree with the
+content of that commit, the two products side by side. The RTL is release 1.8's.
 
 .. code-block:: text
 
