@@ -1167,12 +1167,12 @@ def case_resumes():
     def purpose(case):
         """Each run checks flow 96 once, on record 9, whose last byte ends the traffic before
         the barrier, and the barrier's first step writes flow 95's context."""
-        runs = [(latency, newest) for latency, newest, flow, _, header, _ in case.checks
-                if flow == 96 and header == checked.position & MASK32]
-        others = [check for check in case.checks if check[2] == 96 and check[4] != checked.position & MASK32]
+        own = [check for check in case.checks if check[2] == 96]
+        runs = {(check[0], check[1]) for check in own}
         last = case.beats[bystander_barrier - 1]
         step = min((c for c in case.commands if c.barrier == bystander_barrier), key=lambda c: c.line)
-        return (len(runs) == len(set(runs)) == len(case.runs) and not others
+        return (len(own) == len(runs) == len(case.runs)
+                and all(check[4] == checked.position & MASK32 for check in own)
                 and last.flow == 96 and last.end == checked.end
                 and step.flow == spare and step.target == model.TARGET_CONTEXT and step.write)
 
